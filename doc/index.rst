@@ -1,0 +1,22 @@
+Oise-MPR
+========
+
+Oise-MPR is the multiplanar reslicing engine of the ultrasound SoC. It samples a plane through a
+volume held in DRAM as overlapping 8x8x8 bricks, interpolates each sample trilinearly, averages or
+takes the maximum along the plane's normal, and streams the pixels to the display pipeline. Four
+copies of one hardened partition do the sampling, and a top level holds the command decoder, the
+brick fetch and staging, and the output merge. It is built in the ASAP7 PDK for a 1.06 GHz core
+clock.
+
+- `Oise-MPR specification <spec.rst>`_ describes the design, its arithmetic, pipelines, protocol,
+  clocks, floorplan, power grid and targets.
+- `Oise-MPR interface <interface.rst>`_ specifies the ports, packets, registers and streams of
+  the top and of a partition, and the outcome wherever requests meet.
+- `Oise-MPR integration notes <integration.rst>`_ are for the SoC team: clocks, resets, port
+  budgets, test, power and the hand-off views.
+- `Oise-MPR verification plan <verification.rst>`_ lists the reference model, the testbench
+  runs, the RTL assertions and the sign-off checks.
+- `Design review <design_review.rst>`_ keeps the faults that the reviews found in the design,
+  their fixes and the tests that cover them.
+- `Protocol models <protocol_models.rst>`_ describes the model checking of the miss and fill
+  protocol.

@@ -1,0 +1,840 @@
+Oise-MPR interface
+==================
+
+The engine has three functional interfaces, all on mpr_top. Commands arrive on a 64-bit
+AXI4-Stream slave in the core clock, bricks of the volume are read over a 256-bit AXI4 read master
+in the core clock, and pixels leave on a 64-bit AXI4-Stream master in the pixel clock. Each
+partition, mpr_part, has its own ports inside the top, which you drive directly when you verify a
+partition alone. The design behind these ports is described in *Oise-MPR specification*.
+
+On each valid and ready interface, a transfer takes place at a rising edge of the port's clock at
+which both valid and ready are high. On the top's ports, valid stays high with stable data from the
+cycle in which it rises until the transfer, except where a reset is specified to drop it. On the
+miss_* and res_* ports of a partition, whose ready reaches the partition's logic only through a pin
+register, valid may fall without a transfer, and the same request or pixel is offered again until it
+is taken.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 8 13 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 1.06 GHz
+   * - rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - pix_clk
+     - in
+     - 1
+     -
+     - pixel clock, 600 MHz, asynchronous to clk
+   * - pix_rst_n
+     - in
+     - 1
+     - async
+     - pixel reset, active low
+   * - axi_rst_n
+     - in
+     - 1
+     - async
+     - reset of the AXI interconnect (its ARESETn), active low
+   * - m_axi_arvalid
+     - out
+     - 1
+     - clk
+     - read request valid
+   * - m_axi_arready
+     - in
+     - 1
+     - clk
+     - read request accepted
+   * - m_axi_araddr
+     - out
+     - 40
+     - clk
+     - brick address, aligned to 512 bytes
+   * - m_axi_arlen
+     - out
+     - 8
+     - clk
+     - always 15 (16 beats)
+   * - m_axi_arsize
+     - out
+     - 3
+     - clk
+     - always 5 (32 bytes)
+   * - m_axi_arburst
+     - out
+     - 2
+     - clk
+     - always 1 (INCR)
+   * - m_axi_arid
+     - out
+     - 5
+     - clk
+     - staging slot of the brick, 0 to 31
+   * - m_axi_rvalid
+     - in
+     - 1
+     - clk
+     - read data valid
+   * - m_axi_rready
+     - out
+     - 1
+     - clk
+     - read data accepted
+   * - m_axi_rdata
+     - in
+     - 256
+     - clk
+     - one beat of a brick
+   * - m_axi_rid
+     - in
+     - 5
+     - clk
+     - read ID of the beat
+   * - m_axi_rresp
+     - in
+     - 2
+     - clk
+     - 2 (SLVERR) or 3 (DECERR) is an error, 0 and 1 are not
+   * - m_axi_rlast
+     - in
+     - 1
+     - clk
+     - last beat of a burst
+   * - s_cmd_tdata
+     - in
+     - 64
+     - clk
+     - command beat
+   * - s_cmd_tvalid
+     - in
+     - 1
+     - clk
+     - command beat valid
+   * - s_cmd_tready
+     - out
+     - 1
+     - clk
+     - command beat accepted
+   * - s_cmd_tlast
+     - in
+     - 1
+     - clk
+     - last beat of a packet
+   * - m_out_tdata
+     - out
+     - 64
+     - pix_clk
+     - 8 pixels, pixel 0 in [7:0]
+   * - m_out_tvalid
+     - out
+     - 1
+     - pix_clk
+     - output beat valid
+   * - m_out_tready
+     - in
+     - 1
+     - pix_clk
+     - output beat accepted
+   * - m_out_tlast
+     - out
+     - 1
+     - pix_clk
+     - last beat of a row
+   * - m_out_tuser
+     - out
+     - 2
+     - pix_clk
+     - [0] first beat of a frame, [1] last beat of a frame that saw an error
+   * - test_mode
+     - in
+     - 1
+     - static
+     - test mode
+   * - scan_en
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - scan_clk_top
+     - in
+     - 1
+     -
+     - shift clock of stagger group 0
+   * - scan_clk_p0 to scan_clk_p3
+     - in
+     - 1 each
+     -
+     - shift clocks of stagger groups 1 to 4
+   * - scan_in_top
+     - in
+     - 8
+     - scan_clk_top
+     - chain inputs of group 0
+   * - scan_out_top
+     - out
+     - 8
+     - scan_clk_top
+     - chain outputs of group 0, 0 in the RTL
+   * - scan_in_p0 to scan_in_p3
+     - in
+     - 8 each
+     - scan_clk_pK
+     - chain inputs of u_partK
+   * - scan_out_p0 to scan_out_p3
+     - out
+     - 8 each
+     - scan_clk_pK
+     - chain outputs of u_partK
+
+In functional operation test_mode and scan_en are 0, the scan clocks are held low and the scan
+inputs are 0. The rules for test use are in *Oise-MPR integration notes*, section Test.
+
+Command stream
+--------------
+
+A packet is one header beat followed by N payload beats. s_cmd_tlast is high on the last beat of the
+packet, which is the header itself when N is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Beat
+     - Bits
+     - Field
+   * - header
+     - [7:0]
+     - opcode
+   * - header
+     - [15:8]
+     - N, the number of payload beats
+   * - header
+     - [63:16]
+     - reserved, 0
+   * - WRITE payload
+     - [7:0]
+     - register address
+   * - WRITE payload
+     - [31:8]
+     - reserved, 0
+   * - WRITE payload
+     - [63:32]
+     - register data
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - Opcode
+     - Name
+     - N
+     - Action
+   * - 0x01
+     - WRITE
+     - 1 to 255
+     - writes one register for each payload beat, in order
+   * - 0x02
+     - START
+     - 0
+     - runs one frame with the registers as written before it
+   * - 0x03
+     - CLEAR_ERROR
+     - 0
+     - clears the sticky command error
+
+A packet is malformed when it has any of these faults:
+
+- an unknown opcode, or N outside the opcode's range
+- a reserved bit that is not 0, in the header or in a payload beat
+- tlast before the expected last beat (a truncated packet)
+- no tlast on the expected last beat (a packet too long)
+- a WRITE to an unknown register address, or of a value outside the register's range
+
+The decoder buffers nothing, so the WRITE beats before the fault have taken effect. The faulty beat
+and all later beats of the packet are dropped, up to and including the next beat with tlast, and
+the sticky command error is set. A malformed START or CLEAR_ERROR has no effect apart from the
+error.
+
+The sticky command error marks the next frame to close in the output merge after it was set. That
+frame's last beat carries tuser[1], and the error clears. A CLEAR_ERROR accepted before then clears
+it without a mark.
+
+s_cmd_tready is high, taking one beat a cycle, except in two cases:
+
+- while the core is in reset
+- from the cycle after a START is accepted until plane setup takes it, which happens once all four
+  partitions have finished the previous frame
+
+Registers
+---------
+
+The registers are written only through WRITE packets and cannot be read back. Bits outside the
+listed fields are ignored. Addresses that are not listed are unknown, and a WRITE to them is
+malformed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 24 28 18
+
+   * - Address
+     - Name
+     - Field
+     - Range
+     - Reset value
+   * - 0x00
+     - VOL_BASE_LO
+     - [31:9] volume base address bits 31:9
+     - any
+     - 0
+   * - 0x01
+     - VOL_BASE_HI
+     - [7:0] volume base address bits 39:32
+     - any
+     - 0
+   * - 0x02 to 0x04
+     - VOL_DIM_X, VOL_DIM_Y, VOL_DIM_Z
+     - [10:0] voxels on the axis
+     - 1 to 1024
+     - 1
+   * - 0x08 to 0x0A
+     - ORIGIN_X, ORIGIN_Y, ORIGIN_Z
+     - [31:0] sample 0 of pixel (0, 0), Q13.16
+     - bits 31:28 equal, so the value fits 29 bits signed
+     - 0
+   * - 0x0B to 0x0D
+     - U_X, U_Y, U_Z
+     - [31:0] step from one column to the next, Q13.16
+     - as ORIGIN
+     - 0
+   * - 0x0E to 0x10
+     - V_X, V_Y, V_Z
+     - [31:0] step from one row to the next, Q13.16
+     - as ORIGIN
+     - 0
+   * - 0x11 to 0x13
+     - N_X, N_Y, N_Z
+     - [31:0] step from one slab sample to the next, Q13.16
+     - as ORIGIN
+     - 0
+   * - 0x14
+     - OUT_WIDTH
+     - [10:0] pixels in a row, W
+     - 32 to 1024, a multiple of 32
+     - 32
+   * - 0x15
+     - OUT_HEIGHT
+     - [10:0] rows in a frame, H
+     - 1 to 1024
+     - 1
+   * - 0x16
+     - SLAB
+     - [4:0] slab depth S, [8] mode (0 average, 1 maximum)
+     - depth 1 to 16
+     - depth 1, average
+
+Frames
+------
+
+You run a frame by writing its registers with WRITE packets, in any order and in any number of
+packets, and then sending START. The frame uses the register values written before its START.
+Registers written after the START, including while the frame runs, take effect at the next START.
+
+At START, plane setup checks the plane's extreme points and, once the four partitions have finished
+the previous frame, writes each partition's registers and starts the four together. All staging
+slots and tags are invalidated at that point, so each frame reads the volume afresh. A rejected
+plane gives a frame of its full size with all pixels 0, and no read is issued for it.
+
+Frames leave the output stream in the order of their STARTs, with no gap marker between them. The
+time from START to the first output beat is to be measured.
+
+Output stream
+-------------
+
+Each frame is H rows of W/8 beats. Beat j of a row carries pixels 8j to 8j + 7 of that row, with
+pixel 8j + i in bits [8i+7:8i] of m_out_tdata. The beat comes from partition ``j mod 4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Signal
+     - Content
+   * - m_out_tdata
+     - 8 pixels of one row, pixel 0 in [7:0]
+   * - m_out_tlast
+     - high on the last beat of each row
+   * - m_out_tuser[0]
+     - high on the first beat of a frame
+   * - m_out_tuser[1]
+     - high on the last beat of a frame that saw an error, low on all other beats
+
+A frame sees an error when any of these happens between its start and its last beat leaving the
+merge:
+
+- an AXI error response on a read of the frame
+- a read of the frame abandoned by an interconnect reset
+- a rejected plane
+- the sticky command error
+
+The pixels that read a brick delivered with an error are not defined. All other pixels, and the
+size, tlast and tuser of the frame, are exact.
+
+AXI read master
+---------------
+
+The master uses only the AR and R channels. It has no write channels and no ARLOCK, ARCACHE, ARPROT,
+ARQOS, ARREGION or user signals, so the interconnect supplies its own values for those.
+
+Each brick is one burst: ARADDR is the brick's address, ARLEN 15, ARSIZE 5 and ARBURST INCR. A
+burst covers 512 aligned bytes, so it never crosses a 4 KB boundary. ARID is the staging slot that
+the brick goes to. At most one read is outstanding on each ID, so up to 32 reads are outstanding.
+
+The interconnect may interleave the R beats of different IDs and may leave gaps between beats. The
+beats of one ID arrive in order, and RLAST marks the 16th. An R beat on an ID with no read
+outstanding is a protocol fault of the interconnect, and an RTL assertion reports it. An error
+response on any beat makes the whole brick an error brick for each partition that takes it.
+
+m_axi_arvalid, once high, stays high with a stable request until m_axi_arready, through a core reset
+as well. Only an interconnect reset drops it. m_axi_rready is high except during a core reset,
+during an interconnect reset, and while the staging write buffer is full.
+
+Partition ports
+---------------
+
+Each input of mpr_part is captured by a flop at the pin edge before any logic, and each output is
+driven straight from a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 8 10 55
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 4.0 ns in shift
+   * - rst_n
+     - in
+     - 1
+     - clk
+     - synchronous reset, active low, already synchronized by the top
+   * - cfg_valid
+     - in
+     - 1
+     - clk
+     - register write strobe
+   * - cfg_addr
+     - in
+     - 5
+     - clk
+     - register address
+   * - cfg_data
+     - in
+     - 32
+     - clk
+     - register data
+   * - cfg_start
+     - in
+     - 1
+     - clk
+     - one-cycle pulse that copies the written registers into the active set, invalidates all tags
+       and starts a frame
+   * - miss_valid
+     - out
+     - 1
+     - clk
+     - miss request valid
+   * - miss_ready
+     - in
+     - 1
+     - clk
+     - miss request accepted
+   * - miss_brick
+     - out
+     - 24
+     - clk
+     - brick index of the miss, {bz, by, bx}
+   * - fill_announce
+     - in
+     - 1
+     - clk
+     - one-cycle pulse announcing a broadcast of fill_brick, whose beat 0 follows 6 cycles later
+   * - fill_target
+     - in
+     - 1
+     - clk
+     - with fill_announce, this partition is a target of the broadcast
+   * - fill_brick
+     - in
+     - 24
+     - clk
+     - with fill_announce, the brick index
+   * - fill_valid
+     - in
+     - 1
+     - clk
+     - a fill beat is on fill_beat, fill_error and fill_data
+   * - fill_beat
+     - in
+     - 4
+     - clk
+     - beat number, 0 to 15
+   * - fill_error
+     - in
+     - 1
+     - clk
+     - the brick's read returned an error, with one value on all 16 beats
+   * - fill_data
+     - in
+     - 256
+     - clk
+     - beat data, in the brick layout of DRAM
+   * - res_valid
+     - out
+     - 1
+     - clk
+     - a pixel is on res_pixel
+   * - res_ready
+     - in
+     - 1
+     - clk
+     - pixel accepted
+   * - res_pixel
+     - out
+     - 8
+     - clk
+     - pixel value
+   * - res_eog
+     - out
+     - 1
+     - clk
+     - last pixel of an 8-pixel group
+   * - res_eof
+     - out
+     - 1
+     - clk
+     - last pixel of the frame, together with res_eog
+   * - evt_frame_done
+     - out
+     - 1
+     - clk
+     - one-cycle pulse once the frame's last pixel has been accepted and no miss is outstanding
+   * - evt_error
+     - out
+     - 1
+     - clk
+     - one-cycle pulse when a targeted broadcast that carried fill_error has been written
+   * - scan_en
+     - in
+     - 1
+     - clk
+     - scan enable, scan_en AND test_mode from the top
+   * - scan_in
+     - in
+     - 8
+     - clk
+     - chain inputs, unused in the RTL
+   * - scan_out
+     - out
+     - 8
+     - clk
+     - chain outputs, 0 in the RTL, stitched by the flow
+
+Configuration
+~~~~~~~~~~~~~
+
+A write with cfg_valid goes to the written (shadow) register set, and cfg_start copies that set
+into the active set. cfg_start may come only while the partition is idle, which is after reset or
+after evt_frame_done of the previous frame. The top writes all registers below before each
+cfg_start, so the registers have no reset value. Coordinate registers take bits [28:0] and ignore
+bits [31:29]. Unlisted addresses are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Address
+     - Name
+     - Content
+   * - 0 to 2
+     - START_X, START_Y, START_Z
+     - pixel (0, 0) of this partition, ``origin + 8k*u`` for partition k
+   * - 3 to 5
+     - U_X, U_Y, U_Z
+     - column step u
+   * - 6 to 8
+     - V_X, V_Y, V_Z
+     - row step v
+   * - 9 to 11
+     - GROUP_STEP_X, GROUP_STEP_Y, GROUP_STEP_Z
+     - ``32*u``, from one of this partition's groups to its next
+   * - 12 to 14
+     - N_X, N_Y, N_Z
+     - slab step n
+   * - 15 to 17
+     - DIM_X, DIM_Y, DIM_Z
+     - [10:0] volume size, 1 to 1024
+   * - 18
+     - GROUPS
+     - [5:0] groups of 8 pixels in each row for this partition, W/32, 1 to 32
+   * - 19
+     - ROWS
+     - [10:0] rows, 1 to 1024
+   * - 20
+     - SLAB
+     - [4:0] depth 1 to 16, [8] mode (0 average, 1 maximum), [9] blank
+
+In blank mode each sample reads 0 without a fetch. The top uses it for a rejected plane.
+
+The partition computes its samples in this order. For row r from 0 to ROWS - 1, group g from 0 to
+GROUPS - 1 and pixel i from 0 to 7, the pixel lies at ``P = START + r*V + g*GROUP_STEP + i*U``, and
+its samples at ``P + s*N`` for s from 0 to S - 1. The pixels leave on res_* in that order, one per
+S samples.
+
+Misses and fills
+~~~~~~~~~~~~~~~~
+
+miss_valid and miss_brick follow the rule for partition ports given above. A partition never has two
+requests outstanding for one brick and has at most 8 misses outstanding.
+
+The top keeps these rules on the fill inputs, which a partition testbench must keep too:
+
+- An announcement carries fill_brick and, for this partition, fill_target. Beat 0 of its broadcast
+  is at the pins exactly 6 cycles later, and beats 1 to 15 follow in consecutive cycles.
+- Announcements are at least one cycle apart. A new announcement may come while beats of the
+  previous broadcast are still on the bus, but beats of two broadcasts do not overlap.
+- fill_target is high only for a brick that this partition has pending, meaning a slot in the
+  pending state with that tag.
+- A partition may be targeted by consecutive broadcasts.
+
+The partition ignores any announcement with fill_target low, whatever its brick. For a targeted
+announcement it maps fill_brick to its pending slot at once, writes the 16 beats, and wakes the
+samples on that slot after beat 15.
+
+Resets
+------
+
+Each reset input is asynchronous and active low. In functional mode the domain enters reset at the
+second or third rising edge of its clock after the input falls, and leaves it at the second or third
+rising edge after the input rises. The partitions follow the core by three more cycles of clk, two
+in the top's reset pipeline and one at their pin register. Until the domain enters reset its ports
+work as usual. The first cycle after a reset is the cycle after the edge at which the domain leaves
+it, and a port that can accept must accept from that cycle on.
+
+Hold rst_n and pix_rst_n low for at least 16 cycles of pix_clk, and axi_rst_n for at least 16 cycles
+of clk, with clk and pix_clk running. All flops are reset synchronously, and the output FIFO's
+reset handshake needs each side's reset to reach the other side and be acknowledged.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - During the reset
+     - After the reset
+   * - s_cmd_*
+     - s_cmd_tready is low.
+     - s_cmd_tready is high from the first cycle. The decoder expects a header, so a host that was
+       inside a packet drops the rest of it. The registers hold their reset values and the sticky
+       command error is clear.
+   * - m_axi_ar*
+     - An AR request offered before the reset stays offered, unchanged, until m_axi_arready. After
+       that m_axi_arvalid stays low.
+     - New reads are issued. A read ID that is stale is not used again until its RLAST.
+   * - m_axi_r*
+     - m_axi_rready is low.
+     - m_axi_rready is high from the first cycle. Beats on a stale ID are accepted and discarded up
+       to its RLAST.
+   * - m_out_*
+     - A beat offered before the reset stays offered until accepted. Within three rising edges of
+       pix_clk after the core enters reset no new beat is offered, and the beats left in the FIFO
+       are discarded.
+     - m_out_tvalid stays low until the first beat of a new frame, which carries tuser[0]. The frame
+       that was in flight does not send its last beat.
+
+A second core reset before the stale reads have drained leaves them stale and has the same effect on
+the ports.
+
+Pixel reset alone
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - During the reset
+     - After the reset
+   * - m_out_*
+     - m_out_tvalid is low and m_out_tready is ignored. A beat offered when the reset takes hold is
+       dropped and counts as not transferred.
+     - m_out_tvalid stays low until the first beat of a frame that starts after the reset, which
+       carries tuser[0]. The rest of each frame that was open during the reset is discarded, and a
+       frame that starts during the reset is discarded whole.
+   * - s_cmd_* and m_axi_*
+     - as in normal operation. Frames run and fetches go on.
+     - as in normal operation
+
+Interconnect reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - During the reset
+     - After the reset
+   * - m_axi_ar*
+     - m_axi_arvalid is low, and a request that was offered is withdrawn.
+     - Reads are issued again, and all read IDs are free.
+   * - m_axi_r*
+     - m_axi_rready is low.
+     - m_axi_rready is high from the first cycle.
+   * - s_cmd_* and m_out_*
+     - as in normal operation
+     - as in normal operation
+
+Each read in flight when the interconnect reset takes hold is abandoned, and its brick is
+delivered to the partitions waiting for it as an error brick. Misses wait until the reset ends. The
+frame in flight then completes, and its last beat carries tuser[1].
+
+Partition reset
+~~~~~~~~~~~~~~~
+
+A partition is reset only with the core, through the top's reset pipeline. Its rst_n is registered
+at the pin like the other inputs, so the partition enters reset one cycle after rst_n falls and
+leaves it one cycle after rst_n rises. During the reset miss_valid, res_valid, evt_frame_done and
+evt_error are low and all inputs are ignored. After it all tags are invalid, no miss is outstanding,
+and the partition is idle, so it takes configuration writes and cfg_start from the first cycle.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or resource. Where the
+order is free, either outcome is correct, and a testbench must accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two partitions miss one brick, and both requests reach the arbiter before the broadcast is
+       announced.
+     - One AXI read and one broadcast, announced with both targets. Both partitions write the same
+       16 beats.
+   * - Two partitions miss one brick, and the second request reaches the arbiter after the
+       announcement.
+     - The second partition is not a target and ignores that broadcast. A later broadcast from
+       staging, with no second AXI read, serves it.
+   * - The second request reaches the arbiter in the cycle of the announcement.
+     - The order is free. The request joins that broadcast or is served by the next one.
+   * - Two partitions present miss requests in the same cycle.
+     - The order is free. The arbiter takes them in round-robin order, and the outcome is one of the
+       two above.
+   * - A partition asks for a brick that is still staged from an earlier broadcast of the frame.
+     - A new broadcast from staging, with no AXI read.
+   * - A sample misses on a brick whose slot is already pending in its partition.
+     - The sample waits on that slot, and no new request is made.
+   * - A fill beat and a hit need the same bank cycle.
+     - Cannot happen. The fill reserved the cycle at its announcement, and the stepper does not emit
+       a hit into it. An RTL assertion checks that no bank is read and written in one cycle.
+   * - A fill beat and a woken sample need the same bank cycle.
+     - Cannot happen, for the same reason.
+   * - A fill would write a slot that samples still have to read.
+     - Cannot happen. Only a slot with a use count of 0 becomes a victim, and a pending slot is
+       never read.
+   * - A wake-up names a slot in the cycle in which a sample of that slot enters the window.
+     - The sample is ready at insert.
+   * - A sample cannot allocate a slot while younger samples are in flight.
+     - They are replayed from the stepper, in order, and their results are unchanged.
+   * - A broadcast read and an R beat need the same staging SRAM in one cycle.
+     - The broadcast read goes first and the R beat waits in the write buffer. An RTL assertion
+       checks one access per staging SRAM per cycle.
+   * - A staging slot is wanted for a new read while a stale read is outstanding on its ID.
+     - The slot is not used until the stale read's RLAST.
+   * - Frame registers are written while a frame runs.
+     - The running frame is unchanged, and the next START uses the new values.
+   * - The host changes the volume in DRAM while a frame runs.
+     - The order is free. Each fetch returns what DRAM holds at that time, and a brick may be
+       fetched more than once in a frame, so the frame can mix old and new data. The next frame
+       reads the volume afresh.
+   * - A START arrives while a frame runs.
+     - The START beat is accepted and s_cmd_tready then stays low until all four partitions
+       have finished the running frame. The new frame's beats follow the running frame's on the
+       output.
+   * - A frame takes the sticky command error in the same cycle as a CLEAR_ERROR takes effect.
+     - The frame is marked and the error clears.
+   * - A malformed packet is detected in the cycle in which a frame takes the sticky command error.
+     - The error stays set and marks the next frame.
+   * - Several errors occur in one frame.
+     - The frame's last beat carries one tuser[1].
+   * - An AXI error response arrives on a beat of a brick.
+     - The brick is an error brick in each broadcast of it in the frame, each targeted partition
+       pulses evt_error, and the frame's last beat carries tuser[1]. The next frame fetches the
+       brick again.
+   * - A reset meets a transfer in progress.
+     - As in the reset tables above. A beat is transferred only at a rising edge with valid and
+       ready both high before the reset takes hold.
+
+Back-pressure
+-------------
+
+No port has a timeout, and back-pressure on any port loses no data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port held back
+     - Effect
+   * - m_out_tready low
+     - The output FIFO fills, the merge stops taking pixel groups, res_ready goes low at the
+       partitions, their windows fill and their steppers stop. Fills and misses go on. The frame
+       resumes where it stopped, with no beat lost or repeated.
+   * - s_cmd_tvalid low or with gaps
+     - The decoder waits. A packet may have gaps between its beats.
+   * - m_axi_arready low
+     - The request stays offered. Further misses queue in the arbiter and in the partitions, and
+       hits go on.
+   * - m_axi_rvalid with gaps
+     - The broadcast of a brick starts only when its 16 beats are staged, so gaps only delay it.
+   * - m_axi_rready low (from the engine)
+     - The staging write buffer is full because broadcast reads take the staging SRAMs first. It
+       goes high again as soon as a buffer entry frees.
+   * - s_cmd_tready low (from the engine)
+     - During a core reset, or while a START waits for the previous frame.
+   * - res_ready low (partition)
+     - Retirement stops, the window fills and the stepper stops. Fills go on, and the pixel on
+       res_pixel is offered again until it is taken.
+   * - fill_* (partition)
+     - Fills cannot be held back. A partition takes each broadcast that targets it, because it has
+       reserved the bank cycles at the announcement and has a pending slot for the brick.
+   * - miss_ready low (partition)
+     - The request is offered again until it is taken. Samples that hit go on until a sample needs a
+       slot that it cannot allocate.

@@ -1,0 +1,851 @@
+Oise-MPR specification
+======================
+
+Oise-MPR is the multiplanar reslicing engine of the ultrasound SoC. It sits between the scan
+converter and the display pipeline. It reads a volume of 8-bit voxels from DRAM, samples a plane
+through the volume by trilinear interpolation, averages or takes the maximum over 1 to 16 samples
+along the plane's normal, and streams 8-bit pixels to the display pipeline.
+
+You configure a frame with in-band packets on the command stream and start it with a START packet.
+The engine fetches the bricks of the volume that the plane touches over its AXI4 read port, and the
+frame's pixels leave on the output stream in raster order. The ports, packets and registers are
+specified in *Oise-MPR interface*, and the SoC connections in *Oise-MPR integration notes*.
+
+Four copies of one hardened partition do the sampling, each at one sample a cycle while its samples
+hit its brick cache. The top holds the shared logic. The engine is built in the ASAP7 PDK for a core
+clock of 1.06 GHz, with full scan shifted in five staggered groups.
+
+Levels and instances
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 38 40
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - Partition
+     - mpr_part
+     - u_part0 (north-west), u_part1 (north-east), u_part2 (south-west), u_part3 (south-east)
+     - plane stepper, brick tags, reorder window, brick cache of eight 256x32 banks, trilinear
+       interpolator, slab accumulator
+   * - Top
+     - mpr_top
+     - one
+     - command decoder, plane setup, miss arbiter, AXI read master, staging buffer of two 256x256
+       SRAMs, fill bus, output merge, clocks and resets
+
+The engine is planned at about 110,000 placed cells, about 24,000 in each partition and 14,000 in
+the top's own logic, and holds 34 SRAMs. The measured counts come from synthesis and placement.
+
+The partition has one parameter, REORDER_DEPTH, which the top does not override.
+
+Data flow
+---------
+
+Each output row is dealt out in groups of 8 pixels, in turn, to u_part0 to u_part3. Partition k
+computes pixels ``32m + 8k`` to ``32m + 8k + 7`` of each row, for m from 0 to W/32 - 1. At a
+START, plane setup checks the plane, turns the frame registers into each partition's start point
+and steps, writes them over a configuration bus shared by the four partitions, and starts all four
+together.
+
+In a partition, the plane stepper walks the partition's samples with exact incremental adds, one
+coordinate a cycle. The brick tag lookup maps each sample's brick to one of 16 cache slots. A sample
+whose brick is valid (a hit) reads its eight corners from the eight banks in one access and is
+interpolated. A sample whose brick is absent (a miss) allocates a slot, sends a miss request to the
+top and waits in the reorder window while later hits pass it. Results retire from the window in
+sample order into the slab accumulator, which gives one pixel per S samples.
+
+At the top, the miss arbiter merges requests for one brick from several partitions, and the AXI
+read master fetches each brick as one 16-beat burst into the staging buffer. The fill bus then
+broadcasts the brick to the partitions that asked for it, one 256-bit beat a cycle, and each beat
+writes one word into each of their eight banks. The output merge takes 8-pixel groups from u_part0
+to u_part3 in turn, packs each group into a 64-bit beat, and passes the beats through an
+asynchronous FIFO of 8 beats to the pixel clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Level
+     - Module
+     - Job
+   * - Top
+     - mpr_cmd_decoder
+     - parses command packets, writes registers, drops malformed packets with a sticky error
+   * - Top
+     - mpr_plane_setup
+     - holds the frame registers, checks the plane, writes each partition's registers
+   * - Top
+     - mpr_miss_arbiter
+     - takes the four miss ports in round-robin order, keeps the staging directory and target masks
+   * - Top
+     - mpr_axi_reader
+     - issues AR requests, takes R beats by ID, keeps the read IDs' outstanding and stale state
+   * - Top
+     - mpr_staging
+     - 32 brick slots in two 256x256 SRAMs, with a 2-beat write buffer
+   * - Top
+     - mpr_fill_bus
+     - announces broadcasts and sends their beats to the partitions
+   * - Top
+     - mpr_output_merge, mpr_async_fifo
+     - gathers pixel groups, forms output beats and crosses to pix_clk
+   * - Top
+     - mpr_clock_reset
+     - clock multiplexers, reset synchronizers and scan enables
+   * - Partition
+     - mpr_plane_stepper
+     - walks coordinates, holds the replay queue and the window credit
+   * - Partition
+     - mpr_brick_tags, mpr_miss_queue
+     - 16 tag entries with use counts, outstanding miss requests
+   * - Partition
+     - mpr_reorder_window
+     - holds samples from tag compare to retirement, wakes samples on fills
+   * - Partition
+     - mpr_brick_cache, mpr_bank_schedule
+     - eight banks, fill writes, corner crossbar, bank cycle reservations
+   * - Partition
+     - mpr_trilinear
+     - seven lerps in three stages
+   * - Partition
+     - mpr_slab_accumulator
+     - average or maximum over the slab
+
+The SRAMs, clock gates, clock multiplexers and synchronizers are used only through their wrappers
+(mpr_sram_256x32, mpr_sram_256x256, mpr_clock_gate, mpr_clock_mux, mpr_sync and mpr_reset_sync).
+
+Number formats and sampling
+---------------------------
+
+The reference model follows this section bit for bit.
+
+Coordinates
+~~~~~~~~~~~
+
+Each coordinate and step is a signed two's complement number of 29 bits with 13 integer bits, sign
+included, and 16 fraction bits (Q13.16). It covers -4096 to 4096 - 2^-16 voxels. Registers hold it
+sign-extended to 32 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frame quantity
+     - Range
+   * - Volume size dim_x, dim_y, dim_z
+     - 1 to 1024 voxels on each axis
+   * - Output width W
+     - a multiple of 32 from 32 to 1024
+   * - Output height H
+     - 1 to 1024
+   * - Slab depth S
+     - 1 to 16 samples
+   * - Slab mode
+     - average or maximum
+
+Pixel ``(c, r)``, with column c from 0 to W - 1 and row r from 0 to H - 1, lies at
+``P(c, r) = origin + c*u + r*v``. Its samples lie at ``P(c, r) + s*n`` for s from 0 to S - 1.
+
+Plane check
+~~~~~~~~~~~
+
+At START, plane setup computes the frame's eight extreme points,
+``origin + {0, W-1}*u + {0, H-1}*v + {0, S-1}*n``, in full precision. If any coordinate of any of
+them lies outside -4096 to 4096 - 2^-16, the plane is rejected. A rejected plane still gives a frame
+of its size, with all pixels 0 and no fetch, and the frame's last beat carries the error flag.
+
+Each coordinate is an affine function of c, r and s, so all samples of an accepted plane lie
+between the extremes. The steppers add their steps modulo 2^29, and because each point that they
+reach is a sample of the frame, the sums equal the true coordinates. This holds even where a derived
+step such as the group step ``32*u`` does not fit 29 bits itself.
+
+Sample value
+~~~~~~~~~~~~
+
+A sample ``c = (cx, cy, cz)`` is inside when ``0 <= c_a <= (dim_a - 1) * 65536`` on each axis a.
+An outside sample has the value 0 and causes no fetch.
+
+For an inside sample, on each axis, the voxel index is ``i = c >> 16`` (0 to 1023) and the weight
+is ``f = c[15:8]``. The lower 8 fraction bits are dropped. The corners are voxels
+``(ix + dx, iy + dy, iz + dz)`` for dx, dy and dz in {0, 1}, with corner index
+``k = dx + 2*dy + 4*dz`` and value ``v[dx][dy][dz]``. The interpolation is exact integer arithmetic
+with signed differences and unsigned results::
+
+    a[dy][dz] = (v[0][dy][dz] << 8) + (v[1][dy][dz] - v[0][dy][dz]) * fx    0 to 65280, 16 bits
+    b[dz]     = (a[0][dz] << 8) + (a[1][dz] - a[0][dz]) * fy               24 bits
+    c         = (b[0] << 8) + (b[1] - b[0]) * fz                           32 bits
+    sample    = (c + 2^23) >> 24                                           0 to 255
+
+A corner whose weight is 0 does not change the result, so it may read any value, such as a brick's
+padding. This is why a sample on a far face (``c_a = (dim_a - 1) * 65536``) counts as inside.
+
+In average mode the pixel is ``floor((sum + floor(S/2)) / S)`` over the S samples. In maximum mode
+it is the largest sample. Outside samples take part as 0 in both modes.
+
+Volume and bricks
+-----------------
+
+The volume is stored in DRAM as bricks of 8x8x8 voxels that overlap by one voxel on each axis, so
+the eight corners of a sample always lie in one brick.
+
+On each axis, the brick index of voxel i is ``b = floor(i / 7)`` (0 to 146) and its offset is
+``o = i - 7*b`` (0 to 6). Brick b covers voxels ``7b`` to ``7b + 7``. For example, voxel 20 is at
+offset 6 of brick 2, and its upper corner, voxel 21, is at offset 7 of the same brick. An axis of
+dim_a voxels has ``NB_a = floor((dim_a - 1) / 7) + 1`` bricks.
+
+The brick number is ``bx + NBX * (by + NBY * bz)``, and the brick lies at byte address
+``base + 512 * number``. The base is a 40-bit byte address aligned to 512 bytes.
+
+Within a brick, local voxel ``(lx, ly, lz)``, each from 0 to 7, is global voxel
+``(7bx + lx, 7by + ly, 7bz + lz)``. It is held in beat ``4*(lz>>1) + (ly>>1)`` of the brick's 16
+beats of 32 bytes, at byte ``16*(lz&1) + 8*(ly&1) + lx`` of that beat. Voxels beyond the volume's
+size are padding and may hold any value. The host writes each overlapping voxel into each brick
+that holds it.
+
+On the miss and fill buses a brick is named by its 24-bit index ``{bz[7:0], by[7:0], bx[7:0]}``.
+
+Partition
+---------
+
+Cache organization
+~~~~~~~~~~~~~~~~~~
+
+The brick tag lookup has 16 fully associative entries, slots 0 to 15. Each holds a 24-bit brick
+tag, a state and a use count. The state is invalid, pending (a miss is outstanding) or valid. The
+use count is raised at tag compare for each sample assigned to the slot and lowered at that
+sample's bank read.
+
+A victim is an entry that is invalid, or valid with a use count of 0. A pending entry is never a
+victim. Any victim may be chosen, which changes only which bricks are fetched again, not a pixel. A
+partition has at most 8 misses outstanding.
+
+The brick cache has eight single-port 256x32 banks. Bank ``p = px + 2*py + 4*pz`` holds the voxels
+whose local coordinates have the parities ``(px, py, pz)``. Each slot owns 16 words of each bank,
+and local voxel ``(lx, ly, lz)`` is in word ``slot*16 + 4*(lz>>1) + (ly>>1)``, byte lane ``lx>>1``,
+where lane j is bits ``[8j+7:8j]``.
+
+A fill beat b therefore writes word ``slot*16 + b`` of all eight banks at once. Lane j of bank p
+takes byte ``16*pz + 8*py + px + 2*j`` of the beat.
+
+A sample with offsets ``(ox, oy, oz)`` reads corner ``(dx, dy, dz)`` at local voxel ``(ox + dx, oy +
+dy, oz + dz)``. That voxel is in bank ``k XOR {oz&1, oy&1, ox&1}``, taking the bank number as a
+3-bit value ``{z, y, x}``. The eight corners fall in eight different banks, so one access reads them
+all. The corner crossbar undoes the XOR with three stages of byte swaps, controlled by ``ox&1``,
+``oy&1`` and ``oz&1``, in one registered cycle after the SRAM outputs.
+
+Hit pipeline
+~~~~~~~~~~~~
+
+The hit latency budget runs from the stepper's emission of a coordinate to the interpolated sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Cycle
+     - Step
+     - Registered at the end of the cycle
+   * - 1
+     - brick and offset split
+     - brick index, offsets and weights
+   * - 2
+     - tag compare
+     - slot, hit or miss, window entry
+   * - 3
+     - window issue
+     - bank read request
+   * - 4
+     - bank address
+     - word address and lane of each bank
+   * - 5
+     - SRAM read and corner crossbar
+     - the eight corner voxels
+   * - 6
+     - x lerps
+     - ``a[dy][dz]``
+   * - 7
+     - y lerps
+     - ``b[dz]``
+   * - 8
+     - z lerp and rounding
+     - sample
+   * - 9
+     - spare
+     -
+
+The interpolator has a fixed latency of 3 cycles and never stalls. An RTL assertion checks each hit
+against this budget. For a sample that was replayed, the count starts at its last emission.
+
+Bank cycles and replay
+~~~~~~~~~~~~~~~~~~~~~~
+
+A fill beat's write and a sample's read cannot share a bank cycle, because the banks are single
+port. Each bank cycle is therefore reserved before it is used:
+
+- A fill reserves its 16 write cycles when its announcement is registered at the partition's
+  input, 6 to 21 cycles ahead.
+- A woken sample reserves its read when the window picks it, 5 cycles ahead.
+- The stepper emits a coordinate only when the bank cycle 4 cycles ahead is free, which is the cycle
+  that the sample reads in if it hits.
+
+No read is reserved more than 5 cycles ahead, so a fill always finds its cycles free and does
+not wait. An emitted hit does not wait for a bank either.
+
+When a sample misses and cannot allocate a slot, because 8 misses are outstanding or no entry is a
+victim, the tag stage cannot hold it without breaking the reservations of the samples behind it.
+The stalled sample and all younger samples already emitted are then squashed, give up their bank
+cycles, and move to a replay queue at the stepper. Once a miss can be allocated, the stepper emits
+them again in order, with new reservations, before any new coordinate.
+
+The stepper also emits a sample only when a window entry is certain to be free for it, by counting
+the samples in flight. No sample waits at the tag stage for the window.
+
+Reorder window
+~~~~~~~~~~~~~~
+
+The reorder window holds each sample from tag compare to retirement, in REORDER_DEPTH entries. A
+hit issues its bank read as it enters the window. A sample that misses, or whose slot is pending,
+waits in its entry, and later hits pass it. Results retire in sample order into the slab
+accumulator.
+
+A sample is ready at insert if its slot is valid or if that cycle's wake-up names its slot. The
+wake-up names a slot when a targeted broadcast has written all 16 beats into it. The slot number is
+registered before the compare, and each entry compares a 4-bit slot, which keeps the wake-up's
+fan-out to all entries off the critical path. Woken samples issue, oldest first, into their reserved
+bank cycles.
+
+While res_ready is low, retirement stops, the window fills and the stepper stops. Fills go on.
+
+REORDER_DEPTH is 32 by default and may be set from 16 to 40. The depth sets how many samples can
+wait on misses (the miss tolerance) and does not change the hit rate. It is chosen after the first
+synthesis from the partition's cell count and the slack of the wake-up path, and the run record of
+that choice gives the miss tolerance at the chosen depth.
+
+Miss and fill protocol
+----------------------
+
+Misses
+~~~~~~
+
+A sample that misses allocates a victim slot, marks it pending with the new tag, and queues a miss
+request for the brick, which leaves on miss_* with a valid and ready handshake. A later sample of
+the same brick finds the pending slot and waits on it without a new request.
+
+Merging and staging
+~~~~~~~~~~~~~~~~~~~
+
+The miss arbiter takes requests from the four miss ports in round-robin order, one at a time, and
+looks each brick up in the directory of the 32 staging slots. A brick is held in at most one slot.
+The request is served as follows:
+
+- Brick not held: the arbiter takes a free slot, and the AXI read master fetches the brick into it
+  with ARID equal to the slot number.
+- Brick held, in flight or staged, with no broadcast announced yet: the request joins the slot's
+  target mask.
+- Brick held and its broadcast already announced: the slot is broadcast again from staging to the
+  partitions that asked after the announcement. No second AXI read is made.
+
+A staging slot is free when no read is busy on its ID, no broadcast is reading it, and it is either
+invalid or staged with no partition waiting for it.
+
+Each partition may have at most 8 requests with the arbiter, counted from acceptance to the end of
+the broadcast that serves it, and its miss_ready stays low while it has 8. The four partitions thus
+hold at most 32 slots between them, which is the size of the staging buffer. An accepted request
+always finds a slot once earlier broadcasts end, and no partition can keep another out of staging.
+
+The staging buffer holds 32 slots of 16 beats in two single-port 256x256 SRAMs. Beat b of slot s
+lies in macro ``(s + b) mod 2``, so a broadcast and an incoming burst both alternate between the
+macros. When a fill read and an R beat need the same macro in one cycle, the fill read goes first
+and the R beat waits in a 2-beat write buffer. m_axi_rready goes low while that buffer is full.
+
+Broadcast
+~~~~~~~~~
+
+When a slot holds all 16 beats and at least one partition waits for it, the fill bus announces a
+broadcast. fill_announce is high for one cycle with fill_brick, and fill_target is high at each
+partition whose bit is set in the slot's target mask. The mask is fixed at the announcement, and a
+partition that asks later is served by a later broadcast. Beat 0 reaches the partition pins
+FILL_LEAD = 6 cycles after the announcement, and beats 1 to 15 follow in consecutive cycles.
+
+The next announcement may come while beats of the current broadcast are still on the bus, so the
+bus can carry a beat every cycle. Announcements are at least one cycle apart, and beats of two
+broadcasts do not overlap.
+
+A targeted partition maps fill_brick to its pending slot at the announcement and writes the 16
+beats into it. It then marks the slot valid and wakes the samples that wait on it. A partition
+ignores any announcement with fill_target low, including one of a brick that it has pending,
+because it has reserved no bank cycles for that broadcast.
+
+A staging read reaches the bank write in at most 6 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 1
+     - staging SRAM read
+   * - 2
+     - staging output register
+   * - 3
+     - centre-line register in the logic strip, driving the partition pins
+   * - 4
+     - partition input register
+   * - 5
+     - bank write
+   * - 6
+     - spare
+
+Read errors
+~~~~~~~~~~~
+
+An AXI error response (RRESP 2 or 3) on any beat of a brick's burst marks its staging slot. Each
+broadcast of that slot carries fill_error on all 16 beats. Each partition that writes such a
+broadcast pulses evt_error once, and the frame is marked with the error flag. The partitions use
+the beats as delivered, so the pixels that read that brick are not defined.
+
+Frame start
+~~~~~~~~~~~
+
+At each frame start the top invalidates all staging slots and each partition invalidates its tags.
+Each frame therefore reads the volume afresh. A brick that was read with an error, or that the host
+changed in DRAM between frames, affects only the frame that read it.
+
+Protocol invariants
+~~~~~~~~~~~~~~~~~~~
+
+The miss and fill protocol was model checked before its RTL was written. The models, what they
+check and what they leave out are described in *Protocol models*. The RTL keeps these
+invariants:
+
+- Each bank read returns the brick named at that sample's tag compare.
+- A partition writes only a broadcast that targeted it at the announcement, and wakes its samples
+  only after all 16 beats.
+- No staging slot is written from a read issued before a core reset.
+- Every accepted miss request is served, and each frame ends.
+
+Throughput
+----------
+
+On hits each partition yields one sample a cycle, so the engine yields 4 samples a cycle. At
+1.06 GHz that is 4.24 Gsamples/s, or 4.24/S Gpixels/s. The output stream carries 8 pixels a beat at
+600 MHz, 4.8 Gpixels/s, so it does not limit the engine while the display pipeline holds
+m_out_tready high.
+
+The throughput figure is ``hit_samples_per_kcycle``, which the workload run measures over its
+all-hit window on a resident plane, one whose bricks stay in the tags once fetched (steps of 1/64
+voxel, for example). Its goal is 1000 for a partition and at least 3990 for the engine. The 0.25%
+below 4000 covers the quantization of a window of 4,000 samples or more seen at the pixel-clock
+output.
+
+A frame that misses is bounded by the AXI read bandwidth instead. The R channel delivers at most one
+32-byte beat a cycle, and each brick that a row needs costs a 16-beat burst. Take a raster plane
+with unit steps (u = (1, 0, 0), v = (0, 1, 0)), slab depth 1 and W = 1024:
+
+- A row reads voxels x = 0 to 1023, which lie in bricks ``floor(x/7)`` = 0 to 146, so 147 bricks.
+- Seven rows share each brick, but 16 tags a partition and 32 staging slots cannot hold a row's 147
+  bricks, so each row fetches them again.
+- One row therefore needs 147 x 16 = 2,352 beats for its 1,024 samples.
+
+Such a frame runs at no more than 1024 / 2352 = 0.44 samples a cycle, about a ninth of the hit
+rate. In general a frame takes at least ``max(W*H*S/4, 16*B)`` cycles, where B is the sum over the
+rows of the bricks that each row touches. The reference model computes this bound.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 36 18
+
+   * - Clock
+     - Period
+     - Reaches
+     - Modes
+   * - clk
+     - 0.943 ns (1.06 GHz)
+     - all flops and SRAMs except the pixel side of the output FIFO
+     - func, capture
+   * - pix_clk
+     - 1.666 ns (600 MHz), asynchronous to clk
+     - the pixel side of the output FIFO and the output register
+     - func, capture
+   * - scan_clk_top
+     - 4.0 ns (250 MHz), rising at 0 ns
+     - stagger group 0, all top flops
+     - shift
+   * - scan_clk_p0 to scan_clk_p3
+     - 4.0 ns, rising at 0.8, 1.6, 2.4 and 3.2 ns
+     - stagger groups 1 to 4, u_part0 to u_part3
+     - shift
+
+Each clock enters on the port of the same name. Inside a partition the only clock is clk, which has
+a 4.0 ns period in shift. Timing holds at SS (0.63 V, 100 C) with 5% OCV, and hold is also checked
+at FF. Setup uncertainty is 3% of each period (28.3 ps for clk, 50 ps for pix_clk and 120 ps in
+shift), and hold uncertainty is 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk and pix_clk
+   * - shift
+     - 1
+     - 1
+     - the five scan clocks, staggered
+   * - capture
+     - 1
+     - 0
+     - clk and pix_clk at full speed
+
+Six clock multiplexers at the die centre feed the top core tree, the top pixel tree and one tree
+for each partition. Each selects its scan clock while test_mode and scan_en are both high. ASAP7 has
+no clock multiplexer cell, so each is an AO22x2 with an inverter on the select, kept from
+optimization, and is the root of its tree. The select is static: test_mode and scan_en may change
+only while clk, pix_clk and the five scan clocks are all stopped low. Two of the staggered scan
+clocks are high at any moment, so a select change while they run would cut a pulse short.
+
+Clock gates are ICG cells whose test enable is driven by scan_en. The partitions receive scan_en
+AND test_mode, so scan_en in functional mode cannot shift them. SRAM chip and write enables are
+forced off while scan_en is high.
+
+The output FIFO is the only crossing between clk and pix_clk. Its Gray-coded pointers and its reset
+handshake cross through two-flop synchronizers.
+
+Resets
+------
+
+The three reset inputs, rst_n (core), pix_rst_n (pixel) and axi_rst_n (the AXI interconnect's
+reset), are asynchronous and active low. Each is synchronized by two flops in its own clock (rst_n
+and axi_rst_n in clk, pix_rst_n in pix_clk) and then used as a synchronous reset, because no ASAP7
+scan flop has an asynchronous reset. In test mode the synchronizers are bypassed, so the tester
+drives the resets directly. The top pipelines the synchronized core reset to each partition's rst_n
+through two registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Reset alone
+     - Resets
+     - Keeps
+   * - Core (rst_n)
+     - the command decoder, the frame registers (to their reset values), the sticky command error,
+       plane setup, the miss arbiter and staging directory, the fill bus, the core side of the
+       output FIFO and the partitions. The frame in flight is aborted.
+     - an AR request already offered, until the interconnect accepts it, the outstanding state of
+       the read IDs, and the beat offered on the output stream
+   * - Pixel (pix_rst_n)
+     - the pixel side of the output FIFO and the output register. Each frame open during the reset
+       is discarded on the core side up to its last beat.
+     - all core state. Frames and fetches go on.
+   * - Interconnect (axi_rst_n)
+     - the AR register, the outstanding and stale state of the read IDs, and the R data path. Each
+       read in flight is abandoned and its brick is delivered as an error brick.
+     - the command decoder, the frame registers, the partitions and the output stream
+
+Stale reads
+~~~~~~~~~~~
+
+Each read ID has an outstanding bit, set when its AR is accepted and cleared by its RLAST. The bit
+is kept in the axi_rst_n domain, so a core reset does not clear it. Each ID that is outstanding, or
+whose AR is offered, while the core is in reset is marked stale. After the core reset, R beats on a
+stale ID are accepted and discarded up to its RLAST, and its staging slot takes no new read until
+then. A second core reset before the stale reads drain marks them stale again and changes nothing
+else.
+
+Output across resets
+~~~~~~~~~~~~~~~~~~~~
+
+The output FIFO takes both resets, each synchronized into the other domain, and holds both pointers
+until both sides are out of reset. A reset of either domain aborts the frame in flight, and the
+output resumes only with a beat that carries tuser[0]. After a core reset alone, the pixel side
+finishes the beat it offers and discards the rest. After a pixel reset alone, the core side discards
+the rest of each frame that was open during the reset.
+
+Interconnect reset
+~~~~~~~~~~~~~~~~~~
+
+A read that the interconnect drops in its reset does not end. The miss arbiter therefore completes
+each read in flight at an interconnect reset as an error brick, which the waiting partitions take
+and the frame reports with its error flag. New reads wait until the interconnect is out of reset.
+Where the engine and the interconnect are reset together, rst_n and axi_rst_n carry one signal and
+no read is left stale.
+
+What each port does during and after each reset is specified in *Oise-MPR interface*, section
+Resets.
+
+Scan and stagger groups
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 18 14 38
+
+   * - Group
+     - Clock
+     - Rises at
+     - Chains
+     - Ports
+   * - 0, top
+     - scan_clk_top
+     - 0 ns
+     - 8
+     - scan_in_top, scan_out_top
+   * - 1 to 4, u_part0 to u_part3
+     - scan_clk_p0 to scan_clk_p3
+     - 0.8 to 3.2 ns
+     - 8 each
+     - scan_in_p0 to scan_in_p3, scan_out_p0 to scan_out_p3
+
+Shift runs at 250 MHz with the groups phased 800 ps apart, which is what the package's shift-current
+budget assumes. No chain crosses between groups, so no shift hold path between groups rides on a
+chain. Each partition's chains start and end at its own scan pins, which the top wires straight to
+its scan ports. At the top, the core and pixel trees have separate chains. Functional paths between
+groups are flop to flop and keep at least 800 ps of phase margin in shift, which the shift-mode
+timing must show.
+
+The flops are swapped to SDFH scan flops after the floorplan and stitched by location after global
+placement. SDFH has only an inverted output, so a chain inverts at each flop. A lockup latch
+(DLLx1) is inserted only where a chain passes from one clock tree to another. In the RTL the scan
+inputs are unused and the scan outputs are tied to 0.
+
+The test team receives a chain description that gives each chain's group, clock, phase, ports,
+length, inversion parity and flop order. The chain lengths are to be measured.
+
+Floorplan
+---------
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The partition is a 1.5:1 rectangle with vertical long edges, at 54% utilization of its core (cells,
+taps and banks over the core area). The eight banks of 8.36 x 42 um take 2,809 um2, so::
+
+    core area = (cell area + tap area + 2,809 um2) / 0.54
+
+With about 3,460 um2 of cells and taps for 24,000 cells, the core is about 11,600 um2, or about
+88 x 132 um. The floorplan script sizes the core from the synthesized netlist and counts each flop
+at the area of its scan twin, since the swap follows the floorplan.
+
+The banks stand in two rows of four at the west edge, centred on the core's height. Each row holds
+two pairs, one bank at MY and one at R0, whose M4 pins face each other across a shared 5 um pin
+channel. With a 1 um gap between pairs and 2 um between rows, the bank block is about 44 x 86 um.
+The fill input registers and the corner crossbar lie next to the banks, between them and the pin
+edge. The stepper, tags and window lie near the pin edge, and the interpolator and accumulator
+between the crossbar and the res pins.
+
+All pins sit on the east edge, which faces the spine, alternately on M4 and M6 at a 0.192 um step.
+clk is at the middle of the edge on M6, with the fill bus on both sides of it, so each copy has the
+fill bus at the same place. Configuration and miss pins lie north of the fill bus, and result,
+event, reset and test pins south of it. The pins take about 80 um of the 132 um edge. Each input
+and output is registered at that edge inside the partition. The partition routes on M1 to M6 and
+has its power pins on M6.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is a vertical spine between two columns of partitions. u_part0 and u_part2 stand at R0 on
+the west, and u_part1 and u_part3 at MY on the east, so all four pin edges face the spine. Between
+the north and south partition of each column is a channel of at most 12 um, sized to its bus. The
+west channel carries the command bus and the east channel carries the output bus, pix_clk and
+pix_rst_n. The larger of them has about 70 signals, which take about 3.4 um of M4 tracks at the 48
+nm pitch, so a channel of 8 um carries it with room for repeaters.
+
+The top's own region is the die less the four partitions. Top cells, taps and the two staging
+SRAMs (33.25 x 84 um each, 5,586 um2 together) fill 52% of it, so the outline follows from
+synthesis::
+
+    region = (top cell area + 5,586 um2) / 0.52
+
+With 2,000 to 2,900 um2 of top cells the region is 14,600 to 16,300 um2. With these 8 um channels, a
+spine of width s gives a region of ``s * 272 um + 2 * 88 um * 8 um``, so s is 48 to 55 um. The spine
+must also hold the SRAM stack, and 33.25 um of SRAM, a 12 um logic strip and 2 um of clearance on
+each side make 49 um. The spine is therefore about 50 um wide, and the die about 225 x 272 um
+(two partitions and the spine across, two partitions and a channel high).
+
+The two staging SRAMs are stacked in the spine and centred on the die's horizontal centre line, in
+one orientation with their pins toward the logic strip, at least 2 um from any partition edge. The
+fill register stage and the six clock multiplexers sit in the strip at the centre line, which is
+equidistant from the four partition clk pins, so the four clock trunks and fill branches have equal
+length. The AXI read master and the miss arbiter lie north of the stack at the AXI pins. The command
+decoder, plane setup, output merge and test logic lie south of it and at the channel mouths. The
+command and output buses cross the stack on M6. The top routes signals on M1 to M7, crosses the
+partitions only on M7, and leaves M8 and M9 to power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Ports
+     - Die edge
+   * - m_axi_* and axi_rst_n
+     - north
+   * - s_cmd_*
+     - west, at the channel
+   * - m_out_*, pix_clk and pix_rst_n
+     - east, at the channel
+   * - clk and rst_n
+     - south, at the centre
+   * - test_mode, scan_en, scan clocks, scan_in_* and scan_out_*
+     - south
+
+Clock tree
+----------
+
+Insertion delay at SS from the top clk pin to any flop or SRAM clock pin is at most 595 ps, of which
+at most 350 ps lies inside a partition. The top's share, from clk to each partition's clk pin, is
+therefore 245 ps. Skew is at most 80 ps within a partition and 100 ps across the hierarchy, counted
+over flop and SRAM clock pins. Clock-pin slew stays under 60 ps at TT.
+
+The project's clock script builds a balanced trunk from the multiplexers to the four partition clk
+pins. The tree builder does the leaves, bounded by a maximum skew, with clock wires estimated on M5
+and a BUFx12 tree. Before the tree is built the SRAM clock pins are disconnected, so that the
+builder does not put the SRAMs on a macro tree of their own, and afterwards they are hung on leaf
+buffers of the register tree. Insertion and skew are checked on flat timing of the whole hierarchy,
+and their figures are to be measured.
+
+Power grid and IR drop
+----------------------
+
+Budget
+~~~~~~
+
+Static IR drop is limited to 3% of the supply on each rail, from a 50 um bump array, at 1.25 times
+each mode's peak load. The drops of the two levels add, so the limit is shared: 2.5% for the top,
+from the bumps to the partition power pins, and 0.5% inside a partition.
+
+The kit's reference grid read 1.3% at the top and 0.2% in the block at 1.6 W/mm2. The expected
+density is about 3 W/mm2 over the partitions and 1.3 W/mm2 over the spine. At 1.25 times that over
+the partitions (3.75 W/mm2), the reference grid would give 1.3% x 3.75 / 1.6 = 3.0% at the top and
+0.2% x 3.75 / 1.6 = 0.47% inside a partition. The partition's share holds with a grid like the
+reference, while the top grid must give about 20% less drop than the reference (2.5 / 3.0).
+
+The eight banks of a partition draw about 23 mW (8 x 2.85 mW) within the bank block, over twice the
+partition's mean density, and a 50 um bump array cannot average that out. The top mesh and its bump
+feeds are sized for that density, and the top IR run applies each partition's current at its M6
+pins by location, so that the bank block shows on the top mesh.
+
+Grid
+~~~~
+
+Each rail has its own bump array at a 50 um pitch, with VDD and VSS offset by 25 um in x and y. Each
+bump is a 16 um pad whose feed points lie on the M9 straps under it.
+
+The partition grid runs from the M1 and M2 rails to M5 and M6 straps, and the M6 straps are its
+power pins. M5 straps over each bank pick up the bank's M4 supply bars. The top adds M7 straps over
+the whole die, joined to the partitions' M6 pins, and a dense M8 and M9 mesh with straps at full
+width and a feed under each pad on each strap. M8 and M9 are given resistance in the flow, because
+the kit's settings leave them without it. An IR run on the floorplanned top grid comes before
+placement.
+
+Peak loads
+~~~~~~~~~~
+
+The functional peak is all-hit streaming with fills at full rate. No single window gives both,
+because each fill beat takes a bank cycle from the hits. The workload run therefore has two windows:
+
+- an all-hit window, which also gives the throughput figure
+- a fill window, with a fill beat on the bus in each cycle and both staging SRAMs accessed in each
+  cycle
+
+The peak load takes the partitions and the output side from the all-hit window, and the AXI read
+master, the staging buffer and the fill path from the fill window. The shift peak is half of every
+group's flops toggling at 250 MHz.
+
+The SRAM power figures are 2.5 mW for a 256x32 and 9 mW for a 256x256 accessed every cycle, and
+0.2 mW for an idle SRAM. The SRAM Liberty charges 1.345 pJ at each clock edge, accessed or not,
+which is 2.85 mW at 1.06 GHz. That covers an accessed bank and, in shift, more than covers an idle
+SRAM. Only the staging SRAMs need more, so each gets 6.15 mW added in the functional mode to reach
+9 mW.
+
+Check
+~~~~~
+
+The sign-off command measures each level's drop at the workload's power and holds it to 2.4%, which
+is 3% / 1.25. The project's IR script scales each level's measured drop by ``P_peak / P_measured``
+and by 1.25, adds the levels, and holds the sum to 3% on each rail in each mode. IR figures rest on
+the SRAM power model and are estimates.
+
+Vt mix
+------
+
+Synthesis maps the logic to LVT, RVT and SLVT cells. SLVT cells are limited to 32% of the cells,
+counted at each level and over the whole engine.
+
+Targets
+-------
+
+Each target below is to be measured, and the results are recorded with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Target
+     - Limit
+     - Checked by
+   * - Core clock
+     - 1.06 GHz (0.943 ns) in func and capture
+     - sign-off timing
+   * - Pixel clock
+     - 600 MHz (1.666 ns), asynchronous, output stream only
+     - sign-off timing
+   * - Shift clock
+     - 250 MHz, five groups 800 ps apart
+     - sign-off timing in shift
+   * - Corners
+     - SS (0.63 V, 100 C) with 5% OCV, hold also at FF
+     - sign-off timing
+   * - Uncertainty
+     - setup 3% of each period, hold 8 ps
+     - sign-off timing
+   * - Port delays
+     - AXI4 read 425 ps, command stream 380 ps, output stream 830 ps
+     - sign-off port budgets
+   * - Insertion delay
+     - at most 595 ps from the top clk pin, 350 ps inside a partition
+     - flat timing script
+   * - Skew
+     - at most 80 ps within a partition, 100 ps across the hierarchy
+     - flat timing script
+   * - Vt mix
+     - SLVT at most 32% of cells
+     - Vt mix script
+   * - Partition floorplan
+     - 54% utilization, 1.5:1, all ports on the long edge facing the spine, M1 to M6
+     - floorplan check
+   * - Top floorplan
+     - 52% in its own region, channels at most 12 um, M1 to M7, AXI4 north, command west, output
+       east, test south, M8 and M9 for power
+     - floorplan check
+   * - Static IR drop
+     - at most 3% per rail at 1.25 times each mode's peak, from a 50 um bump array
+     - sign-off IR and the IR script
+   * - Hit latency
+     - at most 9 cycles from coordinate to interpolated sample
+     - RTL assertion
+   * - Fill latency
+     - at most 6 cycles from staging SRAM to bank write
+     - RTL assertions
+   * - Throughput
+     - one sample a cycle per partition on hits, 4.24 Gsamples/s for the engine
+     - workload run
+   * - Size, planned
+     - about 24,000 cells per partition and 14,000 at the top, 34 SRAMs
+     - synthesis and placement reports
+   * - Sign-off
+     - both levels pass, with hold and IR drop clean in shift as well as in func
+     - sign-off command and the project's scripts
