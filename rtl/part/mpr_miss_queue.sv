@@ -1,0 +1,68 @@
+// Miss request queue
+
+module mpr_miss_queue
+  import mpr_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              push,
+  input  logic [SLOT_W-1:0] push_slot,
+
+  output logic              pop_valid,
+  input  logic              pop_ready,
+  output logic [SLOT_W-1:0] pop_slot,
+
+  output logic              empty
+);
+
+  localparam int POINTER_W = $clog2(MAX_MISSES);
+  localparam int COUNT_W = $clog2(MAX_MISSES + 1);
+
+  logic [MAX_MISSES-1:0][SLOT_W-1:0] entry_slot;
+  logic [POINTER_W-1:0]              write_pointer;
+  logic [POINTER_W-1:0]              read_pointer;
+  logic [COUNT_W-1:0]                count;
+  logic                              pop;
+
+  assign pop = pop_valid && pop_ready;
+  assign pop_valid = count != '0;
+  assign pop_slot = entry_slot[read_pointer];
+  assign empty = count == '0;
+
+  // Store the slot of each new miss
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_slot[write_pointer] <= push_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + POINTER_W'(1);
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + POINTER_W'(1);
+      end
+      if (push && !pop) begin
+        count <= count + COUNT_W'(1);
+      end else if (!push && pop) begin
+        count <= count - COUNT_W'(1);
+      end
+    end
+  end
+
+  // Check the depth
+  always_ff @(posedge clk) begin
+    if (rst_n && push && !pop) begin
+      assert (count != COUNT_W'(MAX_MISSES))
+      else $error("miss queue overflow");
+    end
+  end
+
+endmodule
