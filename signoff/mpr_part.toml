@@ -8,3 +8,42 @@ gds = "build/mpr_part/final/mpr_part.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mpr_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpr_part/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mpr_part/capture.sdc"]
+
+# Port budgets
+# Every partition pin is registered on both sides of the boundary, so the period is split with 60%
+# for the partition's own side and the rest for the top's wire and register.
+[[timing.port]]
+name = "*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5658]
+output_ns = [0.0, 0.5658]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,30 @@
+# Top constraints, shift mode
+
+# Scan clocks
+# The five stagger groups shift at 250 MHz with rising edges 800 ps apart. They come from one tester
+# timing set, so they are timed together and every path between groups is checked against its phase.
+create_clock -name scan_clk_top -period 4000 -waveform {0 2000} [get_ports scan_clk_top]
+create_clock -name scan_clk_p0 -period 4000 -waveform {800 2800} [get_ports scan_clk_p0]
+create_clock -name scan_clk_p1 -period 4000 -waveform {1600 3600} [get_ports scan_clk_p1]
+create_clock -name scan_clk_p2 -period 4000 -waveform {2400 4400} [get_ports scan_clk_p2]
+create_clock -name scan_clk_p3 -period 4000 -waveform {3200 5200} [get_ports scan_clk_p3]
+set scan_clock_list [get_clocks {scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}]
+set_clock_uncertainty -setup 120 $scan_clock_list
+set_clock_uncertainty -hold 8 $scan_clock_list
+
+# Test controls
+# Hold test_mode and scan_en high, which selects the scan clock at every clock multiplexer.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+# Hold clk and pix_clk low, as they are stopped while the chains shift.
+set_case_analysis 0 [get_ports {clk pix_clk}]
+
+source constraints/boundary.sdc
+source constraints/derates.sdc
+
+# The top's core and pixel trees both run on scan_clk_top in this mode.
+set core_clock scan_clk_top
+set pixel_clock scan_clk_top
+set scan_clocks {top scan_clk_top p0 scan_clk_p0 p1 scan_clk_p1 p2 scan_clk_p2 p3 scan_clk_p3}
+source constraints/mpr_top/ports.sdc
+source constraints/mpr_top/resets.sdc

@@ -1,0 +1,45 @@
+# Top flow settings
+
+export DESIGN_NAME = mpr_top
+export DESIGN_NICKNAME = mpr_top
+export PLATFORM = asap7
+export DESIGN_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# Partition views
+# flow/top.mk builds them from the partition's placed database and passes their paths in.
+ifeq ($(strip $(MPR_PART_LEF)),)
+  $(error MPR_PART_LEF is not set: run the top through flow/top.mk)
+endif
+
+# Libraries
+# RVT comes first because it gives the taps, ties and hold buffers, and the SDC's port driver.
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(MPR_PART_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(MPR_PART_SLOW_LIB)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(MPR_PART_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(MPR_PART_FAST_LIB)
+export SDC_FILE = $(DESIGN_HOME)/constraints/mpr_top/func.sdc
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/mpr_top/floorplan.tcl
+export FOOTPRINT_TCL = $(DESIGN_HOME)/flow/mpr_top/pins.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/mpr_top/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/mpr_top/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(DESIGN_HOME)/flow/mpr_top/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/mpr_top/scan_stitch.tcl
+
+# Routing layers
+# M8 and M9 carry only the power mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(DESIGN_HOME)/flow/mpr_top/layer_rc.tcl

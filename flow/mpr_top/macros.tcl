@@ -1,0 +1,81 @@
+# Partitions and staging SRAMs
+
+# The partitions stand in two columns on either side of the spine, u_part0 and u_part2 at R0 on the west and
+# u_part1 and u_part3 at MY on the east, so every pin edge faces the spine. The two staging SRAMs stack in the
+# spine about the die's centre line, split by a gap as wide as the channels so that the channels run on
+# through the spine. Their M4 pins face a logic strip on the west, and the rest of the spine lies behind them.
+set strip 12.0
+set sram_clearance 2.0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+# Find the blocks
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regexp {^u_part[0-9]$} [$inst getName]]} {
+    lappend partitions [$inst getName]
+  } else {
+    lappend srams [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+set srams [lsort -dictionary $srams]
+if {$partitions ne {u_part0 u_part1 u_part2 u_part3} || [llength $srams] != 2} {
+  error "macros: expected u_part0 to u_part3 and 2 staging SRAMs, found $partitions and $srams"
+}
+set master [[$block findInst u_part0] getMaster]
+set partition_width [expr {double([$master getWidth]) / $dbu}]
+set partition_height [expr {double([$master getHeight]) / $dbu}]
+set master [[$block findInst [lindex $srams 0]] getMaster]
+set sram_width [expr {double([$master getWidth]) / $dbu}]
+set sram_height [expr {double([$master getHeight]) / $dbu}]
+
+# Read the spine and channel off the core
+set spine_x0 [expr {$core_x0 + $partition_width}]
+set spine_x1 [expr {$core_x1 - $partition_width}]
+set channel_y0 [expr {$core_y0 + $partition_height}]
+set channel_y1 [expr {$core_y1 - $partition_height}]
+
+# Place the partitions
+set north_y $channel_y1
+set east_x $spine_x1
+foreach {name x y orientation} [list \
+    u_part0 $core_x0 $north_y R0 \
+    u_part1 $east_x $north_y MY \
+    u_part2 $core_x0 $core_y0 R0 \
+    u_part3 $east_x $core_y0 MY] {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Place the staging SRAMs
+# The strip gives way where the spine is too narrow to keep the clearance behind the stack.
+set sram_x [expr {min($spine_x0 + $strip, $spine_x1 - $sram_clearance - $sram_width)}]
+if {$sram_x - $spine_x0 < $sram_clearance} {
+  error "macros: no room for the staging SRAMs in a spine of [expr {$spine_x1 - $spine_x0}] um"
+}
+foreach name $srams y [list [expr {$channel_y0 - $sram_height}] $channel_y1] {
+  place_macro -macro_name $name -location [list $sram_x $y] -orientation R0
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Report the placement
+foreach name [concat $partitions $srams] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  puts [format "macros: %s %s at %.3f %.3f to %.3f %.3f" $name [$inst getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+puts [format "macros: strip %.2f um, %.2f um behind the stack, channels %.2f um" \
+  [expr {$sram_x - $spine_x0}] [expr {$spine_x1 - $sram_x - $sram_width}] [expr {$channel_y1 - $channel_y0}]]

@@ -1,0 +1,38 @@
+# Top power grid
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+# M5 and M6 serve the spine and the channels and stop at the partitions, which block M1 to M6. M7 runs over
+# the whole die and picks up the partitions' M6 straps, and the M8 and M9 mesh above it takes the bumps.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The kit's rules want wider cut pitches between the upper layers than pdngen's default via arrays give.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partition grid
+# The partitions' power pins are their M6 straps, joined from the M7 straps that cross them.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {mpr_part} -orient {R0 MY}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Staging SRAM grid
+# Their supply pins are M4 bars across the macro, which the core's M5 straps pick up.
+define_pdn_grid -name staging -voltage_domains CORE -macro -cells {fakeram7_256x256} -orient {R0 MY} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid staging -layers {M4 M5}

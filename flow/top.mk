@@ -1,0 +1,141 @@
+# Top flow stages
+
+include flow/flow.mk
+
+TOP_CONFIG = flow/mpr_top/config.mk
+TOP_RESULTS = results/asap7/mpr_top/base
+TOP_SLOW_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+TOP_FAST_LIBS = $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+# run-layout-script: script, log, environment
+define run-layout-script
+	$(3) $(PNR) -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# Partition views
+# The top takes the partition as a macro, from an abstract and timing models of the partition's placed
+# database. Point PART_ABSTRACT_DB at another database of the partition to use that one instead.
+PART_ABSTRACT_DB ?= $(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb
+TOP_ABSTRACT_KEY := $(call content-key,$(PART_ABSTRACT_DB) flow/mpr_top/abstract.tcl $(PART_SDC_FILES),\
+  $(PART_PLACE_KEY))
+TOP_ABSTRACT_DIR := $(BUILD)/mpr_top/abstract/$(TOP_ABSTRACT_KEY)
+export MPR_PART_LEF = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part.lef)
+export MPR_PART_SLOW_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_slow.lib)
+export MPR_PART_FAST_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_fast.lib)
+
+# Top stage folders
+TOP_FLOORPLAN_SCRIPTS = $(TOP_CONFIG) flow/mpr_top/floorplan.tcl flow/mpr_top/pins.tcl flow/mpr_top/scan_swap.tcl \
+  flow/mpr_top/macros.tcl flow/mpr_top/pdn.tcl
+TOP_FLOORPLAN_KEY := $(call content-key,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC_FILES),\
+  $(TOP_SYNTH_KEY) $(TOP_ABSTRACT_KEY) $(FLOW_DONT_USE))
+TOP_FLOORPLAN_DIR := $(BUILD)/mpr_top/floorplan/$(TOP_FLOORPLAN_KEY)
+TOP_IR_KEY := $(call content-key,flow/mpr_top/ir.tcl flow/mpr_top/layer_rc.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_IR_DIR := $(BUILD)/mpr_top/ir/$(TOP_IR_KEY)
+TOP_PLACE_SCRIPTS = flow/mpr_top/scan_stitch.tcl flow/mpr_top/picture.tcl flow/common/write_def.tcl \
+  flow/common/report_timing.tcl
+TOP_PLACE_KEY := $(call content-key,$(TOP_PLACE_SCRIPTS),$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_DIR := $(BUILD)/mpr_top/place/$(TOP_PLACE_KEY)
+
+.PHONY: abstract-top floorplan-top ir-top place-top
+
+# Partition abstract and timing models
+abstract-top: $(TOP_ABSTRACT_DIR)/done
+
+$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb: $(PART_PLACE_DIR)/done
+
+$(TOP_ABSTRACT_DIR)/done: $(PART_ABSTRACT_DB)
+	rm -rf $(TOP_ABSTRACT_DIR)
+	mkdir -p $(TOP_ABSTRACT_DIR)
+	@echo "abstract: mpr_part from $(PART_ABSTRACT_DB)"
+	$(call run-layout-script,flow/mpr_top/abstract.tcl,$(TOP_ABSTRACT_DIR)/slow.log,\
+	  DB_FILE=$(abspath $(PART_ABSTRACT_DB)) LIB_FILES='$(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib' \
+	  SDC_FILE=$(PART_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILE=$(MPR_PART_LEF) \
+	  LIBRARY_NAME=mpr_part_slow MODEL_FILE=$(MPR_PART_SLOW_LIB))
+	$(call run-layout-script,flow/mpr_top/abstract.tcl,$(TOP_ABSTRACT_DIR)/fast.log,\
+	  DB_FILE=$(abspath $(PART_ABSTRACT_DB)) LIB_FILES='$(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib' \
+	  SDC_FILE=$(PART_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIBRARY_NAME=mpr_part_fast MODEL_FILE=$(MPR_PART_FAST_LIB))
+	grep -h "^abstract:" $(TOP_ABSTRACT_DIR)/slow.log $(TOP_ABSTRACT_DIR)/fast.log
+	touch $@
+
+# Top floorplan
+floorplan-top: $(TOP_FLOORPLAN_DIR)/done $(TOP_IR_DIR)/done
+	cp $(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/2_floorplan.def $(BUILD)/mpr_top/floorplan/mpr_top.def
+	@grep -h "^floorplan:\|^macros:" $(TOP_FLOORPLAN_DIR)/flow.log
+	@grep -h "^ir:" $(TOP_IR_DIR)/ir.log
+
+$(TOP_FLOORPLAN_DIR)/done: $(TOP_NETLIST) $(TOP_ABSTRACT_DIR)/done
+	rm -rf $(TOP_FLOORPLAN_DIR)
+	mkdir -p $(TOP_FLOORPLAN_DIR)
+	$(call run-flow,$(TOP_FLOORPLAN_DIR),$(TOP_CONFIG),$(TOP_NETLIST),floorplan,$(FLOW_DONT_USE),$(TOP_FLOORPLAN_DIR)/flow.log)
+	$(call run-def,$(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/2_floorplan.odb,$(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/2_floorplan.def)
+	touch $@
+
+# Drop of the floorplanned grid
+# The run spreads the top's cells evenly over its rows, loads every block with its planned peak, and feeds
+# each rail from its own bump array.
+ir-top: $(TOP_IR_DIR)/done
+
+$(TOP_IR_DIR)/done: $(TOP_FLOORPLAN_DIR)/done
+	rm -rf $(TOP_IR_DIR)
+	mkdir -p $(TOP_IR_DIR)
+	$(call run-layout-script,flow/mpr_top/ir.tcl,$(TOP_IR_DIR)/ir.log,\
+	  DB_FILE=$(abspath $(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/2_floorplan.odb) OUTPUT_DIR=$(abspath $(TOP_IR_DIR)) \
+	  LIB_FILES='$(subst _SS_,_TT_,$(SLOW_LIBS)) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib' \
+	  SDC_FILE=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LAYER_RC_TCL=flow/mpr_top/layer_rc.tcl)
+	@grep -h "^ir:" $(TOP_IR_DIR)/ir.log
+	touch $@
+
+# Top placement
+# The placement folder starts from a copy of the floorplan's results and runs only the placement steps. It
+# waits for the drop of the floorplanned grid to pass, but a change to that run alone does not place again.
+place-top: $(TOP_PLACE_DIR)/done
+	cp $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def $(BUILD)/mpr_top/place/mpr_top.def
+	@grep -h "^wns\|^tns" $(TOP_PLACE_DIR)/placed_timing.rpt || true
+
+$(TOP_PLACE_DIR)/done: $(TOP_FLOORPLAN_DIR)/done | $(TOP_IR_DIR)/done
+	rm -rf $(TOP_PLACE_DIR)
+	mkdir -p $(TOP_PLACE_DIR)/$(TOP_RESULTS)
+	cp -p $(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/* $(TOP_PLACE_DIR)/$(TOP_RESULTS)/
+	$(call run-flow,$(TOP_PLACE_DIR),$(TOP_CONFIG),$(TOP_NETLIST),do-place,$(FLOW_DONT_USE),$(TOP_PLACE_DIR)/flow.log)
+	$(call run-def,$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_3_place_gp.def)
+	$(call run-def,$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.odb,$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def)
+	$(call run-timing,$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),$(TOP_SLOW_LIBS) $(MPR_PART_SLOW_LIB),\
+	  $(TOP_FAST_LIBS) $(MPR_PART_FAST_LIB),$(TOP_PLACE_DIR)/placed_timing.rpt)
+	LEF_FILES='$(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(MPR_PART_LEF)' \
+	  DEF_FILE=$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def IMAGE_FILE=$(TOP_PLACE_DIR)/mpr_top_place.png \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -threads $(TOOL_THREADS) -exit flow/mpr_top/picture.tcl \
+	  > $(TOP_PLACE_DIR)/picture.log 2>&1 || { tail -20 $(TOP_PLACE_DIR)/picture.log; exit 1; }
+	touch $@
+
+# Floorplan and scan target checks
+# Each check reads a placed DEF, the level's flow settings and the LEFs. Point CHECK_PART_DEF or CHECK_TOP_DEF
+# at another placed DEF to check that one instead.
+CHECK_LEFS = $(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+CHECK_PART_DEF ?= $(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def
+CHECK_TOP_DEF ?= $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def
+CHECK_CASE = tests/cases/check_floorplan/part_pin_north.def
+
+.PHONY: check-floorplan-part check-floorplan-top check-floorplan-case
+
+$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def: $(PART_PLACE_DIR)/done
+$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def: $(TOP_PLACE_DIR)/done
+
+check-floorplan-part: $(CHECK_PART_DEF)
+	python3 scripts/check_floorplan.py --level part --def $(CHECK_PART_DEF) --config $(PART_CONFIG) --lef $(CHECK_LEFS)
+
+check-floorplan-top: $(CHECK_TOP_DEF) $(TOP_ABSTRACT_DIR)/done
+	python3 scripts/check_floorplan.py --level top --def $(CHECK_TOP_DEF) --config $(TOP_CONFIG) \
+	  --lef $(CHECK_LEFS) $(MPR_PART_LEF)
+
+# The case puts one partition pin on the north edge, which the check must refuse.
+check-floorplan-case:
+	@mkdir -p $(BUILD)/tests
+	@echo "check-floorplan-case: $(CHECK_CASE) must fail on its pin sides"
+	if python3 scripts/check_floorplan.py --level part --def $(CHECK_CASE) --config $(PART_CONFIG) \
+	  --lef $(CHECK_LEFS) > $(BUILD)/tests/check_floorplan_case.log 2>&1; then \
+	  cat $(BUILD)/tests/check_floorplan_case.log; echo "check-floorplan-case: FAIL, the check passed a bad input"; exit 1; fi
+	@cat $(BUILD)/tests/check_floorplan_case.log
+	@grep -q "^FAIL pin sides: .*cfg_valid on the north edge" $(BUILD)/tests/check_floorplan_case.log \
+	  || { echo "check-floorplan-case: FAIL, the pin on the north edge was not named"; exit 1; }
+	@echo "check-floorplan-case: PASS, the check refused the pin on the north edge"
