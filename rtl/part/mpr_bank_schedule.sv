@@ -10,6 +10,7 @@ module mpr_bank_schedule
   input  logic wake_claim,
 
   output logic hit_free,
+  output logic hit_busy,
   output logic wake_free
 );
 
@@ -42,6 +43,9 @@ module mpr_bank_schedule
 
   assign hit_free = !reserved[4];
   assign wake_free = !reserved[5];
+
+  // A sample sent into three taken bank cycles loses nothing if the tag stage squashes it
+  assign hit_busy = &reserved[6:4];
 
   // Check that fills never meet a reservation
   always_ff @(posedge clk) begin

@@ -51,6 +51,7 @@ module mpr_brick_cache
   logic                                     bank_read;
   logic                                     bank_write;
   logic [BEAT_W-1:0]                        bank_beat;
+  logic                                     brick_error;
   logic [3:0][BANK_ADDR_W-1:0]              bank_addr;
   logic                                     bank_valid;
   logic [5:0]                               bank_tag;
@@ -113,8 +114,14 @@ module mpr_brick_cache
   // The beat on the pins now is written into the banks in the next cycle
   assign fill_capture = writing;
 
-  // The brick error is the same on every beat, so the last beat's flag stands for the brick
-  assign fill_done_error = fill_done && fill_error;
+  // Collect the error flag over the beats of the brick, for one event when its last beat is written
+  always_ff @(posedge clk) begin
+    if (bank_write) begin
+      brick_error <= fill_error || (bank_beat != '0 && brick_error);
+    end
+  end
+
+  assign fill_done_error = fill_done && (fill_error || brick_error);
 
   // Address each bank row of the read.
   // A bank whose parity differs from the base offset's holds the upper corner, one row or lane on.

@@ -16,9 +16,11 @@ module mpr_brick_tags
   input  logic                                sample_pixel_end,
   input  logic                                sample_group_end,
   input  logic                                sample_frame_end,
+  input  logic                                sample_bank,
   input  logic [7:0]                          sample_stamp,
 
   output logic                                squash,
+  output logic                                squash_stall,
   output logic                                can_allocate,
 
   output logic                                lookup_valid,
@@ -52,6 +54,12 @@ module mpr_brick_tags
 
   localparam int COUNT_W = 6;
   localparam int OUTSTANDING_W = $clog2(MAX_MISSES + 1);
+  localparam int PAIRS = TAG_ENTRIES * (TAG_ENTRIES - 1) / 2;
+
+  // Bit of the entry pair (first, second), first < second
+  function automatic int pair_index(int first, int second);
+    return first * (2 * TAG_ENTRIES - first - 1) / 2 + second - first - 1;
+  endfunction
 
   logic [2:0]                             axis_inside;
   logic [2:0][BRICK_AXIS_W-1:0]           split_brick;
@@ -66,6 +74,7 @@ module mpr_brick_tags
   logic                                   stage_pixel_end;
   logic                                   stage_group_end;
   logic                                   stage_frame_end;
+  logic                                   stage_bank;
   logic [7:0]                             stage_stamp;
 
   logic [TAG_ENTRIES-1:0]                 slot_valid;
@@ -76,10 +85,17 @@ module mpr_brick_tags
   logic [OUTSTANDING_W-1:0]               outstanding;
 
   logic [TAG_ENTRIES-1:0]                 match;
+  logic [TAG_ENTRIES-1:0]                 empty_entry;
+  logic [TAG_ENTRIES-1:0]                 candidate;
+  logic [PAIRS-1:0]                       pair_older;
+  logic [TAG_ENTRIES-1:0][TAG_ENTRIES-1:0] older;
   logic [TAG_ENTRIES-1:0]                 victim_onehot;
   logic [SLOT_W-1:0]                      match_slot;
   logic [SLOT_W-1:0]                      victim_slot;
+  logic                                   stage_live;
   logic                                   lookup_needed;
+  logic                                   needs_bank;
+  logic                                   bank_squash;
   logic                                   miss;
   logic                                   allocate;
   logic                                   stall;
@@ -138,6 +154,7 @@ module mpr_brick_tags
     stage_pixel_end <= sample_pixel_end;
     stage_group_end <= sample_group_end;
     stage_frame_end <= sample_frame_end;
+    stage_bank <= sample_bank;
     stage_stamp <= sample_stamp;
   end
 
@@ -160,8 +177,24 @@ module mpr_brick_tags
     end
   end
 
-  // Pick the lowest free slot
-  assign victim_onehot = eligible & (~eligible + TAG_ENTRIES'(1));
+  // Pick the victim: an invalid entry if there is one, else the least recently used of the others.
+  // The order of use is total, so exactly one candidate has no older candidate.
+  assign empty_entry = eligible & ~slot_valid;
+  assign candidate = |empty_entry ? empty_entry : eligible;
+
+  for (genvar slot = 0; slot < TAG_ENTRIES; slot++) begin : g_victim
+    logic [TAG_ENTRIES-1:0] beaten;
+
+    for (genvar other = 0; other < TAG_ENTRIES; other++) begin : g_other
+      if (other == slot) begin : g_self
+        assign beaten[other] = 1'b0;
+      end else begin : g_pair
+        assign beaten[other] = candidate[other] && older[other][slot];
+      end
+    end
+
+    assign victim_onehot[slot] = candidate[slot] && !(|beaten);
+  end
 
   always_comb begin
     victim_slot = '0;
@@ -172,22 +205,29 @@ module mpr_brick_tags
     end
   end
 
-  // Decide hit, allocation or stall
+  // Decide hit, allocation or stall.
+  // A sample emitted without a bank cycle goes on only if it does not read the banks at insert,
+  // that is as a miss or as a wait on a pending slot whose fill is not completing now.
   assign can_allocate = outstanding != OUTSTANDING_W'(MAX_MISSES)
                         && !(queue_push && outstanding == OUTSTANDING_W'(MAX_MISSES - 1))
                         && |eligible;
-  assign lookup_needed = stage_valid && !squash && stage_inside;
+  assign stage_live = stage_valid && !squash;
+  assign lookup_needed = stage_live && stage_inside;
+  assign needs_bank = !stage_inside || |(match & (slot_valid | done_onehot));
+  assign bank_squash = stage_live && !stage_bank && needs_bank;
   assign miss = lookup_needed && !(|match);
   assign allocate = miss && can_allocate;
   assign stall = miss && !can_allocate;
-  assign commit = stage_valid && !squash && !stall;
+  assign commit = stage_live && !stall && !bank_squash;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       squash <= 1'b0;
+      squash_stall <= 1'b0;
       lookup_valid <= 1'b0;
     end else begin
-      squash <= stall;
+      squash <= stall || bank_squash;
+      squash_stall <= stall;
       lookup_valid <= commit;
     end
   end
@@ -220,7 +260,8 @@ module mpr_brick_tags
 
   // Update slot states
   assign allocate_onehot = {TAG_ENTRIES{allocate}} & victim_onehot;
-  assign increment = {TAG_ENTRIES{lookup_needed}} & match;
+  assign increment = {TAG_ENTRIES{lookup_needed}} & match
+                     & ({TAG_ENTRIES{stage_bank}} | ~(slot_valid | done_onehot));
   assign decrement = {TAG_ENTRIES{released}} & (TAG_ENTRIES'(1) << released_slot);
   assign done_onehot = {TAG_ENTRIES{fill_done}} & (TAG_ENTRIES'(1) << fill_done_slot);
 
@@ -272,6 +313,36 @@ module mpr_brick_tags
 
     assign use_count[slot] = count;
     assign free[slot] = vacant;
+  end
+
+  // Keep the order of use, from the registered hit or allocation of the last cycle.
+  // Each pair of entries shares one bit, set while the lower-numbered entry is the older of the two.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_older <= '1;
+    end else begin
+      for (int slot = 0; slot < TAG_ENTRIES; slot++) begin
+        for (int other = slot + 1; other < TAG_ENTRIES; other++) begin
+          if (counted[slot]) begin
+            pair_older[pair_index(slot, other)] <= 1'b0;
+          end else if (counted[other]) begin
+            pair_older[pair_index(slot, other)] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < TAG_ENTRIES; slot++) begin : g_age
+    for (genvar other = 0; other < TAG_ENTRIES; other++) begin : g_pair
+      if (other == slot) begin : g_self
+        assign older[slot][other] = 1'b0;
+      end else if (other > slot) begin : g_upper
+        assign older[slot][other] = pair_older[pair_index(slot, other)];
+      end else begin : g_lower
+        assign older[slot][other] = !pair_older[pair_index(other, slot)];
+      end
+    end
   end
 
   // Count outstanding misses from the registered allocation
@@ -357,6 +428,10 @@ module mpr_brick_tags
     if (rst_n && released) begin
       assert (use_count[released_slot] != '0)
       else $error("bank read released slot %0d with a use count of zero", released_slot);
+    end
+    if (rst_n && allocate) begin
+      assert ($onehot(victim_onehot))
+      else $error("no single victim among candidates %b", candidate);
     end
   end
 

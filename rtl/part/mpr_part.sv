@@ -57,6 +57,17 @@ module mpr_part
   logic                              fill_clk;
 
   // Configuration
+  logic [2:0][COORD_W-1:0]           written_start;
+  logic [2:0][COORD_W-1:0]           written_u;
+  logic [2:0][COORD_W-1:0]           written_v;
+  logic [2:0][COORD_W-1:0]           written_group_step;
+  logic [2:0][COORD_W-1:0]           written_normal;
+  logic [2:0][DIM_W-1:0]             written_dim;
+  logic [5:0]                        written_groups;
+  logic [10:0]                       written_rows;
+  logic [4:0]                        written_depth;
+  logic                              written_mode;
+  logic                              written_blank;
   logic [2:0][COORD_W-1:0]           shadow_start;
   logic [2:0][COORD_W-1:0]           shadow_u;
   logic [2:0][COORD_W-1:0]           shadow_v;
@@ -86,10 +97,13 @@ module mpr_part
   logic                              sample_pixel_end;
   logic                              sample_group_end;
   logic                              sample_frame_end;
+  logic                              sample_bank;
   logic [7:0]                        sample_stamp;
   logic                              squash;
+  logic                              squash_stall;
   logic                              can_allocate;
   logic                              hit_free;
+  logic                              hit_busy;
   logic                              wake_free;
   logic                              wake_claim;
   logic                              fill_claim;
@@ -157,12 +171,8 @@ module mpr_part
   logic                              miss_skew;
   logic                              miss_accepted;
   logic                              miss_refused;
-  logic                              res_held;
-  logic                              res_offered;
-  logic                              res_retry;
-  logic                              res_skew;
-  logic                              pixel_accepted;
-  logic                              pixel_refused;
+  logic                              pixel_taken;
+  logic                              res_ready_late;
   logic                              frame_closing;
   logic                              unused_pins;
 
@@ -205,46 +215,46 @@ module mpr_part
   assign unused_pins = ^{cfg_data[31:COORD_W], scan_in};
   assign scan_out = 8'd0;
 
-  // Write the shadow registers
-  always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
-      shadow_start <= '0;
-      shadow_u <= '0;
-      shadow_v <= '0;
-      shadow_group_step <= '0;
-      shadow_normal <= '0;
-      shadow_dim <= {3{DIM_W'(1)}};
-      shadow_groups <= 6'd1;
-      shadow_rows <= 11'd1;
-      shadow_depth <= 5'd1;
-      shadow_mode <= 1'b0;
-      shadow_blank <= 1'b0;
-    end else if (cfg_valid_in) begin
+  // Merge this cycle's write into the written set.
+  // The active set loads from the merged value, so a write in the cycle of cfg_start joins that frame.
+  always_comb begin
+    written_start = shadow_start;
+    written_u = shadow_u;
+    written_v = shadow_v;
+    written_group_step = shadow_group_step;
+    written_normal = shadow_normal;
+    written_dim = shadow_dim;
+    written_groups = shadow_groups;
+    written_rows = shadow_rows;
+    written_depth = shadow_depth;
+    written_mode = shadow_mode;
+    written_blank = shadow_blank;
+    if (cfg_valid_in) begin
       case (cfg_addr_in)
-        CFG_START_X: shadow_start[0] <= cfg_data_in;
-        CFG_START_Y: shadow_start[1] <= cfg_data_in;
-        CFG_START_Z: shadow_start[2] <= cfg_data_in;
-        CFG_U_X: shadow_u[0] <= cfg_data_in;
-        CFG_U_Y: shadow_u[1] <= cfg_data_in;
-        CFG_U_Z: shadow_u[2] <= cfg_data_in;
-        CFG_V_X: shadow_v[0] <= cfg_data_in;
-        CFG_V_Y: shadow_v[1] <= cfg_data_in;
-        CFG_V_Z: shadow_v[2] <= cfg_data_in;
-        CFG_GROUP_STEP_X: shadow_group_step[0] <= cfg_data_in;
-        CFG_GROUP_STEP_Y: shadow_group_step[1] <= cfg_data_in;
-        CFG_GROUP_STEP_Z: shadow_group_step[2] <= cfg_data_in;
-        CFG_N_X: shadow_normal[0] <= cfg_data_in;
-        CFG_N_Y: shadow_normal[1] <= cfg_data_in;
-        CFG_N_Z: shadow_normal[2] <= cfg_data_in;
-        CFG_DIM_X: shadow_dim[0] <= cfg_data_in[DIM_W-1:0];
-        CFG_DIM_Y: shadow_dim[1] <= cfg_data_in[DIM_W-1:0];
-        CFG_DIM_Z: shadow_dim[2] <= cfg_data_in[DIM_W-1:0];
-        CFG_GROUPS: shadow_groups <= cfg_data_in[5:0];
-        CFG_ROWS: shadow_rows <= cfg_data_in[10:0];
+        CFG_START_X: written_start[0] = cfg_data_in;
+        CFG_START_Y: written_start[1] = cfg_data_in;
+        CFG_START_Z: written_start[2] = cfg_data_in;
+        CFG_U_X: written_u[0] = cfg_data_in;
+        CFG_U_Y: written_u[1] = cfg_data_in;
+        CFG_U_Z: written_u[2] = cfg_data_in;
+        CFG_V_X: written_v[0] = cfg_data_in;
+        CFG_V_Y: written_v[1] = cfg_data_in;
+        CFG_V_Z: written_v[2] = cfg_data_in;
+        CFG_GROUP_STEP_X: written_group_step[0] = cfg_data_in;
+        CFG_GROUP_STEP_Y: written_group_step[1] = cfg_data_in;
+        CFG_GROUP_STEP_Z: written_group_step[2] = cfg_data_in;
+        CFG_N_X: written_normal[0] = cfg_data_in;
+        CFG_N_Y: written_normal[1] = cfg_data_in;
+        CFG_N_Z: written_normal[2] = cfg_data_in;
+        CFG_DIM_X: written_dim[0] = cfg_data_in[DIM_W-1:0];
+        CFG_DIM_Y: written_dim[1] = cfg_data_in[DIM_W-1:0];
+        CFG_DIM_Z: written_dim[2] = cfg_data_in[DIM_W-1:0];
+        CFG_GROUPS: written_groups = cfg_data_in[5:0];
+        CFG_ROWS: written_rows = cfg_data_in[10:0];
         CFG_SLAB: begin
-          shadow_depth <= cfg_data_in[4:0];
-          shadow_mode <= cfg_data_in[8];
-          shadow_blank <= cfg_data_in[9];
+          written_depth = cfg_data_in[4:0];
+          written_mode = cfg_data_in[8];
+          written_blank = cfg_data_in[9];
         end
         default: begin
         end
@@ -252,22 +262,63 @@ module mpr_part
     end
   end
 
-  // Apply the shadow registers at frame start
+  // Hold the written set
   always_ff @(posedge clk) begin
-    if (cfg_start_in) begin
-      active_u <= shadow_u;
-      active_v <= shadow_v;
-      active_group_step <= shadow_group_step;
-      active_normal <= shadow_normal;
+    if (!local_rst_n) begin
+      shadow_start <= '0;
+      shadow_u <= '0;
+      shadow_v <= '0;
+      shadow_group_step <= '0;
+      shadow_normal <= '0;
+      shadow_dim <= '0;
+      shadow_groups <= '0;
+      shadow_rows <= '0;
+      shadow_depth <= '0;
+      shadow_mode <= 1'b0;
+      shadow_blank <= 1'b0;
+    end else begin
+      shadow_start <= written_start;
+      shadow_u <= written_u;
+      shadow_v <= written_v;
+      shadow_group_step <= written_group_step;
+      shadow_normal <= written_normal;
+      shadow_dim <= written_dim;
+      shadow_groups <= written_groups;
+      shadow_rows <= written_rows;
+      shadow_depth <= written_depth;
+      shadow_mode <= written_mode;
+      shadow_blank <= written_blank;
+    end
+  end
+
+  // Apply the written set at frame start
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      active_u <= '0;
+      active_v <= '0;
+      active_group_step <= '0;
+      active_normal <= '0;
+      active_dim_last <= '0;
+      active_group_last <= '0;
+      active_row_last <= '0;
+      active_sample_last <= '0;
+      active_depth <= '0;
+      active_mode <= 1'b0;
+      active_blank <= 1'b0;
+    end else if (cfg_start_in) begin
+      active_u <= written_u;
+      active_v <= written_v;
+      active_group_step <= written_group_step;
+      active_normal <= written_normal;
       for (int axis = 0; axis < 3; axis++) begin
-        active_dim_last[axis] <= VOXEL_INDEX_W'(shadow_dim[axis] - DIM_W'(1));
+        active_dim_last[axis] <= VOXEL_INDEX_W'(written_dim[axis] - DIM_W'(1));
       end
-      active_group_last <= 5'(shadow_groups - 6'd1);
-      active_row_last <= 10'(shadow_rows - 11'd1);
-      active_sample_last <= $clog2(MAX_SLAB)'(shadow_depth - 5'd1);
-      active_depth <= shadow_depth;
-      active_mode <= shadow_mode;
-      active_blank <= shadow_blank;
+      active_group_last <= 5'(written_groups - 6'd1);
+      active_row_last <= 10'(written_rows - 11'd1);
+      active_sample_last <= $clog2(MAX_SLAB)'(written_depth - 5'd1);
+      active_depth <= written_depth;
+      active_mode <= written_mode;
+      active_blank <= written_blank;
     end
   end
 
@@ -278,7 +329,7 @@ module mpr_part
     .clk(clk),
     .rst_n(local_rst_n),
     .frame_start(cfg_start_in),
-    .start_point(shadow_start),
+    .start_point(written_start),
     .u_step(active_u),
     .v_step(active_v),
     .group_step(active_group_step),
@@ -287,8 +338,10 @@ module mpr_part
     .row_last(active_row_last),
     .sample_last(active_sample_last),
     .bank_free(hit_free),
+    .bank_busy(hit_busy),
     .can_allocate(can_allocate),
     .squash(squash),
+    .squash_stall(squash_stall),
     .commit(lookup_valid),
     .entry_freed(entry_freed),
     .stamp(cycle_count + 8'd1),
@@ -297,6 +350,7 @@ module mpr_part
     .sample_pixel_end(sample_pixel_end),
     .sample_group_end(sample_group_end),
     .sample_frame_end(sample_frame_end),
+    .sample_bank(sample_bank),
     .sample_stamp(sample_stamp)
   );
 
@@ -309,6 +363,7 @@ module mpr_part
     .fill_claim(fill_claim),
     .wake_claim(wake_claim),
     .hit_free(hit_free),
+    .hit_busy(hit_busy),
     .wake_free(wake_free)
   );
 
@@ -325,8 +380,10 @@ module mpr_part
     .sample_pixel_end(sample_pixel_end),
     .sample_group_end(sample_group_end),
     .sample_frame_end(sample_frame_end),
+    .sample_bank(sample_bank),
     .sample_stamp(sample_stamp),
     .squash(squash),
+    .squash_stall(squash_stall),
     .can_allocate(can_allocate),
     .lookup_valid(lookup_valid),
     .lookup_inside(lookup_inside),
@@ -452,7 +509,7 @@ module mpr_part
     .res_eof(pixel_eof)
   );
 
-  // Both sides of each handshake are registered, so the outcome of an offer is known one cycle later.
+  // Both sides of the miss handshake are registered, so the outcome of an offer is known one cycle later.
   // An offer is therefore followed by an idle cycle, and a refused one is made again 2 or 3 cycles
   // later, in turn, so that a ready signal that toggles in step with the offers cannot lock them out.
 
@@ -483,30 +540,20 @@ module mpr_part
     end
   end
 
-  // Offer pixels
-  assign pixel_accepted = res_offered && res_ready_in;
-  assign pixel_refused = res_offered && !res_ready_in;
-  assign pixel_ready = !res_valid && !res_retry && (!res_held || pixel_accepted);
+  // Send pixels under the permission of res_ready two cycles earlier.
+  // The pin register supplies the cycle between, so a pixel leaves the accumulator only when it can go out.
+  assign pixel_ready = res_ready_in;
+  assign pixel_taken = pixel_valid && res_ready_in;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       res_valid <= 1'b0;
-      res_offered <= 1'b0;
-      res_retry <= 1'b0;
-      res_skew <= 1'b0;
-      res_held <= 1'b0;
       res_pixel <= 8'd0;
       res_eog <= 1'b0;
       res_eof <= 1'b0;
     end else begin
-      res_valid <= res_retry || (pixel_refused && !res_skew) || (pixel_valid && pixel_ready);
-      res_offered <= res_valid;
-      res_retry <= pixel_refused && res_skew;
-      if (pixel_refused) begin
-        res_skew <= !res_skew;
-      end
-      res_held <= (res_held && !pixel_accepted) || (pixel_valid && pixel_ready);
-      if (pixel_valid && pixel_ready) begin
+      res_valid <= pixel_taken;
+      if (pixel_taken) begin
         res_pixel <= pixel;
         res_eog <= pixel_eog;
         res_eof <= pixel_eof;
@@ -521,13 +568,29 @@ module mpr_part
       evt_frame_done <= 1'b0;
       evt_error <= 1'b0;
     end else begin
-      if (pixel_accepted && res_eof) begin
+      if (res_valid && res_eof) begin
         frame_closing <= 1'b1;
       end else if (tags_idle && !miss_held) begin
         frame_closing <= 1'b0;
       end
       evt_frame_done <= frame_closing && tags_idle && !miss_held;
       evt_error <= fill_done_error;
+    end
+  end
+
+  // Check the ready latency at the pins
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      res_ready_late <= 1'b0;
+    end else begin
+      res_ready_late <= res_ready_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_rst_n && res_valid) begin
+      assert (res_ready_late)
+      else $error("res_valid without res_ready two cycles before");
     end
   end
 

@@ -19,8 +19,10 @@ module mpr_plane_stepper
   input  logic [$clog2(MAX_SLAB)-1:0]   sample_last,
 
   input  logic                          bank_free,
+  input  logic                          bank_busy,
   input  logic                          can_allocate,
   input  logic                          squash,
+  input  logic                          squash_stall,
   input  logic                          commit,
   input  logic                          entry_freed,
   input  logic [7:0]                    stamp,
@@ -30,6 +32,7 @@ module mpr_plane_stepper
   output logic                          sample_pixel_end,
   output logic                          sample_group_end,
   output logic                          sample_frame_end,
+  output logic                          sample_bank,
   output logic [7:0]                    sample_stamp
 );
 
@@ -63,6 +66,8 @@ module mpr_plane_stepper
   logic [1:0]                                committed;
   logic [1:0]                                replay_used;
   logic                                      replay_hold;
+  logic                                      replay_bank;
+  logic                                      emit_allowed;
   logic                                      replay_pending;
   logic                                      emit_replay;
   logic                                      emit_new;
@@ -81,12 +86,16 @@ module mpr_plane_stepper
     assign next_row_point[axis] = row_point[axis] + v_step[axis];
   end
 
-  // Choose between replay and a new sample
+  // Choose between replay and a new sample.
+  // A sample may also go out into a taken bank cycle, because the tag stage squashes it if it needs
+  // the banks at insert. The first sample replayed after a stall is a known miss, so it goes as soon
+  // as a miss can be allocated, and the first after a bank squash waits for a free bank cycle.
   assign committed = commit_pointer + 2'(commit);
   assign replay_used = tail - committed;
   assign replay_pending = emit_pointer != tail;
-  assign emit_replay = replay_pending && (!replay_hold || can_allocate) && bank_free && !squash;
-  assign emit_new = !replay_pending && walk_valid && bank_free && !squash
+  assign emit_allowed = replay_hold ? can_allocate : bank_free || (bank_busy && !replay_bank);
+  assign emit_replay = replay_pending && emit_allowed && !squash;
+  assign emit_new = !replay_pending && walk_valid && emit_allowed && !squash
                     && replay_used != 2'd3 && credits_used < CREDIT_W'(REORDER_DEPTH);
 
   // Walk the plane
@@ -147,8 +156,7 @@ module mpr_plane_stepper
     end
   end
 
-  // A tag stall rewinds emission to the oldest sample that has not passed the tag stage.
-  // Replay then waits until a miss can be allocated, so the stalled sample does not stall again.
+  // A squash rewinds emission to the oldest sample that has not passed the tag stage.
   // A sample that passed the tag stage is reported one cycle later, so it is added where the
   // commit pointer is read.
   always_ff @(posedge clk) begin
@@ -157,6 +165,7 @@ module mpr_plane_stepper
       emit_pointer <= 2'd0;
       commit_pointer <= 2'd0;
       replay_hold <= 1'b0;
+      replay_bank <= 1'b0;
     end else begin
       if (emit_new) begin
         tail <= tail + 2'd1;
@@ -170,9 +179,11 @@ module mpr_plane_stepper
         commit_pointer <= commit_pointer + 2'd1;
       end
       if (squash) begin
-        replay_hold <= 1'b1;
-      end else if (can_allocate) begin
+        replay_hold <= squash_stall;
+        replay_bank <= !squash_stall;
+      end else if (emit_replay) begin
         replay_hold <= 1'b0;
+        replay_bank <= 1'b0;
       end
     end
   end
@@ -205,6 +216,7 @@ module mpr_plane_stepper
       sample_point <= point;
       {sample_frame_end, sample_group_end, sample_pixel_end} <= {frame_end, group_end, pixel_end};
     end
+    sample_bank <= bank_free;
     sample_stamp <= stamp;
   end
 

@@ -34,8 +34,8 @@ module mpr_slab_accumulator (
   assign in_ready = !done_valid || result_advance;
   assign sample_taken = in_valid && in_ready;
 
-  // Sum or maximum so far
-  // The average starts from floor(depth / 2), so the final division rounds to nearest.
+  // Add or compare the sample
+  // The sum starts from floor(depth / 2), so that the division below rounds to nearest.
   always_comb begin
     if (mode == MODE_MAXIMUM) begin
       if (pixel_open && partial[7:0] > in_sample) begin
@@ -64,7 +64,7 @@ module mpr_slab_accumulator (
     end
   end
 
-  // Finished pixel
+  // Hold the finished pixel
   always_ff @(posedge clk) begin
     if (sample_taken && in_last) begin
       done_value <= total;
@@ -83,8 +83,8 @@ module mpr_slab_accumulator (
     end
   end
 
-  // Reciprocal of the depth
-  // round_up(2^15 / depth) gives the exact quotient for every sum up to 16 * 255 + 8.
+  // Look up the reciprocal of the depth
+  // The quotient (sum * ceil(2^15 / depth)) >> 15 is exact for every sum up to 16 * 255 + 8.
   logic [15:0] reciprocal;
 
   always_comb begin
@@ -109,7 +109,7 @@ module mpr_slab_accumulator (
     endcase
   end
 
-  // Pixel value
+  // Divide or pass the maximum
   logic [27:0] scaled;
   logic [7:0]  pixel;
 
@@ -123,7 +123,7 @@ module mpr_slab_accumulator (
     end
   end
 
-  // Result register
+  // Register the result
   always_ff @(posedge clk) begin
     if (done_valid && result_advance) begin
       res_pixel <= pixel;

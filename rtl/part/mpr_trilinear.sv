@@ -14,7 +14,7 @@ module mpr_trilinear (
   output logic [7:0]  out_sample
 );
 
-  // x lerps
+  // Interpolate along x
   logic [15:0] x_lerp [4];
 
   for (genvar edge_index = 0; edge_index < 4; edge_index++) begin : g_x_lerp
@@ -51,7 +51,7 @@ module mpr_trilinear (
     end
   end
 
-  // y lerps
+  // Interpolate along y
   logic [23:0] y_lerp [2];
 
   for (genvar face_index = 0; face_index < 2; face_index++) begin : g_y_lerp
@@ -86,7 +86,7 @@ module mpr_trilinear (
     end
   end
 
-  // z lerp and rounding
+  // Interpolate along z and round
   logic signed [24:0] z_difference;
   logic signed [33:0] z_product;
   logic signed [33:0] z_sum;
@@ -94,7 +94,7 @@ module mpr_trilinear (
   assign z_difference = $signed({1'b0, y_stage[1]}) - $signed({1'b0, y_stage[0]});
   assign z_product = z_difference * $signed({1'b0, y_fz});
 
-  // Add the rounding constant in the lerp sum so that it joins the same adder tree
+  // Add the rounding constant inside the lerp sum
   assign z_sum = $signed({2'b00, y_stage[0], 8'h00}) + z_product + 34'sd8388608;
 
   always_ff @(posedge clk) begin
