@@ -83,7 +83,34 @@
       "sync": false
     }
   ],
-  "bench": {},
+  "bench": {
+    "top": "mpr_top_tb",
+    "files": [
+      "model/mpr_ref_pkg.sv",
+      "tb/mpr_axi_slave_model.sv",
+      "tb/mpr_cmd_driver.sv",
+      "tb/mpr_out_monitor.sv",
+      "tb/mpr_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=misses +seed=1",
+      "+test=misses +seed=2",
+      "+test=slab",
+      "+test=edges",
+      "+test=axi_errors",
+      "+test=commands",
+      "+test=update",
+      "+test=core_reset",
+      "+test=pixel_reset",
+      "+test=broadcast_sweep",
+      "+test=raster"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/mpr_ref_pkg.sv",
   "macros": [
