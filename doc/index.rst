@@ -15,8 +15,8 @@ clock.
 - `Oise-MPR integration notes <integration.rst>`_ are for the SoC team: clocks, resets, port
   budgets, test, power and the hand-off views.
 - `Oise-MPR verification plan <verification.rst>`_ lists the reference model, the testbench
-  runs, the RTL assertions and the sign-off checks.
-- `Design review <design_review.rst>`_ keeps the faults that the reviews found in the design,
-  their fixes and the tests that cover them.
+  runs and their results, the RTL assertions, the sign-off checks and the project's own checks.
+- `Design review <design_review.rst>`_ keeps the faults that the reviews and the protocol models
+  found in the design, their fixes, and the state of the tests that cover them.
 - `Protocol models <protocol_models.rst>`_ describes the model checking of the miss and fill
   protocol.

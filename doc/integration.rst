@@ -73,12 +73,15 @@ Resets
 
 All three are active low and may be asserted and released at any time, because each is synchronized
 inside the engine. All flops are reset synchronously, so clk and pix_clk must run while a reset is
-low. The minimum low time is given in *Oise-MPR interface*, section Resets.
+low. A low pulse that spans two rising edges of the domain's clock is always taken as a full reset
+of that domain, which then stays in reset for a fixed number of its own cycles. The cycles at which
+each port stops and resumes are given in *Oise-MPR interface*, section Resets.
 
 Connect axi_rst_n to the interconnect's own reset, not to the engine's. The engine uses it to learn
-when the interconnect has forgotten its outstanding reads, so that a core reset alone can drain
-reads that are still in flight and an interconnect reset alone can abandon them. Where the SoC
-always resets the engine and the interconnect together, tie rst_n and axi_rst_n to one signal.
+when the interconnect has forgotten its outstanding reads. A core reset alone then drains reads that
+are still in flight, and an interconnect reset alone ends them as error bricks. The frame in flight
+then completes with its error flag instead of hanging. Where the SoC always resets the engine and
+the interconnect together, tie rst_n and axi_rst_n to one signal.
 
 In test mode the reset synchronizers are bypassed, and the tester drives the reset inputs directly.
 

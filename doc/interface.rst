@@ -7,12 +7,12 @@ in the core clock, and pixels leave on a 64-bit AXI4-Stream master in the pixel 
 partition, mpr_part, has its own ports inside the top, which you drive directly when you verify a
 partition alone. The design behind these ports is described in *Oise-MPR specification*.
 
-On each valid and ready interface, a transfer takes place at a rising edge of the port's clock at
-which both valid and ready are high. On the top's ports, valid stays high with stable data from the
-cycle in which it rises until the transfer, except where a reset is specified to drop it. On the
-miss_* and res_* ports of a partition, whose ready reaches the partition's logic only through a pin
-register, valid may fall without a transfer, and the same request or pixel is offered again until it
-is taken.
+On each of the top's valid and ready interfaces, a transfer takes place at a rising edge of the
+port's clock at which both valid and ready are high, and valid stays high with stable data from the
+cycle in which it rises until the transfer, except where a reset is specified to drop it. Two
+partition ports differ, because every partition pin is registered on both sides. On miss_* an offer
+that is not accepted is withdrawn and made again, and res_* transfers a pixel in each cycle in which
+res_valid is high, under a permission given earlier (sections Miss requests and Results).
 
 Top ports
 ---------
@@ -277,9 +277,9 @@ it without a mark.
 
 s_cmd_tready is high, taking one beat a cycle, except in two cases:
 
-- while the core is in reset
-- from the cycle after a START is accepted until plane setup takes it, which happens once all four
-  partitions have finished the previous frame
+- while the command decoder is in reset (section Resets)
+- from the cycle after a START is accepted until the cycle after plane setup takes it, which
+  happens once all four partitions have finished the previous frame
 
 Registers
 ---------
@@ -412,7 +412,8 @@ response on any beat makes the whole brick an error brick for each partition tha
 
 m_axi_arvalid, once high, stays high with a stable request until m_axi_arready, through a core reset
 as well. Only an interconnect reset drops it. m_axi_rready is high except during a core reset,
-during an interconnect reset, and while the staging write buffer is full.
+during an interconnect reset, and while the R input register and the staging write buffer could not
+take another beat.
 
 Partition ports
 ---------------
@@ -464,17 +465,17 @@ driven straight from a flop.
      - out
      - 1
      - clk
-     - miss request valid
+     - one-cycle offer of a miss request
    * - miss_ready
      - in
      - 1
      - clk
-     - miss request accepted
+     - the offer in the same cycle is accepted
    * - miss_brick
      - out
      - 24
      - clk
-     - brick index of the miss, {bz, by, bx}
+     - brick index of the offer, {bz, by, bx}
    * - fill_announce
      - in
      - 1
@@ -514,12 +515,12 @@ driven straight from a flop.
      - out
      - 1
      - clk
-     - a pixel is on res_pixel
+     - a pixel is on res_pixel and is transferred in this cycle
    * - res_ready
      - in
      - 1
      - clk
-     - pixel accepted
+     - permission for res_valid two cycles later
    * - res_pixel
      - out
      - 8
@@ -539,12 +540,12 @@ driven straight from a flop.
      - out
      - 1
      - clk
-     - one-cycle pulse once the frame's last pixel has been accepted and no miss is outstanding
+     - one-cycle pulse once the frame's last pixel has been sent and no miss is outstanding
    * - evt_error
      - out
      - 1
      - clk
-     - one-cycle pulse when a targeted broadcast that carried fill_error has been written
+     - one-cycle pulse for each targeted broadcast that carried fill_error
    * - scan_en
      - in
      - 1
@@ -564,11 +565,11 @@ driven straight from a flop.
 Configuration
 ~~~~~~~~~~~~~
 
-A write with cfg_valid goes to the written (shadow) register set, and cfg_start copies that set
-into the active set. cfg_start may come only while the partition is idle, which is after reset or
-after evt_frame_done of the previous frame. The top writes all registers below before each
-cfg_start, so the registers have no reset value. Coordinate registers take bits [28:0] and ignore
-bits [31:29]. Unlisted addresses are ignored.
+A write with cfg_valid goes to the written (shadow) register set, and cfg_start copies that set into
+the active set. A write in the cycle of cfg_start is applied by that start. rst_n clears both sets
+to 0, and writes and cfg_start while rst_n is low are ignored. cfg_start may come only while the
+partition is idle, which is after reset or after evt_frame_done of the previous frame. Coordinate
+registers take bits [28:0] and ignore bits [31:29]. Unlisted addresses are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -612,11 +613,30 @@ GROUPS - 1 and pixel i from 0 to 7, the pixel lies at ``P = START + r*V + g*GROU
 its samples at ``P + s*N`` for s from 0 to S - 1. The pixels leave on res_* in that order, one per
 S samples.
 
+Miss requests
+~~~~~~~~~~~~~
+
+An offer is one cycle of miss_valid with miss_brick, and it is accepted when miss_ready is high in
+that cycle. Because both sides of the port are registered, the partition learns the outcome one
+cycle later, and miss_valid is low in the cycle after every offer. An offer that was not accepted is
+withdrawn and made again, with the same brick, 2 or 3 cycles after it. The two delays alternate, so
+a miss_ready that toggles in step with the offers cannot lock a request out. An accepted offer is
+followed by the next request no earlier than 2 cycles later.
+
+A partition never has two requests outstanding for one brick and has at most 8 misses outstanding.
+The top must take an offer in its own cycle and must not rely on miss_valid staying high.
+
+Results
+~~~~~~~
+
+A pixel is transferred in every cycle in which res_valid is high, with no handshake in that cycle.
+res_ready is a permission with a ready latency of 2: the partition drives res_valid high in cycle t
+only if res_ready was high in cycle t - 2, and the top must take every pixel sent under a
+permission. A permission does not oblige the partition to send. An RTL assertion in the partition
+checks the permission rule.
+
 Misses and fills
 ~~~~~~~~~~~~~~~~
-
-miss_valid and miss_brick follow the rule for partition ports given above. A partition never has two
-requests outstanding for one brick and has at most 8 misses outstanding.
 
 The top keeps these rules on the fill inputs, which a partition testbench must keep too:
 
@@ -632,19 +652,58 @@ The partition ignores any announcement with fill_target low, whatever its brick.
 announcement it maps fill_brick to its pending slot at once, writes the 16 beats, and wakes the
 samples on that slot after beat 15.
 
+evt_error pulses once for each targeted broadcast that carried fill_error, in the second cycle after
+the broadcast's last beat is on the pins, which is the cycle after that beat's bank write.
+evt_frame_done pulses once the frame's last pixel has left on res_* and no miss is outstanding or
+still being offered.
+
 Resets
 ------
 
-Each reset input is asynchronous and active low. In functional mode the domain enters reset at the
-second or third rising edge of its clock after the input falls, and leaves it at the second or third
-rising edge after the input rises. The partitions follow the core by three more cycles of clk, two
-in the top's reset pipeline and one at their pin register. Until the domain enters reset its ports
-work as usual. The first cycle after a reset is the cycle after the edge at which the domain leaves
-it, and a port that can accept must accept from that cycle on.
+Each reset input is asynchronous and active low, and its synchronizer and stretch are described in
+*Oise-MPR specification*, section Resets. A low pulse that spans at least two rising edges of the
+domain's clock always resets the domain completely. Until the reset takes effect at a port, the port
+works as usual.
 
-Hold rst_n and pix_rst_n low for at least 16 cycles of pix_clk, and axi_rst_n for at least 16 cycles
-of clk, with clk and pix_clk running. All flops are reset synchronously, and the output FIFO's
-reset handshake needs each side's reset to reach the other side and be acknowledged.
+The table gives the edges at each port in functional mode, counted as rising edges of the port's
+clock after the reset input falls or rises. The later edge applies when the synchronizer's first
+flop resolves the input one edge late. The first cycle after a reset is the first cycle in which the
+port shows ready again (s_cmd_tready high), and for the output stream the first cycle in which
+m_out_tvalid may rise. Every port of the top is taken low within 4 edges and is free again within
+21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 34 34
+
+   * - Port
+     - Reset
+     - Taken low at
+     - Ready or free again from
+   * - s_cmd_tready
+     - rst_n
+     - the 3rd or 4th edge. Beats accepted after the reset input falls are lost with the
+       decoder's state.
+     - the 19th or 20th edge, so a beat offered in the first cycle after the reset is taken at the
+       20th or 21st edge
+   * - m_axi_rready
+     - rst_n or axi_rst_n
+     - the 2nd or 3rd edge
+     - the 18th or 19th edge, unless the write buffer is full
+   * - m_axi_arvalid
+     - axi_rst_n
+     - the 3rd or 4th edge, withdrawing an offered request
+     - the next read that the engine issues
+   * - m_out_tvalid
+     - pix_rst_n
+     - the 3rd or 4th edge of pix_clk, dropping an offered beat
+     - the 20th or 21st edge of pix_clk at the earliest. It rises with the first beat of a new
+       frame, and only after both sides of the output FIFO have seen the other's reset end, which
+       takes a few more cycles of each clock.
+   * - partition rst_n, inside the top
+     - rst_n
+     - 3 edges after the top's core logic, through two pipeline registers and the pin register
+     - 3 edges after the top's core logic
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -667,10 +726,9 @@ Core reset alone
      - New reads are issued. A read ID that is stale is not used again until its RLAST.
    * - m_axi_r*
      - m_axi_rready is low.
-     - m_axi_rready is high from the first cycle. Beats on a stale ID are accepted and discarded up
-       to its RLAST.
+     - m_axi_rready is high. Beats on a stale ID are accepted and discarded up to its RLAST.
    * - m_out_*
-     - A beat offered before the reset stays offered until accepted. Within three rising edges of
+     - A beat offered before the reset stays offered until accepted. From the 3rd or 4th edge of
        pix_clk after the core enters reset no new beat is offered, and the beats left in the FIFO
        are discarded.
      - m_out_tvalid stays low until the first beat of a new frame, which carries tuser[0]. The frame
@@ -714,23 +772,24 @@ Interconnect reset alone
      - Reads are issued again, and all read IDs are free.
    * - m_axi_r*
      - m_axi_rready is low.
-     - m_axi_rready is high from the first cycle.
+     - m_axi_rready is high.
    * - s_cmd_* and m_out_*
      - as in normal operation
      - as in normal operation
 
 Each read in flight when the interconnect reset takes hold is abandoned, and its brick is
-delivered to the partitions waiting for it as an error brick. Misses wait until the reset ends. The
-frame in flight then completes, and its last beat carries tuser[1].
+delivered to the partitions waiting for it as an error brick. Misses that need a new read wait until
+the reset ends. The frame in flight then completes, and its last beat carries tuser[1].
 
 Partition reset
 ~~~~~~~~~~~~~~~
 
 A partition is reset only with the core, through the top's reset pipeline. Its rst_n is registered
 at the pin like the other inputs, so the partition enters reset one cycle after rst_n falls and
-leaves it one cycle after rst_n rises. During the reset miss_valid, res_valid, evt_frame_done and
-evt_error are low and all inputs are ignored. After it all tags are invalid, no miss is outstanding,
-and the partition is idle, so it takes configuration writes and cfg_start from the first cycle.
+leaves it one cycle after rst_n rises. From the second edge after rst_n falls, miss_valid,
+res_valid, evt_frame_done and evt_error are low, and all inputs are ignored until the reset ends.
+After it all tags are invalid, no miss is outstanding, both register sets are 0, and the partition
+is idle, so it takes configuration writes and cfg_start from the first cycle.
 
 Where requests meet
 -------------------
@@ -759,6 +818,10 @@ order is free, either outcome is correct, and a testbench must accept both.
        two above.
    * - A partition asks for a brick that is still staged from an earlier broadcast of the frame.
      - A new broadcast from staging, with no AXI read.
+   * - A miss request meets miss_ready low.
+     - The offer is withdrawn and made again 2 or 3 cycles later, with the same brick.
+   * - A request finds every staging slot in use.
+     - It goes back to its port and is looked up again later. No request is lost.
    * - A sample misses on a brick whose slot is already pending in its partition.
      - The sample waits on that slot, and no new request is made.
    * - A fill beat and a hit need the same bank cycle.
@@ -772,12 +835,21 @@ order is free, either outcome is correct, and a testbench must accept both.
    * - A wake-up names a slot in the cycle in which a sample of that slot enters the window.
      - The sample is ready at insert.
    * - A sample cannot allocate a slot while younger samples are in flight.
-     - They are replayed from the stepper, in order, and their results are unchanged.
+     - They are emitted again from the stepper, in order, and their results are unchanged.
+   * - A sample waits for a victim while a train of broadcasts to its partition holds every bank
+       cycle.
+     - It waits until the train ends, within the bound of *Oise-MPR specification*, section Bank
+       cycles and replay. Its result is unchanged.
    * - A broadcast read and an R beat need the same staging SRAM in one cycle.
-     - The broadcast read goes first and the R beat waits in the write buffer. An RTL assertion
-       checks one access per staging SRAM per cycle.
+     - The broadcast read goes first and the R beat waits in the write buffer. Beats of one read may
+       then be written out of order. An RTL assertion checks one access per staging SRAM per cycle.
    * - A staging slot is wanted for a new read while a stale read is outstanding on its ID.
      - The slot is not used until the stale read's RLAST.
+   * - An interconnect reset meets a read in flight.
+     - The read is ended as an error brick. Its requesters get a broadcast with fill_error, and the
+       frame's last beat carries tuser[1].
+   * - A write to a partition register comes in the cycle of cfg_start.
+     - The write is applied by that start.
    * - Frame registers are written while a frame runs.
      - The running frame is unchanged, and the next START uses the new values.
    * - The host changes the volume in DRAM while a frame runs.
@@ -814,9 +886,9 @@ No port has a timeout, and back-pressure on any port loses no data.
    * - Port held back
      - Effect
    * - m_out_tready low
-     - The output FIFO fills, the merge stops taking pixel groups, res_ready goes low at the
-       partitions, their windows fill and their steppers stop. Fills and misses go on. The frame
-       resumes where it stopped, with no beat lost or repeated.
+     - The output FIFO fills, the merge stops taking pixel groups, its buffers fill, and res_ready
+       goes low at the partitions. Their windows fill and their steppers stop. Fills and misses go
+       on. The frame resumes where it stopped, with no beat lost or repeated.
    * - s_cmd_tvalid low or with gaps
      - The decoder waits. A packet may have gaps between its beats.
    * - m_axi_arready low
@@ -825,16 +897,16 @@ No port has a timeout, and back-pressure on any port loses no data.
    * - m_axi_rvalid with gaps
      - The broadcast of a brick starts only when its 16 beats are staged, so gaps only delay it.
    * - m_axi_rready low (from the engine)
-     - The staging write buffer is full because broadcast reads take the staging SRAMs first. It
-       goes high again as soon as a buffer entry frees.
+     - The R input register and the staging write buffer are full, because broadcast reads take the
+       staging SRAMs first. m_axi_rready rises again as soon as an entry frees.
    * - s_cmd_tready low (from the engine)
      - During a core reset, or while a START waits for the previous frame.
    * - res_ready low (partition)
-     - Retirement stops, the window fills and the stepper stops. Fills go on, and the pixel on
-       res_pixel is offered again until it is taken.
+     - The pixels permitted in the two cycles before still arrive. Retirement then stops, the window
+       fills and the stepper stops. Fills go on.
    * - fill_* (partition)
      - Fills cannot be held back. A partition takes each broadcast that targets it, because it has
        reserved the bank cycles at the announcement and has a pending slot for the brick.
    * - miss_ready low (partition)
-     - The request is offered again until it is taken. Samples that hit go on until a sample needs a
-       slot that it cannot allocate.
+     - The offer is made again until it is taken. Samples that hit go on until a sample needs a slot
+       that it cannot allocate.

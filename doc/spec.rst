@@ -40,7 +40,8 @@ Levels and instances
 The engine is planned at about 110,000 placed cells, about 24,000 in each partition and 14,000 in
 the top's own logic, and holds 34 SRAMs. The measured counts come from synthesis and placement.
 
-The partition has one parameter, REORDER_DEPTH, which the top does not override.
+The partition has one parameter, REORDER_DEPTH, which was set after trial synthesis (section
+Reorder window). The top does not override it.
 
 Data flow
 ---------
@@ -63,7 +64,7 @@ read master fetches each brick as one 16-beat burst into the staging buffer. The
 broadcasts the brick to the partitions that asked for it, one 256-bit beat a cycle, and each beat
 writes one word into each of their eight banks. The output merge takes 8-pixel groups from u_part0
 to u_part3 in turn, packs each group into a 64-bit beat, and passes the beats through an
-asynchronous FIFO of 8 beats to the pixel clock.
+asynchronous FIFO to the pixel clock. It paces the partitions with res_ready (section Output merge).
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +221,10 @@ use count is raised at tag compare for each sample assigned to the slot and lowe
 sample's bank read.
 
 A victim is an entry that is invalid, or valid with a use count of 0. A pending entry is never a
-victim. Any victim may be chosen, which changes only which bricks are fetched again, not a pixel. A
-partition has at most 8 misses outstanding.
+victim. The lookup takes an invalid entry when there is one, and otherwise the least recently used
+of the valid entries with a use count of 0. This keeps resident bricks while free entries remain. An
+entry counts as used at each tag compare that names it and at its allocation. The choice changes
+only which bricks are fetched again, never a pixel. A partition has at most 8 misses outstanding.
 
 The brick cache has eight single-port 256x32 banks. Bank ``p = px + 2*py + 4*pz`` holds the voxels
 whose local coordinates have the parities ``(px, py, pz)``. Each slot owns 16 words of each bank,
@@ -289,17 +292,30 @@ port. Each bank cycle is therefore reserved before it is used:
 - A fill reserves its 16 write cycles when its announcement is registered at the partition's
   input, 6 to 21 cycles ahead.
 - A woken sample reserves its read when the window picks it, 5 cycles ahead.
-- The stepper emits a coordinate only when the bank cycle 4 cycles ahead is free, which is the cycle
-  that the sample reads in if it hits.
+- The stepper emits a coordinate when the bank cycle 4 cycles ahead is free, which is the cycle that
+  the sample reads in if it hits.
 
-No read is reserved more than 5 cycles ahead, so a fill always finds its cycles free and does
-not wait. An emitted hit does not wait for a bank either.
+No read is reserved more than 5 cycles ahead, so a fill always finds its cycles free and never
+waits. An emitted hit does not wait for a bank either.
+
+While the bank cycles 4, 5 and 6 cycles ahead are all reserved, as they are while a fill is written,
+the stepper also emits samples without a bank cycle. Such a sample goes on only if it does not read
+the banks as it enters the window, that is if it misses or waits on a pending slot. This lets a
+partition find and request its next misses during a fill. A sample that would read at insert is
+squashed at the tag stage and emitted again into a free bank cycle.
 
 When a sample misses and cannot allocate a slot, because 8 misses are outstanding or no entry is a
-victim, the tag stage cannot hold it without breaking the reservations of the samples behind it.
-The stalled sample and all younger samples already emitted are then squashed, give up their bank
-cycles, and move to a replay queue at the stepper. Once a miss can be allocated, the stepper emits
-them again in order, with new reservations, before any new coordinate.
+victim, the tag stage cannot hold it without breaking the reservations of the samples behind it. The
+stalled sample and all younger samples already emitted are then squashed and give up their bank
+cycles. The stepper keeps each sample until it has passed the tag stage (at most 4 samples) and
+emits them again in order before any new coordinate. The stalled sample goes again as soon as a miss
+can be allocated, without waiting for a free bank cycle, because it will miss. A stalled miss
+therefore never waits for all outstanding fills to end.
+
+A victim can still be late. While a train of back-to-back broadcasts to the partition holds every
+bank cycle, the samples whose brick has arrived cannot read it. Their use counts stay above 0, and
+no victim frees until the train ends. Because a partition is targeted only for its own misses, a
+train holds at most 8 broadcasts and lasts at most 128 cycles.
 
 The stepper also emits a sample only when a window entry is certain to be free for it, by counting
 the samples in flight. No sample waits at the tag stage for the window.
@@ -318,12 +334,30 @@ registered before the compare, and each entry compares a 4-bit slot, which keeps
 fan-out to all entries off the critical path. Woken samples issue, oldest first, into their reserved
 bank cycles.
 
-While res_ready is low, retirement stops, the window fills and the stepper stops. Fills go on.
+When the merge withholds res_ready, retirement stops two cycles later, the window fills and the
+stepper stops. Fills go on.
 
-REORDER_DEPTH is 32 by default and may be set from 16 to 40. The depth sets how many samples can
-wait on misses (the miss tolerance) and does not change the hit rate. It is chosen after the first
-synthesis from the partition's cell count and the slack of the wake-up path, and the run record of
-that choice gives the miss tolerance at the chosen depth.
+REORDER_DEPTH may be set from 16 to 40 and is 40. The depth sets how many samples can wait on misses
+(the miss tolerance) and does not change the hit rate. It was chosen after trial synthesis as the
+depth that brings the partition nearest to the planned 24,000 cells. The partition stays well below
+that plan at every depth, and the largest depth was therefore taken.
+
+.. list-table:: Partition size against reorder window depth
+   :header-rows: 1
+   :widths: 40 60
+
+   * - REORDER_DEPTH
+     - Cells after synthesis
+   * - 16
+     - 14,848
+   * - 24
+     - 15,796
+   * - 32
+     - 16,768
+   * - 40
+     - 17,409
+
+The miss tolerance and the slack of the wake-up path at depth 40 have not yet been measured.
 
 Miss and fill protocol
 ----------------------
@@ -332,8 +366,9 @@ Misses
 ~~~~~~
 
 A sample that misses allocates a victim slot, marks it pending with the new tag, and queues a miss
-request for the brick, which leaves on miss_* with a valid and ready handshake. A later sample of
-the same brick finds the pending slot and waits on it without a new request.
+request for the brick, which leaves on miss_*. Both sides of that port are registered, and a request
+that is not accepted is withdrawn and offered again (*Oise-MPR interface*, section Miss requests). A
+later sample of the same brick finds the pending slot and waits on it without a new request.
 
 Merging and staging
 ~~~~~~~~~~~~~~~~~~~
@@ -349,18 +384,28 @@ The request is served as follows:
 - Brick held and its broadcast already announced: the slot is broadcast again from staging to the
   partitions that asked after the announcement. No second AXI read is made.
 
-A staging slot is free when no read is busy on its ID, no broadcast is reading it, and it is either
-invalid or staged with no partition waiting for it.
+A staging slot can be reused when no read is busy or stale on its ID, no broadcast is reading it,
+and it is either invalid or staged with no partition waiting for it. The arbiter takes an invalid
+slot first, and otherwise a staged brick, in turn from the slot it replaced last. This keeps a
+staged brick available to later requests for as long as possible. A request that finds no slot goes
+back to its port and is looked up again later.
 
 Each partition may have at most 8 requests with the arbiter, counted from acceptance to the end of
 the broadcast that serves it, and its miss_ready stays low while it has 8. The four partitions thus
 hold at most 32 slots between them, which is the size of the staging buffer. An accepted request
-always finds a slot once earlier broadcasts end, and no partition can keep another out of staging.
+always finds a slot once earlier broadcasts end and any stale reads have drained, and no partition
+can keep another out of staging.
 
 The staging buffer holds 32 slots of 16 beats in two single-port 256x256 SRAMs. Beat b of slot s
 lies in macro ``(s + b) mod 2``, so a broadcast and an incoming burst both alternate between the
 macros. When a fill read and an R beat need the same macro in one cycle, the fill read goes first
-and the R beat waits in a 2-beat write buffer. m_axi_rready goes low while that buffer is full.
+and the R beat waits in a 2-beat write buffer. In each cycle the buffer writes its oldest beat whose
+macro the fill read leaves free. The beats of one read may therefore reach staging out of order.
+m_axi_rready goes low when the R input register and the buffer could not take another beat.
+
+While the fill bus reads staging in every cycle, only one macro is free for writes in each cycle,
+and R beats whose macro is taken wait. The interconnect decides the parity of the beats that it
+sends, and under a saturated fill bus the R channel runs below its full rate (*Design review*, R12).
 
 Broadcast
 ~~~~~~~~~
@@ -407,14 +452,17 @@ Read errors
 An AXI error response (RRESP 2 or 3) on any beat of a brick's burst marks its staging slot. Each
 broadcast of that slot carries fill_error on all 16 beats. Each partition that writes such a
 broadcast pulses evt_error once, and the frame is marked with the error flag. The partitions use
-the beats as delivered, so the pixels that read that brick are not defined.
+the beats as delivered, so the pixels that read that brick are not defined. A read that an
+interconnect reset abandons ends the same way (section Resets).
 
 Frame start
 ~~~~~~~~~~~
 
-At each frame start the top invalidates all staging slots and each partition invalidates its tags.
-Each frame therefore reads the volume afresh. A brick that was read with an error, or that the host
-changed in DRAM between frames, affects only the frame that read it.
+At each frame start the top invalidates every staged brick that no partition waits for, and each
+partition invalidates its tags. A frame starts only after every partition has reported the previous
+one done with no miss outstanding. At that point no partition waits for a brick, and each frame
+reads the volume afresh. A brick that was read with an error, or that the host changed in DRAM
+between frames, affects only the frame that read it.
 
 Protocol invariants
 ~~~~~~~~~~~~~~~~~~~
@@ -427,7 +475,24 @@ invariants:
 - A partition writes only a broadcast that targeted it at the announcement, and wakes its samples
   only after all 16 beats.
 - No staging slot is written from a read issued before a core reset.
-- Every accepted miss request is served, and each frame ends.
+- Every accepted miss request is served, also across an interconnect reset, and each frame ends.
+
+Output merge
+------------
+
+Each partition sends its pixels on res_* under the permission rule of the results port (*Oise-MPR
+interface*, section Results). With both ends of the port registered, its ready latency is the
+shortest that still allows a pixel in every cycle.
+
+The merge holds up to two 8-pixel groups of each partition, 16 entries, and gathers each group into
+one output beat. It registers res_ready high only while at most 12 entries are used. A permission
+registered at 12 entries can still be followed by four pixels (the one that arrives in that cycle
+and one for each permission still in flight), which fill the buffer exactly. The merge also
+withholds res_ready from the end of a partition's frame until that frame's last group has left, to
+keep at most two frames open in the merge.
+
+The merge takes whole groups from u_part0 to u_part3 in turn and writes each as a beat into the
+output FIFO. The FIFO holds 8 beats and crosses to pix_clk with Gray-coded pointers.
 
 Throughput
 ----------
@@ -528,11 +593,24 @@ Resets
 ------
 
 The three reset inputs, rst_n (core), pix_rst_n (pixel) and axi_rst_n (the AXI interconnect's
-reset), are asynchronous and active low. Each is synchronized by two flops in its own clock (rst_n
-and axi_rst_n in clk, pix_rst_n in pix_clk) and then used as a synchronous reset, because no ASAP7
-scan flop has an asynchronous reset. In test mode the synchronizers are bypassed, so the tester
-drives the resets directly. The top pipelines the synchronized core reset to each partition's rst_n
-through two registers.
+reset), are asynchronous and active low. Each has its own reset synchronizer in its own clock (rst_n
+and axi_rst_n in clk, pix_rst_n in pix_clk), and the synchronized reset is then used as a
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset. In test mode the
+synchronizers are bypassed, so the tester drives the resets directly.
+
+Each synchronizer takes the input through two flops and stretches every reset it catches. Its domain
+then stays in reset for 16 of its own cycles after the synchronized input rises again. A pulse of
+one or two edges therefore resets the domain completely and never leaves the output FIFO's two-sided
+reset half done. A pulse that spans at least two rising edges of the domain's clock is always
+caught. A shorter pulse may be missed, and then has no effect at all. The clocks must run while a
+reset is low.
+
+Logic that drives a port from a register follows its synchronized reset one cycle late. The port's
+ready or valid then comes straight from a flop and is low in exactly the cycles in which that logic
+is in reset. This applies to the command decoder (s_cmd_tready) and to the pixel side of the output
+FIFO (m_out_tvalid). The top pipelines the synchronized core reset to each partition's rst_n through
+two registers, and each partition registers it once more at its pin. The resulting cycles at each
+port are given in *Oise-MPR interface*, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +621,8 @@ through two registers.
      - Keeps
    * - Core (rst_n)
      - the command decoder, the frame registers (to their reset values), the sticky command error,
-       plane setup, the miss arbiter and staging directory, the fill bus, the core side of the
-       output FIFO and the partitions. The frame in flight is aborted.
+       plane setup, the miss arbiter and staging directory, the R data path, the fill bus, the core
+       side of the output FIFO and the partitions. The frame in flight is aborted.
      - an AR request already offered, until the interconnect accepts it, the outstanding state of
        the read IDs, and the beat offered on the output stream
    * - Pixel (pix_rst_n)
@@ -552,9 +630,11 @@ through two registers.
        is discarded on the core side up to its last beat.
      - all core state. Frames and fetches go on.
    * - Interconnect (axi_rst_n)
-     - the AR register, the outstanding and stale state of the read IDs, and the R data path. Each
-       read in flight is abandoned and its brick is delivered as an error brick.
-     - the command decoder, the frame registers, the partitions and the output stream
+     - the AR register, the outstanding and stale state of the read IDs, and the R data path (the
+       R input register, the address pipeline and the staging write buffer). Each read in flight is
+       ended as an error brick.
+     - the command decoder, the frame registers, plane setup, the staging directory, the fill bus,
+       the partitions and the output stream
 
 Stale reads
 ~~~~~~~~~~~
@@ -570,22 +650,22 @@ Output across resets
 ~~~~~~~~~~~~~~~~~~~~
 
 The output FIFO takes both resets, each synchronized into the other domain, and holds both pointers
-until both sides are out of reset. A reset of either domain aborts the frame in flight, and the
-output resumes only with a beat that carries tuser[0]. After a core reset alone, the pixel side
-finishes the beat it offers and discards the rest. After a pixel reset alone, the core side discards
-the rest of each frame that was open during the reset.
+until both sides are out of reset and each has seen the other's reset end. A reset of either domain
+aborts the frame in flight, and the output resumes only with a beat that carries tuser[0]. After a
+core reset alone, the pixel side finishes the beat it offers and discards the rest. After a pixel
+reset alone, the core side discards the rest of each frame that was open during the reset, and a
+frame that starts during it.
 
 Interconnect reset
 ~~~~~~~~~~~~~~~~~~
 
-A read that the interconnect drops in its reset does not end. The miss arbiter therefore completes
-each read in flight at an interconnect reset as an error brick, which the waiting partitions take
-and the frame reports with its error flag. New reads wait until the interconnect is out of reset.
-Where the engine and the interconnect are reset together, rst_n and axi_rst_n carry one signal and
-no read is left stale.
-
-What each port does during and after each reset is specified in *Oise-MPR interface*, section
-Resets.
+A read that the interconnect drops in its reset never ends, and the engine must end it itself. An
+interconnect reset alone clears the read IDs, drops any offered AR request and restarts the R data
+path, and the miss arbiter marks each staging slot that was still being read as complete with an
+error. Each partition waiting for such a brick then gets its broadcast, with fill_error, and the
+frame completes with its error flag. No new read is issued while the interconnect is in reset.
+Reading then goes on normally, and the core is not reset. Where the engine and the interconnect are
+reset together, rst_n and axi_rst_n carry one signal and no read is left stale.
 
 Scan and stagger groups
 -----------------------

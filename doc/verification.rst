@@ -4,10 +4,10 @@ Oise-MPR verification plan
 The engine is verified at two levels against one reference model. A partition testbench drives
 mpr_part alone through its ports, with a model of the top's miss and fill side. A top testbench
 drives mpr_top through its ports, with a command driver, an AXI slave model and an output monitor.
-Both are self-checking: each compares all pixels with the reference model, checks the protocol
-rules of *Oise-MPR interface* on its ports, and ends with BENCH PASS or BENCH FAIL. Assertions in
-the RTL check the pipeline budgets and the hazards inside. The miss and fill protocol is also model
-checked, and the sign-off command and the project's own scripts check the implementation.
+Both are self-checking: each compares every pixel with the reference model, checks the rules of
+*Oise-MPR interface* on its ports, and ends with BENCH PASS or BENCH FAIL. Assertions in the RTL
+check the pipeline budgets and the hazards inside. The miss and fill protocol is also model checked,
+and the sign-off command and the project's own checks cover the implementation.
 
 Reference model
 ---------------
@@ -35,25 +35,40 @@ Testbenches
    * - tb/mpr_part_tb.sv
      - partition testbench
    * - tb/mpr_fill_source_tb.sv
-     - the top's side for the partition testbench: takes misses, and announces and sends fills
-       with a chosen latency, keeping the fill bus rules
+     - the top's side for the partition testbench: takes misses with a chosen miss_ready pattern,
+       and announces and sends fills with a chosen latency, merged, untargeted and errored
+       broadcasts, keeping the fill bus rules
    * - tb/mpr_top_tb.sv
      - top testbench
    * - tb/mpr_cmd_driver.sv
-     - sends command packets, well formed or with a chosen fault
+     - sends command packets, well formed or with a chosen fault, with random gaps
    * - tb/mpr_axi_slave_model.sv
-     - AXI read slave with long and random latency, interleaved IDs, gaps and error responses, whose
-       data is a function of the address
+     - AXI read slave with long and random latency, interleaved IDs, gaps, a held ARREADY, a paused
+       burst and error responses, whose data is a function of the address
    * - tb/mpr_out_monitor.sv
-     - takes the output stream with a chosen tready pattern and checks each beat, tlast and tuser
+     - takes the output stream with a chosen tready pattern and checks each beat, tlast and tuser,
+       the hold rule, and that no stale beat leaves after a reset
 
-Each run is selected by ``+test=NAME`` and may take ``+seed=N``. Each has a watchdog, so a hang
-fails. The sign-off command allows at most twelve runs for a testbench and needs all of them to
-finish in under 40 seconds together, so the runs below are kept short and each covers several
-cases.
+You select a run with ``+test=NAME`` and may give ``+seed=N``. Each run has a watchdog, so a hang
+fails. The sign-off command runs at most twelve runs of a testbench and needs them to finish in
+under 40 seconds together, so the runs are kept short and each covers several cases. Its list for
+the partition is the twelve runs below. Its list for the top holds the eleven runs below, with
+``misses`` run twice, with seeds 1 and 2.
 
 Partition runs
 ~~~~~~~~~~~~~~
+
+Every partition run checks each pixel against the model, except pixels that read an errored brick,
+and checks at every cycle:
+
+- res_valid only under the permission rule of the results port, with res_eog and res_eof on the
+  right pixels
+- miss requests only for bricks that the frame needs, and only inside a frame
+- evt_frame_done after the last pixel, with no miss outstanding
+- one evt_error for each targeted broadcast that carried fill_error, within 8 cycles of its last
+  beat
+- no active or unknown control output during or after reset
+- no frame without progress for 4,000 cycles
 
 .. list-table::
    :header-rows: 1
@@ -63,49 +78,68 @@ Partition runs
      - Content
      - Covers
    * - workload
-     - a resident plane, measuring the all-hit window, then a window with fills at full rate
+     - a resident plane at slab depth 1 in four bricks, measuring the all-hit window, then a plane
+       with a new brick for every sample and fills answered at once, which must keep a targeted
+       fill beat on the bus for at least 128 cycles in a row
      - throughput, power windows (R2)
    * - miss
-     - miss-heavy planes with random fill latency
+     - two oblique planes that miss often, with fill latency from 5 to 60 cycles, merged and
+       untargeted broadcasts, miss_ready low a quarter of the time, and random and burst res_ready
      - hit latency during fills (R9)
    * - error
-     - bricks delivered with fill_error, evt_error, and the next frame read afresh
+     - errored bricks among the first that a frame touches, errored broadcasts to the other
+       partitions, the same region read afresh with a new volume, and a frame that fetches errored
+       bricks more than once
      - S4
    * - frames
-     - back-to-back frames, the next frame's registers written while one runs, cfg_start in the
-       cycle after evt_frame_done, and a volume changed between frames
-     - shadow registers, S4
+     - 19 frames, each written while the one before runs and started in the cycle after its
+       evt_frame_done, with a different register written in the start's own cycle each time. The
+       average runs through every slab depth and the maximum through three.
+     - register sets, S4
    * - blank
-     - frames in blank mode, with no miss
+     - frames in blank mode, with no miss, before and after a normal frame
      - rejected planes
    * - edges
-     - far faces of a ramp volume (z = dim_z - 1, last row at y = dim_y - 1)
-     - R11
+     - far faces of a ramp volume, a first sample on the last voxel, one raw unit either side of the
+       volume, the low faces, steps of 5 voxels from x = 0 and back from x = 1023, the 45 degree
+       plane of R10, a volume of one voxel and the bricks around voxel 7
+     - R10, R11
    * - backpressure
-     - res_ready held low while misses and fills go on
-     - back-pressure
+     - res_ready held low for 300 cycles while misses and fills go on, permissions every other
+       cycle in both phases, isolated one-cycle permissions and bursts, and miss_ready high every
+       other cycle in both phases
+     - results and miss ports
    * - tag_stall
-     - twelve bricks along the normal with late fills, so samples stall at the tags and replay
+     - twelve or sixteen bricks along the normal with late fills, and a plane on which every sample
+       misses, so that 8 misses are outstanding and samples stall at the tags. The run checks the
+       peak of 8 and that, after a stall at 8, a miss is requested while other fills are still
+       pending.
      - S1
    * - untargeted
-     - an untargeted announcement of a brick that the partition has pending, at delays from 0 to
-       25 cycles, then the targeted rebroadcast
+     - untargeted announcements of a brick that the partition needs or has pending, at delays that
+       sweep, then the targeted broadcast
      - R8, S2
    * - victim
-     - a staged brick asked for again while woken samples still name the victim slot
-     - R6
+     - a staged brick asked for again at once while woken samples still name the victim slot, 16
+       bricks all in use at once, and 16 bricks met again in every row
+     - R6, victim order
    * - window_full
-     - fill latency swept so that fills complete at each stage of a full window, with a frame
-       timeout
+     - fill latency swept from 20 to 76 cycles so that fills complete at each stage of a full
+       window, with res_ready held low in every second frame
      - R7
    * - reset
-     - rst_n with fill beats on the bus, with a pixel held, and inside an announcement's lead, and
-       an access in the first cycle after each
+     - rst_n with fill beats on the bus, with results held back, and inside an announcement's lead.
+       Writes and cfg_start during the reset are ignored, and the next frame is written from the
+       first cycle after it and relies on the registers that the reset cleared.
      - partition reset
 
 Top runs
 ~~~~~~~~
 
+Every top run checks each output beat, tlast and tuser against the model, the hold rule of each
+port, the ports during a core reset, and that no beat leaves outside a frame or after a reset has
+taken effect.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 60 24
@@ -114,53 +148,54 @@ Top runs
      - Content
      - Covers
    * - workload
-     - an all-hit window on a resident plane, giving the throughput figure, and a fill window with a
-       brick for every sample
+     - a resident plane held by one brick, giving the all-hit window of at least 4,000 samples at
+       the output, then a plane with a brick for every sample, giving the fill window
      - throughput, power windows (R2)
    * - misses
-     - oblique and steep planes with merged misses, interleaved IDs, random tready and R gaps, then
-       back-to-back R beats under a saturated fill bus
+     - three oblique planes drawn from the seed and a shallow plane whose bricks every partition
+       shares, with ARREADY and R gaps, interleaved IDs, command gaps and random tready, then
+       back-to-back interleaved R beats under a saturated fill bus
      - R12
    * - slab
-     - slab depths from 1 to 16, average and maximum
+     - slab depths 1 and 16 in both modes, and slabs of 5 and 7 that leave the volume
      - slab arithmetic
    * - edges
-     - far faces, the rotated and panned plane of R10, u = 5.0 from x = 0 and u = -5.0 from
-       x = 1023, planes at the limits of plane setup, and rejected planes with no read issued
+     - the rotated plane of R10 outside the volume and crossing x = 0, u = 5.0 from x = 0 and
+       u = -5.0 from x = 1023, the far faces, planes at the limits of plane setup, and rejected
+       planes, with no read issued for a plane outside the volume or rejected
      - R10, R11
    * - axi_errors
-     - error responses on chosen bricks, the frame's tuser[1], and the same plane again with clean
-       data
+     - error responses on all beats, on beat 9 and on beat 15 of chosen bricks, the same plane read
+       afresh, and a brick failing in two frames before a clean one
      - read errors, S4
    * - commands
      - each kind of malformed packet, CLEAR_ERROR, and the error reaching the next frame
      - command decoder
    * - update
-     - a new plane and volume written while a frame runs, and a START while a frame runs
+     - a new plane and volume written while a frame runs, a START while a frame runs, and two
+       registers changed while the next frame runs
      - shadow registers
    * - core_reset
-     - rst_n alone with an AR held, eight reads outstanding, one burst half delivered, an output
-       beat held and a command beat waiting, an R beat in the first cycle after release, and a
-       second reset before the stale reads drain, with each pixel of the next frame checked
+     - rst_n alone with an AR held, reads outstanding, one burst paused after five beats, an output
+       beat held and a command beat waiting, an R beat in the first cycle after release, a second
+       reset before the stale reads drain, the next frame on a new volume checked pixel by pixel,
+       and a reset pulse over a single edge
      - R4, R5, S5, S6
    * - pixel_reset
-     - pix_rst_n alone in mid-row with the FIFO half full and tready high in the first cycle after
-       release, then again with random tready and a beat offered
+     - pix_rst_n alone in mid-row with the FIFO full, again with a beat offered, and a reset pulse
+       over a single edge
      - R4, S6
    * - broadcast_sweep
-     - a second partition's request for a brick, swept from 5 cycles before to 20 cycles after the
+     - a second partition's request for a shared brick, swept in 41 steps of 3 cycles across the
        announcement
      - R8, S2
    * - raster
-     - a unit-step raster plane that misses, reported against the AXI bound
+     - a unit-step raster plane 1024 wide that misses, reported against the AXI bound
      - R15
-   * - not yet in the testbench
-     - axi_rst_n alone in mid-frame with reads outstanding, the frame ending with tuser[1], an
-       access in the first cycle after release, and the next frame clean
-     - interconnect reset
 
-The interconnect reset is the only reset case without a run. It fits as the top testbench's twelfth
-run.
+No run yet resets the interconnect alone. It needs axi_rst_n in mid-frame with reads outstanding,
+one of them partly delivered, and an AR offered, the frame ending with tuser[1], a read in the first
+cycle after release, and the next frame clean.
 
 Pass criteria
 ~~~~~~~~~~~~~
@@ -172,27 +207,56 @@ Pass criteria
    * - Measure
      - Passes when
    * - each run
-     - each pixel equals the reference model, except pixels that read an error brick, and the
-       protocol rules hold on all ports
-   * - ``hit_samples_per_kcycle``, partition workload
-     - at least 1000
-   * - ``hit_samples_per_kcycle``, top workload
-     - at least 3990
-   * - R acceptance and fill bus occupancy under a saturated fill bus
-     - at least 99% each
+     - the run ends with BENCH PASS and no failed assertion
+   * - ``hit_samples_per_kcycle``, partition and top workload
+     - at least the goal of *Oise-MPR specification*, section Throughput
+   * - R acceptance under back-to-back R beats and a saturated fill bus, top misses
+     - at least 99% of the cycles in which a beat is offered
    * - raster frame
      - the frame's cycle count is reported against the reference model's AXI bound
    * - reset runs
-     - no stale or repeated beat leaves the output, and each port accepts in the first cycle after
-       release
+     - no stale or repeated beat leaves the output, and each port takes an access offered in the
+       first cycle after release
 
 The workload runs print the throughput figure and the bounds of both windows, which the power
 analysis and the IR script use.
 
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Testbench or model
+     - Result
+     - Notes
+   * - partition testbench
+     - 11 of 12 runs pass
+     - tag_stall fails its restart check. After the stall at 8 misses, the next miss was requested
+       only once every fill had ended, because the late fills came back to back and held every
+       bank cycle (*Oise-MPR specification*, section Bank cycles and replay).
+   * - top testbench
+     - 9 of 12 runs pass
+     - Both misses runs fail the R acceptance criterion (*Design review*, R12). core_reset fails
+       because its first-cycle checks expect the ports within 8 cycles of rst_n rising, not at the
+       edges given in *Oise-MPR interface*, section Resets.
+   * - top workload
+     - 4002 samples per kcycle
+     - all-hit window on a resident plane
+   * - protocol models
+     - both pass
+     - two counterexamples were found and fixed on the way (*Design review*, P1 and P2)
+
+These results come from the testbench runs alone. No result of the RTL assertions in the simulator
+runs, of mutants or of coverage is recorded yet.
+
 RTL assertions
 --------------
 
-The assertions are active in all runs of both testbenches.
+The assertions are immediate assertions in the RTL. The sign-off command's simulator build does not
+enable them, so every run of both testbenches is also run in the project's simulator, where they
+are active and a failed assertion fails the run.
 
 .. list-table::
    :header-rows: 1
@@ -200,39 +264,49 @@ The assertions are active in all runs of both testbenches.
 
    * - Check
      - Module
-   * - each hit gives its sample within the hit latency budget, counted from its last emission
+   * - each hit gives its sample within the hit latency budget, counted from its last emission,
+       and res_valid comes only under the permission rule of the results port
      - mpr_part
-   * - no bank is read and written in one cycle
-     - mpr_brick_cache, mpr_reorder_window
-   * - no fill is announced over reserved bank cycles, and each fill beat is written in the cycle
-       that its announcement reserved
-     - mpr_bank_schedule, mpr_brick_cache
-   * - each fill beat reaches the pins 3 cycles after its staging read, and beat 0 comes FILL_LEAD
-       cycles after its announcement, which with the partition's checks holds the fill latency
-       budget
+   * - no bank is read and written in one cycle, and each fill beat on the bus is the one expected
+     - mpr_brick_cache
+   * - no fill is announced over reserved bank cycles
+     - mpr_bank_schedule
+   * - no sample enters a busy window entry, no woken read meets a direct read, and no result
+       arrives for an entry without a read
+     - mpr_reorder_window
+   * - a targeted fill matches exactly one pending slot, a fill completes only into a pending slot,
+       no use count is released at 0, and an allocation finds exactly one victim
+     - mpr_brick_tags
+   * - the miss queue never overflows
+     - mpr_miss_queue
+   * - each fill beat reaches the pins 3 cycles after its staging read, beat 0 comes FILL_LEAD
+       cycles after its announcement, each announcement has a target, and broadcasts do not
+       overlap. An elaboration check holds the staging-to-bank path within its 6 cycles.
      - mpr_fill_bus
    * - one access per staging SRAM per cycle
      - mpr_staging
-   * - no beat of a stale read ID reaches staging, and no slot is reused while its read ID is busy
-     - mpr_axi_reader, mpr_miss_arbiter
-   * - R beats only on outstanding IDs, RLAST on beat 15, and one read per ID
+   * - no beat of a stale read ID reaches staging, RLAST comes on beat 15, R beats come only on
+       outstanding IDs, and no ID carries two reads
      - mpr_axi_reader
-   * - a slot is broadcast only with its 16 beats written and a target, and a brick is in one slot
-       at most
-     - mpr_miss_arbiter, mpr_fill_bus
-   * - a targeted fill matches one pending slot, a fill completes only into a pending slot, and no
-       use count falls below 0
-     - mpr_brick_tags
-   * - no sample enters a busy window entry, and no result arrives for an entry without a read
-     - mpr_reorder_window
+   * - a slot is broadcast only with its 16 beats written and a target, beats are written only into
+       a slot being fetched, a brick is in one slot at most, and no slot is reused while its read
+       ID is busy
+     - mpr_miss_arbiter
+   * - no pixel enters a full merge buffer, each group is 8 pixels long, and at most two frames are
+       open in the merge
+     - mpr_output_merge
+   * - no beat is written into a full output FIFO
+     - mpr_async_fifo
+   * - a START seen at the pins agrees with the decoded packet
+     - mpr_cmd_decoder
 
 Protocol models
 ---------------
 
 The miss and fill protocol was model checked before its RTL was written, with small Murphi models
 in model/murphi. *Protocol models* describes what they check, what they leave out and what was
-decided from them, and each counterexample they found is a case in one of the runs above. You run
-them with ``make model``, outside CI.
+decided from them. You run them with ``make model``, outside CI. Each counterexample that they
+found is to be covered by a testbench case, and *Design review* says which are.
 
 Sign-off
 --------
@@ -249,59 +323,49 @@ whole, then the top with the partition as a macro. The command checks:
 - placement, routing, antennas, the power grid and static IR drop
 - DRC and LVS
 
-CI runs on every landing, within about 20 minutes:
+``make ci`` runs the function checks of both levels (lock, design, testbench and mutants) on every
+landing. The other landing checks have make targets of their own and are not yet part of it: the
+partition through global placement with its placement gate (``gpl-part``), the gate's cases
+(``gate-case``), the equivalence of that netlist with the RTL (``equiv-part``), the early sign-off
+of each level (``early-part``, ``early-top``) and the floorplan checks below.
 
-- ``signoff run --only lock,design,bench`` for each level, with mutants from the first landing
-  whose testbench passes and coverage from RTL freeze on
-- the flow through global placement of the partition, which fails on an unconstrained endpoint, a
-  constraint that matches nothing, an illegal macro or an unconnected supply
-- the equivalence check of that flow's last netlist against the RTL
-- ``signoff run --early`` on each level, on the placed design or else the synthesized netlist
-- the floorplan and scan target check below
-
-``make signoff`` rebuilds every level from a clean checkout to GDS, runs the sign-off command and
-the project's scripts, and runs outside CI. The design is signed off when one such run gives
-SIGNOFF PASS at each level and all scripts below pass. Until then each miss stands in
+A ``make signoff`` target, not yet written, is to rebuild every level from a clean checkout to GDS
+and run the sign-off command and the project's checks. The design is signed off when one such run
+gives SIGNOFF PASS at each level and every project check passes. Until then each miss stands in
 signoff/pending with its figure.
 
-Project scripts
----------------
+Project checks
+--------------
 
-These scripts cover what the sign-off command does not measure. Each prints its progress as it
-runs, and fails when it cannot run, for a missing tool, file or report section, a line it cannot
-parse, a crash or a timeout.
+These checks cover what the sign-off command does not measure. Each prints its progress as it runs
+and fails when it cannot run, for a missing file or report section, a line it cannot read, a crash
+or a timeout. Each has a case under tests/cases/ that it must refuse with the finding named.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 50 28
 
-   * - Script
-     - Checks
-     - Passes when
-   * - scan shift simulation
-     - shifts a pattern through each chain of each group on the routed netlist with the staggered
-       clocks, and runs shift, capture and shift again with the clocks stopped at each change
-     - each chain returns its pattern with its parity, and no pulse at a partition clk pin is
-       shorter than half a period (R13)
-   * - four-state reset simulation
-     - runs the top netlist in the simulator from an unknown state through each reset
-     - no valid, ready, tlast or tuser output is unknown after reset
-   * - flat timing
-     - times both levels' netlists and parasitics as one design
-     - insertion delay and skew, SRAM clock pins included, meet the specification's limits (R14)
-   * - Vt mix
-     - counts cells by threshold voltage at each level and over the engine
-     - SLVT is within the specification's share
-   * - IR sum
-     - scales each level's measured drop by peak over measured power and by 1.25, then adds the
-       levels, on each rail in each mode
-     - the sum is within the specification's limit, with P_measured, P_peak and the factor printed
-       (R2, R3)
-   * - floorplan and scan targets
-     - holds the placed design and the flow's settings to utilization, keep-outs, pin sides, macro
-       orientation (R0 or MY), chains and routing layers
-     - all targets hold (R1)
+   * - Check
+     - What it holds
+     - Case and target
+   * - floorplan and scan targets, scripts/check_floorplan.py
+     - reads a placed DEF, the level's flow settings and the LEFs, and holds utilization, keep-outs
+       round the macros, macro orientation (R0 or MY), the partitions' pin edges, the staging
+       SRAMs' clearance and pin strip, channel widths, pin sides and layers, routing layers and the
+       scan chains of each group to the specification. It prints PASS or FAIL for each item (R1).
+     - tests/cases/check_floorplan/part_pin_north.def puts one partition pin on the north edge.
+       ``check-floorplan-part``, ``check-floorplan-top`` and ``check-floorplan-case``.
+   * - placement gate, flow/common/placement_gate.tcl
+     - reads a database after global placement and fails on a macro that is unplaced, off the grid,
+       outside the core, overlapping another or not at R0 or MY, on a supply pin on no net of its
+       kind, on a supply net that is not one connected grid, on a constraint query that matches
+       nothing, and on an unclean setup check (unconstrained endpoints and ports) in any mode
+     - tests/cases/placement_gate/ holds a constraint on a missing port, a bank moved onto its
+       neighbour, and a cut supply pin and VDD straps. ``gpl-part``, ``gate-top`` and
+       ``gate-case``.
 
-The findings named in the tables are those of the *Design review*. The run records say which of
-these runs and checks have been run and with what result. A run or check with no record has not
-been run.
+The project's other checks are still to be written: the scan shift simulation through every chain
+with shift, capture and shift again (R13), the four-state reset simulation of the top netlist, flat
+timing of both levels for insertion delay and skew (R14), the Vt mix, and the IR sum over both
+levels in both modes (R2, R3). The findings named in the tables are those of *Design review*, which
+also keeps the state of each.

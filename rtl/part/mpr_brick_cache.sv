@@ -50,9 +50,15 @@ module mpr_brick_cache
 
   logic                                     bank_read;
   logic                                     bank_write;
+  logic                                     bank_last;
   logic [BEAT_W-1:0]                        bank_beat;
+  logic                                     beat_write;
+  logic                                     brick_whole;
   logic                                     brick_error;
   logic [3:0][BANK_ADDR_W-1:0]              bank_addr;
+  logic [3:0][BANK_ADDR_W-1:0]              bank_word;
+  logic [3:0]                               pair_write;
+  logic [3:0]                               pair_beat_write;
   logic                                     bank_valid;
   logic [5:0]                               bank_tag;
   logic                                     bank_inside;
@@ -62,9 +68,9 @@ module mpr_brick_cache
 
   logic                                     data_valid;
   logic [5:0]                               data_tag;
-  logic                                     data_inside;
-  logic [1:0][1:0]                          data_lane;
-  logic [2:0]                               data_parity;
+  logic [3:0]                               data_inside;
+  logic [3:0][1:0][1:0]                     data_lane;
+  logic [3:0][2:0]                          data_parity;
   logic [2:0][WEIGHT_W-1:0]                 data_weight;
 
   logic [BANK_COUNT-1:0][BANK_DATA_W-1:0]   read_data;
@@ -86,18 +92,14 @@ module mpr_brick_cache
     start_slot <= (START_DELAY * SLOT_W)'({start_slot, fill_slot});
   end
 
-  // Sequence the 16 beat writes of a fill
+  // Sequence the 16 beat cycles of a fill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writing <= 1'b0;
-      fill_done <= 1'b0;
-    end else begin
-      if (start_valid[START_DELAY-1]) begin
-        writing <= 1'b1;
-      end else if (write_beat == LAST_BEAT) begin
-        writing <= 1'b0;
-      end
-      fill_done <= writing && write_beat == LAST_BEAT;
+    end else if (start_valid[START_DELAY-1]) begin
+      writing <= 1'b1;
+    end else if (write_beat == LAST_BEAT) begin
+      writing <= 1'b0;
     end
   end
 
@@ -114,13 +116,19 @@ module mpr_brick_cache
   // The beat on the pins now is written into the banks in the next cycle
   assign fill_capture = writing;
 
-  // Collect the error flag over the beats of the brick, for one event when its last beat is written
+  // Write a beat only if it is on the bus in its cycle.
+  // A core reset reaches the top's fill bus a few cycles before this partition, so a broadcast can stop
+  // in mid-brick. Its slot then never completes, and the partition's own reset clears it.
+  assign beat_write = bank_write && fill_valid;
+
   always_ff @(posedge clk) begin
     if (bank_write) begin
+      brick_whole <= fill_valid && (bank_beat == '0 || brick_whole);
       brick_error <= fill_error || (bank_beat != '0 && brick_error);
     end
   end
 
+  assign fill_done = bank_last && fill_valid && brick_whole;
   assign fill_done_error = fill_done && (fill_error || brick_error);
 
   // Address each bank row of the read.
@@ -138,22 +146,35 @@ module mpr_brick_cache
     if (!rst_n) begin
       bank_read <= 1'b0;
       bank_write <= 1'b0;
+      bank_last <= 1'b0;
       bank_valid <= 1'b0;
     end else begin
       bank_read <= read_valid && read_inside && !writing;
       bank_write <= writing;
+      bank_last <= writing && write_beat == LAST_BEAT;
       bank_valid <= read_valid;
     end
   end
 
+  // Address each pair of banks.
+  // A pair selects its address and gates its writes from its own copy of the write cycle, so that no
+  // register drives the pins of all eight macros across both bank rows.
   for (genvar row = 0; row < 4; row++) begin : g_address
     always_ff @(posedge clk) begin
-      if (writing) begin
-        bank_addr[row] <= {write_slot, write_beat};
+      bank_addr[row] <= {writing ? write_slot : read_slot, row_z[row / 2], row_y[row % 2]};
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_write[row] <= 1'b0;
       end else begin
-        bank_addr[row] <= {read_slot, row_z[row / 2], row_y[row % 2]};
+        pair_write[row] <= writing;
       end
     end
+
+    // Take the word of a fill beat from the beat number on the bus
+    assign bank_word[row] = pair_write[row] ? {bank_addr[row][BANK_ADDR_W-1:BEAT_W], fill_beat} : bank_addr[row];
+    assign pair_beat_write[row] = pair_write[row] && fill_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -178,8 +199,8 @@ module mpr_brick_cache
       .clk(clk),
       .scan_en(scan_en),
       .read_en(bank_read),
-      .write_en(bank_write),
-      .addr(bank_addr[bank / 2]),
+      .write_en(pair_beat_write[bank / 2]),
+      .addr(bank_word[bank / 2]),
       .write_data(write_data),
       .read_data(read_data[bank])
     );
@@ -196,22 +217,30 @@ module mpr_brick_cache
 
   always_ff @(posedge clk) begin
     data_tag <= bank_tag;
-    data_inside <= bank_inside;
-    data_lane <= bank_lane;
-    data_parity <= bank_parity;
     data_weight <= bank_weight;
+  end
+
+  // Copy the crossbar selects for each bank pair.
+  // A single lane select reaches about 50 multiplexers spread across both bank rows, so each pair of
+  // banks gets its own copy of the selects, to be placed beside it.
+  for (genvar pair = 0; pair < 4; pair++) begin : g_select
+    always_ff @(posedge clk) begin
+      data_inside[pair] <= bank_inside;
+      data_lane[pair] <= bank_lane;
+      data_parity[pair] <= bank_parity;
+    end
   end
 
   // Select the byte lane of each bank
   for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_byte
-    assign bank_byte[bank] = read_data[bank][8 * data_lane[bank % 2] +: 8];
+    assign bank_byte[bank] = read_data[bank][8 * data_lane[bank / 2][bank % 2] +: 8];
   end
 
   // Swap bank pairs into corner order, one axis per stage
   for (genvar corner = 0; corner < BANK_COUNT; corner++) begin : g_swap
-    assign swap_x[corner] = data_parity[0] ? bank_byte[corner ^ 1] : bank_byte[corner];
-    assign swap_y[corner] = data_parity[1] ? swap_x[corner ^ 2] : swap_x[corner];
-    assign swap_z[corner] = data_parity[2] ? swap_y[corner ^ 4] : swap_y[corner];
+    assign swap_x[corner] = data_parity[corner / 2][0] ? bank_byte[corner ^ 1] : bank_byte[corner];
+    assign swap_y[corner] = data_parity[corner / 2][1] ? swap_x[corner ^ 2] : swap_x[corner];
+    assign swap_z[corner] = data_parity[corner / 2][2] ? swap_y[corner ^ 4] : swap_y[corner];
   end
 
   // Register the corners, with zeros for a sample outside the volume
@@ -225,8 +254,13 @@ module mpr_brick_cache
 
   always_ff @(posedge clk) begin
     voxel_tag <= data_tag;
-    voxel <= data_inside ? swap_z : '0;
     voxel_weight <= data_weight;
+  end
+
+  for (genvar corner = 0; corner < BANK_COUNT; corner++) begin : g_voxel
+    always_ff @(posedge clk) begin
+      voxel[corner] <= data_inside[corner / 2] ? swap_z[corner] : 8'd0;
+    end
   end
 
   // Check the bank cycle
@@ -235,9 +269,9 @@ module mpr_brick_cache
       assert (!(read_valid && writing))
       else $error("bank read and fill write in one bank cycle");
     end
-    if (rst_n && bank_write) begin
-      assert (fill_valid && fill_beat == bank_beat)
-      else $error("fill beat %0d expected, found valid %b beat %0d", bank_beat, fill_valid, fill_beat);
+    if (rst_n && beat_write) begin
+      assert (fill_beat == bank_beat)
+      else $error("fill beat %0d on the bus, beat %0d expected", fill_beat, bank_beat);
     end
   end
 

@@ -3,7 +3,7 @@
 module mpr_plane_stepper
   import mpr_pkg::*;
 #(
-  parameter int REORDER_DEPTH = 32
+  parameter int REORDER_DEPTH = 40
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

@@ -3,7 +3,7 @@
 module mpr_reorder_window
   import mpr_pkg::*;
 #(
-  parameter int REORDER_DEPTH = 32
+  parameter int REORDER_DEPTH = 40
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -48,6 +48,9 @@ module mpr_reorder_window
 
   localparam int INDEX_W = $clog2(REORDER_DEPTH);
   localparam logic [INDEX_W-1:0] LAST_INDEX = INDEX_W'(REORDER_DEPTH - 1);
+  localparam int GROUP = 8;
+  localparam int GROUPS = (REORDER_DEPTH + GROUP - 1) / GROUP;
+  localparam int PICK_W = INDEX_W + REORDER_DEPTH;
 
   logic [REORDER_DEPTH-1:0]                     busy;
   logic [REORDER_DEPTH-1:0]                     waiting;
@@ -56,11 +59,14 @@ module mpr_reorder_window
   logic [REORDER_DEPTH-1:0]                     insert_onehot;
   logic [REORDER_DEPTH-1:0]                     result_onehot;
   logic [REORDER_DEPTH-1:0]                     retire_onehot;
+  logic [REORDER_DEPTH-1:0]                     tail_onehot;
   logic [REORDER_DEPTH-1:0]                     wake_match;
   logic [REORDER_DEPTH-1:0]                     older;
-  logic [REORDER_DEPTH-1:0]                     older_woken;
-  logic [REORDER_DEPTH-1:0]                     pick_from;
   logic [REORDER_DEPTH-1:0]                     pick_onehot;
+  logic [PICK_W-1:0]                           oldest_woken;
+  logic [PICK_W-1:0]                           lowest_woken;
+  logic [REORDER_DEPTH-1:0]                     older_woken;
+  logic [PICK_W-1:0]                           pick;
 
   logic [REORDER_DEPTH-1:0][SLOT_W-1:0]         entry_slot;
   logic [REORDER_DEPTH-1:0][2:0][2:0]           entry_offset;
@@ -72,41 +78,55 @@ module mpr_reorder_window
   logic [INDEX_W-1:0]                           tail;
   logic                                         wake_valid;
   logic [SLOT_W-1:0]                            wake_slot;
+  logic                                         insert_wake_valid;
+  logic [SLOT_W-1:0]                            insert_wake_slot;
   logic                                         ready_at_insert;
   logic                                         direct_issue;
   logic                                         advance;
   logic [INDEX_W-1:0]                           pick_index;
   logic [2:0]                                   pick_valid;
   logic [2:0][INDEX_W-1:0]                      pick_delay;
+  logic [SLOT_W-1:0]                            picked_slot;
+  logic [2:0][2:0]                              picked_offset;
+  logic [2:0][WEIGHT_W-1:0]                     picked_weight;
+  logic                                         tail_done;
+  logic [7:0]                                   tail_result;
+  logic [2:0]                                   tail_flags;
   logic                                         issue_valid;
   logic [INDEX_W-1:0]                           issue_tag;
   logic [SLOT_W-1:0]                            issue_slot;
   logic [2:0][2:0]                              issue_offset;
   logic [2:0][WEIGHT_W-1:0]                     issue_weight;
 
-  // Register the fill slot before the wake-up compare
+  // Register the fill slot before the wake-up compare.
+  // The sample at insert compares against its own copy, because the entries' copy drives every entry
+  // and lies on the path of a direct read into the bank address register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wake_valid <= 1'b0;
+      insert_wake_valid <= 1'b0;
     end else begin
       wake_valid <= fill_done;
+      insert_wake_valid <= fill_done;
     end
   end
 
   always_ff @(posedge clk) begin
     wake_slot <= fill_done_slot;
+    insert_wake_slot <= fill_done_slot;
   end
 
   // Issue at insert on a hit, on the same cycle's wake-up, or for an outside sample.
   // Such a sample uses the bank cycle that the stepper found free at its emission.
-  assign ready_at_insert = insert_hit || (wake_valid && wake_slot == insert_slot);
+  assign ready_at_insert = insert_hit || (insert_wake_valid && insert_wake_slot == insert_slot);
   assign direct_issue = insert_valid && (ready_at_insert || !insert_inside);
 
   // Decode the entry events
   for (genvar entry = 0; entry < REORDER_DEPTH; entry++) begin : g_decode
     assign insert_onehot[entry] = insert_valid && head == INDEX_W'(entry);
     assign result_onehot[entry] = result_valid && result_tag == 6'(entry);
-    assign retire_onehot[entry] = advance && tail == INDEX_W'(entry);
+    assign tail_onehot[entry] = tail == INDEX_W'(entry);
+    assign retire_onehot[entry] = advance && tail_onehot[entry];
     assign wake_match[entry] = wake_valid && waiting[entry] && entry_slot[entry] == wake_slot;
   end
 
@@ -121,20 +141,41 @@ module mpr_reorder_window
     end
   end
 
-  // Pick the oldest woken sample for the bank cycle 5 ahead
-  assign wake_claim = |woken && wake_bank_free;
-  assign older_woken = woken & older;
-  assign pick_from = |older_woken ? older_woken : woken;
-  assign pick_onehot = {REORDER_DEPTH{wake_claim}} & pick_from & (~pick_from + REORDER_DEPTH'(1));
-
-  always_comb begin
-    pick_index = '0;
+  // Find the lowest set bit, in groups of eight so that no carry runs across the whole window.
+  // The result is {index, one-hot}.
+  function automatic logic [PICK_W-1:0] lowest(logic [REORDER_DEPTH-1:0] bits);
+    logic [GROUPS*GROUP-1:0]        padded;
+    logic [GROUPS-1:0]              group_any;
+    logic [GROUPS-1:0]              group_first;
+    logic [GROUPS-1:0][GROUP-1:0]   member_first;
+    logic [REORDER_DEPTH-1:0]       onehot;
+    logic [INDEX_W-1:0]             index;
+    padded = (GROUPS * GROUP)'(bits);
+    for (int group = 0; group < GROUPS; group++) begin
+      group_any[group] = |padded[GROUP * group +: GROUP];
+      member_first[group] = padded[GROUP * group +: GROUP] & (~padded[GROUP * group +: GROUP] + GROUP'(1));
+    end
+    group_first = group_any & (~group_any + GROUPS'(1));
+    onehot = '0;
+    index = '0;
     for (int entry = 0; entry < REORDER_DEPTH; entry++) begin
-      if (pick_onehot[entry]) begin
-        pick_index = pick_index | INDEX_W'(entry);
+      if (group_first[entry / GROUP] && member_first[entry / GROUP][entry % GROUP]) begin
+        onehot[entry] = 1'b1;
+        index = index | INDEX_W'(entry);
       end
     end
-  end
+    return {index, onehot};
+  endfunction
+
+  // Pick the oldest woken sample for the bank cycle 5 ahead.
+  // Both searches run side by side, and the one among entries above the tail wins if it finds one.
+  assign wake_claim = |woken && wake_bank_free;
+  assign older_woken = woken & older;
+  assign oldest_woken = lowest(older_woken);
+  assign lowest_woken = lowest(woken);
+  assign pick = |older_woken ? oldest_woken : lowest_woken;
+  assign pick_onehot = {REORDER_DEPTH{wake_claim}} & pick[REORDER_DEPTH-1:0];
+  assign pick_index = pick[REORDER_DEPTH +: INDEX_W];
 
   // Track each entry
   always_ff @(posedge clk) begin
@@ -200,10 +241,27 @@ module mpr_reorder_window
 
   always_ff @(posedge clk) begin
     pick_delay <= {pick_delay[1:0], pick_index};
+  end
+
+  // Read the picked entry
+  always_comb begin
+    picked_slot = '0;
+    picked_offset = '0;
+    picked_weight = '0;
+    for (int entry = 0; entry < REORDER_DEPTH; entry++) begin
+      if (pick_delay[2] == INDEX_W'(entry)) begin
+        picked_slot = picked_slot | entry_slot[entry];
+        picked_offset = picked_offset | entry_offset[entry];
+        picked_weight = picked_weight | entry_weight[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     issue_tag <= pick_delay[2];
-    issue_slot <= entry_slot[pick_delay[2]];
-    issue_offset <= entry_offset[pick_delay[2]];
-    issue_weight <= entry_weight[pick_delay[2]];
+    issue_slot <= picked_slot;
+    issue_offset <= picked_offset;
+    issue_weight <= picked_weight;
   end
 
   // Send one read a cycle to the cache
@@ -231,7 +289,20 @@ module mpr_reorder_window
   end
 
   // Retire in order
-  assign advance = done[tail] && (!retire_valid || retire_ready);
+  always_comb begin
+    tail_done = 1'b0;
+    tail_result = '0;
+    tail_flags = '0;
+    for (int entry = 0; entry < REORDER_DEPTH; entry++) begin
+      if (tail_onehot[entry]) begin
+        tail_done = tail_done | done[entry];
+        tail_result = tail_result | entry_result[entry];
+        tail_flags = tail_flags | entry_flags[entry];
+      end
+    end
+  end
+
+  assign advance = tail_done && (!retire_valid || retire_ready);
   assign entry_freed = advance;
 
   always_ff @(posedge clk) begin
@@ -246,8 +317,8 @@ module mpr_reorder_window
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      retire_sample <= entry_result[tail];
-      {retire_frame_end, retire_group_end, retire_pixel_end} <= entry_flags[tail];
+      retire_sample <= tail_result;
+      {retire_frame_end, retire_group_end, retire_pixel_end} <= tail_flags;
     end
   end
 

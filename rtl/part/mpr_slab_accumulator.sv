@@ -23,10 +23,13 @@ module mpr_slab_accumulator (
   logic        result_advance;
   logic        sample_taken;
   logic        pixel_open;
-  logic [11:0] partial;
-  logic [11:0] total;
+  logic [15:0] depth_reciprocal;
+  logic [15:0] reciprocal;
+  logic [14:0] rounding;
+  logic [22:0] partial;
+  logic [22:0] total;
   logic        done_valid;
-  logic [11:0] done_value;
+  logic [7:0]  done_pixel;
   logic        done_eog;
   logic        done_eof;
 
@@ -34,19 +37,50 @@ module mpr_slab_accumulator (
   assign in_ready = !done_valid || result_advance;
   assign sample_taken = in_valid && in_ready;
 
-  // Add or compare the sample
-  // The sum starts from floor(depth / 2), so that the division below rounds to nearest.
+  // Look up the reciprocal of the depth
+  always_comb begin
+    case (depth)
+      5'd1: depth_reciprocal = 16'd32768;
+      5'd2: depth_reciprocal = 16'd16384;
+      5'd3: depth_reciprocal = 16'd10923;
+      5'd4: depth_reciprocal = 16'd8192;
+      5'd5: depth_reciprocal = 16'd6554;
+      5'd6: depth_reciprocal = 16'd5462;
+      5'd7: depth_reciprocal = 16'd4682;
+      5'd8: depth_reciprocal = 16'd4096;
+      5'd9: depth_reciprocal = 16'd3641;
+      5'd10: depth_reciprocal = 16'd3277;
+      5'd11: depth_reciprocal = 16'd2979;
+      5'd12: depth_reciprocal = 16'd2731;
+      5'd13: depth_reciprocal = 16'd2521;
+      5'd14: depth_reciprocal = 16'd2341;
+      5'd15: depth_reciprocal = 16'd2185;
+      5'd16: depth_reciprocal = 16'd2048;
+      default: depth_reciprocal = 16'd32768;
+    endcase
+  end
+
+  // Register the scale factors.
+  // The depth changes only at frame start, many cycles before the first sample, so the lookup is kept
+  // off the sample path.
+  always_ff @(posedge clk) begin
+    reciprocal <= depth_reciprocal;
+    rounding <= 15'(depth[4:1] * depth_reciprocal);
+  end
+
+  // Scale and add the sample, or compare it.
+  // Each sample is multiplied by ceil(2^15 / depth) as it arrives, and the sum starts from
+  // floor(depth / 2) times that factor, which is below 2^15. Bits 22 to 15 of the final sum are then the
+  // rounded mean, exactly, for every sum up to 16 * 255 + 8, and the sum stays below 2^23.
   always_comb begin
     if (mode == MODE_MAXIMUM) begin
       if (pixel_open && partial[7:0] > in_sample) begin
         total = partial;
       end else begin
-        total = {4'h0, in_sample};
+        total = {15'h0000, in_sample};
       end
-    end else if (pixel_open) begin
-      total = partial + {4'h0, in_sample};
     end else begin
-      total = {8'h00, depth[4:1]} + {4'h0, in_sample};
+      total = (pixel_open ? partial : {8'h00, rounding}) + 23'(in_sample * reciprocal);
     end
   end
 
@@ -67,7 +101,7 @@ module mpr_slab_accumulator (
   // Hold the finished pixel
   always_ff @(posedge clk) begin
     if (sample_taken && in_last) begin
-      done_value <= total;
+      done_pixel <= mode == MODE_MAXIMUM ? total[7:0] : total[22:15];
       done_eog <= in_eog;
       done_eof <= in_eof;
     end
@@ -83,50 +117,10 @@ module mpr_slab_accumulator (
     end
   end
 
-  // Look up the reciprocal of the depth
-  // The quotient (sum * ceil(2^15 / depth)) >> 15 is exact for every sum up to 16 * 255 + 8.
-  logic [15:0] reciprocal;
-
-  always_comb begin
-    case (depth)
-      5'd1: reciprocal = 16'd32768;
-      5'd2: reciprocal = 16'd16384;
-      5'd3: reciprocal = 16'd10923;
-      5'd4: reciprocal = 16'd8192;
-      5'd5: reciprocal = 16'd6554;
-      5'd6: reciprocal = 16'd5462;
-      5'd7: reciprocal = 16'd4682;
-      5'd8: reciprocal = 16'd4096;
-      5'd9: reciprocal = 16'd3641;
-      5'd10: reciprocal = 16'd3277;
-      5'd11: reciprocal = 16'd2979;
-      5'd12: reciprocal = 16'd2731;
-      5'd13: reciprocal = 16'd2521;
-      5'd14: reciprocal = 16'd2341;
-      5'd15: reciprocal = 16'd2185;
-      5'd16: reciprocal = 16'd2048;
-      default: reciprocal = 16'd32768;
-    endcase
-  end
-
-  // Divide or pass the maximum
-  logic [27:0] scaled;
-  logic [7:0]  pixel;
-
-  assign scaled = done_value * reciprocal;
-
-  always_comb begin
-    if (mode == MODE_MAXIMUM) begin
-      pixel = done_value[7:0];
-    end else begin
-      pixel = 8'(scaled >> 15);
-    end
-  end
-
   // Register the result
   always_ff @(posedge clk) begin
     if (done_valid && result_advance) begin
-      res_pixel <= pixel;
+      res_pixel <= done_pixel;
       res_eog <= done_eog;
       res_eof <= done_eof;
     end
