@@ -69,7 +69,7 @@ module mpr_brick_cache
   logic                                     data_valid;
   logic [5:0]                               data_tag;
   logic [3:0]                               data_inside;
-  logic [3:0][1:0][1:0]                     data_lane;
+  logic [BANK_COUNT-1:0][3:0]               data_lane;
   logic [3:0][2:0]                          data_parity;
   logic [2:0][WEIGHT_W-1:0]                 data_weight;
 
@@ -226,14 +226,26 @@ module mpr_brick_cache
   for (genvar pair = 0; pair < 4; pair++) begin : g_select
     always_ff @(posedge clk) begin
       data_inside[pair] <= bank_inside;
-      data_lane[pair] <= bank_lane;
       data_parity[pair] <= bank_parity;
+    end
+  end
+
+  // Decode each bank's lane select before the register.
+  // The SRAM output leaves little of the cycle, so the byte select after it is a one-hot AND-OR.
+  for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_lane
+    always_ff @(posedge clk) begin
+      data_lane[bank] <= 4'b0001 << bank_lane[bank % 2];
     end
   end
 
   // Select the byte lane of each bank
   for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_byte
-    assign bank_byte[bank] = read_data[bank][8 * data_lane[bank / 2][bank % 2] +: 8];
+    always_comb begin
+      bank_byte[bank] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        bank_byte[bank] = bank_byte[bank] | (read_data[bank][8 * lane +: 8] & {8{data_lane[bank][lane]}});
+      end
+    end
   end
 
   // Swap bank pairs into corner order, one axis per stage
