@@ -66,6 +66,9 @@ read_sdc {*}$sdc_options $::env(SYNTH_SDC)
 # Build
 synthesize -stages $output_dir/stages
 
+# Keep the clock gating and register hints for the equivalence check
+write_hints $output_dir/hints
+
 # Write the netlist and reports
 write_netlist $output_dir/$top.v
 report_results > $output_dir/results.rpt
