@@ -17,6 +17,7 @@ PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
   SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 FAST_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
   AO_$(vt)_FF_nldm_211120.lib.gz INVBUF_$(vt)_FF_nldm_220122.lib.gz OA_$(vt)_FF_nldm_211120.lib.gz \
   SEQ_$(vt)_FF_nldm_220123.lib SIMPLE_$(vt)_FF_nldm_211120.lib.gz))
@@ -37,8 +38,11 @@ PART_SDC_FILES = constraints/boundary.sdc constraints/derates.sdc $(wildcard con
 PART_CONFIG = flow/mpr_part/config.mk
 PART_FLOORPLAN_SCRIPTS = $(PART_CONFIG) flow/mpr_part/floorplan.tcl flow/mpr_part/pins.tcl \
   flow/mpr_part/scan_swap.tcl flow/mpr_part/macros.tcl flow/mpr_part/pdn.tcl
-PART_PLACE_SCRIPTS = flow/mpr_part/scan_stitch.tcl flow/common/write_def.tcl flow/common/report_timing.tcl \
-  flow/common/report_cells.tcl flow/common/picture.tcl
+PART_GPL_SCRIPTS = flow/mpr_part/scan_stitch.tcl flow/common/write_def.tcl
+PART_PLACE_SCRIPTS = flow/common/write_def.tcl flow/common/report_timing.tcl flow/common/report_cells.tcl \
+  flow/common/picture.tcl
+PART_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+PART_MODES = func shift capture
 
 # Partition stage folders
 PART_SYNTH_KEY := $(call content-key,$(PART_FILES) $(PART_SDC_FILES) tools/synth.tcl tools/tools.mk,\
@@ -47,11 +51,14 @@ PART_SYNTH_DIR := $(BUILD)/mpr_part/synth/$(PART_SYNTH_KEY)
 PART_NETLIST := $(PART_SYNTH_DIR)/mpr_part.v
 PART_FLOORPLAN_KEY := $(call content-key,$(PART_FLOORPLAN_SCRIPTS) $(PART_SDC_FILES),$(PART_SYNTH_KEY) $(FLOW_DONT_USE))
 PART_FLOORPLAN_DIR := $(BUILD)/mpr_part/floorplan/$(PART_FLOORPLAN_KEY)
-PART_PLACE_KEY := $(call content-key,$(PART_PLACE_SCRIPTS),$(PART_FLOORPLAN_KEY))
+PART_GPL_KEY := $(call content-key,$(PART_GPL_SCRIPTS),$(PART_FLOORPLAN_KEY))
+PART_GPL_DIR := $(BUILD)/mpr_part/gpl/$(PART_GPL_KEY)
+PART_PLACE_KEY := $(call content-key,$(PART_PLACE_SCRIPTS),$(PART_GPL_KEY))
 PART_PLACE_DIR := $(BUILD)/mpr_part/place/$(PART_PLACE_KEY)
+PART_EQUIV_DIR := $(BUILD)/mpr_part/equiv/$(PART_GPL_KEY)
 PART_RESULTS = results/asap7/mpr_part/base
 
-.PHONY: synth-part floorplan-part place-part
+.PHONY: synth-part floorplan-part gpl-part place-part gate-case equiv-part early-part
 
 # Partition synthesis
 synth-part: $(PART_NETLIST)
@@ -74,26 +81,120 @@ $(PART_FLOORPLAN_DIR)/done: $(PART_NETLIST)
 	$(call run-cells,$(PART_FLOORPLAN_DIR)/$(PART_RESULTS)/2_floorplan.odb,$(PART_FLOORPLAN_DIR)/floorplan_cells.rpt)
 	touch $@
 
+# Partition global placement
+# The folder starts from a copy of the floorplan's results and runs the global placement steps, which
+# stitch the scan chains at their end.
+$(PART_GPL_DIR)/done: $(PART_FLOORPLAN_DIR)/done
+	rm -rf $(PART_GPL_DIR)
+	mkdir -p $(PART_GPL_DIR)/$(PART_RESULTS)
+	cp -p $(PART_FLOORPLAN_DIR)/$(PART_RESULTS)/* $(PART_GPL_DIR)/$(PART_RESULTS)/
+	$(call run-flow,$(PART_GPL_DIR),$(PART_CONFIG),$(PART_NETLIST),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,\
+	  $(FLOW_DONT_USE),$(PART_GPL_DIR)/flow.log)
+	$(call run-def,$(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.odb,$(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.def)
+	touch $@
+
+$(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.def: $(PART_GPL_DIR)/done
+
+# Gate after global placement
+# The gate reads the constraints of every mode, so it runs again on each call, also when only they changed.
+PART_GATE_MODES = $(foreach mode,$(PART_MODES),$(mode) constraints/mpr_part/$(mode).sdc)
+
+gpl-part: floorplan-part $(PART_GPL_DIR)/done
+	@mkdir -p $(BUILD)/mpr_part/gpl
+	cp $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.def $(BUILD)/mpr_part/gpl/mpr_part.def
+	cp $(PART_GPL_DIR)/$(PART_RESULTS)/scan_chains.txt $(BUILD)/mpr_part/gpl/scan_chains.txt
+	@echo "gate: mpr_part after global placement, modes $(PART_MODES)"
+	$(call run-layout-script,flow/common/placement_gate.tcl,$(PART_GPL_DIR)/gate.log,\
+	  DB_FILE=$(abspath $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.odb) LIB_FILES='$(PART_LIBS)' \
+	  MODES='$(PART_GATE_MODES)',^gate:)
+	@grep "^gate:" $(PART_GPL_DIR)/gate.log
+
+# Gate cases
+# Each case spoils the placed partition in one way, by constraints or by an edit of a copy of its database,
+# and the gate must refuse it with the finding named.
+GATE_CASES = tests/cases/placement_gate
+GATE_CASE_DIR = $(BUILD)/tests/placement_gate
+GATE_CASE_DB = $(abspath $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.odb)
+
+# gate-case-run: case name, database, modes, finding that must be named
+define gate-case-run
+	if DB_FILE=$(2) LIB_FILES='$(PART_LIBS)' MODES='$(3)' $(LAYOUT_RUN) flow/common/placement_gate.tcl \
+	  > $(GATE_CASE_DIR)/$(1).log 2>&1; then echo "gate-case: FAIL, the gate passed $(1)"; exit 1; fi
+	@grep "^gate:" $(GATE_CASE_DIR)/$(1).log
+	@grep -q "^gate: FAIL $(strip $(4))" $(GATE_CASE_DIR)/$(1).log || { echo "gate-case: FAIL, $(1) was not named"; exit 1; }
+endef
+
+# gate-case-edit: case name
+define gate-case-edit
+	$(call run-layout-script,$(GATE_CASES)/$(1).tcl,$(GATE_CASE_DIR)/$(1)_edit.log,\
+	  DB_FILE=$(GATE_CASE_DB) CASE_DB_FILE=$(abspath $(GATE_CASE_DIR))/$(1).odb)
+	@grep "^case:" $(GATE_CASE_DIR)/$(1)_edit.log
+endef
+
+gate-case: $(PART_GPL_DIR)/done
+	rm -rf $(GATE_CASE_DIR)
+	mkdir -p $(GATE_CASE_DIR)
+	@echo "gate-case: a constraint that names a missing port"
+	$(call gate-case-run,missing_port,$(GATE_CASE_DB),func $(GATE_CASES)/missing_port.sdc,\
+	  constraints: func: get_ports cfg_enable matches nothing)
+	@echo "gate-case: a bank moved onto its neighbour"
+	$(call gate-case-edit,bank_overlap)
+	$(call gate-case-run,bank_overlap,$(abspath $(GATE_CASE_DIR))/bank_overlap.odb,$(PART_GATE_MODES),\
+	  macros: .* overlaps )
+	@echo "gate-case: a supply pin and the VDD straps on M5 cut"
+	$(call gate-case-edit,supply_cut)
+	$(call gate-case-run,supply_cut,$(abspath $(GATE_CASE_DIR))/supply_cut.odb,$(PART_GATE_MODES),\
+	  supplies: 1 supply pins on no net)
+	@grep -q "^gate: FAIL supplies: VDD is not one connected grid" $(GATE_CASE_DIR)/supply_cut.log \
+	  || { echo "gate-case: FAIL, the parted VDD grid was not named"; exit 1; }
+	@echo "gate-case: PASS, the gate refused every case"
+
+# Equivalence after global placement
+# The netlist of the stitched database is compared in functional mode, with scan_en held low and the scan
+# outputs left out on both sides.
+equiv-part: $(PART_EQUIV_DIR)/done
+
+$(PART_EQUIV_DIR)/done: $(PART_GPL_DIR)/done
+	rm -rf $(PART_EQUIV_DIR)
+	mkdir -p $(PART_EQUIV_DIR)
+	$(call run-layout-script,flow/common/write_netlist.tcl,$(PART_EQUIV_DIR)/netlist.log,\
+	  DB_FILE=$(abspath $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.odb) LIB_FILES='$(PART_LIBS)' \
+	  REMOVED_PORTS='scan_out*' NETLIST_FILE=$(abspath $(PART_EQUIV_DIR))/mpr_part.v)
+	$(call run-equivalence,$(PART_EQUIV_DIR)/check,mpr_part,$(PART_FILES),$(PART_PARAMETERS),\
+	  $(PART_EQUIV_DIR)/mpr_part.v,$(PART_SYNTH_DIR)/hints,$(PART_LIBS),clk,scan_en,scan_out)
+	touch $@
+
 # Partition placement
-# The placement folder starts from a copy of the floorplan's results and runs only the placement steps.
+# The folder starts from a copy of the global placement's results and runs the remaining placement steps.
 place-part: floorplan-part $(PART_PLACE_DIR)/done
 	cp $(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def $(BUILD)/mpr_part/place/mpr_part.def
 	cp $(PART_PLACE_DIR)/$(PART_RESULTS)/scan_chains.txt $(BUILD)/mpr_part/place/scan_chains.txt
 	@grep -h "^wns\|^tns\|^cells: total\|^vt:\|^utilization" $(PART_PLACE_DIR)/placed_timing.rpt $(PART_PLACE_DIR)/placed_cells.rpt
 
-$(PART_PLACE_DIR)/done: $(PART_FLOORPLAN_DIR)/done
+$(PART_PLACE_DIR)/done: $(PART_GPL_DIR)/done
 	rm -rf $(PART_PLACE_DIR)
 	mkdir -p $(PART_PLACE_DIR)/$(PART_RESULTS)
-	cp -p $(PART_FLOORPLAN_DIR)/$(PART_RESULTS)/* $(PART_PLACE_DIR)/$(PART_RESULTS)/
-	$(call run-flow,$(PART_PLACE_DIR),$(PART_CONFIG),$(PART_NETLIST),do-place,$(FLOW_DONT_USE),$(PART_PLACE_DIR)/flow.log)
-	$(call run-def,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_3_place_gp.odb,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_3_place_gp.def)
+	cp -p $(PART_GPL_DIR)/$(PART_RESULTS)/* $(PART_PLACE_DIR)/$(PART_RESULTS)/
+	$(call run-flow,$(PART_PLACE_DIR),$(PART_CONFIG),$(PART_NETLIST),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,\
+	  $(FLOW_DONT_USE),$(PART_PLACE_DIR)/flow.log)
 	$(call run-def,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def)
 	$(call run-cells,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb,$(PART_PLACE_DIR)/placed_cells.rpt)
-	$(call run-timing,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb,$(PART_SDC),$(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib,$(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib,$(PART_PLACE_DIR)/placed_timing.rpt)
+	$(call run-timing,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb,$(PART_SDC),$(PART_LIBS),$(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib,$(PART_PLACE_DIR)/placed_timing.rpt)
 	LEF_FILES='$(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef' DEF_FILE=$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def \
 	  IMAGE_FILE=$(PART_PLACE_DIR)/mpr_part_place.png QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -threads $(TOOL_THREADS) -exit flow/common/picture.tcl > $(PART_PLACE_DIR)/picture.log 2>&1
 	touch $@
+
+$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def: $(PART_PLACE_DIR)/done
+
+# Early sign-off of the partition
+# It reads the latest placed DEF: the full placement where it has been run, else the global placement.
+EARLY_JOBS ?= $(TOOL_THREADS)
+EARLY_PART_DEF = $(strip $(if $(wildcard $(PART_PLACE_DIR)/done),$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def,\
+  $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.def))
+
+early-part: $(EARLY_PART_DEF)
+	signoff run signoff/mpr_part.toml -j $(EARLY_JOBS) --early $(EARLY_PART_DEF) --out $(BUILD)/signoff/mpr_part.early
 
 # Top inputs
 # The partition stays a black box in the top's netlist. Until its views exist, synthesis takes its outputs

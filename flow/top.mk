@@ -7,21 +7,21 @@ TOP_RESULTS = results/asap7/mpr_top/base
 TOP_SLOW_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 TOP_FAST_LIBS = $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
-# run-layout-script: script, log, environment
-define run-layout-script
-	$(3) $(PNR) -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
-endef
-
 # Partition views
 # The top takes the partition as a macro, from an abstract and timing models of the partition's placed
 # database. Point PART_ABSTRACT_DB at another database of the partition to use that one instead.
 PART_ABSTRACT_DB ?= $(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb
-TOP_ABSTRACT_KEY := $(call content-key,$(PART_ABSTRACT_DB) flow/mpr_top/abstract.tcl $(PART_SDC_FILES),\
-  $(PART_PLACE_KEY))
+
+# Key the views by the partition's placement key, since its database does not exist yet when make reads
+# this file on a first run. Another database is keyed by its content.
+PART_ABSTRACT_SOURCE = $(if $(filter $(PART_PLACE_DIR)/%,$(PART_ABSTRACT_DB)),,$(PART_ABSTRACT_DB))
+TOP_ABSTRACT_KEY := $(call content-key,$(PART_ABSTRACT_SOURCE) flow/mpr_top/abstract.tcl $(PART_SDC_FILES),\
+  $(PART_PLACE_KEY) $(PART_ABSTRACT_DB) slow fast typical)
 TOP_ABSTRACT_DIR := $(BUILD)/mpr_top/abstract/$(TOP_ABSTRACT_KEY)
 export MPR_PART_LEF = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part.lef)
 export MPR_PART_SLOW_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_slow.lib)
 export MPR_PART_FAST_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_fast.lib)
+MPR_PART_TYPICAL_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_typical.lib)
 
 # Top stage folders
 TOP_FLOORPLAN_SCRIPTS = $(TOP_CONFIG) flow/mpr_top/floorplan.tcl flow/mpr_top/pins.tcl flow/mpr_top/scan_swap.tcl \
@@ -36,7 +36,7 @@ TOP_PLACE_SCRIPTS = flow/mpr_top/scan_stitch.tcl flow/mpr_top/picture.tcl flow/c
 TOP_PLACE_KEY := $(call content-key,$(TOP_PLACE_SCRIPTS),$(TOP_FLOORPLAN_KEY))
 TOP_PLACE_DIR := $(BUILD)/mpr_top/place/$(TOP_PLACE_KEY)
 
-.PHONY: abstract-top floorplan-top ir-top place-top
+.PHONY: abstract-top floorplan-top ir-top place-top early-top
 
 # Partition abstract and timing models
 abstract-top: $(TOP_ABSTRACT_DIR)/done
@@ -55,7 +55,11 @@ $(TOP_ABSTRACT_DIR)/done: $(PART_ABSTRACT_DB)
 	  DB_FILE=$(abspath $(PART_ABSTRACT_DB)) LIB_FILES='$(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib' \
 	  SDC_FILE=$(PART_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LIBRARY_NAME=mpr_part_fast MODEL_FILE=$(MPR_PART_FAST_LIB))
-	grep -h "^abstract:" $(TOP_ABSTRACT_DIR)/slow.log $(TOP_ABSTRACT_DIR)/fast.log
+	$(call run-layout-script,flow/mpr_top/abstract.tcl,$(TOP_ABSTRACT_DIR)/typical.log,\
+	  DB_FILE=$(abspath $(PART_ABSTRACT_DB)) LIB_FILES='$(TYPICAL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib' \
+	  SDC_FILE=$(PART_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIBRARY_NAME=mpr_part_typical MODEL_FILE=$(MPR_PART_TYPICAL_LIB))
+	grep -h "^abstract:" $(TOP_ABSTRACT_DIR)/slow.log $(TOP_ABSTRACT_DIR)/fast.log $(TOP_ABSTRACT_DIR)/typical.log
 	touch $@
 
 # Top floorplan
@@ -81,7 +85,7 @@ $(TOP_IR_DIR)/done: $(TOP_FLOORPLAN_DIR)/done
 	mkdir -p $(TOP_IR_DIR)
 	$(call run-layout-script,flow/mpr_top/ir.tcl,$(TOP_IR_DIR)/ir.log,\
 	  DB_FILE=$(abspath $(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/2_floorplan.odb) OUTPUT_DIR=$(abspath $(TOP_IR_DIR)) \
-	  LIB_FILES='$(subst _SS_,_TT_,$(SLOW_LIBS)) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib' \
+	  LIB_FILES='$(TYPICAL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib' \
 	  SDC_FILE=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LAYER_RC_TCL=flow/mpr_top/layer_rc.tcl)
 	@grep -h "^ir:" $(TOP_IR_DIR)/ir.log
 	touch $@
@@ -108,6 +112,20 @@ $(TOP_PLACE_DIR)/done: $(TOP_FLOORPLAN_DIR)/done | $(TOP_IR_DIR)/done
 	  > $(TOP_PLACE_DIR)/picture.log 2>&1 || { tail -20 $(TOP_PLACE_DIR)/picture.log; exit 1; }
 	touch $@
 
+# Gate on the placed top
+# The top is not placed in every landing, so this gate runs only on a call of its own.
+TOP_MODES = func shift capture
+TOP_LIBS = $(TOP_SLOW_LIBS) $(MPR_PART_SLOW_LIB)
+
+.PHONY: gate-top
+
+gate-top: $(TOP_PLACE_DIR)/done
+	@echo "gate: mpr_top after global placement, modes $(TOP_MODES)"
+	$(call run-layout-script,flow/common/placement_gate.tcl,$(TOP_PLACE_DIR)/gate.log,\
+	  DB_FILE=$(abspath $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_3_place_gp.odb) LIB_FILES='$(TOP_LIBS)' \
+	  MODES='$(foreach mode,$(TOP_MODES),$(mode) constraints/mpr_top/$(mode).sdc)',^gate:)
+	@grep "^gate:" $(TOP_PLACE_DIR)/gate.log
+
 # Floorplan and scan target checks
 # Each check reads a placed DEF, the level's flow settings and the LEFs. Point CHECK_PART_DEF or CHECK_TOP_DEF
 # at another placed DEF to check that one instead.
@@ -118,7 +136,6 @@ CHECK_CASE = tests/cases/check_floorplan/part_pin_north.def
 
 .PHONY: check-floorplan-part check-floorplan-top check-floorplan-case
 
-$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def: $(PART_PLACE_DIR)/done
 $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def: $(TOP_PLACE_DIR)/done
 
 check-floorplan-part: $(CHECK_PART_DEF)
@@ -139,3 +156,13 @@ check-floorplan-case:
 	@grep -q "^FAIL pin sides: .*cfg_valid on the north edge" $(BUILD)/tests/check_floorplan_case.log \
 	  || { echo "check-floorplan-case: FAIL, the pin on the north edge was not named"; exit 1; }
 	@echo "check-floorplan-case: PASS, the check refused the pin on the north edge"
+
+# Early sign-off of the top
+# It reads the placed top with the partition's views where the top has been placed, else the synthesized
+# netlist, in which the partition is a black box.
+EARLY_TOP_PLACED = $(wildcard $(TOP_PLACE_DIR)/done)
+EARLY_TOP_INPUT = $(if $(EARLY_TOP_PLACED),$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def,$(TOP_NETLIST))
+
+early-top: $(EARLY_TOP_INPUT)
+	signoff run signoff/mpr_top.toml -j $(EARLY_JOBS) --early $(EARLY_TOP_INPUT) $(if $(EARLY_TOP_PLACED),-D part_views=$(TOP_ABSTRACT_DIR)) \
+	  --out $(BUILD)/signoff/mpr_top.early

@@ -22,7 +22,7 @@ source constraints/derates.sdc
 
 set core_clock clk
 set pixel_clock pix_clk
-set scan_clocks {top clk p0 clk p1 clk p2 clk p3 clk}
+set partition_clocks {clk clk clk clk}
 source constraints/mpr_top/ports.sdc
 source constraints/mpr_top/resets.sdc
 source constraints/mpr_top/crossings.sdc

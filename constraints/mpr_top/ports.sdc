@@ -31,15 +31,23 @@ set_output_delay {*}$pixel_outside -max 830 $stream_outputs
 set_output_delay {*}$pixel_outside -min 0 $stream_outputs
 
 # Scan ports
-# Each chain's ports take a fifth of their clock's period outside, so the spine's wiring from the south edge
-# to a partition pin fits in the 60% of the period that the partition leaves the top.
-foreach {group clock} $scan_clocks {
+# The top's chains 0 to 6 run through its core tree and chain 7 through its pixel tree, so each chain's ports
+# take the clock of its tree. Each partition's chains take that partition's clock. Every scan port takes a
+# fifth of its clock's period outside, so the spine's wiring from the south edge to a partition pin fits in
+# the 60% of the period that the partition leaves the top.
+set core_chains {0 1 2 3 4 5 6}
+set scan_port_groups [list \
+  $core_clock [lmap chain $core_chains { format {scan_in_top[%d]} $chain }] \
+    [lmap chain $core_chains { format {scan_out_top[%d]} $chain }] \
+  $pixel_clock {scan_in_top[7]} {scan_out_top[7]}]
+foreach part {0 1 2 3} clock $partition_clocks {
+  lappend scan_port_groups $clock "scan_in_p${part}\[*\]" "scan_out_p${part}\[*\]"
+}
+foreach {clock inputs outputs} $scan_port_groups {
   set outside [at_mean_arrival $clock]
-  set period [get_property [get_clocks $clock] period]
-  set scan_inputs [get_ports "scan_in_${group}[*]"]
-  set scan_outputs [get_ports "scan_out_${group}[*]"]
-  set_input_delay {*}$outside -max [expr {0.2 * $period}] $scan_inputs
-  set_input_delay {*}$outside -min 0 $scan_inputs
-  set_output_delay {*}$outside -max [expr {0.2 * $period}] $scan_outputs
-  set_output_delay {*}$outside -min 0 $scan_outputs
+  set scan_budget [expr {0.2 * [get_property [get_clocks $clock] period]}]
+  set_input_delay {*}$outside -max $scan_budget [get_ports $inputs]
+  set_input_delay {*}$outside -min 0 [get_ports $inputs]
+  set_output_delay {*}$outside -max $scan_budget [get_ports $outputs]
+  set_output_delay {*}$outside -min 0 [get_ports $outputs]
 }

@@ -25,6 +25,6 @@ source constraints/derates.sdc
 # The top's core and pixel trees both run on scan_clk_top in this mode.
 set core_clock scan_clk_top
 set pixel_clock scan_clk_top
-set scan_clocks {top scan_clk_top p0 scan_clk_p0 p1 scan_clk_p1 p2 scan_clk_p2 p3 scan_clk_p3}
+set partition_clocks {scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}
 source constraints/mpr_top/ports.sdc
 source constraints/mpr_top/resets.sdc

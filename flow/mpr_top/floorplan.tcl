@@ -62,6 +62,19 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
+# Find the step of the partitions' pin tracks
+# Each partition row lands on a multiple of both the M4 and the M6 pitch, so the core gets one such step
+# for each row on top of the partitions and the channel.
+set tech [$db getTech]
+set m4_pitch [[$tech findLayer M4] getPitch]
+set m6_pitch [[$tech findLayer M6] getPitch]
+set divisor $m4_pitch
+set remainder $m6_pitch
+while {$remainder} {
+  lassign [list $remainder [expr {$divisor % $remainder}]] divisor remainder
+}
+set track_step [expr {double($m4_pitch * $m6_pitch / $divisor) / $dbu}]
+
 # Size the channels to their buses
 # Each bus enters its channel as pins that alternate between M4 and M6, one every pin step, so the channel
 # holds the pins plus a row keep-out on both partition edges.
@@ -85,15 +98,16 @@ if {$channel > $channel_limit} {
 # segment and a tap in every 25 um, where the rows beside the SRAM stack have two segments and the channel
 # rows run across the whole core.
 set tap_area [master_area [$db findMaster $::env(TAP_CELL_NAME)] $dbu]
-set core_height [expr {2 * $partition_height + $channel}]
+set core_height [snap_up [expr {2 * $partition_height + $channel + 2 * $track_step}] $row_height]
+set gap [expr {$core_height - 2 * $partition_height}]
 set rows [expr {int($core_height / $row_height)}]
 set stack_rows [expr {int(2 * $sram_height / $row_height)}]
-set channel_rows [expr {int($channel / $row_height)}]
+set channel_rows [expr {int($gap / $row_height)}]
 set tap_total 0.0
 set spine 0.0
 for {set pass 0} {$pass < 4} {incr pass} {
   set region [expr {($cell_area + $scan_area + $tap_total + $sram_area) / $utilization}]
-  set spine [expr {($region - 2 * $partition_width * $channel) / $core_height}]
+  set spine [expr {($region - 2 * $partition_width * $gap) / $core_height}]
   set taps [expr {2 * $rows + 2 * $stack_rows + ($rows - $stack_rows - $channel_rows) * floor($spine / 25.0) \
     + $channel_rows * floor((2 * $partition_width + $spine) / 25.0)}]
   set tap_total [expr {$taps * $tap_area}]

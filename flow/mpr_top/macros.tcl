@@ -40,22 +40,41 @@ set master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 
+# Find the step of the partitions' pin tracks
+# place_macro moves a partition up onto a multiple of both the M4 and the M6 pitch, so that its pins stay on
+# tracks. Each row is put on that step inside the core, where the snap cannot push it past the core's edge.
+set tech [[ord::get_db] getTech]
+set m4_pitch [[$tech findLayer M4] getPitch]
+set m6_pitch [[$tech findLayer M6] getPitch]
+set divisor $m4_pitch
+set remainder $m6_pitch
+while {$remainder} {
+  lassign [list $remainder [expr {$divisor % $remainder}]] divisor remainder
+}
+set track_step [expr {double($m4_pitch * $m6_pitch / $divisor) / $dbu}]
+
 # Read the spine and channel off the core
 set spine_x0 [expr {$core_x0 + $partition_width}]
 set spine_x1 [expr {$core_x1 - $partition_width}]
-set channel_y0 [expr {$core_y0 + $partition_height}]
-set channel_y1 [expr {$core_y1 - $partition_height}]
+set south_y [expr {ceil($core_y0 / $track_step - 1e-9) * $track_step}]
+set north_y [expr {floor(($core_y1 - $partition_height) / $track_step + 1e-9) * $track_step}]
+set channel_y0 [expr {$south_y + $partition_height}]
+set channel_y1 $north_y
 
 # Place the partitions
-set north_y $channel_y1
 set east_x $spine_x1
 foreach {name x y orientation} [list \
     u_part0 $core_x0 $north_y R0 \
     u_part1 $east_x $north_y MY \
-    u_part2 $core_x0 $core_y0 R0 \
-    u_part3 $east_x $core_y0 MY] {
+    u_part2 $core_x0 $south_y R0 \
+    u_part3 $east_x $south_y MY] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-  [$block findInst $name] setPlacementStatus FIRM
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macros: $name was placed past the core's edge"
+  }
 }
 
 # Place the staging SRAMs

@@ -1,7 +1,8 @@
 # Top scan chain stitching
 
-# The top's eight chains are shared between its two clock trees in proportion to their flops, and no chain
-# mixes trees, so no lockup latch is needed. Each tree's flops are cut into vertical stripes of equal count,
+# Chains 0 to 6 take the core tree and chain 7 the pixel tree, whose few flops fill one chain, and no chain
+# mixes trees, so no lockup latch is needed. The constraints time chain 7's ports on the pixel clock, so
+# this split must not change without them. Each tree's flops are cut into vertical stripes of equal count,
 # one chain each, and a chain runs north through the west half of its stripe and back south through the east
 # half, so both ends lie near the scan pins on the south edge. SDFH has only QN, so every flop inverts.
 set chain_count 8
@@ -99,7 +100,10 @@ foreach inst [$block getInsts] {
   }
 }
 set total [expr {[llength [dict get $flops core]] + [llength [dict get $flops pixel]]}]
-set pixel_chains [expr {max(1, round($chain_count * double([llength [dict get $flops pixel]]) / $total))}]
+set pixel_chains 1
+if {![llength [dict get $flops pixel]]} {
+  error "scan: no flops on the pixel tree"
+}
 set chain_trees [concat [lrepeat [expr {$chain_count - $pixel_chains}] core] [lrepeat $pixel_chains pixel]]
 
 # Keep each synchronizer's second stage right behind its first

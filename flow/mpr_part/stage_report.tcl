@@ -1,0 +1,101 @@
+# Stage timing and clock report
+
+set corner $::env(CORNER_NAME)
+
+# Read one corner and the stage's database
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(DB_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# proc annotate: give the timer the stage's wires
+proc annotate {} {
+  switch $::env(PARASITICS) {
+    placement {
+      estimate_parasitics -placement
+    }
+    global_routing {
+      estimate_parasitics -global_routing
+    }
+    extracted {
+      if {![file exists $::env(SPEF_FILE)]} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $::env(SPEF_FILE)
+      }
+      read_spef $::env(SPEF_FILE)
+    }
+    default {
+      error "report: unknown parasitics $::env(PARASITICS)"
+    }
+  }
+}
+
+# Read the constraints behind the tree
+# The port budgets count from the mean clock arrival, so the wires are annotated before the constraints
+# are read, and again after them because set_load changes the port nets.
+set ::clock_tree_built 1
+annotate
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+annotate
+puts "report: $corner corner, $::env(PARASITICS) parasitics, [file tail $::env(DB_FILE)]"
+
+# Summarize slack
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+puts [format "slack: %s setup wns %.1f ps tns %.1f ps" $corner $setup_wns $setup_tns]
+puts [format "slack: %s hold wns %.1f ps tns %.1f ps" $corner $hold_wns $hold_tns]
+
+# Measure the tree at the flop and bank clock pins
+set flop_arrivals {}
+set bank_arrivals {}
+set worst_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  set slew [get_property $pin slew_max_rise]
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  if {[get_property [get_cells -of_objects $pin] is_macro]} {
+    lappend bank_arrivals [list [get_full_name $pin] $arrival]
+  } else {
+    lappend flop_arrivals $arrival
+  }
+}
+set all_arrivals [concat $flop_arrivals [lmap entry $bank_arrivals { lindex $entry 1 }]]
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+set insertion [tcl::mathfunc::max {*}$all_arrivals]
+set earliest [tcl::mathfunc::min {*}$all_arrivals]
+puts [format "clock: %s insertion %.1f ps, earliest %.1f ps, spread %.1f ps over %d flop and %d bank clock pins" \
+  $corner $insertion $earliest [expr {$insertion - $earliest}] [llength $flop_arrivals] [llength $bank_arrivals]]
+puts [format "clock: %s flop mean %.1f ps, flop spread %.1f to %.1f ps" $corner $flop_mean \
+  [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals]]
+foreach entry $bank_arrivals {
+  lassign $entry name arrival
+  puts [format "clock: %s bank %s at %.1f ps (%+.1f from the flop mean)" $corner $name $arrival \
+    [expr {$arrival - $flop_mean}]]
+}
+puts [format "clock: %s worst clock pin slew %.1f ps" $corner $worst_slew]
+
+# Report the tree as the timer sees it
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+
+# List the worst paths
+puts "== setup endpoints"
+report_checks -path_delay max -group_path_count 20 -format end -digits 1
+puts "== worst setup path"
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+puts "== hold endpoints"
+report_checks -path_delay min -group_path_count 20 -format end -digits 1
+puts "== worst hold path"
+report_checks -path_delay min -fields {slew capacitance fanout} -digits 1
+
+# Check slew, capacitance and fanout
+puts "== electrical"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+report_design_area
