@@ -4,6 +4,9 @@ design = "design.json"
 # The five scan clocks are phased copies of one tester clock.
 related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
 
+[vars]
+part_views = "build/mpr_part/final"
+
 [files]
 synth = "build/mpr_top/synth/mpr_top.v"
 def = "build/mpr_top/final/mpr_top.def"
@@ -14,6 +17,12 @@ name = "fakeram7_256x256"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+[[macro]]
+name = "mpr_part"
+lef = "$part_views/mpr_part.lef"
+gds = "$part_views/mpr_part.gds"
+lib = { slow = "$part_views/mpr_part_slow.lib", typical = "$part_views/mpr_part_typical.lib", fast = "$part_views/mpr_part_fast.lib" }
 
 # Modes
 [[mode]]

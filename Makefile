@@ -1,0 +1,42 @@
+# Oise-MPR build and checks
+
+.DEFAULT_GOAL := help
+
+include flow/top.mk
+include model/model.mk
+include tools/sim.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: help ci function-part function-top signoff-part signoff-top
+
+help:
+	@echo "make ci              checks run on every landing"
+	@echo "make function-part   partition design, testbench and mutants"
+	@echo "make function-top    top design, testbench and mutants"
+	@echo "make place-part      partition through detailed placement"
+	@echo "make place-top       top through detailed placement"
+	@echo "make model           protocol models (outside CI)"
+
+# Function checks
+function-part:
+	$(SIGNOFF) run signoff/mpr_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-part
+
+# The top's mutants join once every run of its testbench passes
+function-top:
+	$(SIGNOFF) run signoff/mpr_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-top
+
+# Landing checks
+EARLY_JOBS = $(SIGNOFF_JOBS)
+ci: function-part function-top sim-part sim-top gpl-part gate-case equiv-part place-part \
+  check-floorplan-part check-floorplan-case early-part early-top
+	@echo "ci: every landing check passed"
+
+# Layout pictures for the documents
+# The placed pictures are cut to 400 pixels and 16 colours so that they stay small in the repository.
+.PHONY: pictures
+pictures: place-part place-top
+	@command -v magick > /dev/null || { echo "pictures: install the imagemagick package"; exit 1; }
+	magick $(PART_PLACE_DIR)/mpr_part_place.png -resize 400x -colors 16 -strip doc/images/mpr_part_place.png
+	magick $(TOP_PLACE_DIR)/mpr_top_place.png -resize 400x -colors 16 -strip doc/images/mpr_top_place.png
