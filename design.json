@@ -98,8 +98,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=misses +seed=1",
-      "+test=misses +seed=2",
+      "+test=misses",
       "+test=slab",
       "+test=edges",
       "+test=axi_errors",
@@ -108,7 +107,8 @@
       "+test=core_reset",
       "+test=pixel_reset",
       "+test=broadcast_sweep",
-      "+test=raster"
+      "+test=raster",
+      "+test=axi_reset"
     ]
   },
   "spec": "doc/spec.rst",

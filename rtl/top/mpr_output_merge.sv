@@ -39,7 +39,7 @@ module mpr_output_merge (
 
   // Buffer two groups per partition
   for (genvar part = 0; part < 4; part++) begin : g_buffer
-    logic [63:0] group_pixels [2];
+    logic [1:0][63:0] group_pixels;
     logic [1:0]  group_frame_last;
     logic        write_slot;
     logic        read_slot;
@@ -63,10 +63,18 @@ module mpr_output_merge (
     assign head_whole[part] = whole_groups != 2'd0;
     assign head_frame_last[part] = group_frame_last[read_slot];
 
-    always_ff @(posedge clk) begin
-      if (arriving) begin
-        group_pixels[write_slot][8*position +: 8] <= res_pixel[8*part +: 8];
+    // Write each pixel into its byte of the group by an explicit byte enable
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : g_byte
+        always_ff @(posedge clk) begin
+          if (arriving && write_slot == 1'(slot) && position == 3'(byte_index)) begin
+            group_pixels[slot][8*byte_index +: 8] <= res_pixel[8*part +: 8];
+          end
+        end
       end
+    end
+
+    always_ff @(posedge clk) begin
       if (group_arriving) begin
         group_frame_last[write_slot] <= res_eof[part];
       end
