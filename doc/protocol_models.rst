@@ -6,11 +6,12 @@ memory system at the top. A partition that misses sends the brick index to
 the miss arbiter, the AXI reader fetches the brick into a staging slot, and
 the fill bus broadcasts it to every partition that asked for it. Each of
 those partitions writes the brick into its pending tag and wakes the samples
-that wait on it. Two Murphi models check this protocol before its RTL is
-written. The message model follows requests, reads and broadcasts between two
-partitions and the top. The pipeline model follows one partition cycle by
-cycle from the stepper to retirement, because that pipeline reads the tag
-state at tag compare and changes it in later stages.
+that wait on it. Two Murphi models check this protocol. The message model
+follows requests, reads and broadcasts between two partitions and the top,
+across core resets, interconnect resets and error responses. The pipeline
+model follows one partition cycle by cycle from the stepper to the bank read,
+because that pipeline reads the tag state at tag compare and changes it in
+later stages.
 
 Running the models
 ------------------
@@ -21,7 +22,7 @@ compiles it with ``gcc -std=c11 -O2 -mcx16`` and runs it with four threads
 under a limit of 300 s. It fails when a checker reports an error, when one of
 its covers is never reached, when a checker gives no verdict, or when a
 checker runs out of time. Logs and counterexample traces are written to
-``build/model/``.
+``build/model/``, or to the folder that you give in ``MODEL_BUILD``.
 
 .. list-table:: Model runs (4 threads)
    :header-rows: 1
@@ -29,35 +30,43 @@ checker runs out of time. Logs and counterexample traces are written to
    * - Model
      - File
      - States
+     - Rules fired
      - Safety search
      - Total
    * - Messages
      - ``model/murphi/mpr_fill_messages.m``
-     - 2,197,481
+     - 2,426,124
+     - 11,703,375
      - 53 s
-     - 135 s
+     - 139 s
    * - Tag pipeline
      - ``model/murphi/mpr_tag_pipeline.m``
-     - 512,086
-     - 12 s
-     - 109 s
+     - 730,107
+     - 2,351,684
+     - 17 s
+     - 162 s
 
-The rest of each run is the liveness proof. A model that needs more than five
-minutes is cut down rather than given more time, and this page then says
-what was removed. Deadlock is checked by the liveness properties, not by the
-checker's deadlock search, because the environment always has a rule that
-can fire.
+The rest of each run is the liveness proof, which runs on one thread.
+Generating and compiling each checker takes about another minute. A model
+that needs more than five minutes is cut down rather than given more time,
+and this page then says what was removed. Deadlock is checked by the
+liveness properties, not by the checker's deadlock search, because the
+environment always has a rule that can fire.
+
+A failed property prints a trace of rule firings from the start state. For a
+liveness property the trace ends in a state from which no state with the
+property can be reached.
 
 Message model
 -------------
 
 The message model contains the partitions' tags and miss ports, the miss
-arbiter, the staging slots with their request masks, credit, stale and
-outstanding bits, the AR register, an AXI interconnect that returns the
-beats of each ID in order and interleaves IDs freely, the fill bus with one
-broadcast announced and one sending beats, frame start and end, the volume
-register, a core reset and an interconnect reset. Every rule is one atomic
-message step, and the order of the steps is free.
+arbiter with the staging slots, their request masks, error flags, credit,
+stale and outstanding bits, the AR register, an AXI interconnect that
+returns the beats of each ID in order and interleaves IDs freely, the fill
+bus with one broadcast announced and one sending beats, frame start and end,
+error responses, a core reset and an interconnect reset. Every rule is one
+atomic message step, and the order of the steps is free.
 
 .. list-table:: Message model size
    :header-rows: 1
@@ -86,22 +95,71 @@ message step, and the order of the steps is free.
    * - Volumes
      - 2
      - any
-   * - Resets per run, core or interconnect
+   * - Faults per run (core resets, interconnect resets and error responses)
      - 2
      - any
 
-Every staging beat and bank word carries the brick, the volume and a flag
-that marks a read issued before a core reset. A word that no read of the
-current slot has written holds junk. Idle fields are undefined, so that a
-freed slot or tag does not keep old values in the state.
+Partitions, tags, bricks, volumes and slots are symmetric, so the checker keeps
+one state of each set of states that differ only in their numbering. Every
+staging beat and bank word carries the brick, the volume and a flag that
+marks a read issued before a core reset. A word that no read of the current
+slot has written, or that came with an error response, holds junk. Idle
+fields are undefined, so that a freed slot or tag does not keep old values
+in the state. The volume registers count only at START, so each frame takes
+any volume when it starts.
 
-The model leaves out AXI error responses, because they change the error flag
-on the fill beats but not the messages. It also leaves out the staging
-macros' beat interleave and the R write buffer (port conflicts, not
-protocol), the cycle timing of the fill bus, the pixel side, use counts and
-bank cycles (which the pipeline model covers), and the address arithmetic. A
-core reset takes the top and the partitions in one step, so the few cycles
-by which the partitions' reset lags the top's are not modeled.
+Resets
+~~~~~~
+
+A core reset resets the partitions, the miss arbiter, the staging slots and
+the fill bus in one step. The AR request that is offered stays offered and
+can be accepted during the reset. Every ID that is outstanding or offered is
+marked stale, and after the reset its beats are discarded up to its last
+beat.
+
+An interconnect reset does not reset the core. It follows the rule of the
+AXI reader and the miss arbiter:
+
+- The offered AR request is withdrawn, every burst is dropped, and the
+  outstanding and stale bits of every ID are cleared, so all IDs are free.
+- Each slot that is reading, whether its AR was offered, accepted or partly
+  answered, is ended as an error brick. Its missing beats are junk.
+- New fetches wait until the reset ends. Requests for a brick that holds a
+  slot join it as usual, and the fill bus goes on.
+- Credit is unchanged. The error brick's broadcast answers every requester
+  and returns its credit.
+
+Each partition that takes an error brick marks its tag valid, so the frame
+completes. The partition also reports the error with the brick's last beat,
+which marks the frame's last beat with tuser[1]. The model does not follow
+that mark to the output.
+
+Resets and error responses share one budget of faults per run. With two
+faults per run the model checks a core reset followed by an interconnect
+reset, the reverse order, two of each, either reset during the other, and
+each reset together with an error response.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+An error response is modeled only on the last beat of a burst, because the
+error flag covers the whole brick wherever the error comes. Its word is junk.
+An error response on a stale ID is discarded with the rest of the burst.
+This choice also makes the covers exact, because a slot whose word 0 is junk
+can then only come from a read that an interconnect reset abandoned.
+
+What the message model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model leaves out the staging macros' beat interleave and the R write
+buffer (port conflicts, not protocol), the cycle timing of the fill bus, the
+reset synchronizers, the pixel side, use counts and bank cycles (which the
+pipeline model covers), and the address arithmetic. A core reset takes the
+top and the partitions in one step, so the cycles by which the partitions'
+reset lags the top's are not modeled. A beat counts as written into staging
+when the interconnect returns it. In the RTL a beat that waits in the write
+buffer when an interconnect reset comes is lost, and its slot is ended as an
+error brick like any other slot that is still reading.
 
 Properties
 ~~~~~~~~~~
@@ -117,9 +175,14 @@ Properties
        pending on that brick. An announcement that names a partition with no
        such tag is an error.
    * - Data
-     - Every word of a valid tag holds the tag's brick, of the running frame's
-       volume, from a read issued after the last core reset. A brick is in one
-       staging slot at most.
+     - Every word of a valid tag that did not come from an error brick holds
+       the tag's brick, of the running frame's volume, from a read issued
+       after the last core reset. A brick is in one staging slot at most.
+   * - Error bricks
+     - A brick is announced with its error flag only if one of its words is
+       junk, that is only for a read that an interconnect reset abandoned or
+       that returned an error. A slot that an interconnect reset ends always
+       has a requester.
    * - Order
      - R beats of an ID arrive in order. A partition takes beat k only after
        beats 0 to k-1 of the same broadcast. A partition is never named twice
@@ -131,23 +194,33 @@ Properties
        broadcast, live read or taken credit are errors.
    * - Progress
      - From every reachable state, a state with no pending miss can be
-       reached. A rule that drops the remaining reset budget makes sure that
+       reached. A rule that drops the remaining fault budget makes sure that
        no state passes only by resetting its misses away.
 
-The covers show that the checked states contain these collisions:
+The covers show that the checked states contain these cases:
 
 - a miss allocated while a broadcast of the same brick for the other
   partition is on the bus
-- a request merged while its brick is read, and one merged into a staged
-  brick before its announcement
-- a request for a brick on the bus, which gets a rebroadcast
-- a request served from a staged brick after its broadcast, and a staged
-  brick replaced by another
+- a request merged while its brick is read, one merged during an
+  interconnect reset, and one merged into a staged brick before its
+  announcement
+- a request for a brick on the bus, which gets a rebroadcast, and requests
+  served from a staged brick and from an error brick after their broadcast
+- a staged brick replaced by another, and a miss that waits for a staging
+  slot
 - a partition named by two consecutive broadcasts
-- a stale beat discarded after a core reset, a second core reset with a stale
-  read outstanding, and an AR offered before a core reset and accepted after it
+- a stale beat discarded after a core reset, a stale error response
+  discarded, and an AR offered before a core reset and accepted after it
 - a frame start on a new volume with a stale read outstanding
-- a miss that waits for a staging slot
+- a read abandoned by an interconnect reset, one abandoned with part of its
+  brick in staging, an offered AR withdrawn, and a miss that waits for the
+  end of an interconnect reset
+- an error brick announced, also during an interconnect reset
+- a second core reset with a stale read outstanding, an interconnect reset
+  after a core reset that frees a stale ID, a core reset after an
+  interconnect reset with an abandoned read's brick waiting, a second
+  interconnect reset with such a brick waiting, and each reset during the
+  other
 
 Pipeline model
 --------------
@@ -156,10 +229,65 @@ The pipeline model is one partition at clock level. One rule firing is one
 cycle, and its parameters are the cycle's inputs: whether the stepper has a
 new coordinate and its brick, the victim that tag compare picks, an
 announcement at the pins and ``res_ready``. It contains the tag table with
-states and use counts, the reorder window with its states (waiting, ready,
-booked, issued, done), the bank schedule of free, fill and woken-sample
-cycles, the stepper's replay queue, the fill lead and beat counters, the
-registered wake-up, and the stages from split to the z lerp.
+states and use counts, the stepper with its replay queue and window credit,
+the split register, tag compare, the lookup register, the reorder window
+with its states (waiting, woken, booked, issued, done), the bank schedule of
+free, fill and woken-sample cycles, the fill lead and beat counters, the
+registered wake-up and the bank read.
+
+Timing
+~~~~~~
+
+Every distance in the model is the one that the partition RTL uses. Cycles
+are counted from the cycle e in which the stepper emits a sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+     - RTL
+   * - Stepper checks the bank cycle of a hit
+     - e, for bank cycle e + 4
+     - ``hit_free`` (``reserved[4]``) in mpr_bank_schedule
+   * - Split register, tag compare
+     - e + 1, e + 2
+     - ``stage_*`` and the compare in mpr_brick_tags
+   * - Window insert and read of a hit
+     - e + 3
+     - ``lookup_valid`` and ``direct_issue`` in mpr_reorder_window
+   * - Bank cycle of a hit
+     - e + 4
+     - ``bank_read`` in mpr_brick_cache
+   * - Woken sample books its bank cycle
+     - c, for bank cycle c + 5, retried every cycle while that cycle is
+       taken
+     - ``wake_free`` (``reserved[5]``) and ``wake_claim``
+   * - Woken sample leaves the window
+     - c + 4
+     - ``issue_valid`` after three ``pick_valid`` stages
+   * - Fill books its beats
+     - a, the cycle of the announcement in the input register, for bank
+       cycles a + 6 onward
+     - ``fill_claim`` in mpr_part
+   * - Last fill beat written, slot valid from the next cycle
+     - L
+     - ``fill_done`` in mpr_brick_cache
+   * - Wake-up compare from the registered slot
+     - L + 1
+     - ``wake_valid`` in mpr_reorder_window
+   * - A stall or bank squash takes effect
+     - one cycle after tag compare
+     - ``squash`` in mpr_brick_tags
+
+A sample at tag compare in cycle L whose slot completes in that cycle is
+issued at insert in the bank cycle that its emission found free, like a hit.
+The stepper also emits into a taken bank cycle when the bank cycles 4, 5 and
+6 ahead are all taken, and such a sample is squashed at tag compare if it
+needs the banks at insert. A squash takes the squashed sample and the two
+younger samples in flight back to the replay queue. The first sample emitted
+again after a stall is a known miss and goes out as soon as a miss can be
+allocated, and the first after a bank squash waits for a free bank cycle.
 
 .. list-table:: Pipeline model size
    :header-rows: 1
@@ -185,29 +313,33 @@ registered wake-up, and the stages from split to the z lerp.
    * - Announcement to beat 0 at the pins
      - 6 cycles
      - 6 cycles
-   * - Replay queue
-     - 2
-     - 2
+   * - Samples emitted again after a squash
+     - 3
+     - 3, in a ring of 4
 
-The stages are split, tag compare, window issue, bank address register, bank
-read into the crossbar register, and the x, y and z lerps. A hit emitted in
-cycle e reads the banks in cycle e + 4 and is in the z lerp stage in cycle
-e + 7. Two samples cannot hold both tags while a third misses, and no sample
-can be emitted behind a stalled one, unless the window has more entries than
-the two that the lost wake-up case of the design review needs (R7), so the
-model uses four. A victim whose
-woken samples have not yet read it can only be refilled first when the
-refill follows another fill back to back, which the bus allows only when a
-brick is at least as long as the 6-cycle lead. The model therefore uses 6
-beats. With 2 beats, a victim rule without use counts went undetected.
+Two samples cannot hold both tags while a third misses, and no sample can be
+emitted behind a stalled one, unless the window has more entries than the
+two that the lost wake-up case of the design review needs (R7), so the model
+uses four. A fill has 6 beats, the fewest with which one broadcast can
+follow another back to back after the 6-cycle lead, as 16-beat broadcasts do
+in the design.
 
-The model leaves out frame start, resets and volume changes (the message
-model covers them), the miss port and the top (an announcement can come in
-any cycle after the miss, for any pending tag), broadcasts that do not target
-the partition, and outside samples. The eight banks move together and are
-modeled as one. A result retires as soon as it is back and ``res_ready`` is
-high, so the slab accumulator and the interpolator's arithmetic are not
-modeled.
+What the pipeline model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model leaves out frame start, resets, error bricks and volume changes
+(the message model covers them), the miss port and the top (an announcement
+can come in any cycle after the miss, for any pending tag), broadcasts that
+do not target the partition, and outside samples. The eight banks move
+together and are modeled as one. A result counts as done at its bank read,
+because the fixed latency after the read only delays retirement, which
+``res_ready`` low can do as well. The interpolator, the slab accumulator and
+the results port are therefore not modeled. Each hit's 9-cycle budget
+follows from the fixed stages above, because the model shows that a sample
+issued at insert never meets another read. The victim is any invalid tag, or
+any valid tag with a use count of zero that the bank did not read in the last
+cycle. The RTL takes an invalid tag first and then the least recently used,
+which is one of the choices checked.
 
 Properties
 ~~~~~~~~~~
@@ -222,29 +354,34 @@ Properties
        with all of its beats written. The use count of a tag equals the
        number of samples still to read it.
    * - Bank port
-     - No bank cycle has a read and a fill write.
-   * - Hit latency
-     - A hit never waits at window issue, and it is in the z lerp stage at
-       most 8 cycles after its last emission, so its sample is out within 9
-       cycles.
+     - No bank cycle has a read and a fill write, and a sample issued at
+       insert never meets a woken sample's read.
+   * - Wake-up
+     - No sample enters the window waiting on a slot whose wake-up is in
+       that cycle.
    * - Order
-     - Results retire in emission order.
+     - Results retire in emission order. The replay queue never overflows.
    * - Progress
-     - From every reachable state, the pipeline and the replay queue can drain.
+     - From every reachable state, the pipeline and the replay queue can
+       drain.
 
-The covers show these collisions: a hit emitted while a fill is written, a
-woken sample that waits for fill beats, two woken samples waiting for bank
-cycles, a fill that completes with a sample at tag compare and one waiting, a
-sample inserted in its wake-up cycle, a victim that is a valid tag with a use
-count of zero, a miss that stalls on the miss limit and one that stalls on use
-counts, a squashed younger sample emitted again, a hit that passes a sample
-waiting on a miss, and a fill announced while another is on the bus.
+The covers show these cases: a hit emitted while a fill is written, a woken
+sample that waits for fill beats, two woken samples waiting for bank cycles,
+a fill that completes with a sample at tag compare and one waiting, a sample
+at tag compare in the cycle that its slot fills, a victim that is a valid tag
+with a use count of zero, a miss that stalls on the miss limit, one that
+stalls on use counts and one that stalls on a slot read in the last cycle, a
+sample sent into a taken bank cycle that goes on as a miss and one that is
+squashed, a squashed younger sample emitted again, a stalled sample emitted
+again without a free bank cycle, three samples waiting for replay, a hit that
+passes a sample waiting on a miss, and a fill announced while another is on
+the bus.
 
 What the models decided
 -----------------------
 
-The following rules were settled while the models were written. The
-models check the protocol with them, and the RTL must follow them.
+The models check the protocol with the following rules, which were settled
+while the models and the RTL were written. The RTL follows them.
 
 .. list-table::
    :header-rows: 1
@@ -270,76 +407,87 @@ models check the protocol with them, and the RTL must follow them.
    * - Staging credit is taken when a request is accepted and returned with
        the last beat of the broadcast that serves it.
      - With 8 slots of credit per partition and at most 8 misses outstanding
-       in a partition, credit never stops a request. Only a lack of slots
-       (stale IDs after a core reset) or a busy AR register lowers
-       ``miss_ready``.
+       in a partition, credit never stops a request.
    * - The miss arbiter may accept requests in any order.
      - Round robin is one of the orders checked.
    * - A partition maps an announcement that targets it to its pending tag of
-       that brick in the cycle after the announcement, and the mapping takes
-       effect at the next beat 0. A partition holds one mapping waiting and
-       one being written.
+       that brick, and the mapping takes effect at the next beat 0. A
+       partition holds one mapping waiting and one being written.
      - The next announcement always follows the current broadcast's beat 0.
-   * - An interconnect reset (``axi_rst_n``) also holds the core logic in
-       reset, like a core reset, and clears the stale bits together with the
-       outstanding bits.
-     - See the first counterexample below.
-   * - The stepper looks at the registered bank schedule 4 cycles ahead.
-       Fills book their beats when the announcement leaves the partition's
-       input register, 6 cycles ahead. A woken sample books 5 cycles ahead of
-       the cycle in which it writes its booking, and retries every cycle while
-       that cycle is taken. It issues from the window 2 cycles before its bank
-       cycle.
+   * - An interconnect reset (``axi_rst_n``) withdraws the offered AR,
+       clears the outstanding and stale bits, and ends every slot that is
+       still reading as an error brick. The core is not reset, and new
+       fetches wait for the end of the reset.
+     - See the first counterexample below. Resetting the core as well would
+       also avoid the hang, but would abort the frame, which the design
+       avoids.
+   * - An error brick stays staged with its flag until its slot is reused or
+       the frame ends, so a later request for the brick in the same frame can
+       get the error brick again.
+     - The frame is already marked, and each frame reads the volume afresh.
+   * - The stepper looks at the bank cycle 4 ahead. Fills book their beats
+       from the announcement in the partition's input register, 6 cycles
+       ahead. A woken sample books 5 cycles ahead of the cycle in which it
+       writes its booking, retries every cycle while that cycle is taken,
+       and leaves the window 1 cycle before its bank cycle.
      - See the second counterexample below.
+   * - While the bank cycles 4, 5 and 6 ahead are all taken, the stepper also
+       emits samples without a bank cycle. Tag compare squashes any of them
+       that would read the banks at insert.
+     - A partition finds and requests its next misses during a fill, and the
+       squash gives up no free bank cycle.
    * - The wake-up compare runs in the cycle after the last beat's bank write,
-       from a registered tag number, and the tag turns valid at the end of
-       that cycle. A sample at tag compare in that cycle is inserted ready.
+       from a registered slot number. A sample at tag compare in the cycle of
+       the last beat's write issues at insert, in its own bank cycle.
      - This closes the lost wake-up case of the design review (R7).
    * - The use count rises at tag compare for every sample of the tag,
        including samples that wait on a pending tag, and falls at the bank
-       read. The victim check uses the count registered at the start of the
-       cycle.
-     - This closes the victim case of the design review (R6).
-   * - A stall at tag compare squashes the stalled sample and the one emitted
-       in the same cycle into the replay queue. The stalled sample is emitted
-       again once a miss can be allocated, and the one behind it follows
-       without waiting.
-     - No other sample can be younger, so two entries suffice at any window
-       depth. No sample is ever held at the tag stage.
-   * - The stepper emits when the occupied window entries plus the sample at
-       tag compare are fewer than the window depth.
+       read. A tag read by the bank in the last cycle is not a victim.
+     - This closes the victim case of the design review (R6). The extra
+       cycle is the RTL's, which settles each count one cycle late. The model
+       also passes without it.
+   * - A stall or bank squash at tag compare takes effect in the next cycle
+       and sends the squashed sample and the two younger samples in flight to
+       a replay queue of 3. They are emitted again in order before any new
+       coordinate.
+     - No other sample can be younger, so three entries suffice at any
+       window depth. No sample is ever held at the tag stage.
+   * - The stepper emits a new coordinate when the samples emitted and not
+       yet retired are fewer than the window depth.
      - Window credit, so that no sample waits at tag compare for the window.
 
 Counterexamples and fixes
 -------------------------
 
-**Interconnect reset alone.** In the first run of the message model, with
-``axi_rst_n`` clearing only the AR register and the outstanding bits, the
-progress property failed. In the trace, the two partitions miss bricks 0
-and 1, which are fetched into slots 1 and 0. A core reset comes with both
-reads outstanding, so both slots turn stale. In the next frame both
-partitions miss brick 0, which is fetched into slot 2, and the AR of slot 2
-is still offered when an interconnect reset comes. The interconnect reset
-drops that AR and both stale bursts, so slot 2 waits in the reading state for
-beats that never come, slots 0 and 1 stay stale because their last beats
-never come either, and both misses stay pending for good. A single
-interconnect reset with one read outstanding hangs the frame in the same way.
-The fix is the rule above: an interconnect reset holds the core logic in
-reset, which aborts the frame, and clears the stale bits. The testbench
-covers it with ``axi_rst_n`` alone in mid-frame, with two bursts outstanding,
-one of them partly delivered, and an AR offered.
+**Interconnect reset alone.** Under the rule first written down, an
+interconnect reset cleared only the AR register and the outstanding bits,
+and the message model's progress property failed. In the trace, partition 1
+misses brick 0, which is fetched into slot 0. One of the brick's two beats
+has arrived when an interconnect reset comes. The reset drops the rest of the
+burst, so slot 0 waits in the reading state for a beat that never comes, and
+the miss stays pending for good. A single read offered or outstanding hangs
+the frame in the same way. The fix is the rule above: the reset ends each
+slot that is still reading as an error brick, which answers every requester,
+and frees every ID. With this rule all properties pass, including every
+order of two resets. The testbench case for it is ``axi_rst_n`` alone in
+mid-frame, with two bursts outstanding, one of them partly delivered, and an
+AR offered, checking that the frame ends with tuser[1], that the next frame
+is clean, and that a read is issued in the first cycle after the reset. The
+verification plan lists it as not yet written.
 
-**Woken sample and hit in one bank cycle.** In the first run of the pipeline
-model, woken samples booked 4 cycles ahead, the minimum first planned. A fill
-completed, its waiting sample was woken and booked bank cycle c + 4 in cycle
-c, and in the same cycle the stepper, which had not yet seen that booking,
-emitted a hit whose bank read was also in cycle c + 4. Two cycles later both
-wanted the bank address register, and the hit would have had to wait, against
-the 9-cycle limit. The fix is to book woken samples 5 cycles ahead, so that
-the booking is in the registered schedule when the stepper looks at that
-cycle. The testbench covers it by emitting a hit on a valid tag in each of the
-8 cycles after the last beat of a fill that wakes a waiting sample, with the
-hit-latency and bank-port assertions active.
+**Woken sample and hit in one bank cycle.** With woken samples booking
+exactly 4 cycles ahead, the minimum first planned, the pipeline model's
+bank-port check failed. In the trace, two samples of brick 1 wait on tag 0,
+whose fill completes in cycle 16. The wake-up compare in cycle 17 wakes them,
+and in cycle 18 the oldest books bank cycle 22. In the same cycle the
+stepper, which does not yet see that booking, emits a hit on brick 1 for bank
+cycle 22. In cycle 21 both reads leave the window for the same bank cycle,
+and the hit would have had to wait, against its 9-cycle budget. The fix is
+to book woken samples 5 cycles ahead, so that the booking is in the
+registered schedule when the stepper looks at that cycle. The testbench case
+for it emits a hit on a valid tag in each of the 8 cycles after the last beat
+of a fill that wakes a waiting sample, with the hit-latency and bank-port
+assertions active. The partition testbench has no such case yet.
 
 Rules the models show necessary
 -------------------------------
@@ -353,6 +501,17 @@ failed as shown. The models as they stand pass.
    * - Rule removed
      - Model
      - Result
+   * - An interconnect reset ends each slot that is reading as an error brick
+     - Messages
+     - A miss is never filled
+   * - An interconnect reset ends only slots that are reading (changed to
+       every slot with a requester)
+     - Messages
+     - Error brick for a read that was neither abandoned nor answered with an
+       error
+   * - An ended slot gets its error flag
+     - Messages
+     - A valid tag holds junk
    * - Beats on a stale ID are discarded
      - Messages
      - R beat on an ID that has no read
@@ -370,20 +529,27 @@ failed as shown. The models as they stand pass.
      - A partition writes a broadcast that does not target it
    * - A broadcast waits for the brick's last R beat
      - Messages
-     - A valid tag holds junk
+     - An interconnect reset ends a read that has no requester, and without
+       that check a valid tag holds junk
+   * - A woken sample books 5 cycles ahead (changed to 4)
+     - Pipeline
+     - A sample issued at insert meets a woken sample's read
    * - A victim has a use count of zero
      - Pipeline
      - A bank read returns another brick
-   * - A sample inserted in its wake-up cycle is ready
+   * - A sample at tag compare in the cycle its slot fills issues at insert
      - Pipeline
-     - The pipeline does not drain (lost wake-up)
-   * - The sample behind a stalled one is squashed
+     - A sample enters the window waiting on a slot that wakes in that cycle
+   * - A sample without a bank cycle that needs one is squashed
+     - Pipeline
+     - A bank read and a fill write in one cycle
+   * - A squash also takes the sample in the split register
      - Pipeline
      - A result retires out of order
-   * - The stepper emits only into a free bank cycle
-     - Pipeline
-     - A hit waits for a woken sample's bank cycle
    * - Fills book their bank cycles
+     - Pipeline
+     - A bank read and a fill write in one cycle
+   * - The stepper emits only into a free bank cycle, or when three are taken
      - Pipeline
      - A bank read and a fill write in one cycle
 
@@ -391,10 +557,15 @@ What was not checked
 --------------------
 
 The models run at the sizes above, not at the design's. The message model
-allows two resets per run, so a slot leak that needs many resets in a row
-would not show. Removing the clearing of stale bits by an interconnect reset
-does not fail at this size, because one free slot is enough for two bricks.
-The rule is kept because a stale ID whose burst was dropped would otherwise
-never be used again. The pipeline model does not include the top, so the time
-from a miss to its announcement is left free. The fill bus timing and the
-staging port conflicts are checked only by the testbench.
+allows two faults per run, so a slot leak that needs more faults in a row
+would not show. Keeping the stale bits through an interconnect reset does
+not fail at this size, because one free slot is enough for two bricks. The
+rule is kept because a stale ID whose burst was dropped would otherwise
+never be used again. Each reset takes hold in one step, so the cycles in
+which the interconnect is already in reset while the engine's synchronized
+``axi_rst_n`` is still high are not modeled. A read whose last beat is
+written into staging in the cycle in which the reset takes hold can end as
+an error brick in the RTL, which is safe. The pipeline model does not
+include the top, so the time from a miss to its announcement is left free.
+The fill bus timing, the staging port conflicts, the reset synchronizers and
+the output mark of a frame are checked only by the testbench.

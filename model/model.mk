@@ -1,0 +1,41 @@
+# Protocol models
+
+MODEL_SOURCE := model/murphi
+MODEL_BUILD ?= build/model
+MODEL_NAMES := mpr_fill_messages mpr_tag_pipeline
+MODEL_THREADS ?= 4
+MODEL_TIME_LIMIT ?= 300
+RUMUR ?= rumur
+MODEL_CC ?= gcc
+MODEL_CFLAGS := -std=c11 -O2 -mcx16
+
+.PHONY: model
+.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
+model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass)
+	@echo "model: all protocol models passed"
+
+# generate each checker with its thread count fixed
+$(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
+	@mkdir -p $(@D)
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found"; exit 1; }
+	@echo "model: generating the checker for $*"
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
+
+$(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
+	@echo "model: compiling $*"
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# Run each checker under the time limit. A model that needs longer is cut
+# down rather than given more time.
+$(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.bin
+	@rm -f $@
+	@echo "model: checking $* (limit $(MODEL_TIME_LIMIT) s, $(MODEL_THREADS) threads)"
+	@start=$$(date +%s); \
+	timeout $(MODEL_TIME_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1; status=$$?; \
+	echo "model: $* finished in $$(( $$(date +%s) - start )) s with exit status $$status"; \
+	grep -E 'cover .* (hit|not hit)|states, .* rules fired|violated|failed' $(MODEL_BUILD)/$*.log; \
+	if [ $$status -eq 124 ]; then echo "model: $* ran out of time"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "model: $* FAILED, trace in $(MODEL_BUILD)/$*.log"; exit 1; fi; \
+	if ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then echo "model: $* gave no verdict"; exit 1; fi
+	@touch $@
+	@echo "model: $* passed"
