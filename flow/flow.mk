@@ -39,7 +39,8 @@ PART_CONFIG = flow/mpr_part/config.mk
 PART_FLOORPLAN_SCRIPTS = $(PART_CONFIG) flow/mpr_part/floorplan.tcl flow/mpr_part/pins.tcl \
   flow/mpr_part/scan_swap.tcl flow/mpr_part/macros.tcl flow/mpr_part/pdn.tcl
 PART_GPL_SCRIPTS = flow/mpr_part/scan_stitch.tcl flow/common/write_def.tcl
-PART_PLACE_SCRIPTS = flow/common/write_def.tcl flow/common/report_timing.tcl flow/common/report_cells.tcl \
+PART_PLACE_CONFIG = flow/mpr_part/place.mk
+PART_PLACE_SCRIPTS = $(PART_PLACE_CONFIG) flow/mpr_part/place_repair.tcl flow/common/write_def.tcl flow/common/report_timing.tcl flow/common/report_cells.tcl \
   flow/common/picture.tcl
 PART_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 PART_MODES = func shift capture
@@ -175,7 +176,7 @@ $(PART_PLACE_DIR)/done: $(PART_GPL_DIR)/done
 	rm -rf $(PART_PLACE_DIR)
 	mkdir -p $(PART_PLACE_DIR)/$(PART_RESULTS)
 	cp -p $(PART_GPL_DIR)/$(PART_RESULTS)/* $(PART_PLACE_DIR)/$(PART_RESULTS)/
-	$(call run-flow,$(PART_PLACE_DIR),$(PART_CONFIG),$(PART_NETLIST),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,\
+	$(call run-flow,$(PART_PLACE_DIR),$(PART_PLACE_CONFIG),$(PART_NETLIST),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,\
 	  $(FLOW_DONT_USE),$(PART_PLACE_DIR)/flow.log)
 	$(call run-def,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def)
 	$(call run-cells,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb,$(PART_PLACE_DIR)/placed_cells.rpt)
