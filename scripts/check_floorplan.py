@@ -415,10 +415,10 @@ def check_chains(level, design, macros):
     problems = []
     lengths = []
 
-    # Give the output through which a buffer or lockup latch passes the chain on
+    # Give the output through which a buffer, an inverter or a lockup latch passes the chain on
     def passes(instance, pin):
         master = design["components"][instance]["master"] if instance in design["components"] else ""
-        if re.match(r"(BUF|HB)", master) and pin == "A":
+        if re.match(r"(BUF|HB|INV)", master) and pin == "A":
             return "Y"
         if master.startswith("DLL") and pin == "D":
             return "Q"

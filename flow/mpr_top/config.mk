@@ -34,6 +34,8 @@ export PDN_TCL = $(DESIGN_HOME)/flow/mpr_top/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/mpr_top/scan_stitch.tcl
+# The resize step repairs only slew and load, so setup is repaired in a hook after it.
+export POST_RESIZE_TCL = $(DESIGN_HOME)/flow/common/place_repair.tcl
 
 # Routing layers
 # M8 and M9 carry only the power mesh.
