@@ -5,6 +5,7 @@
 include flow/top.mk
 include model/model.mk
 include tools/sim.mk
+include flow/part_backend.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -17,6 +18,10 @@ help:
 	@echo "make function-top    top design, testbench and mutants"
 	@echo "make place-part      partition through detailed placement"
 	@echo "make place-top       top through detailed placement"
+	@echo "make cts-part        partition clock tree and repair"
+	@echo "make route-part      partition global and detailed routing"
+	@echo "make final-part      partition fill, final reports and GDS"
+	@echo "make views-part      partition LEF and Liberty for each corner"
 	@echo "make model           protocol models (outside CI)"
 
 # Function checks

@@ -1,5 +1,6 @@
 # Partition back end
 
+# Read the flow once, also where a makefile takes in top.mk beside this file
 ifeq ($(filter flow/flow.mk,$(MAKEFILE_LIST)),)
 include flow/flow.mk
 endif
@@ -14,13 +15,14 @@ PART_CORNER_LIBS_fast = $(FAST_LIBS) $(PART_SRAM_LIB)
 PART_REPORT_SCRIPTS = flow/mpr_part/stage_report.tcl flow/common/write_def.tcl
 
 # Back-end stage folders
-PART_CTS_SCRIPTS = $(PART_BACKEND_CONFIG) flow/mpr_part/cts.tcl flow/mpr_part/post_cts.tcl
+PART_CTS_SCRIPTS = $(PART_BACKEND_CONFIG) flow/mpr_part/bank_tracks.tcl flow/mpr_part/cts.tcl flow/mpr_part/post_cts.tcl \
+  flow/mpr_part/pdn.tcl
 PART_CTS_KEY := $(call content-key,$(PART_CTS_SCRIPTS) $(PART_REPORT_SCRIPTS) $(PART_SDC_FILES),$(PART_PLACE_KEY))
 PART_CTS_DIR := $(BUILD)/mpr_part/cts/$(PART_CTS_KEY)
-PART_ROUTE_SCRIPTS = flow/mpr_part/congestion.tcl
+PART_ROUTE_SCRIPTS = flow/mpr_part/congestion.tcl flow/mpr_part/route_check.tcl
 PART_ROUTE_KEY := $(call content-key,$(PART_ROUTE_SCRIPTS),$(PART_CTS_KEY))
 PART_ROUTE_DIR := $(BUILD)/mpr_part/route/$(PART_ROUTE_KEY)
-PART_FINAL_SCRIPTS = flow/common/picture.tcl
+PART_FINAL_SCRIPTS = flow/common/picture.tcl flow/common/report_cells.tcl
 PART_FINAL_KEY := $(call content-key,$(PART_FINAL_SCRIPTS),$(PART_ROUTE_KEY))
 PART_FINAL_DIR := $(BUILD)/mpr_part/final/$(PART_FINAL_KEY)
 PART_VIEWS_KEY := $(call content-key,flow/mpr_part/views.tcl,$(PART_FINAL_KEY))
@@ -39,7 +41,7 @@ endef
 
 # part-summary: folder
 define part-summary
-	@grep -h "^slack:\|^clock:.*insertion\|^clock:.*slew\|^clock:.*bank" $(1)/slow.rpt $(1)/typical.rpt $(1)/fast.rpt
+	@grep -h "^slack:\|^clock:.*insertion\|^clock:.*flop mean\|^clock:.*worst" $(1)/slow.rpt $(1)/typical.rpt $(1)/fast.rpt
 endef
 
 # Clock tree
@@ -63,4 +65,106 @@ $(PART_CTS_DIR)/done: $(PART_PLACE_DIR)/done
 	$(call part-report,$(PART_CTS_DIR)/$(PART_RESULTS)/4_cts.odb,placement,$(PART_CTS_DIR),slow)
 	$(call part-report,$(PART_CTS_DIR)/$(PART_RESULTS)/4_cts.odb,placement,$(PART_CTS_DIR),typical)
 	$(call part-report,$(PART_CTS_DIR)/$(PART_RESULTS)/4_cts.odb,placement,$(PART_CTS_DIR),fast)
+	touch $@
+
+# Global route
+# The folder starts from the tree's database. The global route and its repairs run first, and the run
+# stops there when any gcell overflows, so the congestion is read before detailed routing starts.
+$(PART_ROUTE_DIR)/grt.done: TOOL_THREADS = $(BACKEND_THREADS)
+$(PART_ROUTE_DIR)/grt.done: $(PART_CTS_DIR)/done
+	rm -rf $(PART_ROUTE_DIR)
+	mkdir -p $(PART_ROUTE_DIR)/$(PART_RESULTS)
+	cp -p $(PART_CTS_DIR)/$(PART_RESULTS)/4_cts.odb $(PART_CTS_DIR)/$(PART_RESULTS)/4_cts.sdc \
+	  $(PART_ROUTE_DIR)/$(PART_RESULTS)/
+	$(call run-flow,$(PART_ROUTE_DIR),$(PART_BACKEND_CONFIG),$(PART_NETLIST),do-5_1_grt,\
+	  $(FLOW_DONT_USE),$(PART_ROUTE_DIR)/grt.log)
+	$(call run-layout-script,flow/mpr_part/congestion.tcl,$(PART_ROUTE_DIR)/congestion.rpt,\
+	  DB_FILE=$(abspath $(PART_ROUTE_DIR)/$(PART_RESULTS)/5_1_grt.odb) LOG_FILE=$(PART_ROUTE_DIR)/grt.log \
+	  GUIDE_FILE=$(PART_ROUTE_DIR)/$(PART_RESULTS)/route.guide,^congestion:)
+	@grep -h "^congestion:" $(PART_ROUTE_DIR)/congestion.rpt
+	@if grep -q "^congestion: FAIL" $(PART_ROUTE_DIR)/congestion.rpt; then \
+	  echo "route: global route overflows, see $(PART_ROUTE_DIR)/congestion.rpt"; exit 1; fi
+	touch $@
+
+# Detailed route
+# Fillers go in after the route, in every free site of every row.
+route-part: $(PART_ROUTE_DIR)/done
+	@mkdir -p $(BUILD)/mpr_part/route
+	cp $(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.def $(BUILD)/mpr_part/route/mpr_part.def
+	@grep -h "^congestion:" $(PART_ROUTE_DIR)/congestion.rpt
+	@grep -h "^route:" $(PART_ROUTE_DIR)/route.rpt
+	$(call part-summary,$(PART_ROUTE_DIR))
+
+$(PART_ROUTE_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
+$(PART_ROUTE_DIR)/done: $(PART_ROUTE_DIR)/grt.done
+	$(call run-flow,$(PART_ROUTE_DIR),$(PART_BACKEND_CONFIG),$(PART_NETLIST),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
+	  $(FLOW_DONT_USE),$(PART_ROUTE_DIR)/route.log)
+	$(call run-def,$(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.odb,$(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.def)
+	$(call run-layout-script,flow/mpr_part/route_check.tcl,$(PART_ROUTE_DIR)/route.rpt,\
+	  DB_FILE=$(abspath $(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.odb) \
+	  DRC_FILE=$(abspath $(PART_ROUTE_DIR))/route_drc.rpt,^route:)
+	$(call part-report,$(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.odb,extracted,$(PART_ROUTE_DIR),slow)
+	$(call part-report,$(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.odb,extracted,$(PART_ROUTE_DIR),typical)
+	$(call part-report,$(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.odb,extracted,$(PART_ROUTE_DIR),fast)
+	touch $@
+
+# Final database, netlist and GDS
+# The final stage writes the DEF, the netlist and the SPEF of the routed partition and streams its GDS.
+PART_FINAL_LEFS = $(PLATFORM_LEFS) $(PART_SRAM_LEF)
+
+final-part: $(PART_FINAL_DIR)/done
+	@mkdir -p $(BUILD)/mpr_part/final
+	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.def $(BUILD)/mpr_part/final/mpr_part.def
+	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.gds $(BUILD)/mpr_part/final/mpr_part.gds
+	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.v $(BUILD)/mpr_part/final/mpr_part.v
+	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb $(BUILD)/mpr_part/final/mpr_part.odb
+	cp $(PART_NETLIST) $(BUILD)/mpr_part/final/mpr_part_synth.v
+	@grep -h "^route:\|^cells:\|^vt:\|^utilization" $(PART_FINAL_DIR)/route.rpt $(PART_FINAL_DIR)/final_cells.rpt
+	$(call part-summary,$(PART_FINAL_DIR))
+
+$(PART_FINAL_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
+$(PART_FINAL_DIR)/done: $(PART_ROUTE_DIR)/done
+	rm -rf $(PART_FINAL_DIR)
+	mkdir -p $(PART_FINAL_DIR)/$(PART_RESULTS)
+	cp -p $(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.odb $(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.sdc \
+	  $(PART_FINAL_DIR)/$(PART_RESULTS)/
+	$(call run-flow,$(PART_FINAL_DIR),$(PART_BACKEND_CONFIG),$(PART_NETLIST),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
+	  $(FLOW_DONT_USE),$(PART_FINAL_DIR)/flow.log)
+	$(call run-layout-script,flow/mpr_part/route_check.tcl,$(PART_FINAL_DIR)/route.rpt,\
+	  DB_FILE=$(abspath $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb) \
+	  DRC_FILE=$(abspath $(PART_FINAL_DIR))/final_drc.rpt,^route:)
+	$(call run-cells,$(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb,$(PART_FINAL_DIR)/final_cells.rpt)
+	$(call part-report,$(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb,extracted,$(PART_FINAL_DIR),slow)
+	$(call part-report,$(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb,extracted,$(PART_FINAL_DIR),typical)
+	$(call part-report,$(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb,extracted,$(PART_FINAL_DIR),fast)
+	LEF_FILES='$(PART_FINAL_LEFS)' DEF_FILE=$(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.def \
+	  IMAGE_FILE=$(PART_FINAL_DIR)/mpr_part_final.png QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_init -threads $(TOOL_THREADS) -exit flow/common/picture.tcl > $(PART_FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(PART_FINAL_DIR)/picture.log; exit 1; }
+	touch $@
+
+# Views for the top
+# Each corner's Liberty is written in a session of its own from the final SPEF, since a session with
+# several corners gives every view the slow corner's clock-to-output.
+PART_VIEW_SPEF = $(PART_FINAL_DIR)/stage.spef
+
+# part-view: corner, output environment
+define part-view
+	$(call run-layout-script,flow/mpr_part/views.tcl,$(PART_VIEWS_DIR)/$(1).log,\
+	  DB_FILE=$(abspath $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb) LIB_FILES='$(PART_CORNER_LIBS_$(1))' \
+	  SPEF_FILE=$(abspath $(PART_VIEW_SPEF)) SDC_FILE=$(PART_SDC) LIBRARY_NAME=mpr_part_$(1) \
+	  MODEL_FILE=$(abspath $(PART_VIEWS_DIR))/mpr_part_$(1).lib $(2),^views:\|Error)
+endef
+
+views-part: final-part $(PART_VIEWS_DIR)/done
+	cp $(PART_VIEWS_DIR)/mpr_part.lef $(PART_VIEWS_DIR)/mpr_part_*.lib $(BUILD)/mpr_part/final/
+	@grep -h "^views:" $(PART_VIEWS_DIR)/slow.log $(PART_VIEWS_DIR)/typical.log $(PART_VIEWS_DIR)/fast.log
+
+$(PART_VIEWS_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
+$(PART_VIEWS_DIR)/done: $(PART_FINAL_DIR)/done
+	rm -rf $(PART_VIEWS_DIR)
+	mkdir -p $(PART_VIEWS_DIR)
+	$(call part-view,slow,LEF_FILE=$(abspath $(PART_VIEWS_DIR))/mpr_part.lef)
+	$(call part-view,typical)
+	$(call part-view,fast)
 	touch $@

@@ -1,5 +1,8 @@
 # Partition clock tree
 
+# Put the bank pins on the M4 tracks
+source [file join [file dirname [info script]] bank_tracks.tcl]
+
 # Estimate clock wires on M5
 # The platform prices clock wires at 51 ohm/um, while the tree runs on M5 at 19 ohm/um, so the stock
 # estimate builds a tree with more levels than it needs.
@@ -10,15 +13,15 @@ set_cts_config -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R
 
 # Take the banks off the clock net
 # The tree builder puts macros on a tree of their own, which clocked them 150 ps ahead of their flops,
-# so the bank clock pins are disconnected here and post_cts.tcl hangs them on leaf buffers.
+# so the bank clock pins are disconnected here and post_cts.tcl gives each a leaf buffer of the register
+# tree.
 set ::bank_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  lappend ::bank_clock_pins [list [$inst getName] [[$pin getNet] getName]]
-  $pin disconnect
+  [$inst findITerm clk] disconnect
+  lappend ::bank_clock_pins [$inst getName]
 }
 puts "cts: [llength $::bank_clock_pins] bank clock pins taken off the tree"
 

@@ -51,7 +51,7 @@ proc is_ungated {inst} {
 }
 
 # Find the ungated leaf buffers
-# A leaf buffer drives flop clock pins. Only one on the ungated part of the tree may take a bank, since
+# A leaf buffer drives flop clock pins. Only those on the ungated part of the tree can feed a bank, since
 # the banks were never behind a clock gate.
 set leaves {}
 foreach inst [$block getInsts] {
@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$flops && [is_ungated $inst]} {
-    lappend leaves [list $inst $net {*}[pin_centre $output] $flops]
+    lappend leaves [list $inst {*}[pin_centre $output]]
   }
 }
 if {![llength $leaves]} {
@@ -78,28 +78,58 @@ if {![llength $leaves]} {
 }
 puts "cts: [llength $leaves] ungated leaf buffers"
 
-# Hang each bank on the nearest free leaf
-set taken {}
-foreach entry $::bank_clock_pins {
-  lassign $entry name old_net
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [pin_centre $pin] x y
+# proc nearest_row_point: the site nearest to x y where a cell of the given width fits in its row
+proc nearest_row_point {x y width} {
   set best {}
-  foreach leaf $leaves {
-    lassign $leaf inst net leaf_x leaf_y flops
-    if {[$inst getName] in $taken} {
-      continue
-    }
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set row_x [expr {[$box xMin] + ($row_x - [$box xMin]) / $site_width * $site_width}]
+    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
     if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance $inst $net $flops]
+      set best [list $distance $row_x [$box yMin]]
     }
   }
-  lassign $best distance inst net flops
-  $pin connect $net
-  lappend taken [$inst getName]
-  puts [format "cts: %s on %s (%d flops), %.1f um away" $name [$inst getName] $flops [expr {double($distance) / $dbu}]]
+  lrange $best 1 2
 }
+
+# Give each bank a leaf buffer of its own
+# The bank clock pins sit in channels without rows, up to 40 um from the nearest row. A leaf that
+# also drives flops slowed their edges past 60 ps at TT, so each bank gets its own BUFx12 at the nearest
+# row, fed from the parent of the nearest ungated leaf, one level as deep as the register leaves.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+
+set index 0
+foreach name $::bank_clock_pins {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [nearest_row_point {*}[pin_centre $pin] [$buffer_master getWidth]] x y
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf inst leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  set leaf [lindex $best 1]
+  set parent_net [[$leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "bank_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "bank_clock_$index"]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [pin_centre $pin] pin_x pin_y
+  puts [format "cts: %s on %s at %.2f %.2f, fed beside %s, %.1f um of wire to the pin" $name [$buffer getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$leaf getName] \
+    [expr {double(abs($pin_x - $x) + abs($pin_y - $y)) / $dbu}]]
+  incr index
+}
+global_connect
+detailed_placement
 
 # Read the constraints again behind the tree
 # The port budgets count from the mean clock arrival at the registers, which exists only now.

@@ -52,14 +52,15 @@ puts [format "slack: %s setup wns %.1f ps tns %.1f ps" $corner $setup_wns $setup
 puts [format "slack: %s hold wns %.1f ps tns %.1f ps" $corner $hold_wns $hold_tns]
 
 # Measure the tree at the flop and bank clock pins
+set block [ord::get_db_block]
 set flop_arrivals {}
 set bank_arrivals {}
-set worst_slew 0.0
+set slews {}
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
-  set slew [get_property $pin slew_max_rise]
-  set worst_slew [expr {max($worst_slew, $slew)}]
-  if {[get_property [get_cells -of_objects $pin] is_macro]} {
+  lappend slews [list [get_full_name $pin] [get_property $pin slew_max_rise]]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock]} {
     lappend bank_arrivals [list [get_full_name $pin] $arrival]
   } else {
     lappend flop_arrivals $arrival
@@ -78,7 +79,11 @@ foreach entry $bank_arrivals {
   puts [format "clock: %s bank %s at %.1f ps (%+.1f from the flop mean)" $corner $name $arrival \
     [expr {$arrival - $flop_mean}]]
 }
-puts [format "clock: %s worst clock pin slew %.1f ps" $corner $worst_slew]
+set slews [lsort -real -decreasing -index 1 $slews]
+puts [format "clock: %s worst clock pin slew %.1f ps at %s" $corner [lindex $slews 0 1] [lindex $slews 0 0]]
+foreach entry [lrange $slews 1 4] {
+  puts [format "clock: %s next clock pin slew %.1f ps at %s" $corner [lindex $entry 1] [lindex $entry 0]]
+}
 
 # Report the tree as the timer sees it
 report_clock_latency -digits 1
