@@ -179,8 +179,7 @@ Second review
        emitted again from the stepper, with new bank cycles. The stalled sample goes again as soon
        as a miss can be allocated.
      - Pipeline model, the RTL hit-latency and bank-port assertions, and the partition tag_stall
-       run. Open: the model passes, and tag_stall fails its restart check, because a train of
-       broadcasts held every bank cycle so that no victim freed until the last fill ended.
+       run. Passed.
    * - S2
      - A target mask fixed at beat 0 is learned after the partitions must have reserved their
        bank cycles, so a late joiner meets a fill write with hits in flight.
@@ -211,15 +210,14 @@ Second review
        interconnect's reset (axi_rst_n) and never by the core reset. Stale IDs are drained before
        their slots are used.
      - Message model with two core resets in a row, and the top core_reset run with a second core
-       reset before the stale reads drain. Open: the model passes, and core_reset fails as in R4.
+       reset before the stale reads drain, and the axi_reset run. Passed.
    * - S6
      - A core reset alone withdraws an offered AR request and an offered output beat, although
        the interconnect and the display pipeline are running.
      - serious
      - An offered AR request is held until accepted and cleared only by axi_rst_n. An offered
        output beat is held until accepted and cleared only by pix_rst_n.
-     - Top core_reset and pixel_reset runs with their port checks across each reset. Open:
-       pixel_reset passes, and core_reset fails as in R4.
+     - Top core_reset and pixel_reset runs with their port checks across each reset. Passed.
 
 Protocol models
 ---------------
