@@ -5,7 +5,6 @@
 include flow/top.mk
 include model/model.mk
 include tools/sim.mk
-include flow/part_backend.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8

@@ -19,7 +19,7 @@ PART_CTS_SCRIPTS = $(PART_BACKEND_CONFIG) flow/mpr_part/bank_tracks.tcl flow/mpr
   flow/mpr_part/pdn.tcl
 PART_CTS_KEY := $(call content-key,$(PART_CTS_SCRIPTS) $(PART_REPORT_SCRIPTS) $(PART_SDC_FILES),$(PART_PLACE_KEY))
 PART_CTS_DIR := $(BUILD)/mpr_part/cts/$(PART_CTS_KEY)
-PART_ROUTE_SCRIPTS = flow/mpr_part/congestion.tcl flow/mpr_part/route_check.tcl
+PART_ROUTE_SCRIPTS = flow/common/congestion.tcl flow/mpr_part/route_check.tcl
 PART_ROUTE_KEY := $(call content-key,$(PART_ROUTE_SCRIPTS),$(PART_CTS_KEY))
 PART_ROUTE_DIR := $(BUILD)/mpr_part/route/$(PART_ROUTE_KEY)
 PART_FINAL_SCRIPTS = flow/common/picture.tcl flow/common/report_cells.tcl
@@ -78,8 +78,8 @@ $(PART_ROUTE_DIR)/grt.done: $(PART_CTS_DIR)/done
 	  $(PART_ROUTE_DIR)/$(PART_RESULTS)/
 	$(call run-flow,$(PART_ROUTE_DIR),$(PART_BACKEND_CONFIG),$(PART_NETLIST),do-5_1_grt,\
 	  $(FLOW_DONT_USE),$(PART_ROUTE_DIR)/grt.log)
-	$(call run-layout-script,flow/mpr_part/congestion.tcl,$(PART_ROUTE_DIR)/congestion.rpt,\
-	  DB_FILE=$(abspath $(PART_ROUTE_DIR)/$(PART_RESULTS)/5_1_grt.odb) LOG_FILE=$(PART_ROUTE_DIR)/grt.log \
+	$(call run-layout-script,flow/common/congestion.tcl,$(PART_ROUTE_DIR)/congestion.rpt,\
+	  ROUTE_LAYERS="M2 M3 M4 M5 M6" DB_FILE=$(abspath $(PART_ROUTE_DIR)/$(PART_RESULTS)/5_1_grt.odb) LOG_FILE=$(PART_ROUTE_DIR)/grt.log \
 	  GUIDE_FILE=$(PART_ROUTE_DIR)/$(PART_RESULTS)/route.guide,^congestion:)
 	@grep -h "^congestion:" $(PART_ROUTE_DIR)/congestion.rpt
 	@if grep -q "^congestion: FAIL" $(PART_ROUTE_DIR)/congestion.rpt; then \
@@ -119,6 +119,8 @@ final-part: $(PART_FINAL_DIR)/done
 	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.v $(BUILD)/mpr_part/final/mpr_part.v
 	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb $(BUILD)/mpr_part/final/mpr_part.odb
 	cp $(PART_NETLIST) $(BUILD)/mpr_part/final/mpr_part_synth.v
+	cp $(PART_FINAL_DIR)/stage.spef $(BUILD)/mpr_part/final/mpr_part.spef
+	cp $(PART_SDC) $(BUILD)/mpr_part/final/mpr_part.sdc
 	@grep -h "^route:\|^cells:\|^vt:\|^utilization" $(PART_FINAL_DIR)/route.rpt $(PART_FINAL_DIR)/final_cells.rpt
 	$(call part-summary,$(PART_FINAL_DIR))
 

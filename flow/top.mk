@@ -1,6 +1,6 @@
 # Top flow stages
 
-include flow/flow.mk
+include flow/part_backend.mk
 
 TOP_CONFIG = flow/mpr_top/config.mk
 TOP_RESULTS = results/asap7/mpr_top/base
@@ -8,16 +8,11 @@ TOP_SLOW_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 TOP_FAST_LIBS = $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
 # Partition views
-# The top takes the partition as a macro, from an abstract and timing models of the partition's placed
-# database. Point PART_ABSTRACT_DB at another database of the partition to use that one instead.
-PART_ABSTRACT_DB ?= $(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb
-
-# Key the views by the partition's placement key, since its database does not exist yet when make reads
-# this file on a first run. Another database is keyed by its content.
-PART_ABSTRACT_SOURCE = $(if $(filter $(PART_PLACE_DIR)/%,$(PART_ABSTRACT_DB)),,$(PART_ABSTRACT_DB))
-TOP_ABSTRACT_KEY := $(call content-key,$(PART_ABSTRACT_SOURCE) flow/mpr_top/abstract.tcl $(PART_SDC_FILES),\
-  $(PART_PLACE_KEY) $(PART_ABSTRACT_DB) slow fast typical)
-TOP_ABSTRACT_DIR := $(BUILD)/mpr_top/abstract/$(TOP_ABSTRACT_KEY)
+# The top takes the partition as a macro, from the LEF and the Liberty of each corner that the partition's
+# back end writes from its routed database. A view of the placed partition gave a clock latency 40 ps
+# away from the routed one, and a top balanced to it misses hold on the final views.
+TOP_ABSTRACT_KEY := $(PART_VIEWS_KEY)
+TOP_ABSTRACT_DIR := $(PART_VIEWS_DIR)
 export MPR_PART_LEF = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part.lef)
 export MPR_PART_SLOW_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_slow.lib)
 export MPR_PART_FAST_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_fast.lib)
@@ -36,31 +31,7 @@ TOP_PLACE_SCRIPTS = flow/common/place_repair.tcl flow/mpr_top/scan_stitch.tcl fl
 TOP_PLACE_KEY := $(call content-key,$(TOP_PLACE_SCRIPTS),$(TOP_FLOORPLAN_KEY))
 TOP_PLACE_DIR := $(BUILD)/mpr_top/place/$(TOP_PLACE_KEY)
 
-.PHONY: abstract-top floorplan-top ir-top place-top early-top
-
-# Partition abstract and timing models
-abstract-top: $(TOP_ABSTRACT_DIR)/done
-
-$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb: $(PART_PLACE_DIR)/done
-
-$(TOP_ABSTRACT_DIR)/done: $(PART_ABSTRACT_DB)
-	rm -rf $(TOP_ABSTRACT_DIR)
-	mkdir -p $(TOP_ABSTRACT_DIR)
-	@echo "abstract: mpr_part from $(PART_ABSTRACT_DB)"
-	$(call run-layout-script,flow/mpr_top/abstract.tcl,$(TOP_ABSTRACT_DIR)/slow.log,\
-	  DB_FILE=$(abspath $(PART_ABSTRACT_DB)) LIB_FILES='$(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib' \
-	  SDC_FILE=$(PART_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILE=$(MPR_PART_LEF) \
-	  LIBRARY_NAME=mpr_part_slow MODEL_FILE=$(MPR_PART_SLOW_LIB))
-	$(call run-layout-script,flow/mpr_top/abstract.tcl,$(TOP_ABSTRACT_DIR)/fast.log,\
-	  DB_FILE=$(abspath $(PART_ABSTRACT_DB)) LIB_FILES='$(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib' \
-	  SDC_FILE=$(PART_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  LIBRARY_NAME=mpr_part_fast MODEL_FILE=$(MPR_PART_FAST_LIB))
-	$(call run-layout-script,flow/mpr_top/abstract.tcl,$(TOP_ABSTRACT_DIR)/typical.log,\
-	  DB_FILE=$(abspath $(PART_ABSTRACT_DB)) LIB_FILES='$(TYPICAL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib' \
-	  SDC_FILE=$(PART_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  LIBRARY_NAME=mpr_part_typical MODEL_FILE=$(MPR_PART_TYPICAL_LIB))
-	grep -h "^abstract:" $(TOP_ABSTRACT_DIR)/slow.log $(TOP_ABSTRACT_DIR)/fast.log $(TOP_ABSTRACT_DIR)/typical.log
-	touch $@
+.PHONY: floorplan-top ir-top place-top early-top
 
 # Top floorplan
 floorplan-top: $(TOP_FLOORPLAN_DIR)/done $(TOP_IR_DIR)/done
@@ -166,3 +137,4 @@ EARLY_TOP_INPUT = $(if $(EARLY_TOP_PLACED),$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_pla
 early-top: $(EARLY_TOP_INPUT)
 	signoff run signoff/mpr_top.toml -j $(EARLY_JOBS) --early $(EARLY_TOP_INPUT) $(if $(EARLY_TOP_PLACED),-D part_views=$(TOP_ABSTRACT_DIR)) \
 	  --out $(BUILD)/signoff/mpr_top.early
+include flow/top_backend.mk

@@ -47,3 +47,9 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Configuration bus
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "the widest partition register is a 29-bit coordinate, so bits 31 to 29 of a register write are ignored, as the interface specification's register map states"

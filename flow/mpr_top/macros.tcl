@@ -3,7 +3,7 @@
 # The partitions stand in two columns on either side of the spine, u_part0 and u_part2 at R0 on the west and
 # u_part1 and u_part3 at MY on the east, so every pin edge faces the spine. The two staging SRAMs stack in the
 # spine about the die's centre line, split by a gap as wide as the channels so that the channels run on
-# through the spine. Their M4 pins face a logic strip on the west, and the rest of the spine lies behind them.
+# through the spine. Their M4 pins face the logic strips on either side of the stack.
 set strip 12.0
 set sram_clearance 2.0
 
@@ -83,8 +83,11 @@ set sram_x [expr {min($spine_x0 + $strip, $spine_x1 - $sram_clearance - $sram_wi
 if {$sram_x - $spine_x0 < $sram_clearance} {
   error "macros: no room for the staging SRAMs in a spine of [expr {$spine_x1 - $spine_x0}] um"
 }
-foreach name $srams y [list [expr {$channel_y0 - $sram_height}] $channel_y1] {
-  place_macro -macro_name $name -location [list $sram_x $y] -orientation R0
+# The south SRAM faces the west strip and the north one, mirrored, the east strip, so that each column
+# of the spine carries the data pins of one SRAM besides the pins of its two partitions. With both facing
+# west, 1,552 nets had to enter the west column beside the south SRAM and the global route overflowed.
+foreach name $srams y [list [expr {$channel_y0 - $sram_height}] $channel_y1] orientation {R0 MY} {
+  place_macro -macro_name $name -location [list $sram_x $y] -orientation $orientation
   [$block findInst $name] setPlacementStatus FIRM
 }
 

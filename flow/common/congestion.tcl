@@ -27,17 +27,25 @@ if {$overflow eq ""} {
 puts "congestion: global route overflow $overflow tracks of a demand of $routed_demand"
 
 # Tile the die and count each layer's tracks per tile
-# A tile's capacity on a layer is its tracks times its length, less the part that a bank blocks on M2
-# to M4. Demand is the length of the route guides that run along the layer.
+# A tile's capacity on a layer is its tracks times its length, less the part that a macro blocks on
+# that layer. Demand is the length of the route guides that run along the layer.
 set tile [expr {10 * $dbu}]
 set columns [expr {max(1, [$die dx] / $tile)}]
 set rows [expr {max(1, [$die dy] / $tile)}]
-set layers {M2 M3 M4 M5 M6}
-set banks {}
+set layers $::env(ROUTE_LAYERS)
+set macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set blocked {}
+    foreach obstruction [$master getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] ni $blocked} {
+        lappend blocked [$layer getName]
+      }
+    }
     set box [$inst getBBox]
-    lappend banks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $blocked]
   }
 }
 
@@ -59,9 +67,9 @@ foreach name $layers {
       lassign [span $column $columns $tile [$die xMax]] x0 x1
       lassign [span $row $rows $tile [$die yMax]] y0 y1
       set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
-      if {$name in {M2 M3 M4}} {
-        foreach bank $banks {
-          lassign $bank bx0 by0 bx1 by1
+      foreach macro $macros {
+        lassign $macro bx0 by0 bx1 by1 blocked
+        if {$name in $blocked} {
           set area [expr {$area - double([overlap $x0 $x1 $bx0 $bx1]) * [overlap $y0 $y1 $by0 $by1]}]
         }
       }
@@ -102,7 +110,7 @@ close $guides
 
 # Print the map
 # Each entry is the fullest layer of a 10 um tile in percent, north at the top.
-puts "congestion: guide usage of the fullest layer per 10 um tile, north up, pins on the east edge"
+puts "congestion: guide usage of the fullest layer per 10 um tile, north up"
 set worst 0.0
 set worst_place ""
 for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {

@@ -1,0 +1,25 @@
+# Top back-end settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Constraints after the tree
+# The flow unsets SDC_FILE before the clock tree stage, so the hooks that read the constraints again
+# find them under this name.
+export TOP_FLOW_SDC = $(SDC_FILE)
+
+# Clock tree
+# The tree builder does the leaves of the core and pixel trees. The hooks place the clock multiplexers,
+# build the trunks to the partitions, hang the staging SRAMs on the register tree, balance the core tree
+# against the partitions and then repair timing.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(DESIGN_HOME)/flow/mpr_top/cts.tcl
+export POST_CTS_TCL = $(DESIGN_HOME)/flow/mpr_top/post_cts.tcl
+
+# Repair margins
+# Hold keeps 15 ps in hand for the difference between the flow's estimate and the final extraction.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# GDS
+# The partition's own GDS is merged in. The fakeram macros have no layout, which the platform allows.
+export ADDITIONAL_GDS = $(MPR_PART_GDS)

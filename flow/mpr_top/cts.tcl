@@ -1,0 +1,102 @@
+# Top clock tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# proc inst_centre: centre of an instance in database units
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Find the strip centre
+# The strip is the gap between the two stacked staging SRAMs, at the die's centre line. Every
+# multiplexer goes there, so the four partition trunks start from one point and have equal length.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    lappend srams $inst
+  }
+}
+if {[llength $srams] != 2} {
+  error "cts: expected two staging SRAMs, found [llength $srams]"
+}
+lassign [lsort -integer -index 1 [lmap sram $srams { list $sram {*}[inst_centre $sram] }]] lower upper
+set strip_x [lindex $lower 1]
+set strip_y [expr {([[[lindex $lower 0] getBBox] yMax] + [[[lindex $upper 0] getBBox] yMin]) / 2}]
+puts [format "cts: strip centre at %.2f %.2f" [expr {double($strip_x) / $dbu}] [expr {double($strip_y) / $dbu}]]
+
+# Move the clock multiplexers to the strip
+# Each multiplexer and its select inverter move as a pair. The four partition multiplexers sit in the
+# middle, with the core and pixel multiplexers beside them, and the legalizer finds the nearest sites.
+set offsets {
+  g_part_clock[0] {-2.0 0.6}
+  g_part_clock[1] {2.0 0.6}
+  g_part_clock[2] {-2.0 -0.6}
+  g_part_clock[3] {2.0 -0.6}
+  u_core_clock_mux {-5.0 0.0}
+  u_pixel_clock_mux {5.0 0.0}
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^u_clock_reset\.(g_part_clock\\\[\d\\\]|u_core_clock_mux|u_pixel_clock_mux)} $name -> key]} {
+    continue
+  }
+  lassign [dict get $offsets [string map {\\ {}} $key]] dx dy
+  if {[string match *u_select_inv $name]} {
+    set dx [expr {$dx + ($dx < 0 ? -0.6 : 0.6)}]
+  }
+  $inst setLocation [expr {$strip_x + round($dx * $dbu)}] [expr {$strip_y + round($dy * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+if {$moved != 12} {
+  error "cts: moved $moved multiplexer cells, expected 12"
+}
+detailed_placement
+puts "cts: $moved multiplexer cells placed in the strip"
+
+# Use the SLVT multiplexers
+set fast_mux [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match {u_clock_reset.*_clock_mux.u_mux} [$inst getName]]} {
+    $inst swapMaster $fast_mux
+  }
+}
+
+# Take the SRAM and partition clock pins off the tree
+# The tree builder puts macros on a tree of their own. post_cts.tcl hangs the staging SRAMs on leaves
+# of the register tree and drives each partition from its multiplexer over a trunk of its own.
+set ::sram_clock_pins {}
+set ::partition_clock_pins {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_256x256 {
+      set pin [$inst findITerm clk]
+      lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+      $pin disconnect
+    }
+    mpr_part {
+      set pin [$inst findITerm clk]
+      lappend ::partition_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+      $pin disconnect
+    }
+  }
+}
+puts "cts: [llength $::sram_clock_pins] SRAM and [llength $::partition_clock_pins] partition clock pins taken off the tree"
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer M5
+
+# Build the tree from SLVT BUFx12
+# The top's share of the insertion is what the partition's own 300 ps leave of 595 ps, and the path
+# from the clk pin on the south edge to a north partition runs about 250 um. An RVT tree and trunk took
+# 301 ps to the partition pins at SS, so the top's tree, trunks and multiplexers use SLVT cells.
+set_cts_config -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
+
+# Bound the skew
+# The hierarchy allows 100 ps. The top's own tree gets 40, like a partition's.
+set max_skew 40
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -max_skew $max_skew]
+puts "cts: tree options $::env(CTS_ARGS)"

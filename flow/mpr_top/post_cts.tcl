@@ -1,0 +1,273 @@
+# Top trunks, SRAM clocks, balance and repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# proc add_buffer: a buffer at x y that takes the loads of net and is driven by it
+proc add_buffer {net name x y master} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output_net [odb::dbNet_create $block "${name}_net"]
+  $output_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $output_net
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output_net
+  return $buffer
+}
+
+# proc path_point: the point at distance along the path through the given corners
+proc path_point {corners distance} {
+  for {set index 1} {$index < [llength $corners]} {incr index} {
+    lassign [lindex $corners [expr {$index - 1}]] x0 y0
+    lassign [lindex $corners $index] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length || $index == [llength $corners] - 1} {
+      set fraction [expr {$length ? min(1.0, double($distance) / $length) : 0.0}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+}
+
+# Build the partition trunks
+# Each partition clock pin lies on the partition's spine edge, at the same distance from the strip. The
+# trunk runs along the strip to a column 4 um inside the spine, up or down that column and across to
+# the pin, with an SLVT BUFx12 beside the multiplexer, one half way and one next to the pin, so all four are
+# alike.
+set trunk_offset [expr {round(4.0 * $dbu)}]
+set ::trunk_roots {}
+foreach entry $::partition_clock_pins {
+  lassign $entry part_name net_name
+  set part [$block findInst $part_name]
+  set pin [$part findITerm clk]
+  set net [$block findNet $net_name]
+  set mux [driver_of $net]
+  lassign [pin_centre [output_of $mux]] mux_x mux_y
+  lassign [pin_centre $pin] pin_x pin_y
+  set column_x [expr {$pin_x + ($mux_x > $pin_x ? $trunk_offset : -$trunk_offset)}]
+  set corners [list [list $mux_x $mux_y] [list $column_x $mux_y] [list $column_x $pin_y] [list $pin_x $pin_y]]
+  set length [expr {abs($column_x - $mux_x) + abs($pin_y - $mux_y) + abs($pin_x - $column_x)}]
+  $pin connect $net
+  set stage_net $net
+  set index 0
+  foreach distance [list [expr {round(1.0 * $dbu)}] [expr {$length / 2}] [expr {$length - round(6.0 * $dbu)}]] {
+    set buffer [add_buffer $stage_net "${part_name}_trunk_$index" {*}[path_point $corners $distance] BUFx12_ASAP7_75t_SL]
+    set stage_net [[$buffer findITerm Y] getNet]
+    incr index
+  }
+  lappend ::trunk_roots $net
+  puts [format "cts: %s trunk of %.1f um from %s" $part_name [expr {double($length) / $dbu}] [$mux getName]]
+}
+
+# Find the core tree root
+set core_mux [$block findInst {u_clock_reset.u_core_clock_mux.u_mux}]
+if {$core_mux eq "NULL"} {
+  error "cts: no core clock multiplexer"
+}
+set core_root [[$core_mux findITerm Y] getNet]
+
+# proc is_ungated: the buffer is fed from the core multiplexer through buffers and inverters alone
+proc is_ungated {inst core_mux} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    set inst [driver_of [$input getNet]]
+    if {$inst eq "NULL"} {
+      return 0
+    }
+    if {$inst eq $core_mux} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find the ungated leaf buffers of the core tree
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[output_of $inst] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops && [is_ungated $inst $core_mux]} {
+    lappend leaves [list $inst {*}[pin_centre [output_of $inst]]]
+  }
+}
+if {![llength $leaves]} {
+  error "cts: no ungated leaf buffer on the core tree"
+}
+puts "cts: [llength $leaves] ungated leaf buffers on the core tree"
+
+# proc nearest_row_point: the site nearest to x y where a cell of the given width fits in its row
+proc nearest_row_point {x y width} {
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set row_x [expr {[$box xMin] + ($row_x - [$box xMin]) / $site_width * $site_width}]
+    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $row_x [$box yMin]]
+    }
+  }
+  lrange $best 1 2
+}
+
+# Give each staging SRAM a leaf buffer of its own
+# It is fed from the parent of the nearest ungated leaf, one level as deep as the register leaves.
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry name net_name
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [nearest_row_point {*}[pin_centre $pin] [$buffer_master getWidth]] x y
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf inst leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  set leaf [lindex $best 1]
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts "cts: $name on [$buffer getName], fed beside [$leaf getName]"
+  incr index
+}
+global_connect
+detailed_placement
+
+# Read the constraints again behind the tree
+set ::clock_tree_built 1
+estimate_parasitics -placement
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# proc core_flop_mean: mean arrival at the core tree's own flops
+proc core_flop_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match SDF* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# proc partition_pin_mean: mean arrival at the four partition clock pins
+proc partition_pin_mean {} {
+  set arrivals {}
+  foreach entry $::partition_clock_pins {
+    lappend arrivals [get_property [get_pins "[lindex $entry 0]/clk"] arrival_max_rise]
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Balance the core tree against the partitions
+# A partition's flops are clocked its own insertion after its clock pin. Buffers go in at the root of
+# whichever side is early, one at a time, until the core flops' mean arrival is within 15 ps of the
+# partitions' flops.
+set partition_insertion $::env(PART_CLOCK_MEAN_PS)
+for {set step 0} {$step < 12} {incr step} {
+  set core_mean [core_flop_mean]
+  set partition_mean [expr {[partition_pin_mean] + $partition_insertion}]
+  set difference [expr {$partition_mean - $core_mean}]
+  puts [format "cts: core flop mean %.1f ps, partition flop mean %.1f ps (pins %.1f + %.1f), difference %.1f ps" \
+    $core_mean $partition_mean [partition_pin_mean] $partition_insertion $difference]
+  if {abs($difference) <= 15.0} {
+    break
+  }
+  if {$difference > 0} {
+    lassign [pin_centre [$core_mux findITerm Y]] x y
+    add_buffer $core_root "core_clock_delay_$step" [expr {$x - round(1.5 * $dbu)}] $y BUFx12_ASAP7_75t_R
+  } else {
+    set part 0
+    foreach net $::trunk_roots {
+      lassign [pin_centre [[driver_of $net] findITerm Y]] x y
+      add_buffer $net "partition_clock_delay_${part}_$step" $x [expr {$y + round(0.5 * $dbu)}] BUFx12_ASAP7_75t_R
+      incr part
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Free the test controls
+# The functional constraints hold test_mode and scan_en low, which hides the scan paths from QN to SI.
+# Freed, their hold is repaired at the full clock rate, which covers the slower shift mode too.
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair long nets, then setup and hold at both corners
+repair_design
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report after repair
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

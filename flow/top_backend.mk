@@ -1,0 +1,129 @@
+# Top back end
+
+TOP_BACKEND_CONFIG = flow/mpr_top/backend.mk
+TOP_CORNER_LIBS_slow = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(MPR_PART_SLOW_LIB)
+TOP_CORNER_LIBS_typical = $(TYPICAL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(MPR_PART_TYPICAL_LIB)
+TOP_CORNER_LIBS_fast = $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(MPR_PART_FAST_LIB)
+TOP_REPORT_SCRIPTS = flow/mpr_top/stage_report.tcl flow/common/write_def.tcl
+
+# Partition inputs
+# The partition's GDS is merged into the top's, and the core tree is balanced against the partition's
+# own mean flop insertion at the slow corner, read from its final report when the recipe runs.
+export MPR_PART_GDS = $(abspath $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.gds)
+export PART_CLOCK_MEAN_PS = $(shell sed -n 's/^clock: slow flop mean \([0-9.]*\) ps.*/\1/p' $(PART_FINAL_DIR)/slow.rpt 2>/dev/null)
+
+# Back-end stage folders
+TOP_CTS_SCRIPTS = $(TOP_BACKEND_CONFIG) flow/mpr_top/cts.tcl flow/mpr_top/post_cts.tcl
+TOP_CTS_KEY := $(call content-key,$(TOP_CTS_SCRIPTS) $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES),$(TOP_PLACE_KEY) $(PART_FINAL_KEY))
+TOP_CTS_DIR := $(BUILD)/mpr_top/cts/$(TOP_CTS_KEY)
+TOP_ROUTE_SCRIPTS = flow/common/congestion.tcl flow/mpr_part/route_check.tcl
+TOP_ROUTE_KEY := $(call content-key,$(TOP_ROUTE_SCRIPTS),$(TOP_CTS_KEY))
+TOP_ROUTE_DIR := $(BUILD)/mpr_top/route/$(TOP_ROUTE_KEY)
+TOP_FINAL_SCRIPTS = flow/mpr_top/picture.tcl flow/common/report_cells.tcl flow/mpr_top/layer_rc.tcl
+TOP_FINAL_KEY := $(call content-key,$(TOP_FINAL_SCRIPTS),$(TOP_ROUTE_KEY))
+TOP_FINAL_DIR := $(BUILD)/mpr_top/final/$(TOP_FINAL_KEY)
+
+.PHONY: cts-top route-top final-top
+
+# top-report: database, parasitics, folder, corner
+define top-report
+	$(call run-layout-script,flow/mpr_top/stage_report.tcl,$(3)/$(4).rpt,\
+	  PART_CLOCK_MEAN_PS=$$(sed -n 's/^clock: $(4) flop mean \([0-9.]*\) ps.*/\1/p' $(PART_FINAL_DIR)/$(4).rpt) \
+	  DB_FILE=$(abspath $(1)) LIB_FILES='$(TOP_CORNER_LIBS_$(4))' CORNER_NAME=$(4) SDC_FILE=$(TOP_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(2) SPEF_FILE=$(abspath $(3))/stage.spef,^report:\|Error)
+endef
+
+# top-summary: folder
+define top-summary
+	@grep -h "^slack:\|^clock:" $(1)/slow.rpt $(1)/fast.rpt
+endef
+
+# Clock tree
+cts-top: $(TOP_CTS_DIR)/done
+	@mkdir -p $(BUILD)/mpr_top/cts
+	cp $(TOP_CTS_DIR)/$(TOP_RESULTS)/4_cts.def $(BUILD)/mpr_top/cts/mpr_top.def
+	@grep -h "^cts:" $(TOP_CTS_DIR)/flow.log
+	$(call top-summary,$(TOP_CTS_DIR))
+
+$(TOP_CTS_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
+$(TOP_CTS_DIR)/done: $(TOP_PLACE_DIR)/done $(PART_FINAL_DIR)/done
+	rm -rf $(TOP_CTS_DIR)
+	mkdir -p $(TOP_CTS_DIR)/$(TOP_RESULTS)
+	cp -p $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.odb $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.sdc \
+	  $(TOP_CTS_DIR)/$(TOP_RESULTS)/
+	$(call run-flow,$(TOP_CTS_DIR),$(TOP_BACKEND_CONFIG),$(TOP_NETLIST),do-4_1_cts do-4_cts,\
+	  $(FLOW_DONT_USE),$(TOP_CTS_DIR)/flow.log)
+	$(call run-def,$(TOP_CTS_DIR)/$(TOP_RESULTS)/4_cts.odb,$(TOP_CTS_DIR)/$(TOP_RESULTS)/4_cts.def)
+	$(call top-report,$(TOP_CTS_DIR)/$(TOP_RESULTS)/4_cts.odb,placement,$(TOP_CTS_DIR),slow)
+	$(call top-report,$(TOP_CTS_DIR)/$(TOP_RESULTS)/4_cts.odb,placement,$(TOP_CTS_DIR),fast)
+	touch $@
+
+# Global route
+# The run stops when any gcell overflows, so the congestion is read before detailed routing starts.
+$(TOP_ROUTE_DIR)/grt.done: TOOL_THREADS = $(BACKEND_THREADS)
+$(TOP_ROUTE_DIR)/grt.done: $(TOP_CTS_DIR)/done
+	rm -rf $(TOP_ROUTE_DIR)
+	mkdir -p $(TOP_ROUTE_DIR)/$(TOP_RESULTS)
+	cp -p $(TOP_CTS_DIR)/$(TOP_RESULTS)/4_cts.odb $(TOP_CTS_DIR)/$(TOP_RESULTS)/4_cts.sdc \
+	  $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/
+	$(call run-flow,$(TOP_ROUTE_DIR),$(TOP_BACKEND_CONFIG),$(TOP_NETLIST),do-5_1_grt,\
+	  $(FLOW_DONT_USE),$(TOP_ROUTE_DIR)/grt.log)
+	$(call run-layout-script,flow/common/congestion.tcl,$(TOP_ROUTE_DIR)/congestion.rpt,\
+	  ROUTE_LAYERS="M2 M3 M4 M5 M6 M7" DB_FILE=$(abspath $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_1_grt.odb) \
+	  LOG_FILE=$(TOP_ROUTE_DIR)/grt.log GUIDE_FILE=$(TOP_ROUTE_DIR)/$(TOP_RESULTS)/route.guide,^congestion:)
+	@grep -h "^congestion:" $(TOP_ROUTE_DIR)/congestion.rpt
+	@if grep -q "^congestion: FAIL" $(TOP_ROUTE_DIR)/congestion.rpt; then \
+	  echo "route: global route overflows, see $(TOP_ROUTE_DIR)/congestion.rpt"; exit 1; fi
+	touch $@
+
+# Detailed route
+route-top: $(TOP_ROUTE_DIR)/done
+	@mkdir -p $(BUILD)/mpr_top/route
+	cp $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.def $(BUILD)/mpr_top/route/mpr_top.def
+	@grep -h "^congestion:" $(TOP_ROUTE_DIR)/congestion.rpt
+	@grep -h "^route:" $(TOP_ROUTE_DIR)/route.rpt
+	$(call top-summary,$(TOP_ROUTE_DIR))
+
+$(TOP_ROUTE_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
+$(TOP_ROUTE_DIR)/done: $(TOP_ROUTE_DIR)/grt.done
+	$(call run-flow,$(TOP_ROUTE_DIR),$(TOP_BACKEND_CONFIG),$(TOP_NETLIST),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
+	  $(FLOW_DONT_USE),$(TOP_ROUTE_DIR)/route.log)
+	$(call run-def,$(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.odb,$(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.def)
+	$(call run-layout-script,flow/mpr_part/route_check.tcl,$(TOP_ROUTE_DIR)/route.rpt,\
+	  DB_FILE=$(abspath $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.odb) \
+	  DRC_FILE=$(abspath $(TOP_ROUTE_DIR))/route_drc.rpt,^route:)
+	$(call top-report,$(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.odb,extracted,$(TOP_ROUTE_DIR),slow)
+	$(call top-report,$(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.odb,extracted,$(TOP_ROUTE_DIR),fast)
+	touch $@
+
+# Final database, netlist and GDS
+final-top: $(TOP_FINAL_DIR)/done
+	@mkdir -p $(BUILD)/mpr_top/final
+	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.def $(BUILD)/mpr_top/final/mpr_top.def
+	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.gds $(BUILD)/mpr_top/final/mpr_top.gds
+	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.v $(BUILD)/mpr_top/final/mpr_top.v
+	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb $(BUILD)/mpr_top/final/mpr_top.odb
+	cp $(TOP_FINAL_DIR)/stage.spef $(BUILD)/mpr_top/final/mpr_top.spef
+	cp $(TOP_SDC) $(BUILD)/mpr_top/final/mpr_top.sdc
+	@grep -h "^route:\|^cells:\|^vt:\|^utilization" $(TOP_FINAL_DIR)/route.rpt $(TOP_FINAL_DIR)/final_cells.rpt
+	$(call top-summary,$(TOP_FINAL_DIR))
+
+$(TOP_FINAL_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
+$(TOP_FINAL_DIR)/done: $(TOP_ROUTE_DIR)/done
+	rm -rf $(TOP_FINAL_DIR)
+	mkdir -p $(TOP_FINAL_DIR)/$(TOP_RESULTS)
+	cp -p $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.odb $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.sdc \
+	  $(TOP_FINAL_DIR)/$(TOP_RESULTS)/
+	$(call run-flow,$(TOP_FINAL_DIR),$(TOP_BACKEND_CONFIG),$(TOP_NETLIST),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
+	  $(FLOW_DONT_USE),$(TOP_FINAL_DIR)/flow.log)
+	$(call run-layout-script,flow/mpr_part/route_check.tcl,$(TOP_FINAL_DIR)/route.rpt,\
+	  DB_FILE=$(abspath $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb) \
+	  DRC_FILE=$(abspath $(TOP_FINAL_DIR))/final_drc.rpt,^route:)
+	$(call run-cells,$(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL_DIR)/final_cells.rpt)
+	$(call top-report,$(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb,extracted,$(TOP_FINAL_DIR),slow)
+	$(call top-report,$(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb,extracted,$(TOP_FINAL_DIR),fast)
+	LEF_FILES='$(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(MPR_PART_LEF)' \
+	  DEF_FILE=$(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.def IMAGE_FILE=$(TOP_FINAL_DIR)/mpr_top_final.png \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -threads $(TOOL_THREADS) -exit flow/mpr_top/picture.tcl \
+	  > $(TOP_FINAL_DIR)/picture.log 2>&1 || { tail -20 $(TOP_FINAL_DIR)/picture.log; exit 1; }
+	touch $@
