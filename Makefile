@@ -5,6 +5,7 @@
 include flow/top.mk
 include model/model.mk
 include tools/sim.mk
+include tools/netlist_sim.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -22,6 +23,11 @@ help:
 	@echo "make final-part      partition fill, final reports and GDS"
 	@echo "make views-part      partition LEF and Liberty for each corner"
 	@echo "make model           protocol models (outside CI)"
+	@echo "make scan-chains     chain description of both routed levels"
+	@echo "make scan-sim-part   scan shift simulation of the routed partition (also scan-sim-top)"
+	@echo "make reset-sim-part  four-state reset simulation of the routed partition (also reset-sim-top)"
+	@echo "make scan-sim-part-case, scan-sim-top-case, reset-sim-part-case, reset-sim-top-case"
+	@echo "                     bad inputs that those simulations must refuse"
 
 # Function checks
 function-part:
@@ -36,6 +42,19 @@ EARLY_JOBS = $(SIGNOFF_JOBS)
 ci: function-part function-top sim-part sim-top gpl-part gate-case equiv-part place-part \
   check-floorplan-part check-floorplan-case early-part early-top
 	@echo "ci: every landing check passed"
+
+# Routed netlists
+# The netlist simulations and the chain description read them. Point these at other netlists to check those.
+FINAL_PART_NETLIST ?= $(BUILD)/mpr_part/final/mpr_part.v
+FINAL_TOP_NETLIST ?= $(BUILD)/mpr_top/final/mpr_top.v
+
+# Chain description for the test team
+# The table goes into the documents, and the flop order of every chain stays in the build folder.
+.PHONY: scan-chains
+
+scan-chains:
+	python3 scripts/scan_chains.py --part $(FINAL_PART_NETLIST) --top $(FINAL_TOP_NETLIST) --out $(BUILD)/scan_chains \
+	  --doc doc/scan_chains.rst --command "make scan-chains"
 
 # Layout pictures for the documents
 # The placed pictures are cut to 400 pixels and 16 colours so that they stay small in the repository.
