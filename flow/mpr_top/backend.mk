@@ -23,3 +23,8 @@ export HOLD_SLACK_MARGIN = 15
 # GDS
 # The partition's own GDS is merged in. The fakeram macros have no layout, which the platform allows.
 export ADDITIONAL_GDS = $(MPR_PART_GDS)
+
+# Global route
+# The route finishes even where it overflows, so that the congestion script can map the overflow. The
+# stage then stops on that script's verdict, before detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -78,8 +78,11 @@ foreach {name x y orientation} [list \
 }
 
 # Place the staging SRAMs
-# The strip gives way where the spine is too narrow to keep the clearance behind the stack.
-set sram_x [expr {min($spine_x0 + $strip, $spine_x1 - $sram_clearance - $sram_width)}]
+# The stack stands in the middle of the spine, so the two columns beside it are equally wide. Each
+# column carries one SRAM's pins and the pins of its two partitions, and with the stack 12 um from the
+# west edge the west column's guides reached 129% of its tracks while the east one used 60%.
+set sram_x [expr {max($spine_x0 + $strip, ($spine_x0 + $spine_x1 - $sram_width) / 2)}]
+set sram_x [expr {min($sram_x, $spine_x1 - $sram_clearance - $sram_width)}]
 if {$sram_x - $spine_x0 < $sram_clearance} {
   error "macros: no room for the staging SRAMs in a spine of [expr {$spine_x1 - $spine_x0}] um"
 }
