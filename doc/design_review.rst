@@ -121,12 +121,14 @@ First review
      - The staging SRAMs are single port, so a broadcast and incoming R beats for another slot in
        the same macro need twice the accesses that one macro offers.
      - moderate
-     - Beat b of slot s is in macro (s + b) mod 2, fill reads go first, and a 2-beat write buffer
-       holds R beats (rready low when it is full).
-     - Top misses run with back-to-back R beats under a saturated fill bus, and the RTL assertion
-       of one access per macro per cycle. Open: measured 87%, below the run's criterion, and
-       both misses runs fail on it. In each cycle only the macro that the fill read leaves free can
-       take a write, and the interconnect sends beats of random parity, so the write buffer fills.
+     - Beat b of slot s is in macro (s + b) mod 2, and fill reads go first. R beats wait in a write
+       buffer with a head register for each macro and 8 entries that both macros share, so both
+       macros can take a write in one cycle. rready is low only when the buffer could not hold
+       the beats in flight.
+     - Top misses run with back-to-back R beats under a saturated fill bus, and RTL assertions of
+       one access per macro per cycle and of no write into a slot being broadcast. Passed: R
+       acceptance 99.66% with seed 1 and 99.95% with seed 2, against 86% with the earlier 2-beat
+       buffer.
    * - R13
      - ASAP7 has no clock multiplexer, and with five staggered scan clocks two are always high,
        so a select change while they run makes runt pulses.

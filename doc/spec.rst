@@ -87,7 +87,7 @@ asynchronous FIFO to the pixel clock. It paces the partitions with res_ready (se
      - issues AR requests, takes R beats by ID, keeps the read IDs' outstanding and stale state
    * - Top
      - mpr_staging
-     - 32 brick slots in two 256x256 SRAMs, with a 2-beat write buffer
+     - 32 brick slots in two 256x256 SRAMs, with a write buffer of 8 shared entries
    * - Top
      - mpr_fill_bus
      - announces broadcasts and sends their beats to the partitions
@@ -398,14 +398,63 @@ can keep another out of staging.
 
 The staging buffer holds 32 slots of 16 beats in two single-port 256x256 SRAMs. Beat b of slot s
 lies in macro ``(s + b) mod 2``, so a broadcast and an incoming burst both alternate between the
-macros. When a fill read and an R beat need the same macro in one cycle, the fill read goes first
-and the R beat waits in a 2-beat write buffer. In each cycle the buffer writes its oldest beat whose
-macro the fill read leaves free. The beats of one read may therefore reach staging out of order.
-m_axi_rready goes low when the R input register and the buffer could not take another beat.
+macros. A fill read always gets its macro in the cycle it needs, and R beats reach the SRAMs
+through a write buffer.
 
-While the fill bus reads staging in every cycle, only one macro is free for writes in each cycle,
-and R beats whose macro is taken wait. The interconnect decides the parity of the beats that it
-sends, and under a saturated fill bus the R channel runs below its full rate (*Design review*, R12).
+The write buffer has a head register for each macro and a pool of 8 entries that both macros share.
+Each head register drives the address and data pins of its macro, and its beat is written in every
+cycle in which the fill read leaves that macro free. Both macros can therefore take a write in the
+same cycle. An R beat goes straight into the head register of its macro if that register is free
+and no beat for the macro waits in the pool. Otherwise it takes a free pool entry, and the pool
+entries of each macro move to its head register in arrival order. The beats of one read may reach
+the SRAMs out of order. The miss arbiter counts the beats written into the SRAMs, not the beats
+accepted, and a slot is complete only when all 16 have been written.
+
+m_axi_rready comes from a register. It is high in a cycle only if, at the edge before, the pool has
+a free entry for the beat in the R input register and one more for a beat taken in that cycle,
+because the macro of a beat is not known until it has been taken. A reset of either rst_n or
+axi_rst_n clears the write buffer with the rest of the R data path (section Resets).
+
+Write buffer size
+~~~~~~~~~~~~~~~~~
+
+While the fill bus reads staging in every cycle, exactly one macro is free for writes in each
+cycle, and the free macro alternates. With an R beat in every cycle the number of buffered beats
+then stays the same, but their split between the macros moves. Each read in flight that has
+delivered an odd number of beats has sent one beat more to one macro than to the other, so with n
+reads interleaved beat by beat the split is a sum of about n/2 terms of plus or minus one. A write
+cycle is lost whenever the free macro has no beat waiting, and each lost cycle leaves one more beat
+in the buffer until m_axi_rready has to fall. The buffer must cover the spread of that sum on both
+sides, and a pool that both macros share covers it once instead of once for each macro.
+
+The pool size was set on the top testbench's misses run, which saturates the fill bus with IDs
+that change beat by beat and with up to 32 reads in flight. The R acceptance (m_axi_rready high in
+cycles with m_axi_rvalid high) must be at least 99% there (*Design review*, R12).
+
+.. list-table:: R acceptance under a saturated fill bus against pool size
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Pool entries
+     - Seed 1
+     - Seed 2
+   * - 4
+     - 95.12%
+     - 93.69%
+   * - 6
+     - 99.22%
+     - 98.60%
+   * - 7
+     - 99.61%
+     - 99.61%
+   * - 8
+     - 99.66%
+     - 99.95%
+   * - 10
+     - 100.00%
+     - 100.00%
+
+The pool has 8 entries. Over seeds 1 to 8 of the same run its lowest figure is 99.66%.
 
 Broadcast
 ~~~~~~~~~

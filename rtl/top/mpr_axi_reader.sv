@@ -32,7 +32,7 @@ module mpr_axi_reader
   output logic [STAGING_SLOT_W-1:0] beat_slot,
   output logic [3:0]                beat_number,
   output logic [AXI_DATA_W-1:0]     beat_data,
-  input  logic [1:0]                buffer_count_next,
+  input  logic [1:0]                buffer_space_next,
   output logic                      read_error,
   output logic [STAGING_SLOT_W-1:0] read_error_slot
 );
@@ -41,7 +41,6 @@ module mpr_axi_reader
   localparam int NUMBER_W = 3 * BRICK_AXIS_W;
   localparam int OFFSET_W = $clog2(BRICK_BYTES);
   localparam int BASE_W = AXI_ADDR_W - OFFSET_W;
-  localparam logic [1:0] BUFFER_BEATS = 2'd2;
 
   // The data path restarts with either reset, so that no beat of a read cut off by the interconnect reset is written.
   logic fetch_rst_n;
@@ -262,17 +261,15 @@ module mpr_axi_reader
     rin_keep_held <= rin_keep;
   end
 
-  // Accept a beat only where the input register and the staging write buffer can still hold every beat in flight.
-  logic       rready_q;
-  logic [2:0] occupancy_next;
-
-  assign occupancy_next = {1'b0, buffer_count_next} + {2'b00, rin_valid_next};
+  // Accept a beat only where the staging write buffer has an entry for the beat in the input register and one more
+  // for the beat taken next. The macro of a beat is known only once it is here, so both may need the pool.
+  logic rready_q;
 
   always_ff @(posedge clk) begin
     if (!fetch_rst_n) begin
       rready_q <= 1'b1;
     end else begin
-      rready_q <= occupancy_next <= {1'b0, BUFFER_BEATS};
+      rready_q <= buffer_space_next > {1'b0, rin_valid_next};
     end
   end
 
@@ -300,6 +297,8 @@ module mpr_axi_reader
         else $error("read ID %0d: RLAST on beat %0d", rin_id, beat_count[rin_id]);
       assert (!r_accept || outstanding[m_axi_rid])
         else $error("R beat on read ID %0d, which has no read outstanding", m_axi_rid);
+      assert (!(r_accept && rin_valid && !rin_leave))
+        else $error("R beat taken while the input register still holds a beat of read ID %0d", rin_id);
       assert (!ar_accept || !outstanding[ar_id_q])
         else $error("second read issued on ID %0d", ar_id_q);
     end

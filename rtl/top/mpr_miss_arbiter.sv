@@ -17,8 +17,8 @@ module mpr_miss_arbiter
   input  logic [STAGING_SLOTS-1:0]  id_busy,
   input  logic                      read_error,
   input  logic [STAGING_SLOT_W-1:0] read_error_slot,
-  input  logic                      written_valid,
-  input  logic [STAGING_SLOT_W-1:0] written_slot,
+  input  logic [1:0]                written_valid,
+  input  logic [STAGING_SLOT_W-1:0] written_slot [2],
   output logic [STAGING_SLOTS-1:0]  slot_ready,
   input  logic [STAGING_SLOTS-1:0]  slot_busy,
   input  logic                      take_valid,
@@ -285,10 +285,13 @@ module mpr_miss_arbiter
         logic chosen;
         logic fetching;
         logic [PARTITIONS-1:0] port_bit;
+        logic [1:0] written_here;
         chosen = allocate && victim_one_hot[slot];
         fetching = slot_valid[slot] && !slot_filled[slot];
         port_bit = '0;
         port_bit[lookup_port] = 1'b1;
+        written_here[0] = written_valid[0] && written_slot[0] == STAGING_SLOT_W'(slot);
+        written_here[1] = written_valid[1] && written_slot[1] == STAGING_SLOT_W'(slot);
 
         if (chosen) begin
           slot_valid[slot] <= 1'b1;
@@ -320,8 +323,8 @@ module mpr_miss_arbiter
           slot_written[slot] <= '0;
         end else if (fetch_abort && fetching) begin
           slot_written[slot] <= ALL_WRITTEN;
-        end else if (written_valid && written_slot == STAGING_SLOT_W'(slot) && !slot_filled[slot]) begin
-          slot_written[slot] <= slot_written[slot] + 1'b1;
+        end else if (!slot_filled[slot]) begin
+          slot_written[slot] <= slot_written[slot] + WRITTEN_W'(written_here[0]) + WRITTEN_W'(written_here[1]);
         end
       end
     end
@@ -339,8 +342,10 @@ module mpr_miss_arbiter
         else $error("slot %0d broadcast before its 16 beats were written", take_slot);
       assert (!take_valid || slot_pending[take_slot] != '0)
         else $error("slot %0d broadcast with no target", take_slot);
-      assert (!written_valid || (slot_valid[written_slot] && !slot_filled[written_slot]))
-        else $error("beat written into slot %0d, which is not being fetched", written_slot);
+      for (int macro = 0; macro < 2; macro++) begin
+        assert (!written_valid[macro] || (slot_valid[written_slot[macro]] && !slot_filled[written_slot[macro]]))
+          else $error("beat written into slot %0d, which is not being fetched", written_slot[macro]);
+      end
       assert (state != STATE_ACT || $onehot0(match_q))
         else $error("brick %h is held in more than one slot", lookup_brick);
       assert (!allocate || !id_busy[victim])

@@ -15,119 +15,153 @@ module mpr_staging
   input  logic [STAGING_SLOT_W-1:0] beat_slot,
   input  logic [3:0]                beat_number,
   input  logic [AXI_DATA_W-1:0]     beat_data,
-  output logic [1:0]                buffer_count_next,
-  output logic                      written_valid,
-  output logic [STAGING_SLOT_W-1:0] written_slot
+  output logic [1:0]                buffer_space_next,
+  output logic [1:0]                written_valid,
+  output logic [STAGING_SLOT_W-1:0] written_slot [2]
 );
 
   localparam int MACROS = 2;
   localparam int WORD_W = 8;
+  localparam int POOL_ENTRIES = 8;
+  localparam int INDEX_W = $clog2(POOL_ENTRIES);
+  localparam int COUNT_W = $clog2(POOL_ENTRIES + 1);
 
   // Beat b of slot s lives in macro (s + b) mod 2 at word 8s + b/2, so a broadcast alternates between the macros.
   logic              read_macro;
   logic [WORD_W-1:0] read_word;
+  logic              incoming_macro;
+  logic [WORD_W-1:0] incoming_word;
 
   assign read_macro = read_slot[0] ^ read_beat[0];
   assign read_word = {read_slot, read_beat[3:1]};
-
-  // write buffer
-  logic                      entry_valid [2];
-  logic [STAGING_SLOT_W-1:0] entry_slot  [2];
-  logic [3:0]                entry_beat  [2];
-  logic [AXI_DATA_W-1:0]     entry_data  [2];
-  logic                      older;
-  logic [1:0]                buffer_count;
-  logic                      entry_macro [2];
-  logic                      entry_free_macro [2];
-  logic                      incoming_macro;
-  logic                      incoming_free_macro;
-
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry_macro
-    assign entry_macro[entry] = entry_slot[entry][0] ^ entry_beat[entry][0];
-    assign entry_free_macro[entry] = !read_valid || entry_macro[entry] != read_macro;
-  end
-
   assign incoming_macro = beat_slot[0] ^ beat_number[0];
-  assign incoming_free_macro = !read_valid || incoming_macro != read_macro;
-  assign buffer_count = 2'(entry_valid[0]) + 2'(entry_valid[1]);
+  assign incoming_word = {beat_slot, beat_number[3:1]};
 
-  // Write the oldest beat whose macro the fill read leaves free. Beats of one read may be written out of order.
-  logic                      first_entry;
-  logic                      write_entry;
-  logic                      write_from_entry;
-  logic                      write_incoming;
-  logic                      write_fire;
-  logic                      write_macro;
-  logic [WORD_W-1:0]         write_word;
-  logic [STAGING_SLOT_W-1:0] write_slot;
-  logic [AXI_DATA_W-1:0]     write_data;
+  // The pool entries are shared by both macros, because under a saturated fill bus the beats waiting for one
+  // macro can outnumber those for the other by several, in either direction.
+  logic [POOL_ENTRIES-1:0] entry_free;
+  logic [WORD_W-1:0]       entry_word [POOL_ENTRIES];
+  logic [AXI_DATA_W-1:0]   entry_data [POOL_ENTRIES];
+  logic [COUNT_W-1:0]      pool_used;
+  logic [POOL_ENTRIES-1:0] entry_chosen;
+  logic [INDEX_W-1:0]      chosen_index;
+  logic                    pool_store;
+  logic [POOL_ENTRIES-1:0] entry_released [MACROS];
 
+  logic [MACROS-1:0]     macro_busy;
+  logic [MACROS-1:0]     head_valid;
+  logic [WORD_W-1:0]     head_word [MACROS];
+  logic [AXI_DATA_W-1:0] head_data [MACROS];
+  logic [MACROS-1:0]     head_write;
+  logic [MACROS-1:0]     head_open;
+  logic [MACROS-1:0]     into_pool;
+  logic [MACROS-1:0]     from_pool;
+  logic                  push;
+
+  // Take a beat into a free pool entry, or straight into the head register of an empty queue.
+  assign beat_ready = entry_free != '0 || head_open[incoming_macro];
+  assign push = beat_valid && beat_ready;
+  assign pool_store = |into_pool;
+
+  // find the lowest free entry
   always_comb begin
-    first_entry = (entry_valid[0] && entry_valid[1]) ? older : !entry_valid[0];
-    write_from_entry = 1'b0;
-    write_entry = first_entry;
-    write_incoming = 1'b0;
-    if (entry_valid[first_entry] && entry_free_macro[first_entry]) begin
-      write_from_entry = 1'b1;
-    end else if (entry_valid[!first_entry] && entry_free_macro[!first_entry]) begin
-      write_from_entry = 1'b1;
-      write_entry = !first_entry;
-    end else if (beat_valid && incoming_free_macro) begin
-      write_incoming = 1'b1;
+    entry_chosen = '0;
+    chosen_index = '0;
+    for (int entry = POOL_ENTRIES - 1; entry >= 0; entry--) begin
+      if (entry_free[entry]) begin
+        entry_chosen = POOL_ENTRIES'(1) << entry;
+        chosen_index = INDEX_W'(entry);
+      end
     end
   end
 
-  assign write_fire = write_from_entry || write_incoming;
-  assign write_macro = write_incoming ? incoming_macro : entry_macro[write_entry];
-  assign write_word = write_incoming ? {beat_slot, beat_number[3:1]}
-                                     : {entry_slot[write_entry], entry_beat[write_entry][3:1]};
-  assign write_slot = write_incoming ? beat_slot : entry_slot[write_entry];
-  assign write_data = write_incoming ? beat_data : entry_data[write_entry];
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_queue
+    logic [INDEX_W-1:0]    queue_index [POOL_ENTRIES];
+    logic [COUNT_W-1:0]    queue_count;
+    logic [COUNT_W-1:0]    queue_tail;
+    logic                  queue_empty;
+    logic                  head_free;
+    logic                  push_here;
+    logic                  into_head;
+    logic                  head_valid_q;
+    logic [WORD_W-1:0]     head_word_q;
+    logic [AXI_DATA_W-1:0] head_data_q;
 
-  // buffer fill
-  logic beat_store;
-  logic store_entry;
+    assign head_valid[macro] = head_valid_q;
+    assign head_word[macro] = head_word_q;
+    assign head_data[macro] = head_data_q;
 
-  assign beat_ready = buffer_count < 2'd2 || write_from_entry || write_incoming;
-  assign beat_store = beat_valid && beat_ready && !write_incoming;
-  assign buffer_count_next = buffer_count - 2'(write_from_entry) + 2'(beat_store);
+    // The fill read owns the macro in its cycle, so the head waits.
+    assign macro_busy[macro] = read_valid && read_macro == 1'(macro);
+    assign head_write[macro] = head_valid_q && !macro_busy[macro];
+    assign head_free = !head_valid_q || head_write[macro];
 
-  always_comb begin
-    if (!entry_valid[0]) begin
-      store_entry = 1'b0;
-    end else if (!entry_valid[1]) begin
-      store_entry = 1'b1;
-    end else begin
-      store_entry = write_entry;
+    assign queue_empty = queue_count == '0;
+    assign head_open[macro] = head_free && queue_empty;
+    assign push_here = push && incoming_macro == 1'(macro);
+    assign into_head = head_open[macro] && push_here;
+    assign into_pool[macro] = push_here && !into_head;
+    assign from_pool[macro] = head_free && !queue_empty;
+    assign entry_released[macro] = from_pool[macro] ? POOL_ENTRIES'(1) << queue_index[0] : '0;
+    assign queue_tail = queue_count - COUNT_W'(from_pool[macro]);
+
+    // Load a free head register in every cycle, with the incoming beat unless the pool holds an older one. It keeps
+    // the beat's macro off the wide enable, and a load that leaves the head invalid is never written to the macro.
+    always_ff @(posedge clk) begin
+      if (head_free) begin
+        head_word_q <= from_pool[macro] ? entry_word[queue_index[0]] : incoming_word;
+        head_data_q <= from_pool[macro] ? entry_data[queue_index[0]] : beat_data;
+      end
+    end
+
+    // keep this macro's pool entries in arrival order
+    always_ff @(posedge clk) begin
+      for (int position = 0; position < POOL_ENTRIES; position++) begin
+        if (into_pool[macro] && queue_tail == COUNT_W'(position)) begin
+          queue_index[position] <= chosen_index;
+        end else if (from_pool[macro] && position < POOL_ENTRIES - 1) begin
+          queue_index[position] <= queue_index[position + 1];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid_q <= 1'b0;
+        queue_count <= '0;
+      end else begin
+        head_valid_q <= from_pool[macro] || into_head || (head_valid_q && !head_write[macro]);
+        queue_count <= queue_tail + COUNT_W'(into_pool[macro]);
+      end
     end
   end
 
+  // Write each offered beat into the lowest free entry, which is taken only if the beat stays in the pool. An entry
+  // left free may be written again, so the enable does not wait for the beat's macro.
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 2; entry++) begin
-      if (beat_store && store_entry == 1'(entry)) begin
-        entry_slot[entry] <= beat_slot;
-        entry_beat[entry] <= beat_number;
+    for (int entry = 0; entry < POOL_ENTRIES; entry++) begin
+      if (beat_valid && entry_chosen[entry]) begin
+        entry_word[entry] <= incoming_word;
         entry_data[entry] <= beat_data;
       end
     end
   end
 
+  // Count the free entries after this edge, up to two, so that the reader can drive m_axi_rready from a register.
+  logic [COUNT_W-1:0] pool_used_next;
+  logic [COUNT_W-1:0] pool_free_next;
+
+  assign pool_used_next = pool_used + COUNT_W'(pool_store) - COUNT_W'(from_pool[0]) - COUNT_W'(from_pool[1]);
+  assign pool_free_next = COUNT_W'(POOL_ENTRIES) - pool_used_next;
+  assign buffer_space_next = pool_free_next >= COUNT_W'(2) ? 2'd2 : 2'(pool_free_next);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid[0] <= 1'b0;
-      entry_valid[1] <= 1'b0;
-      older <= 1'b0;
+      entry_free <= '1;
+      pool_used <= '0;
     end else begin
-      for (int entry = 0; entry < 2; entry++) begin
-        if (beat_store && store_entry == 1'(entry)) begin
-          entry_valid[entry] <= 1'b1;
-        end else if (write_from_entry && write_entry == 1'(entry)) begin
-          entry_valid[entry] <= 1'b0;
-        end
-      end
-      if (beat_store) begin
-        older <= !store_entry;
-      end
+      entry_free <= (entry_free & ~(pool_store ? entry_chosen : '0)) | entry_released[0] | entry_released[1];
+      pool_used <= pool_used_next;
     end
   end
 
@@ -137,16 +171,16 @@ module mpr_staging
   logic [FILL_DATA_W-1:0] macro_data [MACROS];
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
-    assign macro_read[macro] = read_valid && read_macro == 1'(macro);
-    assign macro_write[macro] = write_fire && write_macro == 1'(macro);
+    assign macro_read[macro] = macro_busy[macro];
+    assign macro_write[macro] = head_write[macro];
 
     mpr_sram_256x256 u_sram (
       .clk(clk),
       .scan_en(scan_en),
       .read_en(macro_read[macro]),
       .write_en(macro_write[macro]),
-      .addr(macro_read[macro] ? read_word : write_word),
-      .write_data(write_data),
+      .addr(macro_read[macro] ? read_word : head_word[macro]),
+      .write_data(head_data[macro]),
       .read_data(macro_data[macro])
     );
   end
@@ -163,24 +197,34 @@ module mpr_staging
     end
   end
 
-  // write report
+  // report each macro's write a cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      written_valid <= 1'b0;
+      written_valid <= '0;
     end else begin
-      written_valid <= write_fire;
+      written_valid <= macro_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    written_slot <= write_slot;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      written_slot[macro] <= head_word[macro][WORD_W-1:WORD_W-STAGING_SLOT_W];
+    end
   end
 
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(macro_read[0] && macro_write[0]) && !(macro_read[1] && macro_write[1]))
-        else $error("two accesses to one staging macro in a cycle");
+      for (int macro = 0; macro < MACROS; macro++) begin
+        assert (!(macro_read[macro] && macro_write[macro]))
+          else $error("two accesses to staging macro %0d in a cycle", macro);
+        assert (!(macro_write[macro] && read_valid && head_word[macro][WORD_W-1:WORD_W-STAGING_SLOT_W] == read_slot))
+          else $error("beat written into slot %0d while it is broadcast", read_slot);
+      end
+      assert (!pool_store || entry_free != '0)
+        else $error("R beat stored with every write buffer entry in use");
+      assert (pool_used == COUNT_W'(POOL_ENTRIES - $countones(entry_free)))
+        else $error("write buffer count %0d disagrees with its free entries", pool_used);
     end
   end
 

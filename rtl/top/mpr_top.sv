@@ -188,9 +188,9 @@ module mpr_top
   logic [STAGING_SLOT_W-1:0] beat_slot;
   logic [3:0]                beat_number;
   logic [AXI_DATA_W-1:0]     beat_data;
-  logic [1:0]                buffer_count_next;
-  logic                      written_valid;
-  logic [STAGING_SLOT_W-1:0] written_slot;
+  logic [1:0]                buffer_space_next;
+  logic [1:0]                written_valid;
+  logic [STAGING_SLOT_W-1:0] written_slot [2];
   logic [STAGING_SLOTS-1:0]  slot_ready;
   logic [STAGING_SLOTS-1:0]  slot_busy;
   logic                      take_valid;
@@ -265,7 +265,7 @@ module mpr_top
     .beat_slot(beat_slot),
     .beat_number(beat_number),
     .beat_data(beat_data),
-    .buffer_count_next(buffer_count_next),
+    .buffer_space_next(buffer_space_next),
     .read_error(read_error),
     .read_error_slot(read_error_slot)
   );
@@ -283,7 +283,7 @@ module mpr_top
     .beat_slot(beat_slot),
     .beat_number(beat_number),
     .beat_data(beat_data),
-    .buffer_count_next(buffer_count_next),
+    .buffer_space_next(buffer_space_next),
     .written_valid(written_valid),
     .written_slot(written_slot)
   );

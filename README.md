@@ -49,9 +49,9 @@ Closed in this state of the repository:
 
 Open, each with its row in signoff/pending where the sign-off command judges it:
 
-- R acceptance under beat-by-beat interleaved IDs and a saturated fill bus is 86%, against the 99%
-  that design review R12 asks for. The top testbench's misses run fails on it, and the top's mutation
-  check waits until every run passes.
+- The top's mutation check is not yet part of `make function-top`, although every run of the top
+  testbench now passes. The staging write buffer that closed design review R12 adds about 1,000 um2 of
+  top cells, so the top's floorplan, placement and IR figures above predate it.
 - The top's clock tree, routing and GDS at both levels, the partition's hand-off views and the whole
   sign-off run of both levels. The partition's routing, GDS and view stages are written (`make route-part`,
   `make final-part`, `make views-part`) but have not been run on this state.
