@@ -6,6 +6,7 @@ include flow/top.mk
 include model/model.mk
 include tools/sim.mk
 include tools/netlist_sim.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -23,6 +24,10 @@ help:
 	@echo "make final-part      partition fill, final reports and GDS"
 	@echo "make views-part      partition LEF and Liberty for each corner"
 	@echo "make model           protocol models (outside CI)"
+	@echo "make flat-timing     flat timing of both final levels in every mode and corner"
+	@echo "make vt-mix          SLVT share of each level and of the whole engine"
+	@echo "make flat-timing-case, vt-mix-case"
+	@echo "                     bad inputs that those checks must refuse"
 	@echo "make scan-chains     chain description of both routed levels"
 	@echo "make scan-sim-part   scan shift simulation of the routed partition (also scan-sim-top)"
 	@echo "make reset-sim-part  four-state reset simulation of the routed partition (also reset-sim-top)"
