@@ -221,6 +221,54 @@ Second review
        output beat is held until accepted and cleared only by pix_rst_n.
      - Top core_reset and pixel_reset runs with their port checks across each reset. Passed.
 
+Staging write buffer review
+---------------------------
+
+The write buffer that closed R12 changed the top's structure, so it was reviewed again from the
+requirements, the plan and the changed sections of *Oise-MPR specification* by a reviewer with no
+part in it. Cases that held: one access per macro per cycle, no beat for a slot under broadcast, slot
+reuse, both resets with beats buffered, error beats, the rready rule never losing a beat, the pool
+bound of 11 beats in the engine, no deadlock or starved broadcast, and the 6-cycle fill budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and state
+   * - W1
+     - An interconnect reset 0.2 cycle after a frame's last RLAST turns that finished read into an
+       error brick, because two of its beats were still in the buffer. The window from RLAST to
+       the 16th write grew from 7 to 18 cycles.
+     - minor
+     - *Oise-MPR interface* says that a read counts as in flight until its 16 beats are written,
+       up to about 20 cycles after RLAST.
+     - A top run with axi_rst_n just after a frame's last RLAST, expecting tuser[1]. Open: the
+       review's own run shows it, and the testbench has no such case yet.
+   * - W2
+     - m_axi_rready was low in cycles in which a beat could have been taken (5 of 7 refusals with
+       seed 1), against the interface text "could not take another beat".
+     - minor
+     - *Oise-MPR interface* states the registered rule with the pool of 8 entries. The RTL keeps
+       the rule, which leaves the rready path 157 ps of slack.
+     - Interface text changed. Passed: the misses run still reaches 99.66% and 99.95%.
+   * - W3
+     - No run resets either domain while the buffer holds beats, so the clearing of the pool and
+       head registers is not tested.
+     - minor
+     - None in the design. The review's own run with 5 pool entries used and both heads full
+       passed for each reset.
+     - Core and interconnect resets at 4 or more pool entries under a saturated fill bus in the
+       top core_reset and axi_reset runs. Open.
+   * - W4
+     - The run record named the simulator's seed where the figures follow the testbench's +seed.
+     - minor
+     - Run record corrected.
+     - Passed.
+
 Protocol models
 ---------------
 

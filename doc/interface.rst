@@ -411,9 +411,11 @@ outstanding is a protocol fault of the interconnect, and an RTL assertion report
 response on any beat makes the whole brick an error brick for each partition that takes it.
 
 m_axi_arvalid, once high, stays high with a stable request until m_axi_arready, through a core reset
-as well. Only an interconnect reset drops it. m_axi_rready is high except during a core reset,
-during an interconnect reset, and while the R input register and the staging write buffer could not
-take another beat.
+as well. Only an interconnect reset drops it. m_axi_rready is low during a core reset and
+during an interconnect reset. Otherwise it comes from a register and is high in a cycle only if, at
+the edge before, the write buffer's pool of 8 entries had a free entry for the beat in the R input
+register and one more for a beat taken in that cycle. It can therefore be low in a cycle in which a
+head register could have taken the beat.
 
 Partition ports
 ---------------
@@ -689,7 +691,7 @@ m_out_tvalid may rise. Every port of the top is taken low within 4 edges and is 
    * - m_axi_rready
      - rst_n or axi_rst_n
      - the 2nd or 3rd edge
-     - the 18th or 19th edge, unless the write buffer is full
+     - the 18th or 19th edge
    * - m_axi_arvalid
      - axi_rst_n
      - the 3rd or 4th edge, withdrawing an offered request
@@ -728,9 +730,9 @@ Core reset alone
      - m_axi_rready is low.
      - m_axi_rready is high. Beats on a stale ID are accepted and discarded up to its RLAST.
    * - m_out_*
-     - A beat offered before the reset stays offered until accepted. From the 3rd or 4th edge of
-       pix_clk after the core enters reset no new beat is offered, and the beats left in the FIFO
-       are discarded.
+     - A beat offered before the reset stays offered until accepted. From the 3rd, 4th or 5th
+       edge of pix_clk after the core enters reset no new beat is offered, and the beats left in the
+       FIFO are discarded.
      - m_out_tvalid stays low until the first beat of a new frame, which carries tuser[0]. The frame
        that was in flight does not send its last beat.
 
@@ -778,7 +780,9 @@ Interconnect reset alone
      - as in normal operation
 
 Each read in flight when the interconnect reset takes hold is abandoned, and its brick is
-delivered to the partitions waiting for it as an error brick. Misses that need a new read wait until
+delivered to the partitions waiting for it as an error brick. A read counts as in flight until its
+16 beats are written into the staging SRAMs, which can be up to about 20 cycles after its RLAST under
+a saturated fill bus, so a read that ended just before the reset can still end as an error brick. Misses that need a new read wait until
 the reset ends. The frame in flight then completes, and its last beat carries tuser[1].
 
 Partition reset
@@ -897,8 +901,9 @@ No port has a timeout, and back-pressure on any port loses no data.
    * - m_axi_rvalid with gaps
      - The broadcast of a brick starts only when its 16 beats are staged, so gaps only delay it.
    * - m_axi_rready low (from the engine)
-     - The R input register and the staging write buffer are full, because broadcast reads take the
-       staging SRAMs first. m_axi_rready rises again as soon as an entry frees.
+     - The staging write buffer's pool has fewer than two free entries, counting the beat in the
+       R input register, because broadcast reads take the staging SRAMs first. m_axi_rready rises
+       in the cycle after the pool has room again.
    * - s_cmd_tready low (from the engine)
      - During a core reset, or while a START waits for the previous frame.
    * - res_ready low (partition)

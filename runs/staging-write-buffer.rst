@@ -29,7 +29,7 @@ Write buffer                        Seed 1      Seed 2      Top cells        Top
 8 shared entries, 2 head registers  99.66%      99.95%      27,410           9,687.7
 ==================================  ==========  ==========  ===============  ==================
 
-The seeds are those of the four-state simulator. The sign-off command's bench run gave 99.95%.
+The seeds are the testbench's ``+seed`` values. The sign-off command's bench run gave 99.95%.
 Every run of the top testbench passes in both simulators. The cells and area are from synthesis,
 SRAMs included. Over seeds 1 to 8 the lowest R acceptance is 99.66%.
 
