@@ -97,7 +97,7 @@ $(TOP_ROUTE_DIR)/done: $(TOP_ROUTE_DIR)/grt.done
 	touch $@
 
 # Final database, netlist and GDS
-final-top: $(TOP_FINAL_DIR)/done
+final-top: $(TOP_FINAL_DIR)/done synth-top
 	@mkdir -p $(BUILD)/mpr_top/final
 	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.def $(BUILD)/mpr_top/final/mpr_top.def
 	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.gds $(BUILD)/mpr_top/final/mpr_top.gds

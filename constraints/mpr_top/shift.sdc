@@ -28,3 +28,12 @@ set pixel_clock scan_clk_top
 set partition_clocks {scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}
 source constraints/mpr_top/ports.sdc
 source constraints/mpr_top/resets.sdc
+
+# Partition data inputs
+# In shift every partition register takes its scan input, so nothing is captured from the partition's
+# functional inputs. The partition's timing model is written in the functional mode and keeps the setup
+# arcs of those inputs, which would hold the fill and configuration paths from the top's group to the
+# 800 ps that u_part0 rises after it. Their setup is not checked in this mode, and their hold still is.
+# The exception names the pins as a path passes through them, so that it also holds in flat timing,
+# where they are hierarchical.
+set_false_path -setup -through [get_pins {u_part*/cfg_* u_part*/fill_* u_part*/res_ready u_part*/miss_ready u_part*/rst_n}]

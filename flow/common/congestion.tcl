@@ -17,6 +17,8 @@ while {[gets $log line] >= 0} {
     set in_table 1
   } elseif {$in_table && [regexp {^Total\s+\d+\s+(\d+)\s.*/\s*(\d+)\s*$} $line -> routed_demand overflow]} {
     set in_table 0
+  } elseif {[regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; (.*)$} $line -> \
+      final_edges final_tracks final_state]} {
   }
 }
 close $log
@@ -25,6 +27,9 @@ if {$overflow eq ""} {
   exit 1
 }
 puts "congestion: global route overflow $overflow tracks of a demand of $routed_demand"
+if {[info exists final_state]} {
+  puts "congestion: after the repairs' reroutes, $final_edges gcell edges exceed the adjusted capacity by $final_tracks tracks, $final_state"
+}
 
 # Tile the die and count each layer's tracks per tile
 # A tile's capacity on a layer is its tracks times its length, less the part that a macro blocks on
@@ -147,8 +152,10 @@ puts [format "congestion: fullest tile %.0f%% (%s)" $worst $worst_place]
 
 # Judge the overflow
 # A few gcell edges over the adjusted capacity are left to the detailed router, whose violations are
-# counted after it. More than one track in 10,000 of the demand stops the run here.
-if {$overflow > $routed_demand / 10000} {
+# counted after it. More than one track in 10,000 of the demand stops the run here, unless the reroutes
+# after the repairs left every such edge with free tracks of the layer's full capacity.
+set physical_room [expr {[info exists final_state] && $final_state eq "all have free tracks."}]
+if {$overflow > $routed_demand / 10000 && !$physical_room} {
   puts "congestion: FAIL, $overflow tracks overflow, over one in 10,000 of the demand"
   exit 1
 }

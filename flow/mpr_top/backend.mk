@@ -26,5 +26,6 @@ export ADDITIONAL_GDS = $(MPR_PART_GDS)
 
 # Global route
 # The route finishes even where it overflows, so that the congestion script can map the overflow. The
-# stage then stops on that script's verdict, before detailed routing.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# stage then stops on that script's verdict, before detailed routing. The overflow was still falling at
+# the stock 30 rounds (from 5,925 to 130 tracks), so the router gets 60.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose -allow_congestion

@@ -90,6 +90,88 @@ foreach entry $::partition_clock_pins {
   puts [format "cts: %s trunk of %.1f um from %s" $part_name [expr {double($length) / $dbu}] [$mux getName]]
 }
 
+# proc nearest_row_point: the site nearest to x y where a cell of the given width fits in its row
+proc nearest_row_point {x y width} {
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set row_x [expr {[$box xMin] + ($row_x - [$box xMin]) / $site_width * $site_width}]
+    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $row_x [$box yMin]]
+    }
+  }
+  lrange $best 1 2
+}
+
+# Rebuild the scan clock stems
+# The functional constraints hold the scan clocks low, so the tree builder leaves their ports alone and
+# placement buffered them as long data nets. In shift that put the core multiplexer 200 ps behind the
+# pixel multiplexer, both on scan_clk_top. Each stem is rebuilt like clk's, with one SLVT BUFx12 at the
+# port and one beside its multiplexers, and kept from later repair.
+proc stem_sinks {net buffers_name sinks_name} {
+  upvar $buffers_name buffers $sinks_name sinks
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      stem_sinks [[output_of $inst] getNet] buffers sinks
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+
+set ::stem_nets {}
+foreach port {scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set buffers {}
+  set sinks {}
+  stem_sinks $net buffers sinks
+  foreach sink $sinks {
+    $sink disconnect
+  }
+  foreach buffer $buffers {
+    set output_net [[output_of $buffer] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
+  set sink_x 0
+  set sink_y 0
+  foreach sink $sinks {
+    lassign [pin_centre $sink] x y
+    incr sink_x $x
+    incr sink_y $y
+  }
+  set sink_x [expr {$sink_x / [llength $sinks]}]
+  set sink_y [expr {$sink_y / [llength $sinks]}]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set stem_net [odb::dbNet_create $block "${port}_stem"]
+  set sink_net [odb::dbNet_create $block "${port}_stem_leaf"]
+  foreach {name input output x y} [list "${port}_stem_root" $net $stem_net $port_x $port_y \
+      "${port}_stem_leaf_buffer" $stem_net $sink_net $sink_x [expr {$sink_y - round(1.0 * $dbu)}]] {
+    lassign [nearest_row_point $x $y [$buffer_master getWidth]] row_x row_y
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation $row_x $row_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+  }
+  foreach sink $sinks {
+    $sink connect $sink_net
+  }
+  lappend ::stem_nets $net $stem_net $sink_net
+  puts "cts: $port stem rebuilt, [llength $buffers] placement buffers removed, [llength $sinks] multiplexer inputs"
+}
+
 # Find the core tree root
 set core_mux [$block findInst {u_clock_reset.u_core_clock_mux.u_mux}]
 if {$core_mux eq "NULL"} {
@@ -144,22 +226,6 @@ if {![llength $leaves]} {
   error "cts: no ungated leaf buffer on the core tree"
 }
 puts "cts: [llength $leaves] ungated leaf buffers on the core tree"
-
-# proc nearest_row_point: the site nearest to x y where a cell of the given width fits in its row
-proc nearest_row_point {x y width} {
-  set best {}
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    set site_width [[$row getSite] getWidth]
-    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
-    set row_x [expr {[$box xMin] + ($row_x - [$box xMin]) / $site_width * $site_width}]
-    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
-    if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance $row_x [$box yMin]]
-    }
-  }
-  lrange $best 1 2
-}
 
 # Give each staging SRAM a leaf buffer of its own
 # It is fed from the parent of the nearest ungated leaf, one level as deep as the register leaves.
@@ -248,6 +314,30 @@ for {set step 0} {$step < 12} {incr step} {
   estimate_parasitics -placement
 }
 
+# Balance the pixel tree against the core tree
+# In shift both trees run on scan_clk_top, so the pixel flops and the core flops are one group, and the
+# output FIFO's pointers cross between them. The pixel tree is far smaller and clocked about 300 ps
+# earlier, which broke hold on those paths and at the pixel tree's scan output, so its root is delayed
+# until its flops' mean arrival is within 15 ps of the core flops'.
+set pixel_mux [$block findInst {u_clock_reset.u_pixel_clock_mux.u_mux}]
+if {$pixel_mux eq "NULL"} {
+  error "cts: no pixel clock multiplexer"
+}
+set pixel_root [[$pixel_mux findITerm Y] getNet]
+for {set step 0} {$step < 20} {incr step} {
+  set arrivals [lmap pin [all_registers -clock pix_clk -clock_pins] { get_property $pin arrival_max_rise }]
+  set pixel_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set difference [expr {[core_flop_mean] - $pixel_mean}]
+  puts [format "cts: pixel flop mean %.1f ps, %.1f ps before the core flops" $pixel_mean $difference]
+  if {$difference <= 15.0} {
+    break
+  }
+  lassign [pin_centre [$pixel_mux findITerm Y]] x y
+  add_buffer $pixel_root "pixel_clock_delay_$step" [expr {$x + round(1.5 * $dbu)}] $y BUFx12_ASAP7_75t_R
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Free the test controls
 # The functional constraints hold test_mode and scan_en low, which hides the scan paths from QN to SI.
 # Freed, their hold is repaired at the full clock rate, which covers the slower shift mode too.
@@ -260,8 +350,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair long nets, then setup and hold at both corners
+set_dont_touch [get_nets [lmap net $::stem_nets { $net getName }]]
 repair_design
 repair_timing_helper
+detailed_placement
+
+# Repair hold at the partitions' scan inputs
+# In shift a partition's scan clock reaches no register of the top, so its scan ports count from the
+# clock's edge at the port, while the functional constraints count them from the core flops' mean
+# arrival. Their minimum delay is set here as in shift, and hold is repaired again.
+set_input_delay -clock clk -min 0 [get_ports {scan_in_p0[*] scan_in_p1[*] scan_in_p2[*] scan_in_p3[*]}]
+estimate_parasitics -placement
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
