@@ -7,6 +7,7 @@ include model/model.mk
 include tools/sim.mk
 include tools/netlist_sim.mk
 include scripts/checks.mk
+include scripts/ir.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -33,6 +34,12 @@ help:
 	@echo "make reset-sim-part  four-state reset simulation of the routed partition (also reset-sim-top)"
 	@echo "make scan-sim-part-case, scan-sim-top-case, reset-sim-part-case, reset-sim-top-case"
 	@echo "                     bad inputs that those simulations must refuse"
+	@echo "make sim-shift       shift testbenches of both levels in the four-state simulator"
+	@echo "make power-part-shift, power-top-shift, power-top-hit"
+	@echo "                     power and IR runs of the shift and all-hit configurations"
+	@echo "make ir-sum          IR drop of both levels at peak, per rail and mode (ir-sum-case: bad inputs)"
+	@echo "make bumps-top       bump feed points of the top from its final DEF"
+	@echo "make ir-maps         drop maps of both levels and modes for the documents"
 
 # Function checks
 function-part:
@@ -44,7 +51,7 @@ function-top:
 
 # Landing checks
 EARLY_JOBS = $(SIGNOFF_JOBS)
-ci: function-part function-top sim-part sim-top gpl-part gate-case equiv-part place-part \
+ci: function-part function-top sim-part sim-top sim-shift ir-sum-case gpl-part gate-case equiv-part place-part \
   check-floorplan-part check-floorplan-case early-part early-top
 	@echo "ci: every landing check passed"
 

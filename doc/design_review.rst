@@ -39,8 +39,9 @@ First review
      - Two windows in the workload (all-hit and full-rate fill). The peak takes the partitions
        from the first and the fill path from the second, with 6.15 mW added to each staging SRAM.
        The IR script scales the measured drop by peak over measured power and by 1.25.
-     - Power report of the fill window and the IR summing script. Open: both workload runs print
-       their windows, and the power report and the IR script do not exist yet.
+     - Power report of the fill window and the IR summing script. Done: the top's fill-window
+       run counts each staging SRAM at 9 mW, and ``make ir-sum`` prints P_measured, P_peak, the
+       factor and the summed drop per rail and mode (*Oise-MPR power and IR drop*).
    * - R3
      - Scaled to about 3 W/mm2 over the partitions, the top needs about 2.5% of drop against a
        1.8% share, while the partition uses less than half of its own.
@@ -48,7 +49,8 @@ First review
      - The 3% budget is split as 2.5% for the top and 0.5% inside a partition. The top grid uses
        full-width M8 and M9 straps, M7 over the partitions and a feed under every pad.
      - IR run of the floorplanned top grid before placement, then the IR check at both levels
-       and the summing script in both modes. Open: no result recorded.
+       and the summing script in both modes. Open: the IR check passes at both levels in both
+       modes, but the functional VDD sum is 3.23% (partition 0.71%, top 2.53%), over 3%.
    * - R4
      - A reset of one clock domain alone corrupts the output FIFO: stale beats after a core reset,
        repeated beats and shifted tlast after a pixel reset.

@@ -14,6 +14,8 @@ clock.
   the top and of a partition, and the outcome wherever requests meet.
 - `Oise-MPR integration notes <integration.rst>`_ are for the SoC team: clocks, resets, port
   budgets, test, power and the hand-off views.
+- `Oise-MPR power and IR drop <power.rst>`_ gives the workloads, the peak loads and the IR sum
+  over both levels in both modes, with their results and drop maps.
 - `Oise-MPR verification plan <verification.rst>`_ lists the reference model, the testbench
   runs and their results, the RTL assertions, the sign-off checks and the project's own checks.
 - `Design review <design_review.rst>`_ keeps the faults that the reviews and the protocol models

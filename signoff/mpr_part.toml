@@ -22,6 +22,16 @@ sdc = ["constraints/mpr_part/shift.sdc"]
 name = "capture"
 sdc = ["constraints/mpr_part/capture.sdc"]
 
+# Functional workload
+# The partition's peak load is all-hit streaming, so power and IR drop are taken over the workload's
+# all-hit window. Fill beats take bank cycles that hits would otherwise use, so the fill window loads
+# the partition no more.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "hit_window_start_ns"
+to_ns = "hit_window_end_ns"
+
 # Port budgets
 # Every partition pin is registered on both sides of the boundary, so the period is split with 60%
 # for the partition's own side and the rest for the top's wire and register.

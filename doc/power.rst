@@ -1,0 +1,306 @@
+Oise-MPR power and IR drop
+==========================
+
+The engine has one supply, VDD, and its ground, VSS, each fed from its own bump array. The static
+drop on each rail is limited to 3% of the supply at 1.25 times each mode's peak load, from the bumps
+to the cells. The partition and the top are signed off separately, so the limit is shared between
+them: 2.5% for the top, from the bumps to the partition power pins, and 0.5% inside a partition
+(*Oise-MPR specification*, section Power grid and IR drop).
+
+The sign-off command measures the drop of one level at the power of a simulated workload, on the
+routed layout with extracted parasitics, at the typical corner (0.7 V), and holds it to 2.4%. The
+project's IR sum then scales each level's drop from the measured power to the mode's peak power and
+by 1.25, adds the two levels, and holds the sum to 3% on each rail in each mode.
+
+Workloads
+---------
+
+Each level has one configuration for each workload, all with the locked limits of its level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 26 40
+
+   * - Configuration
+     - Mode
+     - Workload run
+     - Window
+   * - signoff/mpr_part.toml
+     - func
+     - partition testbench, test=workload
+     - all-hit window (FIGURE ``hit_window_start_ns`` to ``hit_window_end_ns``)
+   * - signoff/mpr_part_shift.toml
+     - shift
+     - partition shift testbench
+     - chains full (FIGURE ``shift_window_start_ns`` to ``shift_window_end_ns``)
+   * - signoff/mpr_top.toml
+     - func
+     - top testbench, test=workload
+     - fill window, 2467 to 6331 ns
+   * - signoff/mpr_top_hit.toml
+     - func
+     - top testbench, test=workload
+     - all-hit window, 483 to 2233 ns (power only)
+   * - signoff/mpr_top_shift.toml
+     - shift
+     - top shift testbench
+     - chains full (FIGURE ``shift_window_start_ns`` to ``shift_window_end_ns``)
+
+The top testbench gives its window bounds only in its log lines (``workload: all-hit window ... from
+X ns to Y ns`` and ``workload: fill window from X ns to Y ns``), so the top's windows are written as
+times. You must renew them whenever the testbench or the RTL moves a window. The IR sum reads the
+same log lines in each run and refuses power that was counted outside its window.
+
+In the fill window a fill beat is on the bus in every cycle and both staging SRAMs are accessed in
+every cycle. The SRAM Liberty charges 1.345 pJ at every clock edge, accessed or not (2.85 mW at
+1.06 GHz), so signoff/mpr_top.toml adds 6.15 mW to each staging SRAM in the functional mode to reach
+9 mW. The brick cache banks need nothing added.
+
+Shift workload
+~~~~~~~~~~~~~~
+
+The shift testbenches (tb/mpr_part_shift_tb.sv and tb/mpr_top_shift_tb.sv, listed in
+designs/mpr_part_shift.json and designs/mpr_top_shift.json) hold the design in shift and drive each
+scan input from its own 16-bit maximal LFSR. Such a sequence changes in half of its cycles, and
+every flop of a chain holds a delayed copy of it, so about half of every group's flops change in
+each cycle. At the top, test_mode and scan_en are high before any clock runs, clk and pix_clk stay
+low, and the five scan clocks run at 4.0 ns with their rising edges 0.8 ns apart. The resets are
+held for the first 64 cycles.
+
+Each testbench traces every chain from its scan output: it finds the lag and polarity at which the
+output repeats the input. An output that moves and repeats its input at no lag up to the longest
+accepted chain fails the run, and so does an unknown output after the chains are full. On the RTL
+the scan outputs are tied low, so no chain is found and only this is checked. The power runs ask
+for the chains (``+chains=8`` at the partition, ``+top_chains=8 +part_chains=32`` at the top), so
+on the routed netlist a missing chain fails the power check. Power is counted from the cycle at which
+the longest accepted chain is full (1,024 flops at the partition, 2,048 at the top) to the end of the
+run, and the partition testbench also checks that 40 to 60% of a chain's flops change in every
+cycle of that window.
+
+At the top, the partitions shift as their routed netlist, which signoff/mpr_top_shift.toml names as
+the partition's model. Their RTL has no chains, and its assertions would read the shifted data at
+its inputs as traffic.
+
+Peak load
+---------
+
+The functional peak is all-hit streaming with fills at full rate. No single window gives both,
+because each fill beat takes a bank cycle from the hits. The peak is therefore built from the two
+windows of the workload, and the shift peak from the shift workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Mode
+     - Level
+     - P_peak
+   * - func
+     - partition
+     - the partition's power in the all-hit window
+   * - func
+     - top
+     - the fill-window power, with each partition at the partition's P_peak and every other
+       instance at the larger of its fill-window and all-hit power
+   * - shift
+     - partition
+     - the partition's power in the shift window
+   * - shift
+     - top
+     - the shift-window power, with each partition at the partition's shift P_peak
+
+For the top in the functional mode this is
+
+  P_peak = P_fill + n x (P_part - P_counted) + sum of max(0, p_hit(i) - p_fill(i))
+
+where P_fill is the power of the fill-window run, n the number of partitions, P_part the
+partition's P_peak, P_counted the power that the run counted for each partition, and p_hit(i) and
+p_fill(i) the power of instance i in the two runs (power/instances.tsv in each sign-off folder).
+The AXI reader, staging buffer and fill path are loaded most in the fill window, and the output
+merge in the all-hit window, so each is taken at its own peak. The staging SRAMs' 6.15 mW is part
+of P_fill. A top run counts each partition with the power of the partition's own sign-off run, or
+with ``macro_mw`` in shift, and the term with P_counted corrects the top's figure where that run
+used another window.
+
+The IR sum
+----------
+
+For each mode and each rail, the sum is
+
+  drop = 1.25 x (d_part x P_peak,part / P_measured,part + d_top x P_peak,top / P_measured,top)
+
+where d is the drop that the sign-off command measured at its level, in percent of the supply. The
+drop is linear in the load, so the scaling gives the drop at 1.25 times the peak. The sum must be at
+most 3%. scripts/ir_sum.py prints P_measured, P_peak and the factor of each level, and the scaled
+drop of each level against its share and the sum, for each rail and mode. It fails on a sum over 3%,
+on a missing report, figure or drop, on power of the wrong mode, on power counted outside its window,
+and on top runs whose instances differ.
+
+Bump feed points
+~~~~~~~~~~~~~~~~
+
+The top configurations include signoff/mpr_top.bumps.toml, which gives the feed points of both
+rails. scripts/bump_sources.py writes it from the top's DEF with the floorplan IR run's numbers: a
+50 um bump pitch about the die centre, VDD 12.5 um below and left of the centre and VSS as far
+above and right, so the rails are 25 um apart in x and y. Each 16 um pad is fed at every M9 strap
+of its rail that runs under it. For the same floorplan it gives exactly the points of the floorplan
+IR run. ``make ir-sum`` first compares the file with the final DEF and fails if they differ.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Command
+     - Does
+   * - ``make bumps-top``
+     - writes signoff/mpr_top.bumps.toml from build/mpr_top/final/mpr_top.def
+   * - ``make power-part-shift``
+     - power and IR of the partition in shift
+   * - ``make power-top-hit``
+     - power of the top in the all-hit window
+   * - ``make power-top-shift``
+     - power and IR of the top in shift
+   * - ``make ir-sum``
+     - checks the feed points and sums the drop of both levels in both modes
+   * - ``make ir-sum-case``
+     - four bad inputs that the sum and the feed point check must refuse (tests/cases/ir_sum)
+   * - ``make ir-maps``
+     - draws the drop maps below from the same runs (needs matplotlib)
+   * - ``make sim-shift``
+     - both shift testbenches on the RTL in the four-state simulator
+
+The sum reads the whole sign-off runs of both levels for the functional mode, and the folders
+build/signoff/mpr_part_shift, mpr_top_hit and mpr_top_shift for the others. Point IR_PART_FUNC,
+IR_PART_SHIFT, IR_TOP_FUNC, IR_TOP_HIT and IR_TOP_SHIFT at other folders to sum other runs.
+
+Results
+-------
+
+Each configuration was run with ``--only power,ir`` (``--only power`` for signoff/mpr_top_hit.toml)
+on the routed partition and the routed top, and the sum was taken over those five runs. The whole
+sign-off runs of that state took their power over other windows, so the sum was pointed at these
+runs with the IR_* variables. The drops are in percent of the 0.7 V supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 16 16 16 16
+
+   * - Configuration
+     - Mode
+     - P_measured (mW)
+     - P_peak (mW)
+     - VDD drop
+     - VSS drop
+   * - signoff/mpr_part.toml
+     - func
+     - 31.31
+     - 31.31
+     - 0.566% (3.96 mV)
+     - 0.389% (2.73 mV)
+   * - signoff/mpr_part_shift.toml
+     - shift
+     - 12.69
+     - 12.69
+     - 0.150% (1.05 mV)
+     - 0.117% (0.82 mV)
+   * - signoff/mpr_top.toml
+     - func
+     - 167.54
+     - 168.87
+     - 2.004% (14.0 mV)
+     - 1.568% (11.0 mV)
+   * - signoff/mpr_top_hit.toml
+     - func
+     - 141.39
+     -
+     -
+     -
+   * - signoff/mpr_top_shift.toml
+     - shift
+     - 63.46
+     - 63.46
+     - 0.487% (3.41 mV)
+     - 0.533% (3.73 mV)
+
+The top's functional P_peak is 1.33 mW above its fill-window power: 0.79 mW because the top run
+counted each partition with the 31.11 mW of the partition's whole sign-off run, which averaged the
+whole workload, and 0.54 mW for cells, mostly of the output side, that the all-hit window loads more.
+Each staging SRAM counts 9.5 mW in the fill window, 3.3 mW from its Liberty and 6.15 mW added. The
+partition measured 30.18 mW over its fill window, less than over its all-hit window, which
+confirms that the all-hit window is the partition's peak. Every chain was found in both shift runs:
+8 of 708 or 709 flops in the partition, and at the top 7 of 1,071 to 1,075 flops and one of 94 on the
+pixel tree, besides the 32 partition chains.
+
+.. code-block:: text
+
+   ir-sum: func part P_measured 31.31 mW, P_peak 31.31 mW, factor 1.250 (mpr_part)
+   ir-sum: func top P_measured 167.54 mW, P_peak 168.87 mW, factor 1.260 (mpr_top)
+   ir-sum: func VDD part 0.708% of its 0.5% share, top 2.525% of its 2.5% share, sum 3.233% (limit 3.0%): FAIL
+   ir-sum: func VSS part 0.487% of its 0.5% share, top 1.976% of its 2.5% share, sum 2.463% (limit 3.0%): PASS
+   ir-sum: shift VDD part 0.187% of its 0.5% share, top 0.609% of its 2.5% share, sum 0.796% (limit 3.0%): PASS
+   ir-sum: shift VSS part 0.146% of its 0.5% share, top 0.667% of its 2.5% share, sum 0.813% (limit 3.0%): PASS
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 18 18 18 24
+
+   * - Mode
+     - Rail
+     - Partition
+     - Top
+     - Sum
+     - Verdict
+   * - func
+     - VDD
+     - 0.708%
+     - 2.525%
+     - 3.233%
+     - fails, over 3%
+   * - func
+     - VSS
+     - 0.487%
+     - 1.976%
+     - 2.463%
+     - passes
+   * - shift
+     - VDD
+     - 0.187%
+     - 0.609%
+     - 0.796%
+     - passes
+   * - shift
+     - VSS
+     - 0.146%
+     - 0.667%
+     - 0.813%
+     - passes
+
+The functional VDD sum misses the limit by 0.23%, and both levels are over their shares on VDD.
+Both worst points are small hot spots of clock buffers, not the grid as a whole. In the partition,
+the four BUFx12 bank clock buffers stand side by side at (48.8, 65.6) um, at the row ends beside the
+banks. Away from that spot no cell drops more than 0.77 mV (0.11%). In the top, the worst cells are
+the clock and repair buffers in the strip east of the staging SRAMs, at (142.9, 86.1) um, where 177
+cells drop more than 10 mV against 8.7 mV at the 99th percentile. Spreading the bank clock buffers,
+or more M5 and M6 straps in that strip, are the likely fixes. signoff/pending lists the miss as
+``ir-sum/func/VDD``. The sign-off command's own IR check passes at both levels in both modes.
+
+Note that the sum adds each level's worst point, although the two lie in different places, as the
+specification's budget does.
+
+Drop maps
+---------
+
+Each map shows the worst drop in each 2 um square of a level, on a square-root scale, with both rails
+on one scale. The top's analysis draws each partition's current at one point of the partition, which
+shows as a dot, and leaves the area over the partitions blank.
+
+.. image:: images/ir_part_func.png
+.. image:: images/ir_part_shift.png
+.. image:: images/ir_top_func.png
+.. image:: images/ir_top_shift.png
+
+The power and drop figures rest on the SRAMs' Liberty and on the added staging power, and are
+estimates.

@@ -1,0 +1,70 @@
+# Power and IR drop in both modes
+
+# Sign-off folders that the sum reads
+# The functional figures come from the whole runs of both levels, and the shift and all-hit figures from the
+# variant configurations' own folders. Point these at other folders to sum other runs.
+IR_PART_FUNC ?= $(BUILD)/signoff/mpr_part
+IR_PART_SHIFT ?= $(BUILD)/signoff/mpr_part_shift
+IR_TOP_FUNC ?= $(BUILD)/signoff/mpr_top
+IR_TOP_HIT ?= $(BUILD)/signoff/mpr_top_hit
+IR_TOP_SHIFT ?= $(BUILD)/signoff/mpr_top_shift
+IR_JOBS ?= 4
+IR_TOP_DEF ?= $(BUILD)/mpr_top/final/mpr_top.def
+IR_CASE = tests/cases/ir_sum
+
+.PHONY: power-part-shift power-top-hit power-top-shift bumps-top ir-sum ir-sum-case ir-maps
+
+# Variant runs
+power-part-shift:
+	$(SIGNOFF) run signoff/mpr_part_shift.toml --only power,ir -j $(IR_JOBS) --out $(IR_PART_SHIFT)
+
+power-top-hit:
+	$(SIGNOFF) run signoff/mpr_top_hit.toml --only power -j $(IR_JOBS) --out $(IR_TOP_HIT)
+
+power-top-shift:
+	$(SIGNOFF) run signoff/mpr_top_shift.toml --only power,ir -j $(IR_JOBS) --out $(IR_TOP_SHIFT)
+
+# Bump feed points
+# Write them again whenever the top's die or M9 straps change, since every top configuration includes them.
+bumps-top:
+	python3 scripts/bump_sources.py --def $(IR_TOP_DEF) --out signoff/mpr_top.bumps.toml
+
+# Drop of both levels at peak
+ir-sum:
+	python3 scripts/bump_sources.py --def $(IR_TOP_DEF) --out signoff/mpr_top.bumps.toml --check
+	python3 scripts/ir_sum.py --part-func $(IR_PART_FUNC) --part-shift $(IR_PART_SHIFT) --top-func $(IR_TOP_FUNC) \
+	  --top-hit $(IR_TOP_HIT) --top-shift $(IR_TOP_SHIFT)
+
+# Bad inputs for the sum
+# The cases sum to 3.4% on VDD in the functional mode, lack the top's shift run, count the top's power past
+# the end of the fill window, and give a die whose bumps differ from the committed feed points. Each must fail.
+ir-sum-case:
+	@mkdir -p $(BUILD)
+	@echo "ir-sum-case: VDD over the limit"
+	@python3 scripts/ir_sum.py --part-func $(IR_CASE)/part_func --part-shift $(IR_CASE)/part_shift \
+	  --top-func $(IR_CASE)/top_func --top-hit $(IR_CASE)/top_hit --top-shift $(IR_CASE)/top_shift \
+	  --config-dir $(IR_CASE) > $(BUILD)/ir_sum_case.log; status=$$?; cat $(BUILD)/ir_sum_case.log; \
+	  test $$status -ne 0 && grep -q "^ir-sum: func VDD .*: FAIL$$" $(BUILD)/ir_sum_case.log
+	@echo "ir-sum-case: top shift run missing"
+	@python3 scripts/ir_sum.py --part-func $(IR_CASE)/part_func --part-shift $(IR_CASE)/part_shift \
+	  --top-func $(IR_CASE)/top_func --top-hit $(IR_CASE)/top_hit --top-shift $(IR_CASE)/absent \
+	  --config-dir $(IR_CASE) > $(BUILD)/ir_sum_case.log; status=$$?; cat $(BUILD)/ir_sum_case.log; \
+	  test $$status -ne 0 && grep -q "^ir-sum: FAIL, .*absent/report.json does not exist" $(BUILD)/ir_sum_case.log
+	@echo "ir-sum-case: top power counted past the end of the fill window"
+	@python3 scripts/ir_sum.py --part-func $(IR_CASE)/part_func --part-shift $(IR_CASE)/part_shift \
+	  --top-func $(IR_CASE)/top_func_stale --top-hit $(IR_CASE)/top_hit --top-shift $(IR_CASE)/top_shift \
+	  --config-dir $(IR_CASE) > $(BUILD)/ir_sum_case.log; status=$$?; cat $(BUILD)/ir_sum_case.log; \
+	  test $$status -ne 0 && grep -q "^ir-sum: FAIL, .*counted from 2462 to 6944 ns, but the fill window" $(BUILD)/ir_sum_case.log
+	@echo "ir-sum-case: feed points of another die"
+	@python3 scripts/bump_sources.py --def $(IR_CASE)/small_die.def --out signoff/mpr_top.bumps.toml --check \
+	  > $(BUILD)/ir_sum_case.log; status=$$?; cat $(BUILD)/ir_sum_case.log; \
+	  test $$status -ne 0 && grep -q "does not match .*: FAIL$$" $(BUILD)/ir_sum_case.log
+	@echo "ir-sum-case: PASS, every bad input was refused"
+
+# Drop maps for the documents
+ir-maps:
+	@python3 -c "import matplotlib" 2> /dev/null || { echo "ir-maps: install matplotlib (python3 -m pip install matplotlib)"; exit 1; }
+	python3 scripts/ir_map.py --run $(IR_PART_FUNC) --title "mpr_part, functional, all-hit window" --out doc/images/ir_part_func.png
+	python3 scripts/ir_map.py --run $(IR_PART_SHIFT) --title "mpr_part, shift" --out doc/images/ir_part_shift.png
+	python3 scripts/ir_map.py --run $(IR_TOP_FUNC) --title "mpr_top, functional, fill window" --out doc/images/ir_top_func.png
+	python3 scripts/ir_map.py --run $(IR_TOP_SHIFT) --title "mpr_top, shift" --out doc/images/ir_top_shift.png

@@ -1,0 +1,48 @@
+# Oise-MPR top (mpr_top) in the all-hit window: power
+include = ["signoff/mpr_top.limits.toml", "signoff/mpr_top.bumps.toml"]
+design = "design.json"
+
+related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
+
+[vars]
+part_views = "build/mpr_part/final"
+
+[files]
+synth = "build/mpr_top/synth/mpr_top.v"
+def = "build/mpr_top/final/mpr_top.def"
+gds = "build/mpr_top/final/mpr_top.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "mpr_part"
+lef = "$part_views/mpr_part.lef"
+gds = "$part_views/mpr_part.gds"
+lib = { slow = "$part_views/mpr_part_slow.lib", typical = "$part_views/mpr_part_typical.lib", fast = "$part_views/mpr_part_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mpr_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpr_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mpr_top/capture.sdc"]
+
+# All-hit window of the functional workload
+# The IR sum takes the top's cells from whichever of this window and the fill window (signoff/mpr_top.toml)
+# loads them more. The times are those that the workload's log gives for the window. The staging SRAMs are
+# idle here and count only with their Liberty.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = 483.0
+to_ns = 2233.0

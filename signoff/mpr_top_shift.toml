@@ -1,0 +1,59 @@
+# Oise-MPR top (mpr_top) in shift: power and IR drop
+include = ["signoff/mpr_top.limits.toml", "signoff/mpr_top.bumps.toml"]
+design = "designs/mpr_top_shift.json"
+
+related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
+
+[vars]
+part_views = "build/mpr_part/final"
+
+[files]
+synth = "build/mpr_top/synth/mpr_top.v"
+def = "build/mpr_top/final/mpr_top.def"
+gds = "build/mpr_top/final/mpr_top.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# The partitions shift in the workload as their routed netlist, because their RTL has no chains and its
+# checks would read the shifted data at its inputs as traffic.
+[[macro]]
+name = "mpr_part"
+lef = "$part_views/mpr_part.lef"
+gds = "$part_views/mpr_part.gds"
+lib = { slow = "$part_views/mpr_part_slow.lib", typical = "$part_views/mpr_part_typical.lib", fast = "$part_views/mpr_part_fast.lib" }
+model = ["$part_views/mpr_part.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mpr_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpr_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mpr_top/capture.sdc"]
+
+# Shift workload
+# Power is counted once every chain of the five stagger groups is full, while half of the flops change in
+# each cycle. Each partition counts with the power of its own shift run (signoff/mpr_part_shift.toml),
+# whose figure the IR sum compares with this one. The staging SRAMs are disabled while scan_en is high and
+# count only with their Liberty.
+[power]
+mode = "shift"
+workload = "test=shift +top_chains=8 +part_chains=32"
+from_ns = "shift_window_start_ns"
+to_ns = "shift_window_end_ns"
+macro_mw.mpr_part = 12.69
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
