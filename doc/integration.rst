@@ -84,6 +84,9 @@ then completes with its error flag instead of hanging. Where the SoC always rese
 the interconnect together, tie rst_n and axi_rst_n to one signal.
 
 In test mode the reset synchronizers are bypassed, and the tester drives the reset inputs directly.
+The bypass is a kept cell selected by test_mode alone, so tie test_mode low in functional use. A
+change of test_mode reaches every synchronous reset by two paths and may pulse it, so change
+test_mode only while the clocks are stopped, as section Test requires.
 
 Port budgets
 ------------
@@ -180,7 +183,9 @@ The engine has one supply, VDD, and its ground, VSS. Each rail needs its own bum
 block at a 50 um pitch, with VDD and VSS offset by 25 um in x and y, and 16 um pads on the M9
 straps. The engine's static IR-drop limit of 3% on each rail is counted from those bumps to its
 cells, so the drop of the package and the board comes on top of it. IR maps of the functional and
-shift modes are handed over with the views.
+shift modes are handed over with the views. The peak loads, the sum over both levels and its result
+are in *Oise-MPR power and IR drop*. On the routed design the functional VDD sum is 3.23%, over the
+limit, and the other rail and the shift mode pass.
 
 Hand-off views
 --------------

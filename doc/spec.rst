@@ -636,7 +636,48 @@ AND test_mode, so scan_en in functional mode cannot shift them. SRAM chip and wr
 forced off while scan_en is high.
 
 The output FIFO is the only crossing between clk and pix_clk. Its Gray-coded pointers and its reset
-handshake cross through two-flop synchronizers.
+handshake cross through two-flop synchronizers without a reset. Each signal that enters a
+synchronizer comes straight from one register of the sending clock, so no decode can glitch into a
+first stage. The FIFO words need no synchronizer, because the pixel side loads a word into its
+output register only after the synchronized write pointer shows it written, and the word does not
+change until the read pointer has passed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 34 22
+
+   * - Register in u_output_merge.u_fifo
+     - Clock
+     - Received by
+     - Scheme
+   * - write_gray
+     - clk
+     - g_pointer_sync[*].u_write_pointer_sync
+     - synchronizer, one a bit
+   * - read_gray
+     - pix_clk
+     - g_pointer_sync[*].u_read_pointer_sync
+     - synchronizer, one a bit
+   * - write_rst_n_late (core reset)
+     - clk
+     - u_write_reset_sync
+     - synchronizer
+   * - read_rst_n_late (pixel reset)
+     - pix_clk
+     - u_read_reset_sync
+     - synchronizer
+   * - write_reset_seen_late
+     - pix_clk
+     - u_write_reset_ack_sync
+     - synchronizer
+   * - read_reset_seen_late
+     - clk
+     - u_read_reset_ack_sync
+     - synchronizer
+   * - entries
+     - clk
+     - read_data
+     - qualified by the write pointer
 
 Resets
 ------
@@ -653,6 +694,12 @@ one or two edges therefore resets the domain completely and never leaves the out
 reset half done. A pulse that spans at least two rising edges of the domain's clock is always
 caught. A shorter pulse may be missed, and then has no effect at all. The clocks must run while a
 reset is low.
+
+The test bypass is an AO22x2 with an inverter on test_mode, instantiated in the synchronizer and
+kept from optimization in the same way as the clock multiplexers. With test_mode held low, the raw
+reset input then reaches only the first flop of its synchronizer. A plain select would be merged by
+synthesis into the logic behind it, and the raw reset would stay on data paths that case analysis
+on test_mode cannot cut.
 
 Logic that drives a port from a register follows its synchronized reset one cycle late. The port's
 ready or valid then comes straight from a flop and is low in exactly the cycles in which that logic
@@ -704,6 +751,11 @@ aborts the frame in flight, and the output resumes only with a beat that carries
 core reset alone, the pixel side finishes the beat it offers and discards the rest. After a pixel
 reset alone, the core side discards the rest of each frame that was open during the reset, and a
 frame that starts during it.
+
+The synchronized core reset is a decode of the synchronizer's flops, so the FIFO registers it once
+in clk before it crosses. The core side of the FIFO enters reset with the rest of the core, and the
+pixel side learns of it one clk cycle later. The pixel reset needs no such register, because it
+already crosses from read_rst_n_late, which also runs the read side a cycle behind its reset.
 
 Interconnect reset
 ~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-include = "signoff/mpr_top.limits.toml"
+include = ["signoff/mpr_top.limits.toml", "signoff/mpr_top.bumps.toml"]
 design = "design.json"
 
 # The five scan clocks are phased copies of one tester clock.
@@ -36,6 +36,20 @@ sdc = ["constraints/mpr_top/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/mpr_top/capture.sdc"]
+
+# Functional workload
+# Power and IR drop are taken over the workload's fill window, in which a fill beat is on the bus and both
+# staging SRAMs are accessed in every cycle. The times are those that the workload's log gives for the
+# window's first and last R beat. Each partition counts with the power of its own run, which is taken
+# over its all-hit window. The SRAM Liberty charges 2.85 mW at this clock whether or not a macro is
+# accessed, so each staging SRAM gets the rest of its 9 mW here. The bump feed points of both rails are
+# in signoff/mpr_top.bumps.toml.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = 2467.0
+to_ns = 6331.0
+macro_mw.fakeram7_256x256 = 6.15
 
 # Test port budgets
 # The tester's scan ports take a fifth of the period in the functional modes and of the 800 ps
@@ -75,13 +89,50 @@ output_ns = [0.0, 0.830]
 scheme = "reset"
 from = ["rst_n", "pix_rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "outside resets, each synchronized by a reset synchronizer in its own domain"
+reason = "outside resets, each taken only by the first stage of its own reset synchronizer, whose test bypass is a kept AO22 cell that test_mode low shuts off"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "pix_rst_n", "axi_rst_n"]
 modes = ["shift", "capture"]
-reason = "in test mode the reset synchronizers are bypassed and the tester drives the resets"
+reason = "in test mode the reset synchronizers are bypassed and the tester drives the resets, changing them only while the clocks are stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output_merge.u_fifo.write_gray", "u_output_merge.u_fifo.read_gray"]
+reason = "Gray-coded pointers of the output FIFO, one register a bit, through two-flop synchronizers. A pointer moves by one code step at a time, and jumps only in the two-sided reset while the receiving side is held."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output_merge.u_fifo.write_rst_n_late", "u_output_merge.u_fifo.read_rst_n_late"]
+reason = "reset flags of the output FIFO, each a single register in its own clock ahead of a two-flop synchronizer, and held for at least the 16 cycles of the domain's reset stretch"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output_merge.u_fifo.write_reset_seen_late", "u_output_merge.u_fifo.read_reset_seen_late"]
+reason = "acknowledgements of the FIFO reset flags, each a single register behind the flag's synchronizer, sent back through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_output_merge.u_fifo.entries"]
+to = ["u_output_merge.u_fifo.read_data"]
+reason = "FIFO words, loaded into the pixel-side output register only when the synchronized write pointer shows them written, and unchanged from their write until the read pointer passes them"
+
+# Constant and unread AXI signals
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]", "m_axi_araddr[7]", "m_axi_araddr[8]"]
+reason = "a brick is read as one aligned burst of 512 bytes, so ARADDR bits 8 to 0 are always zero (Oise-MPR interface, section AXI read master)"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "every read is a brick in the same burst format, ARLEN 15, ARSIZE 5 and ARBURST INCR (Oise-MPR interface, section AXI read master)"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]"]
+reason = "a read is in error only on SLVERR (2) or DECERR (3), which RRESP[1] alone tells from OKAY (0) and EXOKAY (1) (Oise-MPR interface, section Top ports)"
 
 # Scan
 [[inserted]]

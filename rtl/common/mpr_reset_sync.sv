@@ -15,6 +15,7 @@ module mpr_reset_sync #(
   logic               stage2;
   logic [COUNT_W-1:0] hold_count;
   logic               held_rst_n;
+  logic               func_mode;
 
   // Both edges of the reset are taken through two flops, because no ASAP7 scan flop has an asynchronous reset.
   always_ff @(posedge clk) begin
@@ -35,6 +36,19 @@ module mpr_reset_sync #(
   assign held_rst_n = stage2 && (hold_count == '0);
 
   // Let the tester drive the reset directly in test mode
-  assign rst_n_sync = test_mode ? rst_n_async : held_rst_n;
+  // The bypass is built from kit cells that synthesis keeps, so that test_mode held low cuts the raw input
+  // off every register behind it. Synthesis merges a plain select into the logic downstream.
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A(test_mode),
+    .Y(func_mode)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1(held_rst_n),
+    .A2(func_mode),
+    .B1(rst_n_async),
+    .B2(test_mode),
+    .Y(rst_n_sync)
+  );
 
 endmodule

@@ -67,21 +67,32 @@ module mpr_async_fifo (
     read_rst_n_late <= read_rst_n;
   end
 
+  // Register the write reset before it crosses
+  // The core reset arrives as a decode of several flops, which can glitch into the pixel synchronizer, so only
+  // this register may drive it. The write side itself still takes the reset without delay.
+  logic write_rst_n_late;
+
+  always_ff @(posedge write_clk) begin
+    write_rst_n_late <= write_rst_n;
+  end
+
   // Pass the resets across
   logic write_reset;
   logic read_reset;
+  logic write_reset_sent;
   logic write_reset_seen;
   logic read_reset_seen;
   logic write_reset_acked;
   logic read_reset_acked;
 
   assign write_reset = !write_rst_n;
+  assign write_reset_sent = !write_rst_n_late;
   assign read_reset = !read_rst_n_late;
 
   mpr_sync u_write_reset_sync (
     .clk(read_clk),
     .rst_n(1'b1),
-    .d(write_reset),
+    .d(write_reset_sent),
     .q(write_reset_seen)
   );
 
