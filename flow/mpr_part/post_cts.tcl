@@ -100,10 +100,20 @@ proc nearest_row_point {x y width} {
 # row, fed from the parent of the nearest ungated leaf, one level as deep as the register leaves.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 
+# Banks whose pins share the nearest row point get their buffers 8 rows apart. Four BUFx12 side by side
+# on one rail were the partition's worst IR drop spot.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set taken {}
 set index 0
 foreach name $::bank_clock_pins {
   set pin [[$block findInst $name] findITerm clk]
   lassign [nearest_row_point {*}[pin_centre $pin] [$buffer_master getWidth]] x y
+  set crowd [llength [lsearch -all -exact $taken [list $x $y]]]
+  lappend taken [list $x $y]
+  if {$crowd} {
+    set step [expr {($crowd + 1) / 2 * 8 * $row_height * ($crowd % 2 ? 1 : -1)}]
+    lassign [nearest_row_point $x [expr {$y + $step}] [$buffer_master getWidth]] x y
+  }
   set best {}
   foreach leaf $leaves {
     lassign $leaf inst leaf_x leaf_y

@@ -358,10 +358,12 @@ detailed_placement
 # Repair hold at the partitions' scan inputs
 # In shift a partition's scan clock reaches no register of the top, so its scan ports count from the
 # clock's edge at the port, while the functional constraints count them from the core flops' mean
-# arrival. Their minimum delay is set here as in shift, and hold is repaired again.
+# arrival. Their minimum delay is set here as in shift, and hold is repaired again with 60 ps in hand,
+# because the scan clock reaches a partition up to 40 ps later than clk does at FF, and the typical
+# corner is not repaired here.
 set_input_delay -clock clk -min 0 [get_ports {scan_in_p0[*] scan_in_p1[*] scan_in_p2[*] scan_in_p3[*]}]
 estimate_parasitics -placement
-repair_timing_helper -hold
+repair_timing -hold -hold_margin 60 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -47,9 +47,20 @@ module mpr_bank_schedule
   // A sample sent into three taken bank cycles loses nothing if the tag stage squashes it
   assign hit_busy = &reserved[6:4];
 
+  // Track the first reset for the checks
+  // A random start can release the reset before it has been low, and the checks below must not read
+  // the state that it leaves. The register loads nothing, so synthesis drops it.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   // Check that fills never meet a reservation
   always_ff @(posedge clk) begin
-    if (rst_n && fill_claim) begin
+    if (checked && rst_n && fill_claim) begin
       assert (reserved[LAST:FILL_LEAD] == '0)
       else $error("fill announced over reserved bank cycles");
     end

@@ -275,13 +275,24 @@ module mpr_brick_cache
     end
   end
 
+  // Track the first reset for the checks
+  // A random start can release the reset before it has been low, and the checks below must not read
+  // the state that it leaves. The register loads nothing, so synthesis drops it.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   // Check the bank cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checked && rst_n) begin
       assert (!(read_valid && writing))
       else $error("bank read and fill write in one bank cycle");
     end
-    if (rst_n && beat_write) begin
+    if (checked && rst_n && beat_write) begin
       assert (fill_beat == bank_beat)
       else $error("fill beat %0d on the bus, beat %0d expected", fill_beat, bank_beat);
     end

@@ -415,21 +415,32 @@ module mpr_brick_tags
   assign miss_brick = slot_tag[miss_slot];
   assign idle = outstanding == '0 && queue_empty && !queue_push;
 
+  // Track the first reset for the checks
+  // A random start can release the reset before it has been low, and the checks below must not read
+  // the state that it leaves. The register loads nothing, so synthesis drops it.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   // Check fills and releases against the slot states
   always_ff @(posedge clk) begin
-    if (rst_n && announce_valid) begin
+    if (checked && rst_n && announce_valid) begin
       assert ($onehot(announce_match))
       else $error("targeted fill of brick %h matches no single pending slot", announce_brick);
     end
-    if (rst_n && fill_done) begin
+    if (checked && rst_n && fill_done) begin
       assert (slot_pending[fill_done_slot])
       else $error("fill completed into slot %0d, which has no pending miss", fill_done_slot);
     end
-    if (rst_n && released) begin
+    if (checked && rst_n && released) begin
       assert (use_count[released_slot] != '0)
       else $error("bank read released slot %0d with a use count of zero", released_slot);
     end
-    if (rst_n && allocate) begin
+    if (checked && rst_n && allocate) begin
       assert ($onehot(victim_onehot))
       else $error("no single victim among candidates %b", candidate);
     end

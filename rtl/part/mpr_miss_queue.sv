@@ -57,9 +57,20 @@ module mpr_miss_queue
     end
   end
 
+  // Track the first reset for the checks
+  // A random start can release the reset before it has been low, and the checks below must not read
+  // the state that it leaves. The register loads nothing, so synthesis drops it.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   // Check the depth
   always_ff @(posedge clk) begin
-    if (rst_n && push && !pop) begin
+    if (checked && rst_n && push && !pop) begin
       assert (count != COUNT_W'(MAX_MISSES))
       else $error("miss queue overflow");
     end

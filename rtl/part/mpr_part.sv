@@ -587,8 +587,19 @@ module mpr_part
     end
   end
 
+  // Track the first reset for the checks
+  // A random start can release the reset before it has been low, and the checks below must not read
+  // the state that it leaves. The register loads nothing, so synthesis drops it.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (local_rst_n && res_valid) begin
+    if (!local_rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checked && local_rst_n && res_valid) begin
       assert (res_ready_late)
       else $error("res_valid without res_ready two cycles before");
     end
@@ -608,7 +619,7 @@ module mpr_part
         direct_read[read_tag] <= read_direct;
         direct_stamp[read_tag] <= lookup_stamp;
       end
-      if (sample_out_valid && direct_read[sample_out_tag]) begin
+      if (checked && sample_out_valid && direct_read[sample_out_tag]) begin
         assert (hit_latency <= 8'd9)
         else $error("hit took %0d cycles from emission to sample", hit_latency);
       end

@@ -322,17 +322,28 @@ module mpr_reorder_window
     end
   end
 
+  // Track the first reset for the checks
+  // A random start can release the reset before it has been low, and the checks below must not read
+  // the state that it leaves. The register loads nothing, so synthesis drops it.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   // Check the window protocol
   always_ff @(posedge clk) begin
-    if (rst_n && insert_valid) begin
+    if (checked && rst_n && insert_valid) begin
       assert (!busy[head])
       else $error("sample inserted into busy window entry %0d", head);
     end
-    if (rst_n && issue_valid) begin
+    if (checked && rst_n && issue_valid) begin
       assert (!direct_issue)
       else $error("woken read and direct read in one bank cycle");
     end
-    if (rst_n && result_valid) begin
+    if (checked && rst_n && result_valid) begin
       assert (busy[result_tag[INDEX_W-1:0]] && !waiting[result_tag[INDEX_W-1:0]])
       else $error("result for window entry %0d, which has no read outstanding", result_tag);
     end
