@@ -4,3 +4,13 @@ c262d4a3e1e6,mpr_part,placement,-166.5,-4128.7,-1.7,,,21503,no setup repair afte
 c8e837e4fcda,mpr_part,clock tree,26.5,0.0,15.0,,,,insertion 313.2 ps; spread 34.9 ps; hold 25.4 ps SS and 15.0 ps FF
 fc85b982949f,mpr_top,placement,-54.3,-64.8,0.0,,,,m_axi_rready output budget; no setup repair
 7cf93e2ca4aa,mpr_top,placement,0.0,0.0,0.0,,,30037,setup repair after placement
+864036d67a8d,mpr_part,detailed route,22.9,0.0,12.4,0,0,25498,first routed partition; insertion 298.9 ps and spread 31.6 ps at SS
+16dee20e136e,mpr_part,final,22.9,0.0,12.4,0,0,25498,GDS and views; whole sign-off PASS
+fef6a9c7bd5f,mpr_top,clock tree,21.6,0.0,15.0,,,,RVT tree and trunks; partition clock pins at 301 ps at SS
+7635c38f4ead,mpr_top,clock tree,18.6,0.0,15.0,,,,SLVT tree and trunks; partition clock pins at 206 ps at SS
+46fe3c116fdc,mpr_top,global route,,,,12026,,,SRAM stack 12 um from the west spine edge; GRT-0232
+c417a705e096,mpr_top,global route,,,,32886,,,north SRAM mirrored; larger write buffer; GRT-0232
+4520b6eace68,mpr_top,global route,,,,305,,,route let finish; west column at 129% of its tracks
+f0ff5dc6cecf,mpr_top,detailed route,46.6,0.0,12.0,52,0,,SRAM stack centred in the spine
+34d930f82aee,mpr_top,final,46.6,0.0,12.0,52,0,,first whole top sign-off: shift hold and crossings fail
+f8494bcd8a03,mpr_top,final,28.2,0.0,13.5,1139,0,46031,scan clock stems and pixel tree balanced; hold repaired at the partition scan inputs

@@ -1,0 +1,19 @@
+name,figure,value
+mpr_part,bench_cycles,7023
+mpr_part,bench_fill_window_end_ns,5267
+mpr_part,bench_fill_window_start_ns,5027
+mpr_part,bench_hit_samples_per_kcycle,1000
+mpr_part,bench_hit_window_end_ns,4981
+mpr_part,bench_hit_window_start_ns,182
+mpr_part,cell_area_um2,4144.04
+mpr_part,core_area_um2,11750
+mpr_part,die_area_um2,12232.6
+mpr_part,excepted_endpoints,0
+mpr_part,exceptions,3
+mpr_part,hold_slack_ns,0.013231
+mpr_part,period_ns,0.943
+mpr_part,power_mw,31.2936
+mpr_part,setup_slack_ns,0.028545
+mpr_part,synth_cells,18775
+mpr_part,timed_endpoints,36140
+mpr_part,wire_length_um,151322

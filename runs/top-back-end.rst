@@ -1,0 +1,99 @@
+Top back end
+============
+
+The top's first pass from placement to GDS took four decisions: the cells of its clock tree, the
+place of the staging SRAM stack, and two fixes of shift timing. Each is given below with the figures
+of the runs before and after it. Run names are the stage folders' keys under ``build/mpr_top``.
+
+Clock tree cells
+----------------
+
+The tree stage drives each partition from its clock multiplexer in the strip at the centre line
+over a trunk of three BUFx12, and lets the tree builder do the core and pixel leaves. With RVT
+cells (run fef6a9c7bd5f) the partition clock pins were clocked 301 ps after clk at SS. The partition
+itself takes 267 to 299 ps to its flops, so the deepest partition flop was at about 600 ps, over the
+595 ps insertion limit of the specification. The path from the clk pin on the south edge to a north
+partition is about 250 um long, so the stem, the multiplexers, the trunks and the tree builder's
+buffers now use SLVT cells.
+
+.. code-block:: text
+
+   cts: core flop mean 462.9 ps, partition flop mean 582.5 ps (pins 302.0 + 280.5), difference 119.7 ps
+   cts: core flop mean 325.1 ps, partition flop mean 486.9 ps (pins 206.4 + 280.5), difference 161.8 ps
+
+========================  ================  ==================  ==================
+Run                       Partition pins    Core flops (SS)     Deepest flop (SS)
+========================  ================  ==================  ==================
+fef6a9c7bd5f, RVT tree    301 to 304 ps     575 to 601 ps       about 603 ps
+7635c38f4ead, SLVT tree   206 to 208 ps     455 to 497 ps       about 507 ps
+========================  ================  ==================  ==================
+
+The core tree is then delayed at its root until its flops' mean arrival is within 15 ps of the
+partitions' flops, which took five BUFx12.
+
+Staging SRAM stack
+------------------
+
+The first global route of the top (run 46fe3c116fdc) overflowed by 12,026 tracks and stopped
+(GRT-0232). The router named the west spine column beside the channel:
+
+.. code-block:: text
+
+   [WARNING GRT-1285] 1552 nets must cross the edge of the area from (90.6, 115.1) to (103.7, 135.1) um,
+   but at these settings the router counts 1213 tracks across it
+
+Both staging SRAMs stood 12 um from the west edge of the spine with their pins facing west, so the
+west column carried both SRAMs' pins besides those of u_part0 and u_part2. Mirroring the north SRAM
+(run c417a705e096, with the larger write buffer of the staging change) still overflowed by 32,886
+tracks. The global route was then let finish with its overflow, and the congestion map showed the
+west column at up to 129% of its tracks from y = 90 to 170 um while the east column, 20 um wide
+after the write buffer widened the spine, used about 60% (run 4520b6eace68). With the stack in the
+middle of the spine, each column 16.2 um wide and each carrying one SRAM's pins, the overflow fell
+to 52 tracks of 769,465 and detailed routing ended with no violation (run f0ff5dc6cecf).
+
+===============================  ==================  ===============  =================
+Run                              Stack                Overflow         Router violations
+===============================  ==================  ===============  =================
+46fe3c116fdc                     12 um from west      12,026           not routed
+c417a705e096                     north mirrored       32,886           not routed
+f0ff5dc6cecf                     centred, mirrored    52               0
+===============================  ==================  ===============  =================
+
+Shift timing
+------------
+
+The first whole sign-off run of the routed top (final 34d930f82aee) failed setup and hold in shift.
+The setup misses were the fill and configuration paths into u_part0, which rises 800 ps after the
+top's group. In shift every partition register takes its scan input, and only the partition's
+timing model, written in the functional mode, keeps setup arcs at those pins, so their setup is not
+checked in shift and their hold still is. The hold misses had three causes:
+
+.. code-block:: text
+
+   fail hold/shift/SS: -0.35725 ns, u_output_merge.u_fifo.read_gray[2]$_DFFE_PP_/QN to
+     u_output_merge.u_fifo.g_pointer_sync[2].u_read_pointer_sync.stage1$_DFF_P_/D
+   fail output_hold/shift/SS: -0.20933 ns, u_output_merge.u_fifo.read_data[22]$_DFFE_PP_/QN to scan_out_top[7]
+   fail hold/shift/SS: -0.31527 ns, scan_in_p2[6] to u_part2/scan_in[6]
+
+- The pixel tree was clocked about 300 ps before the core tree, and both run on scan_clk_top in
+  shift. The pixel root now gets delay until its flops' mean is within 15 ps of the core flops'.
+- Placement had buffered the scan clock ports as data nets, since the functional constraints hold
+  them low, and the core multiplexer was clocked 200 ps after the pixel multiplexer. The tree stage
+  rebuilds each scan clock stem like clk's and keeps it from repair.
+- A partition's scan clock reaches no register of the top, so its scan ports count from the clock
+  edge at the port, and the first flop of each chain is clocked about 500 ps later. The tree stage
+  sets that minimum delay after the functional repair and repairs hold again, with 283 buffers.
+
+The route that followed these changes overflowed by 1,139 tracks in the first table, and after the
+repairs' reroutes 890 gcell edges stood over their adjusted capacity by 1,348 tracks, all with free
+tracks. The congestion gate passes such a route, and detailed routing ended with no violation.
+
+===============================  ============  ============  ============  =================
+Final run                        Setup SS      Hold SS       Hold FF       Router violations
+===============================  ============  ============  ============  =================
+34d930f82aee                     +46.6 ps      +36.9 ps      +12.0 ps      0
+f8494bcd8a03                     +28.2 ps      +39.7 ps      +13.5 ps      0
+===============================  ============  ============  ============  =================
+
+These figures are the flow's own, in the functional mode with extracted parasitics. The sign-off
+command's and the flat timing's figures of each run are in runs.csv and in the README.
