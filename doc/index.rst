@@ -16,6 +16,7 @@ clock.
   budgets, test, power and the hand-off views.
 - `Oise-MPR power and IR drop <power.rst>`_ gives the workloads, the peak loads and the IR sum
   over both levels in both modes, with their results and drop maps.
+- `Scan chains <scan_chains.rst>`_ describes every chain and stagger group for the test team.
 - `Oise-MPR verification plan <verification.rst>`_ lists the reference model, the testbench
   runs and their results, the RTL assertions, the sign-off checks and the project's own checks.
 - `Design review <design_review.rst>`_ keeps the faults that the reviews and the protocol models
