@@ -33,7 +33,9 @@ source constraints/mpr_top/resets.sdc
 # In shift every partition register takes its scan input, so nothing is captured from the partition's
 # functional inputs. The partition's timing model is written in the functional mode and keeps the setup
 # arcs of those inputs, which would hold the fill and configuration paths from the top's group to the
-# 800 ps that u_part0 rises after it. Their setup is not checked in this mode, and their hold still is.
-# The exception names the pins as a path passes through them, so that it also holds in flat timing,
-# where they are hierarchical.
-set_false_path -setup -through [get_pins {u_part*/cfg_* u_part*/fill_* u_part*/res_ready u_part*/miss_ready u_part*/rst_n}]
+# 800 ps that u_part0 rises after it. Their setup takes one more shift period, which keeps them bounded,
+# and their hold stays at its own edge. The exception names the pins as a path passes through them, so
+# that it also holds in flat timing, where they are hierarchical.
+set partition_inputs [get_pins {u_part*/cfg_* u_part*/fill_* u_part*/res_ready u_part*/miss_ready u_part*/rst_n}]
+set_multicycle_path -setup 2 -through $partition_inputs
+set_multicycle_path -hold 1 -through $partition_inputs

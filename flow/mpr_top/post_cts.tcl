@@ -358,12 +358,13 @@ detailed_placement
 # Repair hold at the partitions' scan inputs
 # In shift a partition's scan clock reaches no register of the top, so its scan ports count from the
 # clock's edge at the port, while the functional constraints count them from the core flops' mean
-# arrival. Their minimum delay is set here as in shift, and hold is repaired again with 60 ps in hand,
-# because the scan clock reaches a partition up to 40 ps later than clk does at FF, and the typical
-# corner is not repaired here.
-set_input_delay -clock clk -min 0 [get_ports {scan_in_p0[*] scan_in_p1[*] scan_in_p2[*] scan_in_p3[*]}]
+# arrival. Their minimum delay is set here as in shift, 150 ps early, and hold is repaired again. The scan
+# clock stems are estimated here as signal wires, and after routing they reached the partitions up to
+# 90 ps later than this estimate at FF: with 50 ps in hand, sign-off still found hold 38 ps short at FF
+# and 16 ps at TT. A hold margin of 60 ps for the whole design instead took 7,514 buffers.
+set_input_delay -clock clk -min -150 [get_ports {scan_in_p0[*] scan_in_p1[*] scan_in_p2[*] scan_in_p3[*]}]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 60 -verbose
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -48,12 +48,19 @@ module mpr_bank_schedule
   assign hit_busy = &reserved[6:4];
 
   // Track the first reset for the checks
-  // A random start can release the reset before it has been low, and the checks below must not read
-  // the state that it leaves. The register loads nothing, so synthesis drops it.
-  logic checked = 1'b0;
+  // A random start can release the reset before it has been low, or pulse it for a cycle or two while
+  // the top's own reset has not yet acted, and the checks below must not read the state that this leaves.
+  // They start after the first reset of 4 cycles or more. These registers load nothing, so synthesis
+  // drops them.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checked = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
       checked <= 1'b1;
     end
   end
