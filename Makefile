@@ -25,6 +25,8 @@ help:
 	@echo "make final-part      partition fill, final reports and GDS"
 	@echo "make views-part      partition LEF and Liberty for each corner"
 	@echo "make model           protocol models (outside CI)"
+	@echo "make signoff         both levels to GDS, their sign-off runs and the project's own checks"
+	@echo "make cts-top, route-top, final-top   the top back end by stage"
 	@echo "make flat-timing     flat timing of both final levels in every mode and corner"
 	@echo "make vt-mix          SLVT share of each level and of the whole engine"
 	@echo "make flat-timing-case, vt-mix-case"
@@ -69,9 +71,30 @@ scan-chains:
 	  --doc doc/scan_chains.rst --command "make scan-chains"
 
 # Layout pictures for the documents
-# The placed pictures are cut to 400 pixels and 16 colours so that they stay small in the repository.
+# The routed pictures are cut to 400 pixels and 16 colours so that they stay small in the repository.
 .PHONY: pictures
-pictures: place-part place-top
+pictures: final-part final-top
 	@command -v magick > /dev/null || { echo "pictures: install the imagemagick package"; exit 1; }
-	magick $(PART_PLACE_DIR)/mpr_part_place.png -resize 400x -colors 16 -strip doc/images/mpr_part_place.png
-	magick $(TOP_PLACE_DIR)/mpr_top_place.png -resize 400x -colors 16 -strip doc/images/mpr_top_place.png
+	magick $(PART_FINAL_DIR)/mpr_part_final.png -resize 400x -colors 16 -strip doc/images/mpr_part_final.png
+	magick $(TOP_FINAL_DIR)/mpr_top_final.png -resize 400x -colors 16 -strip doc/images/mpr_top_final.png
+
+# Whole sign-off
+# Both levels are built to GDS, the partition is signed off before the top, which reads its result, and
+# the project's own checks run on the hand-off views. Every step runs, and the target fails at the end if
+# any of them failed.
+SIGNOFF_STEPS = signoff-part signoff-top power-part-shift power-top-hit power-top-shift ir-sum flat-timing vt-mix \
+  scan-sim-part scan-sim-top reset-sim-part reset-sim-top check-floorplan-part check-floorplan-top
+
+.PHONY: signoff signoff-part signoff-top
+
+signoff-part: views-part
+	$(SIGNOFF) run signoff/mpr_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mpr_part
+
+signoff-top: final-top
+	$(SIGNOFF) run signoff/mpr_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mpr_top
+
+signoff: views-part final-top
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: make $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi
+	@echo "signoff: every level and check passed"

@@ -39,3 +39,11 @@ source constraints/mpr_top/resets.sdc
 set partition_inputs [get_pins {u_part*/cfg_* u_part*/fill_* u_part*/res_ready u_part*/miss_ready u_part*/rst_n}]
 set_multicycle_path -setup 2 -through $partition_inputs
 set_multicycle_path -hold 1 -through $partition_inputs
+
+# Partition data outputs
+# Likewise every register of the top's group takes its scan input in shift, so the partitions' result,
+# miss and event outputs are not captured there. u_part3 rises 800 ps before the top's group, and their
+# setup takes one more shift period, while their hold stays at its own edge.
+set partition_outputs [get_pins {u_part*/res_valid u_part*/res_pixel* u_part*/res_eog u_part*/res_eof u_part*/miss_valid u_part*/miss_brick* u_part*/evt_*}]
+set_multicycle_path -setup 2 -through $partition_outputs
+set_multicycle_path -hold 1 -through $partition_outputs

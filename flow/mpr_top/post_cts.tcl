@@ -358,16 +358,48 @@ detailed_placement
 # Repair hold at the partitions' scan inputs
 # In shift a partition's scan clock reaches no register of the top, so its scan ports count from the
 # clock's edge at the port, while the functional constraints count them from the core flops' mean
-# arrival. Their minimum delay is set here as in shift, 150 ps early, and hold is repaired again. The scan
-# clock stems are estimated here as signal wires, and after routing they reached the partitions up to
-# 90 ps later than this estimate at FF: with 50 ps in hand, sign-off still found hold 38 ps short at FF
-# and 16 ps at TT. A hold margin of 60 ps for the whole design instead took 7,514 buffers.
-set_input_delay -clock clk -min -150 [get_ports {scan_in_p0[*] scan_in_p1[*] scan_in_p2[*] scan_in_p3[*]}]
+# arrival. Their minimum delay is set here as in shift, 130 ps early, and hold is repaired again. With
+# 50 ps in hand sign-off still found hold 38 ps short at FF, and with 100 ps 16 ps short. The functional setup check of these paths
+# then stopped the repair short, so it may take setup slack here: in the functional modes the tester's
+# scan inputs are idle, and the sign-off run still holds their functional budget. A hold margin of 60 ps
+# for the whole design instead took 7,514 buffers.
+set_input_delay -clock clk -min -130 [get_ports {scan_in_p0[*] scan_in_p1[*] scan_in_p2[*] scan_in_p3[*]}]
 estimate_parasitics -placement
-repair_timing_helper -hold
+repair_timing_helper -hold -allow_setup_violations
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Pad the output FIFO's synchronizer inputs
+# In shift both of the top's trees run on scan_clk_top, so these direct flop-to-flop paths carry the
+# skew between the core and pixel trees. The pixel root is balanced at SS, and at FF the two trees then
+# differed by 56 ps, which broke hold by up to 17 ps. Three BUFx4 add about 45 ps at FF. In the
+# functional modes these are asynchronous crossings bounded by the constraints' maximum delay.
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set padded 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_output_merge\.u_fifo\..*_sync\.stage1} [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm D]
+  set net [$pin getNet]
+  $pin disconnect
+  lassign [$inst getLocation] x y
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set buffer [odb::dbInst_create $block $pad_master "sync_pad_${padded}_$stage"]
+    set pad_net [odb::dbNet_create $block "sync_pad_${padded}_${stage}_net"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pad_net
+    set net $pad_net
+  }
+  $pin connect $net
+  incr padded
+}
+global_connect
+detailed_placement
+puts "cts: $padded synchronizer inputs padded"
 
 # Report after repair
 report_clock_skew -digits 1
