@@ -16,8 +16,8 @@ SIGNOFF_JOBS ?= 8
 
 help:
 	@echo "make ci              checks run on every landing"
-	@echo "make function-part   partition design, testbench and mutants"
-	@echo "make function-top    top design, testbench and mutants"
+	@echo "make function-part   partition design, testbench, mutants and coverage"
+	@echo "make function-top    top design, testbench, mutants and coverage"
 	@echo "make place-part      partition through detailed placement"
 	@echo "make place-top       top through detailed placement"
 	@echo "make cts-part        partition clock tree and repair"
@@ -45,11 +45,10 @@ help:
 
 # Function checks
 function-part:
-	$(SIGNOFF) run signoff/mpr_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-part
+	$(SIGNOFF) run signoff/mpr_part.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-part
 
-# The top's mutants join once every run of its testbench passes
 function-top:
-	$(SIGNOFF) run signoff/mpr_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-top
+	$(SIGNOFF) run signoff/mpr_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-top
 
 # Landing checks
 EARLY_JOBS = $(SIGNOFF_JOBS)

@@ -370,24 +370,14 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Pad the output FIFO's synchronizer inputs
-# In shift both of the top's trees run on scan_clk_top, so these direct flop-to-flop paths carry the
-# skew between the core and pixel trees. The pixel root is balanced at SS, and at FF the two trees then
-# differed by 56 ps, which broke hold by up to 17 ps. Three BUFx4 add about 45 ps at FF. In the
-# functional modes these are asynchronous crossings bounded by the constraints' maximum delay.
-set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set padded 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_output_merge\.u_fifo\..*_sync\.stage1} [$inst getName]]} {
-    continue
-  }
-  set pin [$inst findITerm D]
+# proc pad_pin: a chain of BUFx4 in front of an input pin, at the given place
+proc pad_pin {pin count name x y} {
+  set block [ord::get_db_block]
   set net [$pin getNet]
   $pin disconnect
-  lassign [$inst getLocation] x y
-  for {set stage 0} {$stage < 3} {incr stage} {
-    set buffer [odb::dbInst_create $block $pad_master "sync_pad_${padded}_$stage"]
-    set pad_net [odb::dbNet_create $block "sync_pad_${padded}_${stage}_net"]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "${name}_$stage"]
+    set pad_net [odb::dbNet_create $block "${name}_${stage}_net"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
@@ -395,11 +385,41 @@ foreach inst [$block getInsts] {
     set net $pad_net
   }
   $pin connect $net
-  incr padded
+}
+
+# Pad the output FIFO's synchronizer inputs
+# In shift both of the top's trees run on scan_clk_top, so these direct flop-to-flop paths carry the
+# skew between the core and pixel trees. The pixel root is balanced at SS, and at FF the two trees then
+# differed by 56 ps, which broke hold by up to 17 ps. Three BUFx4 add about 45 ps at FF. In the
+# functional modes these are asynchronous crossings bounded by the constraints' maximum delay.
+set padded 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_output_merge\.u_fifo\..*_sync\.stage1} [$inst getName]]} {
+    pad_pin [$inst findITerm D] 3 "sync_pad_$padded" {*}[$inst getLocation]
+    incr padded
+  }
+}
+puts "cts: $padded synchronizer inputs padded"
+
+# Pad the partition scan inputs
+# After routing, sign-off still found hold at these pins up to 14 ps short at FF with the repair above,
+# whose estimate of the scan clock stems runs early. Two BUFx4 beside each pin add about 30 ps at FF,
+# and the shift mode leaves their setup more than 3 ns.
+set padded 0
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+  set inst [$block findInst $part]
+  foreach pin [$inst getITerms] {
+    if {[string match {scan_in*} [[$pin getMTerm] getName]]} {
+      lassign [pin_centre $pin] x y
+      lassign [nearest_row_point $x $y [[[ord::get_db] findMaster BUFx4_ASAP7_75t_R] getWidth]] x y
+      pad_pin $pin 2 "scan_in_pad_$padded" $x $y
+      incr padded
+    }
+  }
 }
 global_connect
 detailed_placement
-puts "cts: $padded synchronizer inputs padded"
+puts "cts: $padded partition scan inputs padded"
 
 # Report after repair
 report_clock_skew -digits 1
