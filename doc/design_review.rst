@@ -28,10 +28,13 @@ First review
      - serious
      - The outline follows from synthesis: top region = (top cell area + 5,586 um2) / 0.52. The
        staging SRAMs are stacked on the die's centre line with their pins toward a 12 um logic
-       strip, at least 2 um from any partition.
+       strip, at least 2 um from any partition. The stack later moved to the middle of the spine,
+       the north SRAM mirrored, so that each column carries one SRAM's pins (runs/top-back-end.rst).
      - Floorplan check (region utilization, legal macros, R0 and MY only), top global route at
-       zero overflow, equal trunk lengths. Open: the check and its failing case exist, and no
-       result on the placed top or global route is recorded.
+       zero overflow, equal trunk lengths. Open: the floorplan check passes on the placed top
+       (54.1% of the region, channels 9.58 um) and the trunks are 98.5 to 106.4 um, but the
+       global route leaves about 1,200 tracks over the adjusted capacity, all on gcell edges with
+       free tracks, and detailed routing ends with no violation.
    * - R2
      - The all-hit workload leaves staging and the fill bus idle, and the SRAM Liberty charges
        every SRAM 2.85 mW, so a drop read at the workload understates the functional peak.
@@ -137,15 +140,17 @@ First review
      - moderate
      - AO22 and inverter wrappers kept from optimization. The select changes only with every
        clock stopped low.
-     - Scan shift simulation with shift, capture and shift, clocks stopped at each change. Open:
-       not written.
+     - Scan shift simulation with shift, capture and shift, clocks stopped at each change. Passed:
+       every chain of both routed levels shifts, and each partition clock pin sees its 1548
+       pulses with none shorter than half a period (``make scan-sim-top``).
    * - R14
      - The stock tree builder clocks an SRAM 150 ps before its flops, against 80 ps of skew.
      - moderate
      - Clock wires on M5 and a BUFx12 tree bounded by a maximum skew. SRAM clock pins are taken
        off before the tree and hung on leaf buffers after it.
-     - Flat timing after the tree with SRAM pins counted in insertion and skew. Open: no clock
-       tree built yet.
+     - Flat timing after the tree with SRAM pins counted in insertion and skew. Passed: at SS,
+       502.3 ps of insertion and 59.8 ps of skew across the hierarchy, 275.2 ps and 33.4 ps in a
+       partition, with the SRAM clock pins counted (``make flat-timing``).
    * - R15
      - A unit-step raster plane with slab depth 1 runs at about 0.44 samples a cycle, because 16
        tags cannot hold a row's bricks.

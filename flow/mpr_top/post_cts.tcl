@@ -383,9 +383,11 @@ proc pad_pin {pin count name x y} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $pad_net
     set net $pad_net
+    lappend ::pad_buffers $buffer
   }
   $pin connect $net
 }
+set ::pad_buffers {}
 
 # Pad the output FIFO's synchronizer inputs
 # In shift both of the top's trees run on scan_clk_top, so these direct flop-to-flop paths carry the
@@ -420,6 +422,10 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
 global_connect
 detailed_placement
 puts "cts: $padded partition scan inputs padded"
+
+# Keep the padding
+# The repair after global routing removed the padding of the scan inputs to gain functional setup.
+set_dont_touch [get_cells [lmap buffer $::pad_buffers { $buffer getName }]]
 
 # Report after repair
 report_clock_skew -digits 1
