@@ -219,7 +219,8 @@ Pass criteria
        first cycle after release
 
 The workload runs print the throughput figure and the bounds of both windows, which the power
-analysis and the IR script use.
+analysis and the IR script use. The partition prints the bounds as FIGURE lines, and the top in its
+``workload:`` log lines.
 
 Results
 ~~~~~~~
@@ -237,10 +238,9 @@ Results
        only once every fill had ended, because the late fills came back to back and held every
        bank cycle (*Oise-MPR specification*, section Bank cycles and replay).
    * - top testbench
-     - 9 of 12 runs pass
-     - Both misses runs fail the R acceptance criterion (*Design review*, R12). core_reset fails
-       because its first-cycle checks expect the ports within 8 cycles of rst_n rising, not at the
-       edges given in *Oise-MPR interface*, section Resets.
+     - 12 of 12 runs pass
+     - The misses run reaches an R acceptance of 99.66% with seed 1 and 99.95% with seed 2 under
+       beat-by-beat interleaved IDs (*Design review*, R12).
    * - top workload
      - 4002 samples per kcycle
      - all-hit window on a resident plane
@@ -283,10 +283,13 @@ are active and a failed assertion fails the run.
        cycles after its announcement, each announcement has a target, and broadcasts do not
        overlap. An elaboration check holds the staging-to-bank path within its 6 cycles.
      - mpr_fill_bus
-   * - one access per staging SRAM per cycle
+   * - one access per staging SRAM per cycle, no beat written into a slot while it is broadcast, no
+       beat stored with every write buffer entry in use, and a write buffer count that agrees with
+       its free entries
      - mpr_staging
    * - no beat of a stale read ID reaches staging, RLAST comes on beat 15, R beats come only on
-       outstanding IDs, and no ID carries two reads
+       outstanding IDs, no ID carries two reads, and no R beat is taken while the input register
+       still holds one
      - mpr_axi_reader
    * - a slot is broadcast only with its 16 beats written and a target, beats are written only into
        a slot being fetched, a brick is in one slot at most, and no slot is reused while its read
@@ -323,16 +326,17 @@ whole, then the top with the partition as a macro. The command checks:
 - placement, routing, antennas, the power grid and static IR drop
 - DRC and LVS
 
-``make ci`` runs the function checks of both levels (lock, design, testbench and mutants) on every
-landing. The other landing checks have make targets of their own and are not yet part of it: the
-partition through global placement with its placement gate (``gpl-part``), the gate's cases
-(``gate-case``), the equivalence of that netlist with the RTL (``equiv-part``), the early sign-off
-of each level (``early-part``, ``early-top``) and the floorplan checks below.
+``make ci`` runs on every landing: the function checks of both levels (lock, design, testbench,
+mutants and coverage), every testbench run in the project's simulator, the shift testbenches, the IR
+sum's cases, the partition through global placement with its placement gate (``gpl-part``), the
+gate's cases (``gate-case``), the equivalence of that netlist with the RTL (``equiv-part``), the
+placement with the floorplan checks below, and the early sign-off of each level (``early-part``,
+``early-top``).
 
-A ``make signoff`` target, not yet written, is to rebuild every level from a clean checkout to GDS
-and run the sign-off command and the project's checks. The design is signed off when one such run
-gives SIGNOFF PASS at each level and every project check passes. Until then each miss stands in
-signoff/pending with its figure.
+``make signoff`` rebuilds both levels from the checkout to GDS, runs the sign-off command on the
+partition and then on the top, the power variants, the IR sum and the project's checks, and fails at
+the end if any step failed. The design is signed off when one such run gives SIGNOFF PASS at each
+level and every project check passes. Until then each miss stands in signoff/pending with its figure.
 
 Project checks
 --------------
@@ -364,8 +368,160 @@ or a timeout. Each has a case under tests/cases/ that it must refuse with the fi
        neighbour, and a cut supply pin and VDD straps. ``gpl-part``, ``gate-top`` and
        ``gate-case``.
 
-The project's other checks are still to be written: the scan shift simulation through every chain
-with shift, capture and shift again (R13), the four-state reset simulation of the top netlist, flat
-timing of both levels for insertion delay and skew (R14), the Vt mix, and the IR sum over both
-levels in both modes (R2, R3). The findings named in the tables are those of *Design review*, which
+The scan shift simulation through every chain with shift, capture and shift again (R13) and the
+four-state reset simulation of the routed netlists are run by ``make scan-sim-part scan-sim-top
+reset-sim-part reset-sim-top``, each with a ``-case`` target, and *Scan chains* gives the chains that
+they shift. Flat timing and the threshold mix are described below. The shift testbenches, the IR sum over both
+levels in both modes (R2, R3) and its bad inputs are described in *Oise-MPR power and IR drop*. The findings named in the tables are those of *Design review*, which
 also keeps the state of each.
+
+Flat timing and threshold mix
+-----------------------------
+
+The top is signed off with the partition's Liberty view, which hides the clock tree inside each
+partition. Flat timing links the routed netlists of both levels as one hierarchy and times it in each
+mode. The top's netlist and SPEF are read once, and the partition's netlist is linked under u_part0
+to u_part3 with its SPEF read once for each copy. Each session times one mode (func, shift or
+capture, with the top's constraints of that mode) at one corner (SS or FF), with the three threshold
+flavours of the standard cells and the SRAM models.
+
+A session reports setup and hold WNS and TNS with the number of failing endpoints, and measures each
+clock at its flop and SRAM clock pins. The arrival at a pin is the late arrival of the rising edge,
+OCV derate included, counted from the clock's edge at the top port. Insertion is the latest arrival,
+and skew is the latest less the earliest over the same pins. Inside a partition, insertion counts from
+the arrival at the cells that the partition's clk pin drives, so the few microns of wire from the pin
+to the partition's root buffer count at the top's side. Clock gates are not sinks and are left out.
+The limits hold for clk in func and capture at both corners. In shift clk is stopped, and the figures
+of the five scan clocks are printed without a limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Measure, over flop and SRAM clock pins of clk
+     - Limit
+   * - insertion from the top clk pin
+     - 595 ps
+   * - insertion inside a partition
+     - 350 ps
+   * - skew within a partition
+     - 80 ps
+   * - skew across the hierarchy
+     - 100 ps
+
+A session fails on negative setup or hold slack, on a limit above, when clk does not reach every SRAM
+clock pin, when a driver with loads has no parasitics, and when an input is missing or the
+parasitic annotation report cannot be read. Open carry outputs of adders have no wire and are not
+counted as missing parasitics.
+
+You run the six sessions with ``make flat-timing``, which prints each session's figures and ends with
+PASS or FAIL. The script is flow/common/flat_timing.tcl. Each session's report, with the worst paths
+of every clock, stays in checks/flat_timing/ of the build folder under the mode and corner. Point
+``FLAT_TOP_DIR`` and ``FLAT_PART_DIR`` at other final folders to check those.
+
+Threshold mix
+~~~~~~~~~~~~~
+
+scripts/vt_mix.py holds the share of SLVT cells to at most 32% at each level and over the whole
+engine, in which the partition counts four times. It reads the final DEFs of both levels and takes
+the kind of each cell from its LEF class. Cells are the standard cells of the netlist, tie cells
+included. Fill, decap and tap cells are left out because they are physical only. They are not in the
+netlist, take no part in timing or switching, and their number grows with the empty area, so counting
+them would lower the share with no change to the logic. SRAMs and the partition blocks are not cells.
+You run it with ``make vt-mix``.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Case that the check must refuse
+   * - ``flat-timing-case``
+     - tests/cases/flat_timing/weak_bank_clock.tcl sizes the buffer that clocks the first bank
+       down from BUFx12 to BUFx2 in a copy of the partition netlist. The check must name the skew
+       inside u_part0. A second session is given a partition SPEF that does not exist and must name
+       the missing input.
+   * - ``vt-mix-case``
+     - tests/cases/vt_mix/ holds a top of 14 cells with four partitions of 10 cells, 4 of them SLVT.
+       The whole engine comes to 31.5%, so only the rule for each level catches the partition's 40%.
+       Its fill and tap cells would bring it to 30.8% if they were counted.
+
+On the final views, the weak bank clock gave a skew of 96.8 ps in every partition, and the check
+refused it. The case runs in under a minute.
+
+Results
+~~~~~~~
+
+The figures come from ``make flat-timing`` and ``make vt-mix`` on the final stage folders
+9a409a835527 of the top and a5d7d33bbb4f of the partition. Times are in ps, and no endpoint fails.
+The SRAM figures are estimates, because the SRAM models are typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 15 15 14 14 16 13
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+     - Insertion
+     - Skew across
+     - Partition insertion, skew
+     - Result
+   * - func, SS
+     - 21.8
+     - 31.1
+     - 494.5
+     - 53.1
+     - 275.3, 33.4
+     - pass
+   * - capture, SS
+     - 21.8
+     - 31.1
+     - 494.5
+     - 53.1
+     - 275.3, 33.4
+     - pass
+   * - shift, SS
+     - 101.3
+     - 31.1
+     - no limit
+     - no limit
+     - 275.3, 33.4
+     - pass
+   * - func, FF
+     - 227.7
+     - 9.7
+     - 302.1
+     - 42.5
+     - 149.9, 20.2
+     - pass
+   * - capture, FF
+     - 265.9
+     - 9.7
+     - 302.1
+     - 42.5
+     - 149.9, 20.2
+     - pass
+   * - shift, FF
+     - 308.5
+     - 9.7
+     - no limit
+     - no limit
+     - 149.9, 20.2
+     - pass
+
+The clock tree meets every limit, SRAM pins included (*Design review*, R14). The four partitions'
+clock roots lie within 2 ps of each other at 202 ps at SS.
+
+The port budgets count from the mean clock arrival at the registers. In the flat view a partition's
+scan clock reaches the partition's own flops, so its scan ports count from their mean arrival, and
+hold at the partition scan inputs passes in shift. The top's sign-off run, which sees the partition as
+a macro, finds no register on that clock and counts from the clock's edge at the port, where hold is
+up to 34 ps short at FF (signoff/pending). An earlier final of the top (34d930f82aee) missed hold at
+FF in func by 1.9 ps on five m_axi_rdata inputs for the same reason in the other direction.
+
+The threshold mix passes. The partition has 2,568 SLVT cells of 25,544 (10.1%), the top 4,459 of
+47,274 (9.4%), and the whole engine 14,731 of 149,450 (9.9%).

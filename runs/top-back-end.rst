@@ -97,3 +97,32 @@ f8494bcd8a03                     +28.2 ps      +39.7 ps      +13.5 ps      0
 
 These figures are the flow's own, in the functional mode with extracted parasitics. The sign-off
 command's and the flat timing's figures of each run are in runs.csv and in the README.
+
+Partition scan input hold
+-------------------------
+
+In shift a partition's scan inputs count from the clock's edge at the port, and the first flop of each
+chain is clocked about 500 ps later, so each scan input needs hold delay. The tree stage repairs it
+after the functional repair with the minimum input delay set early. Sign-off at FF after routing:
+
+=============================================================  ==================  ===========================
+Repair                                                         Hold at FF          Note
+=============================================================  ==================  ===========================
+minimum delay 0, functional margin                             -315 ps (SS)        scan_in_p2 at u_part2
+minimum delay 50 ps early                                      -38 ps              283 hold buffers
+hold margin 60 ps for the whole design                         not signed off      7,514 buffers, stopped
+minimum delay 130 ps early                                     -16 ps              12 endpoints
+and two BUFx4 beside each partition scan pin                   -15 ps              repair removed the pads
+and the pads kept from repair                                  -34 ps              hold buffers upsized
+and every buffer on the inputs kept from repair                setup -501 ps SS    functional setup broken
+=============================================================  ==================  ===========================
+
+The functional constraints time setup from the scan inputs through the partition's timing model,
+although with scan_en low no partition register takes its scan input, so hold in shift and setup in
+the functional modes pull the same buffers apart by about 60 ps. A multicycle path through the
+partition scan pins in the functional and capture modes removes that conflict, and the partition's
+equivalence check with scan_en at 0 proves that nothing is captured from them. That run (route
+c1047cba3a64) met timing at global route but ended detailed routing with 53 violations at the west
+pin edge of the south staging SRAM (45 shorts, 6 pin access, 2 corner spacing), and it was not taken
+further. The layout that stands keeps the pads from repair and misses hold at FF on the partition
+scan inputs, as listed in signoff/pending.
