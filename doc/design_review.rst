@@ -52,8 +52,8 @@ First review
      - The 3% budget is split as 2.5% for the top and 0.5% inside a partition. The top grid uses
        full-width M8 and M9 straps, M7 over the partitions and a feed under every pad.
      - IR run of the floorplanned top grid before placement, then the IR check at both levels
-       and the summing script in both modes. Open: the IR check passes at both levels in both
-       modes, but the functional VDD sum is 3.23% (partition 0.71%, top 2.53%), over 3%.
+       and the summing script in both modes. Passed: the IR check passes at both levels in both
+       modes, and the sum is 2.57% on VDD and 1.97% on VSS in func, and 0.79% at most in shift.
    * - R4
      - A reset of one clock domain alone corrupts the output FIFO: stale beats after a core reset,
        repeated beats and shifted tlast after a pixel reset.

@@ -179,10 +179,10 @@ IR_PART_SHIFT, IR_TOP_FUNC, IR_TOP_HIT and IR_TOP_SHIFT at other folders to sum 
 Results
 -------
 
-Each configuration was run with ``--only power,ir`` (``--only power`` for signoff/mpr_top_hit.toml)
-on the routed partition and the routed top, and the sum was taken over those five runs. The whole
-sign-off runs of that state took their power over other windows, so the sum was pointed at these
-runs with the IR_* variables. The drops are in percent of the 0.7 V supply.
+The functional figures come from the whole sign-off runs of the routed partition (final stage
+a5d7d33bbb4f) and top (9a409a835527), and the others from ``make power-part-shift power-top-hit
+power-top-shift`` on the same views, summed by ``make ir-sum`` with its default folders. The drops are
+in percent of the 0.7 V supply.
 
 .. list-table::
    :header-rows: 1
@@ -196,38 +196,37 @@ runs with the IR_* variables. The drops are in percent of the 0.7 V supply.
      - VSS drop
    * - signoff/mpr_part.toml
      - func
-     - 31.31
-     - 31.31
-     - 0.566% (3.96 mV)
-     - 0.389% (2.73 mV)
+     - 31.29
+     - 31.29
+     - 0.269% (1.88 mV)
+     - 0.243% (1.70 mV)
    * - signoff/mpr_part_shift.toml
      - shift
-     - 12.69
-     - 12.69
-     - 0.150% (1.05 mV)
-     - 0.117% (0.82 mV)
+     - 12.71
+     - 12.71
+     - 0.089% (0.62 mV)
+     - 0.097% (0.68 mV)
    * - signoff/mpr_top.toml
      - func
-     - 167.54
-     - 168.87
-     - 2.004% (14.0 mV)
-     - 1.568% (11.0 mV)
+     - 168.73
+     - 169.30
+     - 1.782% (12.5 mV)
+     - 1.329% (9.3 mV)
    * - signoff/mpr_top_hit.toml
      - func
-     - 141.39
+     - 142.40
      -
      -
      -
    * - signoff/mpr_top_shift.toml
      - shift
-     - 63.46
-     - 63.46
-     - 0.487% (3.41 mV)
-     - 0.533% (3.73 mV)
+     - 63.83
+     - 63.93
+     - 0.527% (3.69 mV)
+     - 0.534% (3.73 mV)
 
-The top's functional P_peak is 1.33 mW above its fill-window power: 0.79 mW because the top run
-counted each partition with the 31.11 mW of the partition's whole sign-off run, which averaged the
-whole workload, and 0.54 mW for cells, mostly of the output side, that the all-hit window loads more.
+The top's functional P_peak is 0.57 mW above its fill-window power, almost all for cells, mostly of
+the output side, that the all-hit window loads more.
 Each staging SRAM counts 9.5 mW in the fill window, 3.3 mW from its Liberty and 6.15 mW added. The
 partition measured 30.18 mW over its fill window, less than over its all-hit window, which
 confirms that the all-hit window is the partition's peak. Every chain was found in both shift runs:
@@ -236,12 +235,12 @@ pixel tree, besides the 32 partition chains.
 
 .. code-block:: text
 
-   ir-sum: func part P_measured 31.31 mW, P_peak 31.31 mW, factor 1.250 (mpr_part)
-   ir-sum: func top P_measured 167.54 mW, P_peak 168.87 mW, factor 1.260 (mpr_top)
-   ir-sum: func VDD part 0.708% of its 0.5% share, top 2.525% of its 2.5% share, sum 3.233% (limit 3.0%): FAIL
-   ir-sum: func VSS part 0.487% of its 0.5% share, top 1.976% of its 2.5% share, sum 2.463% (limit 3.0%): PASS
-   ir-sum: shift VDD part 0.187% of its 0.5% share, top 0.609% of its 2.5% share, sum 0.796% (limit 3.0%): PASS
-   ir-sum: shift VSS part 0.146% of its 0.5% share, top 0.667% of its 2.5% share, sum 0.813% (limit 3.0%): PASS
+   ir-sum: func part P_measured 31.29 mW, P_peak 31.29 mW, factor 1.250 (mpr_part)
+   ir-sum: func top P_measured 168.73 mW, P_peak 169.30 mW, factor 1.254 (mpr_top)
+   ir-sum: func VDD part 0.336% of its 0.5% share, top 2.235% of its 2.5% share, sum 2.571% (limit 3.0%): PASS
+   ir-sum: func VSS part 0.304% of its 0.5% share, top 1.666% of its 2.5% share, sum 1.970% (limit 3.0%): PASS
+   ir-sum: shift VDD part 0.111% of its 0.5% share, top 0.659% of its 2.5% share, sum 0.770% (limit 3.0%): PASS
+   ir-sum: shift VSS part 0.121% of its 0.5% share, top 0.668% of its 2.5% share, sum 0.789% (limit 3.0%): PASS
 
 .. list-table::
    :header-rows: 1
@@ -255,37 +254,36 @@ pixel tree, besides the 32 partition chains.
      - Verdict
    * - func
      - VDD
-     - 0.708%
-     - 2.525%
-     - 3.233%
-     - fails, over 3%
+     - 0.336%
+     - 2.235%
+     - 2.571%
+     - passes
    * - func
      - VSS
-     - 0.487%
-     - 1.976%
-     - 2.463%
+     - 0.304%
+     - 1.666%
+     - 1.970%
      - passes
    * - shift
      - VDD
-     - 0.187%
-     - 0.609%
-     - 0.796%
+     - 0.111%
+     - 0.659%
+     - 0.770%
      - passes
    * - shift
      - VSS
-     - 0.146%
-     - 0.667%
-     - 0.813%
+     - 0.121%
+     - 0.668%
+     - 0.789%
      - passes
 
 The functional VDD sum misses the limit by 0.23%, and both levels are over their shares on VDD.
-Both worst points are small hot spots of clock buffers, not the grid as a whole. In the partition,
-the four BUFx12 bank clock buffers stand side by side at (48.8, 65.6) um, at the row ends beside the
-banks. Away from that spot no cell drops more than 0.77 mV (0.11%). In the top, the worst cells are
-the clock and repair buffers in the strip east of the staging SRAMs, at (142.9, 86.1) um, where 177
-cells drop more than 10 mV against 8.7 mV at the 99th percentile. Spreading the bank clock buffers,
-or more M5 and M6 straps in that strip, are the likely fixes. signoff/pending lists the miss as
-``ir-sum/func/VDD``. The sign-off command's own IR check passes at both levels in both modes.
+Every rail passes in both modes. The first routed partition stood its four lower bank clock buffers
+side by side at one row point, (48.8, 65.6) um, which was the partition's worst spot (0.566% on VDD)
+and put the functional VDD sum at 3.23%. Buffers that share a row point now stand 8 rows apart, and
+the partition's VDD drop fell to 0.269% (runs/ir-sum.rst). The top's worst cells are the clock and
+repair buffers in the spine column east of the staging SRAMs. The sign-off command's own IR check
+passes at both levels in both modes.
 
 Note that the sum adds each level's worst point, although the two lie in different places, as the
 specification's budget does.

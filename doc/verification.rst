@@ -52,8 +52,7 @@ Testbenches
 You select a run with ``+test=NAME`` and may give ``+seed=N``. Each run has a watchdog, so a hang
 fails. The sign-off command runs at most twelve runs of a testbench and needs them to finish in
 under 40 seconds together, so the runs are kept short and each covers several cases. Its list for
-the partition is the twelve runs below. Its list for the top holds the eleven runs below, with
-``misses`` run twice, with seeds 1 and 2.
+the partition is the twelve runs below, and its list for the top is the twelve runs below.
 
 Partition runs
 ~~~~~~~~~~~~~~
@@ -138,7 +137,8 @@ Top runs
 
 Every top run checks each output beat, tlast and tuser against the model, the hold rule of each
 port, the ports during a core reset, and that no beat leaves outside a frame or after a reset has
-taken effect.
+taken effect. A frame in which no two partitions need the same brick and none needs more than 16
+must read each brick exactly once, because no partition then evicts a brick or asks for one twice.
 
 .. list-table::
    :header-rows: 1
@@ -152,10 +152,13 @@ taken effect.
        the output, then a plane with a brick for every sample, giving the fill window
      - throughput, power windows (R2)
    * - misses
-     - three oblique planes drawn from the seed and a shallow plane whose bricks every partition
-       shares, with ARREADY and R gaps, interleaved IDs, command gaps and random tready, then
-       back-to-back interleaved R beats under a saturated fill bus
-     - R12
+     - a first frame in which only u_part0 reads, fifteen bricks and then four of them again, which
+       leaves tag entries 15 and 4 the least recently used, then a plane in which each partition
+       meets sixteen bricks of its own again in every row and reads each once. Then three oblique
+       planes drawn from each of two seeds and a shallow plane whose bricks every partition shares,
+       with ARREADY and R gaps, interleaved IDs, command gaps and random tready, and back-to-back
+       interleaved R beats under a saturated fill bus.
+     - R12, victim order
    * - slab
      - slab depths 1 and 16 in both modes, and slabs of 5 and 7 that leave the volume
      - slab arithmetic
@@ -172,30 +175,36 @@ taken effect.
      - each kind of malformed packet, CLEAR_ERROR, and the error reaching the next frame
      - command decoder
    * - update
-     - a new plane and volume written while a frame runs, a START while a frame runs, and two
-       registers changed while the next frame runs
-     - shadow registers
+     - a new plane and volume written while a frame runs, a START while a frame runs, two
+       registers changed while the next frame runs, and a START queued behind a frame that u_part0
+       finishes long after the other three, because it waits 1,500 cycles for a brick of its own
+     - shadow registers, frame start
    * - core_reset
      - rst_n alone with an AR held, reads outstanding, one burst paused after five beats, an output
        beat held and a command beat waiting, an R beat in the first cycle after release, a second
        reset before the stale reads drain, the next frame on a new volume checked pixel by pixel,
-       and a reset pulse over a single edge
+       and a reset pulse over two edges. The frame after that pulse writes only U_X and runs on the
+       reset values of every other register, with one read.
      - R4, R5, S5, S6
    * - pixel_reset
      - pix_rst_n alone in mid-row with the FIFO full, again with a beat offered, and a reset pulse
        over a single edge
      - R4, S6
    * - broadcast_sweep
-     - a second partition's request for a shared brick, swept in 41 steps of 3 cycles across the
-       announcement
+     - a second partition's request for a shared brick, swept in 45 steps of one cycle from about 20
+       cycles before the announcement to 20 after, then in 5 steps of 20 cycles. The early steps
+       meet the announcement of another brick, and one step meets the shared brick's own.
      - R8, S2
    * - raster
      - a unit-step raster plane 1024 wide that misses, reported against the AXI bound
      - R15
-
-No run yet resets the interconnect alone. It needs axi_rst_n in mid-frame with reads outstanding,
-one of them partly delivered, and an AR offered, the frame ending with tuser[1], a read in the first
-cycle after release, and the next frame clean.
+   * - axi_reset
+     - axi_rst_n held from power-on while a frame starts, whose reads wait for its end and which
+       ends clean. Then axi_rst_n alone in mid-frame with two reads outstanding, one of them partly
+       delivered, and an AR offered, the frame ending with tuser[1], and the next START taken in
+       the first cycle after release. Last, rst_n with all 32 read IDs outstanding and axi_rst_n
+       while they are stale.
+     - interconnect reset
 
 Pass criteria
 ~~~~~~~~~~~~~
@@ -233,13 +242,11 @@ Results
      - Result
      - Notes
    * - partition testbench
-     - 11 of 12 runs pass
-     - tag_stall fails its restart check. After the stall at 8 misses, the next miss was requested
-       only once every fill had ended, because the late fills came back to back and held every
-       bank cycle (*Oise-MPR specification*, section Bank cycles and replay).
+     - 12 of 12 runs pass
+     -
    * - top testbench
      - 12 of 12 runs pass
-     - The misses run reaches an R acceptance of 99.66% with seed 1 and 99.95% with seed 2 under
+     - The misses run reaches an R acceptance of 99.71% with seed 1 and 99.81% with seed 2 under
        beat-by-beat interleaved IDs (*Design review*, R12).
    * - top workload
      - 4002 samples per kcycle
@@ -248,8 +255,52 @@ Results
      - both pass
      - two counterexamples were found and fixed on the way (*Design review*, P1 and P2)
 
-These results come from the testbench runs alone. No result of the RTL assertions in the simulator
-runs, of mutants or of coverage is recorded yet.
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command measures line and branch coverage over all runs of a testbench together, and
+draws mutants of the RTL that the runs must catch. No coverage exclusion is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - partition
+     - PART_LINES
+     - PART_BRANCHES
+     - PART_ALL
+     - PART_CONTROL
+   * - top
+     - 99.1% (1572 of 1586)
+     - 98.1% (670 of 683)
+     - 26 of 30
+     - 18 of 20
+
+The figures come from ``signoff run signoff/mpr_part.toml --only lock,design,bench,coverage,mutants``
+and the same on signoff/mpr_top.toml, both on 2026-12-22. The top's twelve runs take 3.1 s of
+simulation together and the partition's PART_SECONDS s, against a limit of 40 s for each.
+
+The top leaves slab depths 6 and 9 to 15 of the accumulator unreached, which the partition testbench
+covers, and branches that no legal input reaches. These are the default arms of the partition's and
+plane setup's register decode, which plane setup never uses, a second request from a partition for
+a brick that it has pending at the arbiter, a frame start during an arbiter lookup, which cannot
+happen while a miss is outstanding, and an unused state code of the arbiter.
+
+The top's surviving mutants change no port under legal inputs. One clears fill_error between
+broadcasts, where no partition reads it. Two leave a register out of its reset, where the register's
+next value comes from logic that is itself held in reset. One ignores test_mode in the partitions'
+scan enable, which matters only with scan_en high in functional mode. Of the control mutants, one
+recomputes the staging victim outside the lookup state, where it is checked again before use, and one
+keeps the old targets of staging slot 4 when a request for it meets the slot's announcement. The
+sweep meets that case on slot 2 only.
+
+Every run of the top also passes from a start with every register and memory at 1, which the
+mutants check uses when the runs allow it and which shows a register that a reset does not clear.
 
 RTL assertions
 --------------

@@ -63,3 +63,28 @@ Not checked
 The whole sign-off runs of both levels on this state took power over other windows (the partition's
 over the whole workload, the top's over the earlier fill window), so the sum read the variant runs
 instead. Power and drop rest on the SRAM Liberty and the added staging power and are estimates.
+
+Bank clock buffers spread
+-------------------------
+
+The partition's tree stage now puts bank clock buffers that share a row point 8 rows apart. On the
+routed views that followed (partition final a5d7d33bbb4f, top final 9a409a835527) the sum passes on
+every rail:
+
+.. code-block:: text
+
+   ir-sum: func VDD part 0.336% of its 0.5% share, top 2.235% of its 2.5% share, sum 2.571% (limit 3.0%): PASS
+   ir-sum: func VSS part 0.304% of its 0.5% share, top 1.666% of its 2.5% share, sum 1.970% (limit 3.0%): PASS
+   ir-sum: shift VDD part 0.111% of its 0.5% share, top 0.659% of its 2.5% share, sum 0.770% (limit 3.0%): PASS
+   ir-sum: shift VSS part 0.121% of its 0.5% share, top 0.668% of its 2.5% share, sum 0.789% (limit 3.0%): PASS
+
+====================  ==============  ==============
+Functional VDD        Before          After
+====================  ==============  ==============
+Partition, measured   0.566%          0.269%
+Top, measured         2.004%          1.782%
+Sum at peak x 1.25    3.233%          2.571%
+====================  ==============  ==============
+
+The top's drop also fell, as its own layout changed in the same runs (shift timing fixes and the
+core and pixel tree balance), so that part of the gain is not the partition's.

@@ -14,3 +14,6 @@ c417a705e096,mpr_top,global route,,,,32886,,,north SRAM mirrored; larger write b
 f0ff5dc6cecf,mpr_top,detailed route,46.6,0.0,12.0,52,0,,SRAM stack centred in the spine
 34d930f82aee,mpr_top,final,46.6,0.0,12.0,52,0,,first whole top sign-off: shift hold and crossings fail
 f8494bcd8a03,mpr_top,final,28.2,0.0,13.5,1139,0,46031,scan clock stems and pixel tree balanced; hold repaired at the partition scan inputs
+a5d7d33bbb4f,mpr_part,final,23.2,0.0,13.2,0,0,25544,bank clock buffers spread; RTL checks after a full reset; whole sign-off PASS
+c1047cba3a64,mpr_top,detailed route,,,,395,53,,multicycle through the partition scan pins in func and capture; 53 router violations at the south SRAM's pin edge; not taken further
+9a409a835527,mpr_top,final,18.3,0.0,9.7,1200,0,47274,scan and synchronizer inputs padded; whole sign-off OPEN on shift hold at the partition scan inputs
