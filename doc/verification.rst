@@ -271,10 +271,10 @@ draws mutants of the RTL that the runs must catch. No coverage exclusion is used
      - Mutants, all
      - Mutants, control
    * - partition
-     - PART_LINES
-     - PART_BRANCHES
-     - PART_ALL
-     - PART_CONTROL
+     - 100% (736 of 736)
+     - 100% (284 of 284)
+     - 28 of 30
+     - 19 of 20
    * - top
      - 99.1% (1572 of 1586)
      - 98.1% (670 of 683)
@@ -283,7 +283,7 @@ draws mutants of the RTL that the runs must catch. No coverage exclusion is used
 
 The figures come from ``signoff run signoff/mpr_part.toml --only lock,design,bench,coverage,mutants``
 and the same on signoff/mpr_top.toml, both on 2026-12-22. The top's twelve runs take 3.1 s of
-simulation together and the partition's PART_SECONDS s, against a limit of 40 s for each.
+simulation together and the partition's 0.7 s, against a limit of 40 s for each.
 
 The top leaves slab depths 6 and 9 to 15 of the accumulator unreached, which the partition testbench
 covers, and branches that no legal input reaches. These are the default arms of the partition's and
