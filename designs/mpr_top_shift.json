@@ -4,6 +4,7 @@
     "rtl/common/mpr_pkg.sv",
     "rtl/common/mpr_clock_gate.sv",
     "rtl/common/mpr_clock_mux.sv",
+    "rtl/common/mpr_lockup.sv",
     "rtl/common/mpr_sync.sv",
     "rtl/common/mpr_reset_sync.sv",
     "rtl/common/mpr_sram_256x32.sv",

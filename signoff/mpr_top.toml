@@ -135,6 +135,11 @@ names = ["m_axi_rresp[0]"]
 reason = "a read is in error only on SLVERR (2) or DECERR (3), which RRESP[1] alone tells from OKAY (0) and EXOKAY (1) (Oise-MPR interface, section Top ports)"
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup0.g_bit*", "u_scan_lockup1.g_bit*", "u_scan_lockup2.g_bit*", "u_scan_lockup3.g_bit*"]
+reason = "scan lockup latches, one on every partition scan input, open while the partition's clock is low, so that the partition's first flops, clocked several hundred picoseconds after the top, get half a shift period of hold"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]

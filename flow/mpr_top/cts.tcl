@@ -86,6 +86,32 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $::sram_clock_pins] SRAM and [llength $::partition_clock_pins] partition clock pins taken off the tree"
 
+# Take the scan lockups off the tree
+# Each partition's lockup latches are clocked from the end of its trunk, beside its clock pin, and
+# placed beside the scan input that each one drives.
+set ::lockup_clock_pins {}
+set lockup_width [[[ord::get_db] findMaster DLLx1_ASAP7_75t_R] getWidth]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_scan_lockup(\d)\.g_bit\\\[(\d)\\\]\.u_latch$} [$inst getName] -> part bit]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  lappend ::lockup_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+  $pin disconnect
+  set target [[$block findInst u_part$part] findITerm "scan_in\[$bit\]"]
+  set box [$target getBBox]
+  set side [expr {[[$block findInst u_part$part] getOrient] eq "MY" ? -1 : 1}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 + $side * round(1.0 * $dbu) - ($side < 0 ? $lockup_width : 0)}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+if {[llength $::lockup_clock_pins] != 32} {
+  error "cts: found [llength $::lockup_clock_pins] scan lockups, expected 32"
+}
+detailed_placement
+puts "cts: [llength $::lockup_clock_pins] scan lockups taken off the tree and placed by their partition pins"
+
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
 

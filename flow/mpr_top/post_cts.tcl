@@ -64,7 +64,7 @@ proc path_point {corners distance} {
 # Each partition clock pin lies on the partition's spine edge, at the same distance from the strip. The
 # trunk runs along the strip to a column 4 um inside the spine, up or down that column and across to
 # the pin, with an SLVT BUFx12 beside the multiplexer, one half way and one next to the pin, so all four are
-# alike.
+# alike. The partition's scan lockups hang on the last stage with its clock pin.
 set trunk_offset [expr {round(4.0 * $dbu)}]
 set ::trunk_roots {}
 foreach entry $::partition_clock_pins {
@@ -79,6 +79,11 @@ foreach entry $::partition_clock_pins {
   set corners [list [list $mux_x $mux_y] [list $column_x $mux_y] [list $column_x $pin_y] [list $pin_x $pin_y]]
   set length [expr {abs($column_x - $mux_x) + abs($pin_y - $mux_y) + abs($pin_x - $column_x)}]
   $pin connect $net
+  foreach lockup $::lockup_clock_pins {
+    if {[lindex $lockup 1] eq $net_name} {
+      [[$block findInst [lindex $lockup 0]] findITerm CLK] connect $net
+    }
+  }
   set stage_net $net
   set index 0
   foreach distance [list [expr {round(1.0 * $dbu)}] [expr {$length / 2}] [expr {$length - round(6.0 * $dbu)}]] {
@@ -344,6 +349,16 @@ for {set step 0} {$step < 20} {incr step} {
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 
+# Time the partition scan inputs as in shift
+# In shift each partition's scan inputs count from the clock at its own lockups, which the trunk reaches
+# about 280 ps before the core flops' mean arrival that the functional constraints count them from. Their
+# hold is repaired against the lockups' clock, as the shift mode checks it.
+foreach part {0 1 2 3} {
+  set lockup_clock [get_pins "u_scan_lockup${part}.g_bit\\\[0\\\].u_latch/CLK"]
+  set_input_delay -clock clk -reference_pin $lockup_clock -min 0 [get_ports "scan_in_p${part}\\\[*\\\]"]
+}
+estimate_parasitics -placement
+
 # Report the tree before repair
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
@@ -354,21 +369,6 @@ set_dont_touch [get_nets [lmap net $::stem_nets { $net getName }]]
 repair_design
 repair_timing_helper
 detailed_placement
-
-# Repair hold at the partitions' scan inputs
-# In shift a partition's scan clock reaches no register of the top, so its scan ports count from the
-# clock's edge at the port, while the functional constraints count them from the core flops' mean
-# arrival. Their minimum delay is set here as in shift, 130 ps early, and hold is repaired again. With
-# 50 ps in hand sign-off still found hold 38 ps short at FF, and with 100 ps 16 ps short. The functional setup check of these paths
-# then stopped the repair short, so it may take setup slack here: in the functional modes the tester's
-# scan inputs are idle, and the sign-off run still holds their functional budget. A hold margin of 60 ps
-# for the whole design instead took 7,514 buffers.
-set_input_delay -clock clk -min -130 [get_ports {scan_in_p0[*] scan_in_p1[*] scan_in_p2[*] scan_in_p3[*]}]
-estimate_parasitics -placement
-repair_timing_helper -hold -allow_setup_violations
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
 
 # proc pad_pin: a chain of BUFx4 in front of an input pin, at the given place
 proc pad_pin {pin count name x y} {
@@ -403,28 +403,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $padded synchronizer inputs padded"
 
-# Pad the partition scan inputs
-# After routing, sign-off still found hold at these pins up to 14 ps short at FF with the repair above,
-# whose estimate of the scan clock stems runs early. Two BUFx4 beside each pin add about 30 ps at FF,
-# and the shift mode leaves their setup more than 3 ns.
-set padded 0
-foreach part {u_part0 u_part1 u_part2 u_part3} {
-  set inst [$block findInst $part]
-  foreach pin [$inst getITerms] {
-    if {[string match {scan_in*} [[$pin getMTerm] getName]]} {
-      lassign [pin_centre $pin] x y
-      lassign [nearest_row_point $x $y [[[ord::get_db] findMaster BUFx4_ASAP7_75t_R] getWidth]] x y
-      pad_pin $pin 2 "scan_in_pad_$padded" $x $y
-      incr padded
-    }
-  }
-}
 global_connect
 detailed_placement
-puts "cts: $padded partition scan inputs padded"
 
 # Keep the padding
-# The repair after global routing removed the padding of the scan inputs to gain functional setup.
+# The repair after global routing would take the padding out again to gain setup in the functional modes.
 set_dont_touch [get_cells [lmap buffer $::pad_buffers { $buffer getName }]]
 
 # Report after repair

@@ -58,6 +58,7 @@ module mpr_top
   logic                  axi_rst_n_sync;
   logic                  part_scan_en;
   logic                  top_scan_en;
+  logic [7:0]            part_scan_in [PARTITIONS];
 
   mpr_clock_reset u_clock_reset (
     .clk(clk),
@@ -313,6 +314,14 @@ module mpr_top
     .fill_data(fill_data)
   );
 
+  // partition scan lockups
+  // A partition's first flops capture its scan clock several hundred picoseconds after the clock's edge
+  // at the top, so each scan input waits in a latch on the partition's own clock branch.
+  mpr_lockup u_scan_lockup0 (.clk(part_clk[0]), .d(scan_in_p0), .q(part_scan_in[0]));
+  mpr_lockup u_scan_lockup1 (.clk(part_clk[1]), .d(scan_in_p1), .q(part_scan_in[1]));
+  mpr_lockup u_scan_lockup2 (.clk(part_clk[2]), .d(scan_in_p2), .q(part_scan_in[2]));
+  mpr_lockup u_scan_lockup3 (.clk(part_clk[3]), .d(scan_in_p3), .q(part_scan_in[3]));
+
   // partitions
   mpr_part u_part0 (
     .clk(part_clk[0]),
@@ -339,7 +348,7 @@ module mpr_top
     .evt_frame_done(evt_frame_done[0]),
     .evt_error(evt_error[0]),
     .scan_en(part_scan_en),
-    .scan_in(scan_in_p0),
+    .scan_in(part_scan_in[0]),
     .scan_out(scan_out_p0)
   );
 
@@ -368,7 +377,7 @@ module mpr_top
     .evt_frame_done(evt_frame_done[1]),
     .evt_error(evt_error[1]),
     .scan_en(part_scan_en),
-    .scan_in(scan_in_p1),
+    .scan_in(part_scan_in[1]),
     .scan_out(scan_out_p1)
   );
 
@@ -397,7 +406,7 @@ module mpr_top
     .evt_frame_done(evt_frame_done[2]),
     .evt_error(evt_error[2]),
     .scan_en(part_scan_en),
-    .scan_in(scan_in_p2),
+    .scan_in(part_scan_in[2]),
     .scan_out(scan_out_p2)
   );
 
@@ -426,7 +435,7 @@ module mpr_top
     .evt_frame_done(evt_frame_done[3]),
     .evt_error(evt_error[3]),
     .scan_en(part_scan_en),
-    .scan_in(scan_in_p3),
+    .scan_in(part_scan_in[3]),
     .scan_out(scan_out_p3)
   );
 
