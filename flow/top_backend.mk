@@ -19,11 +19,16 @@ TOP_CTS_DIR := $(BUILD)/mpr_top/cts/$(TOP_CTS_KEY)
 TOP_ROUTE_SCRIPTS = flow/common/congestion.tcl flow/mpr_part/route_check.tcl
 TOP_ROUTE_KEY := $(call content-key,$(TOP_ROUTE_SCRIPTS),$(TOP_CTS_KEY))
 TOP_ROUTE_DIR := $(BUILD)/mpr_top/route/$(TOP_ROUTE_KEY)
+TOP_ECO_SCRIPTS = flow/mpr_top/eco.tcl
+ECO_HOLD_MARGIN_PS ?= 0
+ECO_SETUP_MARGIN_PS ?= 0
+TOP_ECO_KEY := $(call content-key,$(TOP_ECO_SCRIPTS),$(TOP_ROUTE_KEY) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS))
+TOP_ECO_DIR := $(BUILD)/mpr_top/eco/$(TOP_ECO_KEY)
 TOP_FINAL_SCRIPTS = flow/mpr_top/picture.tcl flow/common/report_cells.tcl flow/mpr_top/layer_rc.tcl
-TOP_FINAL_KEY := $(call content-key,$(TOP_FINAL_SCRIPTS),$(TOP_ROUTE_KEY))
+TOP_FINAL_KEY := $(call content-key,$(TOP_FINAL_SCRIPTS),$(TOP_ECO_KEY))
 TOP_FINAL_DIR := $(BUILD)/mpr_top/final/$(TOP_FINAL_KEY)
 
-.PHONY: cts-top route-top final-top
+.PHONY: cts-top route-top eco-top final-top
 
 # top-report: database, parasitics, folder, corner
 define top-report
@@ -96,6 +101,30 @@ $(TOP_ROUTE_DIR)/done: $(TOP_ROUTE_DIR)/grt.done
 	$(call top-report,$(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.odb,extracted,$(TOP_ROUTE_DIR),fast)
 	touch $@
 
+# ECO on the routed database
+# The last timing misses are repaired on the extracted routed wires, and only the touched nets are routed
+# again. With nothing to repair the database passes through unchanged. ECO_HOLD_MARGIN_PS and
+# ECO_SETUP_MARGIN_PS set the margins that the stage repairs to.
+ECO_FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+eco-top: $(TOP_ECO_DIR)/done
+	@grep -h "^eco:" $(TOP_ECO_DIR)/eco.log
+	@grep -h "^route:" $(TOP_ECO_DIR)/route.rpt
+
+$(TOP_ECO_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
+$(TOP_ECO_DIR)/done: $(TOP_ROUTE_DIR)/done
+	rm -rf $(TOP_ECO_DIR)
+	mkdir -p $(TOP_ECO_DIR)
+	$(call run-layout-script,flow/mpr_top/eco.tcl,$(TOP_ECO_DIR)/eco.log,\
+	  DB_FILE=$(abspath $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.odb) OUTPUT_DIR=$(abspath $(TOP_ECO_DIR)) \
+	  SLOW_LIBS='$(TOP_CORNER_LIBS_slow)' FAST_LIBS='$(TOP_CORNER_LIBS_fast)' SDC_FILE=$(TOP_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS='$(ECO_FILL_CELLS)' \
+	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS),^eco:\|Error)
+	cp -p $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.sdc $(TOP_ECO_DIR)/5_route.sdc
+	$(call run-layout-script,flow/mpr_part/route_check.tcl,$(TOP_ECO_DIR)/route.rpt,\
+	  DB_FILE=$(abspath $(TOP_ECO_DIR)/5_route.odb) DRC_FILE=$(abspath $(TOP_ECO_DIR))/eco_check_drc.rpt,^route:)
+	touch $@
+
 # Final database, netlist and GDS
 final-top: $(TOP_FINAL_DIR)/done synth-top
 	@mkdir -p $(BUILD)/mpr_top/final
@@ -109,11 +138,10 @@ final-top: $(TOP_FINAL_DIR)/done synth-top
 	$(call top-summary,$(TOP_FINAL_DIR))
 
 $(TOP_FINAL_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
-$(TOP_FINAL_DIR)/done: $(TOP_ROUTE_DIR)/done
+$(TOP_FINAL_DIR)/done: $(TOP_ECO_DIR)/done
 	rm -rf $(TOP_FINAL_DIR)
 	mkdir -p $(TOP_FINAL_DIR)/$(TOP_RESULTS)
-	cp -p $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.odb $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.sdc \
-	  $(TOP_FINAL_DIR)/$(TOP_RESULTS)/
+	cp -p $(TOP_ECO_DIR)/5_route.odb $(TOP_ECO_DIR)/5_route.sdc $(TOP_FINAL_DIR)/$(TOP_RESULTS)/
 	$(call run-flow,$(TOP_FINAL_DIR),$(TOP_BACKEND_CONFIG),$(TOP_NETLIST),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
 	  $(FLOW_DONT_USE),$(TOP_FINAL_DIR)/flow.log)
 	$(call run-layout-script,flow/mpr_part/route_check.tcl,$(TOP_FINAL_DIR)/route.rpt,\
