@@ -99,17 +99,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=misses",
+      "+test=misses+raster",
       "+test=slab",
       "+test=edges",
       "+test=axi_errors",
       "+test=commands",
       "+test=update",
       "+test=core_reset",
-      "+test=pixel_reset",
+      "+test=pixel_reset +seeds=1-10",
       "+test=broadcast_sweep",
-      "+test=raster",
-      "+test=axi_reset"
+      "+test=axi_reset",
+      "+test=wake_hits"
     ]
   },
   "spec": "doc/spec.rst",

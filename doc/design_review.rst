@@ -6,7 +6,8 @@ and a second time later, from the same documents, for cases the first round miss
 models then found two more faults before the RTL of the protocol was written. Each finding below
 gives the failing case, its severity, the fix taken into the specification, and the test or run that
 shows the fix. The last column also gives the state of that evidence. "Passed" means that every test
-named has been run and passes. "Open" means that a test is missing, fails or has no recorded result.
+named has been run and passes. "Done" means that a record or measurement without a pass bar has
+been made. "Open" means that a test is missing, fails or has no recorded result.
 You find the runs and their results in *Oise-MPR verification plan*, section Results.
 
 First review
@@ -63,8 +64,8 @@ First review
        stretched to a full reset of its domain, so a short pulse cannot leave the handshake half
        done.
      - Top testbench runs with each reset alone in mid-row and an access in the first cycle after
-       release. Open: pixel_reset passes, and core_reset fails its first-cycle checks, which still
-       expect the ports earlier than the reset timing of the interface.
+       release. Passed: core_reset passes with its first-cycle checks on the edges of *Oise-MPR
+       interface*, section Resets, and pixel_reset passes for each of the seeds 1 to 10 in one run.
    * - R5
      - A core reset with AXI reads outstanding lets stale bursts land in reused staging slots as
        new bricks, giving wrong pixels with no error.
@@ -73,7 +74,7 @@ First review
        reset, with stale IDs drained before reuse. No fence reads.
      - Top testbench run with a core reset and reads outstanding, one half delivered, and an R
        beat in the first cycle after release, and the RTL assertion that no stale beat reaches
-       staging. Open: core_reset fails as in R4.
+       staging. Passed: core_reset passes, also in the simulator with the assertions active.
    * - R6
      - A victim chosen only by "no waiting sample" can be evicted while woken samples and queued
        hits still have to read it.
@@ -105,8 +106,8 @@ First review
      - Fills are announced ahead and reserve their bank cycles, woken samples reserve theirs as
        they are picked, and the stepper starts a hit only into a free bank cycle.
      - RTL assertion on every hit, active in the miss-heavy runs of both testbenches, and the
-       pipeline model's hit-latency property. Open: the model passes, and no assertion result of
-       the simulator runs is recorded.
+       pipeline model's hit-latency property. Passed: the model passes, and in the simulator the
+       assertion held for all 113,576 hits of the top's twelve runs, each of them 8 cycles.
    * - R10
      - With 11 integer bits a rotated and panned plane wraps and shows anatomy from the other
        side of the volume.
@@ -132,8 +133,8 @@ First review
        the beats in flight.
      - Top misses run with back-to-back R beats under a saturated fill bus, and RTL assertions of
        one access per macro per cycle and of no write into a slot being broadcast. Passed: R
-       acceptance 99.66% with seed 1 and 99.95% with seed 2, against 86% with the earlier 2-beat
-       buffer.
+       acceptance 99.71% with seed 1 in the sign-off run, and 99.66% with seed 1 and 99.90% with
+       seed 2 in the simulator, against 86% with the earlier 2-beat buffer.
    * - R13
      - ASAP7 has no clock multiplexer, and with five staggered scan clocks two are always high,
        so a select change while they run makes runt pulses.
@@ -148,8 +149,8 @@ First review
      - moderate
      - Clock wires on M5 and a BUFx12 tree bounded by a maximum skew. SRAM clock pins are taken
        off before the tree and hung on leaf buffers after it.
-     - Flat timing after the tree with SRAM pins counted in insertion and skew. Passed: at SS,
-       502.3 ps of insertion and 59.8 ps of skew across the hierarchy, 275.2 ps and 33.4 ps in a
+     - Flat timing after the tree with SRAM pins counted in insertion and skew. Passed: at SS in
+       func, 494.5 ps of insertion and 53.1 ps of skew across the hierarchy, 275.3 ps and 33.4 ps in a
        partition, with the SRAM clock pins counted (``make flat-timing``).
    * - R15
      - A unit-step raster plane with slab depth 1 runs at about 0.44 samples a cycle, because 16
@@ -157,15 +158,18 @@ First review
      - moderate
      - The specification states the AXI bound of a frame that misses. The throughput workload
        uses a resident plane.
-     - Top workload run on a resident plane, and the raster run reported against the bound.
-       Passed.
+     - Top workload run on a resident plane, and the raster test reported against the bound.
+       Passed: 3998.3 samples per kcycle, and the raster frame runs at 91.9% of the rate that its
+       AXI bound allows, in the sign-off run.
    * - R16
      - Choosing the reorder window depth by cell count could add entries only to reach a size.
      - not a fault
      - The depth may settle between 16 and 40 and changes only the miss tolerance. It was set
        from the synthesized cell counts in *Oise-MPR specification*, section Reorder window.
-     - Run record of the choice with miss tolerance and wake-up slack. Open: the miss tolerance
-       and the wake-up slack are not yet measured.
+     - Run record of the choice with miss tolerance and wake-up slack. Done: the miss-heavy
+       partition runs take 0.4 to 19% fewer cycles at depth 40 than at 16, and the wake-up path has
+       241.0 ps of setup slack at SS on the final partition (*Oise-MPR verification plan*, section
+       Reorder window depth).
 
 Second review
 -------------
@@ -219,7 +223,7 @@ Second review
        interconnect's reset (axi_rst_n) and never by the core reset. Stale IDs are drained before
        their slots are used.
      - Message model with two core resets in a row, and the top core_reset run with a second core
-       reset before the stale reads drain, and the axi_reset run. Passed.
+       reset before the stale reads drain, and the axi_reset run. Passed: both runs pass.
    * - S6
      - A core reset alone withdraws an offered AR request and an offered output beat, although
        the interconnect and the display pipeline are running.
@@ -253,8 +257,10 @@ bound of 11 beats in the engine, no deadlock or starved broadcast, and the 6-cyc
      - minor
      - *Oise-MPR interface* says that a read counts as in flight until its 16 beats are written,
        up to about 20 cycles after RLAST.
-     - A top run with axi_rst_n just after a frame's last RLAST, expecting tuser[1]. Open: the
-       review's own run shows it, and the testbench has no such case yet.
+     - A top run with axi_rst_n just after a frame's last RLAST, expecting tuser[1]. Passed: the
+       axi_reset run asserts axi_rst_n 0.2 cycle after the last RLAST of a frame under a saturated
+       fill bus, and the frame ends with tuser[1]. The ports do not show how many beats are still
+       buffered, so the testbench also accepts a frame without tuser[1] if all its pixels are exact.
    * - W2
      - m_axi_rready was low in cycles in which a beat could have been taken (5 of 7 refusals with
        seed 1), against the interface text "could not take another beat".
@@ -269,7 +275,11 @@ bound of 11 beats in the engine, no deadlock or starved broadcast, and the 6-cyc
      - None in the design. The review's own run with 5 pool entries used and both heads full
        passed for each reset.
      - Core and interconnect resets at 4 or more pool entries under a saturated fill bus in the
-       top core_reset and axi_reset runs. Open.
+       top core_reset and axi_reset runs. Passed: each run asserts its reset just after an edge at
+       which m_axi_rready is low, and the simulator showed 6 pool entries in use at both resets.
+       The buffer drains into the SRAMs within the 16 cycles of the reset hold, so a pool that the
+       reset left uncleared changes no pixel. A copy of the RTL whose write buffer also held its
+       beats through the reset failed both runs on the arbiter's assertion.
    * - W4
      - The run record named the simulator's seed where the figures follow the testbench's +seed.
      - minor
@@ -295,8 +305,9 @@ Protocol models
      - serious
      - An interconnect reset ends every read in flight as an error brick and clears the stale
        bits, so each requester still gets a broadcast and the frame ends with its error flag.
-     - Message model, and a top testbench run with axi_rst_n alone in mid-frame. Open: the model
-       passes, and the testbench has no such run yet.
+     - Message model, and a top testbench run with axi_rst_n alone in mid-frame. Passed: the
+       model passes, and the axi_reset run cuts a frame with 10 reads outstanding, 5 of them for
+       bricks that two or more partitions read. The frame ends with tuser[1].
    * - P2
      - A woken sample that booked its bank cycle exactly 4 cycles ahead met a hit that the stepper
        emitted in the same cycle for the same bank cycle.
@@ -304,5 +315,7 @@ Protocol models
      - Woken samples book 5 cycles ahead, so the booking is in the schedule before the stepper
        looks at that cycle.
      - Pipeline model, and a partition case with a hit in each cycle after a wake-up, under the
-       bank-port and hit-latency assertions. Open: the model passes, and no run places a hit in
-       each of those cycles.
+       bank-port and hit-latency assertions. Passed: the model passes, and in the top wake_hits run
+       u_part1 emits a hit in each cycle after a wake-up from staging except two, whose hits would
+       have read the banks in the cycles that the two woken samples booked. Both assertions are
+       active in the simulator.

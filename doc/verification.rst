@@ -47,12 +47,17 @@ Testbenches
        burst and error responses, whose data is a function of the address
    * - tb/mpr_out_monitor.sv
      - takes the output stream with a chosen tready pattern and checks each beat, tlast and tuser,
-       the hold rule, and that no stale beat leaves after a reset
+       the hold rule, the edges at which a pixel reset takes m_out_tvalid low and lets it rise, and
+       that no stale beat leaves after a reset
 
 You select a run with ``+test=NAME`` and may give ``+seed=N``. Each run has a watchdog, so a hang
 fails. The sign-off command runs at most twelve runs of a testbench and needs them to finish in
 under 40 seconds together, so the runs are kept short and each covers several cases. Its list for
-the partition is the twelve runs below, and its list for the top is the twelve runs below.
+the partition is the twelve runs below. The top testbench also takes ``+test=A+B``, which runs the
+tests one after the other from one power-on reset, and ``+seeds=FIRST-LAST``, which repeats the
+cases of pixel_reset for every seed in the range and names the seeds that fail. Its sign-off list
+is workload, misses+raster, slab, edges, axi_errors, commands, update, core_reset, pixel_reset with
+``+seeds=1-10``, broadcast_sweep, axi_reset and wake_hits.
 
 Partition runs
 ~~~~~~~~~~~~~~
@@ -137,8 +142,12 @@ Top runs
 
 Every top run checks each output beat, tlast and tuser against the model, the hold rule of each
 port, the ports during a core reset, and that no beat leaves outside a frame or after a reset has
-taken effect. A frame in which no two partitions need the same brick and none needs more than 16
-must read each brick exactly once, because no partition then evicts a brick or asks for one twice.
+taken effect. The hold rule of m_out_* has one exception. A pixel reset takes m_out_tvalid low at
+the 3rd or 4th pix_clk edge after pix_rst_n falls (*Oise-MPR interface*, section Resets), and the
+monitor, which samples at the edge after, accepts the drop of an offered beat only at the 4th or 5th
+edge. From the 5th edge m_out_tvalid must stay low until the 20th edge after pix_rst_n rises. A
+frame in which no two partitions need the same brick and none needs more than 16 must read each
+brick exactly once, because no partition then evicts a brick or asks for one twice.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +166,7 @@ must read each brick exactly once, because no partition then evicts a brick or a
        meets sixteen bricks of its own again in every row and reads each once. Then three oblique
        planes drawn from each of two seeds and a shallow plane whose bricks every partition shares,
        with ARREADY and R gaps, interleaved IDs, command gaps and random tready, and back-to-back
-       interleaved R beats under a saturated fill bus.
+       interleaved R beats under a saturated fill bus. The sign-off list runs it as misses+raster.
      - R12, victim order
    * - slab
      - slab depths 1 and 16 in both modes, and slabs of 5 and 7 that leave the volume
@@ -184,27 +193,46 @@ must read each brick exactly once, because no partition then evicts a brick or a
        beat held and a command beat waiting, an R beat in the first cycle after release, a second
        reset before the stale reads drain, the next frame on a new volume checked pixel by pixel,
        and a reset pulse over two edges. The frame after that pulse writes only U_X and runs on the
-       reset values of every other register, with one read.
-     - R4, R5, S5, S6
+       reset values of every other register, with one read. Last, rst_n 0.2 cycle after an edge at
+       which m_axi_rready is low under a saturated fill bus, with 22 reads outstanding, and the next
+       frame on a new volume checked pixel by pixel.
+     - R4, R5, S5, S6, W3
    * - pixel_reset
      - pix_rst_n alone in mid-row with the FIFO full, again with a beat offered, and a reset pulse
-       over a single edge
+       over two edges. With ``+seeds`` the three cases are repeated for each seed, every generator
+       of the testbench reseeded.
      - R4, S6
    * - broadcast_sweep
      - a second partition's request for a shared brick, swept in 45 steps of one cycle from about 20
        cycles before the announcement to 20 after, then in 5 steps of 20 cycles. The early steps
-       meet the announcement of another brick, and one step meets the shared brick's own.
+       meet the announcement of another brick, and one step meets the shared brick's own. Then a
+       plane in which four other bricks are allocated first, so that the shared brick lies in staging
+       slot 4, with its latency stepped over 13 cycles. One step brings the second request in the
+       cycle in which the slot's broadcast is taken, and the run checks that the brick was read into
+       slot 4.
      - R8, S2
    * - raster
-     - a unit-step raster plane 1024 wide that misses, reported against the AXI bound
+     - a unit-step raster plane 1024 wide that misses, reported against the AXI bound. It runs after
+       misses in the same run.
      - R15
    * - axi_reset
      - axi_rst_n held from power-on while a frame starts, whose reads wait for its end and which
        ends clean. Then axi_rst_n alone in mid-frame with two reads outstanding, one of them partly
        delivered, and an AR offered, the frame ending with tuser[1], and the next START taken in
        the first cycle after release. Last, rst_n with all 32 read IDs outstanding and axi_rst_n
-       while they are stale.
-     - interconnect reset
+       while they are stale. Then axi_rst_n alone with 10 reads outstanding, 5 of them for bricks that
+       two or more partitions read. axi_rst_n 0.2 cycle after an edge at which m_axi_rready is low
+       under a saturated fill bus. axi_rst_n 0.2 cycle after a frame's last RLAST under a saturated
+       fill bus, where the frame may end with tuser[1] and must be exact if it does not. Last,
+       axi_rst_n after beats 4, 8 and 12 of a burst whose every beat is in error, with the next frame
+       started during the same reset, which must end without tuser[1]. Every cut frame ends and the
+       frame after it is checked.
+     - interconnect reset, P1, W1, W3
+   * - wake_hits
+     - u_part1 hits in one brick for three rows and then meets a brick that u_part0 has already
+       staged, so that it is woken by a broadcast from staging while its window still has room and
+       its stepper emits hits around the wake-up. Six frames of 4 to 6 rows in both modes.
+     - P2
 
 Pass criteria
 ~~~~~~~~~~~~~
@@ -226,6 +254,8 @@ Pass criteria
    * - reset runs
      - no stale or repeated beat leaves the output, and each port takes an access offered in the
        first cycle after release
+   * - frame cut by axi_rst_n after its last RLAST
+     - it ends, with tuser[1], or without it and with every pixel exact
 
 The workload runs print the throughput figure and the bounds of both windows, which the power
 analysis and the IR script use. The partition prints the bounds as FIGURE lines, and the top in its
@@ -246,10 +276,11 @@ Results
      -
    * - top testbench
      - 12 of 12 runs pass
-     - The misses run reaches an R acceptance of 99.71% with seed 1 and 99.81% with seed 2 under
-       beat-by-beat interleaved IDs (*Design review*, R12).
+     - pixel_reset passes with each of the seeds 1 to 10. The misses run reaches an R acceptance of
+       99.71% with seed 1 under beat-by-beat interleaved IDs (*Design review*, R12). In the
+       simulator it reaches 99.66% with seed 1 and 99.90% with seed 2.
    * - top workload
-     - 4002 samples per kcycle
+     - 3998.3 samples per kcycle
      - all-hit window on a resident plane
    * - protocol models
      - both pass
@@ -279,11 +310,13 @@ draws mutants of the RTL that the runs must catch. No coverage exclusion is used
      - 99.1% (1572 of 1586)
      - 98.1% (670 of 683)
      - 26 of 30
-     - 18 of 20
+     - 19 of 20
 
-The figures come from ``signoff run signoff/mpr_part.toml --only lock,design,bench,coverage,mutants``
-and the same on signoff/mpr_top.toml, both on 2026-12-22. The top's twelve runs take 3.1 s of
-simulation together and the partition's 0.7 s, against a limit of 40 s for each.
+The top's test results and figures come from ``signoff run signoff/mpr_top.toml --only
+bench,mutants,coverage`` and its simulator figures from ``make sim-top``, both on 2026-12-22. The
+partition's come from ``signoff run signoff/mpr_part.toml --only
+lock,design,bench,coverage,mutants`` on the same day. The top's twelve runs take 3.7 s of simulation
+together and the partition's 0.7 s, against a limit of 40 s for each.
 
 The top leaves slab depths 6 and 9 to 15 of the accumulator unreached, which the partition testbench
 covers, and branches that no legal input reaches. These are the default arms of the partition's and
@@ -291,13 +324,47 @@ plane setup's register decode, which plane setup never uses, a second request fr
 a brick that it has pending at the arbiter, a frame start during an arbiter lookup, which cannot
 happen while a miss is outstanding, and an unused state code of the arbiter.
 
-The top's surviving mutants change no port under legal inputs. One clears fill_error between
-broadcasts, where no partition reads it. Two leave a register out of its reset, where the register's
-next value comes from logic that is itself held in reset. One ignores test_mode in the partitions'
-scan enable, which matters only with scan_en high in functional mode. Of the control mutants, one
-recomputes the staging victim outside the lookup state, where it is checked again before use, and one
-keeps the old targets of staging slot 4 when a request for it meets the slot's announcement. The
-sweep meets that case on slot 2 only.
+The broadcast_sweep run now kills the control mutant that keeps the old targets of staging slot 4
+when a request joins the slot in the cycle in which its broadcast is taken (rtl/top/mpr_miss_arbiter.sv,
+line 305). The second part of the sweep puts the shared brick in slot 4 and meets that cycle, and the
+mutant then targets u_part0 again with a brick that it no longer waits for. Before, the sweep met
+that case on slots 1 and 2 only, and the control figure was 18 of 20.
+
+Four of the five survivors change no port under any legal input.
+
+- rtl/top/mpr_fill_bus.sv, line 242. The mutant clears fill_error in each cycle without a beat
+  instead of holding it, so fill_error differs only while fill_valid, which is loaded from the same
+  beat_valid_stage[1], is low. A partition uses fill_error only in the bank writes of a broadcast,
+  and a beat missing from the bus there clears the brick's whole flag, so no fill completes before
+  beat 0 of the next broadcast loads the error again.
+- rtl/top/mpr_axi_reader.sv, line 281. The mutant leaves read_error out of the reset of the R data
+  path, so at the first edge of a reset it still takes an error beat handed to staging in the cycle
+  before, and from the second edge it is 0, because the R input register is reset. That beat belongs
+  to a read still in flight. An interconnect reset ends that read as an error brick at the same edge,
+  which marks the same slot and, through evt_error, the same frame. A core reset holds the arbiter and
+  the frame error in reset for the 16 cycles of the reset hold. The axi_reset run cuts bursts in
+  error with axi_rst_n and checks the frame started during that reset, which stays clean with or
+  without the mutant.
+- rtl/top/mpr_clock_reset.sv, line 77. The mutant gives the partitions scan_en without test_mode.
+  In each of the modes func, shift and capture of *Oise-MPR specification*, section Clocks and
+  modes, scan_en AND test_mode equals scan_en, and *Oise-MPR interface* holds both at 0 in
+  functional operation. Only scan_en high with test_mode low, which no mode uses, would show it.
+- rtl/part/mpr_brick_tags.sv, line 224, in u_part2. The mutant leaves squash, squash_stall and
+  lookup_valid out of the reset. They then take the stall and commit of the tag stage, which are 0
+  from the second edge of the reset because stage_valid is cleared at the first, and every register
+  they feed is held in the same reset. A partition reset lasts at least 16 cycles in functional
+  mode, because the synchronizer stretches each reset that it catches. Only a test-mode reset of one
+  cycle could show it.
+
+The fifth, rtl/top/mpr_miss_arbiter.sv line 211, loads the match and victim registers in every
+state instead of in the lookup state alone. Only the victim can differ. A lookup that waits for the
+read master, while ARREADY holds the AR register full, then chooses its victim again in each cycle,
+and may take a slot that became reusable during the wait instead of the one chosen at the lookup.
+Both choices keep the rules of *Oise-MPR specification*, section Merging and staging, which takes
+free slots first and then staged bricks in turn from the last one replaced, but does not say in
+which cycle the choice is made. The mutant changes ARID and which staged brick stays available, so
+a test could tell it apart only by checking a choice that the specification leaves free. It stays
+a survivor until the specification fixes that cycle or states that the order is free.
 
 Every run of the top also passes from a start with every register and memory at 1, which the
 mutants check uses when the runs allow it and which shows a register that a reset does not clear.
@@ -353,6 +420,71 @@ are active and a failed assertion fails the run.
      - mpr_async_fifo
    * - a START seen at the pins agrees with the decoded packet
      - mpr_cmd_decoder
+
+The hit-latency assertion held in every run of ``make sim-top`` on 2026-12-22. The twelve runs of
+the top's list checked 113,576 hits between them, and every one took 8 cycles from its last
+emission to its sample, one cycle inside the budget. In a copy of the RTL whose bound was lowered to
+7 cycles, the wake_hits run failed on its first hits, which shows the check active in these runs
+(*Design review*, R9).
+
+Reorder window depth
+--------------------
+
+REORDER_DEPTH is 40. Its miss tolerance was measured by running the partition testbench's
+miss-heavy runs at each depth that the specification allows, with ``tools/depth_sweep.sh`` on
+2026-12-22. The table gives the cycles that each run takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Run
+     - Depth 16
+     - Depth 24
+     - Depth 32
+     - Depth 40
+     - 40 against 16
+   * - miss
+     - 3,441
+     - 3,230
+     - 2,877
+     - 2,793
+     - -18.8%
+   * - victim
+     - 9,275 (fails)
+     - 8,963 (fails)
+     - 8,768
+     - 8,584
+     - -7.5%
+   * - tag_stall
+     - 4,853 (fails)
+     - 4,832
+     - 4,832
+     - 4,832
+     - -0.4%
+   * - window_full
+     - 6,767
+     - 6,597
+     - 6,587
+     - 6,360
+     - -6.0%
+   * - untargeted
+     - 3,819
+     - 3,847
+     - 3,775
+     - 3,330
+     - -12.8%
+
+The runs marked as failing were written for depth 40. At depths 16 and 24 the victim run never
+reaches its case of a fill train holding all 16 tags. At depth 16 the tag_stall run reports a
+stalled miss that waited 19 free bank cycles against its limit of 16. Only depth 40 is built, so
+neither is a finding against the design, but a change of depth must start from these two runs.
+
+The wake-up path was timed on the final partition (a5d7d33bbb4f) at SS in func, with propagated
+clocks, the partition's parasitics and 5% OCV, in a session of the layout tool. Its worst path runs
+from u_window.wake_slot[3] to u_window.woken[5] with 241.0 ps of setup slack, against 23.2 ps for
+the partition's worst register-to-register path in the same session. The registered 4-bit slot
+compare therefore leaves the wake-up well off the critical path at the largest depth.
 
 Protocol models
 ---------------
