@@ -17,3 +17,5 @@ f8494bcd8a03,mpr_top,final,28.2,0.0,13.5,1139,0,46031,scan clock stems and pixel
 a5d7d33bbb4f,mpr_part,final,23.2,0.0,13.2,0,0,25544,bank clock buffers spread; RTL checks after a full reset; whole sign-off PASS
 c1047cba3a64,mpr_top,detailed route,,,,395,53,,multicycle through the partition scan pins in func and capture; 53 router violations at the south SRAM's pin edge; not taken further
 9a409a835527,mpr_top,final,18.3,0.0,9.7,1200,0,47274,scan and synchronizer inputs padded; whole sign-off OPEN on shift hold at the partition scan inputs
+5cd34781207e,mpr_top,final,-0.0,0.0,12.8,203,0,45147,lockup latches at the partition scan inputs; sign-off FAIL on shift hold at the lockups (-5.3 ps FF) and port skew
+557e3f852dbf,mpr_top,final,-0.0,0.0,12.2,501,0,45910,hold repaired against the lockups' clock; SRAM pin-edge keep-out; every sign-off check but record passed

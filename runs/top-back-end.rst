@@ -126,3 +126,60 @@ c1047cba3a64) met timing at global route but ended detailed routing with 53 viol
 pin edge of the south staging SRAM (45 shorts, 6 pin access, 2 corner spacing), and it was not taken
 further. The layout that stands keeps the pads from repair and misses hold at FF on the partition
 scan inputs, as listed in signoff/pending.
+
+Partition scan lockups
+----------------------
+
+The conflict above came from timing each partition scan input from the clock's edge at the port, since
+no register of the top sat on scan_clk_p0 to scan_clk_p3, while the partition's first flops capture
+about 480 ps later at SS. Each partition scan input now passes a DLLx1 lockup latch at the top, clocked
+from the end of its partition's trunk next to the clock pin and placed beside the scan pin it drives.
+The latch is open while the clock is low, so the port is timed against a register of the top and the
+partition pin gets half a shift period of hold. The chain length at the ports does not change. The
+scan-input workarounds (the early minimum delay with setup-violating hold repair, and the two BUFx4 on
+each pin) were removed, and hold repair after the tree counts each partition's scan inputs from its own
+lockups' clock, as the shift mode does.
+
+======================================  =============  =============  ==========================
+Final run                               Shift hold FF  Shift hold TT  Sign-off
+======================================  =============  =============  ==========================
+9a409a835527, pads                      -34.3 ps       -14.7 ps       OPEN (slack)
+5cd34781207e, lockups                   -5.3 ps        pass           FAIL (slack, clocks)
+557e3f852dbf, lockups, repair to them   +12.2 ps       +21.9 ps       every check but record
+======================================  =============  =============  ==========================
+
+In 5cd34781207e the misses moved to the lockups' D pins, 10 endpoints, because the repair after the tree
+still counted the scan ports from the core flops' mean arrival, and the lockups, which are clocked about
+245 ps before that mean, failed the clocks check's port skew in the functional and capture modes. They
+are listed under [[timing.offset]] with the reason that their ports are driven only in shift, where they
+are the only registers of their clock. In 557e3f852dbf the worst shift hold at FF is +12.2 ps, at a top
+register's scan input, and slack passes in every mode and corner. The worst setup figure reads 0 ps in
+the functional and capture modes because the tester's scan ports reach the open lockups and borrow, and
+the borrowed time is checked on to the partition pins. The whole sign-off of 557e3f852dbf passed every
+check but record, whose figures were then from 9a409a835527.
+
+SRAM pin-edge keep-out
+----------------------
+
+The 53 violations of route c1047cba3a64 lay over the west pin edge of the south staging SRAM, on M6
+between x = 107.75 and 108.2 um. Placement had packed the 16 um strip between the partitions and the
+SRAM stack to 84% in the 2 um band next to that edge and to 91% in the band beyond, where the staging
+logic that drives the SRAM's 530 pins gathers, so the router had to reach the pins through crowded
+rows. The floorplan now blocks a 3 um band in front of each SRAM's pin edge, starting clear of the rows'
+end caps, so that cells stand at least 4.4 um from the pins.
+
+Placed utilization beside the south SRAM, in the band that the keep-out covers (103.4 to 106.4 um) and
+in the 1.4 um beyond it, with the global route's overflow and the detailed route's violations:
+
+=======================================  ===========  ===========  ===========  =================
+Run (placement, route)                   Band         Next 1.4 um  GR overflow  Router violations
+=======================================  ===========  ===========  ===========  =================
+f13a566d68e8, 6088007934e1               59%          68%          203 tracks   0
+bdc77b193267, a5cf3c5ccb18 (keep-out)    0%           56%          501 tracks   0
+=======================================  ===========  ===========  ===========  =================
+
+The keep-out raises the global route's overflow, which the congestion gate still passes (every edge
+over its adjusted capacity has free tracks), and detailed routing stays clean. The failing variant of
+c1047cba3a64 (a multicycle through the partition scan pins) was not run again with the keep-out, since
+the lockups made that variant unnecessary, so the keep-out has not been seen to remove those 53
+violations.

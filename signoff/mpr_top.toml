@@ -84,6 +84,14 @@ modes = ["shift"]
 input_ns = [0.0, 0.830]
 output_ns = [0.0, 0.830]
 
+# Scan lockups
+# Each partition's lockups are clocked from its trunk, with its clock pin, about 245 ps before the core
+# flops' mean arrival at SS. They take the tester's scan_in_pK ports, which are idle outside shift, and in
+# shift they are the only registers of their scan clock.
+[[timing.offset]]
+name = ["u_scan_lockup0.g_bit*", "u_scan_lockup1.g_bit*", "u_scan_lockup2.g_bit*", "u_scan_lockup3.g_bit*"]
+reason = "scan lockup latches on the partition's clock branch, which hold each partition scan input until the partition's first flops have captured; the scan_in_pK ports are driven only in shift, where they are timed against these latches alone"
+
 # Crossings
 [[crossing]]
 scheme = "reset"

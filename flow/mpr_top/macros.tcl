@@ -94,6 +94,28 @@ foreach name $srams y [list [expr {$channel_y0 - $sram_height}] $channel_y1] ori
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# Keep logic back from the SRAM pin edges
+# Placement packed the strip beside the south SRAM's pin edge to 84-91% in the 2 um next to it, and a
+# route with more wiring in the spine ended with 53 shorts and pin-access violations on M6 over that edge.
+# A band in front of each pin edge is kept free of cells, which leaves the router room to reach the pins.
+# The band starts clear of the rows' end caps, which stand in the halo.
+set keepout_width 3.0
+set keepout_gap [expr {$::env(MACRO_ROWS_HALO_X) + 0.3}]
+foreach name $srams {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x1 [expr {[$box xMin] - round($keepout_gap * $dbu)}]
+    set x0 [expr {$x1 - round($keepout_width * $dbu)}]
+  } else {
+    set x0 [expr {[$box xMax] + round($keepout_gap * $dbu)}]
+    set x1 [expr {$x0 + round($keepout_width * $dbu)}]
+  }
+  odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
+  puts [format "macros: keep-out %.3f to %.3f beside %s" \
+    [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] $name]
+}
+
 # Report the placement
 foreach name [concat $partitions $srams] {
   set inst [$block findInst $name]
