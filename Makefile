@@ -8,6 +8,7 @@ include tools/sim.mk
 include tools/netlist_sim.mk
 include scripts/checks.mk
 include scripts/ir.mk
+include scripts/reports.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8

@@ -8,11 +8,14 @@ set pixel_resets [get_ports pix_rst_n]
 set_input_delay -clock $core_clock 0 $core_resets
 set_input_delay -clock $pixel_clock 0 $pixel_resets
 
-# Bound each reset pin at one core period without clock latency, because the pin has no phase relation to
-# either clock and its release only has to reach the synchronizer, or in test mode every register, within
-# one cycle of the tester's edge.
+# Bound each reset pin at one core period without clock latency. In the functional mode a pin reaches only
+# the first stage of its synchronizer and has no phase relation to either clock. In test mode the bypass
+# also takes it to every register's synchronous reset, and axi_rst_n to m_axi_rready, which it holds low.
+# The tester changes it only while every clock is stopped, so the bound is the time that the tester waits
+# before the next clock edge.
 set reset_ports [get_ports {rst_n pix_rst_n axi_rst_n}]
 set_max_delay -ignore_clock_latency 943 -from $reset_ports
-# Drop hold on the reset pins, which change at any phase of the clocks; the synchronizers resolve a change
-# that lands on an edge.
+# Drop hold on the reset pins. In the functional mode they change at any phase of the clocks and the
+# synchronizers resolve a change that lands on an edge. In test mode they change only while the clocks
+# are stopped, so no clock edge follows close behind a change.
 set_false_path -hold -from $reset_ports

@@ -1,0 +1,137 @@
+# Analysis records of the top
+
+# Run to report
+# Point TOP_REPORT_FINAL_DIR at another final folder of the top to report that run. The cell growth record
+# finds the run's other stage folders from the databases that each stage copied from the one before it.
+TOP_REPORT_FINAL_DIR ?= $(TOP_FINAL_DIR)
+REPORT_DIR = $(BUILD)/reports
+REPORT_FAST_LIBS = $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+REPORT_SLOW_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+.PHONY: top-cell-growth top-exceptions top-reports top-reports-case
+
+top-reports: top-cell-growth top-exceptions
+
+# Cell growth of the top
+# Each stage database is dumped in a session of its own, the final one with its nets. The hold paths are
+# timed as the repair after the tree saw them, with the repair's own margin.
+GROWTH_DIR = $(REPORT_DIR)/top_cell_growth
+GROWTH_DOC ?= runs/top-cell-growth.rst
+GROWTH_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = *//p' $(TOP_BACKEND_CONFIG))
+GROWTH_SETUP_MARGIN = $(shell sed -n 's/^export SETUP_SLACK_MARGIN = *//p' $(TOP_BACKEND_CONFIG))
+GROWTH_ROUTE_ARGS = $(shell sed -n 's/^export GLOBAL_ROUTE_ARGS = *//p' $(TOP_BACKEND_CONFIG))
+GROWTH_ROUTE_BOTTOM = $(shell sed -n 's/^export MIN_ROUTING_LAYER = *//p' $(TOP_CONFIG))
+GROWTH_ROUTE_TOP = $(shell sed -n 's/^export MAX_ROUTING_LAYER = *//p' $(TOP_CONFIG))
+GROWTH_INPUTS = u_part*/fill_* u_part*/cfg_* u_part*/res_ready u_part*/miss_ready
+GROWTH_OUTPUTS = u_part*/res_* u_part*/miss_valid u_part*/miss_brick* u_part*/evt_*
+
+# growth-run: final folder, work folder, record
+define growth-run
+	rm -rf $(2)
+	mkdir -p $(2)
+	@echo "top-cell-growth: stages behind $(1)"
+	python3 scripts/top_cell_growth.py chain --final $(1) --out $(2)/chain.json
+	while read stage database nets; do \
+	  echo "top-cell-growth: dump of $$stage"; \
+	  $(call run-layout-script,flow/common/cell_dump.tcl,$(2)/$$stage.log,\
+	    DB_FILE=$$database OUT_FILE=$(abspath $(2))/$$stage.tsv NETS=$$nets,^dump:); \
+	done < $(2)/chain.txt
+	@echo "top-cell-growth: hold paths of the routed top at the fast corner"
+	. $(2)/chain.env && $(call run-layout-script,flow/common/hold_paths.tcl,$(2)/hold_fast.log,\
+	  LIB_FILES="$(REPORT_FAST_LIBS) $$PART_VIEWS/mpr_part_fast.lib" DB_FILE=$$FINAL_DB SPEF_FILE=$$FINAL_SPEF \
+	  SDC_FILE=$(TOP_SDC) FREE_PORTS="test_mode scan_en" MATCH='hold*' CHECK_PINS='$(GROWTH_INPUTS)' \
+	  OUT_FILE=$(abspath $(2))/hold_fast.tsv,^hold:)
+	@grep "^hold:" $(2)/hold_fast.log
+	@echo "top-cell-growth: hold paths of the routed top at the slow corner"
+	. $(2)/chain.env && $(call run-layout-script,flow/common/hold_paths.tcl,$(2)/hold_slow.log,\
+	  LIB_FILES="$(REPORT_SLOW_LIBS) $$PART_VIEWS/mpr_part_slow.lib" DB_FILE=$$FINAL_DB SPEF_FILE=$$FINAL_SPEF \
+	  SDC_FILE=$(TOP_SDC) FREE_PORTS="test_mode scan_en" MATCH='hold*' SETUP_FROM='$(GROWTH_OUTPUTS)' \
+	  OUT_FILE=$(abspath $(2))/hold_slow.tsv,^hold:)
+	@grep "^hold:" $(2)/hold_slow.log
+	@echo "top-cell-growth: replay of the repair after global route, with and without the cures over blocks"
+	for cures in 1 0; do \
+	  . $(2)/chain.env && $(call run-layout-script,tools/repair_replay.tcl,$(2)/replay_$$cures.log,\
+	    SLOW_LIBS="$(REPORT_SLOW_LIBS) $$PART_VIEWS/mpr_part_slow.lib" \
+	    FAST_LIBS="$(REPORT_FAST_LIBS) $$PART_VIEWS/mpr_part_fast.lib" \
+	    DB_FILE=$$CTS_DB SDC_FILE=$$CTS_SDC PLATFORM_DIR=$(PLATFORM_DIR) \
+	    ROUTE_LAYERS=$(GROWTH_ROUTE_BOTTOM)-$(GROWTH_ROUTE_TOP) \
+	    ROUTE_ARGS="$(GROWTH_ROUTE_ARGS)" CURES=$$cures,^replay:); \
+	done
+	@grep -h "^replay:" $(2)/replay_1.log $(2)/replay_0.log
+	python3 scripts/top_cell_growth.py report --work $(2) --doc $(3) --hold-margin $(GROWTH_HOLD_MARGIN) \
+	  --setup-margin $(GROWTH_SETUP_MARGIN) --command "make top-cell-growth"
+endef
+
+top-cell-growth:
+	$(call growth-run,$(TOP_REPORT_FINAL_DIR),$(GROWTH_DIR),$(GROWTH_DOC))
+
+# Exceptions of the top
+# Each mode is read in a session of its own on the final top, with the partition's views of that corner.
+EXCEPTIONS_DIR = $(REPORT_DIR)/top_exceptions
+EXCEPTIONS_DOC ?= runs/top-exceptions.rst
+EXCEPTIONS_MODES ?= func shift capture
+EXCEPTIONS_SDC_DIR ?= constraints/mpr_top
+EXCEPTIONS_PART_LIB ?= $(BUILD)/mpr_part/final/mpr_part_slow.lib
+
+# exceptions-run: final folder, work folder, constraint folder, record
+define exceptions-run
+	rm -rf $(2)
+	mkdir -p $(2)
+	for mode in $(EXCEPTIONS_MODES); do \
+	  echo "top-exceptions: $$mode mode from $(3)/$$mode.sdc"; \
+	  $(call run-layout-script,flow/common/exception_cover.tcl,$(2)/$$mode.log,\
+	    LIB_FILES="$(REPORT_SLOW_LIBS) $(EXCEPTIONS_PART_LIB)" DB_FILE=$(1)/$(TOP_RESULTS)/6_final.odb \
+	    SPEF_FILE=$(1)/stage.spef SDC_FILE=$(3)/$$mode.sdc MODE=$$mode \
+	    OUT_FILE=$(abspath $(2))/$$mode.tsv,^cover:); \
+	  grep "^cover: .*endpoints" $(2)/$$mode.log; \
+	done
+	python3 scripts/top_exceptions.py --work $(2) --modes "$(EXCEPTIONS_MODES)" --doc $(4) \
+	  --command "make top-exceptions" --signoff-report $(BUILD)/signoff/mpr_top/report.json
+endef
+
+top-exceptions:
+	$(call exceptions-run,$(TOP_REPORT_FINAL_DIR),$(EXCEPTIONS_DIR),$(EXCEPTIONS_SDC_DIR),$(EXCEPTIONS_DOC))
+
+# Bad inputs that both records must refuse
+# The first case is the reported final folder with its database taken out, which both records must name.
+# The second reads functional constraints that name a missing port, which the exception count must refuse
+# rather than count as covering nothing. No case may leave a record behind.
+REPORTS_CASE_DIR = $(BUILD)/tests/top_reports
+REPORTS_CASE_FINAL = $(REPORTS_CASE_DIR)/mpr_top/final/spoiled
+REPORTS_STAGES = $(abspath $(dir $(TOP_REPORT_FINAL_DIR))..)
+REPORTS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Cases, each with its make arguments and the line that its log must hold
+REPORTS_GROWTH_CASE = top-cell-growth TOP_REPORT_FINAL_DIR=$(REPORTS_CASE_FINAL) \
+  GROWTH_DIR=$(REPORTS_CASE_DIR)/growth GROWTH_DOC=$(REPORTS_CASE_DIR)/growth.rst
+REPORTS_GROWTH_FINDING = ^growth: FAIL, the final database .*6_final.odb is missing
+REPORTS_EXCEPTIONS_CASE = top-exceptions TOP_REPORT_FINAL_DIR=$(REPORTS_CASE_FINAL) \
+  EXCEPTIONS_DIR=$(REPORTS_CASE_DIR)/exceptions EXCEPTIONS_DOC=$(REPORTS_CASE_DIR)/exceptions.rst
+REPORTS_EXCEPTIONS_FINDING = ^cover: FAIL, func input .*6_final.odb is missing
+REPORTS_PORT_CASE = top-exceptions EXCEPTIONS_SDC_DIR=tests/cases/top_reports EXCEPTIONS_MODES=func \
+  EXCEPTIONS_DIR=$(REPORTS_CASE_DIR)/exceptions EXCEPTIONS_DOC=$(REPORTS_CASE_DIR)/exceptions.rst
+REPORTS_PORT_FINDING = ^cover: FAIL, func constraints .* did not load: get_ports axi_reset_n matches nothing
+
+# reports-case-run: case name, make arguments, line that the log must hold
+define reports-case-run
+	@echo "top-reports-case: $(1)"
+	if $(REPORTS_MAKE) $(2) > $(REPORTS_CASE_DIR)/$(1).log 2>&1; then \
+	  echo "top-reports-case: FAIL, $(1) passed"; exit 1; fi
+	@grep -h "FAIL" $(REPORTS_CASE_DIR)/$(1).log | head -3
+	@grep -q -e '$(3)' $(REPORTS_CASE_DIR)/$(1).log || { echo "top-reports-case: FAIL, $(1) was not named"; exit 1; }
+	@if ls $(REPORTS_CASE_DIR)/*.rst > /dev/null 2>&1; then \
+	  echo "top-reports-case: FAIL, $(1) wrote a record"; exit 1; fi
+endef
+
+top-reports-case:
+	rm -rf $(REPORTS_CASE_DIR)
+	mkdir -p $(REPORTS_CASE_FINAL)/$(TOP_RESULTS)
+	for stage in floorplan place cts route eco; do \
+	  [ ! -d $(REPORTS_STAGES)/$$stage ] || ln -s $(REPORTS_STAGES)/$$stage $(REPORTS_CASE_DIR)/mpr_top/; done
+	for file in $(abspath $(TOP_REPORT_FINAL_DIR))/*; do [ -d $$file ] || ln -s $$file $(REPORTS_CASE_FINAL)/; done
+	for file in $(abspath $(TOP_REPORT_FINAL_DIR))/$(TOP_RESULTS)/*; do \
+	  [ $$(basename $$file) = 6_final.odb ] || ln -s $$file $(REPORTS_CASE_FINAL)/$(TOP_RESULTS)/; done
+	$(call reports-case-run,growth_missing_database,$(REPORTS_GROWTH_CASE),$(REPORTS_GROWTH_FINDING))
+	$(call reports-case-run,exceptions_missing_database,$(REPORTS_EXCEPTIONS_CASE),$(REPORTS_EXCEPTIONS_FINDING))
+	$(call reports-case-run,exceptions_missing_port,$(REPORTS_PORT_CASE),$(REPORTS_PORT_FINDING))
+	@echo "top-reports-case: PASS, both records refused every case"
