@@ -10,7 +10,7 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-MODELS = ["tests/models/ICGx1_ASAP7_75t_R.sv", "tests/models/AO22x2_ASAP7_75t_R.sv",
+MODELS = ["tests/models/ICGx1_ASAP7_75t_R.sv", "tests/models/AO22x2_ASAP7_75t_R.sv", "tests/models/DLLx1_ASAP7_75t_R.sv",
           "tests/models/INVx1_ASAP7_75t_R.sv", "tests/models/fakeram7_256x32.sv",
           "tests/models/fakeram7_256x256.sv"]
 
