@@ -26,14 +26,17 @@ reset-sim-top:
 	$(call netlist-sim,reset,top,reset_top)
 
 # Bad-input cases
-# Each must be refused with its fault named. The top's scan check meets two: a chain flop without scan
-# enable, and scan_en falling while the scan clocks run.
+# Each must be refused with its fault named. The partition's scan check meets a chain flop without scan
+# enable, and an input flop whose scan enable follows its own pin. The top's meets a chain flop without
+# scan enable, scan_en falling while the scan clocks run, and partition pins that never move in shift.
 scan-sim-part-case:
 	$(call netlist-sim,scan,part,scan_part_case,part_scan_enable_low.case)
+	$(call netlist-sim,scan,part,scan_part_pin_case,part_scan_enable_pin.case)
 
 scan-sim-top-case:
 	$(call netlist-sim,scan,top,scan_top_case,top_scan_enable_low.case)
 	$(call netlist-sim,scan,top,scan_top_running_case,top_running_change.case)
+	$(call netlist-sim,scan,top,scan_top_still_case,top_pin_still.case)
 
 reset-sim-part-case:
 	$(call netlist-sim,reset,part,reset_part_case,part_res_valid_unreset.case)

@@ -15,9 +15,10 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 SRAM_MODELS = {"part": ["tests/models/fakeram7_256x32.sv"],
                "top": ["tests/models/fakeram7_256x32.sv", "tests/models/fakeram7_256x256.sv"]}
 BENCHES = {
-    ("scan", "part"): ("mpr_part_scan_tb", ["tb/netlist/mpr_scan_group.sv", "tb/netlist/mpr_part_scan_tb.sv"]),
+    ("scan", "part"): ("mpr_part_scan_tb", ["tb/netlist/mpr_scan_group.sv", "tb/netlist/mpr_part_pin_toggles.sv",
+                                            "tb/netlist/mpr_part_scan_tb.sv"]),
     ("scan", "top"): ("mpr_top_scan_tb", ["tb/netlist/mpr_scan_group.sv", "tb/netlist/mpr_pulse_monitor.sv",
-                                          "tb/netlist/mpr_top_scan_tb.sv"]),
+                                          "tb/netlist/mpr_part_pin_toggles.sv", "tb/netlist/mpr_top_scan_tb.sv"]),
     ("reset", "part"): ("mpr_part_reset_tb", ["tb/netlist/mpr_part_reset_tb.sv"]),
     ("reset", "top"): ("mpr_top_reset_tb", ["tb/netlist/mpr_part_pin_check.sv", "tb/netlist/mpr_top_reset_tb.sv"]),
 }
