@@ -558,6 +558,70 @@ they shift. Flat timing and the threshold mix are described below. The shift tes
 levels in both modes (R2, R3) and its bad inputs are described in *Oise-MPR power and IR drop*. The findings named in the tables are those of *Design review*, which
 also keeps the state of each.
 
+Shift multicycle paths
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's shift constraints give every path through a partition's functional inputs (cfg_*, fill_*,
+res_ready, miss_ready and rst_n) and outputs (res_valid, res_pixel, res_eog, res_eof, miss_valid,
+miss_brick and evt_*) two shift periods for setup, with hold at its own edge. The written reason is
+that in shift every register takes its scan input, so nothing is captured through these pins. The
+two scan shift simulations are the proof of that reason.
+
+The partition testbench gives every functional input a new random value in the middle of each phase
+of the shift clock. The top testbench does the same with the top's AXI, command and m_out_tready
+inputs on scan_clk_top. The top's reset ports stay high, as *Scan chains* requires, but a
+partition's rst_n comes from two registers of the top's group and moves with them, so the partition
+testbench drives its rst_n at random as well. Both testbenches count the toggles of each pin group
+at the partition pins while scan_en is high, and fail when a group of any partition never toggles.
+Every chain must still unload exactly what was loaded in both passes, and a register that captured
+one of these pins would show as wrong bits in its chain.
+
+You run both with ``make scan-sim-part scan-sim-top``. On 2026-12-22 both passed on the final
+netlists, with 16 and 80 exact chain passes and these toggle counts:
+
+==============  ==========  =======  =======  =======  =======
+Pin group       Partition   u_part0  u_part1  u_part2  u_part3
+==============  ==========  =======  =======  =======  =======
+rst_n           1,562       873      820      511      615
+cfg_valid       1,561       867      884      1,108    708
+cfg_addr        7,730       4,480    4,480    4,480    4,480
+cfg_data        49,659      28,761   28,761   28,761   28,761
+cfg_start       1,510       1,102    1,102    1,102    1,102
+fill_announce   1,494       682      682      682      682
+fill_target     1,581       891      973      707      649
+fill_brick      37,136      22,176   22,176   22,176   22,176
+fill_valid      1,513       713      713      713      713
+fill_beat       6,141       4,030    4,030    4,030    4,030
+fill_error      1,564       726      726      726      726
+fill_data       396,112     211,762  211,762  211,762  211,762
+res_ready       1,591       1,076    714      1,085    705
+miss_ready      1,520       1,015    830      1,034    707
+res_valid       436         428      446      439      432
+res_pixel       3,500       3,426    3,580    3,514    3,458
+res_eog         448         440      460      449      444
+res_eof         444         436      456      447      442
+miss_valid      681         634      651      648      635
+miss_brick      15,614      15,218   15,720   15,388   15,796
+evt_frame_done  437         427      445      438      431
+evt_error       497         520      537      494      505
+==============  ==========  =======  =======  =======  =======
+
+The partition column comes from the partition testbench, and the others from the top testbench. The
+top drives the configuration and fill pins of all four partitions from shared registers, so those
+counts are equal.
+
+Two cases must be refused. In ``scan-sim-part-case``, tests/cases/netlist_sim/part_scan_enable_pin.case
+takes the scan enable of the flop that registers res_ready from the res_ready pin. With the inputs
+held still, as the testbench had them before, that netlist passed. The random inputs leave 15 of 64
+bits wrong on chain 1 in each pass. In ``scan-sim-top-case``, tests/cases/netlist_sim/top_pin_still.case ties the
+cfg_data pins of u_part2 to 0. Every chain still unloads exactly, and the toggle check fails with
+``u_part2/cfg_data never toggled in shift``.
+
+The simulations run with zero delay. They show the function in shift, that no register captures
+through these pins, but not the timing of these paths, which stays that of the multicycle in the
+shift-mode timing. They also cover only the values that the random inputs and the shifted data
+reach in two passes.
+
 Flat timing and threshold mix
 -----------------------------
 
