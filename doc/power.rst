@@ -120,7 +120,9 @@ The AXI reader, staging buffer and fill path are loaded most in the fill window,
 merge in the all-hit window, so each is taken at its own peak. The staging SRAMs' 6.15 mW is part
 of P_fill. A top run counts each partition with the power of the partition's own sign-off run, or
 with ``macro_mw`` in shift, and the term with P_counted corrects the top's figure where that run
-used another window.
+used another window. In shift the sign-off command counts a partition only with a number under
+``macro_mw``, so the 12.69 mW in signoff/mpr_top_shift.toml is typed, and you renew it after each
+partition shift run. The sum takes P_part from that run all the same.
 
 The IR sum
 ----------
@@ -167,6 +169,12 @@ Running
      - checks the feed points and sums the drop of both levels in both modes
    * - ``make ir-sum-case``
      - four bad inputs that the sum and the feed point check must refuse (tests/cases/ir_sum)
+   * - ``make ir-located``
+     - places each partition's current at its pins in the top's drop and sums the levels again
+       (needs SciPy)
+   * - ``make ir-located-case``
+     - a partition run without a power map, which the located check must refuse
+       (tests/cases/ir_located)
    * - ``make ir-maps``
      - draws the drop maps below from the same runs (needs matplotlib)
    * - ``make sim-shift``
@@ -175,6 +183,8 @@ Running
 The sum reads the whole sign-off runs of both levels for the functional mode, and the folders
 build/signoff/mpr_part_shift, mpr_top_hit and mpr_top_shift for the others. Point IR_PART_FUNC,
 IR_PART_SHIFT, IR_TOP_FUNC, IR_TOP_HIT and IR_TOP_SHIFT at other folders to sum other runs.
+``make ir-located`` reads the same folders, the top's final DEF (IR_TOP_DEF) and the partition's
+LEF (IR_PART_LEF), and refuses a top run that was made on another DEF.
 
 Results
 -------
@@ -277,7 +287,6 @@ pixel tree, besides the 32 partition chains.
      - 0.789%
      - passes
 
-The functional VDD sum misses the limit by 0.23%, and both levels are over their shares on VDD.
 Every rail passes in both modes. The first routed partition stood its four lower bank clock buffers
 side by side at one row point, (48.8, 65.6) um, which was the partition's worst spot (0.566% on VDD)
 and put the functional VDD sum at 3.23%. Buffers that share a row point now stand 8 rows apart, and
@@ -288,12 +297,117 @@ passes at both levels in both modes.
 Note that the sum adds each level's worst point, although the two lie in different places, as the
 specification's budget does.
 
+Partition current at its pins
+-----------------------------
+
+The top's sign-off run takes each partition as one instance with the power of the partition's own
+run (``macro_mw`` in shift). Its drop analysis draws that current from a single terminal that joins
+the middle of each of the partition's 31 M6 straps on the rail, and reports the terminal as one
+voltage at the middle strap (46.386, 213.492 um for u_part0 on VDD). The current of each strap then
+follows the stiffness of the top's grid and not the partition's cells. In the functional run of top
+final stage 557e3f852dbf the VDD straps of u_part0 took from 0.58 to 2.89 mA. No setting of the
+sign-off command places the current otherwise, because ``macro_mw`` and the partition's run give
+only its amount.
+
+The partition draws its current elsewhere. Its own IR run feeds it at its M6 pins, so the current in
+each via from M5 up to a pin is the partition's load at that place (1,176 vias on VDD and 1,160 on
+VSS). In the all-hit window 84% of it comes in over the west half of the partition, above the banks
+and their clock buffers. Each strap over the banks carries 4.2 to 5.3% of it, and the others 0.3 to
+3.3%. In shift the west half takes 59%.
+
+``make ir-located`` places the partition current by that map and sums the levels again:
+
+1. ``scripts/ir_located.py prepare`` reads the maps of both partition runs and the top's runs in both
+   modes, and writes the power of every instance and the feed points. It fails on a missing map and
+   on a top run that was made on another DEF.
+2. ``scripts/ir_located.tcl`` reads the final top at the typical corner in the layout tool, analyzes
+   both rails in both modes and writes each rail's network as a SPICE deck.
+3. ``scripts/ir_located.py solve`` solves each network twice, with the partition current placed as
+   sign-off places it and with the map, which is scaled to the power that the top's run counted and
+   mirrored for u_part1 and u_part3. The ratio of the two placements at each partition's worst pin and
+   at the worst cell scales the same drops in the top run's voltage file (ir/VDD.voltage.csv and
+   ir/VSS.voltage.csv), and the sum is then formed as in ``make ir-sum``.
+
+The check first solves each network as written and compares it with the layout tool's own voltage at
+every cell terminal. It fails on a difference over 0.07 mV, and the largest was 0.0012 mV. These
+networks drop 12 to 26% less than sign-off's, partly because the layout flow gives M8 and M9 less
+resistance (0.336 and 0.356 ohm a square against about 0.4), so only the ratios are carried over.
+With 0.4 ohm a square on both layers the ratios moved by at most 0.04 and no sum by more than 0.07%.
+The solve needs SciPy (``python3 -m pip install scipy``).
+
+The figures below are for top final stage 557e3f852dbf and partition final stage a5d7d33bbb4f. They
+come from the top's whole sign-off run and from runs of signoff/mpr_top_shift.toml (power and IR)
+and signoff/mpr_top_hit.toml (power) on the same layout, which IR_TOP_SHIFT and IR_TOP_HIT named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 16 18 18 14 16
+
+   * - Mode
+     - Rail
+     - Top drop, sign-off
+     - Top drop, located
+     - Worst point, located
+     - IR sum, sign-off
+     - IR sum, located
+   * - func
+     - VDD
+     - 1.405%
+     - 1.675% (x 1.192)
+     - u_part3 pins
+     - 2.098%
+     - 2.437%
+   * - func
+     - VSS
+     - 1.333%
+     - 1.711% (x 1.284)
+     - u_part0 pins
+     - 1.975%
+     - 2.450%
+   * - shift
+     - VDD
+     - 0.491%
+     - 0.491% (x 1.000)
+     - u_part3 pins
+     - 0.726%
+     - 0.726%
+   * - shift
+     - VSS
+     - 0.537%
+     - 0.509% (x 0.948)
+     - u_part0 pins
+     - 0.794%
+     - 0.759%
+
+The located current gives a larger drop in the functional mode, 19% more on VDD and 28% more on VSS.
+On VDD the top's worst point moves from the spine's cells to the pins of u_part3, and on VSS it
+stays at u_part0, whose worst pin drops 28% more than its joined terminal. The banks' current comes
+in near the die's outer edges. The east edge lies 37 um from the last column of VDD bumps and the
+west edge as far from the first column of VSS bumps, against 12 um on the other side. The mirrored
+partitions u_part1 and u_part3 therefore drop most on VDD, and u_part0 and u_part2 on VSS. In shift
+the flops draw more evenly, and the located current gives the same drop on VDD and 5% less on VSS.
+The IR sum passes with the located current in both modes, at most 2.450% (functional, VSS), and the
+top stays within its 2.5% share.
+
+.. code-block:: text
+
+   ir-located: func VDD located against the current model: cells x 0.994, u_part0 x 0.857, u_part1 x 1.313, u_part2 x 0.775, u_part3 x 1.362
+   ir-located: func VDD part 0.336% of its 0.5% share, top 1.762% x 1.192 = 2.101% of its 2.5% share, sum 2.437% (limit 3.0%): PASS
+   ir-located: func VSS part 0.304% of its 0.5% share, top 1.671% x 1.284 = 2.146% of its 2.5% share, sum 2.450% (limit 3.0%): PASS
+   ir-located: shift VDD part 0.111% of its 0.5% share, top 0.615% x 1.000 = 0.615% of its 2.5% share, sum 0.726% (limit 3.0%): PASS
+   ir-located: shift VSS part 0.121% of its 0.5% share, top 0.673% x 0.948 = 0.638% of its 2.5% share, sum 0.759% (limit 3.0%): PASS
+
+The map is the partition's load with its pins at the supply. The current that the partition's own
+grid moves between straps when the top's drop varies along them is left out, and that current would
+flow toward the stiffer straps, so the located figures err high. The check is not part of
+``make signoff``, and the sign-off command's own IR check still judges the joined terminal.
+
 Drop maps
 ---------
 
 Each map shows the worst drop in each 2 um square of a level, on a square-root scale, with both rails
-on one scale. The top's analysis draws each partition's current at one point of the partition, which
-shows as a dot, and leaves the area over the partitions blank.
+on one scale. The top's analysis reports each partition as one terminal, which shows as a dot, and
+leaves the area over the partitions blank.
 
 .. image:: images/ir_part_func.png
 .. image:: images/ir_part_shift.png

@@ -12,7 +12,7 @@ IR_JOBS ?= 4
 IR_TOP_DEF ?= $(BUILD)/mpr_top/final/mpr_top.def
 IR_CASE = tests/cases/ir_sum
 
-.PHONY: power-part-shift power-top-hit power-top-shift bumps-top ir-sum ir-sum-case ir-maps
+.PHONY: power-part-shift power-top-hit power-top-shift bumps-top ir-sum ir-sum-case ir-located ir-located-case ir-maps
 
 # Variant runs
 power-part-shift:
@@ -30,10 +30,14 @@ bumps-top:
 	python3 scripts/bump_sources.py --def $(IR_TOP_DEF) --out signoff/mpr_top.bumps.toml
 
 # Drop of both levels at peak
+# The sum is kept in the build folder, where the chain description reads its shift lines.
+IR_SUM_LOG = $(BUILD)/checks/ir_sum.log
+
 ir-sum:
 	python3 scripts/bump_sources.py --def $(IR_TOP_DEF) --out signoff/mpr_top.bumps.toml --check
+	@mkdir -p $(dir $(IR_SUM_LOG))
 	python3 scripts/ir_sum.py --part-func $(IR_PART_FUNC) --part-shift $(IR_PART_SHIFT) --top-func $(IR_TOP_FUNC) \
-	  --top-hit $(IR_TOP_HIT) --top-shift $(IR_TOP_SHIFT)
+	  --top-hit $(IR_TOP_HIT) --top-shift $(IR_TOP_SHIFT) > $(IR_SUM_LOG); status=$$?; cat $(IR_SUM_LOG); exit $$status
 
 # Bad inputs for the sum
 # The cases sum to 3.4% on VDD in the functional mode, lack the top's shift run, count the top's power past
@@ -60,6 +64,40 @@ ir-sum-case:
 	  > $(BUILD)/ir_sum_case.log; status=$$?; cat $(BUILD)/ir_sum_case.log; \
 	  test $$status -ne 0 && grep -q "does not match .*: FAIL$$" $(BUILD)/ir_sum_case.log
 	@echo "ir-sum-case: PASS, every bad input was refused"
+
+# Partition current at its pins
+# The top's sign-off run draws each partition's current from the middle of its M6 straps. This check
+# draws it where the partition's own run does, at every via up to those straps, on the same network
+# and in both modes, and sums the levels again with the top's drop scaled by what that changes.
+IR_LOCATED_DIR ?= $(BUILD)/ir_located
+IR_PART_LEF ?= $(BUILD)/mpr_part/final/mpr_part.lef
+IR_SUPPLY = 0.7
+IR_RUNS = --part-func $(IR_PART_FUNC) --part-shift $(IR_PART_SHIFT) --top-func $(IR_TOP_FUNC) \
+  --top-hit $(IR_TOP_HIT) --top-shift $(IR_TOP_SHIFT)
+
+ir-located:
+	rm -rf $(IR_LOCATED_DIR)
+	mkdir -p $(IR_LOCATED_DIR)
+	python3 scripts/ir_located.py prepare $(IR_RUNS) --def $(IR_TOP_DEF) --supply $(IR_SUPPLY) --out $(IR_LOCATED_DIR)
+	$(call run-layout-script,scripts/ir_located.tcl,$(IR_LOCATED_DIR)/network.log,\
+	  LEF_FILES='$(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(IR_PART_LEF)' \
+	  LIB_FILES='$(TYPICAL_LIBS)' DEF_FILE=$(IR_TOP_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYER_RC_TCL=flow/mpr_top/layer_rc.tcl OUTPUT_DIR=$(abspath $(IR_LOCATED_DIR)) SUPPLY=$(IR_SUPPLY) \
+	  PARTITION=mpr_part MODES='func shift',^ir-located:\|Error)
+	@grep -h "^ir-located:" $(IR_LOCATED_DIR)/network.log
+	python3 scripts/ir_located.py solve $(IR_RUNS) --supply $(IR_SUPPLY) --out $(IR_LOCATED_DIR)
+
+# Bad input for the located current
+# The partition run of the case has no IR run beside its power, so there is no map to place.
+ir-located-case:
+	@mkdir -p $(BUILD)
+	@echo "ir-located-case: partition power map missing"
+	@python3 scripts/ir_located.py prepare --part-func tests/cases/ir_located/part_func --part-shift $(IR_PART_SHIFT) \
+	  --top-func $(IR_TOP_FUNC) --top-hit $(IR_TOP_HIT) --top-shift $(IR_TOP_SHIFT) --def $(IR_TOP_DEF) \
+	  --out $(BUILD) > $(BUILD)/ir_located_case.log; status=$$?; cat $(BUILD)/ir_located_case.log; \
+	  test $$status -ne 0 && grep -q "^ir-located: FAIL, no power map of the partition: .*part_func/ir/VDD.current.csv" \
+	  $(BUILD)/ir_located_case.log
+	@echo "ir-located-case: PASS, the missing map was refused"
 
 # Drop maps for the documents
 ir-maps:

@@ -13,6 +13,7 @@ LIMIT_PCT = 3.0
 SHARE_PCT = {"part": 0.5, "top": 2.5}
 RAILS = ("VDD", "VSS")
 PARTITION = "mpr_part"
+LABEL = "ir-sum"
 
 
 class Missing(Exception):
@@ -68,7 +69,7 @@ class Run:
         if low < first - 1.0 or high > last + 1.0 or high - low < 0.9 * (last - first):
             raise Missing(f"{self.where}: power counted from {low:g} to {high:g} ns, but the {window} window is "
                           f"{first:g} to {last:g} ns")
-        print(f"ir-sum: {self.name} counted {low:g} to {high:g} ns of the {window} window, {first:g} to {last:g} ns")
+        print(f"{LABEL}: {self.name} counted {low:g} to {high:g} ns of the {window} window, {first:g} to {last:g} ns")
 
     def drop_pct(self, rail):
         items = (self.ir or {}).get("items", [])
@@ -120,28 +121,43 @@ def top_peak(top, part_peak_mw, config_dir, other=None):
     return top.power_mw + partitions + cells, copies, partitions, cells
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Sum the scaled IR drop of both levels in each mode")
+def add_run_arguments(parser):
     parser.add_argument("--part-func", required=True, help="partition run over its all-hit window")
     parser.add_argument("--part-shift", required=True, help="partition run in shift")
     parser.add_argument("--top-func", required=True, help="top run over the fill window, with its drop")
     parser.add_argument("--top-hit", required=True, help="top run over the all-hit window, power alone")
     parser.add_argument("--top-shift", required=True, help="top run in shift")
     parser.add_argument("--config-dir", default="signoff")
+
+
+def load_runs(args):
+    """The partition run, the top run and the top's other window, for each mode"""
+    return {
+        "func": (Run(args.part_func, "func", "hit"), Run(args.top_func, "func", "fill"),
+                 Run(args.top_hit, "func", "hit")),
+        "shift": (Run(args.part_shift, "shift", "shift"), Run(args.top_shift, "shift", "shift"), None),
+    }
+
+
+def peak_factors(part, top, other, config_dir):
+    """The factor from each level's measured power to 1.25 times its peak, and the top's peak"""
+    part_peak = part.power_mw
+    peak, copies, partitions, cells = top_peak(top, part_peak, config_dir, other)
+    factors = {"part": LOAD_FACTOR * part_peak / part.power_mw, "top": LOAD_FACTOR * peak / top.power_mw}
+    return factors, part_peak, peak, copies, partitions, cells
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Sum the scaled IR drop of both levels in each mode")
+    add_run_arguments(parser)
     args = parser.parse_args()
 
     try:
-        runs = {
-            "func": (Run(args.part_func, "func", "hit"), Run(args.top_func, "func", "fill"),
-                     Run(args.top_hit, "func", "hit")),
-            "shift": (Run(args.part_shift, "shift", "shift"), Run(args.top_shift, "shift", "shift"), None),
-        }
+        runs = load_runs(args)
         failed = 0
         for mode, (part, top, other) in runs.items():
             # Scale each level from its measured power to its peak
-            part_peak = part.power_mw
-            peak, copies, partitions, cells = top_peak(top, part_peak, args.config_dir, other)
-            factors = {"part": LOAD_FACTOR * part_peak / part.power_mw, "top": LOAD_FACTOR * peak / top.power_mw}
+            factors, part_peak, peak, copies, partitions, cells = peak_factors(part, top, other, args.config_dir)
             print(f"ir-sum: {mode} part P_measured {part.power_mw:.2f} mW, P_peak {part_peak:.2f} mW, "
                   f"factor {factors['part']:.3f} ({part.name})")
             print(f"ir-sum: {mode} top P_measured {top.power_mw:.2f} mW, P_peak {peak:.2f} mW, "

@@ -39,16 +39,16 @@ sdc = ["constraints/mpr_top/capture.sdc"]
 
 # Functional workload
 # Power and IR drop are taken over the workload's fill window, in which a fill beat is on the bus and both
-# staging SRAMs are accessed in every cycle. The times are those that the workload's log gives for the
-# window's first and last R beat. Each partition counts with the power of its own run, which is taken
+# staging SRAMs are accessed in every cycle. The testbench prints the window's first and last R beat as
+# the figures named here. Each partition counts with the power of its own run, which is taken
 # over its all-hit window. The SRAM Liberty charges 2.85 mW at this clock whether or not a macro is
 # accessed, so each staging SRAM gets the rest of its 9 mW here. The bump feed points of both rails are
 # in signoff/mpr_top.bumps.toml.
 [power]
 mode = "func"
 workload = "test=workload"
-from_ns = 2467.0
-to_ns = 6331.0
+from_ns = "fill_window_start_ns"
+to_ns = "fill_window_end_ns"
 macro_mw.fakeram7_256x256 = 6.15
 
 # Test port budgets

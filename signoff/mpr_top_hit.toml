@@ -39,10 +39,10 @@ sdc = ["constraints/mpr_top/capture.sdc"]
 
 # All-hit window of the functional workload
 # The IR sum takes the top's cells from whichever of this window and the fill window (signoff/mpr_top.toml)
-# loads them more. The times are those that the workload's log gives for the window. The staging SRAMs are
-# idle here and count only with their Liberty.
+# loads them more. The testbench prints the window's first and last output beat as the figures named here.
+# The staging SRAMs are idle here and count only with their Liberty.
 [power]
 mode = "func"
 workload = "test=workload"
-from_ns = 483.0
-to_ns = 2233.0
+from_ns = "hit_window_start_ns"
+to_ns = "hit_window_end_ns"
