@@ -2,7 +2,13 @@
 
 .DEFAULT_GOAL := help
 
+# Thread counts
+# Layout results repeat exactly only at a fixed thread count, so every stage runs with eight.
+TOOL_THREADS ?= 8
+BACKEND_THREADS ?= 8
+
 include flow/top.mk
+include flow/views.mk
 include model/model.mk
 include tools/sim.mk
 include tools/netlist_sim.mk
@@ -25,6 +31,7 @@ help:
 	@echo "make route-part      partition global and detailed routing"
 	@echo "make final-part      partition fill, final reports and GDS"
 	@echo "make views-part      partition LEF and Liberty for each corner"
+	@echo "make views           hand-off views of both levels in build/views"
 	@echo "make model           protocol models (outside CI)"
 	@echo "make signoff         both levels to GDS, their sign-off runs and the project's own checks"
 	@echo "make cts-top, route-top, final-top   the top back end by stage"
@@ -32,7 +39,10 @@ help:
 	@echo "make vt-mix          SLVT share of each level and of the whole engine"
 	@echo "make flat-timing-case, vt-mix-case"
 	@echo "                     bad inputs that those checks must refuse"
-	@echo "make scan-chains     chain description of both routed levels"
+	@echo "make scan-chains     chain description of both routed levels (scan-chains-case: bad netlists)"
+	@echo "make abstract-timing the partition's Liberty view against flat timing at the partition pins"
+	@echo "make abstract-timing-case"
+	@echo "                     bad inputs that the comparison must refuse"
 	@echo "make scan-sim-part   scan shift simulation of the routed partition (also scan-sim-top)"
 	@echo "make reset-sim-part  four-state reset simulation of the routed partition (also reset-sim-top)"
 	@echo "make scan-sim-part-case, scan-sim-top-case, reset-sim-part-case, reset-sim-top-case"
@@ -42,7 +52,9 @@ help:
 	@echo "                     power and IR runs of the shift and all-hit configurations"
 	@echo "make ir-sum          IR drop of both levels at peak, per rail and mode (ir-sum-case: bad inputs)"
 	@echo "make bumps-top       bump feed points of the top from its final DEF"
+	@echo "make ir-located      top drop with each partition's current at its own pins (ir-located-case: bad input)"
 	@echo "make ir-maps         drop maps of both levels and modes for the documents"
+	@echo "make top-reports     records of the top's cell growth and exceptions (top-reports-case: bad inputs)"
 
 # Function checks
 function-part:
@@ -63,12 +75,14 @@ FINAL_PART_NETLIST ?= $(BUILD)/mpr_part/final/mpr_part.v
 FINAL_TOP_NETLIST ?= $(BUILD)/mpr_top/final/mpr_top.v
 
 # Chain description for the test team
-# The table goes into the documents, and the flop order of every chain stays in the build folder.
+# The table goes into the documents, and the flop order of every chain stays in the build folder. The
+# document quotes the shift lines of the last IR sum, and says so where its runs read other views.
 .PHONY: scan-chains
 
 scan-chains:
 	python3 scripts/scan_chains.py --part $(FINAL_PART_NETLIST) --top $(FINAL_TOP_NETLIST) --out $(BUILD)/scan_chains \
-	  --doc doc/scan_chains.rst --command "make scan-chains"
+	  --doc doc/scan_chains.rst --command "make scan-chains" --ir-sum $(IR_SUM_LOG) \
+	  --ir-runs $(IR_PART_SHIFT) $(IR_TOP_SHIFT)
 
 # Layout pictures for the documents
 # The routed pictures are cut to 400 pixels and 16 colours so that they stay small in the repository.
@@ -82,16 +96,21 @@ pictures: final-part final-top
 # Both levels are built to GDS, the partition is signed off before the top, which reads its result, and
 # the project's own checks run on the hand-off views. Every step runs, and the target fails at the end if
 # any of them failed.
-SIGNOFF_STEPS = signoff-part signoff-top power-part-shift power-top-hit power-top-shift ir-sum flat-timing vt-mix \
-  scan-sim-part scan-sim-top reset-sim-part reset-sim-top check-floorplan-part check-floorplan-top
+SIGNOFF_STEPS = signoff-part signoff-top power-part-shift power-top-hit power-top-shift ir-sum ir-located flat-timing \
+  abstract-timing vt-mix scan-chains scan-sim-part scan-sim-top reset-sim-part reset-sim-top check-floorplan-part \
+  check-floorplan-top ir-sum-case ir-located-case flat-timing-case vt-mix-case scan-chains-case abstract-timing-case \
+  scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case
 
 .PHONY: signoff signoff-part signoff-top
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
+
 signoff-part: views-part
-	$(SIGNOFF) run signoff/mpr_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mpr_part
+	$(SIGNOFF) run signoff/mpr_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mpr_part
 
 signoff-top: final-top
-	$(SIGNOFF) run signoff/mpr_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mpr_top
+	$(SIGNOFF) run signoff/mpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mpr_top
 
 signoff: views-part final-top
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

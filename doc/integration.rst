@@ -4,9 +4,9 @@ Oise-MPR integration notes
 The engine is delivered as one hard block, mpr_top, with its four partitions inside. It sits between
 the scan converter and the display pipeline. It takes commands from the SoC on a 64-bit AXI4-Stream,
 reads the volume from DRAM through a 256-bit AXI4 read master, and sends pixels to the display
-pipeline on a 64-bit AXI4-Stream in the pixel clock. The die is about 225 x 272 um, and its final
-size follows from synthesis. The block routes signals on M1 to M7 and its power mesh on M8 and M9,
-so you route SoC signals around it, not over it.
+pipeline on a 64-bit AXI4-Stream in the pixel clock. The die is 248.886 x 281.88 um. The block routes
+signals on M1 to M7 and its power mesh on M8 and M9, and its LEF blocks every layer that it uses over
+the whole die, so you route SoC signals around it.
 
 .. list-table::
    :header-rows: 1
@@ -26,103 +26,149 @@ so you route SoC signals around it, not over it.
      - south
 
 The ports and their behaviour are specified in *Oise-MPR interface*, and the design in
-*Oise-MPR specification*.
+*Oise-MPR specification*. The figures below come from the routed partition (final stage
+a5d7d33bbb4f) and the routed top with the scan lockup latches (final stage 557e3f852dbf, whose layout
+the ECO stage passed on unchanged).
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 26 46
+   :widths: 28 22 16 34
 
-   * - Clock
+   * - Clock port
      - Frequency
-     - Use
+     - Modes
+     - Reaches
    * - clk
-     - 1.06 GHz
-     - core, command stream and AXI read master
+     - 1.06 GHz (943 ps)
+     - func, capture
+     - every flop and SRAM but the pixel side of the output FIFO
    * - pix_clk
-     - 600 MHz, asynchronous to clk
-     - output stream only
-   * - scan_clk_top, scan_clk_p0 to scan_clk_p3
-     - 250 MHz, in shift only
-     - scan shift of the five stagger groups
+     - 600 MHz (1666 ps), asynchronous to clk
+     - func, capture
+     - the pixel side of the output FIFO and the output register
+   * - scan_clk_top
+     - 250 MHz, rising at 0 ns
+     - shift
+     - stagger group 0, every flop of the top
+   * - scan_clk_p0 to scan_clk_p3
+     - 250 MHz, rising at 0.8, 1.6, 2.4 and 3.2 ns
+     - shift
+     - stagger groups 1 to 4, the flops of u_part0 to u_part3
 
-The engine's clock insertion, from its clk pin to any flop or SRAM inside it, is at most 595 ps at
-SS. The scan converter and the display pipeline close their core-clock interfaces at that same
-insertion. You balance the SoC clock tree so that clk arrives at the engine's pin earlier by the
-engine's insertion, which the Liberty view gives, and the engine's port registers are then clocked
-together with the neighbours' registers. The insertion of pix_clk inside the engine is to be
-measured and is also in the Liberty view.
+The scan converter and the display pipeline close their core-clock interfaces at an insertion of at
+most 595 ps from the engine's clk pin to any flop or SRAM inside it, at SS. You balance the SoC tree
+so that clk reaches the engine's pin earlier than the neighbours' registers by the engine's own
+insertion. The engine's port registers are then clocked together with the neighbours' registers. The
+Liberty views carry the insertion to the top's own registers as the clock tree path of clk and
+pix_clk, which the SoC's tree builder reads.
 
-Resets
-------
+The table gives the insertion measured by flat timing of both routed netlists with their SPEF
+(``make flat-timing``). The mean arrival at the top's flops is from the top's final stage report.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 46 14 20 20
 
-   * - Reset
-     - Connection
-   * - rst_n
-     - the engine's core reset
-   * - pix_rst_n
-     - the engine's pixel reset, which may come from the display pipeline's reset domain
-   * - axi_rst_n
-     - the ARESETn of the interconnect port that the engine's read master is attached to
-
-All three are active low and may be asserted and released at any time, because each is synchronized
-inside the engine. All flops are reset synchronously, so clk and pix_clk must run while a reset is
-low. A low pulse that spans two rising edges of the domain's clock is always taken as a full reset
-of that domain, which then stays in reset for a fixed number of its own cycles. The cycles at which
-each port stops and resumes are given in *Oise-MPR interface*, section Resets.
-
-Connect axi_rst_n to the interconnect's own reset, not to the engine's. The engine uses it to learn
-when the interconnect has forgotten its outstanding reads. A core reset alone then drains reads that
-are still in flight, and an interconnect reset alone ends them as error bricks. The frame in flight
-then completes with its error flag instead of hanging. Where the SoC always resets the engine and
-the interconnect together, tie rst_n and axi_rst_n to one signal.
-
-In test mode the reset synchronizers are bypassed, and the tester drives the reset inputs directly.
-The bypass is a kept cell selected by test_mode alone, so tie test_mode low in functional use. A
-change of test_mode reaches every synchronous reset by two paths and may pulse it, so change
-test_mode only while the clocks are stopped, as section Test requires.
+   * - Figure
+     - Limit
+     - SS
+     - FF
+   * - clk insertion, to the latest flop or SRAM
+     - 595 ps
+     - 504.4 ps
+     - 301.5 ps
+   * - clk skew over all flop and SRAM clock pins
+     - 100 ps
+     - 58.5 ps
+     - 39.6 ps
+   * - clk insertion inside a partition, from its clk pin
+     - 350 ps
+     - 278.4 ps
+     - 151.5 ps
+   * - mean clk arrival at the top's flops
+     -
+     - 482.1 ps
+     - 290.2 ps
+   * - pix_clk insertion, to the latest flop
+     -
+     - 479.4 ps
+     - 268.8 ps
 
 Port budgets
 ------------
 
 Each budget is the delay outside the engine, counted from the mean clock arrival at the engine's
-port registers, because the neighbouring blocks close their interfaces at the same insertion. The
-minimum delay outside is 0 ps for all ports. The engine's share is the period less the setup
-uncertainty and the outside delay.
+registers, because the neighbouring blocks close their interfaces at the same insertion. The
+minimum delay outside is 0 ps for every port. The engine's share is the period less the setup
+uncertainty and the outside delay. In the hand-off constraints of each mode, a budget whose clock
+reaches flops of the top names the flop clock pin nearest that mean arrival as its reference pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 12 22 22
+   :widths: 24 26 14 14 11 11
 
    * - Interface
      - Ports
+     - Modes
      - Clock
-     - Outside delay, max
+     - Outside, max
      - Engine's share
    * - AXI4 read master
      - m_axi_*
+     - func, capture
      - clk
      - 425 ps
      - 490 ps
    * - Command stream
      - s_cmd_*
+     - func, capture
      - clk
      - 380 ps
      - 535 ps
    * - Output stream
      - m_out_*
+     - func, capture
      - pix_clk
      - 830 ps
      - 786 ps
+   * - Scan, core chains and partitions
+     - scan_in_top[6:0], scan_out_top[6:0], scan_in_p0 to p3, scan_out_p0 to p3
+     - func, capture
+     - clk
+     - 188.6 ps
+     - 726 ps
+   * - Scan, pixel chain
+     - scan_in_top[7], scan_out_top[7]
+     - func, capture
+     - pix_clk
+     - 333.2 ps
+     - 1283 ps
+   * - AXI4, command and output stream
+     - m_axi_*, s_cmd_*, m_out_*
+     - shift
+     - scan_clk_top
+     - 425, 380 and 830 ps
+     - at least 3050 ps
+   * - Scan, group 0
+     - scan_in_top, scan_out_top
+     - shift
+     - scan_clk_top
+     - 800 ps
+     - 3080 ps
+   * - Scan, groups 1 to 4
+     - scan_in_pK, scan_out_pK
+     - shift
+     - scan_clk_pK
+     - 800 ps
+     - 3080 ps
 
 Each port, clocks included, is timed with a BUFx4_ASAP7_75t_R driver and a 5 fF load. Where the
-SoC drives a port with a weaker cell or loads it with more, put a buffer at the boundary.
+SoC drives a port with a weaker cell or loads it with more, put a buffer at the boundary. The reset
+inputs have no clock budget. Each must reach its synchronizer, and in test mode every register,
+within 943 ps of its change.
 
 Interfaces
 ----------
@@ -138,6 +184,51 @@ stream adds a 2-bit tuser, which marks the first beat of a frame and the last be
 saw an error. The display pipeline must take a frame that ends early: after a reset the next frame
 starts with a beat that carries tuser[0], and the frame that was cut by the reset does not send its
 last beat.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 36
+
+   * - Reset
+     - Clock
+     - Resets
+     - Ports while in reset
+   * - rst_n
+     - clk
+     - the core, and each partition 3 edges after the top's core logic
+     - s_cmd_tready and m_axi_rready low. An offered AR request or output beat stays offered until
+       it is taken, and no new one follows.
+   * - pix_rst_n
+     - pix_clk
+     - the pixel side of the output FIFO and the output register
+     - m_out_tvalid low, and an offered beat is dropped
+   * - axi_rst_n
+     - clk
+     - the AR register, the state of the read IDs and the R data path
+     - m_axi_arvalid low, withdrawing an offered request, and m_axi_rready low
+
+All three are active low and may be asserted and released at any time, because each is synchronized
+inside the engine in its own clock. All flops are reset synchronously, so clk and pix_clk must run
+while a reset is low. A low pulse that spans two rising edges of the domain's clock is always taken
+as a full reset of that domain, which then stays in reset for 16 of its own cycles after the
+synchronized input rises. Every port is taken low within 4 edges of its clock after the reset input
+falls and is free again within 21 edges after it rises. The edges at each port are given in
+*Oise-MPR interface*, section Resets.
+
+At power-up you start clk and pix_clk and hold all three resets low for at least two rising edges of
+each clock. Later, each domain may be reset alone. A core reset alone drains the reads that are
+still in flight, and an interconnect reset alone ends them as error bricks, so the frame in flight
+completes with its error flag instead of hanging. Connect axi_rst_n to the interconnect's own reset,
+not to the engine's. Where the SoC always resets the engine and the interconnect together, tie
+rst_n and axi_rst_n to one signal.
+
+In test mode the reset synchronizers are bypassed, and the tester drives the reset inputs directly.
+The bypass is a kept cell selected by test_mode alone, so tie test_mode low in functional use. A
+change of test_mode reaches every synchronous reset by two paths and may pulse it, so change
+test_mode, scan_en and the resets only while the clocks are stopped.
 
 Test
 ----
@@ -164,82 +255,244 @@ All test ports are on the south edge.
      - the 8 chains of each partition
 
 Shift runs at 250 MHz with the groups phased 800 ps apart. The package's shift-current budget
-assumes that stagger, and shift-mode hold is signed off only for it, so drive the scan clocks
-exactly with these phases. Capture uses clk and pix_clk at full speed.
-
-You change test_mode and scan_en only while clk, pix_clk and the five scan clocks are all stopped
-low. Each clock tree's root is a multiplexer whose select is test_mode AND scan_en, and two of the
-staggered scan clocks are high at any moment, so a change while clocks run makes runt pulses.
+assumes that stagger, and shift-mode hold is signed off only for it, so drive the scan clocks with
+these phases. Capture uses clk and pix_clk at full speed. You change test_mode and scan_en only
+while clk, pix_clk and the five scan clocks are all stopped low. Each clock tree's root is a
+multiplexer whose select is test_mode AND scan_en, and two of the staggered scan clocks are high at
+any moment, so a change while clocks run makes runt pulses.
 
 Each group has 8 chains, and no chain crosses between groups. The scan flops have only an inverted
-output, so each chain inverts at each flop. The chain description handed over with the views gives,
-for each chain, its group, clock, phase, ports, length, inversion parity and flop order. The scan
-ports' delays are in the shift-mode constraints.
+output, so each chain inverts at each flop. *Scan chains* gives each group's clock and phase, each
+chain's ports, length, inversion parity and lockup latch, the order of steps for shift and capture,
+and the shift power assumption. The flop order of every chain is handed over as a table with the
+views.
+
+Scan port timing
+~~~~~~~~~~~~~~~~
+
+The top's own scan ports are timed against the mean arrival of scan_clk_top at the top's flops, as
+in the table of port budgets.
+
+Each partition scan input passes at the top through a lockup latch, u_scan_lockupK.g_bit[i].u_latch
+(DLLx1_ASAP7_75t_R) for scan_in_pK[i]. The latch is clocked from partition K's clock branch beside
+the partition's clock pin and is transparent while that clock is low. The tester's bit must
+therefore be settled at the latch, which closes on the rising edge of scan_clk_pK at the branch,
+200 to 207 ps after the edge at the pin at SS and 131 to 136 ps at FF. The latch passes a new bit on
+only when it opens again, half a shift period after that edge, so the partition's first flop has
+about 1.9 ns of hold and the chain keeps its length at the ports.
+
+In shift the lockups are the only registers of scan_clk_pK at the top, so the budget of scan_in_pK
+counts from the clock's arrival at the lockups. The worst hold at the 32 lockup inputs in the top's
+sign-off of final 557e3f852dbf is met at SS, TT and FF, and the worst hold of the whole shift mode is
++12.2 ps at FF, at a scan input of the top's own group. In the functional and capture modes the
+lockups take the tester's idle scan ports on clk, about 245 ps before the core flops' mean arrival,
+and are listed as registers clocked apart from that mean.
 
 Power
 -----
 
-The engine has one supply, VDD, and its ground, VSS. Each rail needs its own bump array over the
-block at a 50 um pitch, with VDD and VSS offset by 25 um in x and y, and 16 um pads on the M9
-straps. The engine's static IR-drop limit of 3% on each rail is counted from those bumps to its
-cells, so the drop of the package and the board comes on top of it. IR maps of the functional and
-shift modes are handed over with the views. The peak loads, the sum over both levels and its result
-are in *Oise-MPR power and IR drop*. On the routed design the functional VDD sum is 3.23%, over the
-limit, and the other rail and the shift mode pass.
+The engine has one supply, VDD, and its ground, VSS. Each rail has its own array of 25 bumps at a
+50 um pitch, and each bump is a 16 um pad fed at every M9 strap of its rail that runs under it. The
+arrays are placed about the die centre and offset from each other by 25 um in x and y.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Rail
+     - Bumps
+     - Pad centres from the die's lower left corner
+   * - VDD
+     - 5 x 5
+     - x = 11.9 + 50i um, y = 28.4 + 50j um, for i and j from 0 to 4
+   * - VSS
+     - 5 x 5
+     - x = 36.9 + 50i um, y = 53.4 + 50j um, for i and j from 0 to 4
+
+The static IR-drop limit is 3% on each rail at 1.25 times each mode's peak load, counted from those
+bumps to the cells, so the drop of the package and the board comes on top of it. The limit is shared
+between the levels, whose drops add. The peak loads and the sum are described in *Oise-MPR power
+and IR drop*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 15 15 15
+
+   * - Level
+     - Share of the 3%
+     - func VDD
+     - func VSS
+     - shift VDD
+     - shift VSS
+   * - top, bumps to partition pins
+     - 2.5%
+     - 2.235%
+     - 1.666%
+     - 0.659%
+     - 0.668%
+   * - partition, pins to cells
+     - 0.5%
+     - 0.336%
+     - 0.304%
+     - 0.111%
+     - 0.121%
+   * - sum
+     - 3%
+     - 2.571%
+     - 1.970%
+     - 0.770%
+     - 0.789%
+
+These figures are from ``make ir-sum`` on the partition's final views and the top's final stage
+9a409a835527, which had no lockup latches. The top's share must be measured again on the layout
+with the latches, from ``make signoff-top power-top-hit power-top-shift ir-sum``. The partition's
+runs stand, since the partition has not changed.
 
 Hand-off views
 --------------
 
-The project's Makefile builds all views below from a clean checkout.
+``make views`` builds every view below from a clean checkout into build/views, copying each from the
+stage folders of one build. The IR maps are the pictures in *Oise-MPR power and IR drop*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 22 38
+   :widths: 34 12 14 16 24
 
-   * - View
-     - Levels
-     - Corners or modes
-     - Notes
-   * - GDS
-     - top, partition
+   * - File
+     - Level
+     - Corner
+     - Mode
+     - Content
+   * - mpr_top/mpr_top.gds
+     - top
      -
-     - the top's GDS has the partitions merged in
-   * - LEF
-     - top, partition
+     -
+     - layout with the partitions' GDS merged in
+   * - mpr_top/mpr_top.lef
+     - top
+     -
      -
      - outline, pins and blockages
-   * - Liberty
-     - top, partition
+   * - mpr_top/mpr_top.v
+     - top
+     -
+     -
+     - routed netlist with scan stitched, partitions as instances of mpr_part
+   * - mpr_top/mpr_top.spef
+     - top
+     - extraction
+     -
+     - parasitics of the top's own nets
+   * - mpr_top/mpr_top_slow.lib
+     - top
+     - SS, 0.63 V, 100 C
+     - func
+     - timing model of the engine
+   * - mpr_top/mpr_top_typical.lib
+     - top
+     - TT, 0.70 V, 25 C
+     - func
+     - timing model of the engine
+   * - mpr_top/mpr_top_fast.lib
+     - top
+     - FF, 0.77 V, 0 C
+     - func
+     - timing model of the engine
+   * - mpr_top/mpr_top_func.sdc, mpr_top_shift.sdc, mpr_top_capture.sdc
+     - top
+     -
+     - one each
+     - constraints with the reference pins written out
+   * - mpr_part/mpr_part.gds, .lef, .v, .spef
+     - partition
+     -
+     -
+     - layout, abstract, routed netlist and parasitics of one copy
+   * - mpr_part/mpr_part_slow.lib, _typical.lib, _fast.lib
+     - partition
      - SS, TT, FF
-     - the partition's view is the timing abstract that the top is signed off with
-   * - Netlist
+     - func
+     - timing abstract that the top is signed off with
+   * - mpr_part/mpr_part_func.sdc, _shift.sdc, _capture.sdc
+     - partition
+     -
+     - one each
+     - constraints of the partition alone
+   * - scan_chains/top_flop_order.csv, part_flop_order.csv
      - top, partition
      -
-     - the routed netlist with scan stitched
-   * - SPEF
-     - top, partition
-     - extraction corner
-     - the partition's is read under each instance for flat timing
-   * - SDC
-     - top
-     - func, shift, capture
-     - one set of constraints for each mode
-   * - Chain description
-     - top
      - shift
-     - as described in the section Test
-   * - IR maps
+     - flop order of every chain, as described in *Scan chains*
+   * - scan_chains/top_chains.txt, part_chains.txt
      - top, partition
-     - func, shift
      -
+     - shift
+     - group, clock, phase, ports, length and parity of every chain
+   * - scan_chains/top_flop_order.txt, part_flop_order.txt
+     - top, partition
+     -
+     - shift
+     - the flop order as text, as the scan shift simulation reads it
+
+Each Liberty view is written in a session with one corner, from the constraints of the functional
+mode without port drivers and derates, because the SoC drives the ports and derates the model as one
+of its own cells. The top's model reads the partitions as macros with their own model of the same
+corner. The partition's SPEF is read under each partition instance for flat timing.
+
+Partition timing abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is signed off with the partition's Liberty view in place of each partition.
+``make abstract-timing`` shows how far that view stands in for the partition. It times the routed
+top twice in each mode at SS and FF, once with the partition view and once flat over the partition
+netlist with its SPEF, and compares the worst slack of the paths through each of the 1,540 partition
+pins. It fails where a pin has a path in one reading only, or where the two readings differ in sign.
+``make abstract-timing-case`` shows it refusing a view with the arcs of one pin removed and a corner
+that was not timed.
+
+On the layouts above every pin has the same paths and the same verdict in both readings, in every
+mode at both corners. The largest difference is 28.7 ps of hold, at u_part1/fill_data[54] at SS,
+where the view is the more optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 36 34
+
+   * - Pins
+     - Check
+     - View minus flat
+     - Smallest flat slack
+   * - inputs
+     - setup
+     - -0.8 to +18.7 ps
+     - 104.6 ps
+   * - inputs
+     - hold
+     - +8.7 to +28.7 ps
+     - 75.9 ps
+   * - outputs
+     - setup
+     - -1.1 to -0.1 ps
+     - 123.5 ps
+   * - outputs
+     - hold
+     - -0.2 to +0.5 ps
+     - 46.5 ps
+
+The outputs agree within 1.1 ps. At the inputs the view is optimistic by about 5% of the path inside
+the partition, its clock included, because the view is written without derates and the top derates
+only the view's delays, not its setup and hold checks. The smallest flat slack at the inputs is
+larger than that optimism in every mode and corner. The scan pins are left out of these figures,
+because their paths start or end at a top port, and the two readings count the port budgets from
+different registers.
 
 What is estimated
 -----------------
 
 The SRAMs are the kit's models. Their Liberty is typical only, so each SRAM instance carries a 10%
 timing derate at each corner, and each figure that rests on it is an estimate. That covers the
-timing of paths into and out of the SRAMs, the power and IR drop, which take the SRAM power from the
-same model, and the added staging SRAM power. The kit has no layout for these SRAMs, so the GDS
-cannot show their contents. The top is signed off with the partition's Liberty view as an abstract,
-and the insertion delay and skew across the hierarchy come from flat timing of both netlists. Any
-figure in these notes that is not given as a limit is to be measured.
+timing of paths into and out of the SRAMs, the insertion and skew above, which count SRAM clock
+pins, the power and IR drop, which take the SRAM power from the same model, and the added staging
+SRAM power. The kit has no layout for these SRAMs, so the GDS cannot show their contents. The
+engine's Liberty views rest on the partition's timing abstract, so they carry its optimism at the
+partition inputs given above.

@@ -87,3 +87,90 @@ vt-mix-case:
 	@grep -q "^vt: FAIL mpr_part: SLVT 4 of 10 cells" $(BUILD)/tests/vt_mix_case.log \
 	  || { echo "vt-mix-case: FAIL, the partition was not named"; exit 1; }
 	@echo "vt-mix-case: PASS, the check refused the partition"
+
+# Partition abstract against flat timing
+# Each mode and corner is timed twice on the same top netlist and SPEF: once with the partition's Liberty
+# view, as the top's sign-off reads it, and once flat over the partition netlist. The comparison holds the
+# slack at every partition pin in the first to that of the same paths in the second.
+ABSTRACT_DIR = $(BUILD)/checks/abstract_timing
+ABSTRACT_PART_LIB_slow = $(FLAT_PART_DIR)/mpr_part_slow.lib
+ABSTRACT_PART_LIB_fast = $(FLAT_PART_DIR)/mpr_part_fast.lib
+
+# pin-session: mode, corner, view (abstract or flat), partition Liberty or netlist, folder
+define pin-session
+	@echo "abstract-timing: $(1) mode at the $(2) corner, $(3) view"
+	@LIB_FILES='$(FLAT_LIBS_$(2)) $(if $(filter abstract,$(3)),$(4))' CORNER_NAME=$(2) MODE=$(1) \
+	  SDC_FILE=constraints/mpr_top/$(1).sdc TOP_MODULE=mpr_top TOP_NETLIST=$(FLAT_TOP_DIR)/mpr_top.v \
+	  TOP_SPEF=$(FLAT_TOP_DIR)/mpr_top.spef PART_INSTANCES='$(FLAT_PARTITIONS)' PART_CLOCK_PIN=clk \
+	  $(if $(filter flat,$(3)),PART_NETLIST=$(4) PART_SPEF=$(FLAT_PART_SPEF)) OUTPUT_FILE=$(5)/$(1)_$(2)_$(3).tsv \
+	  $(LAYOUT_RUN) flow/common/partition_pin_slack.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1 || true
+	@grep -h "^pins: .* pins\|^pins: .*FAIL\|^lockup:" $(5)/$(1)_$(2)_$(3).log || tail -20 $(5)/$(1)_$(2)_$(3).log
+
+endef
+
+.PHONY: abstract-timing abstract-timing-case
+
+abstract-timing:
+	rm -rf $(ABSTRACT_DIR)
+	mkdir -p $(ABSTRACT_DIR)
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+	  $(call pin-session,$(mode),$(corner),abstract,$(ABSTRACT_PART_LIB_$(corner)),$(ABSTRACT_DIR))\
+	  $(call pin-session,$(mode),$(corner),flat,$(FLAT_PART_NETLIST),$(ABSTRACT_DIR))))
+	python3 scripts/abstract_timing.py --dir $(ABSTRACT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+
+# Abstract timing cases
+# The first case removes the timing arcs of fill_valid from a copy of the slow model, so the abstract view
+# has no path where flat timing has one. The second asks for a corner that was never timed.
+ABSTRACT_CASE_DIR = $(BUILD)/tests/abstract_timing
+ABSTRACT_CASE_LOG = $(ABSTRACT_CASE_DIR)/compare.log
+
+abstract-timing-case:
+	rm -rf $(ABSTRACT_CASE_DIR)
+	mkdir -p $(ABSTRACT_CASE_DIR)
+	@echo "abstract-timing-case: a partition model without the arcs of fill_valid"
+	python3 tests/cases/abstract_timing/strip_pin_arcs.py --lib $(ABSTRACT_PART_LIB_slow) --pin fill_valid \
+	  --out $(ABSTRACT_CASE_DIR)/mpr_part_slow.lib
+	$(call pin-session,func,slow,abstract,$(ABSTRACT_CASE_DIR)/mpr_part_slow.lib,$(ABSTRACT_CASE_DIR))
+	$(call pin-session,func,slow,flat,$(FLAT_PART_NETLIST),$(ABSTRACT_CASE_DIR))
+	if python3 scripts/abstract_timing.py --dir $(ABSTRACT_CASE_DIR) --modes func --corners slow > $(ABSTRACT_CASE_LOG); then \
+	  cat $(ABSTRACT_CASE_LOG); echo "abstract-timing-case: FAIL, the comparison passed the model"; exit 1; fi
+	@cat $(ABSTRACT_CASE_LOG)
+	@grep -q "^abstract-timing: FAIL func slow: u_part0/fill_valid has no setup path in the abstract view" $(ABSTRACT_CASE_LOG) \
+	  || { echo "abstract-timing-case: FAIL, the missing paths of fill_valid were not named"; exit 1; }
+	@echo "abstract-timing-case: a corner that was not timed"
+	if python3 scripts/abstract_timing.py --dir $(ABSTRACT_CASE_DIR) --modes func --corners fast > $(ABSTRACT_CASE_LOG); then \
+	  cat $(ABSTRACT_CASE_LOG); echo "abstract-timing-case: FAIL, the comparison passed without sessions"; exit 1; fi
+	@cat $(ABSTRACT_CASE_LOG)
+	@grep -q "^abstract-timing: FAIL func fast: .*func_fast_abstract.tsv does not exist" $(ABSTRACT_CASE_LOG) \
+	  || { echo "abstract-timing-case: FAIL, the missing session was not named"; exit 1; }
+	@echo "abstract-timing-case: PASS, the comparison refused both cases"
+
+# Chain description cases
+# The first case ties the scan input of a flop in the middle of partition chain 3 low, so that the chain
+# stops short. The second clocks the lockup of u_part1's chain 3 from the branch of u_part0, where it would
+# close on the wrong group's edge. The description must refuse both.
+SCAN_CASE_DIR = $(BUILD)/tests/scan_chains
+SCAN_CASE_EDIT = python3 tests/cases/netlist_sim/edit_netlist.py
+
+# scan-case: case name, netlist arguments, finding that must be named
+define scan-case
+	if python3 scripts/scan_chains.py $(2) --out $(SCAN_CASE_DIR)/$(1) > $(SCAN_CASE_DIR)/$(1).log 2>&1; then \
+	  cat $(SCAN_CASE_DIR)/$(1).log; echo "scan-chains-case: FAIL, the description passed $(1)"; exit 1; fi
+	@tail -1 $(SCAN_CASE_DIR)/$(1).log
+	@grep -q "^scan_chains: FAIL, $(strip $(3))" $(SCAN_CASE_DIR)/$(1).log \
+	  || { echo "scan-chains-case: FAIL, $(1) was not named"; exit 1; }
+endef
+
+.PHONY: scan-chains-case
+
+scan-chains-case:
+	rm -rf $(SCAN_CASE_DIR)
+	mkdir -p $(SCAN_CASE_DIR)
+	@echo "scan-chains-case: a partition chain cut in the middle"
+	$(SCAN_CASE_EDIT) --netlist $(FINAL_PART_NETLIST) --module mpr_part --out $(SCAN_CASE_DIR)/part_open.v scan_open 3 354
+	$(call scan-case,part_open,--part $(SCAN_CASE_DIR)/part_open.v,partition: from scan_in\[3\]$(comma) chain stops at net)
+	@echo "scan-chains-case: a lockup on another partition's clock branch"
+	$(SCAN_CASE_EDIT) --netlist $(FINAL_TOP_NETLIST) --module mpr_top --out $(SCAN_CASE_DIR)/top_lockup.v lockup_clock 1 3 0
+	$(call scan-case,top_lockup,--part $(FINAL_PART_NETLIST) --top $(SCAN_CASE_DIR)/top_lockup.v,\
+	  top: lockup u_scan_lockup1.g_bit\[3\].u_latch on scan_in_p1\[3\] is clocked from the part0 tree)
+	@echo "scan-chains-case: PASS, the description refused both netlists"

@@ -2,7 +2,9 @@
 # Scan chain description
 
 import argparse
+import csv
 import hashlib
+import json
 import pathlib
 import re
 import sys
@@ -11,6 +13,7 @@ CHAINS_PER_GROUP = 8
 PARTITIONS = 4
 PARTITION = "mpr_part"
 GROUP_PHASE_NS = 0.8
+SHIFT_PERIOD_NS = 4.0
 
 # Cell pins
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
@@ -201,14 +204,21 @@ def leads_on(connectivity, net, end, depth=64):
 
 
 # Walk a chain from a net to its end, counting flops and inversions
-def follow(connectivity, net, end, chained, start_name):
+# A record, where given, collects the inversions ahead of each flop and every lockup latch on the way.
+def follow(connectivity, net, end, chained, start_name, record=None):
     try:
-        return walk(connectivity, net, end, chained)
+        return walk(connectivity, net, end, chained, record)
     except ValueError as error:
         raise ValueError(f"from {start_name}, {error}") from None
 
 
-def walk(connectivity, net, end, chained):
+class Record:
+    def __init__(self):
+        self.parities = []
+        self.lockups = []
+
+
+def walk(connectivity, net, end, chained, record):
     flops = []
     inversions = 0
     seen = set()
@@ -226,6 +236,8 @@ def walk(connectivity, net, end, chained):
                 raise ValueError(f"chain meets {flop} twice")
             chained.add(flop)
             flops.append(flop)
+            if record is not None:
+                record.parities.append(inversions % 2)
             inversions += 1
             net = connectivity.drivers.get((flop, "QN"))
             if net is None:
@@ -237,11 +249,13 @@ def walk(connectivity, net, end, chained):
             if step and (instance, step[0]) in connectivity.drivers:
                 output = connectivity.drivers[(instance, step[0])]
                 if leads_on(connectivity, output, end):
-                    onward.append((output, step[1]))
+                    onward.append((output, step[1], instance))
         if len(onward) != 1:
             raise ValueError(f"chain {'splits' if onward else 'stops'} at net {net}")
-        net, inverts = onward[0]
+        net, inverts, instance = onward[0]
         inversions += inverts
+        if record is not None and LOCKUP.match(connectivity.masters[instance]):
+            record.lockups.append((len(flops), instance))
     raise ValueError(f"chain loops at net {net}")
 
 
@@ -265,7 +279,7 @@ def clock_tree(connectivity, pin, ports):
 
 
 class Chain:
-    def __init__(self, group, index, clock, phase, tree, scan_in, scan_out, flops, inversions):
+    def __init__(self, group, index, clock, phase, tree, scan_in, scan_out, flops, inversions, parities, lockups):
         self.group = group
         self.index = index
         self.clock = clock
@@ -276,6 +290,8 @@ class Chain:
         self.flops = flops
         self.length = len(flops)
         self.parity = inversions % 2
+        self.parities = parities
+        self.lockups = lockups
 
 
 # Trace the partition's own chains
@@ -286,9 +302,12 @@ def partition_chains(module):
     for index in range(CHAINS_PER_GROUP):
         start = connectivity.name(f"scan_in[{index}]")
         end_net = connectivity.name(f"scan_out[{index}]")
-        flops, inversions = follow(connectivity, start, lambda net: net == end_net, chained, f"scan_in[{index}]")
+        record = Record()
+        flops, inversions = follow(connectivity, start, lambda net: net == end_net, chained, f"scan_in[{index}]",
+                                   record)
+        lockups = [(position, instance, connectivity.masters[instance], "clk") for position, instance in record.lockups]
         chains.append(Chain("part", index, "clk", 0.0, "clk", f"scan_in[{index}]", f"scan_out[{index}]",
-                            flops, inversions))
+                            flops, inversions, record.parities, lockups))
     flops = {name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)}
     if flops - chained:
         raise ValueError(f"{len(flops - chained)} scan flops on no chain, for example {sorted(flops - chained)[0]}")
@@ -306,10 +325,14 @@ def top_chains(module, partition, inner):
     for index in range(CHAINS_PER_GROUP):
         start = connectivity.name(f"scan_in_top[{index}]")
         end_net = connectivity.name(f"scan_out_top[{index}]")
-        flops, inversions = follow(connectivity, start, lambda net: net == end_net, chained, f"scan_in_top[{index}]")
+        record = Record()
+        flops, inversions = follow(connectivity, start, lambda net: net == end_net, chained, f"scan_in_top[{index}]",
+                                   record)
         trees = sorted({clock_tree(connectivity, (flop, "CLK"), ports) for flop in flops})
+        lockups = [(position, instance, connectivity.masters[instance], clock_tree(connectivity, (instance, "CLK"), ports))
+                   for position, instance in record.lockups]
         chains.append(Chain(0, index, "scan_clk_top", 0.0, "+".join(trees), f"scan_in_top[{index}]",
-                            f"scan_out_top[{index}]", flops, inversions))
+                            f"scan_out_top[{index}]", flops, inversions, record.parities, lockups))
     flops = {name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)}
     if flops - chained:
         raise ValueError(f"{len(flops - chained)} top scan flops on no chain, for example {sorted(flops - chained)[0]}")
@@ -323,19 +346,33 @@ def top_chains(module, partition, inner):
             scan_in = f"scan_in_p{part}[{chain.index}]"
             scan_out = f"scan_out_p{part}[{chain.index}]"
             pin_in = (instance, f"scan_in[{chain.index}]")
+            entry_record = Record()
             entry, entry_inversions = follow(connectivity, connectivity.name(scan_in),
-                                             lambda net: pin_in in connectivity.loads.get(net, []), chained, scan_in)
+                                             lambda net: pin_in in connectivity.loads.get(net, []), chained, scan_in,
+                                             entry_record)
             out_net = connectivity.drivers.get((instance, f"scan_out[{chain.index}]"))
             if out_net is None:
                 raise ValueError(f"{instance}/scan_out[{chain.index}] is open")
             end_net = connectivity.name(scan_out)
+            exit_record = Record()
             exit_flops, exit_inversions = follow(connectivity, out_net, lambda net: net == end_net, chained,
-                                                 f"{instance}/scan_out[{chain.index}]")
+                                                 f"{instance}/scan_out[{chain.index}]", exit_record)
             if entry or exit_flops:
                 raise ValueError(f"{scan_in} passes top flops on its way to {instance}")
+
+            # Hold each lockup on the partition's own clock branch, or it closes on another group's edge
+            lockups = [(0, name, connectivity.masters[name], clock_tree(connectivity, (name, "CLK"), ports))
+                       for _, name in entry_record.lockups]
+            lockups += [(chain.length, name, connectivity.masters[name], clock_tree(connectivity, (name, "CLK"), ports))
+                        for _, name in exit_record.lockups]
+            for _, name, _, lockup_tree in lockups:
+                if lockup_tree != tree:
+                    raise ValueError(f"lockup {clean(name)} on {scan_in} is clocked from the {lockup_tree} tree, "
+                                     f"not from the {tree} tree of {instance}")
+            parities = [(parity + entry_inversions) % 2 for parity in chain.parities]
             chains.append(Chain(part + 1, chain.index, f"scan_clk_p{part}", GROUP_PHASE_NS * (part + 1), tree,
                                 scan_in, scan_out, [f"{instance}/{clean(flop)}" for flop in chain.flops],
-                                entry_inversions + chain.parity + exit_inversions))
+                                entry_inversions + chain.parity + exit_inversions, parities, lockups))
     return chains
 
 
@@ -360,7 +397,16 @@ def write_outputs(chains, out_dir, level):
                          f"length {chain.length} parity {chain.parity}\n")
             for flop in chain.flops:
                 handle.write(f"  {clean(flop)}\n")
-    return description, order
+
+    # Write the flop order for the test team's tools
+    table = out_dir / f"{level}_flop_order.csv"
+    with table.open("w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["group", "chain", "position", "instance", "clock", "inverted"])
+        for chain in chains:
+            for position, (flop, parity) in enumerate(zip(chain.flops, chain.parities)):
+                writer.writerow([chain.group, chain.index, position, clean(flop), chain.clock, parity])
+    return description, order, table
 
 
 def digest(path):
@@ -376,10 +422,27 @@ def simple_table(header, rows):
     return lines + [rule]
 
 
+def lockup_names(chain):
+    return ", ".join(clean(name) for _, name, _, _ in chain.lockups) or "none"
+
+
+def group_table(chains):
+    header = ["Group", "Clock port", "Rising edge", "Falling edge", "Chains", "Flops", "Scan ports"]
+    rows = []
+    for group in sorted({chain.group for chain in chains}):
+        members = [chain for chain in chains if chain.group == group]
+        first = members[0]
+        suffix = first.scan_in.split("[")[0].replace("scan_in", "")
+        rows.append([group, first.clock, f"{first.phase:.1f} ns", f"{first.phase + SHIFT_PERIOD_NS / 2:.1f} ns",
+                     len(members), sum(chain.length for chain in members),
+                     f"scan_in{suffix}, scan_out{suffix}"])
+    return simple_table(header, rows)
+
+
 def top_table(chains):
-    header = ["Group", "Chain", "Clock", "Rises at", "Tree", "Scan in", "Scan out", "Length", "Parity"]
-    rows = [[chain.group, chain.index, chain.clock, f"{chain.phase:.1f} ns", chain.tree, chain.scan_in,
-             chain.scan_out, chain.length, chain.parity] for chain in chains]
+    header = ["Group", "Chain", "Clock", "Tree", "Scan in", "Scan out", "Length", "Parity", "Lockup"]
+    rows = [[chain.group, chain.index, chain.clock, chain.tree, chain.scan_in, chain.scan_out, chain.length,
+             chain.parity, lockup_names(chain)] for chain in chains]
     return simple_table(header, rows)
 
 
@@ -393,34 +456,125 @@ def shown_path(path):
     return "/".join(pathlib.Path(path).resolve().parts[-3:])
 
 
-# Write the table for the test team
-def write_document(path, part_chains, top_list, netlists, command):
+# Take the shift lines of the IR sum, and tell whether its runs read other views than these netlists
+# Each run records the digest of every input. The partition netlist is compared as it is, and the top by
+# the DEF that lies beside its netlist.
+def read_ir_sum(path, runs, netlists):
+    if path is None or not pathlib.Path(path).is_file():
+        return None, False
+    lines = [line for line in pathlib.Path(path).read_text().splitlines() if line.startswith("ir-sum: shift ")]
+    views = {}
+    for netlist in netlists:
+        view = netlist if netlist.name == f"{PARTITION}.v" else netlist.with_suffix(".def")
+        if view.is_file():
+            views[view.name] = hashlib.sha256(view.read_bytes()).hexdigest()
+    matched = 0
+    for run in runs or []:
+        report = pathlib.Path(run) / "report.json"
+        inputs = json.loads(report.read_text()).get("inputs", {}) if report.is_file() else {}
+        for name, value in inputs.items():
+            if pathlib.Path(name).name in views:
+                if value != views[pathlib.Path(name).name]:
+                    return lines, True
+                matched += 1
+    return lines, matched == 0
+
+
+SEQUENCE = [
+    ["Enter test mode", "0 to 1", "0 to 1", "stopped low", "stopped low"],
+    ["Shift", "1", "1", "held low", "running, staggered"],
+    ["Stop the scan clocks", "1", "1", "held low", "low after the last falling edge of scan_clk_p3"],
+    ["Prepare capture", "1", "1 to 0", "stopped low", "stopped low"],
+    ["Capture", "1", "0", "pulsed at full speed", "held low"],
+    ["Stop the core clocks", "1", "0", "low after the last pulse", "held low"],
+    ["Prepare shift", "1", "0 to 1", "stopped low", "stopped low"],
+    ["Leave test mode", "1 to 0", "1 to 0", "stopped low", "stopped low"],
+]
+
+
+# Write the description for the test team
+def write_document(path, part_chains, top_list, netlists, command, ir_sum):
     lines = ["Scan chains", "===========", "",
              "This file is generated by ``scripts/scan_chains.py``, which traces every chain through the",
-             "netlists listed at the end, so do not edit it by hand. The scan shift simulation of each level",
-             "flushes a pattern through the same chains and checks the lengths and parities given here.", "",
-             "You shift a group on its own clock with test_mode and scan_en high, after changing them with every",
-             "clock stopped low. A bit that you apply at a chain's scan input appears at its scan output after as",
-             "many rising edges of the group's clock as the chain's length. It appears inverted where the parity",
-             "is 1, because every scan flop passes the bit on from its inverted output. The parity also counts",
-             "any inverters that the layout put on the chain.", ""]
+             "routed netlists listed at the end, so do not edit it by hand. The scan shift simulation of each",
+             "level flushes a pattern through the same chains and checks the lengths and parities given here.", ""]
     if top_list is not None:
-        lines += ["Top", "---", "",
-                  "Group 0 holds the top's own flops, and groups 1 to 4 are the chains of u_part0 to u_part3 as",
-                  "seen at the top's ports. The tree column names the clock multiplexer at the root of the",
-                  "chain's flops. The pixel tree also shifts on scan_clk_top, and its flops have a chain of their",
-                  "own.", ""]
+        lines += ["Stagger groups", "--------------", "",
+                  f"Each group shifts on its own clock port. The five scan clocks run at {1e3 / SHIFT_PERIOD_NS:.0f} MHz "
+                  f"({SHIFT_PERIOD_NS:.1f} ns)",
+                  f"with a 50% duty cycle, and their rising edges are {GROUP_PHASE_NS * 1e3:.0f} ps apart in every "
+                  "period. Group 0 holds",
+                  "the top's own flops, whose core and pixel trees both shift on scan_clk_top. Groups 1 to 4 hold",
+                  "the flops of u_part0 to u_part3.", ""]
+        lines += group_table(top_list)
+        lines += ["", "Mode changes", "------------", "",
+                  "Each clock tree starts at a multiplexer that selects the scan clock while test_mode and scan_en",
+                  "are both high, and two of the staggered scan clocks are high at any moment. You must therefore",
+                  "change test_mode and scan_en only while clk, pix_clk and all five scan clocks are stopped low,",
+                  "or the multiplexers cut clock pulses short. In test mode the reset synchronizers are bypassed and",
+                  "rst_n, pix_rst_n and axi_rst_n reach the flops directly, so change them only while the clocks are",
+                  "stopped as well. A pattern runs through the steps below, and the shift of the next pattern",
+                  "unloads the captured state.", ""]
+        lines += simple_table(["Step", "test_mode", "scan_en", "clk and pix_clk", "Scan clocks"], SEQUENCE)
+        lines += ["", "In the functional mode test_mode and scan_en are low and the scan clocks are held low.",
+                  "The partitions receive scan_en AND test_mode, so scan_en alone cannot shift them. The SRAM chip",
+                  "and write enables are held off while scan_en is high.", ""]
+        lines += ["Chains", "------", "",
+                  "A bit that you apply at a chain's scan input appears at its scan output after as many rising",
+                  "edges of the group's clock as the chain's length. It appears inverted where the parity is 1,",
+                  "because every scan flop passes the bit on from its inverted output. The parity also counts any",
+                  "inverters that the layout put on the chain. The tree column names the clock multiplexer at the",
+                  "root of the chain's flops.", ""]
         lines += top_table(top_list)
-        lines.append("")
+        lockups = [lockup for chain in top_list for lockup in chain.lockups]
+        lines += ["", "Lockup latches", "~~~~~~~~~~~~~~", ""]
+        if lockups:
+            masters = sorted({master for _, _, master, _ in lockups})
+            lines += [f"The netlist holds {len(lockups)} lockup latches ({', '.join(masters)}), named in the last",
+                      "column. Each partition scan input passes through one at the top, clocked from the partition's",
+                      "own clock branch beside its clock pin. The latch is transparent while that clock is low and",
+                      "closes on the rising edge at which the partition's first flop captures, so the bit that you",
+                      "apply before a rising edge of the group's clock still enters the chain at that edge. The latch",
+                      "holds no bit of its own, and the lengths above are the lengths seen at the ports. The",
+                      "timing of the scan ports is given in *Oise-MPR integration notes*, section Scan port timing.",
+                      ""]
+        else:
+            lines += ["No chain passes through a lockup latch.", ""]
     lines += ["Partition", "---------", "",
               "Inside the partition each chain runs from the pin scan_in to the pin scan_out on the partition's",
               "clk, which carries the group's scan clock in shift.", ""]
     lines += partition_table(part_chains)
-    lines += ["", "Flop order", "----------", "",
-              "The generator writes the flop order of every chain, from scan input to scan output, into the build",
-              "folder (``scan_chains/part_flop_order.txt`` and ``scan_chains/top_flop_order.txt``). A flop in a",
-              "partition is named there under its instance, such as ``u_part2/``.", "",
-              "Run", "---", "", f"The tables were made by ``{command}`` from these netlists.", ""]
+    lines += ["", "Shift power", "-----------", "",
+              "The shift power and its IR drop are taken with half of every group's flops toggling in each shift",
+              f"cycle, and with the groups' rising edges {GROUP_PHASE_NS * 1e3:.0f} ps apart, so that no two groups "
+              "switch together.",
+              "The package's shift-current budget rests on the same stagger. The shift workload, the peak load",
+              "and the sum over both levels are described in *Oise-MPR power and IR drop*.", ""]
+    ir_lines, stale = ir_sum
+    if ir_lines:
+        lines += ["The IR sum over both levels in shift, at 1.25 times that load, gave:", "", ".. code-block:: text", ""]
+        lines += [f"   {line}" for line in ir_lines]
+        lines.append("")
+        if stale:
+            lines += ["The shift runs behind that sum read other views than the netlists below, so the figures",
+                      "are not yet those of this layout. Renew them with ``make power-part-shift power-top-shift",
+                      "ir-sum``.", ""]
+    else:
+        lines += ["The build folder holds no IR sum in shift, so the last figures are those in *Oise-MPR power",
+                  "and IR drop*, section Results, which may rest on another layout. Renew them with ``make",
+                  "power-part-shift power-top-shift ir-sum``.", ""]
+    lines += ["Flop order", "----------", "",
+              "The generator writes the flop order of every chain into the build folder and into the hand-off",
+              "views (``scan_chains/part_flop_order.csv`` and ``scan_chains/top_flop_order.csv``). A flop in a",
+              "partition is named there under its instance, such as ``u_part2/``. Each row holds these columns:", ""]
+    lines += simple_table(["Column", "Content"], [
+        ["group", "stagger group, or part for the partition on its own"],
+        ["chain", "chain index within the group"],
+        ["position", "0 for the flop next to the scan input"],
+        ["instance", "flop instance"],
+        ["clock", "scan clock port that shifts the flop"],
+        ["inverted", "1 where the flop holds the complement of the bit applied at the scan input"]])
+    lines += ["", "Run", "---", "", f"The tables were made by ``{command}`` from these netlists.", ""]
     lines += simple_table(["Netlist", "SHA-256, first 12 digits"],
                           [[f"``{shown_path(netlist)}``", digest(netlist)] for netlist in netlists])
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
@@ -433,6 +587,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the description and the flop order")
     parser.add_argument("--doc", help="the reStructuredText table to write")
     parser.add_argument("--command", default="", help="the command to record in the table")
+    parser.add_argument("--ir-sum", help="log of the IR sum, whose shift lines go into the document")
+    parser.add_argument("--ir-runs", nargs="*", help="the shift sign-off runs that the IR sum read")
     arguments = parser.parse_args()
 
     netlists = [pathlib.Path(arguments.part)] + ([pathlib.Path(arguments.top)] if arguments.top else [])
@@ -467,10 +623,11 @@ def main():
         write_outputs(top, out_dir, "top")
         for chain in top:
             print(f"scan_chains: top group {chain.group} chain {chain.index} tree {chain.tree} "
-                  f"length {chain.length} parity {chain.parity}", flush=True)
+                  f"length {chain.length} parity {chain.parity} lockup {lockup_names(chain)}", flush=True)
 
     if arguments.doc:
-        write_document(arguments.doc, part_chains, top, netlists, arguments.command)
+        write_document(arguments.doc, part_chains, top, netlists, arguments.command,
+                       read_ir_sum(arguments.ir_sum, arguments.ir_runs, netlists))
         print(f"scan_chains: table written to {arguments.doc}")
     print(f"scan_chains: PASS, {len(part_chains)} partition chains" + (f" and {len(top)} top chains" if top else "")
           + " traced")

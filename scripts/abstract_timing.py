@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+# Partition abstract against flat timing
+
+import argparse
+import pathlib
+import re
+import sys
+
+SIDES = ("setup", "hold")
+
+
+class Missing(Exception):
+    pass
+
+
+# Read one session's slack table: {(instance, pin): (direction, setup, hold)}
+def read_table(path):
+    if not path.is_file():
+        raise Missing(f"{path} does not exist")
+    table = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 5:
+            raise Missing(f"{path}:{number} has {len(fields)} fields, 5 expected")
+        instance, pin, direction, setup, hold = fields
+        try:
+            values = [None if value == "none" else float(value) for value in (setup, hold)]
+        except ValueError:
+            raise Missing(f"{path}:{number} holds a slack that is not a number") from None
+        table[(instance, pin)] = (direction, *values)
+    if not table:
+        raise Missing(f"{path} lists no pins")
+    return table
+
+
+def bus(pin):
+    return re.sub(r"\[\d+\]$", "", pin)
+
+
+class Difference:
+    def __init__(self, session, side, key, direction, abstract, flat):
+        self.session = session
+        self.direction = direction
+        self.side = side
+        self.key = key
+        self.abstract = abstract
+        self.flat = flat
+        self.value = abstract - flat
+
+    def text(self):
+        return (f"{self.value:+.1f} ps {self.side} at {self.key[0]}/{self.key[1]} ({self.session}, "
+                f"abstract {self.abstract:.1f} ps, flat {self.flat:.1f} ps)")
+
+
+# Compare one mode and corner, and give its differences and findings
+def compare(session, abstract, flat):
+    findings = []
+    differences = []
+    if abstract.keys() != flat.keys():
+        only = sorted(set(abstract) ^ set(flat))
+        findings.append(f"{session}: {len(only)} pins are in one view only, first {'/'.join(only[0])}")
+    for key in sorted(abstract.keys() & flat.keys()):
+        for index, side in enumerate(SIDES, 1):
+            mine, theirs = abstract[key][index], flat[key][index]
+            if (mine is None) != (theirs is None):
+                view = "abstract" if mine is None else "flat"
+                findings.append(f"{session}: {key[0]}/{key[1]} has no {side} path in the {view} view")
+                continue
+            if mine is None:
+                continue
+            if (mine < 0) != (theirs < 0):
+                findings.append(f"{session}: {key[0]}/{key[1]} {side} is {mine:.1f} ps in the abstract view "
+                                f"and {theirs:.1f} ps flat")
+            differences.append(Difference(session, side, key, abstract[key][0], mine, theirs))
+    return differences, findings
+
+
+def largest(differences, where):
+    chosen = [difference for difference in differences if where(difference)]
+    return max(chosen, key=lambda difference: abs(difference.value)) if chosen else None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compares slack at the partition pins between the partition's "
+                                                 "Liberty view and flat timing.")
+    parser.add_argument("--dir", required=True, help="folder of MODE_CORNER_abstract.tsv and MODE_CORNER_flat.tsv")
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--port-pins", nargs="*", default=["scan_in", "scan_out"],
+                        help="partition buses whose paths start or end at a top port")
+    arguments = parser.parse_args()
+
+    folder = pathlib.Path(arguments.dir)
+    port_pins = set(arguments.port_pins)
+    findings = []
+    differences = []
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            session = f"{mode} {corner}"
+            try:
+                abstract = read_table(folder / f"{mode}_{corner}_abstract.tsv")
+                flat = read_table(folder / f"{mode}_{corner}_flat.tsv")
+            except Missing as error:
+                findings.append(f"{session}: {error}")
+                continue
+            found, problems = compare(session, abstract, flat)
+            findings += problems
+            differences += found
+            for side in SIDES:
+                inner = largest(found, lambda d: d.side == side and bus(d.key[1]) not in port_pins)
+                if inner:
+                    print(f"abstract-timing: {session} {side}, largest difference {inner.text()}", flush=True)
+            print(f"abstract-timing: {session} {len(abstract)} pins, {len(found)} slacks compared, "
+                  f"{len(problems)} findings", flush=True)
+
+    # Summarize by direction, since inputs end in the model's checks and outputs start at its delays
+    for direction in ("input", "output"):
+        for side in SIDES:
+            chosen = [d for d in differences if d.side == side and bus(d.key[1]) not in port_pins
+                      and d.direction == direction]
+            if chosen:
+                low = min(chosen, key=lambda d: d.value)
+                high = max(chosen, key=lambda d: d.value)
+                closest = min(chosen, key=lambda d: d.flat)
+                print(f"abstract-timing: {direction}s {side}, abstract minus flat from {low.value:+.1f} ps "
+                      f"({low.key[0]}/{low.key[1]}, {low.session}) to {high.value:+.1f} ps "
+                      f"({high.key[0]}/{high.key[1]}, {high.session}), smallest flat slack {closest.flat:.1f} ps "
+                      f"({closest.key[0]}/{closest.key[1]}, {closest.session})")
+    overall = largest(differences, lambda d: bus(d.key[1]) not in port_pins)
+    ports = largest(differences, lambda d: bus(d.key[1]) in port_pins)
+    if ports:
+        print(f"abstract-timing: pins on port paths, largest difference {ports.text()}")
+
+    if overall is None:
+        findings.append("no slack was compared away from the port paths")
+    for finding in findings[:20]:
+        print(f"abstract-timing: FAIL {finding}")
+    if len(findings) > 20:
+        print(f"abstract-timing: and {len(findings) - 20} more findings")
+    if findings:
+        print(f"abstract-timing: FAIL, {len(findings)} findings")
+        return 1
+    print(f"abstract-timing: PASS, the largest difference is {overall.text()}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
