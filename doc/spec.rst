@@ -357,7 +357,10 @@ that plan at every depth, and the largest depth was therefore taken.
    * - 40
      - 17,409
 
-The miss tolerance and the slack of the wake-up path at depth 40 have not yet been measured.
+At depth 40 the miss-heavy partition runs take 0.4 to 19% fewer cycles than at depth 16, and the
+wake-up path has 241.0 ps of setup slack at SS on the final partition (*Oise-MPR verification plan*,
+section Reorder window depth). At depth 16 the tag_stall run sees a stalled miss wait 19 free bank
+cycles against its limit of 16, so a smaller depth would need that limit reviewed.
 
 Miss and fill protocol
 ----------------------
