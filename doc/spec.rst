@@ -37,8 +37,15 @@ Levels and instances
      - command decoder, plane setup, miss arbiter, AXI read master, staging buffer of two 256x256
        SRAMs, fill bus, output merge, clocks and resets
 
-The engine is planned at about 110,000 placed cells, about 24,000 in each partition and 14,000 in
-the top's own logic, and holds 34 SRAMs. The measured counts come from synthesis and placement.
+The engine is planned at about 110,000 placed cells and holds 34 SRAMs. The first estimate split
+that into about 24,000 cells in each partition and 14,000 in the top's own logic. After placement a
+partition holds about 20,200 cells and the top about 31,500, so the engine places at about 112,000,
+on its plan, but the top needs about twice its first share. Its 7,600 flops are mostly the staging
+write buffer and read registers (2,980), the miss arbiter's per-slot state (1,434), the output FIFO
+(1,233), the plane setup (683) and the AXI read master's per-ID state (675), and placement buffers
+the 256-bit buses that cross the spine. The plan is therefore about 20,000 cells a partition and
+32,000 at the top. Routing adds repair, hold and clock buffers at both levels, and the routed engine
+holds about 148,000 cells, as the top's cell growth record shows by stage and cause.
 
 The partition has one parameter, REORDER_DEPTH, which was set after trial synthesis (section
 Reorder window). The top does not override it.
@@ -1028,7 +1035,7 @@ Each target below is to be measured, and the results are recorded with the runs.
      - one sample a cycle per partition on hits, 4.24 Gsamples/s for the engine
      - workload run
    * - Size, planned
-     - about 24,000 cells per partition and 14,000 at the top, 34 SRAMs
+     - about 110,000 placed cells, about 20,000 a partition and 32,000 at the top, 34 SRAMs
      - synthesis and placement reports
    * - Sign-off
      - both levels pass, with hold and IR drop clean in shift as well as in func

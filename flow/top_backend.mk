@@ -132,6 +132,7 @@ final-top: $(TOP_FINAL_DIR)/done synth-top
 	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.gds $(BUILD)/mpr_top/final/mpr_top.gds
 	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.v $(BUILD)/mpr_top/final/mpr_top.v
 	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb $(BUILD)/mpr_top/final/mpr_top.odb
+	cp $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.odb $(BUILD)/mpr_top/final/mpr_top_eco_start.odb
 	cp $(TOP_FINAL_DIR)/stage.spef $(BUILD)/mpr_top/final/mpr_top.spef
 	cp $(TOP_SDC) $(BUILD)/mpr_top/final/mpr_top.sdc
 	@grep -h "^route:\|^cells:\|^vt:\|^utilization" $(TOP_FINAL_DIR)/route.rpt $(TOP_FINAL_DIR)/final_cells.rpt

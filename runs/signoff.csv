@@ -17,20 +17,24 @@ mpr_part,setup_slack_ns,0.028545
 mpr_part,synth_cells,18775
 mpr_part,timed_endpoints,36140
 mpr_part,wire_length_um,151322
+mpr_top,bench_fill_window_end_ns,6331.77
+mpr_top,bench_fill_window_start_ns,2466.42
 mpr_top,bench_hit_samples_per_kcycle,3998.3
+mpr_top,bench_hit_window_end_ns,2233.65
+mpr_top,bench_hit_window_start_ns,482.685
 mpr_top,bench_r_acceptance_beat_interleave_pct,99.71
 mpr_top,bench_r_acceptance_burst_interleave_pct,100
-mpr_top,cell_area_um2,6638.36
-mpr_top,core_area_um2,68984
-mpr_top,die_area_um2,70125.5
+mpr_top,cell_area_um2,6504.52
+mpr_top,core_area_um2,69014.2
+mpr_top,die_area_um2,70156
 mpr_top,excepted_endpoints,16156
 mpr_top,exceptions,21
-mpr_top,hold_slack_ns,-0.034294
+mpr_top,hold_slack_ns,0.012154
 mpr_top,max_delays_ns,0.943
 mpr_top,multicycles,3
 mpr_top,period_ns,0.943
-mpr_top,power_mw,168.733
-mpr_top,setup_slack_ns,0.023205
-mpr_top,synth_cells,26243
-mpr_top,timed_endpoints,53057
-mpr_top,wire_length_um,452365
+mpr_top,power_mw,168.36
+mpr_top,setup_slack_ns,0
+mpr_top,synth_cells,26638
+mpr_top,timed_endpoints,53153
+mpr_top,wire_length_um,475083
