@@ -98,7 +98,7 @@ pictures: final-part final-top
 # any of them failed.
 SIGNOFF_STEPS = signoff-part signoff-top power-part-shift power-top-hit power-top-shift ir-sum ir-located flat-timing \
   abstract-timing vt-mix scan-chains scan-sim-part scan-sim-top reset-sim-part reset-sim-top check-floorplan-part \
-  check-floorplan-top ir-sum-case ir-located-case flat-timing-case vt-mix-case scan-chains-case abstract-timing-case \
+  check-floorplan-top check-floorplan-top-case ir-sum-case ir-located-case flat-timing-case vt-mix-case scan-chains-case abstract-timing-case \
   scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case
 
 .PHONY: signoff signoff-part signoff-top

@@ -105,7 +105,7 @@ CHECK_PART_DEF ?= $(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def
 CHECK_TOP_DEF ?= $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def
 CHECK_CASE = tests/cases/check_floorplan/part_pin_north.def
 
-.PHONY: check-floorplan-part check-floorplan-top check-floorplan-case
+.PHONY: check-floorplan-part check-floorplan-top check-floorplan-case check-floorplan-top-case
 
 $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def: $(TOP_PLACE_DIR)/done
 
@@ -127,6 +127,19 @@ check-floorplan-case:
 	@grep -q "^FAIL pin sides: .*cfg_valid on the north edge" $(BUILD)/tests/check_floorplan_case.log \
 	  || { echo "check-floorplan-case: FAIL, the pin on the north edge was not named"; exit 1; }
 	@echo "check-floorplan-case: PASS, the check refused the pin on the north edge"
+
+# The top case wires one partition scan input around its lockup latch, which the check must refuse.
+check-floorplan-top-case: $(CHECK_TOP_DEF) $(TOP_ABSTRACT_DIR)/done
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/check_floorplan/bypass_lockup.py --def $(CHECK_TOP_DEF) --partition 0 --chain 3 \
+	  --out $(BUILD)/tests/check_floorplan_bypass.def
+	if python3 scripts/check_floorplan.py --level top --def $(BUILD)/tests/check_floorplan_bypass.def --config $(TOP_CONFIG) \
+	  --lef $(CHECK_LEFS) $(MPR_PART_LEF) > $(BUILD)/tests/check_floorplan_top_case.log 2>&1; then \
+	  cat $(BUILD)/tests/check_floorplan_top_case.log; echo "check-floorplan-top-case: FAIL, the check passed a bad input"; exit 1; fi
+	@grep "^FAIL" $(BUILD)/tests/check_floorplan_top_case.log
+	@grep -q "^FAIL partition chains: .*wrong: .*scan_in_p0\[3\]" $(BUILD)/tests/check_floorplan_top_case.log \
+	  || { echo "check-floorplan-top-case: FAIL, the bypassed lockup was not named"; exit 1; }
+	@echo "check-floorplan-top-case: PASS, the check refused the scan input without its lockup"
 
 # Early sign-off of the top
 # It reads the placed top with the partition's views where the top has been placed, else the synthesized

@@ -489,10 +489,10 @@ def check_chains(level, design, macros):
     detail = f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops"
     report("scan chains", not problems, detail + (f", wrong: {'; '.join(problems[:5])}" if problems else ""))
 
-    # Partition chains pass straight through the top
+    # Partition chains pass through the top, each scan input through one lockup latch
     if level != "top":
         return
-    straight = []
+    wrong = []
     wired = 0
     partitions = sorted(name for name, c in design["components"].items() if c["master"] == PARTITION)
     for instance in partitions:
@@ -504,17 +504,23 @@ def check_chains(level, design, macros):
                 target = (instance, pin) if inward else ("PIN", port)
                 net = driven.get(start)
                 hops = 0
+                lockups = 0
                 while net is not None and target not in loads[net] and hops < 8:
-                    buffers = [(i, p) for i, p in loads[net] if passes(i, p) == "Y"]
-                    net = driven.get((buffers[0][0], "Y")) if len(buffers) == 1 else None
+                    steps = [(i, passes(i, p)) for i, p in loads[net] if passes(i, p)]
+                    if len(steps) != 1:
+                        net = None
+                        break
+                    step_instance, output = steps[0]
+                    lockups += output == "Q"
+                    net = driven.get((step_instance, output))
                     hops += 1
-                if net is None or target not in loads[net]:
-                    straight.append(port)
+                if net is None or target not in loads[net] or lockups != (1 if inward else 0):
+                    wrong.append(port)
                 else:
                     wired += 1
-    report("partition chains", len(partitions) == 4 and not straight,
-           f"{wired} partition scan ports wired straight to their partition"
-           + (f", wrong: {sample(straight)}" if straight else ""))
+    report("partition chains", len(partitions) == 4 and not wrong,
+           f"{wired} partition scan ports wired to their partition, each input through one lockup latch"
+           + (f", wrong: {sample(wrong)}" if wrong else ""))
 
 
 def main():
