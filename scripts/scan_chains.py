@@ -467,14 +467,15 @@ def read_ir_sum(path, runs, netlists):
     for netlist in netlists:
         view = netlist if netlist.name == f"{PARTITION}.v" else netlist.with_suffix(".def")
         if view.is_file():
-            views[view.name] = hashlib.sha256(view.read_bytes()).hexdigest()
+            views[view.resolve()] = hashlib.sha256(view.read_bytes()).hexdigest()
     matched = 0
     for run in runs or []:
         report = pathlib.Path(run) / "report.json"
         inputs = json.loads(report.read_text()).get("inputs", {}) if report.is_file() else {}
         for name, value in inputs.items():
-            if pathlib.Path(name).name in views:
-                if value != views[pathlib.Path(name).name]:
+            path = pathlib.Path(name).resolve()
+            if path in views:
+                if value != views[path]:
                     return lines, True
                 matched += 1
     return lines, matched == 0
