@@ -840,7 +840,9 @@ def report(work, doc, command, hold_margin, setup_margin):
                      number(int(values[4]))] for name, values in replay.items()])
     lines += ["Hold the repair to the sign-off limits, whose setting is named in *Tools*, section Repair of nets "
               "into and over blocks. In the replay, the paths also kept more setup and hold slack for the timing "
-              "repair without the cures.", "",
+              "repair without the cures. The cures were kept all the same, because neither the sign-off nor the "
+              "project analyses crosstalk, and they are the only guard that the wires over the partitions have "
+              "against their neighbours.", "",
               f"*Fill pins at the partitions' middle (floorplan).* The fill pins sit {fill_distance:.0f} um from the "
               f"centre line, so each bit's tree spans the spine twice and runs {fill_wire:.0f} um. With the fill "
               "group at the channel end of the partition edge, and the south partitions mirrored about the x axis "
