@@ -106,13 +106,13 @@ SIGNOFF_STEPS = signoff-part signoff-top power-part-shift power-top-hit power-to
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-signoff-part: views-part
+signoff-part: views-part synth-part
 	$(SIGNOFF) run signoff/mpr_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mpr_part
 
 signoff-top: final-top
 	$(SIGNOFF) run signoff/mpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mpr_top
 
-signoff: views-part final-top
+signoff: views-part synth-part final-top
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: make $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi

@@ -15,7 +15,7 @@ IR_CASE = tests/cases/ir_sum
 .PHONY: power-part-shift power-top-hit power-top-shift bumps-top ir-sum ir-sum-case ir-located ir-located-case ir-maps
 
 # Variant runs
-power-part-shift:
+power-part-shift: synth-part
 	$(SIGNOFF) run signoff/mpr_part_shift.toml --only power,ir -j $(IR_JOBS) --out $(IR_PART_SHIFT)
 
 power-top-hit:
