@@ -54,7 +54,8 @@ First review
        full-width M8 and M9 straps, M7 over the partitions and a feed under every pad.
      - IR run of the floorplanned top grid before placement, then the IR check at both levels
        and the summing script in both modes. Passed: the IR check passes at both levels in both
-       modes, and the sum is 2.57% on VDD and 1.97% on VSS in func, and 0.79% at most in shift.
+       modes, and the sum is 2.10% on VDD and 1.98% on VSS in func, and 0.79% at most in shift
+       (2.44% and 2.45% in func with each partition's current at its own pins, ``make ir-located``).
    * - R4
      - A reset of one clock domain alone corrupts the output FIFO: stale beats after a core reset,
        repeated beats and shifted tlast after a pixel reset.
@@ -150,7 +151,7 @@ First review
      - Clock wires on M5 and a BUFx12 tree bounded by a maximum skew. SRAM clock pins are taken
        off before the tree and hung on leaf buffers after it.
      - Flat timing after the tree with SRAM pins counted in insertion and skew. Passed: at SS in
-       func, 494.5 ps of insertion and 53.1 ps of skew across the hierarchy, 275.3 ps and 33.4 ps in a
+       func, 498.9 ps of insertion and 53.3 ps of skew across the hierarchy, 278.5 ps and 33.4 ps in a
        partition, with the SRAM clock pins counted (``make flat-timing``).
    * - R15
      - A unit-step raster plane with slab depth 1 runs at about 0.44 samples a cycle, because 16
@@ -206,7 +207,11 @@ Second review
      - serious
      - The top mesh and bump feeds are sized for the bank density, and the top IR run applies
        each partition's current at its M6 pins by location.
-     - Top IR run with located partition currents. Open: not built.
+     - Top IR run with located partition currents. Passed: the sign-off cannot place a
+       partition's current by location, so ``make ir-located`` solves the top's supply network with
+       the current of every via up to each partition's M6 pins from the partition's own IR run. The
+       located current raises the top's functional drop by 1.19 times on VDD and 1.28 times on VSS,
+       and the sum stays at 2.44% and 2.45%, within 3% (*Oise-MPR power and IR drop*).
    * - S4
      - A brick read with an error, or a brick rewritten in DRAM between frames, stays cached and
        gives later frames wrong pixels with no error mark.

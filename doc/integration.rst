@@ -26,9 +26,9 @@ the whole die, so you route SoC signals around it.
      - south
 
 The ports and their behaviour are specified in *Oise-MPR interface*, and the design in
-*Oise-MPR specification*. The figures below come from the routed partition (final stage
-a5d7d33bbb4f) and the routed top with the scan lockup latches (final stage 557e3f852dbf, whose layout
-the ECO stage passed on unchanged).
+*Oise-MPR specification*. The figures below come from the release state (partition a5d7d33bbb4f,
+top a4f4d29cd5fd). The top carries the scan lockup latches, and its ECO stage passed the routed
+layout on unchanged.
 
 Clocks
 ------
@@ -78,24 +78,24 @@ The table gives the insertion measured by flat timing of both routed netlists wi
      - FF
    * - clk insertion, to the latest flop or SRAM
      - 595 ps
-     - 504.4 ps
-     - 301.5 ps
+     - 498.9 ps
+     - 301.4 ps
    * - clk skew over all flop and SRAM clock pins
      - 100 ps
-     - 58.5 ps
-     - 39.6 ps
+     - 53.3 ps
+     - 39.5 ps
    * - clk insertion inside a partition, from its clk pin
      - 350 ps
-     - 278.4 ps
-     - 151.5 ps
+     - 278.5 ps
+     - 151.6 ps
    * - mean clk arrival at the top's flops
      -
-     - 482.1 ps
-     - 290.2 ps
+     - 478.3 ps
+     - 286.9 ps
    * - pix_clk insertion, to the latest flop
      -
-     - 479.4 ps
-     - 268.8 ps
+     - 488.9 ps
+     - 281.0 ps
 
 Port budgets
 ------------
@@ -277,16 +277,17 @@ Each partition scan input passes at the top through a lockup latch, u_scan_locku
 (DLLx1_ASAP7_75t_R) for scan_in_pK[i]. The latch is clocked from partition K's clock branch beside
 the partition's clock pin and is transparent while that clock is low. The tester's bit must
 therefore be settled at the latch, which closes on the rising edge of scan_clk_pK at the branch,
-200 to 207 ps after the edge at the pin at SS and 131 to 136 ps at FF. The latch passes a new bit on
+202 to 217 ps after the edge at the pin at SS and 128 to 140 ps at FF. The latch passes a new bit on
 only when it opens again, half a shift period after that edge, so the partition's first flop has
 about 1.9 ns of hold and the chain keeps its length at the ports.
 
 In shift the lockups are the only registers of scan_clk_pK at the top, so the budget of scan_in_pK
 counts from the clock's arrival at the lockups. The worst hold at the 32 lockup inputs in the top's
-sign-off of final 557e3f852dbf is met at SS, TT and FF, and the worst hold of the whole shift mode is
-+12.2 ps at FF, at a scan input of the top's own group. In the functional and capture modes the
-lockups take the tester's idle scan ports on clk, about 245 ps before the core flops' mean arrival,
-and are listed as registers clocked apart from that mean.
+sign-off is +21.9 ps at FF, +40.3 ps at TT and +73.8 ps at SS, and the worst hold of the whole shift
+mode is +12.2 ps at FF, at a scan input of the top's own group. In the functional and capture modes
+the lockups take the tester's idle scan ports on clk, about 240 ps before the core flops' mean
+arrival, and are listed as registers clocked apart from that mean. The idle ports borrow through the
+transparent latches, so the top's setup figure in these modes reads 0 ps at the latch inputs.
 
 Power
 -----
@@ -326,10 +327,10 @@ and IR drop*.
      - shift VSS
    * - top, bumps to partition pins
      - 2.5%
-     - 2.235%
-     - 1.666%
-     - 0.659%
-     - 0.668%
+     - 1.762%
+     - 1.671%
+     - 0.615%
+     - 0.673%
    * - partition, pins to cells
      - 0.5%
      - 0.336%
@@ -338,21 +339,21 @@ and IR drop*.
      - 0.121%
    * - sum
      - 3%
-     - 2.571%
-     - 1.970%
-     - 0.770%
-     - 0.789%
+     - 2.098%
+     - 1.975%
+     - 0.726%
+     - 0.794%
 
-These figures are from ``make ir-sum`` on the partition's final views and the top's final stage
-9a409a835527, which had no lockup latches. The top's share must be measured again on the layout
-with the latches, from ``make signoff-top power-top-hit power-top-shift ir-sum``. The partition's
-runs stand, since the partition has not changed.
+These figures are from ``make ir-sum`` on the release state. With each partition's current placed at
+its own pins (``make ir-located``) the sums are 2.437% on VDD and 2.450% on VSS in the functional
+mode, and 0.726% and 0.759% in shift.
 
 Hand-off views
 --------------
 
 ``make views`` builds every view below from a clean checkout into build/views, copying each from the
-stage folders of one build. The IR maps are the pictures in *Oise-MPR power and IR drop*.
+stage folders of one build. In the release state these are partition final stage a5d7d33bbb4f and top
+final stage a4f4d29cd5fd. The IR maps are the pictures in *Oise-MPR power and IR drop*.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +452,7 @@ pins. It fails where a pin has a path in one reading only, or where the two read
 that was not timed.
 
 On the layouts above every pin has the same paths and the same verdict in both readings, in every
-mode at both corners. The largest difference is 28.7 ps of hold, at u_part1/fill_data[54] at SS,
+mode at both corners. The largest difference is 25.9 ps of hold, at u_part0/fill_data[148] at SS,
 where the view is the more optimistic.
 
 .. list-table::
@@ -464,20 +465,20 @@ where the view is the more optimistic.
      - Smallest flat slack
    * - inputs
      - setup
-     - -0.8 to +18.7 ps
-     - 104.6 ps
+     - +3.6 to +18.9 ps
+     - 90.2 ps
    * - inputs
      - hold
-     - +8.7 to +28.7 ps
-     - 75.9 ps
+     - +8.7 to +25.9 ps
+     - 61.4 ps
    * - outputs
      - setup
      - -1.1 to -0.1 ps
-     - 123.5 ps
+     - 130.0 ps
    * - outputs
      - hold
-     - -0.2 to +0.5 ps
-     - 46.5 ps
+     - -0.2 to +0.4 ps
+     - 43.8 ps
 
 The outputs agree within 1.1 ps. At the inputs the view is optimistic by about 5% of the path inside
 the partition, its clock included, because the view is written without derates and the top derates
@@ -485,6 +486,12 @@ only the view's delays, not its setup and hold checks. The smallest flat slack a
 larger than that optimism in every mode and corner. The scan pins are left out of these figures,
 because their paths start or end at a top port, and the two readings count the port budgets from
 different registers.
+
+In its session with the partition view, ``make abstract-timing`` also prints a shift hold of about
+-112 ps at the 32 lockup inputs at SS (-101.7 ps at FF), where its flat session gives +293.0 ps
+(+139.7 ps at FF).
+The top's sign-off, which counts those ports from the lockups' clock, passes them. The cause of the
+view session's reading has not been found.
 
 What is estimated
 -----------------

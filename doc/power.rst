@@ -189,10 +189,11 @@ LEF (IR_PART_LEF), and refuses a top run that was made on another DEF.
 Results
 -------
 
-The functional figures come from the whole sign-off runs of the routed partition (final stage
-a5d7d33bbb4f) and top (9a409a835527), and the others from ``make power-part-shift power-top-hit
-power-top-shift`` on the same views, summed by ``make ir-sum`` with its default folders. The drops are
-in percent of the 0.7 V supply.
+The figures come from the release state (partition a5d7d33bbb4f, top a4f4d29cd5fd). The functional
+ones are from the whole sign-off runs of both levels, and the others from ``make power-part-shift
+power-top-hit power-top-shift`` on the same views, summed by ``make ir-sum`` with its default folders.
+The drops are in percent of the 0.7 V supply. Every power and drop figure in this section rests on
+the SRAMs' Liberty and on the added staging power, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -218,39 +219,39 @@ in percent of the 0.7 V supply.
      - 0.097% (0.68 mV)
    * - signoff/mpr_top.toml
      - func
-     - 168.73
-     - 169.30
-     - 1.782% (12.5 mV)
-     - 1.329% (9.3 mV)
+     - 168.36
+     - 168.92
+     - 1.405% (9.84 mV)
+     - 1.333% (9.33 mV)
    * - signoff/mpr_top_hit.toml
      - func
-     - 142.40
+     - 142.28
      -
      -
      -
    * - signoff/mpr_top_shift.toml
      - shift
-     - 63.83
-     - 63.93
-     - 0.527% (3.69 mV)
-     - 0.534% (3.73 mV)
+     - 63.67
+     - 63.76
+     - 0.491% (3.44 mV)
+     - 0.537% (3.76 mV)
 
-The top's functional P_peak is 0.57 mW above its fill-window power, almost all for cells, mostly of
-the output side, that the all-hit window loads more.
-Each staging SRAM counts 9.5 mW in the fill window, 3.3 mW from its Liberty and 6.15 mW added. The
-partition measured 30.18 mW over its fill window, less than over its all-hit window, which
-confirms that the all-hit window is the partition's peak. Every chain was found in both shift runs:
-8 of 708 or 709 flops in the partition, and at the top 7 of 1,071 to 1,075 flops and one of 94 on the
-pixel tree, besides the 32 partition chains.
+The top's functional P_peak is 0.56 mW above its fill-window power, almost all for cells that the
+all-hit window loads more, 0.34 mW of it in the clock buffers behind the staging buffer's clock gates.
+The staging SRAMs count 9.3 and 9.5 mW in the fill window, 3.1 and 3.3 mW from their Liberty and
+6.15 mW added to each. The partition measured 30.18 mW over its fill window, less than over its
+all-hit window, which confirms that the all-hit window is the partition's peak. Every chain was found
+in both shift runs: 8 of 708 or 709 flops in the partition, and at the top 7 of 1,071 to 1,076 flops
+and one of 94 on the pixel tree, besides the 32 partition chains.
 
 .. code-block:: text
 
    ir-sum: func part P_measured 31.29 mW, P_peak 31.29 mW, factor 1.250 (mpr_part)
-   ir-sum: func top P_measured 168.73 mW, P_peak 169.30 mW, factor 1.254 (mpr_top)
-   ir-sum: func VDD part 0.336% of its 0.5% share, top 2.235% of its 2.5% share, sum 2.571% (limit 3.0%): PASS
-   ir-sum: func VSS part 0.304% of its 0.5% share, top 1.666% of its 2.5% share, sum 1.970% (limit 3.0%): PASS
-   ir-sum: shift VDD part 0.111% of its 0.5% share, top 0.659% of its 2.5% share, sum 0.770% (limit 3.0%): PASS
-   ir-sum: shift VSS part 0.121% of its 0.5% share, top 0.668% of its 2.5% share, sum 0.789% (limit 3.0%): PASS
+   ir-sum: func top P_measured 168.36 mW, P_peak 168.92 mW, factor 1.254 (mpr_top)
+   ir-sum: func VDD part 0.336% of its 0.5% share, top 1.762% of its 2.5% share, sum 2.098% (limit 3.0%): PASS
+   ir-sum: func VSS part 0.304% of its 0.5% share, top 1.671% of its 2.5% share, sum 1.975% (limit 3.0%): PASS
+   ir-sum: shift VDD part 0.111% of its 0.5% share, top 0.615% of its 2.5% share, sum 0.726% (limit 3.0%): PASS
+   ir-sum: shift VSS part 0.121% of its 0.5% share, top 0.673% of its 2.5% share, sum 0.794% (limit 3.0%): PASS
 
 .. list-table::
    :header-rows: 1
@@ -265,26 +266,26 @@ pixel tree, besides the 32 partition chains.
    * - func
      - VDD
      - 0.336%
-     - 2.235%
-     - 2.571%
+     - 1.762%
+     - 2.098%
      - passes
    * - func
      - VSS
      - 0.304%
-     - 1.666%
-     - 1.970%
+     - 1.671%
+     - 1.975%
      - passes
    * - shift
      - VDD
      - 0.111%
-     - 0.659%
-     - 0.770%
+     - 0.615%
+     - 0.726%
      - passes
    * - shift
      - VSS
      - 0.121%
-     - 0.668%
-     - 0.789%
+     - 0.673%
+     - 0.794%
      - passes
 
 Every rail passes in both modes. The first routed partition stood its four lower bank clock buffers
@@ -304,8 +305,8 @@ The top's sign-off run takes each partition as one instance with the power of th
 run (``macro_mw`` in shift). Its drop analysis draws that current from a single terminal that joins
 the middle of each of the partition's 31 M6 straps on the rail, and reports the terminal as one
 voltage at the middle strap (46.386, 213.492 um for u_part0 on VDD). The current of each strap then
-follows the stiffness of the top's grid and not the partition's cells. In the functional run of top
-final stage 557e3f852dbf the VDD straps of u_part0 took from 0.58 to 2.89 mA. No setting of the
+follows the stiffness of the top's grid and not the partition's cells. In the functional run of the
+release state the VDD straps of u_part0 took from 0.58 to 2.49 mA. No setting of the
 sign-off command places the current otherwise, because ``macro_mw`` and the partition's run give
 only its amount.
 
@@ -329,15 +330,15 @@ and their clock buffers. Each strap over the banks carries 4.2 to 5.3% of it, an
    ir/VSS.voltage.csv), and the sum is then formed as in ``make ir-sum``.
 
 The check first solves each network as written and compares it with the layout tool's own voltage at
-every cell terminal. It fails on a difference over 0.07 mV, and the largest was 0.0012 mV. These
+every cell terminal. It fails on a difference over 0.07 mV, and the largest was 0.0011 mV. These
 networks drop 12 to 26% less than sign-off's, partly because the layout flow gives M8 and M9 less
 resistance (0.336 and 0.356 ohm a square against about 0.4), so only the ratios are carried over.
 With 0.4 ohm a square on both layers the ratios moved by at most 0.04 and no sum by more than 0.07%.
 The solve needs SciPy (``python3 -m pip install scipy``).
 
-The figures below are for top final stage 557e3f852dbf and partition final stage a5d7d33bbb4f. They
-come from the top's whole sign-off run and from runs of signoff/mpr_top_shift.toml (power and IR)
-and signoff/mpr_top_hit.toml (power) on the same layout, which IR_TOP_SHIFT and IR_TOP_HIT named.
+The figures below are for the release state (partition a5d7d33bbb4f, top a4f4d29cd5fd). They come
+from the whole sign-off runs and the runs of ``make power-part-shift power-top-hit power-top-shift``
+above, read from the default folders.
 
 .. list-table::
    :header-rows: 1

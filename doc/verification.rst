@@ -312,11 +312,9 @@ draws mutants of the RTL that the runs must catch. No coverage exclusion is used
      - 26 of 30
      - 19 of 20
 
-The top's test results and figures come from ``signoff run signoff/mpr_top.toml --only
-bench,mutants,coverage`` and its simulator figures from ``make sim-top``, both on 2026-12-22. The
-partition's come from ``signoff run signoff/mpr_part.toml --only
-lock,design,bench,coverage,mutants`` on the same day. The top's twelve runs take 3.7 s of simulation
-together and the partition's 0.7 s, against a limit of 40 s for each.
+The test results and figures of both levels come from their whole sign-off runs in the release
+state, and the top's simulator figures from ``make sim-top`` on 2026-12-22. The top's twelve runs
+take 4.6 s of simulation together and the partition's 0.5 s, against a limit of 40 s for each.
 
 The top leaves slab depths 6 and 9 to 15 of the accumulator unreached, which the partition testbench
 covers, and branches that no legal input reaches. These are the default arms of the partition's and
@@ -539,9 +537,12 @@ or a timeout. Each has a case under tests/cases/ that it must refuse with the fi
      - reads a placed DEF, the level's flow settings and the LEFs, and holds utilization, keep-outs
        round the macros, macro orientation (R0 or MY), the partitions' pin edges, the staging
        SRAMs' clearance and pin strip, channel widths, pin sides and layers, routing layers and the
-       scan chains of each group to the specification. It prints PASS or FAIL for each item (R1).
-     - tests/cases/check_floorplan/part_pin_north.def puts one partition pin on the north edge.
-       ``check-floorplan-part``, ``check-floorplan-top`` and ``check-floorplan-case``.
+       scan chains of each group to the specification, with one lockup latch on every partition
+       scan input of the top. It prints PASS or FAIL for each item (R1).
+     - tests/cases/check_floorplan/part_pin_north.def puts one partition pin on the north edge, and
+       bypass_lockup.py wires scan_in_p0[3] around its lockup in a copy of the placed top.
+       ``check-floorplan-part``, ``check-floorplan-top``, ``check-floorplan-case`` and
+       ``check-floorplan-top-case``.
    * - placement gate, flow/common/placement_gate.tcl
      - reads a database after global placement and fails on a macro that is unplaced, off the grid,
        outside the core, overlapping another or not at R0 or MY, on a supply pin on no net of its
@@ -696,14 +697,14 @@ Cases
        The whole engine comes to 31.5%, so only the rule for each level catches the partition's 40%.
        Its fill and tap cells would bring it to 30.8% if they were counted.
 
-On the final views, the weak bank clock gave a skew of 96.8 ps in every partition, and the check
+On the final views, the weak bank clock gave a skew of 96.5 ps in every partition, and the check
 refused it. The case runs in under a minute.
 
 Results
 ~~~~~~~
 
-The figures come from ``make flat-timing`` and ``make vt-mix`` on the final stage folders
-9a409a835527 of the top and a5d7d33bbb4f of the partition. Times are in ps, and no endpoint fails.
+The figures come from ``make flat-timing`` and ``make vt-mix`` on the release state (partition
+a5d7d33bbb4f, top a4f4d29cd5fd). Times are in ps, and no endpoint fails.
 The SRAM figures are estimates, because the SRAM models are typical only.
 
 .. list-table::
@@ -718,57 +719,61 @@ The SRAM figures are estimates, because the SRAM models are typical only.
      - Partition insertion, skew
      - Result
    * - func, SS
-     - 21.8
+     - 0.0
      - 31.1
-     - 494.5
-     - 53.1
-     - 275.3, 33.4
+     - 498.9
+     - 53.3
+     - 278.5, 33.4
      - pass
    * - capture, SS
-     - 21.8
+     - 0.0
      - 31.1
-     - 494.5
-     - 53.1
-     - 275.3, 33.4
+     - 498.9
+     - 53.3
+     - 278.5, 33.4
      - pass
    * - shift, SS
-     - 101.3
+     - 124.2
      - 31.1
      - no limit
      - no limit
-     - 275.3, 33.4
+     - 278.5, 33.4
      - pass
    * - func, FF
-     - 227.7
-     - 9.7
-     - 302.1
-     - 42.5
-     - 149.9, 20.2
+     - 0.0
+     - 5.3
+     - 301.4
+     - 39.5
+     - 151.6, 20.2
      - pass
    * - capture, FF
-     - 265.9
-     - 9.7
-     - 302.1
-     - 42.5
-     - 149.9, 20.2
+     - 0.0
+     - 5.3
+     - 301.4
+     - 39.5
+     - 151.6, 20.2
      - pass
    * - shift, FF
-     - 308.5
-     - 9.7
+     - 285.7
+     - 12.2
      - no limit
      - no limit
-     - 149.9, 20.2
+     - 151.6, 20.2
      - pass
 
+In func and capture the setup WNS is the 0.0 ps reported at the lockup latches of the partition
+scan inputs, through which the tester's idle scan ports borrow while the latches are transparent.
 The clock tree meets every limit, SRAM pins included (*Design review*, R14). The four partitions'
-clock roots lie within 2 ps of each other at 202 ps at SS.
+clock roots lie within 9 ps of each other, from 201 to 209 ps at SS.
 
-The port budgets count from the mean clock arrival at the registers. In the flat view a partition's
-scan clock reaches the partition's own flops, so its scan ports count from their mean arrival, and
-hold at the partition scan inputs passes in shift. The top's sign-off run, which sees the partition as
-a macro, finds no register on that clock and counts from the clock's edge at the port, where hold is
-up to 34 ps short at FF (signoff/pending). An earlier final of the top (34d930f82aee) missed hold at
-FF in func by 1.9 ps on five m_axi_rdata inputs for the same reason in the other direction.
+The port budgets count from the mean clock arrival at the registers. Each partition scan input
+passes at the top through a lockup latch on the partition's clock branch, and in shift the lockups
+are the only registers of scan_clk_pK that the top's sign-off sees, so it counts the budget of
+scan_in_pK from their clock. Hold at the lockup inputs passes there (+21.9 ps at FF) and in flat
+timing. Before the lockups, the top's sign-off found no register on a partition's scan clock, counted
+from the clock's edge at the port, and was up to 34 ps short on hold at FF. An earlier final of the
+top (34d930f82aee) missed hold at FF in func by 1.9 ps on five m_axi_rdata inputs for the same reason
+in the other direction.
 
-The threshold mix passes. The partition has 2,568 SLVT cells of 25,544 (10.1%), the top 4,459 of
-47,274 (9.4%), and the whole engine 14,731 of 149,450 (9.9%).
+The threshold mix passes. The partition has 2,568 SLVT cells of 25,544 (10.1%), the top 4,232 of
+45,910 (9.2%), and the whole engine 14,504 of 148,086 (9.8%).

@@ -19,3 +19,4 @@ c1047cba3a64,mpr_top,detailed route,,,,395,53,,multicycle through the partition 
 9a409a835527,mpr_top,final,18.3,0.0,9.7,1200,0,47274,scan and synchronizer inputs padded; whole sign-off OPEN on shift hold at the partition scan inputs
 5cd34781207e,mpr_top,final,-0.0,0.0,12.8,203,0,45147,lockup latches at the partition scan inputs; sign-off FAIL on shift hold at the lockups (-5.3 ps FF) and port skew
 557e3f852dbf,mpr_top,final,-0.0,0.0,12.2,501,0,45910,hold repaired against the lockups' clock; SRAM pin-edge keep-out; every sign-off check but record passed
+a4f4d29cd5fd,mpr_top,final,-0.0,0.0,12.2,501,0,45910,pre-release make signoff: both levels SIGNOFF PASS; same layout as 557e3f852dbf
