@@ -1,7 +1,7 @@
 Oise-MPR release 1.0
 ====================
 
-Release 1.0 of the Oise-MPR multiplanar reslicing engine is the design at commit 94463c2. The release
+Release 1.0 of the Oise-MPR multiplanar reslicing engine is the design at commit 84f642f. The release
 run built both levels from a clean checkout of that commit with an empty build folder, ran ``make
 signoff`` and ``make views`` once, and gave every figure in the README and below. Later commits of the
 release change only documents and run records, none of which any build step reads.
@@ -44,11 +44,10 @@ Sign-off verdicts
      - Checks
    * - mpr_part (final stage a5d7d33bbb4f)
      - SIGNOFF PASS
-     - 28 passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults and, at the partition,
-       nothing to compare across levels)
+     - 29 passed, 5 not applicable (frozen, antenna, rebuilt, levels, faults)
    * - mpr_top (final stage a4f4d29cd5fd)
      - SIGNOFF PASS
-     - 29 passed, 4 not applicable (frozen, antenna, rebuilt, faults)
+     - 30 passed, 4 not applicable (frozen, antenna, rebuilt, faults)
 
 The project's own checks run in the same ``make signoff``: flat timing of the hierarchy, the partition
 abstract against flat timing, the Vt mix, the IR sum and the located partition current, the chain

@@ -15,10 +15,11 @@ The pictures show the routed partition (banks in two rows of four, pins on the e
 routed top (four partitions around the spine with the stacked staging SRAMs in its middle).
 
 **Status: signed off, release 1.0.** Both levels are routed to GDS with their hand-off views, and one
-`make signoff` from a clean checkout with an empty build folder ended SIGNOFF PASS at mpr_part (28
-checks) and at mpr_top (29 checks), with every check of the project's own passing. The figures below
-come from that release run, made at commit RELEASE_COMMIT (partition final stage a5d7d33bbb4f, top final
-stage a4f4d29cd5fd), and the check named in each row. runs/runs.csv lists the runs, and the records in
+`make signoff` from a clean checkout with an empty build folder ended SIGNOFF PASS at mpr_part (29
+checks passed) and at mpr_top (30 checks passed), with every check of the project's own passing. The
+figures below come from that release run, made at commit 84f642f (partition final stage a5d7d33bbb4f,
+top final stage a4f4d29cd5fd), and the check named in each row. Later commits change only documents
+and run records. runs/signoff-excerpts.rst holds the verdict lines of both sign-off runs. runs/runs.csv lists the runs, and the records in
 runs/ (top back end, cell growth, exceptions, IR sum, staging write buffer, placement repair) give the
 runs that decided something. The release notes are in doc/release_notes.rst.
 
