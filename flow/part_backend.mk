@@ -28,6 +28,16 @@ PART_FINAL_DIR := $(BUILD)/mpr_part/final/$(PART_FINAL_KEY)
 PART_VIEWS_KEY := $(call content-key,flow/mpr_part/views.tcl,$(PART_FINAL_KEY))
 PART_VIEWS_DIR := $(BUILD)/mpr_part/views/$(PART_VIEWS_KEY)
 
+# Hand-off view margins
+# The model lumps each input's wire to its first buffer into the pin's capacitance, which at the top
+# reads up to about 8 ps later data than the routed wire does. Hold checks therefore carry 9 ps and setup
+# checks 1 ps, and make abstract-timing holds the result to flat timing.
+VIEW_SETUP_MARGIN = 1
+VIEW_HOLD_MARGIN = 9
+PART_HANDOFF_KEY := $(call content-key,flow/mpr_part/handoff_views.tcl scripts/view_margin.py,\
+  $(PART_FINAL_KEY) $(VIEW_SETUP_MARGIN) $(VIEW_HOLD_MARGIN))
+PART_HANDOFF_DIR := $(BUILD)/mpr_part/handoff/$(PART_HANDOFF_KEY)
+
 .PHONY: cts-part route-part final-part views-part
 
 # part-report: database, parasitics, folder, corner
@@ -147,26 +157,50 @@ $(PART_FINAL_DIR)/done: $(PART_ROUTE_DIR)/done
 
 # Views for the top
 # Each corner's Liberty is written in a session of its own from the final SPEF, since a session with
-# several corners gives every view the slow corner's clock-to-output.
+# several corners gives every view the slow corner's clock-to-output. The top's back end reads the layout
+# views, written from the constraints without derates as for release 1.0, so that it rebuilds the released
+# top. The hand-off views keep the derates, which the timer applies to the model's checks, and carry the
+# margins above. The top's sign-off, its hand-off views and the project's checks read them.
 PART_VIEW_SPEF = $(PART_FINAL_DIR)/stage.spef
 
-# part-view: corner, output environment
+# part-view: script, folder, corner, model file, output environment
 define part-view
-	$(call run-layout-script,flow/mpr_part/views.tcl,$(PART_VIEWS_DIR)/$(1).log,\
-	  DB_FILE=$(abspath $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb) LIB_FILES='$(PART_CORNER_LIBS_$(1))' \
-	  SPEF_FILE=$(abspath $(PART_VIEW_SPEF)) SDC_FILE=$(PART_SDC) LIBRARY_NAME=mpr_part_$(1) \
-	  MODEL_FILE=$(abspath $(PART_VIEWS_DIR))/mpr_part_$(1).lib $(2),^views:\|Error)
+	$(call run-layout-script,$(1),$(2)/$(3).log,\
+	  DB_FILE=$(abspath $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb) LIB_FILES='$(PART_CORNER_LIBS_$(3))' \
+	  SPEF_FILE=$(abspath $(PART_VIEW_SPEF)) SDC_FILE=$(PART_SDC) LIBRARY_NAME=mpr_part_$(3) \
+	  MODEL_FILE=$(abspath $(4)) $(5),^views:\|Error)
+
 endef
 
-views-part: final-part $(PART_VIEWS_DIR)/done
-	cp $(PART_VIEWS_DIR)/mpr_part.lef $(PART_VIEWS_DIR)/mpr_part_*.lib $(BUILD)/mpr_part/final/
-	@grep -h "^views:" $(PART_VIEWS_DIR)/slow.log $(PART_VIEWS_DIR)/typical.log $(PART_VIEWS_DIR)/fast.log
+# handoff-view: corner
+# The timer writes each model into raw/, and the margins are added on the way to the view.
+define handoff-view
+	$(call part-view,flow/mpr_part/handoff_views.tcl,$(PART_HANDOFF_DIR),$(1),$(PART_HANDOFF_DIR)/raw/mpr_part_$(1).lib)
+	python3 scripts/view_margin.py --lib $(PART_HANDOFF_DIR)/raw/mpr_part_$(1).lib --out $(PART_HANDOFF_DIR)/mpr_part_$(1).lib \
+	  --setup $(VIEW_SETUP_MARGIN) --hold $(VIEW_HOLD_MARGIN) >> $(PART_HANDOFF_DIR)/$(1).log \
+	  || { tail -3 $(PART_HANDOFF_DIR)/$(1).log; exit 1; }
+
+endef
+
+views-part: final-part $(PART_VIEWS_DIR)/done $(PART_HANDOFF_DIR)/done
+	cp $(PART_VIEWS_DIR)/mpr_part.lef $(PART_HANDOFF_DIR)/mpr_part_*.lib $(BUILD)/mpr_part/final/
+	@grep -h "^views:\|^view-margin:" $(PART_VIEWS_DIR)/*.log $(PART_HANDOFF_DIR)/*.log
 
 $(PART_VIEWS_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
 $(PART_VIEWS_DIR)/done: $(PART_FINAL_DIR)/done
 	rm -rf $(PART_VIEWS_DIR)
 	mkdir -p $(PART_VIEWS_DIR)
-	$(call part-view,slow,LEF_FILE=$(abspath $(PART_VIEWS_DIR))/mpr_part.lef)
-	$(call part-view,typical)
-	$(call part-view,fast)
+	$(call part-view,flow/mpr_part/views.tcl,$(PART_VIEWS_DIR),slow,$(PART_VIEWS_DIR)/mpr_part_slow.lib,\
+	  LEF_FILE=$(abspath $(PART_VIEWS_DIR))/mpr_part.lef)
+	$(call part-view,flow/mpr_part/views.tcl,$(PART_VIEWS_DIR),typical,$(PART_VIEWS_DIR)/mpr_part_typical.lib)
+	$(call part-view,flow/mpr_part/views.tcl,$(PART_VIEWS_DIR),fast,$(PART_VIEWS_DIR)/mpr_part_fast.lib)
+	touch $@
+
+$(PART_HANDOFF_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
+$(PART_HANDOFF_DIR)/done: $(PART_FINAL_DIR)/done
+	rm -rf $(PART_HANDOFF_DIR)
+	mkdir -p $(PART_HANDOFF_DIR)/raw
+	$(call handoff-view,slow)
+	$(call handoff-view,typical)
+	$(call handoff-view,fast)
 	touch $@

@@ -10,7 +10,7 @@ VIEW_CORNERS = slow typical fast
 PART_SDC_KEY := $(call content-key,flow/common/mode_sdc.tcl $(PART_SDC_FILES),$(PART_VIEWS_KEY))
 PART_SDC_DIR := $(BUILD)/mpr_part/sdc/$(PART_SDC_KEY)
 TOP_VIEWS_KEY := $(call content-key,flow/mpr_top/views.tcl flow/common/mode_sdc.tcl $(TOP_SDC_FILES),\
-  $(TOP_FINAL_KEY) $(PART_VIEWS_KEY))
+  $(TOP_FINAL_KEY) $(PART_VIEWS_KEY) $(PART_HANDOFF_KEY))
 TOP_VIEWS_DIR := $(BUILD)/mpr_top/views/$(TOP_VIEWS_KEY)
 PART_FINAL_FILES = $(PART_FINAL_DIR)/$(PART_RESULTS)
 TOP_FINAL_FILES = $(TOP_FINAL_DIR)/$(TOP_RESULTS)
@@ -35,24 +35,29 @@ $(PART_SDC_DIR)/done: $(PART_VIEWS_DIR)/done
 	touch $@
 
 # top-view: corner, output environment
-# Each corner's model is written in a session of its own, with the partition model of the same corner.
+# Each corner's model is written in a session of its own, with the partition's hand-off model of the same
+# corner.
+TOP_HANDOFF_LIBS_slow = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PART_HANDOFF_DIR)/mpr_part_slow.lib
+TOP_HANDOFF_LIBS_typical = $(TYPICAL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PART_HANDOFF_DIR)/mpr_part_typical.lib
+TOP_HANDOFF_LIBS_fast = $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PART_HANDOFF_DIR)/mpr_part_fast.lib
+
 define top-view
 	$(call run-layout-script,flow/mpr_top/views.tcl,$(TOP_VIEWS_DIR)/$(1).log,\
-	  DB_FILE=$(abspath $(TOP_FINAL_FILES)/6_final.odb) LIB_FILES='$(TOP_CORNER_LIBS_$(1))' \
+	  DB_FILE=$(abspath $(TOP_FINAL_FILES)/6_final.odb) LIB_FILES='$(TOP_HANDOFF_LIBS_$(1))' \
 	  SPEF_FILE=$(abspath $(TOP_FINAL_DIR)/stage.spef) SDC_FILE=$(TOP_SDC) LIBRARY_NAME=mpr_top_$(1) \
 	  MODEL_FILE=$(abspath $(TOP_VIEWS_DIR))/mpr_top_$(1).lib $(2),^views:\|Error)
 
 endef
 
 # Top views
-$(TOP_VIEWS_DIR)/done: $(TOP_FINAL_DIR)/done $(PART_VIEWS_DIR)/done
+$(TOP_VIEWS_DIR)/done: $(TOP_FINAL_DIR)/done $(PART_VIEWS_DIR)/done $(PART_HANDOFF_DIR)/done
 	rm -rf $(TOP_VIEWS_DIR)
 	mkdir -p $(TOP_VIEWS_DIR)
 	$(call top-view,slow,LEF_FILE=$(abspath $(TOP_VIEWS_DIR))/mpr_top.lef)
 	$(call top-view,typical)
 	$(call top-view,fast)
 	$(foreach mode,$(VIEW_MODES),$(call mode-sdc,mpr_top,$(TOP_FINAL_FILES)/6_final.odb,\
-	  $(TOP_FINAL_DIR)/stage.spef,$(TOP_CORNER_LIBS_slow),$(mode),$(TOP_VIEWS_DIR)))
+	  $(TOP_FINAL_DIR)/stage.spef,$(TOP_HANDOFF_LIBS_slow),$(mode),$(TOP_VIEWS_DIR)))
 	@grep -h "^views:" $(TOP_VIEWS_DIR)/*.log
 	touch $@
 
@@ -65,13 +70,13 @@ HANDOFF_SCAN = $(VIEWS_DIR)/scan_chains
 
 views: views-part final-top views-handoff
 
-views-handoff: $(PART_VIEWS_DIR)/done $(PART_SDC_DIR)/done $(TOP_FINAL_DIR)/done $(TOP_VIEWS_DIR)/done
+views-handoff: $(PART_VIEWS_DIR)/done $(PART_HANDOFF_DIR)/done $(PART_SDC_DIR)/done $(TOP_FINAL_DIR)/done $(TOP_VIEWS_DIR)/done
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(HANDOFF_PART) $(HANDOFF_TOP)
 	cp $(PART_FINAL_FILES)/6_final.gds $(HANDOFF_PART)/mpr_part.gds
 	cp $(PART_FINAL_FILES)/6_final.v $(HANDOFF_PART)/mpr_part.v
 	cp $(PART_FINAL_DIR)/stage.spef $(HANDOFF_PART)/mpr_part.spef
-	cp $(PART_VIEWS_DIR)/mpr_part.lef $(PART_VIEWS_DIR)/mpr_part_*.lib $(PART_SDC_DIR)/mpr_part_*.sdc $(HANDOFF_PART)/
+	cp $(PART_VIEWS_DIR)/mpr_part.lef $(PART_HANDOFF_DIR)/mpr_part_*.lib $(PART_SDC_DIR)/mpr_part_*.sdc $(HANDOFF_PART)/
 	cp $(TOP_FINAL_FILES)/6_final.gds $(HANDOFF_TOP)/mpr_top.gds
 	cp $(TOP_FINAL_FILES)/6_final.v $(HANDOFF_TOP)/mpr_top.v
 	cp $(TOP_FINAL_DIR)/stage.spef $(HANDOFF_TOP)/mpr_top.spef
