@@ -55,7 +55,8 @@ class Difference:
 
 
 # Compare one mode and corner, and give its differences and findings
-def compare(session, abstract, flat):
+# A view may be more pessimistic than flat timing, but never more optimistic beyond the tolerance.
+def compare(session, abstract, flat, tolerance):
     findings = []
     differences = []
     if abstract.keys() != flat.keys():
@@ -73,6 +74,9 @@ def compare(session, abstract, flat):
             if (mine < 0) != (theirs < 0):
                 findings.append(f"{session}: {key[0]}/{key[1]} {side} is {mine:.1f} ps in the abstract view "
                                 f"and {theirs:.1f} ps flat")
+            elif mine - theirs > tolerance:
+                findings.append(f"{session}: {key[0]}/{key[1]} {side} is {mine - theirs:.1f} ps more optimistic "
+                                f"in the abstract view ({mine:.1f} ps) than flat ({theirs:.1f} ps)")
             differences.append(Difference(session, side, key, abstract[key][0], mine, theirs))
     return differences, findings
 
@@ -88,12 +92,13 @@ def main():
     parser.add_argument("--dir", required=True, help="folder of MODE_CORNER_abstract.tsv and MODE_CORNER_flat.tsv")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--port-pins", nargs="*", default=["scan_in", "scan_out"],
-                        help="partition buses whose paths start or end at a top port")
+    parser.add_argument("--tolerance", type=float, default=1.0,
+                        help="largest optimism of the abstract view over flat timing, in ps")
+    parser.add_argument("--pessimism", type=float, default=10.0,
+                        help="pessimism that the summary names where the view exceeds it, in ps")
     arguments = parser.parse_args()
 
     folder = pathlib.Path(arguments.dir)
-    port_pins = set(arguments.port_pins)
     findings = []
     differences = []
     for mode in arguments.modes:
@@ -105,21 +110,23 @@ def main():
             except Missing as error:
                 findings.append(f"{session}: {error}")
                 continue
-            found, problems = compare(session, abstract, flat)
+            found, problems = compare(session, abstract, flat, arguments.tolerance)
             findings += problems
             differences += found
             for side in SIDES:
-                inner = largest(found, lambda d: d.side == side and bus(d.key[1]) not in port_pins)
-                if inner:
-                    print(f"abstract-timing: {session} {side}, largest difference {inner.text()}", flush=True)
+                chosen = [d for d in found if d.side == side]
+                if chosen:
+                    optimistic = max(chosen, key=lambda d: d.value)
+                    pessimistic = min(chosen, key=lambda d: d.value)
+                    print(f"abstract-timing: {session} {side}, most optimistic {optimistic.text()}", flush=True)
+                    print(f"abstract-timing: {session} {side}, most pessimistic {pessimistic.text()}", flush=True)
             print(f"abstract-timing: {session} {len(abstract)} pins, {len(found)} slacks compared, "
                   f"{len(problems)} findings", flush=True)
 
     # Summarize by direction, since inputs end in the model's checks and outputs start at its delays
     for direction in ("input", "output"):
         for side in SIDES:
-            chosen = [d for d in differences if d.side == side and bus(d.key[1]) not in port_pins
-                      and d.direction == direction]
+            chosen = [d for d in differences if d.side == side and d.direction == direction]
             if chosen:
                 low = min(chosen, key=lambda d: d.value)
                 high = max(chosen, key=lambda d: d.value)
@@ -128,13 +135,21 @@ def main():
                       f"({low.key[0]}/{low.key[1]}, {low.session}) to {high.value:+.1f} ps "
                       f"({high.key[0]}/{high.key[1]}, {high.session}), smallest flat slack {closest.flat:.1f} ps "
                       f"({closest.key[0]}/{closest.key[1]}, {closest.session})")
-    overall = largest(differences, lambda d: bus(d.key[1]) not in port_pins)
-    ports = largest(differences, lambda d: bus(d.key[1]) in port_pins)
-    if ports:
-        print(f"abstract-timing: pins on port paths, largest difference {ports.text()}")
-
+    # Name the scan pins apart, since their paths start or end at a top port
+    scan = [d for d in differences if bus(d.key[1]) in ("scan_in", "scan_out")]
+    if scan:
+        low = min(scan, key=lambda d: d.value)
+        high = max(scan, key=lambda d: d.value)
+        print(f"abstract-timing: scan pins, abstract minus flat from {low.value:+.1f} ps ({low.key[0]}/{low.key[1]}, "
+              f"{low.session}) to {high.value:+.1f} ps ({high.key[0]}/{high.key[1]}, {high.session})")
+    beyond = [d for d in differences if -d.value > arguments.pessimism]
+    if beyond:
+        worst = min(beyond, key=lambda d: d.value)
+        print(f"abstract-timing: {len(beyond)} slacks are more than {arguments.pessimism:g} ps pessimistic, "
+              f"most {worst.text()}")
+    overall = largest(differences, lambda d: True)
     if overall is None:
-        findings.append("no slack was compared away from the port paths")
+        findings.append("no slack was compared")
     for finding in findings[:20]:
         print(f"abstract-timing: FAIL {finding}")
     if len(findings) > 20:
@@ -142,7 +157,10 @@ def main():
     if findings:
         print(f"abstract-timing: FAIL, {len(findings)} findings")
         return 1
-    print(f"abstract-timing: PASS, the largest difference is {overall.text()}")
+    optimistic = max(differences, key=lambda d: d.value)
+    pessimistic = min(differences, key=lambda d: d.value)
+    print(f"abstract-timing: PASS, no view slack is more than {arguments.tolerance:g} ps optimistic, most optimistic "
+          f"{optimistic.text()}, most pessimistic {pessimistic.text()}")
     return 0
 
 

@@ -11,8 +11,11 @@ FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
 FLAT_LIBS_slow = $(PART_CORNER_LIBS_slow) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 FLAT_LIBS_fast = $(PART_CORNER_LIBS_fast) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+FLAT_LIBS_typical = $(PART_CORNER_LIBS_typical) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 FLAT_DIR = $(BUILD)/checks/flat_timing
 FLAT_REPORTS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)_$(corner).rpt))
+MARGIN_MODES = func capture
+MARGIN_REPORTS = $(foreach mode,$(MARGIN_MODES),$(FLAT_DIR)/$(mode)_slow_view.rpt)
 
 # Clock tree limits in ps, and the SLVT share in percent
 FLAT_LIMITS = INSERTION_LIMIT=595 SKEW_LIMIT=100 PART_INSERTION_LIMIT=350 PART_SKEW_LIMIT=80
@@ -33,7 +36,18 @@ define flat-session
 	  TOP_MODULE=mpr_top TOP_NETLIST=$(FLAT_TOP_DIR)/mpr_top.v TOP_SPEF=$(FLAT_TOP_DIR)/mpr_top.spef \
 	  PART_NETLIST=$(3) PART_SPEF=$(4) PART_INSTANCES='$(FLAT_PARTITIONS)' PART_CLOCK_PIN=clk $(FLAT_LIMITS) \
 	  $(LAYOUT_RUN) flow/common/flat_timing.tcl > $(5) 2>&1 || true
-	@grep -h "^flat:\|^slack:\|^clock:" $(5) || tail -20 $(5)
+	@grep -h "^flat:\|^slack:\|^clock:\|^margin:" $(5) || tail -20 $(5)
+endef
+
+# view-session: mode, corner, report
+# The top is read as its sign-off reads it, with the partition's view of the corner, for the setup margin.
+define view-session
+	@echo "flat-timing: $(1) mode at the $(2) corner with the partition view, report $(3)"
+	@LIB_FILES='$(FLAT_LIBS_$(2)) $(ABSTRACT_PART_LIB_$(2))' CORNER_NAME=$(2) MODE=$(1) SDC_FILE=constraints/mpr_top/$(1).sdc \
+	  CLOCK_NAME=clk TOP_MODULE=mpr_top TOP_NETLIST=$(FLAT_TOP_DIR)/mpr_top.v TOP_SPEF=$(FLAT_TOP_DIR)/mpr_top.spef \
+	  PART_INSTANCES='$(FLAT_PARTITIONS)' PART_CLOCK_PIN=clk VIEW_READING=1 $(FLAT_LIMITS) \
+	  $(LAYOUT_RUN) flow/common/flat_timing.tcl > $(3) 2>&1 || true
+	@grep -h "^flat:\|^slack:\|^margin:" $(3) || tail -20 $(3)
 endef
 
 # Flat timing of the hierarchy
@@ -42,10 +56,13 @@ flat-timing:
 	mkdir -p $(FLAT_DIR)
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
 	  $(call flat-session,$(mode),$(corner),$(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_DIR)/$(mode)_$(corner).rpt)$(newline)))
-	@failed=0; for report in $(FLAT_REPORTS); do \
+	$(foreach mode,$(MARGIN_MODES),$(call view-session,$(mode),slow,$(FLAT_DIR)/$(mode)_slow_view.rpt)$(newline))
+	@echo "flat-timing: setup at SS apart from the lockups, flat and with the partition view"
+	@grep -h "^margin: .* slow" $(foreach mode,$(MARGIN_MODES),$(FLAT_DIR)/$(mode)_slow.rpt $(FLAT_DIR)/$(mode)_slow_view.rpt)
+	@failed=0; for report in $(FLAT_REPORTS) $(MARGIN_REPORTS); do \
 	  if ! grep -q "^flat: .* PASS$$" $$report; then failed=$$((failed + 1)); \
 	    grep -q "^flat: .* FAIL" $$report || echo "flat-timing: $$report ends without a verdict"; fi; done; \
-	  if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL, $$failed of $(words $(FLAT_REPORTS)) sessions failed"; exit 1; fi
+	  if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL, $$failed of $(words $(FLAT_REPORTS) $(MARGIN_REPORTS)) sessions failed"; exit 1; fi
 	@echo "flat-timing: PASS"
 
 # Flat timing cases
@@ -95,6 +112,8 @@ vt-mix-case:
 ABSTRACT_DIR = $(BUILD)/checks/abstract_timing
 ABSTRACT_PART_LIB_slow = $(FLAT_PART_DIR)/mpr_part_slow.lib
 ABSTRACT_PART_LIB_fast = $(FLAT_PART_DIR)/mpr_part_fast.lib
+ABSTRACT_PART_LIB_typical = $(FLAT_PART_DIR)/mpr_part_typical.lib
+ABSTRACT_CORNERS = slow typical fast
 
 # pin-session: mode, corner, view (abstract or flat), partition Liberty or netlist, folder
 define pin-session
@@ -103,8 +122,8 @@ define pin-session
 	  SDC_FILE=constraints/mpr_top/$(1).sdc TOP_MODULE=mpr_top TOP_NETLIST=$(FLAT_TOP_DIR)/mpr_top.v \
 	  TOP_SPEF=$(FLAT_TOP_DIR)/mpr_top.spef PART_INSTANCES='$(FLAT_PARTITIONS)' PART_CLOCK_PIN=clk \
 	  $(if $(filter flat,$(3)),PART_NETLIST=$(4) PART_SPEF=$(FLAT_PART_SPEF)) OUTPUT_FILE=$(5)/$(1)_$(2)_$(3).tsv \
-	  $(LAYOUT_RUN) flow/common/partition_pin_slack.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1 || true
-	@grep -h "^pins: .* pins\|^pins: .*FAIL\|^lockup:" $(5)/$(1)_$(2)_$(3).log || tail -20 $(5)/$(1)_$(2)_$(3).log
+	  REFERENCE_FILE=$(5)/$(1)_$(2)_references.txt $(LAYOUT_RUN) flow/common/partition_pin_slack.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1 || true
+	@grep -h "^pins: .* pins\|^pins: .*FAIL\|^lockup:\|^budget: .*mean" $(5)/$(1)_$(2)_$(3).log || tail -20 $(5)/$(1)_$(2)_$(3).log
 
 endef
 
@@ -113,18 +132,20 @@ endef
 abstract-timing:
 	rm -rf $(ABSTRACT_DIR)
 	mkdir -p $(ABSTRACT_DIR)
-	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+	$(foreach corner,$(ABSTRACT_CORNERS),$(foreach mode,$(FLAT_MODES),\
 	  $(call pin-session,$(mode),$(corner),abstract,$(ABSTRACT_PART_LIB_$(corner)),$(ABSTRACT_DIR))\
 	  $(call pin-session,$(mode),$(corner),flat,$(FLAT_PART_NETLIST),$(ABSTRACT_DIR))))
-	python3 scripts/abstract_timing.py --dir $(ABSTRACT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+	python3 scripts/abstract_timing.py --dir $(ABSTRACT_DIR) --modes $(FLAT_MODES) --corners $(ABSTRACT_CORNERS)
 
 # Abstract timing cases
 # The first case removes the timing arcs of fill_valid from a copy of the slow model, so the abstract view
-# has no path where flat timing has one. The second asks for a corner that was never timed.
+# has no path where flat timing has one. The second takes the slow view as release 1.0 wrote it, without
+# derates or margins, which is optimistic at the partition inputs. The third asks for a corner that was
+# never timed.
 ABSTRACT_CASE_DIR = $(BUILD)/tests/abstract_timing
 ABSTRACT_CASE_LOG = $(ABSTRACT_CASE_DIR)/compare.log
 
-abstract-timing-case:
+abstract-timing-case: $(PART_VIEWS_DIR)/done
 	rm -rf $(ABSTRACT_CASE_DIR)
 	mkdir -p $(ABSTRACT_CASE_DIR)
 	@echo "abstract-timing-case: a partition model without the arcs of fill_valid"
@@ -137,13 +158,23 @@ abstract-timing-case:
 	@cat $(ABSTRACT_CASE_LOG)
 	@grep -q "^abstract-timing: FAIL func slow: u_part0/fill_valid has no setup path in the abstract view" $(ABSTRACT_CASE_LOG) \
 	  || { echo "abstract-timing-case: FAIL, the missing paths of fill_valid were not named"; exit 1; }
+	@echo "abstract-timing-case: the slow view as release 1.0 wrote it, which the top's back end still reads"
+	mkdir -p $(ABSTRACT_CASE_DIR)/release_1_0
+	cp $(PART_VIEWS_DIR)/mpr_part_slow.lib $(ABSTRACT_CASE_DIR)/release_1_0/mpr_part_slow.lib
+	$(call pin-session,func,slow,abstract,$(ABSTRACT_CASE_DIR)/release_1_0/mpr_part_slow.lib,$(ABSTRACT_CASE_DIR)/release_1_0)
+	$(call pin-session,func,slow,flat,$(FLAT_PART_NETLIST),$(ABSTRACT_CASE_DIR)/release_1_0)
+	if python3 scripts/abstract_timing.py --dir $(ABSTRACT_CASE_DIR)/release_1_0 --modes func --corners slow > $(ABSTRACT_CASE_LOG); then \
+	  cat $(ABSTRACT_CASE_LOG); echo "abstract-timing-case: FAIL, the comparison passed the release 1.0 view"; exit 1; fi
+	@cat $(ABSTRACT_CASE_LOG)
+	@grep -q "^abstract-timing: FAIL func slow: u_part[0-3]/[a-z_]*\[*[0-9]*\]* hold is .* ps more optimistic in the abstract view" $(ABSTRACT_CASE_LOG) \
+	  || { echo "abstract-timing-case: FAIL, the optimistic hold of the release 1.0 view was not named"; exit 1; }
 	@echo "abstract-timing-case: a corner that was not timed"
 	if python3 scripts/abstract_timing.py --dir $(ABSTRACT_CASE_DIR) --modes func --corners fast > $(ABSTRACT_CASE_LOG); then \
 	  cat $(ABSTRACT_CASE_LOG); echo "abstract-timing-case: FAIL, the comparison passed without sessions"; exit 1; fi
 	@cat $(ABSTRACT_CASE_LOG)
 	@grep -q "^abstract-timing: FAIL func fast: .*func_fast_abstract.tsv does not exist" $(ABSTRACT_CASE_LOG) \
 	  || { echo "abstract-timing-case: FAIL, the missing session was not named"; exit 1; }
-	@echo "abstract-timing-case: PASS, the comparison refused both cases"
+	@echo "abstract-timing-case: PASS, the comparison refused all three cases"
 
 # Chain description cases
 # The first case ties the scan input of a flop in the middle of partition chain 3 low, so that the chain

@@ -6,6 +6,10 @@ set mode $::env(MODE)
 set corner $::env(CORNER_NAME)
 set session "$mode $corner"
 set partitions $::env(PART_INSTANCES)
+set view [info exists ::env(VIEW_READING)]
+if {$view} {
+  set session "$mode $corner view"
+}
 set limited_clock $::env(CLOCK_NAME)
 set findings 0
 
@@ -18,7 +22,7 @@ proc finding {text} {
 
 # Refuse a missing input
 set inputs [concat $::env(LIB_FILES) [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(SDC_FILE)]]
-if {[llength $partitions]} {
+if {[llength $partitions] && !$view} {
   lappend inputs $::env(PART_NETLIST) $::env(PART_SPEF)
 }
 foreach file $inputs {
@@ -39,15 +43,15 @@ if {[info exists ::env(LEF_FILES)]} {
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-if {[llength $partitions]} {
+if {[llength $partitions] && !$view} {
   read_verilog $::env(PART_NETLIST)
 }
 read_verilog $::env(TOP_NETLIST)
 link_design -hier $::env(TOP_MODULE)
 foreach instance $partitions {
   set cell [get_cells -quiet $instance]
-  if {$cell eq "" || ![get_property $cell is_hierarchical]} {
-    finding "$instance is not linked to [file tail $::env(PART_NETLIST)]"
+  if {$cell eq "" || [get_property $cell is_hierarchical] == $view} {
+    finding "$instance is not linked as [expr {$view ? "the partition view" : [file tail $::env(PART_NETLIST)]}]"
     exit 1
   }
 }
@@ -56,8 +60,10 @@ puts "flat: $session linked [llength [get_cells -hierarchical *]] instances, [ll
 
 # Read the parasitics of the top and of each partition copy
 read_spef $::env(TOP_SPEF)
-foreach instance $partitions {
-  read_spef -path $instance $::env(PART_SPEF)
+if {!$view} {
+  foreach instance $partitions {
+    read_spef -path $instance $::env(PART_SPEF)
+  }
 }
 
 # Refuse a driver with loads but without parasitics
@@ -122,6 +128,10 @@ set limits [dict create insertion $::env(INSERTION_LIMIT) skew $::env(SKEW_LIMIT
 set clock_names [lmap clock [all_clocks] { get_name $clock }]
 if {$limited_clock ni $clock_names} {
   puts "clock: $session $limited_clock is stopped in this mode, so the limits are not applied"
+}
+if {$view} {
+  puts "clock: $session the clock limits are checked in the flat reading"
+  set clock_names {}
 }
 foreach clock_name $clock_names {
   set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock_name] 0] waveform] 0]]
@@ -196,6 +206,88 @@ foreach clock_name $clock_names {
       finding [format "%s skew %.1f ps inside %s, %s to %s" $clock_name $skew $instance $earliest_pin $latest_pin]
     }
   }
+}
+
+# proc worst_setup: worst setup slack over pins and ports, with the point that has it
+proc worst_setup {objects} {
+  set result {none {}}
+  foreach object $objects {
+    set slack [get_property $object slack_max]
+    if {$slack eq "" || abs($slack) > 1e20} {
+      continue
+    }
+    if {[lindex $result 0] eq "none" || $slack < [lindex $result 0]} {
+      set result [list $slack [get_full_name $object]]
+    }
+  }
+  return $result
+}
+
+# proc margin_line: one line of the setup margin report
+proc margin_line {what result} {
+  global session
+  lassign $result slack point
+  if {$slack eq "none"} {
+    finding "no setup path ends $what"
+    return
+  }
+  puts [format "margin: %s setup %.1f ps %s, at %s" $session $slack $what $point]
+}
+
+# Give the setup margin apart from the lockups
+# A lockup latch is open while its clock is low. An idle scan input then borrows through it, so the worst
+# setup slack of func and capture reads 0 ps. The margin of every other path is given here, with the time
+# borrowed at the lockups and the slack of the paths that carry it on into the partitions.
+set lockup_data [get_pins -quiet u_scan_lockup*/D]
+set lockup_outputs [get_pins -quiet u_scan_lockup*/Q]
+set flop_pins [all_registers -edge_triggered -data_pins]
+set sram_pins [get_pins -quiet -of_objects $memories -filter "direction == input && is_register_clock == 0"]
+margin_line "at flop and SRAM inputs" [worst_setup [concat $flop_pins $sram_pins]]
+set part_points {}
+foreach instance $partitions {
+  foreach pin [get_pins $instance/*] {
+    if {[get_property $pin name] eq $::env(PART_CLOCK_PIN)} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      if {$view} {
+        lappend part_points $pin
+      } else {
+        lappend part_points {*}[get_pins -quiet -of_objects [get_nets $instance/[get_property $pin name]] \
+          -filter "direction == input && is_hierarchical == 0"]
+      }
+    } else {
+      set net [get_nets -of_objects $pin]
+      lappend part_points {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+      lappend part_points {*}[get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]
+    }
+  }
+}
+if {[llength $partitions]} {
+  margin_line "at the partition pins" [worst_setup $part_points]
+}
+if {[llength $lockup_data]} {
+  margin_line "at the lockup inputs" [worst_setup $lockup_data]
+  set borrowed {0 {}}
+  foreach pin $lockup_data {
+    with_output_to_variable text {
+      report_checks -path_delay max -to $pin -digits 3
+    }
+    if {[regexp {time borrowed from endpoint\s+(-?[0-9.]+)} $text -> time] && $time > [lindex $borrowed 0]} {
+      set borrowed [list $time [get_full_name $pin]]
+    }
+  }
+  puts [format "margin: %s largest time borrowed at a lockup %.1f ps, at %s" $session {*}$borrowed]
+  lassign [worst_setup $lockup_outputs] slack point
+  with_output_to_variable text {
+    report_checks -path_delay max -through [get_pins $point] -format end -digits 1
+  }
+  if {![regexp -line {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+} $text -> endpoint]} {
+    finding "the endpoint of the paths on from $point could not be read"
+    set endpoint unknown
+  }
+  puts [format "margin: %s setup %.1f ps on the paths on from the lockups, worst through %s to %s" \
+    $session $slack $point $endpoint]
 }
 
 # List the worst paths

@@ -47,6 +47,60 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Show where the port budgets of the partition clocks count from
+# The SDC counts each scan port from the register nearest its clock's mean arrival. In this timer that
+# mean is taken over edge-triggered registers only. With the partition model in place, scan_clk_pK
+# reaches nothing but the lockup latches in shift and its ports count from the clock edge at the port.
+# Over the partition netlist the same clock reaches every flop of the partition, and the ports count
+# from about 300 ps later.
+foreach clock_name [lsort [lmap clock [get_clocks -quiet {clk scan_clk_p*}] { get_full_name $clock }]] {
+  set reference [at_mean_arrival $clock_name]
+  set pin [expr {[llength $reference] > 2 ? [get_full_name [lindex $reference 3]] : "none, the port edge"}]
+  puts [format "budget: %s %s counted from %s, mean arrival %.1f ps" $session $clock_name $pin \
+    [mean_clock_arrival $clock_name]]
+}
+
+# Count each partition's scan ports from the same register in both readings
+# The reading with the model picks the register: in shift the lockups' clock pin, from which the sign-off
+# counts these ports, since it takes latches into the mean, and in the other modes the register that the
+# SDC picked among the top's flops. The flat reading takes the same pins from its file.
+if {!$flat} {
+  set references [open $::env(REFERENCE_FILE) w]
+  foreach instance $partitions {
+    set part [string range $instance end end]
+    set lockup [get_pins "u_scan_lockup${part}.g_bit\\\[0\\\].u_latch/CLK"]
+    set clock [lindex [get_property $lockup clocks] 0]
+    set reference [at_mean_arrival [get_full_name $clock]]
+    set pin [expr {$mode ne "shift" && [llength $reference] > 2 ? [lindex $reference 3] : $lockup}]
+    puts $references "$instance [get_full_name $clock] [get_full_name $pin]"
+  }
+  close $references
+}
+if {![file readable $::env(REFERENCE_FILE)]} {
+  puts "pins: $session FAIL, the reference file $::env(REFERENCE_FILE) is missing"
+  exit 1
+}
+set references [open $::env(REFERENCE_FILE)]
+foreach line [split [string trim [read $references]] "\n"] {
+  lassign $line instance clock_name pin_name
+  set part [string range $instance end end]
+  set clock [get_clocks -quiet $clock_name]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {$clock eq "" || $pin eq ""} {
+    puts "pins: $session FAIL, reference line '$line' names no clock or pin here"
+    exit 1
+  }
+  set inputs [get_ports "scan_in_p${part}\\\[*\\\]"]
+  set outputs [get_ports "scan_out_p${part}\\\[*\\\]"]
+  set budget [expr {0.2 * [get_property $clock period]}]
+  set_input_delay -clock $clock -reference_pin $pin -max $budget $inputs
+  set_input_delay -clock $clock -reference_pin $pin -min 0 $inputs
+  set_output_delay -clock $clock -reference_pin $pin -max $budget $outputs
+  set_output_delay -clock $clock -reference_pin $pin -min 0 $outputs
+  puts [format "budget: %s scan ports of %s counted from %s, %.1f ps outside" $session $instance $pin_name $budget]
+}
+close $references
+
 # proc worst: worst slack of a side over leaf pins and ports, or none
 proc worst {objects side} {
   set result none
