@@ -23,6 +23,10 @@ SIGNOFF_JOBS ?= 8
 
 help:
 	@echo "make ci              checks run on every landing"
+	@echo "make prerequisites-ci, prerequisites-signoff"
+	@echo "                     commands, files and Python packages that make ci and make signoff need"
+	@echo "make prerequisites-case"
+	@echo "                     a missing command and package that the check must name"
 	@echo "make function-part   partition design, testbench, mutants and coverage"
 	@echo "make function-top    top design, testbench, mutants and coverage"
 	@echo "make place-part      partition through detailed placement"
@@ -35,12 +39,14 @@ help:
 	@echo "make model           protocol models (outside CI)"
 	@echo "make signoff         both levels to GDS, their sign-off runs and the project's own checks"
 	@echo "make cts-top, route-top, final-top   the top back end by stage"
-	@echo "make flat-timing     flat timing of both final levels in every mode and corner"
+	@echo "make flat-timing     flat timing of both final levels in every mode and corner, and the setup margin"
+	@echo "                     at SS apart from the lockups, flat and with the partition view"
 	@echo "make vt-mix          SLVT share of each level and of the whole engine"
 	@echo "make flat-timing-case, vt-mix-case"
 	@echo "                     bad inputs that those checks must refuse"
 	@echo "make scan-chains     chain description of both routed levels (scan-chains-case: bad netlists)"
-	@echo "make abstract-timing the partition's Liberty view against flat timing at the partition pins"
+	@echo "make abstract-timing the partition's Liberty view against flat timing at every partition pin, mode"
+	@echo "                     and corner; it fails where the view is more than 1 ps optimistic"
 	@echo "make abstract-timing-case"
 	@echo "                     bad inputs that the comparison must refuse"
 	@echo "make scan-sim-part   scan shift simulation of the routed partition (also scan-sim-top)"
@@ -48,6 +54,7 @@ help:
 	@echo "make scan-sim-part-case, scan-sim-top-case, reset-sim-part-case, reset-sim-top-case"
 	@echo "                     bad inputs that those simulations must refuse"
 	@echo "make sim-shift       shift testbenches of both levels in the four-state simulator"
+	@echo "                     the same for every top sign-off run, and altered traces that it must refuse"
 	@echo "make power-part-shift, power-top-shift, power-top-hit"
 	@echo "                     power and IR runs of the shift and all-hit configurations"
 	@echo "make ir-sum          IR drop of both levels at peak, per rail and mode (ir-sum-case: bad inputs)"
@@ -63,11 +70,54 @@ function-part:
 function-top:
 	$(SIGNOFF) run signoff/mpr_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-top
 
+# Prerequisites
+# Each list holds what a later step of the target runs or imports, so a missing one stops the target before
+# its first stage.
+LANDING_COMMANDS = $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(PICTURE_TOOL) python3 make sha256sum
+LANDING_PYTHON = tools scripts/ir_sum.py scripts/check_floorplan.py tests/cases/check_floorplan tests/cases/placement_gate
+SIGNOFF_COMMANDS = $(LANDING_COMMANDS) klayout timeout
+SIGNOFF_PYTHON = tools scripts $(filter-out tests/cases/prerequisites,$(wildcard tests/cases/*))
+PREREQUISITE_PATHS = $(FLOW_HOME)/Makefile $(PLATFORM_DIR)/lib/NLDM $(PLATFORM_DIR)/lef
+
+.PHONY: prerequisites-ci prerequisites-signoff
+
+prerequisites-ci:
+	python3 scripts/prerequisites.py --target ci --commands $(LANDING_COMMANDS) --paths $(PREREQUISITE_PATHS) \
+	  --python $(LANDING_PYTHON) --requirements requirements.txt
+
+prerequisites-signoff:
+	python3 scripts/prerequisites.py --target signoff --commands $(SIGNOFF_COMMANDS) --paths $(PREREQUISITE_PATHS) \
+	  --python $(SIGNOFF_PYTHON) --requirements requirements.txt
+
+# Prerequisite cases
+# The check must name a command that is not installed and a package that a script imports but no machine has.
+PREREQUISITE_CASE_LOG = $(BUILD)/tests/prerequisites.log
+
+.PHONY: prerequisites-case
+
+prerequisites-case:
+	mkdir -p $(dir $(PREREQUISITE_CASE_LOG))
+	if python3 scripts/prerequisites.py --target case --commands python3 mpr-absent-command --paths $(FLOW_HOME)/Makefile \
+	  --python tests/cases/prerequisites --requirements requirements.txt > $(PREREQUISITE_CASE_LOG); then \
+	  cat $(PREREQUISITE_CASE_LOG); echo "prerequisites-case: FAIL, the check passed"; exit 1; fi
+	@cat $(PREREQUISITE_CASE_LOG)
+	@grep -q "^prerequisites: case MISSING command mpr-absent-command" $(PREREQUISITE_CASE_LOG) \
+	  && grep -q "^prerequisites: case MISSING Python package mpr_absent_package (" $(PREREQUISITE_CASE_LOG) \
+	  || { echo "prerequisites-case: FAIL, the missing command or package was not named"; exit 1; }
+	@echo "prerequisites-case: PASS, the check refused both"
+
 # Landing checks
 EARLY_JOBS = $(SIGNOFF_JOBS)
-ci: function-part function-top sim-part sim-top sim-shift ir-sum-case gpl-part gate-case equiv-part place-part \
+CI_STEPS = prerequisites-case function-part function-top sim-part sim-top sim-shift ir-sum-case gpl-part gate-case equiv-part place-part \
   check-floorplan-part check-floorplan-case early-part early-top
+
+.PHONY: ci-steps
+
+ci: prerequisites-ci
+	$(MAKE) --no-print-directory ci-steps
 	@echo "ci: every landing check passed"
+
+ci-steps: $(CI_STEPS)
 
 # Routed netlists
 # The netlist simulations and the chain description read them. Point these at other netlists to check those.
@@ -112,7 +162,8 @@ signoff-part: views-part synth-part
 signoff-top: final-top
 	$(SIGNOFF) run signoff/mpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mpr_top
 
-signoff: views-part synth-part final-top
+signoff: prerequisites-signoff
+	$(MAKE) --no-print-directory views-part synth-part final-top
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: make $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi
