@@ -16,3 +16,22 @@ sim-top:
 sim-shift:
 	python3 tools/run_benches.py designs/mpr_part_shift.json part-shift $(BUILD)/sim/part-shift
 	python3 tools/run_benches.py designs/mpr_top_shift.json top-shift $(BUILD)/sim/top-shift
+
+# Port traces in both simulators
+# Each run goes through the four-state simulator and through Verilator, which the sign-off command uses,
+# with +trace, and the two port traces and beat counts must agree. sim-compare-case alters copies of one
+# log and passes only when the comparison refuses every copy.
+SIM_COMPARE_DIR = $(BUILD)/simcompare
+SIM_COMPARE_JOBS ?= 3
+SIM_COMPARE = python3 tools/sim_compare.py --simulator $(SIM) --out $(SIM_COMPARE_DIR) --jobs $(SIM_COMPARE_JOBS)
+
+.PHONY: sim-compare sim-compare-all sim-compare-case
+
+sim-compare:
+	$(SIM_COMPARE) +test=misses+raster
+
+sim-compare-all:
+	$(SIM_COMPARE) --all
+
+sim-compare-case:
+	$(SIM_COMPARE) --case +test=misses+raster
