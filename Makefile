@@ -54,6 +54,8 @@ help:
 	@echo "make scan-sim-part-case, scan-sim-top-case, reset-sim-part-case, reset-sim-top-case"
 	@echo "                     bad inputs that those simulations must refuse"
 	@echo "make sim-shift       shift testbenches of both levels in the four-state simulator"
+	@echo "make sim-compare     port traces of the top's misses+raster run in the four-state simulator and Verilator"
+	@echo "make sim-compare-all, sim-compare-case"
 	@echo "                     the same for every top sign-off run, and altered traces that it must refuse"
 	@echo "make power-part-shift, power-top-shift, power-top-hit"
 	@echo "                     power and IR runs of the shift and all-hit configurations"
@@ -73,7 +75,7 @@ function-top:
 # Prerequisites
 # Each list holds what a later step of the target runs or imports, so a missing one stops the target before
 # its first stage.
-LANDING_COMMANDS = $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(PICTURE_TOOL) python3 make sha256sum
+LANDING_COMMANDS = $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(PICTURE_TOOL) verilator python3 make sha256sum
 LANDING_PYTHON = tools scripts/ir_sum.py scripts/check_floorplan.py tests/cases/check_floorplan tests/cases/placement_gate
 SIGNOFF_COMMANDS = $(LANDING_COMMANDS) klayout timeout
 SIGNOFF_PYTHON = tools scripts $(filter-out tests/cases/prerequisites,$(wildcard tests/cases/*))
@@ -108,7 +110,7 @@ prerequisites-case:
 
 # Landing checks
 EARLY_JOBS = $(SIGNOFF_JOBS)
-CI_STEPS = prerequisites-case function-part function-top sim-part sim-top sim-shift ir-sum-case gpl-part gate-case equiv-part place-part \
+CI_STEPS = prerequisites-case function-part function-top sim-part sim-top sim-shift sim-compare sim-compare-case ir-sum-case gpl-part gate-case equiv-part place-part \
   check-floorplan-part check-floorplan-case early-part early-top
 
 .PHONY: ci-steps
@@ -146,7 +148,7 @@ pictures: final-part final-top
 # Both levels are built to GDS, the partition is signed off before the top, which reads its result, and
 # the project's own checks run on the hand-off views. Every step runs, and the target fails at the end if
 # any of them failed.
-SIGNOFF_STEPS = signoff-part signoff-top power-part-shift power-top-hit power-top-shift ir-sum ir-located flat-timing \
+SIGNOFF_STEPS = signoff-part signoff-top sim-compare-all sim-compare-case power-part-shift power-top-hit power-top-shift ir-sum ir-located flat-timing \
   abstract-timing vt-mix scan-chains scan-sim-part scan-sim-top reset-sim-part reset-sim-top check-floorplan-part \
   check-floorplan-top check-floorplan-top-case ir-sum-case ir-located-case flat-timing-case vt-mix-case scan-chains-case abstract-timing-case \
   scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case

@@ -55,7 +55,8 @@ fails. The sign-off command runs at most twelve runs of a testbench and needs th
 under 40 seconds together, so the runs are kept short and each covers several cases. Its list for
 the partition is the twelve runs below. The top testbench also takes ``+test=A+B``, which runs the
 tests one after the other from one power-on reset, and ``+seeds=FIRST-LAST``, which repeats the
-cases of pixel_reset for every seed in the range and names the seeds that fail. Its sign-off list
+cases of pixel_reset for every seed in the range and names the seeds that fail, and ``+trace``, which
+prints the ports at every clock edge (section Simulator comparison). Its sign-off list
 is workload, misses+raster, slab, edges, axi_errors, commands, update, core_reset, pixel_reset with
 ``+seeds=1-10``, broadcast_sweep, axi_reset and wake_hits.
 
@@ -256,6 +257,9 @@ Pass criteria
        first cycle after release
    * - frame cut by axi_rst_n after its last RLAST
      - it ends, with tuser[1], or without it and with every pixel exact
+   * - each top run in both simulators
+     - the same port trace and beat count, apart from the unknown values that the interface leaves
+       free (section Simulator comparison)
 
 The workload runs print the throughput figure and the bounds of both windows, which the power
 analysis and the IR script use. The partition prints the bounds as FIGURE lines, and the top in its
@@ -277,8 +281,8 @@ Results
    * - top testbench
      - 12 of 12 runs pass
      - pixel_reset passes with each of the seeds 1 to 10. The misses run reaches an R acceptance of
-       99.71% with seed 1 under beat-by-beat interleaved IDs (*Design review*, R12). In the
-       simulator it reaches 99.66% with seed 1 and 99.90% with seed 2.
+       99.71% with seed 1 under beat-by-beat interleaved IDs (*Design review*, R12), and 99.81% with
+       seed 2, in both simulators.
    * - top workload
      - 3998.3 samples per kcycle
      - all-hit window on a resident plane
@@ -424,6 +428,131 @@ the top's list checked 113,576 hits between them, and every one took 8 cycles fr
 emission to its sample, one cycle inside the budget. In a copy of the RTL whose bound was lowered to
 7 cycles, the wake_hits run failed on its first hits, which shows the check active in these runs
 (*Design review*, R9).
+
+Simulator comparison
+--------------------
+
+The sign-off command runs the top testbench in Verilator, which has two states and starts every
+register at zero, and ``make sim-top`` runs the same list in the project's four-state simulator. The
+same RTL and stimulus must give the same trace at the ports in both, except where *Oise-MPR
+interface* leaves a port free.
+
+Port trace
+~~~~~~~~~~
+
+With ``+trace`` the top testbench prints a TRACE line at every rising edge of clk and of pix_clk. The
+line holds the clock, the edge count from power-on, the time in ps and every port of that clock in
+hex, in the order of the ``TRACE clk ports`` and ``TRACE pix_clk ports`` lines printed at the start.
+The clk line carries rst_n, axi_rst_n, m_axi_*, s_cmd_* and the test ports, and the pix_clk line
+carries pix_rst_n and m_out_*. The values are taken with $strobe at the end of the edge's time step,
+so an input shows what the design sampled at the edge and an output what it drives after it. X and Z
+appear only in the four-state simulator. The lines go into the run's log, because the sign-off
+command does not let a testbench write files. Without ``+trace`` nothing is printed, so the sign-off
+runs take no longer.
+
+Comparison targets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Runs
+   * - ``make sim-compare``
+     - misses+raster in both simulators with ``+trace``, compared edge by edge
+   * - ``make sim-compare-all``
+     - every run of the top's sign-off list, compared in the same way
+   * - ``make sim-compare-case``
+     - seven altered copies of the misses+raster log, a missing log and a simulator that is not
+       installed, each of which the comparison must refuse
+
+The comparison builds the testbench in Verilator with the options that the sign-off command uses and
+the cell and SRAM models of tests/models, which the four-state runs also read, in
+build/simcompare/verilator. The build takes about five minutes with three jobs and is repeated
+only when a source changes. Both simulators run with seed 1. For each clock the two traces are
+compared line by line, and then the output beat counts and verdicts of the runs. The comparison
+fails on the first differing line of each clock and prints both lines. It also fails when a
+simulator, a log or a trace header is missing, when a run does not pass, and when a trace line
+cannot be read or an edge is missing. A value that is unknown in one simulator and known in the
+other is accepted only in the cases below, and the comparison prints how many edges each case took.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Case
+     - Ports
+     - Rule
+   * - the first three edges of the power-on reset
+     - every port
+     - every port is taken low within 4 edges (*Oise-MPR interface*, section Resets)
+   * - valid low
+     - the payload of m_axi_ar*, m_axi_r*, s_cmd_* and m_out_*
+     - a transfer, and with it its data, exists only at an edge with valid and ready high
+       (*Oise-MPR interface*, opening paragraphs)
+   * - pixels of a brick delivered with an error
+     - the unknown lanes of an offered m_out_tdata, whose other lanes must agree
+     - such pixels are not defined (*Oise-MPR interface*, section Output stream). The output
+       monitor fails a run on an unknown pixel that it checks, so only these can pass.
+
+Differences found
+~~~~~~~~~~~~~~~~~
+
+The misses+raster run passed in both simulators, but gave 668 output beats in Verilator and 628 in
+the four-state simulator. The traces first differ at clk edge 2604, on s_cmd_tdata, in the WRITE of
+origin_x for the first random plane of the run (trace lines shortened)::
+
+  first clk difference at edge 2604: s_cmd_tdata 00bc32f200000008 against 00a009ba00000008
+    Verilator: TRACE clk 2604 2455100 1 1 0 1 03001c8e00 0f 5 1 1d 0 1 cceee17c... 17 0 0 00bc32f200000008 1 1 0 ...
+    four-state: TRACE clk 2604 2455100 1 1 0 1 03001c8e00 0f 5 1 1d 0 1 cceee17c... 17 0 0 00a009ba00000008 1 1 0 ...
+
+The six random planes of the misses test drew their fifteen values inside the argument list of one
+call. The language leaves the order in which a call's arguments are evaluated open, and Verilator
+evaluates them from the last while the four-state simulator evaluates them from the first, so each
+simulator ran its own planes (64 x 3 at slab depth 1 against 64 x 4 at slab depth 2 for the first).
+The RTL plays no part in it. The testbench now draws each value in a statement of its own, from the
+last argument to the first, which keeps the planes that the sign-off runs have always used.
+
+With every sign-off run compared, axi_reset differed next, at clk edge 3228 on m_axi_arready,
+m_axi_rdata and m_axi_rid. There the testbench asserts axi_rst_n at a drawn offset of 0.5 of a period
+after a rising edge, which is the falling edge at which the AXI slave model drives its outputs. Verilator then skips that
+falling edge for every process that waits on it, because the process that changed axi_rst_n resumed
+from its delay in the edge's time step and went on to wait on clk. The slave model missed a cycle
+and its random draws fell one behind. A testbench of three processes shows the same in Verilator
+5.046. The offset of a reset from its clock edge is now moved 10 ps off the falling edge, and every
+reset is driven with a nonblocking assignment, so the design and the models see a reset change
+after any edge in its time step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Run
+     - Before, Verilator and four-state
+     - After, Verilator and four-state
+   * - misses+raster
+     - 668 and 628 beats, traces differ from clk edge 2604
+     - 668 and 668 beats, same trace over 21,511 clk and 12,176 pix_clk edges
+   * - axi_reset
+     - 304 and 304 beats, traces differ from clk edge 3228
+     - 304 and 304 beats, same trace over 13,551 clk and 7,670 pix_clk edges
+   * - the other ten
+     - same traces
+     - same traces
+
+The traces of Verilator are unchanged by these fixes in every run except axi_reset, which gains the
+falling edge that it used to lose. The other eleven sign-off runs keep their stimulus exactly.
+
+The remaining differences are unknown values of the four-state simulator in the cases that the
+interface leaves free. In every run these are the outputs in the first three edges after power-on,
+and m_axi_araddr and m_axi_arid while m_axi_arvalid is low up to the first read, because the AR
+register has no reset. In axi_reset 14 offered beats between pix_clk edges 922 and 1145 carry unknown
+pixels of bricks cut by the interconnect reset, which Verilator gives as 0 from its cleared SRAM
+model::
+
+  Verilator: TRACE pix_clk 922 1535597 1 72a1598a0060916c 1 1 0 0
+  four-state: TRACE pix_clk 922 1535597 1 72a1598axx60916c 1 1 0 0
 
 Reorder window depth
 --------------------
