@@ -17,19 +17,16 @@ if {[info exists ::env(LEF_FILE)]} {
 # Annotate the routed wires
 read_spef $::env(SPEF_FILE)
 
-# Read the functional mode without port drivers and derates
-# The SoC drives the ports and derates the model as one of its own cells, so neither goes into the view.
-# The partitions stay macros with their own models of this corner.
+# Read the functional mode without port drivers
+# The SoC drives the ports, so no driver goes into the view. The derates stay, since the timer applies
+# them to the model's setup and hold checks and not to its delays, which the SoC derates as those of one
+# of its own cells. The partitions stay macros with their own hand-off models of this corner.
 set ::clock_tree_built 1
 rename set_driving_cell kept_set_driving_cell
-rename set_timing_derate kept_set_timing_derate
 proc set_driving_cell {args} {}
-proc set_timing_derate {args} {}
 read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
-rename set_timing_derate {}
 rename kept_set_driving_cell set_driving_cell
-rename kept_set_timing_derate set_timing_derate
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 
