@@ -23,5 +23,5 @@ clock.
   found in the design, their fixes, and the state of the tests that cover them.
 - `Protocol models <protocol_models.rst>`_ describes the model checking of the miss and fill
   protocol.
-- `Oise-MPR release 1.0 <release_notes.rst>`_ gives the release commit, what is delivered, the
-  sign-off verdict of each level and the known weaknesses.
+- `Oise-MPR release notes <release_notes.rst>`_ give, for releases 1.0.1 and 1.0, the release commit,
+  the changes, what is delivered, the sign-off verdict of each level and the known weaknesses.

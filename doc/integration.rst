@@ -287,7 +287,10 @@ sign-off is +21.9 ps at FF, +40.3 ps at TT and +73.8 ps at SS, and the worst hol
 mode is +12.2 ps at FF, at a scan input of the top's own group. In the functional and capture modes
 the lockups take the tester's idle scan ports on clk, about 240 ps before the core flops' mean
 arrival, and are listed as registers clocked apart from that mean. The idle ports borrow through the
-transparent latches, so the top's setup figure in these modes reads 0 ps at the latch inputs.
+transparent latches, so the top's setup figure in these modes reads 0 ps at the latch inputs. At SS
+the borrowed time is at most 907.2 ps and is checked on at the partition scan inputs, where 218.0 ps
+remain. Apart from the lockups the top's flop and SRAM inputs keep 55.6 ps and the partition pins
+87.9 ps, as ``make flat-timing`` prints with the partition views.
 
 Power
 -----
@@ -413,7 +416,7 @@ final stage a4f4d29cd5fd. The IR maps are the pictures in *Oise-MPR power and IR
      - partition
      - SS, TT, FF
      - func
-     - timing abstract that the top is signed off with
+     - hand-off timing abstract that the top is signed off with
    * - mpr_part/mpr_part_func.sdc, _shift.sdc, _capture.sdc
      - partition
      -
@@ -436,24 +439,39 @@ final stage a4f4d29cd5fd. The IR maps are the pictures in *Oise-MPR power and IR
      - the flop order as text, as the scan shift simulation reads it
 
 Each Liberty view is written in a session with one corner, from the constraints of the functional
-mode without port drivers and derates, because the SoC drives the ports and derates the model as one
-of its own cells. The top's model reads the partitions as macros with their own model of the same
-corner. The partition's SPEF is read under each partition instance for flat timing.
+mode without port drivers, because the SoC drives the ports. The derates stay in that session. The
+timer applies them to the model's setup and hold checks, which hold the block's own paths behind each
+input, and not to its delay arcs. The top's model reads the partitions as macros with their hand-off
+model of the same corner. The partition's SPEF is read under each partition instance for flat timing.
+
+You derate a view as follows:
+
+- Derate its delay arcs (clock to output and the clock tree paths) as those of your own cells, with
+  5% early and late (``set_timing_derate -cell_delay``).
+- Do not derate its setup and hold checks (``-cell_check``). They carry the block's derates, and the
+  partition's also carry the margins below.
+- Drive its clock pin from your tree only. A driving cell on that pin counts into every arc.
 
 Partition timing abstract
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top is signed off with the partition's Liberty view in place of each partition.
-``make abstract-timing`` shows how far that view stands in for the partition. It times the routed
-top twice in each mode at SS and FF, once with the partition view and once flat over the partition
-netlist with its SPEF, and compares the worst slack of the paths through each of the 1,540 partition
-pins. It fails where a pin has a path in one reading only, or where the two readings differ in sign.
-``make abstract-timing-case`` shows it refusing a view with the arcs of one pin removed and a corner
-that was not timed.
+The top is signed off with the partition's hand-off Liberty view in place of each partition. The
+view lumps each input's wire to its first buffer inside the partition into the pin's capacitance. The
+top's last buffer then drives a smaller load than the routed wire, and the data reads up to about
+8 ps later at the partition's flop than flat timing gives. That is pessimistic for setup and
+optimistic for hold. Every hold check of the view therefore carries 9 ps and every setup check 1 ps
+(``VIEW_HOLD_MARGIN`` and ``VIEW_SETUP_MARGIN`` in flow/part_backend.mk), so the view is never more
+optimistic than the netlist that it stands for.
 
-On the layouts above every pin has the same paths and the same verdict in both readings, in every
-mode at both corners. The largest difference is 25.9 ps of hold, at u_part0/fill_data[148] at SS,
-where the view is the more optimistic.
+``make abstract-timing`` holds the view to that. It times the routed top in func, shift and capture
+at SS, TT and FF, once with the view and once flat over the partition netlist with its SPEF, and
+compares the worst setup and hold slack of the paths through each of the 1,540 partition pins, scan
+pins included. It fails where the view is more than 1 ps more optimistic than flat timing, where a
+pin has a path in one reading only, or where the two readings differ in sign. Both readings count
+each partition's scan ports from the same register: in shift the lockups' clock pin, from which the
+top's sign-off counts them, and in func and capture the top register that the reading with the view
+picks. ``make abstract-timing-case`` shows it refusing a view with the arcs of one pin removed, the
+slow view as release 1.0 wrote it, and a corner that was not timed.
 
 .. list-table::
    :header-rows: 1
@@ -465,33 +483,37 @@ where the view is the more optimistic.
      - Smallest flat slack
    * - inputs
      - setup
-     - +3.6 to +18.9 ps
+     - -10.0 to -0.8 ps
      - 90.2 ps
    * - inputs
      - hold
-     - +8.7 to +25.9 ps
+     - -9.2 to -0.9 ps
      - 61.4 ps
    * - outputs
      - setup
      - -1.1 to -0.1 ps
-     - 130.0 ps
+     - 101.7 ps
    * - outputs
      - hold
      - -0.2 to +0.4 ps
      - 43.8 ps
 
-The outputs agree within 1.1 ps. At the inputs the view is optimistic by about 5% of the path inside
-the partition, its clock included, because the view is written without derates and the top derates
-only the view's delays, not its setup and hold checks. The smallest flat slack at the inputs is
-larger than that optimism in every mode and corner. The scan pins are left out of these figures,
-because their paths start or end at a top port, and the two readings count the port budgets from
-different registers.
+A positive figure is optimism. The most optimistic slack is +0.4 ps of hold at
+u_part1/miss_brick[15], and the most pessimistic -10.0 ps of setup at u_part1/fill_data[54]. The scan
+pins lie between -9.1 and +0.2 ps. The view of release 1.0 was written without derates or margins and
+was up to 18.9 ps (setup) and 25.9 ps (hold) more optimistic at the inputs.
 
-In its session with the partition view, ``make abstract-timing`` also prints a shift hold of about
--112 ps at the 32 lockup inputs at SS (-101.7 ps at FF), where its flat session gives +293.0 ps
-(+139.7 ps at FF).
-The top's sign-off, which counts those ports from the lockups' clock, passes them. The cause of the
-view session's reading has not been found.
+With the view in place, scan_clk_pK reaches no edge-triggered register at the top, only the lockup
+latches, and the layout tool's mean clock arrival counts edge-triggered registers only. The
+constraints then count scan_in_pK from the clock edge at the port, and the session read a shift hold
+of about -112 ps at the lockup inputs. Over the partition netlist they counted from the partition's
+flops, about 436 ps later at SS. Counted from the lockups' clock pin in both, the hold at the lockup
+inputs is +74.9 ps at SS and +22.4 ps at FF in both readings.
+
+The top's back end reads layout views of the partition that are written as release 1.0 wrote its
+hand-off views, so that a clean build rebuilds the released top. The released top was signed off
+with the hand-off views. runs/partition-view.rst gives the figures and a rebuild against the hand-off
+views, which did not route clean.
 
 What is estimated
 -----------------
@@ -501,5 +523,5 @@ timing derate at each corner, and each figure that rests on it is an estimate. T
 timing of paths into and out of the SRAMs, the insertion and skew above, which count SRAM clock
 pins, the power and IR drop, which take the SRAM power from the same model, and the added staging
 SRAM power. The kit has no layout for these SRAMs, so the GDS cannot show their contents. The
-engine's Liberty views rest on the partition's timing abstract, so they carry its optimism at the
-partition inputs given above.
+engine's Liberty views rest on the partition's hand-off views and carry their margins. They were not
+compared with flat timing, since that needs the SoC around them.

@@ -1,5 +1,87 @@
-Oise-MPR release 1.0
-====================
+Oise-MPR release notes
+======================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 of the Oise-MPR engine is the design at commit ba0baef. The release run built both
+levels from a clean checkout of that commit with an empty build folder, ran ``make signoff`` and
+``make views`` once, and gave every figure in the README and below. The layouts are those of release
+1.0 (partition final stage a5d7d33bbb4f, top final stage a4f4d29cd5fd). Later commits change only
+documents and run records.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Effect
+   * - Partition hand-off views written with their derates, and 9 ps of hold and 1 ps of setup margin
+       on every check
+     - at every partition pin, mode and corner the view is at most 0.4 ps more optimistic than flat
+       timing and at most 10.0 ps more pessimistic; release 1.0's view was up to 25.9 ps optimistic
+       on hold. The top is signed off with these views (runs/partition-view.rst)
+   * - ``make abstract-timing`` at SS, TT and FF with the scan pins, failing above 1 ps of optimism
+     - it refuses release 1.0's view. Both readings count the partition scan ports from the same
+       register, which removes the -112 ps reading at the lockup inputs and names its cause
+   * - Setup margin apart from the lockups in ``make flat-timing``
+     - 55.6 ps at the top's flop and SRAM inputs and 87.9 ps at the partition pins at SS with the
+       views, 23.2 and 90.2 ps flat, with up to 907.2 ps borrowed at a lockup and checked on with
+       218.0 ps
+   * - Engine views written with their derates
+     - their checks carry the 5% that the block's paths get in flat timing
+   * - Prerequisite checks at the start of ``make ci`` and ``make signoff``, and requirements.txt
+     - a missing command or Python package stops the run before its first stage
+       (runs/prerequisites.rst)
+   * - One stimulus in both simulators, port traces and ``make sim-compare``
+     - misses+raster gives 668 beats and the same trace in both; every top sign-off run compares
+       alike (runs/simulator-trace.rst)
+
+The top's back end still reads layout views written as release 1.0 wrote its hand-off views, so
+that the clean build reproduces the released top. The released top was timed and signed off with the
+corrected views and kept its figures, so it was neither repaired nor rebuilt. A rebuild against the
+corrected views did not route clean and was not kept.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Verdict
+     - Checks
+   * - mpr_part (final stage a5d7d33bbb4f)
+     - SIGNOFF PASS
+     - 28 passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record)
+   * - mpr_top (final stage a4f4d29cd5fd)
+     - SIGNOFF PASS
+     - 29 passed, 5 not applicable (frozen, antenna, rebuilt, faults, record)
+
+The release run renewed runs/signoff.csv (``SIGNOFF_ARGS=--record``), which leaves the record check
+not applicable, and the record came out unchanged. Every project check in the same ``make signoff``
+passed, each with the bad inputs that it must refuse, and ``make views`` passed.
+
+Listed items
+~~~~~~~~~~~~
+
+The README's list holds for 1.0.1. Against release 1.0, the items on the partition view's
+optimism, the -112 ps reading at the lockups and the beat counts of misses+raster are closed, and
+these are new:
+
+- The top's back end reads the layout views of release 1.0, and a rebuild against the hand-off views
+  needs room in the west spine column first.
+- The view margins are sized from these layouts and hold only while ``make abstract-timing`` passes.
+- The engine's views were not compared with flat timing, which needs the SoC.
+- The partition testbench was not compared between the simulators.
+
+Release 1.0
+-----------
+
 
 Release 1.0 of the Oise-MPR multiplanar reslicing engine is the design at commit 84f642f. The release
 run built both levels from a clean checkout of that commit with an empty build folder, ran ``make
@@ -7,7 +89,7 @@ signoff`` and ``make views`` once, and gave every figure in the README and below
 release change only documents and run records, none of which any build step reads.
 
 Delivered
----------
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +115,7 @@ Delivered
      - runs/
 
 Sign-off verdicts
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +137,7 @@ description, the scan shift and four-state reset simulations of both routed netl
 checks, each with the bad inputs that it must refuse. Every one of them passed.
 
 Listed items
-------------
+~~~~~~~~~~~~
 
 No row stands in signoff/pending. These weaknesses are known and are not sign-off misses:
 

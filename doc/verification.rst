@@ -316,8 +316,8 @@ draws mutants of the RTL that the runs must catch. No coverage exclusion is used
      - 26 of 30
      - 19 of 20
 
-The test results and figures of both levels come from their whole sign-off runs in the release
-state, and the top's simulator figures from ``make sim-top`` on 2026-12-22. The top's twelve runs
+The test results and figures of both levels come from their whole sign-off runs in the release run
+of 1.0.1, and the top's simulator figures from ``make sim-top`` on 2026-12-22. The top's twelve runs
 take 4.6 s of simulation together and the partition's 0.5 s, against a limit of 40 s for each.
 
 The top leaves slab depths 6 and 9 to 15 of the accumulator unreached, which the partition testbench

@@ -20,3 +20,6 @@ c1047cba3a64,mpr_top,detailed route,,,,395,53,,multicycle through the partition 
 5cd34781207e,mpr_top,final,-0.0,0.0,12.8,203,0,45147,lockup latches at the partition scan inputs; sign-off FAIL on shift hold at the lockups (-5.3 ps FF) and port skew
 557e3f852dbf,mpr_top,final,-0.0,0.0,12.2,501,0,45910,hold repaired against the lockups' clock; SRAM pin-edge keep-out; every sign-off check but record passed
 a4f4d29cd5fd,mpr_top,final,-0.0,0.0,12.2,501,0,45910,pre-release make signoff: both levels SIGNOFF PASS; same layout as 557e3f852dbf
+9e01d82f98b2,mpr_top,route,,,,1067,31,,rebuild against the partition's hand-off views (1183 hold buffers after the tree against 1069); fullest global-route tile 110% in the west spine column; extraction refused the shorts; not kept
+19bfc6598004,mpr_top,eco,,,,,15,,ECO that routed the 27 nets of those violations again; 15 left after 7 rounds (DRT-9910); not kept
+a4f4d29cd5fd,mpr_top,final,-0.0,0.0,12.2,501,0,45910,release 1.0.1 make signoff with the partition's hand-off views: both levels SIGNOFF PASS; same layout as release 1.0

@@ -14,14 +14,18 @@ broadcasts them to the partitions and merges the pixels onto the pixel clock. Th
 The pictures show the routed partition (banks in two rows of four, pins on the east edge) and the
 routed top (four partitions around the spine with the stacked staging SRAMs in its middle).
 
-**Status: signed off, release 1.0.** Both levels are routed to GDS with their hand-off views, and one
-`make signoff` from a clean checkout with an empty build folder ended SIGNOFF PASS at mpr_part (29
-checks passed) and at mpr_top (30 checks passed), with every check of the project's own passing. The
-figures below come from that release run, made at commit 84f642f (partition final stage a5d7d33bbb4f,
-top final stage a4f4d29cd5fd), and the check named in each row. Later commits change only documents
-and run records. runs/signoff-excerpts.rst holds the verdict lines of both sign-off runs. runs/runs.csv lists the runs, and the records in
-runs/ (top back end, cell growth, exceptions, IR sum, staging write buffer, placement repair) give the
-runs that decided something. The release notes are in doc/release_notes.rst.
+**Status: signed off, release 1.0.1.** Both levels are routed to GDS with their hand-off views, and one
+`make signoff` from a clean checkout with an empty build folder ended SIGNOFF PASS at mpr_part (28
+checks passed) and at mpr_top (29 checks passed), with every check of the project's own passing. The
+run renewed the figure record, so its record check was not applicable; the record was unchanged. The
+figures below come from that release run, made at commit ba0baef (partition final stage a5d7d33bbb4f,
+top final stage a4f4d29cd5fd, the same layouts as release 1.0), and the check named in each row. Later
+commits change only documents and run records. Release 1.0.1 corrects the partition's hand-off timing
+view, which release 1.0 handed off up to 25.9 ps optimistic on hold, and signs the top off with it.
+runs/signoff-excerpts.rst holds the verdict lines of both sign-off runs. runs/runs.csv lists the runs,
+and the records in runs/ (partition view, simulator trace, release prerequisites, top back end, cell
+growth, exceptions, IR sum, staging write buffer, placement repair) give the runs that decided
+something. The release notes are in doc/release_notes.rst.
 
 ## Targets and results
 
@@ -30,11 +34,13 @@ runs that decided something. The release notes are in doc/release_notes.rst.
 | Throughput on hits, partition | 1000 samples per kcycle | 1000 | partition sign-off, workload run |
 | Throughput on hits, engine | 3990 samples per kcycle | 3998.3 | top sign-off, workload run |
 | Core clock, partition | 0.943 ns at SS, hold at FF | setup +28.5 ps, hold +13.2 ps, every mode and corner | partition sign-off |
-| Core clock, top | 0.943 ns at SS, hold at FF | met in every mode and corner; hold +12.2 ps at FF, +37.0 ps at SS; setup met, with a figure of 0 ps because the idle scan ports borrow through the open lockups and the borrowed time is checked on to the partition pins | top sign-off |
+| Core clock, top | 0.943 ns at SS, hold at FF | met in every mode and corner with the partition's hand-off views; hold +12.2 ps at FF, +37.0 ps at SS; the setup figure reads 0 ps because the idle scan ports borrow through the open lockups (next row) | top sign-off |
+| Setup margin at SS, apart from the lockups | 0.943 ns | func and capture, with the partition views: 55.6 ps at the top's flop and SRAM inputs, 87.9 ps at the partition pins; flat: 23.2 ps at flop and SRAM inputs (inside a partition), 90.2 ps at the partition pins; up to 907.2 ps borrowed at a lockup, checked on at the partition scan inputs with 218.0 ps left (228.3 ps flat) | `make flat-timing` |
 | Core clock, flat hierarchy | 0.943 ns at SS, hold at FF | func, shift and capture pass; hold +31.1 ps at SS, +5.3 ps at FF | `make flat-timing` |
 | Insertion | 595 ps from clk, 350 ps in a partition | 498.9 ps, 278.5 ps at SS | `make flat-timing` |
 | Skew | 100 ps across the hierarchy, 80 ps in a partition | 53.3 ps, 33.4 ps at SS, SRAM clock pins included | `make flat-timing` |
-| Partition view against flat timing | same paths and verdicts | 1,540 pins alike in every mode at SS and FF; largest difference +25.9 ps of hold, the view the more optimistic | `make abstract-timing` |
+| Partition view against flat timing | never more optimistic than flat timing, within 1 ps | 1,540 pins, scan pins included, in every mode at SS, TT and FF: from +0.4 ps (optimistic) to -10.0 ps; release 1.0's view was up to +25.9 ps | `make abstract-timing` |
+| Port trace in both simulators | same trace and beat count | 12 of 12 top sign-off runs alike; misses+raster 668 beats in both | `make sim-compare-all` |
 | Hit latency | 9 cycles | 8 cycles, held by an RTL assertion (113,576 hits) | testbenches in the four-state simulator |
 | Staging read to bank write | 6 cycles | at most 6, held by an RTL assertion | top testbench |
 | R acceptance, saturated fill bus | 99% (design review R12) | 99.71% | top sign-off, misses run |
@@ -64,10 +70,15 @@ Closed:
   R9 and R16, and pixel_reset with seeds 1 to 10.
 - Synthesis, floorplan, power grid, scan, placement, clock trees, routing, the ECO stage, GDS and the
   hand-off views of both levels (`make views`).
-- The project's own checks, each seen to refuse its bad inputs: flat timing, the partition view against
-  flat timing, the Vt mix, the IR sum and the located partition current, the chain description, the
-  scan and reset simulations of the routed netlists (which also prove the shift mode's multicycle paths)
-  and the floorplan checks.
+- The project's own checks, each seen to refuse its bad inputs: flat timing with the setup margin
+  apart from the lockups, the partition view against flat timing, the Vt mix, the IR sum and the
+  located partition current, the chain description, the scan and reset simulations of the routed
+  netlists (which also prove the shift mode's multicycle paths), the floorplan checks, the port trace
+  comparison of both simulators and the prerequisites of `make ci` and `make signoff`.
+- The partition's hand-off Liberty views keep their derates and carry check margins, and are never
+  more than 1 ps more optimistic than flat timing at any partition pin (runs/partition-view.rst). The
+  engine's views keep their derates too.
+- The testbench gives the same port trace in both simulators (runs/simulator-trace.rst).
 
 Listed, not sign-off misses:
 
@@ -75,17 +86,20 @@ Listed, not sign-off misses:
   into and over the partitions; they break no limit either way, and were kept because nothing else
   guards those wires against crosstalk, which neither sign-off nor the project analyses. The other
   causes and their estimated savings are in runs/top-cell-growth.rst and were not built.
-- The partition's Liberty view carries no derates, so at its inputs it is up to 25.9 ps more optimistic
-  on hold than flat timing. Flat timing passes.
-- `make abstract-timing` prints a shift hold of about -112 ps at the lockup inputs in its session with
-  the partition view, where the top's sign-off, which counts those ports from the lockups' clock,
-  passes them. That session reads the constraints before it propagates the clocks, so the ports'
-  budget probably falls back to the clock's edge at the port; this has not been confirmed.
+- The top's back end reads layout views of the partition written as release 1.0 wrote its hand-off
+  views, without derates or margins, so that a clean build reproduces the released top. The released
+  top was signed off with the hand-off views and kept its figures. A rebuild against the hand-off views
+  (route 9e01d82f98b2) raised the global route overflow from 501 to 1,067 tracks, with a tile at 110% in
+  the west spine column beside the centre-line strip, and left 31 router violations there, of which an
+  ECO reroute of their nets left 15.
+  That column needs room before the top is rebuilt against the hand-off views.
+- The hand-off view's margins (9 ps on hold, 1 ps on setup) are sized from the largest difference
+  measured on these layouts (8.1 ps). After a change of either layout, `make abstract-timing` must pass
+  again before the margins are trusted.
+- The engine's Liberty views were not compared with flat timing, since that needs the SoC around them.
 - One top mutant (96) survives: it changes only which staging slot becomes a victim in a cycle that the
   specification leaves free.
-- The misses+raster bench run gives 668 output beats in the sign-off's simulator and 628 in the
-  four-state simulator. Both pass, and the cause, taken to be a race in the testbench, has not been
-  found.
+- The partition testbench was not run through the trace comparison of both simulators.
 - The SRAM pin-edge keep-out was added for the router violations of an abandoned variant, which was
   not routed again with it.
 - Crosstalk, electromigration and dynamic IR drop are not analysed.
@@ -114,8 +128,23 @@ listed in tools/README.rst.
 
 ## Building and testing
 
-The flow needs the installed tools listed in tools/README.rst, OpenROAD-flow-scripts in `$FLOW_HOME`,
-the ASAP7 kit, and the `signoff` command, which is the project's sign-off. `build/` is created by the
+### Prerequisites
+
+| Prerequisite | Used by |
+|---|---|
+| `signoff`, the project's sign-off command | both sign-off runs, `make ci` |
+| synthesis, layout, simulation and equivalence tools (tools/README.rst) | every flow stage and simulation |
+| OpenROAD (`PICTURE_TOOL`) and KLayout | layout pictures, GDS merge |
+| Verilator | `make sim-compare`, the trace comparison with the sign-off's simulator |
+| OpenROAD-flow-scripts in `$FLOW_HOME`, with its ASAP7 platform | every layout stage |
+| Python 3.11 with numpy, scipy and matplotlib (requirements.txt) | `make ir-located`, `make ir-maps` |
+| GNU make, sha256sum, timeout | every target |
+| ImageMagick | `make pictures` only |
+| rumur | `make model` only |
+
+Install the Python packages with `python3 -m pip install -r requirements.txt`. `make ci` and
+`make signoff` check their prerequisites before their first stage (`make prerequisites-ci`,
+`make prerequisites-signoff`) and stop with the list of what is missing. `build/` is created by the
 first run.
 
 | Command | What it does |
@@ -135,7 +164,8 @@ first run.
 | `make signoff-part`, `make signoff-top` | the whole sign-off run of one level |
 | `make power-part-shift`, `make power-top-hit`, `make power-top-shift`, `make ir-sum` | power and IR drop of the other workloads, and the IR sum over both levels |
 | `make flat-timing`, `make vt-mix` | flat timing of the hierarchy in every mode and corner, and the SLVT share |
-| `make abstract-timing` | the partition's Liberty view against flat timing at every partition pin |
+| `make abstract-timing` | the partition's hand-off Liberty view against flat timing at every partition pin, mode and corner |
+| `make sim-compare`, `make sim-compare-all` | port traces of misses+raster, or of every top sign-off run, in both simulators |
 | `make ir-located` | the top's drop with each partition's current at its own pins |
 | `make top-reports` | the top's cell growth and exception records in runs/ |
 | `make scan-sim-part`, `make scan-sim-top`, `make reset-sim-part`, `make reset-sim-top` | scan shift and four-state reset simulations of the routed netlists |
@@ -144,12 +174,11 @@ first run.
 | `make pictures` | the layout pictures in doc/images |
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the testbench
-runs and the shift testbenches in the four-state simulator, the IR sum's failing cases, the flow through
-global placement of the partition with its gate, the equivalence check, placement with the floorplan
-check, and `signoff run --early` on both levels. `make signoff` runs every other check and every bad
-input named above. The flow pins the layout tools at eight threads, so that a run repeats exactly.
-`make ir-located` and `make ir-maps` need numpy, scipy and matplotlib, and `make pictures` needs
-ImageMagick.
+runs and the shift testbenches in the four-state simulator, the trace comparison of misses+raster, the
+IR sum's failing cases, the flow through global placement of the partition with its gate, the
+equivalence check, placement with the floorplan check, and `signoff run --early` on both levels.
+`make signoff` runs every other check and every bad input named above. The flow pins the layout tools
+at eight threads, so that a run repeats exactly.
 
 ## Repository
 
@@ -160,7 +189,7 @@ ImageMagick.
 | tb/ | the partition and top testbenches, the shift workloads and the netlist simulations |
 | constraints/ | constraints by level and mode |
 | flow/ | floorplan, power grid, scan, placement and back-end scripts and settings |
-| scripts/ | the project's own checks and records: floorplan and scan targets, chain description, Vt mix, IR sum, located current, partition view, cell growth and exceptions |
+| scripts/ | the project's own checks and records: prerequisites, floorplan and scan targets, chain description, Vt mix, IR sum, located current, partition view and its margins, cell growth and exceptions |
 | signoff/ | the sign-off configurations, the locked limits and the open items |
 | doc/ | specification, interface, integration notes, power, scan chains, verification plan, review table, release notes |
 | runs/ | the run table and the records of the runs that decided something |
