@@ -64,7 +64,8 @@ Sign-off verdicts
 
 The release run renewed runs/signoff.csv (``SIGNOFF_ARGS=--record``), which leaves the record check
 not applicable, and the record came out unchanged. Every project check in the same ``make signoff``
-passed, each with the bad inputs that it must refuse, and ``make views`` passed.
+passed, each with the bad inputs that it must refuse, and ``make views`` passed. ``.ci/run``, which
+runs ``make ci``, passed in a fresh clone of 30c124b with an empty HOME in 20 minutes.
 
 Listed items
 ~~~~~~~~~~~~
