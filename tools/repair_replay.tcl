@@ -31,12 +31,11 @@ global_route {*}$::env(ROUTE_ARGS)
 estimate_parasitics -global_routing
 set before_limits [limits_broken]
 
-# Turn the cures of nets into and over blocks off where asked
+# Set the cures of nets into and over blocks as asked
 # Without the sign-off aim, the repair still gives sharper edges to resets, inputs of blocks and wires over
-# hardened blocks, which no limit of the specification asks for.
-if {!$::env(CURES)} {
-  set_signoff_parts -noise_cures 0
-}
+# hardened blocks, which no limit of the specification asks for. The setting is kept in the database, and
+# the flow turns it off, so both replays set it.
+set_signoff_parts -noise_cures $::env(CURES)
 
 # Repair slew, load and fanout, and count what it adds
 set before [llength [get_cells *]]

@@ -8,6 +8,13 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOOL_THREADS ?= 4
 
+# Repair of nets into and over blocks
+# laypnr's repair gives resets, inputs of blocks and wires over hardened blocks sharper edges than any
+# limit asks for (its noise cures). Every layout session turns them off, and the flow repairs to the
+# sign-off's limits and the project's wire rule instead (README.rst, section Repair of nets into and over
+# blocks).
+export PNR_AIM_PARTS = -noise_cures 0
+
 # Synthesis settings
 SYNTH_VT ?= LVT RVT SLVT
 SYNTH_CLOCK_GATE ?= ICGx1_ASAP7_75t_R
