@@ -25,8 +25,6 @@ PART_ROUTE_DIR := $(BUILD)/mpr_part/route/$(PART_ROUTE_KEY)
 PART_FINAL_SCRIPTS = flow/common/picture.tcl flow/common/report_cells.tcl
 PART_FINAL_KEY := $(call content-key,$(PART_FINAL_SCRIPTS),$(PART_ROUTE_KEY))
 PART_FINAL_DIR := $(BUILD)/mpr_part/final/$(PART_FINAL_KEY)
-PART_VIEWS_KEY := $(call content-key,flow/mpr_part/views.tcl,$(PART_FINAL_KEY))
-PART_VIEWS_DIR := $(BUILD)/mpr_part/views/$(PART_VIEWS_KEY)
 
 # Hand-off view margins
 # The model lumps each input's wire to its first buffer into the pin's capacitance, which at the top
@@ -157,10 +155,9 @@ $(PART_FINAL_DIR)/done: $(PART_ROUTE_DIR)/done
 
 # Views for the top
 # Each corner's Liberty is written in a session of its own from the final SPEF, since a session with
-# several corners gives every view the slow corner's clock-to-output. The top's back end reads the layout
-# views, written from the constraints without derates as for release 1.0, so that it rebuilds the released
-# top. The hand-off views keep the derates, which the timer applies to the model's checks, and carry the
-# margins above. The top's sign-off, its hand-off views and the project's checks read them.
+# several corners gives every view the slow corner's clock-to-output. The views keep the derates, which
+# the timer applies to the model's checks, and carry the margins above. The top's back end, its sign-off,
+# its hand-off views and the project's checks all read them, and the slow session writes the LEF.
 PART_VIEW_SPEF = $(PART_FINAL_DIR)/stage.spef
 
 # part-view: script, folder, corner, model file, output environment
@@ -172,35 +169,25 @@ define part-view
 
 endef
 
-# handoff-view: corner
+# handoff-view: corner, output environment
 # The timer writes each model into raw/, and the margins are added on the way to the view.
 define handoff-view
-	$(call part-view,flow/mpr_part/handoff_views.tcl,$(PART_HANDOFF_DIR),$(1),$(PART_HANDOFF_DIR)/raw/mpr_part_$(1).lib)
+	$(call part-view,flow/mpr_part/handoff_views.tcl,$(PART_HANDOFF_DIR),$(1),$(PART_HANDOFF_DIR)/raw/mpr_part_$(1).lib,$(2))
 	python3 scripts/view_margin.py --lib $(PART_HANDOFF_DIR)/raw/mpr_part_$(1).lib --out $(PART_HANDOFF_DIR)/mpr_part_$(1).lib \
 	  --setup $(VIEW_SETUP_MARGIN) --hold $(VIEW_HOLD_MARGIN) >> $(PART_HANDOFF_DIR)/$(1).log \
 	  || { tail -3 $(PART_HANDOFF_DIR)/$(1).log; exit 1; }
 
 endef
 
-views-part: final-part $(PART_VIEWS_DIR)/done $(PART_HANDOFF_DIR)/done
-	cp $(PART_VIEWS_DIR)/mpr_part.lef $(PART_HANDOFF_DIR)/mpr_part_*.lib $(BUILD)/mpr_part/final/
-	@grep -h "^views:\|^view-margin:" $(PART_VIEWS_DIR)/*.log $(PART_HANDOFF_DIR)/*.log
-
-$(PART_VIEWS_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
-$(PART_VIEWS_DIR)/done: $(PART_FINAL_DIR)/done
-	rm -rf $(PART_VIEWS_DIR)
-	mkdir -p $(PART_VIEWS_DIR)
-	$(call part-view,flow/mpr_part/views.tcl,$(PART_VIEWS_DIR),slow,$(PART_VIEWS_DIR)/mpr_part_slow.lib,\
-	  LEF_FILE=$(abspath $(PART_VIEWS_DIR))/mpr_part.lef)
-	$(call part-view,flow/mpr_part/views.tcl,$(PART_VIEWS_DIR),typical,$(PART_VIEWS_DIR)/mpr_part_typical.lib)
-	$(call part-view,flow/mpr_part/views.tcl,$(PART_VIEWS_DIR),fast,$(PART_VIEWS_DIR)/mpr_part_fast.lib)
-	touch $@
+views-part: final-part $(PART_HANDOFF_DIR)/done
+	cp $(PART_HANDOFF_DIR)/mpr_part.lef $(PART_HANDOFF_DIR)/mpr_part_*.lib $(BUILD)/mpr_part/final/
+	@grep -h "^views:\|^view-margin:" $(PART_HANDOFF_DIR)/*.log
 
 $(PART_HANDOFF_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
 $(PART_HANDOFF_DIR)/done: $(PART_FINAL_DIR)/done
 	rm -rf $(PART_HANDOFF_DIR)
 	mkdir -p $(PART_HANDOFF_DIR)/raw
-	$(call handoff-view,slow)
+	$(call handoff-view,slow,LEF_FILE=$(abspath $(PART_HANDOFF_DIR))/mpr_part.lef)
 	$(call handoff-view,typical)
 	$(call handoff-view,fast)
 	touch $@

@@ -8,11 +8,11 @@ TOP_SLOW_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 TOP_FAST_LIBS = $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
 # Partition views
-# The top takes the partition as a macro, from the LEF and the Liberty of each corner that the partition's
-# back end writes from its routed database. A view of the placed partition gave a clock latency 40 ps
-# away from the routed one, and a top balanced to it misses hold on the final views.
-TOP_ABSTRACT_KEY := $(PART_VIEWS_KEY)
-TOP_ABSTRACT_DIR := $(PART_VIEWS_DIR)
+# The top takes the partition as a macro, from the LEF and the hand-off Liberty of each corner that the
+# partition's back end writes from its routed database. A view of the placed partition gave a clock
+# latency 40 ps away from the routed one, and a top balanced to it misses hold on the final views.
+TOP_ABSTRACT_KEY := $(PART_HANDOFF_KEY)
+TOP_ABSTRACT_DIR := $(PART_HANDOFF_DIR)
 export MPR_PART_LEF = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part.lef)
 export MPR_PART_SLOW_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_slow.lib)
 export MPR_PART_FAST_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_fast.lib)

@@ -7,10 +7,10 @@ VIEW_CORNERS = slow typical fast
 # View folders
 # The partition's mode constraints follow its views, and the top's views follow its final stage and the
 # partition views that it was timed with.
-PART_SDC_KEY := $(call content-key,flow/common/mode_sdc.tcl $(PART_SDC_FILES),$(PART_VIEWS_KEY))
+PART_SDC_KEY := $(call content-key,flow/common/mode_sdc.tcl $(PART_SDC_FILES),$(PART_HANDOFF_KEY))
 PART_SDC_DIR := $(BUILD)/mpr_part/sdc/$(PART_SDC_KEY)
 TOP_VIEWS_KEY := $(call content-key,flow/mpr_top/views.tcl flow/common/mode_sdc.tcl $(TOP_SDC_FILES),\
-  $(TOP_FINAL_KEY) $(PART_VIEWS_KEY) $(PART_HANDOFF_KEY))
+  $(TOP_FINAL_KEY) $(PART_HANDOFF_KEY))
 TOP_VIEWS_DIR := $(BUILD)/mpr_top/views/$(TOP_VIEWS_KEY)
 PART_FINAL_FILES = $(PART_FINAL_DIR)/$(PART_RESULTS)
 TOP_FINAL_FILES = $(TOP_FINAL_DIR)/$(TOP_RESULTS)
@@ -26,7 +26,7 @@ define mode-sdc
 endef
 
 # Partition constraints by mode
-$(PART_SDC_DIR)/done: $(PART_VIEWS_DIR)/done
+$(PART_SDC_DIR)/done: $(PART_HANDOFF_DIR)/done
 	rm -rf $(PART_SDC_DIR)
 	mkdir -p $(PART_SDC_DIR)
 	$(foreach mode,$(VIEW_MODES),$(call mode-sdc,mpr_part,$(PART_FINAL_FILES)/6_final.odb,\
@@ -50,7 +50,7 @@ define top-view
 endef
 
 # Top views
-$(TOP_VIEWS_DIR)/done: $(TOP_FINAL_DIR)/done $(PART_VIEWS_DIR)/done $(PART_HANDOFF_DIR)/done
+$(TOP_VIEWS_DIR)/done: $(TOP_FINAL_DIR)/done $(PART_HANDOFF_DIR)/done
 	rm -rf $(TOP_VIEWS_DIR)
 	mkdir -p $(TOP_VIEWS_DIR)
 	$(call top-view,slow,LEF_FILE=$(abspath $(TOP_VIEWS_DIR))/mpr_top.lef)
@@ -70,13 +70,13 @@ HANDOFF_SCAN = $(VIEWS_DIR)/scan_chains
 
 views: views-part final-top views-handoff
 
-views-handoff: $(PART_VIEWS_DIR)/done $(PART_HANDOFF_DIR)/done $(PART_SDC_DIR)/done $(TOP_FINAL_DIR)/done $(TOP_VIEWS_DIR)/done
+views-handoff: $(PART_HANDOFF_DIR)/done $(PART_SDC_DIR)/done $(TOP_FINAL_DIR)/done $(TOP_VIEWS_DIR)/done
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(HANDOFF_PART) $(HANDOFF_TOP)
 	cp $(PART_FINAL_FILES)/6_final.gds $(HANDOFF_PART)/mpr_part.gds
 	cp $(PART_FINAL_FILES)/6_final.v $(HANDOFF_PART)/mpr_part.v
 	cp $(PART_FINAL_DIR)/stage.spef $(HANDOFF_PART)/mpr_part.spef
-	cp $(PART_VIEWS_DIR)/mpr_part.lef $(PART_HANDOFF_DIR)/mpr_part_*.lib $(PART_SDC_DIR)/mpr_part_*.sdc $(HANDOFF_PART)/
+	cp $(PART_HANDOFF_DIR)/mpr_part.lef $(PART_HANDOFF_DIR)/mpr_part_*.lib $(PART_SDC_DIR)/mpr_part_*.sdc $(HANDOFF_PART)/
 	cp $(TOP_FINAL_FILES)/6_final.gds $(HANDOFF_TOP)/mpr_top.gds
 	cp $(TOP_FINAL_FILES)/6_final.v $(HANDOFF_TOP)/mpr_top.v
 	cp $(TOP_FINAL_DIR)/stage.spef $(HANDOFF_TOP)/mpr_top.spef

@@ -145,7 +145,7 @@ abstract-timing:
 ABSTRACT_CASE_DIR = $(BUILD)/tests/abstract_timing
 ABSTRACT_CASE_LOG = $(ABSTRACT_CASE_DIR)/compare.log
 
-abstract-timing-case: $(PART_VIEWS_DIR)/done
+abstract-timing-case: $(PART_FINAL_DIR)/done
 	rm -rf $(ABSTRACT_CASE_DIR)
 	mkdir -p $(ABSTRACT_CASE_DIR)
 	@echo "abstract-timing-case: a partition model without the arcs of fill_valid"
@@ -158,9 +158,10 @@ abstract-timing-case: $(PART_VIEWS_DIR)/done
 	@cat $(ABSTRACT_CASE_LOG)
 	@grep -q "^abstract-timing: FAIL func slow: u_part0/fill_valid has no setup path in the abstract view" $(ABSTRACT_CASE_LOG) \
 	  || { echo "abstract-timing-case: FAIL, the missing paths of fill_valid were not named"; exit 1; }
-	@echo "abstract-timing-case: the slow view as release 1.0 wrote it, which the top's back end still reads"
+	@echo "abstract-timing-case: the slow view written as release 1.0 wrote it, without derates or margins"
 	mkdir -p $(ABSTRACT_CASE_DIR)/release_1_0
-	cp $(PART_VIEWS_DIR)/mpr_part_slow.lib $(ABSTRACT_CASE_DIR)/release_1_0/mpr_part_slow.lib
+	$(call part-view,tests/cases/abstract_timing/release_1_0_view.tcl,$(ABSTRACT_CASE_DIR)/release_1_0,slow,\
+	  $(ABSTRACT_CASE_DIR)/release_1_0/mpr_part_slow.lib)
 	$(call pin-session,func,slow,abstract,$(ABSTRACT_CASE_DIR)/release_1_0/mpr_part_slow.lib,$(ABSTRACT_CASE_DIR)/release_1_0)
 	$(call pin-session,func,slow,flat,$(FLAT_PART_NETLIST),$(ABSTRACT_CASE_DIR)/release_1_0)
 	if python3 scripts/abstract_timing.py --dir $(ABSTRACT_CASE_DIR)/release_1_0 --modes func --corners slow > $(ABSTRACT_CASE_LOG); then \

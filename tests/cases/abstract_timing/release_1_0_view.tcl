@@ -1,17 +1,10 @@
-# Partition views for the top
+# Partition view as release 1.0 wrote it
 
 # Read one corner and the routed partition
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(DB_FILE)
-
-# Write the layout abstract
-# Every layer that the partition routes is blocked over its outline, so the top crosses it only on M7.
-if {[info exists ::env(LEF_FILE)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
-  puts "views: $::env(LEF_FILE)"
-}
 
 # Annotate the routed wires
 read_spef $::env(SPEF_FILE)
