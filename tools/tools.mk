@@ -8,12 +8,13 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOOL_THREADS ?= 4
 
-# Repair of nets into and over blocks
+# Layout tool settings
 # laypnr's repair gives resets, inputs of blocks and wires over hardened blocks sharper edges than any
-# limit asks for (its noise cures). Every layout session turns them off, and the flow repairs to the
-# sign-off's limits and the project's wire rule instead (README.rst, section Repair of nets into and over
-# blocks).
-export PNR_AIM_PARTS = -noise_cures 0
+# limit asks for (its noise cures). Each level's floorplan hook sources this file, which turns them off
+# in the database, and the flow repairs to the sign-off's limits and the project's wire rule instead
+# (README.rst, section Repair of nets into and over blocks).
+LAYOUT_TOOL_SETTINGS = tools/layout_settings.tcl
+export LAYOUT_TOOL_SETTINGS_FILE = $(abspath $(LAYOUT_TOOL_SETTINGS))
 
 # Synthesis settings
 SYNTH_VT ?= LVT RVT SLVT
