@@ -19,7 +19,7 @@ export MPR_PART_FAST_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_fast.lib)
 MPR_PART_TYPICAL_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_typical.lib)
 
 # Top stage folders
-TOP_FLOORPLAN_SCRIPTS = $(TOP_CONFIG) flow/mpr_top/floorplan.tcl flow/mpr_top/pins.tcl flow/mpr_top/scan_swap.tcl \
+TOP_FLOORPLAN_SCRIPTS = $(TOP_CONFIG) $(LAYOUT_TOOL_SETTINGS) flow/mpr_top/floorplan.tcl flow/mpr_top/pins.tcl flow/mpr_top/scan_swap.tcl \
   flow/mpr_top/macros.tcl flow/mpr_top/pdn.tcl
 TOP_FLOORPLAN_KEY := $(call content-key,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC_FILES),\
   $(TOP_SYNTH_KEY) $(TOP_ABSTRACT_KEY) $(FLOW_DONT_USE))

@@ -1,5 +1,8 @@
 # Partition outline
 
+# Apply the layout tool's settings
+source $::env(LAYOUT_TOOL_SETTINGS_FILE)
+
 set utilization 0.54
 set aspect 1.5
 set margin 1.08

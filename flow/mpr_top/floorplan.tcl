@@ -1,5 +1,8 @@
 # Top outline
 
+# Apply the layout tool's settings
+source $::env(LAYOUT_TOOL_SETTINGS_FILE)
+
 set utilization 0.52
 set margin 1.08
 set pin_step 0.096
