@@ -238,6 +238,12 @@ def check_utilization(level, design, macros):
             max(r[2] for r in design["rows"]), max(r[3] for r in design["rows"]))
     row_height = min((r[1] for r in design["rows"] if r[1] > core[1]), default=core[1]) - core[1]
     core = (core[0], core[1], core[2], core[3] + row_height)
+
+    # Take in the macros, since the top's partitions reach the core's edges where no row runs
+    for component in design["components"].values():
+        if macros[component["master"]]["class"] == "BLOCK":
+            box = bbox(component, macros)
+            core = (min(core[0], box[0]), min(core[1], box[1]), max(core[2], box[2]), max(core[3], box[3]))
     used = 0.0
     region = area(core)
     for name, component in design["components"].items():
@@ -418,7 +424,7 @@ def check_chains(level, design, macros):
     # Give the output through which a buffer, an inverter or a lockup latch passes the chain on
     def passes(instance, pin):
         master = design["components"][instance]["master"] if instance in design["components"] else ""
-        if re.match(r"(BUF|HB|INV)", master) and pin == "A":
+        if re.match(r"(BUF|HB|INV|CKINV)", master) and pin == "A":
             return "Y"
         if master.startswith("DLL") and pin == "D":
             return "Q"
@@ -444,8 +450,6 @@ def check_chains(level, design, macros):
             seen.add(net)
             if ("PIN", end) in loads[net]:
                 return length, None
-            if any(design["components"].get(i, {}).get("master") == PARTITION for i, p in loads[net]):
-                return length, f"reaches a partition at net {net}"
             scan_inputs = [i for i, p in loads[net] if i in flops and p == "SI"]
             if len(scan_inputs) > 1:
                 return length, f"splits at net {net}"
@@ -462,6 +466,8 @@ def check_chains(level, design, macros):
                 output = passes(instance, pin)
                 if output and driven.get((instance, output)) and leads_on(driven[(instance, output)], end):
                     onward.append(driven[(instance, output)])
+            if not onward and any(design["components"].get(i, {}).get("master") == PARTITION for i, p in loads[net]):
+                return length, f"reaches a partition at net {net}"
             if len(onward) != 1:
                 return length, f"{'splits' if onward else 'stops'} at net {net}"
             net = onward[0]

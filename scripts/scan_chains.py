@@ -19,7 +19,7 @@ SHIFT_PERIOD_NS = 4.0
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 SCAN_FLOP = re.compile(r"SDFH")
 BUFFER = re.compile(r"(BUF|HB)")
-INVERTER = re.compile(r"INV")
+INVERTER = re.compile(r"(CK)?INV")
 LOCKUP = re.compile(r"DLL")
 CLOCK_GATE = re.compile(r"ICG")
 

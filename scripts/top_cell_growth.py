@@ -52,7 +52,7 @@ STEP_NAMES = [
 ]
 
 BUFFER = re.compile(r"^(BUF|HB)")
-REPEATER = re.compile(r"^(BUF|HB|INV)")
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 CELL_KINDS = [
     ("tap", re.compile(r"^TAPCELL")),
     ("fill", re.compile(r"^(FILLER|DECAP)")),
