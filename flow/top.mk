@@ -20,7 +20,7 @@ MPR_PART_TYPICAL_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_typical.lib)
 
 # Top stage folders
 TOP_FLOORPLAN_SCRIPTS = $(TOP_CONFIG) $(LAYOUT_TOOL_SETTINGS) flow/mpr_top/floorplan.tcl flow/mpr_top/pins.tcl flow/mpr_top/scan_swap.tcl \
-  flow/mpr_top/macros.tcl flow/mpr_top/pdn.tcl
+  flow/mpr_top/macros.tcl flow/mpr_top/channels.tcl flow/mpr_top/pdn.tcl
 TOP_FLOORPLAN_KEY := $(call content-key,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC_FILES),\
   $(TOP_SYNTH_KEY) $(TOP_ABSTRACT_KEY) $(FLOW_DONT_USE))
 TOP_FLOORPLAN_DIR := $(BUILD)/mpr_top/floorplan/$(TOP_FLOORPLAN_KEY)

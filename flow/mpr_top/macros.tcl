@@ -126,3 +126,6 @@ foreach name [concat $partitions $srams] {
 }
 puts [format "macros: strip %.2f um, %.2f um behind the stack, channels %.2f um" \
   [expr {$sram_x - $spine_x0}] [expr {$spine_x1 - $sram_x - $sram_width}] [expr {$channel_y1 - $channel_y0}]]
+
+# Keep the channels clear and gather the FIFO read side
+source [file join [file dirname [info script]] channels.tcl]
