@@ -1,20 +1,54 @@
-# Analysis records of the top
+# Analysis records
 
-# Run to report
-# Point TOP_REPORT_FINAL_DIR at another final folder of the top to report that run. The cell growth record
-# finds the run's other stage folders from the databases that each stage copied from the one before it.
+# Runs to report
+# Point TOP_REPORT_FINAL_DIR or PART_REPORT_FINAL_DIR at another final folder of that level to report that
+# run. The cell growth records find the run's other stage folders from the databases that each stage
+# copied from the one before it.
 TOP_REPORT_FINAL_DIR ?= $(TOP_FINAL_DIR)
+PART_REPORT_FINAL_DIR ?= $(PART_FINAL_DIR)
 REPORT_DIR = $(BUILD)/reports
 REPORT_FAST_LIBS = $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 REPORT_SLOW_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
-.PHONY: top-cell-growth top-exceptions top-reports top-reports-case
+.PHONY: top-cell-growth part-cell-growth top-exceptions top-reports top-reports-case
 
-top-reports: top-cell-growth top-exceptions
+top-reports: top-cell-growth part-cell-growth top-exceptions
+
+# Figures of an earlier release
+# Both cell growth records print the figures kept here beside their own. Give GROWTH_RELEASE to keep a
+# run's figures under that release instead, which the records refuse where the file holds another one.
+GROWTH_REFERENCE ?= runs/cell-growth-1.0.1.json
+GROWTH_RELEASE ?=
+GROWTH_FIGURES = $(if $(GROWTH_REFERENCE),--reference $(GROWTH_REFERENCE)) \
+  $(if $(GROWTH_RELEASE),--release $(GROWTH_RELEASE) --save-figures $(GROWTH_REFERENCE))
+
+# growth-dumps: record script, final folder, work folder, target
+# Each stage database is dumped in a session of its own, the final one with its nets.
+define growth-dumps
+	rm -rf $(3)
+	mkdir -p $(3)
+	@echo "$(4): stages behind $(2)"
+	python3 $(1) chain --final $(2) --out $(3)/chain.json
+	while read stage database nets; do \
+	  echo "$(4): dump of $$stage"; \
+	  $(call run-layout-script,flow/common/cell_dump.tcl,$(3)/$$stage.log,\
+	    DB_FILE=$$database OUT_FILE=$(abspath $(3))/$$stage.tsv NETS=$$nets,^dump:); \
+	done < $(3)/chain.txt
+endef
+
+# growth-replays: work folder, slow libraries, fast libraries, routing layers, router options, target
+define growth-replays
+	@echo "$(strip $(6)): replay of the repair after global route, with and without the cures over blocks"
+	for cures in 1 0; do \
+	  . $(1)/chain.env && $(call run-layout-script,tools/repair_replay.tcl,$(1)/replay_$$cures.log,\
+	    SLOW_LIBS="$(2)" FAST_LIBS="$(3)" DB_FILE=$$CTS_DB SDC_FILE=$$CTS_SDC PLATFORM_DIR=$(PLATFORM_DIR) \
+	    ROUTE_LAYERS=$(strip $(4)) ROUTE_ARGS="$(strip $(5))" CURES=$$cures,^replay:); \
+	done
+	@grep -h "^replay:" $(1)/replay_1.log $(1)/replay_0.log
+endef
 
 # Cell growth of the top
-# Each stage database is dumped in a session of its own, the final one with its nets. The hold paths are
-# timed as the repair after the tree saw them, with the repair's own margin.
+# The hold paths are timed as the repair after the tree saw them, with the repair's own margin.
 GROWTH_DIR = $(REPORT_DIR)/top_cell_growth
 GROWTH_DOC ?= runs/top-cell-growth.rst
 GROWTH_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = *//p' $(TOP_BACKEND_CONFIG))
@@ -27,15 +61,7 @@ GROWTH_OUTPUTS = u_part*/res_* u_part*/miss_valid u_part*/miss_brick* u_part*/ev
 
 # growth-run: final folder, work folder, record
 define growth-run
-	rm -rf $(2)
-	mkdir -p $(2)
-	@echo "top-cell-growth: stages behind $(1)"
-	python3 scripts/top_cell_growth.py chain --final $(1) --out $(2)/chain.json
-	while read stage database nets; do \
-	  echo "top-cell-growth: dump of $$stage"; \
-	  $(call run-layout-script,flow/common/cell_dump.tcl,$(2)/$$stage.log,\
-	    DB_FILE=$$database OUT_FILE=$(abspath $(2))/$$stage.tsv NETS=$$nets,^dump:); \
-	done < $(2)/chain.txt
+	$(call growth-dumps,scripts/top_cell_growth.py,$(1),$(2),top-cell-growth)
 	@echo "top-cell-growth: hold paths of the routed top at the fast corner"
 	. $(2)/chain.env && $(call run-layout-script,flow/common/hold_paths.tcl,$(2)/hold_fast.log,\
 	  LIB_FILES="$(REPORT_FAST_LIBS) $$PART_VIEWS/mpr_part_fast.lib" DB_FILE=$$FINAL_DB SPEF_FILE=$$FINAL_SPEF \
@@ -48,22 +74,48 @@ define growth-run
 	  SDC_FILE=$(TOP_SDC) FREE_PORTS="test_mode scan_en" MATCH='hold*' SETUP_FROM='$(GROWTH_OUTPUTS)' \
 	  OUT_FILE=$(abspath $(2))/hold_slow.tsv,^hold:)
 	@grep "^hold:" $(2)/hold_slow.log
-	@echo "top-cell-growth: replay of the repair after global route, with and without the cures over blocks"
-	for cures in 1 0; do \
-	  . $(2)/chain.env && $(call run-layout-script,tools/repair_replay.tcl,$(2)/replay_$$cures.log,\
-	    SLOW_LIBS="$(REPORT_SLOW_LIBS) $$PART_VIEWS/mpr_part_slow.lib" \
-	    FAST_LIBS="$(REPORT_FAST_LIBS) $$PART_VIEWS/mpr_part_fast.lib" \
-	    DB_FILE=$$CTS_DB SDC_FILE=$$CTS_SDC PLATFORM_DIR=$(PLATFORM_DIR) \
-	    ROUTE_LAYERS=$(GROWTH_ROUTE_BOTTOM)-$(GROWTH_ROUTE_TOP) \
-	    ROUTE_ARGS="$(GROWTH_ROUTE_ARGS)" CURES=$$cures,^replay:); \
-	done
-	@grep -h "^replay:" $(2)/replay_1.log $(2)/replay_0.log
+	$(call growth-replays,$(2),$(REPORT_SLOW_LIBS) $$PART_VIEWS/mpr_part_slow.lib,\
+	  $(REPORT_FAST_LIBS) $$PART_VIEWS/mpr_part_fast.lib,$(GROWTH_ROUTE_BOTTOM)-$(GROWTH_ROUTE_TOP),\
+	  $(GROWTH_ROUTE_ARGS),top-cell-growth)
 	python3 scripts/top_cell_growth.py report --work $(2) --doc $(3) --hold-margin $(GROWTH_HOLD_MARGIN) \
-	  --setup-margin $(GROWTH_SETUP_MARGIN) --command "make top-cell-growth"
+	  --setup-margin $(GROWTH_SETUP_MARGIN) --command "make top-cell-growth" $(GROWTH_FIGURES)
 endef
 
 top-cell-growth:
 	$(call growth-run,$(TOP_REPORT_FINAL_DIR),$(GROWTH_DIR),$(GROWTH_DOC))
+
+# Cell growth of the partition
+# The partition is timed with its own functional constraints and scan_en free, as its repair after the
+# tree saw them. Its route stage has no router options of its own, so the replay takes the flow's default.
+PART_GROWTH_DIR = $(REPORT_DIR)/part_cell_growth
+PART_GROWTH_DOC ?= runs/part-cell-growth.rst
+PART_REPORT_FAST_LIBS = $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+PART_REPORT_SLOW_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+PART_GROWTH_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = *//p' $(PART_BACKEND_CONFIG))
+PART_GROWTH_ROUTE_ARGS = $(or $(shell sed -n 's/^export GLOBAL_ROUTE_ARGS = *//p' $(PART_BACKEND_CONFIG)),\
+  $(shell sed -n '/^GLOBAL_ROUTE_ARGS:/,/^  default:/s/^  default: *//p' $(FLOW_HOME)/scripts/variables.yaml))
+PART_GROWTH_ROUTE_BOTTOM = $(shell sed -n 's/^export MIN_ROUTING_LAYER = *//p' $(PART_CONFIG))
+PART_GROWTH_ROUTE_TOP = $(shell sed -n 's/^export MAX_ROUTING_LAYER = *//p' $(PART_CONFIG))
+
+# part-growth-run: final folder, work folder, record
+define part-growth-run
+	$(call growth-dumps,scripts/part_cell_growth.py,$(1),$(2),part-cell-growth)
+	for corner in fast slow; do \
+	  echo "part-cell-growth: hold paths of the routed partition at the $$corner corner"; \
+	  libs="$(PART_REPORT_FAST_LIBS)"; [ $$corner = fast ] || libs="$(PART_REPORT_SLOW_LIBS)"; \
+	  . $(2)/chain.env && $(call run-layout-script,flow/common/hold_paths.tcl,$(2)/hold_$$corner.log,\
+	    LIB_FILES="$$libs" DB_FILE=$$FINAL_DB SPEF_FILE=$$FINAL_SPEF SDC_FILE=$(PART_SDC) FREE_PORTS=scan_en \
+	    MATCH='hold*' OUT_FILE=$(abspath $(2))/hold_$$corner.tsv,^hold:); \
+	  grep "^hold:" $(2)/hold_$$corner.log; \
+	done
+	$(call growth-replays,$(2),$(PART_REPORT_SLOW_LIBS),$(PART_REPORT_FAST_LIBS),\
+	  $(PART_GROWTH_ROUTE_BOTTOM)-$(PART_GROWTH_ROUTE_TOP),$(PART_GROWTH_ROUTE_ARGS),part-cell-growth)
+	python3 scripts/part_cell_growth.py report --work $(2) --doc $(3) --hold-margin $(PART_GROWTH_HOLD_MARGIN) \
+	  --command "make part-cell-growth" $(GROWTH_FIGURES)
+endef
+
+part-cell-growth:
+	$(call part-growth-run,$(PART_REPORT_FINAL_DIR),$(PART_GROWTH_DIR),$(PART_GROWTH_DOC))
 
 # Exceptions of the top
 # Each mode is read in a session of its own on the final top, with the partition's views of that corner.
@@ -92,19 +144,30 @@ endef
 top-exceptions:
 	$(call exceptions-run,$(TOP_REPORT_FINAL_DIR),$(EXCEPTIONS_DIR),$(EXCEPTIONS_SDC_DIR),$(EXCEPTIONS_DOC))
 
-# Bad inputs that both records must refuse
-# The first case is the reported final folder with its database taken out, which both records must name.
-# The second reads functional constraints that name a missing port, which the exception count must refuse
-# rather than count as covering nothing. No case may leave a record behind.
+# Bad inputs that the records must refuse
+# The first cases are the reported final folders with their databases taken out, which every record must
+# name. Another reads functional constraints that name a missing port, which the exception count must
+# refuse rather than count as covering nothing. The last asks the partition's record to keep its figures
+# under another release in a copy of the reference figures, which it must refuse rather than mix two
+# releases in one file. No case may leave a record behind.
 REPORTS_CASE_DIR = $(BUILD)/tests/top_reports
 REPORTS_CASE_FINAL = $(REPORTS_CASE_DIR)/mpr_top/final/spoiled
 REPORTS_STAGES = $(abspath $(dir $(TOP_REPORT_FINAL_DIR))..)
+REPORTS_PART_FINAL = $(REPORTS_CASE_DIR)/mpr_part/final/spoiled
+REPORTS_PART_STAGES = $(abspath $(dir $(PART_REPORT_FINAL_DIR))..)
 REPORTS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # Cases, each with its make arguments and the line that its log must hold
 REPORTS_GROWTH_CASE = top-cell-growth TOP_REPORT_FINAL_DIR=$(REPORTS_CASE_FINAL) \
   GROWTH_DIR=$(REPORTS_CASE_DIR)/growth GROWTH_DOC=$(REPORTS_CASE_DIR)/growth.rst
 REPORTS_GROWTH_FINDING = ^growth: FAIL, the final database .*6_final.odb is missing
+REPORTS_PART_GROWTH_CASE = part-cell-growth PART_REPORT_FINAL_DIR=$(REPORTS_PART_FINAL) \
+  PART_GROWTH_DIR=$(REPORTS_CASE_DIR)/part_growth PART_GROWTH_DOC=$(REPORTS_CASE_DIR)/part_growth.rst
+REPORTS_PART_GROWTH_FINDING = ^growth: FAIL, the final database .*mpr_part/final/spoiled/.*6_final.odb is missing
+REPORTS_RELEASE_CASE = part-cell-growth PART_GROWTH_DIR=$(REPORTS_CASE_DIR)/part_growth \
+  PART_GROWTH_DOC=$(REPORTS_CASE_DIR)/part_growth.rst GROWTH_REFERENCE=$(REPORTS_CASE_DIR)/figures.json \
+  GROWTH_RELEASE=other
+REPORTS_RELEASE_FINDING = ^growth: FAIL, .*figures.json holds the figures of .*, not other
 REPORTS_EXCEPTIONS_CASE = top-exceptions TOP_REPORT_FINAL_DIR=$(REPORTS_CASE_FINAL) \
   EXCEPTIONS_DIR=$(REPORTS_CASE_DIR)/exceptions EXCEPTIONS_DOC=$(REPORTS_CASE_DIR)/exceptions.rst
 REPORTS_EXCEPTIONS_FINDING = ^cover: FAIL, func input .*6_final.odb is missing
@@ -131,7 +194,16 @@ top-reports-case:
 	for file in $(abspath $(TOP_REPORT_FINAL_DIR))/*; do [ -d $$file ] || ln -s $$file $(REPORTS_CASE_FINAL)/; done
 	for file in $(abspath $(TOP_REPORT_FINAL_DIR))/$(TOP_RESULTS)/*; do \
 	  [ $$(basename $$file) = 6_final.odb ] || ln -s $$file $(REPORTS_CASE_FINAL)/$(TOP_RESULTS)/; done
+	mkdir -p $(REPORTS_PART_FINAL)/$(PART_RESULTS)
+	for stage in floorplan gpl place cts route; do \
+	  [ ! -d $(REPORTS_PART_STAGES)/$$stage ] || ln -s $(REPORTS_PART_STAGES)/$$stage $(REPORTS_CASE_DIR)/mpr_part/; done
+	for file in $(abspath $(PART_REPORT_FINAL_DIR))/*; do [ -d $$file ] || ln -s $$file $(REPORTS_PART_FINAL)/; done
+	for file in $(abspath $(PART_REPORT_FINAL_DIR))/$(PART_RESULTS)/*; do \
+	  [ $$(basename $$file) = 6_final.odb ] || ln -s $$file $(REPORTS_PART_FINAL)/$(PART_RESULTS)/; done
+	cp $(GROWTH_REFERENCE) $(REPORTS_CASE_DIR)/figures.json
 	$(call reports-case-run,growth_missing_database,$(REPORTS_GROWTH_CASE),$(REPORTS_GROWTH_FINDING))
+	$(call reports-case-run,part_growth_missing_database,$(REPORTS_PART_GROWTH_CASE),$(REPORTS_PART_GROWTH_FINDING))
 	$(call reports-case-run,exceptions_missing_database,$(REPORTS_EXCEPTIONS_CASE),$(REPORTS_EXCEPTIONS_FINDING))
 	$(call reports-case-run,exceptions_missing_port,$(REPORTS_PORT_CASE),$(REPORTS_PORT_FINDING))
-	@echo "top-reports-case: PASS, both records refused every case"
+	$(call reports-case-run,growth_other_release,$(REPORTS_RELEASE_CASE),$(REPORTS_RELEASE_FINDING))
+	@echo "top-reports-case: PASS, the records refused every case"
