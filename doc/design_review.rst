@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan,
 and a second time later, from the same documents, for cases the first round missed. The protocol
-models then found two more faults before the RTL of the protocol was written. Each finding below
-gives the failing case, its severity, the fix taken into the specification, and the test or run that
+models then found two more faults before the RTL of the protocol was written. R17 comes from the
+record of the top's cell growth and changed the floorplan in release 1.1. Each finding below gives
+the failing case, its severity, the fix taken into the specification, and the test or run that
 shows the fix. The last column also gives the state of that evidence. "Passed" means that every test
 named has been run and passes. "Done" means that a record or measurement without a pass bar has
 been made. "Open" means that a test is missing, fails or has no recorded result.
@@ -31,11 +32,11 @@ First review
        staging SRAMs are stacked on the die's centre line with their pins toward a 12 um logic
        strip, at least 2 um from any partition. The stack later moved to the middle of the spine,
        the north SRAM mirrored, so that each column carries one SRAM's pins (runs/top-back-end.rst).
-     - Floorplan check (region utilization, legal macros, R0 and MY only), top global route at
-       zero overflow, equal trunk lengths. Open: the floorplan check passes on the placed top
-       (54.1% of the region, channels 9.58 um) and the trunks are 98.5 to 106.4 um, but the
-       global route leaves about 1,200 tracks over the adjusted capacity, all on gcell edges with
-       free tracks, and detailed routing ends with no violation.
+     - Floorplan check (region utilization, legal macros, SRAMs at R0 or MY, partitions as in
+       R17), top global route at zero overflow, equal trunk lengths. Open: the floorplan check
+       passes on the placed top (54.1% of the region, channels 9.58 um) and the trunks are 98.5
+       to 106.4 um, but the global route leaves about 1,200 tracks over the adjusted capacity,
+       all on gcell edges with free tracks, and detailed routing ends with no violation.
    * - R2
      - The all-hit workload leaves staging and the fill bus idle, and the SRAM Liberty charges
        every SRAM 2.85 mW, so a drop read at the workload understates the functional peak.
@@ -171,6 +172,25 @@ First review
        partition runs take 0.4 to 19% fewer cycles at depth 40 than at 16, and the wake-up path has
        241.0 ps of setup slack at SS on the final partition (*Oise-MPR verification plan*, section
        Reorder window depth).
+   * - R17
+     - The fill data pins sit on both sides of clk, halfway up each partition's spine edge, and the
+       south partitions stand at R0 and MY like the north pair. Each fill bit's tree at the top
+       therefore runs from the registers at the centre line up and down the spine to all four pin
+       groups, 327 um of wire and 11.1 buffers a bit in release 1.0.1 (*Top cell growth*, section
+       Fill bus).
+     - moderate
+     - The fill group (fill_data and the fill control pins) starts 2 um above the south end of the
+       partition's east edge, and the other groups follow northward with clk kept at the middle.
+       u_part2 and u_part3 stand mirrored about the x axis (MX and R180), so the south end of
+       every copy faces the channels and one pin order serves all four. Both levels put their M6
+       tracks at the 12 nm offset of M4, because with the kit's 16 nm offset no position puts the
+       M4 and M6 pins of a mirrored copy on the top's tracks, and the macro placement refuses it.
+       The top's partition power grid takes all four orientations.
+     - Floorplan check (fill pins in the south half of the partition edge, partition orientation
+       by quadrant, every copy's fill data pins in its half nearest the centre line), partition
+       back end and the top's global route. Open: the rebuilt partition meets setup and hold at
+       SS and FF with no routing violation, and the check passes on it and fails on release
+       1.0.1's placed partition and top. The top is not yet routed or signed off with the change.
 
 Second review
 -------------

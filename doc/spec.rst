@@ -839,17 +839,21 @@ edge. The stepper, tags and window lie near the pin edge, and the interpolator a
 between the crossbar and the res pins.
 
 All pins sit on the east edge, which faces the spine, alternately on M4 and M6 at a 0.192 um step.
-clk is at the middle of the edge on M6, with the fill bus on both sides of it, so each copy has the
-fill bus at the same place. Configuration and miss pins lie north of the fill bus, and result,
-event, reset and test pins south of it. The pins take about 80 um of the 132 um edge. Each input
-and output is registered at that edge inside the partition. The partition routes on M1 to M6 and
+The fill group (fill_data and the fill control pins) starts 2 um above the south end of the edge,
+and the reset, result and event pins follow it northward. clk is at the middle of the edge on M6,
+and the configuration, miss and test pins lie north of it. The pins take about 83 um of the edge.
+Each input and output is registered at that edge inside the partition. The partition routes on M1 to M6 and
 has its power pins on M6.
 
 Top floorplan
 ~~~~~~~~~~~~~
 
-The top is a vertical spine between two columns of partitions. u_part0 and u_part2 stand at R0 on
-the west, and u_part1 and u_part3 at MY on the east, so all four pin edges face the spine. Between
+The top is a vertical spine between two columns of partitions. u_part0 (R0) and u_part1 (MY) stand
+in the north, and u_part2 (MX) and u_part3 (R180) in the south, mirrored about the x axis. All four
+pin edges face the spine, and the south end of every partition, with its fill pins, faces the
+channels at the centre line, so each fill bit crosses the spine once. A mirrored copy keeps its
+pins on the top's tracks only if the M4 and M6 tracks are symmetric about a common line, so both
+levels put their M6 tracks at the 12 nm offset of M4 instead of the kit's 16 nm. Between
 the north and south partition of each column is a channel of at most 12 um, sized to its bus. The
 west channel carries the command bus and the east channel carries the output bus, pix_clk and
 pix_rst_n. The larger of them has about 70 signals, which take about 3.4 um of M4 tracks at the 48

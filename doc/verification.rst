@@ -664,19 +664,21 @@ or a timeout. Each has a case under tests/cases/ that it must refuse with the fi
      - Case and target
    * - floorplan and scan targets, scripts/check_floorplan.py
      - reads a placed DEF, the level's flow settings and the LEFs, and holds utilization, keep-outs
-       round the macros, macro orientation (R0 or MY), the partitions' pin edges, the staging
+       round the macros, macro orientation (SRAMs at R0 or MY, partitions at R0 and MY in the
+       north and MX and R180 in the south), the partitions' pin edges and fill pins, the staging
        SRAMs' clearance and pin strip, channel widths, pin sides and layers, routing layers and the
        scan chains of each group to the specification, with one lockup latch on every partition
        scan input of the top. It prints PASS or FAIL for each item (R1).
-     - tests/cases/check_floorplan/part_pin_north.def puts one partition pin on the north edge, and
-       bypass_lockup.py wires scan_in_p0[3] around its lockup in a copy of the placed top.
+     - tests/cases/check_floorplan/part_pin_north.def puts one partition pin on the north edge,
+       bypass_lockup.py wires scan_in_p0[3] around its lockup in a copy of the placed top, and
+       unmirror_partition.py turns u_part2 back to R0 in another copy.
        ``check-floorplan-part``, ``check-floorplan-top``, ``check-floorplan-case`` and
        ``check-floorplan-top-case``.
    * - placement gate, flow/common/placement_gate.tcl
      - reads a database after global placement and fails on a macro that is unplaced, off the grid,
-       outside the core, overlapping another or not at R0 or MY, on a supply pin on no net of its
-       kind, on a supply net that is not one connected grid, on a constraint query that matches
-       nothing, and on an unclean setup check (unconstrained endpoints and ports) in any mode
+       outside the core, overlapping another or not at R0, MY, MX or R180, on a supply pin on no
+       net of its kind, on a supply net that is not one connected grid, on a constraint query that
+       matches nothing, and on an unclean setup check (unconstrained endpoints and ports) in any mode
      - tests/cases/placement_gate/ holds a constraint on a missing port, a bank moved onto its
        neighbour, and a cut supply pin and VDD straps. ``gpl-part``, ``gate-top`` and
        ``gate-case``.

@@ -19,8 +19,8 @@ export MPR_PART_FAST_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_fast.lib)
 MPR_PART_TYPICAL_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_typical.lib)
 
 # Top stage folders
-TOP_FLOORPLAN_SCRIPTS = $(TOP_CONFIG) $(LAYOUT_TOOL_SETTINGS) flow/mpr_top/floorplan.tcl flow/mpr_top/pins.tcl flow/mpr_top/scan_swap.tcl \
-  flow/mpr_top/macros.tcl flow/mpr_top/channels.tcl flow/mpr_top/pdn.tcl
+TOP_FLOORPLAN_SCRIPTS = $(TOP_CONFIG) $(LAYOUT_TOOL_SETTINGS) flow/common/tracks.tcl flow/mpr_top/floorplan.tcl flow/mpr_top/pins.tcl \
+  flow/mpr_top/scan_swap.tcl flow/mpr_top/macros.tcl flow/mpr_top/channels.tcl flow/mpr_top/pdn.tcl
 TOP_FLOORPLAN_KEY := $(call content-key,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC_FILES),\
   $(TOP_SYNTH_KEY) $(TOP_ABSTRACT_KEY) $(FLOW_DONT_USE))
 TOP_FLOORPLAN_DIR := $(BUILD)/mpr_top/floorplan/$(TOP_FLOORPLAN_KEY)
@@ -128,7 +128,8 @@ check-floorplan-case:
 	  || { echo "check-floorplan-case: FAIL, the pin on the north edge was not named"; exit 1; }
 	@echo "check-floorplan-case: PASS, the check refused the pin on the north edge"
 
-# The top case wires one partition scan input around its lockup latch, which the check must refuse.
+# The top cases wire one partition scan input around its lockup latch and turn u_part2 back to R0, which
+# the check must refuse.
 check-floorplan-top-case: $(CHECK_TOP_DEF) $(TOP_ABSTRACT_DIR)/done
 	@mkdir -p $(BUILD)/tests
 	python3 tests/cases/check_floorplan/bypass_lockup.py --def $(CHECK_TOP_DEF) --partition 0 --chain 3 \
@@ -140,6 +141,15 @@ check-floorplan-top-case: $(CHECK_TOP_DEF) $(TOP_ABSTRACT_DIR)/done
 	@grep -q "^FAIL partition chains: .*wrong: .*scan_in_p0\[3\]" $(BUILD)/tests/check_floorplan_top_case.log \
 	  || { echo "check-floorplan-top-case: FAIL, the bypassed lockup was not named"; exit 1; }
 	@echo "check-floorplan-top-case: PASS, the check refused the scan input without its lockup"
+	python3 tests/cases/check_floorplan/unmirror_partition.py --def $(CHECK_TOP_DEF) --partition 2 \
+	  --out $(BUILD)/tests/check_floorplan_unmirror.def
+	if python3 scripts/check_floorplan.py --level top --def $(BUILD)/tests/check_floorplan_unmirror.def --config $(TOP_CONFIG) \
+	  --lef $(CHECK_LEFS) $(MPR_PART_LEF) > $(BUILD)/tests/check_floorplan_unmirror.log 2>&1; then \
+	  cat $(BUILD)/tests/check_floorplan_unmirror.log; echo "check-floorplan-top-case: FAIL, the check passed a bad input"; exit 1; fi
+	@grep "^FAIL" $(BUILD)/tests/check_floorplan_unmirror.log
+	@grep -q "^FAIL partition fill pins: .*wrong: u_part2 256 of 256" $(BUILD)/tests/check_floorplan_unmirror.log \
+	  || { echo "check-floorplan-top-case: FAIL, the unmirrored partition's fill pins were not named"; exit 1; }
+	@echo "check-floorplan-top-case: PASS, the check refused u_part2 at R0"
 
 # Early sign-off of the top
 # It reads the placed top with the partition's views where the top has been placed, else the synthesized

@@ -28,7 +28,8 @@ CHAINS_PER_GROUP = 8
 CHANNEL_LIMIT = 12.0
 SRAM_CLEARANCE = 2.0
 STRIP_MINIMUM = 10.0
-ORIENTATIONS = {"N": "R0", "FN": "MY"}
+ORIENTATIONS = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
+SRAM_ORIENTATIONS = ("N", "FN")
 
 # The floorplan scripts size the outline from the netlist, the scan swap and an estimate of the taps, so a
 # floorplan lands within half a point of the target. Placement then adds port and repair buffers, which the
@@ -91,7 +92,7 @@ def read_lefs(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    macros[name] = {"size": (0.0, 0.0), "class": "", "pin_x": []}
+                    macros[name] = {"size": (0.0, 0.0), "class": "", "pin_x": [], "pins": {}}
                 elif name is None:
                     continue
                 elif words[0] == "CLASS" and not macros[name]["class"]:
@@ -104,6 +105,8 @@ def read_lefs(paths):
                     pin = None
                 elif words[0] == "RECT" and pin and pin not in ("VDD", "VSS"):
                     macros[name]["pin_x"].append((float(words[1]) + float(words[3])) / 2)
+                    macros[name]["pins"].setdefault(pin, ((float(words[1]) + float(words[3])) / 2,
+                                                          (float(words[2]) + float(words[4])) / 2))
                 elif words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
     return macros
@@ -197,6 +200,16 @@ def bbox(component, macros):
     if orientation in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (x, y, x + width, y + height)
+
+
+def macro_point(component, macros, point):
+    x, y, orientation = component["placed"]
+    width, height = macros[component["master"]]["size"]
+    px, py = point
+    return {
+        "N": (x + px, y + py), "FN": (x + width - px, y + py),
+        "FS": (x + px, y + height - py), "S": (x + width - px, y + height - py),
+    }[orientation]
 
 
 def area(box):
@@ -293,26 +306,52 @@ def check_keepouts(design, macros, settings):
 def check_macros(level, design, macros):
     wrong = []
     for name, component in design["components"].items():
-        if macros[component["master"]]["class"] == "BLOCK" and component["placed"][2] not in ORIENTATIONS:
-            wrong.append(f"{name} {component['placed'][2]}")
-    report("macro orientation", not wrong, "every macro at R0 or MY" if not wrong else ", ".join(wrong))
+        allowed = ORIENTATIONS if component["master"] == PARTITION else SRAM_ORIENTATIONS
+        if macros[component["master"]]["class"] == "BLOCK" and component["placed"][2] not in allowed:
+            wrong.append(f"{name} {ORIENTATIONS.get(component['placed'][2], component['placed'][2])}")
+    rule = "SRAMs at R0 or MY, partitions at R0, MY, MX or R180" if level == "top" else "every bank at R0 or MY"
+    report("macro orientation", not wrong, rule + (f", wrong: {', '.join(wrong)}" if wrong else ""))
     if level != "top":
         return
 
     die = design["die"]
     middle = (die[0] + die[2]) / 2
+    centre_line = (die[1] + die[3]) / 2
     partitions = {name: c for name, c in design["components"].items() if c["master"] == PARTITION}
     srams = {name: c for name, c in design["components"].items()
              if macros[c["master"]]["class"] == "BLOCK" and c["master"] != PARTITION}
+
+    # The pin edge faces the spine, and the south partitions stand mirrored so that every south end faces
+    # the centre line.
+    expected = {("west", "north"): "N", ("east", "north"): "FN", ("west", "south"): "FS", ("east", "south"): "S"}
     facing = []
     for name, component in sorted(partitions.items()):
         box = bbox(component, macros)
-        west = (box[0] + box[2]) / 2 < middle
-        if (west and component["placed"][2] != "N") or (not west and component["placed"][2] != "FN"):
-            facing.append(f"{name} {component['placed'][2]} on the {'west' if west else 'east'}")
+        place = ("west" if (box[0] + box[2]) / 2 < middle else "east",
+                 "south" if (box[1] + box[3]) / 2 < centre_line else "north")
+        if component["placed"][2] != expected[place]:
+            facing.append(f"{name} {ORIENTATIONS.get(component['placed'][2], component['placed'][2])} "
+                          f"in the {place[1]} {place[0]}")
     report("partition pin edges", len(partitions) == 4 and not facing,
-           f"{len(partitions)} partitions, R0 on the west and MY on the east"
+           f"{len(partitions)} partitions, R0 and MY in the north, MX and R180 in the south"
            + (f", wrong: {', '.join(facing)}" if facing else ""))
+
+    # Every copy has its fill data pins in the half nearest the centre line.
+    far = []
+    counted = 0
+    for name, component in sorted(partitions.items()):
+        box = bbox(component, macros)
+        near_edge = box[3] if (box[1] + box[3]) / 2 < centre_line else box[1]
+        half = (box[3] - box[1]) / 2
+        pins = [point for pin, point in macros.get(PARTITION, {}).get("pins", {}).items()
+                if pin.startswith("fill_data[")]
+        counted += len(pins)
+        outside = [point for point in pins if abs(macro_point(component, macros, point)[1] - near_edge) > half]
+        if not pins or outside:
+            far.append(f"{name} {len(outside)} of {len(pins)}")
+    report("partition fill pins", len(partitions) == 4 and not far,
+           f"{counted} fill data pins, each in its partition's half nearest the centre line (y = {centre_line:.2f} um)"
+           + (f", wrong: {', '.join(far)}" if far else ""))
 
     problems = []
     boxes = [bbox(c, macros) for c in partitions.values()]
@@ -395,6 +434,24 @@ def check_pins(level, design, settings):
         "AXI north, command west, output and pix_clk east, clk, resets and test south"
     report("pin sides", counted > 0 and not wrong,
            f"{counted} pins, {rule}" + (f", wrong: {sample(wrong)}" if wrong else ""))
+
+
+# Check that the fill group sits at the south end of the partition's pin edge
+def check_fill_pins(design):
+    die = design["die"]
+    middle = (die[1] + die[3]) / 2
+    north = []
+    counted = 0
+    for name, pin in design["pins"].items():
+        if not name.startswith("fill_"):
+            continue
+        counted += 1
+        for port in pin["ports"]:
+            if "at" in port and transform(port["rect"], port["at"])[3] > middle:
+                north.append(name)
+    report("fill pins", counted > 0 and not north,
+           f"{counted} fill pins, every one in the south half of the edge (below y = {middle:.2f} um)"
+           + (f", wrong: {sample(north)}" if north else ""))
 
 
 # Check the routing layers of the flow
@@ -562,6 +619,8 @@ def main():
     if arguments.level == "top":
         check_channels(design, macros)
     check_pins(arguments.level, design, settings)
+    if arguments.level == "part":
+        check_fill_pins(design)
     check_layers(arguments.level, settings)
     if arguments.stage == "placed":
         check_chains(arguments.level, design, macros)

@@ -206,8 +206,8 @@ def read_layout(out):
         elif fields[0] == "partition":
             partitions[fields[1]] = (fields[2], *map(float, fields[3:7]))
     for name, (orient, *_) in partitions.items():
-        if orient not in ("R0", "MY"):
-            raise Missing(f"{name} stands in {orient}, and only R0 and MY are mapped")
+        if orient not in ("R0", "MY", "MX", "R180"):
+            raise Missing(f"{name} stands in {orient}, and only R0, MY, MX and R180 are mapped")
     if not dbu or not partitions:
         raise Missing(f"{path} gives no units or no partitions")
     return dbu, partitions
@@ -274,12 +274,12 @@ def models(network, partitions, amps_map, partition_amps, dbu):
     total = sum(amps_map.values())
     located_current, located = cells.copy(), {}
     for name, nodes in pins.items():
-        orient, x_min, y_min, x_max, _ = partitions[name]
+        orient, x_min, y_min, x_max, y_max = partitions[name]
         places = np.array([network.place(node, dbu) for node in nodes])
         used = set()
         for (x, y), amps in amps_map.items():
-            px = x_min + x if orient == "R0" else x_max - x
-            py = y_min + y
+            px = x_max - x if orient in ("MY", "R180") else x_min + x
+            py = y_max - y if orient in ("MX", "R180") else y_min + y
             distance = np.abs(places[:, 1] - py) / MATCH_Y_UM + np.abs(places[:, 0] - px) / MATCH_X_UM
             nearest = int(np.argmin(distance))
             if distance[nearest] > 1.0:

@@ -18,7 +18,8 @@ set dbu [$block getDbUnitsPerMicron]
 puts "gate: [$block getName] from $::env(DB_FILE)"
 
 # Check the macros
-# Every block must be placed inside the core, on the manufacturing grid, at R0 or MY, and clear of the others.
+# Every block must be placed inside the core, on the manufacturing grid, clear of the others, and with its
+# pins on a vertical edge (R0, MY, MX or R180).
 set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
 set core [$block getCoreArea]
 set macros {}
@@ -34,8 +35,8 @@ foreach inst $macros {
     fail macros "$name is not placed"
     continue
   }
-  if {[$inst getOrient] ni {R0 MY}} {
-    fail macros "$name is at [$inst getOrient], not R0 or MY"
+  if {[$inst getOrient] ni {R0 MY MX R180}} {
+    fail macros "$name is at [$inst getOrient], not R0, MY, MX or R180"
   }
   set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   set off_grid 0

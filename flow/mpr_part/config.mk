@@ -18,6 +18,8 @@ export SDC_FILE = $(DESIGN_HOME)/constraints/mpr_part/func.sdc
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/mpr_part/floorplan.tcl
+# The platform sets MAKE_TRACKS after this file, so the project's tracks need override.
+override export MAKE_TRACKS = $(DESIGN_HOME)/flow/common/tracks.tcl
 # Place every pin by script; with FOOTPRINT_TCL set, the flow skips its own pin placement.
 export FOOTPRINT_TCL = $(DESIGN_HOME)/flow/mpr_part/pins.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/mpr_part/scan_swap.tcl

@@ -48,39 +48,46 @@ proc snap_to_track {layer_name y} {
   expr {double($origin + $index * $pitch) / $dbu}
 }
 
-# Order the pins outward from the middle
-# The fill bus sits on both sides of clk, so every copy has it at the same place, then the control
-# groups follow: configuration and misses towards the north, results and test towards the south.
-set north [list \
-  [bits_between fill_data 128 255] \
+# Group the pins
+# The fill group starts at the south end, which faces the channels at the top in every copy, because the
+# south partitions stand mirrored about the x axis. The other groups follow northward, with clk kept at
+# the middle where the partition's tree and the top's trunks expect it.
+set below_clk [list \
+  [bits_between fill_data 0 255] \
   [concat fill_announce fill_target fill_valid [ports_matching fill_beat] fill_error [ports_matching fill_brick]] \
-  [concat cfg_start cfg_valid [ports_matching cfg_addr] [ports_matching cfg_data]] \
-  [concat miss_valid miss_ready [ports_matching miss_brick]]]
-set south [list \
-  [bits_between fill_data 127 0] \
   [list rst_n] \
-  [concat res_valid res_ready [ports_matching res_pixel] res_eog res_eof evt_frame_done evt_error] \
+  [concat res_valid res_ready [ports_matching res_pixel] res_eog res_eof evt_frame_done evt_error]]
+set above_clk [list \
+  [concat cfg_start cfg_valid [ports_matching cfg_addr] [ports_matching cfg_data]] \
+  [concat miss_valid miss_ready [ports_matching miss_brick]] \
   [concat scan_en [ports_matching scan_in] [ports_matching scan_out]]]
 
 # Place clk at the middle
+set clk_y [snap_to_track M6 $middle_y]
 set placed [list clk]
-place_pin -pin_name clk -layer M6 -location [list $edge_x [snap_to_track M6 $middle_y]] -force_to_die_boundary
+place_pin -pin_name clk -layer M6 -location [list $edge_x $clk_y] -force_to_die_boundary
 
-# Place both sides
-foreach {side sign} [list $north 1 $south -1] {
-  set offset [expr {2 * $step}]
+# Place the groups northward from the south end and from clk
+set south_margin 2.0
+set south_y [expr {double([$die yMin]) / $dbu + $south_margin}]
+foreach {groups y limit} [list $below_clk $south_y [expr {$clk_y - $step}] \
+    $above_clk [expr {$clk_y + 2 * $step}] [expr {double([$die yMax]) / $dbu - $south_margin}]] {
   set count 0
-  foreach group $side {
+  foreach group $groups {
     foreach name $group {
       set layer [expr {$count % 2 ? "M6" : "M4"}]
-      set y [snap_to_track $layer [expr {$middle_y + $sign * $offset}]]
-      place_pin -pin_name $name -layer $layer -location [list $edge_x $y] -force_to_die_boundary
+      set pin_y [snap_to_track $layer $y]
+      if {$pin_y > $limit} {
+        error "pins: $name at y = [format %.3f $pin_y] runs past [format %.3f $limit]"
+      }
+      place_pin -pin_name $name -layer $layer -location [list $edge_x $pin_y] -force_to_die_boundary
       lappend placed $name
-      set offset [expr {$offset + $step}]
+      set y [expr {$y + $step}]
       incr count
     }
-    set offset [expr {$offset + $group_gap}]
+    set y [expr {$y + $group_gap}]
   }
+  puts [format "pins: %d groups up to y = %.3f" [llength $groups] [expr {$y - $group_gap - $step}]]
 }
 
 # Check that every port has its place
@@ -93,4 +100,4 @@ foreach bterm [$block getBTerms] {
 if {[llength $missing]} {
   error "pins: no place for [join $missing {, }]"
 }
-puts "pins: [llength $placed] on the east edge, clk at y = [format %.3f [snap_to_track M6 $middle_y]]"
+puts "pins: [llength $placed] on the east edge, clk at y = [format %.3f $clk_y]"

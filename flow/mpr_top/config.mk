@@ -24,6 +24,8 @@ export SDC_FILE = $(DESIGN_HOME)/constraints/mpr_top/func.sdc
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/mpr_top/floorplan.tcl
+# The platform sets MAKE_TRACKS after this file, so the project's tracks need override.
+override export MAKE_TRACKS = $(DESIGN_HOME)/flow/common/tracks.tcl
 export FOOTPRINT_TCL = $(DESIGN_HOME)/flow/mpr_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/mpr_top/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/mpr_top/macros.tcl

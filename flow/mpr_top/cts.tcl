@@ -66,8 +66,9 @@ foreach inst [$block getInsts] {
 }
 
 # Take the SRAM and partition clock pins off the tree
-# The tree builder puts macros on a tree of their own. post_cts.tcl hangs the staging SRAMs on leaves
-# of the register tree and drives each partition from its multiplexer over a trunk of its own.
+# The tree builder puts macros on a tree of their own. post_cts.tcl hangs the staging SRAMs on the
+# register tree ahead of their writers and drives each partition from its multiplexer over a trunk of its
+# own.
 set ::sram_clock_pins {}
 set ::partition_clock_pins {}
 foreach inst [$block getInsts] {
@@ -88,7 +89,7 @@ puts "cts: [llength $::sram_clock_pins] SRAM and [llength $::partition_clock_pin
 
 # Take the scan lockups off the tree
 # Each partition's lockup latches are clocked from the end of its trunk, beside its clock pin, and
-# placed beside the scan input that each one drives.
+# placed beside the scan input that each one drives, on the spine side of the partition's pin edge.
 set ::lockup_clock_pins {}
 set lockup_width [[[ord::get_db] findMaster DLLx1_ASAP7_75t_R] getWidth]
 foreach inst [$block getInsts] {
@@ -98,9 +99,11 @@ foreach inst [$block getInsts] {
   set pin [$inst findITerm CLK]
   lappend ::lockup_clock_pins [list [$inst getName] [[$pin getNet] getName]]
   $pin disconnect
-  set target [[$block findInst u_part$part] findITerm "scan_in\[$bit\]"]
+  set partition [$block findInst u_part$part]
+  set target [$partition findITerm "scan_in\[$bit\]"]
   set box [$target getBBox]
-  set side [expr {[[$block findInst u_part$part] getOrient] eq "MY" ? -1 : 1}]
+  set outline [$partition getBBox]
+  set side [expr {[$box xMin] + [$box xMax] > [$outline xMin] + [$outline xMax] ? 1 : -1}]
   set x [expr {([$box xMin] + [$box xMax]) / 2 + $side * round(1.0 * $dbu) - ($side < 0 ? $lockup_width : 0)}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   $inst setLocation $x $y

@@ -1,9 +1,11 @@
 # Partitions and staging SRAMs
 
-# The partitions stand in two columns on either side of the spine, u_part0 and u_part2 at R0 on the west and
-# u_part1 and u_part3 at MY on the east, so every pin edge faces the spine. The two staging SRAMs stack in the
-# spine about the die's centre line, split by a gap as wide as the channels so that the channels run on
-# through the spine. Their M4 pins face the logic strips on either side of the stack.
+# The partitions stand in two columns on either side of the spine with every pin edge facing it. The north
+# pair stands at R0 (u_part0, west) and MY (u_part1, east). The south pair is mirrored about the x axis, MX
+# (u_part2) and R180 (u_part3), so that the south end of every partition, where its fill pins are, faces the
+# channels at the die's centre line. The two staging SRAMs stack in the spine about the centre line, split by
+# a gap as wide as the channels so that the channels run on through the spine. Their M4 pins face the logic
+# strips on either side of the stack.
 set strip 12.0
 set sram_clearance 2.0
 
@@ -66,8 +68,8 @@ set east_x $spine_x1
 foreach {name x y orientation} [list \
     u_part0 $core_x0 $north_y R0 \
     u_part1 $east_x $north_y MY \
-    u_part2 $core_x0 $south_y R0 \
-    u_part3 $east_x $south_y MY] {
+    u_part2 $core_x0 $south_y MX \
+    u_part3 $east_x $south_y R180] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM

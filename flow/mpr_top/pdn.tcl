@@ -27,8 +27,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partition grid
-# The partitions' power pins are their M6 straps, joined from the M7 straps that cross them.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {mpr_part} -orient {R0 MY}
+# The partitions' power pins are their M6 straps, joined from the M7 straps that cross them. The south
+# pair stands mirrored about the x axis, so the grid must take all four orientations.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {mpr_part} -orient {R0 MY MX R180}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Staging SRAM grid
