@@ -129,12 +129,29 @@ FINAL_TOP_NETLIST ?= $(BUILD)/mpr_top/final/mpr_top.v
 # Chain description for the test team
 # The table goes into the documents, and the flop order of every chain stays in the build folder. The
 # document quotes the shift lines of the last IR sum, and says so where its runs read other views.
+# The scan enable tree is timed at each corner on the routed database beside each netlist, with its extraction.
 .PHONY: scan-chains
 
+SCAN_ENABLE_CORNERS = slow typical fast
+
+# scan-enable-timing: level, netlist, libraries, corner
+define scan-enable-timing
+	$(call run-layout-script,flow/common/scan_enable_timing.tcl,$(BUILD)/scan_chains/scan_enable_$(1)_$(4).log,\
+	  DB_FILE=$(abspath $(2:.v=.odb)) SPEF_FILE=$(abspath $(2:.v=.spef)) CORNER_NAME=$(4) LIB_FILES='$(3)',^scan-enable:)
+	@grep -h "^scan-enable:" $(BUILD)/scan_chains/scan_enable_$(1)_$(4).log
+
+endef
+
 scan-chains:
+	@mkdir -p $(BUILD)/scan_chains
+	$(foreach corner,$(SCAN_ENABLE_CORNERS),\
+	  $(call scan-enable-timing,part,$(FINAL_PART_NETLIST),$(PART_CORNER_LIBS_$(corner)),$(corner)))
+	$(foreach corner,$(SCAN_ENABLE_CORNERS),\
+	  $(call scan-enable-timing,top,$(FINAL_TOP_NETLIST),$(TOP_CORNER_LIBS_$(corner)),$(corner)))
 	python3 scripts/scan_chains.py --part $(FINAL_PART_NETLIST) --top $(FINAL_TOP_NETLIST) --out $(BUILD)/scan_chains \
 	  --doc doc/scan_chains.rst --command "make scan-chains" --ir-sum $(IR_SUM_LOG) \
-	  --ir-runs $(IR_PART_SHIFT) $(IR_TOP_SHIFT)
+	  --ir-runs $(IR_PART_SHIFT) $(IR_TOP_SHIFT) \
+	  --enable-timing $(foreach level,part top,$(foreach corner,$(SCAN_ENABLE_CORNERS),$(BUILD)/scan_chains/scan_enable_$(level)_$(corner).log))
 
 # Layout pictures for the documents
 # The routed pictures are cut to 400 pixels and 16 colours so that they stay small in the repository.

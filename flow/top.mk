@@ -26,8 +26,8 @@ TOP_FLOORPLAN_KEY := $(call content-key,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC_FILES
 TOP_FLOORPLAN_DIR := $(BUILD)/mpr_top/floorplan/$(TOP_FLOORPLAN_KEY)
 TOP_IR_KEY := $(call content-key,flow/mpr_top/ir.tcl flow/mpr_top/layer_rc.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_IR_DIR := $(BUILD)/mpr_top/ir/$(TOP_IR_KEY)
-TOP_PLACE_SCRIPTS = flow/common/place_repair.tcl flow/mpr_top/scan_stitch.tcl flow/mpr_top/picture.tcl flow/common/write_def.tcl \
-  flow/common/report_timing.tcl
+TOP_PLACE_SCRIPTS = flow/common/place_repair.tcl flow/mpr_top/scan_stitch.tcl flow/common/scan_enable_tree.tcl \
+  flow/mpr_top/picture.tcl flow/common/write_def.tcl flow/common/report_timing.tcl
 TOP_PLACE_KEY := $(call content-key,$(TOP_PLACE_SCRIPTS),$(TOP_FLOORPLAN_KEY))
 TOP_PLACE_DIR := $(BUILD)/mpr_top/place/$(TOP_PLACE_KEY)
 

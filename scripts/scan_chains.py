@@ -8,6 +8,7 @@ import json
 import pathlib
 import re
 import sys
+import textwrap
 
 CHAINS_PER_GROUP = 8
 PARTITIONS = 4
@@ -292,6 +293,13 @@ class Chain:
         self.parity = inversions % 2
         self.parities = parities
         self.lockups = lockups
+        self.leaf_changes = 0
+
+
+# Count the links of a chain between flops on different clock leaves, where the leaf is the flop's clock net
+def leaf_changes(connectivity, flops):
+    leaves = [connectivity.inputs.get((flop, "CLK")) for flop in flops]
+    return sum(1 for before, after in zip(leaves, leaves[1:]) if before != after)
 
 
 # Trace the partition's own chains
@@ -308,6 +316,7 @@ def partition_chains(module):
         lockups = [(position, instance, connectivity.masters[instance], "clk") for position, instance in record.lockups]
         chains.append(Chain("part", index, "clk", 0.0, "clk", f"scan_in[{index}]", f"scan_out[{index}]",
                             flops, inversions, record.parities, lockups))
+        chains[-1].leaf_changes = leaf_changes(connectivity, flops)
     flops = {name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)}
     if flops - chained:
         raise ValueError(f"{len(flops - chained)} scan flops on no chain, for example {sorted(flops - chained)[0]}")
@@ -333,7 +342,9 @@ def top_chains(module, partition, inner):
                    for position, instance in record.lockups]
         chains.append(Chain(0, index, "scan_clk_top", 0.0, "+".join(trees), f"scan_in_top[{index}]",
                             f"scan_out_top[{index}]", flops, inversions, record.parities, lockups))
-    flops = {name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)}
+        chains[-1].leaf_changes = leaf_changes(connectivity, flops)
+    flops = {name for name, (master, _) in module.instances.items()
+             if SCAN_FLOP.match(master) and not SPARE.match(name)}
     if flops - chained:
         raise ValueError(f"{len(flops - chained)} top scan flops on no chain, for example {sorted(flops - chained)[0]}")
 
@@ -481,6 +492,80 @@ def read_ir_sum(path, runs, netlists):
     return lines, matched == 0
 
 
+ENABLE_INSERTION = re.compile(r"^scan-enable: (\S+) (slow|typical|fast) insertion ([\d.]+) to ([\d.]+) ps at "
+                              r"(\d+ SE pins|the partition pins)")
+ENABLE_TREE = re.compile(r"^scan-enable: (\S+) (slow|typical|fast) (\d+) buffers, worst slew ([\d.]+) ps at \S+, "
+                         r"worst load ([\d.]+) fF on \S+")
+ENABLE_LIMITS = re.compile(r"^scan-enable: (\S+) (slow|typical|fast) (\d+) limit violations on the tree")
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+SETTLE_NS = SHIFT_PERIOD_NS / 2
+
+
+# Read the scan enable timing of each level and corner
+def read_enable_timing(paths):
+    figures = {}
+    for path in paths or []:
+        for line in pathlib.Path(path).read_text().splitlines():
+            insertion = ENABLE_INSERTION.match(line)
+            tree = ENABLE_TREE.match(line)
+            limits = ENABLE_LIMITS.match(line)
+            if insertion:
+                key = "flops" if insertion.group(5).endswith("SE pins") else "partition_pins"
+                entry = figures.setdefault((insertion.group(1), insertion.group(2)), {})
+                entry[key] = (float(insertion.group(3)), float(insertion.group(4)))
+            elif tree:
+                figures.setdefault((tree.group(1), tree.group(2)), {}).update(
+                    buffers=int(tree.group(3)), slew=float(tree.group(4)), load=float(tree.group(5)))
+            elif limits:
+                figures.setdefault((limits.group(1), limits.group(2)), {})["violations"] = int(limits.group(3))
+    return figures
+
+
+# Describe the scan enable tree and its settling time
+def enable_section(figures):
+    lines = ["Scan enable", "-----------", ""]
+    complete = {key: entry for key, entry in figures.items()
+                if "flops" in entry and "buffers" in entry and "violations" in entry}
+    if not complete:
+        return lines + ["The build folder holds no timing of the scan enable tree, so its insertion is not given",
+                        "here. Renew it with ``make scan-chains`` after both levels are routed.", ""]
+    lines += ["Every mode's constraints hold scan_en constant, so no timing check covers its changes. It",
+              "reaches the SE pins of the flops and clock gates through a buffer tree of its own, which the",
+              "layout's repair leaves as built. At the top the tree starts at the gate that forms scan_en AND",
+              "test_mode, which also drives the partitions' scan_en pins, and in each partition it starts at",
+              "the pin. The table gives the delay from the port to the pins with extracted parasitics, the",
+              "tree's worst slew and load, and the number of its pins that break a slew, load or fanout limit.", ""]
+    rows = []
+    for level in ("mpr_top", PARTITION):
+        for corner in CORNERS:
+            entry = complete.get((level, corner))
+            if entry is None:
+                continue
+            part_pins = entry.get("partition_pins")
+            rows.append([level, CORNERS[corner], entry["buffers"], "{:.0f} to {:.0f}".format(*entry["flops"]),
+                         "{:.0f} to {:.0f}".format(*part_pins) if part_pins else "",
+                         f"{entry['slew']:.0f}", f"{entry['load']:.0f}", entry["violations"]])
+    lines += simple_table(["Level", "Corner", "Buffers", "SE pins (ps)", "Partition pins (ps)", "Worst slew (ps)",
+                           "Worst load (fF)", "Limits broken"], rows)
+    top = complete.get(("mpr_top", "slow"))
+    part = complete.get((PARTITION, "slow"))
+    if top and part and "partition_pins" in top:
+        worst = max(top["flops"][1], top["partition_pins"][1] + part["flops"][1])
+        text = (f"A partition's flops see the top's delay to the partition pin and then the partition's own, so "
+                f"the slowest SE pin of the engine settles {worst:.0f} ps after scan_en changes at SS. You change "
+                "scan_en only with every clock stopped low, after the last falling edge of the scan clocks or after "
+                f"the last capture pulse. Keep it steady for at least {SETTLE_NS:.1f} ns, half a shift period, "
+                "before the next clock edge, which is the first capture pulse after a shift or the first shift edge "
+                "after a capture. The last shift edge, the rising edge of scan_clk_p3, then lies at least "
+                f"{SHIFT_PERIOD_NS:.1f} ns before the first capture pulse, and the tree leaves "
+                f"{SETTLE_NS - worst / 1e3:.2f} ns of the {SETTLE_NS:.1f} ns in hand.")
+        lines += [""] + textwrap.wrap(text, 100)
+    elif part:
+        lines += [""] + textwrap.wrap(f"The slowest SE pin of the partition settles {part['flops'][1]:.0f} ps after "
+                                      "its scan_en pin changes at SS.", 100)
+    return lines + [""]
+
+
 SEQUENCE = [
     ["Enter test mode", "0 to 1", "0 to 1", "stopped low", "stopped low"],
     ["Shift", "1", "1", "held low", "running, staggered"],
@@ -494,7 +579,7 @@ SEQUENCE = [
 
 
 # Write the description for the test team
-def write_document(path, part_chains, top_list, netlists, command, ir_sum):
+def write_document(path, part_chains, top_list, netlists, command, ir_sum, enable_timing):
     lines = ["Scan chains", "===========", "",
              "This file is generated by ``scripts/scan_chains.py``, which traces every chain through the",
              "routed netlists listed at the end, so do not edit it by hand. The scan shift simulation of each",
@@ -526,6 +611,13 @@ def write_document(path, part_chains, top_list, netlists, command, ir_sum):
                   "because every scan flop passes the bit on from its inverted output. The parity also counts any",
                   "inverters that the layout put on the chain. The tree column names the clock multiplexer at the",
                   "root of the chain's flops.", ""]
+        own = [chain for chain in top_list if chain.group == 0]
+        lines += ["Within its region a chain takes the flops of one clock leaf one after another, so that few",
+                  "links join flops on different leaves. The top's own chains change leaf "
+                  f"{sum(chain.leaf_changes for chain in own)} times in {sum(chain.length - 1 for chain in own)} links,",
+                  "and the partition's chains, listed below, "
+                  f"{sum(chain.leaf_changes for chain in part_chains)} times in "
+                  f"{sum(chain.length - 1 for chain in part_chains)} links.", ""]
         lines += top_table(top_list)
         lockups = [lockup for chain in top_list for lockup in chain.lockups]
         lines += ["", "Lockup latches", "~~~~~~~~~~~~~~", ""]
@@ -545,7 +637,8 @@ def write_document(path, part_chains, top_list, netlists, command, ir_sum):
               "Inside the partition each chain runs from the pin scan_in to the pin scan_out on the partition's",
               "clk, which carries the group's scan clock in shift.", ""]
     lines += partition_table(part_chains)
-    lines += ["", "Shift power", "-----------", "",
+    lines += [""] + enable_section(enable_timing)
+    lines += ["Shift power", "-----------", "",
               "The shift power and its IR drop are taken with half of every group's flops toggling in each shift",
               f"cycle, and with the groups' rising edges {GROUP_PHASE_NS * 1e3:.0f} ps apart, so that no two groups "
               "switch together.",
@@ -590,6 +683,7 @@ def main():
     parser.add_argument("--command", default="", help="the command to record in the table")
     parser.add_argument("--ir-sum", help="log of the IR sum, whose shift lines go into the document")
     parser.add_argument("--ir-runs", nargs="*", help="the shift sign-off runs that the IR sum read")
+    parser.add_argument("--enable-timing", nargs="*", help="logs of the scan enable timing at each level and corner")
     arguments = parser.parse_args()
 
     netlists = [pathlib.Path(arguments.part)] + ([pathlib.Path(arguments.top)] if arguments.top else [])
@@ -628,7 +722,8 @@ def main():
 
     if arguments.doc:
         write_document(arguments.doc, part_chains, top, netlists, arguments.command,
-                       read_ir_sum(arguments.ir_sum, arguments.ir_runs, netlists))
+                       read_ir_sum(arguments.ir_sum, arguments.ir_runs, netlists),
+                       read_enable_timing(arguments.enable_timing))
         print(f"scan_chains: table written to {arguments.doc}")
     print(f"scan_chains: PASS, {len(part_chains)} partition chains" + (f" and {len(top)} top chains" if top else "")
           + " traced")

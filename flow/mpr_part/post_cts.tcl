@@ -161,6 +161,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup and hold at both corners
+source $::env(DESIGN_HOME)/flow/common/scan_reorder.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -69,18 +69,6 @@ proc pin_location {bterm} {
   list [expr {[$box xMin] - $inset}] [$box yMin]
 }
 
-# Buffer scan_en at its pin
-# The flow's port buffering passes over an input under case analysis, which scan_en is in the functional
-# constraints, so its buffer is put in here, after that step, and every load moves behind it.
-set scan_port [$block findBTerm scan_en]
-set scan_port_net [$scan_port getNet]
-set scan_enable [odb::dbNet_create $block scan_en_buffered]
-foreach iterm [$scan_port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $scan_enable
-}
-add_buffer scan_en_buffer [$db findMaster BUFx4_ASAP7_75t_R] $scan_port_net $scan_enable [pin_location $scan_port]
-
 # Collect the scan flops
 set flops {}
 foreach inst [$block getInsts] {
@@ -168,3 +156,8 @@ close $record
 
 global_connect
 puts "scan: $total flops in $chain_count chains"
+
+# Build the scan enable tree
+# Its root buffer sits at the scan_en pin and serves as the port's buffer, which the flow's own port
+# buffering leaves out because the functional constraints hold scan_en constant.
+source $::env(DESIGN_HOME)/flow/common/scan_enable_tree.tcl

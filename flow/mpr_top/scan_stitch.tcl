@@ -211,3 +211,6 @@ close $record
 
 global_connect
 puts "scan: $total flops in $chain_count chains"
+
+# Build the scan enable tree
+source $::env(DESIGN_HOME)/flow/common/scan_enable_tree.tcl
