@@ -232,42 +232,18 @@ if {![llength $leaves]} {
 }
 puts "cts: [llength $leaves] ungated leaf buffers on the core tree"
 
-# Give each staging SRAM a leaf buffer of its own
-# It is fed from the parent of the nearest ungated leaf, one level as deep as the register leaves.
-set index 0
-foreach entry $::sram_clock_pins {
-  lassign $entry name net_name
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [nearest_row_point {*}[pin_centre $pin] [$buffer_master getWidth]] x y
-  set best {}
-  foreach leaf $leaves {
-    lassign $leaf inst leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance $inst]
-    }
-  }
-  set leaf [lindex $best 1]
-  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts "cts: $name on [$buffer getName], fed beside [$leaf getName]"
-  incr index
-}
-global_connect
-detailed_placement
-
 # Read the constraints again behind the tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# proc mean_arrival: mean late arrival at the given clock pins of the database
+proc mean_arrival {iterms} {
+  set arrivals [lmap iterm $iterms { get_property [sta::db_to_sta_pin $iterm] arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
 
 # proc core_flop_mean: mean arrival at the core tree's own flops
 proc core_flop_mean {} {
@@ -281,6 +257,240 @@ proc core_flop_mean {} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
+# proc feed_above: the net that feeds the driver of a core tree net, or NULL at the core root
+proc feed_above {net core_mux} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || $driver eq $core_mux || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    return NULL
+  }
+  [$driver findITerm A] getNet
+}
+
+# proc hang_sinks: clock the sinks from a new buffer at x y, fed from the core tree at or above the net
+# feed, so that the mean arrival at the measured clock pins comes within the tolerance of the target
+# The feed moves up the tree while they are late. A feed that leaves them early gets buffers in series,
+# each of the threshold flavour that brings them nearest the target. The result is {arrival, levels moved
+# up, buffers in series}.
+proc hang_sinks {sinks measured name x y feed target tolerance core_mux} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+  set input [$buffer findITerm A]
+  $input connect $feed
+  estimate_parasitics -placement
+  set arrival [mean_arrival $measured]
+
+  # Move up while late
+  set levels 0
+  while {$arrival > $target + $tolerance} {
+    set above [feed_above $feed $core_mux]
+    if {$above eq "NULL"} {
+      break
+    }
+    set feed $above
+    $input disconnect
+    $input connect $feed
+    estimate_parasitics -placement
+    set arrival [mean_arrival $measured]
+    incr levels
+  }
+
+  # Add series buffers while early
+  set stages 0
+  while {$arrival < $target - $tolerance && $stages < 3} {
+    set stage [odb::dbInst_create $block $master "${name}_series_$stages"]
+    set stage_net [odb::dbNet_create $block "${name}_series_${stages}_net"]
+    $stage_net setSigType CLOCK
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    $input disconnect
+    $input connect $stage_net
+    [$stage findITerm Y] connect $stage_net
+    set input [$stage findITerm A]
+    $input connect $feed
+    set best {}
+    foreach flavour {SL L R} {
+      $stage swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_$flavour]
+      estimate_parasitics -placement
+      set arrival [mean_arrival $measured]
+      if {![llength $best] || abs($arrival - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($arrival - $target)}] $flavour]
+      }
+    }
+    $stage swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_[lindex $best 1]]
+    estimate_parasitics -placement
+    set arrival [mean_arrival $measured]
+    incr stages
+  }
+  list $arrival $levels $stages
+}
+
+# proc clock_iterm: the clock pin of the register that owns a timing pin
+proc clock_iterm {pin} {
+  sta::sta_to_db_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+}
+
+# proc clock_sinks: the register clock pins below a clock net, through buffers and clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+      lappend sinks {*}[clock_sinks [[output_of $inst] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Find the input registers
+# These are the flops whose hold from an AXI or command input fails before repair. Their budgets count
+# from the mean clock arrival, so a flop that is clocked after the mean needs hold buffers for that skew.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set input_ports [get_ports -filter "direction == input" {m_axi_* s_cmd_*}]
+set input_registers {}
+foreach pin [get_fanout -from $input_ports -endpoints_only -flat] {
+  set slack [get_property $pin slack_min]
+  if {$slack eq "" || $slack >= $hold_margin} {
+    continue
+  }
+  set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+  if {$path ne "" && [get_property [get_property $path startpoint] is_port]} {
+    dict set input_registers [clock_iterm $pin] 1
+  }
+}
+
+# Group them by the ungated tree buffer above them
+# A register behind a clock gate moves with its gate, and only where every register of that gate is an
+# input register.
+set group_pins {}
+set group_registers {}
+set shared 0
+foreach register [dict keys $input_registers] {
+  set moved $register
+  set driver [driver_of [$moved getNet]]
+  while {$driver ne "NULL" && ![is_ungated $driver $core_mux]} {
+    if {![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+      set driver NULL
+      break
+    }
+    set moved [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    set driver [driver_of [$moved getNet]]
+  }
+  if {$driver eq "NULL"} {
+    incr shared
+    continue
+  }
+  if {$moved ne $register} {
+    set others 0
+    foreach sink [clock_sinks [[output_of [$moved getInst]] getNet]] {
+      if {![dict exists $input_registers $sink]} {
+        incr others
+      }
+    }
+    if {$others} {
+      incr shared
+      continue
+    }
+  }
+  if {![dict exists $group_pins $driver] || $moved ni [dict get $group_pins $driver]} {
+    dict lappend group_pins $driver $moved
+  }
+  dict lappend group_registers $driver $register
+}
+puts "cts: [dict size $input_registers] input registers under [dict size $group_pins] ungated buffers,\
+  $shared of them behind clock gates shared with other registers"
+
+# Clock the input registers from early leaves
+# Each group's clock pins, or its clock gates, get a buffer of their own, placed among them, that clocks
+# the registers 20 ps before the core flops' mean. The sign-off's port skew allows 30 ps at ASAP7.
+set input_lead 20.0
+set input_target [expr {[core_flop_mean] - $input_lead}]
+set index 0
+dict for {driver moved} $group_pins {
+  set registers [dict get $group_registers $driver]
+  set x 0
+  set y 0
+  foreach iterm $moved {
+    lassign [pin_centre $iterm] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $moved]
+  lassign [nearest_row_point [expr {$x / $count}] [expr {$y / $count}] [$buffer_master getWidth]] x y
+  set feed [[$driver findITerm A] getNet]
+  lassign [hang_sinks $moved $registers "input_clock_buffer_$index" $x $y $feed $input_target 6.0 $core_mux] \
+    arrival levels stages
+  puts [format "cts: %d input registers of %s at %.1f ps, fed %d levels above it, %d buffers in series" \
+    [llength $registers] [$driver getName] $arrival $levels $stages]
+
+  # Remove a buffer that lost all its loads
+  set driver_net [[output_of $driver] getNet]
+  if {[llength [$driver_net getITerms]] == 1} {
+    set leaves [lsearch -all -inline -not -index 0 $leaves $driver]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $driver_net
+  }
+  incr index
+}
+
+# Clock each staging SRAM ahead of its writers
+# The SRAM's hold time is 50 ps, so its clock leads the median of the registers that write it by as much,
+# which also gives its read paths that much more setup slack. A buffer beside the clock pin is fed from
+# above the nearest ungated leaf, as high as that lead needs.
+set sram_lead 50.0
+set sram_writers {}
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry name net_name
+  set pin [[$block findInst $name] findITerm clk]
+  set data_pins [get_pins -of_objects [sta::db_inst_to_sta [$pin getInst]] \
+    -filter "direction == input && name != clk"]
+  set writers {}
+  foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+    if {[get_property $start is_register_clock]} {
+      lappend writers $start
+    }
+  }
+  lappend sram_writers $name $writers
+  set writer_arrivals [lsort -real [lmap writer $writers { get_property $writer arrival_max_rise }]]
+  set writer_median [lindex $writer_arrivals [expr {[llength $writer_arrivals] / 2}]]
+  lassign [nearest_row_point {*}[pin_centre $pin] [$buffer_master getWidth]] x y
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf inst leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  set feed [[[lindex $best 1] findITerm A] getNet]
+  set target [expr {$writer_median - $sram_lead}]
+  lassign [hang_sinks [list $pin] [list $pin] "sram_clock_buffer_$index" $x $y $feed $target 8.0 $core_mux] \
+    arrival levels stages
+  puts [format "cts: %s at %.1f ps, %.1f ps before the median of its %d writers, fed %d levels above %s,\
+    %d buffers in series" $name $arrival [expr {$writer_median - $arrival}] [llength $writers] $levels \
+    [[lindex $best 1] getName] $stages]
+  incr index
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # proc partition_pin_mean: mean arrival at the four partition clock pins
 proc partition_pin_mean {} {
   set arrivals {}
@@ -292,8 +502,17 @@ proc partition_pin_mean {} {
 
 # Balance the core tree against the partitions
 # A partition's flops are clocked its own insertion after its clock pin. Buffers go in at the root of
-# whichever side is early, one at a time, until the core flops' mean arrival is within 15 ps of the
-# partitions' flops.
+# whichever side is early, one at a time, and the last root buffer is swapped for a faster one while the
+# core flops stay within the allowed shortfall.
+#
+# The core flops may end up to 15 ps before the partitions' flops. Skew across the hierarchy is the latest
+# flop or SRAM clock pin less the earliest, and must stay within 100 ps. At SS the latest is a partition
+# flop, 19 ps after the partitions' mean (300.2 against 281.1 ps in the partition's own report), and the
+# earliest is a staging SRAM, clocked about 50 ps before the core flops' mean. Routing and extraction
+# added 11 ps to this stage's estimate of that skew in release 1.0.1 (53.3 ps flat against 42.7 ps here).
+# That leaves 100 - 19 - 50 - 11 = 20 ps, of which 5 ps are kept for the spread of the core flops' mean
+# between builds.
+set shortfall 15.0
 set partition_insertion $::env(PART_CLOCK_MEAN_PS)
 for {set step 0} {$step < 12} {incr step} {
   set core_mean [core_flop_mean]
@@ -301,12 +520,21 @@ for {set step 0} {$step < 12} {incr step} {
   set difference [expr {$partition_mean - $core_mean}]
   puts [format "cts: core flop mean %.1f ps, partition flop mean %.1f ps (pins %.1f + %.1f), difference %.1f ps" \
     $core_mean $partition_mean [partition_pin_mean] $partition_insertion $difference]
-  if {abs($difference) <= 15.0} {
+  if {$difference >= -15.0 && $difference <= $shortfall} {
     break
   }
   if {$difference > 0} {
     lassign [pin_centre [$core_mux findITerm Y]] x y
-    add_buffer $core_root "core_clock_delay_$step" [expr {$x - round(1.5 * $dbu)}] $y BUFx12_ASAP7_75t_R
+    set buffer [add_buffer $core_root "core_clock_delay_$step" [expr {$x - round(1.5 * $dbu)}] $y BUFx12_ASAP7_75t_R]
+    foreach master {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL} {
+      set kept [$buffer getMaster]
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      if {[partition_pin_mean] + $partition_insertion - [core_flop_mean] > $shortfall} {
+        $buffer swapMaster $kept
+        break
+      }
+    }
   } else {
     set part 0
     foreach net $::trunk_roots {
@@ -343,6 +571,26 @@ for {set step 0} {$step < 20} {incr step} {
   estimate_parasitics -placement
 }
 
+# Report the early sinks
+set core_mean [core_flop_mean]
+set offsets [lmap iterm [dict keys $input_registers] { expr {$core_mean - [mean_arrival [list $iterm]]} }]
+if {[llength $offsets]} {
+  puts [format "cts: input registers %.1f to %.1f ps before the core flops' mean of %.1f ps" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $core_mean]
+}
+foreach {name writers} $sram_writers {
+  set arrivals [lsort -real [lmap writer $writers { get_property $writer arrival_max_rise }]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set arrival [get_property [get_pins "$name/clk"] arrival_max_rise]
+  puts [format "cts: %s %.1f ps before its writers' median" $name [expr {$median - $arrival}]]
+}
+
+# Read the constraints again for the port budgets
+# The budgets count from the register nearest the mean clock arrival, which the moves above shifted.
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Free the test controls
 # The functional constraints hold test_mode and scan_en low, which hides the scan paths from QN to SI.
 # Freed, their hold is repaired at the full clock rate, which covers the slower shift mode too.
@@ -365,6 +613,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair long nets, then setup and hold at both corners
+source $::env(DESIGN_HOME)/flow/common/scan_reorder.tcl
 set_dont_touch [get_nets [lmap net $::stem_nets { $net getName }]]
 repair_design
 repair_timing_helper
