@@ -515,6 +515,68 @@ hand-off views, so that a clean build rebuilds the released top. The released to
 with the hand-off views. runs/partition-view.rst gives the figures and a rebuild against the hand-off
 views, which did not route clean.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a later functional fix that changes metal only. They are placed in
+clusters of ten, and each cluster takes two neighbouring rows with a tie cell in each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Row
+     - Cells
+   * - first
+     - SDFHx1, NAND2x1, NOR2x1, INVx2, BUFx4, TIELOx1
+   * - second
+     - SDFHx1, AOI21x1, OAI21x1, XOR2x1, XNOR2x1, TIELOx1
+
+All spare cells are RVT. The cluster count is set by SPARE_CELLS in each level's placement settings,
+at about 1% of the level's routed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Tie cells
+   * - mpr_part
+     - 25
+     - 250, 50 of them flops
+     - 50
+   * - mpr_top
+     - 36
+     - 360, 72 of them flops
+     - 72
+
+The clusters are placed on a grid over the core. A grid point must lie on a row and at least 5 um
+from every macro and placement blockage, so no cluster is placed in a bank channel of the partition
+or in a channel between the partitions at the top. In the partition the clusters lie east of the
+banks and in the strips north and south of them. At the top they lie in the spine beside the staging
+SRAMs and north and south of them. Each cluster is placed before detailed placement, which then
+legalizes the other cells around it.
+
+The inputs of a spare cell are tied low by the tie cell of its row, the clock, scan input and scan
+enable of the flops included, and its outputs are left unconnected. The cells and their tie nets are
+fixed and marked dont_touch, so the clock tree, repair and routing leave them as placed. The spare
+flops are on no scan chain and no clock reaches them, so the timing reports, the insertion and skew
+figures and the chain description leave them out.
+
+Each instance is named spare_CLUSTER_CELL_ROW (spare_12_nand2_a, for example), its tie cell
+spare_12_tielo_a and its tie net spare_12_tie_a. The cell reports list them apart as spare and
+spare_tie, and give the total without them as in_use. The cell targets, the threshold mix and the
+cell growth record count the design without them.
+
+To use a spare cell in a fix, you take a cluster near the logic that changes, disconnect the inputs
+of the cells that you need from their tie net, and connect those inputs and the outputs to the nets
+of the fix. Only the changed nets are then routed again. A spare flop also needs its CLK on a nearby
+leaf of the clk tree, with the added load checked against the leaf's slew. Its SE must go to scan_en and
+its SI into a chain, or the flop is not tested by scan. The cell placement and the layers below M1 stay as they are,
+so the sign-off configuration of such a fix keeps placement and base_layers in its [frozen] table.
+
 What is estimated
 -----------------
 

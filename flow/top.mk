@@ -26,8 +26,9 @@ TOP_FLOORPLAN_KEY := $(call content-key,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC_FILES
 TOP_FLOORPLAN_DIR := $(BUILD)/mpr_top/floorplan/$(TOP_FLOORPLAN_KEY)
 TOP_IR_KEY := $(call content-key,flow/mpr_top/ir.tcl flow/mpr_top/layer_rc.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_IR_DIR := $(BUILD)/mpr_top/ir/$(TOP_IR_KEY)
-TOP_PLACE_SCRIPTS = flow/common/place_repair.tcl flow/mpr_top/scan_stitch.tcl flow/common/scan_enable_tree.tcl \
-  flow/mpr_top/picture.tcl flow/common/write_def.tcl flow/common/report_timing.tcl
+TOP_PLACE_CONFIG = flow/mpr_top/place.mk
+TOP_PLACE_SCRIPTS = $(TOP_PLACE_CONFIG) flow/common/place_repair.tcl flow/common/spare_cells.tcl flow/mpr_top/scan_stitch.tcl \
+  flow/common/scan_enable_tree.tcl flow/mpr_top/picture.tcl flow/common/write_def.tcl flow/common/report_timing.tcl
 TOP_PLACE_KEY := $(call content-key,$(TOP_PLACE_SCRIPTS),$(TOP_FLOORPLAN_KEY))
 TOP_PLACE_DIR := $(BUILD)/mpr_top/place/$(TOP_PLACE_KEY)
 
@@ -72,7 +73,7 @@ $(TOP_PLACE_DIR)/done: $(TOP_FLOORPLAN_DIR)/done | $(TOP_IR_DIR)/done
 	rm -rf $(TOP_PLACE_DIR)
 	mkdir -p $(TOP_PLACE_DIR)/$(TOP_RESULTS)
 	cp -p $(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/* $(TOP_PLACE_DIR)/$(TOP_RESULTS)/
-	$(call run-flow,$(TOP_PLACE_DIR),$(TOP_CONFIG),$(TOP_NETLIST),do-place,$(FLOW_DONT_USE),$(TOP_PLACE_DIR)/flow.log)
+	$(call run-flow,$(TOP_PLACE_DIR),$(TOP_PLACE_CONFIG),$(TOP_NETLIST),do-place,$(FLOW_DONT_USE),$(TOP_PLACE_DIR)/flow.log)
 	$(call run-def,$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_3_place_gp.def)
 	$(call run-def,$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.odb,$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def)
 	$(call run-timing,$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),$(TOP_SLOW_LIBS) $(MPR_PART_SLOW_LIB),\

@@ -473,7 +473,11 @@ def check_chains(level, design, macros):
             key = ("PIN", pin) if instance == "PIN" else (instance, pin)
             driven[key] = net
         loads[net] = connections
-    flops = {name for name, c in design["components"].items() if c["master"].startswith("SDF")}
+    # Spare flops stay off the chains until a fix takes them
+    flops = {name for name, c in design["components"].items()
+             if c["master"].startswith("SDF") and not name.startswith("spare_")}
+    spares = sum(1 for name, c in design["components"].items()
+                 if c["master"].startswith("SDF") and name.startswith("spare_"))
     chained = set()
     problems = []
     lengths = []
@@ -550,6 +554,8 @@ def check_chains(level, design, macros):
     if lengths and min(lengths) == 0:
         problems.append("a chain holds no flop")
     detail = f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops"
+    if spares:
+        detail += f", {spares} spare flops left off"
     report("scan chains", not problems, detail + (f", wrong: {'; '.join(problems[:5])}" if problems else ""))
 
     # Partition chains pass through the top, each scan input through one lockup latch

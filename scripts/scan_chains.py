@@ -19,6 +19,7 @@ SHIFT_PERIOD_NS = 4.0
 # Cell pins
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 SCAN_FLOP = re.compile(r"SDFH")
+SPARE = re.compile(r"^spare_")
 BUFFER = re.compile(r"(BUF|HB)")
 INVERTER = re.compile(r"(CK)?INV")
 LOCKUP = re.compile(r"DLL")
@@ -317,7 +318,8 @@ def partition_chains(module):
         chains.append(Chain("part", index, "clk", 0.0, "clk", f"scan_in[{index}]", f"scan_out[{index}]",
                             flops, inversions, record.parities, lockups))
         chains[-1].leaf_changes = leaf_changes(connectivity, flops)
-    flops = {name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)}
+    flops = {name for name, (master, _) in module.instances.items()
+             if SCAN_FLOP.match(master) and not SPARE.match(name)}
     if flops - chained:
         raise ValueError(f"{len(flops - chained)} scan flops on no chain, for example {sorted(flops - chained)[0]}")
     return chains

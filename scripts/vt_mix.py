@@ -9,7 +9,8 @@ from collections import Counter
 # Cell kinds
 # Fill, decap and tap cells are physical only. They are not in the netlist, take no part in timing or switching,
 # and their number grows with the free area, so they would dilute the share. Macros (SRAMs, partitions) count
-# as blocks, not cells. Tie cells are logic cells of their own threshold and count.
+# as blocks, not cells. Tie cells are logic cells of their own threshold and count. Spare cells and their ties
+# (instances named spare_*) are left out, since they switch nothing until a fix takes them.
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP"}
 THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 THRESHOLD_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
@@ -35,7 +36,7 @@ def read_classes(paths):
     return classes
 
 
-# Count a DEF's components by master
+# Count a DEF's components by master, with the spare cells apart
 def read_components(path):
     try:
         with open(path) as handle:
@@ -45,18 +46,22 @@ def read_components(path):
     match = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not match:
         fail(f"{path} has no COMPONENTS section")
-    masters = Counter(re.findall(r"^\s*-\s+\S+\s+(\S+)", match.group(2), re.M))
-    if sum(masters.values()) != int(match.group(1)):
-        fail(f"{path} declares {match.group(1)} components and lists {sum(masters.values())}")
-    return masters
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", match.group(2), re.M)
+    if len(components) != int(match.group(1)):
+        fail(f"{path} declares {match.group(1)} components and lists {len(components)}")
+    masters = Counter(master for name, master in components if not name.startswith("spare_"))
+    spares = sum(1 for name, _ in components if name.startswith("spare_"))
+    return masters, spares
 
 
 # Sort one level's cells by threshold
 def count_level(path, classes, blocks):
-    masters = read_components(path)
+    masters, spares = read_components(path)
     counts = Counter()
     children = Counter()
     skipped = Counter()
+    if spares:
+        skipped["spare"] = spares
     for master, number in masters.items():
         if master in blocks:
             children[master] += number

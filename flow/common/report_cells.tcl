@@ -25,6 +25,10 @@ foreach inst [$block getInsts] {
     add macro 1 $area
     continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    add [expr {[string match TIE* $name] ? "spare_tie" : "spare"}] 1 $area
+    continue
+  }
   switch -glob -- $name {
     TAPCELL* { set kind tap }
     FILLER* - DECAP* { set kind fill }
@@ -44,7 +48,7 @@ foreach inst [$block getInsts] {
 # Print the table
 set total 0
 set total_area 0.0
-foreach kind {flop clock_gate logic buffer inverter tie tap fill macro} {
+foreach kind {flop clock_gate logic buffer inverter tie spare spare_tie tap fill macro} {
   if {[dict exists $::cell_counts $kind]} {
     set count [dict get $::cell_counts $kind]
     set area [dict get $::cell_areas $kind]
@@ -54,6 +58,17 @@ foreach kind {flop clock_gate logic buffer inverter tie tap fill macro} {
   }
 }
 puts [format "cells: %-10s %7d %10.1f um2" total $total $total_area]
+
+# Report the total without the spare cells and their ties
+set in_use $total
+set in_use_area $total_area
+foreach kind {spare spare_tie} {
+  if {[dict exists $::cell_counts $kind]} {
+    incr in_use -[dict get $::cell_counts $kind]
+    set in_use_area [expr {$in_use_area - [dict get $::cell_areas $kind]}]
+  }
+}
+puts [format "cells: %-10s %7d %10.1f um2" in_use $in_use $in_use_area]
 
 # Report the threshold mix and the utilization
 set logic_total [expr {[dict get $vt_counts L] + [dict get $vt_counts R] + [dict get $vt_counts SL]}]

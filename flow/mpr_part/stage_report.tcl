@@ -52,11 +52,12 @@ puts [format "slack: %s setup wns %.1f ps tns %.1f ps" $corner $setup_wns $setup
 puts [format "slack: %s hold wns %.1f ps tns %.1f ps" $corner $hold_wns $hold_tns]
 
 # Measure the tree at the flop and bank clock pins
+# Only registers on clk are taken, since the spare flops have their clock pins tied low.
 set block [ord::get_db_block]
 set flop_arrivals {}
 set bank_arrivals {}
 set slews {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock clk -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   lappend slews [list [get_full_name $pin] [get_property $pin slew_max_rise]]
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
