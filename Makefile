@@ -13,6 +13,7 @@ include model/model.mk
 include tools/sim.mk
 include tools/netlist_sim.mk
 include scripts/checks.mk
+include scripts/coupling.mk
 include scripts/ir.mk
 include scripts/reports.mk
 
@@ -44,6 +45,9 @@ help:
 	@echo "make vt-mix          SLVT share of each level and of the whole engine"
 	@echo "make flat-timing-case, vt-mix-case"
 	@echo "                     bad inputs that those checks must refuse"
+	@echo "make noise-margins   receiver margins and driver holding resistance in ngspice, for the crosstalk bound"
+	@echo "make coupling-edges  fastest edges of the routed top's long nets at FF"
+	@echo "make coupling-top    crosstalk estimate of the routed top (also coupling-part; coupling-case: bad inputs)"
 	@echo "make scan-chains     chain description of both routed levels (scan-chains-case: bad netlists)"
 	@echo "make abstract-timing the partition's Liberty view against flat timing at every partition pin, mode"
 	@echo "                     and corner; it fails where the view is more than 1 ps optimistic"

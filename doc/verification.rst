@@ -682,6 +682,13 @@ or a timeout. Each has a case under tests/cases/ that it must refuse with the fi
      - tests/cases/placement_gate/ holds a constraint on a missing port, a bank moved onto its
        neighbour, and a cut supply pin and VDD straps. ``gpl-part``, ``gate-top`` and
        ``gate-case``.
+   * - crosstalk estimate, scripts/coupling_check.py
+     - reads a routed level's SPEF and DEF with the fast Liberty files, estimates the glitch that the
+       two largest neighbours of each net couple into it against its driver's holding resistance,
+       and holds it to the bound of *Crosstalk estimate*
+     - tests/cases/coupling/parallel_run.spef has an INVx1 hold fill_data_q[3] against a BUFx12f
+       neighbour, and the case also gives a missing SPEF and one cut off inside a net.
+       ``coupling-top``, ``coupling-part`` and ``coupling-case``.
 
 The scan shift simulation through every chain with shift, capture and shift again (R13) and the
 four-state reset simulation of the routed netlists are run by ``make scan-sim-part scan-sim-top

@@ -19,7 +19,7 @@ PART_CTS_SCRIPTS = $(PART_BACKEND_CONFIG) flow/mpr_part/bank_tracks.tcl flow/mpr
   flow/mpr_part/pdn.tcl flow/common/scan_reorder.tcl
 PART_CTS_KEY := $(call content-key,$(PART_CTS_SCRIPTS) $(PART_REPORT_SCRIPTS) $(PART_SDC_FILES),$(PART_PLACE_KEY))
 PART_CTS_DIR := $(BUILD)/mpr_part/cts/$(PART_CTS_KEY)
-PART_ROUTE_SCRIPTS = flow/common/congestion.tcl flow/mpr_part/route_check.tcl
+PART_ROUTE_SCRIPTS = flow/common/congestion.tcl flow/common/wire_rule.tcl flow/mpr_part/route_check.tcl
 PART_ROUTE_KEY := $(call content-key,$(PART_ROUTE_SCRIPTS),$(PART_CTS_KEY))
 PART_ROUTE_DIR := $(BUILD)/mpr_part/route/$(PART_ROUTE_KEY)
 PART_FINAL_SCRIPTS = flow/common/picture.tcl flow/common/report_cells.tcl

@@ -18,3 +18,9 @@ export POST_CTS_TCL = $(DESIGN_HOME)/flow/mpr_part/post_cts.tcl
 # worse than the flow's estimate, and the bank inputs need 50 ps of hold at every corner.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+
+# Wire rule
+# Before the first global route, no wire runs longer than WIRE_RULE_MAX_LENGTH um between a driver and its
+# loads, which keeps a wire held by the smallest repair buffer under the bound of the crosstalk estimate.
+export WIRE_RULE_MAX_LENGTH = 55
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/common/wire_rule.tcl

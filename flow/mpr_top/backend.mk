@@ -29,3 +29,9 @@ export ADDITIONAL_GDS = $(MPR_PART_GDS)
 # stage then stops on that script's verdict, before detailed routing. The overflow was still falling at
 # the stock 30 rounds (from 5,925 to 130 tracks), so the router gets 60.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose -allow_congestion
+
+# Wire rule
+# Before the first global route, no wire runs longer than WIRE_RULE_MAX_LENGTH um between a driver and its
+# loads, which keeps a wire held by the smallest repair buffer under the bound of the crosstalk estimate.
+export WIRE_RULE_MAX_LENGTH = 55
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/common/wire_rule.tcl
