@@ -19,3 +19,12 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 detailed_placement
 check_placement
 puts "wire_rule: [expr {[llength [$block getInsts]] - $before}] cells added"
+
+# Set the router's layer adjustments
+# ROUTE_LAYER_ADJUSTMENTS holds pairs of a layer range and the share of its tracks kept back.
+if {[env_var_exists_and_non_empty ROUTE_LAYER_ADJUSTMENTS]} {
+  foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+    puts "wire_rule: $layers keep back [expr {round($adjustment * 100)}]% of their tracks"
+  }
+}

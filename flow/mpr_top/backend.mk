@@ -35,3 +35,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # loads, which keeps a wire held by the smallest repair buffer under the bound of the crosstalk estimate.
 export WIRE_RULE_MAX_LENGTH = 55
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/common/wire_rule.tcl
+
+# Router layer adjustments
+# The platform keeps back a quarter of every layer's tracks for pin access. In the spine the partition and
+# SRAM pins are on M4 and M6, and nothing connects on M7, so M7 and the M6 tracks over the SRAMs need less.
+export ROUTE_LAYER_ADJUSTMENTS = M2-M5 0.25 M6-M7 0.10

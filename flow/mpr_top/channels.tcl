@@ -104,3 +104,46 @@ foreach inst $members {
 puts [format "channels: %d registers of the FIFO's read side in %.3f %.3f to %.3f %.3f" [llength $members] \
   [expr {double($fence_x0) / $dbu}] [expr {double($fence_y0) / $dbu}] \
   [expr {double($fence_x1) / $dbu}] [expr {double($fence_y1) / $dbu}]]
+
+# Find the south SRAM's write queue
+# The AXI read data and the write buffer enter at the north edge, but the south SRAM's pins face the west
+# strip, so its queue registers were placed in the north of that strip. Their 256 write data wires then ran
+# down the strip past the west channel's mouth, where the fill bus already crosses to the partitions, and
+# left 212 tracks of global route overflow there. Above the SRAM stack the registers feed wires that run
+# down over the SRAMs on M5 and M7 instead.
+set queue_members {}
+set queue_area 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_staging\.g_queue\\?\[0\\?\]\.head_data_q} [$inst getName]]} {
+    lappend queue_members $inst
+    set master [$inst getMaster]
+    set queue_area [expr {$queue_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+if {[llength $queue_members] == 0} {
+  error "channels: no register of the south SRAM's write queue found"
+}
+
+# Place the queue above the SRAM stack
+set stack_x0 [$core xMax]
+set stack_x1 [$core xMin]
+set stack_y1 [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    set box [$inst getBBox]
+    set stack_x0 [expr {min($stack_x0, [$box xMin])}]
+    set stack_x1 [expr {max($stack_x1, [$box xMax])}]
+    set stack_y1 [expr {max($stack_y1, [$box yMax])}]
+  }
+}
+set queue_y0 [expr {$stack_y1 + round(2.0 * $dbu)}]
+set queue_y1 [expr {$queue_y0 + round($scan_growth * $queue_area / $fence_density / ($stack_x1 - $stack_x0))}]
+set region [odb::dbRegion_create $block south_write_queue]
+odb::dbBox_create $region $stack_x0 $queue_y0 $stack_x1 $queue_y1
+set group [odb::dbGroup_create $region south_write_queue]
+foreach inst $queue_members {
+  $group addInst $inst
+}
+puts [format "channels: %d registers of the south SRAM's write queue in %.3f %.3f to %.3f %.3f" \
+  [llength $queue_members] [expr {double($stack_x0) / $dbu}] [expr {double($queue_y0) / $dbu}] \
+  [expr {double($stack_x1) / $dbu}] [expr {double($queue_y1) / $dbu}]]
