@@ -37,6 +37,12 @@ export WIRE_RULE_MAX_LENGTH = 55
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/common/wire_rule.tcl
 
 # Router layer adjustments
-# The platform keeps back a quarter of every layer's tracks for pin access. In the spine the partition and
-# SRAM pins are on M4 and M6, and nothing connects on M7, so M7 and the M6 tracks over the SRAMs need less.
-export ROUTE_LAYER_ADJUSTMENTS = M2-M5 0.25 M6-M7 0.10
+# The platform keeps back a quarter of every layer's tracks for pin access. Cells connect on M1 to M3 and
+# the SRAM and partition pins lie on M4 and M6, while M5 to M7 carry the spine's through traffic over the
+# SRAMs, so those keep back 10%.
+export ROUTE_LAYER_ADJUSTMENTS = M2-M4 0.25 M5-M7 0.10
+
+# Last global route
+# The incremental routes after the repairs give the nets near the congestion only a few rounds, so every
+# net is routed once more (flow/common/last_route.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/common/last_route.tcl
