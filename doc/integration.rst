@@ -510,10 +510,10 @@ of about -112 ps at the lockup inputs. Over the partition netlist they counted f
 flops, about 436 ps later at SS. Counted from the lockups' clock pin in both, the hold at the lockup
 inputs is +74.9 ps at SS and +22.4 ps at FF in both readings.
 
-The top's back end reads layout views of the partition that are written as release 1.0 wrote its
-hand-off views, so that a clean build rebuilds the released top. The released top was signed off
-with the hand-off views. runs/partition-view.rst gives the figures and a rebuild against the hand-off
-views, which did not route clean.
+From release 1.1 the top's placement, clock tree and repair stages read the partition's hand-off
+views, the same LEF and Liberty files that its sign-off reads. Release 1.0.1's top was built from
+layout views written as release 1.0 wrote them (runs/partition-view.rst), and tag v1.0.1 still builds
+it from its own commit.
 
 Spare cells
 -----------

@@ -108,6 +108,7 @@ to reach 0:
 
 The released top, signed off with the corrected views, keeps its figures: hold +12.2 ps at FF and
 +37.0 ps at SS, setup met in every mode and corner. It was therefore neither repaired nor rebuilt, and
-its back end still reads the layout views written as for release 1.0, so that a clean build
-reproduces it. A rebuild against the corrected views needs room in the west spine column first. That
-rebuild and its ECO script were not kept in the flow.
+its back end read the layout views written as for release 1.0, so that a clean build of tag v1.0.1
+reproduces it. A rebuild against the corrected views needed room in the west spine column first. That
+rebuild and its ECO script were not kept in the flow. Release 1.1 builds the top from the hand-off
+views.
