@@ -6,12 +6,14 @@ output buses run side by side through the channels and the spine for tens of mic
 neighbour switches, it couples charge into a quiet wire, and the glitch can flip the receiver if it is
 larger than the receiver's noise margin. Neither the sign-off nor the project analyses crosstalk, and
 from release 1.1 the layout tool no longer adds its own blanket cures on these nets. Crosstalk is
-therefore estimated, not analysed, by a rule and a check:
+therefore estimated, not analysed, by a rule, a check and a repair:
 
-- a wire rule, which the repair applies before the first global route at both levels, so that no
-  wire runs longer than the repeater distance between a driver and its loads
+- a wire rule, applied before the first global route at both levels, so that no wire runs longer than
+  the repeater distance between a driver and its loads
 - a check of every routed net, which estimates its glitch from the extracted coupling and holds it to
   27% of the supply
+- a repair in the ECO stage of each level, which gives every net that the check finds over the bound
+  a stronger driver or wider spacing
 
 The estimate uses no timing windows, no library noise models and no propagation of a glitch through
 the gates that it reaches. The section Limits lists what it leaves out.
@@ -185,9 +187,9 @@ BUFx12f RVT       0.25                 62
 ================  ===================  =================
 
 The wire's own resistance limits the distance whatever the driver, so a stronger driver alone does
-not guard a long wire. The rule takes 37 um, the distance for the smallest repair buffer. A net whose
-first part is driven by a weaker gate, or whose neighbours take more than the 90th percentile, is left
-to the check.
+not guard a long wire. The rule guards the typical wire only. A net whose first part is driven by a
+weaker gate, whose neighbours take more than the 90th percentile, or that the repairs after the global
+route buffered again, is left to the repair in the ECO stage.
 
 The rule is set in each level's back-end settings as ``WIRE_RULE_MAX_LENGTH``. The route stage runs
 ``flow/common/wire_rule.tcl`` before its first global route. The hook estimates the placed wires,
@@ -195,6 +197,63 @@ runs ``repair_design -max_wire_length`` and legalizes the new buffers. It must r
 route, because the repair does not cut a wire that is already routed for its length alone. The check
 reads the setting from the top's back-end settings and prints the glitch of each driver above at
 that length.
+
+Repair
+------
+
+Each level has an ECO stage between detailed routing and the final stage (``make eco-part``,
+``make eco-top``). The stage runs the check on the route stage's extraction with ``--over-file``,
+which lists every net over the bound, and the level's ECO script (``flow/mpr_part/eco.tcl`` or
+``flow/mpr_top/eco.tcl``) mends each listed net with the procedures of
+``flow/common/coupling_repair.tcl``:
+
+- A net that a stronger driver can bring under the bound gets the weakest cell of its driver's family
+  (the same function and threshold flavour, INVx1_ASAP7_75t_L to INVx3_ASAP7_75t_L for example) whose
+  drive resistance is at most the share that the list gives. Cells that the flow bars, the ``xp`` and
+  ``x1p`` sizes among them, are never taken.
+- A net that stays over the bound even behind an ideal driver, and a net driven by a port, a partition
+  pin, an SRAM pin or a family without a cell strong enough, gets a routing rule of wider spacing. The
+  first rule doubles the minimum spacing on every routing layer, and a spaced net that is still over
+  the bound in a later round takes the next factor of ``COUPLING_SPACINGS``.
+- Clock nets are left to the clock tree.
+
+The factors 2, 4 and 6 keep one, two and three free tracks beside the net on every signal layer,
+because each layer's pitch is its minimum width plus its minimum spacing. The kit allows only a few
+wider widths on each layer, so the rules keep the minimum width.
+
+The script then legalizes only the new and resized cells, routes their nets and the spaced nets again,
+puts the fill back and extracts the result. The stage repeats the check and the repair on that
+extraction until no net is over the bound, a round changes nothing, or ``COUPLING_ECO_ROUNDS`` rounds
+have run, and the last database goes on to the final stage. Both settings are in ``flow/flow.mk``. At
+the top, each round also repairs setup and hold behind the new drivers. A net that no round brings
+under the bound stays in the last list, and the check of the final level fails on it.
+
+The list has one line for each net over the bound, worst first, with these tab-separated columns:
+
+=======  ===================================================================================
+Column   Content
+=======  ===================================================================================
+net      name of the net
+kind     ``instance`` or ``port``
+driver   driving instance, or the port
+pin      output pin of the driver, ``-`` for a port
+cell     library cell of the driver, for a port the cell that the constraints give it
+glitch   estimated glitch in % of the supply
+share    share of the two largest neighbours in the net's capacitance, in %
+cure     ``driver`` where an ideal driver would bring the net under the bound, else ``spacing``
+holding  largest share of the driver's holding resistance that keeps the net at the bound
+=======  ===================================================================================
+
+The share in the last column is found by bisection on the model above. The script compares it with
+the ratio of the drive resistances in the slow Liberty files, which follows the ratio of the holding
+resistances within a family closely enough for the next round to catch a miss.
+
+You find the count of each round and the repairs that it made on the ``eco:`` lines of ``eco.log`` in
+the stage folder, which also keeps each round's list (``round1.tsv`` and on) and the script's log
+(``round1/eco.log`` and on). Note that the wider spacing is given only to listed nets
+after the route. Given to all the port nets in the channels before the first global route, double
+spacing raised the top's global route overflow and still left those nets over the bound, and four
+times the spacing overflowed the channels (run record *Crosstalk repair*).
 
 Check
 -----
@@ -206,12 +265,15 @@ For another partition, you point ``COUPLING_PART_SPEF`` and ``COUPLING_PART_DEF`
 prints the figures per micron, the repeater distances, the nets checked, the worst net with its
 glitch, share, capacitance and driver, the nets over the bound with their drivers, and then a PASS or
 FAIL line. The check fails on any file or line that it cannot read, on a SPEF that ends inside a net,
-on a driver that no Liberty file describes, and on a coupling to a node that no net holds.
+on a driver that no Liberty file describes, and on a coupling to a node that no net holds. With
+``--over-file FILE`` it also writes the list of the section Repair to FILE. The list is written under
+another name and renamed at the end, so a run that cannot read its inputs leaves no list.
 
 ``make coupling-case`` runs three inputs that the check must refuse. The first,
 tests/cases/coupling/parallel_run.spef, is a typed-in parallel run of three nets, in which an INVx1
-holds ``fill_data_q[3]`` against a BUFx12f neighbour. The check must fail and name that net alone.
-The second is a SPEF that does not exist, and the third a copy of the first cut off inside a net.
+holds ``fill_data_q[3]`` against a BUFx12f neighbour. The check must fail, name that net alone and
+list it with its driver pin ``u_fill_inv3/Y``. The second is a SPEF that does not exist, which must
+leave no list, and the third a copy of the first cut off inside a net.
 
 Results
 -------
@@ -248,6 +310,7 @@ The estimate does not cover:
 
 It is pessimistic in three ways. The weaker side of the driver is paired with the smaller margin of
 either side, every neighbour switches at the fastest edge of the design at its own driver pin, and
-both neighbours switch together. A net over the bound is repaired by a stronger driver, by a shorter
-run beside its neighbours or by wider spacing on its layer. Repeaters alone do not help a net whose
-two neighbours take most of its capacitance.
+both neighbours switch together. A net over the bound can be mended by a stronger driver, by a shorter
+run beside its neighbours or by wider spacing on its layer, and the repair uses the first and the last.
+Repeaters alone do not help a net whose two neighbours take most of its capacitance, and none can be
+placed in the channels between the partitions.

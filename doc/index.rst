@@ -17,7 +17,8 @@ clock.
 - `Oise-MPR power and IR drop <power.rst>`_ gives the workloads, the peak loads and the IR sum
   over both levels in both modes, with their results and drop maps.
 - `Crosstalk estimate <crosstalk.rst>`_ derives the wire rule that guards long wires against their
-  neighbours and the check that holds each routed net's coupling glitch to the receivers' margin.
+  neighbours and the check that holds each routed net's coupling glitch to the receivers' margin, and
+  describes the repair of the nets over the bound in the ECO stages.
 - `Scan chains <scan_chains.rst>`_ describes every chain and stagger group for the test team.
 - `Oise-MPR verification plan <verification.rst>`_ lists the reference model, the testbench
   runs and their results, the RTL assertions, the sign-off checks and the project's own checks.

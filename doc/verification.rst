@@ -687,7 +687,8 @@ or a timeout. Each has a case under tests/cases/ that it must refuse with the fi
        two largest neighbours of each net couple into it against its driver's holding resistance,
        and holds it to the bound of *Crosstalk estimate*
      - tests/cases/coupling/parallel_run.spef has an INVx1 hold fill_data_q[3] against a BUFx12f
-       neighbour, and the case also gives a missing SPEF and one cut off inside a net.
+       neighbour, whose list of nets over the bound must hold that net alone with its driver pin, and
+       the case also gives a missing SPEF, which must leave no list, and one cut off inside a net.
        ``coupling-top``, ``coupling-part`` and ``coupling-case``.
 
 The scan shift simulation through every chain with shift, capture and shift again (R13) and the

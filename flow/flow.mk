@@ -22,6 +22,45 @@ FAST_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7
   AO_$(vt)_FF_nldm_211120.lib.gz INVBUF_$(vt)_FF_nldm_220122.lib.gz OA_$(vt)_FF_nldm_211120.lib.gz \
   SEQ_$(vt)_FF_nldm_220123.lib SIMPLE_$(vt)_FF_nldm_211120.lib.gz))
 
+# Crosstalk repair on a routed database
+# The check lists the nets over the crosstalk bound on the route stage's extraction, and the level's ECO
+# script mends them. The rounds go on with the ECO's own extraction until no net is over the bound, a
+# round changes nothing or COUPLING_ECO_ROUNDS have run. The first round always runs the script, which
+# leaves a database without work unchanged. The last database becomes the stage's 5_route.odb.
+COUPLING_ECO_ROUNDS = 8
+ECO_FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+# Spacing steps of the repair
+# A spaced net that is still over the bound takes the next factor of the minimum spacing. With the
+# kit's pitches, 2, 4 and 6 keep one, two and three free tracks beside the net on every signal layer.
+COUPLING_SPACINGS = 2 4 6
+
+# coupling-eco: level, folder, route folder, results path, ECO script, libraries for the check,
+# environment of the ECO script
+define coupling-eco
+	database=$(abspath $(3)/$(4)/5_route.odb); spef=$(3)/stage.spef; def="--def $(3)/$(4)/5_route.def"; \
+	round=1; \
+	while :; do \
+	  list=$(abspath $(2))/round$$round.tsv; \
+	  $(COUPLING_CHECK) --level $(1) --spef $$spef $$def --liberty $(6) --over-file $$list \
+	    > $(2)/round$$round.log 2>&1; \
+	  test -f $$list || { tail -5 $(2)/round$$round.log; exit 1; }; \
+	  nets=$$(($$(wc -l < $$list) - 1)); \
+	  echo "eco: round $$round, $$nets nets over the crosstalk bound"; \
+	  if [ $$round -gt $(COUPLING_ECO_ROUNDS) ] || { [ $$round -gt 1 ] && [ $$nets -eq 0 ]; }; then break; fi; \
+	  mkdir -p $(2)/round$$round; \
+	  $(call run-layout-script,$(5),$(2)/round$$round/eco.log,DB_FILE=$$database COUPLING_LIST=$$list \
+	    COUPLING_SPACINGS='$(COUPLING_SPACINGS)' OUTPUT_DIR=$(abspath $(2))/round$$round $(7),^eco:\|Error); \
+	  grep "^eco:" $(2)/round$$round/eco.log; \
+	  database=$(abspath $(2))/round$$round/5_route.odb; \
+	  test -f $(2)/round$$round/eco_end.spef || break; \
+	  if grep -q "^eco: 0 drivers upsized" $(2)/round$$round/eco.log \
+	    && grep -q "^eco: 0 nets get wider spacing" $(2)/round$$round/eco.log; then break; fi; \
+	  spef=$(2)/round$$round/eco_end.spef; def=; round=$$((round + 1)); \
+	done; \
+	cp -p $$database $(2)/5_route.odb
+endef
+
 # Cells barred
 # Synthesis maps no scan flop, since the flow swaps them in after the floorplan, and no DFFHQx4, which
 # has no scan twin. The layout flow may size scan flops but adds no plain flop or other clock gate.

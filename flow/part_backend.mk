@@ -22,8 +22,12 @@ PART_CTS_DIR := $(BUILD)/mpr_part/cts/$(PART_CTS_KEY)
 PART_ROUTE_SCRIPTS = flow/common/congestion.tcl flow/common/wire_rule.tcl flow/mpr_part/route_check.tcl
 PART_ROUTE_KEY := $(call content-key,$(PART_ROUTE_SCRIPTS),$(PART_CTS_KEY))
 PART_ROUTE_DIR := $(BUILD)/mpr_part/route/$(PART_ROUTE_KEY)
+PART_ECO_SCRIPTS = flow/mpr_part/eco.tcl flow/common/coupling_repair.tcl flow/common/eco_route.tcl \
+  scripts/coupling_check.py scripts/coupling.mk
+PART_ECO_KEY := $(call content-key,$(PART_ECO_SCRIPTS),$(PART_ROUTE_KEY) $(COUPLING_ECO_ROUNDS) $(COUPLING_SPACINGS) $(FLOW_DONT_USE))
+PART_ECO_DIR := $(BUILD)/mpr_part/eco/$(PART_ECO_KEY)
 PART_FINAL_SCRIPTS = flow/common/picture.tcl flow/common/report_cells.tcl
-PART_FINAL_KEY := $(call content-key,$(PART_FINAL_SCRIPTS),$(PART_ROUTE_KEY))
+PART_FINAL_KEY := $(call content-key,$(PART_FINAL_SCRIPTS),$(PART_ECO_KEY))
 PART_FINAL_DIR := $(BUILD)/mpr_part/final/$(PART_FINAL_KEY)
 
 # Hand-off view margins
@@ -36,7 +40,7 @@ PART_HANDOFF_KEY := $(call content-key,flow/mpr_part/handoff_views.tcl scripts/v
   $(PART_FINAL_KEY) $(VIEW_SETUP_MARGIN) $(VIEW_HOLD_MARGIN))
 PART_HANDOFF_DIR := $(BUILD)/mpr_part/handoff/$(PART_HANDOFF_KEY)
 
-.PHONY: cts-part route-part final-part views-part
+.PHONY: cts-part route-part eco-part final-part views-part
 
 # part-report: database, parasitics, folder, corner
 # Each corner is timed in a session of its own. An extracted stage writes its SPEF once and every corner
@@ -116,6 +120,27 @@ $(PART_ROUTE_DIR)/done: $(PART_ROUTE_DIR)/grt.done
 	$(call part-report,$(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.odb,extracted,$(PART_ROUTE_DIR),fast)
 	touch $@
 
+# ECO on the routed database
+# The nets over the crosstalk bound are repaired on the extracted routed wires, in the rounds of
+# coupling-eco, and only the touched nets are routed again.
+eco-part: $(PART_ECO_DIR)/done
+	@grep -h "^eco:" $(PART_ECO_DIR)/eco.log
+	@grep -h "^route:" $(PART_ECO_DIR)/route.rpt
+
+$(PART_ECO_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
+$(PART_ECO_DIR)/done: $(PART_ROUTE_DIR)/done
+	rm -rf $(PART_ECO_DIR)
+	mkdir -p $(PART_ECO_DIR)
+	{ $(call coupling-eco,mpr_part,$(PART_ECO_DIR),$(PART_ROUTE_DIR),$(PART_RESULTS),flow/mpr_part/eco.tcl,\
+	  $(PART_CORNER_LIBS_fast),LIB_FILES='$(PART_CORNER_LIBS_slow)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FILL_CELLS='$(ECO_FILL_CELLS)' DONT_USE_CELLS='$(FLOW_DONT_USE)'); } > $(PART_ECO_DIR)/eco.log 2>&1 \
+	  || { tail -30 $(PART_ECO_DIR)/eco.log; exit 1; }
+	@grep "^eco:" $(PART_ECO_DIR)/eco.log
+	cp -p $(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.sdc $(PART_ECO_DIR)/5_route.sdc
+	$(call run-layout-script,flow/mpr_part/route_check.tcl,$(PART_ECO_DIR)/route.rpt,\
+	  DB_FILE=$(abspath $(PART_ECO_DIR)/5_route.odb) DRC_FILE=$(abspath $(PART_ECO_DIR))/eco_check_drc.rpt,^route:)
+	touch $@
+
 # Final database, netlist and GDS
 # The final stage writes the DEF, the netlist and the SPEF of the routed partition and streams its GDS.
 PART_FINAL_LEFS = $(PLATFORM_LEFS) $(PART_SRAM_LEF)
@@ -133,11 +158,10 @@ final-part: $(PART_FINAL_DIR)/done
 	$(call part-summary,$(PART_FINAL_DIR))
 
 $(PART_FINAL_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
-$(PART_FINAL_DIR)/done: $(PART_ROUTE_DIR)/done
+$(PART_FINAL_DIR)/done: $(PART_ECO_DIR)/done
 	rm -rf $(PART_FINAL_DIR)
 	mkdir -p $(PART_FINAL_DIR)/$(PART_RESULTS)
-	cp -p $(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.odb $(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.sdc \
-	  $(PART_FINAL_DIR)/$(PART_RESULTS)/
+	cp -p $(PART_ECO_DIR)/5_route.odb $(PART_ECO_DIR)/5_route.sdc $(PART_FINAL_DIR)/$(PART_RESULTS)/
 	$(call run-flow,$(PART_FINAL_DIR),$(PART_BACKEND_CONFIG),$(PART_NETLIST),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
 	  $(FLOW_DONT_USE),$(PART_FINAL_DIR)/flow.log)
 	$(call run-layout-script,flow/mpr_part/route_check.tcl,$(PART_FINAL_DIR)/route.rpt,\

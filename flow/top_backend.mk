@@ -19,10 +19,12 @@ TOP_CTS_DIR := $(BUILD)/mpr_top/cts/$(TOP_CTS_KEY)
 TOP_ROUTE_SCRIPTS = flow/common/congestion.tcl flow/common/wire_rule.tcl flow/common/last_route.tcl flow/mpr_part/route_check.tcl
 TOP_ROUTE_KEY := $(call content-key,$(TOP_ROUTE_SCRIPTS),$(TOP_CTS_KEY))
 TOP_ROUTE_DIR := $(BUILD)/mpr_top/route/$(TOP_ROUTE_KEY)
-TOP_ECO_SCRIPTS = flow/mpr_top/eco.tcl
+TOP_ECO_SCRIPTS = flow/mpr_top/eco.tcl flow/common/coupling_repair.tcl flow/common/eco_route.tcl \
+  scripts/coupling_check.py scripts/coupling.mk
 ECO_HOLD_MARGIN_PS ?= 0
 ECO_SETUP_MARGIN_PS ?= 0
-TOP_ECO_KEY := $(call content-key,$(TOP_ECO_SCRIPTS),$(TOP_ROUTE_KEY) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS))
+TOP_ECO_KEY := $(call content-key,$(TOP_ECO_SCRIPTS),$(TOP_ROUTE_KEY) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) \
+  $(COUPLING_ECO_ROUNDS) $(COUPLING_SPACINGS) $(FLOW_DONT_USE))
 TOP_ECO_DIR := $(BUILD)/mpr_top/eco/$(TOP_ECO_KEY)
 TOP_FINAL_SCRIPTS = flow/mpr_top/picture.tcl flow/common/report_cells.tcl flow/mpr_top/layer_rc.tcl
 TOP_FINAL_KEY := $(call content-key,$(TOP_FINAL_SCRIPTS),$(TOP_ECO_KEY))
@@ -102,11 +104,10 @@ $(TOP_ROUTE_DIR)/done: $(TOP_ROUTE_DIR)/grt.done
 	touch $@
 
 # ECO on the routed database
-# The last timing misses are repaired on the extracted routed wires, and only the touched nets are routed
-# again. With nothing to repair the database passes through unchanged. ECO_HOLD_MARGIN_PS and
-# ECO_SETUP_MARGIN_PS set the margins that the stage repairs to.
-ECO_FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
-
+# The nets over the crosstalk bound and the last timing misses are repaired on the extracted routed wires,
+# in the rounds of coupling-eco, and only the touched nets are routed again. With nothing to repair the
+# database passes through unchanged. ECO_HOLD_MARGIN_PS and ECO_SETUP_MARGIN_PS set the margins that the
+# stage repairs to.
 eco-top: $(TOP_ECO_DIR)/done
 	@grep -h "^eco:" $(TOP_ECO_DIR)/eco.log
 	@grep -h "^route:" $(TOP_ECO_DIR)/route.rpt
@@ -115,11 +116,13 @@ $(TOP_ECO_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
 $(TOP_ECO_DIR)/done: $(TOP_ROUTE_DIR)/done
 	rm -rf $(TOP_ECO_DIR)
 	mkdir -p $(TOP_ECO_DIR)
-	$(call run-layout-script,flow/mpr_top/eco.tcl,$(TOP_ECO_DIR)/eco.log,\
-	  DB_FILE=$(abspath $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.odb) OUTPUT_DIR=$(abspath $(TOP_ECO_DIR)) \
-	  SLOW_LIBS='$(TOP_CORNER_LIBS_slow)' FAST_LIBS='$(TOP_CORNER_LIBS_fast)' SDC_FILE=$(TOP_SDC) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS='$(ECO_FILL_CELLS)' \
-	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS),^eco:\|Error)
+	{ $(call coupling-eco,mpr_top,$(TOP_ECO_DIR),$(TOP_ROUTE_DIR),$(TOP_RESULTS),flow/mpr_top/eco.tcl,\
+	  $(TOP_CORNER_LIBS_fast),SLOW_LIBS='$(TOP_CORNER_LIBS_slow)' FAST_LIBS='$(TOP_CORNER_LIBS_fast)' \
+	  SDC_FILE=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS='$(ECO_FILL_CELLS)' \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	  ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)); } > $(TOP_ECO_DIR)/eco.log 2>&1 \
+	  || { tail -30 $(TOP_ECO_DIR)/eco.log; exit 1; }
+	@grep "^eco:" $(TOP_ECO_DIR)/eco.log
 	cp -p $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.sdc $(TOP_ECO_DIR)/5_route.sdc
 	$(call run-layout-script,flow/mpr_part/route_check.tcl,$(TOP_ECO_DIR)/route.rpt,\
 	  DB_FILE=$(abspath $(TOP_ECO_DIR)/5_route.odb) DRC_FILE=$(abspath $(TOP_ECO_DIR))/eco_check_drc.rpt,^route:)

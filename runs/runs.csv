@@ -23,3 +23,8 @@ a4f4d29cd5fd,mpr_top,final,-0.0,0.0,12.2,501,0,45910,pre-release make signoff: b
 9e01d82f98b2,mpr_top,route,,,,1067,31,,rebuild against the partition's hand-off views (1183 hold buffers after the tree against 1069); fullest global-route tile 110% in the west spine column; extraction refused the shorts; not kept
 19bfc6598004,mpr_top,eco,,,,,15,,ECO that routed the 27 nets of those violations again; 15 left after 7 rounds (DRT-9910); not kept
 a4f4d29cd5fd,mpr_top,final,-0.0,0.0,12.2,501,0,45910,release 1.0.1 make signoff with the partition's hand-off views: both levels SIGNOFF PASS; same layout as release 1.0
+169bd45a4c25,mpr_part,final,24.2,0.0,13.9,0,0,24474,before the crosstalk repair: 79 of 24180 nets over the crosstalk bound
+1dec5fe1012f,mpr_part,final,24.2,0.0,14.1,0,0,24474,crosstalk repair in the ECO stage (8e96ed739d4a): 0 nets over the bound; 49 cells resized
+df2dab905636,mpr_top,final,-0.0,0.0,4.3,212,0,37524,before the crosstalk repair: 580 of 34748 nets over the crosstalk bound
+f14a84bf6eed,mpr_top,final,-0.0,0.0,14.8,215,0,38124,double spacing on the channel port nets before the global route (189 tracks without it); 26 nets left over the bound; not kept
+d9926d7cc572,mpr_top,final,-0.0,0.0,14.2,189,0,38260,crosstalk repair in the ECO stage (ac1f4b525bc2): 0 of 35484 nets over the bound; 41 cells added and 416 resized

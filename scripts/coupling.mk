@@ -68,10 +68,12 @@ coupling-part:
 
 # Coupling cases
 # The first case is a typed-in parallel run in which an x1 inverter holds fill_data_q[3] against a strong
-# neighbour, so that net alone is over the bound. The second reads a SPEF that does not exist, and the third
-# a copy of the first cut off inside a net.
+# neighbour, so that net alone is over the bound, and the list of nets over the bound must name it with its
+# driver pin. The second reads a SPEF that does not exist and must leave no list, and the third reads a copy
+# of the first cut off inside a net.
 COUPLING_CASE_DIR = $(BUILD)/tests/coupling
 COUPLING_CASE_LOG = $(COUPLING_CASE_DIR)/case.log
+COUPLING_CASE_LIST = $(COUPLING_CASE_DIR)/over.tsv
 COUPLING_CASE_SPEF = tests/cases/coupling/parallel_run.spef
 COUPLING_BOUND_PERCENT = $(shell python3 -c 'print(f"{$(COUPLING_BOUND) * 100:g}")')
 
@@ -80,17 +82,23 @@ coupling-case:
 	mkdir -p $(COUPLING_CASE_DIR)
 	@echo "coupling-case: a parallel run held by an x1 inverter"
 	if $(COUPLING_CHECK) --level case --spef $(COUPLING_CASE_SPEF) --liberty $(FAST_LIBS) \
-	  > $(COUPLING_CASE_LOG) 2>&1; then cat $(COUPLING_CASE_LOG); echo "coupling-case: FAIL, the check passed"; exit 1; fi
+	  --over-file $(COUPLING_CASE_LIST) > $(COUPLING_CASE_LOG) 2>&1; then \
+	  cat $(COUPLING_CASE_LOG); echo "coupling-case: FAIL, the check passed"; exit 1; fi
 	@cat $(COUPLING_CASE_LOG)
 	@grep -q "^coupling: FAIL case, 1 of 3 nets over $(COUPLING_BOUND_PERCENT)%, worst fill_data_q\[3\]$$" \
 	  $(COUPLING_CASE_LOG) \
 	  || { echo "coupling-case: FAIL, fill_data_q[3] was not named alone"; exit 1; }
+	@cat $(COUPLING_CASE_LIST)
+	@test "$$(sed 1d $(COUPLING_CASE_LIST) | cut -f1-5)" = "$$(printf 'fill_data_q[3]\tinstance\tu_fill_inv3\tY\tINVx1_ASAP7_75t_R')" \
+	  || { echo "coupling-case: FAIL, the list does not hold fill_data_q[3] alone with its driver pin"; exit 1; }
 	@echo "coupling-case: a SPEF that is missing"
 	if $(COUPLING_CHECK) --level case --spef $(COUPLING_CASE_DIR)/missing.spef --liberty $(FAST_LIBS) \
-	  > $(COUPLING_CASE_LOG) 2>&1; then cat $(COUPLING_CASE_LOG); echo "coupling-case: FAIL, the check passed"; exit 1; fi
+	  --over-file $(COUPLING_CASE_LIST) > $(COUPLING_CASE_LOG) 2>&1; then \
+	  cat $(COUPLING_CASE_LOG); echo "coupling-case: FAIL, the check passed"; exit 1; fi
 	@cat $(COUPLING_CASE_LOG)
 	@grep -q "^coupling: FAIL case, SPEF .*/missing.spef cannot be read" $(COUPLING_CASE_LOG) \
 	  || { echo "coupling-case: FAIL, the missing SPEF was not named"; exit 1; }
+	@test ! -e $(COUPLING_CASE_LIST) || { echo "coupling-case: FAIL, the refused SPEF left a list"; exit 1; }
 	@echo "coupling-case: a SPEF cut off inside a net"
 	head -n 40 $(COUPLING_CASE_SPEF) > $(COUPLING_CASE_DIR)/cut.spef
 	if $(COUPLING_CHECK) --level case --spef $(COUPLING_CASE_DIR)/cut.spef --liberty $(FAST_LIBS) \

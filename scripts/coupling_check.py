@@ -4,6 +4,7 @@
 import argparse
 import gzip
 import math
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -451,7 +452,8 @@ def check_level(args, drivers, outputs, inputs):
                 undriven += 1
             continue
         driver = strength[driver_key(net.driver, args)]
-        resistance = driver.holding * args.holding_scale + wire_resistance(net) / 2.0
+        wire = wire_resistance(net) / 2.0
+        resistance = driver.holding * args.holding_scale + wire
         neighbours = defaultdict(float)
         for node, value in net.couplings:
             other = owner_of(node, owners, net_index)
@@ -469,7 +471,24 @@ def check_level(args, drivers, outputs, inputs):
             worst = figure
         if peak > args.bound:
             over += 1
-            findings.append(figure)
+            # Name the cure
+            # A net that stays over the bound behind an ideal driver, held by its wire alone, cannot be
+            # mended by a stronger driver and needs less coupling instead. Otherwise the share of the
+            # driver's holding resistance that brings the net to the bound is found by bisection.
+            holding = driver.holding * args.holding_scale
+            bare = glitch(wire, totals[index], switching, args.edge) if wire > 0.0 else 0.0
+            keep = 0.0
+            if bare <= args.bound:
+                low, high = 0.0, 1.0
+                for _ in range(40):
+                    middle = (low + high) / 2.0
+                    if glitch(holding * middle + wire, totals[index], switching, args.edge) <= args.bound:
+                        low = middle
+                    else:
+                        high = middle
+                keep = low
+            cure = ("driver", keep) if bare <= args.bound else ("spacing", 0.0)
+            findings.append(figure + (driver_pin(net.driver, names), cure))
 
     # Figures per micron of routed wire
     if args.def_file:
@@ -490,19 +509,53 @@ def check_level(args, drivers, outputs, inputs):
     peak, name, share, driver, resistance, total = worst
     print(f"coupling: {args.level} worst net {name} glitch {peak * 100:.1f}% of the supply, coupling share "
           f"{share * 100:.0f}%, {total:.2f} fF, driver {driver} holding {resistance:.2f} kohm")
-    for peak, name, share, driver, resistance, total in sorted(findings, reverse=True)[:args.show]:
+    findings.sort(reverse=True)
+    for peak, name, share, driver, resistance, total, _, _ in findings[:args.show]:
         print(f"coupling: {args.level} over net {name} glitch {peak * 100:.1f}%, share {share * 100:.0f}%, "
               f"{total:.2f} fF, driver {driver} {resistance:.2f} kohm")
     if findings:
-        counts = Counter(driver for _, _, _, driver, _, _ in findings).most_common(5)
+        counts = Counter(finding[3] for finding in findings).most_common(5)
         print(f"coupling: {args.level} drivers of the nets over the bound: "
               f"{', '.join(f'{driver} {count}' for driver, count in counts)}")
+    if args.over_file:
+        write_over_file(args, findings)
     print(f"coupling: {args.level} {over} of {checked} nets over the bound")
     if over:
         print(f"coupling: FAIL {args.level}, {over} of {checked} nets over {args.bound * 100:g}%, worst {worst[1]}")
         return False
     print(f"coupling: PASS {args.level}, worst {worst[0] * 100:.1f}% of the supply")
     return True
+
+
+# Nets over the bound
+# One line a net, worst first, with the pin or port that drives it, the cure (a stronger driver or less
+# coupling) and, for a stronger driver, the largest share of the present holding resistance that keeps the
+# net under the bound. The list is written under another name and renamed, so a run that stops early
+# leaves no list behind, and an empty list still has its header.
+OVER_FILE_HEADER = "net\tkind\tdriver\tpin\tcell\tglitch\tshare\tcure\tholding\n"
+
+
+def driver_pin(driver, names):
+    keyword, pin, cell = driver
+    if keyword == "*P":
+        return "port", display(pin, names), "-"
+    instance, _, terminal = pin.rpartition(":")
+    return "instance", display(instance, names), terminal
+
+
+def write_over_file(args, findings):
+    partial = args.over_file + ".partial"
+    try:
+        with open(partial, "w") as handle:
+            handle.write(OVER_FILE_HEADER)
+            for peak, name, share, driver, resistance, total, (kind, owner, terminal), (cure, keep) in findings:
+                cell = driver.split("/")[0]
+                handle.write(f"{name}\t{kind}\t{owner}\t{terminal}\t{cell}\t{peak * 100:.1f}\t{share * 100:.0f}\t"
+                             f"{cure}\t{keep:.3f}\n")
+        os.replace(partial, args.over_file)
+    except OSError as error:
+        raise Refusal(f"list {args.over_file} cannot be written: {error.strerror}")
+    print(f"coupling: {args.level} wrote {len(findings)} nets over the bound to {args.over_file}")
 
 
 def pin_key(pin):
@@ -536,7 +589,12 @@ def main():
     parser.add_argument("--rule-drivers", nargs="*", default=[], help="cell/pin of the drivers for the repeater "
                         "distance, which needs --def")
     parser.add_argument("--rule-length", type=float, default=0.0, help="repeater distance of the wire rule in um")
+    parser.add_argument("--over-file", help="file for the nets over the bound and their driver pins")
     args = parser.parse_args()
+
+    # Drop a list of an earlier run
+    if args.over_file and os.path.exists(args.over_file):
+        os.remove(args.over_file)
 
     try:
         drivers = {}

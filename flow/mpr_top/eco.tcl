@@ -1,5 +1,7 @@
 # Top ECO on the routed database
 
+source flow/common/coupling_repair.tcl
+source flow/common/eco_route.tcl
 set output_dir $::env(OUTPUT_DIR)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
@@ -15,6 +17,7 @@ foreach lib $::env(FAST_LIBS) {
 read_db $::env(DB_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Extract the routed wires
@@ -51,24 +54,26 @@ proc report_slack {label} {
 report_slack start
 
 # Decide whether anything needs repair
+# COUPLING_LIST holds the nets that the crosstalk check found over its bound on these wires.
+set coupling_nets [llength [read_coupling_list $::env(COUPLING_LIST)]]
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
-if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin} {
-  puts [format "eco: setup %.1f ps and hold %.1f ps meet margins of %s and %s ps, database unchanged" \
-    $setup_wns $hold_wns $setup_margin $hold_margin]
+if {$coupling_nets == 0 && $setup_wns >= $setup_margin && $hold_wns >= $hold_margin} {
+  puts [format "eco: setup %.1f ps and hold %.1f ps meet margins of %s and %s ps, no net over the crosstalk\
+    bound, database unchanged" $setup_wns $hold_wns $setup_margin $hold_margin]
   write_db $output_dir/5_route.odb
   exit
 }
-
-# Record the start state
-set start_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set start_masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# Repair on the extracted wires
+set start_masters [record_masters]
 remove_fillers
 global_route -start_incremental
+
+# Mend the nets over the crosstalk bound
+set spaced [space_nets [repair_coupling $::env(COUPLING_LIST) eco] eco]
+
+# Repair timing behind the new drivers
+set setup_wns [worst_slack -max]
+set hold_wns [worst_slack -min]
 if {$hold_wns < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {max(0, $setup_margin)}]
 }
@@ -76,51 +81,8 @@ if {$setup_wns < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
 
-# Find the new and resized cells
-set changed_nets [dict create]
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_masters $name]} {
-    if {[dict get $start_masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      continue
-    }
-    incr resized
-  } else {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-puts "eco: $added cells added, $resized resized, [dict size $changed_nets] nets to route again"
-
-# Legalize only the new and resized cells
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement
-
-# Route the touched nets again
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $output_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
+# Legalize and route the changes
+route_changes $start_masters $spaced M7 $output_dir/eco_drc.rpt $::env(FILL_CELLS) eco
 
 # Report the result on fresh wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

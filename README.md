@@ -109,16 +109,19 @@ Listed, not sign-off misses:
 The top's back end has an ECO stage between detailed routing and the final stage (`make eco-top`,
 flow/mpr_top/eco.tcl). It extracts the routed database, times it at SS and FF with the test controls
 freed and the partition scan inputs counted from their lockups' clock, and passes the database on
-unchanged when setup and hold meet ECO_SETUP_MARGIN_PS and ECO_HOLD_MARGIN_PS (0 by default). Otherwise
-it repairs hold and setup on the extracted wires, legalizes only the new and resized cells, routes the
-touched nets again and puts the fill back. To make a change, edit eco.tcl or set the margins and run
-`make final-top`, which redoes only the ECO and final stages. Sign the result off with
-`signoff run signoff/mpr_top_eco.toml`: it holds the top's own configuration and limits and a [frozen]
-table against the routed database the ECO started from (build/mpr_top/final/mpr_top_eco_start.odb),
-so that ports, pins, the outline, the registers and the clock tree must be unchanged. In this release
-the ECO stage changed nothing. A readiness run with ECO_HOLD_MARGIN_PS=12 on route 6088007934e1 added
-595 cells and resized 673, routed 2,288 nets again with no violation, and took FF hold from 9.3 to
-15.4 ps. signoff/mpr_top_eco.toml has been validated, not run.
+unchanged when setup and hold meet ECO_SETUP_MARGIN_PS and ECO_HOLD_MARGIN_PS (0 by default) and no net
+is over the crosstalk bound. Otherwise it gives the nets over the bound stronger drivers or wider
+spacing, repairs hold and setup on the extracted wires, legalizes only the new and resized cells, routes
+the touched nets again and puts the fill back. The partition has an ECO stage of its own for the
+crosstalk repair (`make eco-part`). *Crosstalk estimate*, section Repair, describes the repair and its
+rounds. To make a change, edit eco.tcl or set the margins and run `make final-top`, which redoes only
+the ECO and final stages. Sign the result off with `signoff run signoff/mpr_top_eco.toml`: it holds the
+top's own configuration and limits and a [frozen] table against the routed database the ECO started from
+(build/mpr_top/final/mpr_top_eco_start.odb), so that ports, pins, the outline, the registers and the
+clock tree must be unchanged. In this release the ECO stage changed nothing. A readiness run with
+ECO_HOLD_MARGIN_PS=12 on route 6088007934e1 added 595 cells and resized 673, routed 2,288 nets again
+with no violation, and took FF hold from 9.3 to 15.4 ps. signoff/mpr_top_eco.toml has been validated,
+not run.
 
 ## Tools
 
