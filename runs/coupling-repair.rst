@@ -2,7 +2,8 @@ Crosstalk repair
 ================
 
 With the layout tool's blanket noise cures off, the crosstalk estimate failed both routed levels of
-the integration tree (commit fc23d4d, partition final 169bd45a4c25, top final df2dab905636):
+the layout of commit 8ea4930 built with the router layer setting of commit f806e34 but without its
+write-queue fence (partition final 169bd45a4c25, top final df2dab905636):
 
 .. code-block:: text
 
@@ -31,7 +32,7 @@ settled by runs of the route stage's database:
   the net needs, and the driver takes the weakest cell that meets it.
 - Double spacing on the 137 port nets in the channels before the first global route raised the top's
   global route overflow from 189 to 215 tracks on the clock tree database b568211c9d3a (route
-  f9045615a3de at commit 958e0f6, against the same global route without the rule, which route
+  f9045615a3de, against the same global route without the rule, which route
   b9e7fde1e263 repeats). Four times the spacing raised it to 2,342 tracks, of which 2,071 on M4 in
   the channels, in a global route by hand on the same database. With double spacing, 26 nets stayed
   over the bound after four rounds (top ECO 56c25078ed12), 21 of them command-stream inputs.
@@ -58,7 +59,8 @@ Results
 -------
 
 The runs after the fix are partition final 1dec5fe1012f and top final d9926d7cc572, from
-``make final-top`` and ``make coupling-top coupling-part coupling-case`` at commit 604cbd0. The
+``make final-top`` and ``make coupling-top coupling-part coupling-case`` with the repair of commit
+5f667fa on the same base layout. The
 top's route and ECO stages are b9e7fde1e263 and ac1f4b525bc2.
 
 ==========================  ===================  ===================  ====================  ====================
