@@ -116,7 +116,7 @@ prerequisites-case:
 # Landing checks
 EARLY_JOBS = $(SIGNOFF_JOBS)
 CI_STEPS = prerequisites-case function-part function-top sim-part sim-top sim-shift sim-compare sim-compare-case ir-sum-case gpl-part gate-case equiv-part place-part \
-  check-floorplan-part check-floorplan-case early-part early-top
+  check-floorplan-part check-floorplan-case coupling-case early-part early-top
 
 .PHONY: ci-steps
 
@@ -173,7 +173,7 @@ pictures: final-part final-top
 SIGNOFF_STEPS = signoff-part signoff-top sim-compare-all sim-compare-case power-part-shift power-top-hit power-top-shift ir-sum ir-located flat-timing \
   abstract-timing vt-mix scan-chains scan-sim-part scan-sim-top reset-sim-part reset-sim-top check-floorplan-part \
   check-floorplan-top check-floorplan-top-case ir-sum-case ir-located-case flat-timing-case vt-mix-case scan-chains-case abstract-timing-case \
-  scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case
+  scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case coupling-top coupling-part
 
 .PHONY: signoff signoff-part signoff-top
 

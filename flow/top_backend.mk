@@ -21,7 +21,9 @@ TOP_ROUTE_KEY := $(call content-key,$(TOP_ROUTE_SCRIPTS),$(TOP_CTS_KEY))
 TOP_ROUTE_DIR := $(BUILD)/mpr_top/route/$(TOP_ROUTE_KEY)
 TOP_ECO_SCRIPTS = flow/mpr_top/eco.tcl flow/common/coupling_repair.tcl flow/common/eco_route.tcl \
   scripts/coupling_check.py scripts/coupling.mk
-ECO_HOLD_MARGIN_PS ?= 0
+# The sign-off read a shift hold of -0.1 fs at FF on a command input that the stage's own timing passed
+# with 2 ps, so the stage repairs hold to 5 ps.
+ECO_HOLD_MARGIN_PS ?= 5
 ECO_SETUP_MARGIN_PS ?= 0
 TOP_ECO_KEY := $(call content-key,$(TOP_ECO_SCRIPTS),$(TOP_ROUTE_KEY) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) \
   $(COUPLING_ECO_ROUNDS) $(COUPLING_SPACINGS) $(FLOW_DONT_USE))

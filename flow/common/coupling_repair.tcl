@@ -133,8 +133,8 @@ proc space_nets {names tag} {
 
 # proc repair_coupling: mend every listed net by a stronger driver or by spacing
 # A net that a stronger cell of its driver's family can bring under the bound gets the weakest such cell.
-# A net held by its wire alone, or driven by a port, a block or a cell whose family has no cell strong
-# enough, is returned to be spaced instead. Clock nets are left to the tree.
+# A net held by its wire alone, or driven by a port, a block, a kept cell or a cell whose family has no
+# cell strong enough, is returned to be spaced instead. Clock nets are left to the tree.
 proc repair_coupling {path tag} {
   set block [ord::get_db_block]
   set entries [read_coupling_list $path]
@@ -166,6 +166,8 @@ proc repair_coupling {path tag} {
         set reason "driven by a block"
       } elseif {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
         set reason "driven by a fixed cell"
+      } elseif {[$inst isDoNotTouch]} {
+        set reason "driven by a cell kept from repair"
       } else {
         set target [stronger_cell [$master getName] [dict get $entry holding]]
         if {$target ne ""} {

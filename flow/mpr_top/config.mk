@@ -38,6 +38,9 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/mpr_top/scan_stitch.tcl
 # The resize step repairs only slew and load, so setup is repaired in a hook after it.
 export POST_RESIZE_TCL = $(DESIGN_HOME)/flow/common/place_repair.tcl
+# The input ports' buffers are kept from timing repair, since a port left without its buffer fails the
+# sign-off's port check (s_cmd_tvalid lost its own in a setup repair after the tree).
+export KEEP_INPUT_BUFFERS = 1
 
 # Routing layers
 # M8 and M9 carry only the power mesh.
