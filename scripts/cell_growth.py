@@ -96,16 +96,24 @@ def check_databases(databases):
 
 
 # The partition's stage folders behind its final folder
+# A run without an ECO stage goes from the route to the final stage.
 def partition_chain(final_dir):
     final_dir = check_final(final_dir, "partition")
     build = final_dir.parent.parent
-    route = parent_folder(build / "route", f"{PART_RESULTS}/5_route.odb", final_dir / PART_RESULTS / "5_route.odb")
+    routed = final_dir / PART_RESULTS / "5_route.odb"
+    eco = parent_folder(build / "eco", "5_route.odb", routed, required=False)
+    if eco:
+        route = parent_folder(build / "route", f"{PART_RESULTS}/5_route.sdc", eco / "5_route.sdc")
+    else:
+        route = parent_folder(build / "route", f"{PART_RESULTS}/5_route.odb", routed)
     cts = parent_folder(build / "cts", f"{PART_RESULTS}/4_cts.odb", route / PART_RESULTS / "4_cts.odb")
     place = parent_folder(build / "place", f"{PART_RESULTS}/3_place.odb", cts / PART_RESULTS / "3_place.odb")
     gpl = parent_folder(build / "gpl", f"{PART_RESULTS}/3_3_place_gp.odb", place / PART_RESULTS / "3_3_place_gp.odb")
     floorplan = parent_folder(build / "floorplan", f"{PART_RESULTS}/2_floorplan.odb",
                               gpl / PART_RESULTS / "2_floorplan.odb")
-    return {"floorplan": floorplan, "gpl": gpl, "place": place, "cts": cts, "route": route, "final": final_dir}
+    folders = {"floorplan": floorplan, "gpl": gpl, "place": place, "cts": cts, "route": route, "eco": eco,
+               "final": final_dir}
+    return {name: folder for name, folder in folders.items() if folder}
 
 
 def dump_name(stage):

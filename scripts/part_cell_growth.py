@@ -36,6 +36,7 @@ PART_STAGES = [
     ("clock tree and repair", "cts", f"{PART_RESULTS}/4_cts.odb"),
     ("global route and repair", "route", f"{PART_RESULTS}/5_1_grt.odb"),
     ("detailed route", "route", f"{PART_RESULTS}/5_route.odb"),
+    ("ECO", "eco", "5_route.odb"),
     ("final", "final", f"{PART_RESULTS}/6_final.odb"),
 ]
 
@@ -44,7 +45,7 @@ PART_STAGES = [
 
 def part_chain(final_dir, out):
     folders = partition_chain(final_dir)
-    databases = [(name, folders[stage] / inside) for name, stage, inside in PART_STAGES]
+    databases = [(name, folders[stage] / inside) for name, stage, inside in PART_STAGES if stage in folders]
     check_databases(databases)
     chain = {"folders": {name: str(path) for name, path in folders.items()},
              "databases": [[name, str(path)] for name, path in databases]}
@@ -118,7 +119,7 @@ def report(work, doc, command, hold_margin, reference_file=None, release=None, s
     folders = {name: pathlib.Path(path) for name, path in chain["folders"].items()}
 
     # Count each stage and step
-    growth = Growth(work, chain, [name for name, _, _ in PART_STAGES])
+    growth = Growth(work, chain, [name for name, stage, _ in PART_STAGES if stage in folders])
     final, cells = growth.final, growth.cells
     placed = growth.designs["placement repair"].instances
 

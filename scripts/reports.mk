@@ -195,7 +195,7 @@ top-reports-case:
 	for file in $(abspath $(TOP_REPORT_FINAL_DIR))/$(TOP_RESULTS)/*; do \
 	  [ $$(basename $$file) = 6_final.odb ] || ln -s $$file $(REPORTS_CASE_FINAL)/$(TOP_RESULTS)/; done
 	mkdir -p $(REPORTS_PART_FINAL)/$(PART_RESULTS)
-	for stage in floorplan gpl place cts route; do \
+	for stage in floorplan gpl place cts route eco; do \
 	  [ ! -d $(REPORTS_PART_STAGES)/$$stage ] || ln -s $(REPORTS_PART_STAGES)/$$stage $(REPORTS_CASE_DIR)/mpr_part/; done
 	for file in $(abspath $(PART_REPORT_FINAL_DIR))/*; do [ -d $$file ] || ln -s $$file $(REPORTS_PART_FINAL)/; done
 	for file in $(abspath $(PART_REPORT_FINAL_DIR))/$(PART_RESULTS)/*; do \
