@@ -571,7 +571,7 @@ def read_congestion(path):
 
 
 # The router writes a congestion report only for a route that overflows, so a missing report counts as
-# none. The first route's total must still match the overflow that the route stage itself reported.
+# none. The total of the route that the stage reports as its own must still match that figure.
 def read_global_route(route_folder, design):
     route_reports = route_folder / f"reports/asap7/{design}/base"
     congestion = []
@@ -583,8 +583,17 @@ def read_global_route(route_folder, design):
         congestion.append((text,) + (read_congestion(path) if path.is_file() else ([], 0)))
     route_report = read_file(route_folder / "congestion.rpt")
     summary = re.search(r"^congestion: global route overflow (\d+) tracks", route_report, re.M)
-    if not summary or int(summary.group(1)) != congestion[0][2]:
-        fail(f"the router's first congestion report adds up to {congestion[0][2]} tracks, not the route's own figure")
+
+    # A stage that routes every net once more after the repairs reports that last route as its own
+    route_log = route_folder / f"logs/asap7/{design}/base/5_1_grt.log"
+    last_route = route_log.is_file() and "congestion_last.rpt" in route_log.read_text()
+    if last_route:
+        path = route_reports / "congestion_last.rpt"
+        congestion.append(("last whole route",) + (read_congestion(path) if path.is_file() else ([], 0)))
+    compared = congestion[-1] if last_route else congestion[0]
+    if not summary or int(summary.group(1)) != compared[2]:
+        fail(f"the router's {'last' if last_route else 'first'} congestion report adds up to {compared[2]} tracks, "
+             "not the route's own figure")
     fullest = re.search(r"^congestion: fullest tile (\d+)% \((\w+) at ([\d.]+) ([\d.]+) um\)", route_report, re.M)
     if not fullest:
         fail(f"{route_folder / 'congestion.rpt'} names no fullest tile")
