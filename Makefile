@@ -68,7 +68,9 @@ help:
 	@echo "make bumps-top       bump feed points of the top from its final DEF"
 	@echo "make ir-located      top drop with each partition's current at its own pins (ir-located-case: bad input)"
 	@echo "make ir-maps         drop maps of both levels and modes for the documents"
-	@echo "make top-reports     records of the top's cell growth and exceptions (top-reports-case: bad inputs)"
+	@echo "make top-reports     cell growth records of both levels and the top's exceptions (top-reports-case: bad inputs)"
+	@echo "make part-cell-growth"
+	@echo "                     the partition's cell growth record alone (top-cell-growth: the top's)"
 
 # Function checks
 function-part:

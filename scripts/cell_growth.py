@@ -9,6 +9,9 @@ import statistics
 import sys
 import textwrap
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "tools"))
+from layout_settings import cures_setting  # noqa: E402
+
 PARTITION = "mpr_part"
 PART_RESULTS = "results/asap7/mpr_part/base"
 SRAM = re.compile(r"^fakeram7_")
@@ -17,7 +20,8 @@ SPARE = re.compile(r"^spare_")
 # Steps that add cells, told apart by the names that the repairs and the project's hooks give them
 STEP_NAMES = [
     ("clock tree", re.compile(r"^(clkbuf_|clkload)|_trunk_\d+$|_clock_delay_\d+$|_stem_(root|leaf_buffer)$"
-                              r"|^(sram|bank)_clock_buffer_")),
+                              r"|^(sram|bank|input)_clock_buffer_")),
+    ("scan enable tree", re.compile(r"^scan_enable_(level\d+_\d+|root|inverter)$")),
     ("hold repair", re.compile(r"^hold\d+$")),
     ("padding", re.compile(r"_pad_\d+_\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$|^scan_(in|out)(_top)?_buffer_\d+$|^scan_en_buffer$")),
@@ -39,8 +43,19 @@ CELL_KINDS = [
 NOT_CELLS = ("tap", "fill", "block", "spare")
 
 # Buffer groups of the cause table, with their column headings
-BUFFER_GROUPS = [("timing-driven placement", "Placement"), ("slew repair after global route", "After route"),
-                 ("hold repair", "Hold"), ("clock tree", "Clock tree")]
+BUFFER_GROUPS = [("timing-driven placement", "Placement"), ("wire rule", "Wire rule"),
+                 ("slew repair after global route", "After route"), ("hold repair", "Hold"),
+                 ("clock tree", "Clock tree"), ("scan enable tree", "Enable tree")]
+
+# The wire rule and the repair after global route both run in the route stage and name their length
+# buffers alike, so a length buffer that first appears there is the wire rule's where the stage ran it.
+WIRE_RULE_STAGE = "global route and repair"
+WIRE_RULE_NAME = re.compile(r"^max_length\d+$")
+
+# Steps of the route stage as the records name them in prose
+ROUTE_STEP_TEXT = {"wire rule": "the wire rule",
+                   "slew, load and length repair": "the repair of slew, capacitance and fanout after global route",
+                   "hold repair": "hold repair", "setup repair": "setup repair"}
 
 
 def fail(text):
@@ -140,6 +155,7 @@ class Design:
         self.nets = {}
         self.pin_net = {}
         self.pins = {}
+        self.orients = {}
         self.driven = None
         path = pathlib.Path(path)
         if not path.is_file() or path.stat().st_size == 0:
@@ -148,7 +164,10 @@ class Design:
             for line in lines:
                 fields = line.rstrip("\n").split("\t")
                 if fields[0] == "I":
+                    if len(fields) < 9:
+                        fail(f"the dump {path} gives no orientation of {fields[1]}")
                     self.instances[fields[1]] = (fields[2], *map(float, fields[3:7]), fields[7] == "1")
+                    self.orients[fields[1]] = fields[8]
                 elif fields[0] == "P":
                     self.pins[fields[1]] = (float(fields[2]), float(fields[3]))
                 elif fields[0] == "N":
@@ -283,10 +302,8 @@ def step_group(stage, step):
         return "timing-driven placement"
     if stage == "global route and repair" and step == "slew, load and length repair":
         return "slew repair after global route"
-    if step == "hold repair":
-        return "hold repair"
-    if step == "clock tree":
-        return "clock tree"
+    if step in ("hold repair", "clock tree", "wire rule", "scan enable tree"):
+        return step
     return f"{step} ({stage})"
 
 
@@ -326,8 +343,9 @@ def root_label(design, net, leaves):
 # Growth by stage and step
 
 class Growth:
-    def __init__(self, work, chain, stage_order):
+    def __init__(self, work, chain, stage_order, wire_rule=False):
         say("reading the stage dumps")
+        self.wire_rule = wire_rule
         self.designs = {name: Design(work / f"{dump_name(name)}.tsv") for name, _ in chain["databases"]}
         self.final = self.designs["final"]
         if not self.final.nets:
@@ -348,11 +366,18 @@ class Growth:
             old, new = self.designs[before].instances, self.designs[name].instances
             for instance, value in new.items():
                 if instance not in old and instance_kind(instance, value[0]) not in NOT_CELLS:
-                    step = step_label(name, step_of(instance, value[0]))
+                    step = step_label(name, self.step(instance, value[0]))
                     self.added[(name, step)] += 1
                     self.kept[(name, step)] += instance in self.final.instances
             self.removed[name] = sum(1 for instance, value in old.items()
                                      if instance not in new and instance_kind(instance, value[0]) not in NOT_CELLS)
+
+    # The step that added an instance, told by its name and the stage where it first appears
+    def step(self, instance, master):
+        stage = self.first_stage.get(instance, "final")
+        if self.wire_rule and stage == WIRE_RULE_STAGE and WIRE_RULE_NAME.match(instance):
+            return "wire rule"
+        return step_of(instance, master)
 
     def buffers(self, name):
         return self.counts[name][1]["buffer"]
@@ -370,10 +395,11 @@ class Growth:
             upstream, downstream = final.input_net(instance), final.output_net(instance)
             if not BUFFER.match(value[0]) or is_spare(instance) or upstream is None or downstream is None:
                 continue
-            group = step_group(self.first_stage.get(instance, "final"), step_of(instance, value[0]))
+            step = self.step(instance, value[0])
+            group = step_group(self.first_stage.get(instance, "final"), step)
             root = final.logical_root(upstream)
             self.label(root, label_of_root)
-            cause = cause_of_buffer(final, instance, step_of(instance, value[0]), final.leaves(downstream), root)
+            cause = cause_of_buffer(final, instance, step, final.leaves(downstream), root)
             self.cause_of[instance] = cause
             self.causes[cause][group] += 1
             self.causes[cause]["total"] += 1
@@ -625,6 +651,85 @@ def replay_table(replay):
                    number(int(values[4]))] for name, values in replay.items()])
 
 
+# Fixes in the layout
+
+# The cures as the floorplan set them, which every later stage keeps
+def read_cures(floorplan_folder):
+    log = pathlib.Path(floorplan_folder) / "flow.log"
+    cures = cures_setting(read_file(log))
+    if cures is None:
+        fail(f"{log} does not say whether the cures of nets into and over blocks are on")
+    return cures
+
+
+# The wire rule's length and the cells that it added, or None for a route stage that did not run it
+def read_wire_rule(route_folder):
+    log = pathlib.Path(route_folder) / "grt.log"
+    text = read_file(log)
+    length = re.search(r"^wire_rule: repeaters at most ([\d.]+) um apart", text, re.M)
+    added = re.search(r"^wire_rule: (\d+) cells added", text, re.M)
+    if not length:
+        return None
+    if not added:
+        fail(f"{log} starts the wire rule but gives no count of its cells")
+    return float(length.group(1)), int(added.group(1))
+
+
+SCAN_REORDER = re.compile(r"^scan reorder: (\d+) chains, (\d+) links, (\d+) across leaves before and (\d+) after",
+                          re.M)
+
+
+# Chains, links, and links across leaves before and after the reorder, or None where the tree stage kept
+# the chains as placement stitched them
+def read_scan_reorder(cts_folder):
+    match = SCAN_REORDER.search(read_file(pathlib.Path(cts_folder) / "flow.log"))
+    return tuple(int(value) for value in match.groups()) if match else None
+
+
+# The built scan enable tree's cells in a design, and how many of them are kept from repair
+def enable_tree(design):
+    names = [name for name, value in design.instances.items() if step_of(name, value[0]) == "scan enable tree"]
+    return names, sum(1 for name in names if design.instances[name][5])
+
+
+# The paragraph on chains that the tree stage ordered by clock leaf
+def chain_note(reorder, links, crossings, leaves, hold_entry, level):
+    chains, _, before, after = reorder
+    text = (f"*Chains ordered by clock leaf (flow).* The tree stage ordered the {chains} chains by clock leaf, which "
+            f"took the links across leaves from {number(before)} to {number(after)} of {number(links)}.")
+    if crossings != after:
+        text += f" The routed {level} has {number(crossings)} such links."
+    if crossings > leaves:
+        text += (f" That is more than the {number(leaves)} leaf nets of the {level}'s flops, since a chain keeps its "
+                 "own flops and ends and visits every leaf that holds some of them.")
+    text += (f" {number(hold_entry['buffers'])} hold buffers remain at scan inputs, "
+             f"{number(hold_entry['skew alone'])} of them for skew alone.")
+    return [text, ""]
+
+
+def reference_figure(reference, *keys):
+    value = reference
+    for key in keys:
+        if not isinstance(value, dict) or key not in value:
+            return None
+        value = value[key]
+    return value
+
+
+# Each row gives the fix, its kind, the figure that shows it, this run's value and the reference's
+def fixes_table(rows, reference=None):
+    header = ["Fix", "Kind", "Figure", "Now"]
+    if reference:
+        header.append(f"In {reference['release']}")
+    body = []
+    for fix, kind, figure, value, earlier in rows:
+        row = [fix, kind, figure, number_or_blank(value)]
+        if reference:
+            row.append(number_or_blank(earlier))
+        body.append(row)
+    return table(header, body)
+
+
 # Figures kept for a later run
 
 def load_reference(path, level, final_folder):
@@ -677,6 +782,15 @@ def number(value):
     return f"{value:,}"
 
 
+def listing(items):
+    items = list(items)
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1] if items else ""
+
+
+def lead_text(value):
+    return f"{value:.0f} ps before" if value >= 0 else f"{-value:.0f} ps after"
+
+
 def number_or_blank(value):
     return "" if value is None else number(value) if isinstance(value, int) else f"{value:.0f}"
 
@@ -693,6 +807,6 @@ def reflow(lines, width=105):
     out = []
     for block in blocks:
         prose = not (block[0].startswith(("=", "..", " ")) or (len(block) > 1 and set(block[1]) <= set("=-")))
-        out += textwrap.wrap(" ".join(block), width) if prose else block
+        out += textwrap.wrap(" ".join(block), width, break_on_hyphens=False) if prose else block
         out.append("")
     return out

@@ -9,11 +9,12 @@ import re
 import statistics
 import sys
 
-from cell_growth import (NOT_CELLS, PART_RESULTS, Claims, Growth, add_record_arguments, check_databases, clean,
-                         fail, hold_rows, hold_summary, instance_kind, load_reference, merge_hold, number,
-                         number_or_blank, partition_chain, read_global_route, read_hold, read_replays, reflow,
-                         replay_table, root_label, save_figures, say, scan_links, spare_sentence, step_of,
-                         table, write_chain)
+from cell_growth import (NOT_CELLS, PART_RESULTS, ROUTE_STEP_TEXT, Claims, Growth, add_record_arguments,
+                         chain_note, check_databases, clean, enable_tree, fail, fixes_table, hold_rows, hold_summary,
+                         instance_kind, listing, load_reference, merge_hold, number, number_or_blank,
+                         partition_chain, read_cures, read_global_route, read_hold, read_replays, read_scan_reorder,
+                         read_wire_rule, reference_figure, reflow, replay_table, root_label, save_figures, say,
+                         scan_links, spare_sentence, step_of, table, write_chain)
 
 PLANNED_CELLS = 20000
 PARTITION_COPIES = 4
@@ -48,11 +49,13 @@ def part_chain(final_dir, out):
     databases = [(name, folders[stage] / inside) for name, stage, inside in PART_STAGES if stage in folders]
     check_databases(databases)
     chain = {"folders": {name: str(path) for name, path in folders.items()},
+             "cures": read_cures(folders["floorplan"]),
              "databases": [[name, str(path)] for name, path in databases]}
     cts = folders["cts"] / PART_RESULTS
     write_chain(chain, out, {"FINAL_DB": folders["final"] / PART_RESULTS / "6_final.odb",
                              "FINAL_SPEF": folders["final"] / "stage.spef",
                              "CTS_DB": cts / "4_cts.odb", "CTS_SDC": cts / "4_cts.sdc"})
+    say(f"cures of nets into and over blocks {chain['cures']}")
 
 
 # Causes of buffers
@@ -119,7 +122,12 @@ def report(work, doc, command, hold_margin, reference_file=None, release=None, s
     folders = {name: pathlib.Path(path) for name, path in chain["folders"].items()}
 
     # Count each stage and step
-    growth = Growth(work, chain, [name for name, stage, _ in PART_STAGES if stage in folders])
+    cures = chain.get("cures")
+    if cures not in ("on", "off"):
+        fail(f"{chain_file} does not say whether the cures are on, so rerun the chain step")
+    wire_rule = read_wire_rule(folders["route"])
+    growth = Growth(work, chain, [name for name, stage, _ in PART_STAGES if stage in folders],
+                    wire_rule=bool(wire_rule))
     final, cells = growth.final, growth.cells
     placed = growth.designs["placement repair"].instances
 
@@ -133,7 +141,7 @@ def report(work, doc, command, hold_margin, reference_file=None, release=None, s
     since_placement = collections.Counter()
     for instance, value in final.instances.items():
         if instance not in placed and instance_kind(instance, value[0]) not in NOT_CELLS:
-            since_placement[(step_of(instance, value[0]), growth.first_stage.get(instance, "final"))] += 1
+            since_placement[(growth.step(instance, value[0]), growth.first_stage.get(instance, "final"))] += 1
     gone = sum(1 for instance, value in placed.items() if instance not in final.instances
                and instance_kind(instance, value[0]) not in NOT_CELLS)
     part_growth = cells["final"] - cells["placement repair"]
@@ -157,6 +165,16 @@ def report(work, doc, command, hold_margin, reference_file=None, release=None, s
     fill_bits = len(fill_pins)
     fill_wire = (pin_side["wire"] + bank_side["wire"]) / fill_bits
 
+    # Place the fill pin group on the spine edge, which holds every port
+    fill_points = [final.pins[f"port:fill_data[{bit}]"] for bit in fill_pins]
+    axis = 1 if (max(p[1] for p in fill_points) - min(p[1] for p in fill_points)
+                 >= max(p[0] for p in fill_points) - min(p[0] for p in fill_points)) else 0
+    edge = [point[axis] for pin, point in final.pins.items() if pin.startswith("port:")]
+    edge_low, edge_high = min(edge), max(edge)
+    group_low, group_high = min(p[axis] for p in fill_points), max(p[axis] for p in fill_points)
+    group_centre = (group_low + group_high) / 2
+    fill_at_end = min(group_centre - edge_low, edge_high - group_centre) < (edge_high - edge_low) / 3
+
     # Read the hold paths of both corners
     hold = merge_hold([read_hold(work / f"hold_{corner}.tsv", hold_margin, hold_kind) for corner in ("fast", "slow")])
     hold_table, hold_skews = hold_summary(hold)
@@ -167,6 +185,14 @@ def report(work, doc, command, hold_margin, reference_file=None, release=None, s
     # Follow the scan chains from flop to flop
     links, crossings, leaves = scan_links(final, "partition")
 
+    # Find the fixes that the layout has
+    reorder = read_scan_reorder(folders["cts"])
+    tree_cells, tree_kept = enable_tree(final)
+    input_buffers = [name for name in final.instances if re.match(r"^input_clock_buffer_\d+$", name)]
+    bank_skew = statistics.median(hold_skews["bank SRAM inputs"]) if hold_skews["bank SRAM inputs"] else 0.0
+    banks_early = bool(hold_skews["bank SRAM inputs"]) and bank_skew < 0
+    wire_cells = [name for name, value in final.instances.items() if growth.step(name, value[0]) == "wire rule"]
+
     # Estimate each proposal on the buffers that the ones before it leave
     claim = Claims()
 
@@ -176,27 +202,48 @@ def report(work, doc, command, hold_margin, reference_file=None, release=None, s
     enable_cells = [name for name, cause in growth.cause_of.items() if cause == "scan enable"]
     enable_roots = {final.logical_root(final.input_net(name)) for name in enable_cells}
     enable_pins = max((len(final.leaves(root)) for root in enable_roots), default=0)
-    enable_tree = round(enable_pins / ENABLE_LEAF_PINS * (1 + ENABLE_TRUNK_SHARE))
+    enable_estimate = round(enable_pins / ENABLE_LEAF_PINS * (1 + ENABLE_TRUNK_SHARE))
     chain_share = 1 - len(leaves) / crossings if crossings else 0.0
-    bank_skew = statistics.median(hold_skews["bank SRAM inputs"]) if hold_skews["bank SRAM inputs"] else 0.0
-    proposals = [
-        ["chains ordered by clock leaf", "flow", claim(hold_cells(["scan chain (SI)"]), chain_share)],
-        ["banks clocked earlier", "clock tree", claim(hold_cells(["bank SRAM inputs"], bank_limit))],
-        ["input registers on an early leaf", "clock tree", claim(hold_cells(INPUT_KINDS, PORT_EARLY_PS))],
-        ["built scan enable tree", "flow",
-         claim(enable_cells, 1 - enable_tree / max(1, len(set(enable_cells) - claim.claimed)))],
-    ]
+    proposals = []
+    if not reorder:
+        proposals.append(["chains ordered by clock leaf", "flow", claim(hold_cells(["scan chain (SI)"]), chain_share)])
+    if not banks_early:
+        proposals.append(["banks clocked earlier", "clock tree", claim(hold_cells(["bank SRAM inputs"], bank_limit))])
+    if not input_buffers:
+        proposals.append(["input registers on an early leaf", "clock tree",
+                          claim(hold_cells(INPUT_KINDS, PORT_EARLY_PS))])
+    if not tree_cells:
+        proposals.append(["built scan enable tree", "flow",
+                          claim(enable_cells, 1 - enable_estimate / max(1, len(set(enable_cells) - claim.claimed)))])
     total_saving = sum(entry[2] for entry in proposals)
 
     # Read the global route and the replays
     congestion, route_report, fullest = read_global_route(folders["route"], "mpr_part")
     replay = read_replays(work)
     routed_repair = since_placement[("slew, load and length repair", "global route and repair")]
+    route_stage = "global route and repair"
+    route_growth = cells[route_stage] - cells["clock tree and repair"]
+    route_steps = [(step, count) for (stage, step), count in sorted(growth.added.items(), key=lambda item: -item[1])
+                   if stage == route_stage and count]
+
+    # Measure each fix, built or not, so that a later run can print these beside its own
+    causes = growth.causes
+    input_hold = sum(hold_table[kind]["buffers"] for kind in INPUT_KINDS)
+    measures = {
+        "cells added by the route stage": route_growth,
+        "wire rule cells": len(wire_cells),
+        "wire per fill bit in the partition (um)": round(fill_wire, 1),
+        "scan chain buffers": causes["scan chain"]["total"],
+        "scan enable buffers": causes["scan enable"]["total"],
+        "hold buffers at bank inputs": hold_table["bank SRAM inputs"]["buffers"],
+        "hold buffers after input pins": input_hold,
+        "spare cells": growth.spares("final"),
+    }
 
     # Keep the figures that a later run prints beside its own
     figures = growth.figures(folders["final"])
     figures.update({"placed": cells["placement repair"], "routed": cells["final"],
-                    "wire per fill bit": round(fill_wire, 1)})
+                    "wire per fill bit": round(fill_wire, 1), "fixes": measures})
     (work / "figures.json").write_text(json.dumps(figures, indent=1) + "\n")
     if release:
         save_figures(save, "part", release, figures)
@@ -238,8 +285,10 @@ def report(work, doc, command, hold_margin, reference_file=None, release=None, s
               f"{number(part_buffers)} of them buffers. By the step and stage that added the cells that it still "
               "holds:", ""]
     lines += table(["Step", "Cells"] + [stage.capitalize() for stage in later], rows)
-    lines += [f"Hold repair accounts for {number(steps['hold repair'])} of them, and the repair of slew, "
-              f"capacitance and length after global route for {number(routed_repair)}.", ""]
+    lines += [f"Hold repair accounts for {number(steps['hold repair'])} of them"
+              + (f", the wire rule for {number(steps['wire rule'])}," if wire_rule else "")
+              + " and the repair of slew, capacitance and length after global route for "
+              f"{number(routed_repair)}.", ""]
 
     # Causes
     lines += ["Buffers by cause", "----------------", "",
@@ -297,34 +346,130 @@ def report(work, doc, command, hold_margin, reference_file=None, release=None, s
     lines += [f"The cures account for {number(on - off)} cells of the partition's growth in the replay.", ""]
 
     # Causes and fixes
-    input_hold = sum(hold_table[kind]["buffers"] for kind in INPUT_KINDS)
-    lines += ["Causes and proposed fixes", "-------------------------", "",
-              "None of these fixes has been made in the flow. Each saving is estimated on the buffers that the fixes "
-              "before it leave, so the savings add up.", "",
-              f"*Scan chains stitched by location alone (flow).* {number(crossings)} of {number(links)} chain links "
-              "join flops on different clock leaves or gates, and "
-              f"{number(hold_table['scan chain (SI)']['skew alone'])} scan inputs take hold buffers for that skew "
-              "alone. Order each chain by clock leaf within its band, so that a chain leaves each of the "
-              f"{number(len(leaves))} leaves once.", "",
-              f"*Bank hold (clock tree).* {number(hold_table['bank SRAM inputs']['buffers'])} hold buffers sit in "
-              f"front of the bank inputs, whose hold time is {bank_limit:.0f} ps, and the banks are clocked a median "
-              f"{bank_skew:.0f} ps after the registers that write them. Feed each bank's clock buffer about "
-              f"{bank_limit:.0f} ps earlier, from higher in the register tree. That much setup slack moves from the "
-              "bank inputs' paths to the read path.", "",
-              f"*Input port hold (clock tree).* {number(input_hold)} hold buffers follow input pins, "
-              f"{number(hold_table['fill inputs to registers']['buffers'])} of them fill pins. Clock the input "
-              f"registers from a leaf up to {PORT_EARLY_PS:g} ps before the mean, within sign-off's port skew.", "",
-              f"*Scan enable buffered as data (flow).* {number(len(enable_cells))} buffers drive "
-              f"{number(enable_pins)} scan enable pins, which are static in every mode. A built tree of about "
-              f"{enable_tree} BUFx16, kept from repair, serves them.", ""]
-    lines += table(["Proposed fix", "Kind", "Saving (cells)"],
-                   [[fix, kind, number(saving)] for fix, kind, saving in proposals])
-    lines += ["Before and after the proposed fixes, as estimated:", ""]
-    lines += table(["Count", "Now", "Estimated after"], [
-        ["routed partition", number(cells["final"]), number(cells["final"] - total_saving)],
-        ["buffers of the routed partition", number(buffer_total), number(buffer_total - total_saving)],
-        [f"{PARTITION_COPIES} copies", number(PARTITION_COPIES * cells["final"]),
-         number(PARTITION_COPIES * (cells["final"] - total_saving))]])
+    fallbacks = {"cells added by the route stage": ("cells by stage", route_stage, "clock tree and repair"),
+                 "wire per fill bit in the partition (um)": ("wire per fill bit",),
+                 "scan chain buffers": ("buffers by cause", "scan chain"),
+                 "scan enable buffers": ("buffers by cause", "scan enable")}
+
+    def earlier(figure):
+        if not reference:
+            return None
+        value = reference_figure(reference, "fixes", figure)
+        keys = fallbacks.get(figure)
+        if value is None and keys and keys[0] == "cells by stage":
+            later_stage, earlier_stage = (reference_figure(reference, keys[0], key) for key in keys[1:])
+            value = later_stage - earlier_stage if later_stage is not None and earlier_stage is not None else None
+        elif value is None and keys:
+            value = reference_figure(reference, *keys)
+        return value
+
+    def row(fix, kind, figure):
+        return [fix, kind, figure, measures[figure], earlier(figure)]
+
+    built, notes = [], []
+    if cures == "off":
+        built.append(row("cures off", "setting", "cells added by the route stage"))
+        steps_text = listing([f"{number(count)} by {ROUTE_STEP_TEXT.get(step, step)}" for step, count in route_steps])
+        removed = growth.removed[route_stage]
+        notes += ["*Cures off (setting).* The layout tool's cures of nets into and over blocks are off from the "
+                  "floorplan on, so the repairs work to the sign-off's slew, capacitance and fanout limits. The route "
+                  f"stage added {number(route_growth)} cells" + (f", {steps_text}" if steps_text else "")
+                  + (f", less {number(removed)} taken out" if removed else "") + ". The replay above gives the cells "
+                  "that the cures would add to the repair after global route.", ""]
+    if wire_rule:
+        built.append(row(f"wire rule of {wire_rule[0]:g} um", "flow", "wire rule cells"))
+        still = "all" if len(wire_cells) == wire_rule[1] else number(len(wire_cells))
+        shares = sorted(((entry["wire rule"], cause) for cause, entry in causes.items() if entry["wire rule"]),
+                        reverse=True)[:3]
+        notes += [f"*Wire rule (flow).* Before the first global route no wire runs more than {wire_rule[0]:g} um "
+                  f"between repeaters, which added {number(wire_rule[1])} cells, {still} of them "
+                  "still in the routed partition. The rule stands in for the cures as the guard against crosstalk, "
+                  "and its length comes from the bound of the crosstalk estimate, so these buffers stay until that "
+                  "bound allows longer wires."
+                  + (" The largest shares go to the "
+                     + listing([f"{cause} ({number(count)})" for count, cause in shares]) + "." if shares else ""), ""]
+    if fill_at_end:
+        built.append(row("fill pins at one end of the spine edge", "floorplan",
+                         "wire per fill bit in the partition (um)"))
+        notes += [f"*Fill pins at one end of the spine edge (floorplan).* The fill pins lie from {group_low:.0f} to "
+                  f"{group_high:.0f} um along the spine edge, whose ports span {edge_low:.0f} to {edge_high:.0f} um, "
+                  "so that the top can bring the fill bus in at the channel end. Each bit then runs "
+                  f"{fill_wire:.0f} um in the partition from its pin to its bank"
+                  + (f", against {earlier('wire per fill bit in the partition (um)'):.0f} um in "
+                     f"{reference['release']}" if earlier("wire per fill bit in the partition (um)") else "")
+                  + f", and takes {(pin_side['buffers'] + bank_side['buffers']) / fill_bits:.1f} buffers.", ""]
+    if reorder:
+        built.append(row("chains ordered by clock leaf", "flow", "scan chain buffers"))
+        notes += chain_note(reorder, links, crossings, len(leaves), hold_table["scan chain (SI)"], "partition")
+    if tree_cells:
+        built.append(row("built scan enable tree", "flow", "scan enable buffers"))
+        kept = "all" if tree_kept == len(tree_cells) else f"{number(tree_kept)} of them"
+        notes += [f"*Built scan enable tree (flow).* A tree of {number(len(tree_cells))} cells, {kept} kept from "
+                  f"repair, drives the {number(enable_pins)} scan enable pins, and {number(len(enable_cells))} "
+                  "buffers carry scan enable in the routed partition.", ""]
+    if banks_early:
+        built.append(row("banks clocked early", "clock tree", "hold buffers at bank inputs"))
+        notes += [f"*Banks clocked early (clock tree).* The banks are clocked a median {-bank_skew:.0f} ps before "
+                  f"the registers that write them, and {number(hold_table['bank SRAM inputs']['buffers'])} hold "
+                  "buffers remain in front of the bank inputs.", ""]
+    if input_buffers:
+        built.append(row("input registers on early leaves", "clock tree", "hold buffers after input pins"))
+        notes += [f"*Input registers on early leaves (clock tree).* {number(len(input_buffers))} clock buffers of "
+                  f"their own feed the input registers, and {number(input_hold)} hold buffers still follow input "
+                  "pins.", ""]
+    if growth.spares("final"):
+        built.append(row("spare cells counted apart", "flow", "spare cells"))
+        notes += [f"*Spare cells (flow).* The routed partition holds {number(growth.spares('final'))} spare cells "
+                  "and their ties, named spare_*, which no other figure here counts.", ""]
+
+    lines += ["Causes and fixes", "----------------", ""]
+    if built:
+        lines += ["The layout has these fixes, each shown by a figure of this run"
+                  + (f" beside the same figure of {reference['release']} where the reference figures keep it"
+                     if reference else "") + ":", ""]
+        lines += fixes_table(built, reference)
+    else:
+        lines += ["The layout has none of the fixes that this record looks for.", ""]
+    lines += notes
+
+    # Fixes that the layout lacks
+    if proposals:
+        lines += ["The fixes below are not in this layout. Each saving is estimated on the buffers that the fixes "
+                  "before it leave, so the savings add up.", ""]
+    if cures == "on":
+        lines += ["*Cures on (setting).* The layout tool's cures of nets into and over blocks are on. The replay "
+                  f"above gives the cells that they add to the repair after global route, {number(on - off)} in "
+                  "this run.", ""]
+    if not reorder:
+        lines += [f"*Scan chains stitched by location alone (flow).* {number(crossings)} of {number(links)} chain "
+                  "links join flops on different clock leaves or gates, and "
+                  f"{number(hold_table['scan chain (SI)']['skew alone'])} scan inputs take hold buffers for that skew "
+                  "alone. Order each chain by clock leaf within its band, so that a chain leaves each of the "
+                  f"{number(len(leaves))} leaves once.", ""]
+    if not banks_early:
+        lines += [f"*Bank hold (clock tree).* {number(hold_table['bank SRAM inputs']['buffers'])} hold buffers sit in "
+                  f"front of the bank inputs, whose hold time is {bank_limit:.0f} ps, and the banks are clocked a "
+                  f"median {bank_skew:.0f} ps after the registers that write them. Feed each bank's clock buffer "
+                  f"about {bank_limit:.0f} ps earlier, from higher in the register tree. That much setup slack moves "
+                  "from the bank inputs' paths to the read path.", ""]
+    if not input_buffers:
+        lines += [f"*Input port hold (clock tree).* {number(input_hold)} hold buffers follow input pins, "
+                  f"{number(hold_table['fill inputs to registers']['buffers'])} of them fill pins. Clock the input "
+                  f"registers from a leaf up to {PORT_EARLY_PS:g} ps before the mean, within sign-off's port skew.",
+                  ""]
+    if not tree_cells:
+        lines += [f"*Scan enable buffered as data (flow).* {number(len(enable_cells))} buffers drive "
+                  f"{number(enable_pins)} scan enable pins, which are static in every mode. A built tree of about "
+                  f"{enable_estimate} BUFx16, kept from repair, serves them.", ""]
+    if proposals:
+        lines += table(["Proposed fix", "Kind", "Saving (cells)"],
+                       [[fix, kind, number(saving)] for fix, kind, saving in proposals])
+        lines += ["Before and after the proposed fixes, as estimated:", ""]
+        lines += table(["Count", "Now", "Estimated after"], [
+            ["routed partition", number(cells["final"]), number(cells["final"] - total_saving)],
+            ["buffers of the routed partition", number(buffer_total), number(buffer_total - total_saving)],
+            [f"{PARTITION_COPIES} copies", number(PARTITION_COPIES * cells["final"]),
+             number(PARTITION_COPIES * (cells["final"] - total_saving))]])
 
     # Engine
     lines += ["Cells of the partition", "----------------------", "",
@@ -348,12 +493,25 @@ def report(work, doc, command, hold_margin, reference_file=None, release=None, s
 
     # Limits of the record
     lines += ["Not checked", "-----------", "",
-              "The savings are estimates from this run's databases, and none has been built. The chain and scan "
-              "enable savings scale the present buffers by leaf crossings and pin count, and moving the bank and "
-              "input register clocks was not timed for setup. The hold paths were timed in the functional mode "
-              "only. The replay repeats the global route and the repair of slew, capacitance and fanout, not the "
-              "timing repair that follows them in the route stage, so it gives no count of the hold buffers that "
-              "the cures cost.", ""]
+              "The figures of the fixes that the layout has are measured on it. Whether the cures are on is read from "
+              "the floorplan's log, where the setting is made for every later stage, and not from each stage "
+              "database. Length buffers that first appear in the route stage are charged to the wire rule where the "
+              "stage ran it, because the repair after global route names its buffers alike. The hold paths were "
+              "timed in the functional mode only. The replay repeats the global route and the repair of slew, "
+              "capacitance and fanout, not the timing repair that follows them in the route stage, so it gives no "
+              "count of the hold buffers that the cures cost.", ""]
+    if proposals:
+        scaled = [name for fix, name in (("chains ordered by clock leaf", "chain"), ("built scan enable tree",
+                                                                                      "scan enable"))
+                  if any(entry[0] == fix for entry in proposals)]
+        moved = [name for fix, name in (("banks clocked earlier", "bank"),
+                                        ("input registers on an early leaf", "input register"))
+                 if any(entry[0] == fix for entry in proposals)]
+        lines += ["The savings of the proposed fixes are estimates from this run's databases, and none has been "
+                  "built."
+                  + (f" The {listing(scaled)} {'saving scales' if len(scaled) == 1 else 'savings scale'} the present "
+                     "buffers by leaf crossings or pin count." if scaled else "")
+                  + (f" Moving the {listing(moved)} clocks was not timed for setup." if moved else ""), ""]
     pathlib.Path(doc).write_text("\n".join(reflow(lines)))
     say(f"PASS, {doc} written")
 

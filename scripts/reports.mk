@@ -147,9 +147,10 @@ top-exceptions:
 # Bad inputs that the records must refuse
 # The first cases are the reported final folders with their databases taken out, which every record must
 # name. Another reads functional constraints that name a missing port, which the exception count must
-# refuse rather than count as covering nothing. The last asks the partition's record to keep its figures
+# refuse rather than count as covering nothing. Another asks the partition's record to keep its figures
 # under another release in a copy of the reference figures, which it must refuse rather than mix two
-# releases in one file. No case may leave a record behind.
+# releases in one file. The last gives the partition's record a floorplan log without the layout tool's
+# settings line, from which it must not guess whether the cures were on. No case may leave a record behind.
 REPORTS_CASE_DIR = $(BUILD)/tests/top_reports
 REPORTS_CASE_FINAL = $(REPORTS_CASE_DIR)/mpr_top/final/spoiled
 REPORTS_STAGES = $(abspath $(dir $(TOP_REPORT_FINAL_DIR))..)
@@ -168,6 +169,10 @@ REPORTS_RELEASE_CASE = part-cell-growth PART_GROWTH_DIR=$(REPORTS_CASE_DIR)/part
   PART_GROWTH_DOC=$(REPORTS_CASE_DIR)/part_growth.rst GROWTH_REFERENCE=$(REPORTS_CASE_DIR)/figures.json \
   GROWTH_RELEASE=other
 REPORTS_RELEASE_FINDING = ^growth: FAIL, .*figures.json holds the figures of .*, not other
+REPORTS_SETTINGS_PART = $(REPORTS_CASE_DIR)/settings/mpr_part
+REPORTS_SETTINGS_CASE = part-cell-growth PART_REPORT_FINAL_DIR=$(REPORTS_SETTINGS_PART)/final/$(notdir $(PART_REPORT_FINAL_DIR)) \
+  PART_GROWTH_DIR=$(REPORTS_CASE_DIR)/part_growth PART_GROWTH_DOC=$(REPORTS_CASE_DIR)/part_growth.rst
+REPORTS_SETTINGS_FINDING = ^growth: FAIL, .*settings/mpr_part/floorplan/.*flow.log does not say whether the cures
 REPORTS_EXCEPTIONS_CASE = top-exceptions TOP_REPORT_FINAL_DIR=$(REPORTS_CASE_FINAL) \
   EXCEPTIONS_DIR=$(REPORTS_CASE_DIR)/exceptions EXCEPTIONS_DOC=$(REPORTS_CASE_DIR)/exceptions.rst
 REPORTS_EXCEPTIONS_FINDING = ^cover: FAIL, func input .*6_final.odb is missing
@@ -201,9 +206,17 @@ top-reports-case:
 	for file in $(abspath $(PART_REPORT_FINAL_DIR))/$(PART_RESULTS)/*; do \
 	  [ $$(basename $$file) = 6_final.odb ] || ln -s $$file $(REPORTS_PART_FINAL)/$(PART_RESULTS)/; done
 	cp $(GROWTH_REFERENCE) $(REPORTS_CASE_DIR)/figures.json
+	mkdir -p $(REPORTS_SETTINGS_PART)/final
+	for stage in gpl place cts route eco; do ln -s $(REPORTS_PART_STAGES)/$$stage $(REPORTS_SETTINGS_PART)/; done
+	ln -s $(abspath $(PART_REPORT_FINAL_DIR)) $(REPORTS_SETTINGS_PART)/final/
+	for folder in $(REPORTS_PART_STAGES)/floorplan/*/; do \
+	  copy=$(REPORTS_SETTINGS_PART)/floorplan/$$(basename $$folder); mkdir -p $$copy; \
+	  for file in $$folder*; do [ $$(basename $$file) = flow.log ] || ln -s $$file $$copy/; done; \
+	  grep -v '^layout-settings:' $$folder/flow.log > $$copy/flow.log || true; done
 	$(call reports-case-run,growth_missing_database,$(REPORTS_GROWTH_CASE),$(REPORTS_GROWTH_FINDING))
 	$(call reports-case-run,part_growth_missing_database,$(REPORTS_PART_GROWTH_CASE),$(REPORTS_PART_GROWTH_FINDING))
 	$(call reports-case-run,exceptions_missing_database,$(REPORTS_EXCEPTIONS_CASE),$(REPORTS_EXCEPTIONS_FINDING))
 	$(call reports-case-run,exceptions_missing_port,$(REPORTS_PORT_CASE),$(REPORTS_PORT_FINDING))
 	$(call reports-case-run,growth_other_release,$(REPORTS_RELEASE_CASE),$(REPORTS_RELEASE_FINDING))
+	$(call reports-case-run,growth_missing_settings,$(REPORTS_SETTINGS_CASE),$(REPORTS_SETTINGS_FINDING))
 	@echo "top-reports-case: PASS, the records refused every case"

@@ -19,14 +19,14 @@ proc microns {value} {
 }
 
 # Write the instances
-# Each line gives the name, master, box and whether the instance is kept from repair.
+# Each line gives the name, master, box, whether the instance is kept from repair and its orientation.
 set out [open $::env(OUT_FILE) w]
 set blocks {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set master [$inst getMaster]
   puts $out [join [list I [$inst getName] [$master getName] [microns [$box xMin]] [microns [$box yMin]] \
-    [microns [$box xMax]] [microns [$box yMax]] [$inst isDoNotTouch]] \t]
+    [microns [$box xMax]] [microns [$box yMax]] [$inst isDoNotTouch] [$inst getOrient]] \t]
   if {[$master isBlock]} {
     lappend blocks [list [$master getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
