@@ -279,17 +279,20 @@ Results
 -------
 
 The figures come from ``make coupling-top`` and ``make coupling-part`` on the routed levels of
-release 1.0.1 (tag v1.0.1, commit ba0baef), built from a clean checkout. The top was read with the
-partition's fast layout view of the same build.
+release 1.0.1 (tag v1.0.1, commit ba0baef) and of release 1.1, each built from a clean checkout. The
+top was read with the partition's fast view of the same build.
 
 ===============================  =========  ============  ==========================  ======  ==========
 Build                            Level      Nets checked  Worst net (driver)          Glitch  Over 27%
 ===============================  =========  ============  ==========================  ======  ==========
 1.0.1, final a4f4d29cd5fd        top        47,326        net18780 (BUFx2 RVT)        43.9%   262
 1.0.1, final a5d7d33bbb4f        partition  26,944        _12731_ (INVx1 RVT)         42.5%   39
+1.1, final f0148fdd180b          top        34,935        net5189 (INVx2 RVT)         27.0%   0
+1.1, final 2f8bffcaabb9          partition  24,180        _12743_ (INVx1 RVT)         26.8%   0
 ===============================  =========  ============  ==========================  ======  ==========
 
-Both levels of release 1.0.1 fail the estimate. At the top, 72 of the 262 nets over the bound are
+Both levels of release 1.1 meet the bound after the ECO stages' repair, and both levels of release
+1.0.1 fail it. At the top, 72 of the 262 nets over the bound are
 driven by BUFx2 RVT and 56 by BUFx3 RVT. The worst nets are buffered runs whose two largest neighbours
 take 61% to 71% of their capacitance. In the partition the nets over the bound include fill bus inputs
 (``fill_brick[13]``, ``fill_data[216]``), whose drivers at the pins are taken as BUFx4.

@@ -188,9 +188,12 @@ First review
        The top's partition power grid takes all four orientations.
      - Floorplan check (fill pins in the south half of the partition edge, partition orientation
        by quadrant, every copy's fill data pins in its half nearest the centre line), partition
-       back end and the top's global route. Open: the rebuilt partition meets setup and hold at
-       SS and FF with no routing violation, and the check passes on it and fails on release
-       1.0.1's placed partition and top. The top is not yet routed or signed off with the change.
+       back end and the top's global route. Open: both levels are signed off with the change in
+       release 1.1 (partition final 2f8bffcaabb9, top final f0148fdd180b), the check passes on them
+       and refuses release 1.0.1's placed partition and a top with u_part2 back at R0, and each fill
+       bit's routed wire at the top is 210 um against 327 um (*Top cell growth*, section Causes and
+       fixes). The top's last global route still ends 3 tracks over (*Top global route in release
+       1.1*).
 
 Second review
 -------------

@@ -1,6 +1,127 @@
 Oise-MPR release notes
 ======================
 
+Release 1.1
+-----------
+
+Release 1.1 of the Oise-MPR engine is the design at commit 78bdc52. The release run built both levels
+from a clean checkout of that commit with an empty build folder and ran ``make signoff
+SIGNOFF_ARGS=--record`` once: both levels ended SIGNOFF PASS and every check of the project's own
+passed. An earlier run of the same layouts at commit 154beca failed only top-reports-case, whose
+partition case did not follow the partition's new ECO stage; commit 78bdc52 mended the case. The
+layouts are partition final stage 2f8bffcaabb9 and top final stage f0148fdd180b. Later commits change
+the cell-growth generators, documents and run records, and the records were regenerated from the
+release layouts. The RTL is unchanged and the testbench is locked.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Effect
+   * - The top's placement, tree and repair read the partition's hand-off views, and the layout
+       tool's blanket noise cures are off at both levels
+     - the routed top holds 33,519 cells and 5,544 buffers (45,910 and 19,269 in 1.0.1), the
+       partition 22,766 cells and 3,799 buffers (25,544 and 5,603)
+   * - Crosstalk rule: a bound of 27% of the supply on each net's estimated glitch, derived from the
+       receivers' simulated noise margins, a 55 um wire rule before global route, and a repair of the
+       nets over the bound in an ECO stage at each level (*Crosstalk estimate*)
+     - ``make coupling-top coupling-part`` find no net over the bound (262 and 39 nets on release
+       1.0.1's levels)
+   * - Fill pins at the channel end of the partition's spine edge, south partitions at MX and R180
+       (design review R17)
+     - each fill bit's routed wire at the top is 210 um (327 um)
+   * - South SRAM's write queue fenced above the SRAM stack, M5 to M7 keep back 10% of their tracks,
+       and a last whole global route after the repairs
+     - the top's last global route ends 3 tracks over, on three M3 edges with free tracks, from 450
+       without these changes (runs/top-routing.rst); the partition's has none
+   * - Scan chains ordered by clock leaf after the tree, and scan enable driven by a tree kept from
+       repair
+     - links across leaves fell from 4,314 to 733 of 5,663 in the partition and from 3,509 to 923 of
+       7,592 at the top; scan enable settles 727 ps after it changes at SS, against the 2.0 ns that
+       the test protocol leaves (doc/scan_chains.rst)
+   * - Staging SRAMs clocked about 50 ps before their writers, input registers from early leaves
+     - staging SRAM input buffers 598 (2,298); skew across the hierarchy 70.0 ps (53.3)
+   * - Spare cells at both levels (250 and 360, with their ties), counted apart
+     - a later functional fix can change metal only (doc/integration.rst)
+   * - Input port buffers kept from timing repair, ECO hold repair to 5 ps
+     - every top input meets a buffer; hold at FF +12.1 ps (+12.2)
+
+Release 1.1 beside release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.1
+     - 1.0.1
+   * - Partition cells placed, routed
+     - 19,811, 22,766
+     - 20,155, 25,544
+   * - Top cells placed, routed
+     - 29,608, 33,519
+     - 31,493, 45,910
+   * - Engine cells placed, routed
+     - 108,852, 124,583
+     - 112,113, 148,086
+   * - Spare cells, partition and top
+     - 250 and 360, with 50 and 72 ties
+     - none
+   * - Power, partition func and shift
+     - 31.33, 12.59 mW
+     - 31.29, 12.71 mW
+   * - Power, top's own func, all-hit and shift
+     - 165.20, 142.36, 62.19 mW
+     - 168.36, 142.28, 63.67 mW
+   * - IR sum func, VDD and VSS
+     - 2.43%, 2.23%
+     - 2.10%, 1.98%
+   * - IR with located partition current, func, VDD and VSS
+     - 2.43%, 2.57%
+     - 2.44%, 2.45%
+   * - Setup margin at SS apart from the lockups, top's flop and SRAM inputs and partition pins, with
+       the views
+     - 45.8, 104.9 ps
+     - 55.6, 87.9 ps
+   * - Hold at FF, top sign-off and flat
+     - +12.1, +9.3 ps
+     - +12.2, +5.3 ps
+   * - Insertion, engine and partition, at SS
+     - 509.4, 290.9 ps
+     - 498.9, 278.5 ps
+   * - Skew, across the hierarchy and in a partition
+     - 70.0, 35.8 ps
+     - 53.3, 33.4 ps
+   * - SLVT share, partition, top and engine
+     - 5.9%, 6.3%, 6.0%
+     - 10.1%, 9.2%, 9.8%
+   * - Wire per fill bit at the top, in the partition
+     - 210, 132 um
+     - 327, 114 um
+   * - Global route overflow, partition and top
+     - 0, 3 tracks
+     - 0, 501 tracks
+
+Buffers by cause at both levels are in runs/top-cell-growth.rst and runs/part-cell-growth.rst.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+- The top's last global route ends 3 tracks over the adjusted capacity, where the target is none
+  (runs/top-routing.rst).
+- The core tree's root carries six delay buffers (five in 1.0.1): the partitions' flops are clocked
+  12.4 ps later, and the early SRAM clocks take the part of the hierarchy skew that a shorter core tree
+  would need.
+- The IR sum rose by 0.33 points on VDD and 0.25 on VSS in func, and the top's setup margin with the
+  views fell by 9.8 ps; neither was traced.
+- signoff/mpr_top_shift.toml still counts each partition at 12.69 mW of shift power, which the IR sum
+  corrects.
+
 Release 1.0.1
 -------------
 

@@ -28,3 +28,15 @@ a4f4d29cd5fd,mpr_top,final,-0.0,0.0,12.2,501,0,45910,release 1.0.1 make signoff 
 df2dab905636,mpr_top,final,-0.0,0.0,4.3,212,0,37524,before the crosstalk repair: 580 of 34748 nets over the crosstalk bound
 f14a84bf6eed,mpr_top,final,-0.0,0.0,14.8,215,0,38124,double spacing on the channel port nets before the global route (189 tracks without it); 26 nets left over the bound; not kept
 d9926d7cc572,mpr_top,final,-0.0,0.0,14.2,189,0,38260,crosstalk repair in the ECO stage (ac1f4b525bc2): 0 of 35484 nets over the bound; 41 cells added and 416 resized
+a2063793e112,mpr_top,route,,,,450,0,,release 1.1 changes with the fill pins at the channel end; M6 overflow beside the south SRAM's pin edge (runs/top-routing.rst); not kept
+ac46e8bb44e0,mpr_top,route,,,,340,0,,the same without the wire rule; not kept
+a6b15039668e,mpr_top,route,,,,262,,,previous floorplan with the new partition pins alone; not kept
+aeea09e37e46,mpr_top,route,,,,252,,,release 1.1 changes without the new partition pins; not kept
+6760c446f5f0,mpr_top,route,,,,212,,,M6 and M7 keep back 10% of their tracks; not kept
+05604dad480a,mpr_top,route,,,,24,0,,and the south SRAM's write queue fenced above the SRAM stack (10 tracks before the repairs); not kept
+6d3f73ac838b,mpr_top,route,,,,12,,,and a last whole global route after the repairs; not kept
+7cf1b8871c9d,mpr_top,route,,,,5,0,,and that last route without timing weights; not kept
+313c024818f7,mpr_top,route,,,,4,0,,and M5 keeps back 10% as well; not kept
+4b1811ec076d,mpr_top,route,,,,91,,,keep-out band beside the partitions' fill pins; not kept
+2f8bffcaabb9,mpr_part,final,29.4,0.0,13.7,0,0,22766,release 1.1 make signoff: SIGNOFF PASS; crosstalk ECO resized cells only; 250 spare cells apart
+f0148fdd180b,mpr_top,final,-0.0,0.0,12.1,3,0,33519,release 1.1 make signoff with the partition's hand-off views: SIGNOFF PASS; 5544 buffers; 432 spare cells apart; last global route 3 tracks over

@@ -14,114 +14,155 @@ broadcasts them to the partitions and merges the pixels onto the pixel clock. Th
 The pictures show the routed partition (banks in two rows of four, pins on the east edge) and the
 routed top (four partitions around the spine with the stacked staging SRAMs in its middle).
 
-**Status: signed off, release 1.0.1.** Both levels are routed to GDS with their hand-off views, and one
-`make signoff` from a clean checkout with an empty build folder ended SIGNOFF PASS at mpr_part (28
-checks passed) and at mpr_top (29 checks passed), with every check of the project's own passing. The
-run renewed the figure record, so its record check was not applicable; the record was unchanged. The
-figures below come from that release run, made at commit ba0baef (partition final stage a5d7d33bbb4f,
-top final stage a4f4d29cd5fd, the same layouts as release 1.0), and the check named in each row. Later
-commits change only documents and run records. Release 1.0.1 corrects the partition's hand-off timing
-view, which release 1.0 handed off up to 25.9 ps optimistic on hold, and signs the top off with it.
+**Status: signed off, release 1.1.** Both levels are routed to GDS, and the top's placement, clock tree
+and repair read the partition's hand-off views. One `make signoff` from a clean checkout of commit
+78bdc52 with an empty build folder ended SIGNOFF PASS at mpr_part (28 checks passed) and at mpr_top (29
+checks passed), with the testbench lock passing and every check of the project's own passing. The run
+renewed the figure record (`SIGNOFF_ARGS=--record`), so its record check was not applicable. The
+figures below come from that run and the check named in each row (partition final stage 2f8bffcaabb9,
+top final stage f0148fdd180b). An earlier run of the same layouts at commit 154beca passed every step
+but top-reports-case, whose partition case did not yet follow the partition's new ECO stage; commit
+78bdc52 mended that, and later commits change only the cell-growth generators, documents and run
+records. The layouts in doc/images and in this table belong to release 1.1. Tag v1.0.1 still builds
+release 1.0.1 from its own commit.
+
+Release 1.1 rebuilds the top from the partition's hand-off views without the layout tool's blanket
+noise cures, moves the partition's fill pins to the channel end of its spine edge with the south
+partitions mirrored, orders the scan chains by clock leaf and gives scan enable a tree of its own,
+clocks the staging SRAMs and the input registers early, adds spare cells at both levels, and guards
+wires against crosstalk by a stated rule that a project check measures and the ECO stages repair.
 runs/signoff-excerpts.rst holds the verdict lines of both sign-off runs. runs/runs.csv lists the runs,
-and the records in runs/ (partition view, simulator trace, release prerequisites, top back end, cell
-growth, exceptions, IR sum, staging write buffer, placement repair) give the runs that decided
-something. The release notes are in doc/release_notes.rst.
+and the records in runs/ (cell growth of both levels, top routing, crosstalk repair, partition view,
+simulator trace, release prerequisites, top back end, exceptions, IR sum, staging write buffer,
+placement repair) give the runs that decided something. The release notes are in
+doc/release_notes.rst.
+
+**Crosstalk is estimated, not analysed.** Neither the sign-off nor the project runs a noise analysis.
+`make coupling-top` and `make coupling-part` estimate each routed net's glitch from the extracted
+coupling of its two largest neighbours against its driver's holding resistance, and hold it to 27% of
+the supply, the bound that *Crosstalk estimate* derives from the receivers' simulated noise margins.
+The route stage buffers wires longer than 55 um before global route, and the ECO stage of each level
+sizes up the drivers of nets over the bound or spaces them wider until none is over.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured in release 1.1 (release 1.0.1) | Run |
 |---|---|---|---|
 | Throughput on hits, partition | 1000 samples per kcycle | 1000 | partition sign-off, workload run |
 | Throughput on hits, engine | 3990 samples per kcycle | 3998.3 | top sign-off, workload run |
-| Core clock, partition | 0.943 ns at SS, hold at FF | setup +28.5 ps, hold +13.2 ps, every mode and corner | partition sign-off |
-| Core clock, top | 0.943 ns at SS, hold at FF | met in every mode and corner with the partition's hand-off views; hold +12.2 ps at FF, +37.0 ps at SS; the setup figure reads 0 ps because the idle scan ports borrow through the open lockups (next row) | top sign-off |
-| Setup margin at SS, apart from the lockups | 0.943 ns | func and capture, with the partition views: 55.6 ps at the top's flop and SRAM inputs, 87.9 ps at the partition pins; flat: 23.2 ps at flop and SRAM inputs (inside a partition), 90.2 ps at the partition pins; up to 907.2 ps borrowed at a lockup, checked on at the partition scan inputs with 218.0 ps left (228.3 ps flat) | `make flat-timing` |
-| Core clock, flat hierarchy | 0.943 ns at SS, hold at FF | func, shift and capture pass; hold +31.1 ps at SS, +5.3 ps at FF | `make flat-timing` |
-| Insertion | 595 ps from clk, 350 ps in a partition | 498.9 ps, 278.5 ps at SS | `make flat-timing` |
-| Skew | 100 ps across the hierarchy, 80 ps in a partition | 53.3 ps, 33.4 ps at SS, SRAM clock pins included | `make flat-timing` |
-| Partition view against flat timing | never more optimistic than flat timing, within 1 ps | 1,540 pins, scan pins included, in every mode at SS, TT and FF: from +0.4 ps (optimistic) to -10.0 ps; release 1.0's view was up to +25.9 ps | `make abstract-timing` |
+| Core clock, partition | 0.943 ns at SS, hold at FF | setup +29.4 ps (+28.5), hold +13.7 ps (+13.2), every mode and corner | partition sign-off |
+| Core clock, top | 0.943 ns at SS, hold at FF | met in every mode and corner with the partition's hand-off views; hold +12.1 ps at FF (+12.2); the setup figure reads 0 ps because the idle scan ports borrow through the open lockups (next row) | top sign-off |
+| Setup margin at SS, apart from the lockups | 0.943 ns | with the partition views: 45.8 ps at the top's flop and SRAM inputs (55.6), 104.9 ps at the partition pins (87.9); flat: 24.2 ps at flop and SRAM inputs (23.2), 108.6 ps at the partition pins (90.2); up to 922.6 ps borrowed at a lockup, checked on with 177.4 ps left (218.0) | `make flat-timing` |
+| Core clock, flat hierarchy | 0.943 ns at SS, hold at FF | func, shift and capture pass; hold +21.8 ps at SS, +9.3 ps at FF (+31.1, +5.3) | `make flat-timing` |
+| Insertion | 595 ps from clk, 350 ps in a partition | 509.4 ps, 290.9 ps at SS (498.9, 278.5) | `make flat-timing` |
+| Skew | 100 ps across the hierarchy, 80 ps in a partition | 70.0 ps, 35.8 ps at SS, SRAM clock pins included (53.3, 33.4) | `make flat-timing` |
+| Partition view against flat timing | never more optimistic than flat timing, within 1 ps | every partition pin, scan pins included, in every mode at SS, TT and FF: from +1.0 ps (optimistic) to -9.6 ps | `make abstract-timing` |
 | Port trace in both simulators | same trace and beat count | 12 of 12 top sign-off runs alike; misses+raster 668 beats in both | `make sim-compare-all` |
 | Hit latency | 9 cycles | 8 cycles, held by an RTL assertion (113,576 hits) | testbenches in the four-state simulator |
 | Staging read to bank write | 6 cycles | at most 6, held by an RTL assertion | top testbench |
 | R acceptance, saturated fill bus | 99% (design review R12) | 99.71% | top sign-off, misses run |
-| Partition size | 1.5:1, 54%, die at most 12,300 um2 | 88.45 x 132.84 um core, 54.9% placed, 59.5% routed, die 12,232.6 um2 | `make check-floorplan-part`, partition sign-off |
-| Top region | 52%, channels at most 12 um, die at most 70,500 um2 | 54.2% placed, channels 9.58 um, die 70,156 um2 | `make check-floorplan-top`, top sign-off |
-| SLVT share | at most 32% of cells | partition 10.1%, top 9.2%, engine 9.8% | `make vt-mix` |
-| Cells | engine about 110,000 placed | 112,113 placed (top 31,493, each partition 20,155); 148,086 routed (top 45,910, each partition 25,544) | runs/top-cell-growth.rst |
-| Static IR drop | 3% at 1.25 times peak, summed over levels | func 2.10% VDD, 1.98% VSS; shift 0.73% VDD, 0.79% VSS; with each partition's current at its own pins, func 2.44% VDD, 2.45% VSS | `make ir-sum ir-located` |
-| Scan | every chain shifts, no runt clock pulse | 8 partition chains of 708 to 709 flops, 8 top chains of 94 to 1,076, a lockup latch on every partition scan input, 1,548 pulses per partition clock pin with none short, functional pins moving throughout | `make scan-sim-part scan-sim-top` |
+| Partition size | 1.5:1, 54%, die at most 12,300 um2 | 88.45 x 132.84 um core, 55.3% placed, die 12,232.6 um2 | `make check-floorplan-part`, partition sign-off |
+| Top region | 52%, channels at most 12 um, die at most 70,500 um2 | 53.7% placed, channels 9.58 um, die 70,156 um2 | `make check-floorplan-top`, top sign-off |
+| SLVT share | at most 32% of cells | partition 5.9% (10.1), top 6.3% (9.2), engine 6.0% (9.8) | `make vt-mix` |
+| Cells | engine about 110,000 placed | 108,852 placed (112,113): top 29,608, each partition 19,811; 124,583 routed (148,086): top 33,519, each partition 22,766; spare cells apart: 360 and 250 | runs/top-cell-growth.rst, runs/part-cell-growth.rst |
+| Routed top, release 1.1 targets | at most 36,000 cells and 9,000 buffers | 33,519 cells (45,910), 5,544 buffers (19,269) | runs/top-cell-growth.rst |
+| Routed partition, release 1.1 target | at most 25,544 cells | 22,766 cells, 3,799 buffers (5,603) | runs/part-cell-growth.rst |
+| Global route overflow, release 1.1 target | none at either level | partition 0 (0); top 3 tracks on three M3 edges at the channel mouths, each with free tracks (501); detailed routing clean at both | runs/top-routing.rst |
+| Crosstalk estimate | no net over 27% of the supply | top 0 of 34,935 nets, worst 27.0%; partition 0 of 24,180, worst 26.8% (1.0.1: 262 and 39 nets over) | `make coupling-top coupling-part` |
+| Static IR drop | 3% at 1.25 times peak, summed over levels | func 2.43% VDD, 2.23% VSS (2.10, 1.98); shift 0.70% VDD, 0.78% VSS (0.73, 0.79); with each partition's current at its own pins, func 2.43% VDD, 2.57% VSS (2.44, 2.45) | `make ir-sum ir-located` |
+| Power | reported | partition 31.33 mW func (31.29), 12.59 mW shift (12.71); top's own 165.20 mW func (168.36), 142.36 mW all-hit (142.28), 62.19 mW shift (63.67) | sign-off power runs |
+| Scan | every chain shifts, no runt clock pulse | 8 partition chains of 708 to 709 flops, 8 top chains of 94 to 1,075, a lockup latch on every partition scan input, chains ordered by clock leaf (733 of 5,663 partition links and 923 of 7,592 top links change leaf), scan enable settled 727 ps after it changes at SS against 2.0 ns | `make scan-sim-part scan-sim-top`, `make scan-chains` |
 | Reset | no control output unknown after reset | none unknown at either level | `make reset-sim-part reset-sim-top` |
 
-Figures that rest on the fakeram SRAM models, whose Liberty is typical only, are estimates.
+Figures that rest on the fakeram SRAM models, whose Liberty is typical only, are estimates. Where a
+margin shrank against release 1.0.1: the top's own setup margin with the views fell by 9.8 ps, to a
+path into u_plane_setup.product whose cause was not traced; the skew across the hierarchy rose by
+16.7 ps, because the staging SRAMs are now clocked about 50 ps before their writers and are the
+earliest clock pins;
+the insertion rose by 10.5 ps and 12.4 ps in the partition, whose fill input registers now sit at the
+south end of its pin edge, far from clk at its middle; the func IR sum rose by 0.33 points on VDD and
+0.25 on VSS, which the release did not trace; and the lockups' onward margin
+fell by 40.6 ps.
 
 ## What is closed and what is open
 
 The RTL was frozen at commit 32aa8f3. Since then it changed once, for a reason that a report gave:
 the top's sign-off found shift hold 34 ps short at FF at the partition scan inputs, and a lockup latch
-on each of them (rtl/common/mpr_lockup.sv) removed the cause.
+on each of them (rtl/common/mpr_lockup.sv) removed the cause. Release 1.1 changes no RTL, and the
+testbench is locked: every file under tb/ equals its locked copy, which the sign-off compares.
 
 Closed:
 
 - Both levels signed off (SIGNOFF PASS) from one clean `make signoff`, with no row in signoff/pending.
-- The specification, interface, integration notes, power, scan chain, verification and release
-  documents in doc/, with the design review table brought to its current state.
+- The top built from the partition's hand-off views, with the layout tool's noise cures off at both
+  levels and the repair after global route held to the sign-off's limits.
+- The crosstalk rule derived in *Crosstalk estimate* from the receivers' noise margins (`make
+  noise-margins`) and the extracted coupling, applied by the wire rule before global route and by the
+  ECO stages, and measured by `make coupling-top coupling-part` with its failing case.
+- The fill pins at the channel end with the south partitions mirrored (design review R17), the channels
+  kept free with blockages, the output FIFO's read side at the east channel's mouth and the south SRAM's
+  write queue above the SRAM stack.
+- Scan chains ordered by clock leaf and a scan enable tree kept from repair, with its insertion against
+  the test protocol in doc/scan_chains.rst.
+- Spare cells at both levels, counted apart, described in doc/integration.rst.
+- The cell-growth records of both levels beside release 1.0.1's figures.
+- The specification, interface, integration notes, power, crosstalk, scan chain, verification and
+  release documents in doc/, with the design review table brought to its current state.
 - Both protocol models (`make model`), the RTL of both levels, the bit-exact reference model and the
   two self-checking testbenches with mutants and coverage, including the review's tests W1, W3, P1, P2,
   R9 and R16, and pixel_reset with seeds 1 to 10.
-- Synthesis, floorplan, power grid, scan, placement, clock trees, routing, the ECO stage, GDS and the
-  hand-off views of both levels (`make views`).
 - The project's own checks, each seen to refuse its bad inputs: flat timing with the setup margin
   apart from the lockups, the partition view against flat timing, the Vt mix, the IR sum and the
-  located partition current, the chain description, the scan and reset simulations of the routed
-  netlists (which also prove the shift mode's multicycle paths), the floorplan checks, the port trace
-  comparison of both simulators and the prerequisites of `make ci` and `make signoff`.
-- The partition's hand-off Liberty views keep their derates and carry check margins, and are never
-  more than 1 ps more optimistic than flat timing at any partition pin (runs/partition-view.rst). The
-  engine's views keep their derates too.
-- The testbench gives the same port trace in both simulators (runs/simulator-trace.rst).
+  located partition current, the crosstalk estimate, the chain description, the scan and reset
+  simulations of the routed netlists (which also prove the shift mode's multicycle paths), the
+  floorplan checks, the cell-growth and exception records, the port trace comparison of both
+  simulators and the prerequisites of `make ci` and `make signoff`.
 
 Listed, not sign-off misses:
 
-- The routed engine holds 148,086 cells. 12,187 of the top's buffers are the router's cures of nets
-  into and over the partitions; they break no limit either way, and were kept because nothing else
-  guards those wires against crosstalk, which neither sign-off nor the project analyses. The other
-  causes and their estimated savings are in runs/top-cell-growth.rst and were not built.
-- The top's back end reads layout views of the partition written as release 1.0 wrote its hand-off
-  views, without derates or margins, so that a clean build reproduces the released top. The released
-  top was signed off with the hand-off views and kept its figures. A rebuild against the hand-off views
-  (route 9e01d82f98b2) raised the global route overflow from 501 to 1,067 tracks, with a tile at 110% in
-  the west spine column beside the centre-line strip, and left 31 router violations there, of which an
-  ECO reroute of their nets left 15.
-  That column needs room before the top is rebuilt against the hand-off views.
+- The top's last global route ends 3 tracks over the adjusted capacity, on three M3 edges at the
+  channel mouths, each with free tracks, where the target is none. Detailed routing is clean. Five
+  changes took it from 450 to 3 tracks, and four other attempts made it worse; runs/top-routing.rst
+  gives them and what limits the rest.
+- The core tree's root carries six delay buffers where release 1.0.1 had five. Less delay there was an
+  aim of this release, but the partitions' flops are now clocked 12.4 ps later (fill registers at the south end
+  of the edge), and the staging SRAMs, clocked 50 ps early, take the part of the 100 ps hierarchy skew
+  that could have let the core tree end shorter (70.0 ps used).
+- The engine holds 124,583 routed cells, 13% over the 110,000 of the plan, which counts placed cells.
+- signoff/mpr_top_shift.toml counts each partition at release 1.0.1's 12.69 mW of shift power; the
+  partition's own shift run now gives 12.59 mW, and the IR sum corrects the top's shift peak by -0.41 mW
+  for it.
 - The hand-off view's margins (9 ps on hold, 1 ps on setup) are sized from the largest difference
-  measured on these layouts (8.1 ps). After a change of either layout, `make abstract-timing` must pass
-  again before the margins are trusted.
+  measured on release 1.0.1's layouts (8.1 ps). On release 1.1's layouts `make abstract-timing` passes
+  with the view at most 1.0 ps more optimistic than flat timing, at its limit, so a change of either
+  layout needs it to pass again before the margins are trusted.
+- The crosstalk estimate's limits (no timing windows, no glitch propagation, the margins of flop,
+  SRAM and partition inputs not simulated) are listed in *Crosstalk estimate*, section Limits.
 - The engine's Liberty views were not compared with flat timing, since that needs the SoC around them.
 - One top mutant (96) survives: it changes only which staging slot becomes a victim in a cycle that the
   specification leaves free.
 - The partition testbench was not run through the trace comparison of both simulators.
-- The SRAM pin-edge keep-out was added for the router violations of an abandoned variant, which was
-  not routed again with it.
+- signoff/mpr_top_eco.toml, the sign-off of an ECO against the routed database it started from, has
+  been validated, not run.
 - Crosstalk, electromigration and dynamic IR drop are not analysed.
 
 ## ECO on the routed database
 
-The top's back end has an ECO stage between detailed routing and the final stage (`make eco-top`,
-flow/mpr_top/eco.tcl). It extracts the routed database, times it at SS and FF with the test controls
-freed and the partition scan inputs counted from their lockups' clock, and passes the database on
-unchanged when setup and hold meet ECO_SETUP_MARGIN_PS and ECO_HOLD_MARGIN_PS (0 by default) and no net
-is over the crosstalk bound. Otherwise it gives the nets over the bound stronger drivers or wider
-spacing, repairs hold and setup on the extracted wires, legalizes only the new and resized cells, routes
-the touched nets again and puts the fill back. The partition has an ECO stage of its own for the
-crosstalk repair (`make eco-part`). *Crosstalk estimate*, section Repair, describes the repair and its
-rounds. To make a change, edit eco.tcl or set the margins and run `make final-top`, which redoes only
-the ECO and final stages. Sign the result off with `signoff run signoff/mpr_top_eco.toml`: it holds the
-top's own configuration and limits and a [frozen] table against the routed database the ECO started from
-(build/mpr_top/final/mpr_top_eco_start.odb), so that ports, pins, the outline, the registers and the
-clock tree must be unchanged. In this release the ECO stage changed nothing. A readiness run with
-ECO_HOLD_MARGIN_PS=12 on route 6088007934e1 added 595 cells and resized 673, routed 2,288 nets again
-with no violation, and took FF hold from 9.3 to 15.4 ps. signoff/mpr_top_eco.toml has been validated,
-not run.
+Each level has an ECO stage between detailed routing and the final stage (`make eco-part`,
+`make eco-top`, flow/mpr_part/eco.tcl and flow/mpr_top/eco.tcl). It runs the crosstalk check on the
+route stage's extraction and gives each net over the bound the weakest stronger driver of its family
+that brings it under, or a spacing rule of two, four and then six times the minimum where no driver
+can, in rounds on its own extraction until no net is over. The top's stage also times the database at
+SS and FF with the test controls freed and the partition scan inputs counted from their lockups' clock,
+and repairs hold to ECO_HOLD_MARGIN_PS (5 ps) and setup to ECO_SETUP_MARGIN_PS (0 ps). It legalizes only
+the new and resized cells, routes the touched nets again and puts the fill back; with nothing to repair
+the database passes through unchanged. *Crosstalk estimate*, section Repair, describes the rounds. To
+make a change, edit eco.tcl or set the margins and run `make final-top`, which redoes only the ECO and
+final stages. Sign a top ECO off with `signoff run signoff/mpr_top_eco.toml`: it holds the top's own
+configuration and limits and a [frozen] table against the routed database the ECO started from
+(build/mpr_top/final/mpr_top_eco_start.odb). In this release the top's ECO stage resized drivers and
+spaced nets in seven rounds and added 147 hold buffers, and the partition's resized drivers in two.
+The spare cells (doc/integration.rst) let a later functional fix change metal only.
 
 ## Tools
 
@@ -144,6 +185,7 @@ listed in tools/README.rst.
 | GNU make, sha256sum, timeout | every target |
 | ImageMagick | `make pictures` only |
 | rumur | `make model` only |
+| ngspice with its OSDI loader, and the ASAP7 kit's models and cell netlists in `$PDK_ROOT` | `make noise-margins` only |
 
 Install the Python packages with `python3 -m pip install -r requirements.txt`. `make ci` and
 `make signoff` check their prerequisites before their first stage (`make prerequisites-ci`,
@@ -160,7 +202,7 @@ first run.
 | `make equiv-part` | equivalence of the placed, scan-stitched partition with the RTL |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets on the placed designs |
 | `make early-part`, `make early-top` | early sign-off of the constraints of every mode |
-| `make cts-part`, `make route-part`, `make final-part`, `make views-part` | the partition back end by stage, with its hand-off views |
+| `make cts-part`, `make route-part`, `make eco-part`, `make final-part`, `make views-part` | the partition back end by stage, with its ECO stage and hand-off views |
 | `make cts-top`, `make route-top`, `make eco-top`, `make final-top` | the top back end by stage, with the ECO stage and the partition's GDS merged |
 | `make views` | the hand-off views of both levels in build/views |
 | `make signoff` | both levels to GDS, both sign-off runs, the power variants and every check below |
@@ -170,7 +212,9 @@ first run.
 | `make abstract-timing` | the partition's hand-off Liberty view against flat timing at every partition pin, mode and corner |
 | `make sim-compare`, `make sim-compare-all` | port traces of misses+raster, or of every top sign-off run, in both simulators |
 | `make ir-located` | the top's drop with each partition's current at its own pins |
-| `make top-reports` | the top's cell growth and exception records in runs/ |
+| `make top-reports` | the cell-growth records of both levels and the top's exception record in runs/ |
+| `make coupling-top`, `make coupling-part`, `make coupling-case` | the crosstalk estimate of each routed level, and the bad inputs that it must refuse |
+| `make noise-margins`, `make coupling-edges` | the receivers' noise margins and holding resistance in the circuit simulator, and the fastest edges of the top's long nets, for the crosstalk bound |
 | `make scan-sim-part`, `make scan-sim-top`, `make reset-sim-part`, `make reset-sim-top` | scan shift and four-state reset simulations of the routed netlists |
 | `make scan-chains` | the chain description in doc/scan_chains.rst |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
@@ -178,7 +222,7 @@ first run.
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the testbench
 runs and the shift testbenches in the four-state simulator, the trace comparison of misses+raster, the
-IR sum's failing cases, the flow through global placement of the partition with its gate, the
+IR sum's and the crosstalk estimate's failing cases, the flow through global placement of the partition with its gate, the
 equivalence check, placement with the floorplan check, and `signoff run --early` on both levels.
 `make signoff` runs every other check and every bad input named above. The flow pins the layout tools
 at eight threads, so that a run repeats exactly.
@@ -192,9 +236,9 @@ at eight threads, so that a run repeats exactly.
 | tb/ | the partition and top testbenches, the shift workloads and the netlist simulations |
 | constraints/ | constraints by level and mode |
 | flow/ | floorplan, power grid, scan, placement and back-end scripts and settings |
-| scripts/ | the project's own checks and records: prerequisites, floorplan and scan targets, chain description, Vt mix, IR sum, located current, partition view and its margins, cell growth and exceptions |
+| scripts/ | the project's own checks and records: prerequisites, floorplan and scan targets, chain description, Vt mix, IR sum, located current, partition view and its margins, crosstalk estimate and noise margins, cell growth and exceptions |
 | signoff/ | the sign-off configurations, the locked limits and the open items |
-| doc/ | specification, interface, integration notes, power, scan chains, verification plan, review table, release notes |
+| doc/ | specification, interface, integration notes, power, crosstalk estimate, scan chains, verification plan, review table, release notes |
 | runs/ | the run table and the records of the runs that decided something |
 | tests/ | cases for the project's own checks, and simulation models |
 | tools/ | everything that names the tools |
