@@ -189,7 +189,24 @@ LEF (IR_PART_LEF), and refuses a top run that was made on another DEF.
 Results
 -------
 
-The figures come from the release state (partition a5d7d33bbb4f, top a4f4d29cd5fd). The functional
+Release 1.1 (partition final 2f8bffcaabb9, top final f0148fdd180b) gave these sums in its release run,
+with every rail passing in both modes:
+
+.. code-block:: text
+
+   ir-sum: func part P_measured 31.33 mW, P_peak 31.33 mW, factor 1.250 (mpr_part)
+   ir-sum: func top P_measured 165.20 mW, P_peak 165.72 mW, factor 1.254 (mpr_top)
+   ir-sum: func VDD part 0.329% of its 0.5% share, top 2.099% of its 2.5% share, sum 2.429% (limit 3.0%): PASS
+   ir-sum: func VSS part 0.443% of its 0.5% share, top 1.786% of its 2.5% share, sum 2.229% (limit 3.0%): PASS
+   ir-sum: shift part P_measured 12.59 mW, P_peak 12.59 mW, factor 1.250 (mpr_part_shift)
+   ir-sum: shift top P_measured 62.19 mW, P_peak 61.78 mW, factor 1.242 (mpr_top_shift)
+   ir-sum: shift VDD part 0.090% of its 0.5% share, top 0.608% of its 2.5% share, sum 0.699% (limit 3.0%): PASS
+   ir-sum: shift VSS part 0.123% of its 0.5% share, top 0.659% of its 2.5% share, sum 0.782% (limit 3.0%): PASS
+
+The top's own functional drop rose from 1.762% to 2.099% on VDD against release 1.0.1, at 3.2 mW less
+power. Its cause was not traced. The rest of this section gives release 1.0.1's runs in detail.
+
+The figures below come from release 1.0.1 (partition a5d7d33bbb4f, top a4f4d29cd5fd). The functional
 ones are from the whole sign-off runs of both levels, and the others from ``make power-part-shift
 power-top-hit power-top-shift`` on the same views, summed by ``make ir-sum`` with its default folders.
 The drops are in percent of the 0.7 V supply. Every power and drop figure in this section rests on
