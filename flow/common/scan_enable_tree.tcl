@@ -263,6 +263,9 @@ if {[llength $inverted_loads]} {
   lappend tree_nets [[$inverter findITerm Y] getNet]
 }
 
+# Connect the new cells' supplies
+global_connect
+
 # Keep the tree from repair
 set_dont_touch [get_cells [lmap buffer $tree_buffers { $buffer getName }]]
 set_dont_touch [get_nets [lmap net $tree_nets { $net getName }]]
