@@ -5,18 +5,18 @@ mpr_part,bench_fill_window_start_ns,5027
 mpr_part,bench_hit_samples_per_kcycle,1000
 mpr_part,bench_hit_window_end_ns,4981
 mpr_part,bench_hit_window_start_ns,182
-mpr_part,cell_area_um2,4144.04
+mpr_part,cell_area_um2,3984.44
 mpr_part,core_area_um2,11750
 mpr_part,die_area_um2,12232.6
 mpr_part,excepted_endpoints,0
 mpr_part,exceptions,3
-mpr_part,hold_slack_ns,0.013231
+mpr_part,hold_slack_ns,0.013689
 mpr_part,period_ns,0.943
-mpr_part,power_mw,31.2936
-mpr_part,setup_slack_ns,0.028545
+mpr_part,power_mw,31.3319
+mpr_part,setup_slack_ns,0.029437
 mpr_part,synth_cells,18775
 mpr_part,timed_endpoints,36140
-mpr_part,wire_length_um,151322
+mpr_part,wire_length_um,149418
 mpr_top,bench_fill_window_end_ns,6331.77
 mpr_top,bench_fill_window_start_ns,2466.42
 mpr_top,bench_hit_samples_per_kcycle,3998.3
@@ -24,17 +24,17 @@ mpr_top,bench_hit_window_end_ns,2233.65
 mpr_top,bench_hit_window_start_ns,482.685
 mpr_top,bench_r_acceptance_beat_interleave_pct,99.71
 mpr_top,bench_r_acceptance_burst_interleave_pct,100
-mpr_top,cell_area_um2,6504.52
-mpr_top,core_area_um2,69014.2
+mpr_top,cell_area_um2,5471.89
+mpr_top,core_area_um2,17718
 mpr_top,die_area_um2,70156
 mpr_top,excepted_endpoints,16156
 mpr_top,exceptions,21
-mpr_top,hold_slack_ns,0.012154
+mpr_top,hold_slack_ns,0.012119
 mpr_top,max_delays_ns,0.943
 mpr_top,multicycles,3
 mpr_top,period_ns,0.943
-mpr_top,power_mw,168.36
+mpr_top,power_mw,165.202
 mpr_top,setup_slack_ns,0
 mpr_top,synth_cells,26638
 mpr_top,timed_endpoints,53153
-mpr_top,wire_length_um,475083
+mpr_top,wire_length_um,422569

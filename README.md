@@ -22,8 +22,10 @@ renewed the figure record (`SIGNOFF_ARGS=--record`), so its record check was not
 figures below come from that run and the check named in each row (partition final stage 2f8bffcaabb9,
 top final stage f0148fdd180b). An earlier run of the same layouts at commit 154beca passed every step
 but top-reports-case, whose partition case did not yet follow the partition's new ECO stage; commit
-78bdc52 mended that, and later commits change only the cell-growth generators, documents and run
-records. The layouts in doc/images and in this table belong to release 1.1. Tag v1.0.1 still builds
+78bdc52 mended that. Commit e1a29f4 connects the scan enable tree's supplies where the tree is built,
+which `make ci`'s placement gate needed; a rebuild at that commit gave a top DEF and netlist
+byte-identical to the release run's. Other later commits change only the cell-growth generators,
+documents and run records. The layouts in doc/images and in this table belong to release 1.1. Tag v1.0.1 still builds
 release 1.0.1 from its own commit.
 
 Release 1.1 rebuilds the top from the partition's hand-off views without the layout tool's blanket
