@@ -11,7 +11,8 @@ passed. An earlier run of the same layouts at commit 154beca failed only top-rep
 partition case did not follow the partition's new ECO stage; commit 78bdc52 mended the case. ``make
 ci`` then refused the partition's placement gate, whose scan enable buffers had no supply net after
 global placement; commit e1a29f4 connects them in the hook that builds the tree, and a rebuild at that
-commit gave a top DEF and netlist byte-identical to the release run's. The
+commit gave a top DEF and netlist byte-identical to the release run's. ``.ci/run`` then passed from a
+clean clone of commit e1a29f4 with an empty HOME (``ci: every landing check passed``). The
 layouts are partition final stage 2f8bffcaabb9 and top final stage f0148fdd180b. Later commits change
 the cell-growth generators, documents and run records, and the records were regenerated from the
 release layouts. The RTL is unchanged and the testbench is locked.
