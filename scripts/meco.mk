@@ -1,0 +1,90 @@
+# Metal-only ECO of release 1.2
+
+MECO_DIR = $(BUILD)/mpr_top_meco
+MECO_DESIGN = designs/mpr_top_meco.json
+
+# Patched sources
+# The design list names each patched file under build/mpr_top_meco/src and every other file at its
+# project path. Every file that a patch touches must be named there from the patched copy, or the
+# checks would read the unpatched one. The patches are applied in this order, each only if it exists.
+MECO_PATCHES ?= $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+MECO_SRC = $(MECO_DIR)/src
+MECO_SRC_PREFIX = build/mpr_top_meco/src/
+MECO_LISTED := $(shell python3 -c 'import json; design = json.load(open("$(MECO_DESIGN)")); \
+  print(" ".join(design["files"] + design["bench"]["files"]))')
+MECO_NAMED = $(patsubst $(MECO_SRC_PREFIX)%,%,$(filter $(MECO_SRC_PREFIX)%,$(MECO_LISTED)))
+MECO_TOUCHED := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(MECO_PATCHES) /dev/null | sort -u)
+MECO_UNNAMED = $(filter-out $(MECO_NAMED),$(MECO_TOUCHED))
+MECO_TREE = $(sort $(MECO_NAMED) $(MECO_TOUCHED))
+MECO_COPIED = $(wildcard $(MECO_TREE))
+MECO_SRC_KEY := $(call content-key,$(MECO_PATCHES) $(MECO_COPIED),$(MECO_PATCHES) $(MECO_COPIED) $(MECO_NAMED))
+MECO_SRC_DIR := $(MECO_SRC)/$(MECO_SRC_KEY)
+
+.PHONY: meco-src synth-meco
+
+meco-src: $(MECO_SRC_DIR)/done
+	@for file in $(MECO_TREE); do \
+	  test -f $(MECO_SRC_DIR)/$$file || { echo "meco-src: FAIL, $$file is missing from $(MECO_SRC_DIR)"; exit 1; }; \
+	  cmp -s $(MECO_SRC_DIR)/$$file $(MECO_SRC)/$$file || { mkdir -p $(MECO_SRC)/$$(dirname $$file) \
+	    && cp -p $(MECO_SRC_DIR)/$$file $(MECO_SRC)/$$file; }; done
+	@echo "meco-src: $(words $(MECO_TREE)) files in $(MECO_SRC), patched by $(or $(MECO_PATCHES),nothing)"
+
+# Copy the listed files and apply each patch
+# Patch runs without fuzz, so a hunk whose context has moved is a reject, and any reject fails the stage.
+$(MECO_SRC_DIR)/done:
+	@test -z "$(MECO_UNNAMED)" || { echo "meco-src: FAIL, $(MECO_DESIGN) does not name the patched copy of $(MECO_UNNAMED)"; exit 1; }
+	rm -rf $(MECO_SRC_DIR).partial
+	mkdir -p $(MECO_SRC_DIR).partial
+	cp --parents $(MECO_COPIED) $(MECO_SRC_DIR).partial/
+	@for patch in $(MECO_PATCHES); do \
+	  echo "meco-src: applying $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(MECO_SRC_DIR).partial -i $(abspath .)/$$patch \
+	    > $(MECO_SRC_DIR).partial/$$(basename $$patch).log 2>&1 \
+	    || { cat $(MECO_SRC_DIR).partial/$$(basename $$patch).log; echo "meco-src: FAIL, $$patch does not apply"; exit 1; }; \
+	  done
+	mv $(MECO_SRC_DIR).partial $(MECO_SRC_DIR)
+	touch $@
+
+# Reference synthesis of the patched RTL
+# The same script, constraints and settings as the top's own synthesis, on the keyed copy of the patched
+# files. The netlist is the reference of the ECO's equivalence check.
+MECO_RTL := $(call design-files,$(MECO_DESIGN))
+MECO_FILES = $(patsubst $(MECO_SRC_PREFIX)%,$(MECO_SRC_DIR)/%,$(MECO_RTL))
+MECO_PROJECT_FILES = $(filter-out $(MECO_SRC_PREFIX)%,$(MECO_RTL))
+MECO_SYNTH_KEY := $(call content-key,$(MECO_PROJECT_FILES) $(TOP_SDC_FILES) tools/synth.tcl tools/tools.mk,\
+  $(MECO_SRC_KEY) $(MECO_RTL) $(SYNTH_DONT_USE))
+MECO_SYNTH_DIR := $(MECO_DIR)/synth/$(MECO_SYNTH_KEY)
+MECO_NETLIST := $(MECO_SYNTH_DIR)/mpr_top.v
+
+synth-meco: meco-src $(MECO_NETLIST)
+	cmp -s $(MECO_NETLIST) $(MECO_DIR)/synth/mpr_top.v || cp $(MECO_NETLIST) $(MECO_DIR)/synth/mpr_top.v
+
+$(MECO_NETLIST): $(MECO_SRC_DIR)/done
+	$(call run-synthesis,$(MECO_SYNTH_DIR),mpr_top,$(MECO_FILES),$(TOP_SDC),,mpr_part,fakeram7_256x256,rst_n pix_rst_n axi_rst_n,$(SYNTH_DONT_USE))
+
+# Patched source cases
+# The first patch touches a file that the design list names at its project path, and the second holds a
+# hunk that does not apply. The stage must refuse both. Each runs in a build folder of its own.
+MECO_SRC_CASES = tests/cases/meco_src
+MECO_SRC_CASE_DIR = $(BUILD)/tests/meco_src
+
+# meco-src-case: patch, finding that must be named
+define meco-src-case
+	if $(MAKE) --no-print-directory meco-src BUILD=$(MECO_SRC_CASE_DIR)/$(basename $(notdir $(1))) MECO_PATCHES=$(1) \
+	  > $(MECO_SRC_CASE_DIR)/$(basename $(notdir $(1))).log 2>&1; then \
+	  cat $(MECO_SRC_CASE_DIR)/$(basename $(notdir $(1))).log; echo "meco-src-case: FAIL, $(1) was accepted"; exit 1; fi
+	@grep "^meco-src: FAIL" $(MECO_SRC_CASE_DIR)/$(basename $(notdir $(1))).log
+	@grep -q "^meco-src: FAIL, $(2)" $(MECO_SRC_CASE_DIR)/$(basename $(notdir $(1))).log \
+	  || { echo "meco-src-case: FAIL, $(1) was not refused for its fault"; exit 1; }
+endef
+
+.PHONY: meco-src-case
+
+meco-src-case:
+	rm -rf $(MECO_SRC_CASE_DIR)
+	mkdir -p $(MECO_SRC_CASE_DIR)
+	@echo "meco-src-case: a patch of a file that the design list names at its project path"
+	$(call meco-src-case,$(MECO_SRC_CASES)/unnamed.patch,$(MECO_DESIGN) does not name the patched copy of rtl/top/mpr_axi_reader.sv)
+	@echo "meco-src-case: a patch with a hunk that does not apply"
+	$(call meco-src-case,$(MECO_SRC_CASES)/stale.patch,$(MECO_SRC_CASES)/stale.patch does not apply)
+	@echo "meco-src-case: PASS, the stage refused both patches"
