@@ -102,7 +102,7 @@
       "+test=misses+raster",
       "+test=slab+edges",
       "+test=axi_errors",
-      "+test=commands+update",
+      "+test=update+commands",
       "+test=core_reset",
       "+test=pixel_reset +seeds=1-10",
       "+test=broadcast_sweep+wake_hits",
