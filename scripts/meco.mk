@@ -88,3 +88,58 @@ meco-src-case:
 	@echo "meco-src-case: a patch with a hunk that does not apply"
 	$(call meco-src-case,$(MECO_SRC_CASES)/stale.patch,$(MECO_SRC_CASES)/stale.patch does not apply)
 	@echo "meco-src-case: PASS, the stage refused both patches"
+
+# Frozen start
+# The ECO starts from a copy of release 1.1's final database, and the sign-off compares with the DEF of the
+# same database. The rebuilt DEF, netlist and SDC must equal those of release 1.1's release run (final
+# stage key f0148fdd180b at commit 78bdc52), whose sums eco/release-1.1.sha256 keeps. The .odb and .gds
+# files carry the time at which they were written, so they differ from run to run and are not compared.
+MECO_START = $(MECO_DIR)/start
+MECO_RELEASE_SUMS = eco/release-1.1.sha256
+
+# meco-start-sums: folder, sums file
+# One shell command, so that a case can run it and read its status.
+define meco-start-sums
+result=$$(cd $(1) 2>&1 && sha256sum --check --strict $(abspath $(2)) 2>&1); status=$$?; \
+  printf '%s\n' "$$result" | sed 's/^/meco-start: /'; \
+  if [ $$status -eq 0 ]; then echo "meco-start: PASS, $(1) holds release 1.1's final DEF, netlist and SDC"; \
+  else echo "meco-start: FAIL, $(1) does not match $(2)"; fi; \
+  [ $$status -eq 0 ]
+endef
+
+.PHONY: meco-start meco-start-case
+
+meco-start: final-top
+	rm -rf $(MECO_START)
+	mkdir -p $(MECO_START)
+	cp -p $(BUILD)/mpr_top/final/mpr_top.odb $(BUILD)/mpr_top/final/mpr_top.def $(BUILD)/mpr_top/final/mpr_top.v $(MECO_START)/
+	cp -p $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.sdc $(MECO_START)/
+	@$(call meco-start-sums,$(MECO_START),$(MECO_RELEASE_SUMS))
+
+# Frozen start cases
+# The first sums file gives the DEF a sum that differs in one digit, and the second case takes the SDC
+# away from a folder that links the start's other files. The comparison must refuse both.
+MECO_START_CASE_DIR = $(BUILD)/tests/meco_start
+
+meco-start-case:
+	@test -f $(MECO_START)/mpr_top.def || { echo "meco-start-case: FAIL, $(MECO_START) is empty; run make meco-start first"; exit 1; }
+	rm -rf $(MECO_START_CASE_DIR)
+	mkdir -p $(MECO_START_CASE_DIR)/sdc_missing
+	@echo "meco-start-case: a DEF sum that differs in one digit"
+	if ( $(call meco-start-sums,$(MECO_START),tests/cases/meco_start/altered_def.sha256) ) \
+	  > $(MECO_START_CASE_DIR)/altered_def.log 2>&1; then \
+	  cat $(MECO_START_CASE_DIR)/altered_def.log; echo "meco-start-case: FAIL, the comparison passed"; exit 1; fi
+	@cat $(MECO_START_CASE_DIR)/altered_def.log
+	@grep -q "^meco-start: mpr_top.def: FAILED$$" $(MECO_START_CASE_DIR)/altered_def.log \
+	  && grep -q "^meco-start: mpr_top.v: OK$$" $(MECO_START_CASE_DIR)/altered_def.log \
+	  || { echo "meco-start-case: FAIL, the DEF alone was not named"; exit 1; }
+	@echo "meco-start-case: a start without its SDC"
+	ln -s $(abspath $(MECO_START))/mpr_top.def $(abspath $(MECO_START))/mpr_top.v $(MECO_START_CASE_DIR)/sdc_missing/
+	if ( $(call meco-start-sums,$(MECO_START_CASE_DIR)/sdc_missing,$(MECO_RELEASE_SUMS)) ) \
+	  > $(MECO_START_CASE_DIR)/sdc_missing.log 2>&1; then \
+	  cat $(MECO_START_CASE_DIR)/sdc_missing.log; echo "meco-start-case: FAIL, the comparison passed"; exit 1; fi
+	@cat $(MECO_START_CASE_DIR)/sdc_missing.log
+	@grep -q "^meco-start: 6_final.sdc: FAILED open or read$$" $(MECO_START_CASE_DIR)/sdc_missing.log \
+	  || { echo "meco-start-case: FAIL, the missing SDC was not named"; exit 1; }
+	@echo "meco-start-case: PASS, the comparison refused both"
+
