@@ -21,14 +21,18 @@ sim-shift:
 # Each run goes through the four-state simulator and through Verilator, which the sign-off command uses,
 # with +trace, and the two port traces and beat counts must agree. sim-compare-case alters copies of one
 # log and passes only when the comparison refuses every copy.
+# Point SIM_COMPARE_DESIGN at another design list, and SIM_COMPARE_RUNS at some of its runs, to compare those.
 SIM_COMPARE_DIR = $(BUILD)/simcompare
 SIM_COMPARE_JOBS ?= 3
-SIM_COMPARE = python3 tools/sim_compare.py --simulator $(SIM) --out $(SIM_COMPARE_DIR) --jobs $(SIM_COMPARE_JOBS)
+SIM_COMPARE_DESIGN ?= design.json
+SIM_COMPARE_RUNS ?= +test=misses+raster
+SIM_COMPARE = python3 tools/sim_compare.py --simulator $(SIM) --out $(SIM_COMPARE_DIR) --jobs $(SIM_COMPARE_JOBS) \
+  --design $(SIM_COMPARE_DESIGN)
 
 .PHONY: sim-compare sim-compare-all sim-compare-case
 
 sim-compare:
-	$(SIM_COMPARE) +test=misses+raster
+	$(SIM_COMPARE) $(SIM_COMPARE_RUNS)
 
 sim-compare-all:
 	$(SIM_COMPARE) --all

@@ -164,8 +164,8 @@ def compare_logs(paths, labels, passing=False):
     return problems
 
 
-def design_files():
-    design = json.loads((ROOT / "design.json").read_text())
+def design_files(path):
+    design = json.loads((ROOT / path).read_text())
     bench = design["bench"]
     files = MODELS + design["files"] + bench["files"]
     for name in files:
@@ -232,16 +232,16 @@ def prepare(args, selected):
     for tool in (args.simulator, args.verilator):
         if shutil.which(tool) is None:
             raise Refused(f"{tool}: not found")
-    design, bench, files = design_files()
+    design, bench, files = design_files(args.design)
     unknown = [plusargs for plusargs in selected if plusargs not in bench["plusargs"]]
     if unknown:
-        raise Refused(f"not in the sign-off list of design.json: {', '.join(unknown)}")
+        raise Refused(f"not in the sign-off list of {args.design}: {', '.join(unknown)}")
     binary = build_verilator(args.verilator, bench, files, ROOT / args.out / "verilator", args.jobs)
     return binary, design, bench, files
 
 
 def compare_runs(args):
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     selected = design["bench"]["plusargs"] if args.all else args.runs
     built = prepare(args, selected)
     failed = []
@@ -366,7 +366,7 @@ def run_cases(args):
     say(f"case {len(cases) + 1}: a simulator that is not installed")
     try:
         prepare(argparse.Namespace(simulator=args.simulator, verilator="verilator-missing", out=args.out,
-                                   jobs=args.jobs), [plusargs])
+                                   jobs=args.jobs, design=args.design), [plusargs])
         say("  NOT REFUSED")
         missed.append(len(cases) + 1)
     except Refused as refusal:
@@ -380,6 +380,7 @@ def main():
     parser = argparse.ArgumentParser(description="compare the top testbench's port traces in two simulators")
     parser.add_argument("runs", nargs="*", default=["+test=misses+raster"], help="plusargs of sign-off runs")
     parser.add_argument("--all", action="store_true", help="every run of the sign-off list")
+    parser.add_argument("--design", default="design.json", help="the design list that names the sources and runs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--verilator", default="verilator")
