@@ -21,7 +21,14 @@ power-part-shift: synth-part
 power-top-hit:
 	$(SIGNOFF) run signoff/mpr_top_hit.toml --only power -j $(IR_JOBS) --out $(IR_TOP_HIT)
 
+# Partition shift power
+# The top's shift configuration includes this file, written from the partition's shift run each time,
+# because the sign-off command takes a block's power only from a run that read the block's GDS.
+PART_SHIFT_POWER = $(BUILD)/signoff/mpr_part_shift.power.toml
+PART_SHIFT_POWER_WRITE = python3 scripts/partition_power.py --run $(IR_PART_SHIFT) --out $(PART_SHIFT_POWER)
+
 power-top-shift:
+	$(PART_SHIFT_POWER_WRITE)
 	$(SIGNOFF) run signoff/mpr_top_shift.toml --only power,ir -j $(IR_JOBS) --out $(IR_TOP_SHIFT)
 
 # Bump feed points
@@ -41,7 +48,8 @@ ir-sum:
 
 # Bad inputs for the sum
 # The cases sum to 3.4% on VDD in the functional mode, lack the top's shift run, count the top's power past
-# the end of the fill window, and give a die whose bumps differ from the committed feed points. Each must fail.
+# the end of the fill window, give a die whose bumps differ from the committed feed points, and take the
+# partition's shift power from its functional run. Each must fail.
 ir-sum-case:
 	@mkdir -p $(BUILD)
 	@echo "ir-sum-case: VDD over the limit"
@@ -63,6 +71,10 @@ ir-sum-case:
 	@python3 scripts/bump_sources.py --def $(IR_CASE)/small_die.def --out signoff/mpr_top.bumps.toml --check \
 	  > $(BUILD)/ir_sum_case.log; status=$$?; cat $(BUILD)/ir_sum_case.log; \
 	  test $$status -ne 0 && grep -q "does not match .*: FAIL$$" $(BUILD)/ir_sum_case.log
+	@echo "ir-sum-case: partition shift power taken from a functional run"
+	@python3 scripts/partition_power.py --run $(IR_CASE)/part_func --out $(BUILD)/ir_sum_case.toml \
+	  > $(BUILD)/ir_sum_case.log; status=$$?; cat $(BUILD)/ir_sum_case.log; \
+	  test $$status -ne 0 && grep -q "^partition-power: FAIL, .*power of mode func, shift expected" $(BUILD)/ir_sum_case.log
 	@echo "ir-sum-case: PASS, every bad input was refused"
 
 # Partition current at its pins

@@ -8,12 +8,12 @@ import json
 import pathlib
 import re
 import sys
-import tomllib
 
 import numpy as np
 
 import ir_sum
-from ir_sum import LIMIT_PCT, PARTITION, RAILS, SHARE_PCT, Missing, add_run_arguments, load_runs, peak_factors
+from ir_sum import (LIMIT_PCT, PARTITION, RAILS, SHARE_PCT, Missing, add_run_arguments, load_runs, peak_factors,
+                    power_settings)
 
 MODES = ("func", "shift")
 
@@ -54,20 +54,6 @@ def read_maps(args):
             print(f"ir-located: {mode} {rail} map of {len(maps[mode, rail])} vias, "
                   f"{1e3 * sum(maps[mode, rail].values()):.2f} mA, from {folder}")
     return maps
-
-
-def power_settings(config_dir, name):
-    """The [power] table of a configuration, with those of the files it includes"""
-    path = pathlib.Path(config_dir) / f"{name}.toml"
-    if not path.is_file():
-        raise Missing(f"{path} does not exist")
-    config = tomllib.loads(path.read_text())
-    includes = config.get("include", [])
-    settings = {}
-    for include in [includes] if isinstance(includes, str) else includes:
-        settings.update(tomllib.loads(pathlib.Path(include).read_text()).get("power", {}))
-    settings.update(config.get("power", {}))
-    return settings
 
 
 def check_layout(top, def_file, digest):

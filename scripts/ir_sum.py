@@ -92,12 +92,28 @@ class Run:
             found = re.search(rf"each {PARTITION} counts with the ([0-9.]+) mW", note)
             if found:
                 return float(found[1])
-        config = pathlib.Path(config_dir) / f"{self.name}.toml"
-        if config.is_file():
-            given = tomllib.loads(config.read_text()).get("power", {}).get("macro_mw", {}).get(PARTITION)
+        if (pathlib.Path(config_dir) / f"{self.name}.toml").is_file():
+            given = power_settings(config_dir, self.name).get("macro_mw", {}).get(PARTITION)
             if isinstance(given, (int, float)):
                 return float(given)
         raise Missing(f"{self.where}: no power is known for each {PARTITION}")
+
+
+def power_settings(config_dir, name):
+    """The [power] table of a configuration, with those of the files it includes"""
+    path = pathlib.Path(config_dir) / f"{name}.toml"
+    if not path.is_file():
+        raise Missing(f"{path} does not exist")
+    config = tomllib.loads(path.read_text())
+    includes = config.get("include", [])
+    settings = {}
+    for include in ([includes] if isinstance(includes, str) else includes) + [None]:
+        if include and not pathlib.Path(include).is_file():
+            raise Missing(f"{include}, which {path} includes, does not exist")
+        table = tomllib.loads(pathlib.Path(include).read_text()) if include else config
+        for key, value in table.get("power", {}).items():
+            settings[key] = settings.get(key, {}) | value if isinstance(value, dict) else value
+    return settings
 
 
 def partition_count(instances):

@@ -1,5 +1,5 @@
 # Oise-MPR top (mpr_top) in shift: power and IR drop
-include = ["signoff/mpr_top.limits.toml", "signoff/mpr_top.bumps.toml"]
+include = ["signoff/mpr_top.limits.toml", "signoff/mpr_top.bumps.toml", "build/signoff/mpr_part_shift.power.toml"]
 design = "designs/mpr_top_shift.json"
 
 related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
@@ -42,15 +42,15 @@ sdc = ["constraints/mpr_top/capture.sdc"]
 
 # Shift workload
 # Power is counted once every chain of the five stagger groups is full, while half of the flops change in
-# each cycle. Each partition counts with the power of its own shift run (signoff/mpr_part_shift.toml),
-# whose figure the IR sum compares with this one. The staging SRAMs are disabled while scan_en is high and
-# count only with their Liberty.
+# each cycle. Each partition counts with the power of its own shift run (signoff/mpr_part_shift.toml).
+# The sign-off command takes a block's power only from a run that read the block's GDS, which that run
+# does not, so make power-top-shift writes its figure into the included file under build/signoff.
+# The staging SRAMs are disabled while scan_en is high and count only with their Liberty.
 [power]
 mode = "shift"
 workload = "test=shift +top_chains=8 +part_chains=32"
 from_ns = "shift_window_start_ns"
 to_ns = "shift_window_end_ns"
-macro_mw.mpr_part = 12.69
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
