@@ -16,6 +16,7 @@ include scripts/checks.mk
 include scripts/coupling.mk
 include scripts/ir.mk
 include scripts/reports.mk
+include $(wildcard flow/meco.mk)
 include scripts/meco.mk
 
 SIGNOFF ?= signoff
@@ -72,6 +73,14 @@ help:
 	@echo "make top-reports     cell growth records of both levels and the top's exceptions (top-reports-case: bad inputs)"
 	@echo "make part-cell-growth"
 	@echo "                     the partition's cell growth record alone (top-cell-growth: the top's)"
+	@echo "make meco-src        release 1.2's patched sources in build/mpr_top_meco/src (meco-src-case: bad patches)"
+	@echo "make synth-meco      synthesis of the patched RTL, the reference of the ECO's equivalence check"
+	@echo "make meco-start      release 1.1's final top as the ECO's start, checked against release 1.1's sums"
+	@echo "make meco-start-case bad sums and a missing file that the start check must refuse"
+	@echo "make signoff-meco    sign-off run of the ECO's top"
+	@echo "make meco-checks     the project's checks on the ECO's top: power-top-hit-meco, power-top-shift-meco,"
+	@echo "                     ir-sum-meco, ir-located-meco, flat-timing-meco, vt-mix-meco, coupling-meco,"
+	@echo "                     scan-chains-meco, scan-sim-meco, reset-sim-meco and sim-compare-meco"
 
 # Function checks
 function-part:
@@ -138,28 +147,32 @@ FINAL_TOP_NETLIST ?= $(BUILD)/mpr_top/final/mpr_top.v
 # The table goes into the documents, and the flop order of every chain stays in the build folder. The
 # document quotes the shift lines of the last IR sum, and says so where its runs read other views.
 # The scan enable tree is timed at each corner on the routed database beside each netlist, with its extraction.
+# Point SCAN_CHAINS_DIR and SCAN_CHAINS_DOC elsewhere to describe other netlists.
 .PHONY: scan-chains
 
 SCAN_ENABLE_CORNERS = slow typical fast
+SCAN_CHAINS_DIR ?= $(BUILD)/scan_chains
+SCAN_CHAINS_DOC ?= doc/scan_chains.rst
+SCAN_CHAINS_COMMAND ?= make scan-chains
 
 # scan-enable-timing: level, netlist, libraries, corner
 define scan-enable-timing
-	$(call run-layout-script,flow/common/scan_enable_timing.tcl,$(BUILD)/scan_chains/scan_enable_$(1)_$(4).log,\
+	$(call run-layout-script,flow/common/scan_enable_timing.tcl,$(SCAN_CHAINS_DIR)/scan_enable_$(1)_$(4).log,\
 	  DB_FILE=$(abspath $(2:.v=.odb)) SPEF_FILE=$(abspath $(2:.v=.spef)) CORNER_NAME=$(4) LIB_FILES='$(3)',^scan-enable:)
-	@grep -h "^scan-enable:" $(BUILD)/scan_chains/scan_enable_$(1)_$(4).log
+	@grep -h "^scan-enable:" $(SCAN_CHAINS_DIR)/scan_enable_$(1)_$(4).log
 
 endef
 
 scan-chains:
-	@mkdir -p $(BUILD)/scan_chains
+	@mkdir -p $(SCAN_CHAINS_DIR)
 	$(foreach corner,$(SCAN_ENABLE_CORNERS),\
 	  $(call scan-enable-timing,part,$(FINAL_PART_NETLIST),$(PART_CORNER_LIBS_$(corner)),$(corner)))
 	$(foreach corner,$(SCAN_ENABLE_CORNERS),\
 	  $(call scan-enable-timing,top,$(FINAL_TOP_NETLIST),$(TOP_CORNER_LIBS_$(corner)),$(corner)))
-	python3 scripts/scan_chains.py --part $(FINAL_PART_NETLIST) --top $(FINAL_TOP_NETLIST) --out $(BUILD)/scan_chains \
-	  --doc doc/scan_chains.rst --command "make scan-chains" --ir-sum $(IR_SUM_LOG) \
+	python3 scripts/scan_chains.py --part $(FINAL_PART_NETLIST) --top $(FINAL_TOP_NETLIST) --out $(SCAN_CHAINS_DIR) \
+	  --doc $(SCAN_CHAINS_DOC) --command "$(SCAN_CHAINS_COMMAND)" --ir-sum $(IR_SUM_LOG) \
 	  --ir-runs $(IR_PART_SHIFT) $(IR_TOP_SHIFT) \
-	  --enable-timing $(foreach level,part top,$(foreach corner,$(SCAN_ENABLE_CORNERS),$(BUILD)/scan_chains/scan_enable_$(level)_$(corner).log))
+	  --enable-timing $(foreach level,part top,$(foreach corner,$(SCAN_ENABLE_CORNERS),$(SCAN_CHAINS_DIR)/scan_enable_$(level)_$(corner).log))
 
 # Layout pictures for the documents
 # The routed pictures are cut to 400 pixels and 16 colours so that they stay small in the repository.
@@ -171,12 +184,16 @@ pictures: final-part final-top
 
 # Whole sign-off
 # Both levels are built to GDS, the partition is signed off before the top, which reads its result, and
-# the project's own checks run on the hand-off views. Every step runs, and the target fails at the end if
+# the project's own checks run on the hand-off views. The ECO's top is then built and checked the same way. Every step runs, and the target fails at the end if
 # any of them failed.
 SIGNOFF_STEPS = signoff-part signoff-top sim-compare-all sim-compare-case power-part-shift power-top-hit power-top-shift ir-sum ir-located flat-timing \
   abstract-timing vt-mix scan-chains scan-sim-part scan-sim-top reset-sim-part reset-sim-top check-floorplan-part \
   check-floorplan-top check-floorplan-top-case ir-sum-case ir-located-case flat-timing-case vt-mix-case scan-chains-case abstract-timing-case \
-  scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case coupling-top coupling-part
+  scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case coupling-top coupling-part \
+  $(MECO_SIGNOFF_STEPS)
+
+# Release 1.2's ECO follows release 1.1, from a start that must equal release 1.1's final top.
+MECO_SIGNOFF_STEPS = meco-start meco signoff-meco meco-checks meco-start-case meco-src-case
 
 .PHONY: signoff signoff-part signoff-top
 

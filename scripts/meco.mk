@@ -143,3 +143,76 @@ meco-start-case:
 	  || { echo "meco-start-case: FAIL, the missing SDC was not named"; exit 1; }
 	@echo "meco-start-case: PASS, the comparison refused both"
 
+
+# Sign-off of the ECO's top
+# The ECO's own runs and checks write into folders of their own, so release 1.1's results stay.
+MECO_FINAL = $(MECO_DIR)/final
+MECO_SIGNOFF = $(BUILD)/signoff/mpr_top_meco
+MECO_HIT = $(BUILD)/signoff/mpr_top_meco_hit
+MECO_SHIFT = $(BUILD)/signoff/mpr_top_meco_shift
+MECO_CHECKS = $(BUILD)/checks/meco
+
+.PHONY: signoff-meco power-top-hit-meco power-top-shift-meco
+
+signoff-meco: meco synth-meco
+	$(SIGNOFF) run signoff/mpr_top_meco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(MECO_SIGNOFF)
+
+power-top-hit-meco: meco-src
+	$(SIGNOFF) run signoff/mpr_top_hit.toml --only power -j $(IR_JOBS) -D top_build=$(MECO_DIR) -D top_design=$(MECO_DESIGN) \
+	  --out $(MECO_HIT)
+
+power-top-shift-meco:
+	$(PART_SHIFT_POWER_WRITE)
+	$(SIGNOFF) run signoff/mpr_top_shift.toml --only power,ir -j $(IR_JOBS) -D top_build=$(MECO_DIR) --out $(MECO_SHIFT)
+
+# Project checks on the ECO's top
+# Each runs the recipe of release 1.1's check with the ECO's files and a folder of its own. The partition
+# is release 1.1's in every one of them.
+MECO_IR_RUNS = IR_TOP_FUNC=$(MECO_SIGNOFF) IR_TOP_HIT=$(MECO_HIT) IR_TOP_SHIFT=$(MECO_SHIFT) IR_TOP_DEF=$(MECO_FINAL)/mpr_top.def
+MECO_COMPARE_RUNS = +test=misses+raster +test=keep_repeat+keep_off+keep_volume
+
+.PHONY: flat-timing-meco vt-mix-meco coupling-meco scan-sim-meco reset-sim-meco ir-sum-meco ir-located-meco
+.PHONY: sim-compare-meco scan-chains-meco meco-checks
+
+flat-timing-meco:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_DIR=$(MECO_FINAL) FLAT_DIR=$(MECO_CHECKS)/flat_timing
+
+vt-mix-meco:
+	$(MAKE) --no-print-directory vt-mix FLAT_TOP_DIR=$(MECO_FINAL)
+
+coupling-meco:
+	$(MAKE) --no-print-directory coupling-top FLAT_TOP_DIR=$(MECO_FINAL) COUPLING_DIR=$(MECO_CHECKS)/coupling
+
+scan-sim-meco:
+	$(MAKE) --no-print-directory scan-sim-top FINAL_TOP_NETLIST=$(MECO_FINAL)/mpr_top.v NETLIST_SIM_DIR=$(MECO_CHECKS)/netlist_sim
+
+reset-sim-meco:
+	$(MAKE) --no-print-directory reset-sim-top FINAL_TOP_NETLIST=$(MECO_FINAL)/mpr_top.v NETLIST_SIM_DIR=$(MECO_CHECKS)/netlist_sim
+
+ir-sum-meco:
+	$(MAKE) --no-print-directory ir-sum $(MECO_IR_RUNS) IR_SUM_LOG=$(MECO_CHECKS)/ir_sum.log
+
+ir-located-meco:
+	$(MAKE) --no-print-directory ir-located $(MECO_IR_RUNS) IR_LOCATED_DIR=$(MECO_CHECKS)/ir_located
+
+sim-compare-meco: meco-src
+	$(MAKE) --no-print-directory sim-compare SIM_COMPARE_DIR=$(MECO_CHECKS)/simcompare SIM_COMPARE_DESIGN=$(MECO_DESIGN) \
+	  SIM_COMPARE_RUNS='$(MECO_COMPARE_RUNS)'
+
+# The chain description of the ECO's top stays in the build folder, with the shift lines of its own IR sum.
+scan-chains-meco:
+	$(MAKE) --no-print-directory scan-chains FINAL_TOP_NETLIST=$(MECO_FINAL)/mpr_top.v SCAN_CHAINS_DIR=$(MECO_CHECKS)/scan_chains \
+	  SCAN_CHAINS_DOC=$(MECO_CHECKS)/scan_chains/scan_chains.rst SCAN_CHAINS_COMMAND='make scan-chains-meco' \
+	  IR_SUM_LOG=$(MECO_CHECKS)/ir_sum.log IR_TOP_SHIFT=$(MECO_SHIFT)
+
+# Every check of the ECO's top
+# Every step runs, after the ECO's sign-off run, whose power and drop the IR sums read, and the target fails
+# at the end if any of them failed.
+MECO_CHECK_STEPS = power-top-hit-meco power-top-shift-meco ir-sum-meco ir-located-meco flat-timing-meco vt-mix-meco \
+  coupling-meco scan-chains-meco scan-sim-meco reset-sim-meco sim-compare-meco
+
+meco-checks:
+	@failed=""; for step in $(MECO_CHECK_STEPS); do \
+	  echo "meco-checks: make $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "meco-checks: FAIL in$$failed"; exit 1; fi
+	@echo "meco-checks: every check of the ECO's top passed"

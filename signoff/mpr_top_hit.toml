@@ -1,16 +1,19 @@
 # Oise-MPR top (mpr_top) in the all-hit window: power
 include = ["signoff/mpr_top.limits.toml", "signoff/mpr_top.bumps.toml"]
-design = "design.json"
+design = "$top_design"
 
 related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
 
+# The ECO's top is run with top_build = "build/mpr_top_meco" and its own design list.
 [vars]
 part_views = "build/mpr_part/final"
+top_build = "build/mpr_top"
+top_design = "design.json"
 
 [files]
-synth = "build/mpr_top/synth/mpr_top.v"
-def = "build/mpr_top/final/mpr_top.def"
-gds = "build/mpr_top/final/mpr_top.gds"
+synth = "$top_build/synth/mpr_top.v"
+def = "$top_build/final/mpr_top.def"
+gds = "$top_build/final/mpr_top.gds"
 
 [[macro]]
 name = "fakeram7_256x256"

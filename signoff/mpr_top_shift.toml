@@ -4,13 +4,15 @@ design = "designs/mpr_top_shift.json"
 
 related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
 
+# The ECO's top is run with top_build = "build/mpr_top_meco".
 [vars]
 part_views = "build/mpr_part/final"
+top_build = "build/mpr_top"
 
 [files]
-synth = "build/mpr_top/synth/mpr_top.v"
-def = "build/mpr_top/final/mpr_top.def"
-gds = "build/mpr_top/final/mpr_top.gds"
+synth = "$top_build/synth/mpr_top.v"
+def = "$top_build/final/mpr_top.def"
+gds = "$top_build/final/mpr_top.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
