@@ -94,7 +94,7 @@ function-top:
 # its first stage.
 LANDING_COMMANDS = $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(PICTURE_TOOL) verilator python3 make sha256sum
 LANDING_PYTHON = tools scripts/ir_sum.py scripts/check_floorplan.py tests/cases/check_floorplan tests/cases/placement_gate
-SIGNOFF_COMMANDS = $(LANDING_COMMANDS) klayout timeout
+SIGNOFF_COMMANDS = $(LANDING_COMMANDS) klayout timeout patch
 SIGNOFF_PYTHON = tools scripts $(filter-out tests/cases/prerequisites,$(wildcard tests/cases/*))
 PREREQUISITE_PATHS = $(FLOW_HOME)/Makefile $(PLATFORM_DIR)/lib/NLDM $(PLATFORM_DIR)/lef
 
