@@ -2,7 +2,7 @@
 
 MODEL_SOURCE := model/murphi
 MODEL_BUILD ?= build/model
-MODEL_NAMES := mpr_fill_messages mpr_tag_pipeline
+MODEL_NAMES := mpr_fill_messages mpr_tag_pipeline mpr_staging_keep
 MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
 RUMUR ?= rumur
@@ -39,3 +39,32 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.bin
 	if ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then echo "model: $* gave no verdict"; exit 1; fi
 	@touch $@
 	@echo "model: $* passed"
+
+# Altered copies of the staging keep model. The checker must refuse each of them with the error on
+# the case's Expected line.
+MODEL_CASES := $(basename $(notdir $(wildcard tests/cases/model/*.patch)))
+
+.PHONY: model-case
+model-case: $(MODEL_CASES:%=$(MODEL_BUILD)/case/%.refused)
+	@echo "model-case: every altered model was refused"
+
+$(MODEL_BUILD)/case/%.refused: tests/cases/model/%.patch $(MODEL_SOURCE)/mpr_staging_keep.m
+	@rm -rf $(MODEL_BUILD)/case/$* $@
+	@mkdir -p $(MODEL_BUILD)/case/$*/model/murphi
+	@command -v $(RUMUR) > /dev/null || { echo "model-case: $(RUMUR) not found"; exit 1; }
+	@echo "model-case: altering the staging keep model as $*"
+	@cp $(MODEL_SOURCE)/mpr_staging_keep.m $(MODEL_BUILD)/case/$*/model/murphi/
+	@patch -s -p1 -d $(MODEL_BUILD)/case/$* < $< || { echo "model-case: $* does not apply"; exit 1; }
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $(MODEL_BUILD)/case/$*/checker.c \
+	  $(MODEL_BUILD)/case/$*/model/murphi/mpr_staging_keep.m
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/case/$*/checker.bin $(MODEL_BUILD)/case/$*/checker.c -lpthread
+	@expected="$$(sed -n 's/^Expected: //p' $<)"; \
+	if [ -z "$$expected" ]; then echo "model-case: $* has no Expected line"; exit 1; fi; \
+	timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/case/$*/checker.bin > $(MODEL_BUILD)/case/$*.log 2>&1; status=$$?; \
+	echo "model-case: $* ended with exit status $$status"; \
+	if [ $$status -eq 0 ]; then echo "model-case: $* was not refused"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "model-case: $* ran out of time"; exit 1; fi; \
+	if ! grep -qF "$$expected" $(MODEL_BUILD)/case/$*.log; then \
+	  echo "model-case: $* was refused without \"$$expected\", see $(MODEL_BUILD)/case/$*.log"; exit 1; fi; \
+	echo "model-case: $* refused with \"$$expected\""
+	@touch $@
