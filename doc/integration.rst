@@ -185,6 +185,12 @@ saw an error. The display pipeline must take a frame that ends early: after a re
 starts with a beat that carries tuser[0], and the frame that was cut by the reset does not send its
 last beat.
 
+The host may set KEEP in STAGING_CTRL (address 0x17) to let a frame keep the bricks that earlier
+frames staged, which saves their DRAM reads while the volume does not change. The engine cannot see a
+change of the volume in DRAM, so the host software must keep the rule of *Oise-MPR interface*,
+section Frames, which says when the contents may change. With KEEP at its reset value of 0 every
+frame reads the volume afresh.
+
 Resets
 ------
 

@@ -347,6 +347,11 @@ malformed.
      - [4:0] slab depth S, [8] mode (0 average, 1 maximum)
      - depth 1 to 16
      - depth 1, average
+   * - 0x17
+     - STAGING_CTRL
+     - [0] KEEP, keep the staged bricks at the frame start (section Frames)
+     - any
+     - 0
 
 Frames
 ------
@@ -356,12 +361,54 @@ packets, and then sending START. The frame uses the register values written befo
 Registers written after the START, including while the frame runs, take effect at the next START.
 
 At START, plane setup checks the plane's extreme points and, once the four partitions have finished
-the previous frame, writes each partition's registers and starts the four together. All staging
-slots and tags are invalidated at that point, so each frame reads the volume afresh. A rejected
-plane gives a frame of its full size with all pixels 0, and no read is issued for it.
+the previous frame, writes each partition's registers and starts the four together. This is the
+frame start. Each partition invalidates its tags there, and the top invalidates its staged bricks
+unless the frame keeps them (below). A rejected plane gives a frame of its full size with all pixels
+0, and no read is issued for it.
 
 Frames leave the output stream in the order of their STARTs, with no gap marker between them. The
 time from START to the first output beat is to be measured.
+
+Staged bricks across frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With KEEP 0, every staged brick is invalidated at each frame start, so each frame reads the volume
+afresh. With KEEP 1, the frame start keeps the staged bricks when all of these hold since the
+previous frame start:
+
+- No WRITE to VOL_BASE_LO, VOL_BASE_HI, VOL_DIM_X, VOL_DIM_Y or VOL_DIM_Z was accepted, including
+  one that writes the value already held. A malformed WRITE changes no register and does not count.
+- No R beat with an error response (SLVERR or DECERR) was taken for a read of the engine. Beats on a
+  stale ID, which are discarded after a core reset, do not count.
+- The interconnect reset did not take hold, whether or not a read was outstanding.
+
+Otherwise every staged brick is invalidated as with KEEP 0. Because s_cmd_tready stays low from a
+START until its frame start, a WRITE counts for the first START after it. Every read of a frame has
+ended before the next frame starts, so an error response always counts for the next frame start, and
+a brick read with an error is never kept. An interconnect reset that takes hold within a few cycles
+of a frame start counts for that frame start or for the next one (section Where requests meet).
+
+A frame uses a kept brick as it uses a brick staged earlier in the same frame. The request joins the
+brick's staging slot and is served by a broadcast from staging, with no read. Each partition still
+invalidates its 16 tags at every frame start and misses on the first sample of each brick, so KEEP
+saves only DRAM reads and the latency of those reads, and at most 32 bricks can be kept. The kept
+bricks stay in their slots until they are replaced, and new bricks take free slots first (*Oise-MPR
+specification*, section Merging and staging). A frame whose own bricks and the kept bricks fit in
+the 32 slots together replaces no kept brick. It issues one read for each of its bricks that was not
+kept and none for a kept brick, unless a reset cuts the frame or a read ID is still stale after a
+core reset. A frame whose bricks do not fit, such as a raster plane that fetches a row's bricks again
+in every row, saves little or nothing.
+
+A core reset clears every staged brick and KEEP, and the first frame after it reads afresh even if
+KEEP is written 1 before its START. A pixel reset does not change the staged bricks.
+
+You must set KEEP only while the volume's contents in DRAM do not change. A brick kept at a frame
+start may have been read by any frame since the last one that read afresh, so the volume's bricks in
+DRAM must stay as they are from the START of that frame until the last frame started with KEEP 1
+has sent its last beat. The engine cannot see a change in place, and a kept brick read before the
+change gives wrong pixels with no error mark. To change the contents in place, wait for that last
+beat, make the change, and write KEEP 0 before the next START. A double-buffered live volume writes
+VOL_BASE at each swap, so the frame start after a swap invalidates by itself, whatever KEEP holds.
 
 Output stream
 -------------
@@ -859,7 +906,16 @@ order is free, either outcome is correct, and a testbench must accept both.
    * - The host changes the volume in DRAM while a frame runs.
      - The order is free. Each fetch returns what DRAM holds at that time, and a brick may be
        fetched more than once in a frame, so the frame can mix old and new data. The next frame
-       reads the volume afresh.
+       reads the volume afresh if it starts with KEEP 0, which the host must then give it (section
+       Frames).
+   * - A frame starts with KEEP 1 and asks for a brick that was kept.
+     - A broadcast from staging, with no AXI read.
+   * - A frame's own bricks and the kept bricks do not fit in the 32 staging slots together.
+     - The order is free. A kept brick that is replaced before a partition asks for it is read
+       again. The pixels are exact either way.
+   * - The interconnect reset takes hold within a few cycles of a frame start that has KEEP 1.
+     - The order is free. The reset counts for that frame start or the next one. No read is in
+       flight at that point, so no brick that it ends with an error can be kept.
    * - A START arrives while a frame runs.
      - The START beat is accepted and s_cmd_tready then stays low until all four partitions
        have finished the running frame. The new frame's beats follow the running frame's on the
@@ -873,7 +929,7 @@ order is free, either outcome is correct, and a testbench must accept both.
    * - An AXI error response arrives on a beat of a brick.
      - The brick is an error brick in each broadcast of it in the frame, each targeted partition
        pulses evt_error, and the frame's last beat carries tuser[1]. The next frame fetches the
-       brick again.
+       brick again, whatever KEEP holds.
    * - A reset meets a transfer in progress.
      - As in the reset tables above. A beat is transferred only at a rising edge with valid and
        ready both high before the reset takes hold.

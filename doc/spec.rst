@@ -85,7 +85,8 @@ asynchronous FIFO to the pixel clock. It paces the partitions with res_ready (se
      - parses command packets, writes registers, drops malformed packets with a sticky error
    * - Top
      - mpr_plane_setup
-     - holds the frame registers, checks the plane, writes each partition's registers
+     - holds the frame registers, checks the plane, writes each partition's registers, decides whether
+       the staged bricks are kept at the frame start
    * - Top
      - mpr_miss_arbiter
      - takes the four miss ports in round-robin order, keeps the staging directory and target masks
@@ -517,11 +518,41 @@ interconnect reset abandons ends the same way (section Resets).
 Frame start
 ~~~~~~~~~~~
 
-At each frame start the top invalidates every staged brick that no partition waits for, and each
-partition invalidates its tags. A frame starts only after every partition has reported the previous
-one done with no miss outstanding. At that point no partition waits for a brick, and each frame
-reads the volume afresh. A brick that was read with an error, or that the host changed in DRAM
-between frames, affects only the frame that read it.
+At each frame start each partition invalidates its tags, and the top invalidates every staged brick
+that no partition waits for, unless the frame keeps them. A frame starts only after every partition
+has reported the previous one done with no miss outstanding. At that point no partition waits for a
+brick and no read of the engine is in flight, so with KEEP 0 (register STAGING_CTRL) every staged
+brick is invalidated and each frame reads the volume afresh. A brick that was read with an error,
+or that the host changed in DRAM between frames, then affects only the frame that read it.
+
+Plane setup decides in the cycle in which it sees all four partitions done after a START
+(``slots_decided``), and registers the result as ``staging_invalidate`` for the miss arbiter. The
+decision keeps the staged bricks when KEEP is 1 and two sticky flags are clear:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Flag
+     - Set by
+     - Cleared by
+   * - ``volume_written``
+     - a core reset, and every register write that the command decoder passes for an address
+       from 0x00 to 0x07, of which only VOL_BASE_LO, VOL_BASE_HI and VOL_DIM_X to VOL_DIM_Z exist
+     - the decision
+   * - ``read_error_seen``
+     - an error beat handed to staging (``read_error``), and the synchronized interconnect reset in
+       every cycle in which it is asserted (``fetch_abort``)
+     - the decision, which takes priority in its own cycle
+
+The decoder passes only well-formed writes, so a malformed WRITE sets no flag. A kept slot stays
+valid with its brick and is looked up like any other staged brick (section Merging and staging).
+Neither flag can miss an event of the frame before the decision, because that frame's reads have all
+ended by then. An interconnect reset held across the decision sets ``read_error_seen`` again in the
+next cycle, so the frame start after it invalidates too. ``read_error_seen`` has no reset of its
+own, because the ``volume_written`` that a core reset sets already decides the first frame start
+after it. The conditions that the host sees and its duty to keep the volume unchanged in DRAM are
+given in *Oise-MPR interface*, section Frames.
 
 Protocol invariants
 ~~~~~~~~~~~~~~~~~~~
@@ -535,6 +566,7 @@ invariants:
   only after all 16 beats.
 - No staging slot is written from a read issued before a core reset.
 - Every accepted miss request is served, also across an interconnect reset, and each frame ends.
+- A frame start keeps no error brick, and keeps no brick after a write to a volume register.
 
 Output merge
 ------------
@@ -573,7 +605,8 @@ with unit steps (u = (1, 0, 0), v = (0, 1, 0)), slab depth 1 and W = 1024:
 
 - A row reads voxels x = 0 to 1023, which lie in bricks ``floor(x/7)`` = 0 to 146, so 147 bricks.
 - Seven rows share each brick, but 16 tags a partition and 32 staging slots cannot hold a row's 147
-  bricks, so each row fetches them again.
+  bricks, so each row fetches them again. The first row's fetches also replace the kept bricks, so
+  KEEP saves little here.
 - One row therefore needs 147 x 16 = 2,352 beats for its 1,024 samples.
 
 Such a frame runs at no more than 1024 / 2352 = 0.44 samples a cycle, about a ninth of the hit
@@ -775,8 +808,10 @@ interconnect reset alone clears the read IDs, drops any offered AR request and r
 path, and the miss arbiter marks each staging slot that was still being read as complete with an
 error. Each partition waiting for such a brick then gets its broadcast, with fill_error, and the
 frame completes with its error flag. No new read is issued while the interconnect is in reset.
-Reading then goes on normally, and the core is not reset. Where the engine and the interconnect are
-reset together, rst_n and axi_rst_n carry one signal and no read is left stale.
+Reading then goes on normally, and the core is not reset. Plane setup notes the reset in
+``read_error_seen``, so the next frame start invalidates every staged brick whatever KEEP holds
+(section Frame start). Where the engine and the interconnect are reset together, rst_n and axi_rst_n
+carry one signal and no read is left stale.
 
 Scan and stagger groups
 -----------------------
