@@ -20,6 +20,8 @@ integers, so no coordinate of a test plane can wrap in the model. It gives:
 - the brick layout in DRAM, as the data that the AXI slave model returns
 - each partition's configuration registers for a frame
 - the AXI bound of a frame that misses, from the bricks that each row touches
+- with the patch of release 1.2, the reads of a frame from the bricks kept at its start (section
+  Release 1.2)
 
 Both testbenches import it and take their expected pixels from it.
 
@@ -619,7 +621,91 @@ Protocol models
 The miss and fill protocol was model checked before its RTL was written, with small Murphi models
 in model/murphi. *Protocol models* describes what they check, what they leave out and what was
 decided from them. You run them with ``make model``, outside CI. Each counterexample that they
-found is to be covered by a testbench case, and *Design review* says which are.
+found is to be covered by a testbench case, and *Design review* says which are. A third model checks
+the staging keep of release 1.2.
+
+Release 1.2
+-----------
+
+Release 1.2 lets a frame keep the staged bricks of the frames before it (*Oise-MPR interface*,
+section Frames). The change is made on release 1.1's routed top, whose RTL, testbench and reference
+model stay as they are. make applies eco/rtl.patch, eco/model.patch and eco/tb.patch to a copy of
+the project in that order, and the runs of release 1.2 use that copy.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The patch adds three names to the reference model and changes none of the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Name
+     - Gives
+   * - ``brick_set_t``
+     - a set of bricks, indexed by the 24-bit brick index
+   * - ``staging_kept(keep, volume_written, read_error_seen)``
+     - whether a frame start keeps the staged bricks, from KEEP and the two conditions that the
+       frame start clears
+   * - ``frame_reads(frame, kept, staged, reads)``
+     - the bricks that the frame reads (``reads``), from the bricks staged at its start
+       (``staged``, which it then sets to the bricks that can be staged at the frame's end)
+
+``frame_reads`` returns 1 where the interface fixes the reads: each brick in ``reads`` is read exactly
+once and no other brick is read. That holds when the frame's bricks fit in the 32 slots with those
+kept, or when no brick is kept, no two partitions share a brick and none needs more than 16, the
+rule of release 1.1 above. It assumes no reset in the frame and no stale read ID. Where it returns
+0, each brick in ``reads`` is read at least once and others may be read. A frame for which it returns
+1 must issue exactly those reads.
+
+Runs
+~~~~
+
+The top testbench of release 1.2 adds two runs to the twelve of release 1.1. Both run on the patched
+RTL and on the ECO's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Run
+     - Content
+     - Covers
+   * - keep_volume
+     - frames with KEEP 1 on an unchanged volume, then VOL_BASE written and a START with KEEP 1,
+       whose frame must read every brick from the new base
+     - E2, staging keep
+   * - keep_ignored_bits
+     - a WRITE with a nonzero ignored bit to each register of release 1.1 and then a START, which
+       must leave staging invalidated, so that the frame reads every brick again
+     - E5
+
+The ECO's own checks are these targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - What it runs
+   * - ``make meco``
+     - the ECO on a copy of release 1.1's final top, into build/mpr_top_meco. It checks the clock
+       path to each spare flop's leaf and stops on a leaf behind a clock gate, which
+       ``make meco-case`` shows on a gated leaf.
+   * - ``make signoff-meco``
+     - the sign-off command with signoff/mpr_top_meco.toml, whose testbench and RTL checks take the
+       patched copy and whose [frozen] table holds the ECO to release 1.1's final database
+   * - ``make coupling-meco``
+     - the crosstalk estimate on the ECO's routed top
+   * - ``make scan-sim-meco``
+     - the scan shift simulation of the ECO's routed netlist
+
+The staging keep model (*Protocol models*, section Staging keep model) passes in ``make model``, and
+``make model-case`` shows it refusing three altered copies. On a copy of commit 5787091 with
+eco/rtl.patch and eco/model.patch applied, the twelve top runs of release 1.1 each end with BENCH
+PASS in the project's simulator, run by hand one after the other. keep_volume, keep_ignored_bits and
+the four targets above have not been run yet.
 
 Sign-off
 --------
