@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan,
 and a second time later, from the same documents, for cases the first round missed. The protocol
 models then found two more faults before the RTL of the protocol was written. R17 comes from the
-record of the top's cell growth and changed the floorplan in release 1.1. Each finding below gives
+record of the top's cell growth and changed the floorplan in release 1.1. The change of release 1.2
+was reviewed in the same way before its design work (E1 to E5). Each finding below gives
 the failing case, its severity, the fix taken into the specification, and the test or run that
 shows the fix. The last column also gives the state of that evidence. "Passed" means that every test
 named has been run and passes. "Done" means that a record or measurement without a pass bar has
@@ -347,3 +348,77 @@ Protocol models
        u_part1 emits a hit in each cycle after a wake-up from staging except two, whose hits would
        have read the banks in the cycles that the two woken samples booked. Both assertions are
        active in the simulator.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps staged bricks across frames with a change made in metal only on release 1.1's
+routed top. Its plan was reviewed against the requirements, the plan, the specification and the RTL,
+for failures at limits, errors and mode changes and against the budgets. Cases that held: the point
+of the keep decision (no command write between START and the frame start, no read in flight at the
+decision), the paths of the core and the interconnect reset, a brick address that depends only on
+VOL_BASE, VOL_DIM_X and VOL_DIM_Y, kept slots that stay reusable, and enough spare gates and flops
+in the clusters south of the SRAM stack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and state
+   * - E1
+     - The ECO is signed off as release 1.1. A configuration that includes signoff/mpr_top.toml
+       takes its design list and its synthesis, DEF and GDS files under build/mpr_top, which an
+       including file cannot override. The testbench and RTL checks then run on the unpatched RTL,
+       equivalence compares with release 1.1's netlist, and an ECO written over build/mpr_top/final
+       loses its frozen start.
+     - serious
+     - What both configurations share is in an unlocked include. signoff/mpr_top_meco.toml names the
+       patched design list, the resynthesised netlist, and the ECO's DEF and GDS in a folder of its
+       own, and takes a copy of release 1.1's final database as its frozen start.
+     - ``make signoff-meco`` with SIGNOFF PASS, the testbench and RTL checks on the patched RTL and
+       equivalence against its synthesis, and the frozen start's hash equal to that of release 1.1's
+       final database. Open: not yet run.
+   * - E2
+     - A spare flop on a gated clock leaf. Most flops near plane setup and the command decoder are
+       behind clock gates, such as the one of the volume base, which opens only at launch. With the
+       volume-written flag on such a leaf, a host writes VOL_BASE and sends START with KEEP 1, the
+       flag never clocks, and the old volume's bricks are used with no error mark.
+     - serious
+     - Each spare flop hangs on a clk leaf whose path from the clock multiplexer passes no clock
+       gate. The ECO stage checks that path for each spare flop and stops on a gated leaf.
+     - ``make meco-case`` shows the check stopping on a gated leaf, and the keep_volume run (VOL_BASE
+       written, then START with KEEP 1) passes on the patched RTL and on the ECO's netlist. Open: not
+       yet run.
+   * - E3
+     - New nets over the crosstalk bound. Release 1.1's worst top net is at 27.0% after its repair
+       (``make coupling-top``, *Crosstalk estimate*). An x1 spare driver reaches the bound at about
+       23 um, and a stronger driver, the usual cure, is barred because placement is frozen.
+     - serious
+     - The changed nets are routed at the wider spacing from the start, a net over about 23 um is
+       relayed through a spare BUFx4, and the crosstalk estimate runs in the ECO stage, which may
+       only widen the spacing.
+     - ``make coupling-meco`` on the ECO's top finds no net over the bound. Open: not yet run.
+   * - E4
+     - Shift hold on the new scan links. The top's worst hold at FF is +12.1 ps in release 1.1's
+       sign-off (*Oise-MPR release notes*). A spare flop on its own leaf, spliced into the nearest
+       chain, gives two links that change leaf, with no hold buffer on either.
+     - serious
+     - Each spare flop is spliced between two chain flops on its own leaf, shift hold at FF is timed
+       on the ECO database before routing, and a spare BUFx4 delays a link that still fails.
+     - Shift timing at FF in ``make meco`` before routing and in ``make signoff-meco``, ``make
+       scan-sim-meco`` on the ECO's netlist, and the chain description written again. Open: not yet
+       run.
+   * - E5
+     - KEEP in an ignored bit. Release 1.1 lets a host write any value into the bits outside the
+       listed fields. Such a host that also rewrites the volume in place between frames would keep
+       old bricks under release 1.2 and get wrong pixels with no error mark.
+     - serious
+     - KEEP has a register of its own, STAGING_CTRL at 0x17, which release 1.1 rejects as unknown,
+       so no host of release 1.1 can set it.
+     - The keep_ignored_bits run (a WRITE with a nonzero ignored bit to each existing register, then
+       START, with staging invalidated at the frame start) on the patched RTL and on the ECO's
+       netlist. Open: not yet run.
