@@ -11,12 +11,14 @@ follows requests, reads and broadcasts between two partitions and the top,
 across core resets, interconnect resets and error responses. The pipeline
 model follows one partition cycle by cycle from the stepper to the bank read,
 because that pipeline reads the tag state at tag compare and changes it in
-later stages.
+later stages. A third model, the staging keep model of release 1.2, is the
+message model with staged bricks kept across frame starts. It is a file of
+its own, so that the message model stays as release 1.1 checked it.
 
 Running the models
 ------------------
 
-You run both models with ``make model``, which is not part of CI. The target
+You run the models with ``make model``, which is not part of CI. The target
 generates each checker with Rumur 2025.02.02 (Debian package ``rumur``),
 compiles it with ``gcc -std=c11 -O2 -mcx16`` and runs it with four threads
 under a limit of 300 s. It fails when a checker reports an error, when one of
@@ -45,8 +47,16 @@ checker runs out of time. Logs and counterexample traces are written to
      - 2,351,684
      - 17 s
      - 162 s
+   * - Staging keep
+     - ``model/murphi/mpr_staging_keep.m``
+     - 3,615,305
+     - 17,699,914
+     - 60 s
+     - 168 s
 
-The rest of each run is the liveness proof, which runs on one thread.
+The staging keep row comes from ``make model`` at commit 92501d1, in which the
+message and pipeline models gave the same counts in 106 s and 111 s. The rest
+of each run is the liveness proof, which runs on one thread.
 Generating and compiling each checker takes about another minute. A model
 that needs more than five minutes is cut down rather than given more time,
 and this page then says what was removed. Deadlock is checked by the
@@ -221,6 +231,114 @@ The covers show that the checked states contain these cases:
   interconnect reset with an abandoned read's brick waiting, a second
   interconnect reset with such a brick waiting, and each reset during the
   other
+
+Staging keep model
+------------------
+
+The staging keep model adds to the message model what plane setup uses to
+keep the staged bricks at a frame start: KEEP, the volume-written flag and
+the read-error flag. A core reset sets the volume-written flag. An error
+response that is written into staging, and the assertion of the interconnect
+reset, set the read-error flag. A frame start keeps every staged slot when
+KEEP is 1 and both flags are clear, and otherwise frees them as the message
+model does. It then clears the volume-written flag and sets the read-error
+flag to the interconnect reset's level, because the RTL sets the flag again
+in each cycle after the decision while the reset is asserted. Each staged
+slot carries a flag that marks it as kept, which only the covers read.
+
+The host is modeled at the frame start. The rule chooses the frame's volume,
+whether a volume register was written since the last frame start, and KEEP.
+A volume that differs from the last frame's with no register written is a
+change of the contents in place, which the rule allows only with KEEP 0.
+That is the host's duty of *Oise-MPR interface*, section Frames.
+
+Properties
+~~~~~~~~~~
+
+The properties of the message model hold unchanged, and the data invariant
+now also covers the bricks that a frame takes from kept slots. Two checks are
+added at the frame start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Kept error brick
+     - A frame start that keeps the slots finds no staged slot with its error
+       flag.
+   * - Kept brick of another volume
+     - A frame start that keeps the slots finds no staged slot read from a
+       volume other than the frame's.
+
+The covers show a request served from a kept brick, also during an
+interconnect reset, a kept brick replaced by another, a kept brick kept
+again at the next frame start, slots kept with a stale read outstanding, an
+interconnect reset in a frame that started with kept bricks, and KEEP 1
+dropping the staged bricks after a volume write, after an error brick, after
+a read error with only clean bricks staged, and during an interconnect reset.
+
+A first version had a cover for a frame start that keeps the slots during an
+interconnect reset, and it was never hit. Such a frame start cannot keep
+them, because the reset's level sets the read-error flag again after each
+decision. The cover was replaced by the one that drops them. Apart from that
+cover the model passed as first written and gave no counterexample.
+
+What the staging keep model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model leaves out what the message model leaves out. Register writes are
+not separate steps, because plane setup reads KEEP and the volume-written
+flag only at the decision, and no write is accepted between START and the
+frame start. KEEP's own reset is therefore not modeled, since the host can
+write it again before the next START. Every step is atomic, so an
+interconnect reset that takes hold in the cycle of the decision, which the
+interface leaves free, is not modeled. A change of the volume in DRAM while a
+frame runs is not modeled, as in the message model.
+
+Model cases
+~~~~~~~~~~~
+
+``make model-case`` applies each patch in tests/cases/model/ to a copy of the
+model and requires the checker to refuse it with the error named on the
+patch's Expected line. Each patch removes one condition of the keep decision.
+At commit 92501d1 each was refused within a second:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Condition removed
+     - Error
+     - States
+   * - keep_after_volume_write
+     - no volume register written
+     - a kept slot holds a brick of another volume
+     - 10,316
+   * - keep_after_error_response
+     - an error response sets the read-error flag
+     - a kept slot holds an error brick
+     - 14,535
+   * - keep_after_interconnect_reset
+     - the interconnect reset sets the read-error flag
+     - a kept slot holds an error brick
+     - 12,038
+
+In the first trace, brick 0 is read for partition 0 on volume 1, and the next
+frame starts on volume 0 with a volume register written and KEEP 1. In the
+second, the last beat of that read returns an error, and the next frame
+starts with KEEP 1 on the same volume. In the third, an interconnect reset
+abandons the read while its AR is offered, the slot is ended as an error
+brick and broadcast, and the next frame starts with KEEP 1 while the reset is
+still asserted.
+
+The volume-written flag that a core reset sets is not shown necessary. With
+that line removed and the frame's volume left undefined by the reset, which
+lets the next frame take any volume, a copy of the model at commit 92501d1
+passes, run by hand with 3,615,239 states, because the reset frees every slot
+and no slot can be filled before the next frame starts. The RTL keeps the
+flag, so that the first frame start after a reset does not depend on the
+read-error flag, which has no reset.
 
 Pipeline model
 --------------
@@ -493,7 +611,8 @@ Rules the models show necessary
 -------------------------------
 
 Each rule below was removed from a copy of a model, and the checker then
-failed as shown. The models as they stand pass.
+failed as shown. The models as they stand pass. The staging keep rows are the
+cases of ``make model-case``.
 
 .. list-table::
    :header-rows: 1
@@ -552,11 +671,22 @@ failed as shown. The models as they stand pass.
    * - The stepper emits only into a free bank cycle, or when three are taken
      - Pipeline
      - A bank read and a fill write in one cycle
+   * - No volume register was written since the last frame start
+     - Staging keep
+     - A kept slot holds a brick of another volume
+   * - An error response sets the read-error flag
+     - Staging keep
+     - A kept slot holds an error brick
+   * - The interconnect reset sets the read-error flag
+     - Staging keep
+     - A kept slot holds an error brick
 
 What was not checked
 --------------------
 
-The models run at the sizes above, not at the design's. The message model
+The models run at the sizes above, not at the design's. The staging keep
+model has three slots, so it does not show a frame whose bricks and the kept
+ones overflow 32 slots, which only changes which bricks are read again. The message model
 allows two faults per run, so a slot leak that needs more faults in a row
 would not show. Keeping the stale bits through an interconnect reset does
 not fail at this size, because one free slot is enough for two bricks. The
