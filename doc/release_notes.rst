@@ -1,6 +1,17 @@
 Oise-MPR release notes
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 adds one function to release 1.1. A frame can keep the bricks that earlier frames staged,
+which saves their DRAM reads while the volume does not change. The host sets KEEP in the new register
+STAGING_CTRL (*Oise-MPR interface*, section Frames), and with KEEP 0 the engine behaves as release
+1.1. The change is made in metal only on release 1.1's routed top, with the top's spare cells, and
+the partition does not change. The RTL, test and reference model changes are patches in eco/ that
+make applies to a copy, so that make still builds release 1.1's database. No release run of 1.2 has
+been made yet.
+
 Release 1.1
 -----------
 
