@@ -16,6 +16,7 @@ include scripts/checks.mk
 include scripts/coupling.mk
 include scripts/ir.mk
 include scripts/reports.mk
+include scripts/trace.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -69,6 +70,8 @@ help:
 	@echo "make ir-located      top drop with each partition's current at its own pins (ir-located-case: bad input)"
 	@echo "make ir-maps         drop maps of both levels and modes for the documents"
 	@echo "make top-reports     cell growth records of both levels and the top's exceptions (top-reports-case: bad inputs)"
+	@echo "make trace-setup TRACE_OLD_BUILD=DIR, trace-setup-case"
+	@echo "                     the top's setup paths of two releases side by side (TRACE_OLD_PART_LIB: the earlier view)"
 	@echo "make part-cell-growth"
 	@echo "                     the partition's cell growth record alone (top-cell-growth: the top's)"
 
