@@ -72,6 +72,8 @@ help:
 	@echo "make top-reports     cell growth records of both levels and the top's exceptions (top-reports-case: bad inputs)"
 	@echo "make trace-setup TRACE_OLD_BUILD=DIR, trace-setup-case"
 	@echo "                     the top's setup paths of two releases side by side (TRACE_OLD_PART_LIB: the earlier view)"
+	@echo "make trace-ir TRACE_OLD_BUILD=DIR, trace-ir-case"
+	@echo "                     the drop of both levels of two releases, split by group of load"
 	@echo "make part-cell-growth"
 	@echo "                     the partition's cell growth record alone (top-cell-growth: the top's)"
 

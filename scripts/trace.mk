@@ -67,3 +67,76 @@ trace-setup-case:
 	@grep -q "^setup-trace: FAIL, .*borrowed.log, path to .*: unparsed line: 12.00 1353.90   time borrowed from endpoint" \
 	  $(TRACE_CASE_DIR)/borrowed.txt || { echo "trace-setup-case: FAIL, the unknown line was not named"; exit 1; }
 	@echo "trace-setup-case: PASS, the comparison refused the bad log"
+
+# Sign-off runs whose drop is split
+# The top's runs are its functional runs over the fill window, each with its configuration folder, and the
+# partition's its runs over the all-hit window. The cells within TRACE_IR_RADIUS um of the later release's
+# worst point on VDD at the top, and within TRACE_PART_RADIUS um of its worst point on VSS in the partition,
+# are counted apart as near.
+TRACE_OLD_IR_RUN ?= $(TRACE_OLD_BUILD)/signoff/mpr_top
+TRACE_NEW_IR_RUN ?= $(TRACE_NEW_BUILD)/signoff/mpr_top
+TRACE_OLD_PART_RUN ?= $(TRACE_OLD_BUILD)/signoff/mpr_part
+TRACE_NEW_PART_RUN ?= $(TRACE_NEW_BUILD)/signoff/mpr_part
+TRACE_OLD_CONFIG_DIR ?= signoff
+TRACE_NEW_CONFIG_DIR ?= signoff
+TRACE_BUMPS ?= signoff/mpr_top.bumps.toml
+TRACE_IR_RADIUS ?= 10
+TRACE_PART_RADIUS ?= 3
+
+.PHONY: trace-ir
+
+# ir-trace-session: folder, release name, sign-off run, configuration folder, DEF, LEF files, prepare arguments
+define ir-trace-session
+	@echo "trace-ir: loads of $(2) from $(3)"
+	python3 scripts/ir_trace.py prepare --name $(2) --run $(3) --config-dir $(4) --def $(5) $(7) --out $(1)
+	$(call run-layout-script,scripts/ir_trace.tcl,$(1)/network.log,\
+	  LEF_FILES='$(PLATFORM_LEFS) $(6)' LIB_FILES='$(TYPICAL_LIBS)' DEF_FILE=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYER_RC_TCL=flow/mpr_top/layer_rc.tcl OUTPUT_DIR=$(abspath $(1)) SUPPLY=$(IR_SUPPLY),^ir-trace:\|Error)
+	@grep -h "^ir-trace:" $(1)/network.log
+endef
+
+# top-trace-session: release name, build folder, sign-off run, configuration folder
+define top-trace-session
+	$(call ir-trace-session,$(TRACE_DIR)/ir_top_$(1),$(1),$(3),$(4),$(2)/mpr_top/final/mpr_top.def,\
+	  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(2)/mpr_part/final/mpr_part.lef,\
+	  --bumps $(TRACE_BUMPS) --point-run $(TRACE_NEW_IR_RUN) --radius $(TRACE_IR_RADIUS))
+endef
+
+# part-trace-session: release name, build folder, sign-off run
+define part-trace-session
+	$(call ir-trace-session,$(TRACE_DIR)/ir_part_$(1),$(1),$(3),signoff,$(2)/mpr_part/final/mpr_part.def,\
+	  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef,\
+	  --window hit --point-run $(TRACE_NEW_PART_RUN) --point-rail VSS --radius $(TRACE_PART_RADIUS))
+endef
+
+# Drop of both levels and releases by group of load
+trace-ir:
+	@test -n "$(TRACE_OLD_BUILD)" || { echo "trace-ir: FAIL, give TRACE_OLD_BUILD, the build folder of the earlier release"; exit 1; }
+	rm -rf $(TRACE_DIR)/ir_*
+	mkdir -p $(TRACE_DIR)
+	$(call top-trace-session,$(word 1,$(TRACE_NAMES)),$(TRACE_OLD_BUILD),$(TRACE_OLD_IR_RUN),$(TRACE_OLD_CONFIG_DIR))
+	$(call top-trace-session,$(word 2,$(TRACE_NAMES)),$(TRACE_NEW_BUILD),$(TRACE_NEW_IR_RUN),$(TRACE_NEW_CONFIG_DIR))
+	$(call part-trace-session,$(word 1,$(TRACE_NAMES)),$(TRACE_OLD_BUILD),$(TRACE_OLD_PART_RUN))
+	$(call part-trace-session,$(word 2,$(TRACE_NAMES)),$(TRACE_NEW_BUILD),$(TRACE_NEW_PART_RUN))
+	python3 scripts/ir_trace.py report $(foreach name,$(TRACE_NAMES),$(TRACE_DIR)/ir_top_$(name)) > $(TRACE_DIR)/ir_trace_top.txt; \
+	  status=$$?; cat $(TRACE_DIR)/ir_trace_top.txt; exit $$status
+	python3 scripts/ir_trace.py report $(foreach name,$(TRACE_NAMES),$(TRACE_DIR)/ir_part_$(name)) > $(TRACE_DIR)/ir_trace_part.txt; \
+	  status=$$?; cat $(TRACE_DIR)/ir_trace_part.txt; exit $$status
+
+# Bad input for the drop trace
+# The case sets the earlier release's top beside the later release's partition, whose run counted another
+# window of the workload. The report must refuse to compare them.
+.PHONY: trace-ir-case
+
+trace-ir-case:
+	@test -f $(TRACE_DIR)/ir_part_$(word 2,$(TRACE_NAMES))/summary.json || \
+	  { echo "trace-ir-case: FAIL, run make trace-ir first"; exit 1; }
+	mkdir -p $(BUILD)/tests
+	@echo "trace-ir-case: a top run beside a partition run"
+	if python3 scripts/ir_trace.py report $(TRACE_DIR)/ir_top_$(word 1,$(TRACE_NAMES)) \
+	  $(TRACE_DIR)/ir_part_$(word 2,$(TRACE_NAMES)) > $(BUILD)/tests/trace_ir_case.log; then \
+	  cat $(BUILD)/tests/trace_ir_case.log; echo "trace-ir-case: FAIL, the report compared the two"; exit 1; fi
+	@cat $(BUILD)/tests/trace_ir_case.log
+	@grep -q "^ir-trace: FAIL, .*ir_part_$(word 2,$(TRACE_NAMES)) counts another window than" $(BUILD)/tests/trace_ir_case.log \
+	  || { echo "trace-ir-case: FAIL, the unlike runs were not named"; exit 1; }
+	@echo "trace-ir-case: PASS, the report refused the unlike runs"
