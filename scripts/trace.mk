@@ -112,7 +112,7 @@ endef
 # Drop of both levels and releases by group of load
 trace-ir:
 	@test -n "$(TRACE_OLD_BUILD)" || { echo "trace-ir: FAIL, give TRACE_OLD_BUILD, the build folder of the earlier release"; exit 1; }
-	rm -rf $(TRACE_DIR)/ir_*
+	rm -rf $(TRACE_DIR)/ir_top_* $(TRACE_DIR)/ir_part_*
 	mkdir -p $(TRACE_DIR)
 	$(call top-trace-session,$(word 1,$(TRACE_NAMES)),$(TRACE_OLD_BUILD),$(TRACE_OLD_IR_RUN),$(TRACE_OLD_CONFIG_DIR))
 	$(call top-trace-session,$(word 2,$(TRACE_NAMES)),$(TRACE_NEW_BUILD),$(TRACE_NEW_IR_RUN),$(TRACE_NEW_CONFIG_DIR))
