@@ -11,12 +11,13 @@ commit 78bdc52, partition final ``2f8bffcaabb9`` and top final ``f0148fdd180b``.
 You can repeat both traces with the targets of ``scripts/trace.mk``. Give them the build folder of
 release 1.0.1 and, for the timing, its slow partition view. The drop trace reads the sign-off runs of
 both levels from each build folder, and for release 1.0.1 also takes the folder of its top's run and
-of that run's configuration. ``make trace-setup-case trace-ir-case`` give each trace a bad input, and
-both refused theirs::
+of that run's configuration::
 
   make trace-setup TRACE_OLD_BUILD=DIR TRACE_OLD_PART_LIB=VIEW TRACE_NEW_BUILD=DIR
   make trace-ir TRACE_OLD_BUILD=DIR TRACE_OLD_IR_RUN=RUN TRACE_OLD_CONFIG_DIR=DIR TRACE_NEW_BUILD=DIR \
     TOOL_THREADS=4
+
+``make trace-setup-case trace-ir-case`` give each trace a bad input, and both refused theirs.
 
 Setup margin
 ------------
