@@ -16,6 +16,7 @@ include scripts/checks.mk
 include scripts/coupling.mk
 include scripts/ir.mk
 include scripts/reports.mk
+include scripts/trace.mk
 include $(wildcard flow/meco.mk)
 include scripts/meco.mk
 
@@ -41,6 +42,7 @@ help:
 	@echo "make views-part      partition LEF and Liberty for each corner"
 	@echo "make views           hand-off views of both levels in build/views"
 	@echo "make model           protocol models (outside CI)"
+	@echo "make model-case      altered copies of the staging keep model that the checker must refuse"
 	@echo "make signoff         both levels to GDS, their sign-off runs and the project's own checks"
 	@echo "make cts-top, route-top, eco-top, final-top   the top back end by stage"
 	@echo "make flat-timing     flat timing of both final levels in every mode and corner, and the setup margin"
@@ -71,6 +73,10 @@ help:
 	@echo "make ir-located      top drop with each partition's current at its own pins (ir-located-case: bad input)"
 	@echo "make ir-maps         drop maps of both levels and modes for the documents"
 	@echo "make top-reports     cell growth records of both levels and the top's exceptions (top-reports-case: bad inputs)"
+	@echo "make trace-setup TRACE_OLD_BUILD=DIR, trace-setup-case"
+	@echo "                     the top's setup paths of two releases side by side (TRACE_OLD_PART_LIB: the earlier view)"
+	@echo "make trace-ir TRACE_OLD_BUILD=DIR, trace-ir-case"
+	@echo "                     the drop of both levels of two releases, split by group of load"
 	@echo "make part-cell-growth"
 	@echo "                     the partition's cell growth record alone (top-cell-growth: the top's)"
 	@echo "make meco-src        release 1.2's patched sources in build/mpr_top_meco/src (meco-src-case: bad patches)"
