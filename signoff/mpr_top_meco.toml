@@ -15,8 +15,8 @@ gds = "build/mpr_top_meco/final/mpr_top.gds"
 [frozen]
 start = "build/mpr_top_meco/start/mpr_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_*_sdfh_*"]
-reason = "the ECO connects the clock pin of each spare flop that it uses, tied low at the start, to a leaf of the clk tree whose path from the clock multiplexer passes no clock gate; no other clock pin, clock cell or clock net changes"
+except = ["spare_5_sdfh_a", "spare_5_sdfh_b", "spare_13_sdfh_a"]
+reason = "the ECO connects the clock pins of these three spare flops, tied low at the start, to the clk tree leaves of their clusters' neighbours, whose path from the clock multiplexer passes no clock gate; no other clock pin, clock cell or clock net changes"
 
 # A metal-only change adds, removes and moves no cell.
 [[goal]]
