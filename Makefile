@@ -16,6 +16,7 @@ include scripts/checks.mk
 include scripts/coupling.mk
 include scripts/ir.mk
 include scripts/reports.mk
+include flow/meco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
