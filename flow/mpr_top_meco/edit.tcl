@@ -309,6 +309,14 @@ while {[llength $queue]} {
     continue
   }
 
+  # Keep buffers out of the clock tree
+  # A buffer in a leaf would clock the spare flop later than its neighbours on the chain, so a long
+  # clock branch is only reported, and the slew at its flop is timed below.
+  if {[$net getSigType] eq "CLOCK"} {
+    puts [format "meco: relay: the new part of clock net %s spans %.1f um and is not relayed" $name $length]
+    continue
+  }
+
   # Take the free buffer nearest the middle of the new part
   lassign [pin_point $anchor] anchor_x anchor_y
   set buffer [nearest [free_spares $block buf] [expr {($anchor_x + $center_x) / 2}] \
