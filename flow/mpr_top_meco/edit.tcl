@@ -261,10 +261,12 @@ foreach inst $flops {
 }
 
 # Relay long new wires
-# The new part of a changed net runs from the nearest pin that it kept (for a new net, its driver) to the
-# loads that the edits added. Where that part spans more than RELAY_LENGTH_UM, a free spare BUFx4 near its
-# middle takes the added loads, which keeps an x1 spare driver under the crosstalk bound and leaves the
-# paths of release 1.1 on their own wires.
+# Each load that the edits added reaches the net from the nearest pin that the net kept (for a new net,
+# its driver). Where the farthest such reach spans more than RELAY_LENGTH_UM, the free spare BUFx4 that
+# splits it most evenly, with at most a tenth more wire, takes that load and the added loads that lie
+# nearer to it than to the net. This keeps an x1 spare driver under the crosstalk bound and leaves the
+# paths of release 1.1 on their own wires. A net that a spare BUFx4 drives is a relay already, and the
+# crosstalk estimate gives that cell about 65 um, so it is left to the estimate.
 set relay_length $::env(RELAY_LENGTH_UM)
 set relays {}
 set relay_count 0
@@ -289,23 +291,40 @@ while {[llength $queue]} {
   if {$added eq {}} {
     continue
   }
-  set points [lmap pin $added {pin_point $pin}]
-  set center_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-  set center_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  set anchor $driver
-  if {[dict exists $start_names $name]} {
-    set anchor_distance {}
-    foreach pin $kept {
-      lassign [pin_point $pin] x y
-      set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
-      if {$anchor_distance eq {} || $distance < $anchor_distance} {
-        set anchor $pin
-        set anchor_distance $distance
+
+  # Find the farthest added load and the loads that go with it
+  set reaches [dict create]
+  foreach pin $added {
+    lassign [pin_point $pin] x y
+    set best {}
+    foreach anchor $kept {
+      lassign [pin_point $anchor] anchor_x anchor_y
+      set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $anchor]
       }
     }
+    dict set reaches $pin $best
   }
-  set length [half_perimeter [concat [list $anchor] $added]]
+  set far [lindex [lsort -integer -decreasing -stride 2 -index {1 0} $reaches] 0]
+  set anchor [lindex [dict get $reaches $far] 1]
+  lassign [pin_point $far] far_x far_y
+  set group {}
+  foreach pin $added {
+    lassign [pin_point $pin] x y
+    if {abs($x - $far_x) + abs($y - $far_y) <= [lindex [dict get $reaches $pin] 0]} {
+      lappend group $pin
+    }
+  }
+  set length [half_perimeter [concat [list $anchor] $group]]
   if {$length <= $relay_length} {
+    continue
+  }
+
+  # Leave relays to the crosstalk estimate
+  if {![string match *dbBTerm $driver] && [spare_kind [$driver getInst]] eq "buf"} {
+    puts [format "meco: relay: the new branch of %s spans %.1f um behind %s, a relay already" $name $length \
+      [[$driver getInst] getName]]
     continue
   }
 
@@ -313,35 +332,41 @@ while {[llength $queue]} {
   # A buffer in a leaf would clock the spare flop later than its neighbours on the chain, so a long
   # clock branch is only reported, and the slew at its flop is timed below.
   if {[$net getSigType] eq "CLOCK"} {
-    puts [format "meco: relay: the new part of clock net %s spans %.1f um and is not relayed" $name $length]
+    puts [format "meco: relay: the new branch of clock net %s spans %.1f um and is not relayed" $name $length]
     continue
   }
 
-  # Take the free buffer nearest the middle of the new part
-  lassign [pin_point $anchor] anchor_x anchor_y
-  set buffer [nearest [free_spares $block buf] [expr {($anchor_x + $center_x) / 2}] \
-    [expr {($anchor_y + $center_y) / 2}]]
-  if {$buffer eq "NULL"} {
-    fail "relay: no free spare BUFx4 for $name, whose new part spans [format %.1f $length] um"
+  # Take the free buffer that splits the reach most evenly
+  set buffer NULL
+  set split {}
+  foreach candidate [free_spares $block buf] {
+    set near [half_perimeter [list $anchor [$candidate findITerm A]]]
+    set beyond [half_perimeter [concat [list [$candidate findITerm Y]] $group]]
+    if {$near + $beyond > 1.1 * $length} {
+      continue
+    }
+    if {$split eq {} || max($near, $beyond) < max([lindex $split 0], [lindex $split 1])} {
+      set buffer $candidate
+      set split [list $near $beyond]
+    }
   }
-  set near [half_perimeter [list $anchor [$buffer findITerm A]]]
-  set far [half_perimeter [concat [list [$buffer findITerm Y]] $added]]
-  if {$near >= $length || $far >= $length} {
-    puts [format "meco: relay: the new part of %s spans %.1f um, and no free spare BUFx4 shortens it" $name $length]
+  if {$buffer eq "NULL" || max([lindex $split 0], [lindex $split 1]) >= $length} {
+    puts [format "meco: relay: the new branch of %s spans %.1f um, and no free spare BUFx4 shortens it" \
+      $name $length]
     continue
   }
 
-  # Move the added loads behind the buffer
+  # Move the loads behind the buffer
   set relay [odb::dbNet_create $block meco_relay_[incr relay_count]]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $relay
-  foreach pin $added {
+  foreach pin $group {
     $pin disconnect
     $pin connect $relay
   }
   lappend relays [list spare [$buffer getName] relay]
-  puts [format "meco: relay: the new part of %s spans %.1f um, its loads move behind %s on %s, now %.1f and %.1f um" \
-    $name $length [$buffer getName] [$relay getName] $near $far]
+  puts [format "meco: relay: the new branch of %s spans %.1f um, %d loads move behind %s on %s, now %.1f and %.1f um" \
+    $name $length [llength $group] [$buffer getName] [$relay getName] {*}$split]
   lappend queue $name [$relay getName]
 }
 
