@@ -365,8 +365,8 @@ while {[llength $queue]} {
     $pin connect $relay
   }
   lappend relays [list spare [$buffer getName] relay]
-  puts [format "meco: relay: the new branch of %s spans %.1f um, %d loads move behind %s on %s, now %.1f and %.1f um" \
-    $name $length [llength $group] [$buffer getName] [$relay getName] {*}$split]
+  puts [format "meco: relay: the new branch of %s spans %.1f um, and %s takes %d of its added loads on %s, now\
+    %.1f and %.1f um" $name $length [$buffer getName] [llength $group] [$relay getName] {*}$split]
   lappend queue $name [$relay getName]
 }
 
