@@ -2,18 +2,20 @@ Metal-only ECO stage
 ====================
 
 ``make meco`` builds release 1.2's layout from release 1.1's routed and filled top (final
-68f8386349fe). It sources the netlist edits, checks the clock path of each spare flop, splices the flop
-into a chain of its own leaf, relays long new wire through spare BUFx4 cells, times the new scan links in
-shift at FF, routes the changed nets with double spacing, runs the crosstalk estimate and writes the
-final database, GDS, netlist, extraction and hand-off views into ``build/mpr_top_meco``.
+68f8386349fe). It sources the netlist edits of ``flow/mpr_top_meco/edits.tcl``, checks the clock path
+of each spare flop, splices the flop into a chain of its own leaf, relays long new wire through spare
+BUFx4 cells, times the new scan links in shift at FF, routes the changed nets with double spacing, runs
+the crosstalk estimate and writes the final database, GDS, netlist, extraction and hand-off views into
+``build/mpr_top_meco``. Its start is a copy of release 1.1's final database with the same SHA-256
+(``2ac87341d4c4f744...``).
 
-The edits of release 1.2 were not in the repository yet, so the stage was developed and run with the
-trial edit in ``tests/cases/meco/trial_edit.tcl``. Spare ``spare_2_nand2_a`` reads the QN nets of
+Before the edits were in the repository, the stage was developed with the trial edit in
+``tests/cases/meco/trial_edit.tcl``: spare ``spare_2_nand2_a`` reads the QN nets of
 ``u_plane_setup.step_u[1][24]`` and ``u_output_merge.row_left[3]``, the second 31 um north of it, and
-drives the D pin of ``spare_2_sdfh_a``, which hangs on ``clknet_leaf_39__08265_`` in plane setup. Its
-runs went into ``build/tests/meco_trial`` with
-``make meco MECO_EDITS=tests/cases/meco/trial_edit.tcl MECO_DIR=build/tests/meco_trial`` at four
-threads, so they left ``build/mpr_top_meco`` alone.
+drives the D pin of ``spare_2_sdfh_a`` on ``clknet_leaf_39__08265_``. Its runs went into
+``build/tests/meco_trial`` with
+``make meco MECO_EDITS=tests/cases/meco/trial_edit.tcl MECO_DIR=build/tests/meco_trial``.
+Every run here used four threads.
 
 Route around the other nets
 ---------------------------
@@ -42,70 +44,90 @@ now does that, gives every changed net double spacing, and fails when any other 
 Relay of new wire
 -----------------
 
-The first relay rule measured the whole changed net. On the first ``make meco`` run of the trial edit
-(edit 00913afdb1f8) it relayed the scan enable net, whose pins span 150.9 um, because the spare flop's
-SE pin widened its box by 0.1 um:
+The relay rule changed twice. The first measured the whole changed net, and on the first
+``make meco`` run of the trial edit (edit 00913afdb1f8) it relayed the scan enable net, whose pins span
+150.9 um, because the spare flop's SE pin widened its box by 0.1 um:
 
 .. code-block:: text
 
-   meco: relay: _03605_ spans 39.3 um, its new loads move behind spare_5_buf_a on meco_relay_1, now 21.2 and 18.4 um
    meco: relay: scan_enable_level0_12_net spans 150.9 um, its new loads move behind spare_2_buf_a on meco_relay_2, now 150.8 and 1.9 um
 
-The rule now measures only the new part of a net, from the nearest pin that the net kept (or its
-driver, for a new net) to the loads that the edits added. The trial edit then relays the far input
-alone, which is the wire that an x1 spare cannot hold:
+The second measured the new part of a net from the centre of its added loads and took the free BUFx4
+nearest the middle. On release 1.2's edits (commit 5ead15d, edit d149e3c7f8cd, since removed) it sent the
+loads of ``not_decided`` in plane setup and in cluster 13 through one buffer, and took buffers off the
+way of ``meco_invalidate_relay``, which grew from 57.6 um to 53.1 and 39.9 um:
 
 .. code-block:: text
 
-   meco: relay: the new part of _03605_ spans 36.8 um, its loads move behind spare_5_buf_a on meco_relay_1, now 18.6 and 18.4 um
+   meco: relay: the new part of _21567_ spans 61.1 um, its loads move behind spare_13_buf_a on meco_relay_1, now 18.5 and 53.3 um
+   meco: relay: the new part of meco_invalidate_relay spans 57.6 um, its loads move behind spare_8_buf_a on meco_relay_2, now 53.1 and 39.9 um
+
+The rule now takes each far added load on its own, from the nearest pin that its net kept, and accepts
+a buffer only where it adds at most a tenth to that reach. A net that the edits already drive from a
+spare BUFx4 is a relay and is left to the crosstalk estimate, whose rule drivers give BUFx4 a longest
+wire of 65 um (``make coupling-top`` on release 1.1). The trial edit still relays its far input
+(36.8 um, then 18.6 and 18.4 um through ``spare_5_buf_a``), and release 1.2's edits need no relay of the
+stage's own:
+
+.. code-block:: text
+
+   meco: relay: the new branch of meco_axi_reset_n_relay2 spans 35.1 um behind spare_19_buf_a, a relay already
+   meco: relay: the new branch of meco_invalidate_relay spans 57.6 um behind spare_11_buf_a, a relay already
 
 Shift hold of the top
 ---------------------
 
 Timed in the shift mode alone, the top's worst hold at FF was -102.5 ps in the shift step of the
-first run, and a session by hand on release 1.1's final database read -102.2 ps at the D pins of
+first trial run, and a session by hand on release 1.1's final database read -102.2 ps at the D pins of
 ``u_scan_lockup3``. There the partitions' scan inputs are timed from their ports, without the input
-delays referenced to the lockups' clock that the top's back-end scripts add. The stage therefore prints the worst hold of the
-new links beside that of the top's own stagger group (12.3 ps), and leaves the partitions' groups to
-sign-off.
+delays referenced to the lockups' clock that the top's back-end scripts add. The stage therefore prints
+the worst hold of the new links beside that of the top's own stagger group (12.3 ps) and leaves the
+partitions' groups to sign-off.
 
 Results
 -------
 
-The last run of the trial edit is commit 365706d with stage keys edit 5d582a3a8b8f, shift b8de9ddd2656,
-route d79662080896, coupling 346fb6b311b6, final 88d202adf7aa and views 7c7e6b54cc65. The whole stage
-took 1 min 50 s, of which the detailed route of the ten changed nets took 3.3 s. The run of commit
-3afe711 before it gave the same figures.
+The run of release 1.2's edits is commit 9750db4 with stage keys edit ca16e563c208, shift 19637bef4a73,
+route 73a1f325f1ae, coupling b226fbf8ba2b, final 6ca0cf6250d7 and views 3ad23a2f8322. The whole stage
+took 1 min 58 s, of which the detailed route of the 69 changed nets took 16 s.
 
 .. code-block:: text
 
-   meco: scan: spare_2_sdfh_a between u_plane_setup.step_n[1][20]$_SDFFE_PP0P_ and u_plane_setup.step_u[1][22]$_SDFFE_PP0P_, enable scan_enable_level0_12_net
-   meco: shift fast worst hold 19.3 ps over 2 new links, 12.3 ps in the top's own stagger group
-   meco: route: 10 nets routed, 0 router violations, 0 antenna violations, 0 other nets changed their wires
+   meco: clock: spare_5_sdfh_a on leaf clknet_leaf_47__08265_, 11 stages from u_clock_reset.u_core_clock_mux.u_mux with no clock gate
+   meco: clock: spare_13_sdfh_a on leaf clknet_leaf_88__08265_, 11 stages from u_clock_reset.u_core_clock_mux.u_mux with no clock gate
+   meco: scan: spare_5_sdfh_a between u_plane_setup.step_n[1][5]$_SDFFE_PP0P_ and u_plane_setup.step_n[1][3]$_SDFFE_PP0P_, enable scan_enable_level0_14_net
+   meco: scan: spare_5_sdfh_b between u_plane_setup.step_n[1][3]$_SDFFE_PP0P_ and u_plane_setup.step_n[1][2]$_SDFFE_PP0P_, enable scan_enable_level0_14_net
+   meco: scan: spare_13_sdfh_a between u_output_merge.u_fifo.entries[3][54]$_DFFE_PP_ and u_output_merge.u_fifo.entries[3][6]$_DFFE_PP_, enable scan_enable_level0_45_net
+   meco: shift: 0 links delayed
+   meco: route: 69 nets routed, 0 router violations, 0 antenna violations, 0 other nets changed their wires
    coupling: PASS mpr_top, worst 27.0% of the supply
-   meco: nets rerouted 10, 3 of them new
+   meco: nets rerouted 69, 31 of them new
    meco: PASS, only wires and spare connections changed
 
 ==================================================  ======================  ======================
-Figure                                              Release 1.1 final       Trial ECO final
+Figure                                              Release 1.1 final       Release 1.2 ECO final
 ==================================================  ======================  ======================
 Setup WNS, SS and FF                                -0.0, -0.0 ps           -0.0, -0.0 ps
 Hold WNS, SS and FF                                 36.6, 13.5 ps           36.6, 13.5 ps
-Setup and hold through the changed nets, SS         none                    145.8, 55.9 ps
-Setup and hold through the changed nets, FF         none                    512.1, 19.4 ps
-Shift hold of the new links, FF                     none                    19.4, 31.6 ps
-Slew at the spare flop's clock pin, SS and FF       none                    35.2, 23.6 ps
-Router violations, antenna violations               0, 0                    0, 0
+Setup through the changed nets, SS and FF           none                    72.4, 458.5 ps
+Hold through the changed nets, SS and FF            none                    78.7, 29.4 ps
+Worst shift hold of the 6 new links, FF             none                    29.4 ps
+Slew at the spare flops' clock pins, SS             none                    35.7 to 37.3 ps
+Core flops on the tree, insertion spread at SS      7,506, 453.9-509.4 ps   7,509, 453.9-509.4 ps
+Router violations, antenna violations, open nets    0, 0, 0                 0, 0, 0
 Nets over the crosstalk bound, worst glitch         0, 27.0%                0, 27.0%
 Cells added, removed, moved, resized                none                    0, 0, 0, 0
-Spare cells used                                    0 of 360                3 of 360
-Detailed route wire on M2 to M7                     423,115 um              423,159 um
+Spare cells used, of them flops and BUFx4           0 of 360                31 of 360, 3 and 8
+Detailed route wire on M2 to M7                     423,115 um              423,835 um
 ==================================================  ======================  ======================
 
-The slack figures come from the final stage's reports and its timing of the changed paths on the ECO's
-own extraction. The slew at the spare flop's clock pin equals the largest at the leaf's other sinks at
-both corners. Before routing, on placement estimates for the changed nets, the links held 19.3 and
-32.1 ps and the changed paths differed from the extracted figures by at most 1.1 ps.
+The slack, slew and tree figures come from the final stage's reports and its timing of the changed paths
+on the ECO's own extraction. Every spare flop's clock pin sees a slew below the largest at the other
+sinks of its leaf, at both corners. Before routing, on placement estimates for the changed nets, the new
+links held 26.7 ps at worst, and the worst setup through the changed nets was 75.4 ps at SS and
+498.9 ps at FF, on other endpoints. On the extraction the worst setup path at both corners runs from
+the interconnect reset's synchronizer through the four relays of the edits into ``spare_13_sdfh_a``.
+The worst crosstalk net is ``net5189`` as in release 1.1.
 
 Two branches of the stage ran once each on the trial edit, in folders since removed. With
 ``MECO_HOLD_MARGIN_PS=25`` (shift c7117cdc149a) the link into ``u_plane_setup.step_u[1][22]`` held
@@ -125,6 +147,7 @@ widest spacing, as it must.
 What was not run
 ----------------
 
-The stage has not run on release 1.2's own edits, which are not in the repository yet, so
-``make meco`` stops with ``meco: flow/mpr_top_meco/edits.tcl is missing``. No sign-off, scan shift
-simulation, chain description or equivalence check ran on the trial layout, which is not a release.
+No sign-off, flat timing, scan shift or reset simulation, chain description or equivalence check has
+run on the ECO's layout yet. The shift hold of the partitions' own groups and the port budgets are
+left to the sign-off configuration of the ECO, and the crosstalk figure here is the stage's own run
+of the estimate, not ``make coupling-top`` on the hand-off files.
