@@ -17,7 +17,7 @@ include scripts/coupling.mk
 include scripts/ir.mk
 include scripts/reports.mk
 include scripts/trace.mk
-include $(wildcard flow/meco.mk)
+include flow/meco.mk
 include scripts/meco.mk
 
 SIGNOFF ?= signoff
@@ -83,6 +83,8 @@ help:
 	@echo "make synth-meco      synthesis of the patched RTL, the reference of the ECO's equivalence check"
 	@echo "make meco-start      release 1.1's final top as the ECO's start, checked against release 1.1's sums"
 	@echo "make meco-start-case bad sums and a missing file that the start check must refuse"
+	@echo "make meco            the metal-only ECO of release 1.2 on release 1.1's routed top, in build/mpr_top_meco"
+	@echo "make meco-case       a spare flop on a gated clock leaf, which the ECO's clock check must refuse"
 	@echo "make signoff-meco    sign-off run of the ECO's top"
 	@echo "make meco-checks     the project's checks on the ECO's top: power-top-hit-meco, power-top-shift-meco,"
 	@echo "                     ir-sum-meco, ir-located-meco, flat-timing-meco, vt-mix-meco, coupling-meco,"
@@ -199,7 +201,7 @@ SIGNOFF_STEPS = signoff-part signoff-top sim-compare-all sim-compare-case power-
   $(MECO_SIGNOFF_STEPS)
 
 # Release 1.2's ECO follows release 1.1, from a start that must equal release 1.1's final top.
-MECO_SIGNOFF_STEPS = meco-start meco signoff-meco meco-checks meco-start-case meco-src-case
+MECO_SIGNOFF_STEPS = meco-start meco signoff-meco meco-checks meco-start-case meco-src-case meco-case
 
 .PHONY: signoff signoff-part signoff-top
 
