@@ -59,6 +59,8 @@ help:
 	@echo "make scan-sim-part-case, scan-sim-top-case, reset-sim-part-case, reset-sim-top-case"
 	@echo "                     bad inputs that those simulations must refuse"
 	@echo "make sim-shift       shift testbenches of both levels in the four-state simulator"
+	@echo "make sim-keep        release 1.2's staging-keep testbench and release 1.1's testbench on the patched RTL"
+	@echo "                     (sim-keep-case: the keep cases on release 1.1's RTL, where each must fail)"
 	@echo "make sim-compare     port traces of the top's misses+raster run in the four-state simulator and Verilator"
 	@echo "make sim-compare-all, sim-compare-case"
 	@echo "                     the same for every top sign-off run, and altered traces that it must refuse"
@@ -117,7 +119,7 @@ prerequisites-case:
 
 # Landing checks
 EARLY_JOBS = $(SIGNOFF_JOBS)
-CI_STEPS = prerequisites-case function-part function-top sim-part sim-top sim-shift sim-compare sim-compare-case ir-sum-case gpl-part gate-case equiv-part place-part \
+CI_STEPS = prerequisites-case function-part function-top sim-part sim-top sim-keep sim-keep-case sim-shift sim-compare sim-compare-case ir-sum-case gpl-part gate-case equiv-part place-part \
   check-floorplan-part check-floorplan-case coupling-case early-part early-top
 
 .PHONY: ci-steps
