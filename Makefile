@@ -84,7 +84,7 @@ function-top:
 # Prerequisites
 # Each list holds what a later step of the target runs or imports, so a missing one stops the target before
 # its first stage.
-LANDING_COMMANDS = $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(PICTURE_TOOL) verilator python3 make sha256sum
+LANDING_COMMANDS = $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(PICTURE_TOOL) verilator python3 make sha256sum patch tar
 LANDING_PYTHON = tools scripts/ir_sum.py scripts/check_floorplan.py tests/cases/check_floorplan tests/cases/placement_gate
 SIGNOFF_COMMANDS = $(LANDING_COMMANDS) klayout timeout
 SIGNOFF_PYTHON = tools scripts $(filter-out tests/cases/prerequisites,$(wildcard tests/cases/*))
