@@ -37,12 +37,13 @@ sim-compare-case:
 	$(SIM_COMPARE) --case +test=misses+raster
 
 # Staging-keep testbench of release 1.2
-# The RTL and test patches of eco/ go onto a copy of the checkout, so release 1.1's sources stay as they
-# are. sim-keep runs the keep cases and then release 1.1's testbench on the patched RTL. sim-keep-case runs
-# the keep cases on release 1.1's RTL, which rejects STAGING_CTRL, and passes only when every case fails.
+# The RTL, model and test patches of eco/ go onto a copy of the checkout in that order, so release 1.1's
+# sources stay as they are. sim-keep runs the keep cases and then release 1.1's testbench on the patched
+# copy. sim-keep-case runs the keep cases on release 1.1's RTL, which rejects STAGING_CTRL, and passes only
+# when every case fails.
 KEEP_SRC = $(BUILD)/eco-sim/src
 KEEP_OLD_SRC = $(BUILD)/eco-sim/release-1.1
-KEEP_PATCHES = eco/rtl.patch $(wildcard eco/model.patch) eco/tb.patch
+KEEP_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
 
 .PHONY: sim-keep sim-keep-case
 
@@ -52,7 +53,7 @@ sim-keep:
 	cd $(KEEP_SRC) && python3 tools/run_benches.py design.json top $(abspath $(BUILD))/sim/top-patched
 
 sim-keep-case:
-	scripts/patched_copy.sh $(KEEP_OLD_SRC) $(wildcard eco/model.patch) eco/tb.patch
+	scripts/patched_copy.sh $(KEEP_OLD_SRC) eco/model.patch eco/tb.patch
 	mkdir -p $(BUILD)/sim
 	cd $(KEEP_OLD_SRC) && python3 tools/run_benches.py designs/mpr_top_keep.json keep \
 	  $(abspath $(BUILD))/sim/keep-case > $(abspath $(BUILD))/sim/keep-case.log || true
