@@ -662,8 +662,15 @@ rule of release 1.1 above. It assumes no reset in the frame and no stale read ID
 Runs
 ~~~~
 
-The top testbench of release 1.2 adds two runs to the twelve of release 1.1. Both run on the patched
-RTL and on the ECO's netlist.
+The testbench of release 1.2 is tb/mpr_top_keep_tb.sv, with its design list
+designs/mpr_top_keep.json. eco/tb.patch creates both in the patched copy, beside release 1.1's
+testbench, which stays as it is and runs unchanged on the patched RTL. The new testbench uses the same
+AXI slave model, command driver and output monitor and compares every pixel of every frame with the
+reference model. Each case states for every frame whether its start keeps the staged bricks or
+invalidates them, as section Frames of *Oise-MPR interface* gives it. The testbench counts the AR
+handshakes between one frame start and the next, prints the count of each frame and holds it to
+``frame_reads``. Where that returns 1 the count must be exact. Otherwise each brick that it names must
+be read, and a kept frame may save at most one read for each of the 32 slots.
 
 .. list-table::
    :header-rows: 1
@@ -672,14 +679,84 @@ RTL and on the ECO's netlist.
    * - Run
      - Content
      - Covers
+   * - keep_repeat
+     - a small frame repeated with KEEP 1, then in maximum mode, zoomed and moved by a brick, which
+       read only the bricks that were not kept
+     - staging keep
+   * - keep_off
+     - the same frames with KEEP 0, KEEP 1 and 0 in one packet, KEEP switched on and off, and a volume
+       rewritten in DRAM between frames with KEEP 0
+     - KEEP 0 as release 1.1
    * - keep_volume
-     - frames with KEEP 1 on an unchanged volume, then VOL_BASE written and a START with KEEP 1,
-       whose frame must read every brick from the new base
+     - VOL_BASE_LO and then VOL_BASE_HI written alone before a START with KEEP 1, each moving the plane to
+       a volume whose bricks have the same indices, then each of the five volume registers written with
+       the value it holds
      - E2, staging keep
+   * - keep_slverr
+     - SLVERR on every beat of a brick, DECERR on beat 9, and SLVERR on the last beat of a new brick in a
+       frame that keeps the others, each followed by a frame that reads every brick again
+     - staging keep
+   * - keep_resets
+     - the interconnect reset between frames, in a kept frame and with one read outstanding, each with a
+       START in the first cycle after it, and two core resets on the reset values of the volume
+       registers, each with a WRITE taken in the first cycle after it
+     - staging keep, resets
+   * - keep_errors
+     - a rejected plane, an unknown opcode, malformed and truncated WRITEs to volume registers and to
+       STAGING_CTRL, CLEAR_ERROR, and a WRITE of 1 to each unknown address one bit away from 0x17
+     - staging keep
+   * - keep_midframe
+     - KEEP and a volume register written while a frame runs, with the next START queued behind it
+     - staging keep
    * - keep_ignored_bits
-     - a WRITE with a nonzero ignored bit to each register of release 1.1 and then a START, which
-       must leave staging invalidated, so that the frame reads every brick again
+     - a WRITE with every ignored bit set to each register of release 1.1, together and one by one, a
+       volume rewritten in DRAM behind such writes, and STAGING_CTRL written with its own ignored bits
      - E5
+   * - keep_full
+     - the workload's resident plane, a 256 x 16 review region of 28 bricks and the workload's fill
+       window of 256 bricks, each repeated with KEEP 1, with the cycles from START to the frame's last
+       beat
+     - staging keep
+
+``make sim-keep`` builds the patched copy in build/eco-sim/src and runs the nine cases and then the
+twelve runs of release 1.1 there. ``make sim-keep-case`` runs the nine cases on release 1.1's RTL
+with only the model and test patches applied. That RTL rejects STAGING_CTRL, so the target passes
+only when every case fails.
+
+keep_full measures what a kept frame saves. The figures come from ``make sim-keep`` at commit
+34035dc, with reads issued 40 to 80 cycles after their AR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Frame
+     - Bricks
+     - Reads, first
+     - Reads, repeat
+     - Cycles, first
+     - Cycles, repeat
+   * - resident plane, 64 x 16, slab 8
+     - 1
+     - 1
+     - 0
+     - 2324
+     - 2265
+   * - review region, 256 x 16, slab 4
+     - 28
+     - 28
+     - 0
+     - 5430
+     - 4932
+   * - fill window, 64 x 4, slab 1
+     - 256
+     - 256
+     - 256
+     - 4650
+     - 4636
+
+A kept frame saves its reads and their latency, about 9% of the review region's time. The fill window
+saves nothing, because its first bricks replace the kept ones before any partition asks for them.
 
 The ECO's own checks are these targets.
 
@@ -704,8 +781,13 @@ The ECO's own checks are these targets.
 The staging keep model (*Protocol models*, section Staging keep model) passes in ``make model``, and
 ``make model-case`` shows it refusing three altered copies. On a copy of commit 5787091 with
 eco/rtl.patch and eco/model.patch applied, the twelve top runs of release 1.1 each end with BENCH
-PASS in the project's simulator, run by hand one after the other. keep_volume, keep_ignored_bits and
-the four targets above have not been run yet.
+PASS in the project's simulator, run by hand one after the other. At commit 34035dc ``make sim-keep``
+gives 9 passed for the keep cases and 12 passed for release 1.1's runs on the patched copy, and
+``make sim-keep-case`` sees all nine cases fail on release 1.1's RTL. Each keep case also passes with
+seeds 1 to 20 in the project's simulator, and in Verilator with seed 1, where the nine take 2.8 s of
+CPU together and every frame reads as many bricks as in the project's simulator. The mutants and
+coverage of the sign-off command have not been run on the keep testbench, and neither has any run on
+the ECO's netlist. The four targets above have not been run yet.
 
 Sign-off
 --------
