@@ -784,7 +784,7 @@ eco/rtl.patch and eco/model.patch applied, the twelve top runs of release 1.1 ea
 PASS in the project's simulator, run by hand one after the other. At commit 34035dc ``make sim-keep``
 gives 9 passed for the keep cases and 12 passed for release 1.1's runs on the patched copy, and
 ``make sim-keep-case`` sees all nine cases fail on release 1.1's RTL. Each keep case also passes with
-seeds 1 to 20 in the project's simulator, and in Verilator with seed 1, where the nine take 2.8 s of
+seeds 1 to 20 in the project's simulator, and in Verilator with seed 1, where the nine take 2.4 s of
 CPU together and every frame reads as many bricks as in the project's simulator. The mutants and
 coverage of the sign-off command have not been run on the keep testbench, and neither has any run on
 the ECO's netlist. The four targets above have not been run yet.
