@@ -41,26 +41,30 @@ sim-compare-case:
 	$(SIM_COMPARE) --case +test=misses+raster
 
 # Staging-keep testbench of release 1.2
-# The RTL, model and test patches of eco/ go onto a copy of the checkout in that order, so release 1.1's
-# sources stay as they are. sim-keep runs the keep cases and then release 1.1's testbench on the patched
-# copy. sim-keep-case runs the keep cases on release 1.1's RTL, which rejects STAGING_CTRL, and passes only
-# when every case fails.
+# sim-keep runs the twelve runs of release 1.2's design list on the patched copy that meco-src builds, then
+# release 1.1's own testbench on a copy with only the RTL and model patches applied. sim-keep-case runs
+# release 1.2's runs on release 1.1's RTL, which rejects STAGING_CTRL, and passes only when every keep run
+# fails there and every other run passes.
 KEEP_SRC = $(BUILD)/eco-sim/src
 KEEP_OLD_SRC = $(BUILD)/eco-sim/release-1.1
-KEEP_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+KEEP_CASE_LOG = $(BUILD)/sim/keep-case.log
 
 .PHONY: sim-keep sim-keep-case
 
-sim-keep:
-	scripts/patched_copy.sh $(KEEP_SRC) $(KEEP_PATCHES)
-	cd $(KEEP_SRC) && python3 tools/run_benches.py designs/mpr_top_keep.json keep $(abspath $(BUILD))/sim/keep
+sim-keep: meco-src
+	python3 tools/run_benches.py designs/mpr_top_meco.json keep $(BUILD)/sim/keep
+	scripts/patched_copy.sh $(KEEP_SRC) eco/rtl.patch eco/model.patch
 	cd $(KEEP_SRC) && python3 tools/run_benches.py design.json top $(abspath $(BUILD))/sim/top-patched
 
 sim-keep-case:
 	scripts/patched_copy.sh $(KEEP_OLD_SRC) eco/model.patch eco/tb.patch
+	sed 's|build/mpr_top_meco/src/||' designs/mpr_top_meco.json > $(KEEP_OLD_SRC)/designs/keep_case.json
 	mkdir -p $(BUILD)/sim
-	cd $(KEEP_OLD_SRC) && python3 tools/run_benches.py designs/mpr_top_keep.json keep \
-	  $(abspath $(BUILD))/sim/keep-case > $(abspath $(BUILD))/sim/keep-case.log || true
-	cat $(BUILD)/sim/keep-case.log
-	grep -q '^sim-keep: 0 passed, [1-9][0-9]* failed' $(BUILD)/sim/keep-case.log
-	@echo "sim-keep-case: every keep case fails on release 1.1's RTL"
+	cd $(KEEP_OLD_SRC) && python3 tools/run_benches.py designs/keep_case.json keep-case \
+	  $(abspath $(BUILD))/sim/keep-case > $(abspath $(KEEP_CASE_LOG)) || true
+	cat $(KEEP_CASE_LOG)
+	grep -q "FAIL sim-keep-case/test=keep_" $(KEEP_CASE_LOG)
+	! grep -q "PASS sim-keep-case/test=keep_" $(KEEP_CASE_LOG)
+	! grep "FAIL sim-keep-case/" $(KEEP_CASE_LOG) | grep -v "/test=keep_"
+	grep -q "^sim-keep-case: [1-9][0-9]* passed" $(KEEP_CASE_LOG)
+	@echo "sim-keep-case: every keep run fails on release 1.1's RTL, and every other run passes"
