@@ -52,6 +52,7 @@ KEEP_CASE_LOG = $(BUILD)/sim/keep-case.log
 .PHONY: sim-keep sim-keep-case
 
 sim-keep: meco-src
+	rm -rf $(BUILD)/sim/keep
 	python3 tools/run_benches.py designs/mpr_top_meco.json keep $(BUILD)/sim/keep
 	scripts/patched_copy.sh $(KEEP_SRC) eco/rtl.patch eco/model.patch
 	cd $(KEEP_SRC) && python3 tools/run_benches.py design.json top $(abspath $(BUILD))/sim/top-patched
