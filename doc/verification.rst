@@ -662,15 +662,16 @@ rule of release 1.1 above. It assumes no reset in the frame and no stale read ID
 Runs
 ~~~~
 
-The testbench of release 1.2 is tb/mpr_top_keep_tb.sv, with its design list
-designs/mpr_top_keep.json. eco/tb.patch creates both in the patched copy, beside release 1.1's
-testbench, which stays as it is and runs unchanged on the patched RTL. The new testbench uses the same
-AXI slave model, command driver and output monitor and compares every pixel of every frame with the
-reference model. Each case states for every frame whether its start keeps the staged bricks or
-invalidates them, as section Frames of *Oise-MPR interface* gives it. The testbench counts the AR
-handshakes between one frame start and the next, prints the count of each frame and holds it to
-``frame_reads``. Where that returns 1 the count must be exact. Otherwise each brick that it names must
-be read, and a kept frame may save at most one read for each of the 32 slots.
+eco/tb.patch adds nine keep cases to the patched copy of tb/mpr_top_tb.sv and changes nothing that
+release 1.1's runs do. On the patched RTL those twelve runs give the same logs with the patched
+testbench as with release 1.1's. The keep cases use the same AXI slave model, command driver and
+output monitor and compare every pixel of every frame with the reference model. Each case states for
+every frame whether its start keeps the staged bricks or invalidates them, as section Frames of
+*Oise-MPR interface* gives it. The testbench counts the AR handshakes between one frame start and
+the next, prints the count of each frame and holds it to ``frame_reads``. Where that returns 1 the
+count must be exact. Otherwise each brick that it names must be read, and a kept frame may save at
+most one read for each of the 32 slots. designs/mpr_top_meco.json runs the keep cases three to a run,
+after one power-on reset each, and a case that follows another in a run starts from KEEP 0.
 
 .. list-table::
    :header-rows: 1
@@ -697,8 +698,8 @@ be read, and a kept frame may save at most one read for each of the 32 slots.
        frame that keeps the others, each followed by a frame that reads every brick again
      - staging keep
    * - keep_resets
-     - the interconnect reset between frames, in a kept frame and with one read outstanding, each with a
-       START in the first cycle after it, and two core resets on the reset values of the volume
+     - the interconnect reset between frames, in a kept frame and with a slow read outstanding, each
+       with a START in the first cycle after it, and two core resets on the reset values of the volume
        registers, each with a WRITE taken in the first cycle after it
      - staging keep, resets
    * - keep_errors
@@ -718,13 +719,15 @@ be read, and a kept frame may save at most one read for each of the 32 slots.
        beat
      - staging keep
 
-``make sim-keep`` builds the patched copy in build/eco-sim/src and runs the nine cases and then the
-twelve runs of release 1.1 there. ``make sim-keep-case`` runs the nine cases on release 1.1's RTL
-with only the model and test patches applied. That RTL rejects STAGING_CTRL, so the target passes
-only when every case fails.
+``make sim-keep`` runs the twelve runs of designs/mpr_top_meco.json on the copy that ``make meco-src``
+builds, and then release 1.1's own testbench on a copy with only the RTL and model patches applied.
+``make sim-keep-case`` runs release 1.2's twelve runs on release 1.1's RTL. That RTL rejects
+STAGING_CTRL, so the target passes only when every run with keep cases fails and every other run
+passes.
 
-keep_full measures what a kept frame saves. The figures come from ``make sim-keep`` at commit
-34035dc, with reads issued 40 to 80 cycles after their AR.
+keep_full measures what a kept frame saves. The figures come from the run
+``+test=keep_midframe+keep_ignored_bits+keep_full`` of ``make sim-keep`` at commit 9ad9bf9, with reads
+issued 40 to 80 cycles after their AR.
 
 .. list-table::
    :header-rows: 1
@@ -740,20 +743,20 @@ keep_full measures what a kept frame saves. The figures come from ``make sim-kee
      - 1
      - 1
      - 0
-     - 2324
-     - 2265
+     - 2325
+     - 2264
    * - review region, 256 x 16, slab 4
      - 28
      - 28
      - 0
-     - 5430
+     - 5436
      - 4932
    * - fill window, 64 x 4, slab 1
      - 256
      - 256
      - 256
-     - 4650
-     - 4636
+     - 4653
+     - 4637
 
 A kept frame saves its reads and their latency, about 9% of the review region's time. The fill window
 saves nothing, because its first bricks replace the kept ones before any partition asks for them.
@@ -781,13 +784,38 @@ The ECO's own checks are these targets.
 The staging keep model (*Protocol models*, section Staging keep model) passes in ``make model``, and
 ``make model-case`` shows it refusing three altered copies. On a copy of commit 5787091 with
 eco/rtl.patch and eco/model.patch applied, the twelve top runs of release 1.1 each end with BENCH
-PASS in the project's simulator, run by hand one after the other. At commit 34035dc ``make sim-keep``
-gives 9 passed for the keep cases and 12 passed for release 1.1's runs on the patched copy, and
-``make sim-keep-case`` sees all nine cases fail on release 1.1's RTL. Each keep case also passes with
-seeds 1 to 20 in the project's simulator, and in Verilator with seed 1, where the nine take 2.4 s of
-CPU together and every frame reads as many bricks as in the project's simulator. The mutants and
-coverage of the sign-off command have not been run on the keep testbench, and neither has any run on
-the ECO's netlist. The four targets above have not been run yet.
+PASS in the project's simulator, run by hand one after the other. At commit 9ad9bf9 ``make sim-keep``
+gives 12 passed for release 1.2's runs and 12 passed for release 1.1's testbench on the patched copy,
+and ``make sim-keep-case`` sees the three keep runs fail on release 1.1's RTL and the nine others
+pass. Each keep case, alone and in its run, also passes with seeds 1 to 20 in the project's
+simulator. No run has been made on the ECO's netlist, and the four targets above have not been run
+yet.
+
+The sign-off command's function checks on release 1.2's design list (``signoff run
+signoff/mpr_top_meco.toml --only lock,design,bench,mutants,coverage`` at commit 9ad9bf9) pass, with
+all 21 bench items passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - top, release 1.2
+     - 99.1% (1591 of 1605)
+     - 98.1% (681 of 694)
+     - 26 of 30
+     - 19 of 20
+
+No line or branch of the change is left uncovered. Two mutants were drawn in it, volume_written and
+the frame start's decision held at 1, and the keep runs and the axi_errors run catch them. The five
+survivors are the five of release 1.1 above, and their reasons stand. The one at
+rtl/top/mpr_axi_reader.sv, line 281, now also feeds the read-error flag of the keep decision. An
+interconnect reset sets that flag anyway, and after a core reset the volume-written flag already
+makes the first frame start invalidate every slot, which also clears the read-error flag.
 
 Sign-off
 --------
