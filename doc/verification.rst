@@ -810,9 +810,9 @@ all 21 bench items passing.
      - 26 of 30
      - 19 of 20
 
-No line or branch of the change is left uncovered. Two mutants were drawn in it, volume_written and
-the frame start's decision held at 1, and the keep runs and the axi_errors run catch them. The five
-survivors are the five of release 1.1 above, and their reasons stand. The one at
+No line or branch of the change is left uncovered. Two mutants were drawn in it, volume_written held
+at 1 and the decision strobe slots_decided held at 1, and the keep runs and the axi_errors run catch
+them. The five survivors are the five of release 1.1 above, and their reasons stand. The one at
 rtl/top/mpr_axi_reader.sv, line 281, now also feeds the read-error flag of the keep decision. An
 interconnect reset sets that flag anyway, and after a core reset the volume-written flag already
 makes the first frame start invalidate every slot, which also clears the read-error flag.
