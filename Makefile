@@ -63,6 +63,8 @@ help:
 	@echo "make scan-sim-part-case, scan-sim-top-case, reset-sim-part-case, reset-sim-top-case"
 	@echo "                     bad inputs that those simulations must refuse"
 	@echo "make sim-shift       shift testbenches of both levels in the four-state simulator"
+	@echo "make sim-keep        release 1.2's testbench runs, and release 1.1's testbench on the patched RTL"
+	@echo "                     (sim-keep-case: release 1.2's runs on release 1.1's RTL, where each keep run must fail)"
 	@echo "make sim-compare     port traces of the top's misses+raster run in the four-state simulator and Verilator"
 	@echo "make sim-compare-all, sim-compare-case"
 	@echo "                     the same for every top sign-off run, and altered traces that it must refuse"
@@ -100,7 +102,7 @@ function-top:
 # Prerequisites
 # Each list holds what a later step of the target runs or imports, so a missing one stops the target before
 # its first stage.
-LANDING_COMMANDS = $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(PICTURE_TOOL) verilator python3 make sha256sum
+LANDING_COMMANDS = $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(PICTURE_TOOL) verilator python3 make sha256sum patch tar
 LANDING_PYTHON = tools scripts/ir_sum.py scripts/check_floorplan.py tests/cases/check_floorplan tests/cases/placement_gate
 SIGNOFF_COMMANDS = $(LANDING_COMMANDS) klayout timeout patch
 SIGNOFF_PYTHON = tools scripts $(filter-out tests/cases/prerequisites,$(wildcard tests/cases/*))
@@ -135,7 +137,7 @@ prerequisites-case:
 
 # Landing checks
 EARLY_JOBS = $(SIGNOFF_JOBS)
-CI_STEPS = prerequisites-case function-part function-top sim-part sim-top sim-shift sim-compare sim-compare-case ir-sum-case gpl-part gate-case equiv-part place-part \
+CI_STEPS = prerequisites-case function-part function-top sim-part sim-top sim-keep sim-keep-case sim-shift sim-compare sim-compare-case ir-sum-case gpl-part gate-case equiv-part place-part \
   check-floorplan-part check-floorplan-case coupling-case early-part early-top
 
 .PHONY: ci-steps

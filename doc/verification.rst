@@ -662,8 +662,16 @@ rule of release 1.1 above. It assumes no reset in the frame and no stale read ID
 Runs
 ~~~~
 
-The top testbench of release 1.2 adds two runs to the twelve of release 1.1. Both run on the patched
-RTL and on the ECO's netlist.
+eco/tb.patch adds nine keep cases to the patched copy of tb/mpr_top_tb.sv and changes nothing that
+release 1.1's runs do. On the patched RTL those twelve runs give the same logs with the patched
+testbench as with release 1.1's. The keep cases use the same AXI slave model, command driver and
+output monitor and compare every pixel of every frame with the reference model. Each case states for
+every frame whether its start keeps the staged bricks or invalidates them, as section Frames of
+*Oise-MPR interface* gives it. The testbench counts the AR handshakes between one frame start and
+the next, prints the count of each frame and holds it to ``frame_reads``. Where that returns 1 the
+count must be exact. Otherwise each brick that it names must be read, and a kept frame may save at
+most one read for each of the 32 slots. designs/mpr_top_meco.json runs the keep cases three to a run,
+after one power-on reset each, and a case that follows another in a run starts from KEEP 0.
 
 .. list-table::
    :header-rows: 1
@@ -672,14 +680,86 @@ RTL and on the ECO's netlist.
    * - Run
      - Content
      - Covers
+   * - keep_repeat
+     - a small frame repeated with KEEP 1, then in maximum mode, zoomed and moved by a brick, which
+       read only the bricks that were not kept
+     - staging keep
+   * - keep_off
+     - the same frames with KEEP 0, KEEP 1 and 0 in one packet, KEEP switched on and off, and a volume
+       rewritten in DRAM between frames with KEEP 0
+     - KEEP 0 as release 1.1
    * - keep_volume
-     - frames with KEEP 1 on an unchanged volume, then VOL_BASE written and a START with KEEP 1,
-       whose frame must read every brick from the new base
+     - VOL_BASE_LO and then VOL_BASE_HI written alone before a START with KEEP 1, each moving the plane to
+       a volume whose bricks have the same indices, then each of the five volume registers written with
+       the value it holds
      - E2, staging keep
+   * - keep_slverr
+     - SLVERR on every beat of a brick, DECERR on beat 9, and SLVERR on the last beat of a new brick in a
+       frame that keeps the others, each followed by a frame that reads every brick again
+     - staging keep
+   * - keep_resets
+     - the interconnect reset between frames, in a kept frame and with a slow read outstanding, each
+       with a START in the first cycle after it, and two core resets on the reset values of the volume
+       registers, each with a WRITE taken in the first cycle after it
+     - staging keep, resets
+   * - keep_errors
+     - a rejected plane, an unknown opcode, malformed and truncated WRITEs to volume registers and to
+       STAGING_CTRL, CLEAR_ERROR, and a WRITE of 1 to each unknown address one bit away from 0x17
+     - staging keep
+   * - keep_midframe
+     - KEEP and a volume register written while a frame runs, with the next START queued behind it
+     - staging keep
    * - keep_ignored_bits
-     - a WRITE with a nonzero ignored bit to each register of release 1.1 and then a START, which
-       must leave staging invalidated, so that the frame reads every brick again
+     - a WRITE with every ignored bit set to each register of release 1.1, together and one by one, a
+       volume rewritten in DRAM behind such writes, and STAGING_CTRL written with its own ignored bits
      - E5
+   * - keep_full
+     - the workload's resident plane, a 256 x 16 review region of 28 bricks and the workload's fill
+       window of 256 bricks, each repeated with KEEP 1, with the cycles from START to the frame's last
+       beat
+     - staging keep
+
+``make sim-keep`` runs the twelve runs of designs/mpr_top_meco.json on the copy that ``make meco-src``
+builds, and then release 1.1's own testbench on a copy with only the RTL and model patches applied.
+``make sim-keep-case`` runs release 1.2's twelve runs on release 1.1's RTL. That RTL rejects
+STAGING_CTRL, so the target passes only when every run with keep cases fails and every other run
+passes.
+
+keep_full measures what a kept frame saves. The figures come from the run
+``+test=keep_midframe+keep_ignored_bits+keep_full`` of ``make sim-keep`` at commit 9ad9bf9, with reads
+issued 40 to 80 cycles after their AR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Frame
+     - Bricks
+     - Reads, first
+     - Reads, repeat
+     - Cycles, first
+     - Cycles, repeat
+   * - resident plane, 64 x 16, slab 8
+     - 1
+     - 1
+     - 0
+     - 2325
+     - 2264
+   * - review region, 256 x 16, slab 4
+     - 28
+     - 28
+     - 0
+     - 5436
+     - 4932
+   * - fill window, 64 x 4, slab 1
+     - 256
+     - 256
+     - 256
+     - 4653
+     - 4637
+
+A kept frame saves its reads and their latency, about 9% of the review region's time. The fill window
+saves nothing, because its first bricks replace the kept ones before any partition asks for them.
 
 The ECO's own checks are these targets.
 
@@ -704,8 +784,38 @@ The ECO's own checks are these targets.
 The staging keep model (*Protocol models*, section Staging keep model) passes in ``make model``, and
 ``make model-case`` shows it refusing three altered copies. On a copy of commit 5787091 with
 eco/rtl.patch and eco/model.patch applied, the twelve top runs of release 1.1 each end with BENCH
-PASS in the project's simulator, run by hand one after the other. keep_volume, keep_ignored_bits and
-the four targets above have not been run yet.
+PASS in the project's simulator, run by hand one after the other. At commit 9ad9bf9 ``make sim-keep``
+gives 12 passed for release 1.2's runs and 12 passed for release 1.1's testbench on the patched copy,
+and ``make sim-keep-case`` sees the three keep runs fail on release 1.1's RTL and the nine others
+pass. Each keep case, alone and in its run, also passes with seeds 1 to 20 in the project's
+simulator. No run has been made on the ECO's netlist, and the four targets above have not been run
+yet.
+
+The sign-off command's function checks on release 1.2's design list (``signoff run
+signoff/mpr_top_meco.toml --only lock,design,bench,mutants,coverage`` at commit 9ad9bf9) pass, with
+all 21 bench items passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - top, release 1.2
+     - 99.1% (1591 of 1605)
+     - 98.1% (681 of 694)
+     - 26 of 30
+     - 19 of 20
+
+No line or branch of the change is left uncovered. Two mutants were drawn in it, volume_written held
+at 1 and the decision strobe slots_decided held at 1, and the keep runs and the axi_errors run catch
+them. The five survivors are the five of release 1.1 above, and their reasons stand. The one at
+rtl/top/mpr_axi_reader.sv, line 281, now also feeds the read-error flag of the keep decision. An
+interconnect reset sets that flag anyway, and after a core reset the volume-written flag already
+makes the first frame start invalidate every slot, which also clears the read-error flag.
 
 Sign-off
 --------
