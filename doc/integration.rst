@@ -583,6 +583,63 @@ leaf of the clk tree, with the added load checked against the leaf's slew. Its S
 its SI into a chain, or the flop is not tested by scan. The cell placement and the layers below M1 stay as they are,
 so the sign-off configuration of such a fix keeps placement and base_layers in its [frozen] table.
 
+Spare cells used by release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's metal-only ECO (``make meco``) takes 31 of the top's spare cells in clusters 5, 6, 8, 9,
+11, 13, 14, 16, 19 and 21, all in the spine. The partition's spare cells are all left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Cell
+     - Used
+     - Left
+     - Serves
+   * - SDFHx1
+     - 3
+     - 69
+     - KEEP, volume_written, read_error_seen
+   * - NAND2x1
+     - 5
+     - 31
+     - address decode, KEEP write, flags, decision
+   * - NOR2x1
+     - 3
+     - 33
+     - address decode, KEEP reset, keep_allowed
+   * - AOI21x1
+     - 3
+     - 33
+     - value check, KEEP hold, decision
+   * - OAI21x1
+     - 4
+     - 32
+     - address decode, KEEP multiplexer, flags
+   * - INVx2
+     - 3
+     - 33
+     - value check, error flag, decision
+   * - XNOR2x1
+     - 2
+     - 34
+     - flag inverters, one input tied low
+   * - BUFx4
+     - 8
+     - 28
+     - relays of long nets and the driver of staging_invalidate's input
+   * - XOR2x1
+     - 0
+     - 36
+     -
+
+The three spare flops hang on ungated leaves of the core tree (clknet_leaf_47 and clknet_leaf_88)
+and sit on the top's scan chains, each between two flops of its own leaf, so the chain description
+of release 1.2 counts them. Release 1.2's top therefore has 329 spare cells left. A gate whose input
+is tied low serves as a smaller gate: an AOI21x1 with B low is a NAND2, an OAI21x1 with A2 low is a
+NAND2, and an XNOR2x1 with one input low is an inverter.
+
 What is estimated
 -----------------
 

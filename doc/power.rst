@@ -121,8 +121,10 @@ merge in the all-hit window, so each is taken at its own peak. The staging SRAMs
 of P_fill. A top run counts each partition with the power of the partition's own sign-off run, or
 with ``macro_mw`` in shift, and the term with P_counted corrects the top's figure where that run
 used another window. In shift the sign-off command counts a partition only with a number under
-``macro_mw``, so the 12.69 mW in signoff/mpr_top_shift.toml is typed, and you renew it after each
-partition shift run. The sum takes P_part from that run all the same.
+``macro_mw``. ``make power-top-shift`` therefore writes that number from the partition's own shift
+run (scripts/partition_power.py reads its report into build/signoff/mpr_part_shift.power.toml, which
+signoff/mpr_top_shift.toml includes), so the top's shift run always counts the partition's current
+figure. The sum takes P_part from that run as well.
 
 The IR sum
 ----------

@@ -216,3 +216,15 @@ meco-case: meco-start
 	@grep -q '^meco: FAIL clock: spare_2_sdfh_a hangs on clknet_0__08319_ behind clock gate clockgate\$$_17 ' \
 	  $(MECO_CASE_DIR)/gated_leaf.log || { echo "meco-case: FAIL, the flop and its gate were not named"; exit 1; }
 	@echo "meco-case: PASS, the stage refused the spare flop behind clockgate\$$_17"
+
+# Picture of the ECO's top
+# Drawn as release 1.1's top is, and cut to 400 pixels and 16 colours for the documents.
+.PHONY: pictures-meco
+
+pictures-meco: meco
+	@command -v magick > /dev/null || { echo "pictures-meco: install the imagemagick package"; exit 1; }
+	LEF_FILES='$(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(MPR_PART_LEF)' \
+	  DEF_FILE=$(MECO_DIR)/final/mpr_top.def IMAGE_FILE=$(abspath $(MECO_DIR))/mpr_top_meco.png \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -threads $(TOOL_THREADS) -exit flow/mpr_top/picture.tcl \
+	  > $(MECO_DIR)/picture.log 2>&1 || { tail -20 $(MECO_DIR)/picture.log; exit 1; }
+	magick $(MECO_DIR)/mpr_top_meco.png -resize 400x -colors 16 -strip doc/images/mpr_top_meco.png
