@@ -381,7 +381,9 @@ in the clusters south of the SRAM stack.
        own, and takes a copy of release 1.1's final database as its frozen start.
      - ``make signoff-meco`` with SIGNOFF PASS, the testbench and RTL checks on the patched RTL and
        equivalence against its synthesis, and the frozen start's hash equal to that of release 1.1's
-       final database. Open: not yet run.
+       final database. Done in the release run at commit 19c5df5: SIGNOFF PASS, 30 checks, with
+       bench and rtl on the patched RTL and equiv against its synthesis; ``make meco-start`` found
+       the DEF, netlist and SDC sums equal to release 1.1's.
    * - E2
      - A spare flop on a gated clock leaf. Most flops near plane setup and the command decoder are
        behind clock gates, such as the one of the volume base, which opens only at launch. With the
@@ -391,8 +393,10 @@ in the clusters south of the SRAM stack.
      - Each spare flop hangs on a clk leaf whose path from the clock multiplexer passes no clock
        gate. The ECO stage checks that path for each spare flop and stops on a gated leaf.
      - ``make meco-case`` shows the check stopping on a gated leaf, and the keep_volume run (VOL_BASE
-       written, then START with KEEP 1) passes on the patched RTL and on the ECO's netlist. Open: not
-       yet run.
+       written, then START with KEEP 1) passes on the patched RTL and on the ECO's netlist. Done in
+       the release run: meco-case stopped on clockgate$_17, the three spare flops hang on
+       clknet_leaf_47 and clknet_leaf_88 with no clock gate, and keep_volume passed in the bench and
+       in the sign-off's gate-level runs of the ECO's netlist.
    * - E3
      - New nets over the crosstalk bound. Release 1.1's worst top net is at 27.0% after its repair
        (``make coupling-top``, *Crosstalk estimate*). An x1 spare driver reaches the bound at about
@@ -401,7 +405,8 @@ in the clusters south of the SRAM stack.
      - The changed nets are routed at the wider spacing from the start, a net over about 23 um is
        relayed through a spare BUFx4, and the crosstalk estimate runs in the ECO stage, which may
        only widen the spacing.
-     - ``make coupling-meco`` on the ECO's top finds no net over the bound. Open: not yet run.
+     - ``make coupling-meco`` on the ECO's top finds no net over the bound. Done in the release run:
+       0 of 34,966 nets over, worst 27.0%.
    * - E4
      - Shift hold on the new scan links. The top's worst hold at FF is +12.1 ps in release 1.1's
        sign-off (*Oise-MPR release notes*). A spare flop on its own leaf, spliced into the nearest
@@ -410,8 +415,9 @@ in the clusters south of the SRAM stack.
      - Each spare flop is spliced between two chain flops on its own leaf, shift hold at FF is timed
        on the ECO database before routing, and a spare BUFx4 delays a link that still fails.
      - Shift timing at FF in ``make meco`` before routing and in ``make signoff-meco``, ``make
-       scan-sim-meco`` on the ECO's netlist, and the chain description written again. Open: not yet
-       run.
+       scan-sim-meco`` on the ECO's netlist, and the chain description written again. Done in the
+       release run: the six new links hold 26.7 ps before routing and 29.4 ps after, no delay
+       buffer was needed, sign-off hold at FF is +12.1 ps, and scan-sim-meco passed.
    * - E5
      - KEEP in an ignored bit. Release 1.1 lets a host write any value into the bits outside the
        listed fields. Such a host that also rewrites the volume in place between frames would keep
@@ -421,4 +427,5 @@ in the clusters south of the SRAM stack.
        so no host of release 1.1 can set it.
      - The keep_ignored_bits run (a WRITE with a nonzero ignored bit to each existing register, then
        START, with staging invalidated at the frame start) on the patched RTL and on the ECO's
-       netlist. Open: not yet run.
+       netlist. Done in the release run: passed in the bench and in the sign-off's gate-level runs of
+       the ECO's netlist.

@@ -19,12 +19,14 @@ clock.
 - `Crosstalk estimate <crosstalk.rst>`_ derives the wire rule that guards long wires against their
   neighbours and the check that holds each routed net's coupling glitch to the receivers' margin, and
   describes the repair of the nets over the bound in the ECO stages.
-- `Scan chains <scan_chains.rst>`_ describes every chain and stagger group for the test team.
+- `Scan chains <scan_chains.rst>`_ describes every chain and stagger group for the test team, of
+  release 1.1's top. `The same for release 1.2 <scan_chains_meco.rst>`_ comes from the ECO's netlist
+  (``make scan-chains-meco``), whose top chains hold the three spare flops.
 - `Oise-MPR verification plan <verification.rst>`_ lists the reference model, the testbench
   runs and their results, the RTL assertions, the sign-off checks and the project's own checks.
 - `Design review <design_review.rst>`_ keeps the faults that the reviews and the protocol models
   found in the design, their fixes, and the state of the tests that cover them.
 - `Protocol models <protocol_models.rst>`_ describes the model checking of the miss and fill
   protocol.
-- `Oise-MPR release notes <release_notes.rst>`_ give, for releases 1.0.1 and 1.0, the release commit,
+- `Oise-MPR release notes <release_notes.rst>`_ give, for releases 1.2, 1.1, 1.0.1 and 1.0, the release commit,
   the changes, what is delivered, the sign-off verdict of each level and the known weaknesses.

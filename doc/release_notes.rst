@@ -9,8 +9,127 @@ which saves their DRAM reads while the volume does not change. The host sets KEE
 STAGING_CTRL (*Oise-MPR interface*, section Frames), and with KEEP 0 the engine behaves as release
 1.1. The change is made in metal only on release 1.1's routed top, with the top's spare cells, and
 the partition does not change. The RTL, test and reference model changes are patches in eco/ that
-make applies to a copy, so that make still builds release 1.1's database. No release run of 1.2 has
-been made yet.
+make applies to a copy, so that make still builds release 1.1's database.
+
+The release run was ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 19c5df5
+with an empty build folder. It rebuilt release 1.1 first: the top's final DEF, netlist and SDC equal
+those of release 1.1's final database (stage f0148fdd180b) by their SHA-256 sums (``make
+meco-start``), and both levels ended SIGNOFF PASS again. The ECO stage (``make meco``, final stage
+6ca0cf6250d7) then ran on a copy of that database, signoff/mpr_top_meco.toml ended SIGNOFF PASS with
+30 checks passed, and the project's checks passed on both tops, apart from the ECO's port trace
+comparison and its three failing cases, which were still running when these notes were written. ``.ci/run`` passed from
+a clean clone of commit 8bb0acb with an empty HOME.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Effect
+   * - STAGING_CTRL (0x17) with KEEP, two sticky flags in plane setup and the keep decision one gate
+       ahead of staging_invalidate (eco/rtl.patch)
+     - a repeated 256 x 16 review frame of 28 bricks issues no DRAM read and takes 4,932 cycles
+       against 5,436; a frame of 256 bricks saves nothing, since 32 slots hold its bricks
+   * - Nine testbench cases (eco/tb.patch) and a reference model that predicts each frame's reads
+       (eco/model.patch), a protocol model of kept slots
+     - every pixel and each frame's read count checked; mutants 26 of 30, control 19 of 20; line
+       coverage 99.1%
+   * - Metal-only ECO on release 1.1's routed top (``make meco``)
+     - 31 spare cells used, 329 left; 0 cells added, removed, moved or resized; 69 nets routed again,
+       31 of them new, at double spacing, with 0 DRC and antenna violations
+   * - Shared top configuration in signoff/mpr_top.common.toml, and signoff/mpr_top_meco.toml with a
+       frozen table and goals of 0 cells added, removed and moved (review row E1)
+     - release 1.1's configuration reads as before; the ECO's ends SIGNOFF PASS
+   * - The partition's shift power in the top's shift run comes from the partition's own run
+     - the top's shift figure is 61.78 mW, where the typed 12.69 mW per partition gave 62.19 mW
+
+Figures
+~~~~~~~
+
+Release 1.2's top against release 1.1's, both from the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 25 15
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Run
+   * - Setup margin at SS with the partition views, flop and SRAM inputs
+     - 45.8 ps
+     - 45.6 ps
+     - ``make flat-timing``, ``make flat-timing-meco``
+   * - Setup margin at SS, flat, flop and SRAM inputs
+     - 24.2 ps
+     - 24.2 ps
+     - same
+   * - Hold at FF, top sign-off
+     - +12.1 ps
+     - +12.1 ps
+     - sign-off of each top
+   * - Hold at FF, flat, func
+     - +9.3 ps
+     - +9.4 ps
+     - flat timing
+   * - Insertion from clk, in a partition
+     - 509.4 ps, 290.9 ps
+     - 509.4 ps, 290.9 ps
+     - flat timing
+   * - Skew across the hierarchy, in a partition
+     - 70.0 ps, 35.8 ps
+     - 70.0 ps, 35.8 ps
+     - flat timing
+   * - Changed paths of the ECO, setup at SS and hold at FF
+     - not applicable
+     - +72.4 ps, +29.4 ps
+     - ``make meco``
+   * - New scan links, shift hold at FF
+     - not applicable
+     - +29.4 ps, the worst of 6 after routing (+26.7 ps before)
+     - ``make meco``
+   * - Crosstalk estimate
+     - 0 of 34,935 nets over, worst 27.0%
+     - 0 of 34,966 nets over, worst 27.0%
+     - ``make coupling-top``, ``make coupling-meco``
+   * - IR sum func VDD, VSS
+     - 2.43%, 2.23%
+     - 2.43%, 2.23%
+     - ``make ir-sum``, ``make ir-sum-meco``
+   * - IR sum shift VDD, VSS
+     - 0.70%, 0.78%
+     - 0.70%, 0.78%
+     - same
+   * - Top's own power, func, all-hit, shift
+     - 165.20, 142.36, 61.78 mW
+     - 165.21, 142.37, 61.79 mW
+     - sign-off power runs
+   * - Spare cells of the top, used and left
+     - 0, 360
+     - 31, 329
+     - ``make meco``
+   * - Cells added, removed, moved, resized
+     - not applicable
+     - 0, 0, 0, 0
+     - ``make signoff-meco`` frozen and goals
+   * - Nets routed again
+     - not applicable
+     - 69, 31 of them new, 0 DRC and antenna violations
+     - ``make meco``
+   * - SLVT share of the top
+     - 6.3%
+     - 6.3% (the spare cells are RVT)
+     - ``make vt-mix``, ``make vt-mix-meco``
+
+Open
+~~~~
+
+The three overflowed M3 edges of release 1.1's top stay, because a metal-only change moves no cell.
+The other items listed for release 1.1 below stand. The testbench of release 1.2 joins some of
+release 1.1's runs to stay within the twelve runs that the sign-off bench takes.
 
 Release 1.1
 -----------

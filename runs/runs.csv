@@ -40,3 +40,7 @@ aeea09e37e46,mpr_top,route,,,,252,,,release 1.1 changes without the new partitio
 4b1811ec076d,mpr_top,route,,,,91,,,keep-out band beside the partitions' fill pins; not kept
 2f8bffcaabb9,mpr_part,final,29.4,0.0,13.7,0,0,22766,release 1.1 make signoff: SIGNOFF PASS; crosstalk ECO resized cells only; 250 spare cells apart
 f0148fdd180b,mpr_top,final,-0.0,0.0,12.1,3,0,33519,release 1.1 make signoff with the partition's hand-off views: SIGNOFF PASS; 5544 buffers; 432 spare cells apart; last global route 3 tracks over
+ca16e563c208,mpr_top_meco,edit,,,26.7,,,,release 1.2 edits on release 1.1's final top; 31 spare cells; shift hold of the 6 new links at FF before routing
+6ca0cf6250d7,mpr_top_meco,final,-0.0,0.0,12.1,,0,33519,release 1.2 make signoff at 19c5df5: mpr_top_meco SIGNOFF PASS; 69 nets rerouted; 0 cells added removed or moved; 329 spare cells left
+68f8386349fe,mpr_top,final,-0.0,0.0,12.1,3,0,33519,release 1.2 make signoff rebuilt release 1.1's top: DEF netlist and SDC equal to f0148fdd180b; SIGNOFF PASS
+4435c5561aec,mpr_part,final,29.4,0.0,13.7,0,0,22766,release 1.2 make signoff rebuilt release 1.1's partition: SIGNOFF PASS

@@ -38,3 +38,33 @@ mpr_top,setup_slack_ns,0
 mpr_top,synth_cells,26638
 mpr_top,timed_endpoints,53153
 mpr_top,wire_length_um,422569
+mpr_top_meco,bench_fill_window_end_ns,6331.77
+mpr_top_meco,bench_fill_window_start_ns,2466.42
+mpr_top_meco,bench_hit_samples_per_kcycle,3998.3
+mpr_top_meco,bench_hit_window_end_ns,2233.65
+mpr_top_meco,bench_hit_window_start_ns,482.685
+mpr_top_meco,bench_keep_fill_cycles_kept,4637
+mpr_top_meco,bench_keep_fill_cycles_read,4653
+mpr_top_meco,bench_keep_fill_reads_kept,256
+mpr_top_meco,bench_keep_fill_reads_read,256
+mpr_top_meco,bench_keep_resident_cycles_kept,2264
+mpr_top_meco,bench_keep_resident_cycles_read,2325
+mpr_top_meco,bench_keep_review_bricks,28
+mpr_top_meco,bench_keep_review_cycles_kept,4932
+mpr_top_meco,bench_keep_review_cycles_read,5436
+mpr_top_meco,bench_r_acceptance_beat_interleave_pct,99.71
+mpr_top_meco,bench_r_acceptance_burst_interleave_pct,100
+mpr_top_meco,cell_area_um2,5471.89
+mpr_top_meco,core_area_um2,17718
+mpr_top_meco,die_area_um2,70156
+mpr_top_meco,excepted_endpoints,16168
+mpr_top_meco,exceptions,21
+mpr_top_meco,hold_slack_ns,0.012119
+mpr_top_meco,max_delays_ns,0.943
+mpr_top_meco,multicycles,3
+mpr_top_meco,period_ns,0.943
+mpr_top_meco,power_mw,165.208
+mpr_top_meco,setup_slack_ns,0
+mpr_top_meco,synth_cells,26273
+mpr_top_meco,timed_endpoints,53171
+mpr_top_meco,wire_length_um,423286

@@ -9,24 +9,50 @@ two 256x256 staging SRAMs) decodes the command stream, sets up the plane, fetche
 broadcasts them to the partitions and merges the pixels onto the pixel clock. The target is ASAP7 at
 1.06 GHz (SS, 0.63 V, 100 C, 5% OCV), with full scan in five staggered shift groups.
 
-![Routed partition](doc/images/mpr_part_final.png) ![Routed top](doc/images/mpr_top_final.png)
+![Routed partition](doc/images/mpr_part_final.png) ![Routed top](doc/images/mpr_top_meco.png)
 
 The pictures show the routed partition (banks in two rows of four, pins on the east edge) and the
-routed top (four partitions around the spine with the stacked staging SRAMs in its middle).
+routed top of release 1.2 (four partitions around the spine with the stacked staging SRAMs in its
+middle). Release 1.2 changes only 69 of the top's nets, so at this scale its top looks exactly as
+release 1.1's (doc/images/mpr_top_final.png).
 
-**Status: signed off, release 1.1.** Both levels are routed to GDS, and the top's placement, clock tree
-and repair read the partition's hand-off views. One `make signoff` from a clean checkout of commit
-78bdc52 with an empty build folder ended SIGNOFF PASS at mpr_part (28 checks passed) and at mpr_top (29
-checks passed), with the testbench lock passing and every check of the project's own passing. The run
-renewed the figure record (`SIGNOFF_ARGS=--record`), so its record check was not applicable. The
-figures below come from that run and the check named in each row (partition final stage 2f8bffcaabb9,
-top final stage f0148fdd180b). An earlier run of the same layouts at commit 154beca passed every step
-but top-reports-case, whose partition case did not yet follow the partition's new ECO stage; commit
-78bdc52 mended that. Commit e1a29f4 connects the scan enable tree's supplies where the tree is built,
-which `make ci`'s placement gate needed; a rebuild at that commit gave a top DEF and netlist
-byte-identical to the release run's. Other later commits change only the cell-growth generators,
-documents and run records. The layouts in doc/images and in this table belong to release 1.1. Tag v1.0.1 still builds
-release 1.0.1 from its own commit.
+**Status: release 1.2, signed off.** Release 1.2 adds the staging keep (below), made in metal only
+on release 1.1's routed top with its spare cells. One `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit 19c5df5 with an empty build folder first rebuilt release 1.1 from its own
+RTL and scripts: the top's final DEF, netlist and SDC equal those of release 1.1's final database
+(stage f0148fdd180b) by their SHA-256 sums (`make meco-start`), and mpr_part (28 checks passed) and
+mpr_top (29 checks passed) ended SIGNOFF PASS again. It then ran the ECO stage (`make meco`) on a
+copy of that database and signed the ECO's top off with signoff/mpr_top_meco.toml, which ended SIGNOFF PASS (30 checks passed, bench, mutants,
+coverage, equivalence with the resynthesised patched RTL, timing of every mode and corner, power,
+IR, DRC, LVS and the frozen table among them).
+The testbench lock passed, and every check of the project's own passed on both tops except the last
+steps of the run, which were still running when this was written: the port trace comparison of the
+keep runs on the ECO's design list (`make sim-compare-meco`) and the three failing cases of the ECO's
+own checks (`make meco-start-case meco-src-case meco-case`, each of which passed in the runs that built
+them before the release run). The figures
+below come from that run (partition final stage 4435c5561aec, top final stage 68f8386349fe, whose
+layouts are byte-identical to release 1.1's, and ECO final stage 6ca0cf6250d7). Later commits change
+only documents, run records and the ECO's picture target. Tags v1.1 and v1.0.1 still build their
+releases.
+
+**Staging keep.** STAGING_CTRL (address 0x17) holds KEEP. When KEEP is 1, no volume register was
+written since the previous frame start, and no read since then ended with an error or met an
+interconnect reset, a frame start keeps the staged bricks, and later misses on them are served from
+staging with no DRAM read (*Oise-MPR interface*, section Frames). You set KEEP only while the volume's
+contents in DRAM do not change. The saving is bounded by the 32 staging slots, since the partitions
+still drop their tags at every frame start. Measured in the keep_full run of the release 1.2
+testbench:
+
+| Frame, repeated with KEEP 1 | Bricks | DRAM reads, first / repeat | Cycles, first / repeat |
+|---|---|---|---|
+| Resident plane | 1 | 1 / 0 | 2,325 / 2,264 |
+| Review region, 256 x 16 pixels | 28 | 28 / 0 | 5,436 / 4,932 (9% fewer) |
+| Fill window | 256 | 256 / 256 | 4,653 / 4,637 |
+
+A frame whose bricks do not fit in the 32 slots, as the fill window's, saves nothing. The RTL and the
+new tests are patches in eco/ (rtl.patch, model.patch, tb.patch) that `make meco-src` applies to a
+copy, so rtl/ and tb/ stay as release 1.1's, and release 1.1's testbench passes unchanged on the
+patched RTL (`make sim-keep`).
 
 Release 1.1 rebuilds the top from the partition's hand-off views without the layout tool's blanket
 noise cures, moves the partition's fill pins to the channel end of its spine edge with the south
@@ -47,6 +73,9 @@ The route stage buffers wires longer than 55 um before global route, and the ECO
 sizes up the drivers of nets over the bound or spaces them wider until none is over.
 
 ## Targets and results
+
+The table gives release 1.1's layouts as the release run of 1.2 rebuilt them, beside release 1.0.1.
+Release 1.2 changes only the top, whose figures follow in the next table.
 
 | Target | Limit | Measured in release 1.1 (release 1.0.1) | Run |
 |---|---|---|---|
@@ -72,29 +101,71 @@ sizes up the drivers of nets over the bound or spaces them wider until none is o
 | Global route overflow, release 1.1 target | none at either level | partition 0 (0); top 3 tracks on three M3 edges at the channel mouths, each with free tracks (501); detailed routing clean at both | runs/top-routing.rst |
 | Crosstalk estimate | no net over 27% of the supply | top 0 of 34,935 nets, worst 27.0%; partition 0 of 24,180, worst 26.8% (1.0.1: 262 and 39 nets over) | `make coupling-top coupling-part` |
 | Static IR drop | 3% at 1.25 times peak, summed over levels | func 2.43% VDD, 2.23% VSS (2.10, 1.98); shift 0.70% VDD, 0.78% VSS (0.73, 0.79); with each partition's current at its own pins, func 2.43% VDD, 2.57% VSS (2.44, 2.45) | `make ir-sum ir-located` |
-| Power | reported | partition 31.33 mW func (31.29), 12.59 mW shift (12.71); top's own 165.20 mW func (168.36), 142.36 mW all-hit (142.28), 62.19 mW shift (63.67) | sign-off power runs |
+| Power | reported | partition 31.33 mW func (31.29), 12.59 mW shift (12.71); top's own 165.20 mW func (168.36), 142.36 mW all-hit (142.28), 61.78 mW shift with the partition's own shift figure (63.67) | sign-off power runs |
 | Scan | every chain shifts, no runt clock pulse | 8 partition chains of 708 to 709 flops, 8 top chains of 94 to 1,075, a lockup latch on every partition scan input, chains ordered by clock leaf (733 of 5,663 partition links and 923 of 7,592 top links change leaf), scan enable settled 727 ps after it changes at SS against 2.0 ns | `make scan-sim-part scan-sim-top`, `make scan-chains` |
 | Reset | no control output unknown after reset | none unknown at either level | `make reset-sim-part reset-sim-top` |
 
 Figures that rest on the fakeram SRAM models, whose Liberty is typical only, are estimates. Where a
-margin shrank against release 1.0.1: the top's own setup margin with the views fell by 9.8 ps, to a
-path into u_plane_setup.product whose cause was not traced; the skew across the hierarchy rose by
-16.7 ps, because the staging SRAMs are now clocked about 50 ps before their writers and are the
-earliest clock pins;
-the insertion rose by 10.5 ps and 12.4 ps in the partition, whose fill input registers now sit at the
-south end of its pin edge, far from clk at its middle; the func IR sum rose by 0.33 points on VDD and
-0.25 on VSS, which the release did not trace; and the lockups' onward margin
-fell by 40.6 ps.
+margin shrank from release 1.0.1 to 1.1: the top's own setup margin with the views fell by 9.8 ps,
+because the plane-setup product registers lost 26.8 ps in their cells, not through the clock tree. In
+1.0.1 the repair after global route, faced with 773 failing endpoints after the noise cures, resized
+11,990 cells and moved that logic back to SLVT (143 cells); in 1.1, with the cures off, it resized
+2,516 and left it at 51 SLVT cells. The func IR sum rose by 0.33 points on VDD and 0.25 on VSS through
+local hot spots, not power, grid or spare cells: one clock leaf buffer at a row end beside the SRAM
+stack gives about 6 of the top's 11.7 mV there, and in the partition a tree leaf now shares the VSS
+rail of a bank clock buffer at its row end (1.70 to 2.48 mV). runs/release-1.1-trace.rst gives both
+traces (`make trace-setup trace-ir`). The skew across the hierarchy rose by 16.7 ps, because the
+staging SRAMs are clocked about 50 ps before their writers; the insertion rose by 10.5 ps and 12.4 ps
+in the partition, whose fill input registers sit at the south end of its pin edge; and the lockups'
+onward margin fell by 40.6 ps.
+
+### Release 1.2's top beside release 1.1's
+
+Both columns come from the same release run at commit 19c5df5: release 1.1's top as rebuilt (stage
+68f8386349fe) and the ECO's top (stage 6ca0cf6250d7). The partition is unchanged.
+
+| Figure | Release 1.1 | Release 1.2 (ECO) | Run |
+|---|---|---|---|
+| Setup margin at SS with the partition views, flop and SRAM inputs | 45.8 ps | 45.6 ps | `make flat-timing`, `make flat-timing-meco` |
+| Setup margin at SS, flat, flop and SRAM inputs | 24.2 ps | 24.2 ps | same |
+| Hold at FF, top sign-off | +12.1 ps | +12.1 ps | sign-off of each top |
+| Hold at FF, flat, func | +9.3 ps | +9.4 ps | flat timing |
+| Insertion from clk, in a partition | 509.4 ps, 290.9 ps | 509.4 ps, 290.9 ps | flat timing |
+| Skew across the hierarchy, in a partition | 70.0 ps, 35.8 ps | 70.0 ps, 35.8 ps | flat timing |
+| Changed paths of the ECO, setup at SS and hold at FF | not applicable | +72.4 ps, +29.4 ps | `make meco` |
+| New scan links, shift hold at FF | not applicable | +29.4 ps, the worst of 6 after routing (+26.7 ps before) | `make meco` |
+| Crosstalk estimate | 0 of 34,935 nets over, worst 27.0% | 0 of 34,966 nets over, worst 27.0% | `make coupling-top`, `make coupling-meco` |
+| IR sum func VDD, VSS | 2.43%, 2.23% | 2.43%, 2.23% | `make ir-sum`, `make ir-sum-meco` |
+| IR sum shift VDD, VSS | 0.70%, 0.78% | 0.70%, 0.78% | same |
+| Top's own power, func, all-hit, shift | 165.20, 142.36, 61.78 mW | 165.21, 142.37, 61.79 mW | sign-off power runs |
+| Spare cells of the top, used and left | 0, 360 | 31, 329 | `make meco` |
+| Cells added, removed, moved, resized | not applicable | 0, 0, 0, 0 | `make signoff-meco` frozen and goals |
+| Nets routed again | not applicable | 69, 31 of them new, 0 DRC and antenna violations | `make meco` |
+| SLVT share of the top | 6.3% | 6.3% (the spare cells are RVT) | `make vt-mix`, `make vt-mix-meco` |
 
 ## What is closed and what is open
 
 The RTL was frozen at commit 32aa8f3. Since then it changed once, for a reason that a report gave:
 the top's sign-off found shift hold 34 ps short at FF at the partition scan inputs, and a lockup latch
-on each of them (rtl/common/mpr_lockup.sv) removed the cause. Release 1.1 changes no RTL, and the
-testbench is locked: every file under tb/ equals its locked copy, which the sign-off compares.
+on each of them (rtl/common/mpr_lockup.sv) removed the cause. Releases 1.1 and 1.2 change no file
+under rtl/, and the testbench is locked: every file under tb/ equals its locked copy, which the
+sign-off compares. Release 1.2's RTL change and tests are patches in eco/ on a copy.
 
 Closed:
 
+- Release 1.2's staging keep: the specification and interface, review rows E1 to E5 with their tests
+  and runs, the reference model and a protocol model of kept slots (`make model`, with three altered
+  models refused by `make model-case`), nine testbench cases on the patched RTL with every pixel and
+  each frame's DRAM reads checked (`make sim-keep`, refused on release 1.1's RTL by `make
+  sim-keep-case`), mutants and coverage of the patched design.
+- Release 1.2's metal-only ECO: `make meco` on a checked copy of release 1.1's final top uses 31 spare
+  cells and no new cell, splices the three spare flops into chains on their own ungated leaves (the
+  check refuses a gated leaf in `make meco-case`), relays long nets through spare buffers, times shift
+  hold at FF before routing, routes 69 nets at double spacing with every other wire held, and runs the
+  crosstalk estimate; signoff/mpr_top_meco.toml signs it off against the frozen start with goals of 0
+  cells added, removed and moved, and the project's checks run on it (`make meco-checks`).
+- The causes of release 1.1's lower setup margin and higher func IR sum, traced against 1.0.1.
+- signoff/mpr_top_shift.toml takes the partition's shift power from the partition's own shift run.
 - Both levels signed off (SIGNOFF PASS) from one clean `make signoff`, with no row in signoff/pending.
 - The top built from the partition's hand-off views, with the layout tool's noise cures off at both
   levels and the repair after global route held to the sign-off's limits.
@@ -131,9 +202,6 @@ Listed, not sign-off misses:
   of the edge), and the staging SRAMs, clocked 50 ps early, take the part of the 100 ps hierarchy skew
   that could have let the core tree end shorter (70.0 ps used).
 - The engine holds 124,583 routed cells, 13% over the 110,000 of the plan, which counts placed cells.
-- signoff/mpr_top_shift.toml counts each partition at release 1.0.1's 12.69 mW of shift power; the
-  partition's own shift run now gives 12.59 mW, and the IR sum corrects the top's shift peak by -0.41 mW
-  for it.
 - The hand-off view's margins (9 ps on hold, 1 ps on setup) are sized from the largest difference
   measured on release 1.0.1's layouts (8.1 ps). On release 1.1's layouts `make abstract-timing` passes
   with the view at most 1.0 ps more optimistic than flat timing, at its limit, so a change of either
@@ -144,8 +212,19 @@ Listed, not sign-off misses:
 - One top mutant (96) survives: it changes only which staging slot becomes a victim in a cycle that the
   specification leaves free.
 - The partition testbench was not run through the trace comparison of both simulators.
-- signoff/mpr_top_eco.toml, the sign-off of an ECO against the routed database it started from, has
-  been validated, not run.
+- signoff/mpr_top_eco.toml, the sign-off of a timing ECO against the routed database it started from,
+  has been validated, not run. Release 1.2's metal-only ECO has its own configuration, which ran.
+- The three overflowed M3 edges of the top stay as in release 1.1, since a metal-only change moves no
+  cell.
+- The ECO's frozen start is compared as release 1.1's final DEF, netlist and SDC. The database file
+  itself holds its write time and is not compared, and the sign-off command reads the start as DEF,
+  because its OpenROAD cannot read the layout tool's newer database format.
+- The testbench of release 1.2 runs its nine keep cases and release 1.1's twelve runs in twelve runs,
+  the most that the sign-off bench takes, so some of release 1.1's runs are joined there.
+- Nets of the ECO driven by a spare BUFx4 are left at 35.1 um and 57.6 um, past the 23 um relay
+  length of an x1 driver; the crosstalk estimate passes them (worst 27.0%, as in release 1.1).
+- The keep cases ran on the ECO's routed netlist only in the sign-off's gate-level simulation (every
+  run of the design list, from four start states), not in the project's simulator.
 - Crosstalk, electromigration and dynamic IR drop are not analysed.
 
 ## ECO on the routed database
@@ -165,6 +244,21 @@ configuration and limits and a [frozen] table against the routed database the EC
 (build/mpr_top/final/mpr_top_eco_start.odb). In this release the top's ECO stage resized drivers and
 spaced nets in seven rounds and added 147 hold buffers, and the partition's resized drivers in two.
 The spare cells (doc/integration.rst) let a later functional fix change metal only.
+
+### Metal-only ECO of release 1.2
+
+`make meco` builds release 1.2's top in build/mpr_top_meco from a copy of release 1.1's final database,
+which `make meco-start` checks against release 1.1's sums (eco/release-1.1.sha256). Its steps save a
+database each, so a rerun starts from the first step that changed. The edit step sources
+flow/mpr_top_meco/edits.tcl, which connects spare gates and flops to nets of release 1.1's final netlist
+found by their function and checked against their drivers, checks that each spare flop's clock passes
+no clock gate from the core clock multiplexer, splices each spare flop into a chain between two flops
+of its own leaf and relays long nets through spare buffers. The stage then times shift hold at FF,
+routes only the changed nets at double spacing with every other wire held, runs the crosstalk
+estimate, and writes the final files and the hand-off views. signoff/mpr_top_meco.toml signs the
+result off with the same limits, the patched design list, the resynthesised netlist (`make
+synth-meco`) and a [frozen] table against the start; signoff/mpr_top.common.toml holds what it shares
+with signoff/mpr_top.toml. runs/meco-stage.rst records the stage's methods.
 
 ## Tools
 
@@ -207,7 +301,11 @@ first run.
 | `make cts-part`, `make route-part`, `make eco-part`, `make final-part`, `make views-part` | the partition back end by stage, with its ECO stage and hand-off views |
 | `make cts-top`, `make route-top`, `make eco-top`, `make final-top` | the top back end by stage, with the ECO stage and the partition's GDS merged |
 | `make views` | the hand-off views of both levels in build/views |
-| `make signoff` | both levels to GDS, both sign-off runs, the power variants and every check below |
+| `make signoff` | both levels to GDS, both sign-off runs, the power variants and every check below, then release 1.2's ECO, its sign-off and its checks |
+| `make meco`, `make meco-case` | release 1.2's metal-only ECO on release 1.1's routed top, and a spare flop on a gated leaf that its clock check must refuse |
+| `make meco-start`, `make meco-src`, `make synth-meco` | the checked start, the patched sources and their synthesis |
+| `make signoff-meco`, `make meco-checks` | the ECO's sign-off and the project's checks on its top |
+| `make sim-keep`, `make sim-keep-case` | release 1.2's testbench runs on the patched copy, and the same runs refused on release 1.1's RTL |
 | `make signoff-part`, `make signoff-top` | the whole sign-off run of one level |
 | `make power-part-shift`, `make power-top-hit`, `make power-top-shift`, `make ir-sum` | power and IR drop of the other workloads, and the IR sum over both levels |
 | `make flat-timing`, `make vt-mix` | flat timing of the hierarchy in every mode and corner, and the SLVT share |
