@@ -16,8 +16,8 @@ with an empty build folder. It rebuilt release 1.1 first: the top's final DEF, n
 those of release 1.1's final database (stage f0148fdd180b) by their SHA-256 sums (``make
 meco-start``), and both levels ended SIGNOFF PASS again. The ECO stage (``make meco``, final stage
 6ca0cf6250d7) then ran on a copy of that database, signoff/mpr_top_meco.toml ended SIGNOFF PASS with
-30 checks passed, and the project's checks passed on both tops, apart from the ECO's port trace
-comparison and its three failing cases, which were still running when these notes were written. ``.ci/run`` passed from
+30 checks passed, and every check of the project's own passed on both tops (``signoff: every level
+and check passed``). ``.ci/run`` passed from
 a clean clone of commit 8bb0acb with an empty HOME.
 
 Changes

@@ -25,11 +25,9 @@ mpr_top (29 checks passed) ended SIGNOFF PASS again. It then ran the ECO stage (
 copy of that database and signed the ECO's top off with signoff/mpr_top_meco.toml, which ended SIGNOFF PASS (30 checks passed, bench, mutants,
 coverage, equivalence with the resynthesised patched RTL, timing of every mode and corner, power,
 IR, DRC, LVS and the frozen table among them).
-The testbench lock passed, and every check of the project's own passed on both tops except the last
-steps of the run, which were still running when this was written: the port trace comparison of the
-keep runs on the ECO's design list (`make sim-compare-meco`) and the three failing cases of the ECO's
-own checks (`make meco-start-case meco-src-case meco-case`, each of which passed in the runs that built
-them before the release run). The figures
+The testbench lock passed and every check of the project's own passed on both tops, the port trace
+comparison of the keep runs on the ECO's design list and the ECO's three failing cases included
+(`signoff: every level and check passed`). The figures
 below come from that run (partition final stage 4435c5561aec, top final stage 68f8386349fe, whose
 layouts are byte-identical to release 1.1's, and ECO final stage 6ca0cf6250d7). Later commits change
 only documents, run records and the ECO's picture target. Tags v1.1 and v1.0.1 still build their
