@@ -30,6 +30,7 @@ module mpr_cmd_decoder (
   localparam logic [7:0] ADDR_OUT_WIDTH = 8'h14;
   localparam logic [7:0] ADDR_OUT_HEIGHT = 8'h15;
   localparam logic [7:0] ADDR_SLAB = 8'h16;
+  localparam logic [7:0] ADDR_STAGING_CTRL = 8'h17;
 
   typedef enum logic [1:0] {
     STATE_HEADER,
@@ -147,6 +148,8 @@ module mpr_cmd_decoder (
       write_value_good = write_data[10:0] >= 11'd1 && write_data[10:0] <= 11'd1024;
     end else if (write_addr == ADDR_SLAB) begin
       write_value_good = write_data[4:0] >= 5'd1 && write_data[4:0] <= 5'd16;
+    end else if (write_addr == ADDR_STAGING_CTRL) begin
+      write_value_good = 1'b1;
     end
   end
 

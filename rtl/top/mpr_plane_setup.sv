@@ -18,6 +18,8 @@ module mpr_plane_setup
   output logic [39:9] vol_base,
   output logic [7:0]  nbx,
   output logic [7:0]  nby,
+  input  logic        read_error,
+  input  logic        fetch_abort,
   output logic        staging_invalidate,
   output logic        frame_start,
   output logic [7:0]  frame_beats_per_row,
@@ -35,6 +37,7 @@ module mpr_plane_setup
   localparam logic [7:0] ADDR_OUT_WIDTH = 8'h14;
   localparam logic [7:0] ADDR_OUT_HEIGHT = 8'h15;
   localparam logic [7:0] ADDR_SLAB = 8'h16;
+  localparam logic [7:0] ADDR_STAGING_CTRL = 8'h17;
 
   localparam int EXTENT_W = 42;
   localparam int PRODUCT_W = 40;
@@ -346,6 +349,46 @@ module mpr_plane_setup
     part_cfg_data <= cfg_value;
   end
 
+  // Keep the staged bricks across frames
+  // A core reset sets volume_written, so the first slot decision after it drops every slot, and
+  // read_error_seen needs no reset. The decoder passes only listed addresses, so an address below 0x08 is a
+  // volume register.
+  logic slots_decided;
+  logic keep;
+  logic volume_written;
+  logic read_error_seen;
+  logic slots_kept;
+
+  assign slots_decided = state == STATE_WAIT_PARTS && parts_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keep <= 1'b0;
+    end else if (reg_wr_valid && reg_wr_addr == ADDR_STAGING_CTRL) begin
+      keep <= reg_wr_data[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      volume_written <= 1'b1;
+    end else if (slots_decided) begin
+      volume_written <= 1'b0;
+    end else if (reg_wr_valid && reg_wr_addr[7:3] == 5'd0) begin
+      volume_written <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slots_decided) begin
+      read_error_seen <= 1'b0;
+    end else if (read_error || fetch_abort) begin
+      read_error_seen <= 1'b1;
+    end
+  end
+
+  assign slots_kept = keep && !volume_written && !read_error_seen;
+
   // Pulse the frame start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -353,7 +396,7 @@ module mpr_plane_setup
       part_cfg_start <= 1'b0;
       frame_start <= 1'b0;
     end else begin
-      staging_invalidate <= state == STATE_WAIT_PARTS && parts_done;
+      staging_invalidate <= slots_decided && !slots_kept;
       part_cfg_start <= state == STATE_LAUNCH;
       frame_start <= state == STATE_LAUNCH;
     end

@@ -130,6 +130,7 @@ module mpr_top
   logic [7:0]              frame_beats_per_row;
   logic [10:0]             frame_rows;
   logic                    plane_error;
+  logic                    read_error;
 
   mpr_plane_setup u_plane_setup (
     .clk(core_clk),
@@ -147,6 +148,8 @@ module mpr_top
     .vol_base(vol_base),
     .nbx(nbx),
     .nby(nby),
+    .read_error(read_error),
+    .fetch_abort(!axi_rst_n_sync),
     .staging_invalidate(staging_invalidate),
     .frame_start(frame_start),
     .frame_beats_per_row(frame_beats_per_row),
@@ -182,7 +185,6 @@ module mpr_top
   logic [STAGING_SLOT_W-1:0] fetch_slot;
   logic [BRICK_W-1:0]        fetch_brick;
   logic [STAGING_SLOTS-1:0]  id_busy;
-  logic                      read_error;
   logic [STAGING_SLOT_W-1:0] read_error_slot;
   logic                      beat_valid;
   logic                      beat_ready;
