@@ -17,8 +17,6 @@ include scripts/coupling.mk
 include scripts/ir.mk
 include scripts/reports.mk
 include scripts/trace.mk
-include flow/meco.mk
-include scripts/meco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -63,8 +61,6 @@ help:
 	@echo "make scan-sim-part-case, scan-sim-top-case, reset-sim-part-case, reset-sim-top-case"
 	@echo "                     bad inputs that those simulations must refuse"
 	@echo "make sim-shift       shift testbenches of both levels in the four-state simulator"
-	@echo "make sim-keep        release 1.2's testbench runs, and release 1.1's testbench on the patched RTL"
-	@echo "                     (sim-keep-case: release 1.2's runs on release 1.1's RTL, where each keep run must fail)"
 	@echo "make sim-compare     port traces of the top's misses+raster run in the four-state simulator and Verilator"
 	@echo "make sim-compare-all, sim-compare-case"
 	@echo "                     the same for every top sign-off run, and altered traces that it must refuse"
@@ -81,23 +77,13 @@ help:
 	@echo "                     the drop of both levels of two releases, split by group of load"
 	@echo "make part-cell-growth"
 	@echo "                     the partition's cell growth record alone (top-cell-growth: the top's)"
-	@echo "make meco-src        release 1.2's patched sources in build/mpr_top_meco/src (meco-src-case: bad patches)"
-	@echo "make synth-meco      synthesis of the patched RTL, the reference of the ECO's equivalence check"
-	@echo "make meco-start      release 1.1's final top as the ECO's start, checked against release 1.1's sums"
-	@echo "make meco-start-case bad sums and a missing file that the start check must refuse"
-	@echo "make meco            the metal-only ECO of release 1.2 on release 1.1's routed top, in build/mpr_top_meco"
-	@echo "make meco-case       a spare flop on a gated clock leaf, which the ECO's clock check must refuse"
-	@echo "make signoff-meco    sign-off run of the ECO's top"
-	@echo "make meco-checks     the project's checks on the ECO's top: power-top-hit-meco, power-top-shift-meco,"
-	@echo "                     ir-sum-meco, ir-located-meco, flat-timing-meco, vt-mix-meco, coupling-meco,"
-	@echo "                     scan-chains-meco, scan-sim-meco, reset-sim-meco and sim-compare-meco"
 
 # Function checks
 function-part:
-	$(SIGNOFF) run signoff/mpr_part.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-part
+	$(SIGNOFF) run signoff/$(PART_LEVEL).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-part
 
 function-top:
-	$(SIGNOFF) run signoff/mpr_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-top
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-top
 
 # Prerequisites
 # Each list holds what a later step of the target runs or imports, so a missing one stops the target before
@@ -137,7 +123,7 @@ prerequisites-case:
 
 # Landing checks
 EARLY_JOBS = $(SIGNOFF_JOBS)
-CI_STEPS = prerequisites-case function-part function-top sim-part sim-top sim-keep sim-keep-case sim-shift sim-compare sim-compare-case ir-sum-case gpl-part gate-case equiv-part place-part \
+CI_STEPS = prerequisites-case function-part function-top sim-part sim-top sim-shift sim-compare sim-compare-case ir-sum-case gpl-part gate-case equiv-part place-part \
   check-floorplan-part check-floorplan-case coupling-case early-part early-top
 
 .PHONY: ci-steps
@@ -150,8 +136,8 @@ ci-steps: $(CI_STEPS)
 
 # Routed netlists
 # The netlist simulations and the chain description read them. Point these at other netlists to check those.
-FINAL_PART_NETLIST ?= $(BUILD)/mpr_part/final/mpr_part.v
-FINAL_TOP_NETLIST ?= $(BUILD)/mpr_top/final/mpr_top.v
+FINAL_PART_NETLIST ?= $(BUILD)/$(PART_LEVEL)/final/mpr_part.v
+FINAL_TOP_NETLIST ?= $(BUILD)/$(TOP_LEVEL)/final/mpr_top.v
 
 # Chain description for the test team
 # The table goes into the documents, and the flop order of every chain stays in the build folder. The
@@ -194,16 +180,13 @@ pictures: final-part final-top
 
 # Whole sign-off
 # Both levels are built to GDS, the partition is signed off before the top, which reads its result, and
-# the project's own checks run on the hand-off views. The ECO's top is then built and checked the same way. Every step runs, and the target fails at the end if
-# any of them failed.
+# the project's own checks run on the hand-off views.
+# Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS = signoff-part signoff-top sim-compare-all sim-compare-case power-part-shift power-top-hit power-top-shift ir-sum ir-located flat-timing \
   abstract-timing vt-mix scan-chains scan-sim-part scan-sim-top reset-sim-part reset-sim-top check-floorplan-part \
   check-floorplan-top check-floorplan-top-case ir-sum-case ir-located-case flat-timing-case vt-mix-case scan-chains-case abstract-timing-case \
-  scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case coupling-top coupling-part \
-  $(MECO_SIGNOFF_STEPS)
+  scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case coupling-top coupling-part
 
-# Release 1.2's ECO follows release 1.1, from a start that must equal release 1.1's final top.
-MECO_SIGNOFF_STEPS = meco-start meco signoff-meco meco-checks meco-start-case meco-src-case meco-case
 
 .PHONY: signoff signoff-part signoff-top
 
@@ -211,10 +194,10 @@ MECO_SIGNOFF_STEPS = meco-start meco signoff-meco meco-checks meco-start-case me
 SIGNOFF_ARGS ?=
 
 signoff-part: views-part synth-part
-	$(SIGNOFF) run signoff/mpr_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mpr_part
+	$(SIGNOFF) run signoff/$(PART_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(PART_LEVEL)
 
 signoff-top: final-top
-	$(SIGNOFF) run signoff/mpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mpr_top
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP_LEVEL)
 
 signoff: prerequisites-signoff
 	$(MAKE) --no-print-directory views-part synth-part final-top

@@ -3,6 +3,13 @@
 include tools/tools.mk
 
 BUILD ?= build
+
+# Speed grade
+# Release 2.0 builds the 1.2 GHz grade. Its levels have sign-off configurations, design lists and build
+# folders of their own, and constraints/grades.sdc holds the clock of each grade.
+GRADE = 1200
+PART_LEVEL = mpr_part_$(GRADE)
+TOP_LEVEL = mpr_top_$(GRADE)
 PICTURE_TOOL ?= openroad
 
 # content-key: files, settings
@@ -69,11 +76,11 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFHQN* DFFLQ* DFFASR* DHL* DLL*
 
 # Partition inputs
-PART_DESIGN = designs/mpr_part.json
+PART_DESIGN = designs/$(PART_LEVEL).json
 PART_FILES ?= $(call design-files,$(PART_DESIGN))
 PART_PARAMETERS ?=
 PART_SDC = constraints/mpr_part/func.sdc
-PART_SDC_FILES = constraints/boundary.sdc constraints/derates.sdc $(wildcard constraints/mpr_part/*.sdc)
+PART_SDC_FILES = constraints/grades.sdc constraints/boundary.sdc constraints/derates.sdc $(wildcard constraints/mpr_part/*.sdc)
 PART_CONFIG = flow/mpr_part/config.mk
 PART_FLOORPLAN_SCRIPTS = $(PART_CONFIG) $(LAYOUT_TOOL_SETTINGS) flow/common/tracks.tcl flow/mpr_part/floorplan.tcl \
   flow/mpr_part/pins.tcl flow/mpr_part/scan_swap.tcl flow/mpr_part/macros.tcl flow/mpr_part/pdn.tcl
@@ -87,23 +94,23 @@ PART_MODES = func shift capture
 # Partition stage folders
 PART_SYNTH_KEY := $(call content-key,$(PART_FILES) $(PART_SDC_FILES) tools/synth.tcl tools/tools.mk,\
   $(PART_FILES) $(PART_PARAMETERS) $(SYNTH_DONT_USE))
-PART_SYNTH_DIR := $(BUILD)/mpr_part/synth/$(PART_SYNTH_KEY)
+PART_SYNTH_DIR := $(BUILD)/$(PART_LEVEL)/synth/$(PART_SYNTH_KEY)
 PART_NETLIST := $(PART_SYNTH_DIR)/mpr_part.v
 PART_FLOORPLAN_KEY := $(call content-key,$(PART_FLOORPLAN_SCRIPTS) $(PART_SDC_FILES),$(PART_SYNTH_KEY) $(FLOW_DONT_USE))
-PART_FLOORPLAN_DIR := $(BUILD)/mpr_part/floorplan/$(PART_FLOORPLAN_KEY)
+PART_FLOORPLAN_DIR := $(BUILD)/$(PART_LEVEL)/floorplan/$(PART_FLOORPLAN_KEY)
 PART_GPL_KEY := $(call content-key,$(PART_GPL_SCRIPTS),$(PART_FLOORPLAN_KEY))
-PART_GPL_DIR := $(BUILD)/mpr_part/gpl/$(PART_GPL_KEY)
+PART_GPL_DIR := $(BUILD)/$(PART_LEVEL)/gpl/$(PART_GPL_KEY)
 PART_PLACE_KEY := $(call content-key,$(PART_PLACE_SCRIPTS),$(PART_GPL_KEY))
-PART_PLACE_DIR := $(BUILD)/mpr_part/place/$(PART_PLACE_KEY)
-PART_EQUIV_DIR := $(BUILD)/mpr_part/equiv/$(PART_GPL_KEY)
+PART_PLACE_DIR := $(BUILD)/$(PART_LEVEL)/place/$(PART_PLACE_KEY)
+PART_EQUIV_DIR := $(BUILD)/$(PART_LEVEL)/equiv/$(PART_GPL_KEY)
 PART_RESULTS = results/asap7/mpr_part/base
 
 .PHONY: synth-part floorplan-part gpl-part place-part gate-case equiv-part early-part
 
 # Partition synthesis
 synth-part: $(PART_NETLIST)
-	@mkdir -p $(BUILD)/mpr_part/synth
-	cmp -s $(PART_NETLIST) $(BUILD)/mpr_part/synth/mpr_part.v || cp $(PART_NETLIST) $(BUILD)/mpr_part/synth/mpr_part.v
+	@mkdir -p $(BUILD)/$(PART_LEVEL)/synth
+	cmp -s $(PART_NETLIST) $(BUILD)/$(PART_LEVEL)/synth/mpr_part.v || cp $(PART_NETLIST) $(BUILD)/$(PART_LEVEL)/synth/mpr_part.v
 
 $(PART_NETLIST):
 	@test -n "$(strip $(PART_FILES))" || { echo "synth-part: $(PART_DESIGN) lists no files"; exit 1; }
@@ -111,7 +118,7 @@ $(PART_NETLIST):
 
 # Partition floorplan
 floorplan-part: synth-part $(PART_FLOORPLAN_DIR)/done
-	cp $(PART_FLOORPLAN_DIR)/$(PART_RESULTS)/2_floorplan.def $(BUILD)/mpr_part/floorplan/mpr_part.def
+	cp $(PART_FLOORPLAN_DIR)/$(PART_RESULTS)/2_floorplan.def $(BUILD)/$(PART_LEVEL)/floorplan/mpr_part.def
 
 $(PART_FLOORPLAN_DIR)/done: $(PART_NETLIST)
 	rm -rf $(PART_FLOORPLAN_DIR)
@@ -140,9 +147,9 @@ $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.def: $(PART_GPL_DIR)/done
 PART_GATE_MODES = $(foreach mode,$(PART_MODES),$(mode) constraints/mpr_part/$(mode).sdc)
 
 gpl-part: floorplan-part $(PART_GPL_DIR)/done
-	@mkdir -p $(BUILD)/mpr_part/gpl
-	cp $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.def $(BUILD)/mpr_part/gpl/mpr_part.def
-	cp $(PART_GPL_DIR)/$(PART_RESULTS)/scan_chains.txt $(BUILD)/mpr_part/gpl/scan_chains.txt
+	@mkdir -p $(BUILD)/$(PART_LEVEL)/gpl
+	cp $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.def $(BUILD)/$(PART_LEVEL)/gpl/mpr_part.def
+	cp $(PART_GPL_DIR)/$(PART_RESULTS)/scan_chains.txt $(BUILD)/$(PART_LEVEL)/gpl/scan_chains.txt
 	@echo "gate: mpr_part after global placement, modes $(PART_MODES)"
 	$(call run-layout-script,flow/common/placement_gate.tcl,$(PART_GPL_DIR)/gate.log,\
 	  DB_FILE=$(abspath $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.odb) LIB_FILES='$(PART_LIBS)' \
@@ -207,8 +214,8 @@ $(PART_EQUIV_DIR)/done: $(PART_GPL_DIR)/done
 # Partition placement
 # The folder starts from a copy of the global placement's results and runs the remaining placement steps.
 place-part: floorplan-part $(PART_PLACE_DIR)/done
-	cp $(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def $(BUILD)/mpr_part/place/mpr_part.def
-	cp $(PART_PLACE_DIR)/$(PART_RESULTS)/scan_chains.txt $(BUILD)/mpr_part/place/scan_chains.txt
+	cp $(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def $(BUILD)/$(PART_LEVEL)/place/mpr_part.def
+	cp $(PART_PLACE_DIR)/$(PART_RESULTS)/scan_chains.txt $(BUILD)/$(PART_LEVEL)/place/scan_chains.txt
 	@grep -h "^wns\|^tns\|^cells: total\|^vt:\|^utilization" $(PART_PLACE_DIR)/placed_timing.rpt $(PART_PLACE_DIR)/placed_cells.rpt
 
 $(PART_PLACE_DIR)/done: $(PART_GPL_DIR)/done
@@ -234,26 +241,26 @@ EARLY_PART_DEF = $(strip $(if $(wildcard $(PART_PLACE_DIR)/done),$(PART_PLACE_DI
   $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.def))
 
 early-part: $(EARLY_PART_DEF)
-	signoff run signoff/mpr_part.toml -j $(EARLY_JOBS) --early $(EARLY_PART_DEF) --out $(BUILD)/signoff/mpr_part.early
+	signoff run signoff/$(PART_LEVEL).toml -j $(EARLY_JOBS) --early $(EARLY_PART_DEF) --out $(BUILD)/signoff/$(PART_LEVEL).early
 
 # Top inputs
 # The partition stays a black box in the top's netlist. Until its views exist, synthesis takes its outputs
 # as due at 40% of the period and its inputs as needed at 60%, which matches the partition's port budgets.
-TOP_DESIGN = design.json
+TOP_DESIGN = designs/$(TOP_LEVEL).json
 TOP_FILES ?= $(call design-files,$(TOP_DESIGN))
 TOP_SDC = constraints/mpr_top/func.sdc
-TOP_SDC_FILES = constraints/boundary.sdc constraints/derates.sdc $(wildcard constraints/mpr_top/*.sdc)
+TOP_SDC_FILES = constraints/grades.sdc constraints/boundary.sdc constraints/derates.sdc $(wildcard constraints/mpr_top/*.sdc)
 TOP_SYNTH_KEY := $(call content-key,$(TOP_FILES) $(TOP_SDC_FILES) tools/synth.tcl tools/tools.mk,\
   $(TOP_FILES) $(SYNTH_DONT_USE))
-TOP_SYNTH_DIR := $(BUILD)/mpr_top/synth/$(TOP_SYNTH_KEY)
+TOP_SYNTH_DIR := $(BUILD)/$(TOP_LEVEL)/synth/$(TOP_SYNTH_KEY)
 TOP_NETLIST := $(TOP_SYNTH_DIR)/mpr_top.v
 
 .PHONY: synth-top
 
 # Top synthesis
 synth-top: $(TOP_NETLIST)
-	@mkdir -p $(BUILD)/mpr_top/synth
-	cmp -s $(TOP_NETLIST) $(BUILD)/mpr_top/synth/mpr_top.v || cp $(TOP_NETLIST) $(BUILD)/mpr_top/synth/mpr_top.v
+	@mkdir -p $(BUILD)/$(TOP_LEVEL)/synth
+	cmp -s $(TOP_NETLIST) $(BUILD)/$(TOP_LEVEL)/synth/mpr_top.v || cp $(TOP_NETLIST) $(BUILD)/$(TOP_LEVEL)/synth/mpr_top.v
 
 $(TOP_NETLIST):
 	@test -n "$(strip $(TOP_FILES))" || { echo "synth-top: $(TOP_DESIGN) lists no files"; exit 1; }

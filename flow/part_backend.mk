@@ -18,17 +18,17 @@ PART_REPORT_SCRIPTS = flow/mpr_part/stage_report.tcl flow/common/write_def.tcl
 PART_CTS_SCRIPTS = $(PART_BACKEND_CONFIG) flow/mpr_part/bank_tracks.tcl flow/mpr_part/cts.tcl flow/mpr_part/post_cts.tcl \
   flow/mpr_part/pdn.tcl flow/common/scan_reorder.tcl
 PART_CTS_KEY := $(call content-key,$(PART_CTS_SCRIPTS) $(PART_REPORT_SCRIPTS) $(PART_SDC_FILES),$(PART_PLACE_KEY))
-PART_CTS_DIR := $(BUILD)/mpr_part/cts/$(PART_CTS_KEY)
+PART_CTS_DIR := $(BUILD)/$(PART_LEVEL)/cts/$(PART_CTS_KEY)
 PART_ROUTE_SCRIPTS = flow/common/congestion.tcl flow/common/wire_rule.tcl flow/mpr_part/route_check.tcl
 PART_ROUTE_KEY := $(call content-key,$(PART_ROUTE_SCRIPTS),$(PART_CTS_KEY))
-PART_ROUTE_DIR := $(BUILD)/mpr_part/route/$(PART_ROUTE_KEY)
+PART_ROUTE_DIR := $(BUILD)/$(PART_LEVEL)/route/$(PART_ROUTE_KEY)
 PART_ECO_SCRIPTS = flow/mpr_part/eco.tcl flow/common/coupling_repair.tcl flow/common/eco_route.tcl \
   scripts/coupling_check.py scripts/coupling.mk
 PART_ECO_KEY := $(call content-key,$(PART_ECO_SCRIPTS),$(PART_ROUTE_KEY) $(COUPLING_ECO_ROUNDS) $(COUPLING_SPACINGS) $(FLOW_DONT_USE))
-PART_ECO_DIR := $(BUILD)/mpr_part/eco/$(PART_ECO_KEY)
+PART_ECO_DIR := $(BUILD)/$(PART_LEVEL)/eco/$(PART_ECO_KEY)
 PART_FINAL_SCRIPTS = flow/common/picture.tcl flow/common/report_cells.tcl
 PART_FINAL_KEY := $(call content-key,$(PART_FINAL_SCRIPTS),$(PART_ECO_KEY))
-PART_FINAL_DIR := $(BUILD)/mpr_part/final/$(PART_FINAL_KEY)
+PART_FINAL_DIR := $(BUILD)/$(PART_LEVEL)/final/$(PART_FINAL_KEY)
 
 # Hand-off view margins
 # The model lumps each input's wire to its first buffer into the pin's capacitance, which at the top
@@ -38,7 +38,7 @@ VIEW_SETUP_MARGIN = 1
 VIEW_HOLD_MARGIN = 9
 PART_HANDOFF_KEY := $(call content-key,flow/mpr_part/handoff_views.tcl scripts/view_margin.py,\
   $(PART_FINAL_KEY) $(VIEW_SETUP_MARGIN) $(VIEW_HOLD_MARGIN))
-PART_HANDOFF_DIR := $(BUILD)/mpr_part/handoff/$(PART_HANDOFF_KEY)
+PART_HANDOFF_DIR := $(BUILD)/$(PART_LEVEL)/handoff/$(PART_HANDOFF_KEY)
 
 .PHONY: cts-part route-part eco-part final-part views-part
 
@@ -60,8 +60,8 @@ endef
 # The folder starts from the placed database and runs the tree stage, whose hooks build the tree, hang the
 # banks on it, read the constraints again and repair setup and hold.
 cts-part: $(PART_CTS_DIR)/done
-	@mkdir -p $(BUILD)/mpr_part/cts
-	cp $(PART_CTS_DIR)/$(PART_RESULTS)/4_cts.def $(BUILD)/mpr_part/cts/mpr_part.def
+	@mkdir -p $(BUILD)/$(PART_LEVEL)/cts
+	cp $(PART_CTS_DIR)/$(PART_RESULTS)/4_cts.def $(BUILD)/$(PART_LEVEL)/cts/mpr_part.def
 	@grep -h "^cts:" $(PART_CTS_DIR)/flow.log
 	$(call part-summary,$(PART_CTS_DIR))
 
@@ -101,8 +101,8 @@ $(PART_ROUTE_DIR)/grt.done: $(PART_CTS_DIR)/done
 # Detailed route
 # Fillers go in after the route, in every free site of every row.
 route-part: $(PART_ROUTE_DIR)/done
-	@mkdir -p $(BUILD)/mpr_part/route
-	cp $(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.def $(BUILD)/mpr_part/route/mpr_part.def
+	@mkdir -p $(BUILD)/$(PART_LEVEL)/route
+	cp $(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.def $(BUILD)/$(PART_LEVEL)/route/mpr_part.def
 	@grep -h "^congestion:" $(PART_ROUTE_DIR)/congestion.rpt
 	@grep -h "^route:" $(PART_ROUTE_DIR)/route.rpt
 	$(call part-summary,$(PART_ROUTE_DIR))
@@ -146,14 +146,14 @@ $(PART_ECO_DIR)/done: $(PART_ROUTE_DIR)/done
 PART_FINAL_LEFS = $(PLATFORM_LEFS) $(PART_SRAM_LEF)
 
 final-part: $(PART_FINAL_DIR)/done
-	@mkdir -p $(BUILD)/mpr_part/final
-	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.def $(BUILD)/mpr_part/final/mpr_part.def
-	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.gds $(BUILD)/mpr_part/final/mpr_part.gds
-	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.v $(BUILD)/mpr_part/final/mpr_part.v
-	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb $(BUILD)/mpr_part/final/mpr_part.odb
-	cp $(PART_NETLIST) $(BUILD)/mpr_part/final/mpr_part_synth.v
-	cp $(PART_FINAL_DIR)/stage.spef $(BUILD)/mpr_part/final/mpr_part.spef
-	cp $(PART_SDC) $(BUILD)/mpr_part/final/mpr_part.sdc
+	@mkdir -p $(BUILD)/$(PART_LEVEL)/final
+	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.def $(BUILD)/$(PART_LEVEL)/final/mpr_part.def
+	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.gds $(BUILD)/$(PART_LEVEL)/final/mpr_part.gds
+	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.v $(BUILD)/$(PART_LEVEL)/final/mpr_part.v
+	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb $(BUILD)/$(PART_LEVEL)/final/mpr_part.odb
+	cp $(PART_NETLIST) $(BUILD)/$(PART_LEVEL)/final/mpr_part_synth.v
+	cp $(PART_FINAL_DIR)/stage.spef $(BUILD)/$(PART_LEVEL)/final/mpr_part.spef
+	cp $(PART_SDC) $(BUILD)/$(PART_LEVEL)/final/mpr_part.sdc
 	@grep -h "^route:\|^cells:\|^vt:\|^utilization" $(PART_FINAL_DIR)/route.rpt $(PART_FINAL_DIR)/final_cells.rpt
 	$(call part-summary,$(PART_FINAL_DIR))
 
@@ -204,7 +204,7 @@ define handoff-view
 endef
 
 views-part: final-part $(PART_HANDOFF_DIR)/done
-	cp $(PART_HANDOFF_DIR)/mpr_part.lef $(PART_HANDOFF_DIR)/mpr_part_*.lib $(BUILD)/mpr_part/final/
+	cp $(PART_HANDOFF_DIR)/mpr_part.lef $(PART_HANDOFF_DIR)/mpr_part_*.lib $(BUILD)/$(PART_LEVEL)/final/
 	@grep -h "^views:\|^view-margin:" $(PART_HANDOFF_DIR)/*.log
 
 $(PART_HANDOFF_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)

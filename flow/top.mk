@@ -23,20 +23,20 @@ TOP_FLOORPLAN_SCRIPTS = $(TOP_CONFIG) $(LAYOUT_TOOL_SETTINGS) flow/common/tracks
   flow/mpr_top/scan_swap.tcl flow/mpr_top/macros.tcl flow/mpr_top/channels.tcl flow/mpr_top/pdn.tcl
 TOP_FLOORPLAN_KEY := $(call content-key,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC_FILES),\
   $(TOP_SYNTH_KEY) $(TOP_ABSTRACT_KEY) $(FLOW_DONT_USE))
-TOP_FLOORPLAN_DIR := $(BUILD)/mpr_top/floorplan/$(TOP_FLOORPLAN_KEY)
+TOP_FLOORPLAN_DIR := $(BUILD)/$(TOP_LEVEL)/floorplan/$(TOP_FLOORPLAN_KEY)
 TOP_IR_KEY := $(call content-key,flow/mpr_top/ir.tcl flow/mpr_top/layer_rc.tcl,$(TOP_FLOORPLAN_KEY))
-TOP_IR_DIR := $(BUILD)/mpr_top/ir/$(TOP_IR_KEY)
+TOP_IR_DIR := $(BUILD)/$(TOP_LEVEL)/ir/$(TOP_IR_KEY)
 TOP_PLACE_CONFIG = flow/mpr_top/place.mk
 TOP_PLACE_SCRIPTS = $(TOP_PLACE_CONFIG) flow/common/place_repair.tcl flow/common/spare_cells.tcl flow/mpr_top/scan_stitch.tcl \
   flow/common/scan_enable_tree.tcl flow/mpr_top/picture.tcl flow/common/write_def.tcl flow/common/report_timing.tcl
 TOP_PLACE_KEY := $(call content-key,$(TOP_PLACE_SCRIPTS),$(TOP_FLOORPLAN_KEY))
-TOP_PLACE_DIR := $(BUILD)/mpr_top/place/$(TOP_PLACE_KEY)
+TOP_PLACE_DIR := $(BUILD)/$(TOP_LEVEL)/place/$(TOP_PLACE_KEY)
 
 .PHONY: floorplan-top ir-top place-top early-top
 
 # Top floorplan
 floorplan-top: $(TOP_FLOORPLAN_DIR)/done $(TOP_IR_DIR)/done
-	cp $(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/2_floorplan.def $(BUILD)/mpr_top/floorplan/mpr_top.def
+	cp $(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/2_floorplan.def $(BUILD)/$(TOP_LEVEL)/floorplan/mpr_top.def
 	@grep -h "^floorplan:\|^macros:" $(TOP_FLOORPLAN_DIR)/flow.log
 	@grep -h "^ir:" $(TOP_IR_DIR)/ir.log
 
@@ -66,7 +66,7 @@ $(TOP_IR_DIR)/done: $(TOP_FLOORPLAN_DIR)/done
 # The placement folder starts from a copy of the floorplan's results and runs only the placement steps. It
 # waits for the drop of the floorplanned grid to pass, but a change to that run alone does not place again.
 place-top: $(TOP_PLACE_DIR)/done
-	cp $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def $(BUILD)/mpr_top/place/mpr_top.def
+	cp $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def $(BUILD)/$(TOP_LEVEL)/place/mpr_top.def
 	@grep -h "^wns\|^tns" $(TOP_PLACE_DIR)/placed_timing.rpt || true
 
 $(TOP_PLACE_DIR)/done: $(TOP_FLOORPLAN_DIR)/done | $(TOP_IR_DIR)/done
@@ -159,6 +159,6 @@ EARLY_TOP_PLACED = $(wildcard $(TOP_PLACE_DIR)/done)
 EARLY_TOP_INPUT = $(if $(EARLY_TOP_PLACED),$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def,$(TOP_NETLIST))
 
 early-top: $(EARLY_TOP_INPUT)
-	signoff run signoff/mpr_top.toml -j $(EARLY_JOBS) --early $(EARLY_TOP_INPUT) $(if $(EARLY_TOP_PLACED),-D part_views=$(TOP_ABSTRACT_DIR)) \
-	  --out $(BUILD)/signoff/mpr_top.early
+	signoff run signoff/$(TOP_LEVEL).toml -j $(EARLY_JOBS) --early $(EARLY_TOP_INPUT) $(if $(EARLY_TOP_PLACED),-D part_views=$(TOP_ABSTRACT_DIR)) \
+	  --out $(BUILD)/signoff/$(TOP_LEVEL).early
 include flow/top_backend.mk

@@ -15,10 +15,10 @@ export PART_CLOCK_MEAN_PS = $(shell sed -n 's/^clock: slow flop mean \([0-9.]*\)
 # Back-end stage folders
 TOP_CTS_SCRIPTS = $(TOP_BACKEND_CONFIG) flow/mpr_top/cts.tcl flow/mpr_top/post_cts.tcl flow/common/scan_reorder.tcl
 TOP_CTS_KEY := $(call content-key,$(TOP_CTS_SCRIPTS) $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES),$(TOP_PLACE_KEY) $(PART_FINAL_KEY))
-TOP_CTS_DIR := $(BUILD)/mpr_top/cts/$(TOP_CTS_KEY)
+TOP_CTS_DIR := $(BUILD)/$(TOP_LEVEL)/cts/$(TOP_CTS_KEY)
 TOP_ROUTE_SCRIPTS = flow/common/congestion.tcl flow/common/wire_rule.tcl flow/common/last_route.tcl flow/mpr_part/route_check.tcl
 TOP_ROUTE_KEY := $(call content-key,$(TOP_ROUTE_SCRIPTS),$(TOP_CTS_KEY))
-TOP_ROUTE_DIR := $(BUILD)/mpr_top/route/$(TOP_ROUTE_KEY)
+TOP_ROUTE_DIR := $(BUILD)/$(TOP_LEVEL)/route/$(TOP_ROUTE_KEY)
 TOP_ECO_SCRIPTS = flow/mpr_top/eco.tcl flow/common/coupling_repair.tcl flow/common/eco_route.tcl \
   scripts/coupling_check.py scripts/coupling.mk
 # The sign-off read a shift hold of -0.1 fs at FF on a command input that the stage's own timing passed
@@ -27,10 +27,10 @@ ECO_HOLD_MARGIN_PS ?= 5
 ECO_SETUP_MARGIN_PS ?= 0
 TOP_ECO_KEY := $(call content-key,$(TOP_ECO_SCRIPTS),$(TOP_ROUTE_KEY) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) \
   $(COUPLING_ECO_ROUNDS) $(COUPLING_SPACINGS) $(FLOW_DONT_USE))
-TOP_ECO_DIR := $(BUILD)/mpr_top/eco/$(TOP_ECO_KEY)
+TOP_ECO_DIR := $(BUILD)/$(TOP_LEVEL)/eco/$(TOP_ECO_KEY)
 TOP_FINAL_SCRIPTS = flow/mpr_top/picture.tcl flow/common/report_cells.tcl flow/mpr_top/layer_rc.tcl
 TOP_FINAL_KEY := $(call content-key,$(TOP_FINAL_SCRIPTS),$(TOP_ECO_KEY))
-TOP_FINAL_DIR := $(BUILD)/mpr_top/final/$(TOP_FINAL_KEY)
+TOP_FINAL_DIR := $(BUILD)/$(TOP_LEVEL)/final/$(TOP_FINAL_KEY)
 
 .PHONY: cts-top route-top eco-top final-top
 
@@ -49,8 +49,8 @@ endef
 
 # Clock tree
 cts-top: $(TOP_CTS_DIR)/done
-	@mkdir -p $(BUILD)/mpr_top/cts
-	cp $(TOP_CTS_DIR)/$(TOP_RESULTS)/4_cts.def $(BUILD)/mpr_top/cts/mpr_top.def
+	@mkdir -p $(BUILD)/$(TOP_LEVEL)/cts
+	cp $(TOP_CTS_DIR)/$(TOP_RESULTS)/4_cts.def $(BUILD)/$(TOP_LEVEL)/cts/mpr_top.def
 	@grep -h "^cts:" $(TOP_CTS_DIR)/flow.log
 	$(call top-summary,$(TOP_CTS_DIR))
 
@@ -87,8 +87,8 @@ $(TOP_ROUTE_DIR)/grt.done: $(TOP_CTS_DIR)/done
 
 # Detailed route
 route-top: $(TOP_ROUTE_DIR)/done
-	@mkdir -p $(BUILD)/mpr_top/route
-	cp $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.def $(BUILD)/mpr_top/route/mpr_top.def
+	@mkdir -p $(BUILD)/$(TOP_LEVEL)/route
+	cp $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.def $(BUILD)/$(TOP_LEVEL)/route/mpr_top.def
 	@grep -h "^congestion:" $(TOP_ROUTE_DIR)/congestion.rpt
 	@grep -h "^route:" $(TOP_ROUTE_DIR)/route.rpt
 	$(call top-summary,$(TOP_ROUTE_DIR))
@@ -132,14 +132,14 @@ $(TOP_ECO_DIR)/done: $(TOP_ROUTE_DIR)/done
 
 # Final database, netlist and GDS
 final-top: $(TOP_FINAL_DIR)/done synth-top
-	@mkdir -p $(BUILD)/mpr_top/final
-	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.def $(BUILD)/mpr_top/final/mpr_top.def
-	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.gds $(BUILD)/mpr_top/final/mpr_top.gds
-	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.v $(BUILD)/mpr_top/final/mpr_top.v
-	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb $(BUILD)/mpr_top/final/mpr_top.odb
-	cp $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.odb $(BUILD)/mpr_top/final/mpr_top_eco_start.odb
-	cp $(TOP_FINAL_DIR)/stage.spef $(BUILD)/mpr_top/final/mpr_top.spef
-	cp $(TOP_SDC) $(BUILD)/mpr_top/final/mpr_top.sdc
+	@mkdir -p $(BUILD)/$(TOP_LEVEL)/final
+	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.def $(BUILD)/$(TOP_LEVEL)/final/mpr_top.def
+	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.gds $(BUILD)/$(TOP_LEVEL)/final/mpr_top.gds
+	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.v $(BUILD)/$(TOP_LEVEL)/final/mpr_top.v
+	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb $(BUILD)/$(TOP_LEVEL)/final/mpr_top.odb
+	cp $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.odb $(BUILD)/$(TOP_LEVEL)/final/mpr_top_eco_start.odb
+	cp $(TOP_FINAL_DIR)/stage.spef $(BUILD)/$(TOP_LEVEL)/final/mpr_top.spef
+	cp $(TOP_SDC) $(BUILD)/$(TOP_LEVEL)/final/mpr_top.sdc
 	@grep -h "^route:\|^cells:\|^vt:\|^utilization" $(TOP_FINAL_DIR)/route.rpt $(TOP_FINAL_DIR)/final_cells.rpt
 	$(call top-summary,$(TOP_FINAL_DIR))
 

@@ -8,10 +8,10 @@ VIEW_CORNERS = slow typical fast
 # The partition's mode constraints follow its views, and the top's views follow its final stage and the
 # partition views that it was timed with.
 PART_SDC_KEY := $(call content-key,flow/common/mode_sdc.tcl $(PART_SDC_FILES),$(PART_HANDOFF_KEY))
-PART_SDC_DIR := $(BUILD)/mpr_part/sdc/$(PART_SDC_KEY)
+PART_SDC_DIR := $(BUILD)/$(PART_LEVEL)/sdc/$(PART_SDC_KEY)
 TOP_VIEWS_KEY := $(call content-key,flow/mpr_top/views.tcl flow/common/mode_sdc.tcl $(TOP_SDC_FILES),\
   $(TOP_FINAL_KEY) $(PART_HANDOFF_KEY))
-TOP_VIEWS_DIR := $(BUILD)/mpr_top/views/$(TOP_VIEWS_KEY)
+TOP_VIEWS_DIR := $(BUILD)/$(TOP_LEVEL)/views/$(TOP_VIEWS_KEY)
 PART_FINAL_FILES = $(PART_FINAL_DIR)/$(PART_RESULTS)
 TOP_FINAL_FILES = $(TOP_FINAL_DIR)/$(TOP_RESULTS)
 

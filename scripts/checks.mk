@@ -2,8 +2,8 @@
 
 # Final views of both levels
 # Point FLAT_TOP_DIR or FLAT_PART_DIR at other folders to check those views instead.
-FLAT_TOP_DIR ?= $(BUILD)/mpr_top/final
-FLAT_PART_DIR ?= $(BUILD)/mpr_part/final
+FLAT_TOP_DIR ?= $(BUILD)/$(TOP_LEVEL)/final
+FLAT_PART_DIR ?= $(BUILD)/$(PART_LEVEL)/final
 FLAT_PART_NETLIST = $(FLAT_PART_DIR)/mpr_part.v
 FLAT_PART_SPEF = $(FLAT_PART_DIR)/mpr_part.spef
 FLAT_PARTITIONS = u_part0 u_part1 u_part2 u_part3

@@ -3,33 +3,33 @@
 # Sign-off folders that the sum reads
 # The functional figures come from the whole runs of both levels, and the shift and all-hit figures from the
 # variant configurations' own folders. Point these at other folders to sum other runs.
-IR_PART_FUNC ?= $(BUILD)/signoff/mpr_part
-IR_PART_SHIFT ?= $(BUILD)/signoff/mpr_part_shift
-IR_TOP_FUNC ?= $(BUILD)/signoff/mpr_top
-IR_TOP_HIT ?= $(BUILD)/signoff/mpr_top_hit
-IR_TOP_SHIFT ?= $(BUILD)/signoff/mpr_top_shift
+IR_PART_FUNC ?= $(BUILD)/signoff/$(PART_LEVEL)
+IR_PART_SHIFT ?= $(BUILD)/signoff/$(PART_LEVEL)_shift
+IR_TOP_FUNC ?= $(BUILD)/signoff/$(TOP_LEVEL)
+IR_TOP_HIT ?= $(BUILD)/signoff/$(TOP_LEVEL)_hit
+IR_TOP_SHIFT ?= $(BUILD)/signoff/$(TOP_LEVEL)_shift
 IR_JOBS ?= 4
-IR_TOP_DEF ?= $(BUILD)/mpr_top/final/mpr_top.def
+IR_TOP_DEF ?= $(BUILD)/$(TOP_LEVEL)/final/mpr_top.def
 IR_CASE = tests/cases/ir_sum
 
 .PHONY: power-part-shift power-top-hit power-top-shift bumps-top ir-sum ir-sum-case ir-located ir-located-case ir-maps
 
 # Variant runs
 power-part-shift: synth-part
-	$(SIGNOFF) run signoff/mpr_part_shift.toml --only power,ir -j $(IR_JOBS) --out $(IR_PART_SHIFT)
+	$(SIGNOFF) run signoff/$(PART_LEVEL)_shift.toml --only power,ir -j $(IR_JOBS) --out $(IR_PART_SHIFT)
 
 power-top-hit:
-	$(SIGNOFF) run signoff/mpr_top_hit.toml --only power -j $(IR_JOBS) --out $(IR_TOP_HIT)
+	$(SIGNOFF) run signoff/$(TOP_LEVEL)_hit.toml --only power -j $(IR_JOBS) --out $(IR_TOP_HIT)
 
 # Partition shift power
 # The top's shift configuration includes this file, written from the partition's shift run each time,
 # because the sign-off command takes a block's power only from a run that read the block's GDS.
-PART_SHIFT_POWER = $(BUILD)/signoff/mpr_part_shift.power.toml
+PART_SHIFT_POWER = $(BUILD)/signoff/$(PART_LEVEL)_shift.power.toml
 PART_SHIFT_POWER_WRITE = python3 scripts/partition_power.py --run $(IR_PART_SHIFT) --out $(PART_SHIFT_POWER)
 
 power-top-shift:
 	$(PART_SHIFT_POWER_WRITE)
-	$(SIGNOFF) run signoff/mpr_top_shift.toml --only power,ir -j $(IR_JOBS) --out $(IR_TOP_SHIFT)
+	$(SIGNOFF) run signoff/$(TOP_LEVEL)_shift.toml --only power,ir -j $(IR_JOBS) --out $(IR_TOP_SHIFT)
 
 # Bump feed points
 # Write them again whenever the top's die or M9 straps change, since every top configuration includes them.
@@ -82,7 +82,7 @@ ir-sum-case:
 # draws it where the partition's own run does, at every via up to those straps, on the same network
 # and in both modes, and sums the levels again with the top's drop scaled by what that changes.
 IR_LOCATED_DIR ?= $(BUILD)/ir_located
-IR_PART_LEF ?= $(BUILD)/mpr_part/final/mpr_part.lef
+IR_PART_LEF ?= $(BUILD)/$(PART_LEVEL)/final/mpr_part.lef
 IR_SUPPLY = 0.7
 IR_RUNS = --part-func $(IR_PART_FUNC) --part-shift $(IR_PART_SHIFT) --top-func $(IR_TOP_FUNC) \
   --top-hit $(IR_TOP_HIT) --top-shift $(IR_TOP_SHIFT)

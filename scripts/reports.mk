@@ -123,7 +123,7 @@ EXCEPTIONS_DIR = $(REPORT_DIR)/top_exceptions
 EXCEPTIONS_DOC ?= runs/top-exceptions.rst
 EXCEPTIONS_MODES ?= func shift capture
 EXCEPTIONS_SDC_DIR ?= constraints/mpr_top
-EXCEPTIONS_PART_LIB ?= $(BUILD)/mpr_part/final/mpr_part_slow.lib
+EXCEPTIONS_PART_LIB ?= $(BUILD)/$(PART_LEVEL)/final/mpr_part_slow.lib
 
 # exceptions-run: final folder, work folder, constraint folder, record
 define exceptions-run
@@ -138,7 +138,7 @@ define exceptions-run
 	  grep "^cover: .*endpoints" $(2)/$$mode.log; \
 	done
 	python3 scripts/top_exceptions.py --work $(2) --modes "$(EXCEPTIONS_MODES)" --doc $(4) \
-	  --command "make top-exceptions" --signoff-report $(BUILD)/signoff/mpr_top/report.json
+	  --command "make top-exceptions" --signoff-report $(BUILD)/signoff/$(TOP_LEVEL)/report.json
 endef
 
 top-exceptions:

@@ -85,8 +85,8 @@ def resolve_chain(final_dir):
 
     # Find the partition that the top read
     log = read_file(final_dir / "flow.log")
-    part_final = re.search(r"(\S*/mpr_part/final/[0-9a-f]{12})/", log)
-    part_views = re.search(r"(\S*/mpr_part/(?:views|handoff)/[0-9a-f]{12})/", log)
+    part_final = re.search(r"(\S*/mpr_part(?:_[0-9]+)?/final/[0-9a-f]{12})/", log)
+    part_views = re.search(r"(\S*/mpr_part(?:_[0-9]+)?/(?:views|handoff)/[0-9a-f]{12})/", log)
     if not part_final or not part_views:
         fail(f"{final_dir / 'flow.log'} names no partition final database or views")
     part_final = local_folder(build.parent, part_final.group(1))

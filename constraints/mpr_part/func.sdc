@@ -1,9 +1,10 @@
 # Partition constraints, functional mode
 
 # Core clock
-set clock_period 943
+source constraints/grades.sdc
+set clock_period $core_period
 create_clock -name clk -period $clock_period [get_ports clk]
-set_clock_uncertainty -setup 28.3 [get_clocks clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test controls

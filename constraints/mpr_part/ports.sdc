@@ -4,8 +4,8 @@
 # port path is one register, a buffer and the wire to the edge. The top's side runs from a register
 # in the centre-line strip along the spine to the pin: up to about 150 um of buffered wire, 100 ps
 # of skew across the hierarchy and the setup of its own register. The top therefore gets 60% of the
-# period (566 ps of 943 in func and capture, 2400 ps of 4000 in shift) and the partition keeps 40%
-# (377 ps and 1600 ps). Minimum delays are 0, so hold at the pins is closed inside the partition.
+# period (498 ps of 830 in func and capture, 2400 ps of 4000 in shift) and the partition keeps 40%
+# (332 ps and 1600 ps). Minimum delays are 0, so hold at the pins is closed inside the partition.
 set top_share 0.6
 set outside_max [expr {$top_share * $clock_period}]
 set outside_min 0

@@ -4,7 +4,7 @@
 # pointer bits, reset flags and their acknowledgements) or at the FIFO's output register, which reads a word
 # only after its write pointer has passed a synchronizer. The bound of one core period, without clock
 # latency, keeps the bits of a Gray pointer within one cycle of each other.
-set crossing_bound 943
+set crossing_bound $core_period
 set fifo u_output_merge.u_fifo
 
 # Gray pointer and reset flags into the pixel domain

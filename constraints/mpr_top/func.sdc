@@ -1,8 +1,9 @@
 # Top constraints, functional mode
 
 # Core clock
-create_clock -name clk -period 943 [get_ports clk]
-set_clock_uncertainty -setup 28.3 [get_clocks clk]
+source constraints/grades.sdc
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Pixel clock

@@ -14,7 +14,7 @@ set_input_delay -clock $pixel_clock 0 $pixel_resets
 # The tester changes it only while every clock is stopped, so the bound is the time that the tester waits
 # before the next clock edge.
 set reset_ports [get_ports {rst_n pix_rst_n axi_rst_n}]
-set_max_delay -ignore_clock_latency 943 -from $reset_ports
+set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 # Drop hold on the reset pins. In the functional mode they change at any phase of the clocks and the
 # synchronizers resolve a change that lands on an edge. In test mode they change only while the clocks
 # are stopped, so no clock edge follows close behind a change.

@@ -1,11 +1,11 @@
-# Oise-MPR partition (mpr_part) in shift: power and IR drop
-include = "signoff/mpr_part.limits.toml"
-design = "designs/mpr_part_shift.json"
+# Oise-MPR partition (mpr_part), 1.2 GHz grade, in shift: power and IR drop
+include = "signoff/mpr_part_1200.limits.toml"
+design = "designs/mpr_part_1200_shift.json"
 
 [files]
-synth = "build/mpr_part/synth/mpr_part.v"
-def = "build/mpr_part/final/mpr_part.def"
-gds = "build/mpr_part/final/mpr_part.gds"
+synth = "build/mpr_part_1200/synth/mpr_part.v"
+def = "build/mpr_part_1200/final/mpr_part.def"
+gds = "build/mpr_part_1200/final/mpr_part.gds"
 
 [[macro]]
 name = "fakeram7_256x32"

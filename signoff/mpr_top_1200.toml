@@ -1,12 +1,17 @@
-# Oise-MPR top (mpr_top): modes, budgets, power and exceptions
-# Release 1.1 and its metal-only ECO include this file, because an included file cannot be overridden
-# and the two differ only in their sources and layouts.
+# Oise-MPR top (mpr_top), 1.2 GHz grade
+include = ["signoff/mpr_top_1200.limits.toml", "signoff/mpr_top.bumps.toml"]
+design = "designs/mpr_top_1200.json"
 
 # The five scan clocks are phased copies of one tester clock.
 related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
 
+[files]
+synth = "build/mpr_top_1200/synth/mpr_top.v"
+def = "build/mpr_top_1200/final/mpr_top.def"
+gds = "build/mpr_top_1200/final/mpr_top.gds"
+
 [vars]
-part_views = "build/mpr_part/final"
+part_views = "build/mpr_part_1200/final"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -37,15 +42,15 @@ sdc = ["constraints/mpr_top/capture.sdc"]
 # Power and IR drop are taken over the workload's fill window, in which a fill beat is on the bus and both
 # staging SRAMs are accessed in every cycle. The testbench prints the window's first and last R beat as
 # the figures named here. Each partition counts with the power of its own run, which is taken
-# over its all-hit window. The SRAM Liberty charges 2.85 mW at this clock whether or not a macro is
-# accessed, so each staging SRAM gets the rest of its 9 mW here. The bump feed points of both rails are
+# over its all-hit window. The SRAM Liberty charges 3.24 mW at this clock whether or not a macro is
+# accessed, so each staging SRAM gets the rest of its 10.23 mW here. The bump feed points of both rails are
 # in signoff/mpr_top.bumps.toml.
 [power]
 mode = "func"
 workload = "test=workload"
 from_ns = "fill_window_start_ns"
 to_ns = "fill_window_end_ns"
-macro_mw.fakeram7_256x256 = 6.15
+macro_mw.fakeram7_256x256 = 6.99
 
 # Test port budgets
 # The tester's scan ports take a fifth of the period in the functional modes and of the 800 ps
@@ -53,8 +58,8 @@ macro_mw.fakeram7_256x256 = 6.15
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture"]
-input_ns = [0.0, 0.1886]
-output_ns = [0.0, 0.1886]
+input_ns = [0.0, 0.166]
+output_ns = [0.0, 0.166]
 
 [[timing.port]]
 name = "scan_*"

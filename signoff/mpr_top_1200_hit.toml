@@ -1,14 +1,13 @@
-# Oise-MPR top (mpr_top) in the all-hit window: power
-include = ["signoff/mpr_top.limits.toml", "signoff/mpr_top.bumps.toml"]
+# Oise-MPR top (mpr_top), 1.2 GHz grade, in the all-hit window: power
+include = ["signoff/mpr_top_1200.limits.toml", "signoff/mpr_top.bumps.toml"]
 design = "$top_design"
 
 related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
 
-# The ECO's top is run with top_build = "build/mpr_top_meco" and its own design list.
 [vars]
-part_views = "build/mpr_part/final"
-top_build = "build/mpr_top"
-top_design = "design.json"
+part_views = "build/mpr_part_1200/final"
+top_build = "build/mpr_top_1200"
+top_design = "designs/mpr_top_1200.json"
 
 [files]
 synth = "$top_build/synth/mpr_top.v"
@@ -41,7 +40,7 @@ name = "capture"
 sdc = ["constraints/mpr_top/capture.sdc"]
 
 # All-hit window of the functional workload
-# The IR sum takes the top's cells from whichever of this window and the fill window (signoff/mpr_top.toml)
+# The IR sum takes the top's cells from whichever of this window and the fill window (signoff/mpr_top_1200.toml)
 # loads them more. The testbench prints the window's first and last output beat as the figures named here.
 # The staging SRAMs are idle here and count only with their Liberty.
 [power]

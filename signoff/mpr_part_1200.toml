@@ -1,10 +1,11 @@
-include = "signoff/mpr_part.limits.toml"
-design = "designs/mpr_part.json"
+# Oise-MPR partition (mpr_part), 1.2 GHz grade
+include = "signoff/mpr_part_1200.limits.toml"
+design = "designs/mpr_part_1200.json"
 
 [files]
-synth = "build/mpr_part/synth/mpr_part.v"
-def = "build/mpr_part/final/mpr_part.def"
-gds = "build/mpr_part/final/mpr_part.gds"
+synth = "build/mpr_part_1200/synth/mpr_part.v"
+def = "build/mpr_part_1200/final/mpr_part.def"
+gds = "build/mpr_part_1200/final/mpr_part.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -38,8 +39,8 @@ to_ns = "hit_window_end_ns"
 [[timing.port]]
 name = "*"
 modes = ["func", "capture"]
-input_ns = [0.0, 0.5658]
-output_ns = [0.0, 0.5658]
+input_ns = [0.0, 0.498]
+output_ns = [0.0, 0.498]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

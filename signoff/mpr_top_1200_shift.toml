@@ -1,13 +1,12 @@
-# Oise-MPR top (mpr_top) in shift: power and IR drop
-include = ["signoff/mpr_top.limits.toml", "signoff/mpr_top.bumps.toml", "build/signoff/mpr_part_shift.power.toml"]
-design = "designs/mpr_top_shift.json"
+# Oise-MPR top (mpr_top), 1.2 GHz grade, in shift: power and IR drop
+include = ["signoff/mpr_top_1200.limits.toml", "signoff/mpr_top.bumps.toml", "build/signoff/mpr_part_1200_shift.power.toml"]
+design = "designs/mpr_top_1200_shift.json"
 
 related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
 
-# The ECO's top is run with top_build = "build/mpr_top_meco".
 [vars]
-part_views = "build/mpr_part/final"
-top_build = "build/mpr_top"
+part_views = "build/mpr_part_1200/final"
+top_build = "build/mpr_top_1200"
 
 [files]
 synth = "$top_build/synth/mpr_top.v"
@@ -44,7 +43,7 @@ sdc = ["constraints/mpr_top/capture.sdc"]
 
 # Shift workload
 # Power is counted once every chain of the five stagger groups is full, while half of the flops change in
-# each cycle. Each partition counts with the power of its own shift run (signoff/mpr_part_shift.toml).
+# each cycle. Each partition counts with the power of its own shift run (signoff/mpr_part_1200_shift.toml).
 # The sign-off command takes a block's power only from a run that read the block's GDS, which that run
 # does not, so make power-top-shift writes its figure into the included file under build/signoff.
 # The staging SRAMs are disabled while scan_en is high and count only with their Liberty.

@@ -18,8 +18,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.83,
+      "target_ns": 0.83
     }
   ],
   "reset": {

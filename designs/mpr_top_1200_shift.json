@@ -34,7 +34,7 @@
     {
       "port": "clk",
       "period_ns": null,
-      "target_ns": 0.943
+      "target_ns": 0.83
     },
     {
       "port": "pix_clk",

@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.83,
+      "target_ns": 0.83
     },
     {
       "port": "pix_clk",
@@ -100,16 +100,16 @@
     "plusargs": [
       "+test=workload",
       "+test=misses+raster",
-      "+test=slab",
-      "+test=edges",
+      "+test=slab+edges",
       "+test=axi_errors",
-      "+test=commands",
-      "+test=update",
+      "+test=update+commands",
       "+test=core_reset",
       "+test=pixel_reset +seeds=1-10",
-      "+test=broadcast_sweep",
+      "+test=broadcast_sweep+wake_hits",
       "+test=axi_reset",
-      "+test=wake_hits"
+      "+test=keep_repeat+keep_off+keep_volume",
+      "+test=keep_slverr+keep_errors+keep_resets",
+      "+test=keep_midframe+keep_ignored_bits+keep_full"
     ]
   },
   "spec": "doc/spec.rst",
