@@ -10,7 +10,7 @@ depths=${DEPTHS:-"16 24 32 40"}
 runs=${RUNS:-"miss victim tag_stall window_full untargeted"}
 mkdir -p "$out"
 
-files="tests/models/ICGx1_ASAP7_75t_R.sv tests/models/AO22x2_ASAP7_75t_R.sv tests/models/INVx1_ASAP7_75t_R.sv tests/models/fakeram7_256x32.sv $(python3 -c 'import json; d=json.load(open("designs/mpr_part.json")); print(" ".join(d["files"] + d["bench"]["files"]))')"
+files="tests/models/ICGx1_ASAP7_75t_R.sv tests/models/AO22x2_ASAP7_75t_R.sv tests/models/INVx1_ASAP7_75t_R.sv tests/models/fakeram7_256x32.sv $(python3 -c 'import json; d=json.load(open("designs/mpr_part_1200.json")); print(" ".join(d["files"] + d["bench"]["files"]))')"
 
 for depth in $depths; do
   # Build a copy of the partition top with this depth as its default

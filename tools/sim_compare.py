@@ -380,7 +380,7 @@ def main():
     parser = argparse.ArgumentParser(description="compare the top testbench's port traces in two simulators")
     parser.add_argument("runs", nargs="*", default=["+test=misses+raster"], help="plusargs of sign-off runs")
     parser.add_argument("--all", action="store_true", help="every run of the sign-off list")
-    parser.add_argument("--design", default="design.json", help="the design list that names the sources and runs")
+    parser.add_argument("--design", default="designs/mpr_top_1200.json", help="the design list that names the sources and runs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--verilator", default="verilator")
