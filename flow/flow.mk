@@ -86,7 +86,7 @@ PART_FLOORPLAN_SCRIPTS = $(PART_CONFIG) $(LAYOUT_TOOL_SETTINGS) flow/common/trac
   flow/mpr_part/pins.tcl flow/mpr_part/scan_swap.tcl flow/mpr_part/macros.tcl flow/mpr_part/pdn.tcl
 PART_GPL_SCRIPTS = flow/mpr_part/scan_stitch.tcl flow/common/scan_enable_tree.tcl flow/common/write_def.tcl
 PART_PLACE_CONFIG = flow/mpr_part/place.mk
-PART_PLACE_SCRIPTS = $(PART_PLACE_CONFIG) flow/common/place_repair.tcl flow/common/spare_cells.tcl flow/common/write_def.tcl flow/common/report_timing.tcl flow/common/report_cells.tcl \
+PART_PLACE_SCRIPTS = $(PART_PLACE_CONFIG) flow/common/place_repair.tcl flow/common/place_legal_repair.tcl flow/common/spare_cells.tcl flow/common/write_def.tcl flow/common/report_timing.tcl flow/common/report_cells.tcl \
   flow/common/picture.tcl
 PART_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 PART_MODES = func shift capture
