@@ -30,7 +30,8 @@ Top ports
      - in
      - 1
      -
-     - core clock, 1.06 GHz
+     - core clock, 1.06 or 1.205 GHz by speed grade (*Oise-MPR specification*, section
+       Speed grades)
    * - rst_n
      - in
      - 1
@@ -441,6 +442,13 @@ merge:
 
 The pixels that read a brick delivered with an error are not defined. All other pixels, and the
 size, tlast and tuser of the frame, are exact.
+
+The stream carries at most one beat a pix_clk cycle, 4.8 Gpixels/s. In the 1.2 GHz grade at a slab
+depth of 1 the engine yields pixels slightly faster than that, so there the stream and not the
+engine bounds the frame rate, even with m_out_tready held high. The merge then paces the
+partitions as when m_out_tready is low (section Back-pressure), and no beat is lost. At a larger
+slab depth, and in the 1.06 GHz grade at any depth, the engine is the bound (*Oise-MPR
+specification*, section Throughput).
 
 AXI read master
 ---------------

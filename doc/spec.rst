@@ -12,8 +12,9 @@ frame's pixels leave on the output stream in raster order. The ports, packets an
 specified in *Oise-MPR interface*, and the SoC connections in *Oise-MPR integration notes*.
 
 Four copies of one hardened partition do the sampling, each at one sample a cycle while its samples
-hit its brick cache. The top holds the shared logic. The engine is built in the ASAP7 PDK for a core
-clock of 1.06 GHz, with full scan shifted in five staggered groups.
+hit its brick cache. The top holds the shared logic. The engine is built in the ASAP7 PDK, with full
+scan shifted in five staggered groups, in two speed grades: a core clock of 1.06 GHz in releases 1.x
+and of 1.2 GHz from release 2.0 (section Speed grades).
 
 Levels and instances
 --------------------
@@ -38,14 +39,15 @@ Levels and instances
        SRAMs, fill bus, output merge, clocks and resets
 
 The engine is planned at about 110,000 placed cells and holds 34 SRAMs. The first estimate split
-that into about 24,000 cells in each partition and 14,000 in the top's own logic. After placement a
-partition holds about 20,200 cells and the top about 31,500, so the engine places at about 112,000,
-on its plan, but the top needs about twice its first share. Its 7,600 flops are mostly the staging
-write buffer and read registers (2,980), the miss arbiter's per-slot state (1,434), the output FIFO
-(1,233), the plane setup (683) and the AXI read master's per-ID state (675), and placement buffers
-the 256-bit buses that cross the spine. The plan is therefore about 20,000 cells a partition and
-32,000 at the top. Routing adds repair, hold and clock buffers at both levels, and the routed engine
-holds about 148,000 cells, as the top's cell growth record shows by stage and cause.
+that into about 24,000 cells in each partition and 14,000 in the top's own logic. After placement in
+the 1.06 GHz grade a partition holds about 20,200 cells and the top about 31,500, so the engine
+places at about 112,000, on its plan, but the top needs about twice its first share. Its 7,600 flops
+are mostly the staging write buffer and read registers (2,980), the miss arbiter's per-slot state
+(1,434), the output FIFO (1,233), the plane setup (683) and the AXI read master's per-ID state
+(675), and placement buffers the 256-bit buses that cross the spine. The plan is therefore about
+20,000 cells a partition and 32,000 at the top. Routing adds repair, hold and clock buffers at both
+levels, and the routed engine holds about 148,000 cells, as the top's cell growth record shows by
+stage and cause.
 
 The partition has one parameter, REORDER_DEPTH, which was set after trial synthesis (section
 Reorder window). The top does not override it.
@@ -366,9 +368,10 @@ that plan at every depth, and the largest depth was therefore taken.
      - 17,409
 
 At depth 40 the miss-heavy partition runs take 0.4 to 19% fewer cycles than at depth 16, and the
-wake-up path has 241.0 ps of setup slack at SS on the final partition (*Oise-MPR verification plan*,
-section Reorder window depth). At depth 16 the tag_stall run sees a stalled miss wait 19 free bank
-cycles against its limit of 16, so a smaller depth would need that limit reviewed.
+wake-up path has 241.0 ps of setup slack at SS on the final partition of the 1.06 GHz grade
+(*Oise-MPR verification plan*, section Reorder window depth). At depth 16 the tag_stall run sees a
+stalled miss wait 19 free bank cycles against its limit of 16, so a smaller depth would need that
+limit reviewed.
 
 Miss and fill protocol
 ----------------------
@@ -588,16 +591,22 @@ output FIFO. The FIFO holds 8 beats and crosses to pix_clk with Gray-coded point
 Throughput
 ----------
 
-On hits each partition yields one sample a cycle, so the engine yields 4 samples a cycle. At
-1.06 GHz that is 4.24 Gsamples/s, or 4.24/S Gpixels/s. The output stream carries 8 pixels a beat at
-600 MHz, 4.8 Gpixels/s, so it does not limit the engine while the display pipeline holds
-m_out_tready high.
+On hits each partition yields one sample a cycle, so the engine yields 4 samples a cycle, or 4/S
+pixels a cycle. That is 4.24 Gsamples/s at 1.06 GHz and 4.82 Gsamples/s at 1.205 GHz. The output
+stream carries 8 pixels a beat at 600 MHz, 4.8 Gpixels/s. In the 1.06 GHz grade it therefore does
+not limit the engine while the display pipeline holds m_out_tready high. In the 1.2 GHz grade at a
+slab depth of 1, the output stream and not the engine bounds the frame rate, at 4.8 Gpixels/s. The
+output FIFO and the merge's buffers then fill, and the merge paces the partitions with res_ready as
+it does when m_out_tready is low (section Output merge). From a slab depth of 2 the engine is the
+bound in both grades.
 
 The throughput figure is ``hit_samples_per_kcycle``, which the workload run measures over its
 all-hit window on a resident plane, one whose bricks stay in the tags once fetched (steps of 1/64
-voxel, for example). Its goal is 1000 for a partition and at least 3990 for the engine. The 0.25%
-below 4000 covers the quantization of a window of 4,000 samples or more seen at the pixel-clock
-output.
+voxel, for example). Its goal is 1000 for a partition and at least 3990 for the engine in both
+grades (section Speed grades gives them in samples/s). The 0.25% below 4000 covers the quantization
+of a window of 4,000 samples or more seen at the pixel-clock output. At 0.830 ns the output stream
+passes only about 3,986 pixels per kcycle, so the top's all-hit window must use a slab depth above
+1, as the top workload's plane of slab depth 8 does.
 
 A frame that misses is bounded by the AXI read bandwidth instead. The R channel delivers at most one
 32-byte beat a cycle, and each brick that a row needs costs a 16-beat burst. Take a raster plane
@@ -613,6 +622,44 @@ Such a frame runs at no more than 1024 / 2352 = 0.44 samples a cycle, about a ni
 rate. In general a frame takes at least ``max(W*H*S/4, 16*B)`` cycles, where B is the sum over the
 rows of the bricks that each row touches. The reference model computes this bound.
 
+Speed grades
+------------
+
+Releases 1.x are the 1.06 GHz grade, and release 2.0 closes the same engine at 1.2 GHz for the
+faster SoC bin. The grades have the same limits apart from the core clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 20 28
+
+   * - Grade
+     - Releases
+     - clk period
+     - clk setup uncertainty
+     - Throughput goals, partition and engine
+   * - 1.06 GHz
+     - 1.x
+     - 0.943 ns (1.060 GHz)
+     - 28.3 ps
+     - 1.06 and 4.23 Gsamples/s
+   * - 1.2 GHz
+     - 2.0
+     - 0.830 ns (1.205 GHz)
+     - 24.9 ps
+     - 1.20 and 4.81 Gsamples/s
+
+pix_clk, the scan clocks and every other target of section Targets are the same in both grades,
+because the scan converter and the display pipeline close their core-clock interfaces at the same
+insertion. The port delays, insertion, skew and hold uncertainty therefore stay in picoseconds and
+take a larger share of the shorter period, while the latencies and throughput goals stay in cycles.
+The outline is also the same (section Floorplan).
+
+The 1.2 GHz grade is signed off at 0.830 ns rather than at 1.2 GHz's 0.833 ns. At 0.833 ns two clk
+cycles equal one pix_clk cycle of 1.666 ns. The top testbench starts pix_clk at a fixed phase, so
+every pix_clk edge would fall at the same point of the clk cycle, and the output FIFO and the
+resets would be tested at that one phase only. Two clk cycles of 0.830 ns take 1.660 ns, so the
+phase moves by 6 ps every pixel cycle and sweeps the whole clk cycle every 138 pixel cycles.
+
 Clocks and modes
 ----------------
 
@@ -625,7 +672,7 @@ Clocks and modes
      - Reaches
      - Modes
    * - clk
-     - 0.943 ns (1.06 GHz)
+     - 0.943 ns (1.06 GHz grade) or 0.830 ns (1.2 GHz grade)
      - all flops and SRAMs except the pixel side of the output FIFO
      - func, capture
    * - pix_clk
@@ -643,8 +690,8 @@ Clocks and modes
 
 Each clock enters on the port of the same name. Inside a partition the only clock is clk, which has
 a 4.0 ns period in shift. Timing holds at SS (0.63 V, 100 C) with 5% OCV, and hold is also checked
-at FF. Setup uncertainty is 3% of each period (28.3 ps for clk, 50 ps for pix_clk and 120 ps in
-shift), and hold uncertainty is 8 ps.
+at FF. Setup uncertainty is 3% of each period (28.3 or 24.9 ps for clk by grade, 50 ps for pix_clk
+and 120 ps in shift), and hold uncertainty is 8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -854,6 +901,10 @@ length, inversion parity and flop order. The chain lengths are to be measured.
 Floorplan
 ---------
 
+Both grades have one outline, because the SoC's floorplan keeps the engine's footprint. The sizes
+below were derived for the 1.06 GHz grade, and the 1.2 GHz grade keeps its partition core and its
+top die and channels.
+
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1028,7 +1079,7 @@ Each target below is to be measured, and the results are recorded with the runs.
      - Limit
      - Checked by
    * - Core clock
-     - 1.06 GHz (0.943 ns) in func and capture
+     - 0.943 ns (1.06 GHz) or 0.830 ns (1.205 GHz) by grade, in func and capture
      - sign-off timing
    * - Pixel clock
      - 600 MHz (1.666 ns), asynchronous, output stream only
@@ -1071,7 +1122,7 @@ Each target below is to be measured, and the results are recorded with the runs.
      - at most 6 cycles from staging SRAM to bank write
      - RTL assertions
    * - Throughput
-     - one sample a cycle per partition on hits, 4.24 Gsamples/s for the engine
+     - on hits, 1000 samples per kcycle for a partition and at least 3990 for the engine
      - workload run
    * - Size, planned
      - about 110,000 placed cells, about 20,000 a partition and 32,000 at the top, 34 SRAMs
