@@ -1014,10 +1014,16 @@ the partitions (3.75 W/mm2), the reference grid would give 1.3% x 3.75 / 1.6 = 3
 0.2% x 3.75 / 1.6 = 0.47% inside a partition. The partition's share holds with a grid like the
 reference, while the top grid must give about 20% less drop than the reference (2.5 / 3.0).
 
-The eight banks of a partition draw about 23 mW (8 x 2.85 mW) within the bank block, over twice the
-partition's mean density, and a 50 um bump array cannot average that out. The top mesh and its bump
-feeds are sized for that density, and the top IR run applies each partition's current at its M6
-pins by location, so that the bank block shows on the top mesh.
+These densities are those of the 1.06 GHz grade. At 0.830 ns the functional peak rises with the
+clock by 13.6%, and further with the leakage of any SLVT cell added to close timing. The same
+reckoning then gives about 3.5% at the top and 0.53% inside a partition, so in the 1.2 GHz grade
+the grids of both levels must do better than the reference.
+
+The eight banks of a partition draw about 23 mW (8 x 2.85 mW) at 1.06 GHz and 26 mW (8 x 3.24 mW)
+at 1.205 GHz within the bank block, over twice the partition's mean density, and a 50 um bump array
+cannot average that out. The top mesh and its bump feeds are sized for that density, and the top IR
+run applies each partition's current at its M6 pins by location, so that the bank block shows on
+the top mesh.
 
 Grid
 ~~~~
@@ -1046,11 +1052,32 @@ The peak load takes the partitions and the output side from the all-hit window, 
 master, the staging buffer and the fill path from the fill window. The shift peak is half of every
 group's flops toggling at 250 MHz.
 
-The SRAM power figures are 2.5 mW for a 256x32 and 9 mW for a 256x256 accessed every cycle, and
-0.2 mW for an idle SRAM. The SRAM Liberty charges 1.345 pJ at each clock edge, accessed or not,
-which is 2.85 mW at 1.06 GHz. That covers an accessed bank and, in shift, more than covers an idle
-SRAM. Only the staging SRAMs need more, so each gets 6.15 mW added in the functional mode to reach
-9 mW.
+The SRAM power figures are 2.5 mW for a 256x32 and 9 mW for a 256x256 accessed every cycle at
+1.06 GHz, and 0.2 mW for an idle SRAM. In the 1.2 GHz grade each SRAM keeps its energy per access,
+so its power when accessed every cycle rises with the clock. The SRAM Liberty charges 1.345 pJ at
+each clock edge, accessed or not. That covers an accessed bank in both grades and, in shift, more
+than covers an idle SRAM. Only the staging SRAMs need more, so each gets the difference added in the
+functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - SRAM power
+     - 1.06 GHz grade
+     - 1.2 GHz grade
+   * - 256x32 accessed every cycle
+     - 2.5 mW
+     - 2.84 mW
+   * - 256x256 accessed every cycle
+     - 9 mW
+     - 10.23 mW
+   * - SRAM Liberty, 1.345 pJ at each clock edge
+     - 2.85 mW
+     - 3.24 mW
+   * - added to each staging SRAM in func
+     - 6.15 mW
+     - 6.99 mW
 
 Check
 ~~~~~
