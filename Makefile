@@ -71,6 +71,7 @@ help:
 	@echo "make ir-located      top drop with each partition's current at its own pins (ir-located-case: bad input)"
 	@echo "make ir-maps         drop maps of both levels and modes for the documents"
 	@echo "make top-reports     cell growth records of both levels and the top's exceptions (top-reports-case: bad inputs)"
+	@echo "make path-classes    setup paths of both placed levels by class (SRAM outputs, crossbar, wake-up, fill bus, ...)"
 	@echo "make trace-setup TRACE_OLD_BUILD=DIR, trace-setup-case"
 	@echo "                     the top's setup paths of two releases side by side (TRACE_OLD_PART_LIB: the earlier view)"
 	@echo "make trace-ir TRACE_OLD_BUILD=DIR, trace-ir-case"

@@ -220,3 +220,25 @@ top-reports-case:
 	$(call reports-case-run,growth_other_release,$(REPORTS_RELEASE_CASE),$(REPORTS_RELEASE_FINDING))
 	$(call reports-case-run,growth_missing_settings,$(REPORTS_SETTINGS_CASE),$(REPORTS_SETTINGS_FINDING))
 	@echo "top-reports-case: PASS, the records refused every case"
+
+# Setup paths of the placed levels by class
+# Every endpoint within PATH_CLASS_SLACK ps of failing counts in the class of its worst path, so that each
+# class shows its worst slack even where nothing fails.
+PATH_CLASS_SLACK ?= 250
+PATH_CLASS_DIR = $(BUILD)/reports/path_classes
+
+.PHONY: path-classes
+
+# path-class-run: level, database, constraints, libraries
+define path-class-run
+	$(call run-layout-script,flow/common/path_classes.tcl,$(PATH_CLASS_DIR)/$(1).log,\
+	  DB_FILE=$(abspath $(2)) SDC_FILE=$(3) LIB_FILES='$(4)' SLACK_MAX=$(PATH_CLASS_SLACK) PLATFORM_DIR=$(PLATFORM_DIR),^paths:)
+	python3 scripts/path_classes.py --level $(1) --log $(PATH_CLASS_DIR)/$(1).log
+
+endef
+
+path-classes: $(PART_PLACE_DIR)/done $(TOP_PLACE_DIR)/done
+	rm -rf $(PATH_CLASS_DIR)
+	mkdir -p $(PATH_CLASS_DIR)
+	$(call path-class-run,part,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb,$(PART_SDC),$(PART_LIBS))
+	$(call path-class-run,top,$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),$(TOP_SLOW_LIBS) $(MPR_PART_SLOW_LIB))
