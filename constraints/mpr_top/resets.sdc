@@ -13,6 +13,7 @@ set_input_delay -clock $pixel_clock 0 $pixel_resets
 # also takes it to every register's synchronous reset, and axi_rst_n to m_axi_rready, which it holds low.
 # The tester changes it only while every clock is stopped, so the bound is the time that the tester waits
 # before the next clock edge.
+source constraints/grades.sdc
 set reset_ports [get_ports {rst_n pix_rst_n axi_rst_n}]
 set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 # Drop hold on the reset pins. In the functional mode they change at any phase of the clocks and the
