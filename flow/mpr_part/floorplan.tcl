@@ -53,10 +53,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set core_area [expr {($cell_area + $scan_area + $macro_area + $tap_total) / $utilization}]
 }
 
-# Snap the core to sites and rows
+# Keep the grade's common outline
+# The SoC's floorplan keeps the partition's footprint in every speed grade: a core of 1,638 sites by 492 rows
+# (88.452 x 132.84 um), sized at 54% for the 1.06 GHz grade's netlist. The size derived above is only reported.
 set width [expr {sqrt($core_area / $aspect)}]
-set core_width [expr {ceil($width / $site_width) * $site_width}]
-set core_height [expr {ceil($aspect * $width / $row_height) * $row_height}]
+puts [format "floorplan: %.2f x %.2f um core at %.0f%% for this netlist" $width [expr {$aspect * $width}] \
+  [expr {100 * $utilization}]]
+set core_width [expr {1638 * $site_width}]
+set core_height [expr {492 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

@@ -116,6 +116,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set tap_total [expr {$taps * $tap_area}]
 }
 set spine [snap_up $spine $site_width]
+
+# Keep the grade's common outline
+# The SoC's floorplan keeps the top's die in every speed grade. Its spine of 1,213 sites (65.502 um) was sized
+# at 52% for the 1.06 GHz grade's netlist, and with the partitions and the channel it gives a 248.886 x
+# 281.88 um die. The spine derived above is only reported.
+puts [format "floorplan: %.2f um spine at %.0f%% for this netlist" $spine [expr {100 * $utilization}]]
+set spine [expr {1213 * $site_width}]
 if {$spine < $sram_width + 2 * $sram_clearance} {
   error "floorplan: a spine of $spine um cannot hold the staging SRAMs"
 }
