@@ -19,11 +19,13 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The partition is the 1.2 GHz grade's, and its power and verdict come from that grade's own run.
 [[macro]]
 name = "mpr_part"
 lef = "$part_views/mpr_part.lef"
 gds = "$part_views/mpr_part.gds"
 lib = { slow = "$part_views/mpr_part_slow.lib", typical = "$part_views/mpr_part_typical.lib", fast = "$part_views/mpr_part_fast.lib" }
+report = "build/signoff/mpr_part_1200/report.json"
 
 # Modes
 [[mode]]
