@@ -16,7 +16,7 @@ PART_REPORT_SCRIPTS = flow/mpr_part/stage_report.tcl flow/common/write_def.tcl
 
 # Back-end stage folders
 PART_CTS_SCRIPTS = $(PART_BACKEND_CONFIG) flow/mpr_part/bank_tracks.tcl flow/mpr_part/cts.tcl flow/mpr_part/post_cts.tcl \
-  flow/mpr_part/pdn.tcl flow/common/scan_reorder.tcl
+  flow/mpr_part/pdn.tcl flow/common/scan_reorder.tcl flow/common/clock_leaf_rails.tcl
 PART_CTS_KEY := $(call content-key,$(PART_CTS_SCRIPTS) $(PART_REPORT_SCRIPTS) $(PART_SDC_FILES),$(PART_PLACE_KEY))
 PART_CTS_DIR := $(BUILD)/$(PART_LEVEL)/cts/$(PART_CTS_KEY)
 PART_ROUTE_SCRIPTS = flow/common/congestion.tcl flow/common/wire_rule.tcl flow/mpr_part/route_check.tcl

@@ -138,6 +138,12 @@ foreach name $::bank_clock_pins {
     [expr {double(abs($pin_x - $x) + abs($pin_y - $y)) / $dbu}]]
   incr index
 }
+
+# Move clock leaves off the bank clock buffers' rails
+# In release 1.1 a leaf on the row above bank_clock_buffer_0, on their shared VSS rail at the row end, took
+# the VSS drop at the bank clock buffers from 1.70 to 2.48 mV.
+source $::env(DESIGN_HOME)/flow/common/clock_leaf_rails.tcl
+keep_leaves_off_rails
 global_connect
 detailed_placement
 
