@@ -13,6 +13,7 @@ include model/model.mk
 include tools/sim.mk
 include tools/netlist_sim.mk
 include scripts/checks.mk
+include scripts/clock_leaves.mk
 include scripts/coupling.mk
 include scripts/ir.mk
 include scripts/reports.mk
@@ -34,6 +35,11 @@ help:
 	@echo "make place-part      partition through detailed placement"
 	@echo "make place-top       top through detailed placement"
 	@echo "make cts-part        partition clock tree and repair"
+	@echo "make check-clock-leaves"
+	@echo "                     clock leaf buffers kept off the rails of the bank and staging SRAM clock buffers,"
+	@echo "                     on the post-tree databases of both levels (also check-clock-leaves-part, -top)"
+	@echo "make check-clock-leaves-case"
+	@echo "                     a leaf on a bank clock buffer's rail and a missing database, which the check must refuse"
 	@echo "make route-part      partition global and detailed routing"
 	@echo "make eco-part        partition crosstalk repair on the routed database"
 	@echo "make final-part      partition fill, final reports and GDS"
@@ -185,7 +191,8 @@ pictures: final-part final-top
 SIGNOFF_STEPS = signoff-part signoff-top sim-compare-all sim-compare-case power-part-shift power-top-hit power-top-shift ir-sum ir-located flat-timing \
   abstract-timing vt-mix scan-chains scan-sim-part scan-sim-top reset-sim-part reset-sim-top check-floorplan-part \
   check-floorplan-top check-floorplan-top-case ir-sum-case ir-located-case flat-timing-case vt-mix-case scan-chains-case abstract-timing-case \
-  scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case coupling-top coupling-part
+  scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case coupling-top coupling-part \
+  check-clock-leaves check-clock-leaves-case
 
 
 .PHONY: signoff signoff-part signoff-top
