@@ -13,7 +13,8 @@ export MPR_PART_GDS = $(abspath $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.gds)
 export PART_CLOCK_MEAN_PS = $(shell sed -n 's/^clock: slow flop mean \([0-9.]*\) ps.*/\1/p' $(PART_FINAL_DIR)/slow.rpt 2>/dev/null)
 
 # Back-end stage folders
-TOP_CTS_SCRIPTS = $(TOP_BACKEND_CONFIG) flow/mpr_top/cts.tcl flow/mpr_top/post_cts.tcl flow/common/scan_reorder.tcl
+TOP_CTS_SCRIPTS = $(TOP_BACKEND_CONFIG) flow/mpr_top/cts.tcl flow/mpr_top/post_cts.tcl flow/common/scan_reorder.tcl \
+  flow/common/clock_leaf_rails.tcl
 TOP_CTS_KEY := $(call content-key,$(TOP_CTS_SCRIPTS) $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES),$(TOP_PLACE_KEY) $(PART_FINAL_KEY))
 TOP_CTS_DIR := $(BUILD)/$(TOP_LEVEL)/cts/$(TOP_CTS_KEY)
 TOP_ROUTE_SCRIPTS = flow/common/congestion.tcl flow/common/wire_rule.tcl flow/common/last_route.tcl flow/mpr_part/route_check.tcl

@@ -487,6 +487,11 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 
+# Move clock leaves off the SRAM clock buffers' rails
+# In release 1.1 one clock leaf at a row end beside the staging SRAM stack gave 6.1 of the 10.7 mV at the
+# top's worst VDD point.
+source $::env(DESIGN_HOME)/flow/common/clock_leaf_rails.tcl
+keep_leaves_off_rails
 global_connect
 detailed_placement
 estimate_parasitics -placement
