@@ -44,3 +44,7 @@ ca16e563c208,mpr_top_meco,edit,,,26.7,,,,release 1.2 edits on release 1.1's fina
 6ca0cf6250d7,mpr_top_meco,final,-0.0,0.0,12.1,,0,33519,release 1.2 make signoff at 19c5df5: mpr_top_meco SIGNOFF PASS; 69 nets rerouted; 0 cells added removed or moved; 329 spare cells left
 68f8386349fe,mpr_top,final,-0.0,0.0,12.1,3,0,33519,release 1.2 make signoff rebuilt release 1.1's top: DEF netlist and SDC equal to f0148fdd180b; SIGNOFF PASS
 4435c5561aec,mpr_part,final,29.4,0.0,13.7,0,0,22766,release 1.2 make signoff rebuilt release 1.1's partition: SIGNOFF PASS
+46013f2b78ca,mpr_part_1200,clock tree,26.2,0.0,14.2,,,,1.2 GHz grade before the clock leaf move; 2 leaves on bank clock buffer rails
+c568c8ea8a12,mpr_part_1200,clock tree,26.8,0.0,15.0,,,,2 clock leaves moved off the bank clock buffers' rails; hold 18.2 ps SS and 15.0 ps FF
+58183dca07c2,mpr_top_1200,clock tree,-0.0,0.0,14.4,,,,1.2 GHz grade before the clock leaf move; 2 leaves on SRAM clock buffer rails
+d95619977bf2,mpr_top_1200,clock tree,-0.0,0.0,14.5,,,,3 clock leaves moved off the SRAM clock buffers' rails; hold 24.3 ps SS and 14.5 ps FF
