@@ -18,6 +18,16 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(DB_FILE)
 read_sdc $::env(SDC_FILE)
+
+# Scale the planned peaks by the core clock
+# The densities and the staging SRAM's figure were planned at 0.943 ns, and each block's power follows the
+# clock at its energy per cycle.
+set planned_period 943.0
+set clock_scale [expr {$planned_period / [get_property [get_clocks clk] period]}]
+set partition_density [expr {$partition_density * $clock_scale}]
+set spine_density [expr {$spine_density * $clock_scale}]
+set sram_power [expr {$sram_power * $clock_scale}]
+puts [format "ir: planned peaks scaled by %.3f to clk's %.0f ps" $clock_scale [get_property [get_clocks clk] period]]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(LAYER_RC_TCL)
 
