@@ -488,8 +488,7 @@ foreach entry $::sram_clock_pins {
 }
 
 # Move clock leaves off the SRAM clock buffers' rails
-# In release 1.1 one clock leaf at a row end beside the staging SRAM stack gave 6.1 of the 10.7 mV at the
-# top's worst VDD point.
+# A leaf that shares a rail with a staging SRAM's clock buffer adds its current to that buffer's strap vias.
 source $::env(DESIGN_HOME)/flow/common/clock_leaf_rails.tcl
 keep_leaves_off_rails
 global_connect
