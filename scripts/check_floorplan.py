@@ -559,6 +559,8 @@ def check_chains(level, design, macros):
     report("scan chains", not problems, detail + (f", wrong: {'; '.join(problems[:5])}" if problems else ""))
 
     # Partition chains pass through the top, each scan input through one lockup latch
+    # The walk stops after 16 cells. At 0.830 ns the placement repair strings up to eight buffers and
+    # inverters on a partition scan input, around its lockup latch.
     if level != "top":
         return
     wrong = []
@@ -574,7 +576,7 @@ def check_chains(level, design, macros):
                 net = driven.get(start)
                 hops = 0
                 lockups = 0
-                while net is not None and target not in loads[net] and hops < 8:
+                while net is not None and target not in loads[net] and hops < 16:
                     steps = [(i, passes(i, p)) for i, p in loads[net] if passes(i, p)]
                     if len(steps) != 1:
                         net = None
