@@ -21,6 +21,7 @@ set_case_analysis 0 [get_ports {scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2
 
 source constraints/boundary.sdc
 source constraints/derates.sdc
+source constraints/mpr_top/partition_views.sdc
 
 set core_clock clk
 set pixel_clock pix_clk

@@ -21,6 +21,7 @@ set_case_analysis 0 [get_ports {clk pix_clk}]
 
 source constraints/boundary.sdc
 source constraints/derates.sdc
+source constraints/mpr_top/partition_views.sdc
 
 # The top's core and pixel trees both run on scan_clk_top in this mode.
 set core_clock scan_clk_top
