@@ -17,7 +17,10 @@ top-reports: top-cell-growth part-cell-growth top-exceptions
 # Figures of an earlier release
 # Both cell growth records print the figures kept here beside their own. Give GROWTH_RELEASE to keep a
 # run's figures under that release instead, which the records refuse where the file holds another one.
-GROWTH_REFERENCE ?= runs/cell-growth-1.0.1.json
+# runs/cell-growth-1.2.json was written so at tag v1.2, from a rebuild whose final stages equal release
+# 1.2's (partition 4435c5561aec, top 68f8386349fe): make top-cell-growth part-cell-growth
+# GROWTH_REFERENCE=runs/cell-growth-1.2.json GROWTH_RELEASE=1.2.
+GROWTH_REFERENCE ?= runs/cell-growth-1.2.json
 GROWTH_RELEASE ?=
 GROWTH_FIGURES = $(if $(GROWTH_REFERENCE),--reference $(GROWTH_REFERENCE)) \
   $(if $(GROWTH_RELEASE),--release $(GROWTH_RELEASE) --save-figures $(GROWTH_REFERENCE))
