@@ -32,7 +32,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The partitions' terminals had the least margin in the floorplanned drop at the 1.2 GHz grade's peak
 # (1.27% on VDD and 1.28% on VSS against the top's 2.5%). Over each partition this grid lays its own M7
 # straps, a VDD and a VSS strap every 2.7 um, twice the core grid's, and joins them to M6 and M8. That doubles
-# the vias into the partition (1,054 to 2,046 from M6 to M7) and takes the drop there to 0.95% and 0.98%.
+# the vias into the partition (1,054 to 2,046 from M6 to M7) and takes the drop there to 1.08% and 1.11%.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {mpr_part} -orient {R0 MY MX R180}
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.512 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
