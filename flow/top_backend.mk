@@ -8,9 +8,10 @@ TOP_REPORT_SCRIPTS = flow/mpr_top/stage_report.tcl flow/common/write_def.tcl
 
 # Partition inputs
 # The partition's GDS is merged into the top's, and the core tree is balanced against the partition's
-# own mean flop insertion at the slow corner, read from its final report when the recipe runs.
+# own mean flop insertion from its tree's root at the slow corner, read from its final report when the
+# recipe runs.
 export MPR_PART_GDS = $(abspath $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.gds)
-export PART_CLOCK_MEAN_PS = $(shell sed -n 's/^clock: slow flop mean \([0-9.]*\) ps.*/\1/p' $(PART_FINAL_DIR)/slow.rpt 2>/dev/null)
+export PART_CLOCK_MEAN_PS = $(shell sed -n 's/^clock: slow flop mean from the root \([0-9.]*\) ps.*/\1/p' $(PART_FINAL_DIR)/slow.rpt 2>/dev/null)
 
 # Back-end stage folders
 TOP_CTS_SCRIPTS = $(TOP_BACKEND_CONFIG) flow/mpr_top/cts.tcl flow/mpr_top/post_cts.tcl flow/common/scan_reorder.tcl \
@@ -38,7 +39,7 @@ TOP_FINAL_DIR := $(BUILD)/$(TOP_LEVEL)/final/$(TOP_FINAL_KEY)
 # top-report: database, parasitics, folder, corner
 define top-report
 	$(call run-layout-script,flow/mpr_top/stage_report.tcl,$(3)/$(4).rpt,\
-	  PART_CLOCK_MEAN_PS=$$(sed -n 's/^clock: $(4) flop mean \([0-9.]*\) ps.*/\1/p' $(PART_FINAL_DIR)/$(4).rpt) \
+	  PART_CLOCK_MEAN_PS=$$(sed -n 's/^clock: $(4) flop mean from the root \([0-9.]*\) ps.*/\1/p' $(PART_FINAL_DIR)/$(4).rpt) \
 	  DB_FILE=$(abspath $(1)) LIB_FILES='$(TOP_CORNER_LIBS_$(4))' CORNER_NAME=$(4) SDC_FILE=$(TOP_SDC) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(2) SPEF_FILE=$(abspath $(3))/stage.spef,^report:\|Error)
 endef

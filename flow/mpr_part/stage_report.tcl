@@ -75,6 +75,23 @@ puts [format "clock: %s insertion %.1f ps, earliest %.1f ps, spread %.1f ps over
   $corner $insertion $earliest [expr {$insertion - $earliest}] [llength $flop_arrivals] [llength $bank_arrivals]]
 puts [format "clock: %s flop mean %.1f ps, flop spread %.1f to %.1f ps" $corner $flop_mean \
   [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals]]
+
+# Measure the flop mean from the tree's root
+# The constraints drive the clk port from a BUFx4, which takes about 16 ps and a slow edge at SS. The
+# top drives the pin from its own tree, so it balances its core flops against the mean counted from the
+# root buffer's input instead, as flat timing of both levels sees it.
+set root_arrivals {}
+foreach iterm [[$block findNet clk] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  }
+}
+if {![llength $root_arrivals]} {
+  error "report: the clk net has no input pin"
+}
+set root_arrival [expr {[tcl::mathop::+ {*}$root_arrivals] / [llength $root_arrivals]}]
+puts [format "clock: %s flop mean from the root %.1f ps, the root's input at %.1f ps" $corner \
+  [expr {$flop_mean - $root_arrival}] $root_arrival]
 foreach entry $bank_arrivals {
   lassign $entry name arrival
   puts [format "clock: %s bank %s at %.1f ps (%+.1f from the flop mean)" $corner $name $arrival \
