@@ -39,6 +39,14 @@ foreach part {0 1 2 3} {
   set lockup_clock [get_pins "u_scan_lockup${part}.g_bit\\\[0\\\].u_latch/CLK"]
   set_input_delay -clock clk -reference_pin $lockup_clock -min 0 [get_ports "scan_in_p${part}\\\[*\\\]"]
 }
+
+# Take the functional inputs 15 ps early for hold
+# The port budgets count from the mean clock arrival over every register of the engine, as flat timing
+# sees it. This session sees only the top's registers, whose mean at FF stands up to about 12 ps after
+# the partitions' flops. The command inputs met hold here and missed it by 9.2 ps in flat timing.
+set functional_inputs [get_ports {s_cmd_tdata[*] s_cmd_tvalid s_cmd_tlast m_axi_arready m_axi_rvalid \
+  m_axi_rdata[*] m_axi_rid[*] m_axi_rresp[*] m_axi_rlast}]
+set_input_delay {*}[at_mean_arrival clk] -min -15 $functional_inputs
 foreach corner {slow fast} {
   read_spef -corner $corner $output_dir/eco_start.spef
 }
