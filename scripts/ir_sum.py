@@ -15,6 +15,10 @@ RAILS = ("VDD", "VSS")
 PARTITION = "mpr_part"
 LABEL = "ir-sum"
 
+# Configurations name files under build/ from the project root. A sum of runs made in another build
+# folder reads those files from there.
+BUILD = "build"
+
 
 class Missing(Exception):
     pass
@@ -108,6 +112,8 @@ def power_settings(config_dir, name):
     includes = config.get("include", [])
     settings = {}
     for include in ([includes] if isinstance(includes, str) else includes) + [None]:
+        if include and include.startswith("build/"):
+            include = str(pathlib.Path(BUILD) / include.removeprefix("build/"))
         if include and not pathlib.Path(include).is_file():
             raise Missing(f"{include}, which {path} includes, does not exist")
         table = tomllib.loads(pathlib.Path(include).read_text()) if include else config
