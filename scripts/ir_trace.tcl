@@ -1,6 +1,6 @@
-# Top drop by group of load
+# Drop by group of load
 
-# Read the final top at the typical corner
+# Read the layout at the typical corner
 # The Liberty files come first so that the layer resistances below are read in their units.
 foreach file [concat $::env(LEF_FILES) $::env(LIB_FILES) [list $::env(DEF_FILE)]] {
   if {![file readable $file]} {
