@@ -107,13 +107,14 @@ def prepare(args):
             else:
                 power[name] = by_cell.get(cell, fallback)
                 defaulted[name] = power[name]
-        dropped = {name: watts for name, (_, watts) in loads.items() if name not in layout}
+        absent = {name: watts for name, (_, watts) in loads.items() if name not in layout}
+        dropped = {name: watts for name, watts in absent.items() if watts > 0}
         matched = len(layout) - len(defaulted)
         if matched < MATCHED_SHARE * len(layout):
             raise Missing(f"{run.where} names only {matched} of the {len(layout)} instances of {args.def_file}")
-        if args.stage == "routed" and (defaulted or dropped):
+        if args.stage == "routed" and (defaulted or absent):
             raise Missing(f"{run.where} and its own layout {args.def_file} differ by {len(defaulted)} and "
-                          f"{len(dropped)} instances")
+                          f"{len(absent)} instances")
         total = sum(power.values())
         if args.stage == "routed" and abs(1e3 * total - run.power_mw) > 1e-3 * run.power_mw:
             raise Missing(f"{run.where}: the instances add up to {1e3 * total:.2f} mW, against {run.power_mw:.2f} mW")
@@ -126,7 +127,7 @@ def prepare(args):
               f"of {args.def_file}, from {run.where} ({run.power_mw:.3f} mW)")
         print(f"{LABEL}: {args.level} {args.stage} {mode} {matched} instances by name ({resized} of another cell "
               f"there), {len(defaulted)} missing from the run at the default ({1e3 * sum(defaulted.values()):.3f} mW), "
-              f"{len(dropped)} of the run not in the layout ({1e3 * sum(dropped.values()):.3f} mW)")
+              f"{len(dropped)} drawing instances of the run not in the layout ({1e3 * sum(dropped.values()):.3f} mW)")
         summary["modes"][mode] = {"run": str(run.folder), "name": run.name, "power_mw": run.power_mw,
                                   "loaded_mw": 1e3 * total, "instances": len(layout), "matched": matched,
                                   "resized": resized, "defaulted": len(defaulted),
@@ -198,8 +199,8 @@ def report(args):
         for mode in MODES:
             counts = summaries["tree"]["modes"][mode]
             print(f"{LABEL}: {level} {mode} post-tree load {counts['loaded_mw']:.3f} mW, {counts['defaulted']} "
-                  f"instances at the default ({counts['defaulted_mw']:.3f} mW), {counts['dropped']} of the routed "
-                  f"run left out ({counts['dropped_mw']:.3f} mW)")
+                  f"instances at the default ({counts['defaulted_mw']:.3f} mW), {counts['dropped']} drawing "
+                  f"instances of the routed run left out ({counts['dropped_mw']:.3f} mW)")
         for mode in MODES:
             for rail in RAILS:
                 signoff = level_runs[level][mode].drop_pct(rail)
