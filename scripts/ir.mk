@@ -119,16 +119,20 @@ ir-located-case:
 # drop plus the difference of the two solves. Every output goes under IR_TREE_DIR, so the runs of another
 # build folder can be read without writing there.
 IR_TREE_DIR ?= $(BUILD)/ir_tree
+# Each tree stage goes with the final stage that was built from it, and the sign-off runs must have read
+# that final DEF. Point both at older stage folders to sum a build that other scripts made.
 IR_PART_TREE_DEF ?= $(PART_CTS_DIR)/$(PART_RESULTS)/4_cts.def
+IR_PART_TREE_FINAL ?= $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.def
 IR_TOP_TREE_DEF ?= $(TOP_CTS_DIR)/$(TOP_RESULTS)/4_cts.def
+IR_TOP_TREE_FINAL ?= $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.def
 IR_PART_DEF ?= $(BUILD)/$(PART_LEVEL)/final/mpr_part.def
 IR_TREE_LOG = $(IR_TREE_DIR)/ir_sum_tree.log
 
-# ir-tree-solve: folder, level, stage, DEF, LEF files, functional run, shift run
+# ir-tree-solve: folder, level, stage, DEF, LEF files, functional run, shift run, final DEF of a tree stage
 define ir-tree-solve
 	@echo "ir-sum-tree: $(2) $(3) solve of $(4)"
-	python3 scripts/ir_tree.py prepare --level $(2) --stage $(3) --def $(4) --func $(6) --shift $(7) \
-	  --build $(BUILD) --out $(1)
+	python3 scripts/ir_tree.py prepare --level $(2) --stage $(3) --def $(4) $(if $(8),--final $(8)) --func $(6) \
+	  --shift $(7) --build $(BUILD) --out $(1)
 	$(call run-layout-script,scripts/ir_trace.tcl,$(1)/network.log,\
 	  LEF_FILES='$(PLATFORM_LEFS) $(5)' LIB_FILES='$(TYPICAL_LIBS)' DEF_FILE=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LAYER_RC_TCL=flow/mpr_top/layer_rc.tcl OUTPUT_DIR=$(abspath $(1)) SUPPLY=$(IR_SUPPLY),^ir-trace:\|Error)
@@ -138,45 +142,52 @@ endef
 ir-sum-tree:
 	rm -rf $(IR_TREE_DIR)/part_* $(IR_TREE_DIR)/top_* $(IR_TREE_LOG)
 	mkdir -p $(IR_TREE_DIR)
-	$(call ir-tree-solve,$(IR_TREE_DIR)/part_tree,part,tree,$(IR_PART_TREE_DEF),$(PART_SRAM_LEF),$(IR_PART_FUNC),$(IR_PART_SHIFT))
+	$(call ir-tree-solve,$(IR_TREE_DIR)/part_tree,part,tree,$(IR_PART_TREE_DEF),$(PART_SRAM_LEF),$(IR_PART_FUNC),$(IR_PART_SHIFT),\
+	  $(IR_PART_TREE_FINAL))
 	$(call ir-tree-solve,$(IR_TREE_DIR)/part_routed,part,routed,$(IR_PART_DEF),$(PART_SRAM_LEF),$(IR_PART_FUNC),$(IR_PART_SHIFT))
 	$(call ir-tree-solve,$(IR_TREE_DIR)/top_tree,top,tree,$(IR_TOP_TREE_DEF),\
-	  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(IR_PART_LEF),$(IR_TOP_FUNC),$(IR_TOP_SHIFT))
+	  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(IR_PART_LEF),$(IR_TOP_FUNC),$(IR_TOP_SHIFT),$(IR_TOP_TREE_FINAL))
 	$(call ir-tree-solve,$(IR_TREE_DIR)/top_routed,top,routed,$(IR_TOP_DEF),\
 	  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(IR_PART_LEF),$(IR_TOP_FUNC),$(IR_TOP_SHIFT))
 	python3 scripts/ir_tree.py report $(IR_RUNS) --solves $(IR_TREE_DIR) --supply $(IR_SUPPLY) --build $(BUILD) \
 	  > $(IR_TREE_LOG); status=$$?; cat $(IR_TREE_LOG); exit $$status
 
 # Bad inputs for the drop after the tree
-# The case layout and runs are small, and the first call with good inputs must pass. The others lack the
-# shift power table, take the functional power from a shift run, and calibrate on a routed layout that
-# the run did not read. Each must fail.
+# The case layouts and runs are small, and the first call with good inputs must pass. The others lack the
+# shift power table, take the functional power from a shift run, calibrate on a routed layout that the
+# run did not read, and give a post-tree layout whose final stage the run did not read. Each must fail.
 IR_TREE_CASE = tests/cases/ir_tree
 IR_TREE_CASE_LOG = $(IR_TREE_DIR)/case.log
 
-# ir-tree-case-run: title, stage, DEF, functional run, shift run, message that must be named
+# ir-tree-case-run: title, prepare arguments, message that must be named
 define ir-tree-case-run
 	@echo "ir-sum-tree-case: $(1)"
-	@python3 scripts/ir_tree.py prepare --level part --stage $(2) --def $(IR_TREE_CASE)/$(3) \
-	  --func $(IR_TREE_CASE)/$(4) --shift $(IR_TREE_CASE)/$(5) --out $(IR_TREE_DIR)/case > $(IR_TREE_CASE_LOG); \
-	  status=$$?; cat $(IR_TREE_CASE_LOG); test $$status -ne 0 && grep -q "^ir-sum-tree: FAIL, .*$(strip $(6))" $(IR_TREE_CASE_LOG) \
-	  || { echo "ir-sum-tree-case: FAIL, $(1) was not refused"; exit 1; }
+	@cd $(IR_TREE_CASE) && python3 $(CURDIR)/scripts/ir_tree.py prepare --level part $(2) \
+	  --out $(abspath $(IR_TREE_DIR))/case > $(abspath $(IR_TREE_CASE_LOG)); \
+	  status=$$?; cat $(abspath $(IR_TREE_CASE_LOG)); test $$status -ne 0 && grep -q "^ir-sum-tree: FAIL, .*$(strip $(3))" \
+	  $(abspath $(IR_TREE_CASE_LOG)) || { echo "ir-sum-tree-case: FAIL, $(1) was not refused"; exit 1; }
 endef
 
 ir-sum-tree-case:
 	rm -rf $(IR_TREE_DIR)/case
 	mkdir -p $(IR_TREE_DIR)/case
 	@echo "ir-sum-tree-case: good inputs"
-	@python3 scripts/ir_tree.py prepare --level part --stage routed --def $(IR_TREE_CASE)/part.def \
-	  --func $(IR_TREE_CASE)/part_func --shift $(IR_TREE_CASE)/part_shift --out $(IR_TREE_DIR)/case \
-	  > $(IR_TREE_CASE_LOG) || { cat $(IR_TREE_CASE_LOG); echo "ir-sum-tree-case: FAIL, the good inputs were refused"; exit 1; }
-	@cat $(IR_TREE_CASE_LOG)
-	$(call ir-tree-case-run,shift power table missing,tree,part_tree.def,part_func,part_shift_untabled,\
+	@cd $(IR_TREE_CASE) && for stage in "routed --def part.def" "tree --def part_tree.def --final part.def"; do \
+	  python3 $(CURDIR)/scripts/ir_tree.py prepare --level part --stage $$stage --func part_func --shift part_shift \
+	  --out $(abspath $(IR_TREE_DIR))/case > $(abspath $(IR_TREE_CASE_LOG)) || { cat $(abspath $(IR_TREE_CASE_LOG)); \
+	  echo "ir-sum-tree-case: FAIL, the good inputs were refused"; exit 1; }; cat $(abspath $(IR_TREE_CASE_LOG)); done
+	$(call ir-tree-case-run,shift power table missing,\
+	  --stage tree --def part_tree.def --final part.def --func part_func --shift part_shift_untabled,\
 	  part_shift_untabled/power/instances.tsv does not exist)
-	$(call ir-tree-case-run,functional power taken from a shift run,tree,part_tree.def,part_shift,part_shift,\
+	$(call ir-tree-case-run,functional power taken from a shift run,\
+	  --stage tree --def part_tree.def --final part.def --func part_shift --shift part_shift,\
 	  power of mode shift$(comma) func expected)
-	$(call ir-tree-case-run,routed layout that the run did not read,routed,part_tree.def,part_func,part_shift,\
-	  was run on another layout than)
+	$(call ir-tree-case-run,routed layout that the run did not read,\
+	  --stage routed --def part_tree.def --func part_func --shift part_shift,\
+	  was run on another layout than part_tree.def)
+	$(call ir-tree-case-run,post-tree layout of a final stage that the run did not read,\
+	  --stage tree --def part_tree.def --final part_tree.def --func part_func --shift part_shift,\
+	  was run on another layout than part_tree.def)
 	@echo "ir-sum-tree-case: PASS, every bad input was refused"
 
 # Drop maps for the documents

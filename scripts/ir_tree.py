@@ -11,6 +11,7 @@ import sys
 
 import ir_sum
 from ir_sum import LIMIT_PCT, PARTITION, RAILS, SHARE_PCT, Missing, Run, add_run_arguments, load_runs, peak_factors
+from ir_trace import worst_point
 
 LABEL = "ir-sum-tree"
 MODES = ("func", "shift")
@@ -49,7 +50,7 @@ def digest(path):
 
 
 def check_layout(run, def_file):
-    # Calibrate only on the layout that the sign-off run analysed
+    # Take power only from a run of this layout or of the final stage that grew from it
     recorded = [value for key, value in json.loads((run.folder / "report.json").read_text()).get("inputs", {}).items()
                 if key.endswith(".def")]
     if not recorded:
@@ -87,14 +88,15 @@ def prepare(args):
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     ir_sum.BUILD = args.build
+    if args.stage == "tree" and not args.final:
+        raise Missing("a post-tree layout needs --final, the routed DEF that its stages made")
     layout = components(args.def_file)
     windows = {"func": "hit" if args.level == "part" else "fill", "shift": "shift"}
     summary = {"level": args.level, "stage": args.stage, "def": str(args.def_file), "modes": {}}
     points = {}
     for mode, folder in (("func", args.func), ("shift", args.shift)):
         run = Run(folder, mode, windows[mode])
-        if args.stage == "routed":
-            check_layout(run, args.def_file)
+        check_layout(run, args.def_file if args.stage == "routed" else args.final)
         loads = run_loads(run, args.level, args.config_dir)
         by_cell, fallback = defaults(loads)
 
@@ -151,18 +153,22 @@ def prepare(args):
     return 0
 
 
-def worst_drop(path, rail, supply):
-    """Worst drop of a solve in percent of the supply, with its instance and place"""
+def worst_drop(path, rail, supply, instance=None):
+    """Worst drop of a solve in percent of the supply, with its instance and place, over one instance if named"""
     if not path.is_file():
         raise Missing(f"{path} does not exist")
-    worst = None
+    worst, rows = None, 0
     with open(path) as file:
         for row in csv.DictReader(file):
+            rows += 1
+            name = row["Instance"].replace("\\", "")
+            if instance and name != instance:
+                continue
             volts = float(row["Voltage"])
             drop = 100.0 * (supply - volts if rail == "VDD" else volts) / supply
             if worst is None or drop > worst[0]:
-                worst = (drop, row["Instance"].replace("\\", ""), float(row["X location"]), float(row["Y location"]))
-    if worst is None:
+                worst = (drop, name, float(row["X location"]), float(row["Y location"]))
+    if rows == 0:
         raise Missing(f"{path} holds no voltage")
     return worst
 
@@ -217,6 +223,17 @@ def report(args):
                     _, name, x, y = own[stage]
                     print(f"{LABEL}: {level} {mode} {rail} own {stage} worst at {name} ({x:g}, {y:g})")
 
+                # Follow the sign-off's own worst point too, which the own solve may rank lower
+                point = worst_point(level_runs[level][mode], rail)["instance"]
+                there = {stage: worst_drop(solves / f"{level}_{stage}" / f"{rail}.{mode}.voltage.csv", rail, args.supply,
+                                           point) for stage in STAGES}
+                if None in there.values():
+                    print(f"{LABEL}: {level} {mode} {rail} sign-off's worst point {point} is not in both layouts")
+                else:
+                    print(f"{LABEL}: {level} {mode} {rail} at sign-off's worst point {point}: own routed "
+                          f"{there['routed'][0]:.3f}%, own post-tree {there['tree'][0]:.3f}%, change "
+                          f"{there['tree'][0] - there['routed'][0]:+.3f}%")
+
     (solves / "figures.json").write_text(json.dumps(table, indent=1))
 
     # Sum the levels at 1.25 times the peak
@@ -244,6 +261,7 @@ def main():
     given.add_argument("--level", required=True, choices=LEVELS)
     given.add_argument("--stage", required=True, choices=STAGES)
     given.add_argument("--def", dest="def_file", required=True)
+    given.add_argument("--final", help="the final DEF of the same stages as a post-tree layout, which the runs must have read")
     given.add_argument("--func", required=True, help="the level's functional sign-off folder")
     given.add_argument("--shift", required=True, help="the level's shift sign-off folder")
     given.add_argument("--config-dir", default="signoff")
