@@ -13,7 +13,7 @@ IR_TOP_DEF ?= $(BUILD)/$(TOP_LEVEL)/final/mpr_top.def
 IR_CASE = tests/cases/ir_sum
 
 .PHONY: power-part-shift power-top-hit power-top-shift bumps-top ir-sum ir-sum-case ir-located ir-located-case ir-maps \
-  ir-sum-tree ir-sum-tree-case
+  ir-sum-tree ir-sum-tree-case ir-located-tree ir-located-tree-case
 
 # Variant runs
 power-part-shift: synth-part
@@ -189,6 +189,40 @@ ir-sum-tree-case:
 	  --stage tree --def part_tree.def --final part_tree.def --func part_func --shift part_shift,\
 	  was run on another layout than part_tree.def)
 	@echo "ir-sum-tree-case: PASS, every bad input was refused"
+
+# Located partition current after the tree
+# The top's post-tree grid is solved again with each partition's current at the vias of its routed run's
+# map, loaded as the post-tree sum loaded it. The ratio of the worst located drop to the worst drop with
+# the current in the middle of the straps scales the top's post-tree figure from make ir-sum-tree.
+IR_LOCATED_TREE_DIR = $(IR_TREE_DIR)/located
+
+ir-located-tree:
+	@test -f $(IR_TREE_DIR)/figures.json || { echo "ir-located-tree: FAIL, no $(IR_TREE_DIR)/figures.json, run make ir-sum-tree first"; exit 1; }
+	rm -rf $(IR_LOCATED_TREE_DIR)
+	mkdir -p $(IR_LOCATED_TREE_DIR)
+	python3 scripts/ir_located.py prepare $(IR_RUNS) --stage tree --loads $(IR_TREE_DIR)/top_tree --def $(IR_TOP_TREE_DEF) \
+	  --supply $(IR_SUPPLY) --build $(BUILD) --out $(IR_LOCATED_TREE_DIR)
+	$(call run-layout-script,scripts/ir_located.tcl,$(IR_LOCATED_TREE_DIR)/network.log,\
+	  LEF_FILES='$(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(IR_PART_LEF)' \
+	  LIB_FILES='$(TYPICAL_LIBS)' DEF_FILE=$(IR_TOP_TREE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYER_RC_TCL=flow/mpr_top/layer_rc.tcl OUTPUT_DIR=$(abspath $(IR_LOCATED_TREE_DIR)) SUPPLY=$(IR_SUPPLY) \
+	  PARTITION=mpr_part MODES='func shift',^ir-located:\|Error)
+	@grep -h "^ir-located:" $(IR_LOCATED_TREE_DIR)/network.log
+	python3 scripts/ir_located.py solve $(IR_RUNS) --stage tree --tree-figures $(IR_TREE_DIR)/figures.json \
+	  --supply $(IR_SUPPLY) --build $(BUILD) --out $(IR_LOCATED_TREE_DIR) > $(IR_LOCATED_TREE_DIR)/solve.log; \
+	  status=$$?; cat $(IR_LOCATED_TREE_DIR)/solve.log; exit $$status
+
+# Bad input for the located current after the tree
+# The case hands the top's post-tree solve the partition's loads, which it must refuse.
+ir-located-tree-case:
+	@test -f $(IR_TREE_DIR)/part_tree/summary.json || { echo "ir-located-tree-case: FAIL, run make ir-sum-tree first"; exit 1; }
+	mkdir -p $(IR_TREE_DIR)/case
+	@echo "ir-located-tree-case: the partition's post-tree loads given as the top's"
+	@python3 scripts/ir_located.py prepare $(IR_RUNS) --stage tree --loads $(IR_TREE_DIR)/part_tree --def $(IR_TOP_TREE_DEF) \
+	  --build $(BUILD) --out $(IR_TREE_DIR)/case > $(IR_TREE_CASE_LOG); status=$$?; cat $(IR_TREE_CASE_LOG); \
+	  test $$status -ne 0 && grep -q "^ir-located-tree: FAIL, .*part_tree holds the part tree solve" $(IR_TREE_CASE_LOG) \
+	  || { echo "ir-located-tree-case: FAIL, the partition's loads were not refused"; exit 1; }
+	@echo "ir-located-tree-case: PASS, the partition's loads were refused"
 
 # Drop maps for the documents
 ir-maps:

@@ -28,6 +28,8 @@ MATCH_Y_UM = 0.05
 # The solve must give the layout tool's own voltages to this share of the supply
 AGREEMENT = 1e-4
 
+LABEL = "ir-located"
+
 
 def read_map(folder, rail):
     """Current of each via into the partition's pins, by place in the partition"""
@@ -51,7 +53,7 @@ def read_maps(args):
     for mode, folder in (("func", args.part_func), ("shift", args.part_shift)):
         for rail in RAILS:
             maps[mode, rail] = read_map(folder, rail)
-            print(f"ir-located: {mode} {rail} map of {len(maps[mode, rail])} vias, "
+            print(f"{LABEL}: {mode} {rail} map of {len(maps[mode, rail])} vias, "
                   f"{1e3 * sum(maps[mode, rail].values()):.2f} mA, from {folder}")
     return maps
 
@@ -69,6 +71,8 @@ def prepare(args):
     read_maps(args)
     runs = load_runs(args)
     out = pathlib.Path(args.out)
+    if args.stage == "tree":
+        return prepare_tree(args, runs, out)
     digest = hashlib.sha256(pathlib.Path(args.def_file).read_bytes()).hexdigest()
     points = {}
     for mode in MODES:
@@ -88,7 +92,7 @@ def prepare(args):
                     file.write(f"{name}\t{watts!r}\n")
         if abs(1e3 * total - top.power_mw) > 1e-3 * top.power_mw:
             raise Missing(f"{top.where}: the instances add up to {1e3 * total:.2f} mW, against {top.power_mw:.2f} mW")
-        print(f"ir-located: {mode} loads {1e3 * total:.2f} mW, each {PARTITION} at {1e3 * partition_w:.2f} mW ({top.name})")
+        print(f"{LABEL}: {mode} loads {1e3 * total:.2f} mW, each {PARTITION} at {1e3 * partition_w:.2f} mW ({top.name})")
 
         # Feed each rail where the run fed it
         for rail in RAILS:
@@ -100,6 +104,29 @@ def prepare(args):
     for rail, given in points.items():
         with open(out / f"{rail}.points", "w") as file:
             file.writelines(f"{layer} {x} {y}\n" for layer, x, y in given)
+    return 0
+
+
+def prepare_tree(args, runs, out):
+    """Loads and feed points of the post-tree top, as the post-tree sum loaded it by name"""
+    loads = pathlib.Path(args.loads or "")
+    path = loads / "summary.json"
+    if not path.is_file():
+        raise Missing(f"{path} does not exist")
+    summary = json.loads(path.read_text())
+    if (summary["level"], summary["stage"]) != ("top", "tree") or summary["def"] != args.def_file:
+        raise Missing(f"{loads} holds the {summary['level']} {summary['stage']} solve of {summary['def']}, "
+                      f"not the top tree solve of {args.def_file}")
+    for mode in MODES:
+        top = runs[mode][1]
+        if pathlib.Path(summary["modes"][mode]["run"]).resolve() != top.folder.resolve():
+            raise Missing(f"{loads} loaded {mode} from {summary['modes'][mode]['run']}, not from {top.folder}")
+        (out / f"power_{mode}.tsv").write_text((loads / f"power_{mode}.tsv").read_text())
+        counts = summary["modes"][mode]
+        print(f"{LABEL}: {mode} loads {counts['loaded_mw']:.2f} mW on the post-tree top, {counts['defaulted']} "
+              f"instances at the default, from {loads}")
+    for rail in RAILS:
+        (out / f"{rail}.points").write_text((loads / f"{rail}.points").read_text())
     return 0
 
 
@@ -298,11 +325,25 @@ def signoff_drops(top, rail, partitions, supply):
     return cells, parts
 
 
+def read_tree_figures(path, runs):
+    """The calibrated post-tree drop of each level, mode and rail, as the post-tree sum gave it"""
+    path = pathlib.Path(path or "")
+    if not path.is_file():
+        raise Missing(f"{path} does not exist")
+    given = json.loads(path.read_text())
+    for mode in MODES:
+        for level, run in zip(("part", "top"), runs[mode]):
+            if pathlib.Path(given["runs"][level][mode]).resolve() != run.folder.resolve():
+                raise Missing(f"{path} was summed from {given['runs'][level][mode]}, not from {run.folder}")
+    return given["post_tree"]
+
+
 def solve(args):
     maps = read_maps(args)
     runs = load_runs(args)
     out = pathlib.Path(args.out)
     dbu, partitions = read_layout(out)
+    tree = read_tree_figures(args.tree_figures, runs) if args.stage == "tree" else None
     failed = 0
     for mode in MODES:
         part, top, other = runs[mode]
@@ -318,7 +359,7 @@ def solve(args):
             for node, amps, _ in network.sinks:
                 cells[node] -= amps
             difference, compared = check_solver(network, network.solve(cells), out / f"{rail}.{mode}.voltage.csv", dbu)
-            print(f"ir-located: {mode} {rail} network of {len(network.names)} nodes and {len(network.first)} "
+            print(f"{LABEL}: {mode} {rail} network of {len(network.names)} nodes and {len(network.first)} "
                   f"resistors, {1e3 * difference:.4f} mV from the layout tool's voltages at {compared} terminals")
             if difference > AGREEMENT * args.supply:
                 raise Missing(f"the solve of {rail} in {mode} differs from the layout tool's by {1e3 * difference:.3f} mV")
@@ -335,11 +376,11 @@ def solve(args):
                 figures[label] = (cell_pct, {name: pct for name, (pct, _) in pins.items()})
                 name = max(pins, key=lambda name: pins[name][0])
                 px, py = network.place(pins[name][1], dbu)
-                print(f"ir-located: {mode} {rail} {label}: cells {cell_pct:.3f}% at {owner.get(at, 'a cell')} "
+                print(f"{LABEL}: {mode} {rail} {label}: cells {cell_pct:.3f}% at {owner.get(at, 'a cell')} "
                       f"({x:.2f}, {y:.2f}), partition pins {pins[name][0]:.3f}% at {name} ({px:.2f}, {py:.2f})")
             cell_ratio = figures["located"][0] / figures["current model"][0]
             pin_ratio = {name: figures["located"][1][name] / figures["current model"][1][name] for name in partitions}
-            print(f"ir-located: {mode} {rail} located against the current model: cells x {cell_ratio:.3f}, "
+            print(f"{LABEL}: {mode} {rail} located against the current model: cells x {cell_ratio:.3f}, "
                   + ", ".join(f"{name} x {pin_ratio[name]:.3f}" for name in sorted(pin_ratio)))
 
             # Scale the sign-off run's own drops by those ratios
@@ -351,32 +392,42 @@ def solve(args):
             estimate["cells"] = cell_pct * cell_ratio
             worst = max(estimate, key=estimate.get)
             ratio = estimate[worst] / measured
-            print(f"ir-located: {mode} {rail} sign-off drop {measured:.3f}% (cells {cell_pct:.3f}% at {cell_at}, "
+            print(f"{LABEL}: {mode} {rail} sign-off drop {measured:.3f}% (cells {cell_pct:.3f}% at {cell_at}, "
                   + ", ".join(f"{name} {part_pct[name]:.3f}%" for name in sorted(part_pct))
                   + f"), with the located current {estimate[worst]:.3f}% at {worst}, x {ratio:.3f}")
 
-            # Sum the levels again
-            scaled_part = part.drop_pct(rail) * factors["part"]
-            scaled_top = top.drop_pct(rail) * factors["top"]
+            # Sum the levels again, after the tree from the post-tree sum's figures
+            drops = (tree["part"][mode][rail], tree["top"][mode][rail]) if tree else (part.drop_pct(rail), top.drop_pct(rail))
+            scaled_part = drops[0] * factors["part"]
+            scaled_top = drops[1] * factors["top"]
             total = scaled_part + scaled_top * ratio
             verdict = "PASS" if total <= LIMIT_PCT else "FAIL"
             failed += verdict == "FAIL"
-            print(f"ir-located: {mode} {rail} part {scaled_part:.3f}% of its {SHARE_PCT['part']}% share, top "
+            print(f"{LABEL}: {mode} {rail} {'post-tree ' if tree else ''}part {scaled_part:.3f}% of its "
+                  f"{SHARE_PCT['part']}% share, top "
                   f"{scaled_top:.3f}% x {ratio:.3f} = {scaled_top * ratio:.3f}% of its {SHARE_PCT['top']}% share, "
                   f"sum {total:.3f}% (limit {LIMIT_PCT}%): {verdict}")
-    print(f"ir-located: {'FAIL' if failed else 'PASS'}, {failed} of {len(MODES) * len(RAILS)} rail sums over {LIMIT_PCT}%")
+    print(f"{LABEL}: {'FAIL' if failed else 'PASS'}, {failed} of {len(MODES) * len(RAILS)} "
+          f"{'post-tree ' if tree else ''}rail sums over {LIMIT_PCT}%")
     return 1 if failed else 0
 
 
 def main():
-    ir_sum.LABEL = "ir-located"
+    global LABEL
     parser = argparse.ArgumentParser(description="Place each partition's current at its pins in the top's IR drop")
     parser.add_argument("step", choices=("prepare", "solve"))
     add_run_arguments(parser)
-    parser.add_argument("--def", dest="def_file", help="the top's final DEF (prepare)")
+    parser.add_argument("--def", dest="def_file", help="the top's final DEF, or its post-tree one (prepare)")
     parser.add_argument("--supply", type=float, default=0.7, help="supply at the power corner in volts")
+    parser.add_argument("--stage", choices=("routed", "tree"), default="routed")
+    parser.add_argument("--loads", help="the post-tree sum's solve of the top, whose loads are taken (prepare, tree)")
+    parser.add_argument("--tree-figures", help="the post-tree sum's figures (solve, tree)")
+    parser.add_argument("--build", default="build", help="build folder that the runs' configurations name")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    LABEL = "ir-located-tree" if args.stage == "tree" else "ir-located"
+    ir_sum.LABEL = LABEL
+    ir_sum.BUILD = args.build
     try:
         if args.step == "prepare":
             if not args.def_file:
@@ -384,7 +435,7 @@ def main():
             return prepare(args)
         return solve(args)
     except (Missing, OSError, ValueError, KeyError) as error:
-        print(f"ir-located: FAIL, {error}")
+        print(f"{LABEL}: FAIL, {error}")
         return 1
 
 
