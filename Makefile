@@ -75,6 +75,10 @@ help:
 	@echo "make ir-sum          IR drop of both levels at peak, per rail and mode (ir-sum-case: bad inputs)"
 	@echo "make bumps-top       bump feed points of the top from its final DEF"
 	@echo "make ir-located      top drop with each partition's current at its own pins (ir-located-case: bad input)"
+	@echo "make ir-sum-tree     IR drop of both levels after the clock tree, calibrated on the routed sign-off runs"
+	@echo "                     (ir-sum-tree-case: bad inputs)"
+	@echo "make ir-located-tree the post-tree sum with each partition's current at its own pins, after ir-sum-tree"
+	@echo "                     (ir-located-tree-case: bad input)"
 	@echo "make ir-maps         drop maps of both levels and modes for the documents"
 	@echo "make top-reports     cell growth records of both levels and the top's exceptions (top-reports-case: bad inputs)"
 	@echo "make path-classes    setup paths of both placed levels by class (SRAM outputs, crossbar, wake-up, fill bus, ...)"
@@ -189,9 +193,9 @@ pictures: final-part final-top
 # Both levels are built to GDS, the partition is signed off before the top, which reads its result, and
 # the project's own checks run on the hand-off views.
 # Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_STEPS = signoff-part signoff-top sim-compare-all sim-compare-case power-part-shift power-top-hit power-top-shift ir-sum ir-located flat-timing \
+SIGNOFF_STEPS = signoff-part signoff-top sim-compare-all sim-compare-case power-part-shift power-top-hit power-top-shift ir-sum ir-located ir-sum-tree ir-located-tree flat-timing \
   abstract-timing vt-mix scan-chains scan-sim-part scan-sim-top reset-sim-part reset-sim-top check-floorplan-part \
-  check-floorplan-top check-floorplan-top-case ir-sum-case ir-located-case flat-timing-case vt-mix-case scan-chains-case abstract-timing-case \
+  check-floorplan-top check-floorplan-top-case ir-sum-case ir-located-case ir-sum-tree-case ir-located-tree-case flat-timing-case vt-mix-case scan-chains-case abstract-timing-case \
   scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case coupling-top coupling-part \
   check-clock-leaves check-clock-leaves-case
 
