@@ -177,6 +177,15 @@ Running
    * - ``make ir-located-case``
      - a partition run without a power map, which the located check must refuse
        (tests/cases/ir_located)
+   * - ``make ir-sum-tree``
+     - the IR sum on the databases after the clock tree, calibrated on the routed runs (below)
+   * - ``make ir-sum-tree-case``
+     - four bad inputs that the post-tree sum must refuse (tests/cases/ir_tree)
+   * - ``make ir-located-tree``
+     - the post-tree sum with each partition's current at its pins, after ``make ir-sum-tree``
+       (needs SciPy)
+   * - ``make ir-located-tree-case``
+     - the partition's post-tree loads given as the top's, which the located check must refuse
    * - ``make ir-maps``
      - draws the drop maps below from the same runs (needs matplotlib)
    * - ``make sim-shift``
@@ -421,6 +430,56 @@ The map is the partition's load with its pins at the supply. The current that th
 grid moves between straps when the top's drop varies along them is left out, and that current would
 flow toward the stiffer straps, so the located figures err high. The check is not part of
 ``make signoff``, and the sign-off command's own IR check still judges the joined terminal.
+
+After the clock tree
+--------------------
+
+The drop is also summed on the databases after the clock tree, before routing, so that a hot spot of
+the tree's buffers is seen while the placement can still change. The sign-off command extracts only
+routed nets and cannot analyse these databases, so ``make ir-sum-tree`` uses the layout tool's own
+static solve, calibrated on the routed layouts:
+
+1. ``scripts/ir_tree.py prepare`` writes the power of each instance of a layout (the tree stage's
+   4_cts.def, or the final DEF) in both modes. The power is taken by instance name from
+   power/instances.tsv of the routed sign-off run of the same level and mode, with each partition and
+   staging SRAM counted as the top's run counts it. An instance that the routed run lacks takes the
+   mean power of that run's instances of the same cell, or the mean of its drawing standard cells
+   where the run does not use the cell. The script prints how many instances took this default and
+   their power, and how many drawing instances of the routed run the layout lacks (the hold and repair
+   buffers of the later stages).
+2. ``scripts/ir_trace.tcl`` reads the layout at the typical corner and solves both rails in both
+   modes. The partition is fed at its M6 pins, and the top at the bump feed points of its runs, as
+   the sign-off runs feed them.
+3. ``scripts/ir_tree.py report`` takes the worst drop of each solve, and for each level, mode and
+   rail forms
+
+     d_tree = d_sign-off,routed + (d_own,tree - d_own,routed)
+
+   It then scales and sums the levels as ``make ir-sum`` does, with the factors of the routed runs,
+   and holds each sum to 3%. It also prints the own drop at the sign-off's worst point on both
+   layouts.
+
+The own solve reads the layout flow's layer resistances and the sign-off command the kit's, so the
+own figures differ from sign-off's by a steady offset, and only their difference is carried over.
+Note that the own solve draws each partition's current over all of its pin shapes, where sign-off
+joins them at the middle of each strap, so at the top the two can rank different points worst.
+
+A tree stage is summed with the runs of the final stage that was built from it. The prepare step
+refuses a routed run that did not read that final DEF, and a layout that shares fewer than 80% of its
+instance names with the run. By default the stages are those of the current scripts
+(IR_PART_TREE_DEF with IR_PART_TREE_FINAL, IR_TOP_TREE_DEF with IR_TOP_TREE_FINAL). For a build that
+other scripts made, you point these four at that build's stage folders. The routed solves read
+IR_PART_DEF and IR_TOP_DEF, the runs are those of ``make ir-sum``, and every output goes under
+IR_TREE_DIR. To read the runs of another build folder you set BUILD to it and IR_TREE_DIR to a folder
+of your own.
+
+``make ir-located-tree`` solves the post-tree top again with each partition's current at the vias of
+its routed run's map, loaded as ``make ir-sum-tree`` loaded it. It forms the ratio of ``make
+ir-located`` from these post-tree networks and the sign-off run's split of the routed drop between
+cells and partition pins, and scales the top's post-tree figure by it.
+
+The post-tree figures are estimates. They leave out the repair and hold buffers added after the tree,
+take the routed run's activity for every cell, and carry over the routed calibration.
 
 Drop maps
 ---------
