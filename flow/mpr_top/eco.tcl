@@ -40,13 +40,18 @@ foreach part {0 1 2 3} {
   set_input_delay -clock clk -reference_pin $lockup_clock -min 0 [get_ports "scan_in_p${part}\\\[*\\\]"]
 }
 
-# Take the functional inputs 15 ps early for hold
+# Take the functional ports 15 ps early for hold and late for setup
 # The port budgets count from the mean clock arrival over every register of the engine, as flat timing
-# sees it. This session sees only the top's registers, whose mean at FF stands up to about 12 ps after
-# the partitions' flops. The command inputs met hold here and missed it by 9.2 ps in flat timing.
+# sees it, where the reference is a partition flop on a clock path apart from the top's. This session
+# sees only the top's registers. The command inputs met hold here and missed it by 9.2 ps at FF in flat
+# timing, and m_axi_araddr[38] met setup here and missed it by 6.4 ps at SS.
 set functional_inputs [get_ports {s_cmd_tdata[*] s_cmd_tvalid s_cmd_tlast m_axi_arready m_axi_rvalid \
   m_axi_rdata[*] m_axi_rid[*] m_axi_rresp[*] m_axi_rlast}]
 set_input_delay {*}[at_mean_arrival clk] -min -15 $functional_inputs
+set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr[*] m_axi_arlen[*] m_axi_arsize[*] m_axi_arburst[*] \
+  m_axi_arid[*] m_axi_rready}]
+set_output_delay {*}[at_mean_arrival clk] -max [expr {425 + 15}] $axi_outputs
+set_output_delay {*}[at_mean_arrival clk] -max [expr {380 + 15}] [get_ports s_cmd_tready]
 foreach corner {slow fast} {
   read_spef -corner $corner $output_dir/eco_start.spef
 }
