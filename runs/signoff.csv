@@ -17,6 +17,24 @@ mpr_part,setup_slack_ns,0.029437
 mpr_part,synth_cells,18775
 mpr_part,timed_endpoints,36140
 mpr_part,wire_length_um,149418
+mpr_part_1200,bench_cycles,7023
+mpr_part_1200,bench_fill_window_end_ns,4631
+mpr_part_1200,bench_fill_window_start_ns,4420
+mpr_part_1200,bench_hit_samples_per_kcycle,1000
+mpr_part_1200,bench_hit_window_end_ns,4380
+mpr_part_1200,bench_hit_window_start_ns,160
+mpr_part_1200,cell_area_um2,3941.4
+mpr_part_1200,core_area_um2,11750
+mpr_part_1200,die_area_um2,12232.6
+mpr_part_1200,excepted_endpoints,0
+mpr_part_1200,exceptions,3
+mpr_part_1200,hold_slack_ns,0.012732
+mpr_part_1200,period_ns,0.83
+mpr_part_1200,power_mw,35.2401
+mpr_part_1200,setup_slack_ns,0.034972
+mpr_part_1200,synth_cells,19465
+mpr_part_1200,timed_endpoints,36140
+mpr_part_1200,wire_length_um,155685
 mpr_top,bench_fill_window_end_ns,6331.77
 mpr_top,bench_fill_window_start_ns,2466.42
 mpr_top,bench_hit_samples_per_kcycle,3998.3
@@ -38,6 +56,36 @@ mpr_top,setup_slack_ns,0
 mpr_top,synth_cells,26638
 mpr_top,timed_endpoints,53153
 mpr_top,wire_length_um,422569
+mpr_top_1200,bench_fill_window_end_ns,5558.93
+mpr_top_1200,bench_fill_window_start_ns,2160.07
+mpr_top_1200,bench_hit_samples_per_kcycle,3998.5
+mpr_top_1200,bench_hit_window_end_ns,1967.09
+mpr_top_1200,bench_hit_window_start_ns,426.041
+mpr_top_1200,bench_keep_fill_cycles_kept,4603
+mpr_top_1200,bench_keep_fill_cycles_read,4627
+mpr_top_1200,bench_keep_fill_reads_kept,256
+mpr_top_1200,bench_keep_fill_reads_read,256
+mpr_top_1200,bench_keep_resident_cycles_kept,2266
+mpr_top_1200,bench_keep_resident_cycles_read,2334
+mpr_top_1200,bench_keep_review_bricks,28
+mpr_top_1200,bench_keep_review_cycles_kept,4933
+mpr_top_1200,bench_keep_review_cycles_read,5394
+mpr_top_1200,bench_r_acceptance_beat_interleave_pct,100
+mpr_top_1200,bench_r_acceptance_burst_interleave_pct,100
+mpr_top_1200,cell_area_um2,5494.12
+mpr_top_1200,core_area_um2,17718
+mpr_top_1200,die_area_um2,70156
+mpr_top_1200,excepted_endpoints,16168
+mpr_top_1200,exceptions,21
+mpr_top_1200,hold_slack_ns,0.005045
+mpr_top_1200,max_delays_ns,0.83
+mpr_top_1200,multicycles,3
+mpr_top_1200,period_ns,0.83
+mpr_top_1200,power_mw,185.97
+mpr_top_1200,setup_slack_ns,0
+mpr_top_1200,synth_cells,26580
+mpr_top_1200,timed_endpoints,53171
+mpr_top_1200,wire_length_um,434988
 mpr_top_meco,bench_fill_window_end_ns,6331.77
 mpr_top_meco,bench_fill_window_start_ns,2466.42
 mpr_top_meco,bench_hit_samples_per_kcycle,3998.3
