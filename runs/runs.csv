@@ -48,3 +48,13 @@ ca16e563c208,mpr_top_meco,edit,,,26.7,,,,release 1.2 edits on release 1.1's fina
 c568c8ea8a12,mpr_part_1200,clock tree,26.8,0.0,15.0,,,,2 clock leaves moved off the bank clock buffers' rails; hold 18.2 ps SS and 15.0 ps FF
 58183dca07c2,mpr_top_1200,clock tree,-0.0,0.0,14.4,,,,1.2 GHz grade before the clock leaf move; 2 leaves on SRAM clock buffer rails
 d95619977bf2,mpr_top_1200,clock tree,-0.0,0.0,14.5,,,,3 clock leaves moved off the SRAM clock buffers' rails; hold 24.3 ps SS and 14.5 ps FF
+5eedf48767b4,mpr_part_1200,placement,-96.7,-2633.4,0.0,,,22263,speed trial at 0.830 ns (39e3977); 54 failing endpoints all on the corner crossbar after legalization moved crossbar cells out of the blocked pin channels
+94f8a7f20da2,mpr_part_1200,placement,0.0,0.0,0.0,,,22183,setup repair after legalization (a9e7e70); no failing endpoint; SLVT 9.2% of placed cells
+a4b1724a3aae,mpr_top_1200,placement,0.0,0.0,-2.5,,,,speed trial of the top at 0.830 ns; no failing setup endpoint; plane setup's product narrowest at +22.8 ps
+cb1a37b1ec89,mpr_part_1200,final,23.2,0.0,14.3,0,,,first routed partition at 0.830 ns; sign-off failed the die area goal (12333 um2) with the outline sized from the netlist
+1b65be0c698b,mpr_part_1200,final,26.3,0.0,12.7,0,0,,release 1.x outline kept; sign-off 28 passed and record not yet written
+18c119ebf43c,mpr_top_1200,final,-0.0,0.0,8.8,78,0,33932,release 1.x outline kept; sign-off 28 passed with levels and record open; abstract-timing 93 findings up to 2.7 ps optimistic at partition outputs
+57d2674d207c,mpr_top_1200,final,-0.0,0.0,14.9,113,,,clock leaf move and doubled M7 over the partitions; flat timing missed setup by 43.0 ps at m_axi_araddr and hold by 17.8 ps at FF at the command inputs
+de93977b7072,mpr_top_1200,final,-0.0,0.0,0.2,,,,partition views derated one point; core tree balanced to the partition's flop mean from its root; flat hold -9.2 ps at FF on 14 command inputs
+14d4b4d2b969,mpr_top_1200,final,-0.0,0.0,15.2,,,,ECO takes functional inputs 15 ps early for hold; flat setup -6.4 ps at SS on m_axi_araddr[38]
+e23096507b7c,mpr_top_1200,final,-0.0,0.0,14.7,84,,,ECO takes AXI and command outputs 15 ps late for setup; flat timing passes in every mode and corner
