@@ -26,9 +26,10 @@ the whole die, so you route SoC signals around it.
      - south
 
 The ports and their behaviour are specified in *Oise-MPR interface*, and the design in
-*Oise-MPR specification*. The figures below come from the release state (partition a5d7d33bbb4f,
-top a4f4d29cd5fd). The top carries the scan lockup latches, and its ECO stage passed the routed
-layout on unchanged.
+*Oise-MPR specification*. The engine comes in two speed grades with one outline and one set of
+ports: 1.06 GHz (releases 1.x) and 1.2 GHz (release 2.0). The figures below are release 2.0's, from
+its release run (partition final stage 74540b340a60, top final stage e23096507b7c). The top carries the
+scan lockup latches.
 
 Clocks
 ------
@@ -42,7 +43,7 @@ Clocks
      - Modes
      - Reaches
    * - clk
-     - 1.06 GHz (943 ps)
+     - 1.205 GHz (830 ps) in release 2.0, 1.06 GHz (943 ps) in releases 1.x
      - func, capture
      - every flop and SRAM but the pixel side of the output FIFO
    * - pix_clk
@@ -78,24 +79,24 @@ The table gives the insertion measured by flat timing of both routed netlists wi
      - FF
    * - clk insertion, to the latest flop or SRAM
      - 595 ps
-     - 498.9 ps
-     - 301.4 ps
+     - 501.3 ps
+     - 307.2 ps
    * - clk skew over all flop and SRAM clock pins
      - 100 ps
-     - 53.3 ps
-     - 39.5 ps
+     - 66.0 ps
+     - 38.2 ps
    * - clk insertion inside a partition, from its clk pin
      - 350 ps
-     - 278.5 ps
-     - 151.6 ps
+     - 286.1 ps
+     - 153.5 ps
    * - mean clk arrival at the top's flops
      -
-     - 478.3 ps
-     - 286.9 ps
+     - 474.2 ps
+     - 291.0 ps
    * - pix_clk insertion, to the latest flop
      -
-     - 488.9 ps
-     - 281.0 ps
+     - 457.8 ps
+     - 256.7 ps
 
 Port budgets
 ------------
@@ -121,13 +122,13 @@ reaches flops of the top names the flop clock pin nearest that mean arrival as i
      - func, capture
      - clk
      - 425 ps
-     - 490 ps
+     - 380 ps
    * - Command stream
      - s_cmd_*
      - func, capture
      - clk
      - 380 ps
-     - 535 ps
+     - 425 ps
    * - Output stream
      - m_out_*
      - func, capture
@@ -138,8 +139,8 @@ reaches flops of the top names the flop clock pin nearest that mean arrival as i
      - scan_in_top[6:0], scan_out_top[6:0], scan_in_p0 to p3, scan_out_p0 to p3
      - func, capture
      - clk
-     - 188.6 ps
-     - 726 ps
+     - 166 ps
+     - 639 ps
    * - Scan, pixel chain
      - scan_in_top[7], scan_out_top[7]
      - func, capture
@@ -168,7 +169,7 @@ reaches flops of the top names the flop clock pin nearest that mean arrival as i
 Each port, clocks included, is timed with a BUFx4_ASAP7_75t_R driver and a 5 fF load. Where the
 SoC drives a port with a weaker cell or loads it with more, put a buffer at the boundary. The reset
 inputs have no clock budget. Each must reach its synchronizer, and in test mode every register,
-within 943 ps of its change.
+within one core period of its change (830 ps in release 2.0).
 
 Interfaces
 ----------
@@ -288,15 +289,14 @@ only when it opens again, half a shift period after that edge, so the partition'
 about 1.9 ns of hold and the chain keeps its length at the ports.
 
 In shift the lockups are the only registers of scan_clk_pK at the top, so the budget of scan_in_pK
-counts from the clock's arrival at the lockups. The worst hold at the 32 lockup inputs in the top's
-sign-off is +21.9 ps at FF, +40.3 ps at TT and +73.8 ps at SS, and the worst hold of the whole shift
-mode is +12.2 ps at FF, at a scan input of the top's own group. In the functional and capture modes
-the lockups take the tester's idle scan ports on clk, about 240 ps before the core flops' mean
-arrival, and are listed as registers clocked apart from that mean. The idle ports borrow through the
-transparent latches, so the top's setup figure in these modes reads 0 ps at the latch inputs. At SS
-the borrowed time is at most 907.2 ps and is checked on at the partition scan inputs, where 218.0 ps
-remain. Apart from the lockups the top's flop and SRAM inputs keep 55.6 ps and the partition pins
-87.9 ps, as ``make flat-timing`` prints with the partition views.
+counts from the clock's arrival at the lockups. The worst hold of the whole shift mode in the top's
+sign-off is +5.0 ps at FF. In the functional and capture modes the lockups take the tester's idle
+scan ports on clk, well before the core flops' mean arrival, and are listed as registers clocked apart
+from that mean. The idle ports borrow through the transparent latches, so the top's setup figure in
+these modes reads 0 ps at the latch inputs. At SS the borrowed time is at most 807.8 ps and is checked
+on at the partition scan inputs, where 192.5 ps remain. Apart from the lockups the top's flop and SRAM
+inputs keep 39.5 ps and the partition pins 97.8 ps, as ``make flat-timing`` prints with the partition
+views.
 
 Power
 -----
@@ -361,8 +361,8 @@ Hand-off views
 --------------
 
 ``make views`` builds every view below from a clean checkout into build/views, copying each from the
-stage folders of one build. In the release state these are partition final stage a5d7d33bbb4f and top
-final stage a4f4d29cd5fd. The IR maps are the pictures in *Oise-MPR power and IR drop*.
+stage folders of one build. In release 2.0 these are partition final stage 74540b340a60 and top final
+stage e23096507b7c, the 1.2 GHz grade's views. The IR maps are the pictures in *Oise-MPR power and IR drop*.
 
 .. list-table::
    :header-rows: 1
@@ -583,62 +583,12 @@ leaf of the clk tree, with the added load checked against the leaf's slew. Its S
 its SI into a chain, or the flop is not tested by scan. The cell placement and the layers below M1 stay as they are,
 so the sign-off configuration of such a fix keeps placement and base_layers in its [frozen] table.
 
-Spare cells used by release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare cells in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's metal-only ECO (``make meco``) takes 31 of the top's spare cells in clusters 5, 6, 8, 9,
-11, 13, 14, 16, 19 and 21, all in the spine. The partition's spare cells are all left.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Cell
-     - Used
-     - Left
-     - Serves
-   * - SDFHx1
-     - 3
-     - 69
-     - KEEP, volume_written, read_error_seen
-   * - NAND2x1
-     - 5
-     - 31
-     - address decode, KEEP write, flags, decision
-   * - NOR2x1
-     - 3
-     - 33
-     - address decode, KEEP reset, keep_allowed
-   * - AOI21x1
-     - 3
-     - 33
-     - value check, KEEP hold, decision
-   * - OAI21x1
-     - 4
-     - 32
-     - address decode, KEEP multiplexer, flags
-   * - INVx2
-     - 3
-     - 33
-     - value check, error flag, decision
-   * - XNOR2x1
-     - 2
-     - 34
-     - flag inverters, one input tied low
-   * - BUFx4
-     - 8
-     - 28
-     - relays of long nets and the driver of staging_invalidate's input
-   * - XOR2x1
-     - 0
-     - 36
-     -
-
-The three spare flops hang on ungated leaves of the core tree (clknet_leaf_47 and clknet_leaf_88)
-and sit on the top's scan chains, each between two flops of its own leaf, so the chain description
-of release 1.2 counts them. Release 1.2's top therefore has 329 spare cells left. A gate whose input
-is tied low serves as a smaller gate: an AOI21x1 with B low is a NAND2, an OAI21x1 with A2 low is a
-NAND2, and an XNOR2x1 with one input low is an inverter.
+Release 1.2's metal-only ECO took 31 of release 1.1's top spare cells (*Oise-MPR release notes*,
+release 1.2). Release 2.0 is a new layout, so every spare cell of both levels is free: 250 spare cells
+with 50 ties in each partition and 360 with 72 ties at the top.
 
 What is estimated
 -----------------

@@ -25,23 +25,23 @@ Each level has one configuration for each workload, all with the locked limits o
      - Mode
      - Workload run
      - Window
-   * - signoff/mpr_part.toml
+   * - signoff/mpr_part_1200.toml
      - func
      - partition testbench, test=workload
      - all-hit window (FIGURE ``hit_window_start_ns`` to ``hit_window_end_ns``)
-   * - signoff/mpr_part_shift.toml
+   * - signoff/mpr_part_1200_shift.toml
      - shift
      - partition shift testbench
      - chains full (FIGURE ``shift_window_start_ns`` to ``shift_window_end_ns``)
-   * - signoff/mpr_top.toml
+   * - signoff/mpr_top_1200.toml
      - func
      - top testbench, test=workload
-     - fill window, 2467 to 6331 ns
-   * - signoff/mpr_top_hit.toml
+     - fill window, 2160 to 5559 ns at 0.830 ns
+   * - signoff/mpr_top_1200_hit.toml
      - func
      - top testbench, test=workload
-     - all-hit window, 483 to 2233 ns (power only)
-   * - signoff/mpr_top_shift.toml
+     - all-hit window, 426 to 1967 ns at 0.830 ns (power only)
+   * - signoff/mpr_top_1200_shift.toml
      - shift
      - top shift testbench
      - chains full (FIGURE ``shift_window_start_ns`` to ``shift_window_end_ns``)
@@ -52,15 +52,16 @@ times. You must renew them whenever the testbench or the RTL moves a window. The
 same log lines in each run and refuses power that was counted outside its window.
 
 In the fill window a fill beat is on the bus in every cycle and both staging SRAMs are accessed in
-every cycle. The SRAM Liberty charges 1.345 pJ at every clock edge, accessed or not (2.85 mW at
-1.06 GHz), so signoff/mpr_top.toml adds 6.15 mW to each staging SRAM in the functional mode to reach
-9 mW. The brick cache banks need nothing added.
+every cycle. The SRAM Liberty charges 1.345 pJ at every clock edge, accessed or not (3.24 mW at the
+1.2 GHz grade's 0.830 ns), so signoff/mpr_top_1200.toml adds 6.99 mW to each staging SRAM in the
+functional mode to reach the 10.23 mW that a 256x256 SRAM accessed in every cycle draws at that clock.
+The brick cache banks need nothing added. In release 1.x's grade the figures were 2.85, 6.15 and 9 mW.
 
 Shift workload
 ~~~~~~~~~~~~~~
 
 The shift testbenches (tb/mpr_part_shift_tb.sv and tb/mpr_top_shift_tb.sv, listed in
-designs/mpr_part_shift.json and designs/mpr_top_shift.json) hold the design in shift and drive each
+designs/mpr_part_1200_shift.json and designs/mpr_top_1200_shift.json) hold the design in shift and drive each
 scan input from its own 16-bit maximal LFSR. Such a sequence changes in half of its cycles, and
 every flop of a chain holds a delayed copy of it, so about half of every group's flops change in
 each cycle. At the top, test_mode and scan_en are high before any clock runs, clk and pix_clk stay
@@ -77,7 +78,7 @@ the longest accepted chain is full (1,024 flops at the partition, 2,048 at the t
 run, and the partition testbench also checks that 40 to 60% of a chain's flops change in every
 cycle of that window.
 
-At the top, the partitions shift as their routed netlist, which signoff/mpr_top_shift.toml names as
+At the top, the partitions shift as their routed netlist, which signoff/mpr_top_1200_shift.toml names as
 the partition's model. Their RTL has no chains, and its assertions would read the shifted data at
 its inputs as traffic.
 
@@ -122,8 +123,8 @@ of P_fill. A top run counts each partition with the power of the partition's own
 with ``macro_mw`` in shift, and the term with P_counted corrects the top's figure where that run
 used another window. In shift the sign-off command counts a partition only with a number under
 ``macro_mw``. ``make power-top-shift`` therefore writes that number from the partition's own shift
-run (scripts/partition_power.py reads its report into build/signoff/mpr_part_shift.power.toml, which
-signoff/mpr_top_shift.toml includes), so the top's shift run always counts the partition's current
+run (scripts/partition_power.py reads its report into build/signoff/mpr_part_1200_shift.power.toml, which
+signoff/mpr_top_1200_shift.toml includes), so the top's shift run always counts the partition's current
 figure. The sum takes P_part from that run as well.
 
 The IR sum

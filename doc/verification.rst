@@ -628,9 +628,10 @@ Release 1.2
 -----------
 
 Release 1.2 lets a frame keep the staged bricks of the frames before it (*Oise-MPR interface*,
-section Frames). The change is made on release 1.1's routed top, whose RTL, testbench and reference
-model stay as they are. make applies eco/rtl.patch, eco/model.patch and eco/tb.patch to a copy of
-the project in that order, and the runs of release 1.2 use that copy.
+section Frames). The change was made on release 1.1's routed top, whose RTL, testbench and reference
+model stayed as they were: make applied eco/rtl.patch, eco/model.patch and eco/tb.patch to a copy of
+the project, and the runs of release 1.2 used that copy. Release 2.0 merges the three patches into
+rtl/, model/ and tb/, and the keep cases are runs of the top's design list (section Release 2.0).
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -817,11 +818,37 @@ rtl/top/mpr_axi_reader.sv, line 281, now also feeds the read-error flag of the k
 interconnect reset sets that flag anyway, and after a core reset the volume-written flag already
 makes the first frame start invalidate every slot, which also clears the read-error flag.
 
+Release 2.0
+-----------
+
+Release 2.0 runs every testbench at the 1.2 GHz grade's clk of 0.830 ns. The design lists
+designs/mpr_part_1200.json and designs/mpr_top_1200.json give that period, which the sign-off command
+passes to the testbench as +period_ns. The partition list keeps its twelve runs. The top list joins
+some of release 1.1's runs, as release 1.2's did, so that the nine keep cases fit in the twelve runs
+that the sign-off bench takes: slab and edges, update and commands, and broadcast_sweep and wake_hits
+share a run, and the keep cases run three to a run.
+
+At 0.830 ns the pixel clock's phase against clk moves 6 ps in every pixel cycle and sweeps the whole
+core cycle every 138 pixel cycles, so the output FIFO's crossing, pixel_reset with seeds 1 to 10 and
+the two-sided reset meet every phase (design review S3). No pipeline stage was added, so the hit
+latency stays at 8 cycles and the fill lead at 6, and the bank-schedule, hit-latency and fill-lead
+assertions run in every run (design review S2).
+
+In the release run both benches passed at 0.830 ns: 15 items at the partition and 21 at the top. The
+partition kills 28 of 30 mutants (control 19 of 20) with 100% line and branch coverage, and the top
+kills 26 of 30 (control 19 of 20) with 99.1% of lines and 98.1% of branches. The survivors are those
+of release 1.2, and their reasons stand.
+
+Release 2.0 adds three project checks: ``make check-clock-leaves`` (clock leaf buffers off the rails of
+the bank and staging SRAM clock buffers, design review S4), ``make ir-sum-tree ir-located-tree`` (the
+IR sums on the databases after the clock tree) and ``make path-classes`` (the placed levels' setup
+paths by class, a record without a pass bar). Each of the first two refuses its committed bad inputs.
+
 Sign-off
 --------
 
-The sign-off command is configured for each level, signoff/mpr_part.toml and signoff/mpr_top.toml,
-with the specification's limits in the locked files beside them. The partition is run first and
+The sign-off command is configured for each level, signoff/mpr_part_1200.toml and
+signoff/mpr_top_1200.toml, with the specification's limits in the locked files beside them. The partition is run first and
 whole, then the top with the partition as a macro. The command checks:
 
 - the testbenches on the RTL and on the synthesized and routed netlists, coverage and mutants
