@@ -58,3 +58,5 @@ cb1a37b1ec89,mpr_part_1200,final,23.2,0.0,14.3,0,,,first routed partition at 0.8
 de93977b7072,mpr_top_1200,final,-0.0,0.0,0.2,,,,partition views derated one point; core tree balanced to the partition's flop mean from its root; flat hold -9.2 ps at FF on 14 command inputs
 14d4b4d2b969,mpr_top_1200,final,-0.0,0.0,15.2,,,,ECO takes functional inputs 15 ps early for hold; flat setup -6.4 ps at SS on m_axi_araddr[38]
 e23096507b7c,mpr_top_1200,final,-0.0,0.0,14.7,84,,,ECO takes AXI and command outputs 15 ps late for setup; flat timing passes in every mode and corner
+74540b340a60,mpr_part_1200,final,28.7,0.0,13.0,0,0,23105,release 2.0 make signoff at 4d3fdc1: SIGNOFF PASS at 0.830 ns; setup +35.0 ps and hold +12.7 ps at FF in sign-off
+e23096507b7c,mpr_top_1200,final,-0.0,0.0,14.7,84,0,33304,release 2.0 make signoff at 4d3fdc1: SIGNOFF PASS at 0.830 ns; every project check passed; flat setup margin 28.7 ps and hold +7.2 ps at FF
