@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 and a second time later, from the same documents, for cases the first round missed. The protocol
 models then found two more faults before the RTL of the protocol was written. R17 comes from the
 record of the top's cell growth and changed the floorplan in release 1.1. The change of release 1.2
-was reviewed in the same way before its design work (E1 to E5). Each finding below gives
+was reviewed in the same way before its design work (E1 to E5), and so was the plan of release 2.0 (S1
+to S4). Each finding below gives
 the failing case, its severity, the fix taken into the specification, and the test or run that
 shows the fix. The last column also gives the state of that evidence. "Passed" means that every test
 named has been run and passes. "Done" means that a record or measurement without a pass bar has
@@ -429,3 +430,81 @@ in the clusters south of the SRAM stack.
        START, with staging invalidated at the frame start) on the patched RTL and on the ECO's
        netlist. Done in the release run: passed in the bench and in the sign-off's gate-level runs of
        the ECO's netlist.
+
+Release 2.0
+-----------
+
+Release 2.0 closes the engine again at 1.2 GHz for the SoC's faster bin, with every absolute figure of
+the requirements and the outlines of release 1.x kept, and with release 1.2's staging keep merged into
+the RTL. Its plan was reviewed against the requirements, the plan and the RTL before the design work.
+Cases that held: setup uncertainty at 3% of each period, the SRAM power per access, the throughput in
+samples per second, the quantization of the workload window at the output, the port-skew bar at the
+new period, level names with a number suffix, a report for the partition macro at the top, the SRAM
+Liberty's minimum period, and the netlist scan and reset testbenches, which run with zero delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and state
+   * - S1
+     - The merged top testbench fails the lock. Merging release 1.2's testbench change into tb/ makes
+       tb/mpr_top_tb.sv differ from a locked copy that is release 1.1's, so the lock check fails in
+       CI and in every sign-off run, and a lock row cannot stand as an open item.
+     - serious
+     - The locked copy is release 1.1's top testbench with release 1.2's change applied, fixed before
+       the work started, and the merged file must equal it. The README and the release notes say that
+       release 1.2 was signed off against the earlier lock.
+     - ``signoff run --only lock`` on signoff/mpr_part_1200.toml and signoff/mpr_top_1200.toml, and
+       the lock of each release in *Oise-MPR release notes*. Passed in the release run: the lock check passed on both levels' configurations, and the release
+       notes give each release's commit and lock.
+   * - S2
+     - A pipeline cut in the wrong place breaks the bank schedule. A stage at window issue or at the
+       bank address register puts woken reads 6 cycles ahead, on a fill's beat 0. A stage at the tag
+       compare puts emitted reads on the woken ones, and a stage at the partition pins changes the
+       fill lead of 6 that the interface and the locked fill source fix.
+     - serious
+     - A stage after the bank read is free while the hit latency stays at most 9 cycles. A stage before
+       the bank read needs one more fill register inside the partition (internal lead 7, lead 6 at the
+       pins) and a new run of the pipeline protocol model. No stage goes at the partition pins, and the
+       fill path may take its one spare cycle.
+     - The bank-schedule assertion and the hit and fill latency assertions in every testbench run, and
+       the pipeline protocol model again after any cut before the bank read. Passed: the speed trial closed both levels by Vt and size with no stage added
+       (runs/speed-trial.rst), so the hit latency stays at 8 cycles and the fill lead at 6, and the
+       three assertions are active in every testbench run of the release run, which passed. The
+       pipeline model was not run again, because no stage went before the bank read.
+   * - S3
+     - Core and pixel clocks in lockstep. The locked top testbench starts pix_clk at 1.666 ns from a
+       fixed phase. At a core clock of 0.833 ns every pixel edge falls 38 ps before a core edge in
+       every run and seed, so the output FIFO, pixel_reset seeds 1 to 10 and the two-sided reset are
+       tested at one phase only.
+     - serious
+     - The grade is signed off at 0.830 ns (1.205 GHz, setup uncertainty 24.9 ps), where the phase
+       moves 6 ps every pixel cycle and sweeps the core cycle every 138 pixel cycles.
+     - The locked limits at 0.830 ns, the phase sweep stated in the README, and pixel_reset seeds 1 to
+       10 and the output FIFO cases run at that period. Passed in the release run: both levels' benches at 0.830 ns, with pixel_reset seeds 1 to 10 (the
+       FIFO's two-sided reset), core_reset and axi_reset among the top's twelve runs, and the README
+       states the sweep.
+   * - S4
+     - No IR margin for a local hot spot. Scaled by the clock, release 1.1's sums reach 2.76% on VDD
+       and 2.92% on VSS with the partition current located, and one clock leaf buffer at a row end
+       raised release 1.1's sum by 0.33 points, three times the margin left. A floorplanned IR run
+       has no cells to show such a spot.
+     - serious
+     - Clock leaf buffers are kept off the row-end rails of the bank and SRAM clock buffers and checked
+       after the tree, the grid is strengthened where the floorplanned run at the new peak shows the
+       least margin, and the IR sum and located sum run after the tree and again after routing, each
+       held to 3% per rail.
+     - ``make check-clock-leaves`` and its failing case, the floorplanned drop at the new peak, and
+       ``make ir-sum ir-located`` with their post-tree counterparts on both levels. Passed in the release run: no clock leaf on a protected rail at
+       either level (2 moved at each), the case refused; the floorplanned drop at the partitions'
+       terminals 1.08% and 1.11% after the M7 straps over them were doubled (1.27% and 1.28%
+       before); sums after the tree func 2.47% VDD and 2.63% VSS, located 2.46% and 2.64%; after
+       routing func 2.51% and 2.65%, located 2.50% and 2.66%; shift at most 0.73%. The post-tree sums
+       are the project's own solve, since the sign-off command cannot analyse a layout without routed
+       nets. Release 2.0's worst top cell is again a clock leaf at a row end beside the SRAM stack,
+       which the rule does not cover.
