@@ -201,6 +201,70 @@ LEF (IR_PART_LEF), and refuses a top run that was made on another DEF.
 Results
 -------
 
+Release 2.0 (partition final 74540b340a60, top final e23096507b7c) gave these sums in its release run
+at 0.830 ns, with every rail passing in both modes:
+
+.. code-block:: text
+
+   ir-sum: func part P_measured 35.24 mW, P_peak 35.24 mW, factor 1.250 (mpr_part_1200)
+   ir-sum: func top P_measured 185.97 mW, P_peak 186.56 mW, factor 1.254 (mpr_top_1200)
+   ir-sum: func VDD part 0.380% of its 0.5% share, top 2.134% of its 2.5% share, sum 2.514% (limit 3.0%): PASS
+   ir-sum: func VSS part 0.358% of its 0.5% share, top 2.290% of its 2.5% share, sum 2.649% (limit 3.0%): PASS
+   ir-sum: shift part P_measured 12.49 mW, P_peak 12.49 mW, factor 1.250 (mpr_part_1200_shift)
+   ir-sum: shift top P_measured 61.38 mW, P_peak 61.38 mW, factor 1.250 (mpr_top_1200_shift)
+   ir-sum: shift VDD part 0.101% of its 0.5% share, top 0.551% of its 2.5% share, sum 0.652% (limit 3.0%): PASS
+   ir-sum: shift VSS part 0.135% of its 0.5% share, top 0.593% of its 2.5% share, sum 0.728% (limit 3.0%): PASS
+
+With each partition's current at its own pins the functional sums are 2.500% on VDD and 2.659% on
+VSS, and after the clock tree (section After the clock tree) 2.473% and 2.625%, located 2.459% and
+2.636%. The power of each level beside release 1.2's, at TT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.0
+     - Release 1.2
+     - Change
+   * - Partition, all-hit window
+     - 35.24 mW
+     - 31.33 mW
+     - +12.5%
+   * - Partition leakage
+     - 1.06 mW
+     - 1.05 mW
+     - +0.7%
+   * - Partition SLVT share
+     - 9.2%
+     - 5.9%
+     -
+   * - Top with its partitions, fill window
+     - 185.97 mW
+     - 165.20 mW
+     - +12.6%
+   * - Top with its partitions, all-hit window
+     - 160.16 mW
+     - 142.36 mW
+     - +12.5%
+   * - Top's own leakage
+     - 0.32 mW
+     - 0.32 mW
+     -
+   * - Top's SLVT share
+     - 7.2%
+     - 6.3%
+     -
+   * - Partition and top, shift
+     - 12.49 and 61.38 mW
+     - 12.59 and 61.78 mW
+     -
+
+Release 1.2's leakage comes from ``signoff run --only power`` of both levels at tag v1.2, on a rebuild
+whose final stages equal its release run's. The functional power rose with the clock, less than the
+13.6% of the clock ratio, and the partition's SLVT cells leak little at TT, the sign-off's power
+corner.
+
 Release 1.1 (partition final 2f8bffcaabb9, top final f0148fdd180b) gave these sums in its release run,
 with every rail passing in both modes:
 
