@@ -1,6 +1,187 @@
 Oise-MPR release notes
 ======================
 
+Release 2.0
+-----------
+
+Release 2.0 closes the same engine at 1.2 GHz for the SoC's faster bin: clk at 0.830 ns (1.205 GHz)
+with 24.9 ps of setup uncertainty, pix_clk and the scan clocks unchanged, release 1.x's outlines, and
+every absolute figure of the requirements. It is a new layout of both levels, so release 1.2's staging
+keep is ordinary RTL here: eco/rtl.patch, eco/model.patch and eco/tb.patch are merged into rtl/,
+model/ and tb/. The RTL is frozen at the merge (commit 1ee27f2), since both levels met at placement
+with it.
+
+The release run was ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 4d3fdc1
+with an empty build folder. mpr_part_1200 ended SIGNOFF PASS with 28 checks passed and mpr_top_1200
+with 29, in every mode and corner at 0.830 ns, and every check of the project's own passed
+(``signoff: every level and check passed``). The layouts are partition final stage 74540b340a60 and top final stage e23096507b7c.
+``.ci/run`` passed from a clean clone of the same commit with an empty HOME (``ci: every landing check
+passed``). Its Verilator build of the top testbench for the trace comparison took 71 minutes. Later
+commits change only documents, run records and pictures, which come from the release run's layouts.
+
+Releases and locks
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Release
+     - Commit
+     - Lock signed against
+   * - 2.0
+     - the commit tagged v2.0, built at 4d3fdc1
+     - signoff/mpr_part_1200.limits.toml and signoff/mpr_top_1200.limits.toml (clk 0.830 ns), and the
+       testbench with tb/mpr_top_tb.sv as release 1.2's top testbench
+   * - 1.2
+     - f6ef146 (tag v1.2)
+     - signoff/mpr_part.limits.toml and signoff/mpr_top.limits.toml (clk 0.943 ns), and the earlier
+       testbench lock, in which tb/mpr_top_tb.sv was release 1.1's
+   * - 1.1
+     - 78bdc52, records at 70150e3 (tag v1.1)
+     - release 1.x's limits and the testbench locked at that commit
+   * - 1.0.1
+     - ba0baef (tag v1.0.1)
+     - release 1.x's limits and the testbench locked at that commit
+   * - 1.0
+     - 84f642f (tag v1.0)
+     - release 1.x's limits and the testbench locked at that commit
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Effect
+   * - Staging keep merged into rtl/, model/ and tb/; release 1.2's metal-only ECO stage and its
+       configuration stay at its commit
+     - tb/mpr_top_tb.sv equals its locked copy; the keep cases are three of the top's twelve runs
+   * - constraints/grades.sdc holds each grade's clk period and setup uncertainty; levels
+       mpr_part_1200 and mpr_top_1200 with configurations, design lists and build folders of their
+       own; the top's partition macro names the 1.2 GHz partition's report
+     - no constraint file copies a period
+   * - Outlines fixed at release 1.x's (partition core 1,638 sites by 492 rows, top spine 1,213 sites)
+     - dies of 12,232.6 and 70,156.0 um2, where the netlist-sized outlines of the new netlists gave
+       12,333 and 70,608 um2, over the goals
+   * - Setup repair after the partition's legalization
+     - placed partition from -96.7 ps (corner crossbar) to met (runs/speed-trial.rst)
+   * - Clock leaf buffers moved off the rails of the bank and staging SRAM clock buffers, checked
+       after the tree (``make check-clock-leaves``)
+     - 2 leaves moved at each level; 0 of 533 and 0 of 606 leaves on a protected rail
+   * - The top's floorplanned drop run at the new peak, and M7 straps doubled over the partitions
+     - floorplanned drop at the partitions' terminals 1.08% on VDD and 1.11% on VSS, from 1.27% and
+       1.28%
+   * - Partition views derated one point more than cells at the top
+     - ``make abstract-timing`` within 1 ps, from 93 findings up to 2.7 ps optimistic
+   * - The top's core tree balanced against the partition's flop mean counted from its tree's root
+     - the core flops no longer stand 17 ps after the partitions' flops at SS
+   * - The top's ECO takes the AXI and command inputs 15 ps early for hold and their outputs 15 ps
+       late for setup
+     - flat timing passes at the ports, where it missed by up to 17.8 ps on hold at FF and 43.0 ps on
+       setup at SS
+   * - Post-tree IR sums (``make ir-sum-tree ir-located-tree``) and the placed path classes
+       (``make path-classes``)
+     - IR is known before routing; the speed trial's classes are reproducible
+
+Figures
+~~~~~~~
+
+Release 2.0's figures from its release run, beside release 1.2's from its own (release 1.1's layout,
+and the ECO's top where they differ). Release 1.2 ran at 0.943 ns, release 2.0 at 0.830 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - 2.0
+     - 1.2
+   * - Partition setup at SS, hold at FF (sign-off)
+     - +35.0 ps, +12.7 ps
+     - +29.4 ps, +13.7 ps
+   * - Top hold at FF (sign-off), func and shift
+     - +13.1 ps, +5.0 ps
+     - +12.1 ps
+   * - Setup margin at SS at flop and SRAM inputs, with the views and flat
+     - 39.5 ps, 28.7 ps
+     - 45.6 ps, 24.2 ps
+   * - Setup margin at SS at the partition pins, with the views and flat
+     - 97.8 ps, 98.7 ps
+     - 104.9 ps, 108.6 ps
+   * - Flat hold at SS and FF
+     - +35.2 ps, +7.2 ps
+     - +21.8 ps, +9.4 ps
+   * - Insertion from clk, in a partition, at SS
+     - 501.3 ps, 286.1 ps
+     - 509.4 ps, 290.9 ps
+   * - Skew across the hierarchy, in a partition, at SS
+     - 66.0 ps, 32.6 ps
+     - 70.0 ps, 35.8 ps
+   * - Cells placed, engine (top, each partition)
+     - 111,579 (29,503, 20,519)
+     - 108,852 (29,608, 19,811)
+   * - Cells routed, engine (top, each partition)
+     - 125,724 (33,304, 23,105)
+     - 124,583 (33,519, 22,766)
+   * - Buffers routed, top and each partition
+     - 5,415 and 3,388
+     - 5,544 and 3,799
+   * - SLVT share, partition, top, engine
+     - 9.2%, 7.2%, 8.7%
+     - 5.9%, 6.3%, 6.0%
+   * - Global route overflow, partition and top
+     - 0, 84 tracks
+     - 0, 3 tracks
+   * - Crosstalk estimate, nets over 27%
+     - 0 of 34,702 at the top, 0 of 24,392 in the partition
+     - 0 of 34,966 at the top, 0 of 24,180 in the partition
+   * - IR sum func VDD and VSS, routed (located)
+     - 2.51%, 2.65% (2.50%, 2.66%)
+     - 2.43%, 2.23% (2.43%, 2.57%)
+   * - IR sum func VDD and VSS after the clock tree (located)
+     - 2.47%, 2.63% (2.46%, 2.64%)
+     - not run
+   * - IR sum shift VDD and VSS
+     - 0.65%, 0.73%
+     - 0.70%, 0.78%
+   * - Power, partition and top with its partitions, func
+     - 35.24 mW, 185.97 mW
+     - 31.33 mW, 165.21 mW
+   * - Leakage, partition and top's own cells
+     - 1.06 mW, 0.32 mW
+     - 1.05 mW, 0.32 mW
+   * - Scan chains
+     - 8 partition chains of 708 to 709 flops, top chains of 94 to 1,076; scan enable settles 774 ps
+       after it changes at SS
+     - 708 to 709, 94 to 1,075; 727 ps
+   * - Port trace in both simulators
+     - 12 of 12 runs alike
+     - 12 of 12
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The top's global route ends 84 tracks over the adjusted capacity (release 1.1: 3), every one on a
+  gcell edge with free tracks; detailed routing and DRC are clean.
+- The top's ECO takes the AXI and command ports 15 ps early for hold and late for setup, because its
+  own timing sees only the top's registers while the port budgets count from every register of the
+  engine. The 15 ps was found on this layout and is not derived.
+- The partition's views are derated one point more than cells at the top; ``make abstract-timing``
+  passes with 0.3 ps of its 1 ps left.
+- The post-tree IR sums are the project's own solve, calibrated against the routed sign-off runs.
+  The sign-off command cannot analyse a layout without routed nets.
+- The top's worst functional VDD cell is a clock leaf at a row end beside the SRAM stack
+  (clkbuf_leaf_31__08268_), away from the SRAM clock buffers whose rails the clock leaf rule guards.
+  The sums pass.
+- The routed engine holds 125,724 cells, 14% over the plan's 110,000 placed cells.
+- Five top mutants and two partition mutants survive, as in release 1.2. The pipeline protocol model
+  was not run again, because no stage was added. Crosstalk, electromigration and dynamic IR drop are
+  not analysed.
+- The Verilator build of the top testbench for the port trace comparison takes about 75 minutes.
+
 Release 1.2
 -----------
 
