@@ -632,6 +632,8 @@ section Frames). The change was made on release 1.1's routed top, whose RTL, tes
 model stayed as they were: make applied eco/rtl.patch, eco/model.patch and eco/tb.patch to a copy of
 the project, and the runs of release 1.2 used that copy. Release 2.0 merges the three patches into
 rtl/, model/ and tb/, and the keep cases are runs of the top's design list (section Release 2.0).
+The targets that this section names (``make meco``, ``make sim-keep`` and their cases) and
+designs/mpr_top_meco.json stay at release 1.2's commit (tag v1.2).
 
 Reference model
 ~~~~~~~~~~~~~~~
