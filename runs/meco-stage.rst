@@ -1,8 +1,8 @@
 Metal-only ECO stage
 ====================
+
 This record is release 1.2's. The stage, its scripts and its cases stay at that release's commit
 (tag v1.2), and release 2.0, a new layout, has no such stage.
-
 
 ``make meco`` builds release 1.2's layout from release 1.1's routed and filled top (final
 68f8386349fe). It sources the netlist edits of ``flow/mpr_top_meco/edits.tcl``, checks the clock path
