@@ -241,11 +241,11 @@ VSS, and after the clock tree (section After the clock tree) 2.473% and 2.625%, 
      -
    * - Top with its partitions, fill window
      - 185.97 mW
-     - 165.20 mW
+     - 165.21 mW
      - +12.6%
    * - Top with its partitions, all-hit window
      - 160.16 mW
-     - 142.36 mW
+     - 142.37 mW
      - +12.5%
    * - Top's own leakage
      - 0.32 mW
@@ -257,7 +257,7 @@ VSS, and after the clock tree (section After the clock tree) 2.473% and 2.625%, 
      -
    * - Partition and top, shift
      - 12.49 and 61.38 mW
-     - 12.59 and 61.78 mW
+     - 12.59 and 61.79 mW
      -
 
 Release 1.2's leakage comes from ``signoff run --only power`` of both levels at tag v1.2, on a rebuild
