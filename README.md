@@ -29,7 +29,7 @@ pictures, and those come from the release run. Tag v2.0 marks the release, and t
 and v1.0 mark the earlier ones; a rebuild at tag v1.2 in this release reproduced that release's final
 stages. runs/signoff-excerpts.rst holds the verdict lines of both
 sign-off runs, runs/runs.csv lists the runs, and the records in runs/ (speed trial, clock leaf rails,
-post-tree IR, cell growth of both levels and those of earlier releases) give the runs that decided
+post-tree IR, port timing against the engine's mean clock arrival, cell growth of both levels and those of earlier releases) give the runs that decided
 something. The release notes are in doc/release_notes.rst.
 
 The grade is signed off at 0.830 ns (1.205 GHz) rather than 1.2 GHz's 0.833 ns. The top testbench
