@@ -151,7 +151,9 @@ Listed, not sign-off misses:
   gives. Two survive at the partition (an entry flag of the reorder window stuck at 0, and an entry
   clock gate's clock inverted), as in release 1.x; the verification plan gives no reason for them and
   no test was added for them in this release.
-- The partition testbench was not run through the trace comparison of both simulators.
+- The partition testbench was not run through the trace comparison of both simulators, and the
+  Verilator build of the top testbench for that comparison takes 71 to 75 minutes, most of `make ci`'s
+  88 minutes in the landing run.
 - The pipeline protocol model was not run again, because no stage went before the bank read.
 - The top's worst functional VDD cell in the sign-off's IR run is again a clock leaf at a row end
   beside the SRAM stack (clkbuf_leaf_31__08268_ at 142.9, 92.6 um), away from the SRAM clock buffers.
