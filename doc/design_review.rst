@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 and a second time later, from the same documents, for cases the first round missed. The protocol
 models then found two more faults before the RTL of the protocol was written. R17 comes from the
 record of the top's cell growth and changed the floorplan in release 1.1. The change of release 1.2
-was reviewed in the same way before its design work (E1 to E5), and so was the plan of release 2.0 (S1
-to S4). Each finding below gives
+was reviewed in the same way before its design work (E1 to E5), and so were the plans of release 2.0 (S1
+to S4) and of release 2.1 (P1 to P7). Each finding below gives
 the failing case, its severity, the fix taken into the specification, and the test or run that
 shows the fix. The last column also gives the state of that evidence. "Passed" means that every test
 named has been run and passes. "Done" means that a record or measurement without a pass bar has
@@ -508,3 +508,97 @@ Liberty's minimum period, and the netlist scan and reset testbenches, which run 
        are the project's own solve, since the sign-off command cannot analyse a layout without routed
        nets. Release 2.0's worst top cell is again a clock leaf at a row end beside the SRAM stack,
        which the rule does not cover.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the parity-protected derivative (mprp_part, mprp_top) beside release 2.0's engine:
+parity on every bank and staging word, error outputs for the SoC's fault collector and a register
+that plants errors for a field test. Its plan was reviewed before the design work by two reviewers
+who had the requirements, the plan, the specification, the interface, the RTL, the testbenches and
+release 2.0's figures. Cases that held: the partition outline's arithmetic, both checkers within the
+cycle at 0.830 ns (the staging check about 620 ps with the derated SRAM output), the hit latency and
+fill path unchanged, and the IR sums scaled by the added power (near 2.8% on VSS). The reviewers'
+spine width of 71 to 74 um was not taken over, because the floorplan script's own formula gives about
+69 um from release 2.0's region at 52% and the derivative's added area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and state
+   * - P1
+     - A late invalidation wipes a new slot. The use count falls one cycle after the bank read, so a
+       stalled miss for another brick can take the slot of a brick whose last reader saw a parity
+       error before the registered error arrives. Invalidating the brick's tag then clears the new
+       pending entry, its broadcast matches no entry and is written into another slot, and the
+       waiting samples never wake. Bank injection makes this routine.
+     - serious
+     - Only an entry that is still valid and still holds the failing read's brick is invalidated. A
+       victim has a use count of zero even when invalid, so readers in flight never lower a reused
+       slot's count. The pipeline protocol model runs again with the invalidation path.
+     - Testbench case of a bank error on the last reader of a slot with a miss waiting for a victim,
+       under bank injection and with a planted flip, and the pipeline protocol model with the
+       invalidation. Open.
+   * - P2
+     - Unwritten words are checked. Reads ended by an interconnect reset make error bricks whose
+       staging words were never written. In four-state simulation they are unknown, so err_staging,
+       the slot drop, bank parity and then the tag array go unknown and the top's interconnect reset
+       run fails. In silicon an interconnect reset would be reported as a memory fault.
+     - serious
+     - No staging check on a slot that already carries an error, and no bank check or invalidation on
+       a slot that holds an error brick.
+     - The interconnect reset run and every other top testbench run on mprp_top, and the four-state
+       reset simulation of the routed derivative netlists. Open.
+   * - P3
+     - A dropped slot strands a late joiner. A partition that joined a slot after its broadcast was
+       announced waits for a rebroadcast. A staging error with no rebroadcast announced yet would let
+       the slot be dropped, so the request, its credit and its pending tag are lost and the frame never
+       ends.
+     - serious
+     - A staging error turns the slot into an error slot, served to every waiting partition with
+       fill_error and freed by the error slot's rules. err_staging pulses once a slot and evt_parity
+       once for each invalidated entry, so one upset is counted once.
+     - Testbench case of a staging error during the first broadcast with a second partition joined for
+       the rebroadcast. Open.
+   * - P4
+     - Injection that never fires. With KEEP set and every brick of the frame kept, staging injection
+       finds no brick to stage, no err_staging comes and the field test reports a failed checker.
+     - serious
+     - A frame with INJECT_STAGING set invalidates the staged bricks at its frame start whatever KEEP
+       holds. The specification states that PARITY_CTRL, double buffered, applies to every frame
+       started while it holds a 1, and that bank injection needs a brick read in the partition.
+     - Testbench cases of staging injection in a frame whose bricks were all kept, and of a frame after
+       the test frame with PARITY_CTRL written back to 0. Open.
+   * - P5
+     - CI twice over a missed aim. CI took 88 minutes against an aim of 20, 71 of them in one build of
+       the top testbench. A second engine's function checks, placement gate, early sign-off and two
+       equivalence proofs would take it to 105 to 180 minutes.
+     - serious
+     - CI takes at most 45 minutes from a clean clone. The port trace comparison and the proof that
+       the base netlists equal release 2.0's run in ``make signoff``, once a release, and the two
+       engines' CI steps run side by side.
+     - CI time from a clean clone with an empty HOME, given in the README. Open.
+   * - P6
+     - The checker in the failing cycle. Release 2.0's partition missed by 96.7 ps on the corner
+       crossbar in its speed trial. Two 17-input XOR trees a bank and a reduction over eight banks,
+       registered with the crossbar, would double that cycle's depth in the same pin channels.
+     - serious
+     - The 16 group flags are registered beside the crossbar register and reduced in the x-lerp cycle,
+       so the error joins its sample one stage on. The 32 staging byte flags are registered with the
+       staging output register and reduced before the centre-line register. The checkers are a path
+       class of their own in the trial.
+     - The derivative's trial by path class, and the hit latency (8 cycles) and fill path (5 cycles)
+       assertions in every testbench run. Open.
+   * - P7
+     - The locked testbenches test the base engine. They instantiate mpr_part and mpr_top by name, so
+       a derivative wrapper that sets PARITY to 1 leaves them elaborating the PARITY 0 engine, and
+       they pass without simulating the derivative.
+     - serious
+     - The derivative's design lists bind those names to the PARITY 1 engine, and a check in each run
+       shows that the simulated banks are the 256x34 ones.
+     - That check in every run of mprp_part and mprp_top, seen failing once on the base engine. Open.
