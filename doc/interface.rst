@@ -353,6 +353,11 @@ malformed.
      - [0] KEEP, keep the staged bricks at the frame start (section Frames)
      - any
      - 0
+   * - 0x18
+     - PARITY_CTRL, in mprp_top only. mpr_top rejects 0x18 as unknown.
+     - [0] INJECT_BANK, [1] INJECT_STAGING (section Parity-protected derivative)
+     - any
+     - 0
 
 Frames
 ------
@@ -661,7 +666,8 @@ registers take bits [28:0] and ignore bits [31:29]. Unlisted addresses are ignor
      - [10:0] rows, 1 to 1024
    * - 20
      - SLAB
-     - [4:0] depth 1 to 16, [8] mode (0 average, 1 maximum), [9] blank
+     - [4:0] depth 1 to 16, [8] mode (0 average, 1 maximum), [9] blank, [10] INJECT_BANK in
+       mprp_part only
 
 In blank mode each sample reads 0 without a fetch. The top uses it for a rejected plane.
 
@@ -979,3 +985,159 @@ No port has a timeout, and back-pressure on any port loses no data.
    * - miss_ready low (partition)
      - The offer is made again until it is taken. Samples that hit go on until a sample needs a slot
        that it cannot allocate.
+
+Parity-protected derivative
+---------------------------
+
+The derivative, mprp_top with four mprp_part partitions, has every port, register and outcome of
+mpr_top and mpr_part given above, and adds parity on its SRAM words, three error outputs and the
+register PARITY_CTRL. How the checks work is described in *Oise-MPR specification*, section
+Parity-protected derivative. With PARITY_CTRL at 0 and no SRAM upset, its ports behave exactly as
+those of release 2.0, apart from err_bank, err_staging and evt_parity, which stay low.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 7 8 8 49
+
+   * - Port
+     - Level
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - evt_parity
+     - mprp_part
+     - out
+     - 1
+     - clk
+     - one-cycle pulse for each brick in which a bank read finds a parity error
+   * - err_bank
+     - mprp_top
+     - out
+     - 4
+     - clk
+     - bit k is a one-cycle pulse for each pulse of evt_parity of u_partK, one cycle after it
+   * - err_staging
+     - mprp_top
+     - out
+     - 1
+     - clk
+     - one-cycle pulse for each staging slot that the staging check turns into an error slot
+
+evt_parity is driven straight from a flop, like every partition output. err_bank and err_staging
+come from registers in clk on the west edge beside the command stream, with the command stream's
+budget of 380 ps, for the SoC's fault collector. Pulses of different bricks, slots or partitions are
+never merged, so you can count them.
+
+Register PARITY_CTRL
+~~~~~~~~~~~~~~~~~~~~
+
+PARITY_CTRL is at address 0x18 and is written like every frame register, so a frame uses the value
+written before its START. Its reset value is 0. In mpr_top the address is unknown, and a WRITE to it
+is malformed and sets the sticky command error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bit
+     - Field
+     - Effect in each frame started while it is 1
+   * - 0
+     - INJECT_BANK
+     - Each partition stores the first brick that it writes in the frame with both parity bits of
+       every word inverted. Every read of that brick then fails, its entry is invalidated and the
+       brick is fetched again. The field has an effect only in a partition that reads a brick in the
+       frame.
+   * - 1
+     - INJECT_STAGING
+     - Every staged brick is invalidated at the frame start whatever KEEP holds, and the first brick
+       that the frame reads from DRAM is staged with every parity bit inverted. Its first broadcast
+       carries fill_error from beat 0, and err_staging pulses once.
+   * - 31:2
+     - reserved
+     - ignored
+
+A test of the checkers therefore runs one frame with the field set, whose pixels read from the
+failing bricks are undefined and whose last beat carries tuser[1], and then writes PARITY_CTRL to 0
+before the next START. A frame started while a field still holds 1 injects again.
+
+Errors
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Event
+     - Outcome at the ports
+   * - A bank read of a sample inside the volume finds a parity error
+     - The sample's pixel is undefined. If this is the first error found in the brick, evt_parity of
+       that partition is high 3 cycles after the bank read and before the res_* beat of the pixel,
+       and err_bank[k] follows one cycle later. The entry is invalidated if it still holds the brick,
+       so the brick is fetched again on its next use. The frame's last beat carries tuser[1].
+   * - A staging read for a broadcast finds a parity error, and the slot carries no error yet
+     - fill_error is high on that beat and every later beat of the broadcast, and on all 16 beats
+       of every later broadcast of the slot. Each targeted partition pulses evt_error as for an AXI
+       error. err_staging is high once, in the cycle after the failing beat is on the partition
+       pins. The next frame start
+       invalidates every staged brick whatever KEEP holds, and the frame's last beat carries
+       tuser[1].
+   * - A bank read of a slot that holds an error brick
+     - Not checked. No evt_parity and no invalidation.
+   * - A staging read of a slot that already carries an error
+     - Not checked. No err_staging.
+   * - Two bits of one parity group are flipped
+     - Not found. The pixels that read the word are wrong and nothing is reported.
+
+Every err_bank and err_staging pulse that a frame causes comes before the frame's last beat leaves
+the output merge, so before its last beat on m_out_*.
+
+Resets
+~~~~~~
+
+A core reset clears PARITY_CTRL, disarms both injections, drops every check in flight and holds
+err_bank and err_staging low, from the same edges as s_cmd_tready. A pulse that was due after the
+reset took hold is lost, together with the frame. In a partition, evt_parity is low from the second
+edge after rst_n falls, like evt_error. A pixel reset and an interconnect reset have no effect on
+these ports, and a read ended by an interconnect reset makes an error slot that is not checked.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A bank error is found on the last reader of a slot while a miss waits for a victim.
+     - The order is free. If the miss takes the slot first, the new pending entry is left as it is
+       and the error invalidates nothing. evt_parity pulses once in either case.
+   * - Several samples in flight read a brick with an error.
+     - One invalidation and one evt_parity. All of their pixels are undefined.
+   * - A tag compare names an entry in the cycle in which a bank error invalidates it.
+     - The sample counts as a hit on the old brick and its pixel is undefined. No further pulse.
+   * - An entry invalidated by a bank error still has readers in flight.
+     - It is not a victim until they have all read. The next sample that needs the brick allocates
+       another slot, or this one once its use count is 0.
+   * - A staging error is found during a broadcast while another partition waits for a rebroadcast
+       of the slot.
+     - The rebroadcast carries fill_error on all 16 beats, and err_staging pulses once.
+   * - A staging error and an AXI error response hit the same slot.
+     - The slot is an error slot, and err_staging pulses only if the staging check found the error
+       before the slot carried the AXI error.
+   * - A frame with INJECT_STAGING starts while KEEP is 1 and every brick it needs is staged.
+     - The staged bricks are invalidated at the frame start, the first brick is read from DRAM and
+       staged with inverted parity, and err_staging pulses.
+   * - A frame with INJECT_BANK in which a partition reads no brick (a blank frame, or samples
+       outside the volume).
+     - That partition does not pulse evt_parity.
+   * - The first brick written in a frame with INJECT_BANK is an error brick.
+     - It is not checked. The injection stays armed until the partition has written a brick with no
+       fill_error, and fires on that brick.
+   * - PARITY_CTRL is written while a frame runs.
+     - The running frame is unchanged, and the next START uses the new value.

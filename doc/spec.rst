@@ -660,6 +660,202 @@ every pix_clk edge would fall at the same point of the clk cycle, and the output
 resets would be tested at that one phase only. Two clk cycles of 0.830 ns take 1.660 ns, so the
 phase moves by 6 ps every pixel cycle and sweeps the whole clk cycle every 138 pixel cycles.
 
+Parity-protected derivative
+---------------------------
+
+The SoC's safety variant carries the engine with its memories protected against soft errors.
+Release 2.1 builds it from the same RTL as release 2.0, with the parameter PARITY set to 1. It
+runs at the 1.2 GHz grade, with every clock, mode, reset, stagger group, port prefix and target of
+release 2.0. Its levels are mprp_part and mprp_top, so that both engines' views can sit in one
+library. With PARITY at 0 the RTL gives release 2.0's engine, mpr_part and mpr_top, whose
+synthesized netlists are proved equal to release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - Level
+     - Module
+     - Instances
+     - Differences from release 2.0
+   * - Partition
+     - mprp_part
+     - u_part0 to u_part3 in mprp_top
+     - banks of 34 bits, bank parity check, tag invalidation, output evt_parity
+   * - Top
+     - mprp_top
+     - one
+     - a parity SRAM beside each staging SRAM, staging parity check, register PARITY_CTRL,
+       outputs err_bank[3:0] and err_staging
+
+The ports, the register and the outcomes seen at the ports are given in *Oise-MPR interface*,
+section Parity-protected derivative.
+
+Memories and parity groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative holds 36 SRAMs. Every parity bit is even parity, so a group together with its
+parity bit holds an even number of ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 52
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+   * - Brick cache bank
+     - fakeram7_256x34, behind mpr_sram_256x34
+     - 8 a partition
+     - voxels in bits 31:0 as in release 2.0. Bit 32 is the parity of bytes 0 and 1 (bits 15:0),
+       bit 33 the parity of bytes 2 and 3 (bits 31:16).
+   * - Staging buffer
+     - fakeram7_256x256, behind mpr_sram_256x256
+     - 2
+     - one beat, as in release 2.0
+   * - Staging parity
+     - fakeram7_256x32, behind mpr_sram_256x32
+     - 2, one beside each staging SRAM
+     - bit k is the parity of byte k (bits ``8k+7:8k``) of the beat at the same address in the
+       staging SRAM beside it
+
+A bank therefore has 16 parity groups of 16 bits in a partition read (two in each of the eight
+words), and a staging beat has 32 groups of 8 bits. Each staging parity SRAM takes the address, chip
+enable and write enable of the staging SRAM that it shadows, so both are read and written together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Instance
+     - Macro
+   * - ``u_part<k>/u_cache/g_bank[<b>].u_bank/u_macro``, b = 0 to 7, in mprp_top as ``u_part<k>``
+     - fakeram7_256x34
+   * - ``u_staging/g_macro[<m>].u_sram/u_macro``, m = 0 and 1
+     - fakeram7_256x256
+   * - ``u_staging/g_macro[<m>].u_parity/u_macro``, m = 0 and 1
+     - fakeram7_256x32
+
+Parity is generated where the data is written. A bank word's two bits are computed from the fill
+beat's bytes at the bank write. A staging beat's 32 bits are computed from the beat in the head
+register of the write buffer, in the cycle in which the head register writes the staging SRAM.
+
+Bank check
+~~~~~~~~~~
+
+Every bank read of a sample inside the volume is checked, unless its slot holds an error brick
+(below). All 16 groups of the eight words read are checked, also the lanes that the sample does
+not use. The 16 group flags are registered beside the crossbar register, at the end of the SRAM
+read cycle (cycle 5 of the hit pipeline), and reduced to one error in the x-lerp cycle (cycle 6),
+so the error joins its sample one stage on and the hit latency stays 8 cycles.
+
+A bank error has these effects:
+
+- The sample's value, and therefore its pixel, is undefined. Every other pixel is exact.
+- In cycle 7 the tag entry of the sample's slot is invalidated, but only if it is still valid and
+  has not been allocated again since that sample's tag compare, that is if it still holds the brick
+  that the sample read. Tag compares from cycle 8 on see it invalid, so the next sample that needs
+  the brick misses and reads it from the top again.
+- evt_parity is high in cycle 8 for the first error found in the brick (below). That is no later
+  than the res_* beat of the pixel, which leaves after the sample has passed the interpolator,
+  the window and the slab accumulator.
+- The top marks the frame, whose last output beat carries tuser[1].
+
+The use count of a slot falls when the sample's read request reaches the banks, before the check,
+so the slot of a brick whose last reader fails can already have been taken by a miss for another
+brick. The entry is then
+pending for the new brick and is left as it is. A victim must also have a use count of 0 when it is
+invalid, because an entry that an error invalidates can still have readers in flight. An invalid
+entry with readers becomes a victim only after they have all read, so a reused slot never has its
+count lowered by a reader of the brick before.
+
+evt_parity pulses once for each brick in which a bank read finds an error, at the first such read.
+This is once for each entry that a bank error invalidates, and also once for a brick whose entry
+was taken by another brick before its first error was known. Later errors in the same brick, from
+samples that were already past the tag compare or that compared in the cycle of the invalidation,
+give no further pulse, and their pixels are undefined too. Each of the four partitions counts its
+own bricks.
+
+A slot that holds an error brick (a broadcast that carried fill_error on any beat) is not checked,
+because its words may never have been written, and it is neither invalidated nor counted by the
+bank check. Its pixels are undefined in any case (section Read errors).
+
+Staging check
+~~~~~~~~~~~~~
+
+Every staging read of a broadcast is checked, unless the slot already carries an error: an AXI
+error response, a read ended by an interconnect reset, or an earlier staging error. The 32 byte
+flags are registered with the staging output register and reduced before the centre-line register,
+so the error travels with its beat on fill_error and the fill path stays 5 cycles with one spare.
+
+A staging error turns the slot into an error slot, as an AXI error response does:
+
+- The broadcast in flight carries fill_error from the beat that has the error to beat 15.
+- Every later broadcast of the slot carries fill_error on all 16 beats. A partition that asked for
+  the brick after the broadcast in flight was announced is served that way.
+- Each targeted partition takes the broadcast as an error brick, because it carried fill_error on
+  at least one beat, so it pulses evt_error and the frame is marked.
+- The slot is reused by the rules of any staging slot (section Merging and staging), and it is never
+  kept. The error counts for the next frame start as an error response does, so that frame start
+  invalidates every staged brick whatever KEEP holds, and the next request for the brick reads it
+  from DRAM again.
+- err_staging pulses once for the slot, at its first failing beat. The later beats and broadcasts
+  of the slot are not checked.
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+The frame register PARITY_CTRL lets software see each checker fire. It is double buffered like every
+frame register, so it applies to every frame started while it holds a 1, and you write 0 to it after
+the test frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Effect in a frame that sets it
+   * - INJECT_BANK
+     - At its frame start each partition arms the injection. While it is armed, every beat that the
+       partition writes is stored with both parity bits of each of the eight words inverted. It is
+       disarmed when the partition has written a whole brick with no fill_error, so the first such
+       brick fails on every read. An error brick written while armed is stored the same way, but is
+       never checked. Injection fires only in a partition that reads a brick in the frame, and a
+       partition whose samples all lie outside the volume, or a blank frame, gives no evt_parity.
+   * - INJECT_STAGING
+     - The frame start invalidates every staged brick whatever KEEP holds, so that the frame reads
+       its bricks from DRAM. The first read that the miss arbiter allocates after the frame start is
+       staged with every parity bit of its 16 beats inverted, so its first broadcast fails at beat 0.
+       If that read ends with an error response or an interconnect reset, its slot is not checked
+       and err_staging does not pulse. A frame that reads no brick gives no err_staging.
+
+The plane setup passes INJECT_BANK to the partitions in bit 10 of their SLAB register (*Oise-MPR
+interface*, section Configuration). A core reset clears PARITY_CTRL and disarms both injections.
+
+Coverage
+~~~~~~~~
+
+Parity finds every error of one bit, or of any odd number of bits, in one group, and no error of two
+bits in one group. Two single-bit errors in different groups of one word are both found. The bank
+check covers the bank words only, and the staging check covers the staging words from their write
+to their read. Parity does not cover:
+
+- the R data path and the write buffer before the head register, where the parity is generated
+- the fill path's registers and wires, from the staging output register to the bank write, where a
+  changed bit is written into the bank with parity generated from it
+- the tag entries, the use counts and the staging directory
+- the reorder window, the bank schedule, the stepper, the interpolator and the accumulator
+- the configuration and frame registers and the output FIFO
+
+Verification
+~~~~~~~~~~~~
+
+The testbenches of release 2.0 instantiate mpr_part and mpr_top by name. The derivative's design
+lists bind these names to the PARITY 1 engine, and each of their runs passes with PARITY_CTRL at 0
+and no error planted. Errors are planted through PARITY_CTRL and by flipping bits in the SRAM
+simulation models.
+
 Clocks and modes
 ----------------
 
