@@ -14,7 +14,9 @@
     "rtl/part/mpr_slab_accumulator.sv",
     "rtl/part/mpr_part.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/part"
+  ],
   "clocks": [
     {
       "port": "clk",

@@ -29,7 +29,10 @@
     "rtl/top/mpr_output_merge.sv",
     "rtl/top/mpr_top.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/part",
+    "rtl/top"
+  ],
   "clocks": [
     {
       "port": "clk",

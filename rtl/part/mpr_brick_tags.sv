@@ -2,7 +2,9 @@
 
 module mpr_brick_tags
   import mpr_pkg::*;
-(
+#(
+  parameter bit PARITY = 1'b0
+) (
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                scan_en,
@@ -49,7 +51,13 @@ module mpr_brick_tags
   input  logic                                miss_ready,
   output logic [BRICK_W-1:0]                  miss_brick,
 
-  output logic                                idle
+  output logic                                idle,
+
+  input  logic                                check_error,
+  input  logic [SLOT_W-1:0]                   check_slot,
+  input  logic                                check_epoch,
+  output logic [TAG_ENTRIES-1:0]              slot_epoch,
+  output logic                                parity_report
 );
 
   localparam int COUNT_W = 6;
@@ -115,6 +123,7 @@ module mpr_brick_tags
   logic [TAG_ENTRIES-1:0]                 free;
   logic                                   queue_push;
   logic [SLOT_W-1:0]                      queue_slot;
+  logic [TAG_ENTRIES-1:0]                 invalidate_onehot;
 
   // Split brick and offset
   for (genvar axis = 0; axis < 3; axis++) begin : g_split
@@ -270,7 +279,7 @@ module mpr_brick_tags
       slot_valid <= '0;
       slot_pending <= '0;
     end else begin
-      slot_valid <= (slot_valid & ~allocate_onehot) | done_onehot;
+      slot_valid <= (slot_valid & ~allocate_onehot & ~invalidate_onehot) | done_onehot;
       slot_pending <= (slot_pending & ~done_onehot) | allocate_onehot;
     end
   end
@@ -343,6 +352,42 @@ module mpr_brick_tags
         assign older[slot][other] = !pair_older[pair_index(other, slot)];
       end
     end
+  end
+
+  // Drop a brick in which a bank read found a parity error
+  // Each allocation flips the entry's epoch, so an error invalidates the entry only while it still holds the
+  // brick that was read. Its use count fell at the read, and a miss may already have taken the slot. The
+  // error is reported once for each brick, also for one whose slot was taken before its first error came.
+  if (PARITY) begin : g_parity
+    logic [TAG_ENTRIES-1:0]      epoch;
+    logic [TAG_ENTRIES-1:0][1:0] reported;
+    logic [TAG_ENTRIES-1:0]      error_onehot;
+
+    assign error_onehot = {TAG_ENTRIES{check_error}} & (TAG_ENTRIES'(1) << check_slot);
+    assign invalidate_onehot = error_onehot & slot_valid & ~(epoch ^ {TAG_ENTRIES{check_epoch}});
+    assign parity_report = check_error && !reported[check_slot][check_epoch];
+    assign slot_epoch = epoch;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        epoch <= '0;
+        reported <= '0;
+      end else begin
+        epoch <= epoch ^ allocate_onehot;
+        for (int slot = 0; slot < TAG_ENTRIES; slot++) begin
+          if (allocate_onehot[slot]) begin
+            reported[slot][!epoch[slot]] <= 1'b0;
+          end
+          if (error_onehot[slot]) begin
+            reported[slot][check_epoch] <= 1'b1;
+          end
+        end
+      end
+    end
+  end else begin : g_no_parity
+    assign invalidate_onehot = '0;
+    assign parity_report = 1'b0;
+    assign slot_epoch = '0;
   end
 
   // Count outstanding misses from the registered allocation

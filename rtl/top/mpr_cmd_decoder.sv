@@ -1,6 +1,8 @@
 // Command packet decoder
 
-module mpr_cmd_decoder (
+module mpr_cmd_decoder #(
+  parameter bit PARITY = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [63:0] s_cmd_tdata,
@@ -31,6 +33,7 @@ module mpr_cmd_decoder (
   localparam logic [7:0] ADDR_OUT_HEIGHT = 8'h15;
   localparam logic [7:0] ADDR_SLAB = 8'h16;
   localparam logic [7:0] ADDR_STAGING_CTRL = 8'h17;
+  localparam logic [7:0] ADDR_PARITY_CTRL = 8'h18;
 
   typedef enum logic [1:0] {
     STATE_HEADER,
@@ -149,6 +152,8 @@ module mpr_cmd_decoder (
     end else if (write_addr == ADDR_SLAB) begin
       write_value_good = write_data[4:0] >= 5'd1 && write_data[4:0] <= 5'd16;
     end else if (write_addr == ADDR_STAGING_CTRL) begin
+      write_value_good = 1'b1;
+    end else if (PARITY && write_addr == ADDR_PARITY_CTRL) begin
       write_value_good = 1'b1;
     end
   end

@@ -2,7 +2,9 @@
 
 module mpr_fill_bus
   import mpr_pkg::*;
-(
+#(
+  parameter bit PARITY = 1'b0
+) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic [STAGING_SLOTS-1:0]  slot_ready,
@@ -24,7 +26,11 @@ module mpr_fill_bus
   output logic                      fill_valid,
   output logic [3:0]                fill_beat,
   output logic                      fill_error,
-  output logic [FILL_DATA_W-1:0]    fill_data
+  output logic [FILL_DATA_W-1:0]    fill_data,
+  input  logic [FILL_DATA_W/8-1:0]  read_flags,
+  input  logic [STAGING_SLOTS-1:0]  slot_failed,
+  output logic                      staging_error,
+  output logic [STAGING_SLOT_W-1:0] staging_error_slot
 );
 
   // Staging read, staging output register and centre-line register put a beat on the partition pins three cycles
@@ -222,6 +228,42 @@ module mpr_fill_bus
     end
   end
 
+  // Check the staging parity of each beat before the centre-line register
+  // A slot that already carries an error is not checked, because its words may never have been written. The
+  // registered error reaches the slot's state a cycle late, so until then the beats of that slot match it here.
+  logic parity_fill_error;
+
+  if (PARITY) begin : g_check
+    logic [STAGING_SLOT_W-1:0] slot_stage [2];
+    logic                      slot_marked;
+    logic                      beat_found;
+
+    always_ff @(posedge clk) begin
+      slot_stage[0] <= current_slot;
+      slot_stage[1] <= slot_stage[0];
+    end
+
+    assign slot_marked = slot_failed[slot_stage[1]] || (staging_error && staging_error_slot == slot_stage[1]);
+    assign beat_found = beat_valid_stage[1] && !beat_error_stage[1] && !slot_marked && |read_flags;
+    assign parity_fill_error = slot_marked || beat_found;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        staging_error <= 1'b0;
+      end else begin
+        staging_error <= beat_found;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      staging_error_slot <= slot_stage[1];
+    end
+  end else begin : g_no_check
+    assign parity_fill_error = 1'b0;
+    assign staging_error = 1'b0;
+    assign staging_error_slot = '0;
+  end
+
   // centre-line register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,7 +283,7 @@ module mpr_fill_bus
     end
     if (beat_valid_stage[1]) begin
       fill_beat <= beat_number_stage[1];
-      fill_error <= beat_error_stage[1];
+      fill_error <= beat_error_stage[1] || parity_fill_error;
       fill_data <= read_data;
     end
   end

@@ -2,7 +2,9 @@
 
 module mpr_miss_arbiter
   import mpr_pkg::*;
-(
+#(
+  parameter bit PARITY = 1'b0
+) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic [PARTITIONS-1:0]     miss_valid,
@@ -27,7 +29,13 @@ module mpr_miss_arbiter
   output logic [BRICK_W-1:0]        take_brick,
   output logic                      take_error,
   input  logic                      done_valid,
-  input  logic [PARTITIONS-1:0]     done_mask
+  input  logic [PARTITIONS-1:0]     done_mask,
+  input  logic                      staging_error,
+  input  logic [STAGING_SLOT_W-1:0] staging_error_slot,
+  output logic [STAGING_SLOTS-1:0]  slot_failed,
+  input  logic                      inject_start,
+  output logic                      inject_valid,
+  output logic [STAGING_SLOT_W-1:0] inject_slot
 );
 
   localparam int PORT_W = $clog2(PARTITIONS);
@@ -317,6 +325,8 @@ module mpr_miss_arbiter
           slot_error[slot] <= 1'b1;
         end else if (read_error && read_error_slot == STAGING_SLOT_W'(slot)) begin
           slot_error[slot] <= 1'b1;
+        end else if (staging_error && staging_error_slot == STAGING_SLOT_W'(slot)) begin
+          slot_error[slot] <= 1'b1;
         end
 
         if (chosen) begin
@@ -329,6 +339,38 @@ module mpr_miss_arbiter
       end
     end
   end
+
+  // Pick the brick that staging stores with inverted parity
+  // The first read allocated after a frame start with INJECT_STAGING is marked until its slot is allocated again.
+  if (PARITY) begin : g_inject
+    logic inject_waiting;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        inject_waiting <= 1'b0;
+        inject_valid <= 1'b0;
+      end else if (inject_start) begin
+        inject_waiting <= 1'b1;
+        inject_valid <= 1'b0;
+      end else if (allocate && inject_waiting) begin
+        inject_waiting <= 1'b0;
+        inject_valid <= 1'b1;
+      end else if (allocate && victim == inject_slot) begin
+        inject_valid <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate && inject_waiting) begin
+        inject_slot <= victim;
+      end
+    end
+  end else begin : g_no_inject
+    assign inject_valid = 1'b0;
+    assign inject_slot = '0;
+  end
+
+  assign slot_failed = slot_error;
 
   // broadcast read-out
   assign take_mask = slot_pending[take_slot];

@@ -2,7 +2,9 @@
 
 module mpr_plane_setup
   import mpr_pkg::*;
-(
+#(
+  parameter bit PARITY = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        reg_wr_valid,
@@ -24,7 +26,9 @@ module mpr_plane_setup
   output logic        frame_start,
   output logic [7:0]  frame_beats_per_row,
   output logic [10:0] frame_rows,
-  output logic        plane_error
+  output logic        plane_error,
+  input  logic        staging_error,
+  output logic        inject_start
 );
 
   localparam logic [7:0] ADDR_VOL_BASE_LO = 8'h00;
@@ -38,6 +42,7 @@ module mpr_plane_setup
   localparam logic [7:0] ADDR_OUT_HEIGHT = 8'h15;
   localparam logic [7:0] ADDR_SLAB = 8'h16;
   localparam logic [7:0] ADDR_STAGING_CTRL = 8'h17;
+  localparam logic [7:0] ADDR_PARITY_CTRL = 8'h18;
 
   localparam int EXTENT_W = 42;
   localparam int PRODUCT_W = 40;
@@ -73,6 +78,8 @@ module mpr_plane_setup
   logic [10:0]        height;
   logic [4:0]         depth;
   logic               mode;
+  logic               inject_bank;
+  logic               inject_staging;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -326,7 +333,7 @@ module mpr_plane_setup
       CFG_DIM_X, CFG_DIM_Y, CFG_DIM_Z: cfg_value = 32'(select_dim(dim, cfg_axis));
       CFG_GROUPS: cfg_value = 32'(width[10:5]);
       CFG_ROWS: cfg_value = 32'(height);
-      CFG_SLAB: cfg_value = {22'd0, reject, mode, 3'd0, depth};
+      CFG_SLAB: cfg_value = {21'd0, inject_bank, reject, mode, 3'd0, depth};
       default: cfg_value = '0;
     endcase
   end
@@ -382,12 +389,38 @@ module mpr_plane_setup
   always_ff @(posedge clk) begin
     if (slots_decided) begin
       read_error_seen <= 1'b0;
-    end else if (read_error || fetch_abort) begin
+    end else if (read_error || fetch_abort || staging_error) begin
       read_error_seen <= 1'b1;
     end
   end
 
-  assign slots_kept = keep && !volume_written && !read_error_seen;
+  assign slots_kept = keep && !volume_written && !read_error_seen && !inject_staging;
+
+  // Hold PARITY_CTRL
+  // A frame with INJECT_STAGING drops the staged bricks, so that it reads a brick to inject into.
+  if (PARITY) begin : g_parity_ctrl
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        inject_bank <= 1'b0;
+        inject_staging <= 1'b0;
+      end else if (reg_wr_valid && reg_wr_addr == ADDR_PARITY_CTRL) begin
+        inject_bank <= reg_wr_data[0];
+        inject_staging <= reg_wr_data[1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        inject_start <= 1'b0;
+      end else begin
+        inject_start <= slots_decided && inject_staging;
+      end
+    end
+  end else begin : g_no_parity_ctrl
+    assign inject_bank = 1'b0;
+    assign inject_staging = 1'b0;
+    assign inject_start = 1'b0;
+  end
 
   // Pulse the frame start
   always_ff @(posedge clk) begin

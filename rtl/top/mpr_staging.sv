@@ -2,7 +2,9 @@
 
 module mpr_staging
   import mpr_pkg::*;
-(
+#(
+  parameter bit PARITY = 1'b0
+) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
@@ -17,7 +19,10 @@ module mpr_staging
   input  logic [AXI_DATA_W-1:0]     beat_data,
   output logic [1:0]                buffer_space_next,
   output logic [1:0]                written_valid,
-  output logic [STAGING_SLOT_W-1:0] written_slot [2]
+  output logic [STAGING_SLOT_W-1:0] written_slot [2],
+  input  logic                      inject_valid,
+  input  logic [STAGING_SLOT_W-1:0] inject_slot,
+  output logic [AXI_DATA_W/8-1:0]   read_flags
 );
 
   localparam int MACROS = 2;
@@ -57,6 +62,9 @@ module mpr_staging
   logic [MACROS-1:0]     into_pool;
   logic [MACROS-1:0]     from_pool;
   logic                  push;
+  logic                  incoming_inject;
+  logic [POOL_ENTRIES-1:0] entry_inject;
+  logic [MACROS-1:0]     head_inject;
 
   // Take a beat into a free pool entry, or straight into the head register of an empty queue.
   assign beat_ready = entry_free != '0 || head_open[incoming_macro];
@@ -88,6 +96,17 @@ module mpr_staging
     logic [AXI_DATA_W-1:0] head_data_q;
 
     assign head_valid[macro] = head_valid_q;
+
+    // Carry the injection mark with the beat
+    if (PARITY) begin : g_inject
+      always_ff @(posedge clk) begin
+        if (head_free) begin
+          head_inject[macro] <= from_pool[macro] ? entry_inject[queue_index[0]] : incoming_inject;
+        end
+      end
+    end else begin : g_no_inject
+      assign head_inject[macro] = 1'b0;
+    end
     assign head_word[macro] = head_word_q;
     assign head_data[macro] = head_data_q;
 
@@ -147,6 +166,22 @@ module mpr_staging
     end
   end
 
+  // Mark the beats of the brick chosen for parity injection
+  if (PARITY) begin : g_inject
+    assign incoming_inject = inject_valid && beat_slot == inject_slot;
+
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < POOL_ENTRIES; entry++) begin
+        if (beat_valid && entry_chosen[entry]) begin
+          entry_inject[entry] <= incoming_inject;
+        end
+      end
+    end
+  end else begin : g_no_inject
+    assign incoming_inject = 1'b0;
+    assign entry_inject = '0;
+  end
+
   // Count the free entries after this edge, up to two, so that the reader can drive m_axi_rready from a register.
   logic [COUNT_W-1:0] pool_used_next;
   logic [COUNT_W-1:0] pool_free_next;
@@ -169,6 +204,7 @@ module mpr_staging
   logic [MACROS-1:0]      macro_read;
   logic [MACROS-1:0]      macro_write;
   logic [FILL_DATA_W-1:0] macro_data [MACROS];
+  logic [AXI_DATA_W/8-1:0] macro_parity [MACROS];
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     assign macro_read[macro] = macro_busy[macro];
@@ -183,6 +219,27 @@ module mpr_staging
       .write_data(head_data[macro]),
       .read_data(macro_data[macro])
     );
+
+    // Store the even parity of each byte beside the beat, inverted for an injected brick
+    if (PARITY) begin : g_parity
+      logic [AXI_DATA_W/8-1:0] write_parity;
+
+      for (genvar index = 0; index < AXI_DATA_W / 8; index++) begin : g_byte
+        assign write_parity[index] = ^head_data[macro][8 * index +: 8] ^ head_inject[macro];
+      end
+
+      mpr_sram_256x32 u_parity (
+        .clk(clk),
+        .scan_en(scan_en),
+        .read_en(macro_read[macro]),
+        .write_en(macro_write[macro]),
+        .addr(macro_read[macro] ? read_word : head_word[macro]),
+        .write_data(write_parity),
+        .read_data(macro_parity[macro])
+      );
+    end else begin : g_no_parity
+      assign macro_parity[macro] = '0;
+    end
   end
 
   // staging output register
@@ -195,6 +252,19 @@ module mpr_staging
     if (read_valid_q) begin
       read_data <= macro_data[read_macro_q];
     end
+  end
+
+  // Flag each byte whose bits and parity bit hold an odd number of ones, beside the output register
+  if (PARITY) begin : g_flags
+    always_ff @(posedge clk) begin
+      if (read_valid_q) begin
+        for (int index = 0; index < AXI_DATA_W / 8; index++) begin
+          read_flags[index] <= ^{macro_parity[read_macro_q][index], macro_data[read_macro_q][8 * index +: 8]};
+        end
+      end
+    end
+  end else begin : g_no_flags
+    assign read_flags = '0;
   end
 
   // report each macro's write a cycle later
