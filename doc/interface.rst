@@ -1076,7 +1076,8 @@ Errors
      - Outcome at the ports
    * - A bank read of a sample inside the volume finds a parity error
      - The sample's pixel is undefined. If this is the first error found in the brick, evt_parity of
-       that partition is high 3 cycles after the bank read and before the res_* beat of the pixel,
+       that partition is high 3 cycles after the cycle in which the bank SRAMs drive the failing word
+       on their outputs, and before the res_* beat of the pixel,
        and err_bank[k] follows one cycle later. The entry is invalidated if it still holds the brick,
        so the brick is fetched again on its next use. The frame's last beat carries tuser[1].
    * - A staging read for a broadcast finds a parity error, and the slot carries no error yet

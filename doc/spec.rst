@@ -127,7 +127,7 @@ asynchronous FIFO to the pixel clock. It paces the partitions with res_ready (se
      - average or maximum over the slab
 
 The SRAMs, clock gates, clock multiplexers and synchronizers are used only through their wrappers
-(mpr_sram_256x32, mpr_sram_256x256, mpr_clock_gate, mpr_clock_mux, mpr_sync and mpr_reset_sync).
+(mpr_sram_256x32, mpr_sram_256x34 in the parity-protected derivative, mpr_sram_256x256, mpr_clock_gate, mpr_clock_mux, mpr_sync and mpr_reset_sync).
 
 Number formats and sampling
 ---------------------------
@@ -734,7 +734,7 @@ enable and write enable of the staging SRAM that it shadows, so both are read an
      - fakeram7_256x34
    * - ``u_staging/g_macro[<m>].u_sram/u_macro``, m = 0 and 1
      - fakeram7_256x256
-   * - ``u_staging/g_macro[<m>].u_parity/u_macro``, m = 0 and 1
+   * - ``u_staging/g_macro[<m>].g_parity.u_parity/u_macro``, m = 0 and 1
      - fakeram7_256x32
 
 Parity is generated where the data is written. A bank word's two bits are computed from the fill
