@@ -12,6 +12,7 @@ include flow/views.mk
 include model/model.mk
 include tools/sim.mk
 include tools/netlist_sim.mk
+include tools/base_equivalence.mk
 include scripts/checks.mk
 include scripts/clock_leaves.mk
 include scripts/coupling.mk
@@ -48,6 +49,9 @@ help:
 	@echo "make model           protocol models (outside CI)"
 	@echo "make model-case      altered copies of the staging keep model that the checker must refuse"
 	@echo "make signoff         both levels to GDS, their sign-off runs and the project's own checks"
+	@echo "make base-equivalence"
+	@echo "                     base levels of this RTL proved equal to release 2.0's, each synthesized from"
+	@echo "                     both RTLs (base-equivalence-case: a planted difference that the proof must find)"
 	@echo "make cts-top, route-top, eco-top, final-top   the top back end by stage"
 	@echo "make flat-timing     flat timing of both final levels in every mode and corner, and the setup margin"
 	@echo "                     at SS apart from the lockups, flat and with the partition view"
