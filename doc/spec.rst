@@ -691,6 +691,9 @@ synthesized netlists are proved equal to release 2.0's.
 The ports, the register and the outcomes seen at the ports are given in *Oise-MPR interface*,
 section Parity-protected derivative.
 
+Synthesis at 0.830 ns gives 20,150 cells for mprp_part against 19,473 for mpr_part, and 28,228 of the
+top's own cells for mprp_top against 26,586 for mpr_top, before placement and its buffers.
+
 Memories and parity groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
