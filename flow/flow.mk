@@ -19,6 +19,9 @@ content-key = $(shell { cat $(sort $(1)) /dev/null; printf '%s' '$(strip $(2))';
 
 design-files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 
+# design-includes: the bodies that the RTL includes, which key synthesis as its files do
+design-includes = $(shell python3 -c 'import json, glob; print(" ".join(sorted(name for folder in json.load(open("$(1)"))["inc"] for name in glob.glob(folder + "/*.svh"))))')
+
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -92,7 +95,7 @@ PART_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 PART_MODES = func shift capture
 
 # Partition stage folders
-PART_SYNTH_KEY := $(call content-key,$(PART_FILES) $(PART_SDC_FILES) tools/synth.tcl tools/tools.mk,\
+PART_SYNTH_KEY := $(call content-key,$(PART_FILES) $(call design-includes,$(PART_DESIGN)) $(PART_SDC_FILES) tools/synth.tcl tools/tools.mk,\
   $(PART_FILES) $(PART_PARAMETERS) $(SYNTH_DONT_USE))
 PART_SYNTH_DIR := $(BUILD)/$(PART_LEVEL)/synth/$(PART_SYNTH_KEY)
 PART_NETLIST := $(PART_SYNTH_DIR)/mpr_part.v
@@ -250,7 +253,7 @@ TOP_DESIGN = designs/$(TOP_LEVEL).json
 TOP_FILES ?= $(call design-files,$(TOP_DESIGN))
 TOP_SDC = constraints/mpr_top/func.sdc
 TOP_SDC_FILES = constraints/grades.sdc constraints/boundary.sdc constraints/derates.sdc $(wildcard constraints/mpr_top/*.sdc)
-TOP_SYNTH_KEY := $(call content-key,$(TOP_FILES) $(TOP_SDC_FILES) tools/synth.tcl tools/tools.mk,\
+TOP_SYNTH_KEY := $(call content-key,$(TOP_FILES) $(call design-includes,$(TOP_DESIGN)) $(TOP_SDC_FILES) tools/synth.tcl tools/tools.mk,\
   $(TOP_FILES) $(SYNTH_DONT_USE))
 TOP_SYNTH_DIR := $(BUILD)/$(TOP_LEVEL)/synth/$(TOP_SYNTH_KEY)
 TOP_NETLIST := $(TOP_SYNTH_DIR)/mpr_top.v
