@@ -46,7 +46,7 @@ help:
 	@echo "make views-part      partition LEF and Liberty for each corner"
 	@echo "make views           hand-off views of both levels in build/views"
 	@echo "make model           protocol models (outside CI)"
-	@echo "make model-case      altered copies of the staging keep model that the checker must refuse"
+	@echo "make model-case      altered copies of the protocol models that the checker must refuse"
 	@echo "make signoff         both levels to GDS, their sign-off runs and the project's own checks"
 	@echo "make cts-top, route-top, eco-top, final-top   the top back end by stage"
 	@echo "make flat-timing     flat timing of both final levels in every mode and corner, and the setup margin"

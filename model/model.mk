@@ -40,23 +40,26 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.bin
 	@touch $@
 	@echo "model: $* passed"
 
-# Altered copies of the staging keep model. The checker must refuse each of them with the error on
-# the case's Expected line.
+# Altered copies of the protocol models. Each case patches one model file, named on its +++ line,
+# and the checker must refuse it with the error on the case's Expected line.
 MODEL_CASES := $(basename $(notdir $(wildcard tests/cases/model/*.patch)))
 
 .PHONY: model-case
 model-case: $(MODEL_CASES:%=$(MODEL_BUILD)/case/%.refused)
 	@echo "model-case: every altered model was refused"
 
-$(MODEL_BUILD)/case/%.refused: tests/cases/model/%.patch $(MODEL_SOURCE)/mpr_staging_keep.m
+$(MODEL_BUILD)/case/%.refused: tests/cases/model/%.patch $(wildcard $(MODEL_SOURCE)/*.m)
 	@rm -rf $(MODEL_BUILD)/case/$* $@
-	@mkdir -p $(MODEL_BUILD)/case/$*/model/murphi
+	@mkdir -p $(MODEL_BUILD)/case/$*/model
 	@command -v $(RUMUR) > /dev/null || { echo "model-case: $(RUMUR) not found"; exit 1; }
-	@echo "model-case: altering the staging keep model as $*"
-	@cp $(MODEL_SOURCE)/mpr_staging_keep.m $(MODEL_BUILD)/case/$*/model/murphi/
-	@patch -s -p1 -d $(MODEL_BUILD)/case/$* < $< || { echo "model-case: $* does not apply"; exit 1; }
+	@cp -r $(MODEL_SOURCE) $(MODEL_BUILD)/case/$*/model/
+	@source="$$(sed -n 's|^+++ b/||p' $< | head -n 1)"; \
+	if [ ! -f "$(MODEL_BUILD)/case/$*/$$source" ]; then echo "model-case: $* names no model file"; exit 1; fi; \
+	echo "model-case: altering $$source as $*"; \
+	patch -s -p1 -d $(MODEL_BUILD)/case/$* < $< || { echo "model-case: $* does not apply"; exit 1; }; \
+	echo "$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $(MODEL_BUILD)/case/$*/checker.c $$source"; \
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $(MODEL_BUILD)/case/$*/checker.c \
-	  $(MODEL_BUILD)/case/$*/model/murphi/mpr_staging_keep.m
+	  $(MODEL_BUILD)/case/$*/$$source || exit 1
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/case/$*/checker.bin $(MODEL_BUILD)/case/$*/checker.c -lpthread
 	@expected="$$(sed -n 's/^Expected: //p' $<)"; \
 	if [ -z "$$expected" ]; then echo "model-case: $* has no Expected line"; exit 1; fi; \
