@@ -2,7 +2,7 @@
 
 MODEL_SOURCE := model/murphi
 MODEL_BUILD ?= build/model
-MODEL_NAMES := mpr_fill_messages mpr_tag_pipeline mpr_staging_keep
+MODEL_NAMES := mpr_fill_messages mpr_tag_pipeline mpr_staging_keep mprp_tag_pipeline
 MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
 RUMUR ?= rumur
