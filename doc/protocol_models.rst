@@ -13,7 +13,10 @@ model follows one partition cycle by cycle from the stepper to the bank read,
 because that pipeline reads the tag state at tag compare and changes it in
 later stages. A third model, the staging keep model of release 1.2, is the
 message model with staged bricks kept across frame starts. It is a file of
-its own, so that the message model stays as release 1.1 checked it.
+its own, so that the message model stays as release 1.1 checked it. The
+parity derivative of release 2.1 (mprp_part) has a pipeline model of its own
+as well, which adds the invalidation of a tag entry by a bank parity error.
+The base pipeline model stays as it is and still checks mpr_part.
 
 Running the models
 ------------------
@@ -53,9 +56,17 @@ checker runs out of time. Logs and counterexample traces are written to
      - 17,699,914
      - 60 s
      - 168 s
+   * - Parity tag pipeline
+     - ``model/murphi/mprp_tag_pipeline.m``
+     - 1,043,760
+     - 2,048,476
+     - 34 s
+     - 167 s
 
 The staging keep row comes from ``make model`` at commit 92501d1, in which the
-message and pipeline models gave the same counts in 106 s and 111 s. The rest
+message and pipeline models gave the same counts in 106 s and 111 s. The
+parity tag pipeline row comes from ``make model MODEL_THREADS=2``, in which
+the base pipeline model gave its count above in 130 s. The rest
 of each run is the liveness proof, which runs on one thread.
 Generating and compiling each checker takes about another minute. A model
 that needs more than five minutes is cut down rather than given more time,
@@ -300,7 +311,7 @@ Model cases
 ~~~~~~~~~~~
 
 ``make model-case`` applies each patch in tests/cases/model/ to a copy of the
-model and requires the checker to refuse it with the error named on the
+model file named on its ``+++`` line and requires the checker to refuse it with the error named on the
 patch's Expected line. Each patch removes one condition of the keep decision.
 At commit 92501d1 each was refused within a second:
 
@@ -495,6 +506,158 @@ again without a free bank cycle, three samples waiting for replay, a hit that
 passes a sample waiting on a miss, and a fill announced while another is on
 the bus.
 
+Parity derivative pipeline model
+--------------------------------
+
+The parity derivative's pipeline model is the pipeline model with the path
+by which a bank parity error invalidates a tag entry. It models one
+partition of mprp_part at clock level, with the timing of the table above,
+and it adds the following:
+
+- A parity error on any bank read of a brick, chosen by the rule as an input
+  of the read's cycle.
+- The registered error, which carries the read's slot and brick and acts on
+  the tag table 3 cycles after the bank read. The group flags are registered
+  with the crossbar register in the cycle after the read, reduced in the
+  x-lerp cycle and registered with its result.
+- The invalidation rule of the specification: the error invalidates its entry
+  only if the entry is still valid and still holds the failing read's brick.
+- The victim rule of the derivative: a victim is any entry that is not
+  pending and has a use count of zero, so an invalid entry with readers in
+  flight is not a victim. This is already the RTL's eligibility, which reads
+  only the count and the pending bit, so the count must not be cleared when
+  an entry is invalidated.
+- Miss requests kept by the slot that sent them until the top announces
+  them, as the miss queue keeps slot numbers and reads the brick from the
+  tag when it sends the request. The announcement is mapped to the pending
+  entry of its brick at the partition's input register.
+
+A slot is free in the cycle after its last bank read, because the count falls
+in the bank cycle. A miss can therefore take the slot of a brick whose last
+reader saw a parity error in any of the 3 cycles from the one after the
+read to the one in which that error acts. This is the case of the design review (P1).
+Note that the base pipeline model keeps a slot read by the bank in the last
+cycle from being a victim, one cycle longer than the RTL does. This model
+follows the RTL.
+
+Properties
+~~~~~~~~~~
+
+The properties of the base pipeline model hold unchanged. The following are
+added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Ownership
+     - A miss that the top has not yet announced keeps its pending entry. A
+       broadcast finds exactly one pending entry of its brick. A miss is never
+       allocated into a slot whose last miss is not yet announced.
+   * - Use counts
+     - Every sample that a slot counts, from tag compare to its bank read,
+       reads the brick that the slot holds. A reused slot's count therefore
+       never holds a reader of the old brick.
+   * - Data
+     - Every bank read returns the brick named at its tag compare, also when
+       the entry was invalidated after that compare.
+   * - Reporting
+     - Every registered error pulses ``evt_parity``, unless it finds its entry
+       already invalid with the same brick, which an earlier error of that
+       brick has reported.
+   * - Progress
+     - From every reachable state the pipeline can drain, so every waiting
+       sample wakes, also after an invalidation.
+
+The covers show these cases: an error that invalidates an entry with
+readers in flight, a bank read of an invalidated entry, a sample that misses
+on an invalidated brick, an error that finds its entry already invalidated,
+an error that finds its slot taken by another miss, and an error that acts
+in the cycle in which the tag stage allocates its entry as the victim.
+
+What the writer had to decide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - The error is judged on the registered tag state. When the tag stage
+       allocates the same entry in that cycle, the allocation wins, and the
+       error clears only the valid bit, never the pending bit.
+     - The entry still holds the failing brick in that cycle, so the error is
+       counted, and the new miss keeps its entry.
+   * - A registered error whose slot a miss has taken since the read pulses
+       ``evt_parity`` without invalidating anything. An error that finds its
+       entry invalid with the same brick does not pulse.
+     - With a pulse only for each entry invalidated, the upset of the P1
+       case is never reported (see the
+       counterexample below). The specification must state this rule.
+       One upset read by two samples pulses twice when the slot is reused
+       between their two errors.
+   * - An invalid entry keeps its brick and its count until its readers have
+       read.
+     - The second error of an entry then finds it invalid with its brick and
+       is not counted again.
+
+What the parity model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model leaves out what the base pipeline model leaves out, error bricks
+included, so the rule that a read of an error brick is neither checked nor
+the cause of an invalidation is not exercised here. The error check only
+compares the slot's brick, and a slot that holds an error brick holds
+another occupancy than any good read still on its way. A copy with error
+bricks (one resident at a time) had 1,570,728 states, and its liveness proof
+had not ended when the run was stopped after six and a half minutes. To stay within five minutes the model is also cut
+down as follows:
+
+- Only one parity error is on its way at a time. A second read can report
+  an error once the first has acted on the tags, so two reads of one entry
+  that fail within 3 cycles of each other are not checked together.
+- ``res_ready`` is held high. Back-pressure only delays retirement, and the
+  base model checks it.
+- The stepper emits a new coordinate only into a free bank cycle. Replayed
+  samples still go into three taken bank cycles. The base model's covers of
+  a new sample sent into a taken bank cycle, of such a sample squashed and of
+  three samples waiting for replay are not reached here.
+- An invalid entry with no reader and no error on its way forgets its brick.
+
+At two tags no train of fills is long enough to keep a reader of an
+invalidated entry from the banks until a reused slot's beat 0, which comes at
+least 8 cycles after the allocation. A reader in flight therefore never
+reads the new brick in this model, even with the victim rule removed. The
+use count property above is checked instead, because in the design a train
+of up to 8 broadcasts can hold a woken sample for 128 cycles.
+
+Model cases
+~~~~~~~~~~~
+
+Three cases of ``make model-case`` alter the parity model. Run with two
+threads, each was refused within a second, after fewer than 40,000 states.
+The count and the trace change from run to run with the order in which the
+threads take states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule changed
+     - Error
+   * - parity_invalidate_any_entry
+     - the error invalidates its slot's entry whatever it now holds
+     - an unannounced miss keeps its pending entry
+   * - parity_victim_with_readers
+     - an invalid entry is a victim whatever its use count
+     - every sample that a slot counts reads the slot's brick
+   * - parity_event_on_invalidation_only
+     - ``evt_parity`` pulses only for an entry that the error invalidates
+     - bank parity error never reported
+
+The counterexamples are given below, each with its testbench case.
+
 What the models decided
 -----------------------
 
@@ -607,12 +770,54 @@ for it emits a hit on a valid tag in each of the 8 cycles after the last beat
 of a fill that wakes a waiting sample, with the hit-latency and bank-port
 assertions active. The partition testbench has no such case yet.
 
+**Late invalidation wipes a new slot (P1).** With the rule that invalidates
+the brick's entry whatever it holds, the parity model fails its ownership
+check. Counted from the bank read in cycle r, one trace runs as follows.
+Brick 1 is valid in tag 1 and brick 0 is pending in tag 0. The last sample
+of brick 1 reads tag 1 in cycle r and sees a parity error, so tag 1 is free
+from cycle r + 1. A sample of brick 2 reaches tag compare in cycle r + 3 and
+takes tag 1 as its victim, in the cycle in which the registered error acts.
+The error clears the new pending entry, and the miss for brick 2 has no
+entry left when its broadcast comes. In the RTL that broadcast matches no
+pending slot, and the samples that wait on brick 2 never wake. With the
+specified rule the entry stays pending and the fill completes. The
+testbench case fills all 16 entries so that a miss stalls on use counts,
+lets the last reader of one slot read a brick with a parity error (a
+flipped bit in the bank model, and again with INJECT_BANK), and has the
+stalled miss and a fresh miss take the freed slot in each of the cycles
+r + 1 to r + 3. It checks that no broadcast misses its pending slot, that
+every waiting sample completes, that the frame ends with tuser[1], and that
+``evt_parity`` pulses once.
+
+**Upset not reported (P1).** With the invalidation rule as specified and a
+pulse only for each entry invalidated, the parity model's reporting check
+fails. In one trace the last sample of brick 0 reads tag 0 with a parity
+error in cycle r, a miss for brick 1 takes tag 0 at tag compare in cycle
+r + 2, and the error finds tag 0 pending for brick 1 in cycle r + 3. It
+invalidates nothing, so no pulse would report the upset, although the
+sample's pixel is undefined. The testbench case is the one above, which
+must see exactly one ``evt_parity`` pulse and one err_bank pulse at the top
+for the upset.
+
+**Victim with readers in flight.** With an invalid entry taken as a victim
+whatever its count, the parity model's use count check fails. In one trace
+brick 1 completes in tag 0 with one sample waiting on it, which books its
+bank cycle, and a hit on brick 1 reads tag 0 with a parity error in cycle r.
+The error invalidates tag 0 in cycle r + 3 while the woken sample has still
+to read. In cycle r + 4 a miss for brick 2 takes tag 0, and the woken sample
+is counted by a slot that now holds brick 2. Behind a train of fills that
+sample would read brick 2's voxels. The testbench case plants an error in a
+brick while a sample of it waits behind 8 back-to-back broadcasts, stalls a
+miss for a victim as above, and checks each pixel of the waiting sample
+against the reference model's brick, with the RTL's release assertion
+active.
+
 Rules the models show necessary
 -------------------------------
 
 Each rule below was removed from a copy of a model, and the checker then
-failed as shown. The models as they stand pass. The staging keep rows are the
-cases of ``make model-case``.
+failed as shown. The models as they stand pass. The staging keep and parity
+rows are the cases of ``make model-case``.
 
 .. list-table::
    :header-rows: 1
@@ -680,6 +885,16 @@ cases of ``make model-case``.
    * - The interconnect reset sets the read-error flag
      - Staging keep
      - A kept slot holds an error brick
+   * - A parity error invalidates only an entry that is still valid with its
+       brick
+     - Parity pipeline
+     - An unannounced miss loses its pending entry
+   * - A victim has a use count of zero even when it is invalid
+     - Parity pipeline
+     - A slot counts a reader of another brick
+   * - An error whose slot was taken since the read pulses ``evt_parity``
+     - Parity pipeline
+     - A bank parity error is never reported
 
 What was not checked
 --------------------

@@ -180,7 +180,7 @@ listed in tools/README.rst.
 | Python 3.11 with numpy, scipy and matplotlib (requirements.txt) | `make ir-located`, `make ir-maps` |
 | GNU make, sha256sum, timeout | every target |
 | ImageMagick | `make pictures` only |
-| rumur | `make model` only |
+| rumur (Debian package `rumur`) | `make model` and `make model-case` only |
 | ngspice with its OSDI loader, and the ASAP7 kit's models and cell netlists in `$PDK_ROOT` | `make noise-margins` only |
 
 Install the Python packages with `python3 -m pip install -r requirements.txt`. `make ci` and
