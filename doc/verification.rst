@@ -140,6 +140,37 @@ and checks at every cycle:
        first cycle after it and relies on the registers that the reset cleared.
      - partition reset
 
+Wake-up train
+~~~~~~~~~~~~~
+
+tests/benches/mpr_part_wake_tb.sv is a second partition testbench, run by the sign-off command as an
+extra testbench of the partition's configuration. It drives mpr_part through its ports with a fill
+responder of its own that takes every miss at once and answers it after a fixed latency, and it checks
+every pixel against the reference model. Its one run, wake_train, times the stepper against a
+train of woken reads.
+
+In each of its two frames the first 40 samples lie in brick 0 and sample 40 in brick 1. The miss for
+brick 0 is answered after 80 cycles, so all 40 samples wait in the window and the stepper has no
+credit for sample 40. After beat 15 of the broadcast the 40 woken samples take 40 bank cycles, and
+the stepper emits a coordinate only into a free bank cycle (*Oise-MPR specification*, section Bank
+cycles and replay), so the miss for brick 1 cannot reach the pins less than 40 cycles after that
+beat. The run fails when it does. The frames use slab depths 8 and 5, the second with the window
+filled by a whole row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Design
+     - Depth 8
+     - Depth 5
+   * - rtl as it stands
+     - 49 cycles, passes
+     - 49 cycles, passes
+   * - hit_busy held at 1 (mutant 90)
+     - 20 cycles, fails
+     - 20 cycles, fails
+
 Top runs
 ~~~~~~~~
 
@@ -311,7 +342,7 @@ draws mutants of the RTL that the runs must catch. No coverage exclusion is used
      - 100% (736 of 736)
      - 100% (284 of 284)
      - 28 of 30
-     - 19 of 20
+     - 20 of 20
    * - top
      - 99.1% (1572 of 1586)
      - 98.1% (670 of 683)
@@ -369,6 +400,31 @@ free slots first and then staged bricks in turn from the last one replaced, but 
 which cycle the choice is made. The mutant changes ARID and which staged brick stays available, so
 a test could tell it apart only by checking a choice that the specification leaves free. It stays
 a survivor until the specification fixes that cycle or states that the order is free.
+
+The partition's control figure was 19 of 20 until the wake_train run of the wake-up train
+testbench (section Wake-up train) caught the mutant that holds hit_busy of rtl/part/mpr_bank_schedule.sv,
+line 48, at 1. That mutant lets the stepper emit into a bank cycle that only a woken read holds, and
+the locked runs do not time the emissions. Two partition mutants survive, and neither changes a port
+under any legal input.
+
+- rtl/part/mpr_reorder_window.sv, line 211, the group-end flag of window entry 0 held at 0. A group
+  holds 8 pixels of S samples each and a frame holds whole groups, so the last sample of every group
+  has an index of 7 mod 8 within its frame. Every sample of a frame enters the window once, in order,
+  and the window's 40 entries are filled in turn from entry 0 after every reset. Because 40 is a
+  multiple of 8 and cfg_start may come only while the partition is idle (*Oise-MPR interface*, section
+  Configuration), each frame starts at an entry that is a multiple of 8 and the last sample of a group
+  always lands in an entry numbered 7 mod 8. Entry 0 never holds a group end, or a frame end. A window
+  depth that is not a multiple of 8 would break this argument.
+- rtl/common/mpr_clock_gate.sv, line 10, the clock of window entry 13's clock gate inverted. The gate
+  then latches its enable in the high phase of clk, and the entry's payload flops load the insert bus
+  at the falling edge in the middle of the insert cycle instead of at the rising edge that ends it.
+  The insert bus comes from registers of the tag stage and does not change between those two edges,
+  so the entry holds the same payload from the next rising edge on. Only a read of the entry at the
+  edge that ends its insert cycle could tell the two apart, and none is made there. A wake-up compare
+  reads an entry only while it waits, a woken read only after its wake-up and retirement only when its
+  result is in, and each needs an entry that was busy before that cycle, which an entry being
+  inserted is not (the window's assertion checks it). The mutant changes when the payload loads, a
+  matter of timing that no zero-delay simulation can show.
 
 Every run of the top also passes from a start with every register and memory at 1, which the
 mutants check uses when the runs allow it and which shows a register that a reset does not clear.

@@ -10,6 +10,15 @@ gds = "build/mpr_part_1200/final/mpr_part.gds"
 [[macro]]
 name = "fakeram7_256x32"
 
+# Wake-up train
+# The woken reads of a full window must keep the stepper out of their bank cycles, which the locked
+# testbench never measures.
+[[extra_bench]]
+top = "mpr_part_wake_tb"
+files = ["model/mpr_ref_pkg.sv", "tests/benches/mpr_part_wake_tb.sv"]
+plusargs = ["+test=wake_train"]
+timescale = "1ns/1ps"
+
 # Modes
 [[mode]]
 name = "func"

@@ -149,8 +149,9 @@ Listed, not sign-off misses:
 - One top mutant (96) survives: it changes only which staging slot becomes a victim in a cycle that the
   specification leaves free. Four more survive at the top, for the reasons that the verification plan
   gives. Two survive at the partition (an entry flag of the reorder window stuck at 0, and an entry
-  clock gate's clock inverted), as in release 1.x; the verification plan gives no reason for them and
-  no test was added for them in this release.
+  clock gate's clock inverted), and the verification plan shows that neither changes a port under
+  any legal input. A third, which let the stepper emit into a bank cycle held by a woken read, is
+  caught by the wake-up train testbench (tests/benches/mpr_part_wake_tb.sv).
 - The partition testbench was not run through the trace comparison of both simulators, and the
   Verilator build of the top testbench for that comparison takes 71 to 75 minutes, most of `make ci`'s
   88 minutes in the landing run.
