@@ -523,8 +523,77 @@ package mpr_ref_pkg;
   endfunction
 
   // staging across frame starts
-  function automatic bit staging_kept(bit keep, bit volume_written, bit read_error_seen);
-    return keep && !volume_written && !read_error_seen;
+  // In the parity-protected engine a frame with INJECT_STAGING keeps nothing, and a staging parity
+  // error counts as a read error.
+  function automatic bit staging_kept(bit keep, bit volume_written, bit read_error_seen,
+                                      bit inject_staging = 1'b0);
+    return keep && !volume_written && !read_error_seen && !inject_staging;
+  endfunction
+
+  // parity-protected engine: register fields
+  localparam logic [7:0] PARITY_CTRL_ADDRESS = 8'h18;
+  localparam int INJECT_BANK_FIELD = 0;
+  localparam int INJECT_STAGING_FIELD = 1;
+  localparam int SLAB_INJECT_BANK_FIELD = 10;
+
+  // Lane j of bank p holds byte 16*pz + 8*py + px + 2*j of a fill beat
+  function automatic logic [31:0] bank_data_word(logic [255:0] beat, int bank);
+    logic [31:0] word;
+    int base;
+    base = 16 * ((bank >> 2) & 1) + 8 * ((bank >> 1) & 1) + (bank & 1);
+    for (int lane = 0; lane < 4; lane++) begin
+      word[8*lane +: 8] = beat[8*(base + 2*lane) +: 8];
+    end
+    return word;
+  endfunction
+
+  // Even parity of bytes 0 and 1 in bit 0, of bytes 2 and 3 in bit 1
+  function automatic logic [1:0] bank_parity(logic [31:0] word);
+    return {^word[31:16], ^word[15:0]};
+  endfunction
+
+  // A bank word as stored, with both parity bits inverted under INJECT_BANK
+  function automatic logic [33:0] bank_word(logic [255:0] beat, int bank, bit inject);
+    logic [31:0] data;
+    data = bank_data_word(beat, bank);
+    return {bank_parity(data) ^ {2{inject}}, data};
+  endfunction
+
+  // Even parity of byte k of a staging beat in bit k
+  function automatic logic [31:0] beat_parity(logic [255:0] beat);
+    logic [31:0] parity;
+    for (int index = 0; index < 32; index++) begin
+      parity[index] = ^beat[8*index +: 8];
+    end
+    return parity;
+  endfunction
+
+  // The checks: a group fails when it holds an odd number of ones with its parity bit
+  function automatic bit bank_word_fails(logic [33:0] word);
+    return (^{word[32], word[15:0]}) || (^{word[33], word[31:16]});
+  endfunction
+
+  function automatic bit staging_beat_fails(logic [255:0] beat, logic [31:0] parity);
+    return beat_parity(beat) != parity;
+  endfunction
+
+  // An upset is found when it flips an odd number of bits in some group
+  function automatic bit bank_upset_found(logic [33:0] flips);
+    return bank_word_fails(flips);
+  endfunction
+
+  function automatic bit staging_upset_found(logic [255:0] data_flips, logic [31:0] parity_flips);
+    return staging_beat_fails(data_flips, parity_flips);
+  endfunction
+
+  // Beats that carry fill_error in a broadcast of a slot whose check first fails at beat first.
+  // The broadcast in flight carries it from that beat on, and every later one on all 16 beats.
+  function automatic logic [15:0] staging_error_beats(int first, bit later);
+    logic [15:0] beats;
+    for (int beat = 0; beat < 16; beat++) begin
+      beats[beat] = later || beat >= first;
+    end
+    return beats;
   endfunction
 
   // Give the bricks that a frame reads from the bricks staged at its start, and leave in staged those
