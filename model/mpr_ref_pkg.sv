@@ -586,6 +586,62 @@ package mpr_ref_pkg;
     return staging_beat_fails(data_flips, parity_flips);
   endfunction
 
+  // The local voxel that lane j of bank p holds at a beat, and that byte k of a staging beat holds
+  function automatic void bank_voxel(int bank, int beat, int lane, output int local_x, output int local_y,
+                                     output int local_z);
+    local_x = 2 * lane + (bank & 1);
+    local_y = 2 * (beat & 3) + ((bank >> 1) & 1);
+    local_z = 2 * (beat >> 2) + ((bank >> 2) & 1);
+  endfunction
+
+  function automatic void beat_voxel(int beat, int position, output int local_x, output int local_y,
+                                     output int local_z);
+    local_x = position & 7;
+    local_y = 2 * (beat & 3) + ((position >> 3) & 1);
+    local_z = 2 * (beat >> 2) + ((position >> 4) & 1);
+  endfunction
+
+  // A pixel as computed from a copy of brick tag whose local voxel (local_x, local_y, local_z) has
+  // changed by flips. Samples in other bricks read their own copies, so only samples of that brick
+  // see the change. This is the outcome of an upset that the parity checks do not find.
+  function automatic logic [7:0] upset_pixel(frame_t frame, int row, int column, logic [23:0] tag,
+                                             int local_x, int local_y, int local_z, logic [7:0] flips);
+    int depth;
+    int sum;
+    longint x;
+    longint y;
+    longint z;
+    logic [63:0] corners;
+    logic [7:0] sample;
+    logic [7:0] largest;
+    depth = int'(frame.depth);
+    sum = 0;
+    largest = 8'd0;
+    for (int index = 0; index < depth; index++) begin
+      x = frame_x(frame, row, column, index);
+      y = frame_y(frame, row, column, index);
+      z = frame_z(frame, row, column, index);
+      if (frame.blank || !point_inside(x, y, z, frame)) begin
+        sample = 8'd0;
+      end else begin
+        corners = arithmetic::corner_voxels(frame, voxel_index(x), voxel_index(y), voxel_index(z));
+        if (point_brick(x, y, z) == tag) begin
+          for (int k = 0; k < 8; k++) begin
+            if (voxel_index(x) + (k & 1) == 7 * int'(tag[7:0]) + local_x
+                && voxel_index(y) + ((k >> 1) & 1) == 7 * int'(tag[15:8]) + local_y
+                && voxel_index(z) + ((k >> 2) & 1) == 7 * int'(tag[23:16]) + local_z) begin
+              corners[8*k +: 8] = corners[8*k +: 8] ^ flips;
+            end
+          end
+        end
+        sample = arithmetic::trilinear(corners, weight(x), weight(y), weight(z));
+      end
+      sum += int'(sample);
+      largest = slab_maximum(largest, sample);
+    end
+    return frame.maximum ? largest : slab_average(sum, depth);
+  endfunction
+
   // Beats that carry fill_error in a broadcast of a slot whose check first fails at beat first.
   // The broadcast in flight carries it from that beat on, and every later one on all 16 beats.
   function automatic logic [15:0] staging_error_beats(int first, bit later);
