@@ -33,6 +33,7 @@
     "top": "mpr_part_tb",
     "files": [
       "model/mpr_ref_pkg.sv",
+      "tests/benches/mprp_part_binding.sv",
       "tb/mpr_fill_source_tb.sv",
       "tb/mpr_part_tb.sv"
     ],

@@ -92,6 +92,7 @@
     "top": "mpr_top_tb",
     "files": [
       "model/mpr_ref_pkg.sv",
+      "tests/benches/mprp_top_binding.sv",
       "tb/mpr_axi_slave_model.sv",
       "tb/mpr_cmd_driver.sv",
       "tb/mpr_out_monitor.sv",

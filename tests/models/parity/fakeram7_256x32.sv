@@ -29,6 +29,7 @@ module fakeram7_256x32 (
     census_paths.push_back(location);
     if (path_has(location, "u_cache") || path_has(location, "g_bank[")) begin
       banks_256x32++;
+      $display("BENCH FAIL: %s is a 256x32 bank, so the base engine is simulated", location);
     end
   end
 
