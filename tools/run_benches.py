@@ -10,9 +10,13 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-MODELS = ["tests/models/ICGx1_ASAP7_75t_R.sv", "tests/models/AO22x2_ASAP7_75t_R.sv", "tests/models/DLLx1_ASAP7_75t_R.sv",
-          "tests/models/INVx1_ASAP7_75t_R.sv", "tests/models/fakeram7_256x32.sv",
-          "tests/models/fakeram7_256x256.sv"]
+CELLS = ["tests/models/ICGx1_ASAP7_75t_R.sv", "tests/models/AO22x2_ASAP7_75t_R.sv", "tests/models/DLLx1_ASAP7_75t_R.sv",
+         "tests/models/INVx1_ASAP7_75t_R.sv"]
+MODELS = CELLS + ["tests/models/fakeram7_256x32.sv", "tests/models/fakeram7_256x256.sv"]
+
+# The parity-protected levels take the SRAM models with the census and the planted upsets
+PARITY_MODELS = CELLS + ["tests/models/parity/mpr_sram_upset_pkg.sv", "tests/models/parity/fakeram7_256x34.sv",
+                         "tests/models/parity/fakeram7_256x32.sv", "tests/models/parity/fakeram7_256x256.sv"]
 
 
 def pending_rows():
@@ -36,7 +40,9 @@ def main():
     out = ROOT / sys.argv[3]
     out.mkdir(parents=True, exist_ok=True)
     bench = design["bench"]
-    files = MODELS + design["files"] + bench["files"]
+    models = PARITY_MODELS if "fakeram7_256x34" in design.get("macros", []) else MODELS
+    files = models + design["files"] + bench["files"]
+    includes = [f"-I{path}" for path in design.get("inc", [])]
     timescale = bench.get("timescale", "1ns/1ps")
     period = design["clocks"][0]["period_ns"]
     known = pending_rows()
@@ -46,7 +52,7 @@ def main():
     for plusargs in bench["plusargs"]:
         name = re.sub(r"[^\w=]+", "_", plusargs.replace("+", "")).strip("_")
         log = out / f"{name}.log"
-        command = ["poppy", "sim", "--timescale", timescale, "--top", bench["top"], "--seed", "1",
+        command = ["poppy", "sim", "--timescale", timescale, "--top", bench["top"], "--seed", "1", *includes,
                    *files, *shlex.split(plusargs), f"+period_ns={period}"]
         print(f"sim-{level}: {plusargs}", flush=True)
         start = time.time()
