@@ -457,8 +457,10 @@ module mprp_part_error_tb;
     expect_pixels(part, injected_valid);
     start_frame(next, part, inject);
     finish_frame(30000);
-    $display("%s: %0d pixels, %0d evt_parity, %0d evt_error, %0d upsets planted, %0d broadcasts", label,
-             pixel_index, frame_parity, frame_error, fired.size() - fired_before, broadcasts);
+    if (label.len() != 0) begin
+      $display("%s: %0d pixels, %0d evt_parity, %0d evt_error, %0d upsets planted, %0d broadcasts", label,
+               pixel_index, frame_parity, frame_error, fired.size() - fired_before, broadcasts);
+    end
     if (parity_count >= 0 && frame_parity != parity_count) begin
       fail($sformatf("%s: %0d evt_parity pulses, expected %0d", label, frame_parity, parity_count));
     end
@@ -547,29 +549,29 @@ module mprp_part_error_tb;
   // Each bank, a data bit and a parity bit, beat 0 and beat 15.
   // Pixel i of row r lies in brick (i, r, 0). Its first sample reads beat 0 of every bank at local
   // (0.5, 0.5, 0.5) and its second beat 15 at local (6.5, 6.5, 6.5). Brick k takes one single-bit upset:
-  // bank k mod 8, a data bit for k below 8 and from 16 to 23 and a parity bit otherwise, beat 0 for k
-  // below 16. The data bits move through the lanes, so unused lanes are checked too.
+  // bank k mod 8, a data bit where k mod 16 is below 8 and a parity bit otherwise, beat 0 where k mod 32
+  // is below 16. The data bits move through the lanes, so unused lanes are checked too. The 48 bricks
+  // take each of the 16 tag entries three times, so that an entry reports a brick again after two
+  // allocations since its last report.
   task automatic run_bank_sweep();
     frame_t next;
-    next = plane(32'h7101, 0.5, 0.5, 0.5, 7.0, 7.0, 6.0, 6.0, 6.0, 32, 4, 2);
+    next = plane(32'h7101, 0.5, 0.5, 0.5, 7.0, 7.0, 6.0, 6.0, 6.0, 32, 6, 2);
     frame = next;
-    for (int k = 0; k < 32; k++) begin
+    for (int k = 0; k < 48; k++) begin
       logic [23:0] brick;
       int bank;
-      int local_x;
-      int local_y;
-      int local_z;
+      int corner;
       logic [33:0] flips;
+      bit data;
       brick = brick_tag(k % 8, k / 8, 0);
       bank = k % 8;
-      local_x = (k < 16 ? 0 : 6) + (bank & 1);
-      local_y = (k < 16 ? 0 : 6) + ((bank >> 1) & 1);
-      local_z = (k < 16 ? 0 : 6) + ((bank >> 2) & 1);
-      flips = (k % 16) < 8 ? 34'(1) << (8 * (k % 4) + k % 8) : 34'(1) << (32 + k % 2);
-      plant_bank($sformatf("bank%0d_%s_beat%0d", bank, (k % 16) < 8 ? "data" : "parity", k < 16 ? 0 : 15), brick,
-                 local_x, local_y, local_z, flips, -1);
+      corner = (k % 32) < 16 ? 0 : 6;
+      data = (k % 16) < 8;
+      flips = data ? 34'(1) << (8 * (k % 4) + k % 8) : 34'(1) << (32 + k % 2);
+      plant_bank($sformatf("bank%0d_%s_beat%0d", bank, data ? "data" : "parity", corner == 0 ? 0 : 15), brick,
+                 corner + (bank & 1), corner + ((bank >> 1) & 1), corner + ((bank >> 2) & 1), flips, -1);
     end
-    run_frame("bank_sweep: 32 upsets", next, 0, 1'b0, 32, 0);
+    run_frame("bank_sweep: 48 upsets", next, 0, 1'b0, 48, 0);
     run_frame("bank_sweep: same plane, no upset", next, 0, 1'b0, 0, 0);
   endtask
 
@@ -607,24 +609,67 @@ module mprp_part_error_tb;
   endtask
 
   // Bank error on the last reader of a slot with a miss waiting for a victim.
-  // Every sample needs its own brick and the broadcasts come back to back from the eighth miss on, so
-  // no woken sample reads until the train ends. Sixteen entries are then pending or valid with one
-  // reader, and the seventeenth miss waits for a victim. The first woken read is the only reader of
-  // the first brick, which fails, frees its slot for the waiting miss and reports its error after.
+  // The two samples of pixel i lie in bricks i + 1 and i, so brick 1 is read by samples 0 and 3 with two
+  // other reads between. The broadcasts come back to back from the eighth miss on, so no woken sample
+  // reads until the train ends. Sixteen entries are then pending or valid with readers, and the next
+  // miss waits for a victim. The first woken read fails on brick 1, the second frees its entry for the
+  // waiting miss, and its own error comes after that allocation and must not be reported again. The
+  // failing brick is the first of its entry after a reset, and after a first frame of 16 bricks the
+  // second, so that both epochs of the entry are met.
   task automatic run_victim_race();
     frame_t next;
-    next = plane(32'h7301, 3.5, 3.5, 3.5, 7.0, 7.0, 0.0, 0.0, 0.0, 128, 2, 1);
+    frame_t warm;
+    next = plane(32'h7301, 10.5, 3.5, 3.5, 7.0, 7.0, -7.0, 0.0, 0.0, 128, 2, 2);
+    warm = plane(32'h7300, 3.5, 3.5, 3.5, 7.0, 7.0, 0.0, 0.0, 0.0, 64, 1, 1);
     latency = 1;
     train_threshold = 8;
-    run_frame("victim_race: INJECT_BANK", next, 0, 1'b1, 1, 0);
+    run_frame("victim_race: INJECT_BANK, first brick of its entry", next, 0, 1'b1, 1, 0);
     check_train();
+    reset_partition(20);
+    train_threshold = 0;
+    latency = 20;
+    run_frame("victim_race: one brick in each entry", warm, 0, 1'b0, 0, 0);
+    latency = 1;
+    train_threshold = 8;
     frame = next;
-    plant_bank("victim_race_flip", brick_tag(0, 0, 0), 4, 4, 4, 34'h0_0001_0000, -1);
-    run_frame("victim_race: planted flip", next, 0, 1'b0, 1, 0);
+    plant_bank("victim_race_flip", brick_tag(1, 0, 0), 4, 4, 4, 34'h0_0001_0000, -1);
+    run_frame("victim_race: planted flip, second brick of its entry", next, 0, 1'b0, 1, 0);
     check_train();
     train_threshold = 0;
     latency = 20;
     run_frame("victim_race: clean frame after", next, 0, 1'b0, 0, 0);
+
+  endtask
+
+  // The same race in each tag entry and in both of its epochs. After a reset, a first frame of n
+  // bricks takes the n least recently used entries, so the failing brick of the race frame lands in the
+  // entry that comes n-th in the order of use, after 0 or 1 earlier allocations.
+  task automatic run_entry_race();
+    frame_t race;
+    frame_t warm;
+    race = plane(32'h7401, 10.5, 3.5, 3.5, 7.0, 7.0, -7.0, 0.0, 0.0, 128, 1, 2);
+    for (int epoch = 1; epoch >= 0; epoch--) begin
+      for (int entry = 0; entry < 16; entry++) begin
+        int bricks;
+        reset_partition(20);
+        latency = 20;
+        train_threshold = 0;
+        bricks = entry + (epoch == 0 ? 16 : 0);
+        while (bricks > 0) begin
+          warm = plane(32'h7402, 3.5, 3.5, 3.5, 7.0, 7.0, 0.0, 0.0, 0.0, 32, 1, 1);
+          warm.dim_x = 11'(bricks >= 8 ? 1024 : 7 * bricks);
+          run_frame("", warm, 0, 1'b0, 0, 0);
+          bricks -= bricks >= 8 ? 8 : bricks;
+        end
+        latency = 1;
+        train_threshold = 8;
+        run_frame($sformatf("entry_race: entry %0d in the order of use, epoch %0d", entry, epoch), race, 0, 1'b1,
+                  1, 0);
+        check_train();
+      end
+    end
+    latency = 20;
+    train_threshold = 0;
   endtask
 
   function automatic void check_train();
@@ -707,6 +752,7 @@ module mprp_part_error_tb;
       "bank_sweep": run_bank_sweep();
       "inject_bank": run_inject_bank();
       "victim_race": run_victim_race();
+      "entry_race": run_entry_race();
       "two_bits": run_two_bits();
       "error_brick": run_error_brick();
       "reset_in_flight": run_reset_in_flight();
