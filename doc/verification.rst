@@ -902,6 +902,226 @@ the bank and staging SRAM clock buffers, design review S4), ``make ir-sum-tree i
 IR sums on the databases after the clock tree) and ``make path-classes`` (the placed levels' setup
 paths by class, a record without a pass bar). Each of the first two refuses its committed bad inputs.
 
+Release 2.1: the parity-protected derivative
+--------------------------------------------
+
+The derivative's levels, mprp_part and mprp_top, run every run of the locked testbenches and two
+error testbenches of their own. The runs use SRAM simulation models that count their instances and
+can flip chosen bits of a stored word, so that an error can be planted without a testbench reaching
+inside the design.
+
+Locked testbenches on the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbenches instantiate mpr_part and mpr_top by name. The bench lists of
+designs/mprp_part.json and designs/mprp_top.json therefore add a bench-side module of that name,
+tests/benches/mprp_part_binding.sv and tests/benches/mprp_top_binding.sv, with the base ports. It
+instantiates mprp_part or mprp_top as ``dut``, because the sign-off command requires the level to stand
+once under that instance name, and the design lists do not name rtl/part/mpr_part.sv or
+rtl/top/mpr_top.sv. Each binding module also fails a run:
+
+- when the SRAM census differs from the derivative's. The census is printed in every run, as
+  ``sram census: 8 fakeram7_256x34, 0 fakeram7_256x32 (0 as banks), 0 fakeram7_256x256`` at the
+  partition and 32, 2 and 2 at the top, where the two 256x32 macros are the staging parity SRAMs.
+- on any pulse of evt_parity, err_bank or err_staging, and on an unknown value of them after the first
+  reset, since these runs plant no error.
+
+The 256x32 model also fails a run in which it stands in a brick cache, which catches the base engine
+elaborated in place of the derivative whether or not a binding module is present. The case
+tests/cases/parity_binding/base_engine.toml runs the base partition's workload under the derivative's
+SRAM models, and the run must fail::
+
+  signoff run tests/cases/parity_binding/base_engine.toml --only bench --out build/signoff/binding-case
+  fail run/test=workload: BENCH FAIL: mpr_part_tb.dut.u_cache.g_bank[0].u_bank.u_macro is a 256x32 bank,
+  so the base engine is simulated
+
+A binding module around a PARITY 0 partition failed the same way in its census
+(``0 fakeram7_256x34, 8 fakeram7_256x32 (8 as banks)``) before the derivative's RTL existed.
+
+SRAM models and planted upsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tests/models/parity/ holds models of fakeram7_256x34, fakeram7_256x256 and fakeram7_256x32 and the
+package mpr_sram_upset_pkg that they share with the testbenches. A testbench plants an upset in the
+package, and the first access of the chosen kind whose word matches fires it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Field
+     - Meaning
+   * - kind
+     - bank, staging or staging parity macro
+   * - part, index
+     - partition (from ``u_part<k>`` in the instance path) and bank or staging macro, or any
+   * - trigger
+     - at a write, matched on the word written, or at a read, matched on the word stored
+   * - compare, value
+     - the bits that must match and their value. A staging parity macro is matched on the beat
+       stored at the same address of the staging SRAM beside it.
+   * - mask
+     - the bits inverted in the stored word
+
+A bank upset is matched on the whole 34-bit word that the fill writes, which the reference model
+gives from the beat (bank_word), so it lands in the chosen brick, bank and beat whatever slot the
+partition chose. A staging upset is matched on the beat's data at its first read, which also reaches a
+kept slot. The package records every upset that fires with the instance and word, and each error run
+fails when a planted upset never fired.
+
+Error testbenches
+~~~~~~~~~~~~~~~~~
+
+tests/benches/mprp_part_error_tb.sv drives mprp_part with a fill responder of its own and reaches
+INJECT_BANK through bit 10 of SLAB. tests/benches/mprp_top_error_tb.sv drives mprp_top with the locked
+command driver, AXI slave model and output monitor, and sets PARITY_CTRL with WRITE packets. Both
+compare every defined pixel with the reference model. A pixel that reads a failing word is undefined
+and left unchecked, and a pixel that reads a voxel changed by an upset that parity does not find must
+equal the model's pixel with that voxel changed (upset_pixel). Every frame checks the counts of
+evt_parity and evt_error, or of err_bank[k] and err_staging, that it causes, and the frame's tuser[1].
+
+.. list-table:: Partition error runs
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - Content and checks
+     - Covers
+   * - bank_sweep
+     - 48 bricks, one upset each: every bank, a data and a parity bit, beat 0 and beat 15, data bits
+       in every lane, so that lanes that no sample uses are checked too. Each tag entry is used three
+       times. 48 evt_parity, each before the res_* beat of the first pixel that read its word, then
+       the same plane clean.
+     - each bank, data and parity bit, beats 0 and 15
+   * - inject_bank
+     - INJECT_BANK: one evt_parity and the first brick fetched again, again in the next frame while
+       the field holds 1, none once it is 0, none in a blank frame or one whose samples lie outside
+       the volume, and an error brick written first, which leaves the injection armed for the next
+       brick (one evt_error, one evt_parity)
+     - injection, P4's partition side
+   * - victim_race
+     - the failing brick's readers free its entry for a miss that waits for a victim while the check
+       is in flight, under INJECT_BANK after a reset and with a planted flip after 16 allocations, so
+       both epochs of the entry are met. The train of broadcasts must hold 16 entries, and each frame
+       must end with one evt_parity and every other pixel exact.
+     - P1
+   * - entry_race
+     - the same race in each of the 16 entries and both epochs, 32 frames
+     - P1, one report a brick
+   * - two_bits
+     - two bits of one group: no pulse, and the pixels equal the model with the changed voxel. Two
+       bits in two groups of one word: one pulse.
+     - parity's limit
+   * - error_brick
+     - a broadcast with fill_error from beat 4 and a planted flip in its brick: one evt_error, no
+       evt_parity
+     - no check of an error brick
+   * - reset_in_flight
+     - rst_n 0 to 15 cycles after the last beat of a brick with an upset: at most one evt_parity,
+       none from the third edge of the reset, and the next frame exact with none
+     - partition reset with an error in flight
+
+.. list-table:: Top error runs
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - Content and checks
+     - Covers
+   * - staging_sweep
+     - eight staging upsets in eight bricks of u_part0, which meet both staging SRAMs with a data and
+       a parity bit at beats 0 and 15. The run reads from the models which SRAM each upset met and
+       fails unless all eight pairings took place. Eight err_staging and tuser[1], then with KEEP 1
+       every brick read again and exact, then kept. Last, upsets in beats 4, 5 and 11 of one brick
+       give one err_staging.
+     - each staging SRAM, data and parity bit, beats 0 and 15, one report a slot
+   * - late_joiner
+     - u_part1 asks for brick 0 after u_part0, swept in 16 steps over the first broadcast, whose beat
+       4 fails. Every frame ends, with one err_staging and tuser[1].
+     - P3
+   * - keep_inject
+     - KEEP 1: a frame with every brick kept and INJECT_STAGING reads all of them again, with one
+       err_staging. The frame after, with PARITY_CTRL written back to 0, reads them again because of
+       the error and is exact, and the next keeps them. An upset in a kept slot fails its first
+       broadcast, and the frame after reads every brick again.
+     - P4
+   * - inject_bank
+     - INJECT_BANK with u_part3 outside the volume: err_bank 0111, none with PARITY_CTRL 0, then a bank
+       upset in each of u_part0 to u_part2
+     - err_bank, injection in a partition with no brick
+   * - axi_reset
+     - axi_rst_n with ten reads outstanding and one partly delivered: no err_staging, never unknown,
+       the frame ends with tuser[1], and the next frame is exact
+     - P2
+   * - core_reset
+     - rst_n 0 to 22 cycles after the last R beat of a brick whose beat 0 fails, with PARITY_CTRL
+       written 3 before the reset: at most one err_staging, err_bank and err_staging low from the
+       fifth edge of the reset, and the next frame, which does not write PARITY_CTRL, exact and clean
+     - core reset with an error in flight, PARITY_CTRL cleared
+   * - two_bits
+     - two bits of one staging group: no err_staging and the pixels of every partition equal the
+       model with the changed voxel. Two bits in two groups: one err_staging.
+     - parity's limit
+
+Each run takes under a second in the four-state simulator.
+
+The error runs were seen to fail on these altered copies of the RTL, each tried in the four-state
+simulator and then put back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Change
+     - Failing run and message
+   * - mpr_plane_setup keeps the staged bricks under INJECT_STAGING
+     - keep_inject, the injected frame ends without tuser[1]
+   * - mpr_staging stores the parity of an injected brick uninverted
+     - keep_inject, the injected frame ends without tuser[1]
+   * - mpr_fill_bus marks a slot only from the cycle after its first failing beat
+     - staging_sweep and keep_inject, 2 err_staging pulses for one slot
+   * - mpr_fill_bus checks the beats of a slot that already carries an error
+     - staging_sweep (3 pulses) and keep_inject (16 pulses)
+   * - mpr_brick_tags clears the report flags of entry 11 at the wrong allocations
+     - entry_race, entry 11, epoch 1: 2 evt_parity pulses
+   * - mpr_brick_tags clears the report flag of entry 9's epoch 0 at every allocation
+     - entry_race, entry 9, epoch 0: 2 evt_parity pulses
+
+The wake-up train testbench (section Wake-up train) runs on mprp_part through the binding module as
+well.
+
+What the error runs leave open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The late joiner's request is swept against the broadcast, but its cycle is inside the top, so the
+  run cannot show which step joined between the announcement and the failing beat.
+- In the frame cut by axi_rst_n a slot that held a request whose read was not yet issued also ends as
+  an error slot, and the testbench cannot see which, so every pixel of that frame is left unchecked.
+  The ports, the count and the frame after are checked.
+- At the top the brick that INJECT_BANK spoils in each partition is taken as that partition's first
+  brick, which holds with the in-order AXI responses that these runs use, and INJECT_STAGING's brick as
+  the first read issued.
+- The cycle of evt_parity (3 after the SRAM outputs) and of err_staging (after the failing beat at the
+  partition pins) is not checked. The runs check that evt_parity comes before the pixel's res_* beat
+  and that every pulse comes before the frame's last output beat.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/mprp_part.toml and signoff/mprp_top.toml need these sections for the checks above:
+
+- ``[[macro]]`` fakeram7_256x34, and at the top also fakeram7_256x256 and fakeram7_256x32, each with
+  ``model = ["tests/models/parity/mpr_sram_upset_pkg.sv", "tests/models/parity/<macro>.sv"]``
+- at the partition, ``[[extra_bench]]`` mpr_part_wake_tb with the files model/mpr_ref_pkg.sv,
+  tests/benches/mprp_part_binding.sv and tests/benches/mpr_part_wake_tb.sv and the run wake_train, and
+  mprp_part_error_tb with model/mpr_ref_pkg.sv and tests/benches/mprp_part_error_tb.sv and the seven
+  runs above
+- at the top, ``[[extra_bench]]`` mprp_top_error_tb with model/mpr_ref_pkg.sv, the locked
+  tb/mpr_axi_slave_model.sv, tb/mpr_cmd_driver.sv and tb/mpr_out_monitor.sv and
+  tests/benches/mprp_top_error_tb.sv, and the seven runs above
+
+No coverage exclusion is needed at the partition.
+
 Sign-off
 --------
 

@@ -586,7 +586,19 @@ module mprp_top_error_tb;
     finish_frame(4'b0000, 0, 8, 4000);
     start_frame(frame, volume, 1'b0, 1'b0, "kept");
     finish_frame(4'b0000, 0, 0, 4000);
+
+    // Upsets in beats 4, 5 and 11 of one brick make one error slot and one err_staging
+    push_one_write(REG_STAGING_CTRL, 32'd0);
+    foreach (sweep_beats[i]) begin
+      plant_staging($sformatf("three_beats_%0d", sweep_beats[i]), frame, volume, brick_tag(2, 0, 0), sweep_beats[i],
+                    1'b0, 256'h1 << (8 * sweep_beats[i] + 1));
+    end
+    undefined[brick_tag(2, 0, 0)] = 4'b0001;
+    start_frame(frame, volume, 1'b0, 1'b1, "three failing beats in one brick");
+    finish_frame(4'b0000, 1, 8, 4000);
   endtask
+
+  int sweep_beats [3] = '{4, 5, 11};
 
   // Rebroadcast to a partition that joined late.
   // u_part0 reads brick 0 at once. u_part1 fills its window from brick 1, whose read is slow, and meets
