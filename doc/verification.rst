@@ -1090,6 +1090,47 @@ simulator and then put back:
 The wake-up train testbench (section Wake-up train) runs on mprp_part through the binding module as
 well.
 
+Results
+~~~~~~~
+
+The figures come from ``signoff run --only lock,design,bench,mutants,coverage`` of each level with the
+sections listed under Sign-off configuration below, and every run also passes in the four-state
+simulator (``tools/run_benches.py`` for the locked runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 16 16
+
+   * - Level
+     - Runs
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - mprp_part
+     - 12 locked, wake_train, 7 error runs, all pass
+     - 100% (787 of 787)
+     - 100% (302 of 302)
+     - 28 of 30
+     - 20 of 20
+   * - mprp_top
+     - 12 locked, 7 error runs, all pass
+     - 99.2% (1701 of 1715)
+     - 98.2% (725 of 738)
+     - 26 of 30
+     - 19 of 20
+
+The partition's survivors are the two of the base partition, window entry 0's group-end flag and the
+inverted clock of entry 13's clock gate, for the reasons in *Coverage and mutants*. Until entry_race was
+added, two more survived in the clearing of the report flags at allocation in rtl/part/mpr_brick_tags.sv.
+The top's five survivors are the five of release 2.0 (the fill_error hold in mpr_fill_bus, the read
+error left out of the R data path's reset in mpr_axi_reader, scan_en without test_mode in
+mpr_clock_reset, the tag stage registers left out of the reset in u_part2 and the victim choice in
+mpr_miss_arbiter), at the lines of the merged RTL, and their reasons stand. The lines and branches that
+the top leaves are those of release 2.0 as well, so no coverage exclusion is used. At the top the two
+mutants drawn in the staging parity SRAM's enables were caught by the locked core_reset run, through
+the binding module's check that err_staging stays low.
+
 What the error runs leave open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1120,7 +1161,7 @@ signoff/mprp_part.toml and signoff/mprp_top.toml need these sections for the che
   tb/mpr_axi_slave_model.sv, tb/mpr_cmd_driver.sv and tb/mpr_out_monitor.sv and
   tests/benches/mprp_top_error_tb.sv, and the seven runs above
 
-No coverage exclusion is needed at the partition.
+No coverage exclusion is needed at either level.
 
 Sign-off
 --------
