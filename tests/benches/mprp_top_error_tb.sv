@@ -559,6 +559,7 @@ module mprp_top_error_tb;
     int volume;
     frame_t frame;
     string seen [string];
+    int beats [3];
     volume = add_volume(40'h01_0000_0000, 56, 14, 14, 32'h5301);
     frame = make_plane(volume, 3.5, 3.5, 3.5, 7.0, 0.0, 0.0, 0.25, 32, 1, 2);
     push_one_write(REG_STAGING_CTRL, 32'd1);
@@ -589,16 +590,15 @@ module mprp_top_error_tb;
 
     // Upsets in beats 4, 5 and 11 of one brick make one error slot and one err_staging
     push_one_write(REG_STAGING_CTRL, 32'd0);
-    foreach (sweep_beats[i]) begin
-      plant_staging($sformatf("three_beats_%0d", sweep_beats[i]), frame, volume, brick_tag(2, 0, 0), sweep_beats[i],
-                    1'b0, 256'h1 << (8 * sweep_beats[i] + 1));
+    beats = '{4, 5, 11};
+    foreach (beats[i]) begin
+      plant_staging($sformatf("three_beats_%0d", beats[i]), frame, volume, brick_tag(2, 0, 0), beats[i], 1'b0,
+                    256'h1 << (8 * beats[i] + 1));
     end
     undefined[brick_tag(2, 0, 0)] = 4'b0001;
     start_frame(frame, volume, 1'b0, 1'b1, "three failing beats in one brick");
     finish_frame(4'b0000, 1, 8, 4000);
   endtask
-
-  int sweep_beats [3] = '{4, 5, 11};
 
   // Rebroadcast to a partition that joined late.
   // u_part0 reads brick 0 at once. u_part1 fills its window from brick 1, whose read is slow, and meets
