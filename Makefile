@@ -99,9 +99,9 @@ function-top:
 # Prerequisites
 # Each list holds what a later step of the target runs or imports, so a missing one stops the target before
 # its first stage.
-LANDING_COMMANDS = $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(PICTURE_TOOL) verilator python3 make sha256sum patch tar
+LANDING_COMMANDS = $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(PICTURE_TOOL) python3 make sha256sum patch tar
 LANDING_PYTHON = tools scripts/ir_sum.py scripts/check_floorplan.py tests/cases/check_floorplan tests/cases/placement_gate
-SIGNOFF_COMMANDS = $(LANDING_COMMANDS) klayout timeout patch
+SIGNOFF_COMMANDS = $(LANDING_COMMANDS) verilator klayout timeout
 SIGNOFF_PYTHON = tools scripts $(filter-out tests/cases/prerequisites,$(wildcard tests/cases/*))
 PREREQUISITE_PATHS = $(FLOW_HOME)/Makefile $(PLATFORM_DIR)/lib/NLDM $(PLATFORM_DIR)/lef
 
@@ -133,17 +133,55 @@ prerequisites-case:
 	@echo "prerequisites-case: PASS, the check refused both"
 
 # Landing checks
-EARLY_JOBS = $(SIGNOFF_JOBS)
-CI_STEPS = prerequisites-case function-part function-top sim-part sim-top sim-shift sim-compare sim-compare-case ir-sum-case gpl-part gate-case equiv-part place-part \
-  check-floorplan-part check-floorplan-case coupling-case early-part early-top
+# The checks run in lanes side by side, each in a make of its own that takes its steps one at a time. The
+# layout lane keeps the flow's eight threads, and the other lanes share the remaining seven of the machine's
+# 15 cores. The port trace comparison in both simulators needs a Verilator build of the top testbench that
+# takes over an hour, so it runs in make signoff and not here.
+CI_DIR = $(BUILD)/ci
+CI_LANES = layout function-top light
 
-.PHONY: ci-steps
+# Steps of each lane
+# Each group of steps is one make. The early runs start in a make of their own, so that the partition's
+# reads the placed DEF that the group before it wrote, and the partition's function checks take the layout
+# lane's threads once its layout steps are done.
+CI_LAYOUT_STEPS = gpl-part gate-case equiv-part place-part check-floorplan-part
+CI_LAYOUT_LATE_STEPS = early-part early-top
+CI_LAYOUT_LAST_STEPS = function-part SIGNOFF_JOBS=$(TOOL_THREADS)
+CI_FUNCTION_TOP_STEPS = function-top SIGNOFF_JOBS=6
+CI_LIGHT_STEPS = prerequisites-case sim-part sim-top sim-shift ir-sum-case check-floorplan-case coupling-case
+
+.PHONY: ci-steps $(addprefix ci-lane-,$(CI_LANES))
 
 ci: prerequisites-ci
-	$(MAKE) --no-print-directory ci-steps
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --keep-going ci-steps
 	@echo "ci: every landing check passed"
 
-ci-steps: $(CI_STEPS)
+ci-steps: $(addprefix ci-lane-,$(CI_LANES))
+
+# ci-lane: lane, variables that hold its groups of steps
+# A group starts only once the one before it has passed. Every line of the lane is shown with the lane's
+# name as it comes, and kept in the lane's log.
+define ci-lane
+	@echo "ci: lane $(1) starts"
+	@start=$$(date +%s); \
+	  { (set -e; $(foreach group,$(2),$(MAKE) --no-print-directory -j 1 $($(group));)); \
+	    echo $$? > $(CI_DIR)/$(1).status; } 2>&1 | tee $(CI_DIR)/$(1).log | sed -u 's/^/$(1): /'; \
+	  status=$$(cat $(CI_DIR)/$(1).status); \
+	  echo "ci: lane $(1) ended with status $$status after $$(($$(date +%s) - start)) s"; \
+	  exit $$status
+endef
+
+ci-lane-layout:
+	$(call ci-lane,layout,CI_LAYOUT_STEPS CI_LAYOUT_LATE_STEPS CI_LAYOUT_LAST_STEPS)
+
+ci-lane-function-top:
+	$(call ci-lane,function-top,CI_FUNCTION_TOP_STEPS)
+
+ci-lane-light:
+	$(call ci-lane,light,CI_LIGHT_STEPS)
+
 
 # Routed netlists
 # The netlist simulations and the chain description read them. Point these at other netlists to check those.
