@@ -1,6 +1,6 @@
 # Scan and reset simulations of the routed netlists
 
-NETLIST_SIM_DIR = $(BUILD)/netlist_sim
+NETLIST_SIM_DIR = $(CHECKS_DIR)/netlist_sim
 NETLIST_CASES = tests/cases/netlist_sim
 
 # netlist-sim: check, level, folder, case

@@ -14,6 +14,12 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SRAM_MODELS = {"part": ["tests/models/fakeram7_256x32.sv"],
                "top": ["tests/models/fakeram7_256x32.sv", "tests/models/fakeram7_256x256.sv"]}
+
+# The parity-protected derivative's netlists hold 256x34 banks, which only the census models have. The locked
+# testbenches instantiate mpr_part and mpr_top, so its modules are renamed to those in copies of its netlists.
+PARITY_SRAM_MODELS = ["tests/models/parity/mpr_sram_upset_pkg.sv", "tests/models/parity/fakeram7_256x34.sv",
+                      "tests/models/parity/fakeram7_256x32.sv", "tests/models/parity/fakeram7_256x256.sv"]
+BENCH_MODULES = {"PART_MODULE": "mpr_part", "TOP_MODULE": "mpr_top"}
 BENCHES = {
     ("scan", "part"): ("mpr_part_scan_tb", ["tb/netlist/mpr_scan_group.sv", "tb/netlist/mpr_part_pin_toggles.sv",
                                             "tb/netlist/mpr_part_scan_tb.sv"]),
@@ -157,7 +163,19 @@ def main():
         say(name, f"FAIL, {error}")
         return 1
     top, bench = BENCHES[(arguments.check, arguments.level)]
-    sources = [str(cell) for cell in cells] + SRAM_MODELS[arguments.level] + [str(netlists["part"])]
+    models = SRAM_MODELS[arguments.level]
+    if "fakeram7_256x34" in netlists["part"].read_text():
+        models = PARITY_SRAM_MODELS
+    renames = {os.environ[variable]: name for variable, name in BENCH_MODULES.items()
+               if os.environ.get(variable, name) != name}
+    if renames:
+        pattern = re.compile(r"\b(" + "|".join(map(re.escape, renames)) + r")\b")
+        for level, path in list(netlists.items()):
+            copy = out / f"{path.stem}_bench_names.v"
+            copy.write_text(pattern.sub(lambda match: renames[match.group(1)], path.read_text()))
+            netlists[level] = copy
+        say(name, "modules renamed for the testbench: " + ", ".join(f"{old} to {new}" for old, new in renames.items()))
+    sources = [str(cell) for cell in cells] + models + [str(netlists["part"])]
     if arguments.level == "top":
         sources.append(str(netlists["top"]))
     sources += bench

@@ -12,9 +12,13 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-MODELS = ["tests/models/ICGx1_ASAP7_75t_R.sv", "tests/models/AO22x2_ASAP7_75t_R.sv", "tests/models/DLLx1_ASAP7_75t_R.sv",
-          "tests/models/INVx1_ASAP7_75t_R.sv", "tests/models/fakeram7_256x32.sv",
-          "tests/models/fakeram7_256x256.sv"]
+CELLS = ["tests/models/ICGx1_ASAP7_75t_R.sv", "tests/models/AO22x2_ASAP7_75t_R.sv", "tests/models/DLLx1_ASAP7_75t_R.sv",
+         "tests/models/INVx1_ASAP7_75t_R.sv"]
+MODELS = CELLS + ["tests/models/fakeram7_256x32.sv", "tests/models/fakeram7_256x256.sv"]
+
+# The parity-protected levels take the SRAM models with the census and the planted upsets, as in run_benches.py
+PARITY_MODELS = CELLS + ["tests/models/parity/mpr_sram_upset_pkg.sv", "tests/models/parity/fakeram7_256x34.sv",
+                         "tests/models/parity/fakeram7_256x32.sv", "tests/models/parity/fakeram7_256x256.sv"]
 TIME_LIMIT_S = 600
 
 # The sign-off command builds the testbench with these options, which leave every register at zero.
@@ -167,7 +171,8 @@ def compare_logs(paths, labels, passing=False):
 def design_files(path):
     design = json.loads((ROOT / path).read_text())
     bench = design["bench"]
-    files = MODELS + design["files"] + bench["files"]
+    models = PARITY_MODELS if "fakeram7_256x34" in design.get("macros", []) else MODELS
+    files = models + design["files"] + bench["files"]
     for name in files:
         if not (ROOT / name).is_file():
             raise Refused(f"{name}: no such source")
@@ -220,8 +225,9 @@ def produce_logs(args, plusargs, binary, design, bench, files):
     timescale = bench.get("timescale", "1ns/1ps")
 
     # Run both simulators with seed 1, as the sign-off command and the four-state runs do
+    includes = [f"-I{path}" for path in design.get("inc", [])]
     four_state = [args.simulator, "sim", "--timescale", timescale, "--top", bench["top"], "--seed", "1",
-                  "--threads", str(args.jobs), *files, *shlex.split(plusargs), "+trace", f"+period_ns={period}"]
+                  "--threads", str(args.jobs), *includes, *files, *shlex.split(plusargs), "+trace", f"+period_ns={period}"]
     two_state = [str(binary), "+verilator+seed+1", *shlex.split(plusargs), "+trace", f"+period_ns={period}"]
     statuses = {"four-state": run_one(four_state, folder / "four_state.log", "four-state simulator"),
                 "Verilator": run_one(two_state, folder / "verilator.log", "Verilator")}
