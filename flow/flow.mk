@@ -8,9 +8,43 @@ BUILD ?= build
 # Release 2.0 builds the 1.2 GHz grade. Its levels have sign-off configurations, design lists and build
 # folders of their own, and constraints/grades.sdc holds the clock of each grade.
 GRADE = 1200
-PART_LEVEL = mpr_part_$(GRADE)
-TOP_LEVEL = mpr_top_$(GRADE)
 PICTURE_TOOL ?= openroad
+
+# Engine
+# ENGINE=parity builds the parity-protected derivative instead of release 2.0's engine. It has modules,
+# levels, design lists, constraints, flow settings and build folders of its own, 256x34 banks, and a
+# 256x32 parity SRAM beside each staging SRAM. Its flow settings and constraints take in the base engine's
+# and add what differs, so part-settings and top-settings name every file of a stage's settings, which its
+# key hashes.
+ENGINE ?= base
+ifeq ($(ENGINE),base)
+  PART_MODULE = mpr_part
+  TOP_MODULE = mpr_top
+  PART_LEVEL = mpr_part_$(GRADE)
+  TOP_LEVEL = mpr_top_$(GRADE)
+  BANK_MACRO = fakeram7_256x32
+  STAGING_PARITY_MACRO =
+  part-settings = flow/mpr_part/$(1).mk
+  top-settings = flow/mpr_top/$(1).mk
+else ifeq ($(ENGINE),parity)
+  PART_MODULE = mprp_part
+  TOP_MODULE = mprp_top
+  PART_LEVEL = mprp_part
+  TOP_LEVEL = mprp_top
+  BANK_MACRO = fakeram7_256x34
+  STAGING_PARITY_MACRO = fakeram7_256x32
+  part-settings = flow/mprp_part/$(1).mk flow/mpr_part/$(1).mk flow/mprp_part/parity.mk
+  top-settings = flow/mprp_top/$(1).mk flow/mpr_top/$(1).mk flow/mprp_top/parity.mk
+else
+  $(error ENGINE is $(ENGINE), but only base and parity are built)
+endif
+STAGING_MACRO = fakeram7_256x256
+export PART_MODULE TOP_MODULE
+CHECKS_DIR = $(BUILD)/checks/$(ENGINE)
+BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib
+BANK_LEF = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef
+STAGING_LIBS = $(foreach macro,$(STAGING_MACRO) $(STAGING_PARITY_MACRO),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+STAGING_LEFS = $(foreach macro,$(STAGING_MACRO) $(STAGING_PARITY_MACRO),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # content-key: files, settings
 # A stage's folder is named after a hash of its inputs' content, so a fresh checkout with new file
@@ -82,23 +116,24 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFHQN* DFFLQ* DFFA
 PART_DESIGN = designs/$(PART_LEVEL).json
 PART_FILES ?= $(call design-files,$(PART_DESIGN))
 PART_PARAMETERS ?=
-PART_SDC = constraints/mpr_part/func.sdc
-PART_SDC_FILES = constraints/grades.sdc constraints/boundary.sdc constraints/derates.sdc $(wildcard constraints/mpr_part/*.sdc)
-PART_CONFIG = flow/mpr_part/config.mk
-PART_FLOORPLAN_SCRIPTS = $(PART_CONFIG) $(LAYOUT_TOOL_SETTINGS) flow/common/tracks.tcl flow/mpr_part/floorplan.tcl \
+PART_SDC = constraints/$(PART_MODULE)/func.sdc
+PART_SDC_FILES = constraints/grades.sdc constraints/boundary.sdc constraints/derates.sdc $(wildcard constraints/mpr_part/*.sdc) \
+  $(wildcard constraints/$(PART_MODULE)/*.sdc)
+PART_CONFIG = flow/$(PART_MODULE)/config.mk
+PART_FLOORPLAN_SCRIPTS = $(call part-settings,config) $(LAYOUT_TOOL_SETTINGS) flow/common/tracks.tcl flow/mpr_part/floorplan.tcl \
   flow/mpr_part/pins.tcl flow/mpr_part/scan_swap.tcl flow/mpr_part/macros.tcl flow/mpr_part/pdn.tcl
 PART_GPL_SCRIPTS = flow/mpr_part/scan_stitch.tcl flow/common/scan_enable_tree.tcl flow/common/write_def.tcl
-PART_PLACE_CONFIG = flow/mpr_part/place.mk
-PART_PLACE_SCRIPTS = $(PART_PLACE_CONFIG) flow/common/place_repair.tcl flow/common/place_legal_repair.tcl flow/common/spare_cells.tcl flow/common/write_def.tcl flow/common/report_timing.tcl flow/common/report_cells.tcl \
+PART_PLACE_CONFIG = flow/$(PART_MODULE)/place.mk
+PART_PLACE_SCRIPTS = $(call part-settings,place) flow/common/place_repair.tcl flow/common/place_legal_repair.tcl flow/common/spare_cells.tcl flow/common/write_def.tcl flow/common/report_timing.tcl flow/common/report_cells.tcl \
   flow/common/picture.tcl
-PART_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+PART_LIBS = $(SLOW_LIBS) $(BANK_LIB)
 PART_MODES = func shift capture
 
 # Partition stage folders
 PART_SYNTH_KEY := $(call content-key,$(PART_FILES) $(call design-includes,$(PART_DESIGN)) $(PART_SDC_FILES) tools/synth.tcl tools/tools.mk,\
   $(PART_FILES) $(PART_PARAMETERS) $(SYNTH_DONT_USE))
 PART_SYNTH_DIR := $(BUILD)/$(PART_LEVEL)/synth/$(PART_SYNTH_KEY)
-PART_NETLIST := $(PART_SYNTH_DIR)/mpr_part.v
+PART_NETLIST := $(PART_SYNTH_DIR)/$(PART_MODULE).v
 PART_FLOORPLAN_KEY := $(call content-key,$(PART_FLOORPLAN_SCRIPTS) $(PART_SDC_FILES),$(PART_SYNTH_KEY) $(FLOW_DONT_USE))
 PART_FLOORPLAN_DIR := $(BUILD)/$(PART_LEVEL)/floorplan/$(PART_FLOORPLAN_KEY)
 PART_GPL_KEY := $(call content-key,$(PART_GPL_SCRIPTS),$(PART_FLOORPLAN_KEY))
@@ -106,22 +141,22 @@ PART_GPL_DIR := $(BUILD)/$(PART_LEVEL)/gpl/$(PART_GPL_KEY)
 PART_PLACE_KEY := $(call content-key,$(PART_PLACE_SCRIPTS),$(PART_GPL_KEY))
 PART_PLACE_DIR := $(BUILD)/$(PART_LEVEL)/place/$(PART_PLACE_KEY)
 PART_EQUIV_DIR := $(BUILD)/$(PART_LEVEL)/equiv/$(PART_GPL_KEY)
-PART_RESULTS = results/asap7/mpr_part/base
+PART_RESULTS = results/asap7/$(PART_MODULE)/base
 
 .PHONY: synth-part floorplan-part gpl-part place-part gate-case equiv-part early-part
 
 # Partition synthesis
 synth-part: $(PART_NETLIST)
 	@mkdir -p $(BUILD)/$(PART_LEVEL)/synth
-	cmp -s $(PART_NETLIST) $(BUILD)/$(PART_LEVEL)/synth/mpr_part.v || cp $(PART_NETLIST) $(BUILD)/$(PART_LEVEL)/synth/mpr_part.v
+	cmp -s $(PART_NETLIST) $(BUILD)/$(PART_LEVEL)/synth/$(PART_MODULE).v || cp $(PART_NETLIST) $(BUILD)/$(PART_LEVEL)/synth/$(PART_MODULE).v
 
 $(PART_NETLIST):
 	@test -n "$(strip $(PART_FILES))" || { echo "synth-part: $(PART_DESIGN) lists no files"; exit 1; }
-	$(call run-synthesis,$(PART_SYNTH_DIR),mpr_part,$(PART_FILES),$(PART_SDC),$(PART_PARAMETERS),,fakeram7_256x32,rst_n,$(SYNTH_DONT_USE))
+	$(call run-synthesis,$(PART_SYNTH_DIR),$(PART_MODULE),$(PART_FILES),$(PART_SDC),$(PART_PARAMETERS),,$(BANK_MACRO),rst_n,$(SYNTH_DONT_USE))
 
 # Partition floorplan
 floorplan-part: synth-part $(PART_FLOORPLAN_DIR)/done
-	cp $(PART_FLOORPLAN_DIR)/$(PART_RESULTS)/2_floorplan.def $(BUILD)/$(PART_LEVEL)/floorplan/mpr_part.def
+	cp $(PART_FLOORPLAN_DIR)/$(PART_RESULTS)/2_floorplan.def $(BUILD)/$(PART_LEVEL)/floorplan/$(PART_MODULE).def
 
 $(PART_FLOORPLAN_DIR)/done: $(PART_NETLIST)
 	rm -rf $(PART_FLOORPLAN_DIR)
@@ -147,13 +182,13 @@ $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.def: $(PART_GPL_DIR)/done
 
 # Gate after global placement
 # The gate reads the constraints of every mode, so it runs again on each call, also when only they changed.
-PART_GATE_MODES = $(foreach mode,$(PART_MODES),$(mode) constraints/mpr_part/$(mode).sdc)
+PART_GATE_MODES = $(foreach mode,$(PART_MODES),$(mode) constraints/$(PART_MODULE)/$(mode).sdc)
 
 gpl-part: floorplan-part $(PART_GPL_DIR)/done
 	@mkdir -p $(BUILD)/$(PART_LEVEL)/gpl
-	cp $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.def $(BUILD)/$(PART_LEVEL)/gpl/mpr_part.def
+	cp $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.def $(BUILD)/$(PART_LEVEL)/gpl/$(PART_MODULE).def
 	cp $(PART_GPL_DIR)/$(PART_RESULTS)/scan_chains.txt $(BUILD)/$(PART_LEVEL)/gpl/scan_chains.txt
-	@echo "gate: mpr_part after global placement, modes $(PART_MODES)"
+	@echo "gate: $(PART_MODULE) after global placement, modes $(PART_MODES)"
 	$(call run-layout-script,flow/common/placement_gate.tcl,$(PART_GPL_DIR)/gate.log,\
 	  DB_FILE=$(abspath $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.odb) LIB_FILES='$(PART_LIBS)' \
 	  MODES='$(PART_GATE_MODES)',^gate:)
@@ -209,15 +244,15 @@ $(PART_EQUIV_DIR)/done: $(PART_GPL_DIR)/done
 	mkdir -p $(PART_EQUIV_DIR)
 	$(call run-layout-script,flow/common/write_netlist.tcl,$(PART_EQUIV_DIR)/netlist.log,\
 	  DB_FILE=$(abspath $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.odb) LIB_FILES='$(PART_LIBS)' \
-	  REMOVED_PORTS='scan_out*' NETLIST_FILE=$(abspath $(PART_EQUIV_DIR))/mpr_part.v)
-	$(call run-equivalence,$(PART_EQUIV_DIR)/check,mpr_part,$(PART_FILES),$(PART_PARAMETERS),\
-	  $(PART_EQUIV_DIR)/mpr_part.v,$(PART_SYNTH_DIR)/hints,$(PART_LIBS),clk,scan_en,scan_out)
+	  REMOVED_PORTS='scan_out*' NETLIST_FILE=$(abspath $(PART_EQUIV_DIR))/$(PART_MODULE).v)
+	$(call run-equivalence,$(PART_EQUIV_DIR)/check,$(PART_MODULE),$(PART_FILES),$(PART_PARAMETERS),\
+	  $(PART_EQUIV_DIR)/$(PART_MODULE).v,$(PART_SYNTH_DIR)/hints,$(PART_LIBS),clk,scan_en,scan_out)
 	touch $@
 
 # Partition placement
 # The folder starts from a copy of the global placement's results and runs the remaining placement steps.
 place-part: floorplan-part $(PART_PLACE_DIR)/done
-	cp $(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def $(BUILD)/$(PART_LEVEL)/place/mpr_part.def
+	cp $(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def $(BUILD)/$(PART_LEVEL)/place/$(PART_MODULE).def
 	cp $(PART_PLACE_DIR)/$(PART_RESULTS)/scan_chains.txt $(BUILD)/$(PART_LEVEL)/place/scan_chains.txt
 	@grep -h "^wns\|^tns\|^cells: total\|^vt:\|^utilization" $(PART_PLACE_DIR)/placed_timing.rpt $(PART_PLACE_DIR)/placed_cells.rpt
 
@@ -229,9 +264,9 @@ $(PART_PLACE_DIR)/done: $(PART_GPL_DIR)/done
 	  $(FLOW_DONT_USE),$(PART_PLACE_DIR)/flow.log)
 	$(call run-def,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def)
 	$(call run-cells,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb,$(PART_PLACE_DIR)/placed_cells.rpt)
-	$(call run-timing,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb,$(PART_SDC),$(PART_LIBS),$(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib,$(PART_PLACE_DIR)/placed_timing.rpt)
-	LEF_FILES='$(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef' DEF_FILE=$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def \
-	  IMAGE_FILE=$(PART_PLACE_DIR)/mpr_part_place.png QT_QPA_PLATFORM=offscreen \
+	$(call run-timing,$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.odb,$(PART_SDC),$(PART_LIBS),$(FAST_LIBS) $(BANK_LIB),$(PART_PLACE_DIR)/placed_timing.rpt)
+	LEF_FILES='$(PLATFORM_LEFS) $(BANK_LEF)' DEF_FILE=$(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def \
+	  IMAGE_FILE=$(PART_PLACE_DIR)/$(PART_MODULE)_place.png QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -threads $(TOOL_THREADS) -exit flow/common/picture.tcl > $(PART_PLACE_DIR)/picture.log 2>&1
 	touch $@
 
@@ -244,27 +279,28 @@ EARLY_PART_DEF = $(strip $(if $(wildcard $(PART_PLACE_DIR)/done),$(PART_PLACE_DI
   $(PART_GPL_DIR)/$(PART_RESULTS)/3_3_place_gp.def))
 
 early-part: $(EARLY_PART_DEF)
-	signoff run signoff/$(PART_LEVEL).toml -j $(EARLY_JOBS) --early $(EARLY_PART_DEF) --out $(BUILD)/signoff/$(PART_LEVEL).early
+	$(SIGNOFF) run signoff/$(PART_LEVEL).toml -j $(EARLY_JOBS) --early $(EARLY_PART_DEF) --out $(BUILD)/signoff/$(PART_LEVEL).early
 
 # Top inputs
 # The partition stays a black box in the top's netlist. Until its views exist, synthesis takes its outputs
 # as due at 40% of the period and its inputs as needed at 60%, which matches the partition's port budgets.
 TOP_DESIGN = designs/$(TOP_LEVEL).json
 TOP_FILES ?= $(call design-files,$(TOP_DESIGN))
-TOP_SDC = constraints/mpr_top/func.sdc
-TOP_SDC_FILES = constraints/grades.sdc constraints/boundary.sdc constraints/derates.sdc $(wildcard constraints/mpr_top/*.sdc)
+TOP_SDC = constraints/$(TOP_MODULE)/func.sdc
+TOP_SDC_FILES = constraints/grades.sdc constraints/boundary.sdc constraints/derates.sdc $(wildcard constraints/mpr_top/*.sdc) \
+  $(wildcard constraints/$(TOP_MODULE)/*.sdc)
 TOP_SYNTH_KEY := $(call content-key,$(TOP_FILES) $(call design-includes,$(TOP_DESIGN)) $(TOP_SDC_FILES) tools/synth.tcl tools/tools.mk,\
   $(TOP_FILES) $(SYNTH_DONT_USE))
 TOP_SYNTH_DIR := $(BUILD)/$(TOP_LEVEL)/synth/$(TOP_SYNTH_KEY)
-TOP_NETLIST := $(TOP_SYNTH_DIR)/mpr_top.v
+TOP_NETLIST := $(TOP_SYNTH_DIR)/$(TOP_MODULE).v
 
 .PHONY: synth-top
 
 # Top synthesis
 synth-top: $(TOP_NETLIST)
 	@mkdir -p $(BUILD)/$(TOP_LEVEL)/synth
-	cmp -s $(TOP_NETLIST) $(BUILD)/$(TOP_LEVEL)/synth/mpr_top.v || cp $(TOP_NETLIST) $(BUILD)/$(TOP_LEVEL)/synth/mpr_top.v
+	cmp -s $(TOP_NETLIST) $(BUILD)/$(TOP_LEVEL)/synth/$(TOP_MODULE).v || cp $(TOP_NETLIST) $(BUILD)/$(TOP_LEVEL)/synth/$(TOP_MODULE).v
 
 $(TOP_NETLIST):
 	@test -n "$(strip $(TOP_FILES))" || { echo "synth-top: $(TOP_DESIGN) lists no files"; exit 1; }
-	$(call run-synthesis,$(TOP_SYNTH_DIR),mpr_top,$(TOP_FILES),$(TOP_SDC),,mpr_part,fakeram7_256x256,rst_n pix_rst_n axi_rst_n,$(SYNTH_DONT_USE))
+	$(call run-synthesis,$(TOP_SYNTH_DIR),$(TOP_MODULE),$(TOP_FILES),$(TOP_SDC),,$(PART_MODULE),$(STAGING_MACRO) $(STAGING_PARITY_MACRO),rst_n pix_rst_n axi_rst_n,$(SYNTH_DONT_USE))

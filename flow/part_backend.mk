@@ -6,16 +6,16 @@ include flow/flow.mk
 endif
 
 BACKEND_THREADS ?= 8
-PART_BACKEND_CONFIG = flow/mpr_part/backend.mk
-PART_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-PART_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+PART_BACKEND_CONFIG = flow/$(PART_MODULE)/backend.mk
+PART_SRAM_LIB = $(BANK_LIB)
+PART_SRAM_LEF = $(BANK_LEF)
 PART_CORNER_LIBS_slow = $(SLOW_LIBS) $(PART_SRAM_LIB)
 PART_CORNER_LIBS_typical = $(TYPICAL_LIBS) $(PART_SRAM_LIB)
 PART_CORNER_LIBS_fast = $(FAST_LIBS) $(PART_SRAM_LIB)
 PART_REPORT_SCRIPTS = flow/mpr_part/stage_report.tcl flow/common/write_def.tcl
 
 # Back-end stage folders
-PART_CTS_SCRIPTS = $(PART_BACKEND_CONFIG) flow/mpr_part/bank_tracks.tcl flow/mpr_part/cts.tcl flow/mpr_part/post_cts.tcl \
+PART_CTS_SCRIPTS = $(call part-settings,backend) flow/mpr_part/bank_tracks.tcl flow/mpr_part/cts.tcl flow/mpr_part/post_cts.tcl \
   flow/mpr_part/pdn.tcl flow/common/scan_reorder.tcl flow/common/clock_leaf_rails.tcl
 PART_CTS_KEY := $(call content-key,$(PART_CTS_SCRIPTS) $(PART_REPORT_SCRIPTS) $(PART_SDC_FILES),$(PART_PLACE_KEY))
 PART_CTS_DIR := $(BUILD)/$(PART_LEVEL)/cts/$(PART_CTS_KEY)
@@ -61,7 +61,7 @@ endef
 # banks on it, read the constraints again and repair setup and hold.
 cts-part: $(PART_CTS_DIR)/done
 	@mkdir -p $(BUILD)/$(PART_LEVEL)/cts
-	cp $(PART_CTS_DIR)/$(PART_RESULTS)/4_cts.def $(BUILD)/$(PART_LEVEL)/cts/mpr_part.def
+	cp $(PART_CTS_DIR)/$(PART_RESULTS)/4_cts.def $(BUILD)/$(PART_LEVEL)/cts/$(PART_MODULE).def
 	@grep -h "^cts:" $(PART_CTS_DIR)/flow.log
 	$(call part-summary,$(PART_CTS_DIR))
 
@@ -102,7 +102,7 @@ $(PART_ROUTE_DIR)/grt.done: $(PART_CTS_DIR)/done
 # Fillers go in after the route, in every free site of every row.
 route-part: $(PART_ROUTE_DIR)/done
 	@mkdir -p $(BUILD)/$(PART_LEVEL)/route
-	cp $(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.def $(BUILD)/$(PART_LEVEL)/route/mpr_part.def
+	cp $(PART_ROUTE_DIR)/$(PART_RESULTS)/5_route.def $(BUILD)/$(PART_LEVEL)/route/$(PART_MODULE).def
 	@grep -h "^congestion:" $(PART_ROUTE_DIR)/congestion.rpt
 	@grep -h "^route:" $(PART_ROUTE_DIR)/route.rpt
 	$(call part-summary,$(PART_ROUTE_DIR))
@@ -131,7 +131,7 @@ $(PART_ECO_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
 $(PART_ECO_DIR)/done: $(PART_ROUTE_DIR)/done
 	rm -rf $(PART_ECO_DIR)
 	mkdir -p $(PART_ECO_DIR)
-	{ $(call coupling-eco,mpr_part,$(PART_ECO_DIR),$(PART_ROUTE_DIR),$(PART_RESULTS),flow/mpr_part/eco.tcl,\
+	{ $(call coupling-eco,$(PART_MODULE),$(PART_ECO_DIR),$(PART_ROUTE_DIR),$(PART_RESULTS),flow/mpr_part/eco.tcl,\
 	  $(PART_CORNER_LIBS_fast),LIB_FILES='$(PART_CORNER_LIBS_slow)' PLATFORM_DIR=$(PLATFORM_DIR) \
 	  FILL_CELLS='$(ECO_FILL_CELLS)' DONT_USE_CELLS='$(FLOW_DONT_USE)'); } > $(PART_ECO_DIR)/eco.log 2>&1 \
 	  || { tail -30 $(PART_ECO_DIR)/eco.log; exit 1; }
@@ -147,13 +147,13 @@ PART_FINAL_LEFS = $(PLATFORM_LEFS) $(PART_SRAM_LEF)
 
 final-part: $(PART_FINAL_DIR)/done
 	@mkdir -p $(BUILD)/$(PART_LEVEL)/final
-	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.def $(BUILD)/$(PART_LEVEL)/final/mpr_part.def
-	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.gds $(BUILD)/$(PART_LEVEL)/final/mpr_part.gds
-	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.v $(BUILD)/$(PART_LEVEL)/final/mpr_part.v
-	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb $(BUILD)/$(PART_LEVEL)/final/mpr_part.odb
-	cp $(PART_NETLIST) $(BUILD)/$(PART_LEVEL)/final/mpr_part_synth.v
-	cp $(PART_FINAL_DIR)/stage.spef $(BUILD)/$(PART_LEVEL)/final/mpr_part.spef
-	cp $(PART_SDC) $(BUILD)/$(PART_LEVEL)/final/mpr_part.sdc
+	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.def $(BUILD)/$(PART_LEVEL)/final/$(PART_MODULE).def
+	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.gds $(BUILD)/$(PART_LEVEL)/final/$(PART_MODULE).gds
+	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.v $(BUILD)/$(PART_LEVEL)/final/$(PART_MODULE).v
+	cp $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb $(BUILD)/$(PART_LEVEL)/final/$(PART_MODULE).odb
+	cp $(PART_NETLIST) $(BUILD)/$(PART_LEVEL)/final/$(PART_MODULE)_synth.v
+	cp $(PART_FINAL_DIR)/stage.spef $(BUILD)/$(PART_LEVEL)/final/$(PART_MODULE).spef
+	cp $(PART_SDC) $(BUILD)/$(PART_LEVEL)/final/$(PART_MODULE).sdc
 	@grep -h "^route:\|^cells:\|^vt:\|^utilization" $(PART_FINAL_DIR)/route.rpt $(PART_FINAL_DIR)/final_cells.rpt
 	$(call part-summary,$(PART_FINAL_DIR))
 
@@ -172,7 +172,7 @@ $(PART_FINAL_DIR)/done: $(PART_ECO_DIR)/done
 	$(call part-report,$(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb,extracted,$(PART_FINAL_DIR),typical)
 	$(call part-report,$(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb,extracted,$(PART_FINAL_DIR),fast)
 	LEF_FILES='$(PART_FINAL_LEFS)' DEF_FILE=$(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.def \
-	  IMAGE_FILE=$(PART_FINAL_DIR)/mpr_part_final.png QT_QPA_PLATFORM=offscreen \
+	  IMAGE_FILE=$(PART_FINAL_DIR)/$(PART_MODULE)_final.png QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -threads $(TOOL_THREADS) -exit flow/common/picture.tcl > $(PART_FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PART_FINAL_DIR)/picture.log; exit 1; }
 	touch $@
@@ -188,7 +188,7 @@ PART_VIEW_SPEF = $(PART_FINAL_DIR)/stage.spef
 define part-view
 	$(call run-layout-script,$(1),$(2)/$(3).log,\
 	  DB_FILE=$(abspath $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.odb) LIB_FILES='$(PART_CORNER_LIBS_$(3))' \
-	  SPEF_FILE=$(abspath $(PART_VIEW_SPEF)) SDC_FILE=$(PART_SDC) LIBRARY_NAME=mpr_part_$(3) \
+	  SPEF_FILE=$(abspath $(PART_VIEW_SPEF)) SDC_FILE=$(PART_SDC) LIBRARY_NAME=$(PART_MODULE)_$(3) \
 	  MODEL_FILE=$(abspath $(4)) $(5),^views:\|Error)
 
 endef
@@ -196,22 +196,22 @@ endef
 # handoff-view: corner, output environment
 # The timer writes each model into raw/, and the margins are added on the way to the view.
 define handoff-view
-	$(call part-view,flow/mpr_part/handoff_views.tcl,$(PART_HANDOFF_DIR),$(1),$(PART_HANDOFF_DIR)/raw/mpr_part_$(1).lib,$(2))
-	python3 scripts/view_margin.py --lib $(PART_HANDOFF_DIR)/raw/mpr_part_$(1).lib --out $(PART_HANDOFF_DIR)/mpr_part_$(1).lib \
+	$(call part-view,flow/mpr_part/handoff_views.tcl,$(PART_HANDOFF_DIR),$(1),$(PART_HANDOFF_DIR)/raw/$(PART_MODULE)_$(1).lib,$(2))
+	python3 scripts/view_margin.py --lib $(PART_HANDOFF_DIR)/raw/$(PART_MODULE)_$(1).lib --out $(PART_HANDOFF_DIR)/$(PART_MODULE)_$(1).lib \
 	  --setup $(VIEW_SETUP_MARGIN) --hold $(VIEW_HOLD_MARGIN) >> $(PART_HANDOFF_DIR)/$(1).log \
 	  || { tail -3 $(PART_HANDOFF_DIR)/$(1).log; exit 1; }
 
 endef
 
 views-part: final-part $(PART_HANDOFF_DIR)/done
-	cp $(PART_HANDOFF_DIR)/mpr_part.lef $(PART_HANDOFF_DIR)/mpr_part_*.lib $(BUILD)/$(PART_LEVEL)/final/
+	cp $(PART_HANDOFF_DIR)/$(PART_MODULE).lef $(PART_HANDOFF_DIR)/$(PART_MODULE)_*.lib $(BUILD)/$(PART_LEVEL)/final/
 	@grep -h "^views:\|^view-margin:" $(PART_HANDOFF_DIR)/*.log
 
 $(PART_HANDOFF_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
 $(PART_HANDOFF_DIR)/done: $(PART_FINAL_DIR)/done
 	rm -rf $(PART_HANDOFF_DIR)
 	mkdir -p $(PART_HANDOFF_DIR)/raw
-	$(call handoff-view,slow,LEF_FILE=$(abspath $(PART_HANDOFF_DIR))/mpr_part.lef)
+	$(call handoff-view,slow,LEF_FILE=$(abspath $(PART_HANDOFF_DIR))/$(PART_MODULE).lef)
 	$(call handoff-view,typical)
 	$(call handoff-view,fast)
 	touch $@

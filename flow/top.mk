@@ -2,10 +2,10 @@
 
 include flow/part_backend.mk
 
-TOP_CONFIG = flow/mpr_top/config.mk
-TOP_RESULTS = results/asap7/mpr_top/base
-TOP_SLOW_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
-TOP_FAST_LIBS = $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+TOP_CONFIG = flow/$(TOP_MODULE)/config.mk
+TOP_RESULTS = results/asap7/$(TOP_MODULE)/base
+TOP_SLOW_LIBS = $(SLOW_LIBS) $(STAGING_LIBS)
+TOP_FAST_LIBS = $(FAST_LIBS) $(STAGING_LIBS)
 
 # Partition views
 # The top takes the partition as a macro, from the LEF and the hand-off Liberty of each corner that the
@@ -13,21 +13,21 @@ TOP_FAST_LIBS = $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 # latency 40 ps away from the routed one, and a top balanced to it misses hold on the final views.
 TOP_ABSTRACT_KEY := $(PART_HANDOFF_KEY)
 TOP_ABSTRACT_DIR := $(PART_HANDOFF_DIR)
-export MPR_PART_LEF = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part.lef)
-export MPR_PART_SLOW_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_slow.lib)
-export MPR_PART_FAST_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_fast.lib)
-MPR_PART_TYPICAL_LIB = $(abspath $(TOP_ABSTRACT_DIR)/mpr_part_typical.lib)
+export MPR_PART_LEF = $(abspath $(TOP_ABSTRACT_DIR)/$(PART_MODULE).lef)
+export MPR_PART_SLOW_LIB = $(abspath $(TOP_ABSTRACT_DIR)/$(PART_MODULE)_slow.lib)
+export MPR_PART_FAST_LIB = $(abspath $(TOP_ABSTRACT_DIR)/$(PART_MODULE)_fast.lib)
+MPR_PART_TYPICAL_LIB = $(abspath $(TOP_ABSTRACT_DIR)/$(PART_MODULE)_typical.lib)
 
 # Top stage folders
-TOP_FLOORPLAN_SCRIPTS = $(TOP_CONFIG) $(LAYOUT_TOOL_SETTINGS) flow/common/tracks.tcl flow/mpr_top/floorplan.tcl flow/mpr_top/pins.tcl \
+TOP_FLOORPLAN_SCRIPTS = $(call top-settings,config) $(LAYOUT_TOOL_SETTINGS) flow/common/tracks.tcl flow/mpr_top/floorplan.tcl flow/mpr_top/pins.tcl \
   flow/mpr_top/scan_swap.tcl flow/mpr_top/macros.tcl flow/mpr_top/channels.tcl flow/mpr_top/pdn.tcl
 TOP_FLOORPLAN_KEY := $(call content-key,$(TOP_FLOORPLAN_SCRIPTS) $(TOP_SDC_FILES),\
   $(TOP_SYNTH_KEY) $(TOP_ABSTRACT_KEY) $(FLOW_DONT_USE))
 TOP_FLOORPLAN_DIR := $(BUILD)/$(TOP_LEVEL)/floorplan/$(TOP_FLOORPLAN_KEY)
 TOP_IR_KEY := $(call content-key,flow/mpr_top/ir.tcl flow/mpr_top/layer_rc.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_IR_DIR := $(BUILD)/$(TOP_LEVEL)/ir/$(TOP_IR_KEY)
-TOP_PLACE_CONFIG = flow/mpr_top/place.mk
-TOP_PLACE_SCRIPTS = $(TOP_PLACE_CONFIG) flow/common/place_repair.tcl flow/common/spare_cells.tcl flow/mpr_top/scan_stitch.tcl \
+TOP_PLACE_CONFIG = flow/$(TOP_MODULE)/place.mk
+TOP_PLACE_SCRIPTS = $(call top-settings,place) flow/common/place_repair.tcl flow/common/spare_cells.tcl flow/mpr_top/scan_stitch.tcl \
   flow/common/scan_enable_tree.tcl flow/mpr_top/picture.tcl flow/common/write_def.tcl flow/common/report_timing.tcl
 TOP_PLACE_KEY := $(call content-key,$(TOP_PLACE_SCRIPTS),$(TOP_FLOORPLAN_KEY))
 TOP_PLACE_DIR := $(BUILD)/$(TOP_LEVEL)/place/$(TOP_PLACE_KEY)
@@ -36,7 +36,7 @@ TOP_PLACE_DIR := $(BUILD)/$(TOP_LEVEL)/place/$(TOP_PLACE_KEY)
 
 # Top floorplan
 floorplan-top: $(TOP_FLOORPLAN_DIR)/done $(TOP_IR_DIR)/done
-	cp $(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/2_floorplan.def $(BUILD)/$(TOP_LEVEL)/floorplan/mpr_top.def
+	cp $(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/2_floorplan.def $(BUILD)/$(TOP_LEVEL)/floorplan/$(TOP_MODULE).def
 	@grep -h "^floorplan:\|^macros:" $(TOP_FLOORPLAN_DIR)/flow.log
 	@grep -h "^ir:" $(TOP_IR_DIR)/ir.log
 
@@ -57,7 +57,7 @@ $(TOP_IR_DIR)/done: $(TOP_FLOORPLAN_DIR)/done
 	mkdir -p $(TOP_IR_DIR)
 	$(call run-layout-script,flow/mpr_top/ir.tcl,$(TOP_IR_DIR)/ir.log,\
 	  DB_FILE=$(abspath $(TOP_FLOORPLAN_DIR)/$(TOP_RESULTS)/2_floorplan.odb) OUTPUT_DIR=$(abspath $(TOP_IR_DIR)) \
-	  LIB_FILES='$(TYPICAL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib' \
+	  LIB_FILES='$(TYPICAL_LIBS) $(STAGING_LIBS)' \
 	  SDC_FILE=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LAYER_RC_TCL=flow/mpr_top/layer_rc.tcl)
 	@grep -h "^ir:" $(TOP_IR_DIR)/ir.log
 	touch $@
@@ -66,7 +66,7 @@ $(TOP_IR_DIR)/done: $(TOP_FLOORPLAN_DIR)/done
 # The placement folder starts from a copy of the floorplan's results and runs only the placement steps. It
 # waits for the drop of the floorplanned grid to pass, but a change to that run alone does not place again.
 place-top: $(TOP_PLACE_DIR)/done
-	cp $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def $(BUILD)/$(TOP_LEVEL)/place/mpr_top.def
+	cp $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def $(BUILD)/$(TOP_LEVEL)/place/$(TOP_MODULE).def
 	@grep -h "^wns\|^tns" $(TOP_PLACE_DIR)/placed_timing.rpt || true
 
 $(TOP_PLACE_DIR)/done: $(TOP_FLOORPLAN_DIR)/done | $(TOP_IR_DIR)/done
@@ -78,8 +78,8 @@ $(TOP_PLACE_DIR)/done: $(TOP_FLOORPLAN_DIR)/done | $(TOP_IR_DIR)/done
 	$(call run-def,$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.odb,$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def)
 	$(call run-timing,$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),$(TOP_SLOW_LIBS) $(MPR_PART_SLOW_LIB),\
 	  $(TOP_FAST_LIBS) $(MPR_PART_FAST_LIB),$(TOP_PLACE_DIR)/placed_timing.rpt)
-	LEF_FILES='$(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(MPR_PART_LEF)' \
-	  DEF_FILE=$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def IMAGE_FILE=$(TOP_PLACE_DIR)/mpr_top_place.png \
+	LEF_FILES='$(PLATFORM_LEFS) $(STAGING_LEFS) $(MPR_PART_LEF)' \
+	  DEF_FILE=$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def IMAGE_FILE=$(TOP_PLACE_DIR)/$(TOP_MODULE)_place.png \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -threads $(TOOL_THREADS) -exit flow/mpr_top/picture.tcl \
 	  > $(TOP_PLACE_DIR)/picture.log 2>&1 || { tail -20 $(TOP_PLACE_DIR)/picture.log; exit 1; }
 	touch $@
@@ -92,16 +92,16 @@ TOP_LIBS = $(TOP_SLOW_LIBS) $(MPR_PART_SLOW_LIB)
 .PHONY: gate-top
 
 gate-top: $(TOP_PLACE_DIR)/done
-	@echo "gate: mpr_top after global placement, modes $(TOP_MODES)"
+	@echo "gate: $(TOP_MODULE) after global placement, modes $(TOP_MODES)"
 	$(call run-layout-script,flow/common/placement_gate.tcl,$(TOP_PLACE_DIR)/gate.log,\
 	  DB_FILE=$(abspath $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_3_place_gp.odb) LIB_FILES='$(TOP_LIBS)' \
-	  MODES='$(foreach mode,$(TOP_MODES),$(mode) constraints/mpr_top/$(mode).sdc)',^gate:)
+	  MODES='$(foreach mode,$(TOP_MODES),$(mode) constraints/$(TOP_MODULE)/$(mode).sdc)',^gate:)
 	@grep "^gate:" $(TOP_PLACE_DIR)/gate.log
 
 # Floorplan and scan target checks
 # Each check reads a placed DEF, the level's flow settings and the LEFs. Point CHECK_PART_DEF or CHECK_TOP_DEF
 # at another placed DEF to check that one instead.
-CHECK_LEFS = $(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+CHECK_LEFS = $(PLATFORM_LEFS) $(sort $(BANK_LEF) $(STAGING_LEFS))
 CHECK_PART_DEF ?= $(PART_PLACE_DIR)/$(PART_RESULTS)/3_place.def
 CHECK_TOP_DEF ?= $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def
 CHECK_CASE = tests/cases/check_floorplan/part_pin_north.def
@@ -111,17 +111,17 @@ CHECK_CASE = tests/cases/check_floorplan/part_pin_north.def
 $(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def: $(TOP_PLACE_DIR)/done
 
 check-floorplan-part: $(CHECK_PART_DEF)
-	python3 scripts/check_floorplan.py --level part --def $(CHECK_PART_DEF) --config $(PART_CONFIG) --lef $(CHECK_LEFS)
+	python3 scripts/check_floorplan.py --partition $(PART_MODULE) --level part --def $(CHECK_PART_DEF) --config $(PART_CONFIG) --lef $(CHECK_LEFS)
 
 check-floorplan-top: $(CHECK_TOP_DEF) $(TOP_ABSTRACT_DIR)/done
-	python3 scripts/check_floorplan.py --level top --def $(CHECK_TOP_DEF) --config $(TOP_CONFIG) \
+	python3 scripts/check_floorplan.py --partition $(PART_MODULE) --level top --def $(CHECK_TOP_DEF) --config $(TOP_CONFIG) \
 	  --lef $(CHECK_LEFS) $(MPR_PART_LEF)
 
 # The case puts one partition pin on the north edge, which the check must refuse.
 check-floorplan-case:
 	@mkdir -p $(BUILD)/tests
 	@echo "check-floorplan-case: $(CHECK_CASE) must fail on its pin sides"
-	if python3 scripts/check_floorplan.py --level part --def $(CHECK_CASE) --config $(PART_CONFIG) \
+	if python3 scripts/check_floorplan.py --partition $(PART_MODULE) --level part --def $(CHECK_CASE) --config $(PART_CONFIG) \
 	  --lef $(CHECK_LEFS) > $(BUILD)/tests/check_floorplan_case.log 2>&1; then \
 	  cat $(BUILD)/tests/check_floorplan_case.log; echo "check-floorplan-case: FAIL, the check passed a bad input"; exit 1; fi
 	@cat $(BUILD)/tests/check_floorplan_case.log
@@ -135,7 +135,7 @@ check-floorplan-top-case: $(CHECK_TOP_DEF) $(TOP_ABSTRACT_DIR)/done
 	@mkdir -p $(BUILD)/tests
 	python3 tests/cases/check_floorplan/bypass_lockup.py --def $(CHECK_TOP_DEF) --partition 0 --chain 3 \
 	  --out $(BUILD)/tests/check_floorplan_bypass.def
-	if python3 scripts/check_floorplan.py --level top --def $(BUILD)/tests/check_floorplan_bypass.def --config $(TOP_CONFIG) \
+	if python3 scripts/check_floorplan.py --partition $(PART_MODULE) --level top --def $(BUILD)/tests/check_floorplan_bypass.def --config $(TOP_CONFIG) \
 	  --lef $(CHECK_LEFS) $(MPR_PART_LEF) > $(BUILD)/tests/check_floorplan_top_case.log 2>&1; then \
 	  cat $(BUILD)/tests/check_floorplan_top_case.log; echo "check-floorplan-top-case: FAIL, the check passed a bad input"; exit 1; fi
 	@grep "^FAIL" $(BUILD)/tests/check_floorplan_top_case.log
@@ -144,7 +144,7 @@ check-floorplan-top-case: $(CHECK_TOP_DEF) $(TOP_ABSTRACT_DIR)/done
 	@echo "check-floorplan-top-case: PASS, the check refused the scan input without its lockup"
 	python3 tests/cases/check_floorplan/unmirror_partition.py --def $(CHECK_TOP_DEF) --partition 2 \
 	  --out $(BUILD)/tests/check_floorplan_unmirror.def
-	if python3 scripts/check_floorplan.py --level top --def $(BUILD)/tests/check_floorplan_unmirror.def --config $(TOP_CONFIG) \
+	if python3 scripts/check_floorplan.py --partition $(PART_MODULE) --level top --def $(BUILD)/tests/check_floorplan_unmirror.def --config $(TOP_CONFIG) \
 	  --lef $(CHECK_LEFS) $(MPR_PART_LEF) > $(BUILD)/tests/check_floorplan_unmirror.log 2>&1; then \
 	  cat $(BUILD)/tests/check_floorplan_unmirror.log; echo "check-floorplan-top-case: FAIL, the check passed a bad input"; exit 1; fi
 	@grep "^FAIL" $(BUILD)/tests/check_floorplan_unmirror.log
@@ -159,6 +159,6 @@ EARLY_TOP_PLACED = $(wildcard $(TOP_PLACE_DIR)/done)
 EARLY_TOP_INPUT = $(if $(EARLY_TOP_PLACED),$(TOP_PLACE_DIR)/$(TOP_RESULTS)/3_place.def,$(TOP_NETLIST))
 
 early-top: $(EARLY_TOP_INPUT)
-	signoff run signoff/$(TOP_LEVEL).toml -j $(EARLY_JOBS) --early $(EARLY_TOP_INPUT) $(if $(EARLY_TOP_PLACED),-D part_views=$(TOP_ABSTRACT_DIR)) \
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(EARLY_JOBS) --early $(EARLY_TOP_INPUT) $(if $(EARLY_TOP_PLACED),-D part_views=$(TOP_ABSTRACT_DIR)) \
 	  --out $(BUILD)/signoff/$(TOP_LEVEL).early
 include flow/top_backend.mk

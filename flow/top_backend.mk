@@ -1,9 +1,9 @@
 # Top back end
 
-TOP_BACKEND_CONFIG = flow/mpr_top/backend.mk
-TOP_CORNER_LIBS_slow = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(MPR_PART_SLOW_LIB)
-TOP_CORNER_LIBS_typical = $(TYPICAL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(MPR_PART_TYPICAL_LIB)
-TOP_CORNER_LIBS_fast = $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(MPR_PART_FAST_LIB)
+TOP_BACKEND_CONFIG = flow/$(TOP_MODULE)/backend.mk
+TOP_CORNER_LIBS_slow = $(SLOW_LIBS) $(STAGING_LIBS) $(MPR_PART_SLOW_LIB)
+TOP_CORNER_LIBS_typical = $(TYPICAL_LIBS) $(STAGING_LIBS) $(MPR_PART_TYPICAL_LIB)
+TOP_CORNER_LIBS_fast = $(FAST_LIBS) $(STAGING_LIBS) $(MPR_PART_FAST_LIB)
 TOP_REPORT_SCRIPTS = flow/mpr_top/stage_report.tcl flow/common/write_def.tcl
 
 # Partition inputs
@@ -14,7 +14,7 @@ export MPR_PART_GDS = $(abspath $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.gds)
 export PART_CLOCK_MEAN_PS = $(shell sed -n 's/^clock: slow flop mean from the root \([0-9.]*\) ps.*/\1/p' $(PART_FINAL_DIR)/slow.rpt 2>/dev/null)
 
 # Back-end stage folders
-TOP_CTS_SCRIPTS = $(TOP_BACKEND_CONFIG) flow/mpr_top/cts.tcl flow/mpr_top/post_cts.tcl flow/common/scan_reorder.tcl \
+TOP_CTS_SCRIPTS = $(call top-settings,backend) flow/mpr_top/cts.tcl flow/mpr_top/post_cts.tcl flow/common/scan_reorder.tcl \
   flow/common/clock_leaf_rails.tcl
 TOP_CTS_KEY := $(call content-key,$(TOP_CTS_SCRIPTS) $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES),$(TOP_PLACE_KEY) $(PART_FINAL_KEY))
 TOP_CTS_DIR := $(BUILD)/$(TOP_LEVEL)/cts/$(TOP_CTS_KEY)
@@ -52,7 +52,7 @@ endef
 # Clock tree
 cts-top: $(TOP_CTS_DIR)/done
 	@mkdir -p $(BUILD)/$(TOP_LEVEL)/cts
-	cp $(TOP_CTS_DIR)/$(TOP_RESULTS)/4_cts.def $(BUILD)/$(TOP_LEVEL)/cts/mpr_top.def
+	cp $(TOP_CTS_DIR)/$(TOP_RESULTS)/4_cts.def $(BUILD)/$(TOP_LEVEL)/cts/$(TOP_MODULE).def
 	@grep -h "^cts:" $(TOP_CTS_DIR)/flow.log
 	$(call top-summary,$(TOP_CTS_DIR))
 
@@ -90,7 +90,7 @@ $(TOP_ROUTE_DIR)/grt.done: $(TOP_CTS_DIR)/done
 # Detailed route
 route-top: $(TOP_ROUTE_DIR)/done
 	@mkdir -p $(BUILD)/$(TOP_LEVEL)/route
-	cp $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.def $(BUILD)/$(TOP_LEVEL)/route/mpr_top.def
+	cp $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.def $(BUILD)/$(TOP_LEVEL)/route/$(TOP_MODULE).def
 	@grep -h "^congestion:" $(TOP_ROUTE_DIR)/congestion.rpt
 	@grep -h "^route:" $(TOP_ROUTE_DIR)/route.rpt
 	$(call top-summary,$(TOP_ROUTE_DIR))
@@ -120,7 +120,7 @@ $(TOP_ECO_DIR)/done: TOOL_THREADS = $(BACKEND_THREADS)
 $(TOP_ECO_DIR)/done: $(TOP_ROUTE_DIR)/done
 	rm -rf $(TOP_ECO_DIR)
 	mkdir -p $(TOP_ECO_DIR)
-	{ $(call coupling-eco,mpr_top,$(TOP_ECO_DIR),$(TOP_ROUTE_DIR),$(TOP_RESULTS),flow/mpr_top/eco.tcl,\
+	{ $(call coupling-eco,$(TOP_MODULE),$(TOP_ECO_DIR),$(TOP_ROUTE_DIR),$(TOP_RESULTS),flow/mpr_top/eco.tcl,\
 	  $(TOP_CORNER_LIBS_fast),SLOW_LIBS='$(TOP_CORNER_LIBS_slow)' FAST_LIBS='$(TOP_CORNER_LIBS_fast)' \
 	  SDC_FILE=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS='$(ECO_FILL_CELLS)' \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
@@ -135,13 +135,13 @@ $(TOP_ECO_DIR)/done: $(TOP_ROUTE_DIR)/done
 # Final database, netlist and GDS
 final-top: $(TOP_FINAL_DIR)/done synth-top
 	@mkdir -p $(BUILD)/$(TOP_LEVEL)/final
-	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.def $(BUILD)/$(TOP_LEVEL)/final/mpr_top.def
-	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.gds $(BUILD)/$(TOP_LEVEL)/final/mpr_top.gds
-	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.v $(BUILD)/$(TOP_LEVEL)/final/mpr_top.v
-	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb $(BUILD)/$(TOP_LEVEL)/final/mpr_top.odb
-	cp $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.odb $(BUILD)/$(TOP_LEVEL)/final/mpr_top_eco_start.odb
-	cp $(TOP_FINAL_DIR)/stage.spef $(BUILD)/$(TOP_LEVEL)/final/mpr_top.spef
-	cp $(TOP_SDC) $(BUILD)/$(TOP_LEVEL)/final/mpr_top.sdc
+	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.def $(BUILD)/$(TOP_LEVEL)/final/$(TOP_MODULE).def
+	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.gds $(BUILD)/$(TOP_LEVEL)/final/$(TOP_MODULE).gds
+	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.v $(BUILD)/$(TOP_LEVEL)/final/$(TOP_MODULE).v
+	cp $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb $(BUILD)/$(TOP_LEVEL)/final/$(TOP_MODULE).odb
+	cp $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.odb $(BUILD)/$(TOP_LEVEL)/final/$(TOP_MODULE)_eco_start.odb
+	cp $(TOP_FINAL_DIR)/stage.spef $(BUILD)/$(TOP_LEVEL)/final/$(TOP_MODULE).spef
+	cp $(TOP_SDC) $(BUILD)/$(TOP_LEVEL)/final/$(TOP_MODULE).sdc
 	@grep -h "^route:\|^cells:\|^vt:\|^utilization" $(TOP_FINAL_DIR)/route.rpt $(TOP_FINAL_DIR)/final_cells.rpt
 	$(call top-summary,$(TOP_FINAL_DIR))
 
@@ -158,8 +158,8 @@ $(TOP_FINAL_DIR)/done: $(TOP_ECO_DIR)/done
 	$(call run-cells,$(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL_DIR)/final_cells.rpt)
 	$(call top-report,$(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb,extracted,$(TOP_FINAL_DIR),slow)
 	$(call top-report,$(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.odb,extracted,$(TOP_FINAL_DIR),fast)
-	LEF_FILES='$(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(MPR_PART_LEF)' \
-	  DEF_FILE=$(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.def IMAGE_FILE=$(TOP_FINAL_DIR)/mpr_top_final.png \
+	LEF_FILES='$(PLATFORM_LEFS) $(STAGING_LEFS) $(MPR_PART_LEF)' \
+	  DEF_FILE=$(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.def IMAGE_FILE=$(TOP_FINAL_DIR)/$(TOP_MODULE)_final.png \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -threads $(TOOL_THREADS) -exit flow/mpr_top/picture.tcl \
 	  > $(TOP_FINAL_DIR)/picture.log 2>&1 || { tail -20 $(TOP_FINAL_DIR)/picture.log; exit 1; }
 	touch $@

@@ -7,10 +7,10 @@
 # the buffer, so the window is that wide.
 proc protected_clock_buffers {block} {
   switch -- [$block getName] {
-    mpr_part {
+    mpr_part - mprp_part {
       return [list bank_clock_buffer_* 4.32]
     }
-    mpr_top {
+    mpr_top - mprp_top {
       return [list sram_clock_buffer_* 10.8]
     }
   }

@@ -17,7 +17,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SDC_FILE = $(DESIGN_HOME)/constraints/mpr_part/func.sdc
 
 # Floorplan
+# The SoC keeps the partition's footprint of the 1.06 GHz grade, 1,638 sites by 492 rows.
 export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/mpr_part/floorplan.tcl
+export PART_CORE_SITES = 1638
+export PART_CORE_ROWS = 492
 # The platform sets MAKE_TRACKS after this file, so the project's tracks need override.
 override export MAKE_TRACKS = $(DESIGN_HOME)/flow/common/tracks.tcl
 # Place every pin by script; with FOOTPRINT_TCL set, the flow skips its own pin placement.

@@ -53,14 +53,21 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set core_area [expr {($cell_area + $scan_area + $macro_area + $tap_total) / $utilization}]
 }
 
-# Keep the grade's common outline
-# The SoC's floorplan keeps the partition's footprint in every speed grade: a core of 1,638 sites by 492 rows
-# (88.452 x 132.84 um), sized at 54% for the 1.06 GHz grade's netlist. The size derived above is only reported.
+# Size the core
+# The SoC's floorplan keeps the base partition's footprint in every speed grade: a core of PART_CORE_SITES by
+# PART_CORE_ROWS (1,638 sites by 492 rows, 88.452 x 132.84 um), sized at 54% for the 1.06 GHz grade's
+# netlist. There the size derived above is only reported. A level without them, such as the parity-protected
+# derivative, takes the derived core, rounded up to whole sites and rows.
 set width [expr {sqrt($core_area / $aspect)}]
 puts [format "floorplan: %.2f x %.2f um core at %.0f%% for this netlist" $width [expr {$aspect * $width}] \
   [expr {100 * $utilization}]]
-set core_width [expr {1638 * $site_width}]
-set core_height [expr {492 * $row_height}]
+if {[info exists ::env(PART_CORE_SITES)] && $::env(PART_CORE_SITES) ne ""} {
+  set core_width [expr {$::env(PART_CORE_SITES) * $site_width}]
+  set core_height [expr {$::env(PART_CORE_ROWS) * $row_height}]
+} else {
+  set core_width [expr {ceil($width / $site_width - 1e-9) * $site_width}]
+  set core_height [expr {ceil($aspect * $width / $row_height - 1e-9) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

@@ -30,5 +30,5 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 
 # Write the timing model
-write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name mpr_part $::env(MODEL_FILE)
+write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name [[ord::get_db_block] getName] $::env(MODEL_FILE)
 puts "views: $::env(MODEL_FILE)"

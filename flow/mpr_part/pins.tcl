@@ -51,12 +51,14 @@ proc snap_to_track {layer_name y} {
 # Group the pins
 # The fill group starts at the south end, which faces the channels at the top in every copy, because the
 # south partitions stand mirrored about the x axis. The other groups follow northward, with clk kept at
-# the middle where the partition's tree and the top's trunks expect it.
+# the middle where the partition's tree and the top's trunks expect it. The parity-protected derivative's
+# evt_parity ends the event group, so the base engine's pins keep their places.
 set below_clk [list \
   [bits_between fill_data 0 255] \
   [concat fill_announce fill_target fill_valid [ports_matching fill_beat] fill_error [ports_matching fill_brick]] \
   [list rst_n] \
-  [concat res_valid res_ready [ports_matching res_pixel] res_eog res_eof evt_frame_done evt_error]]
+  [concat res_valid res_ready [ports_matching res_pixel] res_eog res_eof evt_frame_done evt_error \
+    [ports_matching evt_parity]]]
 set above_clk [list \
   [concat cfg_start cfg_valid [ports_matching cfg_addr] [ports_matching cfg_data]] \
   [concat miss_valid miss_ready [ports_matching miss_brick]] \
