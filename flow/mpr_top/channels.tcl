@@ -92,6 +92,17 @@ set centre_y [expr {($east_y0 + $east_y1) / 2}]
 set fence_y0 [expr {round($centre_y - $fence_height / 2)}]
 set fence_y1 [expr {round($centre_y + $fence_height / 2)}]
 
+# Move the fence south of a parity SRAM
+# In the derivative the north staging SRAM's parity SRAM stands in the east column just above the channel.
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMax] > $fence_x0 && [$box xMin] < $fence_x1 \
+      && [$box yMax] > $fence_y0 && [$box yMin] < $fence_y1 && [$box yMin] > $centre_y} {
+    set fence_y0 [expr {$fence_y0 - ($fence_y1 - [$box yMin]) - $halo}]
+    set fence_y1 [expr {[$box yMin] - $halo}]
+  }
+}
+
 # Place the FIFO's read side at the mouth
 # Its output stream then leaves straight into the east channel, and only the FIFO's read word runs up the
 # spine from the entries beside the merge at its south end.

@@ -23,7 +23,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2
 export SDC_FILE = $(DESIGN_HOME)/constraints/mpr_top/func.sdc
 
 # Floorplan
+# The SoC keeps the top's die of the 1.06 GHz grade, with a spine of 1,213 sites.
 export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/mpr_top/floorplan.tcl
+export TOP_SPINE_SITES = 1213
 # The platform sets MAKE_TRACKS after this file, so the project's tracks need override.
 override export MAKE_TRACKS = $(DESIGN_HOME)/flow/common/tracks.tcl
 export FOOTPRINT_TCL = $(DESIGN_HOME)/flow/mpr_top/pins.tcl
@@ -32,6 +34,8 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/mpr_top/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(DESIGN_HOME)/flow/mpr_top/pdn.tcl
+# Width in um of the M8 and M9 straps, each rail's every 6.4 um
+export MESH_STRAP_WIDTH = 1.6
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -12,12 +12,15 @@ proc inst_centre {inst} {
 # Find the strip centre
 # The strip is the gap between the two stacked staging SRAMs, at the die's centre line. Every
 # multiplexer goes there, so the four partition trunks start from one point and have equal length.
-set srams {}
+# The staging SRAMs are the widest blocks other than the partitions, wider than the derivative's parity SRAMs.
+set blocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
-    lappend srams $inst
+  if {[[$inst getMaster] isBlock] && ![regexp {^u_part[0-9]$} [$inst getName]]} {
+    lappend blocks [list $inst [[$inst getMaster] getWidth]]
   }
 }
+set widest [tcl::mathfunc::max {*}[lmap entry $blocks { lindex $entry 1 }]]
+set srams [lmap entry $blocks { expr {[lindex $entry 1] == $widest ? [lindex $entry 0] : [continue]} }]
 if {[llength $srams] != 2} {
   error "cts: expected two staging SRAMs, found [llength $srams]"
 }
@@ -66,24 +69,22 @@ foreach inst [$block getInsts] {
 }
 
 # Take the SRAM and partition clock pins off the tree
-# The tree builder puts macros on a tree of their own. post_cts.tcl hangs the staging SRAMs on the
-# register tree ahead of their writers and drives each partition from its multiplexer over a trunk of its
-# own.
+# The tree builder puts macros on a tree of their own. post_cts.tcl hangs the staging SRAMs, and the
+# derivative's parity SRAMs, on the register tree ahead of their writers and drives each partition from its
+# multiplexer over a trunk of its own.
 set ::sram_clock_pins {}
 set ::partition_clock_pins {}
 foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    fakeram7_256x256 {
-      set pin [$inst findITerm clk]
-      lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
-      $pin disconnect
-    }
-    mpr_part {
-      set pin [$inst findITerm clk]
-      lappend ::partition_clock_pins [list [$inst getName] [[$pin getNet] getName]]
-      $pin disconnect
-    }
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set pin [$inst findITerm clk]
+  if {[regexp {^u_part[0-9]$} [$inst getName]]} {
+    lappend ::partition_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+  } else {
+    lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+  }
+  $pin disconnect
 }
 puts "cts: [llength $::sram_clock_pins] SRAM and [llength $::partition_clock_pins] partition clock pins taken off the tree"
 

@@ -7,6 +7,7 @@ set load_factor 1.25
 set partition_density 3.0
 set spine_density 1.3
 set sram_power 9.0e-3
+set parity_sram_power 2.5e-3
 set supply 0.7
 set bump_pitch 50.0
 set pad_size 16.0
@@ -20,13 +21,14 @@ read_db $::env(DB_FILE)
 read_sdc $::env(SDC_FILE)
 
 # Scale the planned peaks by the core clock
-# The densities and the staging SRAM's figure were planned at 0.943 ns, and each block's power follows the
-# clock at its energy per cycle.
+# The densities and the SRAMs' figures were planned at 0.943 ns, and each block's power follows the clock at
+# its energy per cycle. The derivative's parity SRAMs take a 256x32 SRAM's figure.
 set planned_period 943.0
 set clock_scale [expr {$planned_period / [get_property [get_clocks clk] period]}]
 set partition_density [expr {$partition_density * $clock_scale}]
 set spine_density [expr {$spine_density * $clock_scale}]
 set sram_power [expr {$sram_power * $clock_scale}]
+set parity_sram_power [expr {$parity_sram_power * $clock_scale}]
 puts [format "ir: planned peaks scaled by %.3f to clk's %.0f ps" $clock_scale [get_property [get_clocks clk] period]]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(LAYER_RC_TCL)
@@ -38,16 +40,26 @@ set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 
 # Sort the instances
+# The staging SRAMs are the widest blocks other than the partitions, and the rest are parity SRAMs.
 set cells {}
 set partitions {}
 set srams {}
+set parity_srams {}
+set widest 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![regexp {^u_part[0-9]$} [$inst getName]]} {
+    set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
+  }
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     if {[regexp {^u_part[0-9]$} [$inst getName]]} {
       lappend partitions $inst
-    } else {
+    } elseif {[$master getWidth] == $widest} {
       lappend srams $inst
+    } else {
+      lappend parity_srams $inst
     }
   } elseif {![string match TAPCELL* [$master getName]]} {
     lappend cells $inst
@@ -64,7 +76,8 @@ foreach inst $partitions {
   set box [$inst getBBox]
   set region [expr {$region - double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
-set planned_power [expr {$spine_density * $region * 1e-6 - [llength $srams] * $sram_power}]
+set planned_power [expr {$spine_density * $region * 1e-6 - [llength $srams] * $sram_power \
+  - [llength $parity_srams] * $parity_sram_power}]
 set logic_power [expr {max($timer_power, $planned_power)}]
 puts [format "ir: top logic %.2f mW by the timer, %.2f mW by the planned density, %d cells" \
   [expr {1e3 * $timer_power}] [expr {1e3 * $planned_power}] [llength $cells]]
@@ -116,11 +129,17 @@ foreach inst $partitions {
 foreach inst $srams {
   set_pdnsim_inst_power -inst [$inst getName] -power [expr {$load_factor * $sram_power}]
 }
+foreach inst $parity_srams {
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$load_factor * $parity_sram_power}]
+}
 set total [expr {$load_factor * ($logic_power + [llength $partitions] * $partition_power \
-  + [llength $srams] * $sram_power)}]
+  + [llength $srams] * $sram_power + [llength $parity_srams] * $parity_sram_power)}]
 puts [format "ir: load %.1f mW: %.2f a partition, %.2f a staging SRAM, %.2f of top logic, times %.2f" \
   [expr {1e3 * $total}] [expr {1e3 * $partition_power}] [expr {1e3 * $sram_power}] [expr {1e3 * $logic_power}] \
   $load_factor]
+if {[llength $parity_srams]} {
+  puts [format "ir: %.2f mW a parity SRAM" [expr {1e3 * $parity_sram_power}]]
+}
 
 # Write the bump arrays
 # Each rail has bumps at the bump pitch, VSS offset from VDD by half a pitch in x and y, about the die's

@@ -8,15 +8,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
 # M5 and M6 serve the spine and the channels and stop at the partitions, which block M1 to M6. M7 runs over
-# the whole die and picks up the partitions' M6 straps, and the M8 and M9 mesh above it takes the bumps.
+# the whole die and picks up the partitions' M6 straps, and the M8 and M9 mesh above it takes the bumps. Each
+# rail has a mesh strap MESH_STRAP_WIDTH wide every 6.4 um, and the spacing takes the rest.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 1.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $::env(MESH_STRAP_WIDTH) -spacing [expr {3.2 - $::env(MESH_STRAP_WIDTH)}] -pitch 6.4 \
+  -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $::env(MESH_STRAP_WIDTH) -spacing [expr {3.2 - $::env(MESH_STRAP_WIDTH)}] -pitch 6.4 \
+  -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -33,13 +36,26 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # (1.27% on VDD and 1.28% on VSS against the top's 2.5%). Over each partition this grid lays its own M7
 # straps, a VDD and a VSS strap every 2.7 um, twice the core grid's, and joins them to M6 and M8. That doubles
 # the vias into the partition (1,054 to 2,046 from M6 to M7) and takes the drop there to 1.08% and 1.11%.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {mpr_part} -orient {R0 MY MX R180}
+set partition_cells {}
+set sram_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    if {[regexp {^u_part[0-9]$} [$inst getName]]} {
+      lappend partition_cells [[$inst getMaster] getName]
+    } else {
+      lappend sram_cells [[$inst getMaster] getName]
+    }
+  }
+}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partition_cells] \
+  -orient {R0 MY MX R180}
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.512 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 
 # Staging SRAM grid
-# Their supply pins are M4 bars across the macro, which the core's M5 straps pick up.
-define_pdn_grid -name staging -voltage_domains CORE -macro -cells {fakeram7_256x256} -orient {R0 MY} \
+# Their supply pins are M4 bars across the macro, which the core's M5 straps pick up. The derivative's parity
+# SRAMs are alike.
+define_pdn_grid -name staging -voltage_domains CORE -macro -cells [lsort -unique $sram_cells] -orient {R0 MY} \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid staging -layers {M4 M5}

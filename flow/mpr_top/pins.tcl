@@ -1,7 +1,8 @@
 # Top pins
 
-# The AXI read master is on the north edge over the spine, the command stream enters the west channel and the
-# output stream and pix_clk leave by the east channel, and clk, the resets and test are on the south edge.
+# The AXI read master is on the north edge over the spine, the command stream and the derivative's error
+# outputs use the west channel and the output stream and pix_clk leave by the east channel, and clk, the
+# resets and test are on the south edge.
 # Consecutive pins alternate between two layers one pin step apart, so each layer has a pin every second step.
 set pin_step 0.096
 
@@ -52,7 +53,8 @@ proc place_row {names edge centre layers step} {
 set placed [place_row [concat [ports m_axi_ar*] [ports axi_rst_n] [ports m_axi_r*]] north $centre_x {M5 M7} $pin_step]
 
 # Place the command stream in the west channel
-lappend placed {*}[place_row [ports s_cmd_*] west $centre_y {M4 M6} $pin_step]
+# The derivative's error outputs follow it, since they leave registers in clk beside the command decoder.
+lappend placed {*}[place_row [concat [ports s_cmd_*] [ports err_*]] west $centre_y {M4 M6} $pin_step]
 
 # Place the output stream in the east channel, pix_clk in the middle
 set stream [concat [ports m_out_tdata*] [ports m_out_tvalid m_out_tready m_out_tlast m_out_tuser*]]

@@ -58,7 +58,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
     SDF* {
       lappend flop_arrivals $arrival
     }
-    mpr_part {
+    mpr_part - mprp_part {
       puts [format "clock: %s partition pin %s at %.1f ps, its flops about %.1f ps" $corner [get_full_name $pin] \
         $arrival [expr {$arrival + $partition_insertion}]]
     }

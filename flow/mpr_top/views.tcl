@@ -31,9 +31,10 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 
 # Report what the model is built from
-set partitions [get_cells -filter "ref_name == mpr_part" *]
+set partition_cell [get_property [get_cells u_part0] ref_name]
+set partitions [get_cells -filter "ref_name == $partition_cell" *]
 if {[llength $partitions] != 4} {
-  puts "views: FAIL, [llength $partitions] mpr_part macros found, 4 expected"
+  puts "views: FAIL, [llength $partitions] $partition_cell macros found, 4 expected"
   exit 1
 }
 foreach clock [all_clocks] {
@@ -41,5 +42,5 @@ foreach clock [all_clocks] {
 }
 
 # Write the timing model
-write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name mpr_top $::env(MODEL_FILE)
+write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name [[ord::get_db_block] getName] $::env(MODEL_FILE)
 puts "views: $::env(MODEL_FILE)"
