@@ -152,6 +152,23 @@ check-floorplan-top-case: $(CHECK_TOP_DEF) $(TOP_ABSTRACT_DIR)/done
 	  || { echo "check-floorplan-top-case: FAIL, the unmirrored partition's fill pins were not named"; exit 1; }
 	@echo "check-floorplan-top-case: PASS, the check refused u_part2 at R0"
 
+# The derivative's case turns the parity SRAM of staging SRAM 0 away from its strip, which the check must refuse.
+.PHONY: check-floorplan-parity-case
+
+check-floorplan-parity-case: $(CHECK_TOP_DEF) $(TOP_ABSTRACT_DIR)/done
+	@test "$(ENGINE)" = parity || { echo "check-floorplan-parity-case: FAIL, run it with ENGINE=parity"; exit 1; }
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/check_floorplan/turn_parity_sram.py --def $(CHECK_TOP_DEF) --macro 0 \
+	  --out $(BUILD)/tests/check_floorplan_parity_sram.def
+	if python3 scripts/check_floorplan.py --partition $(PART_MODULE) --level top --def $(BUILD)/tests/check_floorplan_parity_sram.def \
+	  --config $(TOP_CONFIG) --lef $(CHECK_LEFS) $(MPR_PART_LEF) > $(BUILD)/tests/check_floorplan_parity_sram.log 2>&1; then \
+	  cat $(BUILD)/tests/check_floorplan_parity_sram.log; echo "check-floorplan-parity-case: FAIL, the check passed a bad input"; exit 1; fi
+	@grep "^FAIL" $(BUILD)/tests/check_floorplan_parity_sram.log
+	@grep -q "^FAIL staging SRAMs: .*wrong: u_staging.g_macro.*0.*g_parity.u_parity.u_macro pins face a gap of 2.0" \
+	  $(BUILD)/tests/check_floorplan_parity_sram.log \
+	  || { echo "check-floorplan-parity-case: FAIL, the turned parity SRAM was not named"; exit 1; }
+	@echo "check-floorplan-parity-case: PASS, the check refused the parity SRAM turned from its strip"
+
 # Early sign-off of the top
 # It reads the placed top with the partition's views where the top has been placed, else the synthesized
 # netlist, in which the partition is a black box.

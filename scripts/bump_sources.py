@@ -2,6 +2,7 @@
 """Top bump feed points"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -74,7 +75,7 @@ def main():
         entries = ",\n".join(f'  ["{FEED_LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [\n{entries},\n]")
 
-    text = "# Oise-MPR top (mpr_top): bump feed points\n"
+    text = f"# Oise-MPR top ({os.environ.get('TOP_MODULE', 'mpr_top')}): bump feed points\n"
     text += f"# Written by scripts/bump_sources.py from the top's DEF, {BUMP_PITCH:g} um bump pitch and {PAD_SIZE:g} um pads.\n"
     text += "[power]\n" + "\n".join(lines) + "\n"
 

@@ -3,6 +3,7 @@
 import collections
 import csv
 import json
+import os
 import pathlib
 import re
 import statistics
@@ -12,8 +13,9 @@ import textwrap
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "tools"))
 from layout_settings import cures_setting  # noqa: E402
 
-PARTITION = "mpr_part"
-PART_RESULTS = "results/asap7/mpr_part/base"
+# The partition module is the engine's, which the Makefile exports as PART_MODULE (mprp_part in the derivative).
+PARTITION = os.environ.get("PART_MODULE", "mpr_part")
+PART_RESULTS = f"results/asap7/{PARTITION}/base"
 SRAM = re.compile(r"^fakeram7_")
 SPARE = re.compile(r"^spare_")
 

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -42,7 +43,7 @@ TOLERANCE_ABOVE = 0.04
 # The first pattern that matches a port binds it.
 TOP_PIN_EDGES = [
     (("m_axi_*", "axi_rst_n"), "north"),
-    (("s_cmd_*",), "west"),
+    (("s_cmd_*", "err_*"), "west"),
     (("m_out_*", "pix_clk", "pix_rst_n"), "east"),
     (("clk", "rst_n", "test_mode", "scan_*"), "south"),
 ]
@@ -69,10 +70,20 @@ def layer_number(name):
 
 
 # Read the settings
-def read_config(path):
-    settings = {}
+# A derivative's settings take in the base engine's file first, so an include is read where it stands and
+# a later line overrides it.
+def read_config(path, settings=None):
+    settings = {} if settings is None else settings
+    folder = os.path.dirname(os.path.abspath(path))
+    root = os.path.dirname(os.path.dirname(folder))
     with open(path) as handle:
         for line in handle:
+            include = re.match(r"\s*include\s+(.+?)\s*$", line)
+            if include:
+                name = include.group(1).replace("$(dir $(lastword $(MAKEFILE_LIST)))", folder + "/")
+                name = name.replace("$(DESIGN_HOME)", root)
+                read_config(name, settings)
+                continue
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -353,30 +364,44 @@ def check_macros(level, design, macros):
            f"{counted} fill data pins, each in its partition's half nearest the centre line (y = {centre_line:.2f} um)"
            + (f", wrong: {', '.join(far)}" if far else ""))
 
-    problems = []
-    boxes = [bbox(c, macros) for c in partitions.values()]
-    for name, component in sorted(srams.items()):
-        box = bbox(component, macros)
+    # The staging SRAMs are the largest SRAMs, and the derivative's parity SRAMs the others. A staging SRAM's
+    # pins face a strip up to the next block, and a parity SRAM's pins face its staging SRAM's across it.
+    largest = max((macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in srams.values()), default=0)
+    staging = {name: c for name, c in srams.items()
+               if macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] == largest}
+    shadows = {name: c for name, c in srams.items() if name not in staging}
+    partition_boxes = [bbox(c, macros) for c in partitions.values()]
+    sram_boxes = {name: bbox(c, macros) for name, c in srams.items()}
+
+    def pins_west(component):
         pin_x = macros[component["master"]]["pin_x"]
-        width = macros[component["master"]]["size"][0]
-        pins_west = bool(pin_x) and sum(pin_x) / len(pin_x) < width / 2
-        if component["placed"][2] == "FN":
-            pins_west = not pins_west
-        gaps = {"west": min((box[0] - b[2] for b in boxes if b[2] <= box[0] and b[1] < box[3] and box[1] < b[3]),
-                            default=None),
-                "east": min((b[0] - box[2] for b in boxes if b[0] >= box[2] and b[1] < box[3] and box[1] < b[3]),
-                            default=None)}
-        for side, gap in gaps.items():
+        west = bool(pin_x) and sum(pin_x) / len(pin_x) < macros[component["master"]]["size"][0] / 2
+        return not west if component["placed"][2] == "FN" else west
+
+    def nearest(box, side, boxes):
+        beside = [(box[0] - b[2] if side == "west" else b[0] - box[2], key) for key, b in boxes
+                  if (b[2] <= box[0] if side == "west" else b[0] >= box[2]) and b[1] < box[3] and box[1] < b[3]]
+        return min(beside, default=(None, None))
+
+    problems = []
+    for name, component in sorted(srams.items()):
+        box = sram_boxes[name]
+        for side in ("west", "east"):
+            gap, _ = nearest(box, side, [(None, b) for b in partition_boxes])
             if gap is not None and gap < SRAM_CLEARANCE - 1e-6:
                 problems.append(f"{name} {gap:.2f} um from a partition on the {side}")
-        pin_gap = gaps["west" if pins_west else "east"]
+        others = [(None, b) for b in partition_boxes] + [(key, b) for key, b in sram_boxes.items() if key != name]
+        pin_gap, facing = nearest(box, "west" if pins_west(component) else "east", others)
         if pin_gap is None or pin_gap < STRIP_MINIMUM:
             problems.append(f"{name} pins face a gap of {pin_gap} um")
-        if any(overlaps(box, b) for b in boxes):
+        elif name in shadows and (facing not in staging or pins_west(staging[facing]) == pins_west(component)):
+            problems.append(f"{name} pins do not face a staging SRAM's pins")
+        if any(overlaps(box, b) for b in partition_boxes):
             problems.append(f"{name} overlaps a partition")
-    report("staging SRAMs", len(srams) == 2 and not problems,
-           f"{len(srams)} SRAMs, at least {SRAM_CLEARANCE} um from every partition, pins facing a strip of "
-           f"at least {STRIP_MINIMUM} um" + (f", wrong: {'; '.join(problems)}" if problems else ""))
+    report("staging SRAMs", len(staging) == 2 and len(shadows) in (0, 2) and not problems,
+           f"{len(staging)} SRAMs and {len(shadows)} parity SRAMs, at least {SRAM_CLEARANCE} um from every partition, "
+           f"pins facing a strip of at least {STRIP_MINIMUM} um, parity SRAM pins facing their staging SRAM's"
+           + (f", wrong: {'; '.join(problems)}" if problems else ""))
 
 
 # Check channel widths between the north and south partitions
@@ -595,14 +620,17 @@ def check_chains(level, design, macros):
 
 
 def main():
+    global PARTITION
     parser = argparse.ArgumentParser(description="Checks a placed layout against the floorplan and scan targets.")
     parser.add_argument("--level", choices=sorted(TARGETS), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--partition", default="mpr_part", help="the partition's module, mprp_part for the derivative")
     parser.add_argument("--stage", choices=("placed", "floorplan"), default="placed",
                         help="a floorplan has no stitched chains yet")
     arguments = parser.parse_args()
+    PARTITION = arguments.partition
 
     print(f"check_floorplan: {arguments.level} from {arguments.def_file}", flush=True)
     try:

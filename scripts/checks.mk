@@ -4,15 +4,15 @@
 # Point FLAT_TOP_DIR or FLAT_PART_DIR at other folders to check those views instead.
 FLAT_TOP_DIR ?= $(BUILD)/$(TOP_LEVEL)/final
 FLAT_PART_DIR ?= $(BUILD)/$(PART_LEVEL)/final
-FLAT_PART_NETLIST = $(FLAT_PART_DIR)/mpr_part.v
-FLAT_PART_SPEF = $(FLAT_PART_DIR)/mpr_part.spef
+FLAT_PART_NETLIST = $(FLAT_PART_DIR)/$(PART_MODULE).v
+FLAT_PART_SPEF = $(FLAT_PART_DIR)/$(PART_MODULE).spef
 FLAT_PARTITIONS = u_part0 u_part1 u_part2 u_part3
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
-FLAT_LIBS_slow = $(PART_CORNER_LIBS_slow) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
-FLAT_LIBS_fast = $(PART_CORNER_LIBS_fast) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
-FLAT_LIBS_typical = $(PART_CORNER_LIBS_typical) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
-FLAT_DIR = $(BUILD)/checks/flat_timing
+FLAT_LIBS_slow = $(PART_CORNER_LIBS_slow) $(STAGING_LIBS)
+FLAT_LIBS_fast = $(PART_CORNER_LIBS_fast) $(STAGING_LIBS)
+FLAT_LIBS_typical = $(PART_CORNER_LIBS_typical) $(STAGING_LIBS)
+FLAT_DIR = $(CHECKS_DIR)/flat_timing
 FLAT_REPORTS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)_$(corner).rpt))
 MARGIN_MODES = func capture
 MARGIN_REPORTS = $(foreach mode,$(MARGIN_MODES),$(FLAT_DIR)/$(mode)_slow_view.rpt)
@@ -32,8 +32,8 @@ endef
 # A session that misses a limit still lets the others run, and the verdict below reads every report.
 define flat-session
 	@echo "flat-timing: $(1) mode at the $(2) corner, report $(5)"
-	@LIB_FILES='$(FLAT_LIBS_$(2))' CORNER_NAME=$(2) MODE=$(1) SDC_FILE=constraints/mpr_top/$(1).sdc CLOCK_NAME=clk \
-	  TOP_MODULE=mpr_top TOP_NETLIST=$(FLAT_TOP_DIR)/mpr_top.v TOP_SPEF=$(FLAT_TOP_DIR)/mpr_top.spef \
+	@LIB_FILES='$(FLAT_LIBS_$(2))' CORNER_NAME=$(2) MODE=$(1) SDC_FILE=constraints/$(TOP_MODULE)/$(1).sdc CLOCK_NAME=clk \
+	  TOP_MODULE=$(TOP_MODULE) TOP_NETLIST=$(FLAT_TOP_DIR)/$(TOP_MODULE).v TOP_SPEF=$(FLAT_TOP_DIR)/$(TOP_MODULE).spef \
 	  PART_NETLIST=$(3) PART_SPEF=$(4) PART_INSTANCES='$(FLAT_PARTITIONS)' PART_CLOCK_PIN=clk $(FLAT_LIMITS) \
 	  $(LAYOUT_RUN) flow/common/flat_timing.tcl > $(5) 2>&1 || true
 	@grep -h "^flat:\|^slack:\|^clock:\|^margin:" $(5) || tail -20 $(5)
@@ -43,8 +43,8 @@ endef
 # The top is read as its sign-off reads it, with the partition's view of the corner, for the setup margin.
 define view-session
 	@echo "flat-timing: $(1) mode at the $(2) corner with the partition view, report $(3)"
-	@LIB_FILES='$(FLAT_LIBS_$(2)) $(ABSTRACT_PART_LIB_$(2))' CORNER_NAME=$(2) MODE=$(1) SDC_FILE=constraints/mpr_top/$(1).sdc \
-	  CLOCK_NAME=clk TOP_MODULE=mpr_top TOP_NETLIST=$(FLAT_TOP_DIR)/mpr_top.v TOP_SPEF=$(FLAT_TOP_DIR)/mpr_top.spef \
+	@LIB_FILES='$(FLAT_LIBS_$(2)) $(ABSTRACT_PART_LIB_$(2))' CORNER_NAME=$(2) MODE=$(1) SDC_FILE=constraints/$(TOP_MODULE)/$(1).sdc \
+	  CLOCK_NAME=clk TOP_MODULE=$(TOP_MODULE) TOP_NETLIST=$(FLAT_TOP_DIR)/$(TOP_MODULE).v TOP_SPEF=$(FLAT_TOP_DIR)/$(TOP_MODULE).spef \
 	  PART_INSTANCES='$(FLAT_PARTITIONS)' PART_CLOCK_PIN=clk VIEW_READING=1 $(FLAT_LIMITS) \
 	  $(LAYOUT_RUN) flow/common/flat_timing.tcl > $(3) 2>&1 || true
 	@grep -h "^flat:\|^slack:\|^margin:" $(3) || tail -20 $(3)
@@ -90,7 +90,7 @@ flat-timing-case:
 
 # Threshold mix
 vt-mix:
-	python3 scripts/vt_mix.py --def $(FLAT_TOP_DIR)/mpr_top.def --block mpr_part=$(FLAT_PART_DIR)/mpr_part.def \
+	python3 scripts/vt_mix.py --def $(FLAT_TOP_DIR)/$(TOP_MODULE).def --block $(PART_MODULE)=$(FLAT_PART_DIR)/$(PART_MODULE).def \
 	  --lef $(CHECK_LEFS) --limit $(VT_LIMIT)
 
 # The case gives one partition 40% SLVT, while the whole design stays under the limit.
@@ -109,18 +109,18 @@ vt-mix-case:
 # Each mode and corner is timed twice on the same top netlist and SPEF: once with the partition's Liberty
 # view, as the top's sign-off reads it, and once flat over the partition netlist. The comparison holds the
 # slack at every partition pin in the first to that of the same paths in the second.
-ABSTRACT_DIR = $(BUILD)/checks/abstract_timing
-ABSTRACT_PART_LIB_slow = $(FLAT_PART_DIR)/mpr_part_slow.lib
-ABSTRACT_PART_LIB_fast = $(FLAT_PART_DIR)/mpr_part_fast.lib
-ABSTRACT_PART_LIB_typical = $(FLAT_PART_DIR)/mpr_part_typical.lib
+ABSTRACT_DIR = $(CHECKS_DIR)/abstract_timing
+ABSTRACT_PART_LIB_slow = $(FLAT_PART_DIR)/$(PART_MODULE)_slow.lib
+ABSTRACT_PART_LIB_fast = $(FLAT_PART_DIR)/$(PART_MODULE)_fast.lib
+ABSTRACT_PART_LIB_typical = $(FLAT_PART_DIR)/$(PART_MODULE)_typical.lib
 ABSTRACT_CORNERS = slow typical fast
 
 # pin-session: mode, corner, view (abstract or flat), partition Liberty or netlist, folder
 define pin-session
 	@echo "abstract-timing: $(1) mode at the $(2) corner, $(3) view"
 	@LIB_FILES='$(FLAT_LIBS_$(2)) $(if $(filter abstract,$(3)),$(4))' CORNER_NAME=$(2) MODE=$(1) \
-	  SDC_FILE=constraints/mpr_top/$(1).sdc TOP_MODULE=mpr_top TOP_NETLIST=$(FLAT_TOP_DIR)/mpr_top.v \
-	  TOP_SPEF=$(FLAT_TOP_DIR)/mpr_top.spef PART_INSTANCES='$(FLAT_PARTITIONS)' PART_CLOCK_PIN=clk \
+	  SDC_FILE=constraints/$(TOP_MODULE)/$(1).sdc TOP_MODULE=$(TOP_MODULE) TOP_NETLIST=$(FLAT_TOP_DIR)/$(TOP_MODULE).v \
+	  TOP_SPEF=$(FLAT_TOP_DIR)/$(TOP_MODULE).spef PART_INSTANCES='$(FLAT_PARTITIONS)' PART_CLOCK_PIN=clk \
 	  $(if $(filter flat,$(3)),PART_NETLIST=$(4) PART_SPEF=$(FLAT_PART_SPEF)) OUTPUT_FILE=$(5)/$(1)_$(2)_$(3).tsv \
 	  REFERENCE_FILE=$(5)/$(1)_$(2)_references.txt $(LAYOUT_RUN) flow/common/partition_pin_slack.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1 || true
 	@grep -h "^pins: .* pins\|^pins: .*FAIL\|^lockup:\|^budget: .*mean" $(5)/$(1)_$(2)_$(3).log || tail -20 $(5)/$(1)_$(2)_$(3).log

@@ -10,7 +10,7 @@ COUPLING_HOLDING_SCALE = 0.90
 COUPLING_EDGE_PS = 10
 COUPLING_NEIGHBOURS = 2
 COUPLING_SHORTEST = 20
-COUPLING_DIR = $(BUILD)/checks/coupling
+COUPLING_DIR = $(CHECKS_DIR)/coupling
 COUPLING_CHECK = python3 scripts/coupling_check.py --bound $(COUPLING_BOUND) --edge $(COUPLING_EDGE_PS) \
   --holding-scale $(COUPLING_HOLDING_SCALE) --neighbours $(COUPLING_NEIGHBOURS) --shortest $(COUPLING_SHORTEST)
 
@@ -24,14 +24,14 @@ COUPLING_RULE = --rule-length $(or $(COUPLING_RULE_LENGTH),missing) --rule-drive
 
 # Levels to check
 # Point these at another routed level to check it instead.
-COUPLING_TOP_SPEF ?= $(FLAT_TOP_DIR)/mpr_top.spef
-COUPLING_TOP_DEF ?= $(FLAT_TOP_DIR)/mpr_top.def
-COUPLING_TOP_DB ?= $(FLAT_TOP_DIR)/mpr_top.odb
-COUPLING_TOP_SDC ?= $(FLAT_TOP_DIR)/mpr_top.sdc
+COUPLING_TOP_SPEF ?= $(FLAT_TOP_DIR)/$(TOP_MODULE).spef
+COUPLING_TOP_DEF ?= $(FLAT_TOP_DIR)/$(TOP_MODULE).def
+COUPLING_TOP_DB ?= $(FLAT_TOP_DIR)/$(TOP_MODULE).odb
+COUPLING_TOP_SDC ?= $(FLAT_TOP_DIR)/$(TOP_MODULE).sdc
 COUPLING_PART_LIB ?= $(MPR_PART_FAST_LIB)
-COUPLING_TOP_LIBS ?= $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(COUPLING_PART_LIB)
+COUPLING_TOP_LIBS ?= $(FAST_LIBS) $(STAGING_LIBS) $(COUPLING_PART_LIB)
 COUPLING_PART_SPEF ?= $(FLAT_PART_SPEF)
-COUPLING_PART_DEF ?= $(FLAT_PART_DIR)/mpr_part.def
+COUPLING_PART_DEF ?= $(FLAT_PART_DIR)/$(PART_MODULE).def
 COUPLING_PART_LIBS ?= $(PART_CORNER_LIBS_fast)
 
 .PHONY: noise-margins coupling-edges coupling-top coupling-part coupling-case
@@ -49,22 +49,22 @@ noise-margins:
 # Aggressor edges of the top
 coupling-edges:
 	mkdir -p $(COUPLING_DIR)
-	$(call run-layout-script,scripts/coupling_edges.tcl,$(COUPLING_DIR)/mpr_top_edges.log,\
+	$(call run-layout-script,scripts/coupling_edges.tcl,$(COUPLING_DIR)/$(TOP_MODULE)_edges.log,\
 	  LIB_FILES='$(COUPLING_TOP_LIBS)' DB_FILE=$(COUPLING_TOP_DB) SDC_FILE=$(COUPLING_TOP_SDC) \
 	  SPEF_FILE=$(COUPLING_TOP_SPEF) SHORTEST_NET=$(COUPLING_SHORTEST),^edges:)
-	@grep "^edges:" $(COUPLING_DIR)/mpr_top_edges.log
+	@grep "^edges:" $(COUPLING_DIR)/$(TOP_MODULE)_edges.log
 
 coupling-top:
 	mkdir -p $(COUPLING_DIR)
-	$(COUPLING_CHECK) --level mpr_top --spef $(COUPLING_TOP_SPEF) --def $(COUPLING_TOP_DEF) \
-	  --liberty $(COUPLING_TOP_LIBS) $(COUPLING_RULE) > $(COUPLING_DIR)/mpr_top.log 2>&1; status=$$?; \
-	  cat $(COUPLING_DIR)/mpr_top.log; exit $$status
+	$(COUPLING_CHECK) --level $(TOP_MODULE) --spef $(COUPLING_TOP_SPEF) --def $(COUPLING_TOP_DEF) \
+	  --liberty $(COUPLING_TOP_LIBS) $(COUPLING_RULE) > $(COUPLING_DIR)/$(TOP_MODULE).log 2>&1; status=$$?; \
+	  cat $(COUPLING_DIR)/$(TOP_MODULE).log; exit $$status
 
 coupling-part:
 	mkdir -p $(COUPLING_DIR)
-	$(COUPLING_CHECK) --level mpr_part --spef $(COUPLING_PART_SPEF) --def $(COUPLING_PART_DEF) \
-	  --liberty $(COUPLING_PART_LIBS) $(COUPLING_RULE) > $(COUPLING_DIR)/mpr_part.log 2>&1; status=$$?; \
-	  cat $(COUPLING_DIR)/mpr_part.log; exit $$status
+	$(COUPLING_CHECK) --level $(PART_MODULE) --spef $(COUPLING_PART_SPEF) --def $(COUPLING_PART_DEF) \
+	  --liberty $(COUPLING_PART_LIBS) $(COUPLING_RULE) > $(COUPLING_DIR)/$(PART_MODULE).log 2>&1; status=$$?; \
+	  cat $(COUPLING_DIR)/$(PART_MODULE).log; exit $$status
 
 # Coupling cases
 # The first case is a typed-in parallel run in which an x1 inverter holds fill_data_q[3] against a strong

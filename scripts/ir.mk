@@ -9,7 +9,7 @@ IR_TOP_FUNC ?= $(BUILD)/signoff/$(TOP_LEVEL)
 IR_TOP_HIT ?= $(BUILD)/signoff/$(TOP_LEVEL)_hit
 IR_TOP_SHIFT ?= $(BUILD)/signoff/$(TOP_LEVEL)_shift
 IR_JOBS ?= 4
-IR_TOP_DEF ?= $(BUILD)/$(TOP_LEVEL)/final/mpr_top.def
+IR_TOP_DEF ?= $(BUILD)/$(TOP_LEVEL)/final/$(TOP_MODULE).def
 IR_CASE = tests/cases/ir_sum
 
 .PHONY: power-part-shift power-top-hit power-top-shift bumps-top ir-sum ir-sum-case ir-located ir-located-case ir-maps \
@@ -35,14 +35,14 @@ power-top-shift:
 # Bump feed points
 # Write them again whenever the top's die or M9 straps change, since every top configuration includes them.
 bumps-top:
-	python3 scripts/bump_sources.py --def $(IR_TOP_DEF) --out signoff/mpr_top.bumps.toml
+	python3 scripts/bump_sources.py --def $(IR_TOP_DEF) --out signoff/$(TOP_MODULE).bumps.toml
 
 # Drop of both levels at peak
 # The sum is kept in the build folder, where the chain description reads its shift lines.
-IR_SUM_LOG = $(BUILD)/checks/ir_sum.log
+IR_SUM_LOG = $(CHECKS_DIR)/ir_sum.log
 
 ir-sum:
-	python3 scripts/bump_sources.py --def $(IR_TOP_DEF) --out signoff/mpr_top.bumps.toml --check
+	python3 scripts/bump_sources.py --def $(IR_TOP_DEF) --out signoff/$(TOP_MODULE).bumps.toml --check
 	@mkdir -p $(dir $(IR_SUM_LOG))
 	python3 scripts/ir_sum.py --part-func $(IR_PART_FUNC) --part-shift $(IR_PART_SHIFT) --top-func $(IR_TOP_FUNC) \
 	  --top-hit $(IR_TOP_HIT) --top-shift $(IR_TOP_SHIFT) > $(IR_SUM_LOG); status=$$?; cat $(IR_SUM_LOG); exit $$status
@@ -82,8 +82,8 @@ ir-sum-case:
 # The top's sign-off run draws each partition's current from the middle of its M6 straps. This check
 # draws it where the partition's own run does, at every via up to those straps, on the same network
 # and in both modes, and sums the levels again with the top's drop scaled by what that changes.
-IR_LOCATED_DIR ?= $(BUILD)/ir_located
-IR_PART_LEF ?= $(BUILD)/$(PART_LEVEL)/final/mpr_part.lef
+IR_LOCATED_DIR ?= $(CHECKS_DIR)/ir_located
+IR_PART_LEF ?= $(BUILD)/$(PART_LEVEL)/final/$(PART_MODULE).lef
 IR_SUPPLY = 0.7
 IR_RUNS = --part-func $(IR_PART_FUNC) --part-shift $(IR_PART_SHIFT) --top-func $(IR_TOP_FUNC) \
   --top-hit $(IR_TOP_HIT) --top-shift $(IR_TOP_SHIFT)
@@ -93,10 +93,10 @@ ir-located:
 	mkdir -p $(IR_LOCATED_DIR)
 	python3 scripts/ir_located.py prepare $(IR_RUNS) --def $(IR_TOP_DEF) --supply $(IR_SUPPLY) --out $(IR_LOCATED_DIR)
 	$(call run-layout-script,scripts/ir_located.tcl,$(IR_LOCATED_DIR)/network.log,\
-	  LEF_FILES='$(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(IR_PART_LEF)' \
+	  LEF_FILES='$(PLATFORM_LEFS) $(STAGING_LEFS) $(IR_PART_LEF)' \
 	  LIB_FILES='$(TYPICAL_LIBS)' DEF_FILE=$(IR_TOP_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LAYER_RC_TCL=flow/mpr_top/layer_rc.tcl OUTPUT_DIR=$(abspath $(IR_LOCATED_DIR)) SUPPLY=$(IR_SUPPLY) \
-	  PARTITION=mpr_part MODES='func shift',^ir-located:\|Error)
+	  PARTITION=$(PART_MODULE) MODES='func shift',^ir-located:\|Error)
 	@grep -h "^ir-located:" $(IR_LOCATED_DIR)/network.log
 	python3 scripts/ir_located.py solve $(IR_RUNS) --supply $(IR_SUPPLY) --out $(IR_LOCATED_DIR)
 
@@ -118,14 +118,14 @@ ir-located-case:
 # from the routed sign-off runs and fed as they were fed. The post-tree figure is the sign-off's routed
 # drop plus the difference of the two solves. Every output goes under IR_TREE_DIR, so the runs of another
 # build folder can be read without writing there.
-IR_TREE_DIR ?= $(BUILD)/ir_tree
+IR_TREE_DIR ?= $(CHECKS_DIR)/ir_tree
 # Each tree stage goes with the final stage that was built from it, and the sign-off runs must have read
 # that final DEF. Point both at older stage folders to sum a build that other scripts made.
 IR_PART_TREE_DEF ?= $(PART_CTS_DIR)/$(PART_RESULTS)/4_cts.def
 IR_PART_TREE_FINAL ?= $(PART_FINAL_DIR)/$(PART_RESULTS)/6_final.def
 IR_TOP_TREE_DEF ?= $(TOP_CTS_DIR)/$(TOP_RESULTS)/4_cts.def
 IR_TOP_TREE_FINAL ?= $(TOP_FINAL_DIR)/$(TOP_RESULTS)/6_final.def
-IR_PART_DEF ?= $(BUILD)/$(PART_LEVEL)/final/mpr_part.def
+IR_PART_DEF ?= $(BUILD)/$(PART_LEVEL)/final/$(PART_MODULE).def
 IR_TREE_LOG = $(IR_TREE_DIR)/ir_sum_tree.log
 
 # ir-tree-solve: folder, level, stage, DEF, LEF files, functional run, shift run, final DEF of a tree stage
@@ -146,9 +146,9 @@ ir-sum-tree:
 	  $(IR_PART_TREE_FINAL))
 	$(call ir-tree-solve,$(IR_TREE_DIR)/part_routed,part,routed,$(IR_PART_DEF),$(PART_SRAM_LEF),$(IR_PART_FUNC),$(IR_PART_SHIFT))
 	$(call ir-tree-solve,$(IR_TREE_DIR)/top_tree,top,tree,$(IR_TOP_TREE_DEF),\
-	  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(IR_PART_LEF),$(IR_TOP_FUNC),$(IR_TOP_SHIFT),$(IR_TOP_TREE_FINAL))
+	  $(STAGING_LEFS) $(IR_PART_LEF),$(IR_TOP_FUNC),$(IR_TOP_SHIFT),$(IR_TOP_TREE_FINAL))
 	$(call ir-tree-solve,$(IR_TREE_DIR)/top_routed,top,routed,$(IR_TOP_DEF),\
-	  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(IR_PART_LEF),$(IR_TOP_FUNC),$(IR_TOP_SHIFT))
+	  $(STAGING_LEFS) $(IR_PART_LEF),$(IR_TOP_FUNC),$(IR_TOP_SHIFT))
 	python3 scripts/ir_tree.py report $(IR_RUNS) --solves $(IR_TREE_DIR) --supply $(IR_SUPPLY) --build $(BUILD) \
 	  > $(IR_TREE_LOG); status=$$?; cat $(IR_TREE_LOG); exit $$status
 
@@ -203,10 +203,10 @@ ir-located-tree:
 	python3 scripts/ir_located.py prepare $(IR_RUNS) --stage tree --loads $(IR_TREE_DIR)/top_tree --def $(IR_TOP_TREE_DEF) \
 	  --supply $(IR_SUPPLY) --build $(BUILD) --out $(IR_LOCATED_TREE_DIR)
 	$(call run-layout-script,scripts/ir_located.tcl,$(IR_LOCATED_TREE_DIR)/network.log,\
-	  LEF_FILES='$(PLATFORM_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(IR_PART_LEF)' \
+	  LEF_FILES='$(PLATFORM_LEFS) $(STAGING_LEFS) $(IR_PART_LEF)' \
 	  LIB_FILES='$(TYPICAL_LIBS)' DEF_FILE=$(IR_TOP_TREE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LAYER_RC_TCL=flow/mpr_top/layer_rc.tcl OUTPUT_DIR=$(abspath $(IR_LOCATED_TREE_DIR)) SUPPLY=$(IR_SUPPLY) \
-	  PARTITION=mpr_part MODES='func shift',^ir-located:\|Error)
+	  PARTITION=$(PART_MODULE) MODES='func shift',^ir-located:\|Error)
 	@grep -h "^ir-located:" $(IR_LOCATED_TREE_DIR)/network.log
 	python3 scripts/ir_located.py solve $(IR_RUNS) --stage tree --tree-figures $(IR_TREE_DIR)/figures.json \
 	  --supply $(IR_SUPPLY) --build $(BUILD) --out $(IR_LOCATED_TREE_DIR) > $(IR_LOCATED_TREE_DIR)/solve.log; \

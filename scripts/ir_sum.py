@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import pathlib
 import re
 import sys
@@ -12,7 +13,8 @@ LOAD_FACTOR = 1.25
 LIMIT_PCT = 3.0
 SHARE_PCT = {"part": 0.5, "top": 2.5}
 RAILS = ("VDD", "VSS")
-PARTITION = "mpr_part"
+# The partition module is the engine's, which the Makefile exports as PART_MODULE (mprp_part in the derivative).
+PARTITION = os.environ.get("PART_MODULE", "mpr_part")
 LABEL = "ir-sum"
 
 # Configurations name files under build/ from the project root. A sum of runs made in another build

@@ -18,7 +18,7 @@ GROUPS = ("partitions", "srams", "clock_near", "clock_far", "cells_near", "cells
 GROUP_NAMES = {"partitions": "partitions", "srams": "SRAMs", "clock_near": "clock cells near",
                "clock_far": "clock cells elsewhere", "cells_near": "other cells near",
                "cells_far": "other cells elsewhere"}
-SRAMS = ("fakeram7_256x256", "fakeram7_256x32")
+SRAMS = ("fakeram7_256x256", "fakeram7_256x32", "fakeram7_256x34")
 
 # A point of one release is found in the other by the nearest cell terminal on M1 within this distance, in um
 MATCH_UM = 1.0

@@ -17,7 +17,7 @@ LABEL = "ir-sum-tree"
 MODES = ("func", "shift")
 LEVELS = ("part", "top")
 STAGES = ("tree", "routed")
-SRAMS = ("fakeram7_256x256", "fakeram7_256x32")
+SRAMS = ("fakeram7_256x256", "fakeram7_256x32", "fakeram7_256x34")
 
 # A layout that shares so few instance names with the run is not the run's design.
 MATCHED_SHARE = 0.8

@@ -9,7 +9,7 @@ import re
 import statistics
 import sys
 
-from cell_growth import (NOT_CELLS, PART_RESULTS, ROUTE_STEP_TEXT, Claims, Growth, add_record_arguments,
+from cell_growth import (NOT_CELLS, PART_RESULTS, PARTITION, ROUTE_STEP_TEXT, Claims, Growth, add_record_arguments,
                          chain_note, check_databases, clean, enable_tree, fail, fixes_table, hold_rows, hold_summary,
                          instance_kind, listing, load_reference, merge_hold, number, number_or_blank,
                          partition_chain, read_cures, read_global_route, read_hold, read_replays, read_scan_reorder,
@@ -218,7 +218,7 @@ def report(work, doc, command, hold_margin, reference_file=None, release=None, s
     total_saving = sum(entry[2] for entry in proposals)
 
     # Read the global route and the replays
-    congestion, route_report, fullest = read_global_route(folders["route"], "mpr_part")
+    congestion, route_report, fullest = read_global_route(folders["route"], PARTITION)
     replay = read_replays(work)
     routed_repair = since_placement[("slew, load and length repair", "global route and repair")]
     route_stage = "global route and repair"

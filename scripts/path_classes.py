@@ -6,7 +6,20 @@ import re
 import sys
 
 # Path classes, first match wins
+# The parity-protected derivative's checkers load the same SRAM outputs as the crossbar and the staging
+# output register, so they come first and count apart: the flags registered beside those registers, the
+# reduction and error registers after them, parity made at the bank and staging writes, and the error ports.
+BANK_WRITE_PARITY = re.compile(r"u_cache\.g_bank\[\d+\]\.u_bank\.u_macro/wd_in\[3[23]\]$")
+STAGING_WRITE_PARITY = re.compile(r"u_staging\.g_macro\[\d+\]\.g_parity\.u_parity\.u_macro/wd_in")
 CLASSES = [
+    ("parity error ports", lambda start, end, level: end.startswith(("err_", "evt_parity"))
+        or start.startswith(("bank_errors", "staging_errors", "parity_event"))
+        or end.startswith(("bank_errors", "staging_errors", "parity_event"))),
+    ("bank parity check", lambda start, end, level: end.startswith(("u_cache.g_check.", "u_tags.g_parity."))
+        or start.startswith(("u_cache.g_check.", "u_tags.g_parity."))),
+    ("staging parity check", lambda start, end, level: end.startswith(("u_staging.read_flags", "u_fill_bus.g_check."))
+        or start.startswith(("u_staging.read_flags", "u_fill_bus.g_check."))),
+    ("parity generation", lambda start, end, level: BANK_WRITE_PARITY.match(end) or STAGING_WRITE_PARITY.match(end)),
     ("partition pins", lambda start, end, level: (
         level == "part" and ("/" not in start or "/" not in end))
         or (level == "top" and (re.match(r"u_part[0-3]/", start) or re.match(r"u_part[0-3]/", end)))),

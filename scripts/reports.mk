@@ -6,9 +6,9 @@
 # copied from the one before it.
 TOP_REPORT_FINAL_DIR ?= $(TOP_FINAL_DIR)
 PART_REPORT_FINAL_DIR ?= $(PART_FINAL_DIR)
-REPORT_DIR = $(BUILD)/reports
-REPORT_FAST_LIBS = $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
-REPORT_SLOW_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+REPORT_DIR = $(BUILD)/reports/$(ENGINE)
+REPORT_FAST_LIBS = $(FAST_LIBS) $(STAGING_LIBS)
+REPORT_SLOW_LIBS = $(SLOW_LIBS) $(STAGING_LIBS)
 
 .PHONY: top-cell-growth part-cell-growth top-exceptions top-reports top-reports-case
 
@@ -67,18 +67,18 @@ define growth-run
 	$(call growth-dumps,scripts/top_cell_growth.py,$(1),$(2),top-cell-growth)
 	@echo "top-cell-growth: hold paths of the routed top at the fast corner"
 	. $(2)/chain.env && $(call run-layout-script,flow/common/hold_paths.tcl,$(2)/hold_fast.log,\
-	  LIB_FILES="$(REPORT_FAST_LIBS) $$PART_VIEWS/mpr_part_fast.lib" DB_FILE=$$FINAL_DB SPEF_FILE=$$FINAL_SPEF \
+	  LIB_FILES="$(REPORT_FAST_LIBS) $$PART_VIEWS/$(PART_MODULE)_fast.lib" DB_FILE=$$FINAL_DB SPEF_FILE=$$FINAL_SPEF \
 	  SDC_FILE=$(TOP_SDC) FREE_PORTS="test_mode scan_en" MATCH='hold*' CHECK_PINS='$(GROWTH_INPUTS)' \
 	  OUT_FILE=$(abspath $(2))/hold_fast.tsv,^hold:)
 	@grep "^hold:" $(2)/hold_fast.log
 	@echo "top-cell-growth: hold paths of the routed top at the slow corner"
 	. $(2)/chain.env && $(call run-layout-script,flow/common/hold_paths.tcl,$(2)/hold_slow.log,\
-	  LIB_FILES="$(REPORT_SLOW_LIBS) $$PART_VIEWS/mpr_part_slow.lib" DB_FILE=$$FINAL_DB SPEF_FILE=$$FINAL_SPEF \
+	  LIB_FILES="$(REPORT_SLOW_LIBS) $$PART_VIEWS/$(PART_MODULE)_slow.lib" DB_FILE=$$FINAL_DB SPEF_FILE=$$FINAL_SPEF \
 	  SDC_FILE=$(TOP_SDC) FREE_PORTS="test_mode scan_en" MATCH='hold*' SETUP_FROM='$(GROWTH_OUTPUTS)' \
 	  OUT_FILE=$(abspath $(2))/hold_slow.tsv,^hold:)
 	@grep "^hold:" $(2)/hold_slow.log
-	$(call growth-replays,$(2),$(REPORT_SLOW_LIBS) $$PART_VIEWS/mpr_part_slow.lib,\
-	  $(REPORT_FAST_LIBS) $$PART_VIEWS/mpr_part_fast.lib,$(GROWTH_ROUTE_BOTTOM)-$(GROWTH_ROUTE_TOP),\
+	$(call growth-replays,$(2),$(REPORT_SLOW_LIBS) $$PART_VIEWS/$(PART_MODULE)_slow.lib,\
+	  $(REPORT_FAST_LIBS) $$PART_VIEWS/$(PART_MODULE)_fast.lib,$(GROWTH_ROUTE_BOTTOM)-$(GROWTH_ROUTE_TOP),\
 	  $(GROWTH_ROUTE_ARGS),top-cell-growth)
 	python3 scripts/top_cell_growth.py report --work $(2) --doc $(3) --hold-margin $(GROWTH_HOLD_MARGIN) \
 	  --setup-margin $(GROWTH_SETUP_MARGIN) --command "make top-cell-growth" $(GROWTH_FIGURES)
@@ -92,8 +92,8 @@ top-cell-growth:
 # tree saw them. Its route stage has no router options of its own, so the replay takes the flow's default.
 PART_GROWTH_DIR = $(REPORT_DIR)/part_cell_growth
 PART_GROWTH_DOC ?= runs/part-cell-growth.rst
-PART_REPORT_FAST_LIBS = $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-PART_REPORT_SLOW_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+PART_REPORT_FAST_LIBS = $(FAST_LIBS) $(BANK_LIB)
+PART_REPORT_SLOW_LIBS = $(SLOW_LIBS) $(BANK_LIB)
 PART_GROWTH_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = *//p' $(PART_BACKEND_CONFIG))
 PART_GROWTH_ROUTE_ARGS = $(or $(shell sed -n 's/^export GLOBAL_ROUTE_ARGS = *//p' $(PART_BACKEND_CONFIG)),\
   $(shell sed -n '/^GLOBAL_ROUTE_ARGS:/,/^  default:/s/^  default: *//p' $(FLOW_HOME)/scripts/variables.yaml))
@@ -125,8 +125,8 @@ part-cell-growth:
 EXCEPTIONS_DIR = $(REPORT_DIR)/top_exceptions
 EXCEPTIONS_DOC ?= runs/top-exceptions.rst
 EXCEPTIONS_MODES ?= func shift capture
-EXCEPTIONS_SDC_DIR ?= constraints/mpr_top
-EXCEPTIONS_PART_LIB ?= $(BUILD)/$(PART_LEVEL)/final/mpr_part_slow.lib
+EXCEPTIONS_SDC_DIR ?= constraints/$(TOP_MODULE)
+EXCEPTIONS_PART_LIB ?= $(BUILD)/$(PART_LEVEL)/final/$(PART_MODULE)_slow.lib
 
 # exceptions-run: final folder, work folder, constraint folder, record
 define exceptions-run
@@ -228,7 +228,7 @@ top-reports-case:
 # Every endpoint within PATH_CLASS_SLACK ps of failing counts in the class of its worst path, so that each
 # class shows its worst slack even where nothing fails.
 PATH_CLASS_SLACK ?= 250
-PATH_CLASS_DIR = $(BUILD)/reports/path_classes
+PATH_CLASS_DIR = $(REPORT_DIR)/path_classes
 
 .PHONY: path-classes
 

@@ -5,6 +5,7 @@ import argparse
 import csv
 import hashlib
 import json
+import os
 import pathlib
 import re
 import sys
@@ -12,7 +13,9 @@ import textwrap
 
 CHAINS_PER_GROUP = 8
 PARTITIONS = 4
-PARTITION = "mpr_part"
+# The modules are the engine's, which the Makefile exports as PART_MODULE and TOP_MODULE.
+PARTITION = os.environ.get("PART_MODULE", "mpr_part")
+TOP = os.environ.get("TOP_MODULE", "mpr_top")
 GROUP_PHASE_NS = 0.8
 SHIFT_PERIOD_NS = 4.0
 
@@ -538,7 +541,7 @@ def enable_section(figures):
               "the pin. The table gives the delay from the port to the pins with extracted parasitics, the",
               "tree's worst slew and load, and the number of its pins that break a slew, load or fanout limit.", ""]
     rows = []
-    for level in ("mpr_top", PARTITION):
+    for level in (TOP, PARTITION):
         for corner in CORNERS:
             entry = complete.get((level, corner))
             if entry is None:
@@ -549,7 +552,7 @@ def enable_section(figures):
                          f"{entry['slew']:.0f}", f"{entry['load']:.0f}", entry["violations"]])
     lines += simple_table(["Level", "Corner", "Buffers", "SE pins (ps)", "Partition pins (ps)", "Worst slew (ps)",
                            "Worst load (fF)", "Limits broken"], rows)
-    top = complete.get(("mpr_top", "slow"))
+    top = complete.get((TOP, "slow"))
     part = complete.get((PARTITION, "slow"))
     if top and part and "partition_pins" in top:
         worst = max(top["flops"][1], top["partition_pins"][1] + part["flops"][1])
@@ -713,7 +716,7 @@ def main():
     if arguments.top:
         print(f"scan_chains: reading {arguments.top}", flush=True)
         try:
-            top = top_chains(read_netlist(arguments.top)["mpr_top"], partition, part_chains)
+            top = top_chains(read_netlist(arguments.top)[TOP], partition, part_chains)
         except (KeyError, ValueError, IndexError) as error:
             print(f"scan_chains: FAIL, top: {error}")
             return 1

@@ -4,6 +4,7 @@
 import argparse
 import collections
 import json
+import os
 import pathlib
 import re
 import statistics
@@ -17,7 +18,8 @@ from cell_growth import (NOT_CELLS, PART_RESULTS, PARTITION, ROUTE_STEP_TEXT, SR
                          reference_figure, reflow, replay_table, root_label, save_figures, say, scan_links,
                          spare_sentence, table, write_chain)
 
-TOP_RESULTS = "results/asap7/mpr_top/base"
+TOP = os.environ.get("TOP_MODULE", "mpr_top")
+TOP_RESULTS = f"results/asap7/{TOP}/base"
 PLANNED_CELLS = 110000
 PARTITION_COPIES = 4
 
@@ -85,8 +87,8 @@ def resolve_chain(final_dir):
 
     # Find the partition that the top read
     log = read_file(final_dir / "flow.log")
-    part_final = re.search(r"(\S*/mpr_part(?:_[0-9]+)?/final/[0-9a-f]{12})/", log)
-    part_views = re.search(r"(\S*/mpr_part(?:_[0-9]+)?/(?:views|handoff)/[0-9a-f]{12})/", log)
+    part_final = re.search(r"(\S*/mprp?_part(?:_[0-9]+)?/final/[0-9a-f]{12})/", log)
+    part_views = re.search(r"(\S*/mprp?_part(?:_[0-9]+)?/(?:views|handoff)/[0-9a-f]{12})/", log)
     if not part_final or not part_views:
         fail(f"{final_dir / 'flow.log'} names no partition final database or views")
     part_final = local_folder(build.parent, part_final.group(1))
@@ -255,7 +257,7 @@ def report(work, doc, command, hold_margin, setup_margin, reference_file=None, r
     boundary_hold, boundary_setup = float(boundary_hold.group(1)), float(boundary_setup.group(1))
 
     # Read the global route
-    congestion, route_report, fullest = read_global_route(folders["route"], "mpr_top")
+    congestion, route_report, fullest = read_global_route(folders["route"], TOP)
     tiles, overflow_groups = collections.Counter(), collections.Counter()
     for _, sources, _, _, overflow, x0, y0, _, _ in congestion[0][1]:
         tiles[(int(float(x0) // 10) * 10, int(float(y0) // 10) * 10)] += int(overflow)
