@@ -26,7 +26,8 @@ SIGNOFF_JOBS ?= 8
 .PHONY: help ci function-part function-top signoff-part signoff-top
 
 help:
-	@echo "make ci              checks run on every landing"
+	@echo "Every target builds and checks release 2.0's engine, or with ENGINE=parity the parity-protected derivative."
+	@echo "make ci              checks run on every landing, for both engines"
 	@echo "make prerequisites-ci, prerequisites-signoff"
 	@echo "                     commands, files and Python packages that make ci and make signoff need"
 	@echo "make prerequisites-case"
@@ -48,7 +49,7 @@ help:
 	@echo "make views           hand-off views of both levels in build/views"
 	@echo "make model           protocol models (outside CI)"
 	@echo "make model-case      altered copies of the staging keep model that the checker must refuse"
-	@echo "make signoff         both levels to GDS, their sign-off runs and the project's own checks"
+	@echo "make signoff         both levels of both engines to GDS, their sign-off runs and the project's own checks"
 	@echo "make base-equivalence"
 	@echo "                     base levels of this RTL proved equal to release 2.0's, each synthesized from"
 	@echo "                     both RTLs (base-equivalence-case: a planted difference that the proof must find)"
@@ -56,6 +57,8 @@ help:
 	@echo "make flat-timing     flat timing of both final levels in every mode and corner, and the setup margin"
 	@echo "                     at SS apart from the lockups, flat and with the partition view"
 	@echo "make vt-mix          SLVT share of each level and of the whole engine"
+	@echo "make ENGINE=parity check-floorplan-parity-case"
+	@echo "                     a parity SRAM turned away from its strip, which the floorplan check must refuse"
 	@echo "make flat-timing-case, vt-mix-case"
 	@echo "                     bad inputs that those checks must refuse"
 	@echo "make noise-margins   receiver margins and driver holding resistance in ngspice, for the crosstalk bound"
@@ -95,10 +98,12 @@ help:
 
 # Function checks
 function-part:
-	$(SIGNOFF) run signoff/$(PART_LEVEL).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-part
+	$(SIGNOFF) run signoff/$(PART_LEVEL).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/$(PART_LEVEL).function
 
 function-top:
-	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-top
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/$(TOP_LEVEL).function
 
 # Prerequisites
 # Each list holds what a later step of the target runs or imports, so a missing one stops the target before
@@ -137,22 +142,28 @@ prerequisites-case:
 	@echo "prerequisites-case: PASS, the check refused both"
 
 # Landing checks
-# The checks run in lanes side by side, each in a make of its own that takes its steps one at a time. The
-# layout lane keeps the flow's eight threads, and the other lanes share the remaining seven of the machine's
-# 15 cores. The port trace comparison in both simulators needs a Verilator build of the top testbench that
-# takes over an hour, so it runs in make signoff and not here.
+# The checks of both engines run in lanes side by side, each in a make of its own that takes its steps one
+# at a time. The layout lane keeps the flow's eight threads, each top's function checks take three jobs
+# and the lane of simulations and bad-input cases one, 15 in all, the machine's cores. The port trace comparison in both simulators needs a Verilator build of the top testbench that
+# takes over an hour, so it runs in make signoff and not here, as does the proof that the base engine
+# equals release 2.0.
 CI_DIR = $(BUILD)/ci
-CI_LANES = layout function-top light
+CI_LANES = layout function-top-base function-top-parity light
 
 # Steps of each lane
-# Each group of steps is one make. The early runs start in a make of their own, so that the partition's
-# reads the placed DEF that the group before it wrote, and the partition's function checks take the layout
-# lane's threads once its layout steps are done.
-CI_LAYOUT_STEPS = gpl-part gate-case equiv-part place-part check-floorplan-part
-CI_LAYOUT_LATE_STEPS = early-part early-top
-CI_LAYOUT_LAST_STEPS = function-part SIGNOFF_JOBS=$(TOOL_THREADS)
-CI_FUNCTION_TOP_STEPS = function-top SIGNOFF_JOBS=6
-CI_LIGHT_STEPS = prerequisites-case sim-part sim-top sim-shift ir-sum-case check-floorplan-case coupling-case
+# Each group of steps is one make. The early runs start in a make of their own, so that each partition's
+# reads the placed DEF that the group before it wrote, and the partitions' function checks take the
+# layout lane's threads once its layout steps are done. The gate's cases spoil the base partition.
+CI_LAYOUT_BASE = gpl-part gate-case equiv-part place-part check-floorplan-part
+CI_LAYOUT_PARITY = ENGINE=parity gpl-part equiv-part place-part check-floorplan-part
+CI_EARLY_BASE = early-part early-top
+CI_EARLY_PARITY = ENGINE=parity early-part early-top
+CI_FUNCTION_PART_BASE = function-part SIGNOFF_JOBS=$(TOOL_THREADS)
+CI_FUNCTION_PARITY_PART = ENGINE=parity function-part SIGNOFF_JOBS=$(TOOL_THREADS)
+CI_FUNCTION_TOP_BASE = function-top SIGNOFF_JOBS=3
+CI_FUNCTION_TOP_PARITY = ENGINE=parity function-top SIGNOFF_JOBS=3
+CI_LIGHT_BASE = prerequisites-case sim-part sim-top sim-shift ir-sum-case check-floorplan-case coupling-case
+CI_LIGHT_PARITY = ENGINE=parity sim-part sim-top sim-shift
 
 .PHONY: ci-steps $(addprefix ci-lane-,$(CI_LANES))
 
@@ -178,31 +189,36 @@ define ci-lane
 endef
 
 ci-lane-layout:
-	$(call ci-lane,layout,CI_LAYOUT_STEPS CI_LAYOUT_LATE_STEPS CI_LAYOUT_LAST_STEPS)
+	$(call ci-lane,layout,CI_LAYOUT_BASE CI_LAYOUT_PARITY CI_EARLY_BASE CI_EARLY_PARITY CI_FUNCTION_PART_BASE \
+	  CI_FUNCTION_PARITY_PART)
 
-ci-lane-function-top:
-	$(call ci-lane,function-top,CI_FUNCTION_TOP_STEPS)
+ci-lane-function-top-base:
+	$(call ci-lane,function-top-base,CI_FUNCTION_TOP_BASE)
+
+ci-lane-function-top-parity:
+	$(call ci-lane,function-top-parity,CI_FUNCTION_TOP_PARITY)
 
 ci-lane-light:
-	$(call ci-lane,light,CI_LIGHT_STEPS)
+	$(call ci-lane,light,CI_LIGHT_BASE CI_LIGHT_PARITY)
 
 
 # Routed netlists
 # The netlist simulations and the chain description read them. Point these at other netlists to check those.
-FINAL_PART_NETLIST ?= $(BUILD)/$(PART_LEVEL)/final/mpr_part.v
-FINAL_TOP_NETLIST ?= $(BUILD)/$(TOP_LEVEL)/final/mpr_top.v
+FINAL_PART_NETLIST ?= $(BUILD)/$(PART_LEVEL)/final/$(PART_MODULE).v
+FINAL_TOP_NETLIST ?= $(BUILD)/$(TOP_LEVEL)/final/$(TOP_MODULE).v
 
 # Chain description for the test team
 # The table goes into the documents, and the flop order of every chain stays in the build folder. The
 # document quotes the shift lines of the last IR sum, and says so where its runs read other views.
 # The scan enable tree is timed at each corner on the routed database beside each netlist, with its extraction.
-# Point SCAN_CHAINS_DIR and SCAN_CHAINS_DOC elsewhere to describe other netlists.
+# Point SCAN_CHAINS_DIR and SCAN_CHAINS_DOC elsewhere to describe other netlists. The derivative's chains have
+# a description of their own.
 .PHONY: scan-chains
 
 SCAN_ENABLE_CORNERS = slow typical fast
-SCAN_CHAINS_DIR ?= $(BUILD)/scan_chains
-SCAN_CHAINS_DOC ?= doc/scan_chains.rst
-SCAN_CHAINS_COMMAND ?= make scan-chains
+SCAN_CHAINS_DIR ?= $(CHECKS_DIR)/scan_chains
+SCAN_CHAINS_DOC ?= $(if $(filter parity,$(ENGINE)),doc/scan_chains_parity.rst,doc/scan_chains.rst)
+SCAN_CHAINS_COMMAND ?= make $(if $(filter parity,$(ENGINE)),ENGINE=parity )scan-chains
 
 # scan-enable-timing: level, netlist, libraries, corner
 define scan-enable-timing
@@ -228,19 +244,23 @@ scan-chains:
 .PHONY: pictures
 pictures: final-part final-top
 	@command -v magick > /dev/null || { echo "pictures: install the imagemagick package"; exit 1; }
-	magick $(PART_FINAL_DIR)/mpr_part_final.png -resize 400x -colors 16 -strip doc/images/mpr_part_final.png
-	magick $(TOP_FINAL_DIR)/mpr_top_final.png -resize 400x -colors 16 -strip doc/images/mpr_top_final.png
+	magick $(PART_FINAL_DIR)/$(PART_MODULE)_final.png -resize 400x -colors 16 -strip doc/images/$(PART_MODULE)_final.png
+	magick $(TOP_FINAL_DIR)/$(TOP_MODULE)_final.png -resize 400x -colors 16 -strip doc/images/$(TOP_MODULE)_final.png
 
 # Whole sign-off
-# Both levels are built to GDS, the partition is signed off before the top, which reads its result, and
-# the project's own checks run on the hand-off views.
-# Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_STEPS = signoff-part signoff-top sim-compare-all sim-compare-case power-part-shift power-top-hit power-top-shift ir-sum ir-located ir-sum-tree ir-located-tree flat-timing \
-  abstract-timing vt-mix scan-chains scan-sim-part scan-sim-top reset-sim-part reset-sim-top check-floorplan-part \
-  check-floorplan-top check-floorplan-top-case ir-sum-case ir-located-case ir-sum-tree-case ir-located-tree-case flat-timing-case vt-mix-case scan-chains-case abstract-timing-case \
-  scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case coupling-top coupling-part \
-  check-clock-leaves check-clock-leaves-case
-
+# Both engines are built to GDS. Each partition is signed off before its top, which reads its result, and
+# the project's own checks run on the hand-off views of each engine. The bad inputs test the checks rather
+# than a design, so they and the proof that the base engine equals release 2.0 run once, with the base
+# engine, and the derivative's own case with the derivative. Every step runs, and the target fails at the
+# end if any of them failed.
+SIGNOFF_ENGINES = base parity
+SIGNOFF_STEPS = signoff-part signoff-top sim-compare-all power-part-shift power-top-hit power-top-shift ir-sum ir-located \
+  ir-sum-tree ir-located-tree flat-timing abstract-timing vt-mix scan-chains scan-sim-part scan-sim-top reset-sim-part \
+  reset-sim-top check-floorplan-part check-floorplan-top coupling-top coupling-part check-clock-leaves
+SIGNOFF_ONCE_STEPS = base-equivalence base-equivalence-case sim-compare-case check-floorplan-top-case ir-sum-case \
+  ir-located-case ir-sum-tree-case ir-located-tree-case flat-timing-case vt-mix-case scan-chains-case abstract-timing-case \
+  scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case check-clock-leaves-case
+SIGNOFF_PARITY_STEPS = check-floorplan-parity-case
 
 .PHONY: signoff signoff-part signoff-top
 
@@ -254,8 +274,16 @@ signoff-top: final-top
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP_LEVEL)
 
 signoff: prerequisites-signoff
-	$(MAKE) --no-print-directory views-part synth-part final-top
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: make $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	@failed=""; for engine in $(SIGNOFF_ENGINES); do \
+	  echo "signoff: $$engine engine, layout"; \
+	  $(MAKE) --no-print-directory ENGINE=$$engine views-part synth-part final-top || failed="$$failed $$engine:layout"; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: make ENGINE=$$engine $$step"; \
+	    $(MAKE) --no-print-directory ENGINE=$$engine $$step || failed="$$failed $$engine:$$step"; done; done; \
+	  for step in $(SIGNOFF_ONCE_STEPS); do \
+	    echo "signoff: make $$step"; $(MAKE) --no-print-directory ENGINE=base $$step || failed="$$failed base:$$step"; done; \
+	  for step in $(SIGNOFF_PARITY_STEPS); do \
+	    echo "signoff: make ENGINE=parity $$step"; \
+	    $(MAKE) --no-print-directory ENGINE=parity $$step || failed="$$failed parity:$$step"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi
-	@echo "signoff: every level and check passed"
+	@echo "signoff: every engine, level and check passed"
