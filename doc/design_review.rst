@@ -582,7 +582,8 @@ spine width of 71 to 74 um was not taken over, because the floorplan script's ow
      - CI takes at most 45 minutes from a clean clone. The port trace comparison and the proof that
        the base netlists equal release 2.0's run in ``make signoff``, once a release, and the two
        engines' CI steps run side by side.
-     - CI time from a clean clone with an empty HOME, given in the README. Open.
+     - CI time from a clean clone with an empty HOME, given in the README: 19.4 minutes with both
+       engines, in four lanes side by side. Closed.
    * - P6
      - The checker in the failing cycle. Release 2.0's partition missed by 96.7 ps on the corner
        crossbar in its speed trial. Two 17-input XOR trees a bank and a reduction over eight banks,
@@ -593,7 +594,10 @@ spine width of 71 to 74 um was not taken over, because the floorplan script's ow
        staging output register and reduced before the centre-line register. The checkers are a path
        class of their own in the trial.
      - The derivative's trial by path class, and the hit latency (8 cycles) and fill path (5 cycles)
-       assertions in every testbench run. Open.
+       assertions in every testbench run. The trial (runs/derivative-trial.rst) placed both levels at
+       0.830 ns with no parity class failing: the bank check's worst path keeps +67.3 ps and a bank
+       read into its group flag +154.9 ps, the staging check +51.7 ps. Open until the routed levels
+       are signed off.
    * - P7
      - The locked testbenches test the base engine. They instantiate mpr_part and mpr_top by name, so
        a derivative wrapper that sets PARITY to 1 leaves them elaborating the PARITY 0 engine, and

@@ -527,8 +527,9 @@ Comparison targets
 
 The comparison builds the testbench in Verilator with the options that the sign-off command uses and
 the cell and SRAM models of tests/models, which the four-state runs also read, in
-build/simcompare/verilator. The build takes about five minutes with three jobs and is repeated
-only when a source changes. Both simulators run with seed 1. For each clock the two traces are
+build/simcompare/LEVEL/verilator. The build of the top testbench takes 71 to 75 minutes with three
+jobs and is repeated only when a source changes, so the comparison runs in ``make signoff`` and not in
+``make ci``. Both simulators run with seed 1. For each clock the two traces are
 compared line by line, and then the output beat counts and verdicts of the runs. The comparison
 fails on the first differing line of each clock and prints both lines. It also fails when a
 simulator, a log or a trace header is missing, when a run does not pass, and when a trace line
@@ -906,8 +907,9 @@ Sign-off
 --------
 
 The sign-off command is configured for each level, signoff/mpr_part_1200.toml and
-signoff/mpr_top_1200.toml, with the specification's limits in the locked files beside them. The partition is run first and
-whole, then the top with the partition as a macro. The command checks:
+signoff/mpr_top_1200.toml, and for the parity-protected derivative signoff/mprp_part.toml and
+signoff/mprp_top.toml, with the specification's limits in the locked files beside them. The partition is
+run first and whole, then the top with the partition as a macro. The command checks:
 
 - the testbenches on the RTL and on the synthesized and routed netlists, coverage and mutants
 - equivalence of the netlists with the RTL, and the clock-domain crossings
@@ -917,16 +919,23 @@ whole, then the top with the partition as a macro. The command checks:
 - placement, routing, antennas, the power grid and static IR drop
 - DRC and LVS
 
-``make ci`` runs on every landing: the function checks of both levels (lock, design, testbench,
-mutants and coverage), every testbench run in the project's simulator, the shift testbenches, the IR
-sum's cases, the partition through global placement with its placement gate (``gpl-part``), the
-gate's cases (``gate-case``), the equivalence of that netlist with the RTL (``equiv-part``), the
-placement with the floorplan checks below, and the early sign-off of each level (``early-part``,
-``early-top``).
+``make ci`` runs on every landing, for release 2.0's engine and for the derivative: the function checks
+of both levels (lock, design, testbench, mutants and coverage), every testbench run in the project's
+simulator, the shift testbenches, the partition through global placement with its placement gate
+(``gpl-part``), the equivalence of that netlist with the RTL (``equiv-part``), the placement with the
+floorplan checks below, and the early sign-off of each level (``early-part``, ``early-top``). The IR
+sum's, the floorplan check's, the gate's and the crosstalk estimate's cases run once. The steps run in
+four lanes side by side within the machine's 15 cores: the layout lane at the flow's eight threads,
+which ends with both partitions' function checks, each top's function checks at three jobs, and the
+simulations and cases at one. Each lane's log stays in build/ci. From a clean clone with an empty HOME,
+``.ci/run`` took 19.4 minutes (1,163 s) with both engines, of which the derivative's top function
+checks, the longest lane, took 19.3.
 
-``make signoff`` rebuilds both levels from the checkout to GDS, runs the sign-off command on the
-partition and then on the top, the power variants, the IR sum and the project's checks, and fails at
-the end if any step failed. The design is signed off when one such run gives SIGNOFF PASS at each
+``make signoff`` rebuilds both levels of both engines from the checkout to GDS, runs the sign-off
+command on each partition and then on its top, the power variants, the IR sums and the project's
+checks on each engine, then the bad inputs, the port trace comparison's cases and the proof that the
+base engine's netlists equal release 2.0's (``make base-equivalence``) once, and fails at the end if any
+step failed. The design is signed off when one such run gives SIGNOFF PASS at each
 level and every project check passes. Until then each miss stands in signoff/pending with its figure.
 
 Project checks
@@ -947,14 +956,16 @@ or a timeout. Each has a case under tests/cases/ that it must refuse with the fi
      - reads a placed DEF, the level's flow settings and the LEFs, and holds utilization, keep-outs
        round the macros, macro orientation (SRAMs at R0 or MY, partitions at R0 and MY in the
        north and MX and R180 in the south), the partitions' pin edges and fill pins, the staging
-       SRAMs' clearance and pin strip, channel widths, pin sides and layers, routing layers and the
+       SRAMs' clearance and pin strip, the derivative's parity SRAMs facing their staging SRAMs
+       across the strip, channel widths, pin sides and layers, routing layers and the
        scan chains of each group to the specification, with one lockup latch on every partition
        scan input of the top. It prints PASS or FAIL for each item (R1).
      - tests/cases/check_floorplan/part_pin_north.def puts one partition pin on the north edge,
        bypass_lockup.py wires scan_in_p0[3] around its lockup in a copy of the placed top, and
-       unmirror_partition.py turns u_part2 back to R0 in another copy.
-       ``check-floorplan-part``, ``check-floorplan-top``, ``check-floorplan-case`` and
-       ``check-floorplan-top-case``.
+       unmirror_partition.py turns u_part2 back to R0 in another copy, and turn_parity_sram.py
+       turns a parity SRAM of the derivative's placed top away from its strip.
+       ``check-floorplan-part``, ``check-floorplan-top``, ``check-floorplan-case``,
+       ``check-floorplan-top-case`` and ``ENGINE=parity check-floorplan-parity-case``.
    * - placement gate, flow/common/placement_gate.tcl
      - reads a database after global placement and fails on a macro that is unplaced, off the grid,
        outside the core, overlapping another or not at R0, MY, MX or R180, on a supply pin on no

@@ -60,3 +60,6 @@ de93977b7072,mpr_top_1200,final,-0.0,0.0,0.2,,,,partition views derated one poin
 e23096507b7c,mpr_top_1200,final,-0.0,0.0,14.7,84,,,ECO takes AXI and command outputs 15 ps late for setup; flat timing passes in every mode and corner
 74540b340a60,mpr_part_1200,final,28.7,0.0,13.0,0,0,23105,release 2.0 make signoff at 4d3fdc1: SIGNOFF PASS at 0.830 ns; setup +35.0 ps and hold +12.7 ps at FF in sign-off
 e23096507b7c,mpr_top_1200,final,-0.0,0.0,14.7,84,0,33304,release 2.0 make signoff at 4d3fdc1: SIGNOFF PASS at 0.830 ns; every project check passed; flat setup margin 28.7 ps and hold +7.2 ps at FF
+be6dad5c8408,mprp_part,placement,44.5,0.0,0.0,,,23159,parity-protected derivative trial at 0.830 ns: 0 failing; 91.04 x 136.62 um core derived at 54%; cells count taps and banks
+c8c9f762e250,mprp_part,final,24.6,0.0,14.5,0,0,,parity-protected derivative partition routed for the top's views; setup at SS and hold at FF from the final report
+fdef97e76af6,mprp_top,placement,-11.3,-16.4,0.0,,,36181,parity-protected derivative trial at 0.830 ns: 2 failing, u_part1's scan lockups to its scan inputs; 69.66 um spine; cells count taps and macros

@@ -53,6 +53,17 @@ signoff/mpr_top.limits.toml are release 1.x's limits, kept as locked copies. Rel
 lock, in which tb/mpr_top_tb.sv was release 1.1's testbench. Its metal-only ECO stage and
 configuration stay at that commit, which still builds it.
 
+**Release 2.1, in work.** Release 2.1 adds the parity-protected derivative beside release 2.0's engine:
+the same RTL with PARITY 1, as levels mprp_part and mprp_top, with 256x34 banks, a parity SRAM beside
+each staging SRAM and the error outputs err_bank and err_staging. `make ENGINE=parity` builds it, and
+one `make signoff` builds and signs both engines. Release 2.0's engine synthesizes from the shared RTL
+to netlists equal to its own, and its layout stages reproduce release 2.0's layouts, views and drop. The
+derivative has been floorplanned from its own netlists (runs/derivative-floorplan.rst), its partition
+routed to its hand-off views, and both levels placed at 0.830 ns (runs/derivative-trial.rst). It has not
+been through `make signoff`. `.ci/run` with the checks of both engines took 19.4 minutes (1,163 s) from
+a clean clone of commit 3488a71 with an empty HOME, against 88 minutes for release 2.0's landing run,
+because the port trace comparison moved to `make signoff` and the checks run side by side.
+
 ## Targets and results
 
 The figures come from the release run (commit 4d3fdc1, partition final stage 74540b340a60, top final
@@ -152,9 +163,9 @@ Listed, not sign-off misses:
   clock gate's clock inverted), and the verification plan shows that neither changes a port under
   any legal input. A third, which let the stepper emit into a bank cycle held by a woken read, is
   caught by the wake-up train testbench (tests/benches/mpr_part_wake_tb.sv).
-- The partition testbench was not run through the trace comparison of both simulators, and the
-  Verilator build of the top testbench for that comparison takes 71 to 75 minutes, most of `make ci`'s
-  88 minutes in the landing run.
+- The partition testbench was not run through the trace comparison of both simulators. The Verilator
+  build of the top testbench for that comparison takes 71 to 75 minutes, so the comparison runs in
+  `make signoff` and not in `make ci`.
 - The pipeline protocol model was not run again, because no stage went before the bank read.
 - The top's worst functional VDD cell in the sign-off's IR run is again a clock leaf at a row end
   beside the SRAM stack (clkbuf_leaf_31__08268_ at 142.9, 92.6 um), away from the SRAM clock buffers.
@@ -176,7 +187,7 @@ listed in tools/README.rst.
 | `signoff`, the project's sign-off command | both sign-off runs, `make ci` |
 | synthesis, layout, simulation and equivalence tools (tools/README.rst) | every flow stage and simulation |
 | OpenROAD (`PICTURE_TOOL`) and KLayout | layout pictures, GDS merge |
-| Verilator | `make sim-compare`, the trace comparison with the sign-off's simulator |
+| Verilator | `make sim-compare`, the trace comparison with the sign-off's simulator, in `make signoff` |
 | OpenROAD-flow-scripts in `$FLOW_HOME`, with its ASAP7 platform | every layout stage |
 | Python 3.11 with numpy, scipy and matplotlib (requirements.txt) | `make ir-located`, `make ir-maps` |
 | GNU make, sha256sum, timeout | every target |
@@ -191,7 +202,7 @@ first run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: the test command of this repository |
+| `make ci` | the landing checks of both engines: the test command of this repository |
 | `make function-part`, `make function-top` | lock, design, testbench, mutants and coverage of each level at 0.830 ns |
 | `make sim-part`, `make sim-top` | every testbench run in the four-state simulator, with the RTL's assertions active |
 | `make place-part`, `make place-top` | synthesis through detailed placement |
@@ -201,8 +212,8 @@ first run.
 | `make early-part`, `make early-top` | early sign-off of the constraints of every mode |
 | `make cts-part`, `make route-part`, `make eco-part`, `make final-part`, `make views-part` | the partition back end by stage, with its ECO stage and hand-off views |
 | `make cts-top`, `make route-top`, `make eco-top`, `make final-top` | the top back end by stage, with the ECO stage and the partition's GDS merged |
-| `make views` | the hand-off views of both levels in build/views |
-| `make signoff` | both levels of the 1.2 GHz grade to GDS, both sign-off runs, the power variants and every check below |
+| `make views` | the hand-off views of both levels in build/views/base (build/views/parity for the derivative) |
+| `make signoff` | both levels of both engines to GDS, their sign-off runs, the power variants and every check below |
 | `make signoff-part`, `make signoff-top` | the whole sign-off run of one level |
 | `make power-part-shift`, `make power-top-hit`, `make power-top-shift`, `make ir-sum` | power and IR drop of the other workloads, and the IR sum over both levels |
 | `make flat-timing`, `make vt-mix` | flat timing of the hierarchy in every mode and corner, and the SLVT share |
@@ -211,21 +222,25 @@ first run.
 | `make ir-located` | the top's drop with each partition's current at its own pins |
 | `make ir-sum-tree`, `make ir-located-tree` | the same two sums on the databases after the clock tree, calibrated against the routed sign-off runs |
 | `make check-clock-leaves` | clock leaf buffers kept off the rails of the bank and staging SRAM clock buffers, on both post-tree databases |
-| `make path-classes` | the setup paths of both placed levels by class |
+| `make path-classes` | the setup paths of both placed levels by class, the derivative's parity paths apart |
 | `make top-reports` | the cell-growth records of both levels and the top's exception record in runs/ |
 | `make coupling-top`, `make coupling-part`, `make coupling-case` | the crosstalk estimate of each routed level, and the bad inputs that it must refuse |
 | `make noise-margins`, `make coupling-edges` | the receivers' noise margins and holding resistance in the circuit simulator, and the fastest edges of the top's long nets, for the crosstalk bound |
 | `make scan-sim-part`, `make scan-sim-top`, `make reset-sim-part`, `make reset-sim-top` | scan shift and four-state reset simulations of the routed netlists |
-| `make scan-chains` | the chain description in doc/scan_chains.rst |
+| `make scan-chains` | the chain description in doc/scan_chains.rst (doc/scan_chains_parity.rst for the derivative) |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 | `make pictures` | the layout pictures in doc/images |
 
-`make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the testbench
-runs and the shift testbenches in the four-state simulator, the trace comparison of misses+raster, the
-IR sum's and the crosstalk estimate's failing cases, the flow through global placement of the partition with its gate, the
-equivalence check, placement with the floorplan check, and `signoff run --early` on both levels.
-`make signoff` runs every other check and every bad input named above. The flow pins the layout tools
-at eight threads, so that a run repeats exactly.
+Every target builds and checks release 2.0's engine, and with `ENGINE=parity` the parity-protected
+derivative (levels mprp_part and mprp_top, build folders build/mprp_part and build/mprp_top). For both
+engines, `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
+testbench runs and the shift testbenches in the four-state simulator, the flow through global placement
+of the partition with its gate, the equivalence check, placement with the floorplan check, and
+`signoff run --early` on both levels, and once the IR sum's, the floorplan check's, the gate's and the
+crosstalk estimate's failing cases. `make signoff` builds both engines and runs every other check and
+every bad input named above, the port trace comparison and the proof that the base engine's netlists
+equal release 2.0's (`make base-equivalence`). The flow pins the layout tools at eight threads, so that
+a run repeats exactly.
 
 ## Repository
 
@@ -234,9 +249,9 @@ at eight threads, so that a run repeats exactly.
 | rtl/ | SystemVerilog RTL: common wrappers, the partition and the top |
 | model/ | the bit-exact reference model and the protocol models |
 | tb/ | the partition and top testbenches, the shift workloads and the netlist simulations |
-| constraints/ | the speed grades' clocks, and constraints by level and mode |
-| designs/ | the design lists of the 1.2 GHz grade: sources, testbench runs and clocks |
-| flow/ | floorplan, power grid, scan, placement and back-end scripts and settings |
+| constraints/ | the speed grades' clocks, and constraints by level and mode, the derivative's in mprp_part/ and mprp_top/ |
+| designs/ | the design lists of the 1.2 GHz grade and of the derivative: sources, testbench runs and clocks |
+| flow/ | floorplan, power grid, scan, placement and back-end scripts and settings, the derivative's settings in mprp_part/ and mprp_top/ |
 | scripts/ | the project's own checks and records: prerequisites, floorplan and scan targets, chain description, Vt mix, path classes, clock leaves, IR sums, located current, partition view and its margins, crosstalk estimate and noise margins, cell growth and exceptions |
 | signoff/ | the sign-off configurations, the locked limits of both grades and the open items |
 | doc/ | specification, interface, integration notes, power, crosstalk estimate, scan chains, verification plan, review table, release notes |
