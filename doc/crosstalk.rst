@@ -86,7 +86,7 @@ OA332x1   A3     NML     42.2    42.8    41.7
 ========  =====  ======  ======  ======  ======
 
 ``make noise-margins`` made these figures. It writes one deck for each corner into
-``build/checks/coupling/noise_margins``, reads the kit's models and netlists where they lie, and
+``build/checks/base/coupling/noise_margins``, reads the kit's models and netlists where they lie, and
 prints VIL, VIH and both margins of every receiver at every threshold flavour and corner, then this
 table. You need to run it again only when the kit, the Liberty files or the bound change.
 

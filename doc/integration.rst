@@ -360,8 +360,9 @@ mode, and 0.726% and 0.759% in shift.
 Hand-off views
 --------------
 
-``make views`` builds every view below from a clean checkout into build/views, copying each from the
-stage folders of one build. In release 2.0 these are partition final stage 74540b340a60 and top final
+``make views`` builds every view below from a clean checkout into build/views/base, copying each from
+the stage folders of one build, and ``make ENGINE=parity views`` builds the parity-protected derivative's
+into build/views/parity, with the modules mprp_part and mprp_top. In release 2.0 these are partition final stage 74540b340a60 and top final
 stage e23096507b7c, the 1.2 GHz grade's views. The IR maps are the pictures in *Oise-MPR power and IR drop*.
 
 .. list-table::
