@@ -17,7 +17,13 @@ model = ["tests/models/parity/mpr_sram_upset_pkg.sv", "tests/models/parity/faker
 top = "mprp_part_error_tb"
 files = ["model/mpr_ref_pkg.sv", "tests/benches/mprp_part_error_tb.sv"]
 plusargs = ["+test=bank_sweep", "+test=inject_bank", "+test=victim_race", "+test=two_bits", "+test=error_brick",
-  "+test=reset_in_flight"]
+  "+test=reset_in_flight", "+test=entry_race"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "mpr_part_wake_tb"
+files = ["model/mpr_ref_pkg.sv", "tests/benches/mprp_part_binding.sv", "tests/benches/mpr_part_wake_tb.sv"]
+plusargs = ["+test=wake_train"]
 timescale = "1ns/1ps"
 
 # Modes
