@@ -17,9 +17,9 @@ const
   FILL_LEAD: 6;
   SCHEDULE_LENGTH: FILL_LEAD + BEAT_COUNT;
 
-  -- A bank parity error acts on the tags 3 cycles after the bank read, once
-  -- it is registered with the x-lerp result. The slot is free a cycle after
-  -- the read, so a miss can take it first.
+  -- The use count falls at the end of the bank cycle (cycle 4 of a hit) and
+  -- the registered error acts on the tags at the end of cycle 7, so a miss
+  -- can take the slot in any of the 3 cycles before the error arrives.
   ERROR_DELAY: 3;
 
   -- ghost range
@@ -36,17 +36,22 @@ type
   Offset: 0 .. SCHEDULE_LENGTH - 1;
   Lead: 0 .. FILL_LEAD;
   ErrorStage: 0 .. ERROR_DELAY - 1;
+  Epoch: 0 .. 1;
   ReplayIndex: 0 .. REPLAY_DEPTH - 1;
   ReplayCount: 0 .. REPLAY_DEPTH;
 
   TagState: enum { TAG_INVALID, TAG_PENDING, TAG_VALID };
 
+  -- The epoch flips at each allocation. A reported bit is set by the first
+  -- error of an epoch and cleared when the entry enters that epoch again.
   TagEntry: record
     state: TagState;
     brick: Brick;
     use: EntryCount;
     content: Brick;
     beats: BeatCount;
+    epoch: Epoch;
+    reported: array [Epoch] of boolean;
   end;
 
   -- a miss request that the top has not yet announced, kept by the slot
@@ -65,7 +70,7 @@ type
   ParityError: record
     valid: boolean;
     tag: Tag;
-    brick: Brick;
+    epoch: Epoch;
   end;
 
   -- A sample between the stepper and tag compare. The bank flag tells
@@ -83,6 +88,7 @@ type
     brick: Brick;
     order: Order;
     tag: Tag;
+    epoch: Epoch;
     direct: boolean;
   end;
 
@@ -93,6 +99,7 @@ type
     order: Order;
     brick: Brick;
     tag: Tag;
+    epoch: Epoch;
   end;
 
   -- a sample between window issue and its bank cycle
@@ -100,6 +107,7 @@ type
     valid: boolean;
     entry: Entry;
     tag: Tag;
+    epoch: Epoch;
     brick: Brick;
   end;
 
@@ -152,6 +160,9 @@ var
   wake: TagSignal;
   -- entry k holds the error of the bank read k + 1 cycles ago
   errors: array [ErrorStage] of ParityError;
+  -- Whether evt_parity has pulsed for an entry in an epoch. Only the checks
+  -- read it, so that a changed reporting rule is judged from outside.
+  pulsed: array [Tag] of array [Epoch] of boolean;
 
 -- functions
 
@@ -169,6 +180,7 @@ begin
   undefine s.brick;
   undefine s.order;
   undefine s.tag;
+  undefine s.epoch;
   undefine s.direct;
 end;
 
@@ -177,6 +189,7 @@ begin
   s.valid := false;
   undefine s.entry;
   undefine s.tag;
+  undefine s.epoch;
   undefine s.brick;
 end;
 
@@ -196,7 +209,7 @@ procedure clear_error(var s: ParityError);
 begin
   s.valid := false;
   undefine s.tag;
-  undefine s.brick;
+  undefine s.epoch;
 end;
 
 procedure clear_fill(var f: FillState);
@@ -227,13 +240,38 @@ begin
   for i: Entry do
     if i < window_count then
       e := (window_head + i) % WINDOW_DEPTH;
-      if window[e].tag = t
-         & (window[e].state = ENTRY_WAIT | window[e].state = ENTRY_READY | window[e].state = ENTRY_BOOKED) then
+      if (window[e].state = ENTRY_WAIT | window[e].state = ENTRY_READY | window[e].state = ENTRY_BOOKED)
+         & window[e].tag = t then
         n := n + 1;
       endif;
     endif;
   endfor;
   return n;
+end;
+
+-- a parity error of entry t in epoch e still on its way to the tags
+function error_on_way(t: Tag; e: Epoch): boolean;
+begin
+  return exists k: ErrorStage do errors[k].valid & errors[k].tag = t & errors[k].epoch = e endexists;
+end;
+
+-- a sample of entry t in epoch e between its tag compare and its error
+function epoch_in_use(t: Tag; e: Epoch): boolean;
+begin
+  if lookup_stage.valid & lookup_stage.tag = t & lookup_stage.epoch = e then
+    return true;
+  endif;
+  if read_stage.valid & read_stage.tag = t & read_stage.epoch = e then
+    return true;
+  endif;
+  for i: Entry do
+    if !isundefined(window[i].tag) then
+      if window[i].tag = t & window[i].epoch = e then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return error_on_way(t, e);
 end;
 
 function pending_count(): 0 .. TAG_COUNT;
@@ -339,8 +377,7 @@ begin
     return false;
   endif;
 
-  -- one parity error on its way at a time
-  if upset & (!read_stage.valid | exists k: ErrorStage do errors[k].valid endexists) then
+  if upset & !read_stage.valid then
     return false;
   endif;
   if !announce then
@@ -363,6 +400,9 @@ begin
     tags[t].use := 0;
     undefine tags[t].content;
     undefine tags[t].beats;
+    tags[t].epoch := 0;
+    undefine tags[t].reported;
+    undefine pulsed[t];
     misses[t].valid := false;
     undefine misses[t].brick;
   endfor;
@@ -466,8 +506,9 @@ procedure clock(emit: boolean; brick: Brick; victim: Tag; announce: boolean; ann
       fill_tag: Tag;
       error_now: ParityError;
       error_tag: Tag;
+      error_epoch: Epoch;
       invalidating: boolean;
-      reported: boolean;
+      reporting: boolean;
       new_error: ParityError;
       stage: ErrorStage;
       booked: boolean;
@@ -482,26 +523,23 @@ procedure clock(emit: boolean; brick: Brick; victim: Tag; announce: boolean; ann
     squashing := squash.valid;
 
     -- Judge the registered parity error on the registered tag state. Only an
-    -- entry that is still valid with the failing read's brick is invalidated,
-    -- because the slot may have been given to another brick since the read.
+    -- entry that is still valid in the epoch that the read carried is
+    -- invalidated, because the slot may have been allocated again since.
     error_now := errors[ERROR_DELAY - 1];
     invalidating := false;
-    reported := false;
+    reporting := false;
     if error_now.valid then
       error_tag := error_now.tag;
-      invalidating := tags[error_tag].state = TAG_VALID & tags[error_tag].brick = error_now.brick;
-      if invalidating then
-        reported := true;
-      elsif tags[error_tag].state = TAG_INVALID & tags[error_tag].brick = error_now.brick then
-        cover "parity error finds its entry already invalidated" true;
-      else
-        -- A slot refilled before the error arrived has no entry left to
-        -- invalidate, so the error is reported on its own.
-        cover "parity error finds its slot given to another miss" tags[error_tag].state = TAG_PENDING;
-        reported := true;
-      endif;
-      assert reported | (tags[error_tag].state = TAG_INVALID & tags[error_tag].brick = error_now.brick)
-        "bank parity error never reported";
+      error_epoch := error_now.epoch;
+      invalidating := tags[error_tag].state = TAG_VALID & tags[error_tag].epoch = error_epoch;
+      reporting := !tags[error_tag].reported[error_epoch];
+      cover "parity error finds its entry already invalidated"
+        tags[error_tag].state = TAG_INVALID & tags[error_tag].epoch = error_epoch;
+      cover "parity error finds its slot given to another miss"
+        tags[error_tag].state = TAG_PENDING & tags[error_tag].epoch != error_epoch;
+      cover "later parity error of a brick gives no pulse" !reporting;
+      cover "later parity error of a brick whose slot was taken"
+        !reporting & tags[error_tag].epoch != error_epoch;
     endif;
 
     -- fill write of this bank cycle
@@ -542,15 +580,20 @@ procedure clock(emit: boolean; brick: Brick; victim: Tag; announce: boolean; ann
       assert tags[t].content = read_stage.brick "bank read returns another brick";
       assert tags[t].beats = BEAT_COUNT "bank read of a partly filled tag";
       assert tags[t].use > 0 "bank read of a tag with no use count";
+      assert tags[t].epoch = read_stage.epoch "entry allocated between a read's tag compare and its bank read";
       cover "bank read of an invalidated entry" tags[t].state = TAG_INVALID;
       tags[t].use := tags[t].use - 1;
       if upset then
+        cover "two parity errors on their way" exists k: ErrorStage do errors[k].valid endexists;
         new_error.valid := true;
         new_error.tag := t;
-        new_error.brick := read_stage.brick;
+        new_error.epoch := read_stage.epoch;
       endif;
       assert window[read_stage.entry].state = ENTRY_ISSUED "bank read for an entry not issued";
       window[read_stage.entry].state := ENTRY_DONE;
+      undefine window[read_stage.entry].brick;
+      undefine window[read_stage.entry].tag;
+      undefine window[read_stage.entry].epoch;
     endif;
 
     -- in-order retirement
@@ -572,6 +615,7 @@ procedure clock(emit: boolean; brick: Brick; victim: Tag; announce: boolean; ann
       issued.valid := true;
       issued.entry := slot;
       issued.tag := window[slot].tag;
+      issued.epoch := window[slot].epoch;
       issued.brick := window[slot].brick;
       window[slot].state := ENTRY_ISSUED;
     endif;
@@ -614,12 +658,14 @@ procedure clock(emit: boolean; brick: Brick; victim: Tag; announce: boolean; ann
       window[slot].order := lookup_stage.order;
       window[slot].brick := lookup_stage.brick;
       window[slot].tag := lookup_stage.tag;
+      window[slot].epoch := lookup_stage.epoch;
       if lookup_stage.direct then
         assert !issued.valid "sample issued at insert meets a woken sample's bank cycle";
         window[slot].state := ENTRY_ISSUED;
         issued.valid := true;
         issued.entry := slot;
         issued.tag := lookup_stage.tag;
+        issued.epoch := lookup_stage.epoch;
         issued.brick := lookup_stage.brick;
       else
         if wake.valid then
@@ -671,8 +717,13 @@ procedure clock(emit: boolean; brick: Brick; victim: Tag; announce: boolean; ann
             invalidating & error_tag = victim;
           t := victim;
           assert !misses[t].valid "miss allocated into a slot whose last miss is not announced";
+          assert !epoch_in_use(t, 1 - tags[t].epoch)
+            "entry allocated twice between a read's tag compare and its error";
           tags[t].state := TAG_PENDING;
           tags[t].brick := tag_stage.brick;
+          tags[t].epoch := 1 - tags[t].epoch;
+          tags[t].reported[tags[t].epoch] := false;
+          pulsed[t][tags[t].epoch] := false;
           misses[t].valid := true;
           misses[t].brick := tag_stage.brick;
         endif;
@@ -681,6 +732,7 @@ procedure clock(emit: boolean; brick: Brick; victim: Tag; announce: boolean; ann
         lookup.brick := tag_stage.brick;
         lookup.order := tag_stage.order;
         lookup.tag := t;
+        lookup.epoch := tags[t].epoch;
         lookup.direct := needs_bank;
       endif;
     endif;
@@ -759,6 +811,16 @@ procedure clock(emit: boolean; brick: Brick; victim: Tag; announce: boolean; ann
       endif;
     endif;
 
+    -- pulse evt_parity for the first error of the epoch
+    if error_now.valid then
+      tags[error_tag].reported[error_epoch] := true;
+      if reporting then
+        assert !pulsed[error_tag][error_now.epoch] "bank parity error reported twice for one brick";
+        pulsed[error_tag][error_now.epoch] := true;
+      endif;
+      assert pulsed[error_tag][error_now.epoch] "brick with a failed bank read not reported";
+    endif;
+
     -- pass the errors on
     for i: ErrorStage do
       stage := ERROR_DELAY - 1 - i;
@@ -822,14 +884,48 @@ procedure clock(emit: boolean; brick: Brick; victim: Tag; announce: boolean; ann
       undefine misses[announce_tag].brick;
     endif;
 
-    -- Forget an invalid entry once no reader or error can name it, so that
-    -- the old tag does not multiply the states.
+    -- Forget an epoch once no error can name it, and an invalid entry once
+    -- no reader can, so that old tags and epochs do not multiply the states.
+    -- The next allocation clears the reported bit before it is read again.
     for u: Tag do
+      for e: Epoch do
+        if e != tags[u].epoch & !error_on_way(u, e) then
+          undefine tags[u].reported[e];
+          undefine pulsed[u][e];
+        endif;
+      endfor;
       if tags[u].state = TAG_INVALID & tags[u].use = 0
          & !exists k: ErrorStage do errors[k].valid & errors[k].tag = u endexists then
         undefine tags[u].brick;
         undefine tags[u].content;
         undefine tags[u].beats;
+        undefine tags[u].reported;
+        undefine pulsed[u];
+      endif;
+    endfor;
+
+    -- Only equal epochs matter, so an entry that no error names is given
+    -- epoch 0, together with its readers and its reported bit.
+    for u: Tag do
+      if tags[u].epoch = 1 & !error_on_way(u, 0) & !error_on_way(u, 1) then
+        tags[u].epoch := 0;
+        if !isundefined(tags[u].reported[1]) then
+          tags[u].reported[0] := tags[u].reported[1];
+          pulsed[u][0] := pulsed[u][1];
+        endif;
+        undefine tags[u].reported[1];
+        undefine pulsed[u][1];
+        if lookup.valid & lookup.tag = u then
+          lookup.epoch := 0;
+        endif;
+        if issued.valid & issued.tag = u then
+          issued.epoch := 0;
+        endif;
+        for e: Entry do
+          if !isundefined(window[e].tag) & window[e].tag = u then
+            window[e].epoch := 0;
+          endif;
+        endfor;
       endif;
     endfor;
 
