@@ -15,7 +15,8 @@ later stages. A third model, the staging keep model of release 1.2, is the
 message model with staged bricks kept across frame starts. It is a file of
 its own, so that the message model stays as release 1.1 checked it. The
 parity derivative of release 2.1 (mprp_part) has a pipeline model of its own
-as well, which adds the invalidation of a tag entry by a bank parity error.
+as well, which adds the invalidation of a tag entry by a bank parity error
+and the error's report on ``evt_parity``.
 The base pipeline model stays as it is and still checks mpr_part.
 
 Running the models
@@ -58,15 +59,15 @@ checker runs out of time. Logs and counterexample traces are written to
      - 168 s
    * - Parity tag pipeline
      - ``model/murphi/mprp_tag_pipeline.m``
-     - 1,043,760
-     - 2,048,476
-     - 34 s
-     - 167 s
+     - 1,249,792
+     - 3,180,104
+     - 43 s
+     - 227 s
 
 The staging keep row comes from ``make model`` at commit 92501d1, in which the
 message and pipeline models gave the same counts in 106 s and 111 s. The
-parity tag pipeline row comes from ``make model MODEL_THREADS=2``, in which
-the base pipeline model gave its count above in 130 s. The rest
+parity tag pipeline row comes from ``make model MODEL_THREADS=2``, and its
+state is 306 bits. The rest
 of each run is the liveness proof, which runs on one thread.
 Generating and compiling each checker takes about another minute. A model
 that needs more than five minutes is cut down rather than given more time,
@@ -510,19 +511,23 @@ Parity derivative pipeline model
 --------------------------------
 
 The parity derivative's pipeline model is the pipeline model with the path
-by which a bank parity error invalidates a tag entry. It models one
-partition of mprp_part at clock level, with the timing of the table above,
-and it adds the following:
+by which a bank parity error invalidates a tag entry and pulses
+``evt_parity``. It models one partition of mprp_part at clock level, with
+the timing of the table above, and it adds the following:
 
-- A parity error on any bank read of a brick, chosen by the rule as an input
-  of the read's cycle.
-- The registered error, which carries the read's slot and brick and acts on
-  the tag table 3 cycles after the bank read. The group flags are registered
-  with the crossbar register in the cycle after the read, reduced in the
-  x-lerp cycle and registered with its result.
-- The invalidation rule of the specification: the error invalidates its entry
-  only if the entry is still valid and still holds the failing read's brick.
-- The victim rule of the derivative: a victim is any entry that is not
+- A parity error on any bank read, chosen by the rule as an input of the
+  read's cycle. Up to three errors can be on their way to the tags at once.
+- A one-bit epoch in each tag entry, flipped at each allocation. A sample
+  takes its entry's epoch at tag compare, after its own allocation, and
+  carries it to the bank read, and its error carries it with the slot.
+- The invalidation rule of the specification. The error invalidates its
+  entry only if the entry is valid and its epoch equals the error's.
+- Two reported bits in each entry, one for each epoch. An error pulses
+  ``evt_parity`` only if the bit of its epoch is clear, and then sets it. An
+  allocation clears the bit of the epoch that it enters. This gives one
+  pulse for each brick in which a bank read finds an error, at its first
+  error, as the specification requires.
+- The victim rule of the derivative. A victim is any entry that is not
   pending and has a use count of zero, so an invalid entry with readers in
   flight is not a victim. This is already the RTL's eligibility, which reads
   only the count and the pending bit, so the count must not be cleared when
@@ -532,13 +537,58 @@ and it adds the following:
   tag when it sends the request. The announcement is mapped to the pending
   entry of its brick at the partition's input register.
 
-A slot is free in the cycle after its last bank read, because the count falls
-in the bank cycle. A miss can therefore take the slot of a brick whose last
-reader saw a parity error in any of the 3 cycles from the one after the
-read to the one in which that error acts. This is the case of the design review (P1).
-Note that the base pipeline model keeps a slot read by the bank in the last
-cycle from being a victim, one cycle longer than the RTL does. This model
-follows the RTL.
+These are the RTL's epoch and reported bits (``epoch``, ``reported``,
+``check_epoch`` and ``slot_epoch`` in mpr_brick_tags and the brick cache).
+The RTL takes a read's epoch at the read request in cycle 3, not at tag
+compare. The model asserts at every bank read that the entry's epoch is the
+one that the sample took at tag compare, so both give the same epoch.
+
+Error timing
+~~~~~~~~~~~~
+
+The cycles below are those of the hit pipeline in *Oise-MPR specification*,
+section Hit pipeline, with the model's bank read in cycle 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+     - RTL
+   * - 3
+     - Read request, which takes the slot's epoch
+     - ``read_valid``, ``bank_epoch``
+   * - 4
+     - Bank cycle. The lower use count is written at the end of the cycle.
+     - ``bank_read``, ``released``, ``count``
+   * - 5
+     - SRAM read. The group flags are registered. A miss can take the slot.
+     - ``group_flags``, ``free``
+   * - 6
+     - The flags are reduced and registered as the error.
+     - ``check_error``, ``check_slot``, ``check_epoch``
+   * - 7
+     - The error acts. The valid and reported bits are written at the end
+       of the cycle.
+     - ``invalidate_onehot``, ``parity_report``
+   * - 8
+     - ``evt_parity`` is high. Tag compare sees the entry invalid.
+     - ``parity_event``
+
+The use count falls at the end of cycle 4 and the error acts at the end of
+cycle 7, so the model's ``ERROR_DELAY`` of 3 cycles is the RTL's. A miss can
+take the slot at tag compare in cycles 5, 6 and 7. This is the case of the
+design review (P1). In cycle 7 the error and the allocation act together. The
+error is judged on the registered tag state, the allocation wins, and the
+entry ends pending for the new brick with the old epoch's reported bit set.
+This is the RTL's behaviour, and the specification does not state that cycle
+on its own.
+
+The RTL registers the read request's release (``released``) and writes the
+lower count at the end of the bank cycle, so the slot is eligible from cycle
+5. The base pipeline model keeps a slot read by the bank in the last cycle
+from being a victim, so it gives the slot out one cycle later than the RTL,
+in cycle 6. This model follows the RTL.
 
 Properties
 ~~~~~~~~~~
@@ -561,11 +611,16 @@ added:
        never holds a reader of the old brick.
    * - Data
      - Every bank read returns the brick named at its tag compare, also when
-       the entry was invalidated after that compare.
+       the entry was invalidated after that compare. The entry's epoch at the
+       bank read is the one that the sample took at tag compare.
    * - Reporting
-     - Every registered error pulses ``evt_parity``, unless it finds its entry
-       already invalid with the same brick, which an earlier error of that
-       brick has reported.
+     - ``evt_parity`` pulses exactly once for each epoch of an entry in which
+       a bank read fails, when the first error of that epoch reaches the
+       tags. The checks count the pulses in a record of their own, so that a
+       changed reporting rule is judged from outside.
+   * - Epoch
+     - An entry is never allocated twice between a sample's tag compare and
+       its error, so the one-bit epoch never aliases.
    * - Progress
      - From every reachable state the pipeline can drain, so every waiting
        sample wakes, also after an invalidation.
@@ -573,57 +628,36 @@ added:
 The covers show these cases: an error that invalidates an entry with
 readers in flight, a bank read of an invalidated entry, a sample that misses
 on an invalidated brick, an error that finds its entry already invalidated,
-an error that finds its slot taken by another miss, and an error that acts
-in the cycle in which the tag stage allocates its entry as the victim.
-
-What the writer had to decide
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rule
-     - Reason
-   * - The error is judged on the registered tag state. When the tag stage
-       allocates the same entry in that cycle, the allocation wins, and the
-       error clears only the valid bit, never the pending bit.
-     - The entry still holds the failing brick in that cycle, so the error is
-       counted, and the new miss keeps its entry.
-   * - A registered error whose slot a miss has taken since the read pulses
-       ``evt_parity`` without invalidating anything. An error that finds its
-       entry invalid with the same brick does not pulse.
-     - With a pulse only for each entry invalidated, the upset of the P1
-       case is never reported (see the
-       counterexample below). The specification must state this rule.
-       One upset read by two samples pulses twice when the slot is reused
-       between their two errors.
-   * - An invalid entry keeps its brick and its count until its readers have
-       read.
-     - The second error of an entry then finds it invalid with its brick and
-       is not counted again.
+an error that finds its slot taken by another miss, an error that acts in
+the cycle in which tag compare allocates its entry, two errors on their way
+together, a later error of a brick that gives no pulse, and such a later
+error after the slot was taken.
 
 What the parity model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model leaves out what the base pipeline model leaves out, error bricks
 included, so the rule that a read of an error brick is neither checked nor
-the cause of an invalidation is not exercised here. The error check only
-compares the slot's brick, and a slot that holds an error brick holds
-another occupancy than any good read still on its way. A copy with error
-bricks (one resident at a time) had 1,570,728 states, and its liveness proof
-had not ended when the run was stopped after six and a half minutes. To stay within five minutes the model is also cut
+the cause of an invalidation is not exercised here. Frame start is left out
+as well. It clears the valid and pending bits but not the epochs or the
+reported bits, which is safe because each allocation clears the reported bit
+of the epoch that it enters. A copy of the first version of this model with
+error bricks (one resident at a time) had 1,570,728
+states, and its liveness proof had not ended when the run was stopped after
+six and a half minutes. To stay within five minutes the model is also cut
 down as follows:
 
-- Only one parity error is on its way at a time. A second read can report
-  an error once the first has acted on the tags, so two reads of one entry
-  that fail within 3 cycles of each other are not checked together.
 - ``res_ready`` is held high. Back-pressure only delays retirement, and the
   base model checks it.
 - The stepper emits a new coordinate only into a free bank cycle. Replayed
   samples still go into three taken bank cycles. The base model's covers of
   a new sample sent into a taken bank cycle, of such a sample squashed and of
   three samples waiting for replay are not reached here.
-- An invalid entry with no reader and no error on its way forgets its brick.
+
+Two reductions keep the states down without a cut. An invalid entry with no
+reader and no error on its way forgets its brick, and a sample forgets its
+slot once it has read. Only equal epochs matter, so an entry that no error
+names is given epoch 0, together with its readers and its reported bit.
 
 At two tags no train of fills is long enough to keep a reader of an
 invalidated entry from the banks until a reused slot's beat 0, which comes at
@@ -635,10 +669,11 @@ of up to 8 broadcasts can hold a woken sample for 128 cycles.
 Model cases
 ~~~~~~~~~~~
 
-Three cases of ``make model-case`` alter the parity model. Run with two
-threads, each was refused within a second, after fewer than 40,000 states.
-The count and the trace change from run to run with the order in which the
-threads take states.
+Six cases of ``make model-case`` alter the parity model. Run with two
+threads, each was refused within a second after fewer than 25,000 states,
+except parity_epoch_alias_late_error, which was refused after 616,857 states
+in 17 s. The count and the trace change from run to run with the order in
+which the threads take states.
 
 .. list-table::
    :header-rows: 1
@@ -653,8 +688,28 @@ threads take states.
      - an invalid entry is a victim whatever its use count
      - every sample that a slot counts reads the slot's brick
    * - parity_event_on_invalidation_only
-     - ``evt_parity`` pulses only for an entry that the error invalidates
-     - bank parity error never reported
+     - ``evt_parity`` pulses only for an error that invalidates its entry
+     - brick with a failed bank read not reported
+   * - parity_event_without_reported_bits
+     - no reported bits. An error pulses unless it finds its entry already
+       invalid in its epoch.
+     - bank parity error reported twice for one brick
+   * - parity_error_without_epoch
+     - the error is judged on the entry's current epoch, for the
+       invalidation and the reported bit
+     - bank parity error reported twice for one brick
+   * - parity_epoch_alias_late_error
+     - the error acts 18 cycles after the count falls, with fills of 2 beats,
+       2 bricks and one error on its way at a time
+     - entry allocated twice between a read's tag compare and its error
+
+The epoch compare in the invalidation is not shown necessary. With the
+invalidation reading only the valid bit, a copy of the parity model passes,
+run by hand with the same 1,249,792 states, because an entry allocated since
+the read stays pending until long after the error has acted. Its fill needs
+the 6-cycle lead and all of its beats. The RTL compares the epoch as the
+specification words the rule, and the reported bits need the epoch in any
+case, as the case parity_error_without_epoch shows.
 
 The counterexamples are given below, each with its testbench case.
 
@@ -725,8 +780,9 @@ while the models and the RTL were written. The RTL follows them.
        including samples that wait on a pending tag, and falls at the bank
        read. A tag read by the bank in the last cycle is not a victim.
      - This closes the victim case of the design review (R6). The extra
-       cycle is the RTL's, which settles each count one cycle late. The model
-       also passes without it.
+       cycle is the model's own. The RTL writes the lower count at the end
+       of the bank cycle and gives the slot out in the next cycle, which the
+       parity model follows and passes. The model also passes without it.
    * - A stall or bank squash at tag compare takes effect in the next cycle
        and sends the squashed sample and the two younger samples in flight to
        a replay queue of 3. They are emitted again in order before any new
@@ -771,46 +827,72 @@ of a fill that wakes a waiting sample, with the hit-latency and bank-port
 assertions active. The partition testbench has no such case yet.
 
 **Late invalidation wipes a new slot (P1).** With the rule that invalidates
-the brick's entry whatever it holds, the parity model fails its ownership
-check. Counted from the bank read in cycle r, one trace runs as follows.
-Brick 1 is valid in tag 1 and brick 0 is pending in tag 0. The last sample
-of brick 1 reads tag 1 in cycle r and sees a parity error, so tag 1 is free
-from cycle r + 1. A sample of brick 2 reaches tag compare in cycle r + 3 and
-takes tag 1 as its victim, in the cycle in which the registered error acts.
-The error clears the new pending entry, and the miss for brick 2 has no
-entry left when its broadcast comes. In the RTL that broadcast matches no
-pending slot, and the samples that wait on brick 2 never wake. With the
-specified rule the entry stays pending and the fill completes. The
-testbench case fills all 16 entries so that a miss stalls on use counts,
-lets the last reader of one slot read a brick with a parity error (a
-flipped bit in the bank model, and again with INJECT_BANK), and has the
-stalled miss and a fresh miss take the freed slot in each of the cycles
-r + 1 to r + 3. It checks that no broadcast misses its pending slot, that
-every waiting sample completes, that the frame ends with tuser[1], and that
-``evt_parity`` pulses once.
+the slot's entry whatever it holds, the parity model fails its ownership
+check. Counted from the bank cycle r of the failing read, one trace runs as
+follows. Brick 1 is valid in tag 1. The last sample of brick 1 reads tag 1
+in cycle r and sees a parity error, so tag 1 is free from cycle r + 1. A
+sample of brick 0 reaches tag compare in cycle r + 3 and takes tag 1 as its
+victim, in the cycle in which the registered error acts. The error clears
+the new pending entry, and the miss for brick 0 has no entry left when its
+broadcast comes. In the RTL that broadcast matches no pending slot, and the
+samples that wait on brick 0 never wake. With the specified rule the entry
+stays pending and the fill completes. The testbench case fills all 16
+entries so that a miss stalls on use counts, lets the last reader of one
+slot read a brick with a parity error (a flipped bit in the bank model, and
+again with INJECT_BANK), and has the stalled miss and a fresh miss take the
+freed slot in each of the cycles r + 1 to r + 3. It checks that no broadcast
+misses its pending slot, that every waiting sample completes, that the frame
+ends with tuser[1], and that ``evt_parity`` pulses once.
 
-**Upset not reported (P1).** With the invalidation rule as specified and a
-pulse only for each entry invalidated, the parity model's reporting check
-fails. In one trace the last sample of brick 0 reads tag 0 with a parity
-error in cycle r, a miss for brick 1 takes tag 0 at tag compare in cycle
-r + 2, and the error finds tag 0 pending for brick 1 in cycle r + 3. It
-invalidates nothing, so no pulse would report the upset, although the
-sample's pixel is undefined. The testbench case is the one above, which
-must see exactly one ``evt_parity`` pulse and one err_bank pulse at the top
-for the upset.
+**Upset not reported (P1).** With a pulse only for an error that invalidates
+its entry, which was the first wording of the derivative's error rule, the
+parity model's reporting check fails. In one trace the last sample of brick 1
+reads tag 1 with a parity error in cycle r, a miss for brick 0 takes tag 1 at
+tag compare in cycle r + 2, and the error finds tag 1 pending for brick 0 in
+a new epoch in cycle r + 3. It invalidates nothing, so no pulse would report
+the upset, although the sample's pixel is undefined. The testbench case is
+the one above, which must see exactly one ``evt_parity`` pulse and one
+err_bank pulse at the top for the upset.
+
+**Upset reported twice.** Without the reported bits, with a pulse for every
+error that does not find its entry already invalid in its epoch, the
+reporting check fails. This was the rule of the parity model's first
+version. In one trace the last two samples of brick 1 read tag 1 in cycles r
+and r + 1, both with a parity error. A sample of brick 0 takes tag 1 at tag
+compare in cycle r + 3, in which the first error acts. That error finds the
+entry valid in its epoch, the allocation wins, and ``evt_parity`` pulses.
+The second error acts in cycle r + 4 and finds tag 1 pending for brick 0 in
+a new epoch, so it pulses again for the same brick. With the RTL's reported
+bits the old epoch's bit is already set, and the second error gives no
+pulse. An error judged on the entry's current epoch instead of its own fails
+the same way, because the allocation has just cleared the new epoch's bit.
+The testbench case is the P1 case above with the two last readers failing in
+consecutive cycles, and it must still see exactly one pulse.
 
 **Victim with readers in flight.** With an invalid entry taken as a victim
 whatever its count, the parity model's use count check fails. In one trace
-brick 1 completes in tag 0 with one sample waiting on it, which books its
-bank cycle, and a hit on brick 1 reads tag 0 with a parity error in cycle r.
-The error invalidates tag 0 in cycle r + 3 while the woken sample has still
-to read. In cycle r + 4 a miss for brick 2 takes tag 0, and the woken sample
-is counted by a slot that now holds brick 2. Behind a train of fills that
-sample would read brick 2's voxels. The testbench case plants an error in a
+brick 1 completes in tag 1 with one sample waiting on it, which books its
+bank cycle, and a hit on brick 1 reads tag 1 with a parity error in cycle r.
+The error invalidates tag 1 in cycle r + 3 while the woken sample has still
+to read. In cycle r + 4 a miss for brick 0 takes tag 1, and the woken sample
+is counted by a slot that now holds brick 0. Behind a train of fills that
+sample would read brick 0's voxels. The testbench case plants an error in a
 brick while a sample of it waits behind 8 back-to-back broadcasts, stalls a
 miss for a victim as above, and checks each pixel of the waiting sample
 against the reference model's brick, with the RTL's release assertion
 active.
+
+**Epoch alias.** With the error acting 18 cycles after the use count falls,
+fills of 2 beats and two bricks, the epoch check fails. In the trace the last
+read of brick 1 in tag 1 fails in cycle r, a miss for brick 0 takes tag 1 in
+cycle r + 1, its fill completes and its sample reads, and a miss for brick 1
+takes tag 1 again in cycle r + 18, in which the error acts. The entry is then
+back in the failing read's epoch, so the error would set the reported bit of
+the new occupancy, whose own first error would then go unreported. At the
+RTL's 3 cycles no slot can be allocated twice, because the sample that
+allocates it keeps its count until the fill has completed and the sample has
+read. No testbench case follows from this one, because the RTL's distance is
+fixed.
 
 Rules the models show necessary
 -------------------------------
@@ -885,16 +967,30 @@ rows are the cases of ``make model-case``.
    * - The interconnect reset sets the read-error flag
      - Staging keep
      - A kept slot holds an error brick
-   * - A parity error invalidates only an entry that is still valid with its
-       brick
+   * - A parity error invalidates only an entry that is still valid in its
+       epoch (changed to any entry that is not invalid)
      - Parity pipeline
      - An unannounced miss loses its pending entry
    * - A victim has a use count of zero even when it is invalid
      - Parity pipeline
      - A slot counts a reader of another brick
-   * - An error whose slot was taken since the read pulses ``evt_parity``
+   * - The first error of an epoch pulses ``evt_parity`` whether or not it
+       invalidates the entry
      - Parity pipeline
-     - A bank parity error is never reported
+     - A brick with a failed read is not reported
+   * - Each entry has a reported bit for each epoch (changed to a pulse for
+       every error that does not find its entry invalid in its epoch)
+     - Parity pipeline
+     - A brick is reported twice
+   * - The error carries its read's epoch (changed to the entry's current
+       epoch)
+     - Parity pipeline
+     - A brick is reported twice
+   * - The error acts 3 cycles after the use count falls (changed to 18, with
+       fills of 2 beats)
+     - Parity pipeline
+     - An entry is allocated twice between a read's tag compare and its
+       error
 
 What was not checked
 --------------------
