@@ -257,7 +257,7 @@ SIGNOFF_ENGINES = base parity
 SIGNOFF_STEPS = signoff-part signoff-top sim-compare-all power-part-shift power-top-hit power-top-shift ir-sum ir-located \
   ir-sum-tree ir-located-tree flat-timing abstract-timing vt-mix scan-chains scan-sim-part scan-sim-top reset-sim-part \
   reset-sim-top check-floorplan-part check-floorplan-top coupling-top coupling-part check-clock-leaves
-SIGNOFF_ONCE_STEPS = base-equivalence base-equivalence-case sim-compare-case check-floorplan-top-case ir-sum-case \
+SIGNOFF_ONCE_STEPS = base-equivalence base-equivalence-case check-floorplan-top-case ir-sum-case \
   ir-located-case ir-sum-tree-case ir-located-tree-case flat-timing-case vt-mix-case scan-chains-case abstract-timing-case \
   scan-sim-part-case scan-sim-top-case reset-sim-part-case reset-sim-top-case top-reports-case check-clock-leaves-case
 SIGNOFF_PARITY_STEPS = check-floorplan-parity-case
@@ -273,17 +273,39 @@ signoff-part: views-part synth-part
 signoff-top: final-top
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP_LEVEL)
 
+# The port trace comparisons need only the RTL and build Verilator models for over an hour, so they run in a
+# lane of their own beside the layouts, sign-off runs and checks, which run one engine after the other.
+# The comparison's bad traces come from the base engine's Verilator model, so they follow in that lane.
+# Each lane names its failed steps in a file of its own.
+SIGNOFF_LOG_DIR = $(BUILD)/signoff/logs
+SIGNOFF_TRACE_STEPS = sim-compare-all
+
 signoff: prerequisites-signoff
-	@failed=""; for engine in $(SIGNOFF_ENGINES); do \
-	  echo "signoff: $$engine engine, layout"; \
-	  $(MAKE) --no-print-directory ENGINE=$$engine views-part synth-part final-top || failed="$$failed $$engine:layout"; \
-	  for step in $(SIGNOFF_STEPS); do \
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@rm -f $(SIGNOFF_LOG_DIR)/*.failed
+	@{ for engine in $(SIGNOFF_ENGINES); do for step in $(SIGNOFF_TRACE_STEPS); do \
 	    echo "signoff: make ENGINE=$$engine $$step"; \
-	    $(MAKE) --no-print-directory ENGINE=$$engine $$step || failed="$$failed $$engine:$$step"; done; done; \
-	  for step in $(SIGNOFF_ONCE_STEPS); do \
-	    echo "signoff: make $$step"; $(MAKE) --no-print-directory ENGINE=base $$step || failed="$$failed base:$$step"; done; \
-	  for step in $(SIGNOFF_PARITY_STEPS); do \
-	    echo "signoff: make ENGINE=parity $$step"; \
-	    $(MAKE) --no-print-directory ENGINE=parity $$step || failed="$$failed parity:$$step"; done; \
-	  if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi
+	    $(MAKE) --no-print-directory ENGINE=$$engine $$step || echo "$$engine:$$step" >> $(SIGNOFF_LOG_DIR)/traces.failed; \
+	  done; done; \
+	  echo "signoff: make sim-compare-case"; \
+	  $(MAKE) --no-print-directory ENGINE=base sim-compare-case || echo "base:sim-compare-case" >> $(SIGNOFF_LOG_DIR)/traces.failed; \
+	  } > $(SIGNOFF_LOG_DIR)/traces.log 2>&1 & \
+	traces=$$!; \
+	echo "signoff: port trace comparisons in $(SIGNOFF_LOG_DIR)/traces.log"; \
+	for engine in $(SIGNOFF_ENGINES); do \
+	  echo "signoff: $$engine engine, layout"; \
+	  $(MAKE) --no-print-directory ENGINE=$$engine views-part synth-part final-top || echo "$$engine:layout" >> $(SIGNOFF_LOG_DIR)/levels.failed; \
+	  for step in $(filter-out $(SIGNOFF_TRACE_STEPS),$(SIGNOFF_STEPS)); do \
+	    echo "signoff: make ENGINE=$$engine $$step"; \
+	    $(MAKE) --no-print-directory ENGINE=$$engine $$step || echo "$$engine:$$step" >> $(SIGNOFF_LOG_DIR)/levels.failed; done; done; \
+	for step in $(SIGNOFF_ONCE_STEPS); do \
+	  echo "signoff: make $$step"; \
+	  $(MAKE) --no-print-directory ENGINE=base $$step || echo "base:$$step" >> $(SIGNOFF_LOG_DIR)/levels.failed; done; \
+	for step in $(SIGNOFF_PARITY_STEPS); do \
+	  echo "signoff: make ENGINE=parity $$step"; \
+	  $(MAKE) --no-print-directory ENGINE=parity $$step || echo "parity:$$step" >> $(SIGNOFF_LOG_DIR)/levels.failed; done; \
+	wait $$traces || echo "traces:lane" >> $(SIGNOFF_LOG_DIR)/traces.failed; \
+	cat $(SIGNOFF_LOG_DIR)/traces.log; \
+	failed=$$(cat $(SIGNOFF_LOG_DIR)/*.failed 2> /dev/null | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in $$failed"; exit 1; fi
 	@echo "signoff: every engine, level and check passed"
