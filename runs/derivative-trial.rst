@@ -101,6 +101,36 @@ SLVT share of those cells             10.9% (10.0%)             5.9% (5.6%)
 ====================================  ========================  ========================
 
 No class of the parity logic fails at placement, so no pipeline stage is proposed, and the hit latency
-and fill path keep 8 and 5 cycles. The derivative's partition was routed as well, and its final report
-read +24.6 ps of setup at SS and +14.5 ps of hold at FF. Not checked in this trial: the derivative top's
-clock tree, routing and flat timing, the lockups' paths after the tree, hold at the top, and the IR sums.
+and fill path keep 8 and 5 cycles.
+
+First pass of the back end
+--------------------------
+
+Both levels were then taken through the clock tree, routing and the ECO stage with ``make ENGINE=parity
+final-top``, and the project's own checks that need no sign-off run were run on them. The tree stage
+moved u_part1's lockups beside its scan inputs, and the paths on from the lockups then kept +177.8 ps at
+SS. The parity SRAMs hang on the register tree like the staging SRAMs, 38.6 ps and 42.9 ps ahead of the
+median of their writers.
+
+==============================================  ===============================================
+Check                                           Derivative, routed
+==============================================  ===============================================
+Partition final report                          setup +24.6 ps at SS, hold +14.5 ps at FF
+Top global route                                7 tracks over the adjusted capacity (release 2.0: 84), DRC clean
+``make flat-timing``                            PASS in every mode and corner; setup margin at SS 24.6 ps at
+                                                flop and SRAM inputs, 68.4 ps at the partition pins; hold
+                                                +14.5 ps at FF; insertion 514.4 ps and 303.3 to 304.6 ps in
+                                                the partitions; skew 71.2 ps and 40.7 ps
+``make abstract-timing``                        PASS, most optimistic -0.6 ps
+``make vt-mix``                                 PASS, engine 7.2% SLVT (top 9.1%, partition 6.4%)
+``make check-clock-leaves``                     PASS at both levels
+``make coupling-part coupling-top``             PASS, 0 nets over the bound at either level
+``make reset-sim-part reset-sim-top``           RESET PASS
+``make scan-sim-part scan-sim-top``             SCAN PASS, 8 partition chains of 722 to 723 flops
+==============================================  ===============================================
+
+One run of ``make ENGINE=parity scan-sim-top`` ended in the middle of its output without a verdict and
+failed, and three runs after it passed. Not checked: the sign-off runs of either level, the power runs
+and the IR sums after the tree and after routing, which read them, the chain description and the port
+trace comparison. The locked netlist testbenches do not watch evt_parity, err_bank or err_staging after
+reset.
