@@ -55,14 +55,16 @@ configuration stay at that commit, which still builds it.
 
 **Release 2.1, in work.** Release 2.1 adds the parity-protected derivative beside release 2.0's engine:
 the same RTL with PARITY 1, as levels mprp_part and mprp_top, with 256x34 banks, a parity SRAM beside
-each staging SRAM and the error outputs err_bank and err_staging. `make ENGINE=parity` builds it, and
-one `make signoff` builds and signs both engines. Release 2.0's engine synthesizes from the shared RTL
-to netlists equal to its own, and its layout stages reproduce release 2.0's layouts, views and drop. The
-derivative has been floorplanned from its own netlists (runs/derivative-floorplan.rst), its partition
-routed to its hand-off views, and both levels placed at 0.830 ns (runs/derivative-trial.rst). It has not
-been through `make signoff`. `.ci/run` with the checks of both engines took 19.4 minutes (1,163 s) from
-a clean clone of commit 3488a71 with an empty HOME, against 88 minutes for release 2.0's landing run,
-because the port trace comparison moved to `make signoff` and the checks run side by side.
+each staging SRAM, evt_parity at the partition and the error outputs err_bank and err_staging at the
+top. `make ENGINE=parity` builds it, and one `make signoff` builds and signs both engines. Release 2.0's
+engine synthesizes from the shared RTL to netlists equal to its own, and its layout stages reproduce
+release 2.0's layouts, views and drop. The derivative has been floorplanned from its own netlists
+(runs/derivative-floorplan.rst), placed at 0.830 ns with no parity path failing
+(runs/derivative-trial.rst) and routed at both levels, where flat timing and the project's checks that
+need no sign-off run pass. It has not been through `make signoff`. `.ci/run` with the checks of both
+engines took 19.4 minutes (1,163 s) from a clean clone of commit 3488a71 with an empty HOME, against 88
+minutes for release 2.0's landing run, because the port trace comparison moved to `make signoff` and the
+checks run side by side.
 
 ## Targets and results
 
