@@ -48,7 +48,7 @@ help:
 	@echo "make views-part      partition LEF and Liberty for each corner"
 	@echo "make views           hand-off views of both levels in build/views"
 	@echo "make model           protocol models (outside CI)"
-	@echo "make model-case      altered copies of the staging keep model that the checker must refuse"
+	@echo "make model-case      altered copies of the protocol models that the checker must refuse"
 	@echo "make signoff         both levels of both engines to GDS, their sign-off runs and the project's own checks"
 	@echo "make base-equivalence"
 	@echo "                     base levels of this RTL proved equal to release 2.0's, each synthesized from"
