@@ -582,7 +582,7 @@ spine width of 71 to 74 um was not taken over, because the floorplan script's ow
      - CI takes at most 45 minutes from a clean clone. The port trace comparison and the proof that
        the base netlists equal release 2.0's run in ``make signoff``, once a release, and the two
        engines' CI steps run side by side.
-     - CI time from a clean clone with an empty HOME, given in the README: 19.4 minutes with both
+     - CI time from a clean clone with an empty HOME, given in the README: 18.9 minutes with both
        engines, in four lanes side by side. Closed.
    * - P6
      - The checker in the failing cycle. Release 2.0's partition missed by 96.7 ps on the corner

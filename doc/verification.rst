@@ -1189,8 +1189,8 @@ sum's, the floorplan check's, the gate's and the crosstalk estimate's cases run 
 four lanes side by side within the machine's 15 cores: the layout lane at the flow's eight threads,
 which ends with both partitions' function checks, each top's function checks at three jobs, and the
 simulations and cases at one. Each lane's log stays in build/ci. From a clean clone with an empty HOME,
-``.ci/run`` took 19.4 minutes (1,163 s) with both engines, of which the derivative's top function
-checks, the longest lane, took 19.3.
+``.ci/run`` took 18.9 minutes (1,136 s) with both engines, of which the derivative's top function
+checks, the longest lane, took 18.8.
 
 ``make signoff`` rebuilds both levels of both engines from the checkout to GDS, runs the sign-off
 command on each partition and then on its top, the power variants, the IR sums and the project's

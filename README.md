@@ -62,7 +62,7 @@ release 2.0's layouts, views and drop. The derivative has been floorplanned from
 (runs/derivative-floorplan.rst), placed at 0.830 ns with no parity path failing
 (runs/derivative-trial.rst) and routed at both levels, where flat timing and the project's checks that
 need no sign-off run pass. It has not been through `make signoff`. `.ci/run` with the checks of both
-engines took 19.4 minutes (1,163 s) from a clean clone of commit 3488a71 with an empty HOME, against 88
+engines took 18.9 minutes (1,136 s) from a clean clone of commit 8d80391 with an empty HOME, against 88
 minutes for release 2.0's landing run, because the port trace comparison moved to `make signoff` and the
 checks run side by side.
 
