@@ -1,47 +1,185 @@
 # Clock leaves off the protected rails
 
-# proc protected_clock_buffers: name pattern of the level's bank or SRAM clock buffers, and the window in um
-# The M1 and M2 rails take their current through vias to the M5 straps, one pair of straps every 2.16 um
-# in the partition and every 5.4 um at the top (pdn.tcl of each level). A cell that draws through one of a
-# buffer's strap vias adds to its drop on the rail, and every such cell stands within two strap pitches of
-# the buffer, so the window is that wide.
-proc protected_clock_buffers {block} {
-  switch -- [$block getName] {
-    mpr_part {
-      return [list bank_clock_buffer_* 4.32]
-    }
-    mpr_top {
-      return [list sram_clock_buffer_* 10.8]
+# proc memories: placed instances whose Liberty cell is a memory
+proc memories {} {
+  set found {}
+  foreach cell [get_cells -quiet -filter "is_memory == 1" *] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isPlaced]} {
+      lappend found $inst
     }
   }
-  error "clock leaves: no protected clock buffers are known for [$block getName]"
+  return $found
 }
 
-# proc rail_segments: {name xlo ylo xhi yhi} of each protected buffer's rail segment
-# A segment covers the buffer's own row and the rows directly above and below, which share its two rails,
-# and reaches the window's width to each side of the buffer. For a buffer that stands within that width
-# of its row's end, the segment is the rail from the row end to the window's width past the buffer.
-proc rail_segments {block pattern window} {
-  set window [expr {round($window * [$block getDbUnitsPerMicron])}]
-  set height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set segments {}
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]] || ![$inst isPlaced]} {
-      continue
+# proc driver_of: output terminal of the cell that drives a net, or NULL
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
-    set box [$inst getBBox]
-    lappend segments [list [$inst getName] [expr {[$box xMin] - $window}] [expr {[$box yMin] - $height}] \
+  }
+  return NULL
+}
+
+# proc sinks_of: input terminals of cells on a net
+proc sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# proc protected_clock_buffers: the buffers that clock the SRAMs alone, with the single-load stages that feed them
+# The tree hooks hang each SRAM clock pin on a buffer of its own beside the pin, in series stages where its
+# clock must come later.
+proc protected_clock_buffers {} {
+  set buffers {}
+  set srams [memories]
+  foreach sram $srams {
+    foreach pin [$sram getITerms] {
+      if {[[$pin getMTerm] getSigType] ne "CLOCK" || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      set net [$pin getNet]
+      set own 1
+      foreach sink [sinks_of $net] {
+        if {[[$sink getMTerm] getSigType] ne "CLOCK" || [lsearch -exact $srams [$sink getInst]] < 0} {
+          set own 0
+        }
+      }
+      while {$own} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set buffer [$driver getInst]
+        lappend buffers $buffer
+        set net [[$buffer findITerm A] getNet]
+        set own [expr {[llength [sinks_of $net]] == 1}]
+      }
+    }
+  }
+  lsort -unique $buffers
+}
+
+# proc feeding_straps: {x ylo yhi} of each strap of a supply on the lowest layer of vertical stripes above
+# the followpin rails, which the rails take their current from
+proc feeding_straps {block supply} {
+  set straps {}
+  set lowest ""
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set level [[$wire getTechLayer] getRoutingLevel]
+      if {$level < 3 || [$wire getDY] < 4 * [$wire getDX]} {
+        continue
+      }
+      if {$lowest eq "" || $level < $lowest} {
+        set lowest $level
+        set straps {}
+      }
+      if {$level == $lowest} {
+        lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  if {![llength $straps]} {
+    error "clock leaves: no $supply straps above the rails"
+  }
+  return $straps
+}
+
+# proc strap_pitch: the commonest step between neighbouring straps
+# Macro grids can add straps of their own over the SRAMs, so the commonest step is that of the core grid.
+proc strap_pitch {straps} {
+  set steps {}
+  set previous ""
+  foreach x [lsort -integer -unique [lmap strap $straps { lindex $strap 0 }]] {
+    if {$previous ne ""} {
+      dict incr steps [expr {$x - $previous}]
+    }
+    set previous $x
+  }
+  lindex [lsort -integer -decreasing -index 1 [lmap {step count} $steps { list $step $count }]] 0 0
+}
+
+# proc rail_segments: {kind name xlo ylo xhi yhi} of each protected rail segment
+# A cell that draws through one of a protected buffer's strap vias adds to its drop on the rail, and every
+# such cell stands within two strap pitches of the buffer. A buffer's segment covers its own row and the
+# rows directly above and below, which share its two rails, and reaches two pitches to each side of the
+# buffer, or from the row's end where the buffer stands that near it.
+#
+# A row that ends beside an SRAM takes the current of the cells at its end from the first strap inside the
+# row alone, since nothing feeds the rails beyond the end. Each such row end is a segment from the end to the
+# first VDD or VSS strap, whichever is the farther. Rows stop at the macros' row halo (2.5 um in the partition,
+# 1.08 um at the top), so an end within 3 um of an SRAM's side counts as beside it.
+proc rail_segments {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set power [feeding_straps $block VDD]
+  set ground [feeding_straps $block VSS]
+  set pitch [strap_pitch $power]
+  set window [expr {2 * $pitch}]
+  set segments {}
+  foreach buffer [protected_clock_buffers] {
+    set box [$buffer getBBox]
+    lappend segments [list buffer [$buffer getName] [expr {[$box xMin] - $window}] [expr {[$box yMin] - $height}] \
       [expr {[$box xMax] + $window}] [expr {[$box yMax] + $height}]]
+  }
+
+  set reach [expr {round(3.0 * $dbu)}]
+  set srams {}
+  foreach sram [memories] {
+    set box [$sram getBBox]
+    lappend srams [list [$sram getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] row_x0 row_y0 row_x1 row_y1
+    foreach sram $srams {
+      lassign $sram name sram_x0 sram_y0 sram_x1 sram_y1
+      if {$sram_y1 <= $row_y0 || $sram_y0 >= $row_y1} {
+        continue
+      }
+      if {$sram_x1 <= $row_x0 && $row_x0 - $sram_x1 <= $reach} {
+        set end_x [expr {max([first_strap $power $row_x0 $row_x1 $row_y0 $row_y1 $pitch], \
+          [first_strap $ground $row_x0 $row_x1 $row_y0 $row_y1 $pitch])}]
+        lappend segments [list row_end $name $row_x0 $row_y0 $end_x $row_y1]
+      } elseif {$sram_x0 >= $row_x1 && $sram_x0 - $row_x1 <= $reach} {
+        set end_x [expr {min([first_strap $power $row_x1 $row_x0 $row_y0 $row_y1 $pitch], \
+          [first_strap $ground $row_x1 $row_x0 $row_y0 $row_y1 $pitch])}]
+        lappend segments [list row_end $name $end_x $row_y0 $row_x1 $row_y1]
+      }
+    }
   }
   return $segments
 }
 
+# proc first_strap: x of the strap nearest to a row's end inside the row, or one pitch in from the end
+proc first_strap {straps end other ylo yhi pitch} {
+  set step [expr {$other > $end ? 1 : -1}]
+  set best [expr {$end + $step * $pitch}]
+  foreach strap $straps {
+    lassign $strap x strap_y0 strap_y1
+    if {$strap_y0 <= $ylo && $strap_y1 >= $yhi && ($x - $end) * $step >= 0 && ($x - $best) * $step < 0} {
+      set best $x
+    }
+  }
+  return $best
+}
+
 # proc clock_leaves: buffers and inverters, other than the protected ones, that drive a register or clock
 # gate clock pin
-proc clock_leaves {block pattern} {
+proc clock_leaves {block protected} {
   set leaves {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [string match $pattern [$inst getName]]} {
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [lsearch -exact $protected $inst] >= 0} {
       continue
     }
     set output NULL
@@ -66,12 +204,18 @@ proc clock_leaves {block pattern} {
 # proc segment_of: the first segment that a box overlaps, or an empty list
 proc segment_of {box segments} {
   foreach segment $segments {
-    lassign $segment name xlo ylo xhi yhi
+    lassign $segment kind name xlo ylo xhi yhi
     if {[$box xMin] < $xhi && [$box xMax] > $xlo && [$box yMin] < $yhi && [$box yMax] > $ylo} {
       return $segment
     }
   }
   return {}
+}
+
+# proc segment_text: what a leaf in a segment stands on
+proc segment_text {segment} {
+  lassign $segment kind name
+  expr {$kind eq "buffer" ? "the rail of $name" : "the row end beside $name"}
 }
 
 # proc free_point: {x y orientation} of the nearest site where the cell fits clear of other cells and segments
@@ -99,7 +243,7 @@ proc free_point {block inst segments} {
     }
   }
   foreach segment $segments {
-    lappend blocked [lrange $segment 1 4]
+    lappend blocked [lrange $segment 2 5]
   }
 
   # Search each row for the nearest free site
@@ -151,12 +295,12 @@ proc keep_leaves_off_rails {} {
   detailed_placement
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign [protected_clock_buffers $block] pattern window
-  set segments [rail_segments $block $pattern $window]
-  if {![llength $segments]} {
-    error "clock leaves: no placed $pattern"
+  set protected [protected_clock_buffers]
+  if {![llength $protected]} {
+    error "clock leaves: no placed buffer clocks an SRAM alone"
   }
-  set leaves [clock_leaves $block $pattern]
+  set segments [rail_segments $block]
+  set leaves [clock_leaves $block $protected]
   set moved 0
   foreach leaf $leaves {
     set segment [segment_of [$leaf getBBox] $segments]
@@ -167,9 +311,11 @@ proc keep_leaves_off_rails {} {
     lassign [free_point $block $leaf $segments] x y orientation
     $leaf setOrient $orientation
     $leaf setLocation $x $y
-    puts [format "cts: %s off the rail of %s, moved from %.3f %.3f to %.3f %.3f um" [$leaf getName] \
-      [lindex $segment 0] {*}[lmap value [concat $from $x $y] { expr {double($value) / $dbu} }]]
+    puts [format "cts: %s off %s, moved from %.3f %.3f to %.3f %.3f um" [$leaf getName] [segment_text $segment] \
+      {*}[lmap value [concat $from $x $y] { expr {double($value) / $dbu} }]]
     incr moved
   }
-  puts "cts: $moved of [llength $leaves] clock leaf buffers moved off the rails of [llength $segments] $pattern"
+  set row_ends [llength [lsearch -all -index 0 $segments row_end]]
+  puts "cts: $moved of [llength $leaves] clock leaf buffers moved off the rails of [llength $protected] SRAM clock\
+    buffers and $row_ends row ends beside [llength [memories]] SRAMs"
 }

@@ -139,7 +139,7 @@ foreach name $::bank_clock_pins {
   incr index
 }
 
-# Move clock leaves off the bank clock buffers' rails
+# Move clock leaves off the bank clock buffers' rails and the row ends beside the banks
 # In release 1.1 a leaf on the row above bank_clock_buffer_0, on their shared VSS rail at the row end, took
 # the VSS drop at the bank clock buffers from 1.70 to 2.48 mV.
 source $::env(DESIGN_HOME)/flow/common/clock_leaf_rails.tcl

@@ -487,8 +487,9 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 
-# Move clock leaves off the SRAM clock buffers' rails
+# Move clock leaves off the SRAM clock buffers' rails and the row ends beside the SRAMs
 # A leaf that shares a rail with a staging SRAM's clock buffer adds its current to that buffer's strap vias.
+# Release 2.0's worst functional VDD cell in sign-off was a leaf at a row end beside the south SRAM.
 source $::env(DESIGN_HOME)/flow/common/clock_leaf_rails.tcl
 keep_leaves_off_rails
 global_connect
