@@ -111,7 +111,8 @@ $(TOP_ROUTE_DIR)/done: $(TOP_ROUTE_DIR)/grt.done
 # The nets over the crosstalk bound and the last timing misses are repaired on the extracted routed wires,
 # in the rounds of coupling-eco, and only the touched nets are routed again. With nothing to repair the
 # database passes through unchanged. ECO_HOLD_MARGIN_PS and ECO_SETUP_MARGIN_PS set the margins that the
-# stage repairs to.
+# stage repairs to. The partition's final reports give its flops' clock arrivals, from which the stage
+# derives the margins of the AXI and command ports.
 eco-top: $(TOP_ECO_DIR)/done
 	@grep -h "^eco:" $(TOP_ECO_DIR)/eco.log
 	@grep -h "^route:" $(TOP_ECO_DIR)/route.rpt
@@ -124,7 +125,8 @@ $(TOP_ECO_DIR)/done: $(TOP_ROUTE_DIR)/done
 	  $(TOP_CORNER_LIBS_fast),SLOW_LIBS='$(TOP_CORNER_LIBS_slow)' FAST_LIBS='$(TOP_CORNER_LIBS_fast)' \
 	  SDC_FILE=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS='$(ECO_FILL_CELLS)' \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-	  ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)); } > $(TOP_ECO_DIR)/eco.log 2>&1 \
+	  ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) PART_SLOW_REPORT=$(abspath $(PART_FINAL_DIR))/slow.rpt \
+	  PART_FAST_REPORT=$(abspath $(PART_FINAL_DIR))/fast.rpt); } > $(TOP_ECO_DIR)/eco.log 2>&1 \
 	  || { tail -30 $(TOP_ECO_DIR)/eco.log; exit 1; }
 	@grep "^eco:" $(TOP_ECO_DIR)/eco.log
 	cp -p $(TOP_ROUTE_DIR)/$(TOP_RESULTS)/5_route.sdc $(TOP_ECO_DIR)/5_route.sdc

@@ -55,6 +55,7 @@ puts [format "slack: %s hold wns %.1f ps tns %.1f ps" $corner $hold_wns $hold_tn
 # Only registers on clk are taken, since the spare flops have their clock pins tied low.
 set block [ord::get_db_block]
 set flop_arrivals {}
+set early_arrivals {}
 set bank_arrivals {}
 set slews {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -65,6 +66,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
     lappend bank_arrivals [list [get_full_name $pin] $arrival]
   } else {
     lappend flop_arrivals $arrival
+    lappend early_arrivals [get_property $pin arrival_min_rise]
   }
 }
 set all_arrivals [concat $flop_arrivals [lmap entry $bank_arrivals { lindex $entry 1 }]]
@@ -92,6 +94,18 @@ if {![llength $root_arrivals]} {
 set root_arrival [expr {[tcl::mathop::+ {*}$root_arrivals] / [llength $root_arrivals]}]
 puts [format "clock: %s flop mean from the root %.1f ps, the root's input at %.1f ps" $corner \
   [expr {$flop_mean - $root_arrival}] $root_arrival]
+
+# Give the early mean too
+# The top's ECO takes both to estimate the early and late arrival of flat timing's port reference.
+set early_root 0.0
+foreach iterm [[$block findNet clk] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set early_root [expr {$early_root + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      arrival_min_rise] / [llength $root_arrivals]}]
+  }
+}
+puts [format "clock: %s early flop mean from the root %.1f ps" $corner \
+  [expr {[tcl::mathop::+ {*}$early_arrivals] / [llength $early_arrivals] - $early_root}]]
 foreach entry $bank_arrivals {
   lassign $entry name arrival
   puts [format "clock: %s bank %s at %.1f ps (%+.1f from the flop mean)" $corner $name $arrival \

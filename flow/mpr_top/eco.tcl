@@ -25,9 +25,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $output_dir/eco_start.spef
 
-# Read the constraints behind the tree
-# The test controls are freed as in the clock tree stage, so that the scan paths are checked for hold
-# at the functional clock rate, which covers the slower shift.
+# Read the parasitics and then the constraints behind the tree
+# The port budgets count from the mean clock arrival, so the parasitics are read first, as flat timing and
+# the sign-off read them. The test controls are freed as in the clock tree stage, so that the scan paths
+# are checked for hold at the functional clock rate, which covers the slower shift.
+foreach corner {slow fast} {
+  read_spef -corner $corner $output_dir/eco_start.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -40,21 +44,104 @@ foreach part {0 1 2 3} {
   set_input_delay -clock clk -reference_pin $lockup_clock -min 0 [get_ports "scan_in_p${part}\\\[*\\\]"]
 }
 
-# Take the functional ports 15 ps early for hold and late for setup
-# The port budgets count from the mean clock arrival over every register of the engine, as flat timing
-# sees it, where the reference is a partition flop on a clock path apart from the top's. This session
-# sees only the top's registers. The command inputs met hold here and missed it by 9.2 ps at FF in flat
-# timing, and m_axi_araddr[38] met setup here and missed it by 6.4 ps at SS.
-set functional_inputs [get_ports {s_cmd_tdata[*] s_cmd_tvalid s_cmd_tlast m_axi_arready m_axi_rvalid \
-  m_axi_rdata[*] m_axi_rid[*] m_axi_rresp[*] m_axi_rlast}]
-set_input_delay {*}[at_mean_arrival clk] -min -15 $functional_inputs
-set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr[*] m_axi_arlen[*] m_axi_arsize[*] m_axi_arburst[*] \
-  m_axi_arid[*] m_axi_rready}]
-set_output_delay {*}[at_mean_arrival clk] -max [expr {425 + 15}] $axi_outputs
-set_output_delay {*}[at_mean_arrival clk] -max [expr {380 + 15}] [get_ports s_cmd_tready]
-foreach corner {slow fast} {
-  read_spef -corner $corner $output_dir/eco_start.spef
+# Derive the port margins from the trees
+# The port budgets count from the mean clock arrival over every register of the engine, and flat timing
+# takes a partition flop near that mean as the ports' reference pin. This session reads the partitions
+# as views, so its reference is a top register near the top's own mean. The timer gives a port path no
+# common path credit against its reference in either reading, so flat timing's reference, whose path
+# leaves the top's tree at the root and runs on through a trunk and a partition tree, also differs in how
+# far apart its early and late arrivals lie. At each corner D is this session's reference less the
+# engine's mean, both midway between early and late, and L half the extra early to late spread of flat
+# timing's reference. Flat timing reads input hold and output setup D + L worse than this session, and
+# input setup and output hold L - D worse.
+
+# proc clock_arrival: early and late arrival of clk's rising edge at a pin at one corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 3 $pin
+  }
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "eco: no clk arrival at [get_full_name $pin] at the $corner corner"
+  }
+  list $early $late
 }
+
+# proc report_line: the first number of a line of the partition's stage report
+proc report_line {file pattern} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^$pattern" $text -> value]} {
+    error "eco: no line '$pattern' in $file"
+  }
+  return $value
+}
+
+# Find the reference pin and the partitions' clock pins
+set reference [lindex [at_mean_arrival clk] end]
+set partition_pins {}
+foreach cell [get_cells -filter "is_macro == 1 && is_memory == 0" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      lappend partition_pins $pin
+    }
+  }
+}
+
+# Count the registers that the means take
+set top_registers 0
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property $cell is_macro] && ![get_property $cell is_memory] && ![get_property $cell is_clock_gate]} {
+    incr top_registers
+  }
+}
+set partition_flops [report_line $::env(PART_SLOW_REPORT) {clock: slow insertion .* over (\d+) flop}]
+puts [format "eco: reference %s, %d top registers, %d partitions of %d flops" [get_full_name $reference] \
+  $top_registers [llength $partition_pins] $partition_flops]
+
+# Work out D and L at each corner
+set input_hold 0.0
+set input_setup 0.0
+foreach corner {slow fast} {
+  set report $::env(PART_[string toupper $corner]_REPORT)
+  set inside_late [report_line $report "clock: $corner flop mean from the root (\[0-9.\]+) ps"]
+  set inside_early [report_line $report "clock: $corner early flop mean from the root (\[0-9.\]+) ps"]
+  set pin_early 0.0
+  set pin_late 0.0
+  foreach pin $partition_pins {
+    lassign [clock_arrival $pin $corner] early late
+    set pin_early [expr {$pin_early + $early / [llength $partition_pins]}]
+    set pin_late [expr {$pin_late + $late / [llength $partition_pins]}]
+  }
+  set flop_early [expr {$pin_early + $inside_early}]
+  set flop_late [expr {$pin_late + $inside_late}]
+  set partition_total [expr {[llength $partition_pins] * $partition_flops}]
+  set top_mean [mean_clock_arrival clk $corner]
+  set engine_mean [expr {($top_registers * $top_mean + $partition_total * ($flop_early + $flop_late) / 2) \
+    / ($top_registers + $partition_total)}]
+  lassign [clock_arrival $reference $corner] early late
+  set difference [expr {($early + $late) / 2 - $engine_mean}]
+  set spread [expr {(($flop_late - $flop_early) - ($late - $early)) / 2}]
+  puts [format "eco: %s top mean %.1f ps, partition flops %.1f to %.1f ps, engine mean %.1f ps,\
+    reference %.1f to %.1f ps, D %+.1f ps, L %+.1f ps" $corner $top_mean $flop_early $flop_late $engine_mean \
+    $early $late $difference $spread]
+  set input_hold [expr {max($input_hold, $difference + $spread)}]
+  set input_setup [expr {max($input_setup, $spread - $difference)}]
+}
+puts [format "eco: port margins %.1f ps for input hold and output setup, %.1f ps for input setup and output hold" \
+  $input_hold $input_setup]
+
+# Take the AXI and command ports early and late by the margins
+# The constraints name the ports of each interface. The budgets are the specification's, as there.
+set core_inputs [concat $axi_inputs $command_inputs]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min [expr {-$input_hold}] $core_inputs
+set_input_delay {*}$outside -max [expr {425 + $input_setup}] $axi_inputs
+set_input_delay {*}$outside -max [expr {380 + $input_setup}] $command_inputs
+set_output_delay {*}$outside -max [expr {425 + $input_hold}] $axi_outputs
+set_output_delay {*}$outside -max [expr {380 + $input_hold}] $command_outputs
+set_output_delay {*}$outside -min [expr {-$input_setup}] [concat $axi_outputs $command_outputs]
 
 # proc report_slack: worst setup and hold at each corner
 proc report_slack {label} {
