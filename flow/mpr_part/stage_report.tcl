@@ -55,7 +55,6 @@ puts [format "slack: %s hold wns %.1f ps tns %.1f ps" $corner $hold_wns $hold_tn
 # Only registers on clk are taken, since the spare flops have their clock pins tied low.
 set block [ord::get_db_block]
 set flop_arrivals {}
-set early_arrivals {}
 set bank_arrivals {}
 set slews {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -66,7 +65,6 @@ foreach pin [all_registers -clock clk -clock_pins] {
     lappend bank_arrivals [list [get_full_name $pin] $arrival]
   } else {
     lappend flop_arrivals $arrival
-    lappend early_arrivals [get_property $pin arrival_min_rise]
   }
 }
 set all_arrivals [concat $flop_arrivals [lmap entry $bank_arrivals { lindex $entry 1 }]]
@@ -95,17 +93,6 @@ set root_arrival [expr {[tcl::mathop::+ {*}$root_arrivals] / [llength $root_arri
 puts [format "clock: %s flop mean from the root %.1f ps, the root's input at %.1f ps" $corner \
   [expr {$flop_mean - $root_arrival}] $root_arrival]
 
-# Give the early mean too
-# The top's ECO takes both to estimate the early and late arrival of flat timing's port reference.
-set early_root 0.0
-foreach iterm [[$block findNet clk] getITerms] {
-  if {[$iterm isInputSignal]} {
-    set early_root [expr {$early_root + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-      arrival_min_rise] / [llength $root_arrivals]}]
-  }
-}
-puts [format "clock: %s early flop mean from the root %.1f ps" $corner \
-  [expr {[tcl::mathop::+ {*}$early_arrivals] / [llength $early_arrivals] - $early_root}]]
 foreach entry $bank_arrivals {
   lassign $entry name arrival
   puts [format "clock: %s bank %s at %.1f ps (%+.1f from the flop mean)" $corner $name $arrival \
@@ -136,3 +123,32 @@ report_checks -path_delay min -fields {slew capacitance fanout} -digits 1
 puts "== electrical"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 report_design_area
+
+# Measure the flop means again as the top drives the clock pin
+# The top's trunk ends in an SLVT BUFx12 at the clk pin, whose sharper edge brings the flops about 9 ps
+# earlier at SS than the constraints' BUFx4 does. Flat timing of both levels sees them so, and the top's
+# ECO takes these means for the engine's mean clock arrival. The report above is done, so the driver
+# changes only now.
+set_driving_cell -lib_cell BUFx12_ASAP7_75t_SL -pin Y [get_ports clk]
+set late 0.0
+set early 0.0
+set count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {![[$inst getMaster] isBlock]} {
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+}
+set root_late 0.0
+set root_early 0.0
+foreach iterm [[$block findNet clk] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set root_late [expr {$root_late + [get_property $pin arrival_max_rise] / [llength $root_arrivals]}]
+    set root_early [expr {$root_early + [get_property $pin arrival_min_rise] / [llength $root_arrivals]}]
+  }
+}
+puts [format "clock: %s flop mean from the root as the top drives clk, late %.1f ps, early %.1f ps" $corner \
+  [expr {$late / $count - $root_late}] [expr {$early / $count - $root_early}]]

@@ -47,13 +47,15 @@ foreach part {0 1 2 3} {
 # Derive the port margins from the trees
 # The port budgets count from the mean clock arrival over every register of the engine, and flat timing
 # takes a partition flop near that mean as the ports' reference pin. This session reads the partitions
-# as views, so its reference is a top register near the top's own mean. The timer gives a port path no
-# common path credit against its reference in either reading, so flat timing's reference, whose path
-# leaves the top's tree at the root and runs on through a trunk and a partition tree, also differs in how
-# far apart its early and late arrivals lie. At each corner D is this session's reference less the
-# engine's mean, both midway between early and late, and L half the extra early to late spread of flat
-# timing's reference. Flat timing reads input hold and output setup D + L worse than this session, and
-# input setup and output hold L - D worse.
+# as views, so its reference is a top register near the top's own mean. At each corner D is this
+# session's reference less the engine's mean, both midway between early and late. Flat timing's reference
+# leaves the top's tree at the root and runs on through a trunk and a partition tree, whose early and late
+# arrivals lie further apart, and S is half of that extra spread. An input's path starts at the reference,
+# and the timer gives it no common path credit in either reading. An output's path starts at a top
+# register, which shares the core tree with this session's reference down to some buffer but only the
+# root with flat timing's, and C is the most common path credit that an output path loses so. Flat timing
+# then reads input hold D + S worse than this session, input setup S - D, output setup D + S + C and
+# output hold S - D + C.
 
 # proc clock_arrival: early and late arrival of clk's rising edge at a pin at one corner
 proc clock_arrival {pin corner} {
@@ -66,15 +68,51 @@ proc clock_arrival {pin corner} {
   list $early $late
 }
 
-# proc report_line: the first number of a line of the partition's stage report
+# proc clock_path: names of the pins from a clock pin back to the clock port, the pin first
+proc clock_path {pin} {
+  set path [list [get_full_name $pin]]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      return $path
+    }
+    set input ""
+    foreach candidate [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      if {[sta::is_clock $candidate]} {
+        set input $candidate
+        break
+      }
+    }
+    if {$input eq ""} {
+      return $path
+    }
+    lappend path [get_full_name $driver] [get_full_name $input]
+    set pin $input
+  }
+  error "eco: the clock path of [lindex $path 0] does not end"
+}
+
+# proc credit: late less early arrival where two clock paths part, which the timer gives back
+proc credit {path other corner} {
+  foreach name $path {
+    if {$name in $other} {
+      lassign [clock_arrival [get_pins $name] $corner] early late
+      return [expr {$late - $early}]
+    }
+  }
+  error "eco: the clock paths of [lindex $path 0] and [lindex $other 0] do not meet"
+}
+
+# proc report_line: the last group that a pattern picks from a line of the partition's stage report
 proc report_line {file pattern} {
   set channel [open $file]
   set text [read $channel]
   close $channel
-  if {![regexp -line "^$pattern" $text -> value]} {
+  set match [regexp -line -inline "^$pattern" $text]
+  if {![llength $match]} {
     error "eco: no line '$pattern' in $file"
   }
-  return $value
+  lindex $match end
 }
 
 # Find the reference pin and the partitions' clock pins
@@ -88,6 +126,19 @@ foreach cell [get_cells -filter "is_macro == 1 && is_memory == 0" *] {
   }
 }
 
+# Find the registers that launch each AXI and command output
+# The constraints name the ports of each interface.
+set core_outputs [concat $axi_outputs $command_outputs]
+set launches {}
+foreach port $core_outputs {
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    if {[get_property $start is_register_clock]} {
+      dict lappend launches [get_full_name $port] [get_full_name $start]
+    }
+  }
+}
+set launch_pins [lsort -unique [concat {*}[dict values $launches]]]
+
 # Count the registers that the means take
 set top_registers 0
 foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
@@ -97,16 +148,26 @@ foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_p
   }
 }
 set partition_flops [report_line $::env(PART_SLOW_REPORT) {clock: slow insertion .* over (\d+) flop}]
-puts [format "eco: reference %s, %d top registers, %d partitions of %d flops" [get_full_name $reference] \
-  $top_registers [llength $partition_pins] $partition_flops]
+puts [format "eco: reference %s, %d top registers, %d partitions of %d flops, %d output registers" \
+  [get_full_name $reference] $top_registers [llength $partition_pins] $partition_flops [llength $launch_pins]]
 
-# Work out D and L at each corner
+# Work out D, S and C at each corner
+# C is taken for each output from the registers that launch it.
+set reference_path [clock_path $reference]
+set partition_paths [lmap pin $partition_pins { clock_path $pin }]
 set input_hold 0.0
 set input_setup 0.0
+set output_setup {}
+set output_hold {}
+foreach port [dict keys $launches] {
+  dict set output_setup $port 0.0
+  dict set output_hold $port 0.0
+}
 foreach corner {slow fast} {
   set report $::env(PART_[string toupper $corner]_REPORT)
-  set inside_late [report_line $report "clock: $corner flop mean from the root (\[0-9.\]+) ps"]
-  set inside_early [report_line $report "clock: $corner early flop mean from the root (\[0-9.\]+) ps"]
+  set pattern "clock: $corner flop mean from the root as the top drives clk, late (\[0-9.\]+) ps, early"
+  set inside_late [report_line $report $pattern]
+  set inside_early [report_line $report "$pattern (\[0-9.\]+) ps"]
   set pin_early 0.0
   set pin_late 0.0
   foreach pin $partition_pins {
@@ -123,25 +184,46 @@ foreach corner {slow fast} {
   lassign [clock_arrival $reference $corner] early late
   set difference [expr {($early + $late) / 2 - $engine_mean}]
   set spread [expr {(($flop_late - $flop_early) - ($late - $early)) / 2}]
+  set losses {}
+  foreach name $launch_pins {
+    set path [clock_path [get_pins $name]]
+    set loss 0.0
+    foreach partition_path $partition_paths {
+      set loss [expr {max($loss, [credit $path $reference_path $corner] - [credit $path $partition_path $corner])}]
+    }
+    dict set losses $name $loss
+  }
   puts [format "eco: %s top mean %.1f ps, partition flops %.1f to %.1f ps, engine mean %.1f ps,\
-    reference %.1f to %.1f ps, D %+.1f ps, L %+.1f ps" $corner $top_mean $flop_early $flop_late $engine_mean \
-    $early $late $difference $spread]
+    reference %.1f to %.1f ps, D %+.1f ps, S %+.1f ps, C up to %.1f ps" $corner $top_mean $flop_early $flop_late \
+    $engine_mean $early $late $difference $spread [tcl::mathfunc::max 0.0 {*}[dict values $losses]]]
   set input_hold [expr {max($input_hold, $difference + $spread)}]
   set input_setup [expr {max($input_setup, $spread - $difference)}]
+  dict for {port names} $launches {
+    set lost [tcl::mathfunc::max 0.0 {*}[lmap name $names { dict get $losses $name }]]
+    dict set output_setup $port [expr {max([dict get $output_setup $port], $difference + $spread + $lost)}]
+    dict set output_hold $port [expr {max([dict get $output_hold $port], $spread - $difference + $lost)}]
+  }
 }
-puts [format "eco: port margins %.1f ps for input hold and output setup, %.1f ps for input setup and output hold" \
-  $input_hold $input_setup]
+puts [format "eco: port margins, inputs %.1f ps for hold and %.1f ps for setup, outputs %.1f to %.1f ps for setup\
+  and %.1f to %.1f ps for hold" $input_hold $input_setup [tcl::mathfunc::min {*}[dict values $output_setup]] \
+  [tcl::mathfunc::max {*}[dict values $output_setup]] [tcl::mathfunc::min {*}[dict values $output_hold]] \
+  [tcl::mathfunc::max {*}[dict values $output_hold]]]
 
 # Take the AXI and command ports early and late by the margins
-# The constraints name the ports of each interface. The budgets are the specification's, as there.
-set core_inputs [concat $axi_inputs $command_inputs]
+# The budgets are the specification's, as in the constraints.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -min [expr {-$input_hold}] $core_inputs
+set_input_delay {*}$outside -min [expr {-$input_hold}] [concat $axi_inputs $command_inputs]
 set_input_delay {*}$outside -max [expr {425 + $input_setup}] $axi_inputs
 set_input_delay {*}$outside -max [expr {380 + $input_setup}] $command_inputs
-set_output_delay {*}$outside -max [expr {425 + $input_hold}] $axi_outputs
-set_output_delay {*}$outside -max [expr {380 + $input_hold}] $command_outputs
-set_output_delay {*}$outside -min [expr {-$input_setup}] [concat $axi_outputs $command_outputs]
+foreach ports [list $axi_outputs $command_outputs] budget {425 380} {
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {[dict exists $output_setup $name]} {
+      set_output_delay {*}$outside -max [expr {$budget + [dict get $output_setup $name]}] $port
+      set_output_delay {*}$outside -min [expr {-[dict get $output_hold $name]}] $port
+    }
+  }
+}
 
 # proc report_slack: worst setup and hold at each corner
 proc report_slack {label} {
