@@ -39,8 +39,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/common/wire_rule.tcl
 # Router layer adjustments
 # The platform keeps back a quarter of every layer's tracks for pin access. Cells connect on M1 to M3 and
 # the SRAM and partition pins lie on M4 and M6, while M5 to M7 carry the spine's through traffic over the
-# SRAMs, so those keep back 10%.
-export ROUTE_LAYER_ADJUSTMENTS = M2-M4 0.25 M5-M7 0.10
+# SRAMs, so those keep back 10%. No pin lies on M7, the only layer that the top routes over the
+# partitions, and at each partition's corner beside a channel mouth the fill bus's trunks overflowed the
+# gcell that straddles the partition's edge by one of its three M7 tracks, so M7 keeps none back.
+export ROUTE_LAYER_ADJUSTMENTS = M2-M4 0.25 M5-M6 0.10 M7 0.0
 
 # Last global route
 # The incremental routes after the repairs give the nets near the congestion only a few rounds, so every

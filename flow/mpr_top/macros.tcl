@@ -80,10 +80,16 @@ foreach {name x y orientation} [list \
 }
 
 # Place the staging SRAMs
-# The stack stands in the middle of the spine, so the two columns beside it are equally wide. Each
-# column carries one SRAM's pins and the pins of its two partitions, and with the stack 12 um from the
-# west edge the west column's guides reached 129% of its tracks while the east one used 60%.
-set sram_x [expr {max($spine_x0 + $strip, ($spine_x0 + $spine_x1 - $sram_width) / 2)}]
+# Each column beside the stack carries one SRAM's pins and the pins of its two partitions, and with the
+# stack 12 um from the west edge the west column's guides reached 129% of its tracks while the east one
+# used 60%. The west column also holds the fill register stage, where both SRAMs' read data and the fill
+# bus to all four partitions meet. With the stack in the middle, the west column's guides crossed the
+# centre line on 878 vertical tracks of M3, M5 and M7 against about 795, and the east column's on 552 to
+# 678. The stack therefore stands east of the middle by 1.728 um, which gives the west column about 88
+# tracks more and is the smallest multiple of 0.432 um, the step that keeps the SRAMs on their M3, M5 and
+# site grid, to cover the shortfall.
+set west_bias 1.728
+set sram_x [expr {max($spine_x0 + $strip, ($spine_x0 + $spine_x1 - $sram_width) / 2 + $west_bias)}]
 set sram_x [expr {min($sram_x, $spine_x1 - $sram_clearance - $sram_width)}]
 if {$sram_x - $spine_x0 < $sram_clearance} {
   error "macros: no room for the staging SRAMs in a spine of [expr {$spine_x1 - $spine_x0}] um"
