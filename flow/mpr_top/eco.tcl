@@ -151,10 +151,49 @@ set partition_flops [report_line $::env(PART_SLOW_REPORT) {clock: slow insertion
 puts [format "eco: reference %s, %d top registers, %d partitions of %d flops, %d output registers" \
   [get_full_name $reference] $top_registers [llength $partition_pins] $partition_flops [llength $launch_pins]]
 
+# proc take_margins: raise the margins to what one reading of the ports needs
+# The losses give each output's launching registers' lost credit; a negative loss is a gain.
+proc take_margins {difference spread losses} {
+  global input_hold input_setup output_setup output_hold launches
+  set input_hold [expr {max($input_hold, $difference + $spread)}]
+  set input_setup [expr {max($input_setup, $spread - $difference)}]
+  dict for {port names} $launches {
+    set lost [tcl::mathfunc::max {*}[lmap name $names { dict get $losses $name }]]
+    dict set output_setup $port [expr {max([dict get $output_setup $port], $difference + $spread + $lost)}]
+    dict set output_hold $port [expr {max([dict get $output_hold $port], $spread - $difference + $lost)}]
+  }
+}
+
+# proc nearest_register: the top register whose midway arrival lies nearest the top's mean at one corner
+# The sign-off and flat timing's reading with the partition's view time one corner a session, and take
+# that register as the ports' reference.
+proc nearest_register {corner} {
+  set mean [mean_clock_arrival clk $corner]
+  set best {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
+      continue
+    }
+    lassign [clock_arrival $pin $corner] early late
+    set gap [expr {abs(($early + $late) / 2 - $mean)}]
+    if {![llength $best] || $gap < [lindex $best 0]} {
+      set best [list $gap $pin $early $late]
+    }
+  }
+  lrange $best 1 3
+}
+
 # Work out D, S and C at each corner
-# C is taken for each output from the registers that launch it.
+# Flat timing's reference is a partition flop near the engine's mean. The reading with the partition's
+# view, as the sign-off makes it, has a top register of its own, which this session can miss by a few
+# picoseconds because it weighs both corners, so D, S and C are also taken against that one.
 set reference_path [clock_path $reference]
 set partition_paths [lmap pin $partition_pins { clock_path $pin }]
+set launch_paths [dict create]
+foreach name $launch_pins {
+  dict set launch_paths $name [clock_path [get_pins $name]]
+}
 set input_hold 0.0
 set input_setup 0.0
 set output_setup {}
@@ -185,24 +224,30 @@ foreach corner {slow fast} {
   set difference [expr {($early + $late) / 2 - $engine_mean}]
   set spread [expr {(($flop_late - $flop_early) - ($late - $early)) / 2}]
   set losses {}
-  foreach name $launch_pins {
-    set path [clock_path [get_pins $name]]
+  dict for {name path} $launch_paths {
     set loss 0.0
     foreach partition_path $partition_paths {
       set loss [expr {max($loss, [credit $path $reference_path $corner] - [credit $path $partition_path $corner])}]
     }
     dict set losses $name $loss
   }
-  puts [format "eco: %s top mean %.1f ps, partition flops %.1f to %.1f ps, engine mean %.1f ps,\
+  puts [format "eco: %s flat, top mean %.1f ps, partition flops %.1f to %.1f ps, engine mean %.1f ps,\
     reference %.1f to %.1f ps, D %+.1f ps, S %+.1f ps, C up to %.1f ps" $corner $top_mean $flop_early $flop_late \
     $engine_mean $early $late $difference $spread [tcl::mathfunc::max 0.0 {*}[dict values $losses]]]
-  set input_hold [expr {max($input_hold, $difference + $spread)}]
-  set input_setup [expr {max($input_setup, $spread - $difference)}]
-  dict for {port names} $launches {
-    set lost [tcl::mathfunc::max 0.0 {*}[lmap name $names { dict get $losses $name }]]
-    dict set output_setup $port [expr {max([dict get $output_setup $port], $difference + $spread + $lost)}]
-    dict set output_hold $port [expr {max([dict get $output_hold $port], $spread - $difference + $lost)}]
+  take_margins $difference $spread $losses
+
+  # Take the sign-off's reference at this corner
+  lassign [nearest_register $corner] own own_early own_late
+  set own_path [clock_path $own]
+  set difference [expr {($early + $late - $own_early - $own_late) / 2}]
+  set spread [expr {(($own_late - $own_early) - ($late - $early)) / 2}]
+  set losses {}
+  dict for {name path} $launch_paths {
+    dict set losses $name [expr {[credit $path $reference_path $corner] - [credit $path $own_path $corner]}]
   }
+  puts [format "eco: %s with the views, reference %s %.1f to %.1f ps, D %+.1f ps, S %+.1f ps, C up to %.1f ps" \
+    $corner [get_full_name $own] $own_early $own_late $difference $spread [tcl::mathfunc::max {*}[dict values $losses]]]
+  take_margins $difference $spread $losses
 }
 puts [format "eco: port margins, inputs %.1f ps for hold and %.1f ps for setup, outputs %.1f to %.1f ps for setup\
   and %.1f to %.1f ps for hold" $input_hold $input_setup [tcl::mathfunc::min {*}[dict values $output_setup]] \
@@ -225,6 +270,35 @@ foreach ports [list $axi_outputs $command_outputs] budget {425 380} {
   }
 }
 
+# Find the inputs that meet logic with no buffer between
+# Setup repair in placement can hang a load on an input port's own net beside the port's kept buffer
+# (m_axi_arready, on one layout), and the sign-off fails a switching port with no buffer or pad between.
+# The first round gives such loads a buffer of the port buffer's own cell.
+set bare_loads {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set buffer ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^BUF} [$master getName]]} {
+      set buffer $master
+    } elseif {![regexp {^INV} [$master getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$buffer ne "" && [llength $loads]} {
+    dict set bare_loads [$bterm getName] [list $buffer $loads]
+  }
+}
+puts "eco: [dict size $bare_loads] input ports meet logic beside their buffer"
+
 # proc report_slack: worst setup and hold at each corner
 proc report_slack {label} {
   foreach corner {slow fast} {
@@ -240,7 +314,7 @@ report_slack start
 set coupling_nets [llength [read_coupling_list $::env(COUPLING_LIST)]]
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
-if {$coupling_nets == 0 && $setup_wns >= $setup_margin && $hold_wns >= $hold_margin} {
+if {$coupling_nets == 0 && ![dict size $bare_loads] && $setup_wns >= $setup_margin && $hold_wns >= $hold_margin} {
   puts [format "eco: setup %.1f ps and hold %.1f ps meet margins of %s and %s ps, no net over the crosstalk\
     bound, database unchanged" $setup_wns $hold_wns $setup_margin $hold_margin]
   write_db $output_dir/5_route.odb
@@ -249,6 +323,19 @@ if {$coupling_nets == 0 && $setup_wns >= $setup_margin && $hold_wns >= $hold_mar
 set start_masters [record_masters]
 remove_fillers
 global_route -start_incremental
+
+# Buffer the loads on the inputs' own nets
+set index 0
+dict for {port entry} $bare_loads {
+  lassign $entry master loads
+  set pins [lmap iterm $loads {
+    get_pins -of_objects [sta::db_inst_to_sta [$iterm getInst]] -filter "name == [[$iterm getMTerm] getName]"
+  }]
+  insert_buffer -buffer_cell [$master getName] -load_pins $pins -buffer_name port_buffer_$index \
+    -net_name port_buffer_net_$index
+  puts "eco: $port buffered before [llength $loads] loads"
+  incr index
+}
 
 # Mend the nets over the crosstalk bound
 set spaced [space_nets [repair_coupling $::env(COUPLING_LIST) eco] eco]
