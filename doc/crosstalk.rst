@@ -9,7 +9,9 @@ from release 1.1 the layout tool no longer adds its own blanket cures on these n
 therefore estimated, not analysed, by a rule, a check and a repair:
 
 - a wire rule, applied before the first global route at both levels, so that no wire runs longer than
-  the repeater distance between a driver and its loads
+  the repeater distance between a driver and its loads (a net that must cross an SRAM longer than that
+  distance is kept from the rule and left to the check and the repair, since no repeater can stand on
+  the SRAM)
 - a check of every routed net, which estimates its glitch from the extracted coupling and holds it to
   27% of the supply
 - a repair in the ECO stage of each level, which gives every net that the check finds over the bound

@@ -842,7 +842,7 @@ kills 26 of 30 (control 19 of 20) with 99.1% of lines and 98.1% of branches. The
 of release 1.2, and their reasons stand.
 
 Release 2.0 adds three project checks: ``make check-clock-leaves`` (clock leaf buffers off the rails of
-the bank and staging SRAM clock buffers, design review S4), ``make ir-sum-tree ir-located-tree`` (the
+the SRAM clock buffers and off the row ends beside the SRAMs, design review S4), ``make ir-sum-tree ir-located-tree`` (the
 IR sums on the databases after the clock tree) and ``make path-classes`` (the placed levels' setup
 paths by class, a record without a pass bar). Each of the first two refuses its committed bad inputs.
 

@@ -60,3 +60,16 @@ de93977b7072,mpr_top_1200,final,-0.0,0.0,0.2,,,,partition views derated one poin
 e23096507b7c,mpr_top_1200,final,-0.0,0.0,14.7,84,,,ECO takes AXI and command outputs 15 ps late for setup; flat timing passes in every mode and corner
 74540b340a60,mpr_part_1200,final,28.7,0.0,13.0,0,0,23105,release 2.0 make signoff at 4d3fdc1: SIGNOFF PASS at 0.830 ns; setup +35.0 ps and hold +12.7 ps at FF in sign-off
 e23096507b7c,mpr_top_1200,final,-0.0,0.0,14.7,84,0,33304,release 2.0 make signoff at 4d3fdc1: SIGNOFF PASS at 0.830 ns; every project check passed; flat setup margin 28.7 ps and hold +7.2 ps at FF
+6d25691e98f3,mpr_part_1200,clock tree,24.7,0.0,15.0,,,,clock leaf rule widened to row ends beside any SRAM found by query; 8 leaves moved (6 off row ends); check-clock-leaves passes
+0fb93c5c5a11,mpr_top_1200,clock tree,-0.0,0.0,13.4,,,,clock leaf rule widened to row ends beside the staging SRAMs; 26 leaves moved (21 off row ends); stack 1.728 um east; hold 21.2 ps SS
+02bb1bb68d8e,mpr_top_1200,global route,,,,54,,,nets that cross an SRAM longer than the wire rule kept from it on an unchanged placement; last route 140 before
+37ecc04d5252,mpr_top_1200,global route,,,,147,,,write queue's output inverters fenced with its registers; fill register stage drifted 45 um south; not kept
+308ff7ad7cf5,mpr_top_1200,global route,,,,82,,,fill register stage fenced within 30 um of the centre line; hot row moved to the fence edge; not kept
+458cdf817f7c,mpr_top_1200,global route,,,,4,,,staging SRAM stack 2.16 um east of the spine's middle alone; first route 1
+b7743e8a148e,mpr_top_1200,global route,,,,5,,,stack 2.16 um east with SRAM-crossing nets kept from the wire rule; east channel mouth short
+46e48c6a7216,mpr_top_1200,global route,,,,2,,,stack 1.728 um east with SRAM-crossing nets kept from the wire rule; first route 3
+30ac321791bb,mpr_top_1200,final,-0.0,0.0,13.8,140,0,,ECO port margins derived from D and S (12.9 and 3.7 ps); flat timing passes with setup margin 12.4 ps
+3145cadf17d1,mpr_top_1200,final,-0.0,0.0,,2,0,,stack 1.728 um east; ECO margins from D and S (12.1 and 2.4 ps); flat setup -2.0 ps at m_axi_arid[1]; sign-off electrical fails m_axi_arready port buffer
+87a978498e92,mpr_top_1200,final,-0.0,0.0,11.1,2,0,,ECO adds the outputs' lost common path credit; flat passes but the view reading misses setup by 0.7 ps at rin_data[64]
+4d325d1fe70e,mpr_top_1200,route,-0.0,0.0,1.3,2,0,,stack 1.728 um east; SRAM-crossing nets kept from the wire rule; M7 keeps no tracks back; first route 0 and last route 2 tracks
+3e716723b6d6,mpr_top_1200,final,-0.0,0.0,11.7,2,0,33621,ECO margins against flat timing's and the sign-off's references and bare inputs buffered; flat timing passes (setup margin 4.9 ps); sign-off slack and electrical pass

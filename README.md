@@ -121,14 +121,17 @@ Closed:
 
 Listed, not sign-off misses:
 
-- The top's global route ends 84 tracks over the adjusted capacity, against release 1.1's
-  3, every one on a gcell edge with free tracks. Detailed routing and the sign-off DRC are clean. The
-  spine carries more repair buffers at 0.830 ns (runs/top-cell-growth.rst), and no change aimed at the
-  overflow was tried in this release.
+- The top's global route ended 84 tracks over the adjusted capacity in the release run, against
+  release 1.1's 3, every one on a gcell edge with free tracks. The staging SRAM stack now stands 1.728
+  um east of the spine's middle, nets that cross an SRAM longer than the wire rule are kept from it,
+  and M7 keeps no tracks back (runs/top-spine-congestion.rst). The first route then ends with no
+  overflow and the last with 2 tracks on 2 edges, both with free tracks. These route changes have not
+  been through a whole sign-off run.
 - The port budgets count from the mean clock arrival over every register of the engine. The top's own
-  timing sees only its own registers, so its ECO takes the AXI and command inputs 15 ps early for hold
-  and their outputs 15 ps late for setup to meet flat timing. That margin was found on one layout and
-  is not derived.
+  timing sees only its own registers, so its ECO takes the AXI and command ports early and late by
+  margins that it derives on each layout from its trees, against flat timing's reference and the
+  sign-off's (runs/port-margins.rst). On the last layout they came to 13.8 ps for input hold and 31.5
+  to 58.6 ps for output setup, and flat timing passed with 4.9 ps of setup margin at the flop inputs.
 - The partition's hand-off views are derated one point more than cells at the top, because their
   output arcs read up to 2.7 ps optimistic at 0.830 ns. `make abstract-timing` then passes with
   0.3 ps of its 1 ps left.
@@ -137,10 +140,9 @@ Listed, not sign-off misses:
   ("extraction found no routed net"). At the top, the own solve ranks clock buffers worst where the
   sign-off ranks the partitions' terminals, so the calibration at the top is a rough one
   (runs/ir-tree.rst).
-- The clock leaf rule guards the rails of the bank and staging SRAM clock buffers. Release 1.1's top
-  hot spot was a leaf at a row end beside the SRAM stack but away from those buffers, and this top
-  holds such leaves too (clkbuf_leaf_129__08268_ and clkbuf_0__08334_ on the tree stage of that
-  record, runs/clock-leaf-rails.rst). The IR sums pass with them.
+- The clock leaf rule guards the rails of the SRAM clock buffers and, since release 2.0's sign-off
+  found its worst functional VDD cell at the top on one, the row ends beside every SRAM, at both
+  levels, with the SRAMs found by their memory group (runs/clock-leaf-row-ends.rst).
 - The engine holds 125,724 routed cells, 14% over the 110,000 of the plan, which counts placed
   cells (111,579 placed).
 - The crosstalk estimate's limits (no timing windows, no glitch propagation, the margins of flop,
@@ -155,8 +157,9 @@ Listed, not sign-off misses:
   Verilator build of the top testbench for that comparison takes 71 to 75 minutes, most of `make ci`'s
   88 minutes in the landing run.
 - The pipeline protocol model was not run again, because no stage went before the bank read.
-- The top's worst functional VDD cell in the sign-off's IR run is again a clock leaf at a row end
-  beside the SRAM stack (clkbuf_leaf_31__08268_ at 142.9, 92.6 um), away from the SRAM clock buffers.
+- Release 2.0's worst functional VDD cell at the top in the sign-off's IR run was a clock leaf at a
+  row end beside the SRAM stack (clkbuf_leaf_31__08268_ at 142.9, 92.6 um), which the widened clock
+  leaf rule now keeps off such row ends.
 - Crosstalk is estimated, not analysed: `make coupling-top` and `make coupling-part` hold each routed
   net's estimated glitch to 27% of the supply. Electromigration and dynamic IR drop are not analysed.
 
@@ -209,7 +212,7 @@ first run.
 | `make sim-compare`, `make sim-compare-all` | port traces of misses+raster, or of every top sign-off run, in both simulators |
 | `make ir-located` | the top's drop with each partition's current at its own pins |
 | `make ir-sum-tree`, `make ir-located-tree` | the same two sums on the databases after the clock tree, calibrated against the routed sign-off runs |
-| `make check-clock-leaves` | clock leaf buffers kept off the rails of the bank and staging SRAM clock buffers, on both post-tree databases |
+| `make check-clock-leaves` | clock leaf buffers kept off the rails of the SRAM clock buffers and off the row ends beside the SRAMs, on both post-tree databases |
 | `make path-classes` | the setup paths of both placed levels by class |
 | `make top-reports` | the cell-growth records of both levels and the top's exception record in runs/ |
 | `make coupling-top`, `make coupling-part`, `make coupling-case` | the crosstalk estimate of each routed level, and the bad inputs that it must refuse |
