@@ -116,3 +116,21 @@ mpr_top_meco,setup_slack_ns,0
 mpr_top_meco,synth_cells,26273
 mpr_top_meco,timed_endpoints,53171
 mpr_top_meco,wire_length_um,423286
+mprp_part,bench_cycles,7023
+mprp_part,bench_fill_window_end_ns,4631
+mprp_part,bench_fill_window_start_ns,4420
+mprp_part,bench_hit_samples_per_kcycle,1000
+mprp_part,bench_hit_window_end_ns,4380
+mprp_part,bench_hit_window_start_ns,160
+mprp_part,cell_area_um2,4108.29
+mprp_part,core_area_um2,12438.4
+mprp_part,die_area_um2,12934.9
+mprp_part,excepted_endpoints,0
+mprp_part,exceptions,3
+mprp_part,hold_slack_ns,0.013669
+mprp_part,period_ns,0.83
+mprp_part,power_mw,35.4827
+mprp_part,setup_slack_ns,0.030309
+mprp_part,synth_cells,20163
+mprp_part,timed_endpoints,36833
+mprp_part,wire_length_um,158084

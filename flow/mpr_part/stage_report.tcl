@@ -92,6 +92,7 @@ if {![llength $root_arrivals]} {
 set root_arrival [expr {[tcl::mathop::+ {*}$root_arrivals] / [llength $root_arrivals]}]
 puts [format "clock: %s flop mean from the root %.1f ps, the root's input at %.1f ps" $corner \
   [expr {$flop_mean - $root_arrival}] $root_arrival]
+
 foreach entry $bank_arrivals {
   lassign $entry name arrival
   puts [format "clock: %s bank %s at %.1f ps (%+.1f from the flop mean)" $corner $name $arrival \
@@ -122,3 +123,32 @@ report_checks -path_delay min -fields {slew capacitance fanout} -digits 1
 puts "== electrical"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 report_design_area
+
+# Measure the flop means again as the top drives the clock pin
+# The top's trunk ends in an SLVT BUFx12 at the clk pin, whose sharper edge brings the flops about 9 ps
+# earlier at SS than the constraints' BUFx4 does. Flat timing of both levels sees them so, and the top's
+# ECO takes these means for the engine's mean clock arrival. The report above is done, so the driver
+# changes only now.
+set_driving_cell -lib_cell BUFx12_ASAP7_75t_SL -pin Y [get_ports clk]
+set late 0.0
+set early 0.0
+set count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {![[$inst getMaster] isBlock]} {
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+}
+set root_late 0.0
+set root_early 0.0
+foreach iterm [[$block findNet clk] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set root_late [expr {$root_late + [get_property $pin arrival_max_rise] / [llength $root_arrivals]}]
+    set root_early [expr {$root_early + [get_property $pin arrival_min_rise] / [llength $root_arrivals]}]
+  }
+}
+puts [format "clock: %s flop mean from the root as the top drives clk, late %.1f ps, early %.1f ps" $corner \
+  [expr {$late / $count - $root_late}] [expr {$early / $count - $root_early}]]
