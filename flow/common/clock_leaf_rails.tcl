@@ -219,7 +219,9 @@ proc segment_text {segment} {
 }
 
 # proc free_point: {x y orientation} of the nearest site where the cell fits clear of other cells and segments
-# The search covers 10 rows up and down and 30 um to each side.
+# The search covers 10 rows up and down and 30 um to each side. Only the cells in that window are known, so a
+# site farther away is never taken: on the derivative's top such a site lay 46 um off, among cells that the
+# legalizer then pushed the leaf past, and the long clock wire broke the skew limit.
 proc free_point {block inst segments} {
   set dbu [$block getDbUnitsPerMicron]
   set width [[$inst getMaster] getWidth]
@@ -274,7 +276,8 @@ proc free_point {block inst segments} {
           set candidate [expr {$candidate - $site}]
         }
         set distance [expr {abs($candidate - $x) + abs($row_y - $y)}]
-        if {$candidate >= $start && (![llength $best] || $distance < [lindex $best 0])} {
+        set known [expr {abs($candidate - $x) <= $reach_x - $width}]
+        if {$known && $candidate >= $start && (![llength $best] || $distance < [lindex $best 0])} {
           set best [list $distance $candidate $row_y [$row getOrient]]
         }
       }
@@ -299,6 +302,11 @@ proc keep_leaves_off_rails {} {
   if {![llength $protected]} {
     error "clock leaves: no placed buffer clocks an SRAM alone"
   }
+  # Fix the protected buffers and every moved leaf, because later legalization would push them back
+  # onto a shared rail.
+  foreach buffer $protected {
+    $buffer setPlacementStatus FIRM
+  }
   set segments [rail_segments $block]
   set leaves [clock_leaves $block $protected]
   set moved 0
@@ -311,6 +319,7 @@ proc keep_leaves_off_rails {} {
     lassign [free_point $block $leaf $segments] x y orientation
     $leaf setOrient $orientation
     $leaf setLocation $x $y
+    $leaf setPlacementStatus FIRM
     puts [format "cts: %s off %s, moved from %.3f %.3f to %.3f %.3f um" [$leaf getName] [segment_text $segment] \
       {*}[lmap value [concat $from $x $y] { expr {double($value) / $dbu} }]]
     incr moved

@@ -170,6 +170,11 @@ report_worst_slack -min -digits 1
 source $::env(DESIGN_HOME)/flow/common/scan_reorder.tcl
 repair_timing_helper
 detailed_placement
+
+# Move leaves that the repairs' legalization pushed onto a protected rail
+keep_leaves_off_rails
+global_connect
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -664,6 +664,11 @@ detailed_placement
 # The repair after global routing would take the padding out again to gain setup in the functional modes.
 set_dont_touch [get_cells [lmap buffer $::pad_buffers { $buffer getName }]]
 
+# Move leaves that the repairs' legalization pushed onto a protected rail
+keep_leaves_off_rails
+global_connect
+detailed_placement
+
 # Report after repair
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1

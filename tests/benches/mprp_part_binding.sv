@@ -85,6 +85,7 @@ module mpr_part
   end
 
   // Check that evt_parity stays low, since these runs plant no error
+  // Stop checking once the chains shift, because the flops then hold scan data until the next reset.
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_edges++;
@@ -93,6 +94,9 @@ module mpr_part
       end
     end else begin
       reset_edges = 0;
+    end
+    if (scan_en === 1'b1) begin
+      checking = 1'b0;
     end
     if (checking && reset_edges != 1 && reset_edges != 2 && evt_parity !== 1'b0) begin
       $display("BENCH FAIL: evt_parity is %b with no error planted", evt_parity);

@@ -117,6 +117,7 @@ module mpr_top
   end
 
   // Check that the error outputs stay low, since these runs plant no error
+  // Stop checking once the chains shift, because the flops then hold scan data until the next reset.
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_edges++;
@@ -125,6 +126,9 @@ module mpr_top
       end
     end else begin
       reset_edges = 0;
+    end
+    if (scan_en === 1'b1) begin
+      checking = 1'b0;
     end
     if (checking && (reset_edges == 0 || reset_edges >= 4) && {err_bank, err_staging} !== '0) begin
       $display("BENCH FAIL: err_bank %b, err_staging %b with no error planted", err_bank, err_staging);
