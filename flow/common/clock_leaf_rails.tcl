@@ -219,18 +219,19 @@ proc segment_text {segment} {
 }
 
 # proc free_point: {x y orientation} of the nearest site where the cell fits clear of other cells and segments
-# The search covers 10 rows up and down and 30 um to each side. Only the cells in that window are known, so a
-# site farther away is never taken: on the derivative's top such a site lay 46 um off, among cells that the
-# legalizer then pushed the leaf past, and the long clock wire broke the skew limit.
-proc free_point {block inst segments} {
+# The search covers 10 rows up and down and 30 um to each side, and twice or four times that where the
+# window is full. Only the cells in the window are known, so a site outside it is never taken. On the
+# derivative's top such a site lay 46 um off among cells that the legalizer then pushed the leaf past, and
+# the long clock wire broke the skew limit.
+proc free_point {block inst segments {reach 30.0}} {
   set dbu [$block getDbUnitsPerMicron]
   set width [[$inst getMaster] getWidth]
   set box [$inst getBBox]
   set x [$box xMin]
   set y [$box yMin]
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set reach_x [expr {round(30.0 * $dbu) + $width}]
-  set reach_y [expr {10 * $height}]
+  set reach_x [expr {round($reach * $dbu) + $width}]
+  set reach_y [expr {round(10 * $reach / 30.0) * $height}]
 
   # Collect the blocked spans nearby
   set blocked {}
@@ -285,6 +286,9 @@ proc free_point {block inst segments} {
     }
   }
   if {![llength $best]} {
+    if {$reach < 100.0} {
+      return [free_point $block $inst $segments [expr {$reach * 2}]]
+    }
     error "clock leaves: no free site near [$inst getName]"
   }
   lrange $best 1 3
