@@ -219,10 +219,11 @@ proc segment_text {segment} {
 }
 
 # proc free_point: {x y orientation} of the nearest site where the cell fits clear of other cells and segments
-# The search covers 10 rows up and down and 30 um to each side, and twice or four times that where the
-# window is full. Only the cells in the window are known, so a site outside it is never taken. On the
-# derivative's top such a site lay 46 um off among cells that the legalizer then pushed the leaf past, and
-# the long clock wire broke the skew limit.
+# The search covers 10 rows up and down and 30 um to each side. Where that window is full it covers 60 um,
+# then 120 um, in both directions, so that a leaf stays in its own channel rather than crossing an SRAM.
+# Only the cells in the window are known, so a site outside it is never taken. On the derivative's top such
+# a site lay 46 um off among cells that the legalizer then pushed the leaf past, and the long clock wire
+# broke the skew limit.
 proc free_point {block inst segments {reach 30.0}} {
   set dbu [$block getDbUnitsPerMicron]
   set width [[$inst getMaster] getWidth]
@@ -231,7 +232,10 @@ proc free_point {block inst segments {reach 30.0}} {
   set y [$box yMin]
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
   set reach_x [expr {round($reach * $dbu) + $width}]
-  set reach_y [expr {round(10 * $reach / 30.0) * $height}]
+  set reach_y [expr {10 * $height}]
+  if {$reach > 30.0} {
+    set reach_y [expr {round($reach * $dbu / $height) * $height}]
+  }
 
   # Collect the blocked spans nearby
   set blocked {}
