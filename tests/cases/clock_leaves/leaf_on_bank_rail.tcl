@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
 set leaf [lindex $best 1]
 
 # Put it on the row above, over the buffer
+$leaf setPlacementStatus PLACED
 foreach row [$block getRows] {
   if {[[$row getBBox] yMin] == [$box yMax]} {
     $leaf setOrient [$row getOrient]

@@ -35,6 +35,7 @@ foreach inst [$block getInsts] {
 set leaf [lindex $best 1]
 
 # Put it at the row end
+$leaf setPlacementStatus PLACED
 set x [expr {$end_x - [[$leaf getMaster] getWidth]}]
 $leaf setOrient $orientation
 $leaf setLocation $x $end_y
