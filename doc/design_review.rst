@@ -543,7 +543,9 @@ spine width of 71 to 74 um was not taken over, because the floorplan script's ow
        slot's count. The pipeline protocol model runs again with the invalidation path.
      - Testbench case of a bank error on the last reader of a slot with a miss waiting for a victim,
        under bank injection and with a planted flip, and the pipeline protocol model with the
-       invalidation. Open.
+       invalidation. Passed: the partition error runs victim_race and entry_race and the top's
+       inject_bank run, and the pipeline protocol model with the invalidation path, which refuses the
+       naive invalidation, the naive victim and four more altered rules (*Protocol models*).
    * - P2
      - Unwritten words are checked. Reads ended by an interconnect reset make error bricks whose
        staging words were never written. In four-state simulation they are unknown, so err_staging,
@@ -553,7 +555,9 @@ spine width of 71 to 74 um was not taken over, because the floorplan script's ow
      - No staging check on a slot that already carries an error, and no bank check or invalidation on
        a slot that holds an error brick.
      - The interconnect reset run and every other top testbench run on mprp_top, and the four-state
-       reset simulation of the routed derivative netlists. Open.
+       reset simulation of the routed derivative netlists. Passed: the top's axi_reset run and every
+       other locked run on mprp_top, the partition's error_brick and reset_in_flight runs, and the reset
+       simulations of both routed derivative levels (runs/derivative-closure.rst).
    * - P3
      - A dropped slot strands a late joiner. A partition that joined a slot after its broadcast was
        announced waits for a rebroadcast. A staging error with no rebroadcast announced yet would let
@@ -564,7 +568,7 @@ spine width of 71 to 74 um was not taken over, because the floorplan script's ow
        fill_error and freed by the error slot's rules. err_staging pulses once a slot and evt_parity
        once for each invalidated entry, so one upset is counted once.
      - Testbench case of a staging error during the first broadcast with a second partition joined for
-       the rebroadcast. Open.
+       the rebroadcast. Passed: the top's late_joiner and staging_sweep runs.
    * - P4
      - Injection that never fires. With KEEP set and every brick of the frame kept, staging injection
        finds no brick to stage, no err_staging comes and the field test reports a failed checker.
@@ -573,7 +577,7 @@ spine width of 71 to 74 um was not taken over, because the floorplan script's ow
        holds. The specification states that PARITY_CTRL, double buffered, applies to every frame
        started while it holds a 1, and that bank injection needs a brick read in the partition.
      - Testbench cases of staging injection in a frame whose bricks were all kept, and of a frame after
-       the test frame with PARITY_CTRL written back to 0. Open.
+       the test frame with PARITY_CTRL written back to 0. Passed: the top's keep_inject run.
    * - P5
      - CI twice over a missed aim. CI took 88 minutes against an aim of 20, 71 of them in one build of
        the top testbench. A second engine's function checks, placement gate, early sign-off and two
@@ -583,7 +587,7 @@ spine width of 71 to 74 um was not taken over, because the floorplan script's ow
        the base netlists equal release 2.0's run in ``make signoff``, once a release, and the two
        engines' CI steps run side by side.
      - CI time from a clean clone with an empty HOME, given in the README: 18.9 minutes with both
-       engines, in four lanes side by side. Closed.
+       engines, in four lanes side by side. Passed at commit 8d80391, not timed again later.
    * - P6
      - The checker in the failing cycle. Release 2.0's partition missed by 96.7 ps on the corner
        crossbar in its speed trial. Two 17-input XOR trees a bank and a reduction over eight banks,
@@ -596,8 +600,8 @@ spine width of 71 to 74 um was not taken over, because the floorplan script's ow
      - The derivative's trial by path class, and the hit latency (8 cycles) and fill path (5 cycles)
        assertions in every testbench run. The trial (runs/derivative-trial.rst) placed both levels at
        0.830 ns with no parity class failing: the bank check's worst path keeps +67.3 ps and a bank
-       read into its group flag +154.9 ps, the staging check +51.7 ps. Open until the routed levels
-       are signed off.
+       read into its group flag +154.9 ps, the staging check +51.7 ps. The routed partition signed
+       off. Open until the routed top is signed off in a release run.
    * - P7
      - The locked testbenches test the base engine. They instantiate mpr_part and mpr_top by name, so
        a derivative wrapper that sets PARITY to 1 leaves them elaborating the PARITY 0 engine, and
@@ -605,4 +609,6 @@ spine width of 71 to 74 um was not taken over, because the floorplan script's ow
      - serious
      - The derivative's design lists bind those names to the PARITY 1 engine, and a check in each run
        shows that the simulated banks are the 256x34 ones.
-     - That check in every run of mprp_part and mprp_top, seen failing once on the base engine. Open.
+     - That check in every run of mprp_part and mprp_top, seen failing once on the base engine. Passed:
+       each run prints its SRAM census and fails on a 256x32 bank, and the case
+       tests/cases/parity_binding runs a locked bench on the base engine and fails.

@@ -1,6 +1,44 @@
 Oise-MPR release notes
 ======================
 
+Release 2.1, in work
+--------------------
+
+Release 2.1 adds the parity-protected derivative (mprp_part, mprp_top) beside release 2.0's engine, and
+closes the findings of release 2.0's review. It is not released. No clean ``make signoff`` of it has
+been run, and its figures so far are in runs/derivative-closure.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Effect
+   * - One RTL with a parameter PARITY; level headers mprp_part and mprp_top around the shared bodies
+     - ``make base-equivalence`` proves both base levels equal to release 2.0's netlists from commit
+       4d3fdc1, and the base netlists are byte for byte release 2.0's
+   * - Bank words of 34 bits (fakeram7_256x34), a fakeram7_256x32 parity SRAM beside each staging SRAM,
+       evt_parity, err_bank[3:0], err_staging and PARITY_CTRL at 0x18
+     - the derivative's error testbenches plant errors through PARITY_CTRL and in the SRAM models; the
+       locked runs pass on both derivative levels with the error outputs low
+   * - Derivative outline derived at 54% (partition core 91.04 x 136.62 um, die 12,934.9 um2) and spine
+       at 52% (69.66 um, die 74,741 um2), parity SRAMs across the strip from their staging SRAMs
+     - under the specification's 13,000 and 75,500 um2; floorplanned drop 1.02% and 0.97% after the
+       derivative's wider M8 and M9 mesh
+   * - Wake-up train testbench of the partition
+     - catches the mutant that let the stepper emit into a woken read's bank cycle
+   * - The top ECO's port margins derived from each layout's trees instead of a fixed 15 ps
+     - flat timing passes on both engines' tops
+   * - Clock leaves kept off the row ends beside every SRAM, found by query, fixed once moved, moved
+       only within a window of known cells, and moved again after the repairs
+     - no leaf on a protected rail at any of the four levels; the derivative top's skew from 149.2 ps
+       to 90.8 ps
+   * - Staging SRAM stack 1.728 um east of the spine's middle, nets crossing an SRAM kept from the wire
+       rule, no M7 tracks kept back
+     - base top's global route overflow from 84 tracks to 0
+   * - CI steps side by side, the port trace comparison in ``make signoff``
+     - CI with both engines in 18.9 minutes (88 before)
+
 Release 2.0
 -----------
 

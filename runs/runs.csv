@@ -77,3 +77,6 @@ b7743e8a148e,mpr_top_1200,global route,,,,5,,,stack 2.16 um east with SRAM-cross
 87a978498e92,mpr_top_1200,final,-0.0,0.0,11.1,2,0,,ECO adds the outputs' lost common path credit; flat passes but the view reading misses setup by 0.7 ps at rin_data[64]
 4d325d1fe70e,mpr_top_1200,route,-0.0,0.0,1.3,2,0,,stack 1.728 um east; SRAM-crossing nets kept from the wire rule; M7 keeps no tracks back; first route 0 and last route 2 tracks
 3e716723b6d6,mpr_top_1200,final,-0.0,0.0,11.7,2,0,33621,ECO margins against flat timing's and the sign-off's references and bare inputs buffered; flat timing passes (setup margin 4.9 ps); sign-off slack and electrical pass
+4d434c0ffc1b,mpr_part_1200,final,31.1,0.0,10.6,0,0,23159,review fixes merged at 91e2842 (clock leaves fixed once moved): SIGNOFF PASS at 0.830 ns; setup and hold from the sign-off
+268d16ff4909,mpr_top_1200,final,-0.0,0.0,7.8,0,0,33680,review fixes merged at 91e2842: global route 0 overflow; flat timing passes (setup margin 8.7 ps flat); sign-off slack and electrical pass; whole sign-off run killed by memory in routing
+e37b82767ca4,mprp_part,final,33.7,0.0,12.8,0,0,24286,derivative at 91e2842: SIGNOFF PASS at 0.830 ns; setup and hold from the sign-off

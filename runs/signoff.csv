@@ -23,18 +23,18 @@ mpr_part_1200,bench_fill_window_start_ns,4420
 mpr_part_1200,bench_hit_samples_per_kcycle,1000
 mpr_part_1200,bench_hit_window_end_ns,4380
 mpr_part_1200,bench_hit_window_start_ns,160
-mpr_part_1200,cell_area_um2,3941.4
+mpr_part_1200,cell_area_um2,3947.72
 mpr_part_1200,core_area_um2,11750
 mpr_part_1200,die_area_um2,12232.6
 mpr_part_1200,excepted_endpoints,0
 mpr_part_1200,exceptions,3
-mpr_part_1200,hold_slack_ns,0.012732
+mpr_part_1200,hold_slack_ns,0.010623
 mpr_part_1200,period_ns,0.83
-mpr_part_1200,power_mw,35.2401
-mpr_part_1200,setup_slack_ns,0.034972
+mpr_part_1200,power_mw,35.2545
+mpr_part_1200,setup_slack_ns,0.03113
 mpr_part_1200,synth_cells,19465
 mpr_part_1200,timed_endpoints,36140
-mpr_part_1200,wire_length_um,155685
+mpr_part_1200,wire_length_um,155255
 mpr_top,bench_fill_window_end_ns,6331.77
 mpr_top,bench_fill_window_start_ns,2466.42
 mpr_top,bench_hit_samples_per_kcycle,3998.3
@@ -122,15 +122,15 @@ mprp_part,bench_fill_window_start_ns,4420
 mprp_part,bench_hit_samples_per_kcycle,1000
 mprp_part,bench_hit_window_end_ns,4380
 mprp_part,bench_hit_window_start_ns,160
-mprp_part,cell_area_um2,4108.29
+mprp_part,cell_area_um2,4114.64
 mprp_part,core_area_um2,12438.4
 mprp_part,die_area_um2,12934.9
 mprp_part,excepted_endpoints,0
 mprp_part,exceptions,3
-mprp_part,hold_slack_ns,0.013669
+mprp_part,hold_slack_ns,0.012791
 mprp_part,period_ns,0.83
-mprp_part,power_mw,35.4827
-mprp_part,setup_slack_ns,0.030309
+mprp_part,power_mw,35.51
+mprp_part,setup_slack_ns,0.033684
 mprp_part,synth_cells,20163
 mprp_part,timed_endpoints,36833
-mprp_part,wire_length_um,158084
+mprp_part,wire_length_um,158222

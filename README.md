@@ -16,7 +16,7 @@ The pictures show release 2.0's routed partition (banks in two rows of four, pin
 and routed top (four partitions around the spine with the stacked staging SRAMs in its middle), from
 the release run.
 
-**Status: release 2.0, signed off at 1.2 GHz.**
+**Status: release 2.0, signed off at 1.2 GHz. Release 2.1 in work.**
 
 One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
 4d3fdc1 with an empty build folder built both levels of the 1.2 GHz grade to GDS and ended SIGNOFF
@@ -53,18 +53,35 @@ signoff/mpr_top.limits.toml are release 1.x's limits, kept as locked copies. Rel
 lock, in which tb/mpr_top_tb.sv was release 1.1's testbench. Its metal-only ECO stage and
 configuration stay at that commit, which still builds it.
 
-**Release 2.1, in work.** Release 2.1 adds the parity-protected derivative beside release 2.0's engine:
-the same RTL with PARITY 1, as levels mprp_part and mprp_top, with 256x34 banks, a parity SRAM beside
-each staging SRAM, evt_parity at the partition and the error outputs err_bank and err_staging at the
-top. `make ENGINE=parity` builds it, and one `make signoff` builds and signs both engines. Release 2.0's
-engine synthesizes from the shared RTL to netlists equal to its own, and its layout stages reproduce
-release 2.0's layouts, views and drop. The derivative has been floorplanned from its own netlists
-(runs/derivative-floorplan.rst), placed at 0.830 ns with no parity path failing
-(runs/derivative-trial.rst) and routed at both levels, where flat timing and the project's checks that
-need no sign-off run pass. It has not been through `make signoff`. `.ci/run` with the checks of both
-engines took 18.9 minutes (1,136 s) from a clean clone of commit 8d80391 with an empty HOME, against 88
-minutes for release 2.0's landing run, because the port trace comparison moved to `make signoff` and the
-checks run side by side.
+**Release 2.1, in work, not released.** Release 2.1 adds the parity-protected derivative beside
+release 2.0's engine: the same RTL with PARITY 1, as levels mprp_part and mprp_top, with 256x34 banks,
+a parity SRAM beside each staging SRAM, evt_parity at the partition and the error outputs err_bank and
+err_staging at the top. `make ENGINE=parity` builds it, and one `make signoff` builds and signs both
+engines. The RTL was touched for the derivative, so `make base-equivalence` synthesizes both base
+levels from this RTL and from release 2.0's (commit 4d3fdc1) and proves each pair equal with the
+equivalence checker. It passed, and the base netlists also came out byte for byte equal to release
+2.0's.
+
+The derivative's RTL is frozen at commit a7ea272. The trial placed both derivative levels at 0.830 ns
+with no parity path failing (runs/derivative-trial.rst), so no pipeline stage was added, and the hit
+latency and the fill path stay 8 and 5 cycles.
+
+No clean `make signoff` of release 2.1 has been run yet. The last runs (runs/derivative-closure.rst)
+built both engines with release 2.0's review fixes in the flow and ran the sign-off command on each
+level separately: mpr_part_1200 and mprp_part ended SIGNOFF PASS with 28 checks at commit 91e2842,
+mpr_top_1200 was not signed off (its whole run was stopped when its routing check ran out of memory beside the
+derivative's run, after lock, design, equiv, crossings, lvs and the placement checks had passed; slack,
+electrical and clocks then passed in a run of their own); the run of mprp_top (layout of commit 4bc2156) had passed 20 checks, routing and IR among them, with
+DRC, gate simulation, mutants and the constraint checks still running when this was written. Flat timing,
+the partition view against flat timing, the Vt mix, the clock leaf check, the crosstalk estimate, the
+scan and reset simulations and the floorplan checks passed on all four levels, and the port trace
+comparison passed for both tops. The IR sums after the tree and after routing, the power runs of the
+tops' all-hit and shift configurations and the chain description were not run on these layouts.
+
+`.ci/run` with the checks of both engines took 18.9 minutes (1,136 s) from a clean clone of commit
+8d80391 with an empty HOME, against 88 minutes for release 2.0's landing run, because the port trace
+comparison moved to `make signoff` and the checks run side by side. It was not timed again on the
+later commits.
 
 ## Targets and results
 
@@ -110,6 +127,16 @@ the open lockups; `make flat-timing` gives the margin apart from them.
 
 Closed:
 
+- Release 2.1's specification, interface, RTL under PARITY, reference model, testbench binding and
+  error testbenches of the derivative (*Oise-MPR verification plan*, section Release 2.1: the parity-protected derivative), with every
+  locked run passing on mprp_part and mprp_top with PARITY_CTRL at 0 and a check in each run that the
+  simulated banks are the 256x34 ones, seen failing on the base engine (design review P7). The
+  pipeline protocol model with the invalidation path and its six refused cases (P1).
+- The base engine proved equal to release 2.0's by `make base-equivalence`, which runs in
+  `make signoff`, with its case of a planted difference.
+- CI at 18.9 minutes with both engines (P5), and the port trace comparison in `make signoff`.
+- The top ECO's port margins derived on each layout from its trees, and the clock leaf rule widened
+  to the row ends beside every SRAM, refused on its three cases.
 - The 1.2 GHz grade at both levels: SIGNOFF PASS of signoff/mpr_part_1200.toml and
   signoff/mpr_top_1200.toml with the locked limits at 0.830 ns, every mode and corner, in one clean
   `make signoff`, with no row in signoff/pending, and every check of the project's own passing on the
@@ -134,48 +161,56 @@ Closed:
 
 Listed, not sign-off misses:
 
-- The top's global route ended 84 tracks over the adjusted capacity in the release run, against
-  release 1.1's 3, every one on a gcell edge with free tracks. The staging SRAM stack now stands 1.728
-  um east of the spine's middle, nets that cross an SRAM longer than the wire rule are kept from it,
-  and M7 keeps no tracks back (runs/top-spine-congestion.rst). The first route then ends with no
-  overflow and the last with 2 tracks on 2 edges, both with free tracks. These route changes have not
-  been through a whole sign-off run.
+- Release 2.1 is not signed off. Its four levels were signed off in separate runs of the sign-off
+  command, not in one clean `make signoff`, and the IR sums, the tops' all-hit and shift power runs
+  and the chain description were not run on the last layouts (runs/derivative-closure.rst).
+- The derivative top's global route ends 43 tracks over the adjusted capacity, on gcell edges along
+  x = 149.3 um beside the south staging SRAM, after its clock leaves were kept in their own channels.
+  The base top's ends with none (release 2.0: 84), after the staging SRAM stack moved 1.728 um east,
+  nets that cross an SRAM longer than the wire rule were kept from it and M7 kept no tracks back
+  (runs/top-spine-congestion.rst).
+- The margins are thin on the last layouts: the derivative's skew across the hierarchy is 90.8 ps of
+  its 100 ps, and its setup margin at SS at the AXI read inputs is 1.2 ps flat. The base top's setup
+  margin at the flop inputs is 8.7 ps flat and 4.7 ps with the views, against 28.7 ps and 39.5 ps in
+  release 2.0's release run.
 - The port budgets count from the mean clock arrival over every register of the engine. The top's own
   timing sees only its own registers, so its ECO takes the AXI and command ports early and late by
   margins that it derives on each layout from its trees, against flat timing's reference and the
-  sign-off's (runs/port-margins.rst). On the last layout they came to 13.8 ps for input hold and 31.5
-  to 58.6 ps for output setup, and flat timing passed with 4.9 ps of setup margin at the flop inputs.
+  sign-off's (runs/port-margins.rst), in place of release 2.0's fixed 15 ps.
 - The partition's hand-off views are derated one point more than cells at the top, because their
   output arcs read up to 2.7 ps optimistic at 0.830 ns. `make abstract-timing` then passes with
-  0.3 ps of its 1 ps left.
+  0.4 to 0.6 ps of its 1 ps left.
 - The post-tree IR sums are the project's own static solve, calibrated on the routed layouts against
   the sign-off's figures, because the sign-off command cannot analyse a layout without routed nets
   ("extraction found no routed net"). At the top, the own solve ranks clock buffers worst where the
   sign-off ranks the partitions' terminals, so the calibration at the top is a rough one
   (runs/ir-tree.rst).
-- The clock leaf rule guards the rails of the SRAM clock buffers and, since release 2.0's sign-off
-  found its worst functional VDD cell at the top on one, the row ends beside every SRAM, at both
-  levels, with the SRAMs found by their memory group (runs/clock-leaf-row-ends.rst).
-- The engine holds 125,724 routed cells, 14% over the 110,000 of the plan, which counts placed
-  cells (111,579 placed).
+- The clock leaf rule guards the rails of the SRAM clock buffers and the row ends beside every SRAM,
+  at both levels of both engines, with the SRAMs found by their memory group
+  (runs/clock-leaf-row-ends.rst). Whether it removes release 2.0's worst functional VDD cell at the
+  top (a clock leaf at a row end beside the SRAM stack) is not yet shown, since no IR run was made on
+  the last layouts.
+- The engine holds 126,316 routed cells (the derivative 132,649), 15% over the 110,000 of the plan,
+  which counts placed cells.
 - The crosstalk estimate's limits (no timing windows, no glitch propagation, the margins of flop,
   SRAM and partition inputs not simulated) are listed in *Crosstalk estimate*, section Limits.
+  Electromigration and dynamic IR drop are not analysed.
 - The engine's Liberty views were not compared with flat timing, since that needs the SoC around them.
-- One top mutant (96) survives: it changes only which staging slot becomes a victim in a cycle that the
-  specification leaves free. Four more survive at the top, for the reasons that the verification plan
-  gives. Two survive at the partition (an entry flag of the reorder window stuck at 0, and an entry
-  clock gate's clock inverted), and the verification plan shows that neither changes a port under
-  any legal input. A third, which let the stepper emit into a bank cycle held by a woken read, is
-  caught by the wake-up train testbench (tests/benches/mpr_part_wake_tb.sv).
-- The partition testbench was not run through the trace comparison of both simulators. The Verilator
-  build of the top testbench for that comparison takes 71 to 75 minutes, so the comparison runs in
-  `make signoff` and not in `make ci`.
-- The pipeline protocol model was not run again, because no stage went before the bank read.
-- Release 2.0's worst functional VDD cell at the top in the sign-off's IR run was a clock leaf at a
-  row end beside the SRAM stack (clkbuf_leaf_31__08268_ at 142.9, 92.6 um), which the widened clock
-  leaf rule now keeps off such row ends.
-- Crosstalk is estimated, not analysed: `make coupling-top` and `make coupling-part` hold each routed
-  net's estimated glitch to 27% of the supply. Electromigration and dynamic IR drop are not analysed.
+- Mutants: one top mutant (96) changes only which staging slot becomes a victim in a cycle that the
+  specification leaves free, and four more survive at the top for the reasons that the verification
+  plan gives. Two survive at each partition (a reorder window entry flag stuck at 0, and an entry
+  clock gate's clock inverted), and the verification plan shows that neither changes a port under any
+  legal input. A third, which let the stepper emit into a bank cycle held by a woken read, is caught
+  by the wake-up train testbench (tests/benches/mpr_part_wake_tb.sv). The derivative's levels caught
+  28 of 30 (partition) and 26 of 30 (top), with the same survivors.
+- The Verilator build of the top testbench for the port trace comparison takes 71 to 77 minutes, so
+  the comparison runs in `make signoff`, beside the layouts, and not in `make ci`. The partition
+  testbench is not run through that comparison.
+- The derivative's evt_parity pulses once for each brick in which a bank read finds an error, which
+  equals the plan's once for each invalidated entry whenever an entry is invalidated, and also reports
+  an error whose slot was already taken by another brick (*Oise-MPR specification*, section Bank
+  check). The pipeline protocol model checks that rule (*Protocol models*).
+- The derivative's locked netlist testbenches do not watch evt_parity or err_* after reset.
 
 ## Tools
 
