@@ -252,6 +252,18 @@ proc free_point {block inst segments {reach 30.0}} {
   foreach segment $segments {
     lappend blocked [lrange $segment 2 5]
   }
+  # Placement blockages count as taken: a leaf moved into the keep-out band in front of an SRAM's pins
+  # on the derivative's top was fixed there, and the legality check before global routing failed.
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set blockage_box [$blockage getBBox]
+    if {[$blockage_box xMax] > $x - $reach_x && [$blockage_box xMin] < $x + $reach_x \
+        && [$blockage_box yMax] > $y - $reach_y && [$blockage_box yMin] < $y + $reach_y + $height} {
+      lappend blocked [list [$blockage_box xMin] [$blockage_box yMin] [$blockage_box xMax] [$blockage_box yMax]]
+    }
+  }
 
   # Search each row for the nearest free site
   set best {}
