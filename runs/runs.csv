@@ -80,3 +80,5 @@ b7743e8a148e,mpr_top_1200,global route,,,,5,,,stack 2.16 um east with SRAM-cross
 4d434c0ffc1b,mpr_part_1200,final,31.1,0.0,10.6,0,0,23159,review fixes merged at 91e2842 (clock leaves fixed once moved): SIGNOFF PASS at 0.830 ns; setup and hold from the sign-off
 268d16ff4909,mpr_top_1200,final,-0.0,0.0,7.8,0,0,33680,review fixes merged at 91e2842: global route 0 overflow; flat timing passes (setup margin 8.7 ps flat); sign-off slack and electrical pass; whole sign-off run killed by memory in routing
 e37b82767ca4,mprp_part,final,33.7,0.0,12.8,0,0,24286,derivative at 91e2842: SIGNOFF PASS at 0.830 ns; setup and hold from the sign-off
+91b187423f0d,mprp_top,route,,,,431,,,trial: fill register stage fenced in the gap between the staging SRAMs (runs/derivative-top-congestion.patch, FILL_STAGE_FENCE=gap); demand 844461; not kept
+91b187423f0d,mprp_top,route,,,,484,,,trial in another build: fill register stage fenced in the west strip and the gap's west half (FILL_STAGE_FENCE=west); demand 1016427; not kept
