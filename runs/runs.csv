@@ -82,3 +82,6 @@ b7743e8a148e,mpr_top_1200,global route,,,,5,,,stack 2.16 um east with SRAM-cross
 e37b82767ca4,mprp_part,final,33.7,0.0,12.8,0,0,24286,derivative at 91e2842: SIGNOFF PASS at 0.830 ns; setup and hold from the sign-off
 91b187423f0d,mprp_top,route,,,,431,,,trial: fill register stage fenced in the gap between the staging SRAMs (runs/derivative-top-congestion.patch, FILL_STAGE_FENCE=gap); demand 844461; not kept
 91b187423f0d,mprp_top,route,,,,484,,,trial in another build: fill register stage fenced in the west strip and the gap's west half (FILL_STAGE_FENCE=west); demand 1016427; not kept
+68874c444ae4,mprp_top,route,,,,17,,,trial: both staging SRAMs facing the east column with their parity SRAMs there; demand 767590; not kept
+4c135f985f3f,mprp_top,route,,,,1,,,trial: as 68874c444ae4 and the FIFO read-side fence 10 um wide; demand 771987; not kept
+3244ef104b89,mprp_top,route,-0.0,0.0,32.5,2,,,trial: both staging SRAMs facing east and the FIFO fence in the parity SRAMs' column (runs/derivative-top-east.patch); demand 776925; final stage flat timing fails skew 100.8 ps; not taken into the release
