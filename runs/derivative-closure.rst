@@ -134,3 +134,45 @@ margins do not touch. Neither was worked on.
 Not run on these layouts: the IR and located sums after the tree and after routing, the power runs of
 the all-hit and shift configurations of the tops, and the chain description. The port trace comparison
 ran on the RTL of commit 91e2842 with the earlier bindings, which differ only while scan_en is high.
+
+Release run
+-----------
+
+Release 2.1's release run, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+cc70a21 with an empty build folder (169 minutes), built the four levels again. The stage folders have
+new keys, because the clock leaf mover's script changed (it now counts placement blockages as taken),
+but every figure of the table above came out the same, the derivative top's global route overflow of
+43 tracks among them. mpr_top_1200 and mprp_top, which were not signed off whole above, both
+ended SIGNOFF PASS with 29 checks, and every project check passed on both engines. The items that were
+not run above came out as follows (the README's table of targets gives them all):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base engine
+     - Derivative
+   * - IR sum routed, func VDD and VSS, shift VDD and VSS
+     - 1.999%, 2.056%, 0.634%, 0.706%
+     - 2.838%, 1.837%, 0.631%, 0.582%
+   * - Located sum routed, func VDD and VSS
+     - 2.396%, 2.557%
+     - 2.835%, 1.837%
+   * - IR sum after the tree, func VDD and VSS
+     - 1.970%, 2.039%
+     - 2.697%, 1.850%
+   * - Worst functional VDD cell at the top, sign-off drop
+     - sram_clock_buffer_1, 1.286%
+     - max_length9471, 1.950%
+   * - Top with partitions: func, all-hit, shift power
+     - 185.93, 160.18, 61.29 mW
+     - 194.80, 168.31, 63.90 mW
+   * - Chains, partition and top
+     - 708 to 709 and 94 to 1,075 flops
+     - 722 to 723 and 94 to 1,088 flops
+
+Release 2.0's worst functional VDD cell at the top was a clock leaf at a row end beside the SRAM stack.
+With the widened clock leaf rule the base top's worst is an SRAM clock buffer, and the derivative's a
+buffer of the spine. The derivative's functional VDD sum, 2.838% of 3%, has the least margin of the
+release; its top share is 2.445% of 2.5%, from the spine's fill window with four SRAMs in it.

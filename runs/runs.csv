@@ -85,3 +85,7 @@ e37b82767ca4,mprp_part,final,33.7,0.0,12.8,0,0,24286,derivative at 91e2842: SIGN
 68874c444ae4,mprp_top,route,,,,17,,,trial: both staging SRAMs facing the east column with their parity SRAMs there; demand 767590; not kept
 4c135f985f3f,mprp_top,route,,,,1,,,trial: as 68874c444ae4 and the FIFO read-side fence 10 um wide; demand 771987; not kept
 3244ef104b89,mprp_top,route,-0.0,0.0,32.5,2,,,trial: both staging SRAMs facing east and the FIFO fence in the parity SRAMs' column (runs/derivative-top-east.patch); demand 776925; final stage flat timing fails skew 100.8 ps; not taken into the release
+83134093cec3,mpr_part_1200,final,31.1,0.0,10.6,0,0,23159,release 2.1 release run at cc70a21: SIGNOFF PASS
+6b13100df772,mpr_top_1200,final,-0.0,0.0,4.6,0,0,33680,release 2.1 release run at cc70a21: SIGNOFF PASS; global route 0; flat setup margin 8.7 ps
+2ace3630054d,mprp_part,final,33.7,0.0,12.8,0,0,24286,release 2.1 release run at cc70a21: SIGNOFF PASS
+6841c1b9f8e2,mprp_top,final,-0.0,0.0,6.4,43,0,35505,release 2.1 release run at cc70a21: SIGNOFF PASS; global route 43 tracks on edges with free tracks; skew 90.8 ps; flat setup margin 1.2 ps
