@@ -587,7 +587,9 @@ spine width of 71 to 74 um was not taken over, because the floorplan script's ow
        the base netlists equal release 2.0's run in ``make signoff``, once a release, and the two
        engines' CI steps run side by side.
      - CI time from a clean clone with an empty HOME, given in the README: 18.9 minutes with both
-       engines, in four lanes side by side. Passed at commit 8d80391, not timed again later.
+       engines, in four lanes side by side, from a clean clone of commit 353fa55 (18.9 minutes at
+       8d80391). Passed. The proof that the base netlists equal release 2.0's passed in release 2.1's
+       release run.
    * - P6
      - The checker in the failing cycle. Release 2.0's partition missed by 96.7 ps on the corner
        crossbar in its speed trial. Two 17-input XOR trees a bank and a reduction over eight banks,
@@ -600,8 +602,9 @@ spine width of 71 to 74 um was not taken over, because the floorplan script's ow
      - The derivative's trial by path class, and the hit latency (8 cycles) and fill path (5 cycles)
        assertions in every testbench run. The trial (runs/derivative-trial.rst) placed both levels at
        0.830 ns with no parity class failing: the bank check's worst path keeps +67.3 ps and a bank
-       read into its group flag +154.9 ps, the staging check +51.7 ps. The routed partition signed
-       off. Open until the routed top is signed off in a release run.
+       read into its group flag +154.9 ps, the staging check +51.7 ps. Passed: both routed derivative
+       levels ended SIGNOFF PASS in release 2.1's release run (commit cc70a21), and every testbench run
+       held the latency assertions.
    * - P7
      - The locked testbenches test the base engine. They instantiate mpr_part and mpr_top by name, so
        a derivative wrapper that sets PARITY to 1 leaves them elaborating the PARITY 0 engine, and

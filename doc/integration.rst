@@ -27,9 +27,10 @@ the whole die, so you route SoC signals around it.
 
 The ports and their behaviour are specified in *Oise-MPR interface*, and the design in
 *Oise-MPR specification*. The engine comes in two speed grades with one outline and one set of
-ports: 1.06 GHz (releases 1.x) and 1.2 GHz (release 2.0). The figures below are release 2.0's, from
-its release run (partition final stage 74540b340a60, top final stage e23096507b7c). The top carries the
-scan lockup latches.
+ports: 1.06 GHz (releases 1.x) and 1.2 GHz (releases 2.x). Release 2.1 adds the parity-protected
+derivative, mprp_top with mprp_part inside, whose differences are in the section The parity-protected
+derivative below. The figures below are release 2.1's, from its release run (commit cc70a21), unless a
+table names another release. The top carries the scan lockup latches.
 
 Clocks
 ------
@@ -43,7 +44,7 @@ Clocks
      - Modes
      - Reaches
    * - clk
-     - 1.205 GHz (830 ps) in release 2.0, 1.06 GHz (943 ps) in releases 1.x
+     - 1.205 GHz (830 ps) in releases 2.x, 1.06 GHz (943 ps) in releases 1.x
      - func, capture
      - every flop and SRAM but the pixel side of the output FIFO
    * - pix_clk
@@ -71,32 +72,48 @@ The table gives the insertion measured by flat timing of both routed netlists wi
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 20 20
+   :widths: 36 10 13 13 14 14
 
    * - Figure
      - Limit
-     - SS
-     - FF
+     - mpr_top, SS
+     - mpr_top, FF
+     - mprp_top, SS
+     - mprp_top, FF
    * - clk insertion, to the latest flop or SRAM
      - 595 ps
-     - 501.3 ps
-     - 307.2 ps
+     - 504.7 ps
+     - 308.4 ps
+     - 533.6 ps
+     - 320.5 ps
    * - clk skew over all flop and SRAM clock pins
      - 100 ps
-     - 66.0 ps
-     - 38.2 ps
+     - 64.2 ps
+     - 41.4 ps
+     - 90.8 ps
+     - 50.5 ps
    * - clk insertion inside a partition, from its clk pin
      - 350 ps
-     - 286.1 ps
-     - 153.5 ps
+     - 287.7 ps
+     - 154.5 ps
+     - 304.3 ps
+     - 172.3 ps
    * - mean clk arrival at the top's flops
      -
-     - 474.2 ps
-     - 291.0 ps
+     - 478.5 ps
+     - 293.3 ps
+     - 485.3 ps
+     - 297.0 ps
    * - pix_clk insertion, to the latest flop
      -
-     - 457.8 ps
-     - 256.7 ps
+     - 458.2 ps
+     - 257.2 ps
+     - 490.1 ps
+     - 275.3 ps
+
+These figures are release 2.1's, from its release run (commit cc70a21): mpr_top is top final stage
+6b13100df772 over partition final stage 83134093cec3, and mprp_top top final stage 6841c1b9f8e2 over
+partition final stage 2ace3630054d. Release 2.0's were 501.3, 66.0, 286.1, 474.2 and 457.8 ps at SS.
 
 Port budgets
 ------------
@@ -169,7 +186,7 @@ reaches flops of the top names the flop clock pin nearest that mean arrival as i
 Each port, clocks included, is timed with a BUFx4_ASAP7_75t_R driver and a 5 fF load. Where the
 SoC drives a port with a weaker cell or loads it with more, put a buffer at the boundary. The reset
 inputs have no clock budget. Each must reach its synchronizer, and in test mode every register,
-within one core period of its change (830 ps in release 2.0).
+within one core period of its change (830 ps in releases 2.x).
 
 Interfaces
 ----------
@@ -336,34 +353,36 @@ and IR drop*.
      - shift VSS
    * - top, bumps to partition pins
      - 2.5%
-     - 1.762%
-     - 1.671%
-     - 0.615%
-     - 0.673%
+     - 1.613%
+     - 1.696%
+     - 0.530%
+     - 0.594%
    * - partition, pins to cells
      - 0.5%
-     - 0.336%
-     - 0.304%
+     - 0.386%
+     - 0.360%
+     - 0.104%
      - 0.111%
-     - 0.121%
    * - sum
      - 3%
-     - 2.098%
-     - 1.975%
-     - 0.726%
-     - 0.794%
+     - 1.999%
+     - 2.056%
+     - 0.634%
+     - 0.706%
 
-These figures are from ``make ir-sum`` on the release state. With each partition's current placed at
-its own pins (``make ir-located``) the sums are 2.437% on VDD and 2.450% on VSS in the functional
-mode, and 0.726% and 0.759% in shift.
+These figures are from ``make ir-sum`` in release 2.1's release run, for mpr_top. With each
+partition's current placed at its own pins (``make ir-located``) the sums are 2.396% on VDD and
+2.557% on VSS in the functional mode, and 0.626% and 0.686% in shift. The derivative's are in its
+section below.
 
 Hand-off views
 --------------
 
 ``make views`` builds every view below from a clean checkout into build/views/base, copying each from
 the stage folders of one build, and ``make ENGINE=parity views`` builds the parity-protected derivative's
-into build/views/parity, with the modules mprp_part and mprp_top. In release 2.0 these are partition final stage 74540b340a60 and top final
-stage e23096507b7c, the 1.2 GHz grade's views. The IR maps are the pictures in *Oise-MPR power and IR drop*.
+into build/views/parity, with the modules mprp_part and mprp_top. In release 2.1 these are partition
+final stage 83134093cec3 and top final stage 6b13100df772 for the base engine, and 2ace3630054d and
+6841c1b9f8e2 for the derivative, the 1.2 GHz grade's views. The IR maps are the pictures in *Oise-MPR power and IR drop*.
 
 .. list-table::
    :header-rows: 1
@@ -584,12 +603,73 @@ leaf of the clk tree, with the added load checked against the leaf's slew. Its S
 its SI into a chain, or the flop is not tested by scan. The cell placement and the layers below M1 stay as they are,
 so the sign-off configuration of such a fix keeps placement and base_layers in its [frozen] table.
 
-Spare cells in release 2.0
+Spare cells in release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2's metal-only ECO took 31 of release 1.1's top spare cells (*Oise-MPR release notes*,
-release 1.2). Release 2.0 is a new layout, so every spare cell of both levels is free: 250 spare cells
-with 50 ties in each partition and 360 with 72 ties at the top.
+release 1.2). Releases 2.0 and 2.1 are new layouts, so every spare cell of every level of both engines
+is free: 250 spare cells with 50 ties in each partition and 360 with 72 ties at the top.
+
+The parity-protected derivative
+-------------------------------
+
+The derivative is delivered as the hard block mprp_top, with four copies of mprp_part inside. It has
+every port of mpr_top, with the same names, edges, clocks and budgets, and adds five outputs in clk for
+the SoC's fault collector. Its behaviour, PARITY_CTRL and what parity does not cover are in *Oise-MPR
+interface*, section Parity-protected derivative. The figures are from release 2.1's release run
+(commit cc70a21, top final stage 6841c1b9f8e2, partition final stage 2ace3630054d).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - mpr_top (release 2.1)
+     - mprp_top
+   * - Die
+     - 248.886 x 281.88 um, 70,156 um2
+     - 258.228 x 289.440 um, 74,741.5 um2
+   * - Partition die
+     - 90.612 x 135.0 um, 12,232.6 um2
+     - 93.204 x 138.78 um, 12,934.9 um2
+   * - Added outputs
+     -
+     - err_bank[3:0], err_staging on the west edge, right after the command stream (s_cmd_tvalid),
+       at y = 147.724 to 148.108 um, on M4 and M6
+   * - Their budget
+     -
+     - clk, 380 ps outside at most, 0 ps at least, as the command stream; engine's share 425 ps
+   * - clk to err_* in the Liberty view at SS, first load and slew of the table
+     -
+     - 593.3 to 604.5 ps (s_cmd_tready: 630.7 ps)
+   * - Power with the partitions, func, all-hit, shift
+     - 185.93, 160.18, 61.29 mW
+     - 194.80, 168.31, 63.90 mW
+   * - Leakage at TT, partition and the top's own cells
+     - 1.06 and 0.32 mW
+     - 1.05 and 0.60 mW
+   * - IR sum func VDD, VSS (limit 3%)
+     - 1.999%, 2.056%
+     - 2.838%, 1.837%
+   * - IR sum shift VDD, VSS
+     - 0.634%, 0.706%
+     - 0.631%, 0.582%
+   * - IR sum with each partition's current at its own pins, func VDD, VSS
+     - 2.396%, 2.557%
+     - 2.835%, 1.837%
+
+.. image:: images/mprp_part_final.png
+.. image:: images/mprp_top_final.png
+
+The pictures show the derivative's routed partition and top from the release run, with the parity
+SRAMs across the strip from the staging SRAMs in the spine.
+
+The clock figures are in the table of the section Clocks. The derivative's bumps keep the same 50 um
+pitch over its larger die, at the points that signoff/mprp_top.bumps.toml lists. ``make ENGINE=parity
+views`` builds its hand-off views into build/views/parity, with the same files as the base engine's,
+named mprp_part and mprp_top, and ``make ENGINE=parity scan-chains`` writes its own chain description.
+The derivative's functional VDD sum, 2.838%, leaves the least margin of any figure here: its worst cell
+at the top is a buffer of the spine (max_length9471) at 1.950% of the sign-off's own drop.
 
 What is estimated
 -----------------

@@ -201,6 +201,42 @@ LEF (IR_PART_LEF), and refuses a top run that was made on another DEF.
 Results
 -------
 
+Release 2.1's release run (commit cc70a21) gave these sums for the base engine (partition final
+83134093cec3, top final 6b13100df772), with every rail passing in both modes:
+
+.. code-block:: text
+
+   ir-sum: func part P_measured 35.25 mW, P_peak 35.25 mW, factor 1.250 (mpr_part_1200)
+   ir-sum: func top P_measured 185.93 mW, P_peak 186.53 mW, factor 1.254 (mpr_top_1200)
+   ir-sum: func VDD part 0.386% of its 0.5% share, top 1.613% of its 2.5% share, sum 1.999% (limit 3.0%): PASS
+   ir-sum: func VSS part 0.360% of its 0.5% share, top 1.696% of its 2.5% share, sum 2.056% (limit 3.0%): PASS
+   ir-sum: shift part P_measured 12.49 mW, P_peak 12.49 mW, factor 1.250 (mpr_part_1200_shift)
+   ir-sum: shift top P_measured 61.29 mW, P_peak 61.29 mW, factor 1.250 (mpr_top_1200_shift)
+   ir-sum: shift VDD part 0.104% of its 0.5% share, top 0.530% of its 2.5% share, sum 0.634% (limit 3.0%): PASS
+   ir-sum: shift VSS part 0.111% of its 0.5% share, top 0.594% of its 2.5% share, sum 0.706% (limit 3.0%): PASS
+
+and these for the parity-protected derivative (partition final 2ace3630054d, top final 6841c1b9f8e2),
+whose functional VDD sum leaves the least margin of the release:
+
+.. code-block:: text
+
+   ir-sum: func part P_measured 35.51 mW, P_peak 35.51 mW, factor 1.250 (mprp_part)
+   ir-sum: func top P_measured 194.80 mW, P_peak 195.39 mW, factor 1.254 (mprp_top)
+   ir-sum: func VDD part 0.393% of its 0.5% share, top 2.445% of its 2.5% share, sum 2.838% (limit 3.0%): PASS
+   ir-sum: func VSS part 0.376% of its 0.5% share, top 1.461% of its 2.5% share, sum 1.837% (limit 3.0%): PASS
+   ir-sum: shift part P_measured 12.62 mW, P_peak 12.62 mW, factor 1.250 (mprp_part_shift)
+   ir-sum: shift top P_measured 63.90 mW, P_peak 63.90 mW, factor 1.250 (mprp_top_shift)
+   ir-sum: shift VDD part 0.102% of its 0.5% share, top 0.529% of its 2.5% share, sum 0.631% (limit 3.0%): PASS
+   ir-sum: shift VSS part 0.094% of its 0.5% share, top 0.488% of its 2.5% share, sum 0.582% (limit 3.0%): PASS
+
+With each partition's current at its own pins the functional sums are 2.396% and 2.557% (base) and
+2.835% and 1.837% (derivative), and after the clock tree 1.970% and 2.039% (base) and 2.697% and
+1.850% (derivative). The base top's functional VDD share fell from 2.134% in release 2.0 to 1.613%, and the
+sign-off's own worst VDD drop at the top from 1.702% to 1.286%; its worst cell is now an SRAM clock
+buffer, where release 2.0's lay at a row end beside the SRAM stack, which the widened clock leaf rule
+keeps free of clock leaves. The
+derivative's top share is 2.445% of its 2.5%, with its worst cell a buffer in the spine's fill window.
+
 Release 2.0 (partition final 74540b340a60, top final e23096507b7c) gave these sums in its release run
 at 0.830 ns, with every rail passing in both modes:
 
@@ -550,7 +586,8 @@ Drop maps
 ---------
 
 Each map shows the worst drop in each 2 um square of a level, on a square-root scale, with both rails
-on one scale. The top's analysis reports each partition as one terminal, which shows as a dot, and
+on one scale. The maps are the base engine's, from release 2.1's release run (``make ir-maps`` on its
+sign-off runs). The top's analysis reports each partition as one terminal, which shows as a dot, and
 leaves the area over the partitions blank.
 
 .. image:: images/ir_part_func.png

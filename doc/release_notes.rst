@@ -1,12 +1,24 @@
 Oise-MPR release notes
 ======================
 
-Release 2.1, in work
---------------------
+Release 2.1
+-----------
 
 Release 2.1 adds the parity-protected derivative (mprp_part, mprp_top) beside release 2.0's engine, and
-closes the findings of release 2.0's review. It is not released. No clean ``make signoff`` of it has
-been run, and its figures so far are in runs/derivative-closure.rst.
+closes the findings of release 2.0's review but one: the derivative top's global route still ends 43
+tracks over the adjusted capacity, on gcell edges with free tracks (runs/derivative-top-congestion.rst).
+
+The release run was ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit cc70a21
+with an empty build folder, in 169 minutes. mpr_part_1200 and mprp_part ended SIGNOFF PASS with 28
+checks passed, and mpr_top_1200 and mprp_top with 29, in every mode and corner at 0.830 ns, and every
+check of the project's own passed on both engines (``signoff: every engine, level and check passed``),
+the proof that the base netlists equal release 2.0's and the port trace comparisons of both tops (12 of
+12 each) among them. The layouts are partition final stage 83134093cec3 and top final stage
+6b13100df772 for the base engine, and 2ace3630054d and 6841c1b9f8e2 for the derivative. ``.ci/run``
+passed from a clean clone of commit 353fa55 with an empty HOME in 18.9 minutes. Later commits change
+only documents, run records, pictures and the trial patches in runs/, which come from the release run.
+The base engine's new figures beside release 2.0's, and the derivative's, are in the README's table of
+targets and results.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +50,8 @@ been run, and its figures so far are in runs/derivative-closure.rst.
      - base top's global route overflow from 84 tracks to 0
    * - CI steps side by side, the port trace comparison in ``make signoff``
      - CI with both engines in 18.9 minutes (88 before)
+   * - The clock leaf mover counts placement blockages as taken
+     - a leaf no longer lands in the keep-out band in front of an SRAM's pins (seen in a trial)
 
 Release 2.0
 -----------
@@ -67,6 +81,10 @@ Releases and locks
    * - Release
      - Commit
      - Lock signed against
+   * - 2.1
+     - the commit tagged v2.1, built at cc70a21
+     - release 2.0's lock, and signoff/mprp_part.limits.toml and signoff/mprp_top.limits.toml for the
+       derivative
    * - 2.0
      - the commit tagged v2.0, built at 4d3fdc1
      - signoff/mpr_part_1200.limits.toml and signoff/mpr_top_1200.limits.toml (clk 0.830 ns), and the

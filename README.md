@@ -6,31 +6,48 @@ trilinear interpolation, averages or takes the maximum over 1 to 16 samples alon
 and streams 8-bit pixels on a 64-bit AXI4-Stream. Four copies of one hardened partition (`mpr_part`,
 eight 256x32 bank SRAMs each) do the sampling at one sample a cycle each on hits. The top (`mpr_top`,
 two 256x256 staging SRAMs) decodes the command stream, sets up the plane, fetches missing bricks,
-broadcasts them to the partitions and merges the pixels onto the pixel clock. Release 2.0 is the
+broadcasts them to the partitions and merges the pixels onto the pixel clock. Releases 2.x are the
 1.2 GHz speed grade in ASAP7: clk at 0.830 ns (SS, 0.63 V, 100 C, 5% OCV), pix_clk at 600 MHz, and
 full scan in five staggered shift groups at 250 MHz. Releases 1.x were the 1.06 GHz grade.
 
+Release 2.1 adds the parity-protected derivative for the SoC's safety variant: the same RTL with the
+parameter PARITY at 1, as the levels `mprp_part` (eight 256x34 banks) and `mprp_top` (a 256x32 parity
+SRAM beside each staging SRAM), with evt_parity at the partition and the error outputs err_bank[3:0]
+and err_staging at the top. `make ENGINE=parity` builds it, and one `make signoff` builds and signs
+both engines.
+
 ![Routed partition](doc/images/mpr_part_final.png) ![Routed top](doc/images/mpr_top_final.png)
 
-The pictures show release 2.0's routed partition (banks in two rows of four, pins on the east edge)
-and routed top (four partitions around the spine with the stacked staging SRAMs in its middle), from
-the release run.
+The pictures show release 2.0's engine as release 2.1's release run routed it: the partition (banks in
+two rows of four, pins on the east edge) and the top (four partitions around the spine with the stacked
+staging SRAMs in its middle). The derivative's are in *Oise-MPR integration notes*, section The
+parity-protected derivative.
 
-**Status: release 2.0, signed off at 1.2 GHz. Release 2.1 in work.**
+**Status: release 2.1, signed off at 1.2 GHz in both engines, with one review target open.**
 
-One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-4d3fdc1 with an empty build folder built both levels of the 1.2 GHz grade to GDS and ended SIGNOFF
-PASS for mpr_part_1200 (28 checks passed) and mpr_top_1200 (29 checks passed) with the locked limits
-at 0.830 ns, in every mode and corner. Every check of the project's own passed on the same layouts
-(`signoff: every level and check passed`), and nothing stands in signoff/pending. `.ci/run` passed
-from a clean clone of the same commit with an empty HOME. The layouts are partition final stage
-74540b340a60 and top final stage e23096507b7c. Later commits change only documents, run records and
-pictures, and those come from the release run. Tag v2.0 marks the release, and tags v1.2, v1.1, v1.0.1
-and v1.0 mark the earlier ones; a rebuild at tag v1.2 in this release reproduced that release's final
-stages. runs/signoff-excerpts.rst holds the verdict lines of both
-sign-off runs, runs/runs.csv lists the runs, and the records in runs/ (speed trial, clock leaf rails,
-post-tree IR, port timing against the engine's mean clock arrival, cell growth of both levels and those of earlier releases) give the runs that decided
-something. The release notes are in doc/release_notes.rst.
+One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit cc70a21 with an empty build
+folder built all four levels to GDS and ended SIGNOFF PASS for mpr_part_1200 (28 checks passed),
+mpr_top_1200 (29), mprp_part (28) and mprp_top (29) with the locked limits at 0.830 ns, in every mode
+and corner, and every check of the project's own passed on both engines, with every bad input refused
+(`signoff: every engine, level and check passed`). It took 169 minutes on this machine. The layouts are
+partition final stage 83134093cec3 and top final stage 6b13100df772 (base engine), and 2ace3630054d
+and 6841c1b9f8e2 (derivative). Nothing stands in signoff/pending. Later commits change only
+documents, run records, pictures and the trial patches in runs/, and those come from the release run.
+Tag v2.1 marks the release, and tags v2.0, v1.2, v1.1, v1.0.1 and v1.0 mark the earlier ones.
+runs/signoff-excerpts.rst holds the verdict lines of the four sign-off runs, runs/runs.csv lists the
+runs, and the records in runs/ give the runs that decided something. The release notes are in
+doc/release_notes.rst.
+
+The target still open is the derivative top's global route: it ends 43 tracks over the adjusted
+capacity, on gcell edges that all keep free tracks, so detailed routing and the sign-off's routing and
+DRC checks pass. Release 2.0's review asked for none at both tops; the base top has none (release 2.0:
+84). Seven trials, recorded in runs/derivative-top-congestion.rst, did not remove it: fences for the fill
+register stage made it worse, and a stack turned to the east column took it to 2 tracks but broke the
+skew limit by 0.8 ps at its final stage, so the release keeps the stack that signs off.
+
+`.ci/run` with the checks of both engines took 18.9 minutes (1,133 s, four lanes side by side) from a
+clean clone of commit 353fa55 with an empty HOME and no other environment than the tool paths, against
+the limit of 45 minutes of design review P5; later commits change only documents, records and pictures.
 
 The grade is signed off at 0.830 ns (1.205 GHz) rather than 1.2 GHz's 0.833 ns. The top testbench
 starts pix_clk (1.666 ns) at a fixed phase, and at 0.833 ns every pixel edge would fall at the same
@@ -42,156 +59,118 @@ meet every phase.
 into rtl/, model/ and tb/. The speed trial (runs/speed-trial.rst) placed both levels of that RTL at
 0.830 ns. The partition missed by 96.7 ps, all on the corner crossbar, because legalization moved
 crossbar cells out of the blocked pin channels between the bank pairs; a second setup repair after
-legalization closed it with Vt and size alone, and the top had no failing path. No pipeline stage was
-added, and a later RTL change needs a reason from a report, a review or a failing test.
+legalization closed it with Vt and size alone, and the top had no failing path. The derivative's RTL is
+frozen at commit a7ea272: its trial placed both derivative levels at 0.830 ns with no parity path
+failing (runs/derivative-trial.rst), so no pipeline stage was added, and the hit latency and the fill
+path stay 8 and 5 cycles. A later RTL change needs a reason from a report, a review or a failing test.
+
+**Release 2.0's RTL touched.** The derivative needed the parameter PARITY in release 2.0's frozen RTL.
+`make base-equivalence`, which runs once a release in `make signoff`, synthesizes both base levels
+from this RTL and from release 2.0's (commit 4d3fdc1) and proves each pair equal with the equivalence
+checker; it passed in the release run, with its case of a planted difference refused, and the base
+netlists also came out byte for byte equal to release 2.0's.
 
 **Locks.** The testbench and the limits are locked, and the sign-off compares every locked file. The
 1.2 GHz grade signs off against signoff/mpr_part_1200.limits.toml and signoff/mpr_top_1200.limits.toml,
-and tb/mpr_top_tb.sv is release 1.2's top testbench. signoff/mpr_part.limits.toml and
+the derivative against signoff/mprp_part.limits.toml and signoff/mprp_top.limits.toml, and
+tb/mpr_top_tb.sv is release 1.2's top testbench. signoff/mpr_part.limits.toml and
 signoff/mpr_top.limits.toml are release 1.x's limits, kept as locked copies. Release 1.2 (release
 1.1's layout with its metal-only ECO) was signed off at commit f6ef146 (tag v1.2) against the earlier
 lock, in which tb/mpr_top_tb.sv was release 1.1's testbench. Its metal-only ECO stage and
 configuration stay at that commit, which still builds it.
 
-**Release 2.1, in work, not released.** Release 2.1 adds the parity-protected derivative beside
-release 2.0's engine: the same RTL with PARITY 1, as levels mprp_part and mprp_top, with 256x34 banks,
-a parity SRAM beside each staging SRAM, evt_parity at the partition and the error outputs err_bank and
-err_staging at the top. `make ENGINE=parity` builds it, and one `make signoff` builds and signs both
-engines. The RTL was touched for the derivative, so `make base-equivalence` synthesizes both base
-levels from this RTL and from release 2.0's (commit 4d3fdc1) and proves each pair equal with the
-equivalence checker. It passed, and the base netlists also came out byte for byte equal to release
-2.0's.
-
-The derivative's RTL is frozen at commit a7ea272. The trial placed both derivative levels at 0.830 ns
-with no parity path failing (runs/derivative-trial.rst), so no pipeline stage was added, and the hit
-latency and the fill path stay 8 and 5 cycles.
-
-No clean `make signoff` of release 2.1 has been run yet. The last runs (runs/derivative-closure.rst)
-built both engines with release 2.0's review fixes in the flow and ran the sign-off command on each
-level separately: mpr_part_1200 and mprp_part ended SIGNOFF PASS with 28 checks at commit 91e2842,
-mpr_top_1200 was not signed off (its whole run was stopped when its routing check ran out of memory beside the
-derivative's run, after lock, design, equiv, crossings, lvs and the placement checks had passed; slack,
-electrical and clocks then passed in a run of their own); the run of mprp_top (layout of commit 4bc2156) had passed 20 checks, routing and IR among them, with
-DRC, gate simulation, mutants and the constraint checks still running when this was written. Flat timing,
-the partition view against flat timing, the Vt mix, the clock leaf check, the crosstalk estimate, the
-scan and reset simulations and the floorplan checks passed on all four levels, and the port trace
-comparison passed for both tops. The IR sums after the tree and after routing, the power runs of the
-tops' all-hit and shift configurations and the chain description were not run on these layouts.
-
-`.ci/run` with the checks of both engines took 18.9 minutes (1,136 s) from a clean clone of commit
-8d80391 with an empty HOME, against 88 minutes for release 2.0's landing run, because the port trace
-comparison moved to `make signoff` and the checks run side by side. It was not timed again on the
-later commits.
-
 ## Targets and results
 
-The figures come from the release run (commit 4d3fdc1, partition final stage 74540b340a60, top final
-stage e23096507b7c). Release 1.2's figures, in parentheses, come from its own release run at 19c5df5
-(release 1.1's layout, and the ECO's top where the two differ).
+The figures come from release 2.1's release run (commit cc70a21). Release 2.0's figures, in
+parentheses, come from its own release run at 4d3fdc1. The derivative's limits are the same figures at
+the 1.2 GHz grade, with its own die goals (13,000 and 75,500 um2) and cell ceilings.
 
-| Target | Limit | Release 2.0 at 0.830 ns (release 1.2 at 0.943 ns) | Run |
-|---|---|---|---|
-| Throughput on hits, partition | 1000 samples per kcycle | 1000, 1.20 Gsamples/s (1000) | partition sign-off, workload run |
-| Throughput on hits, engine | 3990 samples per kcycle | 3998.5, 4.82 Gsamples/s (3998.3) | top sign-off, workload run |
-| Core clock, partition | 0.830 ns at SS, hold at FF | setup +35.0 ps (+29.4), hold +12.7 ps at FF (+13.7), every mode and corner | partition sign-off |
-| Core clock, top | 0.830 ns at SS, hold at FF | met in every mode and corner with the partition's hand-off views; hold +13.1 ps at FF in func and +5.0 ps in shift (+12.1); the setup figure reads 0 ps because the idle scan ports borrow through the open lockups | top sign-off |
-| Setup margin at SS, apart from the lockups | 0.830 ns | with the partition views: 39.5 ps at the top's flop and SRAM inputs (45.6), 97.8 ps at the partition pins (104.9); flat: 28.7 ps at flop and SRAM inputs (24.2), 98.7 ps at the partition pins (108.6); up to 804.7 ps borrowed at a lockup, checked on with 196.4 ps left (177.4) | `make flat-timing` |
-| Core clock, flat hierarchy | 0.830 ns at SS, hold at FF | func, shift and capture pass; hold +35.2 ps at SS, +7.2 ps at FF (+21.8, +9.4) | `make flat-timing` |
-| Insertion | 595 ps from clk, 350 ps in a partition | 501.3 ps, 286.1 ps at SS (509.4, 290.9) | `make flat-timing` |
-| Skew | 100 ps across the hierarchy, 80 ps in a partition | 66.0 ps, 32.6 ps at SS, SRAM clock pins included (70.0, 35.8) | `make flat-timing` |
-| Partition view against flat timing | never more than 1 ps optimistic | every partition pin in every mode at SS, TT and FF, from -0.3 ps to -9.3 ps (from +1.0 to -9.6) | `make abstract-timing` |
-| Port trace in both simulators | same trace and beat count | 12 of 12 top sign-off runs alike; misses+raster 668 beats in both (same) | `make sim-compare-all` |
-| Hit latency | 9 cycles | 8 cycles, held by an RTL assertion in every run | testbenches |
-| Partition size | 1.5:1, 54%, die at most 12,300 um2 | release 1.x's 88.45 x 132.84 um core, 55.2% placed, die 12,232.6 um2 (same) | `make check-floorplan-part`, partition sign-off |
-| Top region | 52%, channels at most 12 um, die at most 70,500 um2 | release 1.x's die, 53.8% of the region placed, channels 9.58 um, die 70,156 um2 (same) | `make check-floorplan-top`, top sign-off |
-| SLVT share | at most 32% of cells | partition 9.2% (5.9), top 7.2% (6.3), engine 8.7% (6.0) | `make vt-mix` |
-| Cells | engine about 110,000 placed | 111,579 placed (108,852): top 29,503, each partition 20,519; 125,724 routed (124,583): top 33,304 with 5,415 buffers (33,519 and 5,544), each partition 23,105 with 3,388 buffers (22,766 and 3,799); spare cells apart: 432 and 300 | runs/top-cell-growth.rst, runs/part-cell-growth.rst |
-| Global route overflow | none | partition 0 (0); top 84 tracks on gcell edges with free tracks (3); detailed routing and DRC clean at both | route stage, sign-off DRC |
-| Crosstalk estimate | no net over 27% of the supply | top 0 of 34,702 nets, worst 27.0% (0 of 34,966, 27.0%); partition 0 of 24,392, worst 27.0% (0 of 24,180, 26.8%) | `make coupling-top coupling-part` |
-| Floorplanned drop at the new peak | top's 2.5% share | 1.08% VDD, 1.11% VSS at the partitions' terminals, from 1.27% and 1.28% before the M7 straps over the partitions were doubled | floorplan stage of the top |
-| Clock leaves on protected rails | none | 0 of 533 partition leaves and 0 of 606 top leaves, after 2 were moved at each level | `make check-clock-leaves` |
-| Static IR drop, routed | 3% at 1.25 times peak, summed over levels | func 2.51% VDD, 2.65% VSS (2.43, 2.23); shift 0.65% VDD, 0.73% VSS (0.70, 0.78); with each partition's current at its own pins, func 2.50% VDD, 2.66% VSS (2.43, 2.57) | `make ir-sum ir-located` |
-| Static IR drop, after the clock tree | 3% at 1.25 times peak, summed over levels | func 2.47% VDD, 2.63% VSS; shift 0.65% VDD, 0.73% VSS; located func 2.46% VDD, 2.64% VSS (not run in release 1.2) | `make ir-sum-tree ir-located-tree` |
-| Power | reported | partition 35.24 mW func (31.33), 12.49 mW shift (12.59); top with its partitions 185.97 mW func (165.21), 160.16 mW all-hit (142.37), 61.38 mW shift (61.79) | sign-off power runs |
-| Leakage | reported | partition 1.06 mW (1.05), top's own cells 0.32 mW (0.32), at TT | sign-off power runs |
-| Scan | every chain shifts, no runt clock pulse | 8 partition chains of 708 to 709 flops, 8 top chains of 94 to 1,076, a lockup latch on every partition scan input, chains ordered by clock leaf (762 of 5,663 partition links and 900 of 7,595 top links change leaf), scan enable settled 774 ps after it changes at SS against 2.0 ns (727 ps) | `make scan-sim-part scan-sim-top`, `make scan-chains` |
-| Reset | no control output unknown after reset | none unknown at either level (same) | `make reset-sim-part reset-sim-top` |
+| Target | Limit | Base engine, release 2.1 (release 2.0) | Derivative | Run |
+|---|---|---|---|---|
+| Throughput on hits, partition | 1000 samples per kcycle | 1000, 1.20 Gsamples/s (1000) | 1000 | partition sign-off, workload run |
+| Throughput on hits, engine | 3990 samples per kcycle | 3998.5, 4.82 Gsamples/s (3998.5) | 3998.5 | top sign-off, workload run |
+| Core clock, partition | 0.830 ns at SS, hold at FF | setup +31.1 ps (+35.0), hold +10.6 ps at FF (+12.7), every mode and corner | setup +33.7 ps, hold +12.8 ps at FF | partition sign-off |
+| Core clock, top | 0.830 ns at SS, hold at FF | met in every mode and corner with the partition's hand-off views; hold +11.2 ps at FF in func and +4.6 ps in shift (+13.1, +5.0); the setup figure reads 0 ps because the idle scan ports borrow through the open lockups | met likewise; hold +13.7 ps at FF in func and +6.4 ps in shift | top sign-off |
+| Setup margin at SS, apart from the lockups | 0.830 ns | with the partition views: 4.7 ps at the top's flop and SRAM inputs (39.5), 93.2 ps at the partition pins (97.8); flat: 8.7 ps (28.7), 94.4 ps (98.7); flat, up to 833.7 ps borrowed at a lockup, checked on with 168.1 ps left (804.7, 196.4) | views: 2.5 ps at u_axi_reader's R data inputs, 79.6 ps at the partition pins; flat: 1.2 ps, 82.8 ps; flat, 827.5 ps borrowed, 159.6 ps left | `make flat-timing` |
+| Core clock, flat hierarchy | 0.830 ns at SS, hold at FF | func, shift and capture pass; hold +29.2 ps at SS, +7.8 ps at FF (+35.2, +7.2) | pass; hold +32.5 ps at SS, +12.9 ps at FF | `make flat-timing` |
+| Insertion | 595 ps from clk, 350 ps in a partition | 504.7 ps, 287.7 ps at SS (501.3, 286.1) | 533.6 ps, 304.3 ps | `make flat-timing` |
+| Skew | 100 ps across the hierarchy, 80 ps in a partition | 64.2 ps, 36.0 ps at SS, SRAM clock pins included (66.0, 32.6) | 90.8 ps, 39.3 ps | `make flat-timing` |
+| Partition view against flat timing | never more than 1 ps optimistic | every partition pin in every mode at SS, TT and FF, from -0.6 ps to -9.3 ps (-0.3 to -9.3) | -0.4 to -9.5 ps | `make abstract-timing` |
+| Port trace in both simulators | same trace and beat count | 12 of 12 top sign-off runs alike; misses+raster 668 beats in both (same) | 12 of 12; 668 beats | `make sim-compare-all` |
+| Hit latency | 9 cycles | 8 cycles, held by an RTL assertion in every run | 8 cycles | testbenches |
+| Partition size | 1.5:1, 54%, die at most 12,300 um2 (derivative 13,000) | release 1.x's 88.45 x 132.84 um core, 55.2% placed, die 12,232.6 um2 (same) | 91.044 x 136.62 um core, 54.7% placed, die 12,934.9 um2 | `make check-floorplan-part`, partition sign-off |
+| Top region | 52%, channels at most 12 um, die at most 70,500 um2 (derivative 75,500) | release 1.x's die, 53.7% of the region placed, channels 9.58 um, die 70,156 um2 (53.8%) | 69.66 um spine, 53.6%, channels 9.58 um, die 74,741.5 um2 | `make check-floorplan-top`, top sign-off |
+| SLVT share | at most 32% of cells | partition 9.2% (9.2), top 7.9% (7.2), engine 8.8% (8.7) | partition 6.8%, top 12.5%, engine 8.3% | `make vt-mix` |
+| Cells | engine about 110,000 placed | 126,316 routed (125,724): top 33,680 with 5,882 buffers (33,304 and 5,415), each partition 23,159 with 3,436 buffers (23,105 and 3,388); spare cells apart: 432 and 300 | 132,649 routed: top 35,505 with 5,340 buffers, each partition 24,286 with 3,781 buffers | final stage cell reports |
+| Global route overflow | none | partition 0 (0); top 0 (84) | partition 0; top 43 tracks on gcell edges with free tracks: open | route stage |
+| Crosstalk estimate | no net over 27% of the supply | none over; worst 27.0% at the top, 26.8% in the partition (27.0, 27.0) | none over; worst 26.9% at both levels | `make coupling-top coupling-part` |
+| Floorplanned drop at the new peak | top's 2.5% share | 1.08% VDD, 1.11% VSS at the partitions' terminals (same) | 1.02% VDD, 0.97% VSS, with 2.0 um M8 and M9 straps | floorplan stage of the top |
+| Clock leaves on protected rails | none | 0 of 533 partition leaves and 0 of 596 top leaves, row ends beside every SRAM included | 0 of 567 and 0 of 638 | `make check-clock-leaves` |
+| Static IR drop, routed | 3% at 1.25 times peak, summed over levels | func 2.00% VDD, 2.06% VSS (2.51, 2.65); shift 0.63% VDD, 0.71% VSS (0.65, 0.73); with each partition's current at its own pins, func 2.40% VDD, 2.56% VSS (2.50, 2.66) | func 2.84% VDD, 1.84% VSS; shift 0.63%, 0.58%; located 2.84%, 1.84% | `make ir-sum ir-located` |
+| Static IR drop, after the clock tree | 3% at 1.25 times peak, summed over levels | func 1.97% VDD, 2.04% VSS (2.47, 2.63); shift 0.63%, 0.70%; located func 2.36%, 2.54% | func 2.70% VDD, 1.85% VSS; shift 0.60%, 0.60%; located 2.69%, 1.85% | `make ir-sum-tree ir-located-tree` |
+| Worst functional VDD cell at the top, sign-off drop | reported | sram_clock_buffer_1 at 1.29% (1.70%, at a row end beside the SRAM stack) | a spine buffer, max_length9471, at 1.95% | top sign-off, `make ir-located` |
+| Power | reported | partition 35.25 mW func (35.24), 12.49 mW shift (12.49); top with its partitions 185.93 mW func (185.97), 160.18 mW all-hit (160.16), 61.29 mW shift (61.38) | partition 35.51 mW func, 12.62 mW shift; top 194.80 mW func, 168.31 mW all-hit, 63.90 mW shift | sign-off power runs |
+| Leakage | reported | partition 1.06 mW (1.06), top's own cells 0.32 mW (0.32), at TT | partition 1.05 mW, top's own cells 0.60 mW | sign-off power runs |
+| Scan | every chain shifts, no runt clock pulse | 8 partition chains of 708 to 709 flops, 8 top chains of 94 to 1,075, a lockup latch on every partition scan input, chains ordered by clock leaf (762 of 5,663 partition links and 931 of 7,595 top links change leaf), scan enable settled 741 ps after it changes at SS against 2.0 ns (774) | 8 chains of 722 to 723 and 94 to 1,088; 728 of 5,770 and 908 of 7,668 links change leaf; scan enable settled at 749 ps | `make scan-sim-part scan-sim-top`, `make scan-chains` |
+| Reset | no control output unknown after reset | none unknown at either level (same) | none unknown | `make reset-sim-part reset-sim-top` |
 
-Figures that rest on the fakeram SRAM models, whose Liberty is typical only, are estimates. Release
-1.2's leakage comes from `signoff run --only power` of both levels at tag v1.2, on a rebuild whose
-final stages equal its release run's; its other figures are from its README and records. The top's
-setup figure at SS is never above 0 ps in either release, because the idle scan ports borrow through
-the open lockups; `make flat-timing` gives the margin apart from them.
+Figures that rest on the fakeram SRAM models, whose Liberty is typical only, are estimates. The top's
+setup figure at SS is never above 0 ps, because the idle scan ports borrow through the open lockups;
+`make flat-timing` gives the margin apart from them.
 
 ## What is closed and what is open
 
-Closed:
+Closed in release 2.1:
 
-- Release 2.1's specification, interface, RTL under PARITY, reference model, testbench binding and
-  error testbenches of the derivative (*Oise-MPR verification plan*, section Release 2.1: the parity-protected derivative), with every
-  locked run passing on mprp_part and mprp_top with PARITY_CTRL at 0 and a check in each run that the
-  simulated banks are the 256x34 ones, seen failing on the base engine (design review P7). The
-  pipeline protocol model with the invalidation path and its six refused cases (P1).
-- The base engine proved equal to release 2.0's by `make base-equivalence`, which runs in
-  `make signoff`, with its case of a planted difference.
-- CI at 18.9 minutes with both engines (P5), and the port trace comparison in `make signoff`.
-- The top ECO's port margins derived on each layout from its trees, and the clock leaf rule widened
-  to the row ends beside every SRAM, refused on its three cases.
-- The 1.2 GHz grade at both levels: SIGNOFF PASS of signoff/mpr_part_1200.toml and
-  signoff/mpr_top_1200.toml with the locked limits at 0.830 ns, every mode and corner, in one clean
-  `make signoff`, with no row in signoff/pending, and every check of the project's own passing on the
-  same layouts.
-- Release 1.2's staging keep merged into rtl/, model/ and tb/, and tb/mpr_top_tb.sv equal to its
-  locked copy (design review S1). The keep cases run in the top's design list at 0.830 ns.
-- The speed grade in the specification and the interface: the clocks, 1.20 and 4.81 Gsamples/s, and
-  the output stream's bound of 4.8 Gpixels/s at a slab depth of 1.
-- The speed trial and its closure by Vt and size with no RTL change (runs/speed-trial.rst), the RTL
-  freeze, and the rules for a pipeline cut kept in force by the testbench assertions (S2).
-- One clock setting per grade (constraints/grades.sdc), the partition's port budgets split again
-  (60/40, 498 ps outside), the levels, design lists and build folders of their own, and release 1.x's
-  outlines kept.
-- IR at the new peak (S4): the floorplanned run scaled to the grade's clock, the partitions' M7
-  straps doubled where it showed the least margin, clock leaf buffers kept off the rails of the bank
-  and SRAM clock buffers and checked after the tree (`make check-clock-leaves`, refused on its case),
-  and the IR and located sums after the tree and after routing.
-- Flat timing of the hierarchy at 0.830 ns, the partition view within 1 ps of flat timing, the Vt
-  mix, the crosstalk estimate, the scan and reset simulations, the chain description, the floorplan
-  checks and the port trace comparison, on the release layouts.
-- The cell-growth records of both levels beside release 1.2's figures.
+- The derivative's specification, interface, RTL under PARITY, reference model, testbench binding and
+  error testbenches (*Oise-MPR verification plan*, section Release 2.1: the parity-protected
+  derivative), with every locked run passing on mprp_part and mprp_top with PARITY_CTRL at 0 and a
+  check in each run that the simulated banks are the 256x34 ones, seen failing on the base engine
+  (design review P7). The pipeline protocol model with the invalidation path and its six refused cases
+  (P1).
+- Both engines signed off in one clean `make signoff`: SIGNOFF PASS at all four levels with the locked
+  limits, and every project check on both engines: flat timing, the partition view against flat
+  timing, the Vt mix, the IR and located sums after the tree and routed, the clock leaf check, the
+  crosstalk estimate, the scan and reset simulations of the routed netlists, the floorplan checks, the
+  chain descriptions and the port trace comparison, with their bad inputs refused. The checker paths of
+  the derivative (P6) close in that run.
+- The base engine proved equal to release 2.0's by `make base-equivalence` in the release run, with its
+  case of a planted difference.
+- Release 2.0's review findings: R1, a test for each partition survivor or the argument that it changes
+  no port (wake-up train testbench); R2 for the base top (global route 84 tracks to 0); R3, the ECO's
+  port margins derived on each layout from its trees; R4, the clock leaf rule widened to the row ends
+  beside every SRAM at all four levels, and the base top's worst functional VDD cell is now an SRAM
+  clock buffer, not a clock leaf; R5, the trace comparison in `make signoff` and CI in lanes.
+- The derivative's floorplan derived from its own netlists (54% and 52%), its floorplanned IR with the
+  wider M8 and M9 straps, the trial by path class and the RTL freeze.
+- Everything closed in release 2.0, again on release 2.1's layouts of the base engine.
 
-Listed, not sign-off misses:
+Open or listed, not sign-off misses:
 
-- Release 2.1 is not signed off. Its four levels were signed off in separate runs of the sign-off
-  command, not in one clean `make signoff`, and the IR sums, the tops' all-hit and shift power runs
-  and the chain description were not run on the last layouts (runs/derivative-closure.rst).
-- The derivative top's global route ends 43 tracks over the adjusted capacity, on gcell edges along
-  x = 149.3 um beside the south staging SRAM, after its clock leaves were kept in their own channels.
-  The base top's ends with none (release 2.0: 84), after the staging SRAM stack moved 1.728 um east,
-  nets that cross an SRAM longer than the wire rule were kept from it and M7 kept no tracks back
-  (runs/top-spine-congestion.rst).
-- The margins are thin on the last layouts: the derivative's skew across the hierarchy is 90.8 ps of
-  its 100 ps, and its setup margin at SS at the AXI read inputs is 1.2 ps flat. The base top's setup
-  margin at the flop inputs is 8.7 ps flat and 4.7 ps with the views, against 28.7 ps and 39.5 ps in
-  release 2.0's release run.
+- The derivative top's global route ends 43 tracks over the adjusted capacity (R2 asks for none), on
+  42 gcell edges with free tracks beside and behind the south staging SRAM. The cause and seven trials are
+  in runs/derivative-top-congestion.rst. The best trial, both staging SRAMs facing the east column
+  (runs/derivative-top-east.patch), reached 2 tracks but its skew across the hierarchy was 100.8 ps
+  against 100 ps, and it was not taken into the release. In that trial the floorplan check's parity case
+  also failed on its own wording (it printed a 2 um gap as 1.9999999999999716 um), a weakness of the
+  check's message that the release layout does not meet.
+- Thin margins: the derivative's skew across the hierarchy is 90.8 ps of its 100 ps, its setup margin
+  at SS at u_axi_reader's R data inputs 1.2 ps flat and 2.5 ps with the views, and its functional VDD
+  IR sum 2.84% of 3%. The base top's setup margin at the flop inputs is 8.7 ps flat and 4.7 ps with the
+  views, against 28.7 ps and 39.5 ps in release 2.0, and its hold slack at FF in shift is +4.6 ps beyond
+  the 8 ps hold uncertainty (release 2.0: +5.0 ps).
 - The port budgets count from the mean clock arrival over every register of the engine. The top's own
   timing sees only its own registers, so its ECO takes the AXI and command ports early and late by
   margins that it derives on each layout from its trees, against flat timing's reference and the
-  sign-off's (runs/port-margins.rst), in place of release 2.0's fixed 15 ps.
+  sign-off's (runs/port-margins.rst).
 - The partition's hand-off views are derated one point more than cells at the top, because their
   output arcs read up to 2.7 ps optimistic at 0.830 ns. `make abstract-timing` then passes with
   0.4 to 0.6 ps of its 1 ps left.
 - The post-tree IR sums are the project's own static solve, calibrated on the routed layouts against
   the sign-off's figures, because the sign-off command cannot analyse a layout without routed nets
-  ("extraction found no routed net"). At the top, the own solve ranks clock buffers worst where the
-  sign-off ranks the partitions' terminals, so the calibration at the top is a rough one
-  (runs/ir-tree.rst).
-- The clock leaf rule guards the rails of the SRAM clock buffers and the row ends beside every SRAM,
-  at both levels of both engines, with the SRAMs found by their memory group
-  (runs/clock-leaf-row-ends.rst). Whether it removes release 2.0's worst functional VDD cell at the
-  top (a clock leaf at a row end beside the SRAM stack) is not yet shown, since no IR run was made on
-  the last layouts.
-- The engine holds 126,316 routed cells (the derivative 132,649), 15% over the 110,000 of the plan,
-  which counts placed cells.
+  ("extraction found no routed net"). At the top, the calibration is a rough one (runs/ir-tree.rst).
+- The engine holds 126,316 routed cells (the derivative 132,649), 15% and 21% over the 110,000 of the
+  plan, which counts placed cells.
 - The crosstalk estimate's limits (no timing windows, no glitch propagation, the margins of flop,
   SRAM and partition inputs not simulated) are listed in *Crosstalk estimate*, section Limits.
   Electromigration and dynamic IR drop are not analysed.
@@ -203,14 +182,15 @@ Listed, not sign-off misses:
   legal input. A third, which let the stepper emit into a bank cycle held by a woken read, is caught
   by the wake-up train testbench (tests/benches/mpr_part_wake_tb.sv). The derivative's levels caught
   28 of 30 (partition) and 26 of 30 (top), with the same survivors.
-- The Verilator build of the top testbench for the port trace comparison takes 71 to 77 minutes, so
-  the comparison runs in `make signoff`, beside the layouts, and not in `make ci`. The partition
-  testbench is not run through that comparison.
+- The Verilator build of the top testbench for the port trace comparison takes over an hour, so the
+  comparison runs in `make signoff`, beside the layouts, and not in `make ci`. The partition testbench
+  is not run through that comparison.
 - The derivative's evt_parity pulses once for each brick in which a bank read finds an error, which
   equals the plan's once for each invalidated entry whenever an entry is invalidated, and also reports
   an error whose slot was already taken by another brick (*Oise-MPR specification*, section Bank
   check). The pipeline protocol model checks that rule (*Protocol models*).
 - The derivative's locked netlist testbenches do not watch evt_parity or err_* after reset.
+- The IR maps in doc/images are the base engine's; the derivative's were not drawn.
 
 ## Tools
 
