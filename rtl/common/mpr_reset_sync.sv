@@ -6,7 +6,8 @@ module mpr_reset_sync #(
   input  logic clk,
   input  logic rst_n_async,
   input  logic test_mode,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic rst_n_early
 );
 
   localparam int COUNT_W = $clog2(HOLD_CYCLES + 1);
@@ -50,5 +51,11 @@ module mpr_reset_sync #(
     .B2(test_mode),
     .Y(rst_n_sync)
   );
+
+  // Cover the synchronizer's delay
+  // This copy falls with the raw reset and rises only with the synchronized one, for outputs that must be low
+  // for the whole reset, such as an AXI master's ARVALID. The raw pin reaches the logic behind it, whose
+  // registers the synchronized reset clears two edges later.
+  assign rst_n_early = rst_n_async & rst_n_sync & (stage1 | test_mode);
 
 endmodule

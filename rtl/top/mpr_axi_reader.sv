@@ -6,6 +6,7 @@ module mpr_axi_reader
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      axi_rst_n,
+  input  logic                      axi_rst_n_early,
   input  logic [AXI_ADDR_W-1:9]     vol_base,
   input  logic [BRICK_AXIS_W-1:0]   nbx,
   input  logic [BRICK_AXIS_W-1:0]   nby,
@@ -136,7 +137,7 @@ module mpr_axi_reader
   logic [STAGING_SLOT_W-1:0] ar_id_q;
   logic                      ar_accept;
 
-  assign ar_accept = ar_valid_q && m_axi_arready;
+  assign ar_accept = m_axi_arvalid && m_axi_arready;
 
   // Load only an empty register, which keeps ARREADY off the address and ID enables.
   assign ar_load = number_valid && rst_n && !ar_valid_q;
@@ -154,12 +155,16 @@ module mpr_axi_reader
       ar_valid_q <= 1'b0;
     end else if (ar_load) begin
       ar_valid_q <= 1'b1;
-    end else if (m_axi_arready) begin
+    end else if (ar_accept) begin
       ar_valid_q <= 1'b0;
     end
   end
 
-  assign m_axi_arvalid = ar_valid_q;
+  // Drop ARVALID as soon as axi_rst_n falls
+  // The synchronized reset clears the request only two or three edges later, and the interconnect, which shares
+  // the pin, may take a request again at its first edge out of reset. The accept uses the same gate, so that both
+  // sides count the same transfers.
+  assign m_axi_arvalid = ar_valid_q && axi_rst_n_early;
   assign m_axi_araddr = {ar_block_q, OFFSET_W'(0)};
   assign m_axi_arid = ar_id_q;
   assign m_axi_arlen = 8'd15;

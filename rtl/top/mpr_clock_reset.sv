@@ -16,6 +16,7 @@ module mpr_clock_reset (
   output logic       core_rst_n,
   output logic       pix_rst_n_sync,
   output logic       axi_rst_n_sync,
+  output logic       axi_rst_n_early,
   output logic       part_scan_en,
   output logic       top_scan_en
 );
@@ -56,21 +57,24 @@ module mpr_clock_reset (
     .clk(core_clk),
     .rst_n_async(rst_n),
     .test_mode(test_mode),
-    .rst_n_sync(core_rst_n)
+    .rst_n_sync(core_rst_n),
+    .rst_n_early()
   );
 
   mpr_reset_sync u_axi_reset_sync (
     .clk(core_clk),
     .rst_n_async(axi_rst_n),
     .test_mode(test_mode),
-    .rst_n_sync(axi_rst_n_sync)
+    .rst_n_sync(axi_rst_n_sync),
+    .rst_n_early(axi_rst_n_early)
   );
 
   mpr_reset_sync u_pixel_reset_sync (
     .clk(pix_clk_root),
     .rst_n_async(pix_rst_n),
     .test_mode(test_mode),
-    .rst_n_sync(pix_rst_n_sync)
+    .rst_n_sync(pix_rst_n_sync),
+    .rst_n_early()
   );
 
   // Gate the scan enables

@@ -34,6 +34,7 @@ module mpr_miss_arbiter
   input  logic [STAGING_SLOT_W-1:0] staging_error_slot,
   output logic [STAGING_SLOTS-1:0]  slot_failed,
   input  logic                      inject_start,
+  input  logic                      inject_cancel,
   output logic                      inject_valid,
   output logic [STAGING_SLOT_W-1:0] inject_slot
 );
@@ -342,6 +343,7 @@ module mpr_miss_arbiter
 
   // Pick the brick that staging stores with inverted parity
   // The first read allocated after a frame start with INJECT_STAGING is marked until its slot is allocated again.
+  // A frame start without it disarms a mark that no read took, so that a frame which read nothing leaves none.
   if (PARITY) begin : g_inject
     logic inject_waiting;
 
@@ -352,6 +354,8 @@ module mpr_miss_arbiter
       end else if (inject_start) begin
         inject_waiting <= 1'b1;
         inject_valid <= 1'b0;
+      end else if (inject_cancel) begin
+        inject_waiting <= 1'b0;
       end else if (allocate && inject_waiting) begin
         inject_waiting <= 1'b0;
         inject_valid <= 1'b1;

@@ -28,7 +28,8 @@ module mpr_plane_setup
   output logic [10:0] frame_rows,
   output logic        plane_error,
   input  logic        staging_error,
-  output logic        inject_start
+  output logic        inject_start,
+  output logic        inject_cancel
 );
 
   localparam logic [7:0] ADDR_VOL_BASE_LO = 8'h00;
@@ -409,17 +410,21 @@ module mpr_plane_setup
       end
     end
 
+    // Arm or disarm the staging injection at every frame start
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         inject_start <= 1'b0;
+        inject_cancel <= 1'b0;
       end else begin
         inject_start <= slots_decided && inject_staging;
+        inject_cancel <= slots_decided && !inject_staging;
       end
     end
   end else begin : g_no_parity_ctrl
     assign inject_bank = 1'b0;
     assign inject_staging = 1'b0;
     assign inject_start = 1'b0;
+    assign inject_cancel = 1'b0;
   end
 
   // Pulse the frame start

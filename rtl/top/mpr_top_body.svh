@@ -7,6 +7,7 @@
   logic                  core_rst_n;
   logic                  pix_rst_n_sync;
   logic                  axi_rst_n_sync;
+  logic                  axi_rst_n_early;
   logic                  part_scan_en;
   logic                  top_scan_en;
   logic [7:0]            part_scan_in [PARTITIONS];
@@ -27,6 +28,7 @@
     .core_rst_n(core_rst_n),
     .pix_rst_n_sync(pix_rst_n_sync),
     .axi_rst_n_sync(axi_rst_n_sync),
+    .axi_rst_n_early(axi_rst_n_early),
     .part_scan_en(part_scan_en),
     .top_scan_en(top_scan_en)
   );
@@ -87,6 +89,7 @@
   logic                    staging_error;
   logic [STAGING_SLOT_W-1:0] staging_error_slot;
   logic                    inject_start;
+  logic                    inject_cancel;
 
   mpr_plane_setup #(
     .PARITY(PARITY)
@@ -114,7 +117,8 @@
     .frame_rows(frame_rows),
     .plane_error(plane_error),
     .staging_error(staging_error),
-    .inject_start(inject_start)
+    .inject_start(inject_start),
+    .inject_cancel(inject_cancel)
   );
 
   // partition ports
@@ -209,6 +213,7 @@
     .staging_error_slot(staging_error_slot),
     .slot_failed(slot_failed),
     .inject_start(inject_start),
+    .inject_cancel(inject_cancel),
     .inject_valid(inject_valid),
     .inject_slot(inject_slot)
   );
@@ -217,6 +222,7 @@
     .clk(core_clk),
     .rst_n(core_rst_n),
     .axi_rst_n(axi_rst_n_sync),
+    .axi_rst_n_early(axi_rst_n_early),
     .vol_base(vol_base),
     .nbx(nbx),
     .nby(nby),
