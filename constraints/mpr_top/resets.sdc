@@ -8,11 +8,13 @@ set pixel_resets [get_ports pix_rst_n]
 set_input_delay -clock $core_clock 0 $core_resets
 set_input_delay -clock $pixel_clock 0 $pixel_resets
 
-# Bound each reset pin at one core period without clock latency. In the functional mode a pin reaches only
-# the first stage of its synchronizer and has no phase relation to either clock. In test mode the bypass
-# also takes it to every register's synchronous reset, and axi_rst_n to m_axi_rready, which it holds low.
-# The tester changes it only while every clock is stopped, so the bound is the time that the tester waits
-# before the next clock edge.
+# Bound each reset pin at one core period without clock latency. In the functional mode rst_n and pix_rst_n
+# reach only the first stage of their synchronizers. axi_rst_n also takes m_axi_arvalid and the AXI reader's
+# accept low at once, and the synchronized reset clears every register behind that accept two edges later, so
+# a fall on a clock edge leaves nothing behind. No reset pin has a phase relation to either clock. In test
+# mode the bypass also takes each pin to every register's synchronous reset, and axi_rst_n to m_axi_rready,
+# which it holds low. The tester changes it only while every clock is stopped, so the bound is the time that
+# the tester waits before the next clock edge.
 source constraints/grades.sdc
 set reset_ports [get_ports {rst_n pix_rst_n axi_rst_n}]
 set_max_delay -ignore_clock_latency $core_period -from $reset_ports
