@@ -1,9 +1,11 @@
 # Base engine against release 2.0
 
 # The derivative shares its RTL with the base engine, so with PARITY 0 both base levels must synthesize to
-# netlists that are equal to those of release 2.0's RTL. Both sides run through the same synthesis script,
-# constraints and cell bars from this checkout, so only the RTL differs.
+# netlists that are equal to those of release 2.0's RTL with the later mends of the base engine applied.
+# Both sides run through the same synthesis script, constraints and cell bars from this checkout, so only
+# the RTL differs.
 BASE_RELEASE ?= 4d3fdc1
+BASE_RELEASE_MENDS = tests/base_equivalence/interconnect_reset.patch
 BASE_EQUIV_DIR = $(BUILD)/base-equivalence
 BASE_EQUIV_CASE_DIR = $(BUILD)/tests/base_equivalence
 BASE_EQUIV_CASE_PATCH = tests/cases/base_equivalence/inverted_bit.patch
@@ -57,15 +59,17 @@ define base-proof
 	  echo $$status > status; grep -h "Verdict" run.log; echo "equivalence: $$(($$(date +%s) - start)) s"; \
 	  if [ $$status -ne 0 ]; then grep -h "diagnosis\|differ" run.log | head -12; \
 	  echo "equivalence: FAIL, the checker exited with $$status"; exit 1; fi; }
-	@echo "equivalence: PASS, $(2) equals release 2.0's"
+	@echo "equivalence: PASS, $(2) equals release 2.0's with its mends"
 endef
 
-# Take release 2.0's sources
-$(BASE_EQUIV_DIR)/release/done:
+# Take release 2.0's sources and apply the base engine's mends
+$(BASE_EQUIV_DIR)/release/done: $(BASE_RELEASE_MENDS)
 	rm -rf $(BASE_EQUIV_DIR)/release
 	mkdir -p $(BASE_EQUIV_DIR)/release
 	@echo "equivalence: release 2.0's RTL from $(BASE_RELEASE)"
 	git archive $(BASE_RELEASE) rtl designs | tar -x -C $(BASE_EQUIV_DIR)/release
+	for mend in $(BASE_RELEASE_MENDS); do echo "equivalence: mend $$mend"; \
+	  patch -s -d $(BASE_EQUIV_DIR)/release -p1 < $$mend || exit 1; done
 	touch $@
 
 base-equivalence-part: $(BASE_EQUIV_DIR)/release/done
