@@ -44,7 +44,7 @@ to_ns = "hit_window_end_ns"
 
 # Port budgets
 # Every partition pin is registered on both sides of the boundary, so the period is split with 60%
-# for the partition's own side and the rest for the top's wire and register.
+# for the top's wire and register outside and the rest for the partition's own side.
 [[timing.port]]
 name = "*"
 modes = ["func", "capture"]

@@ -73,8 +73,8 @@ to_ns = "fill_window_end_ns"
 macro_mw.fakeram7_256x256 = 6.99
 
 # Test port budgets
-# The tester's scan ports take a fifth of the period in the functional modes and of the 800 ps
-# stagger step in shift.
+# The tester's scan ports take a fifth of the period in the functional modes and of the 4.0 ns
+# shift period in shift.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture"]
