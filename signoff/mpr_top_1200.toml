@@ -97,6 +97,13 @@ reason = "scan lockup latches on the partition's clock branch, which hold each p
 
 # Crossings
 [[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_axi_reader.ar_valid_q", "u_axi_reader.outstanding"]
+modes = ["func"]
+reason = "the raw interconnect reset takes ARVALID and the AXI reader's accept low at once, so that the engine and an interconnect on the same reset agree on every AR transfer; a fall close to an edge may settle the request register or an outstanding bit either way, each a state that the reader can be in, and the synchronized reset clears both two edges later while ARVALID stays low"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "pix_rst_n", "axi_rst_n"]
 modes = ["func"]
