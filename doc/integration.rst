@@ -232,22 +232,32 @@ Resets
    * - axi_rst_n
      - clk
      - the AR register, the state of the read IDs and the R data path
-     - m_axi_arvalid low, withdrawing an offered request, and m_axi_rready low
+     - m_axi_arvalid low from the fall of axi_rst_n, withdrawing an offered request, and
+       m_axi_rready low
 
 All three are active low and may be asserted and released at any time, because each is synchronized
 inside the engine in its own clock. All flops are reset synchronously, so clk and pix_clk must run
-while a reset is low. A low pulse that spans two rising edges of the domain's clock is always taken
-as a full reset of that domain, which then stays in reset for 16 of its own cycles after the
-synchronized input rises. Every port is taken low within 4 edges of its clock after the reset input
+while a reset is low. A low pulse of at least two periods of the domain's clock is always taken as a
+full reset of that domain, which then stays in reset for 16 of its own cycles after the synchronized
+input rises. Hold axi_rst_n low for at least two periods of clk. A shorter pulse can reset the
+interconnect and still be missed by the engine's synchronizer, and the reads that the interconnect
+then drops never end. m_axi_arvalid falls with axi_rst_n through a gate, so the path from the
+axi_rst_n pin to the m_axi_arvalid pin is combinational, and the engine's reset constraints bound it
+at one period of clk. Every port is taken low within 4 edges of its clock after the reset input
 falls and is free again within 21 edges after it rises. The edges at each port are given in
 *Oise-MPR interface*, section Resets.
 
-At power-up you start clk and pix_clk and hold all three resets low for at least two rising edges of
+At power-up you start clk and pix_clk and hold all three resets low for at least two periods of
 each clock. Later, each domain may be reset alone. A core reset alone drains the reads that are
 still in flight, and an interconnect reset alone ends them as error bricks, so the frame in flight
 completes with its error flag instead of hanging. Connect axi_rst_n to the interconnect's own reset,
 not to the engine's. Where the SoC always resets the engine and the interconnect together, tie
 rst_n and axi_rst_n to one signal.
+
+m_out_tvalid falls only at the 3rd or 4th edge of pix_clk after pix_rst_n falls. A display
+pipeline that shares pix_rst_n and leaves its own reset sooner can therefore take a beat of the cut
+frame, without tuser[0]. Such a pipeline must discard the beats that it receives after its own reset
+up to the first beat with tuser[0].
 
 In test mode the reset synchronizers are bypassed, and the tester drives the reset inputs directly.
 The bypass is a kept cell selected by test_mode alone, so tie test_mode low in functional use. A

@@ -274,7 +274,10 @@ error.
 
 The sticky command error marks the next frame to close in the output merge after it was set. That
 frame's last beat carries tuser[1], and the error clears. A CLEAR_ERROR accepted before then clears
-it without a mark.
+it without a mark. A frame closes in the output merge when its last beat enters the output FIFO. An
+error set while at most 9 beats of the frame remain to be sent on m_out_* marks that frame or the
+next, and one set earlier marks that frame. A frame that a pixel reset discards takes no mark, and
+the error marks the next frame that is sent whole.
 
 s_cmd_tready is high, taking one beat a cycle, except in two cases:
 
@@ -391,8 +394,11 @@ previous frame start:
 Otherwise every staged brick is invalidated as with KEEP 0. Because s_cmd_tready stays low from a
 START until its frame start, a WRITE counts for the first START after it. Every read of a frame has
 ended before the next frame starts, so an error response always counts for the next frame start, and
-a brick read with an error is never kept. An interconnect reset that takes hold within a few cycles
-of a frame start counts for that frame start or for the next one (section Where requests meet).
+a brick read with an error is never kept. Plane setup decides whether to keep the staged bricks 31
+cycles before it takes the START, and the reset synchronizer adds two or three cycles. An
+interconnect reset whose axi_rst_n falls in the 34 cycles of clk before s_cmd_tready rises after a
+START, or is held low across them, therefore counts for that frame start, for the next one or for
+both (section Where requests meet).
 
 A frame uses a kept brick as it uses a brick staged earlier in the same frame. The request joins the
 brick's staging slot and is served by a broadcast from staging, with no read. Each partition still
@@ -717,16 +723,19 @@ samples on that slot after beat 15.
 
 evt_error pulses once for each targeted broadcast that carried fill_error, in the second cycle after
 the broadcast's last beat is on the pins, which is the cycle after that beat's bank write.
-evt_frame_done pulses once the frame's last pixel has left on res_* and no miss is outstanding or
-still being offered.
+evt_frame_done pulses in the second cycle after the last pixel's res_valid. If a miss of the
+partition is still outstanding or offered then, it pulses instead in the third cycle after the last
+beat of the broadcast that answers the partition's last miss is on the pins.
 
 Resets
 ------
 
 Each reset input is asynchronous and active low, and its synchronizer and stretch are described in
-*Oise-MPR specification*, section Resets. A low pulse that spans at least two rising edges of the
-domain's clock always resets the domain completely. Until the reset takes effect at a port, the port
-works as usual.
+*Oise-MPR specification*, section Resets. A low pulse of at least two periods of the domain's clock
+always resets the domain completely. axi_rst_n must be held low that long, because a shorter pulse
+that the interconnect takes can be missed by the engine's synchronizer, and the reads that the
+interconnect then drops never end. Until the reset takes effect at a port, the port works as usual,
+except m_axi_arvalid, which falls with axi_rst_n.
 
 The table gives the edges at each port in functional mode, counted as rising edges of the port's
 clock after the reset input falls or rises. The later edge applies when the synchronizer's first
@@ -755,7 +764,8 @@ m_out_tvalid may rise. Every port of the top is taken low within 4 edges and is 
      - the 18th or 19th edge
    * - m_axi_arvalid
      - axi_rst_n
-     - the 3rd or 4th edge, withdrawing an offered request
+     - at once, through a gate from the pin, withdrawing an offered request. It stays low until the
+       synchronized reset ends.
      - the next read that the engine issues
    * - m_out_tvalid
      - pix_rst_n
@@ -831,7 +841,8 @@ Interconnect reset alone
      - During the reset
      - After the reset
    * - m_axi_ar*
-     - m_axi_arvalid is low, and a request that was offered is withdrawn.
+     - m_axi_arvalid is low from the fall of axi_rst_n, and a request that was offered is
+       withdrawn, so the interconnect takes no AR from the fall until the reset ends.
      - Reads are issued again, and all read IDs are free.
    * - m_axi_r*
      - m_axi_rready is low.
@@ -841,20 +852,23 @@ Interconnect reset alone
      - as in normal operation
 
 Each read in flight when the interconnect reset takes hold is abandoned, and its brick is
-delivered to the partitions waiting for it as an error brick. A read counts as in flight until its
-16 beats are written into the staging SRAMs, which can be up to about 20 cycles after its RLAST under
-a saturated fill bus, so a read that ended just before the reset can still end as an error brick. Misses that need a new read wait until
+delivered to the partitions waiting for it as an error brick. A read is in flight from the miss
+arbiter's allocation of its slot, so a read whose AR is not yet offered or not yet accepted also ends
+as an error brick. It stays in flight until its 16 beats are written into the staging SRAMs, which
+can be up to about 20 cycles after its RLAST under a saturated fill bus, so a read that ended just
+before the reset can still end as an error brick. Misses that need a new read wait until
 the reset ends. The frame in flight then completes, and its last beat carries tuser[1].
 
 Partition reset
 ~~~~~~~~~~~~~~~
 
-A partition is reset only with the core, through the top's reset pipeline. Its rst_n is registered
-at the pin like the other inputs, so the partition enters reset one cycle after rst_n falls and
-leaves it one cycle after rst_n rises. From the second edge after rst_n falls, miss_valid,
-res_valid, evt_frame_done and evt_error are low, and all inputs are ignored until the reset ends.
-After it all tags are invalid, no miss is outstanding, both register sets are 0, and the partition
-is idle, so it takes configuration writes and cfg_start from the first cycle.
+A partition is reset only with the core, through the top's reset pipeline. One cycle of rst_n low
+resets the partition completely. Its rst_n is registered at the pin like the other inputs, so the
+partition enters reset one cycle after rst_n falls and leaves it one cycle after rst_n rises. From
+the second edge after rst_n falls, miss_valid, res_valid, evt_frame_done and evt_error are low, and
+all inputs are ignored until the reset ends. After it all tags are invalid, no miss is outstanding,
+both register sets are 0, and the partition is idle, so it takes configuration writes and cfg_start
+from the first cycle.
 
 Where requests meet
 -------------------
@@ -927,9 +941,10 @@ order is free, either outcome is correct, and a testbench must accept both.
    * - A frame's own bricks and the kept bricks do not fit in the 32 staging slots together.
      - The order is free. A kept brick that is replaced before a partition asks for it is read
        again. The pixels are exact either way.
-   * - The interconnect reset takes hold within a few cycles of a frame start that has KEEP 1.
-     - The order is free. The reset counts for that frame start or the next one. No read is in
-       flight at that point, so no brick that it ends with an error can be kept.
+   * - axi_rst_n falls in the 34 cycles of clk before s_cmd_tready rises after a START with KEEP
+       1, or is held low across them.
+     - The order is free. The reset counts for that frame start, for the next one or for both. No
+       read is in flight at that point, so no brick that it ends with an error can be kept.
    * - A START arrives while a frame runs.
      - The START beat is accepted and s_cmd_tready then stays low until all four partitions
        have finished the running frame. The new frame's beats follow the running frame's on the
@@ -1051,7 +1066,8 @@ is malformed and sets the sticky command error.
      - Each partition stores the first brick that it writes in the frame with both parity bits of
        every word inverted. Every read of that brick then fails, its entry is invalidated and the
        brick is fetched again. The field has an effect only in a partition that reads a brick in the
-       frame.
+       frame. Only pixels with a sample in the injected brick can be undefined, at most
+       REORDER_DEPTH + 5 such samples in each partition.
    * - 1
      - INJECT_STAGING
      - Every staged brick is invalidated at the frame start whatever KEEP holds, and the first brick

@@ -830,8 +830,11 @@ the test frame.
      - The frame start invalidates every staged brick whatever KEEP holds, so that the frame reads
        its bricks from DRAM. The first read that the miss arbiter allocates after the frame start is
        staged with every parity bit of its 16 beats inverted, so its first broadcast fails at beat 0.
+       Reads are issued in the order in which the arbiter allocates them, so this is the first AR
+       after the frame start.
        If that read ends with an error response or an interconnect reset, its slot is not checked
-       and err_staging does not pulse. A frame that reads no brick gives no err_staging.
+       and err_staging does not pulse. A frame that reads no brick gives no err_staging and leaves no
+       injection armed for a later frame.
 
 The plane setup passes INJECT_BANK to the partitions in bit 10 of their SLAB register (*Oise-MPR
 interface*, section Configuration). A core reset clears PARITY_CTRL and disarms both injections.
@@ -980,13 +983,13 @@ synchronizers are bypassed, so the tester drives the resets directly.
 Each synchronizer takes the input through two flops and stretches every reset it catches. Its domain
 then stays in reset for 16 of its own cycles after the synchronized input rises again. A pulse of
 one or two edges therefore resets the domain completely and never leaves the output FIFO's two-sided
-reset half done. A pulse that spans at least two rising edges of the domain's clock is always
-caught. A shorter pulse may be missed, and then has no effect at all. The clocks must run while a
-reset is low.
+reset half done. A pulse of at least two periods of the domain's clock is always caught. A shorter
+pulse may be missed, and then has no effect at all. The clocks must run while a reset is low.
 
 The test bypass is an AO22x2 with an inverter on test_mode, instantiated in the synchronizer and
 kept from optimization in the same way as the clock multiplexers. With test_mode held low, the raw
-reset input then reaches only the first flop of its synchronizer. A plain select would be merged by
+reset input then reaches only the first flop of its synchronizer, and axi_rst_n also the ARVALID
+gate (section Interconnect reset). A plain select would be merged by
 synthesis into the logic behind it, and the raw reset would stay on data paths that case analysis
 on test_mode cannot cut.
 
@@ -1054,7 +1057,14 @@ interconnect reset alone clears the read IDs, drops any offered AR request and r
 path, and the miss arbiter marks each staging slot that was still being read as complete with an
 error. Each partition waiting for such a brick then gets its broadcast, with fill_error, and the
 frame completes with its error flag. No new read is issued while the interconnect is in reset.
-Reading then goes on normally, and the core is not reset. Plane setup notes the reset in
+Reading then goes on normally, and the core is not reset.
+
+The synchronized reset clears the AR register two or three edges after axi_rst_n falls, and an
+interconnect that shares the pin may take a request at its first edge out of reset. The AXI reader
+therefore gates m_axi_arvalid and its own accept with an early copy of the reset from the
+synchronizer, which is low from the fall of axi_rst_n, through both synchronizer flops, until the
+synchronized reset ends. m_axi_arvalid is then low for the whole reset, as the AXI reset rule asks,
+and the engine and the interconnect count the same AR transfers. Plane setup notes the reset in
 ``read_error_seen``, so the next frame start invalidates every staged brick whatever KEEP holds
 (section Frame start). Where the engine and the interconnect are reset together, rst_n and axi_rst_n
 carry one signal and no read is left stale.
