@@ -36,6 +36,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(DESIGN_HOME)/flow/mpr_top/pdn.tcl
 # Width in um of the M8 and M9 straps, each rail's every 6.4 um
 export MESH_STRAP_WIDTH = 1.6
+# Offset in um of the M5 strap pairs in their 5.4 um pitch
+export M5_STRAP_OFFSET = 0.3
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -9,11 +9,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # M5 and M6 serve the spine and the channels and stop at the partitions, which block M1 to M6. M7 runs over
 # the whole die and picks up the partitions' M6 straps, and the M8 and M9 mesh above it takes the bumps. Each
-# rail has a mesh strap MESH_STRAP_WIDTH wide every 6.4 um, and the spacing takes the rest.
+# rail has a mesh strap MESH_STRAP_WIDTH wide every 6.4 um, and the spacing takes the rest. The M5 pairs start
+# M5_STRAP_OFFSET um into the pitch, and the M6 straps run out to the last M5 pair before a partition.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $::env(M5_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width $::env(MESH_STRAP_WIDTH) -spacing [expr {3.2 - $::env(MESH_STRAP_WIDTH)}] -pitch 6.4 \

@@ -26,3 +26,9 @@ export TOP_SPINE_SITES =
 # VDD and 1.21% on VSS. M8 and M9 carry only power, so their straps widen from 1.6 to 2.0 um at no cost in
 # signal tracks, which takes the drop there to 1.02% and 0.97%.
 export MESH_STRAP_WIDTH = 2.0
+
+# The M5 pairs at the stock offset put a VDD strap 0.15 um from the east partitions' edge, and the M6 straps
+# ran out to it, level with M6 partition pins that the router could then reach only with end-of-line and
+# spacing faults (70 left on M6 at x 163.63 um). Half a pitch on puts the last pair 2.97 um from that edge,
+# about as far as in the base engine (2.6 um), and the first 3.9 um from the west partitions.
+export M5_STRAP_OFFSET = 3.0
