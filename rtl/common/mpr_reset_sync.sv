@@ -55,7 +55,14 @@ module mpr_reset_sync #(
   // Cover the synchronizer's delay
   // This copy falls with the raw reset and rises only with the synchronized one, for outputs that must be low
   // for the whole reset, such as an AXI master's ARVALID. The raw pin reaches the logic behind it, whose
-  // registers the synchronized reset clears two edges later.
-  assign rst_n_early = rst_n_async & rst_n_sync & (stage1 | test_mode);
+  // registers the synchronized reset clears two edges later. A flop of its own beside the first stage holds it
+  // low at the edge after a pulse that has already ended, and keeps the first stage's only load the second.
+  logic early_stage;
+
+  always_ff @(posedge clk) begin
+    early_stage <= rst_n_async;
+  end
+
+  assign rst_n_early = rst_n_async & rst_n_sync & (early_stage | test_mode);
 
 endmodule
