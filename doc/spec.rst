@@ -982,9 +982,10 @@ synchronizers are bypassed, so the tester drives the resets directly.
 
 Each synchronizer takes the input through two flops and stretches every reset it catches. Its domain
 then stays in reset for 16 of its own cycles after the synchronized input rises again. A pulse of
-one or two edges therefore resets the domain completely and never leaves the output FIFO's two-sided
-reset half done. A pulse of at least two periods of the domain's clock is always caught. A shorter
-pulse may be missed, and then has no effect at all. The clocks must run while a reset is low.
+one or two edges that the synchronizer catches therefore resets the domain completely and never
+leaves the output FIFO's two-sided reset half done. A pulse of at least two periods of the domain's
+clock is always caught. A shorter pulse may be missed, and then has no effect apart from holding
+m_axi_arvalid low up to the edge after it. The clocks must run while a reset is low.
 
 The test bypass is an AO22x2 with an inverter on test_mode, instantiated in the synchronizer and
 kept from optimization in the same way as the clock multiplexers. With test_mode held low, the raw
@@ -1062,8 +1063,9 @@ Reading then goes on normally, and the core is not reset.
 The synchronized reset clears the AR register two or three edges after axi_rst_n falls, and an
 interconnect that shares the pin may take a request at its first edge out of reset. The AXI reader
 therefore gates m_axi_arvalid and its own accept with an early copy of the reset from the
-synchronizer, which is low from the fall of axi_rst_n, through both synchronizer flops, until the
-synchronized reset ends. m_axi_arvalid is then low for the whole reset, as the AXI reset rule asks,
+synchronizer, which is low from the fall of axi_rst_n until the synchronized reset ends. A flop of its
+own beside the synchronizer's first stage samples the pin as well and holds the copy low at the edge
+after a pulse that has already ended. m_axi_arvalid is then low for the whole reset, as the AXI reset rule asks,
 and the engine and the interconnect count the same AR transfers. Plane setup notes the reset in
 ``read_error_seen``, so the next frame start invalidates every staged brick whatever KEEP holds
 (section Frame start). Where the engine and the interconnect are reset together, rst_n and axi_rst_n

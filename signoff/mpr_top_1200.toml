@@ -99,9 +99,9 @@ reason = "scan lockup latches on the partition's clock branch, which hold each p
 [[crossing]]
 scheme = "other"
 from = ["axi_rst_n"]
-to = ["u_axi_reader.ar_valid_q", "u_axi_reader.outstanding"]
+to = ["u_clock_reset.u_axi_reset_sync.early_stage", "u_axi_reader.ar_valid_q", "u_axi_reader.outstanding"]
 modes = ["func"]
-reason = "the raw interconnect reset takes ARVALID and the AXI reader's accept low at once, so that the engine and an interconnect on the same reset agree on every AR transfer; a fall close to an edge may settle the request register or an outstanding bit either way, each a state that the reader can be in, and the synchronized reset clears both two edges later while ARVALID stays low"
+reason = "the raw interconnect reset takes ARVALID and the AXI reader's accept low at once, and early_stage, a flop of its own beside the synchronizer's first stage, holds them low at the edge after a pulse, so that the engine and an interconnect on the same reset agree on every AR transfer; a fall close to an edge may settle early_stage, the request register or an outstanding bit either way, each a state that the reader can be in, and the synchronized reset clears the reader's two edges later while ARVALID stays low"
 
 [[crossing]]
 scheme = "reset"
