@@ -27,6 +27,15 @@ gds = "$part_views/mpr_part.gds"
 lib = { slow = "$part_views/mpr_part_slow.lib", typical = "$part_views/mpr_part_typical.lib", fast = "$part_views/mpr_part_fast.lib" }
 report = "build/signoff/mpr_part_1200/report.json"
 
+# Short interconnect resets against a waiting AR
+[[extra_bench]]
+top = "mpr_top_reset_race_tb"
+files = ["model/mpr_ref_pkg.sv", "tb/mpr_axi_slave_model.sv", "tb/mpr_cmd_driver.sv", "tb/mpr_out_monitor.sv",
+  "tests/benches/mpr_top_reset_race_tb.sv"]
+inc = ["tests/benches"]
+plusargs = ["+test=two_edges", "+test=one_edge"]
+timescale = "1ns/1ps"
+
 # Modes
 [[mode]]
 name = "func"

@@ -44,6 +44,15 @@ plusargs = ["+test=staging_sweep", "+test=late_joiner", "+test=keep_inject", "+t
   "+test=core_reset", "+test=two_bits"]
 timescale = "1ns/1ps"
 
+# Short interconnect resets against a waiting AR
+[[extra_bench]]
+top = "mprp_top_reset_race_tb"
+files = ["model/mpr_ref_pkg.sv", "tb/mpr_axi_slave_model.sv", "tb/mpr_cmd_driver.sv", "tb/mpr_out_monitor.sv",
+  "tests/benches/mprp_top_reset_race_tb.sv"]
+inc = ["tests/benches"]
+plusargs = ["+test=two_edges", "+test=one_edge"]
+timescale = "1ns/1ps"
+
 # Modes
 [[mode]]
 name = "func"
