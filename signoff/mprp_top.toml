@@ -53,6 +53,14 @@ inc = ["tests/benches"]
 plusargs = ["+test=two_edges", "+test=one_edge"]
 timescale = "1ns/1ps"
 
+# Staging injection in a frame that reads no brick
+[[extra_bench]]
+top = "mprp_top_inject_tb"
+files = ["model/mpr_ref_pkg.sv", "tb/mpr_axi_slave_model.sv", "tb/mpr_cmd_driver.sv", "tb/mpr_out_monitor.sv",
+  "tests/benches/mprp_top_inject_tb.sv"]
+plusargs = ["+test=outside", "+test=rejected"]
+timescale = "1ns/1ps"
+
 # Modes
 [[mode]]
 name = "func"
