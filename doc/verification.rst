@@ -1160,9 +1160,67 @@ signoff/mprp_part.toml and signoff/mprp_top.toml need these sections for the che
   runs above
 - at the top, ``[[extra_bench]]`` mprp_top_error_tb with model/mpr_ref_pkg.sv, the locked
   tb/mpr_axi_slave_model.sv, tb/mpr_cmd_driver.sv and tb/mpr_out_monitor.sv and
-  tests/benches/mprp_top_error_tb.sv, and the seven runs above
+  tests/benches/mprp_top_error_tb.sv, and the seven runs above, and from release 2.1.1 mprp_top_reset_race_tb
+  and mprp_top_inject_tb (section Release 2.1.1: interconnect reset and staging injection)
 
 No coverage exclusion is needed at either level.
+
+Release 2.1.1: interconnect reset and staging injection
+-------------------------------------------------------
+
+Two testbenches of the top cover the mends of release 2.1.1. The sign-off command runs both as extra
+testbenches of the top's configurations, so they run in its coverage and mutants checks and must pass
+there with no mutant on. Each fails on the RTL of release 2.1 (commit 4a39701).
+
+tests/benches/mpr_top_reset_race_tb.sv and tests/benches/mprp_top_reset_race_tb.sv share the body
+tests/benches/mpr_reset_race_body.svh and drive mpr_top and mprp_top. The AXI slave model stands for
+an interconnect on the same reset. It drops its reads and holds m_axi_arready low while axi_rst_n is
+low, and m_axi_arready is high at the first edge with axi_rst_n high. Each run cuts six frames with a
+pulse of axi_rst_n while a read waits at the AR port, after the AR has waited 1, 2 and 5 edges, with
+no read outstanding and with two reads outstanding and partly delivered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Pulse and checks
+   * - two_edges
+     - From a quarter period before a rising edge to a quarter period after the next one.
+       m_axi_arvalid is low 5 ps after each fall and at every edge until m_axi_rready is free again,
+       no AR transfers in that window, every read that the interconnect accepts is served whole, each
+       cut frame ends with tuser[1] and has exact pixels wherever its brick was read after the reset,
+       and a whole frame after the cuts reads each brick once. On mprp_top err_bank and err_staging
+       stay low.
+   * - one_edge
+     - From a quarter period before a rising edge to a quarter period after it, with the same checks.
+
+tests/benches/mprp_top_inject_tb.sv drives mprp_top. Frame A sets INJECT_STAGING and reads no brick,
+and frame B, with PARITY_CTRL at 0, reads bricks. The run checks that err_staging, err_bank and
+tuser[1] stay low in frame B, that B reads each brick once and that every pixel of B is exact. A frame
+with INJECT_STAGING that reads bricks gives exactly one err_staging, as a positive control.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Frame A
+   * - outside
+     - a 60-voxel volume and a plane with ORIGIN_X at 500 voxels, whose samples all lie outside it
+   * - rejected
+     - a plane that the plane check rejects
+
+On release 2.1 the reset runs fail on both engines with, for two_edges, ``m_axi_arvalid 1 5 ps after
+axi_rst_n fell``, m_axi_arvalid high at the 1st and 2nd edges with axi_rst_n low, ``AR of ID 0
+transferred at edge 3 after axi_rst_n fell, before the engine left its reset`` and then the RTL's
+assertion ``R beat on read ID 0, which has no read outstanding``. one_edge fails with the transfer at
+the 2nd edge and the same assertion. Both inject runs fail with ``frame 2: 1 err_staging pulses,
+expected 0`` and tuser[1] on frame B's last beat.
+
+evt_error is not a port of the top, so these runs see it only through tuser[1] and the pixels. The
+same fault was looked for in INJECT_BANK in the RTL and not found, since each partition arms or
+disarms that injection from bit 10 of SLAB at every frame start. No run tests it.
 
 Sign-off
 --------
