@@ -367,12 +367,12 @@ that case on slots 1 and 2 only, and the control figure was 18 of 20.
 
 Four of the five survivors change no port under any legal input.
 
-- rtl/top/mpr_fill_bus.sv, line 242. The mutant clears fill_error in each cycle without a beat
+- rtl/top/mpr_fill_bus.sv, line 284. The mutant clears fill_error in each cycle without a beat
   instead of holding it, so fill_error differs only while fill_valid, which is loaded from the same
   beat_valid_stage[1], is low. A partition uses fill_error only in the bank writes of a broadcast,
   and a beat missing from the bus there clears the brick's whole flag, so no fill completes before
   beat 0 of the next broadcast loads the error again.
-- rtl/top/mpr_axi_reader.sv, line 281. The mutant leaves read_error out of the reset of the R data
+- rtl/top/mpr_axi_reader.sv, line 286. The mutant leaves read_error out of the reset of the R data
   path, so at the first edge of a reset it still takes an error beat handed to staging in the cycle
   before, and from the second edge it is 0, because the R input register is reset. That beat belongs
   to a read still in flight. An interconnect reset ends that read as an error brick at the same edge,
@@ -380,18 +380,18 @@ Four of the five survivors change no port under any legal input.
   the frame error in reset for the 16 cycles of the reset hold. The axi_reset run cuts bursts in
   error with axi_rst_n and checks the frame started during that reset, which stays clean with or
   without the mutant.
-- rtl/top/mpr_clock_reset.sv, line 77. The mutant gives the partitions scan_en without test_mode.
+- rtl/top/mpr_clock_reset.sv, line 81. The mutant gives the partitions scan_en without test_mode.
   In each of the modes func, shift and capture of *Oise-MPR specification*, section Clocks and
   modes, scan_en AND test_mode equals scan_en, and *Oise-MPR interface* holds both at 0 in
   functional operation. Only scan_en high with test_mode low, which no mode uses, would show it.
-- rtl/part/mpr_brick_tags.sv, line 224, in u_part2. The mutant leaves squash, squash_stall and
+- rtl/part/mpr_brick_tags.sv, line 233, in u_part2. The mutant leaves squash, squash_stall and
   lookup_valid out of the reset. They then take the stall and commit of the tag stage, which are 0
   from the second edge of the reset because stage_valid is cleared at the first, and every register
   they feed is held in the same reset. A partition reset lasts at least 16 cycles in functional
   mode, because the synchronizer stretches each reset that it catches. Only a test-mode reset of one
   cycle could show it.
 
-The fifth, rtl/top/mpr_miss_arbiter.sv line 211, loads the match and victim registers in every
+The fifth, rtl/top/mpr_miss_arbiter.sv line 220, loads the match and victim registers in every
 state instead of in the lookup state alone. Only the victim can differ. A lookup that waits for the
 read master, while ARREADY holds the AR register full, then chooses its victim again in each cycle,
 and may take a slot that became reusable during the wait instead of the one chosen at the lookup.
@@ -400,6 +400,15 @@ free slots first and then staged bricks in turn from the last one replaced, but 
 which cycle the choice is made. The mutant changes ARID and which staged brick stays available, so
 a test could tell it apart only by checking a choice that the specification leaves free. It stays
 a survivor until the specification fixes that cycle or states that the order is free.
+
+The derivative's top draws one more control mutant that survives, rtl/part/mpr_part_body.svh line
+501 in u_part1, which holds ``!miss_valid && !miss_retry`` at 1 in miss_stream_ready. It changes no
+port under any input. miss_valid and miss_retry are set only together with miss_held, and
+miss_accepted follows an offer by one cycle, while an offer is always followed by an idle cycle and a
+refused miss is offered again only after one. So whenever miss_valid or miss_retry is high,
+miss_held is high and miss_accepted is low, the other term (``!miss_held || miss_accepted``) is 0, and
+the mutant gives the same 0 as the design. It was found in this release's runs, and no earlier record
+gives the derivative top's control survivors.
 
 The partition's control figure was 19 of 20 until the wake_train run of the wake-up train
 testbench (section Wake-up train) caught the mutant that holds hit_busy of rtl/part/mpr_bank_schedule.sv,

@@ -1,0 +1,106 @@
+Release 2.1.1: interconnect reset and staging injection mends
+===========================================================
+
+Release 2.1.1 mends two faults of the top's RTL and lays both tops out again. The partitions do not
+change, and their layouts are release 2.1's (final stages 83134093cec3 and 2ace3630054d).
+
+Faults and mends
+----------------
+
+**AR across a short interconnect reset (both engines).** The AXI reader's request register and the
+outstanding bits of the read IDs were cleared only by the synchronized interconnect reset, two or three
+edges after axi_rst_n falls, and m_axi_arvalid came straight from the request register. An interconnect
+on the same reset could take the request at its first edge out of reset, in the edge in which the
+synchronized reset cleared the ID's outstanding bit, so the engine forgot a read that the interconnect
+then served. The reset synchronizer now gives an early copy of its reset, low from the fall of the pin
+until the synchronized reset ends, and the reader gates m_axi_arvalid and its own accept with it.
+
+**Staging injection outliving its frame (derivative).** The miss arbiter armed the injection at a frame
+start with INJECT_STAGING and disarmed it only at the next allocation, so a frame that read no brick
+passed it to the first read of a later frame. Plane setup now pulses a disarm at every frame start
+without the field.
+
+The two testbenches that cover the mends, and the lines with which they fail on release 2.1's RTL, are
+in *Oise-MPR verification plan*, section Release 2.1.1: interconnect reset and staging injection.
+
+The base engine's RTL now differs from release 2.0's by the ARVALID gate.
+tests/base_equivalence/interconnect_reset.patch applies that mend to release 2.0's sources, and
+``make base-equivalence`` proves both base levels equal to the result.
+
+Runs that decided something
+---------------------------
+
+**First layout of the mended tops.** The derivative top's detailed route ended with 70 violations, all
+on M6 at x 163.63 um, where the spine meets the east partitions:
+
+.. code-block:: text
+
+   Violations left: 33 Metal Spacing on M6, 22 Lef58SpacingEndOfLine on M6, 9 Lef58EolKeepOut on M6, 3 Corner Spacing on M6, 2 Short on M6, 1 Short on M7.
+     5 at ( 163.63 55.10 ) - ( 163.82 56.19 ): pins or wires hemmed in by obstructions or supply wires
+   route: FAIL, 1 checks failed
+
+In the derivative's spine the last M5 strap pair fell at x 163.32 and 163.51 um, 0.15 um from the east
+partitions' edge, and the M6 straps ran out to it, level with the partitions' M6 pins beside them. In
+the base engine the last pair stands 2.6 um from its partitions. The derivative now starts its M5 pairs
+3.0 um into their pitch instead of 0.3 um (M5_STRAP_OFFSET), which puts the last pair 2.97 um from the
+east partitions and the first 3.9 um from the west ones, and its detailed route ends clean. The
+floorplanned drop moved from 1.02% to 1.01% on VDD and stayed at 0.97% on VSS.
+
+**Crossing check of the first gate.** The first gate took its one-edge hold from the synchronizer's
+first stage. A sign-off run of the base top on that layout failed its crossing check:
+
+.. code-block:: text
+
+   FAIL  crossings    10 of 11 items passed, 1087 s
+           fail reset/rst_n: axi_rst_n to u_clock_reset.u_axi_reset_sync.stage1: stage 1 of 2 (u_clock_reset.u_axi_reset_sync.stage1) must feed one flip-flop of its own clock and nothing else, and feeds m_axi_arvalid, u_axi_reader.ar_valid_q, u_axi_reader.outstanding[0] and 32 more
+
+A flop of its own (early_stage) now samples the pin beside the first stage, which feeds only the second
+again. The raw pin's path into early_stage, the request register and the outstanding bits has a crossing
+entry of its own in both top configurations, with its reason.
+
+**Layouts of the release.** Both tops were laid out again with the final RTL. Their global routes
+end over the adjusted capacity, on gcell edges that all keep free tracks, and both detailed routes end
+clean. The overflow moves with small changes of the netlist, as the runs of this release show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top layout
+     - Base top
+     - Derivative top
+     - Detailed route
+   * - release 2.1
+     - 0
+     - 43
+     - clean
+   * - mended RTL, first gate
+     - 2
+     - 26
+     - derivative 70 violations
+   * - first gate, derivative's M5 pairs moved
+     - 2
+     - 12
+     - clean
+   * - release 2.1.1 (gate's own flop)
+     - 10
+     - 27
+     - clean
+
+The base top's 10 tracks lie on 10 gcell edges of M2, M3, M5 and M6, one track each, four of them at
+x 142.5 um on the east edge of the south staging SRAM (between y 73.5 and 101.5 um), and six at x 149
+to 154 um, y 102 um, in the strip between that SRAM and the east partitions. No fix was tried for them.
+
+Flat timing of the release layouts passes in every mode and corner. The figures are in the README's
+table of targets and results.
+
+**Partition reset of one cycle.** The interface now says that one cycle of rst_n low resets a
+partition. A copy of the partition's four-state reset testbench with rst_n low for one edge, run on
+the routed base partition outside the checks, left no control output unknown over 200 edges.
+
+Not run
+-------
+
+- A pulse of axi_rst_n that spans no edge, or that the synchronizer misses, is not tested. The
+  documents now ask for a pulse of at least two periods of clk.
+- No testbench checks INJECT_BANK for the same fault. The RTL rearms it at every frame start.
