@@ -31,6 +31,16 @@ proc reorder_output_net {inst} {
   return NULL
 }
 
+proc reorder_load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc is_chain_buffer {inst} {
   expr {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
 }
@@ -152,7 +162,18 @@ for {set chain 0} {[$block findBTerm "$in_bus\[$chain\]"] ne "NULL"} {incr chain
   if {$kind ne "flop" || $last ne [lindex $order end]} {
     error "scan reorder: $out_name is not driven from the end of the chain from $in_name"
   }
-  set tail_pin [expr {[llength $out_buffers] ? [[lindex $out_buffers end] findITerm A] : $out_port}]
+
+  # Join the new end where the path to scan_out stops being the chain's own
+  # Synthesis can share the last flop's inverter between scan_out and logic, and rewiring that inverter's
+  # input would hand the logic another flop. The new end is joined at the input of the last buffer or
+  # inverter, counted from the port, whose output feeds the path alone.
+  set tail_pin $out_port
+  foreach buffer $out_buffers {
+    if {[reorder_load_count [reorder_output_net $buffer]] != 1} {
+      break
+    }
+    set tail_pin [$buffer findITerm A]
+  }
   set head_net [[[lindex $order 0] findITerm SI] getNet]
 
   # Keep each synchronizer's second stage right behind its first
