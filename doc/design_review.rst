@@ -38,7 +38,7 @@ First review
        R17), top global route at zero overflow, equal trunk lengths. Open: the floorplan check
        passes on the placed top (54.1% of the region, channels 9.58 um) and the trunks are 98.5
        to 106.4 um, but in release 2.1.1 the global route ends 10 tracks over the adjusted
-       capacity at the base top and 27 at the derivative's (release 2.1: 0 and 43), all on gcell
+       capacity at the base top and 22 at the derivative's (release 2.1: 0 and 43), all on gcell
        edges with free tracks, and detailed routing ends with no violation.
    * - R2
      - The all-hit workload leaves staging and the fill bus idle, and the SRAM Liberty charges

@@ -58,8 +58,8 @@ A flop of its own (early_stage) now samples the pin beside the first stage, whic
 again. The raw pin's path into early_stage, the request register and the outstanding bits has a crossing
 entry of its own in both top configurations, with its reason.
 
-**Layouts of the release.** Both tops were laid out again with the final RTL. Their global routes
-end over the adjusted capacity, on gcell edges that all keep free tracks, and both detailed routes end
+**Layouts of the release.** Both tops were laid out again with the final RTL, and the derivative top
+once more after the scan reorder's mend (below). Their global routes end over the adjusted capacity, on gcell edges that all keep free tracks, and both detailed routes end
 clean. The overflow moves with small changes of the netlist, as the runs of this release show:
 
 .. list-table::
@@ -82,9 +82,13 @@ clean. The overflow moves with small changes of the netlist, as the runs of this
      - 2
      - 12
      - clean
-   * - release 2.1.1 (gate's own flop)
+   * - gate's own flop (release run)
      - 10
      - 27
+     - clean
+   * - scan reorder mended (release 2.1.1)
+     - 10
+     - 22
      - clean
 
 The base top's 10 tracks lie on 10 gcell edges of M2, M3, M5 and M6, one track each, four of them at
@@ -93,6 +97,26 @@ to 154 um, y 102 um, in the strip between that SRAM and the east partitions. No 
 
 Flat timing of the release layouts passes in every mode and corner. The figures are in the README's
 table of targets and results.
+
+**Equivalence of the derivative top in the release run.** The first release run (commit cc31c0a)
+ended SIGNOFF PASS at three levels, but mprp_top failed its equivalence checks and the workload on
+its final netlist:
+
+.. code-block:: text
+
+   FAIL  equiv        4 of 6 items passed, 889 s
+           fail outputs: 1 of 134 outputs differ from the synthesised netlist: m_out_tdata[8]
+           fail registers: 1 of 7710 registers' next states differ from the synthesised netlist: u_output_merge.u_fifo.read_data[8]
+   BENCH FAIL: output at 322.7 ns: frame 1 beat 2: got data 7675747271706e6e last 0 user 00, expected 7675747271706f6e last 0 user 00 (lanes checked 11111111)
+
+In the final netlist the inverter _29481_, which feeds m_out_tdata[8]'s port buffer and the hold path of
+read_data[8], took its input from read_data[49] instead of read_data[8]. Its input changed between the
+placed database and the one after the clock tree, where the clock-leaf scan reorder runs. Synthesis
+had shared that inverter between the logic and the path to scan_out_top of the chain that ended at
+read_data[8], and the reorder joined the new end of the chain at the input of the cell nearest the old
+last flop on that path, which was this inverter. The reorder now joins the new end at the input of the
+last cell, counted from the port, whose output feeds the scan-out path alone. No other level had a
+shared cell there, so their chains reorder as before.
 
 **Partition reset of one cycle.** The interface now says that one cycle of rst_n low resets a
 partition. A copy of the partition's four-state reset testbench with rst_n low for one edge, run on
