@@ -89,3 +89,9 @@ e37b82767ca4,mprp_part,final,33.7,0.0,12.8,0,0,24286,derivative at 91e2842: SIGN
 6b13100df772,mpr_top_1200,final,-0.0,0.0,4.6,0,0,33680,release 2.1 release run at cc70a21: SIGNOFF PASS; global route 0; flat setup margin 8.7 ps
 2ace3630054d,mprp_part,final,33.7,0.0,12.8,0,0,24286,release 2.1 release run at cc70a21: SIGNOFF PASS
 6841c1b9f8e2,mprp_top,final,-0.0,0.0,6.4,43,0,35505,release 2.1 release run at cc70a21: SIGNOFF PASS; global route 43 tracks on edges with free tracks; skew 90.8 ps; flat setup margin 1.2 ps
+cc5516ebe885,mpr_top_1200,final,-0.0,0.0,,2,0,34001,release 2.1.1: first layout of the mended RTL (gate from the synchronizer's first stage); sign-off crossing check failed on that stage's loads; not kept
+ec167423d8c3,mprp_top,route,,,,26,70,,release 2.1.1: first layout of the mended RTL; detailed route left 70 violations on M6 at the east partitions' edge beside the M5 strap pair; not kept
+44cc0ef3c1ec,mprp_top,final,-0.0,0.0,,12,0,,release 2.1.1: M5 strap pairs 3.0 um into their pitch; first gate; not kept
+e487e1501c9e,mpr_top_1200,final,-0.0,0.0,4.5,10,0,34001,release 2.1.1 release run at cc31c0a: SIGNOFF PASS; global route 10; flat setup margin 9.9 ps; c97207bb5d77 at b54fa11 has the same final DEF
+66b4ac2bf80e,mprp_top,final,-0.0,0.0,,27,0,,release 2.1.1 release run at cc31c0a: SIGNOFF FAIL in equiv and rtl (output FIFO bit 8 rewired by the scan reorder); gatesim and power failed with them
+d74613e8360f,mprp_top,final,-0.0,0.0,9.5,22,0,36791,release 2.1.1 at b54fa11 after the scan reorder's mend; global route 22; flat setup margin 0.7 ps; skew 81.6 ps
