@@ -72,20 +72,20 @@ mpr_top_1200,bench_keep_review_cycles_kept,4933
 mpr_top_1200,bench_keep_review_cycles_read,5394
 mpr_top_1200,bench_r_acceptance_beat_interleave_pct,100
 mpr_top_1200,bench_r_acceptance_burst_interleave_pct,100
-mpr_top_1200,cell_area_um2,5550.9
+mpr_top_1200,cell_area_um2,5562.05
 mpr_top_1200,core_area_um2,17718
 mpr_top_1200,die_area_um2,70156
-mpr_top_1200,excepted_endpoints,16168
+mpr_top_1200,excepted_endpoints,16246
 mpr_top_1200,exceptions,21
-mpr_top_1200,hold_slack_ns,0.004637
+mpr_top_1200,hold_slack_ns,0.004469
 mpr_top_1200,max_delays_ns,0.83
 mpr_top_1200,multicycles,3
 mpr_top_1200,period_ns,0.83
-mpr_top_1200,power_mw,185.933
+mpr_top_1200,power_mw,186.431
 mpr_top_1200,setup_slack_ns,0
-mpr_top_1200,synth_cells,26580
-mpr_top_1200,timed_endpoints,53171
-mpr_top_1200,wire_length_um,402833
+mpr_top_1200,synth_cells,26747
+mpr_top_1200,timed_endpoints,53177
+mpr_top_1200,wire_length_um,417287
 mpr_top_meco,bench_fill_window_end_ns,6331.77
 mpr_top_meco,bench_fill_window_start_ns,2466.42
 mpr_top_meco,bench_hit_samples_per_kcycle,3998.3
@@ -150,17 +150,17 @@ mprp_top,bench_keep_review_cycles_kept,4933
 mprp_top,bench_keep_review_cycles_read,5394
 mprp_top,bench_r_acceptance_beat_interleave_pct,100
 mprp_top,bench_r_acceptance_burst_interleave_pct,100
-mprp_top,cell_area_um2,5715.58
+mprp_top,cell_area_um2,5830.29
 mprp_top,core_area_um2,19391.4
 mprp_top,die_area_um2,74741.5
-mprp_top,excepted_endpoints,16240
+mprp_top,excepted_endpoints,16322
 mprp_top,exceptions,21
-mprp_top,hold_slack_ns,0.006361
+mprp_top,hold_slack_ns,0.0095
 mprp_top,max_delays_ns,0.83
 mprp_top,multicycles,3
 mprp_top,period_ns,0.83
-mprp_top,power_mw,194.8
+mprp_top,power_mw,195.146
 mprp_top,setup_slack_ns,0
-mprp_top,synth_cells,28188
-mprp_top,timed_endpoints,53914
-mprp_top,wire_length_um,445576
+mprp_top,synth_cells,28171
+mprp_top,timed_endpoints,53926
+mprp_top,wire_length_um,442717
