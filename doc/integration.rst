@@ -29,8 +29,9 @@ The ports and their behaviour are specified in *Oise-MPR interface*, and the des
 *Oise-MPR specification*. The engine comes in two speed grades with one outline and one set of
 ports: 1.06 GHz (releases 1.x) and 1.2 GHz (releases 2.x). Release 2.1 adds the parity-protected
 derivative, mprp_top with mprp_part inside, whose differences are in the section The parity-protected
-derivative below. The figures below are release 2.1's, from its release run (commit cc70a21), unless a
-table names another release. The top carries the scan lockup latches.
+derivative below. The figures below are release 2.1.1's, from its release run and the derivative top's
+sign-off that followed it (*Oise-MPR release notes*, section Release 2.1.1), unless a table names
+another release. The top carries the scan lockup latches.
 
 Clocks
 ------
@@ -82,38 +83,38 @@ The table gives the insertion measured by flat timing of both routed netlists wi
      - mprp_top, FF
    * - clk insertion, to the latest flop or SRAM
      - 595 ps
-     - 504.7 ps
-     - 308.4 ps
-     - 533.6 ps
-     - 320.5 ps
+     - 499.5 ps
+     - 308.2 ps
+     - 520.9 ps
+     - 325.2 ps
    * - clk skew over all flop and SRAM clock pins
      - 100 ps
-     - 64.2 ps
-     - 41.4 ps
-     - 90.8 ps
-     - 50.5 ps
+     - 84.0 ps
+     - 58.7 ps
+     - 81.6 ps
+     - 53.6 ps
    * - clk insertion inside a partition, from its clk pin
      - 350 ps
-     - 287.7 ps
-     - 154.5 ps
-     - 304.3 ps
-     - 172.3 ps
+     - 288.1 ps
+     - 154.8 ps
+     - 305.8 ps
+     - 173.1 ps
    * - mean clk arrival at the top's flops
      -
-     - 478.5 ps
-     - 293.3 ps
-     - 485.3 ps
-     - 297.0 ps
+     - 470.6 ps
+     - 288.5 ps
+     - 483.8 ps
+     - 299.1 ps
    * - pix_clk insertion, to the latest flop
      -
-     - 458.2 ps
-     - 257.2 ps
-     - 490.1 ps
-     - 275.3 ps
+     - 472.7 ps
+     - 260.9 ps
+     - 484.8 ps
+     - 265.3 ps
 
-These figures are release 2.1's, from its release run (commit cc70a21): mpr_top is top final stage
-6b13100df772 over partition final stage 83134093cec3, and mprp_top top final stage 6841c1b9f8e2 over
-partition final stage 2ace3630054d. Release 2.0's were 501.3, 66.0, 286.1, 474.2 and 457.8 ps at SS.
+These figures are release 2.1.1's: mpr_top is top final stage c97207bb5d77 over partition final stage
+56aedfaa6821, and mprp_top top final stage d74613e8360f over partition final stage 163f47639944. Release 2.1's were 504.7, 64.2, 287.7, 478.5 and 458.2 ps for
+mpr_top at SS, and 533.6, 90.8, 304.3, 485.3 and 490.1 ps for mprp_top.
 
 Port budgets
 ------------
@@ -363,10 +364,10 @@ and IR drop*.
      - shift VSS
    * - top, bumps to partition pins
      - 2.5%
-     - 1.613%
-     - 1.696%
-     - 0.530%
-     - 0.594%
+     - 1.791%
+     - 1.693%
+     - 0.532%
+     - 0.593%
    * - partition, pins to cells
      - 0.5%
      - 0.386%
@@ -375,14 +376,14 @@ and IR drop*.
      - 0.111%
    * - sum
      - 3%
-     - 1.999%
-     - 2.056%
-     - 0.634%
-     - 0.706%
+     - 2.177%
+     - 2.053%
+     - 0.636%
+     - 0.704%
 
-These figures are from ``make ir-sum`` in release 2.1's release run, for mpr_top. With each
-partition's current placed at its own pins (``make ir-located``) the sums are 2.396% on VDD and
-2.557% on VSS in the functional mode, and 0.626% and 0.686% in shift. The derivative's are in its
+These figures are from ``make ir-sum`` in release 2.1.1's release run, for mpr_top. With each
+partition's current placed at its own pins (``make ir-located``) the sums are 2.405% on VDD and
+2.555% on VSS in the functional mode, and 0.672% and 0.685% in shift. The derivative's are in its
 section below.
 
 Hand-off views
@@ -390,9 +391,9 @@ Hand-off views
 
 ``make views`` builds every view below from a clean checkout into build/views/base, copying each from
 the stage folders of one build, and ``make ENGINE=parity views`` builds the parity-protected derivative's
-into build/views/parity, with the modules mprp_part and mprp_top. In release 2.1 these are partition
-final stage 83134093cec3 and top final stage 6b13100df772 for the base engine, and 2ace3630054d and
-6841c1b9f8e2 for the derivative, the 1.2 GHz grade's views. The IR maps are the pictures in *Oise-MPR power and IR drop*.
+into build/views/parity, with the modules mprp_part and mprp_top. In release 2.1.1 these are partition
+final stage 56aedfaa6821 and top final stage c97207bb5d77 for the base engine, and 163f47639944 and
+d74613e8360f for the derivative, the 1.2 GHz grade's views. The IR maps are the pictures in *Oise-MPR power and IR drop*.
 
 .. list-table::
    :header-rows: 1
@@ -626,15 +627,15 @@ The parity-protected derivative
 The derivative is delivered as the hard block mprp_top, with four copies of mprp_part inside. It has
 every port of mpr_top, with the same names, edges, clocks and budgets, and adds five outputs in clk for
 the SoC's fault collector. Its behaviour, PARITY_CTRL and what parity does not cover are in *Oise-MPR
-interface*, section Parity-protected derivative. The figures are from release 2.1's release run
-(commit cc70a21, top final stage 6841c1b9f8e2, partition final stage 2ace3630054d).
+interface*, section Parity-protected derivative. The figures are release 2.1.1's, from the derivative
+top's sign-off at commit b54fa11 (top final stage d74613e8360f, partition final stage 163f47639944).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - mpr_top (release 2.1)
+     - mpr_top
      - mprp_top
    * - Die
      - 248.886 x 281.88 um, 70,156 um2
@@ -651,22 +652,22 @@ interface*, section Parity-protected derivative. The figures are from release 2.
      - clk, 380 ps outside at most, 0 ps at least, as the command stream; engine's share 425 ps
    * - clk to err_* in the Liberty view at SS, first load and slew of the table
      -
-     - 593.3 to 604.5 ps (s_cmd_tready: 630.7 ps)
+     - 581.5 to 655.9 ps (s_cmd_tready: 643.4 ps)
    * - Power with the partitions, func, all-hit, shift
-     - 185.93, 160.18, 61.29 mW
-     - 194.80, 168.31, 63.90 mW
+     - 186.43, 160.58, 61.41 mW
+     - 195.15, 168.49, 64.00 mW
    * - Leakage at TT, partition and the top's own cells
      - 1.06 and 0.32 mW
-     - 1.05 and 0.60 mW
+     - 1.05 and 0.61 mW
    * - IR sum func VDD, VSS (limit 3%)
-     - 1.999%, 2.056%
-     - 2.838%, 1.837%
+     - 2.177%, 2.053%
+     - 1.815%, 1.762%
    * - IR sum shift VDD, VSS
-     - 0.634%, 0.706%
-     - 0.631%, 0.582%
+     - 0.636%, 0.704%
+     - 0.602%, 0.582%
    * - IR sum with each partition's current at its own pins, func VDD, VSS
-     - 2.396%, 2.557%
-     - 2.835%, 1.837%
+     - 2.405%, 2.555%
+     - 2.054%, 1.815%
 
 .. image:: images/mprp_part_final.png
 .. image:: images/mprp_top_final.png
@@ -678,8 +679,9 @@ The clock figures are in the table of the section Clocks. The derivative's bumps
 pitch over its larger die, at the points that signoff/mprp_top.bumps.toml lists. ``make ENGINE=parity
 views`` builds its hand-off views into build/views/parity, with the same files as the base engine's,
 named mprp_part and mprp_top, and ``make ENGINE=parity scan-chains`` writes its own chain description.
-The derivative's functional VDD sum, 2.838%, leaves the least margin of any figure here: its worst cell
-at the top is a buffer of the spine (max_length9471) at 1.950% of the sign-off's own drop.
+The sign-off's own worst VDD drop at the derivative top is 1.134%, at u_part0's supply pins, where
+release 2.1's was a spine buffer at 1.950%. With the M5 strap pairs half a pitch on, the derivative's
+functional VDD sum is 1.815% (release 2.1: 2.838%).
 
 What is estimated
 -----------------

@@ -201,41 +201,43 @@ LEF (IR_PART_LEF), and refuses a top run that was made on another DEF.
 Results
 -------
 
-Release 2.1's release run (commit cc70a21) gave these sums for the base engine (partition final
-83134093cec3, top final 6b13100df772), with every rail passing in both modes:
+Release 2.1.1's release run (commit cc31c0a) gave these sums for the base engine (partition final
+56aedfaa6821, top final c97207bb5d77 at commit b54fa11, with the release run's final DEF), with every
+rail passing in both modes:
 
 .. code-block:: text
 
    ir-sum: func part P_measured 35.25 mW, P_peak 35.25 mW, factor 1.250 (mpr_part_1200)
-   ir-sum: func top P_measured 185.93 mW, P_peak 186.53 mW, factor 1.254 (mpr_top_1200)
-   ir-sum: func VDD part 0.386% of its 0.5% share, top 1.613% of its 2.5% share, sum 1.999% (limit 3.0%): PASS
-   ir-sum: func VSS part 0.360% of its 0.5% share, top 1.696% of its 2.5% share, sum 2.056% (limit 3.0%): PASS
+   ir-sum: func top P_measured 186.43 mW, P_peak 187.03 mW, factor 1.254 (mpr_top_1200)
+   ir-sum: func VDD part 0.386% of its 0.5% share, top 1.791% of its 2.5% share, sum 2.177% (limit 3.0%): PASS
+   ir-sum: func VSS part 0.360% of its 0.5% share, top 1.693% of its 2.5% share, sum 2.053% (limit 3.0%): PASS
    ir-sum: shift part P_measured 12.49 mW, P_peak 12.49 mW, factor 1.250 (mpr_part_1200_shift)
-   ir-sum: shift top P_measured 61.29 mW, P_peak 61.29 mW, factor 1.250 (mpr_top_1200_shift)
-   ir-sum: shift VDD part 0.104% of its 0.5% share, top 0.530% of its 2.5% share, sum 0.634% (limit 3.0%): PASS
-   ir-sum: shift VSS part 0.111% of its 0.5% share, top 0.594% of its 2.5% share, sum 0.706% (limit 3.0%): PASS
+   ir-sum: shift top P_measured 61.41 mW, P_peak 61.41 mW, factor 1.250 (mpr_top_1200_shift)
+   ir-sum: shift VDD part 0.104% of its 0.5% share, top 0.532% of its 2.5% share, sum 0.636% (limit 3.0%): PASS
+   ir-sum: shift VSS part 0.111% of its 0.5% share, top 0.593% of its 2.5% share, sum 0.704% (limit 3.0%): PASS
 
-and these for the parity-protected derivative (partition final 2ace3630054d, top final 6841c1b9f8e2),
-whose functional VDD sum leaves the least margin of the release:
+and the derivative top's sign-off at commit b54fa11 these for the parity-protected derivative
+(partition final 163f47639944, top final d74613e8360f):
 
 .. code-block:: text
 
    ir-sum: func part P_measured 35.51 mW, P_peak 35.51 mW, factor 1.250 (mprp_part)
-   ir-sum: func top P_measured 194.80 mW, P_peak 195.39 mW, factor 1.254 (mprp_top)
-   ir-sum: func VDD part 0.393% of its 0.5% share, top 2.445% of its 2.5% share, sum 2.838% (limit 3.0%): PASS
-   ir-sum: func VSS part 0.376% of its 0.5% share, top 1.461% of its 2.5% share, sum 1.837% (limit 3.0%): PASS
+   ir-sum: func top P_measured 195.15 mW, P_peak 195.74 mW, factor 1.254 (mprp_top)
+   ir-sum: func VDD part 0.393% of its 0.5% share, top 1.421% of its 2.5% share, sum 1.815% (limit 3.0%): PASS
+   ir-sum: func VSS part 0.376% of its 0.5% share, top 1.386% of its 2.5% share, sum 1.762% (limit 3.0%): PASS
    ir-sum: shift part P_measured 12.62 mW, P_peak 12.62 mW, factor 1.250 (mprp_part_shift)
-   ir-sum: shift top P_measured 63.90 mW, P_peak 63.90 mW, factor 1.250 (mprp_top_shift)
-   ir-sum: shift VDD part 0.102% of its 0.5% share, top 0.529% of its 2.5% share, sum 0.631% (limit 3.0%): PASS
+   ir-sum: shift top P_measured 64.00 mW, P_peak 64.00 mW, factor 1.250 (mprp_top_shift)
+   ir-sum: shift VDD part 0.102% of its 0.5% share, top 0.501% of its 2.5% share, sum 0.602% (limit 3.0%): PASS
    ir-sum: shift VSS part 0.094% of its 0.5% share, top 0.488% of its 2.5% share, sum 0.582% (limit 3.0%): PASS
 
-With each partition's current at its own pins the functional sums are 2.396% and 2.557% (base) and
-2.835% and 1.837% (derivative), and after the clock tree 1.970% and 2.039% (base) and 2.697% and
-1.850% (derivative). The base top's functional VDD share fell from 2.134% in release 2.0 to 1.613%, and the
-sign-off's own worst VDD drop at the top from 1.702% to 1.286%; its worst cell is now an SRAM clock
-buffer, where release 2.0's lay at a row end beside the SRAM stack, which the widened clock leaf rule
-keeps free of clock leaves. The
-derivative's top share is 2.445% of its 2.5%, with its worst cell a buffer in the spine's fill window.
+With each partition's current at its own pins the functional sums are 2.405% and 2.555% (base) and
+2.054% and 1.815% (derivative), and after the clock tree 2.150% and 2.022% (base) and 1.782% and 1.664%
+(derivative). The sign-off's own worst VDD drop at the base top is 1.428%, at a clock buffer beside the south
+staging SRAM, and at the derivative top 1.134%, at u_part0.
+
+Release 2.1 (partition final 83134093cec3 and top final 6b13100df772 for the base engine, 2ace3630054d
+and 6841c1b9f8e2 for the derivative) gave functional sums of 1.999% and 2.056% (base) and 2.838% and
+1.837% (derivative), and in shift 0.634% and 0.706% (base) and 0.631% and 0.582% (derivative).
 
 Release 2.0 (partition final 74540b340a60, top final e23096507b7c) gave these sums in its release run
 at 0.830 ns, with every rail passing in both modes:

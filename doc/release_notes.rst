@@ -1,6 +1,57 @@
 Oise-MPR release notes
 ======================
 
+Release 2.1.1
+-------------
+
+Release 2.1.1 mends two faults of the top's RTL and lays both tops out again on release 2.1's
+partitions. m_axi_arvalid now falls with axi_rst_n, so an interconnect on the same reset can no longer
+take a request that the engine then forgets, and a staging injection set for a frame that reads no
+brick no longer fires in a later frame. The documents close eleven gaps and false statements. The
+global routes of both tops end over the adjusted capacity on gcell edges with free tracks: the base
+top's 10 tracks (release 2.1: 0) and the derivative's 22 (43).
+
+The release run was ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit cc31c0a
+with an empty build folder, in 259 minutes. mpr_part_1200 and mprp_part ended SIGNOFF PASS with 28
+checks passed and mpr_top_1200 with 29, every check of the project's own on the base engine passed,
+and so did the proof that the base levels equal release 2.0's with the interconnect-reset mend, every
+bad input of the checks and the port trace comparisons of both tops (12 of 12 each). mprp_top failed
+its equivalence checks, its gate-level runs and its power and IR checks on a fault of the clock-leaf
+scan reorder, and the derivative's power runs and IR sums failed with them. The reorder was mended at commit
+b54fa11. At that commit the base engine's levels and the derivative's partition were built again to
+the same final DEF as in the release run, and the derivative top, laid out again, ended SIGNOFF PASS
+with 29 checks, with every project check of the derivative passing on it. The layouts are partition
+final stage 56aedfaa6821 and top final stage c97207bb5d77 for the base engine, and 163f47639944 and
+d74613e8360f for the derivative. ``.ci/run`` passed from a clean clone of commit cc31c0a with an empty
+HOME in 26.2 minutes, beside the release run. The figures of both engines beside release 2.1's are in
+the README's table of targets and results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Effect
+   * - m_axi_arvalid and the AXI reader's accept gated with an early copy of the interconnect reset,
+       low from the fall of axi_rst_n until the synchronized reset ends (both engines)
+     - no AR transfers while the engine's reset is pending, and every read that the interconnect
+       accepts is served (reset race testbenches of both tops, failing on release 2.1)
+   * - Plane setup disarms the staging injection at every frame start without INJECT_STAGING
+       (derivative)
+     - a frame that reads no brick leaves no injection for the next (inject testbench, failing on
+       release 2.1)
+   * - The base-equivalence proof against release 2.0's RTL with the interconnect-reset mend applied
+     - the base levels differ from release 2.0's by that mend alone
+   * - The derivative top's M5 strap pairs start 3.0 um into their pitch
+     - the last pair stands 2.97 um from the east partitions, not 0.15 um, and the M6 partition pins
+       beside the straps' ends are reachable (70 routing violations before)
+   * - axi_rst_n held low for at least two periods of clk, given as a requirement
+     - a shorter pulse can reset the interconnect and be missed by the engine
+   * - The clock-leaf scan reorder joins a chain's new end past any cell that the path to scan_out
+       shares with logic
+     - the derivative top's output FIFO bit 8 keeps its own flop (equivalence checks of the release
+       run failed on it)
+
 Release 2.1
 -----------
 

@@ -16,38 +16,61 @@ SRAM beside each staging SRAM), with evt_parity at the partition and the error o
 and err_staging at the top. `make ENGINE=parity` builds it, and one `make signoff` builds and signs
 both engines.
 
+Release 2.1.1 mends two faults of the top's RTL: m_axi_arvalid now falls with axi_rst_n, so that an
+interconnect on the same reset can no longer take a read that the engine then forgets, and a staging
+injection set for a frame that reads no brick no longer fires in a later frame. Both tops are laid out
+again on release 2.1's partitions (runs/interconnect-reset-mends.rst).
+
 ![Routed partition](doc/images/mpr_part_final.png) ![Routed top](doc/images/mpr_top_final.png)
 
-The pictures show release 2.0's engine as release 2.1's release run routed it: the partition (banks in
+The pictures show release 2.0's engine as release 2.1.1's release run routed it: the partition (banks in
 two rows of four, pins on the east edge) and the top (four partitions around the spine with the stacked
 staging SRAMs in its middle). The derivative's are in *Oise-MPR integration notes*, section The
 parity-protected derivative.
 
-**Status: release 2.1, signed off at 1.2 GHz in both engines, with one review target open.**
+**Status: release 2.1.1, signed off at 1.2 GHz in both engines, with the global route target open at
+both tops.**
 
-One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit cc70a21 with an empty build
-folder built all four levels to GDS and ended SIGNOFF PASS for mpr_part_1200 (28 checks passed),
-mpr_top_1200 (29), mprp_part (28) and mprp_top (29) with the locked limits at 0.830 ns, in every mode
-and corner, and every check of the project's own passed on both engines, with every bad input refused
-(`signoff: every engine, level and check passed`). It took 169 minutes on this machine. The layouts are
-partition final stage 83134093cec3 and top final stage 6b13100df772 (base engine), and 2ace3630054d
-and 6841c1b9f8e2 (derivative). Nothing stands in signoff/pending. Later commits change only
-documents, run records, pictures and the trial patches in runs/, and those come from the release run.
-Tag v2.1 marks the release, and tags v2.0, v1.2, v1.1, v1.0.1 and v1.0 mark the earlier ones.
-runs/signoff-excerpts.rst holds the verdict lines of the four sign-off runs, runs/runs.csv lists the
-runs, and the records in runs/ give the runs that decided something. The release notes are in
-doc/release_notes.rst.
+One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit cc31c0a with an empty build
+folder built all four levels to GDS in 259 minutes. It ended SIGNOFF PASS for mpr_part_1200 (28
+checks passed), mpr_top_1200 (29) and mprp_part (28) with the locked limits at 0.830 ns in every mode
+and corner, and every check of the project's own on the base engine, the proof that the base levels
+equal release 2.0's with the interconnect-reset mend, every bad input of the checks and the port trace
+comparisons of both tops (12 of 12 each) passed. mprp_top failed its two equivalence checks (equiv
+and rtl), its gate-level runs and its power and IR checks, whose run of the workload on the final
+netlist failed too, because the clock-leaf scan reorder had handed the output FIFO's bit 8 another
+flop's value (runs/interconnect-reset-mends.rst). The derivative's power runs and IR sums, which need
+those results, failed with them.
 
-The target still open is the derivative top's global route: it ends 43 tracks over the adjusted
-capacity, on gcell edges that all keep free tracks, so detailed routing and the sign-off's routing and
-DRC checks pass. Release 2.0's review asked for none at both tops; the base top has none (release 2.0:
-84). Seven trials, recorded in runs/derivative-top-congestion.rst, did not remove it: fences for the fill
-register stage made it worse, and a stack turned to the east column took it to 2 tracks but broke the
-skew limit by 0.8 ps at its final stage, so the release keeps the stack that signs off.
+The reorder was mended at commit b54fa11, and every level was built again at that commit in a working
+build folder. The base engine's partition and top and the derivative's partition came out byte for
+byte as in the release run (the same final DEF), so their sign-off runs and checks stand. The
+derivative's partition was signed off again there (SIGNOFF PASS, 28 checks), because its top's run
+reads that result. The derivative top was laid out again and ended SIGNOFF PASS with 29 checks
+(`make ENGINE=parity signoff-top SIGNOFF_ARGS=--record`), and every project check of the derivative
+passed on it: the power runs of the partition in shift and of the top all-hit and in shift, the IR
+sums routed, located and after the tree, flat timing, the partition view against flat timing, the Vt
+mix, the chain description, the scan and reset simulations of both levels, the floorplan checks, the
+crosstalk estimate and the clock leaf check. The layouts are partition final stage 56aedfaa6821 and
+top final stage c97207bb5d77 (base engine), and 163f47639944 and d74613e8360f (derivative). Nothing
+stands in signoff/pending. Later commits change only documents, run records and pictures, and those
+come from these runs. Tag v2.1.1 marks the release, and tags v2.1, v2.0, v1.2, v1.1, v1.0.1 and v1.0
+mark the earlier ones. runs/signoff-excerpts.rst holds the verdict lines of these sign-off runs,
+runs/runs.csv lists the runs, and the records in runs/ give the runs that decided something. The
+release notes are in doc/release_notes.rst.
 
-`.ci/run` with the checks of both engines took 18.9 minutes (1,133 s, four lanes side by side) from a
-clean clone of commit 353fa55 with an empty HOME and no other environment than the tool paths, against
-the limit of 45 minutes of design review P5; later commits change only documents, records and pictures.
+The target still open is the global route of both tops: the base top's ends 10 tracks over the
+adjusted capacity (release 2.1: 0) and the derivative top's 22 (release 2.1: 43), on gcell edges that
+all keep free tracks, so detailed routing and the sign-off's routing and DRC checks pass. Release 2.0's
+review asked for none. The overflow moves with small changes of the netlist: the layouts of the mended
+RTL on the way to this release ended at 2, 2 and 10 tracks for the base top and 26, 12, 27 and 22 for
+the derivative's (runs/interconnect-reset-mends.rst). The derivative's seven trials of release 2.1 are
+in runs/derivative-top-congestion.rst. No fix was tried in this release.
+
+`.ci/run` with the checks of both engines took 26.2 minutes (1,574 s, four lanes side by side) from a
+clean clone of commit cc31c0a with an empty HOME and no other environment than the tool paths, on this
+machine while the release run used it too, against the limit of 45 minutes of design review P5.
+Release 2.1's CI, run with nothing beside it, took 18.9 minutes.
 
 The grade is signed off at 0.830 ns (1.205 GHz) rather than 1.2 GHz's 0.833 ns. The top testbench
 starts pix_clk (1.666 ns) at a fixed phase, and at 0.833 ns every pixel edge would fall at the same
@@ -64,11 +87,12 @@ frozen at commit a7ea272: its trial placed both derivative levels at 0.830 ns wi
 failing (runs/derivative-trial.rst), so no pipeline stage was added, and the hit latency and the fill
 path stay 8 and 5 cycles. A later RTL change needs a reason from a report, a review or a failing test.
 
-**Release 2.0's RTL touched.** The derivative needed the parameter PARITY in release 2.0's frozen RTL.
-`make base-equivalence`, which runs once a release in `make signoff`, synthesizes both base levels
-from this RTL and from release 2.0's (commit 4d3fdc1) and proves each pair equal with the equivalence
-checker; it passed in the release run, with its case of a planted difference refused, and the base
-netlists also came out byte for byte equal to release 2.0's.
+**Release 2.0's RTL touched.** The derivative needed the parameter PARITY in release 2.0's frozen RTL,
+and release 2.1.1 adds the ARVALID gate to the base engine as well. `make base-equivalence`, which runs
+once a release in `make signoff`, synthesizes both base levels from this RTL and from release 2.0's
+(commit 4d3fdc1) with that mend applied (tests/base_equivalence/interconnect_reset.patch), and proves
+each pair equal with the equivalence checker. It passed in the release run, with its case of a
+planted difference refused.
 
 **Locks.** The testbench and the limits are locked, and the sign-off compares every locked file. The
 1.2 GHz grade signs off against signoff/mpr_part_1200.limits.toml and signoff/mpr_top_1200.limits.toml,
@@ -81,38 +105,39 @@ configuration stay at that commit, which still builds it.
 
 ## Targets and results
 
-The figures come from release 2.1's release run (commit cc70a21). Release 2.0's figures, in
-parentheses, come from its own release run at 4d3fdc1. The derivative's limits are the same figures at
-the 1.2 GHz grade, with its own die goals (13,000 and 75,500 um2) and cell ceilings.
+The figures come from release 2.1.1's release run and the derivative top's sign-off at commit b54fa11
+(status above). Release 2.1's figures, in parentheses, come from its own release run at cc70a21. The
+derivative's limits are the same figures at the 1.2 GHz grade, with its own die goals (13,000 and
+75,500 um2) and cell ceilings.
 
-| Target | Limit | Base engine, release 2.1 (release 2.0) | Derivative | Run |
+| Target | Limit | Base engine, release 2.1.1 (release 2.1) | Derivative, release 2.1.1 (release 2.1) | Run |
 |---|---|---|---|---|
-| Throughput on hits, partition | 1000 samples per kcycle | 1000, 1.20 Gsamples/s (1000) | 1000 | partition sign-off, workload run |
-| Throughput on hits, engine | 3990 samples per kcycle | 3998.5, 4.82 Gsamples/s (3998.5) | 3998.5 | top sign-off, workload run |
-| Core clock, partition | 0.830 ns at SS, hold at FF | setup +31.1 ps (+35.0), hold +10.6 ps at FF (+12.7), every mode and corner | setup +33.7 ps, hold +12.8 ps at FF | partition sign-off |
-| Core clock, top | 0.830 ns at SS, hold at FF | met in every mode and corner with the partition's hand-off views; hold +11.2 ps at FF in func and +4.6 ps in shift (+13.1, +5.0); the setup figure reads 0 ps because the idle scan ports borrow through the open lockups | met likewise; hold +13.7 ps at FF in func and +6.4 ps in shift | top sign-off |
-| Setup margin at SS, apart from the lockups | 0.830 ns | with the partition views: 4.7 ps at the top's flop and SRAM inputs (39.5), 93.2 ps at the partition pins (97.8); flat: 8.7 ps (28.7), 94.4 ps (98.7); flat, up to 833.7 ps borrowed at a lockup, checked on with 168.1 ps left (804.7, 196.4) | views: 2.5 ps at u_axi_reader's R data inputs, 79.6 ps at the partition pins; flat: 1.2 ps, 82.8 ps; flat, 827.5 ps borrowed, 159.6 ps left | `make flat-timing` |
-| Core clock, flat hierarchy | 0.830 ns at SS, hold at FF | func, shift and capture pass; hold +29.2 ps at SS, +7.8 ps at FF (+35.2, +7.2) | pass; hold +32.5 ps at SS, +12.9 ps at FF | `make flat-timing` |
-| Insertion | 595 ps from clk, 350 ps in a partition | 504.7 ps, 287.7 ps at SS (501.3, 286.1) | 533.6 ps, 304.3 ps | `make flat-timing` |
-| Skew | 100 ps across the hierarchy, 80 ps in a partition | 64.2 ps, 36.0 ps at SS, SRAM clock pins included (66.0, 32.6) | 90.8 ps, 39.3 ps | `make flat-timing` |
-| Partition view against flat timing | never more than 1 ps optimistic | every partition pin in every mode at SS, TT and FF, from -0.6 ps to -9.3 ps (-0.3 to -9.3) | -0.4 to -9.5 ps | `make abstract-timing` |
-| Port trace in both simulators | same trace and beat count | 12 of 12 top sign-off runs alike; misses+raster 668 beats in both (same) | 12 of 12; 668 beats | `make sim-compare-all` |
+| Throughput on hits, partition | 1000 samples per kcycle | 1000, 1.20 Gsamples/s (1000) | 1000 (1000) | partition sign-off, workload run |
+| Throughput on hits, engine | 3990 samples per kcycle | 3998.5, 4.82 Gsamples/s (3998.5) | 3998.5 (3998.5) | top sign-off, workload run |
+| Core clock, partition | 0.830 ns at SS, hold at FF | setup +31.1 ps, hold +10.6 ps at FF, every mode and corner (release 2.1's layout) | setup +33.7 ps, hold +12.8 ps at FF (release 2.1's layout) | partition sign-off |
+| Core clock, top | 0.830 ns at SS, hold at FF | met in every mode and corner with the partition's hand-off views; hold +14.1 ps at FF in func and +4.5 ps in shift (+11.2, +4.6); the setup figure reads 0 ps because the idle scan ports borrow through the open lockups | met likewise; hold +12.3 ps at FF in func and +9.5 ps in shift (+13.7, +6.4) | top sign-off |
+| Setup margin at SS, apart from the lockups | 0.830 ns | with the partition views: 11.8 ps at the top's flop and SRAM inputs (4.7), 68.8 ps at the partition pins (93.2); flat: 9.9 ps (8.7), 69.8 ps (94.4); flat, up to 827.4 ps borrowed at a lockup, checked on with 184.4 ps left (833.7, 168.1) | views: 7.5 ps at u_axi_reader's R data inputs (2.5), 52.5 ps at the partition pins (79.6); flat: 0.7 ps (1.2), 54.6 ps (82.8); flat, 876.1 ps borrowed, 112.7 ps left (827.5, 159.6) | `make flat-timing` |
+| Core clock, flat hierarchy | 0.830 ns at SS, hold at FF | func, shift and capture pass; hold +29.3 ps at SS, +11.2 ps at FF (+29.2, +7.8) | pass; hold +32.8 ps at SS, +8.1 ps at FF (+32.5, +12.9) | `make flat-timing` |
+| Insertion | 595 ps from clk, 350 ps in a partition | 499.5 ps, 288.1 ps at SS (504.7, 287.7) | 520.9 ps, 305.8 ps (533.6, 304.3) | `make flat-timing` |
+| Skew | 100 ps across the hierarchy, 80 ps in a partition | 84.0 ps, 36.0 ps at SS, SRAM clock pins included (64.2, 36.0) | 81.6 ps, 39.3 ps (90.8, 39.3) | `make flat-timing` |
+| Partition view against flat timing | never more than 1 ps optimistic | every partition pin in every mode at SS, TT and FF, from -0.5 ps to -9.5 ps (-0.6 to -9.3) | -0.5 to -9.3 ps (-0.4 to -9.5) | `make abstract-timing` |
+| Port trace in both simulators | same trace and beat count | 12 of 12 top sign-off runs alike; misses+raster 668 beats in both (same) | 12 of 12; 668 beats (same) | `make sim-compare-all` |
 | Hit latency | 9 cycles | 8 cycles, held by an RTL assertion in every run | 8 cycles | testbenches |
-| Partition size | 1.5:1, 54%, die at most 12,300 um2 (derivative 13,000) | release 1.x's 88.45 x 132.84 um core, 55.2% placed, die 12,232.6 um2 (same) | 91.044 x 136.62 um core, 54.7% placed, die 12,934.9 um2 | `make check-floorplan-part`, partition sign-off |
-| Top region | 52%, channels at most 12 um, die at most 70,500 um2 (derivative 75,500) | release 1.x's die, 53.7% of the region placed, channels 9.58 um, die 70,156 um2 (53.8%) | 69.66 um spine, 53.6%, channels 9.58 um, die 74,741.5 um2 | `make check-floorplan-top`, top sign-off |
-| SLVT share | at most 32% of cells | partition 9.2% (9.2), top 7.9% (7.2), engine 8.8% (8.7) | partition 6.8%, top 12.5%, engine 8.3% | `make vt-mix` |
-| Cells | engine about 110,000 placed | 126,316 routed (125,724): top 33,680 with 5,882 buffers (33,304 and 5,415), each partition 23,159 with 3,436 buffers (23,105 and 3,388); spare cells apart: 432 and 300 | 132,649 routed: top 35,505 with 5,340 buffers, each partition 24,286 with 3,781 buffers | final stage cell reports |
-| Global route overflow | none | partition 0 (0); top 0 (84) | partition 0; top 43 tracks on gcell edges with free tracks: open | route stage |
-| Crosstalk estimate | no net over 27% of the supply | none over; worst 27.0% at the top, 26.8% in the partition (27.0, 27.0) | none over; worst 26.9% at both levels | `make coupling-top coupling-part` |
-| Floorplanned drop at the new peak | top's 2.5% share | 1.08% VDD, 1.11% VSS at the partitions' terminals (same) | 1.02% VDD, 0.97% VSS, with 2.0 um M8 and M9 straps | floorplan stage of the top |
-| Clock leaves on protected rails | none | 0 of 533 partition leaves and 0 of 596 top leaves, row ends beside every SRAM included | 0 of 567 and 0 of 638 | `make check-clock-leaves` |
-| Static IR drop, routed | 3% at 1.25 times peak, summed over levels | func 2.00% VDD, 2.06% VSS (2.51, 2.65); shift 0.63% VDD, 0.71% VSS (0.65, 0.73); with each partition's current at its own pins, func 2.40% VDD, 2.56% VSS (2.50, 2.66) | func 2.84% VDD, 1.84% VSS; shift 0.63%, 0.58%; located 2.84%, 1.84% | `make ir-sum ir-located` |
-| Static IR drop, after the clock tree | 3% at 1.25 times peak, summed over levels | func 1.97% VDD, 2.04% VSS (2.47, 2.63); shift 0.63%, 0.70%; located func 2.36%, 2.54% | func 2.70% VDD, 1.85% VSS; shift 0.60%, 0.60%; located 2.69%, 1.85% | `make ir-sum-tree ir-located-tree` |
-| Worst functional VDD cell at the top, sign-off drop | reported | sram_clock_buffer_1 at 1.29% (1.70%, at a row end beside the SRAM stack) | a spine buffer, max_length9471, at 1.95% | top sign-off, `make ir-located` |
-| Power | reported | partition 35.25 mW func (35.24), 12.49 mW shift (12.49); top with its partitions 185.93 mW func (185.97), 160.18 mW all-hit (160.16), 61.29 mW shift (61.38) | partition 35.51 mW func, 12.62 mW shift; top 194.80 mW func, 168.31 mW all-hit, 63.90 mW shift | sign-off power runs |
-| Leakage | reported | partition 1.06 mW (1.06), top's own cells 0.32 mW (0.32), at TT | partition 1.05 mW, top's own cells 0.60 mW | sign-off power runs |
-| Scan | every chain shifts, no runt clock pulse | 8 partition chains of 708 to 709 flops, 8 top chains of 94 to 1,075, a lockup latch on every partition scan input, chains ordered by clock leaf (762 of 5,663 partition links and 931 of 7,595 top links change leaf), scan enable settled 741 ps after it changes at SS against 2.0 ns (774) | 8 chains of 722 to 723 and 94 to 1,088; 728 of 5,770 and 908 of 7,668 links change leaf; scan enable settled at 749 ps | `make scan-sim-part scan-sim-top`, `make scan-chains` |
-| Reset | no control output unknown after reset | none unknown at either level (same) | none unknown | `make reset-sim-part reset-sim-top` |
+| Partition size | 1.5:1, 54%, die at most 12,300 um2 (derivative 13,000) | release 1.x's 88.45 x 132.84 um core, 55.2% placed, die 12,232.6 um2 (same) | 91.044 x 136.62 um core, 54.7% placed, die 12,934.9 um2 (same) | `make check-floorplan-part`, partition sign-off |
+| Top region | 52%, channels at most 12 um, die at most 70,500 um2 (derivative 75,500) | release 1.x's die, 53.8% of the region placed, channels 9.58 um, die 70,156 um2 (53.7%) | 69.66 um spine, 53.5%, channels 9.58 um, die 74,741.5 um2 (53.6%) | `make check-floorplan-top`, top sign-off |
+| SLVT share | at most 32% of cells | partition 9.2% (9.2), top 7.3% (7.9), engine 8.7% (8.8) | partition 6.8% (6.8), top 12.3% (12.5), engine 8.3% (8.3) | `make vt-mix` |
+| Cells | engine about 110,000 placed | 126,637 routed (126,316): top 34,001 with 6,037 buffers (33,680 and 5,882), each partition 23,159 with 3,436 buffers (same); spare cells apart: 432 and 300 | 133,935 routed (132,649): top 36,791 with 6,668 buffers (35,505 and 5,340), each partition 24,286 with 3,781 buffers (same) | final stage cell reports |
+| Global route overflow | none | partition 0 (0); top 10 tracks on gcell edges with free tracks (0): open | partition 0; top 22 tracks on gcell edges with free tracks (43): open | route stage |
+| Crosstalk estimate | no net over 27% of the supply | none over; worst 27.0% at the top, 26.8% in the partition (27.0, 26.8) | none over; worst 27.0% at the top, 26.9% in the partition (26.9, 26.9) | `make coupling-top coupling-part` |
+| Floorplanned drop at the new peak | top's 2.5% share | 1.08% VDD, 1.11% VSS at the partitions' terminals (same) | 1.01% VDD, 0.97% VSS, with 2.0 um M8 and M9 straps and the M5 pairs 3.0 um into their pitch (1.02, 0.97) | floorplan stage of the top |
+| Clock leaves on protected rails | none | 0 of 533 partition leaves and 0 of 630 top leaves, row ends beside every SRAM included (0 of 533 and 0 of 596) | 0 of 567 and 0 of 636 (0 of 567 and 0 of 638) | `make check-clock-leaves` |
+| Static IR drop, routed | 3% at 1.25 times peak, summed over levels | func 2.18% VDD, 2.05% VSS (2.00, 2.06); shift 0.64% VDD, 0.70% VSS (0.63, 0.71); with each partition's current at its own pins, func 2.41% VDD, 2.56% VSS (2.40, 2.56) | func 1.81% VDD, 1.76% VSS (2.84, 1.84); shift 0.60%, 0.58% (0.63, 0.58); located 2.05%, 1.81% (2.84, 1.84) | `make ir-sum ir-located` |
+| Static IR drop, after the clock tree | 3% at 1.25 times peak, summed over levels | func 2.15% VDD, 2.02% VSS (1.97, 2.04); shift 0.63%, 0.70% (0.63, 0.70); located func 2.38%, 2.52% (2.36, 2.54) | func 1.78% VDD, 1.66% VSS (2.70, 1.85); shift 0.60%, 0.58% (0.60, 0.60); located func 2.02%, 1.71% (2.69, 1.85) | `make ir-sum-tree ir-located-tree` |
+| Worst functional VDD cell at the top, sign-off drop | reported | clkbuf_4_6__f__08269_, a clock buffer beside the south staging SRAM, at 1.43% (sram_clock_buffer_1 at 1.29%) | u_part0's supply pins at 1.13% (max_length9471, a spine buffer, at 1.95%) | top sign-off, `make ir-located` |
+| Power | reported | partition 35.25 mW func, 12.49 mW shift (same); top with its partitions 186.43 mW func (185.93), 160.58 mW all-hit (160.18), 61.41 mW shift (61.29) | partition 35.51 mW func, 12.62 mW shift (same); top 195.15 mW func (194.80), 168.49 mW all-hit (168.31), 64.00 mW shift (63.90) | sign-off power runs |
+| Leakage | reported | partition 1.06 mW (1.06), top's own cells 0.32 mW (0.32), at TT | partition 1.05 mW (1.05), top's own cells 0.61 mW (0.60) | sign-off power runs |
+| Scan | every chain shifts, no runt clock pulse | 8 partition chains of 708 to 709 flops, 8 top chains of 94 to 1,074, a lockup latch on every partition scan input, chains ordered by clock leaf (762 of 5,663 partition links and 931 of 7,596 top links change leaf), scan enable settled 719 ps after it changes at SS against 2.0 ns (741) | 8 chains of 722 to 723 and 94 to 1,088; 728 of 5,770 and 890 of 7,670 links change leaf (728 of 5,770 and 908 of 7,668); scan enable settled at 730 ps (749) | `make scan-sim-part scan-sim-top`, `make scan-chains` |
+| Reset | no control output unknown after reset | none unknown at either level (same) | none unknown (same) | `make reset-sim-part reset-sim-top` |
 
 Figures that rest on the fakeram SRAM models, whose Liberty is typical only, are estimates. The top's
 setup figure at SS is never above 0 ps, because the idle scan ports borrow through the open lockups;
@@ -120,56 +145,59 @@ setup figure at SS is never above 0 ps, because the idle scan ports borrow throu
 
 ## What is closed and what is open
 
-Closed in release 2.1:
+Closed in release 2.1.1:
 
-- The derivative's specification, interface, RTL under PARITY, reference model, testbench binding and
-  error testbenches (*Oise-MPR verification plan*, section Release 2.1: the parity-protected
-  derivative), with every locked run passing on mprp_part and mprp_top with PARITY_CTRL at 0 and a
-  check in each run that the simulated banks are the 256x34 ones, seen failing on the base engine
-  (design review P7). The pipeline protocol model with the invalidation path and its six refused cases
-  (P1).
-- Both engines signed off in one clean `make signoff`: SIGNOFF PASS at all four levels with the locked
-  limits, and every project check on both engines: flat timing, the partition view against flat
-  timing, the Vt mix, the IR and located sums after the tree and routed, the clock leaf check, the
-  crosstalk estimate, the scan and reset simulations of the routed netlists, the floorplan checks, the
-  chain descriptions and the port trace comparison, with their bad inputs refused. The checker paths of
-  the derivative (P6) close in that run.
-- The base engine proved equal to release 2.0's by `make base-equivalence` in the release run, with its
-  case of a planted difference.
-- Release 2.0's review findings: R1, a test for each partition survivor or the argument that it changes
-  no port (wake-up train testbench); R2 for the base top (global route 84 tracks to 0); R3, the ECO's
-  port margins derived on each layout from its trees; R4, the clock leaf rule widened to the row ends
-  beside every SRAM at all four levels, and the base top's worst functional VDD cell is now an SRAM
-  clock buffer, not a clock leaf; R5, the trace comparison in `make signoff` and CI in lanes.
-- The derivative's floorplan derived from its own netlists (54% and 52%), its floorplanned IR with the
-  wider M8 and M9 straps, the trial by path class and the RTL freeze.
-- Everything closed in release 2.0, again on release 2.1's layouts of the base engine.
+- m_axi_arvalid falls with axi_rst_n and stays low until the synchronized reset ends, and the AXI
+  reader's accept takes the same gate, so an interconnect on the same reset takes no request that the
+  engine forgets. The reset race testbenches of both tops fail on release 2.1's RTL and pass now.
+- A frame start without INJECT_STAGING disarms a staging injection that no read took. The inject
+  testbench of the derivative fails on release 2.1's RTL and passes now.
+- The interface, the specification, the integration notes and the sign-off configurations' comments
+  say what the RTL does on the points that the release notes list, among them the minimum pulse of
+  axi_rst_n (two periods of clk).
+- The base engine proved equal to release 2.0's with the interconnect-reset mend applied, by
+  `make base-equivalence` in the release run, with its case of a planted difference.
+- A fault of the clock-leaf scan reorder, which handed the derivative top's output FIFO bit 8 another
+  flop's value through an inverter that synthesis had shared with the path to scan_out, found by the
+  sign-off's equivalence check in the release run and mended (runs/interconnect-reset-mends.rst).
+- The derivative top's detailed route, which ended with 70 violations beside the east partitions on
+  the first layout of the mended RTL, clean with its M5 straps half a pitch on.
+
+Closed in release 2.1, and still closed: the derivative's specification, RTL, reference model,
+testbench binding and error testbenches (design review P1 and P7), both engines signed off with every
+project check, release 2.0's review findings R1, R3, R4 and R5, the derivative's floorplan, and
+everything closed in release 2.0. Release 2.0's review finding R2 (no global route overflow at the
+tops) was closed for the base top in release 2.1 and is open again, below.
 
 Open or listed, not sign-off misses:
 
-- The derivative top's global route ends 43 tracks over the adjusted capacity (R2 asks for none), on
-  42 gcell edges with free tracks beside and behind the south staging SRAM. The cause and seven trials are
-  in runs/derivative-top-congestion.rst. The best trial, both staging SRAMs facing the east column
-  (runs/derivative-top-east.patch), reached 2 tracks but its skew across the hierarchy was 100.8 ps
-  against 100 ps, and it was not taken into the release. In that trial the floorplan check's parity case
-  also failed on its own wording (it printed a 2 um gap as 1.9999999999999716 um), a weakness of the
-  check's message that the release layout does not meet.
-- Thin margins: the derivative's skew across the hierarchy is 90.8 ps of its 100 ps, its setup margin
-  at SS at u_axi_reader's R data inputs 1.2 ps flat and 2.5 ps with the views, and its functional VDD
-  IR sum 2.84% of 3%. The base top's setup margin at the flop inputs is 8.7 ps flat and 4.7 ps with the
-  views, against 28.7 ps and 39.5 ps in release 2.0, and its hold slack at FF in shift is +4.6 ps beyond
-  the 8 ps hold uncertainty (release 2.0: +5.0 ps).
+- The global route of both tops ends over the adjusted capacity, the base top's by 10 tracks and the
+  derivative's by 22, on gcell edges that keep free tracks (status above). Release 2.1's trials on the
+  derivative top are in runs/derivative-top-congestion.rst. In one of them the floorplan check's parity
+  case failed on its own wording (it printed a 2 um gap as 1.9999999999999716 um), a weakness of the
+  check's message that the release layouts do not meet.
+- Thin margins: the derivative's setup margin at SS at u_axi_reader's R data inputs is 0.7 ps flat and
+  7.5 ps with the views (release 2.1: 1.2 and 2.5), its skew across the hierarchy 81.6 ps of its 100 ps
+  (90.8). Its functional VDD IR sum, 2.84% of 3% in release 2.1, is 1.81%. The base top's setup margin at the flop
+  inputs is 9.9 ps flat and 11.8 ps with the views (8.7 and 4.7), and its hold slack at FF in shift is
+  +4.5 ps beyond the 8 ps hold uncertainty (+4.6).
+- The release run did not sign off the derivative top; its sign-off and checks at commit b54fa11
+  ran in a working build folder that already held the other three levels (status above). No clean
+  `make signoff` of commit b54fa11 was run.
+- A pulse of axi_rst_n shorter than two periods of clk, which the engine's synchronizer can miss while
+  the interconnect takes it, is not tested, and the documents ask for two periods. INJECT_BANK was
+  read in the RTL for the fault of INJECT_STAGING and not tested for it.
 - The port budgets count from the mean clock arrival over every register of the engine. The top's own
   timing sees only its own registers, so its ECO takes the AXI and command ports early and late by
   margins that it derives on each layout from its trees, against flat timing's reference and the
   sign-off's (runs/port-margins.rst).
 - The partition's hand-off views are derated one point more than cells at the top, because their
   output arcs read up to 2.7 ps optimistic at 0.830 ns. `make abstract-timing` then passes with
-  0.4 to 0.6 ps of its 1 ps left.
+  0.5 ps of its 1 ps left.
 - The post-tree IR sums are the project's own static solve, calibrated on the routed layouts against
   the sign-off's figures, because the sign-off command cannot analyse a layout without routed nets
   ("extraction found no routed net"). At the top, the calibration is a rough one (runs/ir-tree.rst).
-- The engine holds 126,316 routed cells (the derivative 132,649), 15% and 21% over the 110,000 of the
+- The engine holds 126,637 routed cells (the derivative 133,935), 15% and 22% over the 110,000 of the
   plan, which counts placed cells.
 - The crosstalk estimate's limits (no timing windows, no glitch propagation, the margins of flop,
   SRAM and partition inputs not simulated) are listed in *Crosstalk estimate*, section Limits.
@@ -181,7 +209,8 @@ Open or listed, not sign-off misses:
   clock gate's clock inverted), and the verification plan shows that neither changes a port under any
   legal input. A third, which let the stepper emit into a bank cycle held by a woken read, is caught
   by the wake-up train testbench (tests/benches/mpr_part_wake_tb.sv). The derivative's levels caught
-  28 of 30 (partition) and 26 of 30 (top), with the same survivors.
+  28 of 30 (partition) and 26 of 30 (top) with the same survivors, and its top 18 of 20 in control
+  logic: mutant 96 and mutant 105, which the verification plan shows changes no port.
 - The Verilator build of the top testbench for the port trace comparison takes over an hour, so the
   comparison runs in `make signoff`, beside the layouts, and not in `make ci`. The partition testbench
   is not run through that comparison.
@@ -190,7 +219,8 @@ Open or listed, not sign-off misses:
   an error whose slot was already taken by another brick (*Oise-MPR specification*, section Bank
   check). The pipeline protocol model checks that rule (*Protocol models*).
 - The derivative's locked netlist testbenches do not watch evt_parity or err_* after reset.
-- The IR maps in doc/images are the base engine's; the derivative's were not drawn.
+- The IR maps in doc/images are the base engine's from release 2.1's release run, not drawn again;
+  the derivative's were not drawn.
 
 ## Tools
 
