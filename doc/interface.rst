@@ -276,8 +276,10 @@ The sticky command error marks the next frame to close in the output merge after
 frame's last beat carries tuser[1], and the error clears. A CLEAR_ERROR accepted before then clears
 it without a mark. A frame closes in the output merge when its last beat enters the output FIFO. An
 error set while at most 9 beats of the frame remain to be sent on m_out_* marks that frame or the
-next, and one set earlier marks that frame. A frame that a pixel reset discards takes no mark, and
-the error marks the next frame that is sent whole.
+next, and one set earlier marks that frame. A frame that a pixel reset discards before its last beat
+enters the output FIFO takes no mark, and the error marks the next frame to close. If the reset
+discards a frame after its last beat has entered the FIFO, that frame has taken the mark, which is
+lost with that beat.
 
 s_cmd_tready is high, taking one beat a cycle, except in two cases:
 
