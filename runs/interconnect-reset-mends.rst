@@ -82,11 +82,11 @@ clean. The overflow moves with small changes of the netlist, as the runs of this
      - 2
      - 12
      - clean
-   * - gate's own flop (release run)
+   * - gate's own flop (first full run, cc31c0a)
      - 10
      - 27
      - clean
-   * - scan reorder mended (release 2.1.1)
+   * - scan reorder mended (release run, 8533f3c)
      - 10
      - 22
      - clean
@@ -98,9 +98,9 @@ to 154 um, y 102 um, in the strip between that SRAM and the east partitions. No 
 Flat timing of the release layouts passes in every mode and corner. The figures are in the README's
 table of targets and results.
 
-**Equivalence of the derivative top in the release run.** The first release run (commit cc31c0a)
-ended SIGNOFF PASS at three levels, but mprp_top failed its equivalence checks and the workload on
-its final netlist:
+**Equivalence of the derivative top in a first full run.** A first ``make signoff`` from a clean
+checkout (commit cc31c0a) ended SIGNOFF PASS at three levels, but mprp_top failed its equivalence
+checks and the workload on its final netlist:
 
 .. code-block:: text
 
@@ -117,6 +117,18 @@ read_data[8], and the reorder joined the new end of the chain at the input of th
 last flop on that path, which was this inverter. The reorder now joins the new end at the input of the
 last cell, counted from the port, whose output feeds the scan-out path alone. No other level had a
 shared cell there, so their chains reorder as before.
+
+**Release run.** ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 8533f3c with
+an empty build folder took 298 minutes and ended with "signoff: every engine, level and check passed":
+SIGNOFF PASS for mpr_part_1200 (28 checks), mpr_top_1200 (29), mprp_part (28) and mprp_top (29), every
+project check of both engines, the base-equivalence proof and its case, every bad-input case of the
+checks and the port trace comparisons of both tops (12 of 12 each). The four final stages came out
+with the keys of the layouts at b54fa11 (56aedfaa6821, c97207bb5d77, 163f47639944, d74613e8360f), and
+the renewed runs/signoff.csv equals the committed one. The base engine's project checks printed the
+same lines as in the first full run, and the derivative's wrote the same reports as at b54fa11, apart
+from build paths, thread counts and run times, so the figures in the README's table stand. The verdict
+lines are in runs/signoff-excerpts.rst. ``.ci/run`` from a clean clone of commit 8533f3c with an empty
+HOME passed in 26.2 minutes beside it.
 
 **Partition reset of one cycle.** The interface now says that one cycle of rst_n low resets a
 partition. A copy of the partition's four-state reset testbench with rst_n low for one edge, run on

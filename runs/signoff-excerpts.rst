@@ -1,15 +1,12 @@
 Sign-off report excerpts
 ========================
 
-The verdict lines of the whole sign-off runs of release 2.1.1, copied from the logs as the sign-off
-command printed them. The first four come from the release run, ``make signoff SIGNOFF_ARGS=--record``
-from a clean checkout of commit cc31c0a with an empty build folder. The last comes from
-``make ENGINE=parity signoff-top SIGNOFF_ARGS=--record`` at commit b54fa11, which mended the scan
-reorder fault behind the release run's failure of the derivative top. The layouts are partition final
-56aedfaa6821 and top final c97207bb5d77 (base engine, the same final DEF as the release run's
-83134093cec3 and e487e1501c9e), partition final 163f47639944 (the same as 2ace3630054d) and top final
-d74613e8360f (derivative; 66b4ac2bf80e in the release run). The record check is not applicable in a
-run that renews the record, and the renewed figures are in runs/signoff.csv. Earlier releases'
+The verdict lines of the sign-off runs of release 2.1.1's release run, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of commit 8533f3c with an empty build folder, copied
+from its log as the sign-off command printed them. The layouts are partition final 56aedfaa6821 and
+top final c97207bb5d77 (base engine), and partition final 163f47639944 and top final d74613e8360f
+(derivative). The record check is not applicable in a run that renews the record, and the renewed
+figures, equal to those committed before the run, are in runs/signoff.csv. Earlier releases'
 excerpts stay at their commits.
 
 Partition, base engine (mpr_part_1200)
@@ -17,36 +14,36 @@ Partition, base engine (mpr_part_1200)
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 18 s
-   PASS  grid         7 of 7 items passed, 24 s
-   PASS  size         2 of 2 items passed, 42 s
-   PASS  structure    7 of 7 items passed, 46 s
-   PASS  design       14 of 14 items passed, 56 s
-   PASS  lvs          7 of 7 items passed, 152 s
-   PASS  macros       7 of 7 items passed, 154 s
-   PASS  equiv        6 of 6 items passed, 156 s
-   PASS  crossings    4 of 4 items passed, 278 s
-   PASS  parasitics   3 of 3 items passed, 286 s
-   PASS  electrical   19 of 19 items passed, 286 s
-   PASS  slack        54 of 54 items passed, 295 s
-   PASS  corners      14 of 14 items passed, 295 s
-   PASS  bench        15 of 15 items passed, 649 s
-   PASS  routing      6 of 6 items passed, 686 s
-   PASS  coverage     3 of 3 items passed, 824 s
-   PASS  gatesim      24 of 24 items passed, 830 s
-   PASS  power        3 of 3 items passed, 869 s
-   PASS  drc          3 of 3 items passed, 880 s
-   PASS  mutants      2 of 2 items passed, 918 s
-   PASS  ir           2 of 2 items passed, 921 s
-   PASS  constrained  26 of 26 items passed, 940 s
-   PASS  exceptions   3 of 3 items passed, 940 s
-   PASS  clocks       15 of 15 items passed, 940 s
-   PASS  sdc          29 of 29 items passed, 941 s
-   PASS  rtl          7 of 7 items passed, 987 s
+   PASS  placement    4 of 4 items passed, 26 s
+   PASS  grid         7 of 7 items passed, 33 s
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    7 of 7 items passed, 52 s
+   PASS  design       14 of 14 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 151 s
+   PASS  lvs          7 of 7 items passed, 160 s
+   PASS  crossings    4 of 4 items passed, 311 s
+   PASS  electrical   19 of 19 items passed, 426 s
+   PASS  parasitics   3 of 3 items passed, 428 s
+   PASS  slack        54 of 54 items passed, 430 s
+   PASS  corners      14 of 14 items passed, 431 s
+   PASS  macros       7 of 7 items passed, 451 s
+   PASS  routing      6 of 6 items passed, 881 s
+   PASS  bench        15 of 15 items passed, 978 s
+   PASS  coverage     3 of 3 items passed, 1007 s
+   PASS  exceptions   3 of 3 items passed, 1016 s
+   PASS  constrained  26 of 26 items passed, 1017 s
+   PASS  clocks       15 of 15 items passed, 1017 s
+   PASS  sdc          29 of 29 items passed, 1018 s
+   PASS  power        3 of 3 items passed, 1046 s
+   PASS  gatesim      24 of 24 items passed, 1097 s
+   PASS  drc          3 of 3 items passed, 1128 s
+   PASS  ir           2 of 2 items passed, 1138 s
+   PASS  mutants      2 of 2 items passed, 1169 s
+   PASS  rtl          7 of 7 items passed, 1308 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -58,36 +55,36 @@ Top, base engine (mpr_top_1200)
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         3 of 3 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 24 s
-   PASS  size         2 of 2 items passed, 42 s
-   PASS  structure    7 of 7 items passed, 46 s
-   PASS  grid         7 of 7 items passed, 53 s
-   PASS  design       14 of 14 items passed, 92 s
-   PASS  lvs          7 of 7 items passed, 628 s
-   PASS  crossings    11 of 11 items passed, 658 s
-   PASS  macros       11 of 11 items passed, 692 s
-   PASS  parasitics   3 of 3 items passed, 752 s
-   PASS  electrical   19 of 19 items passed, 752 s
-   PASS  slack        54 of 54 items passed, 755 s
-   PASS  corners      14 of 14 items passed, 755 s
-   PASS  equiv        6 of 6 items passed, 931 s
-   PASS  rtl          6 of 6 items passed, 1050 s
-   PASS  routing      6 of 6 items passed, 1264 s
-   PASS  power        4 of 4 items passed, 1418 s
-   PASS  bench        21 of 21 items passed, 1423 s
-   PASS  coverage     3 of 3 items passed, 1429 s
-   PASS  ir           2 of 2 items passed, 1668 s
-   PASS  gatesim      24 of 24 items passed, 1847 s
-   PASS  constrained  26 of 26 items passed, 3359 s
-   PASS  clocks       21 of 21 items passed, 3359 s
-   PASS  exceptions   3 of 3 items passed, 3359 s
-   PASS  sdc          35 of 35 items passed, 3360 s
-   PASS  drc          3 of 3 items passed, 3405 s
-   PASS  mutants      2 of 2 items passed, 3507 s
+   PASS  placement    4 of 4 items passed, 36 s
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  structure    7 of 7 items passed, 61 s
+   PASS  grid         7 of 7 items passed, 71 s
+   PASS  design       14 of 14 items passed, 105 s
+   PASS  equiv        6 of 6 items passed, 144 s
+   PASS  crossings    11 of 11 items passed, 420 s
+   PASS  macros       11 of 11 items passed, 731 s
+   PASS  lvs          7 of 7 items passed, 772 s
+   PASS  parasitics   3 of 3 items passed, 1067 s
+   PASS  electrical   19 of 19 items passed, 1068 s
+   PASS  slack        54 of 54 items passed, 1071 s
+   PASS  corners      14 of 14 items passed, 1071 s
+   PASS  routing      6 of 6 items passed, 1293 s
+   PASS  rtl          6 of 6 items passed, 1349 s
+   PASS  coverage     3 of 3 items passed, 1586 s
+   PASS  bench        21 of 21 items passed, 1654 s
+   PASS  power        4 of 4 items passed, 1907 s
+   PASS  ir           2 of 2 items passed, 2073 s
+   PASS  gatesim      24 of 24 items passed, 2157 s
+   PASS  drc          3 of 3 items passed, 3999 s
+   PASS  constrained  26 of 26 items passed, 4103 s
+   PASS  clocks       21 of 21 items passed, 4103 s
+   PASS  exceptions   3 of 3 items passed, 4103 s
+   PASS  mutants      2 of 2 items passed, 4104 s
+   PASS  sdc          35 of 35 items passed, 4105 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -103,95 +100,40 @@ Partition, derivative (mprp_part)
    N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 20 s
-   PASS  grid         7 of 7 items passed, 26 s
-   PASS  size         2 of 2 items passed, 41 s
-   PASS  structure    7 of 7 items passed, 45 s
-   PASS  design       14 of 14 items passed, 57 s
-   PASS  equiv        6 of 6 items passed, 129 s
-   PASS  lvs          7 of 7 items passed, 141 s
-   PASS  macros       7 of 7 items passed, 211 s
-   PASS  parasitics   3 of 3 items passed, 309 s
-   PASS  electrical   19 of 19 items passed, 310 s
-   PASS  slack        54 of 54 items passed, 311 s
-   PASS  corners      14 of 14 items passed, 311 s
-   PASS  crossings    4 of 4 items passed, 350 s
-   PASS  routing      6 of 6 items passed, 388 s
-   PASS  coverage     3 of 3 items passed, 577 s
-   PASS  exceptions   3 of 3 items passed, 779 s
-   PASS  constrained  26 of 26 items passed, 779 s
-   PASS  clocks       15 of 15 items passed, 779 s
-   PASS  sdc          29 of 29 items passed, 780 s
-   PASS  bench        15 of 15 items passed, 788 s
-   PASS  gatesim      24 of 24 items passed, 792 s
-   PASS  drc          3 of 3 items passed, 824 s
-   PASS  mutants      2 of 2 items passed, 860 s
-   PASS  power        3 of 3 items passed, 886 s
-   PASS  ir           2 of 2 items passed, 957 s
-   PASS  rtl          7 of 7 items passed, 1026 s
+   PASS  placement    4 of 4 items passed, 18 s
+   PASS  grid         7 of 7 items passed, 27 s
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  design       14 of 14 items passed, 53 s
+   PASS  equiv        6 of 6 items passed, 113 s
+   PASS  lvs          7 of 7 items passed, 131 s
+   PASS  parasitics   3 of 3 items passed, 232 s
+   PASS  electrical   19 of 19 items passed, 233 s
+   PASS  slack        54 of 54 items passed, 234 s
+   PASS  corners      14 of 14 items passed, 234 s
+   PASS  macros       7 of 7 items passed, 398 s
+   PASS  crossings    4 of 4 items passed, 552 s
+   PASS  exceptions   3 of 3 items passed, 588 s
+   PASS  constrained  26 of 26 items passed, 588 s
+   PASS  clocks       15 of 15 items passed, 588 s
+   PASS  sdc          29 of 29 items passed, 589 s
+   PASS  bench        15 of 15 items passed, 634 s
+   PASS  rtl          7 of 7 items passed, 639 s
+   PASS  routing      6 of 6 items passed, 673 s
+   PASS  coverage     3 of 3 items passed, 687 s
+   PASS  gatesim      24 of 24 items passed, 748 s
+   PASS  drc          3 of 3 items passed, 781 s
+   PASS  power        3 of 3 items passed, 795 s
+   PASS  mutants      2 of 2 items passed, 812 s
+   PASS  ir           2 of 2 items passed, 855 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS mprp_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Top, derivative, in the release run (mprp_top)
-----------------------------------------------
-
-.. code-block:: text
-
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         3 of 3 items passed, 0 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 43 s
-   PASS  size         2 of 2 items passed, 62 s
-   PASS  structure    7 of 7 items passed, 69 s
-   PASS  design       14 of 14 items passed, 79 s
-   PASS  grid         7 of 7 items passed, 83 s
-   PASS  crossings    11 of 11 items passed, 508 s
-   PASS  parasitics   3 of 3 items passed, 638 s
-   PASS  electrical   19 of 19 items passed, 642 s
-   PASS  slack        54 of 54 items passed, 654 s
-   PASS  corners      14 of 14 items passed, 658 s
-   PASS  lvs          7 of 7 items passed, 833 s
-   FAIL  equiv        4 of 6 items passed, 889 s
-           fail outputs: 1 of 134 outputs differ from the synthesised netlist: m_out_tdata[8]
-           fail registers: 1 of 7710 registers' next states differ from the synthesised netlist: u_output_merge.u_fifo.read_data[8]
-   PASS  macros       15 of 15 items passed, 1606 s
-   PASS  coverage     3 of 3 items passed, 1739 s
-   PASS  routing      6 of 6 items passed, 1909 s
-   PASS  bench        21 of 21 items passed, 1943 s
-   FAIL  rtl          3 of 6 items passed, 2173 s
-           fail outputs: 1 of 134 outputs differ from the RTL: m_out_tdata[8]
-           fail registers: 1 of 7710 registers' next states differ from the RTL: u_output_merge.u_fifo.read_data[8]
-   FAIL  gatesim      12 of 24 items passed, 2332 s
-           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL: output at 322.7 ns: frame 1 beat 2: got data 7675747271706e6e last 0 user 00, expected 7675747271706f6e last 0 user 
-           fail final/test=misses+raster: fails from seed1, seed2, seed3, ones: BENCH FAIL: output at 594.3 ns: frame 1 beat 0: got data 000000000000227b last 0 user 01, expected 000000000000237b last 0 
-           fail final/test=slab+edges: fails from seed1, seed2, seed3, ones: BENCH FAIL: output at 304.4 ns: frame 1 beat 0: got data 555a94c0673d3d3f last 0 user 01, expected 555a94c0673d3c3f last 0 use
-           fail final/test=axi_errors: fails from seed1, seed2, seed3, ones: BENCH FAIL: output at 354.4 ns: frame 1 beat 0: got data 809d958694735847 last 0 user 01, expected 7f636a8894735947 last 0 use
-           fail final/test=update+commands: fails from seed1, seed2, seed3, ones: BENCH FAIL: output at 489.3 ns: frame 1 beat 0: got data 72a7ddb09b887984 last 0 user 01, expected 72a7ddb09b887884 last 
-           fail final/test=core_reset: fails from seed1, seed2, seed3, ones: BENCH FAIL: output at 329.4 ns: frame 1 beat 0: got data be9b715c516b9f7f last 0 user 01, expected be9b715c516b9e7f last 0 use
-           fail final/test=pixel_reset,seeds=1-10: fails from seed1, seed2, seed3, ones: BENCH FAIL: output at 261.1 ns: frame 1 beat 3: got data 5f5c61656b70747b last 0 user 00, expected 5f5c61656b70757
-           fail final/test=broadcast_sweep+wake_hits: fails from seed1, seed2, seed3, ones: BENCH FAIL: output at 506.0 ns: frame 1 beat 0: got data adc594634e373230 last 0 user 01, expected adc594634e37
-           fail final/test=axi_reset: fails from seed1, seed2, seed3, ones: BENCH FAIL: output at 629.3 ns: frame 1 beat 3: got data a3bdbb864148aa26 last 1 user 00, expected a3bdbb864148ab26 last 1 user
-           fail final/test=keep_repeat+keep_off+keep_volume: fails from seed1, seed2, seed3, ones: BENCH FAIL: output at 432.7 ns: frame 1 beat 1: got data 7d95988e8893c0c2 last 0 user 00, expected 7d959
-           fail final/test=keep_slverr+keep_errors+keep_resets: fails from seed1, seed2, seed3, ones: BENCH FAIL: output at 432.7 ns: frame 1 beat 1: got data 7d95988e8893c0c2 last 0 user 00, expected 7d
-           fail final/test=keep_midframe+keep_ignored_bits+keep_full: fails from seed1, seed2, seed3, ones: BENCH FAIL: output at 481.0 ns: frame 1 beat 2: got data 9a988170726e5a72 last 0 user 00, expec
-   PASS  exceptions   3 of 3 items passed, 2499 s
-   PASS  clocks       21 of 21 items passed, 2500 s
-   PASS  constrained  26 of 26 items passed, 2500 s
-   PASS  sdc          35 of 35 items passed, 2502 s
-   PASS  drc          3 of 3 items passed, 3462 s
-   PASS  mutants      2 of 2 items passed, 3546 s
-   PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        2 of 2 items passed, 0 s
-   N/A   faults       no [[fault]] is listed for this run
-   N/A   record       29 figures were written to runs/signoff.csv, not compared
-   SIGNOFF FAIL mprp_top (not signed off): 24 passed; failed: gatesim, equiv, rtl, power, ir; not applicable: frozen, antenna, rebuilt, faults, record
-
-Top, derivative, at commit b54fa11 (mprp_top)
----------------------------------------------
+Top, derivative (mprp_top)
+--------------------------
 
 .. code-block:: text
 
@@ -199,35 +141,34 @@ Top, derivative, at commit b54fa11 (mprp_top)
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         3 of 3 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 26 s
-   PASS  size         2 of 2 items passed, 39 s
-   PASS  structure    7 of 7 items passed, 43 s
-   PASS  grid         7 of 7 items passed, 57 s
-   PASS  design       14 of 14 items passed, 57 s
-   PASS  equiv        6 of 6 items passed, 314 s
-   PASS  crossings    11 of 11 items passed, 411 s
-   PASS  parasitics   3 of 3 items passed, 656 s
-   PASS  electrical   19 of 19 items passed, 657 s
-   PASS  slack        54 of 54 items passed, 659 s
-   PASS  corners      14 of 14 items passed, 659 s
-   PASS  lvs          7 of 7 items passed, 677 s
-   PASS  bench        21 of 21 items passed, 1366 s
-   PASS  rtl          6 of 6 items passed, 1368 s
-   PASS  power        4 of 4 items passed, 1504 s
-   PASS  macros       15 of 15 items passed, 1766 s
-   PASS  coverage     3 of 3 items passed, 1808 s
-   PASS  ir           2 of 2 items passed, 2265 s
-   PASS  gatesim      24 of 24 items passed, 2382 s
-   PASS  routing      6 of 6 items passed, 2512 s
-   PASS  exceptions   3 of 3 items passed, 2759 s
-   PASS  clocks       21 of 21 items passed, 2759 s
-   PASS  constrained  26 of 26 items passed, 2759 s
-   PASS  sdc          35 of 35 items passed, 2761 s
-   PASS  drc          3 of 3 items passed, 3736 s
-   PASS  mutants      2 of 2 items passed, 3790 s
+   PASS  placement    4 of 4 items passed, 28 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 56 s
+   PASS  grid         7 of 7 items passed, 70 s
+   PASS  design       14 of 14 items passed, 111 s
+   PASS  crossings    11 of 11 items passed, 382 s
+   PASS  equiv        6 of 6 items passed, 585 s
+   PASS  lvs          7 of 7 items passed, 738 s
+   PASS  parasitics   3 of 3 items passed, 935 s
+   PASS  electrical   19 of 19 items passed, 936 s
+   PASS  slack        54 of 54 items passed, 938 s
+   PASS  corners      14 of 14 items passed, 938 s
+   PASS  rtl          6 of 6 items passed, 2555 s
+   PASS  bench        21 of 21 items passed, 2558 s
+   PASS  coverage     3 of 3 items passed, 2584 s
+   PASS  power        4 of 4 items passed, 2631 s
+   PASS  macros       15 of 15 items passed, 2655 s
+   PASS  routing      6 of 6 items passed, 2951 s
+   PASS  ir           2 of 2 items passed, 3061 s
+   PASS  exceptions   3 of 3 items passed, 3189 s
+   PASS  constrained  26 of 26 items passed, 3189 s
+   PASS  clocks       21 of 21 items passed, 3189 s
+   PASS  sdc          35 of 35 items passed, 3190 s
+   PASS  gatesim      24 of 24 items passed, 3215 s
+   PASS  mutants      2 of 2 items passed, 4421 s
+   PASS  drc          3 of 3 items passed, 4446 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       30 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS mprp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
