@@ -29,9 +29,9 @@ The ports and their behaviour are specified in *Oise-MPR interface*, and the des
 *Oise-MPR specification*. The engine comes in two speed grades with one outline and one set of
 ports: 1.06 GHz (releases 1.x) and 1.2 GHz (releases 2.x). Release 2.1 adds the parity-protected
 derivative, mprp_top with mprp_part inside, whose differences are in the section The parity-protected
-derivative below. The figures below are release 2.1.1's, from its release run and the derivative top's
-sign-off that followed it (*Oise-MPR release notes*, section Release 2.1.1), unless a table names
-another release. The top carries the scan lockup latches.
+derivative below. The figures below are release 2.1.1's, from its release run (*Oise-MPR release
+notes*, section Release 2.1.1), unless a table names another release. The top carries the scan lockup
+latches.
 
 Clocks
 ------
@@ -627,8 +627,8 @@ The parity-protected derivative
 The derivative is delivered as the hard block mprp_top, with four copies of mprp_part inside. It has
 every port of mpr_top, with the same names, edges, clocks and budgets, and adds five outputs in clk for
 the SoC's fault collector. Its behaviour, PARITY_CTRL and what parity does not cover are in *Oise-MPR
-interface*, section Parity-protected derivative. The figures are release 2.1.1's, from the derivative
-top's sign-off at commit b54fa11 (top final stage d74613e8360f, partition final stage 163f47639944).
+interface*, section Parity-protected derivative. The figures are release 2.1.1's, from its release
+run (top final stage d74613e8360f, partition final stage 163f47639944).
 
 .. list-table::
    :header-rows: 1

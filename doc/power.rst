@@ -201,9 +201,8 @@ LEF (IR_PART_LEF), and refuses a top run that was made on another DEF.
 Results
 -------
 
-Release 2.1.1's release run (commit cc31c0a) gave these sums for the base engine (partition final
-56aedfaa6821, top final c97207bb5d77 at commit b54fa11, with the release run's final DEF), with every
-rail passing in both modes:
+Release 2.1.1's release run (commit 8533f3c) gave these sums for the base engine (partition final
+56aedfaa6821, top final c97207bb5d77), with every rail passing in both modes:
 
 .. code-block:: text
 
@@ -216,8 +215,8 @@ rail passing in both modes:
    ir-sum: shift VDD part 0.104% of its 0.5% share, top 0.532% of its 2.5% share, sum 0.636% (limit 3.0%): PASS
    ir-sum: shift VSS part 0.111% of its 0.5% share, top 0.593% of its 2.5% share, sum 0.704% (limit 3.0%): PASS
 
-and the derivative top's sign-off at commit b54fa11 these for the parity-protected derivative
-(partition final 163f47639944, top final d74613e8360f):
+and these for the parity-protected derivative (partition final 163f47639944, top final
+d74613e8360f):
 
 .. code-block:: text
 

@@ -7,24 +7,19 @@ Release 2.1.1
 Release 2.1.1 mends two faults of the top's RTL and lays both tops out again on release 2.1's
 partitions. m_axi_arvalid now falls with axi_rst_n, so an interconnect on the same reset can no longer
 take a request that the engine then forgets, and a staging injection set for a frame that reads no
-brick no longer fires in a later frame. The documents close eleven gaps and false statements. The
+brick no longer fires in a later frame. The documents close twelve gaps and false statements. The
 global routes of both tops end over the adjusted capacity on gcell edges with free tracks: the base
 top's 10 tracks (release 2.1: 0) and the derivative's 22 (43).
 
-The release run was ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit cc31c0a
-with an empty build folder, in 259 minutes. mpr_part_1200 and mprp_part ended SIGNOFF PASS with 28
-checks passed and mpr_top_1200 with 29, every check of the project's own on the base engine passed,
-and so did the proof that the base levels equal release 2.0's with the interconnect-reset mend, every
-bad input of the checks and the port trace comparisons of both tops (12 of 12 each). mprp_top failed
-its equivalence checks, its gate-level runs and its power and IR checks on a fault of the clock-leaf
-scan reorder, and the derivative's power runs and IR sums failed with them. The reorder was mended at commit
-b54fa11. At that commit the base engine's levels and the derivative's partition were built again to
-the same final DEF as in the release run, and the derivative top, laid out again, ended SIGNOFF PASS
-with 29 checks, with every project check of the derivative passing on it. The layouts are partition
-final stage 56aedfaa6821 and top final stage c97207bb5d77 for the base engine, and 163f47639944 and
-d74613e8360f for the derivative. ``.ci/run`` passed from a clean clone of commit cc31c0a with an empty
-HOME in 26.2 minutes, beside the release run. The figures of both engines beside release 2.1's are in
-the README's table of targets and results.
+The release run was ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 8533f3c
+with an empty build folder, in 298 minutes. mpr_part_1200 and mprp_part ended SIGNOFF PASS with 28
+checks passed and mpr_top_1200 and mprp_top with 29, and every check of the project's own on both
+engines, the proof that the base levels equal release 2.0's with the interconnect-reset mend, every
+bad input of the checks and the port trace comparisons of both tops (12 of 12 each) passed. The
+layouts are partition final stage 56aedfaa6821 and top final stage c97207bb5d77 for the base engine,
+and 163f47639944 and d74613e8360f for the derivative. ``.ci/run`` passed from a clean clone of commit
+8533f3c with an empty HOME in 26.2 minutes, beside the release run. The figures of both engines
+beside release 2.1's are in the README's table of targets and results.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +44,8 @@ the README's table of targets and results.
      - a shorter pulse can reset the interconnect and be missed by the engine
    * - The clock-leaf scan reorder joins a chain's new end past any cell that the path to scan_out
        shares with logic
-     - the derivative top's output FIFO bit 8 keeps its own flop (equivalence checks of the release
-       run failed on it)
+     - the derivative top's output FIFO bit 8 keeps its own flop (the sign-off's equivalence checks
+       failed on it without the mend)
 
 Release 2.1
 -----------

@@ -31,32 +31,18 @@ parity-protected derivative.
 **Status: release 2.1.1, signed off at 1.2 GHz in both engines, with the global route target open at
 both tops.**
 
-One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit cc31c0a with an empty build
-folder built all four levels to GDS in 259 minutes. It ended SIGNOFF PASS for mpr_part_1200 (28
-checks passed), mpr_top_1200 (29) and mprp_part (28) with the locked limits at 0.830 ns in every mode
-and corner, and every check of the project's own on the base engine, the proof that the base levels
-equal release 2.0's with the interconnect-reset mend, every bad input of the checks and the port trace
-comparisons of both tops (12 of 12 each) passed. mprp_top failed its two equivalence checks (equiv
-and rtl), its gate-level runs and its power and IR checks, whose run of the workload on the final
-netlist failed too, because the clock-leaf scan reorder had handed the output FIFO's bit 8 another
-flop's value (runs/interconnect-reset-mends.rst). The derivative's power runs and IR sums, which need
-those results, failed with them.
-
-The reorder was mended at commit b54fa11, and every level was built again at that commit in a working
-build folder. The base engine's partition and top and the derivative's partition came out byte for
-byte as in the release run (the same final DEF), so their sign-off runs and checks stand. The
-derivative's partition was signed off again there (SIGNOFF PASS, 28 checks), because its top's run
-reads that result. The derivative top was laid out again and ended SIGNOFF PASS with 29 checks
-(`make ENGINE=parity signoff-top SIGNOFF_ARGS=--record`), and every project check of the derivative
-passed on it: the power runs of the partition in shift and of the top all-hit and in shift, the IR
-sums routed, located and after the tree, flat timing, the partition view against flat timing, the Vt
-mix, the chain description, the scan and reset simulations of both levels, the floorplan checks, the
-crosstalk estimate and the clock leaf check. The layouts are partition final stage 56aedfaa6821 and
-top final stage c97207bb5d77 (base engine), and 163f47639944 and d74613e8360f (derivative). Nothing
-stands in signoff/pending. Later commits change only documents, run records and pictures, and those
-come from these runs. Tag v2.1.1 marks the release, and tags v2.1, v2.0, v1.2, v1.1, v1.0.1 and v1.0
-mark the earlier ones. runs/signoff-excerpts.rst holds the verdict lines of these sign-off runs,
-runs/runs.csv lists the runs, and the records in runs/ give the runs that decided something. The
+One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 8533f3c with an empty build
+folder built all four levels to GDS in 298 minutes and passed. It ended SIGNOFF PASS for
+mpr_part_1200 (28 checks passed), mpr_top_1200 (29), mprp_part (28) and mprp_top (29) with the locked
+limits at 0.830 ns in every mode and corner, and every check of the project's own on both engines,
+the proof that the base levels equal release 2.0's with the interconnect-reset mend, every bad input
+of the checks and the port trace comparisons of both tops (12 of 12 each) passed. The layouts are
+partition final stage 56aedfaa6821 and top final stage c97207bb5d77 (base engine), and 163f47639944
+and d74613e8360f (derivative). Nothing stands in signoff/pending. Later commits change only
+documents, run records and pictures, and those come from this run. Tag v2.1.1 marks the release, and
+tags v2.1, v2.0, v1.2, v1.1, v1.0.1 and v1.0 mark the earlier ones. runs/signoff-excerpts.rst holds
+the verdict lines of this run's sign-off runs, runs/runs.csv lists the runs, and the records in runs/
+give the runs that decided something (runs/interconnect-reset-mends.rst for this release). The
 release notes are in doc/release_notes.rst.
 
 The target still open is the global route of both tops: the base top's ends 10 tracks over the
@@ -67,8 +53,8 @@ RTL on the way to this release ended at 2, 2 and 10 tracks for the base top and 
 the derivative's (runs/interconnect-reset-mends.rst). The derivative's seven trials of release 2.1 are
 in runs/derivative-top-congestion.rst. No fix was tried in this release.
 
-`.ci/run` with the checks of both engines took 26.2 minutes (1,574 s, four lanes side by side) from a
-clean clone of commit cc31c0a with an empty HOME and no other environment than the tool paths, on this
+`.ci/run` with the checks of both engines took 26.2 minutes (1,571 s, four lanes side by side) from a
+clean clone of commit 8533f3c with an empty HOME and no other environment than the tool paths, on this
 machine while the release run used it too, against the limit of 45 minutes of design review P5.
 Release 2.1's CI, run with nothing beside it, took 18.9 minutes.
 
@@ -105,10 +91,9 @@ configuration stay at that commit, which still builds it.
 
 ## Targets and results
 
-The figures come from release 2.1.1's release run and the derivative top's sign-off at commit b54fa11
-(status above). Release 2.1's figures, in parentheses, come from its own release run at cc70a21. The
-derivative's limits are the same figures at the 1.2 GHz grade, with its own die goals (13,000 and
-75,500 um2) and cell ceilings.
+The figures come from release 2.1.1's release run at commit 8533f3c (status above). Release 2.1's
+figures, in parentheses, come from its own release run at cc70a21. The derivative's limits are the
+same figures at the 1.2 GHz grade, with its own die goals (13,000 and 75,500 um2) and cell ceilings.
 
 | Target | Limit | Base engine, release 2.1.1 (release 2.1) | Derivative, release 2.1.1 (release 2.1) | Run |
 |---|---|---|---|---|
@@ -154,12 +139,14 @@ Closed in release 2.1.1:
   testbench of the derivative fails on release 2.1's RTL and passes now.
 - The interface, the specification, the integration notes and the sign-off configurations' comments
   say what the RTL does on the points that the release notes list, among them the minimum pulse of
-  axi_rst_n (two periods of clk).
+  axi_rst_n (two periods of clk) and which frame keeps the sticky command error when a pixel reset
+  cuts a frame.
 - The base engine proved equal to release 2.0's with the interconnect-reset mend applied, by
   `make base-equivalence` in the release run, with its case of a planted difference.
 - A fault of the clock-leaf scan reorder, which handed the derivative top's output FIFO bit 8 another
   flop's value through an inverter that synthesis had shared with the path to scan_out, found by the
-  sign-off's equivalence check in the release run and mended (runs/interconnect-reset-mends.rst).
+  sign-off's equivalence check on the way to this release and mended
+  (runs/interconnect-reset-mends.rst).
 - The derivative top's detailed route, which ended with 70 violations beside the east partitions on
   the first layout of the mended RTL, clean with its M5 straps half a pitch on.
 
@@ -181,9 +168,6 @@ Open or listed, not sign-off misses:
   (90.8). Its functional VDD IR sum, 2.84% of 3% in release 2.1, is 1.81%. The base top's setup margin at the flop
   inputs is 9.9 ps flat and 11.8 ps with the views (8.7 and 4.7), and its hold slack at FF in shift is
   +4.5 ps beyond the 8 ps hold uncertainty (+4.6).
-- The release run did not sign off the derivative top; its sign-off and checks at commit b54fa11
-  ran in a working build folder that already held the other three levels (status above). No clean
-  `make signoff` of commit b54fa11 was run.
 - A pulse of axi_rst_n shorter than two periods of clk, which the engine's synchronizer can miss while
   the interconnect takes it, is not tested, and the documents ask for two periods. INJECT_BANK was
   read in the RTL for the fault of INJECT_STAGING and not tested for it.
