@@ -28,6 +28,7 @@ SIGNOFF_JOBS ?= 8
 help:
 	@echo "Every target builds and checks release 2.0's engine, or with ENGINE=parity the parity-protected derivative."
 	@echo "make ci              checks run on every landing, for both engines"
+	@echo "make python-env      the Python packages of requirements.txt in a virtual environment in build/python"
 	@echo "make prerequisites-ci, prerequisites-signoff"
 	@echo "                     commands, files and Python packages that make ci and make signoff need"
 	@echo "make prerequisites-case"
@@ -107,6 +108,27 @@ function-top:
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/$(TOP_LEVEL).function
 
+# Python environment
+# The checks' Python packages, pinned in requirements.txt, are installed into a virtual environment in the
+# build folder, which also sees the machine's own packages, and its bin folder comes first on PATH in every
+# recipe, so each python3 below is that environment's. make ci and make signoff make it before their first
+# stage, from PyPI or the index that pip is set to; a new requirements.txt makes it again.
+PYTHON_ENV = $(abspath $(BUILD))/python
+PYTHON_ENV_STAMP = $(PYTHON_ENV)/requirements-$(shell sha256sum requirements.txt | cut -c1-12)
+ifeq ($(filter $(PYTHON_ENV)/bin,$(subst :, ,$(PATH))),)
+export PATH := $(PYTHON_ENV)/bin:$(PATH)
+endif
+
+.PHONY: python-env
+
+python-env: $(PYTHON_ENV_STAMP)
+
+$(PYTHON_ENV_STAMP):
+	rm -rf $(PYTHON_ENV)
+	python3 -m venv --system-site-packages $(PYTHON_ENV)
+	$(PYTHON_ENV)/bin/python3 -m pip install --quiet -r requirements.txt
+	touch $@
+
 # Prerequisites
 # Each list holds what a later step of the target runs or imports, so a missing one stops the target before
 # its first stage.
@@ -118,11 +140,11 @@ PREREQUISITE_PATHS = $(FLOW_HOME)/Makefile $(PLATFORM_DIR)/lib/NLDM $(PLATFORM_D
 
 .PHONY: prerequisites-ci prerequisites-signoff
 
-prerequisites-ci:
+prerequisites-ci: python-env
 	python3 scripts/prerequisites.py --target ci --commands $(LANDING_COMMANDS) --paths $(PREREQUISITE_PATHS) \
 	  --python $(LANDING_PYTHON) --requirements requirements.txt
 
-prerequisites-signoff:
+prerequisites-signoff: python-env
 	python3 scripts/prerequisites.py --target signoff --commands $(SIGNOFF_COMMANDS) --paths $(PREREQUISITE_PATHS) \
 	  --python $(SIGNOFF_PYTHON) --requirements requirements.txt
 

@@ -464,7 +464,7 @@ every cell terminal. It fails on a difference over 0.07 mV, and the largest was 
 networks drop 12 to 26% less than sign-off's, partly because the layout flow gives M8 and M9 less
 resistance (0.336 and 0.356 ohm a square against about 0.4), so only the ratios are carried over.
 With 0.4 ohm a square on both layers the ratios moved by at most 0.04 and no sum by more than 0.07%.
-The solve needs SciPy (``python3 -m pip install scipy``).
+The solve needs SciPy, which ``make python-env`` installs before it.
 
 The figures below are for the release state (partition a5d7d33bbb4f, top a4f4d29cd5fd). They come
 from the whole sign-off runs and the runs of ``make power-part-shift power-top-hit power-top-shift``

@@ -88,7 +88,7 @@ IR_SUPPLY = 0.7
 IR_RUNS = --part-func $(IR_PART_FUNC) --part-shift $(IR_PART_SHIFT) --top-func $(IR_TOP_FUNC) \
   --top-hit $(IR_TOP_HIT) --top-shift $(IR_TOP_SHIFT)
 
-ir-located:
+ir-located: python-env
 	rm -rf $(IR_LOCATED_DIR)
 	mkdir -p $(IR_LOCATED_DIR)
 	python3 scripts/ir_located.py prepare $(IR_RUNS) --def $(IR_TOP_DEF) --supply $(IR_SUPPLY) --out $(IR_LOCATED_DIR)
@@ -102,7 +102,7 @@ ir-located:
 
 # Bad input for the located current
 # The partition run of the case has no IR run beside its power, so there is no map to place.
-ir-located-case:
+ir-located-case: python-env
 	@mkdir -p $(BUILD)
 	@echo "ir-located-case: partition power map missing"
 	@python3 scripts/ir_located.py prepare --part-func tests/cases/ir_located/part_func --part-shift $(IR_PART_SHIFT) \
@@ -196,7 +196,7 @@ ir-sum-tree-case:
 # the current in the middle of the straps scales the top's post-tree figure from make ir-sum-tree.
 IR_LOCATED_TREE_DIR = $(IR_TREE_DIR)/located
 
-ir-located-tree:
+ir-located-tree: python-env
 	@test -f $(IR_TREE_DIR)/figures.json || { echo "ir-located-tree: FAIL, no $(IR_TREE_DIR)/figures.json, run make ir-sum-tree first"; exit 1; }
 	rm -rf $(IR_LOCATED_TREE_DIR)
 	mkdir -p $(IR_LOCATED_TREE_DIR)
@@ -214,7 +214,7 @@ ir-located-tree:
 
 # Bad input for the located current after the tree
 # The case hands the top's post-tree solve the partition's loads, which it must refuse.
-ir-located-tree-case:
+ir-located-tree-case: python-env
 	@test -f $(IR_TREE_DIR)/part_tree/summary.json || { echo "ir-located-tree-case: FAIL, run make ir-sum-tree first"; exit 1; }
 	mkdir -p $(IR_TREE_DIR)/case
 	@echo "ir-located-tree-case: the partition's post-tree loads given as the top's"
@@ -225,8 +225,7 @@ ir-located-tree-case:
 	@echo "ir-located-tree-case: PASS, the partition's loads were refused"
 
 # Drop maps for the documents
-ir-maps:
-	@python3 -c "import matplotlib" 2> /dev/null || { echo "ir-maps: install matplotlib (python3 -m pip install matplotlib)"; exit 1; }
+ir-maps: python-env
 	python3 scripts/ir_map.py --run $(IR_PART_FUNC) --title "mpr_part, functional, all-hit window" --out doc/images/ir_part_func.png
 	python3 scripts/ir_map.py --run $(IR_PART_SHIFT) --title "mpr_part, shift" --out doc/images/ir_part_shift.png
 	python3 scripts/ir_map.py --run $(IR_TOP_FUNC) --title "mpr_top, functional, fill window" --out doc/images/ir_top_func.png

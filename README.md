@@ -223,20 +223,23 @@ listed in tools/README.rst.
 | OpenROAD (`PICTURE_TOOL`) and KLayout | layout pictures, GDS merge |
 | Verilator | `make sim-compare`, the trace comparison with the sign-off's simulator, in `make signoff` |
 | OpenROAD-flow-scripts in `$FLOW_HOME`, with its ASAP7 platform | every layout stage |
-| Python 3.11 with numpy, scipy and matplotlib (requirements.txt) | `make ir-located`, `make ir-maps` |
+| Python 3.11 with its venv module and pip, and PyPI or another pip index | `make python-env`, which installs numpy, scipy and matplotlib (requirements.txt) for `make ir-located` and `make ir-maps` |
 | GNU make, sha256sum, timeout | every target |
 | ImageMagick | `make pictures` only |
 | rumur (Debian package `rumur`) | `make model` and `make model-case` only |
 | ngspice with its OSDI loader, and the ASAP7 kit's models and cell netlists in `$PDK_ROOT` | `make noise-margins` only |
 
-Install the Python packages with `python3 -m pip install -r requirements.txt`. `make ci` and
-`make signoff` check their prerequisites before their first stage (`make prerequisites-ci`,
-`make prerequisites-signoff`) and stop with the list of what is missing. `build/` is created by the
-first run.
+`make ci` and `make signoff` first install the Python packages of requirements.txt, at the versions
+pinned there, into a virtual environment in build/python (`make python-env`) that also sees the
+machine's own packages, and every `python3` that the recipes run is that environment's. They then
+check their prerequisites (`make prerequisites-ci`, `make prerequisites-signoff`) and stop with the
+list of what is missing. `make ir-located`, `make ir-located-tree` and `make ir-maps`, which import
+scipy or matplotlib, make the environment too. `build/` is created by the first run.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks of both engines: the test command of this repository |
+| `make python-env` | the pinned Python packages of requirements.txt in build/python |
 | `make function-part`, `make function-top` | lock, design, testbench, mutants and coverage of each level at 0.830 ns |
 | `make sim-part`, `make sim-top` | every testbench run in the four-state simulator, with the RTL's assertions active |
 | `make place-part`, `make place-top` | synthesis through detailed placement |
