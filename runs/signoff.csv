@@ -1,22 +1,4 @@
 name,figure,value
-mpr_part,bench_cycles,7023
-mpr_part,bench_fill_window_end_ns,5267
-mpr_part,bench_fill_window_start_ns,5027
-mpr_part,bench_hit_samples_per_kcycle,1000
-mpr_part,bench_hit_window_end_ns,4981
-mpr_part,bench_hit_window_start_ns,182
-mpr_part,cell_area_um2,3984.44
-mpr_part,core_area_um2,11750
-mpr_part,die_area_um2,12232.6
-mpr_part,excepted_endpoints,0
-mpr_part,exceptions,3
-mpr_part,hold_slack_ns,0.013689
-mpr_part,period_ns,0.943
-mpr_part,power_mw,31.3319
-mpr_part,setup_slack_ns,0.029437
-mpr_part,synth_cells,18775
-mpr_part,timed_endpoints,36140
-mpr_part,wire_length_um,149418
 mpr_part_1200,bench_cycles,7023
 mpr_part_1200,bench_fill_window_end_ns,4631
 mpr_part_1200,bench_fill_window_start_ns,4420
@@ -35,27 +17,6 @@ mpr_part_1200,setup_slack_ns,0.03113
 mpr_part_1200,synth_cells,19465
 mpr_part_1200,timed_endpoints,36140
 mpr_part_1200,wire_length_um,155255
-mpr_top,bench_fill_window_end_ns,6331.77
-mpr_top,bench_fill_window_start_ns,2466.42
-mpr_top,bench_hit_samples_per_kcycle,3998.3
-mpr_top,bench_hit_window_end_ns,2233.65
-mpr_top,bench_hit_window_start_ns,482.685
-mpr_top,bench_r_acceptance_beat_interleave_pct,99.71
-mpr_top,bench_r_acceptance_burst_interleave_pct,100
-mpr_top,cell_area_um2,5471.89
-mpr_top,core_area_um2,17718
-mpr_top,die_area_um2,70156
-mpr_top,excepted_endpoints,16156
-mpr_top,exceptions,21
-mpr_top,hold_slack_ns,0.012119
-mpr_top,max_delays_ns,0.943
-mpr_top,multicycles,3
-mpr_top,period_ns,0.943
-mpr_top,power_mw,165.202
-mpr_top,setup_slack_ns,0
-mpr_top,synth_cells,26638
-mpr_top,timed_endpoints,53153
-mpr_top,wire_length_um,422569
 mpr_top_1200,bench_fill_window_end_ns,5558.93
 mpr_top_1200,bench_fill_window_start_ns,2160.07
 mpr_top_1200,bench_hit_samples_per_kcycle,3998.5
@@ -86,36 +47,6 @@ mpr_top_1200,setup_slack_ns,0
 mpr_top_1200,synth_cells,26747
 mpr_top_1200,timed_endpoints,53177
 mpr_top_1200,wire_length_um,417287
-mpr_top_meco,bench_fill_window_end_ns,6331.77
-mpr_top_meco,bench_fill_window_start_ns,2466.42
-mpr_top_meco,bench_hit_samples_per_kcycle,3998.3
-mpr_top_meco,bench_hit_window_end_ns,2233.65
-mpr_top_meco,bench_hit_window_start_ns,482.685
-mpr_top_meco,bench_keep_fill_cycles_kept,4637
-mpr_top_meco,bench_keep_fill_cycles_read,4653
-mpr_top_meco,bench_keep_fill_reads_kept,256
-mpr_top_meco,bench_keep_fill_reads_read,256
-mpr_top_meco,bench_keep_resident_cycles_kept,2264
-mpr_top_meco,bench_keep_resident_cycles_read,2325
-mpr_top_meco,bench_keep_review_bricks,28
-mpr_top_meco,bench_keep_review_cycles_kept,4932
-mpr_top_meco,bench_keep_review_cycles_read,5436
-mpr_top_meco,bench_r_acceptance_beat_interleave_pct,99.71
-mpr_top_meco,bench_r_acceptance_burst_interleave_pct,100
-mpr_top_meco,cell_area_um2,5471.89
-mpr_top_meco,core_area_um2,17718
-mpr_top_meco,die_area_um2,70156
-mpr_top_meco,excepted_endpoints,16168
-mpr_top_meco,exceptions,21
-mpr_top_meco,hold_slack_ns,0.012119
-mpr_top_meco,max_delays_ns,0.943
-mpr_top_meco,multicycles,3
-mpr_top_meco,period_ns,0.943
-mpr_top_meco,power_mw,165.208
-mpr_top_meco,setup_slack_ns,0
-mpr_top_meco,synth_cells,26273
-mpr_top_meco,timed_endpoints,53171
-mpr_top_meco,wire_length_um,423286
 mprp_part,bench_cycles,7023
 mprp_part,bench_fill_window_end_ns,4631
 mprp_part,bench_fill_window_start_ns,4420

@@ -41,7 +41,9 @@ partition final stage 56aedfaa6821 and top final stage c97207bb5d77 (base engine
 and d74613e8360f (derivative). Nothing stands in signoff/pending. Later commits change only
 documents, run records and pictures, and those come from this run. Tag v2.1.1 marks the release, and
 tags v2.1, v2.0, v1.2, v1.1, v1.0.1 and v1.0 mark the earlier ones. runs/signoff-excerpts.rst holds
-the verdict lines of this run's sign-off runs, runs/runs.csv lists the runs, and the records in runs/
+the verdict lines of this run's sign-off runs, runs/signoff.csv the recorded figures of these four
+levels (release 1.2's levels at 0.943 ns, mpr_part, mpr_top and mpr_top_meco, have theirs at tag
+v1.2), runs/runs.csv lists the runs, and the records in runs/
 give the runs that decided something (runs/interconnect-reset-mends.rst for this release). The
 release notes are in doc/release_notes.rst.
 
