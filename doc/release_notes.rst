@@ -1,6 +1,41 @@
 Oise-MPR release notes
 ======================
 
+Release 2.1.2
+-------------
+
+Release 2.1.2 changes the flow alone, and its layouts are release 2.1.1's. ``make signoff`` from a
+clean checkout had stopped at its prerequisite check on machines whose Python had numpy but neither
+scipy nor matplotlib. ``make ci`` and ``make signoff`` now first install the pinned packages of
+requirements.txt into a virtual environment in build/python (``make python-env``).
+
+The release run was ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 94310ff
+with an empty build folder, on this machine, whose Python has numpy but neither scipy nor
+matplotlib, in 168 minutes. mpr_part_1200 and mprp_part ended SIGNOFF PASS with 28 checks passed and
+mpr_top_1200 and mprp_top with 29, and every check of the project's own on both engines, the
+base-equivalence proof, every bad input of the checks and the port trace comparisons of both tops (12
+of 12 each) passed. The final stages are release 2.1.1's (56aedfaa6821, c97207bb5d77, 163f47639944,
+d74613e8360f), and the renewed runs/signoff.csv equals the committed one. ``.ci/run`` passed from a
+clean clone of commit 94310ff with an empty HOME in 20.5 minutes, beside the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Effect
+   * - ``make python-env``: a virtual environment in build/python that also sees the machine's own
+       packages, with numpy 2.4.6, scipy 1.17.1 and matplotlib 3.11.2 (requirements.txt), first on
+       PATH in every recipe, and made before the prerequisite checks of ``make ci`` and ``make
+       signoff`` and by the IR targets that import scipy or matplotlib
+     - ``make signoff`` runs from a clean checkout on a machine that lacks those packages
+   * - runs/signoff.csv keeps the figures of the four levels that ``make signoff`` signs off
+     - release 1.2's rows for mpr_part, mpr_top and mpr_top_meco, which nothing at this commit renews
+       or compares, stay at tag v1.2
+   * - The derivative's scan chain description written by the release run
+     - it gives the shift IR sum of its layouts (0.602% VDD, 0.582% VSS) instead of pointing to the
+       power notes
+
 Release 2.1.1
 -------------
 

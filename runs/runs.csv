@@ -99,3 +99,7 @@ d74613e8360f,mprp_top,final,-0.0,0.0,9.5,22,0,36791,release 2.1.1 at b54fa11 aft
 c97207bb5d77,mpr_top_1200,final,-0.0,0.0,4.5,10,0,34001,release 2.1.1 release run at 8533f3c: SIGNOFF PASS; global route 10; flat setup margin 9.9 ps; the same final DEF as e487e1501c9e
 163f47639944,mprp_part,final,33.7,0.0,12.8,0,0,24286,release 2.1.1 release run at 8533f3c: SIGNOFF PASS; the same final DEF as 2ace3630054d
 d74613e8360f,mprp_top,final,-0.0,0.0,9.5,22,0,36791,release 2.1.1 release run at 8533f3c: SIGNOFF PASS; global route 22; flat setup margin 0.7 ps; skew 81.6 ps
+56aedfaa6821,mpr_part_1200,final,31.1,0.0,10.6,0,0,23159,release 2.1.2 release run at 94310ff: SIGNOFF PASS; the same final stage as release 2.1.1's
+c97207bb5d77,mpr_top_1200,final,-0.0,0.0,4.5,10,0,34001,release 2.1.2 release run at 94310ff: SIGNOFF PASS; global route 10; flat setup margin 9.9 ps; the same final stage as release 2.1.1's
+163f47639944,mprp_part,final,33.7,0.0,12.8,0,0,24286,release 2.1.2 release run at 94310ff: SIGNOFF PASS; the same final stage as release 2.1.1's
+d74613e8360f,mprp_top,final,-0.0,0.0,9.5,22,0,36791,release 2.1.2 release run at 94310ff: SIGNOFF PASS; global route 22; flat setup margin 0.7 ps; skew 81.6 ps; the same final stage as release 2.1.1's

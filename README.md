@@ -19,7 +19,9 @@ both engines.
 Release 2.1.1 mends two faults of the top's RTL: m_axi_arvalid now falls with axi_rst_n, so that an
 interconnect on the same reset can no longer take a read that the engine then forgets, and a staging
 injection set for a frame that reads no brick no longer fires in a later frame. Both tops are laid out
-again on release 2.1's partitions (runs/interconnect-reset-mends.rst).
+again on release 2.1's partitions (runs/interconnect-reset-mends.rst). Release 2.1.2 changes the flow
+alone: `make ci` and `make signoff` install the checks' Python packages themselves (runs/prerequisites.rst,
+section Python environment), and the layouts are release 2.1.1's.
 
 ![Routed partition](doc/images/mpr_part_final.png) ![Routed top](doc/images/mpr_top_final.png)
 
@@ -28,19 +30,21 @@ two rows of four, pins on the east edge) and the top (four partitions around the
 staging SRAMs in its middle). The derivative's are in *Oise-MPR integration notes*, section The
 parity-protected derivative.
 
-**Status: release 2.1.1, signed off at 1.2 GHz in both engines, with the global route target open at
+**Status: release 2.1.2, signed off at 1.2 GHz in both engines, with the global route target open at
 both tops.**
 
-One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 8533f3c with an empty build
-folder built all four levels to GDS in 298 minutes and passed. It ended SIGNOFF PASS for
+One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 94310ff with an empty build
+folder, on a machine whose Python had numpy but neither scipy nor matplotlib, installed those
+packages into build/python, built all four levels to GDS and passed, in 168 minutes. It ended SIGNOFF PASS for
 mpr_part_1200 (28 checks passed), mpr_top_1200 (29), mprp_part (28) and mprp_top (29) with the locked
 limits at 0.830 ns in every mode and corner, and every check of the project's own on both engines,
 the proof that the base levels equal release 2.0's with the interconnect-reset mend, every bad input
 of the checks and the port trace comparisons of both tops (12 of 12 each) passed. The layouts are
 partition final stage 56aedfaa6821 and top final stage c97207bb5d77 (base engine), and 163f47639944
-and d74613e8360f (derivative). Nothing stands in signoff/pending. Later commits change only
-documents, run records and pictures, and those come from this run. Tag v2.1.1 marks the release, and
-tags v2.1, v2.0, v1.2, v1.1, v1.0.1 and v1.0 mark the earlier ones. runs/signoff-excerpts.rst holds
+and d74613e8360f (derivative), the same final stages as release 2.1.1's, and the renewed
+runs/signoff.csv equals the committed one. Nothing stands in signoff/pending. Later commits change
+only documents and run records, and those come from this run. Tag v2.1.2 marks the release, and tags
+v2.1.1, v2.1, v2.0, v1.2, v1.1, v1.0.1 and v1.0 mark the earlier ones. runs/signoff-excerpts.rst holds
 the verdict lines of this run's sign-off runs, runs/signoff.csv the recorded figures of these four
 levels (release 1.2's levels at 0.943 ns, mpr_part, mpr_top and mpr_top_meco, have theirs at tag
 v1.2), runs/runs.csv lists the runs, and the records in runs/
@@ -55,10 +59,10 @@ RTL on the way to this release ended at 2, 2 and 10 tracks for the base top and 
 the derivative's (runs/interconnect-reset-mends.rst). The derivative's seven trials of release 2.1 are
 in runs/derivative-top-congestion.rst. No fix was tried in this release.
 
-`.ci/run` with the checks of both engines took 26.2 minutes (1,571 s, four lanes side by side) from a
-clean clone of commit 8533f3c with an empty HOME and no other environment than the tool paths, on this
-machine while the release run used it too, against the limit of 45 minutes of design review P5.
-Release 2.1's CI, run with nothing beside it, took 18.9 minutes.
+`.ci/run` with the checks of both engines took 20.5 minutes (1,230 s, four lanes side by side, the
+Python environment included) from a clean clone of commit 94310ff with an empty HOME and no other
+environment than the tool paths, on this machine while the release run used it too, against the limit
+of 45 minutes of design review P5.
 
 The grade is signed off at 0.830 ns (1.205 GHz) rather than 1.2 GHz's 0.833 ns. The top testbench
 starts pix_clk (1.666 ns) at a fixed phase, and at 0.833 ns every pixel edge would fall at the same
@@ -93,8 +97,11 @@ configuration stay at that commit, which still builds it.
 
 ## Targets and results
 
-The figures come from release 2.1.1's release run at commit 8533f3c (status above). Release 2.1's
-figures, in parentheses, come from its own release run at cc70a21. The derivative's limits are the
+The figures come from release 2.1.1's release run at commit 8533f3c. Release 2.1.2's release run at
+94310ff (status above) built the same final stages and printed the same figures for the IR sums, the
+located sums, the flat-timing margins, insertion and skew, the partition view against flat timing,
+crosstalk and the trace comparisons, the ones compared. Release 2.1's figures, in parentheses, come
+from its own release run at cc70a21. The derivative's limits are the
 same figures at the 1.2 GHz grade, with its own die goals (13,000 and 75,500 um2) and cell ceilings.
 
 | Target | Limit | Base engine, release 2.1.1 (release 2.1) | Derivative, release 2.1.1 (release 2.1) | Run |
@@ -131,6 +138,14 @@ setup figure at SS is never above 0 ps, because the idle scan ports borrow throu
 `make flat-timing` gives the margin apart from them.
 
 ## What is closed and what is open
+
+Closed in release 2.1.2:
+
+- `make signoff` from a clean checkout on a machine without scipy or matplotlib: it installs the
+  pinned packages of requirements.txt into build/python before its prerequisite check, as `make ci`
+  does, and its release run on such a machine passed.
+- runs/signoff.csv holds the figures of the four levels that `make signoff` signs off, and no longer
+  release 1.2's rows, which nothing at this commit renews or compares.
 
 Closed in release 2.1.1:
 
